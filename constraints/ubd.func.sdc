@@ -1,0 +1,93 @@
+source /opt/signoff/sdc.tcl
+
+# core clock
+create_clock -name core_clk -period 941 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# lane group clocks
+foreach group {0 1 2 3} {
+  create_clock -name fclk$group -period 1280 [get_ports fclk$group]
+}
+set_clock_uncertainty -setup 40 [get_clocks fclk*]
+set_clock_uncertainty -hold 8 [get_clocks fclk*]
+
+# functional mode
+# Test mode selects the core and lane group clocks at the clock muxes, and the scan enable
+# selects the functional data pins of the scan flops.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports *]
+
+# derates
+# The macros have only a typical view, so they take twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+
+# lane groups
+# Data is timed at the pins against the rising edge of its forwarded clock and is captured
+# on the falling edge.
+foreach group {0 1 2 3} {
+  set lane_inputs [get_ports [list lg${group}_data* lg${group}_valid* lg${group}_slot]]
+  set_input_delay -clock fclk$group -max 560 $lane_inputs
+  set_input_delay -clock fclk$group -min 140 $lane_inputs
+}
+
+# core ports, from the mean clock arrival at the registers
+set outside [at_mean_arrival core_clk]
+
+# register port
+set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_input_delay {*}$outside -max 480 $register_inputs
+set_input_delay {*}$outside -min 0 $register_inputs
+set register_outputs [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$outside -max 480 $register_outputs
+set_output_delay {*}$outside -min 0 $register_outputs
+
+# grant-cycle sync
+set_input_delay {*}$outside -max 400 [get_ports gc_sync]
+set_input_delay {*}$outside -min 0 [get_ports gc_sync]
+
+# client stream
+set client_outputs [get_ports {cl_data* cl_tag* cl_valid cl_lanes*}]
+set_output_delay {*}$outside -max 420 $client_outputs
+set_output_delay {*}$outside -min 0 $client_outputs
+
+# scan ports
+set_input_delay {*}$outside 0 [get_ports scan_in*]
+set_output_delay {*}$outside 0 [get_ports scan_out*]
+
+# resets
+# Each reset is asynchronous and enters its domains through a two-flop synchronizer. The
+# input delay only gives the ports a clock, and the bound below replaces it: one core period
+# to the first stage, with no hold check.
+set resets [get_ports {rst_core_n rst_lg*_n}]
+set_input_delay {*}$outside 0 $resets
+set_max_delay 941 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# lane group to core crossings
+# The core side reads a buffer entry only after the Gray write pointer has passed its
+# two-flop synchronizer, so the entry is stable for at least one core period. Entry and
+# pointer paths are bounded to one core period and have no hold check.
+foreach group {0 1 2 3} {
+  set_max_delay 941 -ignore_clock_latency -from [get_clocks fclk$group] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks fclk$group] -to [get_clocks core_clk]
+}
+
+# core to lane group crossings
+# The synchronized core reset enters each lane group through its own two-flop synchronizer.
+# The path is bounded to one lane group period and has no hold check.
+foreach group {0 1 2 3} {
+  set_max_delay 1280 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fclk$group]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fclk$group]
+}

@@ -1,0 +1,358 @@
+Upstream burst demapper: specification
+======================================
+
+The upstream burst demapper (``ubd``) receives the demodulated bits of 16 subcarriers from four
+source-synchronous lane groups, finds every burst, and forwards the payload of each granted leaf
+to the client framer as a 512-bit stream with a 6-bit tag. It is one flat block in ASAP7 at
+1.0625 GHz with ten SRAM macros. The hub chip carries two copies, one for each optical line.
+What is seen at the ports and registers is given in the interface document; this document gives
+the structure that produces it, the clocking, the floorplan and the budgets.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Count
+     - Clock
+     - Job
+   * - Lane capture
+     - ``ubd_lane_capture``
+     - 4
+     - ``fclk<g>`` (falling edge)
+     - four capture flops per pin, which are the entries of a four-entry elastic buffer
+   * - Lane read side
+     - ``ubd_lane_read``
+     - 4
+     - ``core_clk``
+     - Gray pointer synchronizer, entry read, overflow report
+   * - Delineator and realigner
+     - ``ubd_delineator``
+     - 16
+     - ``core_clk``
+     - sync search, header check, realignment of the payload to word boundaries
+   * - Reassembly bank
+     - ``ubd_bank``
+     - 8
+     - ``core_clk``
+     - one ``fakeregfile_128x64`` shared by subcarriers ``2b`` and ``2b+1``, with their queues
+   * - Subcarrier queue
+     - ``ubd_queue``
+     - 16
+     - ``core_clk``
+     - packing register, descriptor FIFO, prefetch register and the lane writer
+   * - Grant engine and maps
+     - ``ubd_grant_engine``
+     - 1
+     - ``core_clk``
+     - walks the active map (``fakeram7_256x32``, two of them), aligns the groups to the slots
+   * - Grant table
+     - ``ubd_grant_table``
+     - 1
+     - ``core_clk``
+     - the 64 grants in flight: header results, order between grants of a leaf, ends
+   * - Lane buffers, crossbar and output
+     - ``ubd_output``
+     - 1
+     - ``core_clk``
+     - 16 x 16 lane buffers, beat completion, arbitration, crossbar and client ports
+   * - Register port
+     - ``ubd_regs``
+     - 1
+     - ``core_clk``
+     - four-phase register access, counters, map window
+
+Capture and elastic buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 133 pins of a lane group (128 data, 4 valid, 1 slot) feeds four capture flops,
+written in turn on the falling edge of ``fclk<g>``. The falling edge samples near the centre of
+the 140 to 1420 ps data eye, so the ``fclk`` tree needs no hold padding. The write pointer is a
+two-bit Gray count that moves on the same edge, so an entry and the pointer that announces it are
+written together. Every flop of the write side uses the falling edge.
+
+After reset the write side holds its pointer until it samples ``lg<g>_slot`` high, and writes that
+word as the first entry. It then writes one entry in every cycle. The read pointer, synchronized
+into the ``fclk<g>`` domain by two flops, tells the write side when the buffer is full. The core
+reads 1.36 times faster than the group writes, so the buffer is never full in operation. On a full
+buffer the write side drops the word, raises an overflow toggle towards the core, and waits for the
+next slot strobe before it writes again.
+
+The read side synchronizes the write pointer with two ``core_clk`` flops. While the synchronized
+write pointer differs from the read pointer, the entry at the read pointer is presented to the
+delineators of the group in that cycle (``word_present``) and the read pointer advances. The entry
+was written at least one core cycle before the pointer change left the synchronizer, so the
+entry is stable when it is read. The read side turns the synchronized overflow toggle into a
+one-cycle loss pulse for the group's four subcarriers and a count.
+
+Delineation
+~~~~~~~~~~~
+
+The delineator keeps the previous valid word of its subcarrier. For each valid word it forms the
+63-bit window ``{previous[30:0], current[31:0]}``. A shift ``d`` from 0 to 31 selects the 32 window
+bits ``window[d+31:d]``, which is the field that ends ``d`` bits before the end of the current word.
+
+The window always holds the previous valid word, across a slot strobe too.
+
+Search. With ``SYNC_OFFSETS = N``, even words compare the shifts 0 to N-1 and odd words the
+shifts 32-N to 31, so two successive words cover all 32 shifts. Words are counted over the
+subcarrier's valid words from the slot strobe, whose word is even. At N = 32 every word
+compares every shift. The lowest matching shift is taken. A sync copy in a shift that its word did not compare is followed by the
+second copy at the same shift in the next word, which compares it, so acquisition is one word
+slower at worst.
+
+Confirmation. A match at shift ``d`` in word ``t`` is followed by one comparison at ``d`` in word
+``t+1``. If it matches too, the match in word ``t`` was the first copy and word ``t+2`` holds the
+header. If not, word ``t+1`` holds the header.
+
+Header. The delineator checks the header as the interface document lists and reports the result
+to the grant table. On a pass it pushes a descriptor into its queue and starts the payload. The
+payload words are the windows at shift ``d`` of the following valid words. The delineator counts
+its share with the leaf word index ``w``, which starts at its index ``j`` in the grant and grows
+by ``k`` for each word, and ends the burst when ``w`` reaches ``W``.
+
+Slot strobe. On the first word of a slot the delineator takes the grant record of the slot from
+the grant engine (granted, grant number, leaf, ``k``, ``j``). An ungranted subcarrier stays idle
+for the slot. A burst still open at the strobe ends as a loss, and the search starts afresh.
+
+Losses. A loss (slot strobe in the payload, full queue, overflow pulse of the group) ends the
+burst. The delineator reports it to the grant table and writes the index of the first word that
+did not reach the queue into the queue's newest descriptor as its bound, so the queue knows where
+the grant's words end.
+
+Reassembly
+~~~~~~~~~~
+
+Each subcarrier's payload words form one ordered stream. A word can be in one of these places,
+from oldest to newest: the prefetch register (two words), the bank (64 entries of 64 bits, the
+subcarrier's half of the macro), the write staging register (one pair waiting for the write
+port), the packing register (one word), and the word arriving from the delineator in this cycle.
+
+The lane writer takes the oldest words first. In each cycle it writes up to two words into the
+subcarrier's row of lane buffers, each into its lane if that lane is free, and never a word before
+an older one. The candidates are the prefetch words; when the bank, the staging register and the
+prefetch register are all empty and no read is in flight, they are the packing register's word
+and the arriving word. A word that arrives and is not written goes into the packing register, or
+with the packing register's word into the staging register as a pair. So a subcarrier with
+nothing queued writes its words straight into the lane buffers (cut-through), and a subcarrier
+whose queue has drained writes the packing register's word and the arriving word together, so
+cut-through resumes.
+
+Bank ports. The write port serves subcarrier ``2b`` in even cycles and ``2b+1`` in odd ones; each
+offers at most 0.37 pairs a cycle. The read port is issued for a subcarrier whose prefetch register
+will be empty after this cycle's lane writes and whose bank half is not empty, one read at a time
+for each subcarrier, alternating between the two when both ask. Read data arrives in the next cycle
+and fills the prefetch register. A full bank half when a pair must be written is a loss.
+
+Descriptors. Each queue keeps a FIFO of four descriptors, one for each burst whose header passed:
+grant number, length ``W``, ``p``, ``k``, ``j``, leaf, a leader flag (the subcarrier is the lowest of
+its grant) and a bound (``W``, or less after a loss). A header that passes while the FIFO is full
+is a loss. The head descriptor is the queue's current grant. The lane writer puts word ``w`` into
+lane ``(w + p) mod 16`` with the beat tag ``((w + p) div 16) mod 16``. When the grant table marks
+the current grant as dropped, the lane writer discards the grant's words at up to two a cycle and
+clears its row. When it has taken all the grant's words (``w`` reaches the bound), it reports this
+to the grant table, and it moves to the next descriptor only when the grant table retires the
+current grant. A row therefore holds the words of one grant at a time, so a new grant never sends
+a word that an earlier grant left in a shared lane buffer.
+
+Grant engine and maps
+~~~~~~~~~~~~~~~~~~~~~
+
+The two ``fakeram7_256x32`` macros are maps A and B. A role bit names the active one; the register
+port reaches the other. The walk reads one entry of the active map per cycle, with two cycles of
+macro latency; on a stall it drops the read in flight and issues it again. For each grant with a
+non-empty mask that does not overlap the slot's earlier grants, it allocates a grant number from
+the grant table and writes, for each subcarrier of the mask, the grant number, leaf, ``k`` and
+the subcarrier's index ``j`` into the slot's record. At ``end_of_slot`` the record is complete.
+Records sit in a ring of four, tagged with a slot sequence number, a flag for slot 0 and an
+include bit for each group. The walk writes the record of slot ``n`` only while every aligned or
+armed group's next slot is ``n - 2`` or later, so it runs three slots ahead of the slowest group.
+At ``end_of_map`` it wraps to entry 0 and applies a pending swap.
+
+Each group keeps the sequence number of its next slot. At a strobe of an aligned group, its
+subcarriers take the record of that number if the walk has written it and the group is included,
+and the number advances. After a core reset the groups are unaligned and the walk stopped.
+``gc_sync`` starts the walk when it is stopped, and arms every unaligned group that is out of
+reset: the armed group takes the next slot of the first aligned group (or the walk's first slot)
+at its next strobe, which is checked for slot 0 as for an aligned group. A group reset makes its
+group unaligned and clears its include bit in every record, so the group never takes a record
+written before its reset.
+
+A grant is allocated only if every group that it uses is aligned or armed, out of reset and not
+past the slot, and is included in the record. Otherwise the grant is skipped, because no header
+would ever resolve it and its entry would never retire. The walk stops when no group is aligned
+or armed.
+
+The least slot length of 24 words gives 32.6 core cycles, which covers the 17 reads and the record
+write of a slot of 16 grants with two cycles of macro latency. The least lead of ``gc_sync`` of 48
+cycles covers the first walk after a core reset, which must read slot 0 before the groups open it.
+
+Grant table
+~~~~~~~~~~~
+
+The table holds up to 64 grants, allocated in walk order from a ring and freed in any order; the
+oldest busy entry gives the age of every grant. Each entry holds the leaf, the mask, the headers
+still to be checked, the queues still to finish, the length of the first header to pass, and the
+drop flags. The header results of the 16 delineators and the finish reports of the 16 queues are
+taken one of each a cycle, by round robin, so the entries need no parallel write ports.
+
+A grant may send beats once all its headers have passed and the previous grant of its leaf has
+retired. The table keeps the newest grant number of each leaf for this. A failed header discards
+the grant; a loss after all headers passed marks it lost, and before that discards it. Either
+drops the grant's words in every queue. A dropped grant retires once all its headers are resolved
+and all its queues have finished; a lost one sends an abort beat first. A normal grant retires with
+its final beat. One grant retires in each cycle at most, and the retirement is broadcast to the
+queues.
+
+A lane group reset clears the group's subcarriers from every entry's pending sets and marks every
+grant that uses them as lost (or discarded, if a header was still pending).
+
+Lane buffers, beats and the crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane buffers form 16 rows of 16 entries, row ``s`` for subcarrier ``s`` and entry ``m`` for
+output lane ``m``. An entry holds a 32-bit word, a loaded bit and the 4-bit beat tag.
+
+Completion. The queue that leads a grant (its lowest subcarrier) holds the grant's beat state: the
+next beat ``b``, the last beat and the first beat's lane count. Beat ``b`` is complete when every
+row of the grant holds the grant as its current grant and has written all its words of beat ``b``,
+counting the words that it writes in this cycle. Each row reports the beat of its next word after
+this cycle's writes, or that it has finished, so the check is a comparison for each row and a
+count of the matching rows against ``k``.
+
+Arbitration. Among the leaders with a complete beat whose grant may send, and a pending abort beat,
+the oldest grant wins. The age order between the current leaders is registered a cycle ahead, so
+the choice is two gate levels after completion. The winner's grant number, beat tag, leaf, final
+flag and lane count are registered at the same edge as the beat's last word, which is the
+cut-through cycle.
+
+Crossbar. In the next cycle the crossbar selects, for each lane ``m``, the entry of the row that
+belongs to the registered grant, is loaded and carries the registered beat tag. Exactly one row
+matches for each lane of the beat, because a row can run at most 15 beats ahead on a lane. The
+selection is an AND-OR of 16 rows, from registers straight to ``cl_data``, within the 420 ps
+output budget. The selected entries are freed at the end of that cycle, and a row may write a new
+word into an entry in the cycle in which it leaves, so a grant on all 16 subcarriers sends a beat
+in every cycle.
+
+Throughput and latency
+----------------------
+
+The inputs carry 512 bits per ``fclk`` cycle, or 400 Gb/s. The output carries one beat per core
+cycle, or 544 Gb/s, so the output runs at 73.5% load under full input with full beats.
+
+The least slot length bounds the load of short grants. A slot of 24 words with 16 single-subcarrier
+grants of 21 words (two sync words and a header besides) gives two beats a grant, 32 beats in 32.6
+core cycles.
+
+.. list-table:: Last word of a grant, worst phase
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - West pins to the falling-edge capture (640 ps less the 140 ps least input delay, plus
+       ``fclk`` insertion)
+     - 0.8
+   * - Gray pointer through two synchronizer flops, with up to one cycle of phase
+     - 2.05
+   * - Entry read, realignment, lane buffer write and the beat's arbitration, registered at one
+       edge
+     - 1
+   * - Crossbar from the lane buffers to the east pins, within the 420 ps output budget
+     - 0.4
+   * - Total
+     - 4.25
+
+Sixteen single-subcarrier grants can end in the same cycle. Each needs a final beat of its own and
+the output carries one a cycle, so the sixteenth reaches the east pins about 19.3 cycles after the
+last word reached the west pins, against the limit of 20.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Sinks
+     - Structure
+   * - ``core_clk``
+     - north edge, centre
+     - all core registers, 18 macro clock pins
+     - scan mux at the pin, tree from the north trunk, clock gates on the lane buffer entries
+   * - ``fclk<g>``
+     - west edge, centre of group ``g``
+     - the group's write side, falling edge
+     - scan mux at the pin, local tree along the group's pins
+   * - ``scan_clk``
+     - north edge
+     - the five scan muxes
+     - shift only, 200 MHz
+
+The ``fclk`` clocks are asynchronous to ``core_clk`` and mesochronous to each other; no path
+joins two ``fclk`` domains. Crossings are the Gray pointers, the entries that they announce, the
+overflow toggles and the resets, each through a two-flop synchronizer (``ubd_sync``) or the
+pointer protocol.
+
+Resets are synchronous. Each reset input has a synchronizer (``ubd_reset_sync``) in each domain
+that it resets: ``rst_core_n`` in ``core_clk`` and in every ``fclk<g>``, ``rst_lg<g>_n`` in
+``fclk<g>`` and ``core_clk``. ``test_mode`` holds the synchronized resets inactive.
+
+Each lane buffer entry loads through a clock gate (``ubd_clock_gate``, an ``ICGx1`` with its test
+enable on ``scan_en``). In ``shift`` mode ``test_mode`` selects ``scan_clk`` at every clock mux
+and ``scan_en`` opens every clock gate. Flops are swapped for ``SDFHx1`` (``SDFLx1`` on the
+falling edge) after the floorplan and stitched by location into 16 chains after global placement:
+one chain for each ``fclk`` group and twelve on ``core_clk``. No chain ends on a synchronizer's
+first stage. The macros are not in the chains.
+
+Floorplan
+---------
+
+The outline is a rectangle 3:2 tall with the long edges west and east, sized from the first
+synthesis at 54% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+   * - Keep-out for the process and thermal monitor
+     - west edge, centred, 24 um deep by 18 um tall, no cells and no routing on M1 to M4
+   * - Lane groups 0 and 1
+     - west edge above the keep-out, group 0 at the corner
+   * - Lane groups 2 and 3
+     - west edge below the keep-out, group 3 at the corner
+   * - Capture, read sides, delineators
+     - west third, each group's units beside its pins
+   * - Banks
+     - two columns of four just east of the vertical centre line, banks 0 to 3 in the north
+       half and 4 to 7 in the south half, the west column facing west and the east column
+       facing east
+   * - Grant maps and grant engine
+     - north, above the bank columns, beside the register port pins
+   * - Lane buffers, crossbar, output
+     - east third, lane ``m`` beside its ``cl_data`` pins
+   * - Client pins
+     - east edge in lane order, ``cl_tag``, ``cl_valid`` and ``cl_lanes`` at the middle
+   * - Core clock, register port, sync, resets, scan
+     - north edge, ``core_clk`` at the centre
+
+Signals and clocks use M1 to M7. Pins on the west and east edges use M4 and M6, and pins on the
+north edge use M5 and M7. Macro pins get a channel of at least 10 um.
+
+Power
+-----
+
+Cells draw from M1 and M2 rails. Straps on M5 and M6 cross the banks and reach their M4 pins, and
+straps on M7 and M8 carry the supply down from the block pins, which are the M8 straps. The static
+drop is at most 3% on each rail, counting 2.5 mW for each bank and 1.5 mW for each grant map.
+
+Verification
+------------
+
+The reference model (``model/``) computes the client beats of a workload from the lane stream and
+the grant map, following the interface document. The testbench is self-checking and runs under
+Verilator; its runs are listed in ``tb/README.rst``.

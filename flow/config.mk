@@ -1,0 +1,68 @@
+export DESIGN_NAME = ubd
+export DESIGN_NICKNAME = ubd
+export PLATFORM = asap7
+
+# sources
+RTL_DIR ?= rtl
+export VERILOG_FILES = $(filter-out %/ubd_clock_gate.sv,$(sort $(shell find $(RTL_DIR) -name '*.sv' -not -path '*/macro/*'))) \
+                       flow/synth/ubd_clock_gate.v
+export SDC_FILE = constraints/ubd.flow.sdc
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# The platform assigns DONT_USE_CELLS after this file is read, so the list is an override.
+# Flops without a scan twin and the asynchronous ones are barred as well.
+export ASAP7_USE_VT = LVT RVT SLVT
+override DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                           DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQN*_ASAP7* ASYNC_DFF*_ASAP7* \
+                           DHL*_ASAP7* DLL*_ASAP7*
+export DONT_USE_CELLS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = flow/synth/synth.tcl
+export SYNTH_ARGS = -noabc
+export SYNTH_DONT_USE_CELLS = *_ASAP7_75t_SL
+export ADDER_MAP_FILE :=
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export POST_SYNTH_TCL = flow/check_sdc.tcl
+
+# floorplan
+export PRE_FLOORPLAN_TCL = flow/outline.tcl
+export FOOTPRINT_TCL = flow/pins.tcl
+export POST_FLOORPLAN_TCL = flow/floorplan.tcl
+export OUTLINE_UTILIZATION = 54
+export OUTLINE_ASPECT = 1.5
+export KEEPOUT_WIDTH = 24
+export KEEPOUT_HEIGHT = 18
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export POST_MACRO_PLACE_TCL = flow/check_macros.tcl
+export MACRO_CHANNEL = 10
+export MACRO_PIN_CLEARANCE = 3
+export MACRO_NORTH_CHANNEL = 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = flow/tapcell.tcl
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/check_grid.tcl
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
+export SCAN_TAIL_EXCLUDE = sync
+export POST_DETAIL_PLACE_TCL = flow/check_grid.tcl
+export PLACED_UTILIZATION_MAX = 70
+export SKIP_REPORT_METRICS = 1

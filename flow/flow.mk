@@ -1,0 +1,24 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= build/flow
+ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=4
+
+.PHONY: synth floorplan place floorplan-check floorplan-check-test flow-clean
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+floorplan-check: place
+	$(ORFS) RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run
+
+floorplan-check-test: place
+	FLOW_WORK=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) scripts/test_check_floorplan.sh
+
+flow-clean:
+	rm -rf $(FLOW_WORK)

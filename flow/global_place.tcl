@@ -1,0 +1,2 @@
+source flow/scan_stitch.tcl
+source flow/check_constraints.tcl

@@ -1,0 +1,326 @@
+module ubd_output (
+    input  logic         clk,
+    input  logic         reset,
+    input  logic         test_enable,
+    input  logic [15:0]  row_active,
+    input  logic [95:0]  row_gid,
+    input  logic [15:0]  row_leader,
+    input  logic [79:0]  row_leaf,
+    input  logic [175:0] row_length,
+    input  logic [79:0]  row_k,
+    input  logic [127:0] row_next_beat,
+    input  logic [15:0]  row_finished,
+    input  logic [31:0]  lane_write,
+    input  logic [63:0]  lane_index0,
+    input  logic [63:0]  lane_index1,
+    input  logic [63:0]  lane_tag0,
+    input  logic [63:0]  lane_tag1,
+    input  logic [511:0] lane_data0,
+    input  logic [511:0] lane_data1,
+    input  logic [15:0]  row_clear,
+    input  logic [63:0]  eligible_vector,
+    input  logic [5:0]   oldest_gid,
+    input  logic         abort_valid,
+    input  logic [5:0]   abort_gid,
+    input  logic [4:0]   abort_leaf,
+    output logic [255:0] row_loaded,
+    output logic [255:0] row_sending,
+    output logic         retire_valid,
+    output logic [5:0]   retire_gid,
+    output logic         abort_taken,
+    output logic [511:0] cl_data,
+    output logic [5:0]   cl_tag,
+    output logic         cl_valid,
+    output logic [4:0]   cl_lanes
+);
+
+    // rows
+    logic [5:0]  gid [16];
+    logic [4:0]  leaf [16];
+    logic [10:0] length [16];
+    logic [4:0]  k [16];
+    logic [15:0] completes;
+
+    // beat selects are registered once for each lane band so that each band's select fan-out
+    // starts at local registers, and keep stops synthesis from merging the copies
+    (* keep *) logic [15:0][15:0] band_rows;
+    (* keep *) logic [15:0][3:0]  band_tag;
+
+    // lane buffers
+    logic [511:0] masked_word [16];
+
+    for (genvar s = 0; s < 16; s++) begin : g_row
+        logic [1:0]       write;
+        logic [3:0]       index0;
+        logic [3:0]       index1;
+        logic [1:0][31:0] bus_word;
+        logic [1:0][3:0]  bus_tag;
+
+        assign gid[s] = row_gid[6*s +: 6];
+        assign leaf[s] = row_leaf[5*s +: 5];
+        assign length[s] = row_length[11*s +: 11];
+        assign k[s] = row_k[5*s +: 5];
+        assign write = lane_write[2*s +: 2];
+        assign index0 = lane_index0[4*s +: 4];
+        assign index1 = lane_index1[4*s +: 4];
+
+        // a word completes its row's share of a beat when the row's next word falls in a later beat
+        assign completes[s] = (write[0] & (5'(index0) + k[s] >= 5'd16)) | (write[1] & (5'(index1) + k[s] >= 5'd16));
+
+        // two words written in one cycle lie in lanes of opposite parity, so each row needs only
+        // an even and an odd bus
+        assign bus_word[0] = index0[0] ? lane_data1[32*s +: 32] : lane_data0[32*s +: 32];
+        assign bus_word[1] = index0[0] ? lane_data0[32*s +: 32] : lane_data1[32*s +: 32];
+        assign bus_tag[0] = index0[0] ? lane_tag1[4*s +: 4] : lane_tag0[4*s +: 4];
+        assign bus_tag[1] = index0[0] ? lane_tag0[4*s +: 4] : lane_tag1[4*s +: 4];
+
+        for (genvar m = 0; m < 16; m++) begin : g_entry
+            logic        load;
+            logic        sending;
+            logic        gated_clk;
+            logic        present;
+            logic [3:0]  tag;
+            logic [31:0] word;
+
+            assign load = (write[0] & (index0 == 4'(m))) | (write[1] & (index1 == 4'(m)));
+
+            ubd_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (load),
+                .test_enable (test_enable),
+                .gated_clk   (gated_clk)
+            );
+
+            always_ff @(posedge gated_clk) begin
+                word <= bus_word[m % 2];
+            end
+
+            always_ff @(posedge clk) begin
+                if (load) begin
+                    tag <= bus_tag[m % 2];
+                end
+            end
+
+            // an entry that leaves may be written again in the same cycle
+            always_ff @(posedge clk) begin
+                if (reset || row_clear[s]) begin
+                    present <= 1'b0;
+                end else if (load) begin
+                    present <= 1'b1;
+                end else if (sending) begin
+                    present <= 1'b0;
+                end
+            end
+
+            assign sending = band_rows[m][s] & present & (tag == band_tag[m]);
+            assign row_loaded[16*s + m] = present;
+            assign row_sending[16*s + m] = sending;
+            assign masked_word[m][32*s +: 32] = word & {32{sending}};
+        end
+    end
+
+    // crossbar
+    for (genvar m = 0; m < 16; m++) begin : g_lane
+        always_comb begin
+            cl_data[32*m +: 32] = '0;
+            for (int s = 0; s < 16; s++) begin
+                cl_data[32*m +: 32] = cl_data[32*m +: 32] | masked_word[m][32*s +: 32];
+            end
+        end
+    end
+
+    // row state from the previous cycle
+    // a row that changes grant is idle for one cycle in between
+    logic [15:0] active_previous;
+    logic [7:0]  next_beat_previous [16];
+    logic [15:0] finished_previous;
+    logic [7:0]  beat [16];
+    logic [15:0] done;
+    logic [15:0] progressed;
+
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < 16; s++) begin
+            if (reset) begin
+                next_beat_previous[s] <= '0;
+            end else begin
+                next_beat_previous[s] <= row_next_beat[8*s +: 8];
+            end
+        end
+        if (reset) begin
+            active_previous <= '0;
+            finished_previous <= '0;
+        end else begin
+            active_previous <= row_active;
+            finished_previous <= row_finished;
+        end
+    end
+
+    // grant membership, row count and age order, registered a cycle ahead, one bit for each
+    // pair of rows
+    logic [15:0]  same [16];
+    logic [15:0]  grouped [16];
+    logic [15:0]  older [16];
+    logic [119:0] pair_same;
+    logic [119:0] pair_earlier;
+    logic [15:0]  counted;
+    logic [5:0]   age [16];
+
+    always_comb begin
+        for (int a = 0; a < 16; a++) begin
+            age[a] = gid[a] - oldest_gid;
+            for (int b = 0; b < 16; b++) begin
+                same[a][b] = row_active[a] & row_active[b] & (gid[a] == gid[b]);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int a = 0; a < 16; a++) begin
+            logic [4:0] holders;
+            holders = '0;
+            for (int b = 0; b < 16; b++) begin
+                holders = holders + 5'(same[a][b]);
+                if (b < a) begin
+                    pair_same[a * (a - 1) / 2 + b] <= same[a][b];
+                    pair_earlier[a * (a - 1) / 2 + b] <= age[b] < age[a];
+                end
+            end
+            counted[a] <= holders == k[a];
+        end
+    end
+
+    always_comb begin
+        for (int a = 0; a < 16; a++) begin
+            grouped[a][a] = active_previous[a];
+            older[a][a] = 1'b0;
+            for (int b = 0; b < 16; b++) begin
+                if (b < a) begin
+                    grouped[a][b] = pair_same[a * (a - 1) / 2 + b];
+                    grouped[b][a] = pair_same[a * (a - 1) / 2 + b];
+                    older[a][b] = pair_earlier[a * (a - 1) / 2 + b];
+                    older[b][a] = ~pair_earlier[a * (a - 1) / 2 + b] & ~pair_same[a * (a - 1) / 2 + b];
+                end
+            end
+        end
+    end
+
+    // a row that went idle in a lane group reset holds back every beat of its grant
+    logic [15:0] need [16];
+
+    always_comb begin
+        for (int s = 0; s < 16; s++) begin
+            progressed[s] = row_active[s] & (finished_previous[s] | (next_beat_previous[s] > beat[s]));
+        end
+        for (int a = 0; a < 16; a++) begin
+            need[a] = grouped[a] & ~progressed;
+        end
+    end
+
+    // senders seen from each row
+    logic [15:0] eligible;
+    logic [15:0] sender;
+    logic [15:0] sender_row;
+    logic [15:0] ahead [16];
+    logic [5:0]  abort_age;
+    logic [15:0] abort_first;
+    logic        abort_ready;
+
+    assign abort_age = abort_gid - oldest_gid;
+    assign abort_ready = abort_valid & ~abort_taken;
+
+    always_comb begin
+        for (int a = 0; a < 16; a++) begin
+            eligible[a] = eligible_vector[gid[a]];
+            sender[a] = row_leader[a] & row_active[a] & active_previous[a] & ~done[a] & eligible[a] & counted[a];
+            abort_first[a] = abort_age <= age[a];
+        end
+        for (int a = 0; a < 16; a++) begin
+            sender_row[a] = (grouped[a] & sender) != 16'd0;
+            ahead[a] = older[a] & sender;
+        end
+    end
+
+    // arbitration, late only through the completes bits
+    logic [15:0] complete;
+    logic [15:0] hit;
+    logic [15:0] winner;
+    logic        abort_win;
+
+    always_comb begin
+        for (int a = 0; a < 16; a++) begin
+            complete[a] = (need[a] & ~completes) == 16'd0;
+        end
+        for (int a = 0; a < 16; a++) begin
+            hit[a] = sender_row[a] & complete[a] & ((ahead[a] & complete) == 16'd0) & ~(abort_ready & abort_first[a]);
+        end
+        winner = hit & row_leader;
+        abort_win = abort_ready & ((sender & complete & ~abort_first) == 16'd0);
+    end
+
+    // winner's beat
+    logic [15:0] final_beat;
+    logic [4:0]  lanes [16];
+    logic [3:0]  next_tag;
+    logic [5:0]  next_cl_tag;
+    logic [4:0]  next_cl_lanes;
+    logic        next_retire;
+    logic [5:0]  next_retire_gid;
+
+    always_comb begin
+        for (int a = 0; a < 16; a++) begin
+            final_beat[a] = beat[a] == 8'((length[a] - 11'd1) >> 4);
+            lanes[a] = (beat[a] == 8'd0) && (length[a][3:0] != 4'd0) ? {1'b0, length[a][3:0]} : 5'd16;
+        end
+    end
+
+    always_comb begin
+        next_tag = '0;
+        next_cl_tag = abort_win ? {1'b1, abort_leaf} : 6'd0;
+        next_cl_lanes = '0;
+        next_retire = abort_win;
+        next_retire_gid = abort_win ? abort_gid : 6'd0;
+        for (int a = 0; a < 16; a++) begin
+            next_tag = next_tag | (beat[a][3:0] & {4{winner[a]}});
+            next_cl_tag = next_cl_tag | ({final_beat[a], leaf[a]} & {6{winner[a]}});
+            next_cl_lanes = next_cl_lanes | (lanes[a] & {5{winner[a]}});
+            next_retire = next_retire | (final_beat[a] & winner[a]);
+            next_retire_gid = next_retire_gid | (gid[a] & {6{winner[a]}});
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            cl_valid <= 1'b0;
+            cl_tag <= '0;
+            cl_lanes <= '0;
+            retire_valid <= 1'b0;
+            retire_gid <= '0;
+            abort_taken <= 1'b0;
+            band_rows <= '0;
+            band_tag <= '0;
+        end else begin
+            cl_valid <= (winner != 16'd0) | abort_win;
+            cl_tag <= next_cl_tag;
+            cl_lanes <= next_cl_lanes;
+            retire_valid <= next_retire;
+            retire_gid <= next_retire_gid;
+            abort_taken <= abort_win;
+            band_rows <= {16{hit}};
+            band_tag <= {16{next_tag}};
+        end
+    end
+
+    // beat count of each row's grant, reset while the row has no grant
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < 16; s++) begin
+            if (reset || !row_active[s]) begin
+                beat[s] <= '0;
+                done[s] <= 1'b0;
+            end else begin
+                beat[s] <= beat[s] + 8'(hit[s]);
+                done[s] <= done[s] | (winner[s] & final_beat[s]);
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,445 @@
+module ubd_queue (
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        descriptor_push,
+    input  logic [5:0]  descriptor_gid,
+    input  logic [10:0] descriptor_length,
+    input  logic [4:0]  descriptor_k,
+    input  logic [3:0]  descriptor_index,
+    input  logic [4:0]  descriptor_leaf,
+    input  logic        word_push,
+    input  logic [31:0] word_in,
+    input  logic        bound_write,
+    input  logic [10:0] bound_value,
+    input  logic        write_turn,
+    input  logic        read_grant,
+    input  logic [63:0] read_data,
+    input  logic [15:0] row_loaded,
+    input  logic [15:0] row_sending,
+    input  logic [63:0] drop_vector,
+    input  logic        retire_valid,
+    input  logic [5:0]  retire_gid,
+    input  logic        finish_ack,
+    output logic        queue_full,
+    output logic        descriptor_full,
+    output logic        write_request,
+    output logic [5:0]  write_address,
+    output logic [63:0] write_data,
+    output logic        read_request,
+    output logic [5:0]  read_address,
+    output logic [1:0]  lane_write,
+    output logic [3:0]  lane_index0,
+    output logic [3:0]  lane_index1,
+    output logic [3:0]  lane_tag0,
+    output logic [3:0]  lane_tag1,
+    output logic [31:0] lane_data0,
+    output logic [31:0] lane_data1,
+    output logic        row_clear,
+    output logic        row_active,
+    output logic [5:0]  row_gid,
+    output logic        row_leader,
+    output logic [4:0]  row_leaf,
+    output logic [10:0] row_length,
+    output logic [4:0]  row_k,
+    output logic [7:0]  row_next_beat,
+    output logic        row_finished,
+    output logic        finish_valid,
+    output logic [5:0]  finish_gid
+);
+
+    // descriptor fifo, head in entry 0
+    logic [2:0]       descriptor_count;
+    logic [3:0][5:0]  entry_gid;
+    logic [3:0][10:0] entry_length;
+    logic [3:0][4:0]  entry_k;
+    logic [3:0][3:0]  entry_index;
+    logic [3:0][4:0]  entry_leaf;
+    logic [3:0][10:0] entry_bound;
+
+    // word store
+    logic [1:0]       prefetch_count;
+    logic [1:0][31:0] prefetch;
+    logic             prefetch_head;
+    logic             read_pending;
+    logic [5:0]       bank_head;
+    logic [5:0]       bank_tail;
+    logic [6:0]       bank_count;
+    logic [1:0]       staging_count;
+    logic [1:0]       staging_head;
+    logic [2:0][31:0] staging;
+
+    // lane writer
+    logic [11:0]        position;
+    logic signed [12:0] gap;
+    logic               finish_sent;
+
+    logic        live;
+    logic        head_valid;
+    logic [5:0]  head_gid;
+    logic [10:0] head_length;
+    logic [4:0]  head_k;
+    logic        pop;
+    logic        dropped;
+
+    logic [11:0] position1;
+    logic [11:0] position2;
+    logic [5:0]  double_k;
+    logic        exists0;
+    logic        exists1;
+    logic        exists2;
+    logic [3:0]  lane0;
+    logic [3:0]  lane1;
+    logic        free0;
+    logic        free1;
+    logic        go0;
+    logic        go1;
+
+    logic        open;
+    logic        staging_ready;
+    logic        through;
+    logic [1:0]  stored;
+    logic        take0_stored;
+    logic        take1_stored;
+    logic        take0_arriving;
+    logic        take1_arriving;
+    logic        take0;
+    logic        take1;
+    logic [1:0]  consumed;
+
+    logic [2:0]       option_accept;
+    logic [2:0][1:0]  option_prefetch;
+    logic [2:0][1:0]  option_staging_used;
+    logic [2:0][1:0]  option_refilled;
+    logic [2:0]       option_write;
+    logic             accept;
+    logic             read_next;
+    logic [1:0]       prefetch_after;
+    logic [1:0]       staging_used;
+    logic [1:0]       refilled;
+    logic             pair_written;
+    logic             word_kept;
+    logic [1:0]       staging_shift;
+    logic [1:0]       staging_tail;
+    logic [1:0]       staging_second;
+    logic [31:0]      staging_first_word;
+    logic [31:0]      staging_second_word;
+    logic [31:0]      prefetch_first_word;
+
+    logic        push;
+    logic [2:0]  push_slot;
+    logic [2:0]  newest;
+    logic        bound_head;
+    logic [10:0] next_bound;
+    logic [3:0]  next_index;
+    logic [3:0]  next_pad;
+    logic [12:0] gap_bounded;
+
+    assign live = ~reset;
+
+    // head descriptor
+    assign head_valid = live & (descriptor_count != 3'd0);
+    assign head_gid = entry_gid[0];
+    assign head_length = entry_length[0];
+    assign head_k = entry_k[0];
+    assign pop = head_valid & retire_valid & (retire_gid == head_gid);
+    assign dropped = head_valid & drop_vector[head_gid];
+
+    // next two words of the head
+    assign position1 = position + 12'(head_k);
+    assign position2 = position1 + 12'(head_k);
+    assign double_k = {head_k, 1'b0};
+    assign exists0 = gap > 13'sd0;
+    assign exists1 = gap > $signed(13'(head_k));
+    assign exists2 = gap > $signed(13'(double_k));
+    assign lane0 = position[3:0];
+    assign lane1 = position[3:0] + head_k[3:0];
+    assign free0 = ~row_loaded[lane0] | row_sending[lane0];
+    assign free1 = ~row_loaded[lane1] | row_sending[lane1];
+
+    // two words written in one cycle must lie in lanes of opposite parity, because the lane
+    // buffers take them from an even and an odd bus
+    assign go0 = head_valid & exists0 & (dropped | free0);
+    assign go1 = exists1 & (dropped | (free1 & head_k[0]));
+
+    // staging and arriving words are candidates only behind an empty bank half, and a full
+    // staging register waits for its bank turn instead so that the arriving word finds room
+    assign open = bank_count == 7'(read_pending);
+    assign staging_ready = open & ~((staging_count == 2'd3) & write_turn);
+    assign through = (prefetch_count == 2'd0) & ~read_pending & (staging_count == 2'd0);
+
+    always_comb begin
+        if (prefetch_count != 2'd0) begin
+            stored = prefetch_count;
+        end else if (read_pending) begin
+            stored = 2'd2;
+        end else if (staging_ready) begin
+            stored = staging_count[1] ? 2'd2 : staging_count;
+        end else begin
+            stored = 2'd0;
+        end
+    end
+
+    assign take0_stored = go0 & (stored != 2'd0);
+    assign take1_stored = take0_stored & go1 & stored[1];
+    assign take0_arriving = go0 & open & through & word_push;
+    assign take1_arriving = go0 & go1 & open & (prefetch_count == 2'd0) & ~read_pending & (staging_count == 2'd1)
+                          & word_push;
+    assign take0 = take0_stored | take0_arriving;
+    assign take1 = take1_stored | take1_arriving;
+    assign consumed = take1_stored ? 2'd2 : 2'(take0_stored);
+
+    // lane writes
+    assign lane_write = {take1, take0} & {2{~dropped}};
+    assign lane_index0 = lane0;
+    assign lane_index1 = lane1;
+    assign lane_tag0 = position[7:4];
+    assign lane_tag1 = position1[7:4];
+
+    // oldest staging and prefetch words
+    assign staging_second = staging_head == 2'd2 ? 2'd0 : staging_head + 2'd1;
+    assign staging_first_word = staging[staging_head];
+    assign staging_second_word = staging[staging_second];
+    assign prefetch_first_word = prefetch[prefetch_head];
+
+    always_comb begin
+        if (through) begin
+            lane_data0 = word_in;
+        end else if (prefetch_count != 2'd0) begin
+            lane_data0 = prefetch_first_word;
+        end else if (read_pending) begin
+            lane_data0 = read_data[31:0];
+        end else begin
+            lane_data0 = staging_first_word;
+        end
+    end
+
+    always_comb begin
+        if (prefetch_count != 2'd0) begin
+            lane_data1 = prefetch[1];
+        end else if (read_pending) begin
+            lane_data1 = read_data[63:32];
+        end else if (staging_count[1]) begin
+            lane_data1 = staging_second_word;
+        end else begin
+            lane_data1 = word_in;
+        end
+    end
+
+    // row state
+    assign row_active = head_valid & ~pop;
+    assign row_gid = head_gid;
+    assign row_leader = entry_index[0] == 4'd0;
+    assign row_leaf = entry_leaf[0];
+    assign row_length = head_length;
+    assign row_k = head_k;
+    assign row_clear = reset | dropped;
+
+    // a grant cut short by a loss never reports its row finished
+    always_comb begin
+        row_next_beat = 8'd0;
+        row_finished = 1'b0;
+        if (row_active) begin
+            if (take1) begin
+                row_next_beat = position2[11:4];
+                row_finished = ~exists2;
+            end else if (take0) begin
+                row_next_beat = position1[11:4];
+                row_finished = ~exists1;
+            end else begin
+                row_next_beat = position[11:4];
+                row_finished = ~exists0;
+            end
+            if (entry_bound[0] != head_length) begin
+                row_finished = 1'b0;
+            end
+        end
+    end
+
+    assign finish_valid = head_valid & ~exists0 & ~finish_sent;
+    assign finish_gid = head_gid;
+
+    always_ff @(posedge clk) begin
+        if (reset || pop) begin
+            finish_sent <= 1'b0;
+        end else if (finish_valid && finish_ack) begin
+            finish_sent <= 1'b1;
+        end
+    end
+
+    // outcome of taking 0, 1 or 2 stored words
+    // read data that meets a stalled row with a prefetch word left is dropped and read again
+    always_comb begin
+        for (int taken = 0; taken < 3; taken++) begin
+            option_accept[taken] = read_pending & (2'(taken) >= prefetch_count);
+            if (prefetch_count != 2'd0) begin
+                option_prefetch[taken] = prefetch_count - 2'(taken) + (option_accept[taken] ? 2'd2 : 2'd0);
+            end else if (read_pending) begin
+                option_prefetch[taken] = 2'd2 - 2'(taken);
+            end else begin
+                option_prefetch[taken] = 2'd0;
+            end
+            option_staging_used[taken] = (prefetch_count == 2'd0 && !read_pending && staging_ready) ? 2'(taken) : 2'd0;
+
+            // staging words move up into an emptied prefetch register once the bank half is
+            // empty, so that they skip the round trip through the bank
+            option_refilled[taken] = 2'd0;
+            if (open && !read_pending && option_prefetch[taken] == 2'd0 && option_staging_used[taken] == 2'd0) begin
+                option_refilled[taken] = staging_count[1] ? 2'd2 : staging_count;
+            end
+            option_write[taken] = staging_count[1] & (option_staging_used[taken] == 2'd0)
+                                & (option_refilled[taken] == 2'd0) & ~bank_count[6];
+        end
+    end
+
+    assign accept = option_accept[consumed];
+    assign prefetch_after = option_prefetch[consumed];
+    assign staging_used = option_staging_used[consumed];
+    assign refilled = option_refilled[consumed];
+
+    // bank reads
+    // a second read may follow at once when the data in flight lands in an empty prefetch register
+    assign read_next = read_pending & (prefetch_count == 2'd0);
+    assign read_request = live & ~prefetch_count[1] & (~read_pending | read_next) & (bank_count > 7'(read_next));
+    assign read_address = bank_head + 6'(read_next);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            prefetch_count <= 2'd0;
+        end else begin
+            prefetch_count <= prefetch_after | refilled;
+        end
+    end
+
+    // prefetch slots
+    always_ff @(posedge clk) begin
+        if (accept || refilled != 2'd0) begin
+            prefetch[0] <= read_pending ? read_data[31:0] : staging_first_word;
+            prefetch[1] <= read_pending ? read_data[63:32] : staging_second_word;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (accept) begin
+            prefetch_head <= consumed > prefetch_count;
+        end else if (refilled != 2'd0) begin
+            prefetch_head <= 1'b0;
+        end else if (take0_stored) begin
+            prefetch_head <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            read_pending <= 1'b0;
+        end else begin
+            read_pending <= read_grant;
+        end
+    end
+
+    // staging slots and bank writes
+    // the full flag depends on registers only, because it returns to the delineator in the
+    // cut-through cycle
+    assign write_request = option_write[consumed];
+    assign write_address = bank_tail;
+    assign write_data = {staging_second_word, staging_first_word};
+    assign pair_written = write_turn & write_request;
+    assign word_kept = word_push & ~take0_arriving & ~take1_arriving;
+    assign staging_shift = pair_written ? 2'd2 : (staging_used | refilled);
+    assign staging_tail = 2'((3'(staging_head) + 3'(staging_count)) % 3'd3);
+    assign queue_full = (staging_count == 2'd3) & ~(write_turn & ~bank_count[6]);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            staging_count <= 2'd0;
+            staging_head <= 2'd0;
+        end else begin
+            staging_count <= staging_count - staging_shift + 2'(word_kept);
+            staging_head <= 2'((3'(staging_head) + 3'(staging_shift)) % 3'd3);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 3; i++) begin
+            if (word_kept && staging_tail == 2'(i)) begin
+                staging[i] <= word_in;
+            end
+        end
+    end
+
+    // bank half pointers
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            bank_head <= 6'd0;
+            bank_tail <= 6'd0;
+            bank_count <= 7'd0;
+        end else begin
+            bank_head <= bank_head + 6'(accept);
+            bank_tail <= bank_tail + 6'(pair_written);
+            bank_count <= bank_count + 7'(pair_written) - 7'(accept);
+        end
+    end
+
+    // descriptor fifo and loss bound
+    assign descriptor_full = descriptor_count[2];
+    assign push = live & descriptor_push & (~descriptor_count[2] | pop);
+    assign push_slot = descriptor_count - 3'(pop);
+    assign newest = descriptor_count - 3'd1 - 3'(pop);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            descriptor_count <= 3'd0;
+        end else begin
+            descriptor_count <= descriptor_count - 3'(pop) + 3'(push);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 4; i++) begin
+            if (push && push_slot == 3'(i)) begin
+                entry_gid[i] <= descriptor_gid;
+                entry_length[i] <= descriptor_length;
+                entry_k[i] <= descriptor_k;
+                entry_index[i] <= descriptor_index;
+                entry_leaf[i] <= descriptor_leaf;
+                entry_bound[i] <= descriptor_length;
+            end else if (pop && i < 3) begin
+                entry_gid[i] <= entry_gid[i + 1];
+                entry_length[i] <= entry_length[i + 1];
+                entry_k[i] <= entry_k[i + 1];
+                entry_index[i] <= entry_index[i + 1];
+                entry_leaf[i] <= entry_leaf[i + 1];
+                entry_bound[i] <= entry_bound[i + 1];
+            end
+            if (bound_write && descriptor_count != 3'd0 && newest == 3'(i)) begin
+                entry_bound[i] <= bound_value;
+            end
+        end
+    end
+
+    // writer position and gap to the bound
+    assign bound_head = bound_write & (descriptor_count == 3'd1);
+    assign next_index = descriptor_count[2:1] != 2'd0 ? entry_index[1] : descriptor_index;
+    assign next_pad = 4'd0 - (descriptor_count[2:1] != 2'd0 ? entry_length[1][3:0] : descriptor_length[3:0]);
+    assign gap_bounded = bound_head ? gap + 13'(bound_value) - 13'(entry_bound[0]) : gap;
+
+    always_comb begin
+        if (bound_write && newest == 3'd0 && descriptor_count == 3'd2) begin
+            next_bound = bound_value;
+        end else if (descriptor_count[2:1] != 2'd0) begin
+            next_bound = entry_bound[1];
+        end else begin
+            next_bound = descriptor_length;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pop || descriptor_count == 3'd0) begin
+            position <= 12'(5'(next_index) + 5'(next_pad));
+            gap <= $signed(13'(next_bound) - 13'(next_index));
+        end else begin
+            position <= take1 ? position2 : take0 ? position1 : position;
+            gap <= $signed(take1 ? gap_bounded - 13'(double_k) : take0 ? gap_bounded - 13'(head_k) : gap_bounded);
+        end
+    end
+
+endmodule

@@ -1,0 +1,51 @@
+#!/bin/sh
+# A copy of the placed database with a bank turned to face the wrong way and a cell moved into
+# the keep-out must fail the floorplan check.
+set -u
+work=${FLOW_WORK:-build/flow}
+results=$work/results/asap7/ubd/base
+broken=$work/broken_floorplan
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+rm -rf "$broken"
+mkdir -p "$broken"
+cp "$results/3_place.sdc" "$broken/"
+
+cat > "$broken/break.tcl" <<TCL
+read_db $results/3_place.odb
+set block [ord::get_db_block]
+foreach inst [\$block getInsts] {
+  if {[string match *u_bank_b2* [\$inst getName]] && [[\$inst getMaster] isBlock]} {
+    \$inst setPlacementStatus PLACED
+    \$inst setOrient MY
+    \$inst setPlacementStatus FIRM
+  }
+}
+foreach inst [\$block getInsts] {
+  if {[string match SDF* [[\$inst getMaster] getName]]} {
+    set die [\$block getDieArea]
+    \$inst setLocation 2000 [expr {([\$die yMin] + [\$die yMax]) / 2}]
+    break
+  }
+}
+write_db $broken/3_place.odb
+TCL
+openroad -no_init -exit "$broken/break.tcl" > "$broken/break.log" 2>&1 || {
+  echo "test_check_floorplan: could not make the broken copy"
+  exit 1
+}
+
+CHECK_ODB=$broken/3_place.odb make --no-print-directory -f "$flow_home/Makefile" DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME="$work" RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_broken run \
+  > "$broken/check.log" 2>&1
+status=$?
+if [ $status -eq 0 ]; then
+  echo "test_check_floorplan: the check passed a broken floorplan"
+  exit 1
+fi
+for fault in "u_bank_b2.* is MY, not R0" "lies in the keep-out"; do
+  if ! grep -q "FAIL .*$fault" "$broken/check.log"; then
+    echo "test_check_floorplan: the check missed: $fault"
+    exit 1
+  fi
+done
+echo "test_check_floorplan: the broken floorplan failed as expected"

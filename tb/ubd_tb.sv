@@ -1,0 +1,2359 @@
+module ubd_tb;
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  // bench timing
+  localparam longint FCLK_PS = 1280;
+  localparam longint LANE_LAUNCH_PS = 300;
+  localparam longint CORE_LAUNCH_PS = 300;
+  localparam int GC_LEAD_CYCLES = 64;
+  localparam int GC_AFTER_STROBE_CYCLES = 10;
+  localparam int REG_WAIT_LIMIT = 9;
+  localparam int RESET_SETTLE_CYCLES = 4;
+  localparam int QUIET_TAIL = 400;
+  localparam int DRAIN_LIMIT_CYCLES = 3000;
+  localparam int PRINT_LIMIT = 30;
+  localparam real LATENCY_LIMIT = 20.0;
+
+  // register map
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_SWAP = 12'h001;
+  localparam bit [11:0] REG_STATUS = 12'h002;
+  localparam bit [11:0] REG_SYNC_WORD = 12'h003;
+  localparam bit [11:0] REG_SYNC_LIMIT = 12'h004;
+  localparam bit [11:0] REG_COUNTER = 12'h010;
+  localparam bit [11:0] REG_MAP = 12'h100;
+  localparam bit [31:0] BLOCK_ID = 32'h5542_4401;
+  localparam bit [31:0] SYNC_RESET = 32'h1ACF_FC1D;
+  localparam bit [31:0] SYNC_OTHER = 32'h5A3C_E297;
+  localparam bit [31:0] CASE_MAGIC = 32'h5542_4443;
+  localparam int CASE_WORDS = 1 << 20;
+
+  // counters in address order
+  localparam int C_SYNC = 0;
+  localparam int C_CRC = 1;
+  localparam int C_LEAF = 2;
+  localparam int C_LENGTH = 3;
+  localparam int C_LOSS = 4;
+  localparam int C_MAP = 5;
+  localparam int C_OVERFLOW = 6;
+  localparam int C_GRANTS = 7;
+
+  // outcomes allowed for a grant
+  localparam int F_PASS = 1;
+  localparam int F_LOSE = 2;
+  localparam int F_DISCARD = 4;
+  localparam int F_CUT = 8;
+
+  // burst faults
+  localparam int M_NONE = 0;
+  localparam int M_NO_SYNC = 1;
+  localparam int M_BAD_CRC = 2;
+  localparam int M_WRONG_LEAF = 3;
+  localparam int M_LENGTH = 4;
+  localparam int M_BAD_CRC_LEAF = 5;
+  localparam int M_LATE = 6;
+
+  logic core_clk = 1'b0;
+  logic fclk [4];
+  logic [127:0] lane_data [4];
+  logic [3:0] lane_valid_pins [4];
+  logic lane_slot [4];
+  logic rst_core_n = 1'b0;
+  logic rst_lane_n [4] = '{default: 1'b0};
+  logic gc_sync = 1'b0;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic scan_clk = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  wire [511:0] cl_data;
+  wire [5:0] cl_tag;
+  wire cl_valid;
+  wire [4:0] cl_lanes;
+  wire [15:0] scan_out;
+
+  ubd dut (
+           .core_clk(core_clk),
+           .fclk0(fclk[0]),
+           .fclk1(fclk[1]),
+           .fclk2(fclk[2]),
+           .fclk3(fclk[3]),
+           .lg0_data(lane_data[0]),
+           .lg1_data(lane_data[1]),
+           .lg2_data(lane_data[2]),
+           .lg3_data(lane_data[3]),
+           .lg0_valid(lane_valid_pins[0]),
+           .lg1_valid(lane_valid_pins[1]),
+           .lg2_valid(lane_valid_pins[2]),
+           .lg3_valid(lane_valid_pins[3]),
+           .lg0_slot(lane_slot[0]),
+           .lg1_slot(lane_slot[1]),
+           .lg2_slot(lane_slot[2]),
+           .lg3_slot(lane_slot[3]),
+           .rst_core_n(rst_core_n),
+           .rst_lg0_n(rst_lane_n[0]),
+           .rst_lg1_n(rst_lane_n[1]),
+           .rst_lg2_n(rst_lane_n[2]),
+           .rst_lg3_n(rst_lane_n[3]),
+           .gc_sync(gc_sync),
+           .reg_req(reg_req),
+           .reg_we(reg_we),
+           .reg_addr(reg_addr),
+           .reg_wdata(reg_wdata),
+           .reg_ack(reg_ack),
+           .reg_rdata(reg_rdata),
+           .cl_data(cl_data),
+           .cl_tag(cl_tag),
+           .cl_valid(cl_valid),
+           .cl_lanes(cl_lanes),
+           .scan_clk(scan_clk),
+           .scan_en(scan_en),
+           .test_mode(test_mode),
+           .scan_in(scan_in),
+           .scan_out(scan_out)
+           );
+
+  typedef struct {
+    int start;
+    int length;
+    int map;
+    int map_slot;
+    bit process;
+    bit cycle_start;
+    int gap;
+    bit [3:0][31:0] last_index;
+    bit impure;
+    int expect_done;
+    int done;
+    longint last_beat_ps;
+  } slot_t;
+
+  typedef struct {
+    int slot;
+    int leaf;
+    int mask;
+    int k;
+    int W;
+    int fates;
+    int file_base;
+    int beats;
+    int outcome;
+    bit [15:0][19:0] previous;
+    bit [3:0][31:0] header_index;
+  } grant_t;
+
+  typedef struct {
+    int slot;
+    int sub;
+    int offset;
+    bit [31:0] sync_word;
+    bit [31:0] header;
+    int uid;
+    int file_base;
+    int first;
+    int step;
+    int length;
+    int grant;
+  } burst_t;
+
+  string test_name = "";
+  real period_ns = 0.941;
+  longint core_period_ps = 941;
+  longint last_posedge_ps = 0;
+  longint core_cycle = 0;
+  longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
+
+  int errors = 0;
+  int scenario_errors = 0;
+  bit finished = 1'b0;
+
+  // scenario
+  slot_t slots [$];
+  grant_t grants [$];
+  burst_t bursts [$];
+  int leaf_queue [32][$];
+  int last_on_sub [16];
+  int slot_grants [$];
+  int burst_offset [16];
+  int fault [16];
+  int fault_value [16];
+  int decoys = 0;
+  bit [31:0] sync_now = SYNC_RESET;
+  int sync_limit_now = 8;
+  int group_delay [4] = '{default: 0};
+  bit [31:0] file_words [$];
+
+  // grant maps written by the bench
+  bit [31:0] map_entry [4][256];
+  int map_size [4];
+  int map_slots [4];
+  int map_first [4][257];
+  int first_map = 0;
+
+  // rendered lane streams
+  bit [31:0] lane_word [];
+  bit lane_valid [];
+  bit lane_strobe [];
+  int content_length = 0;
+  longint group_phase_ps [4] = '{130, 447, 785, 1143};
+  longint first_cycle [4] = '{default: 0};
+  bit lanes_running = 1'b0;
+  int measure_from = -1;
+  int measure_to = -1;
+  longint measured_bits = 0;
+
+  // run state
+  bit watch_outputs = 1'b0;
+  bit reg_busy = 1'b0;
+  int reg_last_wait = 0;
+  longint reg_ack_ps = 0;
+  int core_reset_cycles = 0;
+  int final_beats = 0;
+  int final_beats_counted = 0;
+  int data_beats = 0;
+  int abort_beats = 0;
+  bit measure_latency = 1'b0;
+  real worst_latency = 0.0;
+  int worst_slot = -1;
+  int latency_slots = 0;
+  int expect_counter [8];
+  int expect_counter_high [8];
+  bit control_done = 1'b0;
+  bit [31:0] case_memory [CASE_WORDS];
+  bit [31:0] expected_memory [CASE_WORDS];
+
+  int part_sizes [$];
+
+  // first slot of each cycle, in cycle order
+  int cycle_slot [$];
+  int lane_reset_slot [4];
+  bit [31:0] pattern [256];
+  bit held_write_done = 1'b0;
+  longint watchdog_ps = 400_000_000;
+
+  class bench_logic;
+
+    function void fail(string message);
+      errors++;
+      if (errors <= PRINT_LIMIT)
+        $display("ERROR %0t ps: %s", $time, message);
+    endfunction
+
+    function void scenario_error(string message);
+      scenario_errors++;
+      fail({"scenario: ", message});
+    endfunction
+
+    // random numbers independent of the simulator seed
+    function bit [31:0] random32();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 7;
+      random_state ^= random_state << 17;
+      return random_state[63:32];
+    endfunction
+
+    function int pick(int low, int high);
+      bit [31:0] span;
+      if (high <= low)
+        return low;
+      span = 32'(high - low + 1);
+      return low + int'(random32() % span);
+    endfunction
+
+    function bit [31:0] mix32(bit [31:0] value);
+      value ^= value >> 16;
+      value *= 32'h7FEB_352D;
+      value ^= value >> 15;
+      value *= 32'h846C_A68B;
+      value ^= value >> 16;
+      return value;
+    endfunction
+
+    function bit [31:0] payload_word(int uid, int file_base, int w);
+      if (file_base >= 0)
+        return file_words[file_base + w];
+      return mix32(32'(uid) * 32'h9E37_79B1 ^ mix32(32'(w) + 32'h6A09_E667));
+    endfunction
+
+    function bit [7:0] crc8(bit [23:0] data);
+      bit [7:0] crc;
+      bit feedback;
+      crc = 8'h00;
+      for (int i = 23; i >= 0; i--) begin
+        feedback = crc[7] ^ data[i];
+        crc = {crc[6:0], 1'b0};
+        if (feedback)
+          crc ^= 8'h07;
+      end
+      return crc;
+    endfunction
+
+    function bit [31:0] make_header(int leaf, int length);
+      bit [23:0] upper;
+      upper = {5'(leaf), 11'(length), 8'h00};
+      return {upper, crc8(upper)};
+    endfunction
+
+    function int popcount16(int mask);
+      int count;
+      count = 0;
+      for (int s = 0; s < 16; s++)
+        count += (mask >> s) & 1;
+      return count;
+    endfunction
+
+    function int first_lanes(int W);
+      int spare;
+      spare = (16 - W % 16) % 16;
+      return 16 - spare;
+    endfunction
+
+    function int beat_count(int W);
+      int spare;
+      spare = (16 - W % 16) % 16;
+      return (W + spare) / 16;
+    endfunction
+
+    // grant maps
+    function void map_clear(int m);
+      map_size[m] = 0;
+      map_slots[m] = 0;
+      map_first[m][0] = 0;
+    endfunction
+
+    function void map_add(int m, int leaf, int mask);
+      map_entry[m][map_size[m]] = 32'(leaf & 31) | (32'(mask & 16'hFFFF) << 5);
+      map_size[m]++;
+    endfunction
+
+    function void map_close_slot(int m);
+      map_entry[m][map_size[m] - 1][21] = 1'b1;
+      map_slots[m]++;
+      map_first[m][map_slots[m]] = map_size[m];
+    endfunction
+
+    function void map_close(int m);
+      map_entry[m][map_size[m] - 1][22] = 1'b1;
+    endfunction
+
+    // one slot of single-subcarrier grants, leaf of subcarrier s from leaf_base + s
+    function void map_singles(int m, int leaf_base);
+      for (int s = 0; s < 16; s++)
+        map_add(m, (leaf_base + s) % 32, 1 << s);
+      map_close_slot(m);
+    endfunction
+
+    // one slot of grants over a random permutation of the subcarriers, with distinct leaves
+    function void map_partition(int m, bit random_leaves, int leaf_base);
+      int order [32];
+      int leaves [32];
+      int position;
+      int mask;
+      shuffle(order, 16);
+      shuffle(leaves, 32);
+      position = 0;
+      foreach (part_sizes[i]) begin
+        mask = 0;
+        for (int c = 0; c < part_sizes[i]; c++) begin
+          mask |= 1 << order[position];
+          position++;
+        end
+        map_add(m, random_leaves ? leaves[i] : (leaf_base + i) % 32, mask);
+      end
+      map_close_slot(m);
+    endfunction
+
+    function void shuffle(ref int values [32], input int count);
+      int swap_with;
+      int held;
+      for (int i = 0; i < count; i++)
+        values[i] = i;
+      for (int i = count - 1; i > 0; i--) begin
+        swap_with = pick(0, i);
+        held = values[i];
+        values[i] = values[swap_with];
+        values[swap_with] = held;
+      end
+    endfunction
+
+    // scenario building
+    function int add_slot(int length, int map, int map_slot, bit process);
+      slot_t slot;
+      int n;
+      slot = '{default: 0};
+      n = slots.size();
+      slot.start = (n == 0) ? 0 : slots[n - 1].start + slots[n - 1].length;
+      slot.length = length;
+      slot.map = map;
+      slot.map_slot = map_slot;
+      slot.process = process && map >= 0;
+      slot.cycle_start = slot.process && map_slot == 0;
+      slot.last_beat_ps = 0;
+      slots.push_back(slot);
+      return n;
+    endfunction
+
+    function bit slot_valid(int n, int s, int rel);
+      int gap;
+      gap = slots[n].gap;
+      if (gap == 0 || rel == 0)
+        return 1'b1;
+      return ((rel + s) % gap) != 0;
+    endfunction
+
+    function int valid_words(int n, int s);
+      int count;
+      count = 0;
+      for (int rel = 0; rel < slots[n].length; rel++)
+        count += slot_valid(n, s, rel);
+      return count;
+    endfunction
+
+    function int new_grant(int n, int leaf, int mask);
+      grant_t grant;
+      int gi;
+      grant = '{default: 0};
+      gi = grants.size();
+      grant.slot = n;
+      grant.leaf = leaf;
+      grant.mask = mask;
+      grant.k = popcount16(mask);
+      grant.W = 1;
+      grant.fates = slots[n].process ? F_PASS : 0;
+      grant.file_base = -1;
+      if (slots[n].process) begin
+        for (int s = 0; s < 16; s++)
+          if (mask[s]) begin
+            grant.previous[s] = 20'(last_on_sub[s]);
+            last_on_sub[s] = gi + 1;
+          end
+        leaf_queue[leaf].push_back(gi);
+      end
+      grants.push_back(grant);
+      return gi;
+    endfunction
+
+    // grants of slot n in map order, overlapping ones dropped as the walk drops them
+    function void make_grants(int n);
+      int m;
+      int used;
+      bit [31:0] entry;
+      int mask;
+      slot_grants.delete();
+      m = slots[n].map;
+      if (m < 0)
+        return;
+      used = 0;
+      for (int e = map_first[m][slots[n].map_slot]; e < map_first[m][slots[n].map_slot + 1]; e++) begin
+        entry = map_entry[m][e];
+        mask = int'(entry[20:5]);
+        if (mask == 0)
+          continue;
+        if ((mask & used) != 0) begin
+          if (slots[n].process)
+            expect_counter[C_MAP]++;
+          continue;
+        end
+        used |= mask;
+        slot_grants.push_back(new_grant(n, int'(entry[4:0]), mask));
+      end
+    endfunction
+
+    function int share_of(int first, int step, int length);
+      if (length <= first)
+        return 0;
+      return (length - first + step - 1) / step;
+    endfunction
+
+    function void add_burst(int n, int s, int offset, int gi, int first, int step, int leaf_field,
+                            int length_field, bit [7:0] crc_flip, bit overrun);
+      burst_t burst;
+      int fields;
+      burst = '{default: 0};
+      burst.slot = n;
+      burst.sub = s;
+      burst.offset = offset;
+      burst.sync_word = sync_now;
+      burst.header = make_header(leaf_field, length_field) ^ {24'h0, crc_flip};
+      burst.grant = gi;
+      burst.uid = (gi >= 0) ? gi : 1000000 + decoys;
+      burst.file_base = (gi >= 0) ? grants[gi].file_base : -1;
+      burst.first = first;
+      burst.step = step;
+      burst.length = length_field;
+      fields = 3 + share_of(first, step, length_field);
+      if (!overrun && offset + 32 * fields > 32 * valid_words(n, s))
+        scenario_error($sformatf("burst on subcarrier %0d does not fit slot %0d", s, n));
+      bursts.push_back(burst);
+    endfunction
+
+    function void add_decoy(int n, int s, int offset);
+      int length;
+      length = pick(1, 12);
+      if (offset + 32 * (3 + length) > 32 * valid_words(n, s))
+        length = 1;
+      add_burst(n, s, offset, -1, 0, 1, pick(0, 31), length, 8'h00, 1'b0);
+      decoys++;
+    endfunction
+
+    // bursts of grant gi at burst_offset, with the faults set for its subcarriers
+    function void emit_grant(int gi);
+      int n;
+      int j;
+      int k;
+      int leaf;
+      int W;
+      n = grants[gi].slot;
+      k = grants[gi].k;
+      leaf = grants[gi].leaf;
+      W = grants[gi].W;
+      j = 0;
+      for (int s = 0; s < 16; s++) begin
+        if (!grants[gi].mask[s])
+          continue;
+        case (fault[s])
+          M_NO_SYNC: ;
+          M_BAD_CRC: add_burst(n, s, burst_offset[s], gi, j, k, leaf, W, 8'h01, 1'b0);
+          M_WRONG_LEAF: add_burst(n, s, burst_offset[s], gi, j, k, leaf ^ fault_value[s], W, 8'h00, 1'b0);
+          M_LENGTH: add_burst(n, s, burst_offset[s], gi, j, k, leaf, fault_value[s], 8'h00, 1'b0);
+          M_BAD_CRC_LEAF: add_burst(n, s, burst_offset[s], gi, j, k, leaf ^ fault_value[s], W, 8'h80, 1'b0);
+          M_LATE: add_burst(n, s, fault_value[s], gi, j, k, leaf, W, 8'h00, 1'b0);
+          default: add_burst(n, s, burst_offset[s], gi, j, k, leaf, W, 8'h00, grants[gi].fates == F_LOSE);
+        endcase
+        j++;
+      end
+      for (int s = 0; s < 16; s++) begin
+        fault[s] = M_NONE;
+        fault_value[s] = 0;
+      end
+    endfunction
+
+    // offsets up to max_offset bits and a length that fills the slot up to slack words
+    function void plan_fill(int gi, int max_offset, int slack);
+      int n;
+      int room;
+      int share;
+      int k;
+      int W;
+      n = grants[gi].slot;
+      k = grants[gi].k;
+      room = 1 << 30;
+      for (int s = 0; s < 16; s++) begin
+        if (!grants[gi].mask[s])
+          continue;
+        burst_offset[s] = pick(0, max_offset);
+        if (valid_words(n, s) - 3 - (burst_offset[s] + 31) / 32 < room)
+          room = valid_words(n, s) - 3 - (burst_offset[s] + 31) / 32;
+      end
+      if (room < 1)
+        scenario_error($sformatf("slot %0d too short for its grants", n));
+      share = room - pick(0, slack);
+      if (share < 1)
+        share = 1;
+      W = k * share - pick(0, k - 1);
+      if (W > 2047)
+        W = 2047;
+      if (W < 1)
+        W = 1;
+      grants[gi].W = W;
+    endfunction
+
+    // words a slot needs for grant gi at burst_offset
+    function int words_needed(int gi);
+      int need;
+      int j;
+      int words;
+      need = 0;
+      j = 0;
+      for (int s = 0; s < 16; s++) begin
+        if (!grants[gi].mask[s])
+          continue;
+        words = (burst_offset[s] + 31) / 32 + 3 + share_of(j, grants[gi].k, grants[gi].W);
+        if (words > need)
+          need = words;
+        j++;
+      end
+      return need;
+    endfunction
+
+    // length of slot n so that every subcarrier has need valid words
+    function void fit_length(int n, int need, int minimum);
+      int shortest;
+      slots[n].length = (need > minimum) ? need : minimum;
+      forever begin
+        shortest = 1 << 30;
+        for (int s = 0; s < 16; s++)
+          if (valid_words(n, s) < shortest)
+            shortest = valid_words(n, s);
+        if (shortest >= need)
+          break;
+        slots[n].length++;
+      end
+    endfunction
+
+    function void preroll();
+      int n;
+      n = add_slot(96, -1, 0, 1'b0);
+      add_decoy(n, 3, 40);
+      add_decoy(n, 9, 0);
+      add_decoy(n, 14, 100);
+      void'(add_slot(96, -1, 0, 1'b0));
+    endfunction
+
+    // rendering of the lane streams
+    function bit [31:0] burst_field(int bi, int index);
+      int fields;
+      int w;
+      fields = 3 + share_of(bursts[bi].first, bursts[bi].step, bursts[bi].length);
+      if (index < 0 || index >= fields)
+        return 32'h0;
+      if (index < 2)
+        return bursts[bi].sync_word;
+      if (index == 2)
+        return bursts[bi].header;
+      w = bursts[bi].first + bursts[bi].step * (index - 3);
+      return payload_word(bursts[bi].uid, bursts[bi].file_base, w);
+    endfunction
+
+    function void place_burst(int bi);
+      int n;
+      int s;
+      int g;
+      int base;
+      int fields;
+      int v;
+      int index;
+      int above;
+      int shift;
+      int header_word;
+      int payload_word_end;
+      longint position;
+      bit [63:0] pair;
+      n = bursts[bi].slot;
+      s = bursts[bi].sub;
+      g = s / 4;
+      base = slots[n].start + group_delay[g];
+      fields = 3 + share_of(bursts[bi].first, bursts[bi].step, bursts[bi].length);
+      header_word = (bursts[bi].offset + 3 * 32 - 1) / 32;
+      payload_word_end = (fields > 3) ? (bursts[bi].offset + 32 * fields - 1) / 32 : -1;
+      v = 0;
+      for (int rel = 0; rel < slots[n].length; rel++) begin
+        if (!slot_valid(n, s, rel))
+          continue;
+        index = base + rel;
+        position = longint'(32) * v - bursts[bi].offset;
+        if (position > -32 && position < 32 * fields) begin
+          above = (position >= 0) ? int'(position / 32) : -1;
+          shift = int'(position - 32 * above);
+          pair = {burst_field(bi, above), burst_field(bi, above + 1)};
+          lane_word[index * 16 + s] |= pair[63 - shift -: 32];
+        end
+        if (bursts[bi].grant >= 0) begin
+          if (v == header_word && grants[bursts[bi].grant].header_index[g] < 32'(index + 1))
+            grants[bursts[bi].grant].header_index[g] = 32'(index + 1);
+          if ((v == payload_word_end || (payload_word_end >= 0 && rel == slots[n].length - 1 && v < payload_word_end))
+              && slots[n].last_index[g] < 32'(index + 1))
+            slots[n].last_index[g] = 32'(index + 1);
+        end
+        v++;
+      end
+    endfunction
+
+    function void render();
+      int last_end;
+      int base;
+      int index;
+      int delay_max;
+      delay_max = 0;
+      for (int g = 0; g < 4; g++)
+        if (group_delay[g] > delay_max)
+          delay_max = group_delay[g];
+      last_end = slots[slots.size() - 1].start + slots[slots.size() - 1].length;
+      content_length = last_end + delay_max + QUIET_TAIL;
+      lane_word = new[content_length * 16];
+      lane_valid = new[content_length * 16];
+      lane_strobe = new[content_length * 4];
+      for (int i = 0; i < content_length * 16; i++) begin
+        lane_word[i] = 32'h0;
+        lane_valid[i] = 1'b0;
+      end
+      for (int i = 0; i < content_length * 4; i++)
+        lane_strobe[i] = 1'b0;
+      for (int g = 0; g < 4; g++)
+        for (int i = last_end + group_delay[g]; i < content_length; i++)
+          for (int s = 4 * g; s < 4 * g + 4; s++)
+            lane_valid[i * 16 + s] = 1'b1;
+      foreach (slots[n]) begin
+        for (int s = 0; s < 16; s++) begin
+          base = slots[n].start + group_delay[s / 4];
+          for (int rel = 0; rel < slots[n].length; rel++) begin
+            index = base + rel;
+            lane_valid[index * 16 + s] = slot_valid(n, s, rel);
+            lane_word[index * 16 + s] = lane_valid[index * 16 + s] ? 32'h0 : mix32(32'(index * 16 + s) ^ 32'hDEAD_0000);
+          end
+        end
+        for (int g = 0; g < 4; g++)
+          lane_strobe[(slots[n].start + group_delay[g]) * 4 + g] = 1'b1;
+      end
+      foreach (bursts[bi])
+        place_burst(bi);
+    endfunction
+
+    // expected outcome bookkeeping once the scenario is complete
+    function void finalize();
+      foreach (grants[gi]) begin
+        if (grants[gi].fates == 0)
+          continue;
+        if (grants[gi].fates == F_PASS)
+          slots[grants[gi].slot].expect_done++;
+        else
+          slots[grants[gi].slot].impure = 1'b1;
+      end
+    endfunction
+
+    // times at the pins
+    function longint edge_ps(int g, longint c);
+      return group_phase_ps[g] + c * FCLK_PS;
+    endfunction
+
+    function longint index_ps(int g, int index);
+      return edge_ps(g, first_cycle[g] + index);
+    endfunction
+
+    function longint strobe_ps(int n, int g);
+      return index_ps(g, slots[n].start + group_delay[g]) + LANE_LAUNCH_PS;
+    endfunction
+
+    function longint slot_end_ps(int n);
+      longint latest;
+      latest = 0;
+      for (int g = 0; g < 4; g++)
+        if (index_ps(g, slots[n].start + slots[n].length + group_delay[g]) > latest)
+          latest = index_ps(g, slots[n].start + slots[n].length + group_delay[g]);
+      return latest;
+    endfunction
+
+    // expected beats
+    function bit [31:0] expected_word(int gi, int w);
+      return payload_word(gi, grants[gi].file_base, w);
+    endfunction
+
+    function bit [511:0] expected_data(int gi, int beat);
+      bit [511:0] data;
+      int spare;
+      int w;
+      data = '0;
+      spare = 16 - first_lanes(grants[gi].W);
+      for (int m = 0; m < 16; m++) begin
+        w = 16 * beat + m - spare;
+        if (w >= 0 && w < grants[gi].W)
+          data[32 * m +: 32] = expected_word(gi, w);
+      end
+      return data;
+    endfunction
+
+    function int expected_lanes(int gi, int beat);
+      return (beat == 0) ? first_lanes(grants[gi].W) : 16;
+    endfunction
+
+    function string grant_name(int gi);
+      return $sformatf("grant %0d (leaf %0d, mask %04h, W %0d, slot %0d)", gi, grants[gi].leaf, grants[gi].mask,
+                       grants[gi].W, grants[gi].slot);
+    endfunction
+
+    function longint header_done_ps(int gi);
+      longint latest;
+      latest = 0;
+      for (int g = 0; g < 4; g++)
+        if (grants[gi].header_index[g] != 0 && index_ps(g, int'(grants[gi].header_index[g]) - 1) > latest)
+          latest = index_ps(g, int'(grants[gi].header_index[g]) - 1);
+      return latest;
+    endfunction
+
+    // order checks on the first beat of a grant
+    function void first_beat_checks(int gi);
+      int previous;
+      for (int s = 0; s < 16; s++) begin
+        if (!grants[gi].mask[s])
+          continue;
+        previous = int'(grants[gi].previous[s]) - 1;
+        if (previous >= 0 && grants[previous].outcome == 0 && (grants[previous].fates & (F_DISCARD | F_CUT)) == 0)
+          fail($sformatf("%s sent a beat before %s on subcarrier %0d had ended", grant_name(gi),
+                         grant_name(previous), s));
+      end
+      if (last_posedge_ps <= header_done_ps(gi))
+        fail($sformatf("%s sent a beat before all its headers reached the pins", grant_name(gi)));
+    endfunction
+
+    function void resolve(int gi, int outcome);
+      grants[gi].outcome = outcome;
+      void'(leaf_queue[grants[gi].leaf].pop_front());
+    endfunction
+
+    function void grant_completed(int gi);
+      int n;
+      longint launch;
+      real latency;
+      n = grants[gi].slot;
+      slots[n].done++;
+      if (last_posedge_ps > slots[n].last_beat_ps)
+        slots[n].last_beat_ps = last_posedge_ps;
+      if (slots[n].impure || slots[n].done != slots[n].expect_done)
+        return;
+      launch = 0;
+      for (int g = 0; g < 4; g++)
+        if (slots[n].last_index[g] != 0 && index_ps(g, int'(slots[n].last_index[g]) - 1) > launch)
+          launch = index_ps(g, int'(slots[n].last_index[g]) - 1);
+      if (launch == 0)
+        return;
+      latency = real'(slots[n].last_beat_ps - launch) / real'(core_period_ps);
+      if ($test$plusargs("trace"))
+        $display("trace %0t ps: slot %0d latency %0.2f (launch %0t, last beat %0t, %s)", $time, n, latency, launch,
+                 slots[n].last_beat_ps, grant_name(gi));
+      latency_slots++;
+      if (latency > worst_latency) begin
+        worst_latency = latency;
+        worst_slot = n;
+      end
+    endfunction
+
+    function string beat_difference(int gi, int beat, int lanes, bit last, bit [511:0] data);
+      bit [511:0] expected;
+      expected = expected_data(gi, beat);
+      if (lanes != expected_lanes(gi, beat) || last != (beat == beat_count(grants[gi].W) - 1))
+        return $sformatf("beat %0d of %0d: lanes %0d last %0d, expected lanes %0d last %0d", beat,
+                         beat_count(grants[gi].W), lanes, last, expected_lanes(gi, beat),
+                         beat == beat_count(grants[gi].W) - 1);
+      for (int m = 0; m < 16; m++)
+        if (data[32 * m +: 32] != expected[32 * m +: 32])
+          return $sformatf("beat %0d of %0d: lane %0d holds %08h, expected %08h", beat, beat_count(grants[gi].W), m,
+                           data[32 * m +: 32], expected[32 * m +: 32]);
+      return "";
+    endfunction
+
+    function void take_beat(int leaf, bit last, int lanes, bit [511:0] data);
+      int gi;
+      string difference;
+      if (last)
+        final_beats++;
+      if (lanes == 0) begin
+        abort_beats++;
+        if (!last || data != '0)
+          fail($sformatf("abort beat of leaf %0d with last %0d and data not zero", leaf, last));
+      end else begin
+        data_beats++;
+        if (lanes > 16)
+          fail($sformatf("beat of leaf %0d with cl_lanes %0d", leaf, lanes));
+      end
+      forever begin
+        if (leaf_queue[leaf].size() == 0) begin
+          fail($sformatf("unexpected beat of leaf %0d (lanes %0d, last %0d)", leaf, lanes, last));
+          return;
+        end
+        gi = leaf_queue[leaf][0];
+        if (lanes == 0) begin
+          if ((grants[gi].fates & F_LOSE) != 0) begin
+            if (grants[gi].beats == 0)
+              first_beat_checks(gi);
+            resolve(gi, F_LOSE);
+            return;
+          end
+          if ((grants[gi].fates & F_DISCARD) != 0 && grants[gi].beats == 0) begin
+            resolve(gi, F_DISCARD);
+            continue;
+          end
+          fail($sformatf("abort beat for %s after %0d beats", grant_name(gi), grants[gi].beats));
+          resolve(gi, F_LOSE);
+          return;
+        end
+        difference = beat_difference(gi, grants[gi].beats, lanes, last, data);
+        if (difference == "") begin
+          if (grants[gi].beats == 0)
+            first_beat_checks(gi);
+          grants[gi].beats++;
+          if (last) begin
+            if ((grants[gi].fates & (F_PASS | F_CUT)) == 0)
+              fail($sformatf("%s completed, expected %s", grant_name(gi),
+                             (grants[gi].fates & F_LOSE) != 0 ? "an abort beat" : "no beat"));
+            resolve(gi, F_PASS);
+            grant_completed(gi);
+          end
+          return;
+        end
+        if ((grants[gi].fates & F_DISCARD) != 0 && grants[gi].beats == 0) begin
+          resolve(gi, F_DISCARD);
+          continue;
+        end
+        fail($sformatf("leaf %0d: %s %s", leaf, grant_name(gi), difference));
+        resolve(gi, F_LOSE);
+        return;
+      end
+    endfunction
+
+    // a core reset drops every grant in flight without a beat
+    function void cut_open_grants(int reset_slot);
+      foreach (grants[gi])
+        if (grants[gi].fates != 0 && grants[gi].outcome == 0 && grants[gi].slot <= reset_slot)
+          grants[gi].fates |= F_CUT;
+    endfunction
+
+    function void purge_cut_grants();
+      int kept [$];
+      for (int leaf = 0; leaf < 32; leaf++) begin
+        kept.delete();
+        foreach (leaf_queue[leaf][i]) begin
+          if ((grants[leaf_queue[leaf][i]].fates & F_CUT) != 0)
+            grants[leaf_queue[leaf][i]].outcome = F_CUT;
+          else
+            kept.push_back(leaf_queue[leaf][i]);
+        end
+        leaf_queue[leaf] = kept;
+      end
+    endfunction
+
+    function int open_grants();
+      int count;
+      count = 0;
+      foreach (grants[gi])
+        if (grants[gi].fates != 0 && grants[gi].outcome == 0 && (grants[gi].fates & (F_DISCARD | F_CUT)) == 0)
+          count++;
+      return count;
+    endfunction
+
+    function void final_scoreboard();
+      int gi;
+      for (int leaf = 0; leaf < 32; leaf++)
+        while (leaf_queue[leaf].size() != 0) begin
+          gi = leaf_queue[leaf][0];
+          if ((grants[gi].fates & F_DISCARD) != 0 && grants[gi].beats == 0)
+            resolve(gi, F_DISCARD);
+          else begin
+            fail($sformatf("%s ended after %0d of %0d beats", grant_name(gi), grants[gi].beats,
+                           beat_count(grants[gi].W)));
+            resolve(gi, F_LOSE);
+          end
+        end
+    endfunction
+
+    function int last_processed_slot();
+      int last;
+      last = -1;
+      foreach (slots[n])
+        if (slots[n].process)
+          last = n;
+      return last;
+    endfunction
+
+    function void note_cycle(int n);
+      cycle_slot.push_back(n);
+    endfunction
+
+    // workload: every subcarrier busy, every width, slots of 60 to 200 words
+    function void build_workload();
+      int n;
+      int cycles;
+      int length;
+      map_clear(0);
+      part_sizes = '{16};
+      map_partition(0, 1'b1, 0);
+      part_sizes = '{8, 8};
+      map_partition(0, 1'b1, 0);
+      part_sizes = '{4, 4, 4, 4};
+      map_partition(0, 1'b1, 0);
+      part_sizes = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
+      map_partition(0, 1'b0, 0);
+      part_sizes = '{5, 11};
+      map_partition(0, 1'b1, 0);
+      part_sizes = '{3, 6, 7};
+      map_partition(0, 1'b1, 0);
+      part_sizes = '{2, 2, 2, 10};
+      map_partition(0, 1'b1, 0);
+      part_sizes = '{9, 4, 3};
+      map_partition(0, 1'b1, 0);
+      part_sizes = '{12, 1, 1, 2};
+      map_partition(0, 1'b1, 0);
+      part_sizes = '{13, 3};
+      map_partition(0, 1'b1, 0);
+      part_sizes = '{14, 1, 1};
+      map_partition(0, 1'b1, 0);
+      part_sizes = '{15, 1};
+      map_partition(0, 1'b1, 0);
+      map_close(0);
+      preroll();
+      cycles = 5;
+      for (int c = 0; c < cycles; c++)
+        for (int ms = 0; ms < map_slots[0]; ms++) begin
+          length = (ms == map_slots[0] - 1) ? pick(120, 200) : pick(60, 200);
+          n = add_slot(length, 0, ms, 1'b1);
+          if (c == 0 && ms == 0)
+            measure_from = slots[n].start;
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            plan_fill(slot_grants[i], 192, 4);
+            emit_grant(slot_grants[i]);
+          end
+          measure_to = slots[n].start + length;
+        end
+      measure_latency = 1'b1;
+    endfunction
+
+    // sixteen single grants ending in the same word, 16j words and then 16j+1
+    function void build_latency();
+      int n;
+      int W;
+      int offset;
+      map_clear(0);
+      map_singles(0, 0);
+      map_singles(0, 16);
+      map_singles(0, 8);
+      map_close(0);
+      preroll();
+      for (int c = 0; c < 16; c++)
+        for (int ms = 0; ms < 3; ms++) begin
+          n = add_slot(0, 0, ms, 1'b1);
+          case (ms)
+            0: W = 16 * (1 + c % 4);
+            1: W = 16 * (1 + (c + 2) % 4) + 1;
+            default: W = 16 * 5 + c % 2;
+          endcase
+          offset = pick(0, 192);
+          fit_length(n, 3 + W + (offset + 31) / 32 + pick(0, 2), (ms == 2) ? 120 : 24);
+          make_grants(n);
+          for (int s = 0; s < 16; s++)
+            burst_offset[s] = offset;
+          foreach (slot_grants[i]) begin
+            grants[slot_grants[i]].W = W;
+            emit_grant(slot_grants[i]);
+          end
+        end
+      measure_latency = 1'b1;
+    endfunction
+
+    // every width from 1 to 16 with every length residue, lengths below the width, a 2047-word leaf
+    function void build_widths();
+      int n;
+      int k;
+      int W;
+      int residue;
+      int need;
+      map_clear(0);
+      for (int pair = 0; pair < 8; pair++) begin
+        if (pair == 3) begin
+          map_add(0, 6, 16'h0FFF);
+          map_add(0, 7, 16'hF000);
+          map_close_slot(0);
+        end else if (pair == 7) begin
+          map_add(0, 14, 16'h5555);
+          map_add(0, 15, 16'hAAAA);
+          map_close_slot(0);
+        end else begin
+          part_sizes = '{15 - pair, 1 + pair};
+          map_partition(0, 1'b0, 2 * pair);
+        end
+      end
+      map_add(0, 30, 16'hFFFF);
+      map_close_slot(0);
+      map_add(0, 30, 16'hFFFF);
+      map_close_slot(0);
+      map_close(0);
+      preroll();
+      for (int c = 0; c < 18; c++)
+        for (int ms = 0; ms < map_slots[0]; ms++) begin
+          n = add_slot(0, 0, ms, 1'b1);
+          make_grants(n);
+          need = 0;
+          foreach (slot_grants[i]) begin
+            k = grants[slot_grants[i]].k;
+            if (ms == map_slots[0] - 1)
+              W = (c % 2 == 0) ? 2047 : pick(1900, 2046);
+            else if (c >= 16)
+              W = (k == 1) ? 1 : pick(1, k - 1);
+            else begin
+              residue = (c + k) % 16;
+              W = 16 * pick(0, (20 * k - residue) / 16) + residue;
+              if (W == 0)
+                W = 16;
+            end
+            grants[slot_grants[i]].W = W;
+            for (int s = 0; s < 16; s++)
+              if (grants[slot_grants[i]].mask[s])
+                burst_offset[s] = pick(0, 192);
+            if (words_needed(slot_grants[i]) > need)
+              need = words_needed(slot_grants[i]);
+          end
+          fit_length(n, need + pick(1, 4), (ms == map_slots[0] - 1) ? 120 : 24);
+          foreach (slot_grants[i])
+            emit_grant(slot_grants[i]);
+        end
+    endfunction
+
+    // header faults, wrong leaves, missing sync, length mismatch, losses and a dropped map grant
+    function void build_errors();
+      int n;
+      int gi;
+      int lengths [5];
+      lengths = '{120, 60, 60, 60, 120};
+      map_clear(0);
+      map_add(0, 1, 16'h000F);
+      map_add(0, 2, 16'h0FF0);
+      map_add(0, 3, 16'hF000);
+      map_close_slot(0);
+      map_add(0, 4, 16'h0021);
+      map_add(0, 5, 16'h0842);
+      map_add(0, 6, 16'h0004);
+      map_add(0, 7, 16'h0008);
+      map_add(0, 8, 16'h0790);
+      map_add(0, 9, 16'h3000);
+      map_add(0, 10, 16'hC000);
+      map_close_slot(0);
+      map_singles(0, 14);
+      map_add(0, 11, 16'h0003);
+      map_add(0, 12, 16'h0006);
+      map_add(0, 13, 16'hFFF8);
+      map_close_slot(0);
+      map_add(0, 30, 16'hFFFF);
+      map_close_slot(0);
+      map_close(0);
+      sync_limit_now = 20;
+      preroll();
+      for (int c = 0; c < 8; c++)
+        for (int ms = 0; ms < 5; ms++) begin
+          n = add_slot(lengths[ms], 0, ms, 1'b1);
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            plan_fill(gi, 192, 3);
+            if (ms == 0 && grants[gi].leaf == 2)
+              grants[gi].W = 800;
+            if (ms == 1 && grants[gi].leaf == 8) begin
+              for (int s = 0; s < 16; s++)
+                burst_offset[s] = pick(0, 40);
+              grants[gi].W = 5 * 30;
+            end
+            case (1000 * c + 100 * ms + grants[gi].leaf)
+              1002: begin
+                fault[6] = M_BAD_CRC;
+                expect_counter[C_CRC]++;
+              end
+              1106: begin
+                fault[2] = M_WRONG_LEAF;
+                fault_value[2] = 1;
+                expect_counter[C_LEAF]++;
+              end
+              1219: begin
+                fault[5] = M_LENGTH;
+                fault_value[5] = 0;
+                expect_counter[C_CRC]++;
+              end
+              2002: begin
+                fault[9] = M_NO_SYNC;
+                expect_counter[C_SYNC]++;
+              end
+              2108: begin
+                fault[10] = M_LENGTH;
+                fault_value[10] = grants[gi].W + 1;
+                burst_offset[10] = 14 * 32;
+                expect_counter[C_LENGTH]++;
+              end
+              3001: begin
+                fault[2] = M_BAD_CRC;
+                expect_counter[C_CRC]++;
+              end
+              3105: begin
+                grants[gi].W = 600;
+                grants[gi].fates = F_LOSE;
+                expect_counter[C_LOSS]++;
+              end
+              3221: begin
+                grants[gi].W = 1500;
+                grants[gi].fates = F_LOSE;
+                expect_counter[C_LOSS]++;
+              end
+              4003: begin
+                fault[12] = M_BAD_CRC;
+                fault[13] = M_BAD_CRC_LEAF;
+                fault_value[13] = 1;
+                fault[14] = M_WRONG_LEAF;
+                fault_value[14] = 1;
+                expect_counter[C_CRC] += 2;
+                expect_counter[C_LEAF]++;
+              end
+              4109: begin
+                grants[gi].W = 2 * 20;
+                fault[13] = M_LATE;
+                fault_value[13] = sync_limit_now * 32;
+                expect_counter[C_SYNC]++;
+              end
+              6223: begin
+                grants[gi].W = 30;
+                burst_offset[9] = (sync_limit_now - 2) * 32;
+              end
+              5214: begin
+                fault[0] = M_NO_SYNC;
+                expect_counter[C_SYNC]++;
+              end
+              5430: begin
+                fault[15] = M_LENGTH;
+                fault_value[15] = 0;
+                expect_counter[C_CRC]++;
+              end
+              default: ;
+            endcase
+            for (int s = 0; s < 16; s++)
+              if (fault[s] != M_NONE && grants[gi].mask[s])
+                grants[gi].fates = F_DISCARD;
+            emit_grant(gi);
+          end
+          if (ms == 3)
+            add_decoy(n, 2, pick(0, 96));
+        end
+    endfunction
+
+    // both sync copies at every bit offset and word parity, a sync word change, gaps in the valid
+    function void build_sync();
+      int n;
+      int k;
+      int test_slot;
+      int offset;
+      int need;
+      map_clear(0);
+      map_singles(0, 0);
+      for (int g = 0; g < 4; g++)
+        map_add(0, 16 + g, 16'hF << (4 * g));
+      map_close_slot(0);
+      map_add(0, 20, 16'h5555);
+      map_add(0, 21, 16'hAAAA);
+      map_close_slot(0);
+      map_singles(0, 22);
+      map_close(0);
+      preroll();
+      test_slot = 0;
+      for (int c = 0; c < 20; c++) begin
+        if (c == 8)
+          sync_now = SYNC_OTHER;
+        for (int ms = 0; ms < 4; ms++) begin
+          n = add_slot(0, 0, ms, 1'b1);
+          if (c >= 16)
+            slots[n].gap = 3 + ms % 2;
+          make_grants(n);
+          need = 0;
+          foreach (slot_grants[i]) begin
+            k = grants[slot_grants[i]].k;
+            grants[slot_grants[i]].W = pick(1, 12 * k);
+            for (int s = 0; s < 16; s++) begin
+              if (!grants[slot_grants[i]].mask[s])
+                continue;
+              if (c < 16) begin
+                offset = (test_slot + 7 * s) % 32;
+                offset += 32 * (((test_slot / 32) + s) % 2 + 2 * ((test_slot + s) % 3));
+              end else
+                offset = pick(0, 192);
+              burst_offset[s] = offset;
+            end
+            if (words_needed(slot_grants[i]) > need)
+              need = words_needed(slot_grants[i]);
+          end
+          fit_length(n, need + pick(1, 3), (ms == 3) ? 120 : 24);
+          if (slots[n].gap == 0)
+            slots[n].length += slots[n].length % 2;
+          foreach (slot_grants[i])
+            emit_grant(slot_grants[i]);
+          test_slot++;
+        end
+      end
+    endfunction
+
+    // a swap during traffic into a map with sixteen grants in slot 0, and back
+    function void build_swap();
+      int n;
+      int m;
+      map_clear(0);
+      part_sizes = '{6, 10};
+      map_partition(0, 1'b1, 0);
+      part_sizes = '{1, 1, 2, 3, 9};
+      map_partition(0, 1'b1, 0);
+      part_sizes = '{5, 5, 6};
+      map_partition(0, 1'b1, 0);
+      part_sizes = '{16};
+      map_partition(0, 1'b1, 0);
+      part_sizes = '{4, 4, 4, 4};
+      map_partition(0, 1'b1, 0);
+      part_sizes = '{2, 14};
+      map_partition(0, 1'b1, 0);
+      map_close(0);
+      map_clear(1);
+      map_singles(1, 3);
+      map_add(1, 7, 0);
+      part_sizes = '{8, 8};
+      map_partition(1, 1'b1, 0);
+      map_add(1, 0, 0);
+      map_close_slot(1);
+      part_sizes = '{3, 13};
+      map_partition(1, 1'b1, 0);
+      part_sizes = '{12, 4};
+      map_partition(1, 1'b1, 0);
+      part_sizes = '{7, 9};
+      map_partition(1, 1'b1, 0);
+      part_sizes = '{16};
+      map_partition(1, 1'b1, 0);
+      map_close(1);
+      preroll();
+      for (int c = 0; c < 6; c++) begin
+        m = (c == 2 || c == 3) ? 1 : 0;
+        for (int ms = 0; ms < map_slots[m]; ms++) begin
+          n = add_slot((ms == map_slots[m] - 1) ? pick(120, 160) : pick(60, 120), m, ms, 1'b1);
+          if (ms == 0)
+            note_cycle(n);
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            plan_fill(slot_grants[i], 192, 8);
+            emit_grant(slot_grants[i]);
+          end
+        end
+      end
+    endfunction
+
+    // cycles of map 0, with the walk stopped from stop_slot of stop_cycle until resume_cycle
+    function void build_cycles(int cycles, int stop_cycle, int stop_slot, int resume_cycle,
+                               int stop_cycle2, int stop_slot2, int resume_cycle2);
+      int n;
+      bit process;
+      process = 1'b1;
+      for (int c = 0; c < cycles; c++)
+        for (int ms = 0; ms < map_slots[0]; ms++) begin
+          if ((c == resume_cycle || c == resume_cycle2) && ms == 0)
+            process = 1'b1;
+          n = add_slot((ms == map_slots[0] - 1) ? pick(120, 160) : pick(70, 130), 0, ms, process);
+          if (ms == 0)
+            note_cycle(n);
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            plan_fill(slot_grants[i], 192, 6);
+            emit_grant(slot_grants[i]);
+          end
+          if ((c == stop_cycle && ms == stop_slot) || (c == stop_cycle2 && ms == stop_slot2))
+            process = 1'b0;
+        end
+    endfunction
+
+    function void random_map(int m, int slots_in_map);
+      map_clear(m);
+      for (int ms = 0; ms < slots_in_map; ms++) begin
+        part_sizes.delete();
+        for (int left = 16; left > 0; ) begin
+          part_sizes.push_back(pick(1, left));
+          left -= part_sizes[part_sizes.size() - 1];
+        end
+        map_partition(m, 1'b1, 0);
+      end
+      map_close(m);
+    endfunction
+
+    // core reset in mid-traffic, twice
+    function void build_reset_core();
+      random_map(0, 5);
+      preroll();
+      build_cycles(10, 2, 2, 4, 6, 1, 8);
+    endfunction
+
+    // each lane group reset in turn near the end of slot 1, grants kept within groups except two
+    function void build_reset_lanes();
+      int n;
+      int gi;
+      int g;
+      map_clear(0);
+      for (int ms = 0; ms < 6; ms++) begin
+        if (ms == 1) begin
+          map_add(0, 20, 16'h00FF);
+          map_add(0, 21, 16'h0300);
+          map_add(0, 22, 16'h0C00);
+          map_add(0, 23, 16'hF000);
+          map_close_slot(0);
+          continue;
+        end
+        if (ms == 3)
+          map_add(0, 24, 16'h1818);
+        for (int group = 0; group < 4; group++) begin
+          int left;
+          int size;
+          int position;
+          int mask;
+          left = 4;
+          position = 0;
+          while (left > 0) begin
+            size = pick(1, left);
+            mask = 0;
+            for (int i = 0; i < size; i++) begin
+              if (!(ms == 3 && (4 * group + position + i == 3 || 4 * group + position + i == 4 ||
+                                4 * group + position + i == 11 || 4 * group + position + i == 12)))
+                mask |= 1 << (4 * group + position + i);
+            end
+            if (mask != 0)
+              map_add(0, 5 * group + position, mask);
+            position += size;
+            left -= size;
+          end
+        end
+        map_close_slot(0);
+      end
+      map_close(0);
+      preroll();
+      for (int c = 0; c < 6; c++)
+        for (int ms = 0; ms < 6; ms++) begin
+          n = add_slot((ms == 5) ? 140 : (ms == 1) ? 120 : pick(60, 100), 0, ms, 1'b1);
+          if (ms == 0)
+            note_cycle(n);
+          if (ms == 1 && c >= 1 && c <= 4)
+            lane_reset_slot[c - 1] = n;
+          make_grants(n);
+          g = c - 1;
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            if (ms == 1) begin
+              for (int s = 0; s < 16; s++)
+                if (grants[gi].mask[s])
+                  burst_offset[s] = pick(0, 96);
+              grants[gi].W = grants[gi].k * (valid_words(n, 0) - 7) - pick(0, grants[gi].k - 1);
+            end else
+              plan_fill(gi, 192, 6);
+            if (c >= 1 && c <= 4 && ((grants[gi].mask >> (4 * g)) & 4'hF) != 0) begin
+              if (ms == 1)
+                grants[gi].fates = F_LOSE;
+              else if (ms > 1)
+                grants[gi].fates = F_DISCARD | F_LOSE;
+            end
+            emit_grant(gi);
+          end
+        end
+    endfunction
+
+    // register port traffic, counters and swaps with pending map accesses
+    function void build_registers();
+      int n;
+      int gi;
+      int lengths [6];
+      lengths = '{80, 80, 120, 80, 80, 200};
+      for (int m = 0; m < 2; m++) begin
+        map_clear(m);
+        map_add(m, 1 + 16 * m, 16'h000F);
+        map_add(m, 2 + 16 * m, 16'h00F0);
+        map_add(m, 3 + 16 * m, 16'hFF00);
+        map_close_slot(m);
+        map_singles(m, 8 * m);
+        map_add(m, 9, 16'hFFFF);
+        map_close_slot(m);
+        map_add(m, 10, 16'h0003);
+        map_add(m, 11, (m == 0) ? 16'h0006 : 16'h0004);
+        map_add(m, 12, 16'hFFF8);
+        map_close_slot(m);
+        map_add(m, 13, 16'h0003);
+        map_add(m, 14, 16'hFFFC);
+        map_close_slot(m);
+        map_add(m, 0, 16'h0000);
+        map_close_slot(m);
+        map_close(m);
+      end
+      sync_now = SYNC_OTHER;
+      sync_limit_now = 20;
+      preroll();
+      for (int c = 0; c < 4; c++)
+        for (int ms = 0; ms < 6; ms++) begin
+          n = add_slot(lengths[ms], (c == 3) ? 1 : 0, ms, 1'b1);
+          if (ms == 0)
+            note_cycle(n);
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            plan_fill(gi, 96, 4);
+            case (1000 * c + 100 * ms + grants[gi].leaf)
+              1002: begin
+                fault[5] = M_BAD_CRC;
+                expect_counter[C_CRC]++;
+              end
+              1103: begin
+                grants[gi].W = 400;
+                grants[gi].fates = F_LOSE;
+                expect_counter[C_LOSS]++;
+              end
+              1105: begin
+                fault[5] = M_WRONG_LEAF;
+                fault_value[5] = 4;
+                expect_counter[C_LEAF]++;
+              end
+              1209: begin
+                fault[5] = M_NO_SYNC;
+                expect_counter[C_SYNC]++;
+              end
+              1414: begin
+                grants[gi].W = 14 * 40;
+                for (int s = 2; s < 16; s++)
+                  burst_offset[s] = pick(0, 32);
+                fault[15] = M_LENGTH;
+                fault_value[15] = grants[gi].W - 1;
+                burst_offset[15] = 14 * 32;
+                expect_counter[C_LENGTH]++;
+              end
+              2001: begin
+                fault[0] = M_BAD_CRC;
+                expect_counter[C_CRC]++;
+              end
+              2209: begin
+                fault[11] = M_NO_SYNC;
+                expect_counter[C_SYNC]++;
+              end
+              default: ;
+            endcase
+            for (int s = 0; s < 16; s++)
+              if (fault[s] != M_NONE && grants[gi].mask[s])
+                grants[gi].fates = F_DISCARD;
+            emit_grant(gi);
+          end
+          if (ms == 3 && c != 3)
+            add_decoy(n, 2, pick(0, 96));
+        end
+    endfunction
+
+    // skewed bursts and groups, a subcarrier shared by two leaves, a later grant of a leaf completing first
+    function void build_ordering();
+      int n;
+      int gi;
+      int leaf;
+      int length;
+      map_clear(0);
+      map_add(0, 1, 16'h000F);
+      map_add(0, 3, 16'h00F0);
+      map_add(0, 12, 16'h0300);
+      map_add(0, 17, 16'h0C00);
+      map_add(0, 18, 16'hF000);
+      map_close_slot(0);
+      map_add(0, 9, 16'h0080);
+      map_add(0, 12, 16'h2000);
+      map_add(0, 2, 16'h0055);
+      map_add(0, 19, 16'hDF2A);
+      map_close_slot(0);
+      for (int ms = 2; ms < 6; ms++) begin
+        part_sizes.delete();
+        for (int left = (ms == 3) ? 14 : 16; left > 0; ) begin
+          part_sizes.push_back(pick(1, left));
+          left -= part_sizes[part_sizes.size() - 1];
+        end
+        map_partition(0, 1'b1, 0);
+      end
+      map_close(0);
+      group_delay[1] = 10;
+      group_delay[2] = 30;
+      sync_limit_now = 26;
+      preroll();
+      for (int c = 0; c < 6; c++)
+        for (int ms = 0; ms < 6; ms++) begin
+          length = (ms == 0) ? 110 : (ms == 1) ? 80 : (ms == 5) ? 170 : pick(60, 110);
+          n = add_slot(length, 0, ms, 1'b1);
+          if (ms == 2 && c % 2 == 1)
+            slots[n].gap = 4;
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            leaf = grants[gi].leaf;
+            plan_fill(gi, 20 * 32, 2);
+            if (ms == 0 && leaf == 3) begin
+              for (int s = 4; s < 7; s++)
+                burst_offset[s] = pick(0, 64);
+              burst_offset[7] = 20 * 32 + pick(0, 31);
+              grants[gi].W = 4 * (length - 3 - 22) - 1;
+            end
+            if (ms == 0 && leaf == 12) begin
+              burst_offset[8] = pick(0, 32);
+              burst_offset[9] = pick(0, 32);
+              grants[gi].W = 2 * (length - 3 - 3);
+            end
+            if (ms == 1 && (leaf == 9 || leaf == 12)) begin
+              for (int s = 0; s < 16; s++)
+                burst_offset[s] = 0;
+              grants[gi].W = (leaf == 9) ? 8 : 10;
+            end
+            emit_grant(gi);
+          end
+          if (ms == 3)
+            for (int s = 0; s < 16; s++) begin
+              bit used;
+              used = 1'b0;
+              foreach (slot_grants[i])
+                used |= grants[slot_grants[i]].mask[s];
+              if (!used)
+                add_decoy(n, s, pick(0, 160));
+            end
+        end
+    endfunction
+
+    // back-to-back short slots at the least slot length
+    function void build_short_slots();
+      int n;
+      int length;
+      int W;
+      map_clear(0);
+      for (int ms = 0; ms < 9; ms++)
+        map_singles(0, 16 * (ms % 2));
+      map_close(0);
+      preroll();
+      for (int c = 0; c < 6; c++)
+        for (int ms = 0; ms < 9; ms++) begin
+          length = (ms == 8) ? 84 : (c < 3) ? 24 : 36;
+          W = (c < 3) ? 21 : 33;
+          n = add_slot(length, 0, ms, 1'b1);
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            grants[slot_grants[i]].W = W;
+            for (int s = 0; s < 16; s++)
+              burst_offset[s] = 0;
+            emit_grant(slot_grants[i]);
+          end
+        end
+      measure_latency = 1'b1;
+    endfunction
+
+    // the case shared with the reference model
+    function void build_shared();
+      int position;
+      int entries;
+      int slot_count;
+      int n;
+      int length;
+      int grant_count;
+      int W;
+      int last_length;
+      $readmemh("tests/cases/shared_case.hex", case_memory);
+      $readmemh("tests/cases/shared_expected.hex", expected_memory);
+      if (case_memory[0] != CASE_MAGIC) begin
+        scenario_error("tests/cases/shared_case.hex missing or without its magic word");
+        return;
+      end
+      entries = int'(case_memory[1]);
+      map_clear(0);
+      for (int e = 0; e < entries; e++) begin
+        map_entry[0][e] = case_memory[2 + e];
+        map_size[0]++;
+        if (case_memory[2 + e][21]) begin
+          map_slots[0]++;
+          map_first[0][map_slots[0]] = map_size[0];
+        end
+      end
+      position = 2 + entries;
+      slot_count = int'(case_memory[position]);
+      position++;
+      preroll();
+      last_length = 24;
+      for (int slot = 0; slot < slot_count; slot++) begin
+        length = int'(case_memory[position]);
+        grant_count = int'(case_memory[position + 1]);
+        position += 2;
+        n = add_slot(length, 0, slot % map_slots[0], 1'b1);
+        last_length = length;
+        make_grants(n);
+        if (grant_count != slot_grants.size())
+          scenario_error($sformatf("case slot %0d has %0d grants, its map slot %0d", slot, grant_count,
+                                   slot_grants.size()));
+        foreach (slot_grants[i]) begin
+          W = int'(case_memory[position]);
+          position++;
+          grants[slot_grants[i]].W = W;
+          grants[slot_grants[i]].file_base = file_words.size();
+          for (int w = 0; w < W; w++)
+            file_words.push_back(case_memory[position + w]);
+          position += W;
+        end
+        for (int s = 0; s < 16; s++)
+          burst_offset[s] = int'(case_memory[position + s]);
+        position += 16;
+        foreach (slot_grants[i])
+          emit_grant(slot_grants[i]);
+      end
+      for (int tail = slot_count; tail < slot_count + 2; tail++)
+        void'(add_slot(last_length, -1, 0, 1'b0));
+    endfunction
+
+    // the bench's expected beats against the model's
+    function void compare_with_model();
+      int position;
+      bit [31:0] word;
+      bit [511:0] data;
+      int lanes;
+      int mismatches;
+      position = 0;
+      mismatches = 0;
+      foreach (grants[gi]) begin
+        if (grants[gi].fates == 0)
+          continue;
+        for (int beat = 0; beat < beat_count(grants[gi].W); beat++) begin
+          lanes = expected_lanes(gi, beat);
+          word = 32'(grants[gi].leaf) | (32'(beat == beat_count(grants[gi].W) - 1) << 5) | (32'(lanes) << 8);
+          data = expected_data(gi, beat);
+          if (expected_memory[position] != word) begin
+            mismatches++;
+            if (mismatches < 5)
+              fail($sformatf("model and bench disagree on %s beat %0d: model tag word %08h, bench %08h", grant_name(gi),
+                             beat, expected_memory[position], word));
+          end
+          for (int m = 0; m < 16; m++)
+            if (expected_memory[position + 1 + m] != data[32 * m +: 32]) begin
+              mismatches++;
+              if (mismatches < 5)
+                fail($sformatf("model and bench disagree on %s beat %0d lane %0d: model %08h, bench %08h",
+                               grant_name(gi), beat, m, expected_memory[position + 1 + m], data[32 * m +: 32]));
+            end
+          position += 17;
+          if (position + 17 >= CASE_WORDS) begin
+            fail("model beats overrun the bench's buffer");
+            return;
+          end
+        end
+      end
+      if (expected_memory[position] != 32'hFFFF_FFFF)
+        fail($sformatf("model list does not end where the bench's does (word %0d holds %08h)", position,
+                       expected_memory[position]));
+      if (mismatches == 0)
+        $display("shared case: %0d words of expected beats agree with the model", position);
+    endfunction
+
+    function bit build_test();
+      case (test_name)
+        "workload": build_workload();
+        "latency": build_latency();
+        "widths": build_widths();
+        "errors": build_errors();
+        "sync": build_sync();
+        "swap": build_swap();
+        "reset_core": build_reset_core();
+        "reset_lanes": build_reset_lanes();
+        "registers": build_registers();
+        "ordering": build_ordering();
+        "short_slots": build_short_slots();
+        "shared": build_shared();
+        default: return 1'b0;
+      endcase
+      return 1'b1;
+    endfunction
+
+  endclass
+
+  bench_logic bench = new;
+
+  task automatic wait_until(longint time_ps);
+    if (time_ps > $time)
+      #(time_ps - $time);
+  endtask
+
+  task automatic wait_index(int g, int index);
+    wait_until(bench.index_ps(g, index) + LANE_LAUNCH_PS);
+  endtask
+
+  // clocks and lane drivers
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns))
+      core_period_ps = longint'(period_ns * 1000.0);
+    #(500);
+    forever begin
+      core_clk = 1'b1;
+      last_posedge_ps = $time;
+      #(core_period_ps / 2);
+      core_clk = 1'b0;
+      #(core_period_ps - core_period_ps / 2);
+    end
+  end
+
+  function automatic void drive_group(int g, longint c);
+    longint index;
+    int s;
+    index = c - first_cycle[g];
+    if (!lanes_running || index < 0 || index >= content_length) begin
+      lane_data[g] = '0;
+      lane_valid_pins[g] = '0;
+      lane_slot[g] = 1'b0;
+      return;
+    end
+    lane_slot[g] = lane_strobe[index * 4 + g];
+    for (int i = 0; i < 4; i++) begin
+      s = 4 * g + i;
+      lane_data[g][32 * i +: 32] = lane_word[index * 16 + s];
+      lane_valid_pins[g][i] = lane_valid[index * 16 + s];
+      if (lane_valid[index * 16 + s] && index >= measure_from && index < measure_to)
+        measured_bits += 32;
+    end
+  endfunction
+
+  // scan clock at its own period, ignored while test_mode is low
+  initial begin
+    #(1700);
+    forever begin
+      scan_clk = 1'b1;
+      #(2500);
+      scan_clk = 1'b0;
+      #(2500);
+    end
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : lane_group
+    initial begin
+      fclk[g] = 1'b0;
+      lane_data[g] = '0;
+      lane_valid_pins[g] = '0;
+      lane_slot[g] = 1'b0;
+      for (longint c = 0; ; c++) begin
+        wait_until(bench.edge_ps(g, c));
+        fclk[g] = 1'b1;
+        #(LANE_LAUNCH_PS);
+        drive_group(g, c);
+        #(FCLK_PS / 2 - LANE_LAUNCH_PS);
+        fclk[g] = 1'b0;
+      end
+    end
+  end
+
+  task automatic start_lanes();
+    longint go_ps;
+    go_ps = $time + 2 * FCLK_PS;
+    for (int g = 0; g < 4; g++)
+      first_cycle[g] = (go_ps - group_phase_ps[g] + FCLK_PS - 1) / FCLK_PS;
+    lanes_running = 1'b1;
+  endtask
+
+  // output and register port monitor
+  always @(negedge core_clk) begin
+    core_cycle++;
+    if (!rst_core_n)
+      core_reset_cycles++;
+    else
+      core_reset_cycles = 0;
+    if (watch_outputs && !finished) begin
+      if (core_reset_cycles > RESET_SETTLE_CYCLES && (cl_valid || reg_ack))
+        bench.fail($sformatf("cl_valid %0d reg_ack %0d during core reset", cl_valid, reg_ack));
+      if (cl_valid)
+        bench.take_beat(int'(cl_tag[4:0]), cl_tag[5], int'(cl_lanes), cl_data);
+      else if (cl_data != '0 || cl_tag != '0 || cl_lanes != '0)
+        bench.fail($sformatf("client outputs not zero between beats (tag %02h lanes %0d)", cl_tag, cl_lanes));
+      if (!reg_ack && reg_rdata != 32'h0)
+        bench.fail($sformatf("reg_rdata %08h while reg_ack is low", reg_rdata));
+      if (reg_ack && !reg_busy)
+        bench.fail("reg_ack without a request");
+    end
+  end
+
+  // register port
+  task automatic reg_access(input bit write, input bit [11:0] address, input bit [31:0] data,
+                            output bit [31:0] read_data, input int wait_limit);
+    int waited;
+    while (reg_busy)
+      @(posedge core_clk);
+    reg_busy = 1'b1;
+    @(posedge core_clk);
+    #(CORE_LAUNCH_PS);
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = write ? data : bench.random32();
+    waited = 0;
+    read_data = 32'h0;
+    forever begin
+      @(negedge core_clk);
+      if (reg_ack)
+        break;
+      waited++;
+      if (waited > wait_limit) begin
+        if (write)
+          bench.fail($sformatf("no reg_ack within %0d cycles for a write of %03h", wait_limit, address));
+        else
+          bench.fail($sformatf("no reg_ack within %0d cycles for a read of %03h", wait_limit, address));
+        break;
+      end
+    end
+    read_data = reg_rdata;
+    reg_last_wait = waited;
+    reg_ack_ps = $time;
+    @(posedge core_clk);
+    #(CORE_LAUNCH_PS);
+    reg_req = 1'b0;
+    reg_we = bench.random32() & 1;
+    reg_addr = 12'(bench.random32());
+    reg_wdata = bench.random32();
+    @(negedge core_clk);
+    if (!reg_ack && waited <= wait_limit)
+      bench.fail($sformatf("reg_ack fell before reg_req at %03h", address));
+    @(negedge core_clk);
+    if (reg_ack)
+      bench.fail($sformatf("reg_ack still high a cycle after reg_req fell at %03h", address));
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(input bit [11:0] address, input bit [31:0] data);
+    bit [31:0] ignored;
+    reg_access(1'b1, address, data, ignored, REG_WAIT_LIMIT);
+  endtask
+
+  task automatic reg_read(input bit [11:0] address, output bit [31:0] data);
+    reg_access(1'b0, address, 32'h0, data, REG_WAIT_LIMIT);
+  endtask
+
+  task automatic reg_check(input bit [11:0] address, input bit [31:0] expected, input bit [31:0] mask,
+                           input string what);
+    bit [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (expected & mask))
+      bench.fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, address, data,
+                           expected, mask));
+  endtask
+
+  task automatic program_map(int m);
+    for (int e = 0; e < map_size[m]; e++)
+      reg_write(REG_MAP + 12'(e), map_entry[m][e]);
+  endtask
+
+  task automatic check_map(int m, string what);
+    for (int e = 0; e < map_size[m]; e++)
+      reg_check(REG_MAP + 12'(e), map_entry[m][e], 32'hFFFF_FFFF, what);
+  endtask
+
+  task automatic check_counters(string what);
+    bit [31:0] value;
+    for (int c = 0; c < 8; c++) begin
+      if (expect_counter[c] < 0)
+        continue;
+      reg_read(REG_COUNTER + 12'(c), value);
+      if (int'(value) < expect_counter[c] || int'(value) > expect_counter_high[c])
+        bench.fail($sformatf("%s: counter %03h reads %0d, expected %0d..%0d", what, REG_COUNTER + 12'(c), value,
+                             expect_counter[c], expect_counter_high[c]));
+    end
+  endtask
+
+  // gc_sync once a grant cycle, ahead of slot 0 on every group
+  task automatic pulse_gc_sync(longint target, int n);
+    if ($time + CORE_LAUNCH_PS > target)
+      bench.fail($sformatf("gc_sync for slot %0d is late", n));
+    forever begin
+      @(posedge core_clk);
+      if ($time + core_period_ps + CORE_LAUNCH_PS > target)
+        break;
+    end
+    #(CORE_LAUNCH_PS);
+    gc_sync = 1'b1;
+    if ($test$plusargs("trace"))
+      $display("trace %0t ps: gc_sync for slot %0d", $time, n);
+    @(posedge core_clk);
+    #(CORE_LAUNCH_PS);
+    gc_sync = 1'b0;
+  endtask
+
+  task automatic run_gc_sync();
+    longint target;
+    longint earliest;
+    foreach (slots[n]) begin
+      if (!slots[n].cycle_start)
+        continue;
+      target = bench.strobe_ps(n, 0);
+      for (int g = 1; g < 4; g++)
+        if (bench.strobe_ps(n, g) < target)
+          target = bench.strobe_ps(n, g);
+      target -= GC_LEAD_CYCLES * core_period_ps;
+      earliest = 0;
+      if (n > 0)
+        for (int g = 0; g < 4; g++)
+          if (bench.strobe_ps(n - 1, g) + GC_AFTER_STROBE_CYCLES * core_period_ps > earliest)
+            earliest = bench.strobe_ps(n - 1, g) + GC_AFTER_STROBE_CYCLES * core_period_ps;
+      if (target < earliest)
+        bench.scenario_error($sformatf("slot %0d too short to place gc_sync before slot %0d", n - 1, n));
+      pulse_gc_sync(target, n);
+    end
+  endtask
+
+  // register setup before the lanes start
+  task automatic prepare_common();
+    if (sync_now != SYNC_RESET && test_name != "sync")
+      reg_write(REG_SYNC_WORD, sync_now);
+    if (sync_limit_now != 8)
+      reg_write(REG_SYNC_LIMIT, 32'(sync_limit_now));
+    program_map(first_map);
+    reg_write(REG_SWAP, 32'h1);
+  endtask
+
+  task automatic expect_status(bit [31:0] expected, bit [31:0] mask, string what);
+    reg_check(REG_STATUS, expected, mask, what);
+  endtask
+
+  // tests that drive the ports beside the lanes
+  task automatic control_sync();
+    int n;
+    n = slots.size();
+    foreach (slots[i])
+      if (slots[i].map_slot == 3 && i >= 2 + 7 * 4 && i < n && slots[i].process) begin
+        n = i;
+        break;
+      end
+    wait_index(0, slots[n].start + 50);
+    reg_write(REG_SYNC_WORD, SYNC_OTHER);
+    reg_check(REG_SYNC_WORD, SYNC_OTHER, 32'hFFFF_FFFF, "sync word after the change");
+  endtask
+
+  task automatic control_swap();
+    bit [31:0] data;
+    wait_index(0, slots[cycle_slot[0]].start + 5);
+    program_map(1);
+    wait_index(0, slots[cycle_slot[1]].start + 5);
+    reg_write(REG_SWAP, 32'h1);
+    reg_check(REG_SWAP, 32'h1, 32'hFFFF_FFFF, "swap pending after the request");
+    expect_status(32'hF7, 32'hF7, "status with a swap pending");
+    reg_access(1'b1, REG_MAP + 12'd200, 32'h0012_3456, data, 20000);
+    if (reg_last_wait <= REG_WAIT_LIMIT)
+      bench.fail("map write was not held while the swap was pending");
+    if (reg_ack_ps > bench.strobe_ps(cycle_slot[2], 0))
+      bench.fail("swap applied after slot 0 of the next cycle reached the pins");
+    expect_status(32'hF4, 32'hF7, "status after the first swap in traffic");
+    reg_check(REG_MAP + 12'd200, 32'h0012_3456, 32'hFFFF_FFFF, "map write held over the swap");
+    check_map(0, "replaced map kept in the shadow");
+    wait_index(0, slots[cycle_slot[3]].start + 5);
+    reg_write(REG_SWAP, 32'h1);
+    reg_write(REG_SWAP, 32'h1);
+    reg_access(1'b0, REG_MAP, 32'h0, data, 20000);
+    if (reg_last_wait <= REG_WAIT_LIMIT)
+      bench.fail("map read was not held while the swap was pending");
+    if (data != map_entry[1][0])
+      bench.fail($sformatf("map read held over the swap returned %08h, expected %08h from the replaced map", data,
+                           map_entry[1][0]));
+    expect_status(32'hF6, 32'hF7, "status after the second swap in traffic");
+    wait_index(0, slots[cycle_slot[5]].start + 5);
+    expect_status(32'hF6, 32'hF7, "status a cycle after the double request");
+    reg_check(REG_SWAP, 32'h0, 32'hFFFF_FFFF, "swap register after the double request");
+  endtask
+
+  task automatic check_counters_zero(string what);
+    for (int c = 0; c < 8; c++)
+      reg_check(REG_COUNTER + 12'(c), 32'h0, 32'hFFFF_FFFF, what);
+  endtask
+
+  task automatic control_reset_core();
+    bit [31:0] data;
+    int n;
+
+    // first reset, with a write raised in the first cycle after it ends
+    n = cycle_slot[2] + 2;
+    wait_index(0, slots[n].start + 40);
+    @(posedge core_clk);
+    #(CORE_LAUNCH_PS);
+    rst_core_n = 1'b0;
+    bench.cut_open_grants(n);
+    repeat (8)
+      @(posedge core_clk);
+    #(CORE_LAUNCH_PS);
+    rst_core_n = 1'b1;
+    final_beats_counted = final_beats;
+    reg_access(1'b1, REG_SYNC_LIMIT, 32'd9, data, REG_WAIT_LIMIT + 3);
+    bench.purge_cut_grants();
+    reg_check(REG_SYNC_LIMIT, 32'd9, 32'hFFFF_FFFF, "write in the first cycle after the core reset");
+    reg_check(REG_ID, BLOCK_ID, 32'hFFFF_FFFF, "identifier after the core reset");
+    expect_status(32'h0, 32'hFFFF_FFFF, "status after the core reset");
+    check_counters_zero("counters after the core reset");
+    reg_check(REG_SYNC_WORD, SYNC_RESET, 32'hFFFF_FFFF, "sync word after the core reset");
+    check_map(0, "shadow map kept over the core reset");
+    reg_write(REG_SWAP, 32'h1);
+    expect_status(32'h1, 32'hFFFF_FFFF, "status with the swap pending after the core reset");
+    wait_index(0, slots[cycle_slot[4]].start + 20);
+    expect_status(32'hF6, 32'hF7, "status after traffic resumed");
+
+    // second reset, with a read held high through it
+    n = cycle_slot[6] + 1;
+    wait_index(0, slots[n].start + 30);
+    @(posedge core_clk);
+    #(CORE_LAUNCH_PS);
+    rst_core_n = 1'b0;
+    bench.cut_open_grants(n);
+    fork
+      begin
+        repeat (3)
+          @(posedge core_clk);
+        reg_access(1'b0, REG_ID, 32'h0, data, 60);
+        if (data != BLOCK_ID)
+          bench.fail($sformatf("read raised during the core reset returned %08h", data));
+      end
+      begin
+        repeat (20)
+          @(posedge core_clk);
+        #(CORE_LAUNCH_PS);
+        rst_core_n = 1'b1;
+        final_beats_counted = final_beats;
+      end
+    join
+    bench.purge_cut_grants();
+    reg_check(REG_SYNC_LIMIT, 32'd8, 32'hFFFF_FFFF, "sync limit back at its reset value");
+    expect_status(32'h0, 32'hFFFF_FFFF, "status after the second core reset");
+    reg_write(REG_SWAP, 32'h1);
+    wait_index(0, slots[cycle_slot[8]].start + 20);
+    expect_status(32'hF6, 32'hF7, "status after traffic resumed again");
+  endtask
+
+  task automatic control_reset_lanes();
+    int n;
+    int g;
+    for (g = 0; g < 4; g++) begin
+      n = lane_reset_slot[g];
+      wait_until(bench.index_ps(g, slots[n + 1].start + group_delay[g] - 14) + 500);
+      rst_lane_n[g] = 1'b0;
+      wait_until(bench.index_ps(g, slots[n + 1].start + group_delay[g]) - 600);
+      rst_lane_n[g] = 1'b1;
+      wait_index(0, slots[n + 2].start + 10);
+      expect_status(32'hF6 & ~(32'h10 << g), 32'hF7, $sformatf("status while group %0d is out of the walk", g));
+      wait_index(0, slots[n + 5].start + slots[n + 5].length + 10);
+      expect_status(32'hF6, 32'hF7, $sformatf("status after group %0d rejoined", g));
+    end
+  endtask
+
+  task automatic prepare_registers();
+    bit [31:0] data;
+    int unmapped [10];
+    unmapped = '{12'h005, 12'h00F, 12'h018, 12'h01F, 12'h020, 12'h0FF, 12'h200, 12'h205, 12'h800, 12'hFFF};
+    reg_check(REG_ID, BLOCK_ID, 32'hFFFF_FFFF, "identifier");
+    reg_check(REG_SWAP, 32'h0, 32'hFFFF_FFFF, "swap at reset");
+    expect_status(32'h0, 32'hFFFF_FFFF, "status at reset");
+    reg_check(REG_SYNC_WORD, SYNC_RESET, 32'hFFFF_FFFF, "sync word at reset");
+    reg_check(REG_SYNC_LIMIT, 32'd8, 32'hFFFF_FFFF, "sync limit at reset");
+    check_counters_zero("counters at reset");
+    foreach (unmapped[i])
+      reg_check(12'(unmapped[i]), 32'h0, 32'hFFFF_FFFF, "unmapped address");
+
+    // read-only registers ignore writes
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_check(REG_ID, BLOCK_ID, 32'hFFFF_FFFF, "identifier after a write");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    expect_status(32'h0, 32'hFFFF_FFFF, "status after a write");
+
+    reg_write(REG_SYNC_WORD, SYNC_OTHER);
+    reg_check(REG_SYNC_WORD, SYNC_OTHER, 32'hFFFF_FFFF, "sync word write");
+    reg_write(REG_SYNC_LIMIT, 32'd37);
+    reg_check(REG_SYNC_LIMIT, 32'd37, 32'hFFFF_FFFF, "sync limit write");
+    reg_write(REG_SYNC_LIMIT, 32'(sync_limit_now));
+
+    // the whole shadow window
+    for (int e = 0; e < 256; e++) begin
+      pattern[e] = bench.random32() & 32'h007F_FFFF;
+      reg_write(REG_MAP + 12'(e), pattern[e]);
+    end
+    for (int e = 0; e < 256; e++)
+      reg_check(REG_MAP + 12'(e), pattern[e], 32'hFFFF_FFFF, "shadow map read-back");
+
+    // writes to unmapped addresses change nothing
+    foreach (unmapped[i])
+      reg_write(12'(unmapped[i]), 32'hFFFF_FFFF);
+    foreach (unmapped[i])
+      reg_check(12'(unmapped[i]), 32'h0, 32'hFFFF_FFFF, "unmapped address after a write");
+    reg_check(REG_MAP + 12'd5, pattern[5], 32'hFFFF_FFFF, "shadow entry 5 after unmapped writes");
+    reg_check(REG_MAP + 12'd255, pattern[255], 32'hFFFF_FFFF, "shadow entry 255 after unmapped writes");
+    reg_check(REG_SYNC_WORD, SYNC_OTHER, 32'hFFFF_FFFF, "sync word after unmapped writes");
+    reg_check(REG_SYNC_LIMIT, 32'(sync_limit_now), 32'hFFFF_FFFF, "sync limit after unmapped writes");
+    check_counters_zero("counters after unmapped writes");
+    expect_status(32'h0, 32'hFFFF_FFFF, "status after unmapped writes");
+
+    // a swap requested with the walk stopped waits for gc_sync
+    program_map(0);
+    reg_write(REG_SWAP, 32'h1);
+    reg_check(REG_SWAP, 32'h1, 32'hFFFF_FFFF, "swap pending");
+    expect_status(32'h1, 32'hFFFF_FFFF, "status with a swap pending");
+    reg_write(REG_SWAP, 32'h1);
+    fork
+      begin
+        reg_access(1'b1, REG_MAP + 12'd250, 32'h0055_AA55, data, 20000);
+        if (reg_last_wait <= 40)
+          bench.fail("map write acknowledged while the swap was pending");
+        held_write_done = 1'b1;
+      end
+    join_none
+    repeat (50)
+      @(posedge core_clk);
+    if (held_write_done)
+      bench.fail("map write done before gc_sync applied the swap");
+  endtask
+
+  task automatic control_registers();
+    bit [31:0] data;
+    int n;
+    wait (held_write_done);
+    expect_status(32'h6, 32'h7, "status after gc_sync applied the swap");
+    reg_check(REG_SWAP, 32'h0, 32'hFFFF_FFFF, "swap after it was applied");
+    reg_check(REG_MAP + 12'd250, 32'h0055_AA55, 32'hFFFF_FFFF, "held map write on the new shadow");
+    wait_index(0, slots[cycle_slot[0]].start + 5);
+    expect_status(32'hF6, 32'hF7, "status in traffic");
+    program_map(1);
+    check_map(1, "second map in the shadow");
+
+    // counters after the faults of cycle 1, read and cleared in the quiet slot
+    n = cycle_slot[1] + 5;
+    wait_index(0, slots[n].start + 60);
+    expect_counter = '{1, 1, 1, 1, 1, 2, 0, final_beats};
+    expect_counter_high = expect_counter;
+    check_counters("counters after the faults");
+    for (int c = 0; c < 8; c++)
+      reg_write(REG_COUNTER + 12'(c), bench.random32());
+    final_beats_counted = final_beats;
+    check_counters_zero("counters after clearing");
+    expect_counter = '{1, 1, 0, 0, 0, 1, 0, 0};
+
+    // swap during traffic with a map read held over it
+    wait_index(0, slots[cycle_slot[2]].start + 5);
+    reg_write(REG_SWAP, 32'h1);
+    reg_access(1'b0, REG_MAP + 12'd250, 32'h0, data, 20000);
+    if (reg_last_wait <= REG_WAIT_LIMIT)
+      bench.fail("map read was not held while the swap was pending");
+    if (data != pattern[250])
+      bench.fail($sformatf("held map read returned %08h, expected %08h", data, pattern[250]));
+    expect_status(32'hF4, 32'hF7, "status after the swap in traffic");
+    check_map(0, "first map kept in the shadow");
+    for (int e = map_size[0]; e < 256; e++)
+      reg_check(REG_MAP + 12'(e), pattern[e], 32'hFFFF_FFFF, "pattern kept in the shadow");
+  endtask
+
+  task automatic prepare_test();
+    if (test_name == "registers")
+      prepare_registers();
+    else
+      prepare_common();
+  endtask
+
+  task automatic control_test();
+    case (test_name)
+      "sync": control_sync();
+      "swap": control_swap();
+      "reset_core": control_reset_core();
+      "reset_lanes": control_reset_lanes();
+      "registers": control_registers();
+      default: ;
+    endcase
+    control_done = 1'b1;
+  endtask
+
+  // counters the run expects at its end
+  task automatic final_counters();
+    int lost;
+    int ended;
+    for (int c = 0; c < 7; c++)
+      expect_counter_high[c] = expect_counter[c];
+    expect_counter[C_GRANTS] = final_beats - final_beats_counted;
+    expect_counter_high[C_GRANTS] = expect_counter[C_GRANTS];
+    if (test_name == "reset_lanes") begin
+      lost = 0;
+      ended = 0;
+      foreach (grants[gi]) begin
+        if (grants[gi].outcome == F_LOSE)
+          lost++;
+        if ((grants[gi].fates & (F_LOSE | F_DISCARD)) != 0)
+          ended++;
+      end
+      expect_counter[C_SYNC] = -1;
+      expect_counter[C_LOSS] = lost;
+      expect_counter_high[C_LOSS] = ended;
+    end
+    check_counters("counters at the end of the run");
+  endtask
+
+  initial begin : watchdog
+    while ($time < watchdog_ps)
+      #(watchdog_ps - $time);
+    $display("ERROR watchdog expired at %0t ps", $time);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin : main
+    int last;
+    longint drain_start;
+    bit intact;
+    void'($value$plusargs("test=%s", test_name));
+    for (int s = 0; s < 16; s++) begin
+      last_on_sub[s] = 0;
+      fault[s] = M_NONE;
+      fault_value[s] = 0;
+      burst_offset[s] = 0;
+    end
+    for (int c = 0; c < 8; c++) begin
+      expect_counter[c] = 0;
+      expect_counter_high[c] = 0;
+    end
+    if (!bench.build_test()) begin
+      $display("ERROR unknown test '%s'", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    bench.finalize();
+    bench.render();
+    $display("test %s: %0d slots, %0d grants, %0d bursts, %0d lane cycles", test_name, slots.size(), grants.size(),
+             bursts.size(), content_length);
+    if (scenario_errors != 0) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // resets at start
+    repeat (8)
+      @(posedge core_clk);
+    watch_outputs = 1'b1;
+    repeat (8)
+      @(posedge core_clk);
+    #(CORE_LAUNCH_PS);
+    for (int g = 0; g < 4; g++)
+      rst_lane_n[g] = 1'b1;
+    repeat (2)
+      @(posedge core_clk);
+    #(CORE_LAUNCH_PS);
+    rst_core_n = 1'b1;
+    repeat (4)
+      @(posedge core_clk);
+
+    prepare_test();
+    start_lanes();
+    watchdog_ps = bench.index_ps(0, content_length) + 40_000_000;
+    fork
+      run_gc_sync();
+      control_test();
+    join_none
+
+    // drain
+    last = bench.last_processed_slot();
+    wait_until(bench.slot_end_ps(last));
+    drain_start = core_cycle;
+    while (bench.open_grants() != 0 && core_cycle - drain_start < DRAIN_LIMIT_CYCLES)
+      repeat (50)
+        @(posedge core_clk);
+    repeat (200)
+      @(posedge core_clk);
+    wait (control_done);
+    bench.final_scoreboard();
+    final_counters();
+    if (test_name == "shared")
+      bench.compare_with_model();
+    finished = 1'b1;
+
+    $display("beats %0d (aborts %0d), finals %0d, grants %0d", data_beats + abort_beats, abort_beats, final_beats,
+             grants.size());
+    intact = errors == 0;
+    if (measure_latency && latency_slots == 0)
+      bench.fail("no slot gave a latency figure");
+    if (measure_latency && latency_slots != 0) begin
+      $display("latency measured on %0d slots, worst %0.2f cycles in slot %0d", latency_slots, worst_latency,
+               worst_slot);
+      $display("FIGURE latency_cycles %0.2f", worst_latency);
+      if (worst_latency > LATENCY_LIMIT)
+        bench.fail($sformatf("latency %0.2f cycles above %0.1f", worst_latency, LATENCY_LIMIT));
+    end
+    if (test_name == "workload")
+      $display("FIGURE sustained_gbps %0.2f", intact
+               ? real'(measured_bits) / real'(longint'(measure_to - measure_from) * FCLK_PS) * 1000.0 : 0.0);
+    if (errors != 0) begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
