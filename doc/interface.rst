@@ -204,7 +204,10 @@ Header checks
 
 The delineator searches for the sync word at every bit offset from the slot strobe on. A sync
 copy must be found within the first ``SYNC_LIMIT`` valid words of the slot, counting the word of
-the strobe as the first if it is valid. A copy counts in the word in which it ends. With ``SYNC_OFFSETS`` below 32, the first copy can be missed and the
+the strobe as the first if it is valid. A copy counts in the word in which it ends. A slot
+strobe that comes before the header of the grant has been checked also ends the search with a
+sync error. A loss in the group (an overflow pulse) ends an open burst; outside a burst it has
+no effect. With ``SYNC_OFFSETS`` below 32, the first copy can be missed and the
 second copy found one word later. After the header, the following checks apply in this order,
 and the first that fails decides the counter:
 
@@ -284,9 +287,8 @@ Slots are counted at the lane pins: each ``lg<g>_slot`` strobe opens the next sl
   group whose strobe after ``gc_sync`` does not open slot 0 of the map counts in ``MAP_ERRORS``.
 * A group that was reset alone is unaligned. The next ``gc_sync`` arms it, and it takes the
   same slot as the aligned groups at its next strobe, which is slot 0. Records that the walk
-  wrote before the group was armed leave its subcarriers ungranted, so the group may carry
-  traffic again only from the second slot of that cycle on, and from slot 0 of the next cycle in
-  every case.
+  wrote before the group was armed leave its subcarriers ungranted. The walk runs up to three
+  slots ahead, so the group carries traffic again from slot 3 of that cycle on at the latest.
 * A grant is taken into the walk only if every group that it uses is aligned or armed and out
   of reset. Otherwise it is skipped: it sends nothing and counts nowhere. The walk stops when no
   group is aligned or armed, and the next ``gc_sync`` restarts it at entry 0.
@@ -426,7 +428,8 @@ acknowledged and ignored.
      - ``SYNC_LIMIT``
      - RW
      - 8
-     - bits 5:0, valid words after the slot strobe within which a sync copy must be found
+     - bits 5:0, valid words after the slot strobe within which a sync copy must be found; 0
+       discards every grant
    * - 0x010
      - ``SYNC_ERRORS``
      - RW
@@ -521,9 +524,10 @@ Where requests meet
 Resets
 ------
 
-Each reset input is synchronized in its own clock domain and takes effect two to three cycles
-of that clock after the pin changes. While ``test_mode`` is high the synchronized resets are
-held inactive.
+Each reset input is synchronized in every clock domain that it resets and takes effect two to
+three cycles of that clock after the pin changes. A reset pulse must last at least eight
+``fclk`` periods (10.24 ns). While ``test_mode`` is high the synchronized resets are held
+inactive.
 
 .. list-table::
    :header-rows: 1

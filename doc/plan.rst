@@ -72,21 +72,27 @@ Each of the 133 pins of a lane group (128 data, 4 valid, 1 slot) feeds four capt
 written in turn on the falling edge of ``fclk<g>``. The falling edge samples near the centre of
 the 140 to 1420 ps data eye, so the ``fclk`` tree needs no hold padding. The write pointer is a
 two-bit Gray count that moves on the same edge, so an entry and the pointer that announces it are
-written together. Every flop of the write side uses the falling edge.
+written together. Every flop of the write side uses the falling edge, and each capture flop
+loads through an enable from the one-hot entry select, which depends on registers only.
 
-After reset the write side holds its pointer until it samples ``lg<g>_slot`` high, and writes that
-word as the first entry. It then writes one entry in every cycle. The read pointer, synchronized
-into the ``fclk<g>`` domain by two flops, tells the write side when the buffer is full. The core
-reads 1.36 times faster than the group writes, so the buffer is never full in operation. On a full
-buffer the write side drops the word, raises an overflow toggle towards the core, and waits for the
-next slot strobe before it writes again.
+From reset on, the write side writes and announces one entry in every cycle. The read side
+synchronizes the write pointer with two ``core_clk`` flops. While the synchronized write pointer
+differs from the read pointer, the entry at the read pointer is presented to the delineators of
+the group in that cycle and the read pointer advances. The entry was written at least one core
+cycle before the pointer change left the synchronizer, so it is stable when it is read. The read
+side passes valid words only from the first slot strobe after its reset or after an overflow,
+so the group restarts at a slot strobe.
 
-The read side synchronizes the write pointer with two ``core_clk`` flops. While the synchronized
-write pointer differs from the read pointer, the entry at the read pointer is presented to the
-delineators of the group in that cycle (``word_present``) and the read pointer advances. The entry
-was written at least one core cycle before the pointer change left the synchronizer, so the
-entry is stable when it is read. The read side turns the synchronized overflow toggle into a
-one-cycle loss pulse for the group's four subcarriers and a count.
+The core reads 1.36 times faster than the group writes, so at most three entries are ever
+unread. The read pointer reaches the write side through two falling-edge flops, 2 to 3 cycles
+late, so comparing pointers would report a full buffer in normal operation. The write side
+therefore counts unread entries (one up for each write, one down for each read step it sees) and
+takes the buffer as full when the count reaches eight. It then toggles the overflow flag, stops
+writing until the reader has caught up (pointers equal and no read step for three cycles), and
+resumes. The read side turns the synchronized toggle into a one-cycle loss pulse for the group's
+subcarriers and a count. This only happens when ``core_clk`` stops or runs slow: a stop of two to
+four ``fclk`` cycles can reorder up to three words before the loss is seen, which the four-entry
+buffer with two-bit pointers cannot prevent.
 
 Delineation
 ~~~~~~~~~~~
@@ -98,9 +104,9 @@ bits ``window[d+31:d]``, which is the field that ends ``d`` bits before the end 
 The window always holds the previous valid word, across a slot strobe too.
 
 Search. With ``SYNC_OFFSETS = N``, even words compare the shifts 0 to N-1 and odd words the
-shifts 32-N to 31, so two successive words cover all 32 shifts. Words are counted over the
-subcarrier's valid words from the slot strobe, whose word is even. At N = 32 every word
-compares every shift. The lowest matching shift is taken. A sync copy in a shift that its word did not compare is followed by the
+shifts 32-N to 31, so two successive words cover all 32 shifts. The parity runs free over the
+subcarrier's valid words since reset; restarting it at the strobe would put the strobe on the
+select of the search window. At N = 32 every word compares every shift. The lowest matching shift is taken. A sync copy in a shift that its word did not compare is followed by the
 second copy at the same shift in the next word, which compares it, so acquisition is one word
 slower at worst.
 
@@ -128,24 +134,31 @@ Reassembly
 
 Each subcarrier's payload words form one ordered stream. A word can be in one of these places,
 from oldest to newest: the prefetch register (two words), the bank (64 entries of 64 bits, the
-subcarrier's half of the macro), the write staging register (one pair waiting for the write
-port), the packing register (one word), and the word arriving from the delineator in this cycle.
+subcarrier's half of the macro), the staging buffer (three words, which pack pairs for the bank),
+and the word arriving from the delineator in this cycle.
 
 The lane writer takes the oldest words first. In each cycle it writes up to two words into the
 subcarrier's row of lane buffers, each into its lane if that lane is free, and never a word before
-an older one. The candidates are the prefetch words; when the bank, the staging register and the
-prefetch register are all empty and no read is in flight, they are the packing register's word
-and the arriving word. A word that arrives and is not written goes into the packing register, or
-with the packing register's word into the staging register as a pair. So a subcarrier with
-nothing queued writes its words straight into the lane buffers (cut-through), and a subcarrier
-whose queue has drained writes the packing register's word and the arriving word together, so
-cut-through resumes.
+an older one. The two words of one cycle go to lanes of opposite parity, so each row takes its
+words from an even and an odd bus and an entry needs no write port mux; grants with an odd ``k``
+write two words a cycle, the others one. The candidates are the prefetch words, the read data
+arriving from the bank, and, while the bank half is empty, the staging words and the arriving
+word. A word that arrives and is not written joins the staging buffer. A pair leaves the staging
+buffer for the bank on the queue's write turn, unless a staging word is written to the lanes in
+that cycle, and staging words move into an emptied prefetch register while the bank half is
+empty. So a subcarrier with nothing queued writes its words straight into the lane buffers
+(cut-through), and a subcarrier whose backlog has drained writes its staged words ahead of the
+arriving word and returns to cut-through.
 
 Bank ports. The write port serves subcarrier ``2b`` in even cycles and ``2b+1`` in odd ones; each
-offers at most 0.37 pairs a cycle. The read port is issued for a subcarrier whose prefetch register
-will be empty after this cycle's lane writes and whose bank half is not empty, one read at a time
-for each subcarrier, alternating between the two when both ask. Read data arrives in the next cycle
-and fills the prefetch register. A full bank half when a pair must be written is a loss.
+offers at most 0.37 pairs a cycle. A read is requested from registers only: when the prefetch
+register holds at most one word and no read is in flight, or when a read lands in an empty
+prefetch register. The read port alternates between the two subcarriers when both ask. Read data
+arrives in the next cycle and is a lane write candidate at once; what is not written fills the
+prefetch register. Read data that meets a stalled row with a prefetch word still waiting is
+dropped and read again, and the bank head advances only when the data is kept. A full bank half
+when a pair must be written is a loss; the queue reports it to the delineator from registers, so
+the report does not depend on the arriving word.
 
 Descriptors. Each queue keeps a FIFO of four descriptors, one for each burst whose header passed:
 grant number, length ``W``, ``p``, ``k``, ``j``, leaf, a leader flag (the subcarrier is the lowest of
@@ -218,10 +231,12 @@ output lane ``m``. An entry holds a 32-bit word, a loaded bit and the 4-bit beat
 
 Completion. The queue that leads a grant (its lowest subcarrier) holds the grant's beat state: the
 next beat ``b``, the last beat and the first beat's lane count. Beat ``b`` is complete when every
-row of the grant holds the grant as its current grant and has written all its words of beat ``b``,
-counting the words that it writes in this cycle. Each row reports the beat of its next word after
-this cycle's writes, or that it has finished, so the check is a comparison for each row and a
-count of the matching rows against ``k``.
+row of the grant held the grant as its current grant in the previous cycle and has written all
+its words of beat ``b``, counting the words that it writes in this cycle. A row reports the
+beat of its next word (eight bits, since a row may run more than 15 beats ahead of a waiting
+beat with its next word) or that it has finished, so the check is a comparison for each row and a
+count of the matching rows against ``k``. A row is idle for one cycle when it changes grant, and
+a grant's first beat leaves at the earliest in the second cycle in which its leader holds it.
 
 Arbitration. Among the leaders with a complete beat whose grant may send, and a pending abort beat,
 the oldest grant wins. The age order between the current leaders is registered a cycle ahead, so

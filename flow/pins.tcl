@@ -28,13 +28,14 @@ proc place_edge_pins {names edge layers start end} {
     set track [expr {$origin + round((round($along * $dbu) - $origin) / double($pitch)) * $pitch}]
     set along [expr {double($track) / $dbu}]
     set width [expr {double([$layer getWidth]) / $dbu}]
+    set length 0.2
     switch $edge {
-      west  { set location [list 0 $along]; set size [list 0.2 $width] }
-      east  { set location [list [expr {double([$die xMax]) / $dbu}] $along]; set size [list 0.2 $width] }
-      north { set location [list $along [expr {double([$die yMax]) / $dbu}]]; set size [list $width 0.2] }
+      west  { set location [list [expr {$length / 2}] $along]; set size [list $length $width] }
+      east  { set location [list [expr {double([$die xMax]) / $dbu - $length / 2}] $along]; set size [list $length $width] }
+      north { set location [list $along [expr {double([$die yMax]) / $dbu - $length / 2}]]; set size [list $width $length] }
     }
     place_pin -pin_name [lindex $names $i] -layer $layer_name -location $location -pin_size $size \
-      -force_to_die_boundary -placed_status
+      -force_to_die_boundary
   }
 }
 
@@ -101,3 +102,14 @@ for {set bit 0} {$bit < 12} {incr bit} { lappend names "reg_addr\[$bit\]" }
 for {set bit 0} {$bit < 32} {incr bit} { lappend names "reg_wdata\[$bit\]" "reg_rdata\[$bit\]" }
 set count [llength $names]
 place_edge_pins $names north {M5 M7} [expr {$middle_x + $pitch}] [expr {$middle_x + $count * $pitch}]
+
+# Fixed pins are kept by the pin placer of the placement stage, which runs again there.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [$bterm getBPins]
+  if {![llength $pins] || [[lindex $pins 0] getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    utl::error FLW 102 "pin [$bterm getName] has no fixed place"
+  }
+}

@@ -72,7 +72,8 @@ proc free_tail {members} {
 }
 
 # Each scan input drives the first flop. Every flop's QN feeds the next flop's SI, and the
-# last QN drives the scan output in place of the tie that the RTL leaves there.
+# last QN drives the scan output in place of the tie that the RTL leaves there. The tie, and
+# the port buffer in front of it, then drive nothing and are removed.
 proc output_net {inst} {
   set iterm [$inst findITerm QN]
   set net [$iterm getNet]
@@ -98,13 +99,21 @@ foreach entry $chains {
   }
 
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set tie_net [$scan_out getNet]
+  set dead [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net
-  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
-    set tie [[lindex [$tie_net getITerms] 0] getInst]
-    odb::dbInst_destroy $tie
-    odb::dbNet_destroy $tie_net
+  while {$dead ne "NULL" && [llength [$dead getBTerms]] == 0 && [llength [$dead getITerms]] == 1 &&
+         [[lindex [$dead getITerms] 0] isOutputSignal]} {
+    set driver [[lindex [$dead getITerms] 0] getInst]
+    set input NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $dead
+    set dead $input
   }
 
   set length [llength $members]

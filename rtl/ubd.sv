@@ -1,5 +1,5 @@
 module ubd #(
-    parameter int SYNC_OFFSETS = 32
+    parameter int SYNC_OFFSETS = 16
 ) (
     input  logic         core_clk,
     input  logic         fclk0,

@@ -119,7 +119,8 @@ module ubd_grant_engine (
   end
 
   // map macros, the walk on the active one and the register port on the shadow
-  assign port_issue = map_request & ~swap_pending & ~port_busy;
+  // the issue waits out a core reset so that a write the port never acknowledged leaves the map as it was
+  assign port_issue = map_request & ~swap_pending & ~port_busy & ~reset;
 
   ubd_map_ram u_map_a (
     .clk        (clk),
@@ -141,13 +142,15 @@ module ubd_grant_engine (
 
   assign walk_data = active_map ? read_data_b[22:0] : read_data_a[22:0];
   assign map_read_data = active_map ? read_data_a : read_data_b;
-  assign map_ack = port_busy;
+
+  // a write is acknowledged at the edge that writes the macro, a read when its data is out
+  assign map_ack = port_busy | (port_issue & map_write);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       port_busy <= 1'b0;
     end else begin
-      port_busy <= port_issue;
+      port_busy <= port_issue & ~map_write;
     end
   end
 

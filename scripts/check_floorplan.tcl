@@ -257,36 +257,57 @@ foreach bottom $map_bottoms {
 }
 
 # scan chains
-# Each chain is followed from its scan input through SI and QN to its scan output, and all
-# its flops must share one clock.
+# Each chain is followed from its scan input through SI and QN, and through any repair
+# buffers, to its scan output. All its flops must share one clock.
+proc reach {net} {
+  set flops {}
+  set ports {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $flops $ports]
+}
+
 set chained 0
 for {set chain 0} {$chain < 16} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set domains {}
   set length 0
   set last ""
-  while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq "" || $length > [llength [$block getInsts]]} {
+  set ports {}
+  while {$net ne "NULL" && $length <= [llength [$block getInsts]]} {
+    lassign [reach $net] next ports
+    if {[llength $next] != 1} {
       break
     }
+    set last [lindex $next 0]
     incr length
-    set last $next
-    foreach clock [get_property [get_pins [$next getName]/CLK] clocks] {
+    foreach clock [get_property [get_pins [$last getName]/CLK] clocks] {
       dict set domains [get_name $clock] 1
     }
-    set net [[$next findITerm QN] getNet]
-    if {$net eq "NULL"} {
-      break
-    }
+    set net [[$last findITerm QN] getNet]
   }
-  set ends [expr {$net ne "NULL" && [lsearch -exact [$net getBTerms] [$block findBTerm "scan_out\[$chain\]"]] >= 0}]
-  if {!$length || !$ends} {
+  if {!$length || "scan_out\[$chain\]" ni $ports} {
     fault "scan chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
   } elseif {[dict size $domains] != 1} {
     fault "scan chain $chain spans the clocks [dict keys $domains]"

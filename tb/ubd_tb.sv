@@ -1429,6 +1429,9 @@ module ubd_tb;
               else if (ms > 1)
                 grants[gi].fates = F_DISCARD | F_LOSE;
             end
+            // the walk may have written the records of slots 0 to 2 before gc_sync armed the group
+            if (c >= 2 && c <= 5 && ms <= 2 && ((grants[gi].mask >> (4 * (c - 2))) & 4'hF) != 0)
+              grants[gi].fates |= F_DISCARD;
             emit_grant(gi);
           end
         end
@@ -2246,7 +2249,7 @@ module ubd_tb;
       foreach (grants[gi]) begin
         if (grants[gi].outcome == F_LOSE)
           lost++;
-        if ((grants[gi].fates & (F_LOSE | F_DISCARD)) != 0)
+        if ((grants[gi].fates & F_LOSE) != 0)
           ended++;
       end
       expect_counter[C_SYNC] = -1;
