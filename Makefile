@@ -4,10 +4,12 @@ export TMPDIR := /tmp
 SIGNOFF ?= signoff
 CONFIG := signoff/ubd.toml
 SIGNOFF_CORES ?= 8
+RESULTS := build/flow/results/asap7/ubd/base
+PLACED_ODB := $(RESULTS)/3_place.odb
 
 include flow/flow.mk
 
-.PHONY: all ci bench function model-test xcheck early signoff clean
+.PHONY: all ci bench function model-test xcheck xcheck-test early signoff clean
 
 all: place
 
@@ -24,11 +26,22 @@ model-test:
 xcheck:
 	scripts/xcheck.sh
 
-# constraints on the placed database
+xcheck-test:
+	scripts/xcheck.sh --self-test
+
+# constraints and taps on the placed database
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-ci: model-test xcheck function floorplan-check floorplan-check-test early
+# the test command: the function group and the flow through placement run side by side
+ci:
+	mkdir -p build
+	$(MAKE) model-test xcheck xcheck-test
+	$(MAKE) function > build/ci-function.log 2>&1 & function_job=$$!; \
+	$(MAKE) floorplan-check floorplan-check-test early; flow_status=$$?; \
+	wait $$function_job; function_status=$$?; \
+	tail -30 build/ci-function.log; \
+	test $$flow_status -eq 0 -a $$function_status -eq 0
 
 signoff:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)

@@ -63,8 +63,12 @@ set_output_delay {*}$outside -max 420 $client_outputs
 set_output_delay {*}$outside -min 0 $client_outputs
 
 # scan ports
-set_input_delay {*}$outside 0 [get_ports scan_in*]
-set_output_delay {*}$outside 0 [get_ports scan_out*]
+# Scan data is static in this mode. A small budget keeps the paths to the first and from
+# the last flop of each chain timed.
+set_input_delay {*}$outside -max 100 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 100 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # resets
 # Each reset is asynchronous and enters its domains through a two-flop synchronizer. The
@@ -76,17 +80,21 @@ set_max_delay 941 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # lane group to core crossings
-# The core side reads a buffer entry only after the Gray write pointer has passed its
-# two-flop synchronizer, so the entry is stable for at least one core period. Entry and
-# pointer paths are bounded to one core period and have no hold check.
+# An entry and the Gray pointer step that announces it are written on the same falling edge,
+# and the core reads the entry only in the cycle after the step has left its two-flop
+# synchronizer, so paths from the capture entries are bounded to two core periods. The pointer
+# and the overflow toggle enter the synchronizers and are bounded to one core period. Neither
+# has a hold check.
 foreach group {0 1 2 3} {
-  set_max_delay 941 -ignore_clock_latency -from [get_clocks fclk$group] -to [get_clocks core_clk]
+  set_max_delay 1882 -ignore_clock_latency -from [get_clocks fclk$group] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks fclk$group] -to [get_clocks core_clk]
 }
+# the synchronizer first stages of the read sides
+set_max_delay 941 -ignore_clock_latency -to [get_cells {g_group*u_read.u_*_sync.first_stage*}]
 
 # core to lane group crossings
-# The synchronized core reset enters each lane group through its own two-flop synchronizer.
-# The path is bounded to one lane group period and has no hold check.
+# The Gray read pointer enters each lane group's two-flop synchronizer. The path is bounded to
+# one lane group period and has no hold check.
 foreach group {0 1 2 3} {
   set_max_delay 1280 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fclk$group]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fclk$group]

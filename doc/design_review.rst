@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements by readers who had no part in it, each working
-concrete cases through it. A second reading of the plan and the requirements added R11 to R16.
+concrete cases through it. A second reading of the plan and the requirements added R11 to R16, and a probe of the bench
+with reseeded traffic added R17.
 Each row gives the failing case, its severity, the fix now in the specification (or the reason
 for none), and the bench run or flow run that covers it. Bench runs are named as in
 ``tb/README.rst``.
@@ -55,9 +56,10 @@ for none), and the bench run or flow run that covers it. Bench runs are named as
        and a shared read edge only two beats in three cycles leave, and bursts over about 1,370
        words overflow.
      - high
-     - Cut-through carries full-rate traffic past the banks. A 64-bit prefetch register for each
-       subcarrier drains a backlog, and an entry may be rewritten in the cycle in which its beat
-       leaves, so a 16-subcarrier grant sends a beat every cycle.
+     - Cut-through carries full-rate traffic past the banks. Bank read data is a lane write
+       candidate in the cycle it arrives, a 64-bit prefetch register for each subcarrier holds
+       the rest, and an entry may be rewritten in the cycle in which its beat leaves, so a
+       16-subcarrier grant sends a beat every cycle.
      - ``widths`` run, a 16-subcarrier leaf of 2,047 words
    * - R6
      - With 16 offsets and each window searched over two cycles, only 17 of 25 windows are
@@ -139,6 +141,17 @@ for none), and the bench run or flow run that covers it. Bench runs are named as
        word is queued, words arrive faster than they pass through the bank, and cut-through never
        resumes, so the last word misses 20 cycles by three.
      - high
-     - When a subcarrier's bank, staging and prefetch registers are empty, the packing register's
-       word and the arriving word are written into their lanes together, so cut-through resumes.
+     - While a subcarrier's bank half is empty, its staged words are lane write candidates ahead
+       of the arriving word, two a cycle where the grant's ``k`` is odd, so the backlog drains
+       past the bank and cut-through resumes.
      - ``latency`` and ``short_slots`` runs, latency after many contended beats
+   * - R17
+     - One slot's 16 single-subcarrier grants of 48 words end at its last word; the next slot is
+       24 words long and its 16 grants of 17 words end 21 words later. 48 beats are then due in
+       about 45 cycles, and the last leaves 20.4 to 22 cycles after its word, with a beat in
+       every cycle.
+     - medium
+     - No design can carry it, so the specification adds a traffic rule: the last payload words
+       of consecutive slots reach the pins at least 24 words apart. With 22 and 21 words the
+       worst latency was 20.5 and 22.0 cycles, with 24 words 18.3 (40 reseeded runs).
+     - listed as a weakness; the ``latency`` and ``short_slots`` runs keep the rule

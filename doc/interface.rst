@@ -151,6 +151,13 @@ Port timing
    * - ``gc_sync``
      - mean ``core_clk`` arrival at the port registers
      - 400 ps input delay
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - mean ``core_clk`` arrival
+     - 100 ps; the ports are unread or unchanging in functional operation
+   * - every port in ``shift``
+     - mean ``scan_clk`` arrival
+     - 2 ns input and output delay; the tester holds the functional inputs and ignores the
+       functional outputs
 
 Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
 
@@ -300,6 +307,10 @@ Slots are counted at the lane pins: each ``lg<g>_slot`` strobe opens the next sl
   a slot of short grants can produce to what the output can carry.
 * A burst must end within its slot. A burst still open at its subcarrier's next strobe ends the
   grant as a loss.
+* The last payload words of two consecutive slots (each on its slowest subcarrier) must reach the
+  pins at least 24 words apart. Slots that end closer can owe the output more beats than it
+  carries in the time (16 grants of 48 words ending a slot, then 16 grants of 17 words ending
+  21 words later, owe 48 beats in about 45 cycles), and the latency limit then cannot hold.
 * The walk runs up to three slots ahead of the slowest aligned group. If it has not finished a
   slot's record by the time a group opens the slot, the grants of that slot that it has not read
   yet are ungranted for the group, and ``MAP_ERRORS`` counts once for the group.
@@ -558,8 +569,8 @@ Latency
 The latency of a slot runs from the rising ``fclk`` edge that launches the lane word holding
 the end of the slot's last payload word at the west pins, on its slowest subcarrier, to the rising ``core_clk`` edge after which
 the slot's last final beat is on the east pins, in ``core_clk`` periods. It is at most 20
-cycles. The testbench measures it at the pins and prints the worst slot as
-``FIGURE latency_cycles``. Simulation of the RTL has no delay from the lane buffers to the pins,
+cycles for traffic that keeps the rules of the grant cycle above. The testbench measures it at
+the pins and prints the worst slot as ``FIGURE latency_cycles``. Simulation of the RTL has no delay from the lane buffers to the pins,
 so its figure is about 0.4 cycles lower than the layout's.
 
 Throughput

@@ -239,18 +239,28 @@ count of the matching rows against ``k``. A row is idle for one cycle when it ch
 a grant's first beat leaves at the earliest in the second cycle in which its leader holds it.
 
 Arbitration. Among the leaders with a complete beat whose grant may send, and a pending abort beat,
-the oldest grant wins. The age order between the current leaders is registered a cycle ahead, so
-the choice is two gate levels after completion. The winner's grant number, beat tag, leaf, final
-flag and lane count are registered at the same edge as the beat's last word, which is the
-cut-through cycle.
+the oldest grant wins. The choice is speculative, so that only the lane writes of the cut-through
+cycle come late. From registers the arbiter finds two candidates: the oldest leader whose beat was
+already complete at the start of the cycle, or the pending abort if that is older, and the oldest
+leader whose beat completes if its rows' writes of this cycle take place, that is, each row of its
+grant has either written its words of beat ``b`` or writes its last word of beat ``b`` in this
+cycle if the write happens. The age order between the current leaders is registered a cycle
+ahead. Both candidates' grant number, beat tag, leaf, final flag, lane count and crossbar selects
+are formed beforehand. Late in the cycle an AND over the second candidate's rows of their actual
+writes picks it when it is older than the first, through one 2:1 choice in front of the
+registers. A beat that completes in this cycle without being the second candidate leaves from a
+later cycle as an already complete beat, and among those the oldest goes first. The winner's
+fields are registered at the same edge as the beat's last word, which is the cut-through cycle.
 
 Crossbar. In the next cycle the crossbar selects, for each lane ``m``, the entry of the row that
-belongs to the registered grant, is loaded and carries the registered beat tag. Exactly one row
-matches for each lane of the beat, because a row can run at most 15 beats ahead on a lane. The
-selection is an AND-OR of 16 rows, from registers straight to ``cl_data``, within the 420 ps
-output budget. The selected entries are freed at the end of that cycle, and a row may write a new
-word into an entry in the cycle in which it leaves, so a grant on all 16 subcarriers sends a beat
-in every cycle.
+belongs to the winning grant, is loaded and carries the beat's tag. Exactly one row matches for
+each lane of the beat, because a row can run at most 15 beats ahead on a lane. Each entry has its
+own select register, set at the arbitration edge when its row belongs to the winning grant and the
+entry, counting a word written into it in that cycle, holds the tag of the row's current beat. The
+selection is then an AND-OR of 16 rows, from registers straight to ``cl_data``, within the 420 ps
+output budget, and the queues' lane-free check reads the same registers. The selected entries are
+freed at the end of that cycle, and a row may write a new word into an entry in the cycle in which
+it leaves, so a grant on all 16 subcarriers sends a beat in every cycle.
 
 Throughput and latency
 ----------------------
@@ -322,6 +332,50 @@ and ``scan_en`` opens every clock gate. Flops are swapped for ``SDFHx1`` (``SDFL
 falling edge) after the floorplan and stitched by location into 16 chains after global placement:
 one chain for each ``fclk`` group and twelve on ``core_clk``. No chain ends on a synchronizer's
 first stage. The macros are not in the chains.
+
+Constraints
+-----------
+
+The SDC of each mode (``constraints/ubd.func.sdc``, ``constraints/ubd.shift.sdc``) is arranged by
+clock and interface. ``core_clk`` has a period of 941 ps, the four ``fclk`` clocks 1280 ps and
+``scan_clk`` 5 ns, with 30 ps of setup uncertainty on ``core_clk`` and ``scan_clk``, 40 ps on
+``fclk`` and 8 ps of hold uncertainty on all. Cells and nets take a derate of 5% early and late;
+the two SRAM macros, which have only a typical view, take 10%.
+
+The lane inputs are timed at the pins against the rising edge of their forwarded clock (560 ps
+and 140 ps of input delay) and are captured on the falling edge, so setup has 640 ps less the
+input delay plus the capture flops' ``fclk`` insertion, and hold has the rest of the eye. The
+client stream, the register port and ``gc_sync`` count from the mean ``core_clk`` arrival at the
+port registers (``at_mean_arrival``), so the clock tree's insertion does not eat their budgets.
+
+Every exception has a written reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Bound
+     - Reason
+   * - ``fclk<g>`` to ``core_clk``
+     - 1882 ps, no hold check
+     - an entry is written with the pointer step that announces it, and is read only in the
+       cycle after the step has left the two-flop synchronizer
+   * - into the read sides' synchronizer first stages
+     - 941 ps, no hold check
+     - Gray pointer and overflow toggle into two-flop synchronizers
+   * - ``core_clk`` to ``fclk<g>``
+     - 1280 ps, no hold check
+     - Gray read pointer into the write side's two-flop synchronizer
+   * - from the reset pins
+     - 941 ps, no hold check
+     - asynchronous pins into two-flop reset synchronizers
+   * - ``test_mode``, ``scan_en``
+     - case analysis
+     - held by the mode: 0 in ``func``, 1 in ``shift``
+
+The flow uses the ``func`` SDC with ``scan_en`` left free, so that the scan paths between flops
+get hold repair, and with an estimate of 100 ps for the ``fclk`` insertion until the tree is
+built.
 
 Floorplan
 ---------

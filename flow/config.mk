@@ -38,6 +38,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 export POST_SYNTH_TCL = flow/check_sdc.tcl
 
 # floorplan
+# The netlist's own buffers are removed at the floorplan; timing repair waits for placement.
+export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = flow/outline.tcl
 export FOOTPRINT_TCL = flow/pins.tcl
 export POST_FLOORPLAN_TCL = flow/floorplan.tcl
@@ -64,5 +66,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
 export SCAN_TAIL_EXCLUDE = sync
 export POST_DETAIL_PLACE_TCL = flow/check_grid.tcl
+export PLACED_UTILIZATION_MIN = 50
 export PLACED_UTILIZATION_MAX = 70
 export SKIP_REPORT_METRICS = 1

@@ -1,7 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/flow
+FLOW_CORES ?= 4
 ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=4
+       DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 
 .PHONY: synth floorplan place floorplan-check floorplan-check-test flow-clean
 

@@ -8,7 +8,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   switch [[$inst getMaster] getName] {
     fakeregfile_128x64 {
-      if {![regexp {u_bank_b([0-7])} $name -> bank]} {
+      if {![regexp {g_bank\\?\[([0-7])\\?\]} $name -> bank]} {
         utl::error FLW 110 "bank macro $name has no bank number in its name"
       }
       set banks($bank) $inst

@@ -1,7 +1,8 @@
 # scan chains
 # Flops are grouped by clock domain: the core domain takes twelve chains and each lane group
 # one. Within a domain, flops are ordered in bands and strips by location. Falling-edge flops
-# lead each chain, so that no pair of neighbours captures on the same scan clock cycle.
+# lead each chain: one behind a rising-edge flop would take that flop's new bit in the same
+# scan cycle and lose its own.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

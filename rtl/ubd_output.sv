@@ -40,11 +40,9 @@ module ubd_output (
     logic [10:0] length [16];
     logic [4:0]  k [16];
     logic [15:0] completes;
-
-    // beat selects are registered once for each lane band so that each band's select fan-out
-    // starts at local registers, and keep stops synthesis from merging the copies
-    (* keep *) logic [15:0][15:0] band_rows;
-    (* keep *) logic [15:0][3:0]  band_tag;
+    logic [15:0] closing;
+    logic [7:0]  beat [16];
+    logic [15:0] hit;
 
     // lane buffers
     logic [511:0] masked_word [16];
@@ -64,8 +62,15 @@ module ubd_output (
         assign index0 = lane_index0[4*s +: 4];
         assign index1 = lane_index1[4*s +: 4];
 
-        // a word completes its row's share of a beat when the row's next word falls in a later beat
-        assign completes[s] = (write[0] & (5'(index0) + k[s] >= 5'd16)) | (write[1] & (5'(index1) + k[s] >= 5'd16));
+        // a word completes its row's share of a beat when the row's next word falls in a later beat;
+        // which word would do it is known from registers, only the write itself is late
+        logic [1:0] reaches;
+        logic [1:0] bus_match;
+
+        assign reaches[0] = 5'(index0) + k[s] >= 5'd16;
+        assign reaches[1] = 5'(index1) + k[s] >= 5'd16;
+        assign closing[s] = reaches[0] | reaches[1];
+        assign completes[s] = reaches[0] ? write[0] : reaches[1] & write[1];
 
         // two words written in one cycle lie in lanes of opposite parity, so each row needs only
         // an even and an odd bus
@@ -73,10 +78,13 @@ module ubd_output (
         assign bus_word[1] = index0[0] ? lane_data0[32*s +: 32] : lane_data1[32*s +: 32];
         assign bus_tag[0] = index0[0] ? lane_tag1[4*s +: 4] : lane_tag0[4*s +: 4];
         assign bus_tag[1] = index0[0] ? lane_tag0[4*s +: 4] : lane_tag1[4*s +: 4];
+        assign bus_match[0] = bus_tag[0] == beat[s][3:0];
+        assign bus_match[1] = bus_tag[1] == beat[s][3:0];
 
         for (genvar m = 0; m < 16; m++) begin : g_entry
             logic        load;
             logic        sending;
+            logic        staying;
             logic        gated_clk;
             logic        present;
             logic [3:0]  tag;
@@ -112,7 +120,18 @@ module ubd_output (
                 end
             end
 
-            assign sending = band_rows[m][s] & present & (tag == band_tag[m]);
+            // the crossbar select is registered for each entry: the entry is present next cycle
+            // and carries the tag of its row's current beat, and the row's grant wins
+            assign staying = ~row_clear[s] & (load ? bus_match[m % 2] : present & ~sending & (tag == beat[s][3:0]));
+
+            always_ff @(posedge clk) begin
+                if (reset) begin
+                    sending <= 1'b0;
+                end else begin
+                    sending <= hit[s] & staying;
+                end
+            end
+
             assign row_loaded[16*s + m] = present;
             assign row_sending[16*s + m] = sending;
             assign masked_word[m][32*s +: 32] = word & {32{sending}};
@@ -134,7 +153,6 @@ module ubd_output (
     logic [15:0] active_previous;
     logic [7:0]  next_beat_previous [16];
     logic [15:0] finished_previous;
-    logic [7:0]  beat [16];
     logic [15:0] done;
     logic [15:0] progressed;
 
@@ -205,11 +223,16 @@ module ubd_output (
     end
 
     // a row that went idle in a lane group reset holds back every beat of its grant
+    // The arbitration reads a row as active from its previous state and the clear, not from
+    // row_active, which carries the late retirement match: a row that retires its grant this
+    // cycle belongs to a grant that is finished or may not send.
     logic [15:0] need [16];
+    logic [15:0] holding;
 
     always_comb begin
         for (int s = 0; s < 16; s++) begin
-            progressed[s] = row_active[s] & (finished_previous[s] | (next_beat_previous[s] > beat[s]));
+            holding[s] = active_previous[s] & ~row_clear[s];
+            progressed[s] = holding[s] & (finished_previous[s] | (next_beat_previous[s] > beat[s]));
         end
         for (int a = 0; a < 16; a++) begin
             need[a] = grouped[a] & ~progressed;
@@ -231,7 +254,7 @@ module ubd_output (
     always_comb begin
         for (int a = 0; a < 16; a++) begin
             eligible[a] = eligible_vector[gid[a]];
-            sender[a] = row_leader[a] & row_active[a] & active_previous[a] & ~done[a] & eligible[a] & counted[a];
+            sender[a] = row_leader[a] & holding[a] & ~done[a] & eligible[a] & counted[a];
             abort_first[a] = abort_age <= age[a];
         end
         for (int a = 0; a < 16; a++) begin
@@ -240,31 +263,52 @@ module ubd_output (
         end
     end
 
-    // arbitration, late only through the completes bits
-    logic [15:0] complete;
-    logic [15:0] hit;
-    logic [15:0] winner;
+    // speculative arbitration
+    // From registers, pick the oldest grant whose beat is already complete, and the oldest grant
+    // whose beat completes if its rows' writes of this cycle go through; only that second
+    // grant's actual writes are late. A grant that completes without being that one goes
+    // in a later cycle as an already complete beat.
+    // A grant that missed its chance for lack of words stands aside until its beat goes, so that
+    // a wide grant waiting for its last rows does not hold the late choice from younger grants.
+    logic [15:0] ready;
+    logic [15:0] chance;
+    logic [15:0] missed;
+    logic [15:0] ready_hit;
+    logic [15:0] chance_hit;
+    logic        ready_abort;
+    logic        chance_taken;
     logic        abort_win;
 
     always_comb begin
         for (int a = 0; a < 16; a++) begin
-            complete[a] = (need[a] & ~completes) == 16'd0;
+            ready[a] = need[a] == 16'd0;
+            chance[a] = ~ready[a] & ~missed[a] & ((need[a] & ~(closing & holding)) == 16'd0);
         end
         for (int a = 0; a < 16; a++) begin
-            hit[a] = sender_row[a] & complete[a] & ((ahead[a] & complete) == 16'd0) & ~(abort_ready & abort_first[a]);
+            ready_hit[a] = sender_row[a] & ready[a] & ((ahead[a] & ready) == 16'd0) & ~(abort_ready & abort_first[a]);
+            chance_hit[a] = sender_row[a] & chance[a] & ((ahead[a] & (ready | chance)) == 16'd0)
+                          & ~(abort_ready & abort_first[a]);
         end
-        winner = hit & row_leader;
-        abort_win = abort_ready & ((sender & complete & ~abort_first) == 16'd0);
+        ready_abort = abort_ready & ((sender & ready & ~abort_first) == 16'd0);
     end
 
-    // winner's beat
+    assign chance_taken = (chance_hit != 16'd0) & ((chance_hit & ~progressed & ~completes) == 16'd0);
+    assign hit = chance_taken ? chance_hit : ready_hit;
+    assign abort_win = ~chance_taken & ready_abort;
+
+    // beat of each candidate
     logic [15:0] final_beat;
     logic [4:0]  lanes [16];
-    logic [3:0]  next_tag;
-    logic [5:0]  next_cl_tag;
-    logic [4:0]  next_cl_lanes;
-    logic        next_retire;
-    logic [5:0]  next_retire_gid;
+    logic [5:0]  ready_cl_tag;
+    logic [4:0]  ready_cl_lanes;
+    logic        ready_retire;
+    logic [5:0]  ready_retire_gid;
+    logic [5:0]  chance_cl_tag;
+    logic [4:0]  chance_cl_lanes;
+    logic        chance_retire;
+    logic [5:0]  chance_retire_gid;
+    logic [15:0] ready_winner;
+    logic [15:0] chance_winner;
 
     always_comb begin
         for (int a = 0; a < 16; a++) begin
@@ -273,18 +317,27 @@ module ubd_output (
         end
     end
 
+    assign ready_winner = ready_hit & row_leader;
+    assign chance_winner = chance_hit & row_leader;
+
     always_comb begin
-        next_tag = '0;
-        next_cl_tag = abort_win ? {1'b1, abort_leaf} : 6'd0;
-        next_cl_lanes = '0;
-        next_retire = abort_win;
-        next_retire_gid = abort_win ? abort_gid : 6'd0;
+        ready_cl_tag = ready_abort ? {1'b1, abort_leaf} : 6'd0;
+        ready_cl_lanes = '0;
+        ready_retire = ready_abort;
+        ready_retire_gid = ready_abort ? abort_gid : 6'd0;
+        chance_cl_tag = '0;
+        chance_cl_lanes = '0;
+        chance_retire = 1'b0;
+        chance_retire_gid = '0;
         for (int a = 0; a < 16; a++) begin
-            next_tag = next_tag | (beat[a][3:0] & {4{winner[a]}});
-            next_cl_tag = next_cl_tag | ({final_beat[a], leaf[a]} & {6{winner[a]}});
-            next_cl_lanes = next_cl_lanes | (lanes[a] & {5{winner[a]}});
-            next_retire = next_retire | (final_beat[a] & winner[a]);
-            next_retire_gid = next_retire_gid | (gid[a] & {6{winner[a]}});
+            ready_cl_tag = ready_cl_tag | ({final_beat[a], leaf[a]} & {6{ready_winner[a]}});
+            ready_cl_lanes = ready_cl_lanes | (lanes[a] & {5{ready_winner[a]}});
+            ready_retire = ready_retire | (final_beat[a] & ready_winner[a]);
+            ready_retire_gid = ready_retire_gid | (gid[a] & {6{ready_winner[a]}});
+            chance_cl_tag = chance_cl_tag | ({final_beat[a], leaf[a]} & {6{chance_winner[a]}});
+            chance_cl_lanes = chance_cl_lanes | (lanes[a] & {5{chance_winner[a]}});
+            chance_retire = chance_retire | (final_beat[a] & chance_winner[a]);
+            chance_retire_gid = chance_retire_gid | (gid[a] & {6{chance_winner[a]}});
         end
     end
 
@@ -296,17 +349,13 @@ module ubd_output (
             retire_valid <= 1'b0;
             retire_gid <= '0;
             abort_taken <= 1'b0;
-            band_rows <= '0;
-            band_tag <= '0;
         end else begin
-            cl_valid <= (winner != 16'd0) | abort_win;
-            cl_tag <= next_cl_tag;
-            cl_lanes <= next_cl_lanes;
-            retire_valid <= next_retire;
-            retire_gid <= next_retire_gid;
+            cl_valid <= chance_taken | (ready_hit != 16'd0) | ready_abort;
+            cl_tag <= chance_taken ? chance_cl_tag : ready_cl_tag;
+            cl_lanes <= chance_taken ? chance_cl_lanes : ready_cl_lanes;
+            retire_valid <= chance_taken ? chance_retire : ready_retire;
+            retire_gid <= chance_taken ? chance_retire_gid : ready_retire_gid;
             abort_taken <= abort_win;
-            band_rows <= {16{hit}};
-            band_tag <= {16{next_tag}};
         end
     end
 
@@ -316,9 +365,13 @@ module ubd_output (
             if (reset || !row_active[s]) begin
                 beat[s] <= '0;
                 done[s] <= 1'b0;
+                missed[s] <= 1'b0;
             end else begin
-                beat[s] <= beat[s] + 8'(hit[s]);
-                done[s] <= done[s] | (winner[s] & final_beat[s]);
+                missed[s] <= ~hit[s] & (missed[s] | (chance_hit[s] & ~chance_taken));
+                if (hit[s]) begin
+                    beat[s] <= beat[s] + 8'd1;
+                    done[s] <= done[s] | (row_leader[s] & final_beat[s]);
+                end
             end
         end
     end

@@ -74,6 +74,7 @@ module ubd_queue (
     logic               finish_sent;
 
     logic        live;
+    logic        head_present;
     logic        head_valid;
     logic [5:0]  head_gid;
     logic [10:0] head_length;
@@ -84,6 +85,8 @@ module ubd_queue (
     logic [11:0] position1;
     logic [11:0] position2;
     logic [5:0]  double_k;
+    logic signed [12:0] gap1;
+    logic signed [12:0] gap2;
     logic        exists0;
     logic        exists1;
     logic        exists2;
@@ -132,25 +135,30 @@ module ubd_queue (
     logic [10:0] next_bound;
     logic [3:0]  next_index;
     logic [3:0]  next_pad;
-    logic [12:0] gap_bounded;
+    logic [12:0] bound_change;
 
     assign live = ~reset;
 
     // head descriptor
-    assign head_valid = live & (descriptor_count != 3'd0);
+    // the writer ignores reset, which arrives late through its fan-out: every register that the
+    // writer moves is reset or reloaded before it is used again
+    assign head_present = descriptor_count != 3'd0;
+    assign head_valid = live & head_present;
     assign head_gid = entry_gid[0];
     assign head_length = entry_length[0];
     assign head_k = entry_k[0];
-    assign pop = head_valid & retire_valid & (retire_gid == head_gid);
-    assign dropped = head_valid & drop_vector[head_gid];
+    assign pop = head_present & retire_valid & (retire_gid == head_gid);
+    assign dropped = head_present & drop_vector[head_gid];
 
     // next two words of the head
     assign position1 = position + 12'(head_k);
-    assign position2 = position1 + 12'(head_k);
     assign double_k = {head_k, 1'b0};
+    assign position2 = position + 12'(double_k);
+    assign gap1 = gap - $signed(13'(head_k));
+    assign gap2 = gap - $signed(13'(double_k));
     assign exists0 = gap > 13'sd0;
-    assign exists1 = gap > $signed(13'(head_k));
-    assign exists2 = gap > $signed(13'(double_k));
+    assign exists1 = gap1 > 13'sd0;
+    assign exists2 = gap2 > 13'sd0;
     assign lane0 = position[3:0];
     assign lane1 = position[3:0] + head_k[3:0];
     assign free0 = ~row_loaded[lane0] | row_sending[lane0];
@@ -158,7 +166,7 @@ module ubd_queue (
 
     // two words written in one cycle must lie in lanes of opposite parity, because the lane
     // buffers take them from an even and an odd bus
-    assign go0 = head_valid & exists0 & (dropped | free0);
+    assign go0 = head_present & exists0 & (dropped | free0);
     assign go1 = exists1 & (dropped | (free1 & head_k[0]));
 
     // staging and arriving words are candidates only behind an empty bank half, and a full
@@ -420,7 +428,7 @@ module ubd_queue (
     assign bound_head = bound_write & (descriptor_count == 3'd1);
     assign next_index = descriptor_count[2:1] != 2'd0 ? entry_index[1] : descriptor_index;
     assign next_pad = 4'd0 - (descriptor_count[2:1] != 2'd0 ? entry_length[1][3:0] : descriptor_length[3:0]);
-    assign gap_bounded = bound_head ? gap + 13'(bound_value) - 13'(entry_bound[0]) : gap;
+    assign bound_change = bound_head ? 13'(bound_value) - 13'(entry_bound[0]) : 13'd0;
 
     always_comb begin
         if (bound_write && newest == 3'd0 && descriptor_count == 3'd2) begin
@@ -432,13 +440,22 @@ module ubd_queue (
         end
     end
 
+    // each outcome is formed before the late writes choose one
+    logic signed [12:0] gap_after0;
+    logic signed [12:0] gap_after1;
+    logic signed [12:0] gap_after2;
+
+    assign gap_after0 = gap + $signed(bound_change);
+    assign gap_after1 = gap1 + $signed(bound_change);
+    assign gap_after2 = gap2 + $signed(bound_change);
+
     always_ff @(posedge clk) begin
         if (pop || descriptor_count == 3'd0) begin
             position <= 12'(5'(next_index) + 5'(next_pad));
             gap <= $signed(13'(next_bound) - 13'(next_index));
         end else begin
             position <= take1 ? position2 : take0 ? position1 : position;
-            gap <= $signed(take1 ? gap_bounded - 13'(double_k) : take0 ? gap_bounded - 13'(head_k) : gap_bounded);
+            gap <= take1 ? gap_after2 : take0 ? gap_after1 : gap_after0;
         end
     end
 

@@ -39,9 +39,9 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 puts [format "utilization %.1f%% of a %.2f x %.2f um core" $utilization \
   [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
-if {$utilization < $::env(OUTLINE_UTILIZATION) || $utilization > $::env(PLACED_UTILIZATION_MAX)} {
+if {$utilization < $::env(PLACED_UTILIZATION_MIN) || $utilization > $::env(PLACED_UTILIZATION_MAX)} {
   fault [format "placed utilization %.1f%% is outside %s%% to %s%%" $utilization \
-    $::env(OUTLINE_UTILIZATION) $::env(PLACED_UTILIZATION_MAX)]
+    $::env(PLACED_UTILIZATION_MIN) $::env(PLACED_UTILIZATION_MAX)]
 }
 
 # keep-out
@@ -207,7 +207,7 @@ foreach inst [$block getInsts] {
   if {[$box yMin] % $macro_pitch} {
     fault "macro $name is off the M4 tracks"
   }
-  if {[regexp {u_bank_b([0-7])} $name -> bank]} {
+  if {[regexp {g_bank\\?\[([0-7])\\?\]} $name -> bank]} {
     set want_orient [expr {$bank % 2 ? "MY" : "R0"}]
     set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {$bank < 4 && $centre_y < $middle_y || $bank >= 4 && $centre_y > $middle_y} {
@@ -289,13 +289,14 @@ proc reach {net} {
 }
 
 set chained 0
+set limit [llength [$block getInsts]]
 for {set chain 0} {$chain < 16} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set domains {}
   set length 0
   set last ""
   set ports {}
-  while {$net ne "NULL" && $length <= [llength [$block getInsts]]} {
+  while {$net ne "NULL" && $length <= $limit} {
     lassign [reach $net] next ports
     if {[llength $next] != 1} {
       break

@@ -236,6 +236,7 @@ module ubd_tb;
   int lane_reset_slot [4];
   bit [31:0] pattern [256];
   bit held_write_done = 1'b0;
+  bit core_clock_stopped = 1'b0;
   longint watchdog_ps = 400_000_000;
 
   class bench_logic;
@@ -1098,6 +1099,7 @@ module ubd_tb;
     function void build_errors();
       int n;
       int gi;
+      int sub;
       int lengths [5];
       lengths = '{120, 60, 60, 60, 120};
       map_clear(0);
@@ -1123,13 +1125,51 @@ module ubd_tb;
       map_close(0);
       sync_limit_now = 20;
       preroll();
-      for (int c = 0; c < 8; c++)
+      for (int c = 0; c < 12; c++)
         for (int ms = 0; ms < 5; ms++) begin
-          n = add_slot(lengths[ms], 0, ms, 1'b1);
+          n = add_slot((ms == 2 && c >= 8) ? 24 : lengths[ms], 0, ms, 1'b1);
           make_grants(n);
           foreach (slot_grants[i]) begin
             gi = slot_grants[i];
             plan_fill(gi, 192, 3);
+
+            // headers right behind the checks that end the slot before
+            if (ms == 3 && c >= 4)
+              for (int s = 0; s < 16; s++)
+                burst_offset[s] = 0;
+
+            // singles overrunning their slot, one alone and then all but one together
+            if (ms == 2 && ((c == 4 && grants[gi].mask == 16'h0040) || (c == 6 && grants[gi].leaf != 23))) begin
+              grants[gi].W = 600;
+              grants[gi].fates = F_LOSE;
+              expect_counter[C_LOSS]++;
+            end
+
+            // one header fault on every subcarrier, all checked in the last words of the slot
+            if (ms == 2 && c >= 8) begin
+              sub = $clog2(grants[gi].mask);
+              grants[gi].W = 1;
+              burst_offset[sub] = (sync_limit_now - 2) * 32;
+              case (c)
+                8: begin
+                  fault[sub] = M_LENGTH;
+                  expect_counter[C_CRC]++;
+                end
+                9: begin
+                  fault[sub] = M_WRONG_LEAF;
+                  fault_value[sub] = 1 + sub;
+                  expect_counter[C_LEAF]++;
+                end
+                10: begin
+                  fault[sub] = M_BAD_CRC;
+                  expect_counter[C_CRC]++;
+                end
+                default: begin
+                  fault[sub] = M_NO_SYNC;
+                  expect_counter[C_SYNC]++;
+                end
+              endcase
+            end
             if (ms == 0 && grants[gi].leaf == 2)
               grants[gi].W = 800;
             if (ms == 1 && grants[gi].leaf == 8) begin
@@ -1598,24 +1638,35 @@ module ubd_tb;
     // back-to-back short slots at the least slot length
     function void build_short_slots();
       int n;
+      int gi;
       int length;
       int W;
       map_clear(0);
       for (int ms = 0; ms < 9; ms++)
         map_singles(0, 16 * (ms % 2));
       map_close(0);
+      sync_limit_now = 40;
       preroll();
-      for (int c = 0; c < 6; c++)
+      for (int c = 0; c < 8; c++)
         for (int ms = 0; ms < 9; ms++) begin
-          length = (ms == 8) ? 84 : (c < 3) ? 24 : 36;
-          W = (c < 3) ? 21 : 33;
+          length = (ms == 8) ? 84 : (c < 3 || c >= 6) ? 24 : 36;
+          W = (c < 3 || c >= 6) ? 21 : 33;
           n = add_slot(length, 0, ms, 1'b1);
           make_grants(n);
           foreach (slot_grants[i]) begin
-            grants[slot_grants[i]].W = W;
+            gi = slot_grants[i];
+            grants[gi].W = W;
             for (int s = 0; s < 16; s++)
               burst_offset[s] = 0;
-            emit_grant(slot_grants[i]);
+
+            // four slots with half their bursts missing keep those grants until the next strobe,
+            // so the walk waits for free grants in the middle of a slot four slots on
+            if (c >= 6 && ms < 4 && grants[gi].mask >= 16'h0100) begin
+              fault[$clog2(grants[gi].mask)] = M_NO_SYNC;
+              grants[gi].fates = F_DISCARD;
+              expect_counter[C_SYNC]++;
+            end
+            emit_grant(gi);
           end
         end
       measure_latency = 1'b1;
@@ -1762,8 +1813,10 @@ module ubd_tb;
       core_period_ps = longint'(period_ns * 1000.0);
     #(500);
     forever begin
-      core_clk = 1'b1;
-      last_posedge_ps = $time;
+      if (!core_clock_stopped) begin
+        core_clk = 1'b1;
+        last_posedge_ps = $time;
+      end
       #(core_period_ps / 2);
       core_clk = 1'b0;
       #(core_period_ps - core_period_ps / 2);
@@ -2214,6 +2267,24 @@ module ubd_tb;
     check_map(0, "first map kept in the shadow");
     for (int e = map_size[0]; e < 256; e++)
       reg_check(REG_MAP + 12'(e), pattern[e], 32'hFFFF_FFFF, "pattern kept in the shadow");
+    control_overflow();
+  endtask
+
+  // after the traffic, an elastic buffer overflow in every group while the core clock stands
+  task automatic control_overflow();
+    wait_until(bench.index_ps(3, content_length) + 20 * FCLK_PS);
+    while (bench.open_grants() != 0)
+      repeat (50)
+        @(posedge core_clk);
+    @(posedge core_clk);
+    #(CORE_LAUNCH_PS);
+    core_clock_stopped = 1'b1;
+    #(16 * FCLK_PS);
+    core_clock_stopped = 1'b0;
+    repeat (20)
+      @(posedge core_clk);
+    expect_counter[C_OVERFLOW] = 4;
+    reg_check(REG_COUNTER + 12'(C_OVERFLOW), 32'd4, 32'hFFFF_FFFF, "overflows after the core clock stopped");
   endtask
 
   task automatic prepare_test();

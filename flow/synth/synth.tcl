@@ -15,6 +15,11 @@ splitnets
 yosys rename -wire t:*DFF*
 opt -purge
 
+# clock gates
+# Flops that share an enable and have no reset load through an inferred ICG in place of their
+# enable multiplexers. Its test enable is tied low here and moved to scan_en with the scan swap.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+
 # flops, then logic
 # Logic maps without the fastest flavour, which the timing repair adds where a path needs it.
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
