@@ -239,18 +239,15 @@ count of the matching rows against ``k``. A row is idle for one cycle when it ch
 a grant's first beat leaves at the earliest in the second cycle in which its leader holds it.
 
 Arbitration. Among the leaders with a complete beat whose grant may send, and a pending abort beat,
-the oldest grant wins. The choice is speculative, so that only the lane writes of the cut-through
-cycle come late. From registers the arbiter finds two candidates: the oldest leader whose beat was
-already complete at the start of the cycle, or the pending abort if that is older, and the oldest
-leader whose beat completes if its rows' writes of this cycle take place, that is, each row of its
-grant has either written its words of beat ``b`` or writes its last word of beat ``b`` in this
-cycle if the write happens. The age order between the current leaders is registered a cycle
-ahead. Both candidates' grant number, beat tag, leaf, final flag, lane count and crossbar selects
-are formed beforehand. Late in the cycle an AND over the second candidate's rows of their actual
-writes picks it when it is older than the first, through one 2:1 choice in front of the
-registers. A beat that completes in this cycle without being the second candidate leaves from a
-later cycle as an already complete beat, and among those the oldest goes first. The winner's
-fields are registered at the same edge as the beat's last word, which is the cut-through cycle.
+the oldest grant wins. Everything but the rows' lane writes of the cut-through cycle comes from
+registers: grant membership and the age order between the current leaders are registered a
+cycle ahead, the row count follows from the membership, and whether a row's write closes its
+share of beat ``b`` follows from its lane index and ``k``. The writes enter last, through an AND over each grant's rows, and the
+choice is two gate levels after completion. A row counts as holding its grant when it held it in
+the previous cycle and is not cleared in this one; the retirement match in the queue arrives too
+late for the arbitration, and a row that retires its grant belongs to a grant that has finished
+or may not send. The winner's grant number, beat tag, leaf, final flag and lane count are
+registered at the same edge as the beat's last word, which is the cut-through cycle.
 
 Crossbar. In the next cycle the crossbar selects, for each lane ``m``, the entry of the row that
 belongs to the winning grant, is loaded and carries the beat's tag. Exactly one row matches for

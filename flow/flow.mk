@@ -4,7 +4,7 @@ FLOW_CORES ?= 4
 ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan place floorplan-check floorplan-check-test flow-clean
+.PHONY: synth floorplan place floorplan-check floorplan-check-test placed-timing flow-clean
 
 synth:
 	$(ORFS) synth
@@ -23,3 +23,6 @@ floorplan-check-test: place
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
+
+placed-timing: place
+	$(ORFS) RUN_SCRIPT=scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing run

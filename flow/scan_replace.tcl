@@ -27,6 +27,54 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# clock gates that are always on
+# Synthesis can leave an inferred gate whose enable has become a tie to 1. OpenSTA passes no
+# clock edge through such a gate, so its flops would go untimed; the gate is taken out and its
+# flops hang on the gate's clock.
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable_net [[$inst findITerm ENA] getNet]
+  if {$enable_net eq "NULL"} {
+    continue
+  }
+  set tied_high 0
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+      set tied_high 1
+    }
+  }
+  if {!$tied_high} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $clock_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $gated_net
+  set loads 0
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    foreach iterm [$enable_net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $enable_net
+  }
+  incr bypassed
+}
+utl::info FLW 102 "scan: $bypassed clock gates with an enable tied high taken out"
+
 # clock gate test enables
 # A gate whose test enable is open or tied gets the scan enable, so that shift clocks every flop.
 set gates 0

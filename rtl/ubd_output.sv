@@ -40,7 +40,6 @@ module ubd_output (
     logic [10:0] length [16];
     logic [4:0]  k [16];
     logic [15:0] completes;
-    logic [15:0] closing;
     logic [7:0]  beat [16];
     logic [15:0] hit;
 
@@ -62,14 +61,12 @@ module ubd_output (
         assign index0 = lane_index0[4*s +: 4];
         assign index1 = lane_index1[4*s +: 4];
 
-        // a word completes its row's share of a beat when the row's next word falls in a later beat;
-        // which word would do it is known from registers, only the write itself is late
+        // a word completes its row's share of a beat when the row's next word falls in a later beat
         logic [1:0] reaches;
         logic [1:0] bus_match;
 
         assign reaches[0] = 5'(index0) + k[s] >= 5'd16;
         assign reaches[1] = 5'(index1) + k[s] >= 5'd16;
-        assign closing[s] = reaches[0] | reaches[1];
         assign completes[s] = reaches[0] ? write[0] : reaches[1] & write[1];
 
         // two words written in one cycle lie in lanes of opposite parity, so each row needs only
@@ -173,8 +170,7 @@ module ubd_output (
         end
     end
 
-    // grant membership, row count and age order, registered a cycle ahead, one bit for each
-    // pair of rows
+    // grant membership and age order, registered a cycle ahead, one bit for each pair of rows
     logic [15:0]  same [16];
     logic [15:0]  grouped [16];
     logic [15:0]  older [16];
@@ -194,16 +190,10 @@ module ubd_output (
 
     always_ff @(posedge clk) begin
         for (int a = 0; a < 16; a++) begin
-            logic [4:0] holders;
-            holders = '0;
-            for (int b = 0; b < 16; b++) begin
-                holders = holders + 5'(same[a][b]);
-                if (b < a) begin
-                    pair_same[a * (a - 1) / 2 + b] <= same[a][b];
-                    pair_earlier[a * (a - 1) / 2 + b] <= age[b] < age[a];
-                end
+            for (int b = 0; b < a; b++) begin
+                pair_same[a * (a - 1) / 2 + b] <= same[a][b];
+                pair_earlier[a * (a - 1) / 2 + b] <= age[b] < age[a];
             end
-            counted[a] <= holders == k[a];
         end
     end
 
@@ -222,10 +212,22 @@ module ubd_output (
         end
     end
 
+    // every row of the grant held it in the previous cycle
+    always_comb begin
+        for (int a = 0; a < 16; a++) begin
+            logic [4:0] holders;
+            holders = '0;
+            for (int b = 0; b < 16; b++) begin
+                holders = holders + 5'(grouped[a][b]);
+            end
+            counted[a] = holders == k[a];
+        end
+    end
+
     // a row that went idle in a lane group reset holds back every beat of its grant
-    // The arbitration reads a row as active from its previous state and the clear, not from
-    // row_active, which carries the late retirement match: a row that retires its grant this
-    // cycle belongs to a grant that is finished or may not send.
+    // The arbitration takes a row as active from its previous state and the clear, not from
+    // row_active, which carries the late retirement match: a row that retires its grant in this
+    // cycle belongs to a grant that has finished or may not send.
     logic [15:0] need [16];
     logic [15:0] holding;
 
@@ -263,52 +265,29 @@ module ubd_output (
         end
     end
 
-    // speculative arbitration
-    // From registers, pick the oldest grant whose beat is already complete, and the oldest grant
-    // whose beat completes if its rows' writes of this cycle go through; only that second
-    // grant's actual writes are late. A grant that completes without being that one goes
-    // in a later cycle as an already complete beat.
-    // A grant that missed its chance for lack of words stands aside until its beat goes, so that
-    // a wide grant waiting for its last rows does not hold the late choice from younger grants.
-    logic [15:0] ready;
-    logic [15:0] chance;
-    logic [15:0] missed;
-    logic [15:0] ready_hit;
-    logic [15:0] chance_hit;
-    logic        ready_abort;
-    logic        chance_taken;
+    // arbitration, late only through the completes bits
+    logic [15:0] complete;
+    logic [15:0] winner;
     logic        abort_win;
 
     always_comb begin
         for (int a = 0; a < 16; a++) begin
-            ready[a] = need[a] == 16'd0;
-            chance[a] = ~ready[a] & ~missed[a] & ((need[a] & ~(closing & holding)) == 16'd0);
+            complete[a] = (need[a] & ~(completes & ~row_clear)) == 16'd0;
         end
         for (int a = 0; a < 16; a++) begin
-            ready_hit[a] = sender_row[a] & ready[a] & ((ahead[a] & ready) == 16'd0) & ~(abort_ready & abort_first[a]);
-            chance_hit[a] = sender_row[a] & chance[a] & ((ahead[a] & (ready | chance)) == 16'd0)
-                          & ~(abort_ready & abort_first[a]);
+            hit[a] = sender_row[a] & complete[a] & ((ahead[a] & complete) == 16'd0) & ~(abort_ready & abort_first[a]);
         end
-        ready_abort = abort_ready & ((sender & ready & ~abort_first) == 16'd0);
+        winner = hit & row_leader;
+        abort_win = abort_ready & ((sender & complete & ~abort_first) == 16'd0);
     end
 
-    assign chance_taken = (chance_hit != 16'd0) & ((chance_hit & ~progressed & ~completes) == 16'd0);
-    assign hit = chance_taken ? chance_hit : ready_hit;
-    assign abort_win = ~chance_taken & ready_abort;
-
-    // beat of each candidate
+    // winner's beat
     logic [15:0] final_beat;
     logic [4:0]  lanes [16];
-    logic [5:0]  ready_cl_tag;
-    logic [4:0]  ready_cl_lanes;
-    logic        ready_retire;
-    logic [5:0]  ready_retire_gid;
-    logic [5:0]  chance_cl_tag;
-    logic [4:0]  chance_cl_lanes;
-    logic        chance_retire;
-    logic [5:0]  chance_retire_gid;
-    logic [15:0] ready_winner;
-    logic [15:0] chance_winner;
+    logic [5:0]  next_cl_tag;
+    logic [4:0]  next_cl_lanes;
+    logic        next_retire;
+    logic [5:0]  next_retire_gid;
 
     always_comb begin
         for (int a = 0; a < 16; a++) begin
@@ -317,27 +296,16 @@ module ubd_output (
         end
     end
 
-    assign ready_winner = ready_hit & row_leader;
-    assign chance_winner = chance_hit & row_leader;
-
     always_comb begin
-        ready_cl_tag = ready_abort ? {1'b1, abort_leaf} : 6'd0;
-        ready_cl_lanes = '0;
-        ready_retire = ready_abort;
-        ready_retire_gid = ready_abort ? abort_gid : 6'd0;
-        chance_cl_tag = '0;
-        chance_cl_lanes = '0;
-        chance_retire = 1'b0;
-        chance_retire_gid = '0;
+        next_cl_tag = abort_win ? {1'b1, abort_leaf} : 6'd0;
+        next_cl_lanes = '0;
+        next_retire = abort_win;
+        next_retire_gid = abort_win ? abort_gid : 6'd0;
         for (int a = 0; a < 16; a++) begin
-            ready_cl_tag = ready_cl_tag | ({final_beat[a], leaf[a]} & {6{ready_winner[a]}});
-            ready_cl_lanes = ready_cl_lanes | (lanes[a] & {5{ready_winner[a]}});
-            ready_retire = ready_retire | (final_beat[a] & ready_winner[a]);
-            ready_retire_gid = ready_retire_gid | (gid[a] & {6{ready_winner[a]}});
-            chance_cl_tag = chance_cl_tag | ({final_beat[a], leaf[a]} & {6{chance_winner[a]}});
-            chance_cl_lanes = chance_cl_lanes | (lanes[a] & {5{chance_winner[a]}});
-            chance_retire = chance_retire | (final_beat[a] & chance_winner[a]);
-            chance_retire_gid = chance_retire_gid | (gid[a] & {6{chance_winner[a]}});
+            next_cl_tag = next_cl_tag | ({final_beat[a], leaf[a]} & {6{winner[a]}});
+            next_cl_lanes = next_cl_lanes | (lanes[a] & {5{winner[a]}});
+            next_retire = next_retire | (final_beat[a] & winner[a]);
+            next_retire_gid = next_retire_gid | (gid[a] & {6{winner[a]}});
         end
     end
 
@@ -350,11 +318,11 @@ module ubd_output (
             retire_gid <= '0;
             abort_taken <= 1'b0;
         end else begin
-            cl_valid <= chance_taken | (ready_hit != 16'd0) | ready_abort;
-            cl_tag <= chance_taken ? chance_cl_tag : ready_cl_tag;
-            cl_lanes <= chance_taken ? chance_cl_lanes : ready_cl_lanes;
-            retire_valid <= chance_taken ? chance_retire : ready_retire;
-            retire_gid <= chance_taken ? chance_retire_gid : ready_retire_gid;
+            cl_valid <= (winner != 16'd0) | abort_win;
+            cl_tag <= next_cl_tag;
+            cl_lanes <= next_cl_lanes;
+            retire_valid <= next_retire;
+            retire_gid <= next_retire_gid;
             abort_taken <= abort_win;
         end
     end
@@ -365,12 +333,10 @@ module ubd_output (
             if (reset || !row_active[s]) begin
                 beat[s] <= '0;
                 done[s] <= 1'b0;
-                missed[s] <= 1'b0;
             end else begin
-                missed[s] <= ~hit[s] & (missed[s] | (chance_hit[s] & ~chance_taken));
                 if (hit[s]) begin
                     beat[s] <= beat[s] + 8'd1;
-                    done[s] <= done[s] | (row_leader[s] & final_beat[s]);
+                    done[s] <= done[s] | winner[s] & final_beat[s];
                 end
             end
         end

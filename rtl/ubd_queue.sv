@@ -103,6 +103,8 @@ module ubd_queue (
     logic [1:0]  stored;
     logic        take0_stored;
     logic        take1_stored;
+    logic        take0_waiting;
+    logic        take1_waiting;
     logic        take0_arriving;
     logic        take1_arriving;
     logic        take0;
@@ -140,8 +142,9 @@ module ubd_queue (
     assign live = ~reset;
 
     // head descriptor
-    // the writer ignores reset, which arrives late through its fan-out: every register that the
-    // writer moves is reset or reloaded before it is used again
+    // The writer, the pop and the drop ignore reset, which arrives late through its fan-out:
+    // every register they move is reset or reloaded before it is used again, and the lane
+    // buffers clear the row's entries and ignore its writes during the reset.
     assign head_present = descriptor_count != 3'd0;
     assign head_valid = live & head_present;
     assign head_gid = entry_gid[0];
@@ -189,9 +192,10 @@ module ubd_queue (
 
     assign take0_stored = go0 & (stored != 2'd0);
     assign take1_stored = take0_stored & go1 & stored[1];
-    assign take0_arriving = go0 & open & through & word_push;
-    assign take1_arriving = go0 & go1 & open & (prefetch_count == 2'd0) & ~read_pending & (staging_count == 2'd1)
-                          & word_push;
+    assign take0_waiting = go0 & open & through;
+    assign take1_waiting = go0 & go1 & open & (prefetch_count == 2'd0) & ~read_pending & (staging_count == 2'd1);
+    assign take0_arriving = take0_waiting & word_push;
+    assign take1_arriving = take1_waiting & word_push;
     assign take0 = take0_stored | take0_arriving;
     assign take1 = take1_stored | take1_arriving;
     assign consumed = take1_stored ? 2'd2 : 2'(take0_stored);
@@ -440,7 +444,12 @@ module ubd_queue (
         end
     end
 
-    // each outcome is formed before the late writes choose one
+    // each outcome is formed before the late writes choose one, and the arriving word, which
+    // comes late through the lane read and the delineator, picks last
+    logic [11:0]        position_stored;
+    logic [11:0]        position_pushed;
+    logic signed [12:0] gap_stored;
+    logic signed [12:0] gap_pushed;
     logic signed [12:0] gap_after0;
     logic signed [12:0] gap_after1;
     logic signed [12:0] gap_after2;
@@ -449,13 +458,20 @@ module ubd_queue (
     assign gap_after1 = gap1 + $signed(bound_change);
     assign gap_after2 = gap2 + $signed(bound_change);
 
+    assign position_stored = take1_stored ? position2 : take0_stored ? position1 : position;
+    assign position_pushed = take1_stored || take1_waiting ? position2
+                           : take0_stored || take0_waiting ? position1 : position;
+    assign gap_stored = take1_stored ? gap_after2 : take0_stored ? gap_after1 : gap_after0;
+    assign gap_pushed = take1_stored || take1_waiting ? gap_after2
+                      : take0_stored || take0_waiting ? gap_after1 : gap_after0;
+
     always_ff @(posedge clk) begin
         if (pop || descriptor_count == 3'd0) begin
             position <= 12'(5'(next_index) + 5'(next_pad));
             gap <= $signed(13'(next_bound) - 13'(next_index));
         end else begin
-            position <= take1 ? position2 : take0 ? position1 : position;
-            gap <= take1 ? gap_after2 : take0 ? gap_after1 : gap_after0;
+            position <= word_push ? position_pushed : position_stored;
+            gap <= word_push ? gap_pushed : gap_stored;
         end
     end
 

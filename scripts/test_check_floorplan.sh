@@ -14,7 +14,7 @@ cat > "$broken/break.tcl" <<TCL
 read_db $results/3_place.odb
 set block [ord::get_db_block]
 foreach inst [\$block getInsts] {
-  if {[string match *u_bank_b2* [\$inst getName]] && [[\$inst getMaster] isBlock]} {
+  if {[regexp {g_bank\\\\?\\[2\\\\?\\]} [\$inst getName]] && [[\$inst getMaster] isBlock]} {
     \$inst setPlacementStatus PLACED
     \$inst setOrient MY
     \$inst setPlacementStatus FIRM
@@ -42,7 +42,7 @@ if [ $status -eq 0 ]; then
   echo "test_check_floorplan: the check passed a broken floorplan"
   exit 1
 fi
-for fault in "u_bank_b2.* is MY, not R0" "lies in the keep-out"; do
+for fault in "g_bank.*2.* is MY, not R0" "lies in the keep-out"; do
   if ! grep -q "FAIL .*$fault" "$broken/check.log"; then
     echo "test_check_floorplan: the check missed: $fault"
     exit 1
