@@ -242,8 +242,8 @@ Arbitration. Among the leaders with a complete beat whose grant may send, and a 
 the oldest grant wins. Everything but the rows' lane writes of the cut-through cycle comes from
 registers: grant membership and the age order between the current leaders are registered a
 cycle ahead, the row count follows from the membership, and whether a row's write closes its
-share of beat ``b`` follows from its lane index and ``k``. The writes enter last, through an AND over each grant's rows, and the
-choice is two gate levels after completion. A row counts as holding its grant when it held it in
+share of beat ``b`` follows from its lane index and ``k``. The writes enter last, through an AND
+over each grant's rows, and the choice is two gate levels after completion. A row counts as holding its grant when it held it in
 the previous cycle and is not cleared in this one; the retirement match in the queue arrives too
 late for the arbitration, and a row that retires its grant belongs to a grant that has finished
 or may not send. The winner's grant number, beat tag, leaf, final flag and lane count are

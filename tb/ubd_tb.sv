@@ -1573,8 +1573,8 @@ module ubd_tb;
       map_add(0, 1, 16'h000F);
       map_add(0, 3, 16'h00F0);
       map_add(0, 12, 16'h0300);
-      map_add(0, 17, 16'h0C00);
-      map_add(0, 18, 16'hF000);
+      map_add(0, 17, 16'h4C00);
+      map_add(0, 18, 16'hB000);
       map_close_slot(0);
       map_add(0, 9, 16'h0080);
       map_add(0, 12, 16'h2000);
@@ -1615,6 +1615,16 @@ module ubd_tb;
               burst_offset[8] = pick(0, 32);
               burst_offset[9] = pick(0, 32);
               grants[gi].W = 2 * (length - 3 - 3);
+            end
+            // the late group overruns the slot while subcarrier 14 has queued all its words and
+            // the next slot's words behind them, which the loss must leave in place
+            if (ms == 0 && leaf == 17 && c >= 2) begin
+              burst_offset[10] = 20 * 32;
+              burst_offset[11] = 20 * 32;
+              burst_offset[14] = 0;
+              grants[gi].W = 3 * (length - 13) - 1;
+              grants[gi].fates = F_LOSE;
+              expect_counter[C_LOSS]++;
             end
             if (ms == 1 && (leaf == 9 || leaf == 12)) begin
               for (int s = 0; s < 16; s++)
@@ -1661,7 +1671,9 @@ module ubd_tb;
 
             // four slots with half their bursts missing keep those grants until the next strobe,
             // so the walk waits for free grants in the middle of a slot four slots on
-            if (c >= 6 && ms < 4 && grants[gi].mask >= 16'h0100) begin
+            // The upper half misses in one cycle and the lower half in the next, so that 64 grants
+            // in a row of the walk end discarded and must not count as losses.
+            if (c >= 6 && ms < 4 && ((grants[gi].mask >= 16'h0100) == (c == 6))) begin
               fault[$clog2(grants[gi].mask)] = M_NO_SYNC;
               grants[gi].fates = F_DISCARD;
               expect_counter[C_SYNC]++;

@@ -8,50 +8,84 @@ two-port 128x64 reassembly banks and two 256x32 grant maps.
 
 ![placed layout](doc/img/placed.png)
 
-The design is not signed off. It has reached global placement; the figures below come from the
-runs named in `runs/runs.csv`.
+The design is not signed off. The RTL is complete at full size and passes its testbench; the
+flow reaches global and detailed placement, where setup timing misses its target by far. The
+figures below name the run and commit that made them; `runs/runs.csv` lists every run.
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained input | 400 Gb/s | 400 Gb/s | bench `workload`, 97708b7 |
-| Slot latency | 20 core cycles | 17.8 cycles (RTL, no crossbar delay) | bench, worst of `latency` and `short_slots`, 97708b7 |
-| Cells | about 50,000 (ceiling 100,000) | 161,040 at synthesis | `synth-3`, 687e656 |
-| Setup at SS, placed, `func` | -47 ps or better | open | |
-| Capture window | 60 ps | not measured yet | |
-| `core_clk` insertion, skew | 350 ps, 80 ps | not measured yet (no clock tree) | |
-| SLVT share | 28% | not measured yet | |
-| Static IR drop | 3% | not measured yet | |
+| Sustained input | 400 Gb/s | 400 Gb/s | bench `workload`, 74b32a3 |
+| Slot latency | 20 core cycles | 17.8 cycles (RTL, without the crossbar's 0.4 cycles to the pins) | bench `latency`, 74b32a3 |
+| Cells | about 50,000 | 161,040 at synthesis (`SYNC_OFFSETS` 16) | `synth-3`, 687e656 |
+| Setup at SS, `func`, placed | -47 ps or better | PLACED_WNS | `place-1`, 74b32a3 |
+| Hold at SS and FF | 0 ps | not judged before the clock tree | |
+| Capture window | 60 ps | not measured (no clock tree yet) | |
+| `core_clk` insertion, skew | 350 ps, 80 ps | not measured (no clock tree yet) | |
+| SLVT share | 28% | SLVT_SHARE after placement | `place-1`, 74b32a3 |
+| Static IR drop | 3% | not measured | |
 
-## Closed and open
+## Closed
 
-Closed: the specification and review table, the reference model, the RTL of every unit at
-full size, the testbench (twelve runs, all passing), the four-state reset check.
+- Specification (`doc/plan.rst`, `doc/interface.rst`), integration notes and the review table
+  with R1 to R17.
+- Reference model in Python with its self-test, and the shared case that the bench checks
+  against it.
+- RTL of every unit at full size; `SYNC_OFFSETS` set to 16 after the first synthesis
+  (`runs/first_synthesis.rst`).
+- Testbench: twelve runs, all passing under `signoff run signoff/ubd.toml --only
+  lock,design,bench`.
+- Four-state reset check in Icarus (`make xcheck`), seen to fail on a copy whose client valid
+  loses its reset.
+- Constraints for `func` and `shift`, and the flow through placement with its own floorplan,
+  macro placement, pin placement, power grid, scan swap and chain stitching; `signoff run
+  --early` passes on the placed database. The floorplan check is seen to fail on a bank turned
+  the wrong way and a cell in the keep-out.
 
-Open: see `signoff/pending` and `tb/pending`, and the weaknesses below.
+## Open
+
+- Setup timing. The cut-through cycle (lane write, beat completion and the oldest-first choice
+  in one cycle) is about 35 gate levels and misses 941 ps by more than half at synthesis, with
+  no wires. `runs/arbitration_timing.rst` gives the path, three rejected restructurings and the
+  fix that follows. The target of -47 ps after placement is not met.
+- Size. The block is three times the planned 50,000 cells; the queues, the grant table and the
+  lane buffers are larger than planned (`runs/first_synthesis.rst`).
+- Mutants: 25 of 30 caught, 26 needed (`tb/pending`). Two survivors cannot be shown within the
+  bench's time budget, two need traffic that the grant cycle rules exclude, one needs a better
+  test.
+- Latency holds only for traffic that keeps the grant-cycle rules, including the rule that the
+  last payload words of consecutive slots arrive at least 24 words apart (R17).
+- The elastic buffer can reorder up to three words when `core_clk` stops for two to four
+  `fclk` cycles before its overflow is seen; four entries with two-bit pointers cannot prevent
+  it (`doc/plan.rst`, Capture and elastic buffer).
+- Not started: clock trees, routing, GDS, the full sign-off run, coverage, scan shift
+  simulation, capture window and clock reports, IR drop.
 
 ## Running
 
 The sign-off command `signoff` (the machine's sign-off tool, version 1.6d) judges the design;
 the project also needs OpenROAD-flow-scripts with its ASAP7 platform, Yosys with `read_slang`,
-OpenROAD, Verilator, Icarus Verilog and Python 3.
+OpenROAD, OpenSTA, Verilator, Icarus Verilog and Python 3.
 
-    make ci          # the test command: model self-test, four-state check, bench and mutants,
-                     # flow through global placement, floorplan check, signoff --early
-    make place       # synthesis, floorplan and placement in build/flow
-    make signoff     # the full sign-off run
+    make ci              # the test command (.ci/run): model self-test, four-state check and its
+                         # self-test, bench and mutants, flow through placement, floorplan check
+                         # and its bad-input test, signoff --early on the placed database
+    make place           # synthesis, floorplan and placement in build/flow
+    make placed-timing   # setup and hold summary of the placed database
+    make bench           # the bench alone under signoff
 
-## Layout of the repository
+## Repository
 
 | Path | Content |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), review table |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), integration notes, review table |
 | `rtl/` | SystemVerilog, one module per file; `rtl/macro/` holds the macro models |
-| `tb/` | testbench and its runs |
+| `tb/` | testbench, its runs (`tb/README.rst`) and open items |
 | `model/` | Python reference model and the shared-case generator |
+| `tests/` | the shared case and the four-state check |
 | `constraints/` | SDC for the `func` and `shift` modes and the flow |
 | `flow/` | flow settings and hooks |
-| `scripts/` | own checks |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `scripts/` | own checks and report scripts |
+| `signoff/` | sign-off configuration and locked limits |
 | `runs/` | run table and records |
