@@ -377,8 +377,12 @@ built.
 Floorplan
 ---------
 
-The outline is a rectangle 3:2 tall with the long edges west and east, sized from the first
-synthesis at 54% utilization.
+The outline is a rectangle 3:2 tall with the long edges west and east, sized from the
+synthesized netlist at 54% utilization. The floorplan hook sums the cell and macro areas of the
+netlist and sets the core to their sum over 0.54, with a height of 1.5 times the width on the
+site grid, inside a margin of four rows. For the netlist of commit 74b32a3 this gives 21,875 um2
+of cells and 2,949 um2 of macros, a core of 175.07 by 262.71 um and a die of 177.23 by 264.87 um
+(46,940 um2).
 
 .. list-table::
    :header-rows: 1

@@ -1616,8 +1616,8 @@ module ubd_tb;
               burst_offset[9] = pick(0, 32);
               grants[gi].W = 2 * (length - 3 - 3);
             end
-            // the late group overruns the slot while subcarrier 14 has queued all its words and
-            // the next slot's words behind them, which the loss must leave in place
+            // The late group overruns the slot, so the grant is lost 30 words into the next slot of
+            // subcarrier 14 and its abort beat meets the beats of the grants in flight there.
             if (ms == 0 && leaf == 17 && c >= 2) begin
               burst_offset[10] = 20 * 32;
               burst_offset[11] = 20 * 32;
@@ -1671,8 +1671,8 @@ module ubd_tb;
 
             // four slots with half their bursts missing keep those grants until the next strobe,
             // so the walk waits for free grants in the middle of a slot four slots on
-            // The upper half misses in one cycle and the lower half in the next, so that 64 grants
-            // in a row of the walk end discarded and must not count as losses.
+            // The upper half misses in one cycle and the lower half in the next, so that discarded
+            // grants fall on every place of the walk modulo 64 and none may count as a loss.
             if (c >= 6 && ms < 4 && ((grants[gi].mask >= 16'h0100) == (c == 6))) begin
               fault[$clog2(grants[gi].mask)] = M_NO_SYNC;
               grants[gi].fates = F_DISCARD;

@@ -35,7 +35,7 @@ figures below name the run and commit that made them; `runs/runs.csv` lists ever
 - RTL of every unit at full size; `SYNC_OFFSETS` set to 16 after the first synthesis
   (`runs/first_synthesis.rst`).
 - Testbench: twelve runs, all passing under `signoff run signoff/ubd.toml --only
-  lock,design,bench`.
+  lock,design,bench,mutants`, which also passes its mutant bars.
 - Four-state reset check in Icarus (`make xcheck`), seen to fail on a copy whose client valid
   loses its reset.
 - Constraints for `func` and `shift`, and the flow through placement with its own floorplan,
@@ -51,9 +51,13 @@ figures below name the run and commit that made them; `runs/runs.csv` lists ever
   fix that follows. The target of -47 ps after placement is not met.
 - Size. The block is three times the planned 50,000 cells; the queues, the grant table and the
   lane buffers are larger than planned (`runs/first_synthesis.rst`).
-- Mutants: 25 of 30 caught, 26 needed (`tb/pending`). Two survivors cannot be shown within the
-  bench's time budget, two need traffic that the grant cycle rules exclude, one needs a better
-  test.
+- Mutant survivors that the bench does not catch (the check passes with 26 of 30 and 17 of
+  20): an inverted overflow synchronizer stage, which cancels after the first cycle of
+  power-up; `test_mode` ignored in a reset synchronizer, which a run with `test_mode` high
+  would show but at five to seven times the simulation time; four in the descriptor FIFO and
+  its loss bound that need three or four bursts queued on one subcarrier behind a grant that
+  cannot end; a queue compare that matters only when a grant's last word meets a stored word
+  behind it.
 - Latency holds only for traffic that keeps the grant-cycle rules, including the rule that the
   last payload words of consecutive slots arrive at least 24 words apart (R17).
 - The elastic buffer can reorder up to three words when `core_clk` stops for two to four
