@@ -58,6 +58,17 @@ Attempts
      - rejected: a grant on all 16 subcarriers then sends a beat every second cycle, below the
        0.735 beats a cycle that full rate needs (R5)
 
+A fourth attempt, in a copy outside the design, gave each queue a ``lane_due`` output (the
+words that it can write in this cycle, from registers and the group's present flag), took the
+reset off the read sides' present flag, and let ``ubd_output`` precompute two candidates (the
+oldest beat already complete and the oldest that the due words would complete), with only the
+actual lane writes choosing late between them. All twelve runs passed with unchanged figures
+(latency 17.80, short_slots 17.75, workload 12.68 cycles, 400 Gb/s), and the worst slack at
+synthesis went from -574 ps to -448 ps. It was not taken into the design: the due logic itself
+is about 12 levels from the bank count registers, the late choice still maps into about 24
+levels, eligibility moves one cycle later, and the oldest-first rule is loosened in the cycle in
+which a guessed beat misses a due word.
+
 Cause and the fix that follows
 ------------------------------
 
@@ -68,5 +79,8 @@ start of the cycle, whether it will write a word in this cycle. That is a new ou
 ``ubd_queue`` (a registered "word due" flag from the staging, prefetch and arriving-word state),
 with the age and eligibility part of the arbitration registered one cycle ahead. The lane read
 side also gates its present flag with the group reset, whose fan-out adds about 250 ps at the
-start of the cycle; a local copy of the reset removes it. Neither is done yet, so placed timing
-at the slow corner stays far from the target, and the setup target of -47 ps is open.
+start of the cycle; a local copy of the reset removes it. The fourth attempt shows that the due facts must themselves come from registers a cycle ahead
+(the bank half's emptiness and the held words), and that the grant table's drop and eligibility
+vectors must be registered, before the late part is short enough. None of this is done yet, so
+placed timing at the slow corner stays far from the target, and the setup target of -47 ps is
+open.

@@ -8,6 +8,9 @@ two-port 128x64 reassembly banks and two 256x32 grant maps.
 
 ![placed layout](doc/img/placed.png)
 
+*The placed block of run `place-1` (commit 74b32a3), drawn by `make layout-image`: the bank
+columns with the grant maps on top, the keep-out on the west edge.*
+
 The design is not signed off. The RTL is complete at full size and passes its testbench; the
 flow reaches global and detailed placement, where setup timing misses its target by far. The
 figures below name the run and commit that made them; `runs/runs.csv` lists every run.
@@ -19,11 +22,11 @@ figures below name the run and commit that made them; `runs/runs.csv` lists ever
 | Sustained input | 400 Gb/s | 400 Gb/s | bench `workload`, 74b32a3 |
 | Slot latency | 20 core cycles | 17.8 cycles (RTL, without the crossbar's 0.4 cycles to the pins) | bench `latency`, 74b32a3 |
 | Cells | about 50,000 | 161,040 at synthesis (`SYNC_OFFSETS` 16) | `synth-3`, 687e656 |
-| Setup at SS, `func`, placed | -47 ps or better | PLACED_WNS | `place-1`, 74b32a3 |
+| Setup at SS, `func`, placed | -47 ps or better | -809 ps (TNS -2,301 ns) | `place-1`, 74b32a3 |
 | Hold at SS and FF | 0 ps | not judged before the clock tree | |
 | Capture window | 60 ps | not measured (no clock tree yet) | |
 | `core_clk` insertion, skew | 350 ps, 80 ps | not measured (no clock tree yet) | |
-| SLVT share | 28% | SLVT_SHARE after placement | `place-1`, 74b32a3 |
+| SLVT share | 28% | 0% after placement | `place-1`, 74b32a3 |
 | Static IR drop | 3% | not measured | |
 
 ## Closed
@@ -46,9 +49,10 @@ figures below name the run and commit that made them; `runs/runs.csv` lists ever
 ## Open
 
 - Setup timing. The cut-through cycle (lane write, beat completion and the oldest-first choice
-  in one cycle) is about 35 gate levels and misses 941 ps by more than half at synthesis, with
-  no wires. `runs/arbitration_timing.rst` gives the path, three rejected restructurings and the
-  fix that follows. The target of -47 ps after placement is not met.
+  in one cycle) is about 35 gate levels and misses 941 ps by 574 ps at synthesis and 809 ps
+  after placement. `runs/arbitration_timing.rst` gives the path, the restructurings tried and
+  the fix that follows; `runs/first_placement.rst` the placed paths. The lane inputs of group 0
+  also miss by 102 ps before the clock tree. The target of -47 ps after placement is not met.
 - Size. The block is three times the planned 50,000 cells; the queues, the grant table and the
   lane buffers are larger than planned (`runs/first_synthesis.rst`).
 - Mutant survivors that the bench does not catch (the check passes with 26 of 30 and 17 of
