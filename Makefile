@@ -9,7 +9,7 @@ PLACED_ODB := $(RESULTS)/3_place.odb
 
 include flow/flow.mk
 
-.PHONY: all ci bench function model-test xcheck xcheck-test early signoff clean
+.PHONY: all ci bench function coverage model-test xcheck xcheck-test early signoff clean
 
 all: place
 
@@ -18,7 +18,10 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage
 
 model-test:
 	python3 model/test_model.py
@@ -38,7 +41,7 @@ ci:
 	mkdir -p build
 	$(MAKE) model-test xcheck xcheck-test
 	$(MAKE) function > build/ci-function.log 2>&1 & function_job=$$!; \
-	$(MAKE) floorplan-check floorplan-check-test early; flow_status=$$?; \
+	$(MAKE) floorplan-check floorplan-check-test early scan-shift scan-shift-test; flow_status=$$?; \
 	wait $$function_job; function_status=$$?; \
 	tail -30 build/ci-function.log; \
 	test $$flow_status -eq 0 -a $$function_status -eq 0

@@ -5,6 +5,7 @@
     "rtl/macro/fakeram7_256x32.sv",
     "rtl/ubd_clock_mux.sv",
     "rtl/ubd_clock_gate.sv",
+    "rtl/ubd_clock_gate_falling.sv",
     "rtl/ubd_sync.sv",
     "rtl/ubd_reset_sync.sv",
     "rtl/ubd_lane_capture.sv",

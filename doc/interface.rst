@@ -535,8 +535,9 @@ Where requests meet
 Resets
 ------
 
-Each reset input is synchronized in every clock domain that it resets and takes effect two to
-three cycles of that clock after the pin changes. A reset pulse must last at least eight
+Each reset input is synchronized in every clock domain that it resets. It takes effect two to
+three cycles of that clock after the pin changes in the ``fclk`` domains, and three to four in the
+``core_clk`` domain, where each unit takes the synchronized reset through a register of its own. A reset pulse must last at least eight
 ``fclk`` periods (10.24 ns). While ``test_mode`` is high the synchronized resets are held
 inactive.
 

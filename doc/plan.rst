@@ -72,8 +72,11 @@ Each of the 133 pins of a lane group (128 data, 4 valid, 1 slot) feeds four capt
 written in turn on the falling edge of ``fclk<g>``. The falling edge samples near the centre of
 the 140 to 1420 ps data eye, so the ``fclk`` tree needs no hold padding. The write pointer is a
 two-bit Gray count that moves on the same edge, so an entry and the pointer that announces it are
-written together. Every flop of the write side uses the falling edge, and each capture flop
-loads through an enable from the one-hot entry select, which depends on registers only.
+written together. Every flop of the write side uses the falling edge. Each entry's 133 flops
+load through one clock gate (``ubd_clock_gate_falling``), whose enable is the entry's bit of the
+one-hot entry select and depends on registers only. The gate inverts ``fclk<g>`` and gates it with
+an ``ICGx1``, so its rising output edges are the falling edges of ``fclk<g>``. This replaces an
+enable multiplexer and an inverter on each capture flop.
 
 From reset on, the write side writes and announces one entry in every cycle. The read side
 synchronizes the write pointer with two ``core_clk`` flops. While the synchronized write pointer
@@ -135,7 +138,10 @@ Reassembly
 Each subcarrier's payload words form one ordered stream. A word can be in one of these places,
 from oldest to newest: the prefetch register (two words), the bank (64 entries of 64 bits, the
 subcarrier's half of the macro), the staging buffer (three words, which pack pairs for the bank),
-and the word arriving from the delineator in this cycle.
+and the word arriving from the delineator in this cycle. The delineator offers the arriving word
+before it knows whether the staging buffer has room, because a row that can write the arriving
+word has an empty staging buffer. The full flag only decides whether a word that is not written
+joins the staging buffer or is a loss.
 
 The lane writer takes the oldest words first. In each cycle it writes up to two words into the
 subcarrier's row of lane buffers, each into its lane if that lane is free, and never a word before
@@ -240,14 +246,19 @@ a grant's first beat leaves at the earliest in the second cycle in which its lea
 
 Arbitration. Among the leaders with a complete beat whose grant may send, and a pending abort beat,
 the oldest grant wins. Everything but the rows' lane writes of the cut-through cycle comes from
-registers: grant membership and the age order between the current leaders are registered a
-cycle ahead, the row count follows from the membership, and whether a row's write closes its
-share of beat ``b`` follows from its lane index and ``k``. The writes enter last, through an AND
-over each grant's rows, and the choice is two gate levels after completion. A row counts as holding its grant when it held it in
-the previous cycle and is not cleared in this one; the retirement match in the queue arrives too
-late for the arbitration, and a row that retires its grant belongs to a grant that has finished
-or may not send. The winner's grant number, beat tag, leaf, final flag and lane count are
-registered at the same edge as the beat's last word, which is the cut-through cycle.
+registers: grant membership, the age order between the current leaders, the count of rows that
+hold each grant and the grant's eligibility are registered a cycle ahead, and whether a row's
+write closes its share of beat ``b`` follows from its lane index and ``k``. The membership and the
+count are formed from the rows' heads without the retirement match, which arrives late. Rows that
+retire a grant do so together and hold nothing in the next cycle, so the difference never reaches
+a sender. Each queue registers the drop and eligibility flags of its next head grant from the
+grant table's vectors, so a drop reaches the lane writes, the row clear and the arbitration in the
+same cycle. The lane of a row's second word is registered with the writer position. The writes enter last, through an AND over each grant's rows. A row counts as holding its
+grant when it held it in the previous cycle and is not cleared in this one. A row that retires its
+grant belongs to a grant that has finished or may not send. Only the winner is registered at the
+arbitration edge, which is the cut-through cycle. Its tag, lane count and retirement are formed
+after the edge from the row state, in which the winner's beat count has just advanced and its done
+flag marks a final beat.
 
 Crossbar. In the next cycle the crossbar selects, for each lane ``m``, the entry of the row that
 belongs to the winning grant, is loaded and carries the beat's tag. Exactly one row matches for
@@ -321,10 +332,15 @@ pointer protocol.
 
 Resets are synchronous. Each reset input has a synchronizer (``ubd_reset_sync``) in each domain
 that it resets: ``rst_core_n`` in ``core_clk`` and in every ``fclk<g>``, ``rst_lg<g>_n`` in
-``fclk<g>`` and ``core_clk``. ``test_mode`` holds the synchronized resets inactive.
+``fclk<g>`` and ``core_clk``. ``test_mode`` holds the synchronized resets inactive. In
+``core_clk`` every unit (each lane read side, delineator and bank, the register port, the grant
+engine, the grant table and the output) takes its reset through a register of its own, so that
+no reset net has to cross the die in one cycle. Synthesis keeps these copies apart.
 
 Each lane buffer entry loads through a clock gate (``ubd_clock_gate``, an ``ICGx1`` with its test
-enable on ``scan_en``). In ``shift`` mode ``test_mode`` selects ``scan_clk`` at every clock mux
+enable on ``scan_en``), and so does each capture entry (``ubd_clock_gate_falling``). Flops that
+share an enable elsewhere get inferred clock gates of the same cell, except the beat counters of
+the output, whose enable is the arbitration's result. In ``shift`` mode ``test_mode`` selects ``scan_clk`` at every clock mux
 and ``scan_en`` opens every clock gate. Flops are swapped for ``SDFHx1`` (``SDFLx1`` on the
 falling edge) after the floorplan and stitched by location into 16 chains after global placement:
 one chain for each ``fclk`` group and twelve on ``core_clk``. No chain ends on a synchronizer's

@@ -65,7 +65,38 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
 export SCAN_TAIL_EXCLUDE = sync
-export POST_DETAIL_PLACE_TCL = flow/check_grid.tcl
+export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 export PLACED_UTILIZATION_MIN = 50
 export PLACED_UTILIZATION_MAX = 70
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# One BUFx12 type for the whole tree, on the M5 wire estimate set in the hook. The banks and
+# grant maps are hung on the register tree after it is built, and timing is repaired only
+# once the SDC has been read again with the built tree.
+export PRE_CTS_TCL = flow/cts.tcl
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+                  -balance_levels -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+                  -apply_ndr none -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/post_cts.tcl
+export POST_CTS_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_REPAIR_PASSES ?=
+# The clock tree report also times the typical corner, which the flow itself never loads.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# global route
+# Setup and hold are repaired at global route as well, with the guides that the detailed
+# router will follow.
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+
+# fill
+# Fillers only: decap cells placed after detailed routing can break the spacing to its wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# final database
+# The final report's drop analysis needs resistance on the M8 straps, and its timing reads the
+# extracted SPEF for each corner.
+export PRE_FINAL_REPORT_TCL = flow/final.tcl
+export POST_FINAL_REPORT_TCL = flow/final_timing.tcl

@@ -4,7 +4,8 @@ FLOW_CORES ?= 4
 ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan place floorplan-check floorplan-check-test placed-timing layout-image flow-clean
+.PHONY: synth floorplan place floorplan-check floorplan-check-test placed-timing layout-image flow-clean \
+        scan-shift scan-shift-test
 
 synth:
 	$(ORFS) synth
@@ -27,9 +28,66 @@ flow-clean:
 placed-timing: place
 	$(ORFS) RUN_SCRIPT=scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing run
 
+# scan shift through every chain, on the routed database once there is one
+SCAN_DATABASE ?= $(firstword $(wildcard $(FLOW_WORK)/results/asap7/ubd/base/5_route.odb) \
+                             $(FLOW_WORK)/results/asap7/ubd/base/3_place.odb)
+
+scan-shift: place
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.py --database $(SCAN_DATABASE)
+
+scan-shift-test: place
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.py --database $(SCAN_DATABASE) --self-test
+
 # picture of the placed database for the README
 layout-image: place
 	IMAGE_ODB=$(FLOW_WORK)/results/asap7/ubd/base/3_place.odb IMAGE_RESOLUTION=0.25 \
 	IMAGE_FILE=$(FLOW_WORK)/reports/asap7/ubd/base/placed_full.png QT_QPA_PLATFORM=offscreen \
 	openroad -gui -no_splash scripts/layout_image.tcl
 	convert $(FLOW_WORK)/reports/asap7/ubd/base/placed_full.png -resize 50% -colors 32 doc/img/placed.png
+
+# clock tree, routing and the final database
+.PHONY: cts route final eco do-eco
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/ubd/base
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+eco: final
+	$(MAKE) --no-print-directory -f flow/flow.mk do-eco
+
+do-eco:
+	$(ORFS) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run
+
+# back-end checks on the final database
+# The clock tree is reported one corner to a session, as sign-off times it.
+.PHONY: clock-tree-report capture-window vt-share final-floorplan-check backend-checks-test \
+        do-clock-tree-report do-capture-window do-vt-share do-final-floorplan-check
+CHECK_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CHECK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CHECK = CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) $(ORFS)
+
+clock-tree-report capture-window vt-share final-floorplan-check: final
+	$(MAKE) --no-print-directory -f flow/flow.mk do-$@
+
+do-clock-tree-report:
+	$(CHECK) CORNERS=slow RUN_SCRIPT=scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_slow run
+	$(CHECK) CORNERS=fast RUN_SCRIPT=scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_fast run
+	$(CHECK) CORNERS=typical RUN_SCRIPT=scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_typical run
+
+do-capture-window:
+	$(CHECK) RUN_SCRIPT=scripts/capture_window.tcl RUN_LOG_NAME_STEM=capture_window run
+
+do-vt-share:
+	$(CHECK) RUN_SCRIPT=scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_share run
+
+do-final-floorplan-check:
+	$(CHECK) RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final run
+
+backend-checks-test:
+	FLOW_WORK=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) FLOW_CORES=$(FLOW_CORES) scripts/test_backend_checks.sh

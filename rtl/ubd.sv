@@ -125,9 +125,19 @@ module ubd #(
         assign write_reset[g] = lane_reset_fclk | core_reset_fclk;
         assign group_reset[g] = lane_reset_core[g] | core_reset;
 
+        // reset copies
+        // Every unit takes its synchronous reset from a register of its own next to it, so that
+        // no reset net crosses the die within one cycle.
+        logic read_reset_copy;
+
+        always_ff @(posedge clk) begin
+            read_reset_copy <= group_reset[g];
+        end
+
         ubd_lane_capture u_capture (
             .fclk               (fclk[g]),
             .reset              (write_reset[g]),
+            .test_enable        (scan_en),
             .lane_data          (lane_data[g]),
             .lane_valid         (lane_valid[g]),
             .lane_slot          (lane_slot[g]),
@@ -139,7 +149,7 @@ module ubd #(
 
         ubd_lane_read u_read (
             .clk                (clk),
-            .reset              (group_reset[g]),
+            .reset              (read_reset_copy),
             .entries            (entries[g]),
             .write_pointer_gray (write_pointer_gray[g]),
             .overflow_toggle    (overflow_toggle[g]),
@@ -174,9 +184,15 @@ module ubd #(
     logic        count_loss;
     logic        count_grant;
 
+    logic regs_reset_copy;
+
+    always_ff @(posedge clk) begin
+        regs_reset_copy <= core_reset;
+    end
+
     ubd_regs u_regs (
         .clk            (clk),
-        .reset          (core_reset),
+        .reset          (regs_reset_copy),
         .reg_req        (reg_req),
         .reg_we         (reg_we),
         .reg_addr       (reg_addr),
@@ -218,12 +234,20 @@ module ubd #(
     logic             alloc_ready;
     logic [5:0]       alloc_gid;
 
+    logic       engine_reset_copy;
+    logic [3:0] engine_group_reset_copy;
+
+    always_ff @(posedge clk) begin
+        engine_reset_copy <= core_reset;
+        engine_group_reset_copy <= group_reset;
+    end
+
     ubd_grant_engine u_engine (
         .clk            (clk),
-        .reset          (core_reset),
+        .reset          (engine_reset_copy),
         .gc_sync        (gc_sync),
         .slot_start     (slot_start),
-        .group_reset    (group_reset),
+        .group_reset    (engine_group_reset_copy),
         .swap_request   (swap_request),
         .map_request    (map_request),
         .map_write      (map_write),
@@ -268,9 +292,17 @@ module ubd #(
     logic              retire_valid;
     logic [5:0]        retire_gid;
 
+    logic       table_reset_copy;
+    logic [3:0] table_lane_reset_copy;
+
+    always_ff @(posedge clk) begin
+        table_reset_copy <= core_reset;
+        table_lane_reset_copy <= lane_reset_core;
+    end
+
     ubd_grant_table u_table (
         .clk             (clk),
-        .reset           (core_reset),
+        .reset           (table_reset_copy),
         .alloc_valid     (alloc_valid),
         .alloc_leaf      (alloc_leaf),
         .alloc_mask      (alloc_mask),
@@ -280,7 +312,7 @@ module ubd #(
         .event_length    (event_length),
         .finish_valid    (finish_valid),
         .finish_gid      (finish_gid),
-        .group_reset     (lane_reset_core),
+        .group_reset     (table_lane_reset_copy),
         .retire_valid    (retire_valid),
         .retire_gid      (retire_gid),
         .abort_taken     (abort_taken),
@@ -311,6 +343,7 @@ module ubd #(
     logic [15:0][4:0]  descriptor_k;
     logic [15:0][3:0]  descriptor_index;
     logic [15:0][4:0]  descriptor_leaf;
+    logic [15:0]       word_offer;
     logic [15:0]       word_push;
     logic [15:0][31:0] word_out;
     logic [15:0]       bound_write;
@@ -319,9 +352,15 @@ module ubd #(
     logic [15:0]       descriptor_full;
 
     for (genvar s = 0; s < 16; s++) begin : g_subcarrier
+        logic delineator_reset_copy;
+
+        always_ff @(posedge clk) begin
+            delineator_reset_copy <= group_reset[s / 4];
+        end
+
         ubd_delineator #(.SYNC_OFFSETS(SYNC_OFFSETS)) u_delineator (
             .clk               (clk),
-            .reset             (group_reset[s / 4]),
+            .reset             (delineator_reset_copy),
             .word_valid        (word_valid[s / 4][s % 4]),
             .word_data         (word_data[s / 4][32 * (s % 4) +: 32]),
             .slot_start        (slot_start[s / 4]),
@@ -342,6 +381,7 @@ module ubd #(
             .descriptor_k      (descriptor_k[s]),
             .descriptor_index  (descriptor_index[s]),
             .descriptor_leaf   (descriptor_leaf[s]),
+            .word_offer        (word_offer[s]),
             .word_push         (word_push[s]),
             .word_out          (word_out[s]),
             .bound_write       (bound_write[s]),
@@ -365,6 +405,9 @@ module ubd #(
     logic [15:0][31:0] lane_data1;
     logic [15:0]       row_clear;
     logic [15:0]       row_active;
+    logic [15:0]       row_held;
+    logic [15:0]       row_closes;
+    logic [15:0]       row_eligible;
     logic [15:0][5:0]  row_gid;
     logic [15:0]       row_leader;
     logic [15:0][4:0]  row_leaf;
@@ -378,15 +421,22 @@ module ubd #(
         localparam int S0 = 2 * b;
         localparam int S1 = 2 * b + 1;
 
+        logic bank_reset_copy;
+
+        always_ff @(posedge clk) begin
+            bank_reset_copy <= group_reset[b / 2];
+        end
+
         ubd_bank u_bank (
             .clk                (clk),
-            .reset              (group_reset[b / 2]),
+            .reset              (bank_reset_copy),
             .descriptor_push0   (descriptor_push[S0]),
             .descriptor_gid0    (descriptor_gid[S0]),
             .descriptor_length0 (descriptor_length[S0]),
             .descriptor_k0      (descriptor_k[S0]),
             .descriptor_index0  (descriptor_index[S0]),
             .descriptor_leaf0   (descriptor_leaf[S0]),
+            .word_offer0        (word_offer[S0]),
             .word_push0         (word_push[S0]),
             .word_in0           (word_out[S0]),
             .bound_write0       (bound_write[S0]),
@@ -405,6 +455,8 @@ module ubd #(
             .lane_data10        (lane_data1[S0]),
             .row_clear0         (row_clear[S0]),
             .row_active0        (row_active[S0]),
+            .row_held0          (row_held[S0]),
+            .row_closes0        (row_closes[S0]),
             .row_gid0           (row_gid[S0]),
             .row_leader0        (row_leader[S0]),
             .row_leaf0          (row_leaf[S0]),
@@ -420,6 +472,7 @@ module ubd #(
             .descriptor_k1      (descriptor_k[S1]),
             .descriptor_index1  (descriptor_index[S1]),
             .descriptor_leaf1   (descriptor_leaf[S1]),
+            .word_offer1        (word_offer[S1]),
             .word_push1         (word_push[S1]),
             .word_in1           (word_out[S1]),
             .bound_write1       (bound_write[S1]),
@@ -438,6 +491,8 @@ module ubd #(
             .lane_data11        (lane_data1[S1]),
             .row_clear1         (row_clear[S1]),
             .row_active1        (row_active[S1]),
+            .row_held1          (row_held[S1]),
+            .row_closes1        (row_closes[S1]),
             .row_gid1           (row_gid[S1]),
             .row_leader1        (row_leader[S1]),
             .row_leaf1          (row_leaf[S1]),
@@ -448,20 +503,31 @@ module ubd #(
             .finish_valid1      (finish_valid[S1]),
             .finish_gid1        (finish_gid[S1]),
             .drop_vector        (drop_vector),
+            .eligible_vector    (eligible_vector),
+            .row_eligible0      (row_eligible[S0]),
+            .row_eligible1      (row_eligible[S1]),
             .retire_valid       (broadcast_valid),
             .retire_gid         (broadcast_gid)
         );
 
-        assign row_clear_all[S0] = row_clear[S0] | group_reset[b / 2];
-        assign row_clear_all[S1] = row_clear[S1] | group_reset[b / 2];
+        assign row_clear_all[S0] = row_clear[S0] | bank_reset_copy;
+        assign row_clear_all[S1] = row_clear[S1] | bank_reset_copy;
     end
 
     // lane buffers, crossbar and client port
+    logic output_reset_copy;
+
+    always_ff @(posedge clk) begin
+        output_reset_copy <= core_reset;
+    end
+
     ubd_output u_output (
         .clk             (clk),
-        .reset           (core_reset),
+        .reset           (output_reset_copy),
         .test_enable     (scan_en),
         .row_active      (row_active),
+        .row_held        (row_held),
+        .row_closes      (row_closes),
         .row_gid         (row_gid),
         .row_leader      (row_leader),
         .row_leaf        (row_leaf),
@@ -477,7 +543,7 @@ module ubd #(
         .lane_data0      (lane_data0),
         .lane_data1      (lane_data1),
         .row_clear       (row_clear_all),
-        .eligible_vector (eligible_vector),
+        .row_eligible    (row_eligible),
         .oldest_gid      (oldest_gid),
         .abort_valid     (abort_valid),
         .abort_gid       (abort_gid),

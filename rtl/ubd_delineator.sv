@@ -23,6 +23,7 @@ module ubd_delineator #(
   output logic [4:0]  descriptor_k,
   output logic [3:0]  descriptor_index,
   output logic [4:0]  descriptor_leaf,
+  output logic        word_offer,
   output logic        word_push,
   output logic [31:0] word_out,
   output logic        bound_write,
@@ -112,11 +113,9 @@ module ubd_delineator #(
   logic           confirm_match;
   logic [7:0]     header_syndrome;
   logic           header_arrives;
-  logic [7:0]     syndrome;
-  logic           length_valid;
   logic           crc_pass;
   logic           leaf_match;
-  logic           has_words;
+  logic           header_open;
   logic [10:0]    header_length;
 
   logic [10:0]    word_index;
@@ -236,22 +235,24 @@ module ubd_delineator #(
 
   always_ff @(posedge clk) begin
     if (word_valid && (confirming || awaiting_header)) begin
-      syndrome <= header_syndrome;
-      length_valid <= word_out[26:16] != 11'd0;
+      crc_pass <= (header_syndrome == 8'h00) & (word_out[26:16] != 11'd0);
       leaf_match <= word_out[31:27] == grant_leaf;
-      has_words <= {7'd0, grant_index} < word_out[26:16];
       header_length <= word_out[26:16];
+      header_open <= (header_syndrome == 8'h00) & (word_out[26:16] != 11'd0) & (word_out[31:27] == grant_leaf) &
+                     ({7'd0, grant_index} < word_out[26:16]);
     end
   end
 
-  assign crc_pass = (syndrome == 8'h00) & length_valid;
 
   // payload
   assign header_pass = crc_pass & leaf_match;
   assign descriptor_push = checking & header_pass & ~descriptor_full;
-  assign payload_open = in_payload | (descriptor_push & has_words);
+  // the first payload word may arrive in the checking cycle, so the header's verdict for it is
+  // registered with the header
+  assign payload_open = in_payload | (checking & header_open & ~descriptor_full);
   assign loss_now = payload_open & (slot_start | loss | (word_valid & queue_full));
-  assign word_push = payload_open & word_valid & ~slot_start & ~loss & ~queue_full;
+  assign word_offer = payload_open & word_valid & ~slot_start & ~loss;
+  assign word_push = word_offer & ~queue_full;
   assign next_index = {1'b0, word_index} + {7'd0, grant_k};
   assign last_word = next_index >= {1'b0, header_length};
   assign burst_done = word_push & last_word;

@@ -1,6 +1,7 @@
 module ubd_lane_capture (
   input  logic         fclk,
   input  logic         reset,
+  input  logic         test_enable,
   input  logic [127:0] lane_data,
   input  logic [3:0]   lane_valid,
   input  logic         lane_slot,
@@ -23,7 +24,6 @@ module ubd_lane_capture (
   logic         drained;
   logic         full;
   logic         advance;
-  logic [132:0] entry [4];
 
   ubd_sync #(
     .WIDTH(2),
@@ -91,14 +91,24 @@ module ubd_lane_capture (
   end
 
   // capture entries
+  // Each entry loads on the falling edge of fclk through a clock gate of its own, in place of
+  // an enable multiplexer on each of its 133 flops.
   for (genvar e = 0; e < 4; e++) begin : g_entry
-    always_ff @(negedge fclk) begin
-      if (write_select[e]) begin
-        entry[e] <= {lane_slot, lane_valid, lane_data};
-      end
+    logic         gated_clk;
+    logic [132:0] entry;
+
+    ubd_clock_gate_falling u_clock_gate (
+      .clk         (fclk),
+      .enable      (write_select[e]),
+      .test_enable (test_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      entry <= {lane_slot, lane_valid, lane_data};
     end
 
-    assign entries[133*e +: 133] = entry[e];
+    assign entries[133*e +: 133] = entry;
   end
 
 endmodule

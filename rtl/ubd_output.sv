@@ -3,6 +3,8 @@ module ubd_output (
     input  logic         reset,
     input  logic         test_enable,
     input  logic [15:0]  row_active,
+    input  logic [15:0]  row_held,
+    input  logic [15:0]  row_closes,
     input  logic [95:0]  row_gid,
     input  logic [15:0]  row_leader,
     input  logic [79:0]  row_leaf,
@@ -18,7 +20,7 @@ module ubd_output (
     input  logic [511:0] lane_data0,
     input  logic [511:0] lane_data1,
     input  logic [15:0]  row_clear,
-    input  logic [63:0]  eligible_vector,
+    input  logic [15:0]  row_eligible,
     input  logic [5:0]   oldest_gid,
     input  logic         abort_valid,
     input  logic [5:0]   abort_gid,
@@ -39,7 +41,6 @@ module ubd_output (
     logic [4:0]  leaf [16];
     logic [10:0] length [16];
     logic [4:0]  k [16];
-    logic [15:0] completes;
     logic [7:0]  beat [16];
     logic [15:0] hit;
 
@@ -61,13 +62,7 @@ module ubd_output (
         assign index0 = lane_index0[4*s +: 4];
         assign index1 = lane_index1[4*s +: 4];
 
-        // a word completes its row's share of a beat when the row's next word falls in a later beat
-        logic [1:0] reaches;
         logic [1:0] bus_match;
-
-        assign reaches[0] = 5'(index0) + k[s] >= 5'd16;
-        assign reaches[1] = 5'(index1) + k[s] >= 5'd16;
-        assign completes[s] = reaches[0] ? write[0] : reaches[1] & write[1];
 
         // two words written in one cycle lie in lanes of opposite parity, so each row needs only
         // an even and an odd bus
@@ -183,7 +178,7 @@ module ubd_output (
         for (int a = 0; a < 16; a++) begin
             age[a] = gid[a] - oldest_gid;
             for (int b = 0; b < 16; b++) begin
-                same[a][b] = row_active[a] & row_active[b] & (gid[a] == gid[b]);
+                same[a][b] = row_held[a] & row_held[b] & (gid[a] == gid[b]);
             end
         end
     end
@@ -213,14 +208,14 @@ module ubd_output (
     end
 
     // every row of the grant held it in the previous cycle
-    always_comb begin
+    always_ff @(posedge clk) begin
         for (int a = 0; a < 16; a++) begin
             logic [4:0] holders;
             holders = '0;
             for (int b = 0; b < 16; b++) begin
-                holders = holders + 5'(grouped[a][b]);
+                holders = holders + 5'(same[a][b]);
             end
-            counted[a] = holders == k[a];
+            counted[a] <= holders == k[a];
         end
     end
 
@@ -255,7 +250,7 @@ module ubd_output (
 
     always_comb begin
         for (int a = 0; a < 16; a++) begin
-            eligible[a] = eligible_vector[gid[a]];
+            eligible[a] = row_eligible[a];
             sender[a] = row_leader[a] & holding[a] & ~done[a] & eligible[a] & counted[a];
             abort_first[a] = abort_age <= age[a];
         end
@@ -265,14 +260,14 @@ module ubd_output (
         end
     end
 
-    // arbitration, late only through the completes bits
+    // arbitration, late only through the closing writes
     logic [15:0] complete;
     logic [15:0] winner;
     logic        abort_win;
 
     always_comb begin
         for (int a = 0; a < 16; a++) begin
-            complete[a] = (need[a] & ~(completes & ~row_clear)) == 16'd0;
+            complete[a] = (need[a] & ~(row_closes & ~row_clear)) == 16'd0;
         end
         for (int a = 0; a < 16; a++) begin
             hit[a] = sender_row[a] & complete[a] & ((ahead[a] & complete) == 16'd0) & ~(abort_ready & abort_first[a]);
@@ -282,48 +277,49 @@ module ubd_output (
     end
 
     // winner's beat
+    // Only the winner is registered at the arbitration edge. Its tag, lane count and retirement
+    // are formed after the edge from the row state, in which the winner's beat count has just
+    // advanced and its done flag marks a final beat.
     logic [15:0] final_beat;
-    logic [4:0]  lanes [16];
-    logic [5:0]  next_cl_tag;
-    logic [4:0]  next_cl_lanes;
-    logic        next_retire;
-    logic [5:0]  next_retire_gid;
+    logic [15:0] winner_sent;
+    logic [4:0]  abort_leaf_sent;
+    logic [5:0]  abort_gid_sent;
+    logic [4:0]  lanes_sent [16];
 
     always_comb begin
         for (int a = 0; a < 16; a++) begin
             final_beat[a] = beat[a] == 8'((length[a] - 11'd1) >> 4);
-            lanes[a] = (beat[a] == 8'd0) && (length[a][3:0] != 4'd0) ? {1'b0, length[a][3:0]} : 5'd16;
-        end
-    end
-
-    always_comb begin
-        next_cl_tag = abort_win ? {1'b1, abort_leaf} : 6'd0;
-        next_cl_lanes = '0;
-        next_retire = abort_win;
-        next_retire_gid = abort_win ? abort_gid : 6'd0;
-        for (int a = 0; a < 16; a++) begin
-            next_cl_tag = next_cl_tag | ({final_beat[a], leaf[a]} & {6{winner[a]}});
-            next_cl_lanes = next_cl_lanes | (lanes[a] & {5{winner[a]}});
-            next_retire = next_retire | (final_beat[a] & winner[a]);
-            next_retire_gid = next_retire_gid | (gid[a] & {6{winner[a]}});
+            lanes_sent[a] = (beat[a] == 8'd1) && (length[a][3:0] != 4'd0) ? {1'b0, length[a][3:0]} : 5'd16;
         end
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
             cl_valid <= 1'b0;
-            cl_tag <= '0;
-            cl_lanes <= '0;
-            retire_valid <= 1'b0;
-            retire_gid <= '0;
+            winner_sent <= '0;
             abort_taken <= 1'b0;
         end else begin
             cl_valid <= (winner != 16'd0) | abort_win;
-            cl_tag <= next_cl_tag;
-            cl_lanes <= next_cl_lanes;
-            retire_valid <= next_retire;
-            retire_gid <= next_retire_gid;
+            winner_sent <= winner;
             abort_taken <= abort_win;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        abort_leaf_sent <= abort_leaf;
+        abort_gid_sent <= abort_gid;
+    end
+
+    always_comb begin
+        cl_tag = abort_taken ? {1'b1, abort_leaf_sent} : 6'd0;
+        cl_lanes = '0;
+        retire_valid = abort_taken;
+        retire_gid = abort_taken ? abort_gid_sent : 6'd0;
+        for (int a = 0; a < 16; a++) begin
+            cl_tag = cl_tag | ({done[a], leaf[a]} & {6{winner_sent[a]}});
+            cl_lanes = cl_lanes | (lanes_sent[a] & {5{winner_sent[a]}});
+            retire_valid = retire_valid | (done[a] & winner_sent[a]);
+            retire_gid = retire_gid | (gid[a] & {6{winner_sent[a]}});
         end
     end
 

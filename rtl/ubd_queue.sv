@@ -7,6 +7,7 @@ module ubd_queue (
     input  logic [4:0]  descriptor_k,
     input  logic [3:0]  descriptor_index,
     input  logic [4:0]  descriptor_leaf,
+    input  logic        word_offer,
     input  logic        word_push,
     input  logic [31:0] word_in,
     input  logic        bound_write,
@@ -17,6 +18,7 @@ module ubd_queue (
     input  logic [15:0] row_loaded,
     input  logic [15:0] row_sending,
     input  logic [63:0] drop_vector,
+    input  logic [63:0] eligible_vector,
     input  logic        retire_valid,
     input  logic [5:0]  retire_gid,
     input  logic        finish_ack,
@@ -36,6 +38,9 @@ module ubd_queue (
     output logic [31:0] lane_data1,
     output logic        row_clear,
     output logic        row_active,
+    output logic        row_held,
+    output logic        row_closes,
+    output logic        row_eligible,
     output logic [5:0]  row_gid,
     output logic        row_leader,
     output logic [4:0]  row_leaf,
@@ -81,6 +86,9 @@ module ubd_queue (
     logic [4:0]  head_k;
     logic        pop;
     logic        dropped;
+    logic        dropped_head;
+    logic        reload;
+    logic [5:0]  head_gid_next;
 
     logic [11:0] position1;
     logic [11:0] position2;
@@ -126,6 +134,8 @@ module ubd_queue (
     logic [1:0]       staging_shift;
     logic [1:0]       staging_tail;
     logic [1:0]       staging_second;
+    logic [1:0]       staging_count_next;
+    logic [6:0]       bank_count_next;
     logic [31:0]      staging_first_word;
     logic [31:0]      staging_second_word;
     logic [31:0]      prefetch_first_word;
@@ -151,19 +161,18 @@ module ubd_queue (
     assign head_length = entry_length[0];
     assign head_k = entry_k[0];
     assign pop = head_present & retire_valid & (retire_gid == head_gid);
-    assign dropped = head_present & drop_vector[head_gid];
+    assign dropped = head_present & dropped_head;
 
     // next two words of the head
     assign position1 = position + 12'(head_k);
     assign double_k = {head_k, 1'b0};
     assign position2 = position + 12'(double_k);
     assign gap1 = gap - $signed(13'(head_k));
+    assign exists1 = gap1 > 13'sd0;
     assign gap2 = gap - $signed(13'(double_k));
     assign exists0 = gap > 13'sd0;
-    assign exists1 = gap1 > 13'sd0;
     assign exists2 = gap2 > 13'sd0;
     assign lane0 = position[3:0];
-    assign lane1 = position[3:0] + head_k[3:0];
     assign free0 = ~row_loaded[lane0] | row_sending[lane0];
     assign free1 = ~row_loaded[lane1] | row_sending[lane1];
 
@@ -194,14 +203,31 @@ module ubd_queue (
     assign take1_stored = take0_stored & go1 & stored[1];
     assign take0_waiting = go0 & open & through;
     assign take1_waiting = go0 & go1 & open & (prefetch_count == 2'd0) & ~read_pending & (staging_count == 2'd1);
-    assign take0_arriving = take0_waiting & word_push;
-    assign take1_arriving = take1_waiting & word_push;
+    // a row that can take the arriving word has an empty staging buffer, so the offer stands for
+    // the push here, without the full flag's round trip through the delineator
+    assign take0_arriving = take0_waiting & word_offer;
+    assign take1_arriving = take1_waiting & word_offer;
     assign take0 = take0_stored | take0_arriving;
     assign take1 = take1_stored | take1_arriving;
     assign consumed = take1_stored ? 2'd2 : 2'(take0_stored);
 
     // lane writes
     assign lane_write = {take1, take0} & {2{~dropped}};
+
+    // closing write for the arbitration
+    // A write closes the row's share of the current beat when the row's next word falls in a
+    // later beat. The arbitration gets this as its own signal, with the arriving word's offer
+    // entering last, rather than from the lane writes.
+    logic reaches0;
+    logic reaches1;
+    logic close_stored;
+    logic close_waiting;
+
+    assign reaches0 = 5'(lane0) + head_k >= 5'd16;
+    assign reaches1 = 5'(lane1) + head_k >= 5'd16;
+    assign close_stored = ~dropped & (reaches0 ? take0_stored : reaches1 & take1_stored);
+    assign close_waiting = ~dropped & (reaches0 ? take0_waiting : reaches1 & take1_waiting);
+    assign row_closes = close_stored | (close_waiting & word_offer);
     assign lane_index0 = lane0;
     assign lane_index1 = lane1;
     assign lane_tag0 = position[7:4];
@@ -239,6 +265,7 @@ module ubd_queue (
 
     // row state
     assign row_active = head_valid & ~pop;
+    assign row_held = head_valid;
     assign row_gid = head_gid;
     assign row_leader = entry_index[0] == 4'd0;
     assign row_leaf = entry_leaf[0];
@@ -358,6 +385,9 @@ module ubd_queue (
     assign word_kept = word_push & ~take0_arriving & ~take1_arriving;
     assign staging_shift = pair_written ? 2'd2 : (staging_used | refilled);
     assign staging_tail = 2'((3'(staging_head) + 3'(staging_count)) % 3'd3);
+    assign staging_count_next = staging_count - staging_shift + 2'(word_kept);
+    assign bank_count_next = bank_count + 7'(pair_written) - 7'(accept);
+
     assign queue_full = (staging_count == 2'd3) & ~(write_turn & ~bank_count[6]);
 
     always_ff @(posedge clk) begin
@@ -365,7 +395,7 @@ module ubd_queue (
             staging_count <= 2'd0;
             staging_head <= 2'd0;
         end else begin
-            staging_count <= staging_count - staging_shift + 2'(word_kept);
+            staging_count <= staging_count_next;
             staging_head <= 2'((3'(staging_head) + 3'(staging_shift)) % 3'd3);
         end
     end
@@ -387,7 +417,7 @@ module ubd_queue (
         end else begin
             bank_head <= bank_head + 6'(accept);
             bank_tail <= bank_tail + 6'(pair_written);
-            bank_count <= bank_count + 7'(pair_written) - 7'(accept);
+            bank_count <= bank_count_next;
         end
     end
 
@@ -428,6 +458,14 @@ module ubd_queue (
         end
     end
 
+    // drop and eligibility flags of the next head grant
+    assign head_gid_next = !reload ? head_gid : descriptor_count[2:1] != 2'd0 ? entry_gid[1] : descriptor_gid;
+
+    always_ff @(posedge clk) begin
+        dropped_head <= drop_vector[head_gid_next];
+        row_eligible <= eligible_vector[head_gid_next];
+    end
+
     // writer position and gap to the bound
     assign bound_head = bound_write & (descriptor_count == 3'd1);
     assign next_index = descriptor_count[2:1] != 2'd0 ? entry_index[1] : descriptor_index;
@@ -465,14 +503,23 @@ module ubd_queue (
     assign gap_pushed = take1_stored || take1_waiting ? gap_after2
                       : take0_stored || take0_waiting ? gap_after1 : gap_after0;
 
+    logic [11:0]        position_next;
+    logic signed [12:0] gap_next;
+    logic [4:0]         k_next;
+
+    assign reload = pop | (descriptor_count == 3'd0);
+    assign position_next = reload ? 12'(5'(next_index) + 5'(next_pad))
+                         : word_offer ? position_pushed : position_stored;
+    assign gap_next = reload ? $signed(13'(next_bound) - 13'(next_index))
+                    : word_offer ? gap_pushed : gap_stored;
+    assign k_next = !reload ? head_k : descriptor_count[2:1] != 2'd0 ? entry_k[1] : descriptor_k;
+
+    // the second word's lane is registered a cycle ahead, since the lane writes of a cycle must
+    // not wait for an adder
     always_ff @(posedge clk) begin
-        if (pop || descriptor_count == 3'd0) begin
-            position <= 12'(5'(next_index) + 5'(next_pad));
-            gap <= $signed(13'(next_bound) - 13'(next_index));
-        end else begin
-            position <= word_push ? position_pushed : position_stored;
-            gap <= word_push ? gap_pushed : gap_stored;
-        end
+        position <= position_next;
+        gap <= gap_next;
+        lane1 <= position_next[3:0] + k_next[3:0];
     end
 
 endmodule

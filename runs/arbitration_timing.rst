@@ -81,6 +81,78 @@ with the age and eligibility part of the arbitration registered one cycle ahead.
 side also gates its present flag with the group reset, whose fan-out adds about 250 ps at the
 start of the cycle; a local copy of the reset removes it. The fourth attempt shows that the due facts must themselves come from registers a cycle ahead
 (the bank half's emptiness and the held words), and that the grant table's drop and eligibility
-vectors must be registered, before the late part is short enough. None of this is done yet, so
-placed timing at the slow corner stays far from the target, and the setup target of -47 ps is
-open.
+vectors must be registered, before the late part is short enough.
+
+Second round: registered inputs, closing writes and flat mapping
+----------------------------------------------------------------
+
+The placed run ``place-1`` showed the order of the misses: the grant table's eligibility lookup
+into the arbitration (-809 ps), the core reset's fan-out (-463 ps), the cut-through data path from
+the lane read sides (-319 ps, 8,141 endpoints), and the lane inputs of group 0 (-127 ps, before
+the ``fclk`` tree). Each synthesis below is the flow's, timed in OpenSTA at the slow corner with
+ideal clocks and no wires (``synth-4`` to ``synth-12``, netlists in the build folder only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Worst core slack
+     - Cells (logic cells)
+   * - synth-4
+     - reset copies for each unit, kept apart in synthesis; eligibility and row count registered
+       in the output; arrival register in the queue (one more cycle)
+     - -465 ps
+     - 165,644
+   * - synth-5
+     - arrival register taken out again (below); lane of the second word and its existence
+       registered in the queue; drop flag of the head grant registered in the queue; membership
+       from the rows' heads without the retirement match
+     - -358 ps
+     - 169,864 (150,060)
+   * - synth-6
+     - the winner alone registered, its tag, lane count and retirement formed after the edge;
+       header verdict registered with the header; beat counters kept off inferred clock gates
+     - -366 ps
+     - 169,969 (150,710)
+   * - synth-7
+     - the queue takes the delineator's offer of the arriving word, without the full flag's
+       round trip
+     - -312 ps
+     - 168,966 (149,370)
+   * - synth-8
+     - each queue sends the arbitration its closing write, with the arriving word entering last
+     - -457 ps
+     - 170,068 (150,460)
+   * - synth-9
+     - each capture entry loads through a clock gate of its own (hierarchical mapping)
+     - -455 ps
+     - 165,471 (146,400)
+   * - synth-10
+     - the same RTL, mapped flat (the stock five rounds of the delay script)
+     - -5.6 ps (lane inputs only)
+     - 169,668 (154,010)
+   * - synth-11, synth-12
+     - flat mapping with one and with two rounds of the delay script
+     - -50.7 ps, -5.6 ps
+     - 167,833 (152,170), 168,514 (153,170)
+
+The arrival register of ``synth-4`` made every lane write a function of registers, at one more
+cycle of latency. The bench passed (latency run 18.80 cycles, short slots 18.75), but the
+worst-phase sum of the plan's latency table rises from 19.3 to 20.3 cycles, above the limit of 20,
+so it was taken out. Every later change keeps the latency figures of the bench (17.81, 17.75 and
+12.68 cycles) and its throughput (400 Gb/s).
+
+``synth-8`` made the closing writes a two-level function of the delineator's offer, yet its worst
+path still ran 344 ps from the offer to the closing write, and 648 ps from there to the beat
+counters. The mapping was the cause, not the logic: ABC maps each unit on its own and takes every
+input of a unit as arriving at time zero, so it saw nothing critical on either side of a unit
+boundary and traded the cut-through cycle's depth for area. Mapped flat (``synth-10``), the same
+RTL meets the core period at synthesis. The flow's synthesis is flat from this round on, with two
+rounds of the delay script (``synth-12``), since a single round leaves 51 ps and the stock five
+cost 840 cells more for nothing.
+
+Flat mapping costs about 7,000 logic cells against hierarchical mapping of the same RTL, so
+the logic cells (buffers and ties aside) are about 153,000, above the size check's bar of 150,000
+(1.5 times the locked 100,000). The per-unit counts of ``runs/first_synthesis.rst`` still hold
+for the hierarchical mapping.

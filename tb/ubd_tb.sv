@@ -14,6 +14,7 @@ module ubd_tb;
   localparam int QUIET_TAIL = 400;
   localparam int DRAIN_LIMIT_CYCLES = 3000;
   localparam int PRINT_LIMIT = 30;
+  localparam int SPARSE_PERIOD = 8;
   localparam real LATENCY_LIMIT = 20.0;
 
   // register map
@@ -128,6 +129,7 @@ module ubd_tb;
     bit process;
     bit cycle_start;
     int gap;
+    int sparse;
     bit [3:0][31:0] last_index;
     bit impure;
     int expect_done;
@@ -234,6 +236,7 @@ module ubd_tb;
   // first slot of each cycle, in cycle order
   int cycle_slot [$];
   int lane_reset_slot [4];
+  int all_lanes_reset_slot = -1;
   bit [31:0] pattern [256];
   bit held_write_done = 1'b0;
   bit core_clock_stopped = 1'b0;
@@ -404,6 +407,8 @@ module ubd_tb;
     function bit slot_valid(int n, int s, int rel);
       int gap;
       gap = slots[n].gap;
+      if (((slots[n].sparse >> s) & 1) != 0)
+        return (rel % SPARSE_PERIOD) == 0;
       if (gap == 0 || rel == 0)
         return 1'b1;
       return ((rel + s) % gap) != 0;
@@ -1125,7 +1130,7 @@ module ubd_tb;
       map_close(0);
       sync_limit_now = 20;
       preroll();
-      for (int c = 0; c < 12; c++)
+      for (int c = 0; c < 13; c++)
         for (int ms = 0; ms < 5; ms++) begin
           n = add_slot((ms == 2 && c >= 8) ? 24 : lengths[ms], 0, ms, 1'b1);
           make_grants(n);
@@ -1146,7 +1151,7 @@ module ubd_tb;
             end
 
             // one header fault on every subcarrier, all checked in the last words of the slot
-            if (ms == 2 && c >= 8) begin
+            if (ms == 2 && c >= 8 && c < 12) begin
               sub = $clog2(grants[gi].mask);
               grants[gi].W = 1;
               burst_offset[sub] = (sync_limit_now - 2) * 32;
@@ -1169,6 +1174,14 @@ module ubd_tb;
                   expect_counter[C_SYNC]++;
                 end
               endcase
+            end
+            // Sixteen headers pass together four words before the strobe and every burst overruns,
+            // so most losses arrive while the header results still wait for the grant table.
+            if (ms == 2 && c == 12) begin
+              burst_offset[$clog2(grants[gi].mask)] = (sync_limit_now - 2) * 32;
+              grants[gi].W = 600;
+              grants[gi].fates = F_LOSE;
+              expect_counter[C_LOSS]++;
             end
             if (ms == 0 && grants[gi].leaf == 2)
               grants[gi].W = 800;
@@ -1403,7 +1416,8 @@ module ubd_tb;
       build_cycles(10, 2, 2, 4, 6, 1, 8);
     endfunction
 
-    // each lane group reset in turn near the end of slot 1, grants kept within groups except two
+    // each lane group reset in turn near the end of slot 1, then all four together, grants kept within
+    // groups except two
     function void build_reset_lanes();
       int n;
       int gi;
@@ -1445,13 +1459,15 @@ module ubd_tb;
       end
       map_close(0);
       preroll();
-      for (int c = 0; c < 6; c++)
+      for (int c = 0; c < 8; c++)
         for (int ms = 0; ms < 6; ms++) begin
           n = add_slot((ms == 5) ? 140 : (ms == 1) ? 120 : pick(60, 100), 0, ms, 1'b1);
           if (ms == 0)
             note_cycle(n);
           if (ms == 1 && c >= 1 && c <= 4)
             lane_reset_slot[c - 1] = n;
+          if (ms == 1 && c == 6)
+            all_lanes_reset_slot = n;
           make_grants(n);
           g = c - 1;
           foreach (slot_grants[i]) begin
@@ -1463,7 +1479,7 @@ module ubd_tb;
               grants[gi].W = grants[gi].k * (valid_words(n, 0) - 7) - pick(0, grants[gi].k - 1);
             end else
               plan_fill(gi, 192, 6);
-            if (c >= 1 && c <= 4 && ((grants[gi].mask >> (4 * g)) & 4'hF) != 0) begin
+            if ((c >= 1 && c <= 4 && ((grants[gi].mask >> (4 * g)) & 4'hF) != 0) || c == 6) begin
               if (ms == 1)
                 grants[gi].fates = F_LOSE;
               else if (ms > 1)
@@ -1589,22 +1605,42 @@ module ubd_tb;
         end
         map_partition(0, 1'b1, 0);
       end
+
+      // a held grant, then four single grants on subcarrier 0 behind it
+      map_add(0, 27, 16'h0103);
+      map_close_slot(0);
+      for (int ms = 7; ms < 11; ms++) begin
+        map_add(0, 21 + ms, 16'h0001);
+        map_close_slot(0);
+      end
       map_close(0);
       group_delay[1] = 10;
       group_delay[2] = 30;
       sync_limit_now = 26;
       preroll();
       for (int c = 0; c < 6; c++)
-        for (int ms = 0; ms < 6; ms++) begin
-          length = (ms == 0) ? 110 : (ms == 1) ? 80 : (ms == 5) ? 170 : pick(60, 110);
+        for (int ms = 0; ms < 11; ms++) begin
+          case (ms)
+            0: length = 110;
+            1: length = 80;
+            5: length = 170;
+            6: length = 140;
+            7: length = (c < 2) ? 31 : (c == 3) ? 50 : 49;
+            8, 9: length = 31;
+            10: length = 100;
+            default: length = pick(60, 110);
+          endcase
           n = add_slot(length, 0, ms, 1'b1);
           if (ms == 2 && c % 2 == 1)
             slots[n].gap = 4;
+          if (ms == 6)
+            slots[n].sparse = 16'h0100;
           make_grants(n);
           foreach (slot_grants[i]) begin
             gi = slot_grants[i];
             leaf = grants[gi].leaf;
-            plan_fill(gi, 20 * 32, 2);
+            if (ms < 6)
+              plan_fill(gi, 20 * 32, 2);
             if (ms == 0 && leaf == 3) begin
               for (int s = 4; s < 7; s++)
                 burst_offset[s] = pick(0, 64);
@@ -1630,6 +1666,32 @@ module ubd_tb;
               for (int s = 0; s < 16; s++)
                 burst_offset[s] = 0;
               grants[gi].W = (leaf == 9) ? 8 : 10;
+            end
+
+            // Subcarrier 8 carries a valid word in every eighth cycle, so the grant overruns its slot on
+            // the late group with about 110 words held on each of subcarriers 0 and 1. Both subcarriers
+            // of bank 0 then discard at one word a cycle, and the header of slot 10 meets four descriptors.
+            // From the third cycle on about 30 words are held, and the grant of slot 7 overruns its slot
+            // instead. Its loss is marked within a cycle of the held grant's retirement, on either side.
+            if (ms >= 6) begin
+              for (int s = 0; s < 16; s++)
+                burst_offset[s] = 0;
+              if (ms == 6)
+                grants[gi].W = (c < 2) ? 3 * 125 - c : 3 * 45;
+              else if (ms == 7 && c >= 2)
+                grants[gi].W = 100;
+              else
+                grants[gi].W = 1;
+              if (ms == 6 || (ms == 7 && c >= 2)) begin
+                grants[gi].fates = F_LOSE;
+                expect_counter[C_LOSS]++;
+              end
+
+              // the interface leaves open whether this loss aborts the grant or discards it
+              if (ms == 10 && c < 2) begin
+                grants[gi].fates = F_LOSE | F_DISCARD;
+                expect_counter[C_LOSS]++;
+              end
             end
             emit_grant(gi);
           end
@@ -2165,6 +2227,8 @@ module ubd_tb;
   task automatic control_reset_lanes();
     int n;
     int g;
+    longint reset_from;
+    longint reset_to;
     for (g = 0; g < 4; g++) begin
       n = lane_reset_slot[g];
       wait_until(bench.index_ps(g, slots[n + 1].start + group_delay[g] - 14) + 500);
@@ -2176,6 +2240,27 @@ module ubd_tb;
       wait_index(0, slots[n + 5].start + slots[n + 5].length + 10);
       expect_status(32'hF6, 32'hF7, $sformatf("status after group %0d rejoined", g));
     end
+
+    // all four groups at once stop the walk, and the next gc_sync restarts it at entry 0
+    n = all_lanes_reset_slot;
+    reset_from = 0;
+    reset_to = watchdog_ps;
+    for (g = 0; g < 4; g++) begin
+      if (bench.index_ps(g, slots[n + 1].start - 14) + 500 > reset_from)
+        reset_from = bench.index_ps(g, slots[n + 1].start - 14) + 500;
+      if (bench.index_ps(g, slots[n + 1].start) - 600 < reset_to)
+        reset_to = bench.index_ps(g, slots[n + 1].start) - 600;
+    end
+    wait_until(reset_from);
+    for (g = 0; g < 4; g++)
+      rst_lane_n[g] = 1'b0;
+    wait_until(reset_to);
+    for (g = 0; g < 4; g++)
+      rst_lane_n[g] = 1'b1;
+    wait_index(0, slots[n + 2].start + 10);
+    expect_status(32'h02, 32'hF7, "status with every group out of the walk");
+    wait_index(0, slots[n + 5].start + slots[n + 5].length + 10);
+    expect_status(32'hF6, 32'hF7, "status after the walk restarted");
   endtask
 
   task automatic prepare_registers();

@@ -1,8 +1,19 @@
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+
+# delay script
+# Two rounds of restructuring for delay. The stock five cost about 800 cells more for no gain
+# on this block, and one round leaves the cut-through cycle about 50 ps short.
+lset abc_args [expr {[lsearch -exact $abc_args -script] + 1}] [file normalize flow/synth/abc_speed.script]
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# coarse and fine passes, unit by unit
+# reset copies
+# Each copy of a reset stays a register of its own near its unit, instead of being merged with
+# its equals.
+yosys proc
+setattr -set keep 1 w:*reset_copy* %ci1
+
+# coarse and fine passes
 synth -top $::env(DESIGN_NAME) -run :fine {*}$::env(SYNTH_ARGS)
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
 chformal -remove
@@ -15,10 +26,18 @@ splitnets
 yosys rename -wire t:*DFF*
 opt -purge
 
+# flat netlist
+# The logic is mapped flat. Mapped unit by unit, ABC takes every unit input as arriving at time
+# zero and leaves the cut-through cycle, which crosses five units, about 450 ps short.
+flatten
+opt_clean -purge
+
 # clock gates
-# Flops that share an enable and have no reset load through an inferred ICG in place of their
-# enable multiplexers. Its test enable is tied low here and moved to scan_en with the scan swap.
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+# Flops that share an enable load through an inferred ICG in place of their enable multiplexers.
+# Its test enable is tied low here and moved to scan_en with the scan swap. The beat counters
+# keep their multiplexers, because their enable is the arbitration's result and an ICG wants it
+# earlier than a flop does.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4 * c:u_output.beat* %d
 
 # flops, then logic
 # Logic maps without the fastest flavour, which the timing repair adds where a path needs it.
@@ -34,12 +53,6 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
 insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
-
-# count by unit
-tee -o $::env(REPORTS_DIR)/synth_units.txt stat -top $::env(DESIGN_NAME) {*}$lib_args
-
-# flat netlist
-flatten
 opt_clean -purge
 tee -o $::env(REPORTS_DIR)/synth_check.txt check
 tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
