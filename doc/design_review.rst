@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements by readers who had no part in it, each working
 concrete cases through it. A second reading of the plan and the requirements added R11 to R16, and a probe of the bench
-with reseeded traffic added R17.
+with reseeded traffic added R17, and a probe of the bench with two grants of one leaf in a slot
+added R18.
 Each row gives the failing case, its severity, the fix now in the specification (or the reason
 for none), and the bench run or flow run that covers it. Bench runs are named as in
 ``tb/README.rst``.
@@ -155,3 +156,14 @@ for none), and the bench run or flow run that covers it. Bench runs are named as
        of consecutive slots reach the pins at least 24 words apart. With 22 and 21 words the
        worst latency was 20.5 and 22.0 cycles, with 24 words 18.3 (40 reseeded runs).
      - listed as a weakness; the ``latency`` and ``short_slots`` runs keep the rule
+   * - R18
+     - In the short slots, subcarriers 13 and 14 carry two grants of one leaf. The later grant
+       waits for the earlier grant's final beat, which leaves at the end of the slot, so its last
+       beat leaves about 22 cycles after its last word even with ideal hardware. In the RTL its
+       words also back up in the bank behind the earlier grant, and the worst latency was 35.6
+       cycles in 36-word slots and 23.3 in a 24-word slot.
+     - medium
+     - No design can carry it within 20 cycles, so the specification states that the limit holds
+       for slots in which each leaf has one grant, and that other slots are carried in order.
+     - listed as a weakness; the ``ordering`` run carries two grants of one leaf in one slot and
+       checks their order, without a latency bound

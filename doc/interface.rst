@@ -311,6 +311,10 @@ Slots are counted at the lane pins: each ``lg<g>_slot`` strobe opens the next sl
   pins at least 24 words apart. Slots that end closer can owe the output more beats than it
   carries in the time (16 grants of 48 words ending a slot, then 16 grants of 17 words ending
   21 words later, owe 48 beats in about 45 cycles), and the latency limit then cannot hold.
+* The latency limit holds for slots in which each leaf has one grant. A later grant of a leaf
+  sends its beats only after the earlier grant's final beat, which leaves at the end of the slot,
+  so two grants of one leaf in a slot put the later grant's last beat about 22 cycles after its
+  last word whatever the hardware. Such slots are carried in order, without the latency limit.
 * The walk runs up to three slots ahead of the slowest aligned group. If it has not finished a
   slot's record by the time a group opens the slot, the grants of that slot that it has not read
   yet are ungranted for the group, and ``MAP_ERRORS`` counts once for the group.

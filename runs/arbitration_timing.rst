@@ -136,6 +136,16 @@ ideal clocks and no wires (``synth-4`` to ``synth-12``, netlists in the build fo
      - flat mapping with one and with two rounds of the delay script
      - -50.7 ps, -5.6 ps
      - 167,833 (152,170), 168,514 (153,170)
+   * - synth-13
+     - eligibility registered in the queue beside the drop flag, with one lookup for both; the
+       second word's existence formed from registers again (flat, two rounds; commit 739320b)
+     - -21.7 ps
+     - 169,320 (154,190)
+   * - synth-14, synth-15
+     - synth-13's RTL with the grant table, grant engine, register port and capture kept as
+       units of their own (and the delineators as well in synth-15)
+     - -90.6 ps, -199.5 ps
+     - 164,914 (150,950), 165,088 (150,810)
 
 The arrival register of ``synth-4`` made every lane write a function of registers, at one more
 cycle of latency. The bench passed (latency run 18.80 cycles, short slots 18.75), but the
@@ -154,5 +164,51 @@ cost 840 cells more for nothing.
 
 Flat mapping costs about 7,000 logic cells against hierarchical mapping of the same RTL, so
 the logic cells (buffers and ties aside) are about 153,000, above the size check's bar of 150,000
-(1.5 times the locked 100,000). The per-unit counts of ``runs/first_synthesis.rst`` still hold
-for the hierarchical mapping.
+(1.5 times the locked 100,000). Keeping the units off the cut-through cycle apart in mapping
+(``synth-14``) saves 3,200 of them, not enough to pass, and costs 70 ps on the paths from the
+grant table. The size check is therefore open at about 154,000. The per-unit counts of
+``runs/first_synthesis.rst`` still hold for the hierarchical mapping.
+
+Placement
+---------
+
+Two placements of intermediate netlists show what wires add to the cut-through cycle. Both ran
+the flow's placement with the setup repair that now follows detailed placement, at six threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - After detailed placement
+     - After setup repair
+   * - place-2
+     - synth-5 (hierarchical)
+     - -546 ps, 12,568 failing endpoints
+     - -144 ps after 1,520 repair steps (60 minutes, stopped)
+   * - place-3
+     - synth-10 (flat)
+     - -598 ps, 14,878 failing endpoints
+     - -212 ps after 480 repair steps (17 minutes, stopped)
+
+The flat netlist met the period without wires and lost 600 ps to them. Its worst placed path
+(place-3, before repair) runs from a queue's descriptor count through five wire buffers to the
+closing write and on to the beat counters:
+
+.. code-block:: text
+
+   fanout  cap  slew  delay   time
+        2    2    39     65     65 ^ g_bank[1].u_bank.u_queue1.descriptor_count[2]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+        1    8    27     40    261 v wire62659/Y (BUFx4f_ASAP7_75t_L)
+        2    9   141     80    421 ^ _168753_/Y (NAND2x1_ASAP7_75t_R)
+        1   17   172    126   1249 v _287598_/Y (OR5x1_ASAP7_75t_L)
+       16    0          0   1485 ^ u_output.beat[1][31]$_SDFFCE_PN0P_/D (SDFHx1_ASAP7_75t_L)
+                                  -603 slack (VIOLATED)
+
+The registers of the arbitration are spread over the block: the beat counters from x = 76 to
+171 um and y = 17 to 250 um, the pair registers at x = 70 to 82 um, the crossbar selects in the
+east third. The sixteen queues sit beside their banks over 140 um of height, and every row's
+choice depends on all sixteen closing writes, so each cycle crosses the block twice. The next
+changes are a region that holds the arbitration and beat state in the middle of the bank
+columns' east side, and stronger timing-driven weights in global placement; neither has been
+run yet.

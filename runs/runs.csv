@@ -5,3 +5,15 @@ synth-3,687e656,synthesis,16,161040,24208,,,,,,4,,first_synthesis.rst
 trial-1,97708b7,floorplan (stopped),16,161040,24208,-199,-203207,,,,8,40,first_flow_runs.rst
 trial-2,831907a,global placement (stopped),16,,,,,,,,4,60,first_flow_runs.rst
 place-1,74b32a3,detailed placement,16,171447,,-809.2,-2301181,-1.6,,,6,85,first_placement.rst
+synth-4,work tree,synthesis,16,165644,24902,-464.9,-231576,,,,4,14,arbitration_timing.rst
+synth-5,work tree,synthesis,16,169864,25266,-358.0,-189956,,,,4,14,arbitration_timing.rst
+synth-6,work tree,synthesis,16,169969,25290,-366.4,-184338,,,,4,14,arbitration_timing.rst
+synth-7,work tree,synthesis,16,168966,25152,-312.3,-221942,,,,4,14,arbitration_timing.rst
+synth-8,work tree,synthesis,16,170068,25253,-456.9,-277207,,,,4,14,arbitration_timing.rst
+synth-9,work tree,synthesis,16,165471,24851,-455.1,-222243,,,,4,14,arbitration_timing.rst
+synth-10,work tree,synthesis (flat),16,169668,25183,-5.6,-11904,,,,4,16,arbitration_timing.rst
+synth-11,work tree,synthesis (flat),16,167833,24909,-50.7,-14379,,,,2,9,arbitration_timing.rst
+synth-12,work tree,synthesis (flat),16,168514,25010,-5.6,-11907,,,,2,10,arbitration_timing.rst
+synth-13,739320b,synthesis (flat),16,169320,25110,-21.7,-12162,,,,2,10,arbitration_timing.rst
+place-2,work tree,detailed placement + setup repair (stopped),16,169864,,-144.4,-882975,,,,6,95,arbitration_timing.rst
+place-3,work tree,detailed placement + setup repair (stopped),16,169668,,-211.5,-1388421,,,,6,75,arbitration_timing.rst

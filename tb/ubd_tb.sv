@@ -374,6 +374,15 @@ module ubd_tb;
       map_close_slot(m);
     endfunction
 
+    // sizes of count parts that cover total subcarriers, at random
+    function void random_parts(int total, int count);
+      part_sizes.delete();
+      for (int i = 0; i < count; i++)
+        part_sizes.push_back(1);
+      for (int left = total - count; left > 0; left--)
+        part_sizes[pick(0, count - 1)]++;
+    endfunction
+
     function void shuffle(ref int values [32], input int count);
       int swap_with;
       int held;
@@ -1597,20 +1606,27 @@ module ubd_tb;
       map_add(0, 2, 16'h0055);
       map_add(0, 19, 16'hDF2A);
       map_close_slot(0);
+
+      // The four random slots hold 18 grants, so that a cycle has 41. In the second cycle the last grant
+      // of slot 4 then takes entry 62 of the grant table, and the grant of slot 10, whose header meets a
+      // full descriptor FIFO, takes entry 17. The last two grants of slot 4 share a leaf, and the later
+      // one's burst is short, so it waits for the earlier one.
       for (int ms = 2; ms < 6; ms++) begin
-        part_sizes.delete();
-        for (int left = (ms == 3) ? 14 : 16; left > 0; ) begin
-          part_sizes.push_back(pick(1, left));
-          left -= part_sizes[part_sizes.size() - 1];
-        end
+        random_parts((ms == 3) ? 14 : 16, (ms == 2 || ms == 5) ? 5 : 4);
         map_partition(0, 1'b1, 0);
       end
+      map_entry[0][map_first[0][5] - 1][4:0] = map_entry[0][map_first[0][5] - 2][4:0];
 
-      // a held grant, then four single grants on subcarrier 0 behind it
-      map_add(0, 27, 16'h0103);
+      // a held grant, then single grants behind it on subcarrier 0, and on 1, 13 and 14 up to slot 9
+      map_add(0, 27, 16'h6103);
       map_close_slot(0);
       for (int ms = 7; ms < 11; ms++) begin
         map_add(0, 21 + ms, 16'h0001);
+        if (ms < 10) begin
+          map_add(0, ms - 3, 16'h0002);
+          map_add(0, ms + 6, 16'h2000);
+          map_add(0, ms + 13, 16'h4000);
+        end
         map_close_slot(0);
       end
       map_close(0);
@@ -1641,6 +1657,11 @@ module ubd_tb;
             leaf = grants[gi].leaf;
             if (ms < 6)
               plan_fill(gi, 20 * 32, 2);
+            if (ms == 4 && i == slot_grants.size() - 1) begin
+              for (int s = 0; s < 16; s++)
+                burst_offset[s] = 0;
+              grants[gi].W = grants[gi].k;
+            end
             if (ms == 0 && leaf == 3) begin
               for (int s = 4; s < 7; s++)
                 burst_offset[s] = pick(0, 64);
@@ -1669,20 +1690,25 @@ module ubd_tb;
             end
 
             // Subcarrier 8 carries a valid word in every eighth cycle, so the grant overruns its slot on
-            // the late group with about 110 words held on each of subcarriers 0 and 1. Both subcarriers
+            // the late group with about 110 words held on each of its other subcarriers. Both subcarriers
             // of bank 0 then discard at one word a cycle, and the header of slot 10 meets four descriptors.
-            // From the third cycle on about 30 words are held, and the grant of slot 7 overruns its slot
-            // instead. Its loss is marked within a cycle of the held grant's retirement, on either side.
+            // Subcarriers 1 and 13 hold four descriptors when the held grant retires, and the short grants
+            // on subcarrier 14 leave their words packed in pairs with the next grant's first word.
+            // From the third cycle on about 30 words are held, and the grant of slot 7 on subcarrier 0
+            // overruns its slot instead. Its loss is marked within a cycle of the held grant's retirement,
+            // on either side.
             if (ms >= 6) begin
               for (int s = 0; s < 16; s++)
                 burst_offset[s] = 0;
               if (ms == 6)
-                grants[gi].W = (c < 2) ? 3 * 125 - c : 3 * 45;
-              else if (ms == 7 && c >= 2)
+                grants[gi].W = (c < 2) ? grants[gi].k * 125 - c : grants[gi].k * 45;
+              else if (ms == 7 && c >= 2 && grants[gi].mask == 16'h0001)
                 grants[gi].W = 100;
+              else if (ms == 9 && grants[gi].mask == 16'h4000)
+                grants[gi].W = 2;
               else
                 grants[gi].W = 1;
-              if (ms == 6 || (ms == 7 && c >= 2)) begin
+              if (ms == 6 || (ms == 7 && c >= 2 && grants[gi].mask == 16'h0001)) begin
                 grants[gi].fates = F_LOSE;
                 expect_counter[C_LOSS]++;
               end
