@@ -20,7 +20,9 @@ set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 [get_ports *]
+# Loads go on the signal ports by name, since a load on the supply ports of the placed
+# database, which have no timing vertex, stops OpenSTA when the SDC is read again after the tree.
+set_load 4 [concat [all_inputs] [all_outputs]]
 
 # derates
 # The macros have only a typical view, so they take twice the derate of the cells.

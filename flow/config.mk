@@ -81,8 +81,14 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_cluster
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)
+
+# timing repair
+# Hold is repaired to 10 ps, which covers the flow's parasitics against the extracted ones
+# and flat timing at the top. SETUP_REPAIR_PASSES limits setup repair after the tree and in the
+# ECO to that many passes, and 0 skips it; empty runs it to the end.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_REPAIR_PASSES ?=
+
 # The clock tree report also times the typical corner, which the flow itself never loads.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 

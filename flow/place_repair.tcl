@@ -1,10 +1,10 @@
 # setup repair on the placed netlist
 # The placed database is the first with wire estimates, so the setup misses that placement leaves
 # are repaired here, before the clock tree, and the cells that repair moved are legalized again.
-# The pass count is bounded so that the test command's run time stays fixed; the tree and the
-# router repair again.
+# The steps are bounded, and the last greedy sizing pass is left out, so that the test command's
+# run time stays fixed. The tree and the router repair again.
 estimate_parasitics -placement
-repair_timing_helper -setup -max_iterations 600
+repair_timing_helper -setup -max_iterations 600 -skip_last_gasp
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -31,9 +31,13 @@ if {abs($aspect - $::env(OUTLINE_ASPECT)) > 0.01 * $::env(OUTLINE_ASPECT)} {
 if {$::env(OUTLINE_UTILIZATION) != 54} {
   fault "the outline is sized at $::env(OUTLINE_UTILIZATION)% utilization, not 54%"
 }
+# Fillers and decaps of a routed database fill the rows and do not count.
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]

@@ -1,0 +1,70 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+set design [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/4_cts.odb"}]
+set ::env(RESULTS_DIR) [file dirname $design]
+load_design [file tail $design] [file rootname [file tail $design]].sdc
+set insertion_limit 350.0
+set skew_limit 80.0
+
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(CHECK_SPEF)
+  }
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# core clock latency at the registers
+# The late arrival of the rising edge at every flop clock pin on core_clk. Insertion is the
+# largest, and skew the spread between the largest and the smallest. The share of the port's
+# driver and the wire to the clock mux is printed beside it.
+set flop_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend flop_pins $pin
+  }
+}
+if {[llength $flop_pins] < 1000} {
+  puts "FAIL clock_tree_report: only [llength $flop_pins] flops on core_clk"
+  exit 1
+}
+
+# One corner is loaded in each session, so the worst arrival is that corner's.
+if {[llength $::env(CORNERS)] != 1} {
+  puts "FAIL clock_tree_report: load one corner, not $::env(CORNERS)"
+  exit 1
+}
+set failed 0
+report_worst_slack -max
+foreach corner $::env(CORNERS) {
+  set mux_input [get_pins -of_objects [get_nets core_clk] -filter "direction == input"]
+  set source [sta::vertex_worst_arrival_path_rf [lindex [$mux_input vertices] 0] rise max]
+  set latencies {}
+  foreach pin $flop_pins {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || ![string match "* core_clk *" [$path tag]]} {
+      puts "FAIL clock_tree_report: [get_full_name $pin] has no core_clk arrival"
+      exit 1
+    }
+    lappend latencies [list [expr {[$path arrival] * 1e12}] [get_full_name $pin]]
+  }
+  set latencies [lsort -real -index 0 $latencies]
+  foreach entry [concat [lrange $latencies 0 2] [lrange $latencies end-2 end]] {
+    puts [format "  %s %.1f ps" [lindex $entry 1] [lindex $entry 0]]
+  }
+  set latencies [lmap entry $latencies {lindex $entry 0}]
+  set insertion [tcl::mathfunc::max {*}$latencies]
+  set skew [expr {$insertion - [tcl::mathfunc::min {*}$latencies]}]
+  set verdict PASS
+  if {$insertion > $insertion_limit || $skew > $skew_limit} {
+    set verdict FAIL
+    set failed 1
+  }
+  puts [format "%s clock_tree_report core_clk %s: insertion %.1f ps (limit %.0f, %.1f ps of it before the clock mux), skew %.1f ps (limit %.0f) over %d flops" \
+    $verdict $corner $insertion $insertion_limit [expr {[$source arrival] * 1e12}] $skew $skew_limit [llength $latencies]]
+}
+report_clock_skew -setup
+
+if {$failed} {
+  exit 1
+}
