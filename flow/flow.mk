@@ -4,7 +4,7 @@ FLOW_CORES ?= 4
 ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan place floorplan-check floorplan-check-test placed-timing layout-image flow-clean \
+.PHONY: synth floorplan place floorplan-check floorplan-check-test placed-timing place-repair layout-image flow-clean \
         scan-shift scan-shift-test
 
 synth:
@@ -27,6 +27,10 @@ flow-clean:
 
 placed-timing: place
 	$(ORFS) RUN_SCRIPT=scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing run
+
+# setup repair on the placed database, into 3_6_place_repair.odb
+place-repair: place
+	$(ORFS) RUN_SCRIPT=flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair run
 
 # scan shift through every chain, on the routed database once there is one
 SCAN_DATABASE ?= $(firstword $(wildcard $(FLOW_WORK)/results/asap7/ubd/base/5_route.odb) \

@@ -172,8 +172,10 @@ grant table. The size check is therefore open at about 154,000. The per-unit cou
 Placement
 ---------
 
-Two placements of intermediate netlists show what wires add to the cut-through cycle. Both ran
-the flow's placement with the setup repair that now follows detailed placement, at six threads.
+Three placements show what wires add to the cut-through cycle. Each ran the flow's placement
+with a setup repair after detailed placement, at six threads. Because the repair did not stop
+at its step bound (even with its last greedy pass left out), it no longer runs in the placement
+stage of the test command; ``make place-repair`` runs it on the placed database.
 
 .. list-table::
    :header-rows: 1
@@ -190,9 +192,14 @@ the flow's placement with the setup repair that now follows detailed placement, 
      - synth-10 (flat)
      - -598 ps, 14,878 failing endpoints
      - -212 ps after 480 repair steps (17 minutes, stopped)
+   * - place-4
+     - synth-13 (flat, the test command's run of commit fa72c92)
+     - -439.5 ps, 15,119 failing endpoints
+     - -166.1 ps at the bound of 600 steps (20 minutes); the repair went on past its bound to
+       -165.4 ps at 1,832 steps and was stopped
 
-The flat netlist met the period without wires and lost 600 ps to them. Its worst placed path
-(place-3, before repair) runs from a queue's descriptor count through five wire buffers to the
+The flat netlists met the period without wires and lost 440 to 600 ps to them. The worst placed
+path of place-3 (before repair) runs from a queue's descriptor count through five wire buffers to the
 closing write and on to the beat counters:
 
 .. code-block:: text

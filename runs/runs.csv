@@ -17,3 +17,7 @@ synth-12,work tree,synthesis (flat),16,168514,25010,-5.6,-11907,,,,2,10,arbitrat
 synth-13,739320b,synthesis (flat),16,169320,25110,-21.7,-12162,,,,2,10,arbitration_timing.rst
 place-2,work tree,detailed placement + setup repair (stopped),16,169864,,-144.4,-882975,,,,6,95,arbitration_timing.rst
 place-3,work tree,detailed placement + setup repair (stopped),16,169668,,-211.5,-1388421,,,,6,75,arbitration_timing.rst
+cts-r1,74b32a3 (netlist; hooks of fa72c92),clock tree + hold repair,16,195851,,-950.0,-2930000,-42.6,,,6,51,backend_rehearsal.rst
+grt-r1,74b32a3 (netlist; hooks of fa72c92),global route,16,201857,,-984.5,-3260000,-48.1,0,,5,49,backend_rehearsal.rst
+place-4,fa72c92,detailed placement,16,181503,26049,-439.5,-1674953,,,,6,60,arbitration_timing.rst
+place-4r,fa72c92,setup repair after detailed placement (stopped),16,,,-166.1,-1035600,,,,6,20,arbitration_timing.rst
