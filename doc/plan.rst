@@ -339,8 +339,9 @@ no reset net has to cross the die in one cycle. Synthesis keeps these copies apa
 
 Each lane buffer entry loads through a clock gate (``ubd_clock_gate``, an ``ICGx1`` with its test
 enable on ``scan_en``), and so does each capture entry (``ubd_clock_gate_falling``). Flops that
-share an enable elsewhere get inferred clock gates of the same cell, except the beat counters of
-the output, whose enable is the arbitration's result. In ``shift`` mode ``test_mode`` selects ``scan_clk`` at every clock mux
+share an enable elsewhere are meant to get inferred clock gates of the same cell, except the
+beat counters of the output, whose enable is the arbitration's result. The flat synthesis of
+the current flow infers none of them, which is open. In ``shift`` mode ``test_mode`` selects ``scan_clk`` at every clock mux
 and ``scan_en`` opens every clock gate. Flops are swapped for ``SDFHx1`` (``SDFLx1`` on the
 falling edge) after the floorplan and stitched by location into 16 chains after global placement:
 one chain for each ``fclk`` group and twelve on ``core_clk``. No chain ends on a synchronizer's

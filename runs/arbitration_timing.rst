@@ -166,7 +166,17 @@ Flat mapping costs about 7,000 logic cells against hierarchical mapping of the s
 the logic cells (buffers and ties aside) are about 153,000, above the size check's bar of 150,000
 (1.5 times the locked 100,000). Keeping the units off the cut-through cycle apart in mapping
 (``synth-14``) saves 3,200 of them, not enough to pass, and costs 70 ps on the paths from the
-grant table. The size check is therefore open at about 154,000. The per-unit counts of
+grant table. The size check is therefore open at about 154,000.
+
+The flat runs have another cause of size that was found only at the end: they infer no clock
+gates at all. The clock gate step excludes the beat counters by a selection, and in a flat
+netlist that leaves the one module partly selected, which ``clockgate`` skips, so every flop with
+an enable keeps its multiplexer (272 gates, all from the RTL, against 1,134 with the gates
+inferred). ``synth-16`` turned the beat counters' enables into multiplexers with ``dffunmap
+-ce-only`` and ran ``clockgate`` on the whole netlist: 147,352 cells, 134,410 of them logic cells
+(inside the size bar), 1,134 clock gates and -63.9 ps at synthesis. It is not in the flow yet,
+since no placement of it has run; the test command's run (``place-4``) is of the netlist without
+the inferred gates. The per-unit counts of
 ``runs/first_synthesis.rst`` still hold for the hierarchical mapping.
 
 Placement

@@ -21,3 +21,4 @@ cts-r1,74b32a3 (netlist; hooks of fa72c92),clock tree + hold repair,16,195851,,-
 grt-r1,74b32a3 (netlist; hooks of fa72c92),global route,16,201857,,-984.5,-3260000,-48.1,0,,5,49,backend_rehearsal.rst
 place-4,fa72c92,detailed placement,16,181503,26049,-439.5,-1674953,,,,6,60,arbitration_timing.rst
 place-4r,fa72c92,setup repair after detailed placement (stopped),16,,,-166.1,-1035600,,,,6,20,arbitration_timing.rst
+synth-16,work tree (14841b8 with the beat enables unmapped),synthesis (flat),16,147352,23300,-63.9,,,,,4,10,arbitration_timing.rst

@@ -35,8 +35,9 @@ opt_clean -purge
 # clock gates
 # Flops that share an enable load through an inferred ICG in place of their enable multiplexers.
 # Its test enable is tied low here and moved to scan_en with the scan swap. The beat counters
-# keep their multiplexers, because their enable is the arbitration's result and an ICG wants it
-# earlier than a flop does.
+# were meant to keep their multiplexers, because their enable is the arbitration's result and an
+# ICG wants it earlier than a flop does. In the flat netlist this selection leaves the whole
+# module partly selected, and clockgate then gates nothing (runs/arbitration_timing.rst).
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4 * c:u_output.beat* %d
 
 # flops, then logic

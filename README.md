@@ -63,8 +63,11 @@ them, and `runs/runs.csv` lists every run.
   brings it to -166.1 ps in 600 steps, so the target of -47 ps is not met. The repair does not
   stop at its step bound, so it is not part of the test command. The next changes, a region for the arbitration beside the bank columns and
   stronger timing-driven placement, are not run yet (`runs/arbitration_timing.rst`).
-- Size. The block is three times the planned 50,000 cells, and flat mapping for the cut-through
-  cycle puts the logic cells at 154,190, above the size check's 150,000 (`signoff/pending`).
+- Size and clock gating. The block is about three times the planned 50,000 cells. The flat
+  synthesis of this flow infers no clock gates (its exclusion of the beat counters leaves the one
+  module partly selected, which the clock gate step skips), so the logic cells are 154,190,
+  above the size check's 150,000 (`signoff/pending`). With the gates inferred (`synth-16`, not
+  yet in the flow, not placed) they are 134,410.
 - Clock trees, routing, GDS and the full sign-off run: the scripts exist (`make cts route final
   eco`, the capture window, clock tree, SLVT share and final floorplan checks), but have run only
   as a rehearsal on the `place-1` netlist, whose core tree missed its insertion and skew targets
