@@ -46,8 +46,20 @@ ci:
 	tail -30 build/ci-function.log; \
 	test $$flow_status -eq 0 -a $$function_status -eq 0
 
+# everything from the sources to GDS, the own back-end checks and the full sign-off run
+# The build to GDS repairs setup after placement as well (PLACE_REPAIR_ITERATIONS), which the
+# test command leaves out, so it starts from a clean build folder. Each own check writes its
+# verdict to its log; all of them run before the sign-off command, and the target fails if any
+# of them or the command fails.
+SIGNOFF_PLACE_REPAIR ?= 600
+BACKEND_CHECKS := clock-tree-report capture-window vt-share final-floorplan-check scan-shift
 signoff:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) -f flow/flow.mk final PLACE_REPAIR_ITERATIONS=$(SIGNOFF_PLACE_REPAIR)
+	status=0; for check in $(BACKEND_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -397,9 +397,14 @@ Floorplan
 The outline is a rectangle 3:2 tall with the long edges west and east, sized from the
 synthesized netlist at 54% utilization. The floorplan hook sums the cell and macro areas of the
 netlist and sets the core to their sum over 0.54, with a height of 1.5 times the width on the
-site grid, inside a margin of four rows. For the netlist of commit 74b32a3 this gives 21,875 um2
-of cells and 2,949 um2 of macros, a core of 175.07 by 262.71 um and a die of 177.23 by 264.87 um
-(46,940 um2).
+site grid, inside a margin of four rows.
+
+The outline of the frozen RTL follows from its synthesis (run ``place-5``, the flow's floorplan
+log): the standard cells take 20,946.3 um2 once the netlist's own buffers are removed, before
+the scan swap, and the ten macros 2,949.4 um2, 23,895.7 um2 in all. Over 0.54 that is
+44,251 um2 of core; with a height of 1.5 times the width on the site grid the core is 171.77 um
+wide and 257.58 um tall (44,245.5 um2), and with the margin of 1.08 um on each side the die is
+173.934 um wide and 259.740 um tall, 45,177 um2.
 
 .. list-table::
    :header-rows: 1

@@ -65,7 +65,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
 export SCAN_TAIL_EXCLUDE = sync
-export POST_DETAIL_PLACE_TCL = flow/check_grid.tcl
+export POST_DETAIL_PLACE_TCL = flow/detail_place.tcl
+export PLACE_REPAIR_ITERATIONS ?= 0
 export PLACED_UTILIZATION_MIN = 50
 export PLACED_UTILIZATION_MAX = 70
 export SKIP_REPORT_METRICS = 1
@@ -85,17 +86,26 @@ export POST_CTS_SDC = $(SDC_FILE)
 # timing repair
 # Hold is repaired to 10 ps, which covers the flow's parasitics against the extracted ones
 # and flat timing at the top. SETUP_REPAIR_PASSES limits setup repair after the tree and in the
-# ECO to that many passes, and 0 skips it; empty runs it to the end.
+# ECO to that many passes, and 0 skips it; empty runs it to the end. It is 0 while placement
+# misses its setup target by hundreds of picoseconds: after the tree, setup repair ran at about
+# one step a minute over 14,000 failing endpoints (runs/backend_rehearsal.rst), and its pass
+# bound did not stop it.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_REPAIR_PASSES ?=
+export SETUP_REPAIR_PASSES ?= 0
 
 # The clock tree report also times the typical corner, which the flow itself never loads.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # global route
-# Setup and hold are repaired at global route as well, with the guides that the detailed
-# router will follow.
+# The stock repair at global route has no bound on its setup repair, so it is left out for the
+# same reason; hold is repaired after the tree and again in the ECO on the routed database.
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# detailed route
+# The router stops after 20 iterations, so that a run that does not converge still gives a
+# database, whose remaining violations the routing check then lists.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # fill
 # Fillers only: decap cells placed after detailed routing can break the spacing to its wires.

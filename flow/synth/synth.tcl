@@ -35,10 +35,12 @@ opt_clean -purge
 # clock gates
 # Flops that share an enable load through an inferred ICG in place of their enable multiplexers.
 # Its test enable is tied low here and moved to scan_en with the scan swap. The beat counters
-# were meant to keep their multiplexers, because their enable is the arbitration's result and an
-# ICG wants it earlier than a flop does. In the flat netlist this selection leaves the whole
-# module partly selected, and clockgate then gates nothing (runs/arbitration_timing.rst).
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4 * c:u_output.beat* %d
+# keep their multiplexers, because their enable is the arbitration's result and an ICG wants it
+# earlier than a flop does: their enables are unmapped first, so that clockgate finds none there.
+# An enable shared by fewer than 16 flops keeps its multiplexers too; each gate is a branch of
+# its own in the core clock tree, and a gate of a few flops costs the tree more than it saves.
+dffunmap -ce-only c:u_output.beat*
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 16
 
 # flops, then logic
 # Logic maps without the fastest flavour, which the timing repair adds where a path needs it.
