@@ -82,6 +82,16 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_cluster
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)
+# The macros hang on register leaves (0 levels up): hung two levels up, they gained no hold on
+# their write pins and gave 130 ps of hold misses on their read paths (run cts-probe-w2).
+# The clock muxes are fixed at their pins and take the strongest low-threshold cell of their
+# function: 530 ps of insertion at SS against 634 ps with the tree builder's placement.
+export MACRO_CLOCK_LEVELS ?= 0
+export CLOCK_MUX_UPSIZE ?= 1
+# Hold repair stalled twice with its total slack unchanged (runs cts-1 and cts-2: after 8,000
+# and 5,200 buffers); its buffer bound, as a share of the instances, stops it.
+export HOLD_REPAIR_BUFFER_PERCENT ?= 3
+export CTS_SNAPSHOTS = 1
 
 # timing repair
 # Hold is repaired to 10 ps, which covers the flow's parasitics against the extracted ones
@@ -103,9 +113,10 @@ export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # detailed route
-# The router stops after 20 iterations, so that a run that does not converge still gives a
-# database, whose remaining violations the routing check then lists.
-export DETAILED_ROUTE_END_ITERATION = 20
+# The router stops after DETAILED_ROUTE_END_ITERATION iterations, so that a run that does not
+# converge still gives a database, whose remaining violations the routing check then lists. The
+# first full pass stops after four: its first iteration took 50 minutes in the rehearsal.
+export DETAILED_ROUTE_END_ITERATION ?= 4
 
 # fill
 # Fillers only: decap cells placed after detailed routing can break the spacing to its wires.

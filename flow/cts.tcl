@@ -21,6 +21,28 @@ foreach port {core_clk fclk0 fclk1 fclk2 fclk3} {
   set x [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
   set y [expr {min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
   $mux setLocation $x $y
+  # The tree builder moves the driver of a clock net to the middle of its sinks, and took the
+  # core clock mux back to the centre of the block (run cts-probe-1), so it is fixed here.
+  $mux setPlacementStatus FIRM
+  if {!$::env(CLOCK_MUX_UPSIZE)} {
+    continue
+  }
+  # The mux drives the whole tree from its root. Synthesis maps it to a weak cell of its
+  # function, which took about 100 ps at SS with a 120 ps slew into the first tree buffer; the
+  # strongest low-threshold cell of the same function and pins takes its place.
+  set master NULL
+  foreach drive {x2 x1} {
+    set strong [regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} [[$mux getMaster] getName] ${drive}_ASAP7_75t_L]
+    set master [[ord::get_db] findMaster $strong]
+    if {$master ne "NULL"} {
+      break
+    }
+  }
+  if {$master eq "NULL"} {
+    utl::error FLW 163 "no stronger cell for the clock mux [[$mux getMaster] getName] of $port"
+  }
+  puts "clock mux of $port: [[$mux getMaster] getName] to [$master getName]"
+  $mux swapMaster $master
 }
 
 # macro clock pins

@@ -49,6 +49,14 @@ layout-image: place
 	openroad -gui -no_splash scripts/layout_image.tcl
 	convert $(FLOW_WORK)/reports/asap7/ubd/base/placed_full.png -resize 50% -colors 32 doc/img/placed.png
 
+# picture of the final database for the README
+.PHONY: routed-image
+routed-image:
+	IMAGE_ODB=$(FLOW_WORK)/results/asap7/ubd/base/6_final.odb IMAGE_RESOLUTION=0.25 \
+	IMAGE_FILE=$(FLOW_WORK)/reports/asap7/ubd/base/routed_full.png QT_QPA_PLATFORM=offscreen \
+	openroad -gui -no_splash scripts/layout_image.tcl
+	convert $(FLOW_WORK)/reports/asap7/ubd/base/routed_full.png -resize 50% -colors 64 doc/img/routed.png
+
 # clock tree, routing and the final database
 .PHONY: cts route final eco do-eco
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/ubd/base

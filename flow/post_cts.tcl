@@ -1,3 +1,12 @@
+# clock muxes free again
+# The tree hook fixed each clock mux at its pin, off the site grid; the legalization after the
+# repair puts it on the nearest site.
+foreach port {core_clk fclk0 fclk1 fclk2 fclk3} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    [$iterm getInst] setPlacementStatus PLACED
+  }
+}
+
 # macro clock pins onto the register tree
 # Each macro clock pin joins the leaf net of the nearest tree buffer that clocks registers
 # directly, behind no clock gate, so a macro is clocked with the flops around it.
@@ -25,6 +34,29 @@ while {[llength $nets]} {
     lappend leaves [list $net {*}[[$driver getInst] getLocation]]
   }
 }
+
+# macro clock pins ahead of the leaves
+# A bank's write pins need 50 ps of hold, and its clock pin on a leaf net missed hold by about
+# 85 ps at FF behind the staging registers, which sit on gated branches of the same tree
+# (run cts-probe-1). Each macro is therefore hung MACRO_CLOCK_LEVELS tree stages above a
+# register leaf: its clock comes that much earlier, which its write paths need for hold and its
+# read paths, far from the critical ones, can give up.
+set raised {}
+foreach leaf $leaves {
+  lassign $leaf net x y
+  for {set level 0} {$level < $::env(MACRO_CLOCK_LEVELS)} {incr level} {
+    set input [[[$net getFirstOutput] getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+    if {[$net getFirstOutput] eq "NULL"} {
+      break
+    }
+  }
+  lappend raised [list $net $x $y]
+}
+set leaves $raised
 if {![llength $leaves]} {
   utl::error FLW 161 "no register leaf found below [$root getName]"
 }
@@ -77,7 +109,23 @@ if {$::env(SETUP_REPAIR_PASSES) eq ""} {
 } elseif {$::env(SETUP_REPAIR_PASSES) > 0} {
   repair_timing_helper -setup -max_passes $::env(SETUP_REPAIR_PASSES)
 }
-repair_timing_helper -hold
+# hold buffers
+# The platform bars every cell with xp in its name, the delay cells HB1xp67 to HB4xp67 with
+# them, so hold repair had only plain buffers of about 15 ps at FF and stalled after 8,000 of
+# them (run cts-1). The delay cells are free for hold repair alone.
+set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
+# Hold repair stalls on a few scan inputs: it goes on adding buffers at about 30 steps a minute
+# with its total slack unchanged, and its step bound does not stop it (runs/full_pass.rst). Its
+# buffer bound does, with an error, which ends the repair and keeps the buffers placed so far.
+set hold_args {}
+if {[info exists ::env(HOLD_REPAIR_BUFFER_PERCENT)] && $::env(HOLD_REPAIR_BUFFER_PERCENT) ne ""} {
+  lappend hold_args -max_buffer_percent $::env(HOLD_REPAIR_BUFFER_PERCENT)
+}
+if {[catch {repair_timing_helper -hold {*}$hold_args} message]} {
+  utl::warn FLW 171 "hold repair stopped at its buffer bound: $message"
+}
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

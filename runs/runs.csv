@@ -22,3 +22,11 @@ grt-r1,74b32a3 (netlist; hooks of fa72c92),global route,16,201857,,-984.5,-32600
 place-4,fa72c92,detailed placement,16,181503,26049,-439.5,-1674953,,,,6,60,arbitration_timing.rst
 place-4r,fa72c92,setup repair after detailed placement (stopped),16,,,-166.1,-1035600,,,,6,20,arbitration_timing.rst
 synth-16,work tree (14841b8 with the beat enables unmapped),synthesis (flat),16,147352,23300,-63.9,,,,,4,10,arbitration_timing.rst
+synth-17,5b6b4ff,synthesis (flat; clock gates inferred),16,154139,23836,-48.3,-2076,,,,4,9,full_pass.rst
+place-5,5b6b4ff,detailed placement,16,166771,,-423.4,-1503126,,,,6,40,full_pass.rst
+place-5b,work tree (5b6b4ff with two placer options),detailed placement,16,166771,,-423.4,-1503126,,,,6,40,full_pass.rst
+place-5r,5b6b4ff,setup repair after detailed placement (make place-repair),16,166688,,-145.1,-177908,,,,4,49,full_pass.rst
+cts-1,5b6b4ff (on place-5),clock tree + hold repair (stalled; stopped),16,,,-453.1,-2218390,-54.6,,,12,38,full_pass.rst
+cts-2,work tree,clock tree + hold repair with delay cells (stalled; stopped),16,,,-265.8,-647582,-17.6,,,12,34,full_pass.rst
+cts-3,work tree,clock tree + hold repair bounded by buffer count,16,,,-265.8,-648081,-17.7,,,12,25,full_pass.rst
+grt-1,work tree,global route,16,,,,,,0,,12,28,full_pass.rst

@@ -46,3 +46,35 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# clock domain crossings (doc/plan.rst, Clocks, resets and test; Capture and elastic buffer)
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_group[*].u_capture.overflow_toggle", "g_group[*].u_capture.write_pointer_gray", "g_group[*].u_read.read_pointer_gray"]
+reason = "Gray write and read pointers of the four-entry elastic buffers and the overflow toggle, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_lg*_n"]
+to = ["g_group[*].u_lane_reset_core.u_sync.first_stage", "g_group[*].u_lane_reset_fclk.u_sync.first_stage"]
+modes = ["func"]
+reason = "each lane group reset is asserted asynchronously and released through a two-flop synchronizer in each domain that it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["g_group[*].u_core_reset_fclk.u_sync.first_stage", "u_core_reset_sync.u_sync.first_stage"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer in the core domain and in each lane group domain"
+
+[[crossing]]
+scheme = "other"
+from = ["g_group[*].u_capture.g_entry[*].entry"]
+to = ["scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[15]"]
+modes = ["func"]
+reason = "the four fclk scan chains end at scan_out[12] to scan_out[15], which carry data only while scan_en shifts on scan_clk; in func nothing reads them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_group[*].u_capture.g_entry[*].entry"]
+reason = "elastic buffer entries, written on the falling fclk edge with the write pointer step that announces them, and read by the core only once that step has left the write pointer synchronizer"
