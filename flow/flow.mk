@@ -87,10 +87,13 @@ CHECK = CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) $(ORFS)
 clock-tree-report capture-window vt-share final-floorplan-check: final
 	$(MAKE) --no-print-directory -f flow/flow.mk do-$@
 
+# Every corner is reported even when an earlier one fails; the target fails if any does.
 do-clock-tree-report:
-	$(CHECK) CORNERS=slow RUN_SCRIPT=scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_slow run
-	$(CHECK) CORNERS=fast RUN_SCRIPT=scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_fast run
-	$(CHECK) CORNERS=typical RUN_SCRIPT=scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_typical run
+	status=0; \
+	$(CHECK) CORNERS=slow RUN_SCRIPT=scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_slow run || status=1; \
+	$(CHECK) CORNERS=fast RUN_SCRIPT=scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_fast run || status=1; \
+	$(CHECK) CORNERS=typical RUN_SCRIPT=scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_typical run || status=1; \
+	exit $$status
 
 do-capture-window:
 	$(CHECK) RUN_SCRIPT=scripts/capture_window.tcl RUN_LOG_NAME_STEM=capture_window run

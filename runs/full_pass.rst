@@ -181,3 +181,95 @@ after about 5,200 buffers in 20 minutes, and then stalled again: 1,100 more buff
 unchanged, and the step bound of 5,000 did not stop it, so it was stopped at 5,300 steps. The
 flow now bounds hold repair by its buffer count (3% of the instances), whose error ends the
 repair and keeps its buffers (``cts-3``).
+
+Clock tree figures (``cts-3``)
+------------------------------
+
+``cts-3`` built the tree in about eight minutes and repaired hold until its buffer bound ended
+the repair (25 minutes in all at twelve threads, 177,248 cells). With the tree's placement
+parasitics, setup is -265.8 ps (TNS -648.1 ns) at SS and +87.8 ps at FF, hold +6.4 ps at SS and
+-17.7 ps at FF. The own checks on its database:
+
+.. code-block:: text
+
+   FAIL clock_tree_report core_clk slow: insertion 537.1 ps (limit 350, 17.8 ps of it before the clock mux), skew 87.8 ps (limit 80) over 24689 flops
+   PASS clock_tree_report core_clk fast: insertion 322.3 ps (limit 350, 7.9 ps of it before the clock mux), skew 58.4 ps (limit 80) over 24689 flops
+   FAIL clock_tree_report core_clk typical: insertion 399.0 ps (limit 350, 11.4 ps of it before the clock mux), skew 68.3 ps (limit 80) over 24689 flops
+   PASS capture_window fclk0 slow: 55.8 ps over 532 flops (latency 236.0 to 244.5 ps, pin to D 70.6 to 122.8 ps)
+   FAIL capture_window fclk1 slow: 84.6 ps over 532 flops (latency 235.6 to 246.0 ps, pin to D 50.1 to 125.5 ps)
+   PASS capture_window fclk2 slow: 56.6 ps over 532 flops (latency 232.5 to 241.2 ps, pin to D 51.9 to 105.9 ps)
+   PASS capture_window fclk3 slow: 52.4 ps over 532 flops (latency 236.7 to 244.0 ps, pin to D 51.2 to 98.3 ps)
+   PASS capture_window fclk0 fast: 30.3 ps over 532 flops (latency 124.7 to 132.2 ps, pin to D 33.6 to 61.7 ps)
+   PASS capture_window fclk1 fast: 47.3 ps over 532 flops (latency 125.0 to 133.1 ps, pin to D 24.0 to 63.4 ps)
+   PASS capture_window fclk2 fast: 30.3 ps over 532 flops (latency 123.3 to 131.7 ps, pin to D 24.9 to 52.4 ps)
+   PASS capture_window fclk3 fast: 27.3 ps over 532 flops (latency 128.2 to 134.3 ps, pin to D 24.6 to 48.2 ps)
+   PASS vt_share: SLVT 2.7% of cells, limit 28%
+
+The lane trees' insertion at SS (233 to 246 ps) is well above the placement estimate of 150 ps,
+and the pin-to-D delays spread more than on the rehearsal's netlist (81 to 137 ps there). A
+likely cause, not yet checked, is the placement SDC of this pass: it no longer counts the
+``fclk`` insertion against the lane inputs, so placement no longer pulls the capture flops'
+input paths short. Own checks stop at their first failing corner no longer: ``make
+clock-tree-report`` reports all three and fails if any fails.
+
+Sign-off checks on the netlist after the tree
+---------------------------------------------
+
+While the block was routed, the logic checks ran on the ``cts-3`` database with a copy of
+``signoff/ubd.toml`` that names it as the final database (run ``logic-cts``, two cores), and the
+function group ran on the RTL (run ``function-3``, three cores):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, mutants (``function-3``)
+     - PASS: bench 20 of 20 items, mutants 28 of 30 and 20 of 20 (survivors 11 and 14 as
+       before), 23 minutes
+   * - structure
+     - PASS, 2 minutes
+   * - equiv
+     - PASS with ``scan_en`` held at 0, 4 minutes
+   * - gatesim
+     - PASS, 24 of 24 items (the bench on the synthesized and the ``cts-3`` netlist from three
+       random starts and all ones), 18 minutes
+   * - crossings
+     - FAIL at first: the configuration listed no crossing. With the Gray pointers and the
+       overflow toggle (synchronizer), the resets (reset, ``func`` only), the elastic buffer
+       entries (qualified) and the ``fclk`` chains' scan outputs (other, not verified) listed,
+       7 of 7 items pass
+   * - rtl
+     - FAIL: 5 of 557 outputs (``cl_lanes[0]`` to ``cl_lanes[4]``), 895 of 26,538 register next
+       states and the grant maps' ``ce_in`` differ from the RTL; 191 RTL registers and 409
+       netlist registers have no partner. 51 minutes. The cause is not found; the bench passes
+       on both netlists, so the difference lies outside what the bench drives, or in the
+       check's pairing of registers, and neither is shown yet. The synthesized netlist has 66
+       flops and 238 clock gates with generated names, whose outputs drive only generated nets;
+       a second naming pass after the clock gating (``synth-18``, not kept) named none of them
+
+Global route (``grt-1``)
+------------------------
+
+Global route on ``cts-3`` took 27.5 minutes at twelve threads (pin access 15 minutes), with no
+overflow after its extra iterations and 1,748,858 um of wire. Its repair is left out
+(``SKIP_INCREMENTAL_REPAIR``), so it reports no timing.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              702474        404709           57.61%             0 /  0 /  0
+   M3             1276832        820244           64.24%             0 /  0 /  0
+   M4             1103006        437744           39.69%             0 /  0 /  0
+   M5             1052633        448544           42.61%             0 /  0 /  0
+   M6              834186        157158           18.84%             0 /  0 /  0
+   M7              849538        168045           19.78%             0 /  0 /  0
+   Total          5818669       2436444           41.87%             0 /  0 /  0
+
+Detailed route, first attempt (``drt-1``)
+-----------------------------------------
+
+The first detailed route of ``grt-1`` ran at twelve threads with the router stopped after four
+iterations. Its first iteration took 26.5 minutes and left 42,509 violations, the next two
+9,066 and 7,366. The machine was shut down during the fourth iteration, so this attempt left no
+routed database, and the whole back end was run again from synthesis (below).

@@ -27,6 +27,8 @@ place-5,5b6b4ff,detailed placement,16,166771,,-423.4,-1503126,,,,6,40,full_pass.
 place-5b,work tree (5b6b4ff with two placer options),detailed placement,16,166771,,-423.4,-1503126,,,,6,40,full_pass.rst
 place-5r,5b6b4ff,setup repair after detailed placement (make place-repair),16,166688,,-145.1,-177908,,,,4,49,full_pass.rst
 cts-1,5b6b4ff (on place-5),clock tree + hold repair (stalled; stopped),16,,,-453.1,-2218390,-54.6,,,12,38,full_pass.rst
-cts-2,work tree,clock tree + hold repair with delay cells (stalled; stopped),16,,,-265.8,-647582,-17.6,,,12,34,full_pass.rst
-cts-3,work tree,clock tree + hold repair bounded by buffer count,16,,,-265.8,-648081,-17.7,,,12,25,full_pass.rst
-grt-1,work tree,global route,16,,,,,,0,,12,28,full_pass.rst
+cts-2,1767bf7 (bound of 5,000 steps),clock tree + hold repair with delay cells (stalled; stopped),16,,,-265.8,-647582,-17.6,,,12,34,full_pass.rst
+cts-3,1767bf7,clock tree + hold repair bounded by buffer count,16,,,-265.8,-648081,-17.7,,,12,25,full_pass.rst
+grt-1,1767bf7,global route,16,,,,,,0,,12,28,full_pass.rst
+synth-18,work tree (1767bf7 with a second naming pass),synthesis (flat; not kept),16,154330,23868,,,,,,3,10,full_pass.rst
+drt-1,1767bf7,detailed route (machine shut down in iteration 4; no database),16,,,,,,,7366,12,75,full_pass.rst
