@@ -388,7 +388,7 @@ Every exception has a written reason:
      - held by the mode: 0 in ``func``, 1 in ``shift``
 
 The flow uses the ``func`` SDC with ``scan_en`` left free, so that the scan paths between flops
-get hold repair, and with an estimate of 100 ps for the ``fclk`` insertion until the tree is
+get hold repair, and with an estimate of 150 ps for the ``fclk`` insertion until the tree is
 built.
 
 Floorplan

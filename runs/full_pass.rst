@@ -273,3 +273,205 @@ The first detailed route of ``grt-1`` ran at twelve threads with the router stop
 iterations. Its first iteration took 26.5 minutes and left 42,509 violations, the next two
 9,066 and 7,366. The machine was shut down during the fourth iteration, so this attempt left no
 routed database, and the whole back end was run again from synthesis (below).
+
+Lane read prefetch (``synth-p1``, ``place-p1``, ``place-p1r``; not adopted)
+--------------------------------------------------------------------------
+
+The placed reports of ``place-5`` call for a change on the lane read side, where 790 of the
+1,216 endpoints below -200 ps start at the one-hot entry select. A probe on the RTL of 1767bf7
+took the 4:1 entry multiplexer off the cut-through cycle: a 133-bit prefetch register in each
+read side loads, at every core edge, the entry that the read select will point at after that
+edge, and the words, valid bits and slot start come from it. An entry is written together with
+the write pointer step that announces it, and a word is only read once that step has passed both
+synchronizer stages, so the register samples each entry at least one core cycle after it
+settled. Into the register the lane paths were bounded at one core period (941 ps) in place of
+two.
+
+The bench passed all twelve runs with the same latency (17.81, 17.75 and 12.68 cycles) and
+throughput (400 Gb/s), the mutant bars passed (28 of 30, 20 of 20, the same two survivors) and
+coverage stayed at 99.8% and 99.5%. Run beside the frozen RTL in all twelve runs, no block
+output differed in any cycle; the word data of a read side differed only while no word was
+present (after a reset), when nothing reads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - frozen RTL (``place-5``, ``place-5r``)
+     - prefetch (``place-p1``, ``place-p1r``)
+   * - Cells at synthesis
+     - 154,139
+     - 154,285
+   * - Setup at synthesis
+     - -48.3 ps / -2,076 ps
+     - -25.1 ps / -183 ps
+   * - Placed WNS / TNS, failing endpoints
+     - -423.4 ps / -1,503 ns, 11,866
+     - -432.1 ps / -343.0 ns, 4,396
+   * - Placed endpoints below -200 ps
+     - 1,216 (790 from the entry select, 366 from the read pointer)
+     - 457 (365 from the read pointer, 92 from the banks)
+   * - After setup repair
+     - -145.1 ps / -177.9 ns
+     - -149.9 ps / -71.4 ns, 1,618 failing endpoints
+
+The worst slack did not move, because the worst path never went through the entry select: it
+runs from the read pointer through ``word_present`` (115 to 165 ps), the delineator, the queue's
+closing write and the arbitration into a beat counter, with about 1,150 ps after
+``word_present``. The change is therefore not adopted, and the RTL stays frozen. It also narrows
+a crossing margin that was not checked: the one-period bound runs from the entry's own clock
+pin, which lags the write pointer's clock by the falling-edge clock gate, so the bound holds
+only while that lag stays below the pointer's path into the synchronizer. The probe ran at two
+threads (synthesis 9 minutes, placement 43, setup repair 46), and ``signoff run --early`` passed
+on its placed database.
+
+The probe also showed a fault of the flow that predates it. The scan swap after the floorplan
+destroys and recreates the flops, so the SDC that the flow writes after it (``2_floorplan.sdc``
+and ``3_place.sdc``) has lost the cell lists of exceptions that name cells: the bound on the
+synchronizers' first stages comes out as a bare ``set_max_delay 941``. Placement therefore timed
+the ``fclk`` paths inside each lane group against 941 ps (their worst slack there is +293 ps).
+The SDC read again after the clock tree, and sign-off, take the source file and are not affected.
+
+Full pass to GDS (``synth-19`` to ``final-1``)
+---------------------------------------------
+
+The whole back end was then run again from a clean build folder with the flow of commit e6aaded,
+as ``make signoff`` runs it: ``make -f flow/flow.mk final PLACE_REPAIR_ITERATIONS=600
+FLOW_CORES=12``, which repairs setup inside the placement stage, then the own checks and the
+sign-off command. It took 262 minutes at twelve threads; the two probes above ran beside it at
+two and three threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (run)
+     - Minutes
+     - Result
+   * - synthesis (``synth-19``)
+     - 8.5 (four threads)
+     - 154,139 cells, the figures of ``synth-17``
+   * - floorplan
+     - 3.8
+     - core 171.77 x 257.58 um
+   * - placement with setup repair (``place-6``)
+     - 72 (global placement 19.8, detailed placement and repair 49.6)
+     - -423.4 ps / -1,503 ns before the repair, -143.7 ps / -168.3 ns after it
+   * - clock tree and hold repair (``cts-4``)
+     - 23.7
+     - setup -235.0 ps at SS; hold -63.0 ps (SS) and -66.8 ps (FF) before the repair, +0.5 ps
+       and -24.1 ps after it, ended by its buffer bound
+   * - global route (``grt-2``)
+     - 27.3
+     - no overflow, 1,741,657 um of wire
+   * - detailed route (``drt-2``)
+     - 110.8
+     - 59,021, 10,195, 8,389, 276 and 6 violations after its five iterations
+   * - fill, final database, reports and GDS (``final-1``)
+     - about 17
+     - 6_final.odb and 6_final.gds; 492,840 instances with fill, 43,048 um2
+
+The detailed route converged much further than ``drt-1``: its fourth and fifth iterations took
+the violations from 8,389 to 6. What is left (``5_route_drc.rpt``):
+
+.. code-block:: text
+
+   violation type: Short                  M2  _113686_ and net41768 at (75.51, 192.11)
+   violation type: Short                  M3  _018643_ and VDD at (155.43, 178.99)
+   violation type: Metal Spacing          M3  net58923 and VSS at (22.94, 111.80)
+   violation type: Metal Spacing          M4  _001812_ and VSS at (79.63, 31.33)
+   violation type: Lef58SpacingEndOfLine  M3  net58923 and VSS at (22.94, 111.80)
+   violation type: Lef58EolKeepOut        M3  net58923 and VSS at (22.94, 111.80)
+
+They are left in the final database. The ECO stage (``flow/eco.tcl``) was not run on it.
+
+The flow's own timing of the final database, with the extracted SPEF read for each corner
+(``flow/final_timing.tcl``):
+
+.. code-block:: text
+
+   final slow: setup WNS -358.0 ps TNS -1005487 ps, hold WNS -65.3 ps TNS -1270 ps
+   final fast: setup WNS 88.8 ps TNS 0 ps, hold WNS -67.2 ps TNS -9199 ps
+
+The flow's SDC leaves ``scan_en`` free, so its worst setup endpoints are the synchronizers' scan
+enables under their 941 ps bound (-148.9 ps), which the ``func`` mode holds at 0. Hold lost
+about 43 ps at FF between the tree (-24.1 ps with placement parasitics) and the extracted
+database; the worst hold endpoints are scan inputs in the queues and the output
+(``finish_gid[4]/SI`` -67.2 ps, ``pair_earlier[11]/SI`` -56.9 ps) and the register files' read
+addresses and write data (-53.8 ps and -44.9 ps).
+
+The flow's static drop analysis at SS gives 0.85% worst drop on VDD (5.36 mV of 630 mV) at
+0.123 W (``doc/img/ir_drop.png``).
+
+Own checks on the final database
+--------------------------------
+
+With the extracted SPEF (``make clock-tree-report capture-window vt-share
+final-floorplan-check`` and ``make scan-shift`` on ``final-1``, two threads each):
+
+.. code-block:: text
+
+   FAIL clock_tree_report core_clk slow: insertion 596.0 ps (limit 350, 17.6 ps of it before the clock mux), skew 118.3 ps (limit 80) over 24689 flops
+   FAIL clock_tree_report core_clk fast: insertion 373.6 ps (limit 350, 7.8 ps of it before the clock mux), skew 91.6 ps (limit 80) over 24689 flops
+   FAIL clock_tree_report core_clk typical: insertion 453.7 ps (limit 350, 11.3 ps of it before the clock mux), skew 101.3 ps (limit 80) over 24689 flops
+   FAIL capture_window fclk0 slow: 61.7 ps over 532 flops (latency 241.9 to 254.6 ps, pin to D 61.9 to 119.0 ps)
+   FAIL capture_window fclk1 slow: 88.6 ps over 532 flops (latency 229.9 to 242.6 ps, pin to D 49.7 to 126.8 ps)
+   FAIL capture_window fclk2 slow: 66.3 ps over 532 flops (latency 225.6 to 236.9 ps, pin to D 51.2 to 115.7 ps)
+   PASS capture_window fclk3 slow: 50.8 ps over 532 flops (latency 237.4 to 247.4 ps, pin to D 50.6 to 93.4 ps)
+   PASS capture_window fclk0 fast: 34.0 ps over 532 flops (latency 126.6 to 138.3 ps, pin to D 29.6 to 58.4 ps)
+   PASS capture_window fclk1 fast: 46.2 ps over 532 flops (latency 122.2 to 133.2 ps, pin to D 23.9 to 60.7 ps)
+   PASS capture_window fclk2 fast: 31.1 ps over 532 flops (latency 120.2 to 131.0 ps, pin to D 24.7 to 55.4 ps)
+   PASS capture_window fclk3 fast: 26.7 ps over 532 flops (latency 128.5 to 136.8 ps, pin to D 24.3 to 45.0 ps)
+   PASS vt_share: SLVT 2.7% of cells, limit 28%
+   utilization 65.5% of a 171.77 x 257.58 um core
+   check_floorplan: clean
+   SCAN PASS: 16 of 16 chains shift, 2570 cycles, 245 s
+
+The extracted wires add about 60 ps of insertion and 30 ps of skew at SS to what the placement
+parasitics gave for the ``cts-3`` tree. In every group the window is set by the pin-to-D spread
+(about 45 to 77 ps at SS), not by the tree (13 ps at most), so the capture flops' input paths
+need to be placed and sized to equal lengths.
+
+Full sign-off run (``signoff-1``)
+---------------------------------
+
+``signoff run signoff/ubd.toml -j 12 --record`` on ``final-1`` (both modes, SS, TT and FF, with
+the extracted parasitics), started with the four rows of ``signoff/pending`` that the earlier
+runs had listed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, mutants, size, structure, equiv, crossings, gatesim
+     - PASS (bench 20 of 20, gatesim 24 of 24 on the synthesized and the final netlist,
+       mutants and coverage at their bars, crossings 7 of 7)
+   * - placement, grid, macros, power, parasitics, corners
+     - PASS
+   * - ir
+     - PASS (static, fed over the 12 pin shapes of each supply on M8)
+   * - drc
+     - PASS, 3 of 3 items (94 windows of the GDS)
+   * - lvs
+     - FAIL: 2 shorts, VDD to ``_018643_`` and ``_113686_`` to ``net41768``, the two shorts of
+       ``drt-2``
+   * - slack
+     - FAIL, 27 of 36 items: setup -358.1 ps at SS in ``func`` (11,204 of 55,029 endpoints),
+       output setup -236.4 ps at SS and -16.6 ps at TT (``cl_lanes``), hold -65.3 ps (SS),
+       -66.2 ps (TT) and -67.2 ps (FF) in both modes, 1,425 endpoints at FF
+   * - electrical
+     - FAIL, 6 of 13 items: 497 pins over the 0.32 ns slew limit at SS (worst 1.03 ns), 7 scan
+       ports without a buffer
+   * - rtl
+     - OPEN (listed): the outputs ``cl_lanes[0]`` to ``cl_lanes[4]``, 895 of 26,538 next
+       states and the grant maps' ``ce_in`` differ, with 191 RTL and 409 netlist registers
+       unpaired, as on ``cts-3``; 70 minutes
+   * - sdc, constrained, exceptions, clocks, routing, goals, levels, faults, record
+     - still running 90 minutes into the run when this record was written
+
+The worst setup path in ``func`` at SS runs from a delineator's ``event_valid`` to a clock gate's
+enable (``_275772_/ENA``), and the worst hold path from a queue's ``read_pending`` to the scan
+input of another bank's ``finish_gid[4]``; the full paths are in the run's
+``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``. The slew misses come from nets that no design
+repair has buffered since placement: the flow skips the repair at global route, and the ECO
+stage, which would repair them on the routed database, was not run.

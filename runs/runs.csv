@@ -32,3 +32,12 @@ cts-3,1767bf7,clock tree + hold repair bounded by buffer count,16,,,-265.8,-6480
 grt-1,1767bf7,global route,16,,,,,,0,,12,28,full_pass.rst
 synth-18,work tree (1767bf7 with a second naming pass),synthesis (flat; not kept),16,154330,23868,,,,,,3,10,full_pass.rst
 drt-1,1767bf7,detailed route (machine shut down in iteration 4; no database),16,,,,,,,7366,12,75,full_pass.rst
+synth-p1,work tree (1767bf7 with the lane read prefetch),synthesis (flat; probe),16,154285,23898,-25.1,-183,,,,2,9,full_pass.rst
+place-p1,work tree (1767bf7 with the lane read prefetch),detailed placement (probe),16,163696,,-432.1,-343000,,,,2,43,full_pass.rst
+place-p1r,work tree (1767bf7 with the lane read prefetch),setup repair after detailed placement (probe),16,,,-149.9,-71400,,,,2,46,full_pass.rst
+synth-19,e6aaded,synthesis (flat; make signoff),16,154139,23836,-48.3,-2076,,,,4,8.5,full_pass.rst
+place-6,e6aaded,detailed placement with setup repair (make signoff),16,,,-143.7,-168279,,,,12,76,full_pass.rst
+cts-4,e6aaded,clock tree + hold repair bounded by buffer count,16,,,-235.0,-523961,-24.1,,,12,24,full_pass.rst
+grt-2,e6aaded,global route,16,,,,,,0,,12,27,full_pass.rst
+drt-2,e6aaded,detailed route (5 iterations),16,,,,,,,6,12,111,full_pass.rst
+final-1,e6aaded,fill + final database + GDS,16,492840,43048,-358.0,-1005487,-67.2,,6,12,17,full_pass.rst

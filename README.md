@@ -6,33 +6,50 @@ every granted leaf, and forwards the payload to the client framer as a 512-bit b
 a 6-bit tag and a lane count. One flat block in ASAP7 at 1.0625 GHz (941 ps), with eight
 two-port 128x64 reassembly banks and two 256x32 grant maps.
 
-![placed layout](doc/img/placed.png)
+![routed layout](doc/img/routed.png)
 
-*The placed block of run `place-4` (commit fa72c92), drawn by `make layout-image`: the bank
-columns with the grant maps on top in the middle, the keep-out on the west edge.*
+*The routed block (run `final-1`, flow of commit e6aaded): the banks and grant maps stand in the
+middle column, the lane groups enter on the west edge and the client stream leaves on the east.*
 
 The design is not signed off. The RTL is complete at full size and passes its testbench, its
-coverage and its mutant bars. The flow reaches detailed placement, where setup timing still
-misses its target. Clock trees, routing and the final database have been run
-only as a rehearsal on an older netlist. The figures below name the run and commit that made
-them, and `runs/runs.csv` lists every run.
+coverage and its mutant bars, and it is frozen (below). `make signoff` has built the block from
+synthesis to a routed GDS (`runs/full_pass.rst`, runs `synth-19` to `final-1`, flow of commit
+e6aaded), and the full sign-off run on that GDS is recorded in `runs/signoff.csv`. Setup timing
+is far from its target, and the clock trees, the capture window and hold miss theirs. The
+figures below name the run and commit that made them, and `runs/runs.csv` lists every run.
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained input | 400 Gb/s | 400 Gb/s | bench `workload`, 05ae424 |
+| Sustained input | 400 Gb/s | 400 Gb/s | bench `workload`, `signoff-1`, e6aaded |
 | Slot latency | 20 core cycles | 17.8 cycles (RTL, without the crossbar's 0.4 cycles to the pins) | bench `latency`, 05ae424 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | `function-2` (`--only lock,design,bench,mutants,coverage`), 05ae424 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `function-2`, 05ae424 |
-| Cells | about 50,000 (size bar 150,000 logic cells) | 169,320 at synthesis, 154,190 of them logic | `synth-13`, 739320b |
-| Setup at SS, `func`, synthesis | | -21.7 ps | `synth-13`, 739320b |
-| Setup at SS, `func`, placed | -47 ps or better | -439.5 ps after detailed placement; -166.1 ps after a bounded setup repair on it | `place-4`, `place-4r`, fa72c92 |
-| Hold at SS and FF | 0 ps | not judged before the clock tree | |
-| Capture window | 60 ps | 30 to 49 ps at SS, 17 to 32 ps at FF (rehearsal tree on the `place-1` netlist) | `cts-r1`, 74b32a3 |
-| `core_clk` insertion, skew | 350 ps, 80 ps | 672 ps, 159 ps (rehearsal tree on the `place-1` netlist) | `cts-r1`, 74b32a3 |
-| SLVT share | 28% | 0.0% after placement | `place-4`, fa72c92 |
-| Static IR drop | 3% | not measured | |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | `function-2`, 05ae424 (passes again in `signoff-1`) |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `function-3`, 1767bf7 (passes again in `signoff-1`) |
+| Cells | about 50,000 (size bar 150,000 logic cells) | 154,139 at synthesis, 140,434 of them logic; size check passes | `synth-19`, e6aaded |
+| Setup at SS, `func`, placed | -47 ps or better | -423.4 ps after detailed placement; -143.7 ps after the placement repair | `place-6`, e6aaded |
+| Setup at SS after the clock tree | 0 ps | -235.0 ps (placement parasitics) | `cts-4`, e6aaded |
+| Setup and hold, routed, extracted | 0 ps | flow: setup -358.0 ps at SS; hold -65.3 ps at SS, -67.2 ps at FF | `final-1`, e6aaded |
+| `core_clk` insertion, skew | 350 ps, 80 ps | SS 596.0 ps, 118.3 ps; FF 373.6 ps, 91.6 ps; TT 453.7 ps, 101.3 ps | `final-1`, e6aaded |
+| Capture window | 60 ps | SS: fclk0 61.7 ps, fclk1 88.6 ps, fclk2 66.3 ps, fclk3 50.8 ps; FF 26.7 to 46.2 ps | `final-1`, e6aaded |
+| SLVT share | 28% | 2.7% | `final-1`, e6aaded |
+| Utilization | 50% to 70% placed | 65.5% of a 171.77 x 257.58 um core, keep-out and pin sides clean | `final-1`, e6aaded |
+| Global route overflow | 0 | 0, 1,741,657 um of wire | `grt-2`, e6aaded |
+| Detailed route | clean | 6 violations (2 shorts) after five iterations | `drt-2`, e6aaded |
+| IR drop | 3% | 0.85% worst on VDD at SS in the flow's analysis (`doc/img/ir_drop.png`) | `final-1`, e6aaded |
+| Scan shift | 16 chains | 16 of 16 chains shift on the routed netlist | `final-1`, e6aaded |
+| Full sign-off | SIGNOFF PASS | not signed off: lvs, slack and electrical fail and rtl is open; the timing audits and the routing check were still running when this was written | `signoff-1`, e6aaded |
+
+## RTL freeze
+
+The RTL is frozen at commit 739320b, the last that changed a file under `rtl/`; every run of
+`runs/full_pass.rst` is of that RTL. A later change of the RTL needs a reason from a report, a
+review finding or a failing test, recorded in `runs/`. The timing reports of `runs/full_pass.rst`
+give such a reason for the cut-through cycle, which misses the placed setup target; a prefetch
+register on the lane read side was tried and not adopted, because the worst path does not pass
+through it. The outline that 54% utilization gives for the frozen RTL is stated in
+`doc/plan.rst` (Floorplan): a core of 171.77 by 257.58 um and a die of 173.934 by 259.740 um
+(45,177 um2).
 
 ## Closed
 
@@ -41,37 +58,53 @@ them, and `runs/runs.csv` lists every run.
 - Reference model in Python with its self-test, and the shared case that the bench checks
   against it.
 - RTL of every unit at full size; `SYNC_OFFSETS` set to 16 after the first synthesis
-  (`runs/first_synthesis.rst`). The cut-through cycle is built from registers except for the
-  rows' closing writes, and meets the period at synthesis (`runs/arbitration_timing.rst`).
+  (`runs/first_synthesis.rst`).
 - Testbench: twelve runs, all passing under `signoff run signoff/ubd.toml --only
-  lock,design,bench,mutants,coverage`, which also passes its coverage and mutant bars.
+  lock,design,bench,mutants,coverage`, which also passes its coverage and mutant bars; CI runs
+  the coverage.
 - Four-state reset check in Icarus (`make xcheck`), seen to fail on a copy whose client valid
   loses its reset.
-- Scan shift simulation through all 16 chains of the placed netlist (`make scan-shift`), seen
-  to fail on a copy with two chains broken (`make scan-shift-test`).
+- Size: with the clock gates inferred, the synthesized netlist has 140,434 logic cells and the
+  size check passes.
+- Scan: 16 chains stitched by location, each within one clock; the scan shift simulation
+  through all 16 chains passes on the placed and on the routed netlist (`make scan-shift`) and
+  is seen to fail on a copy with two chains broken (`make scan-shift-test`).
 - Constraints for `func` and `shift`, and the flow through placement with its own floorplan,
-  macro placement, pin placement, power grid, scan swap, chain stitching and setup repair;
-  `signoff run --early` passes on the placed database. The floorplan check is seen to fail on a
-  bank turned the wrong way and a cell in the keep-out.
+  macro placement, pin placement, power grid, scan swap and chain stitching; `signoff run
+  --early` passes on the placed database. The floorplan check is seen to fail on a bank turned
+  the wrong way and a cell in the keep-out, and passes on the final database.
+- A routed GDS of the full block from `make signoff`'s stages (`final-1`), with no global route
+  overflow, and the full sign-off run on it (`signoff-1`).
+- SLVT share: 2.7% of the cells on the final database, limit 28%.
 
 ## Open
 
-- Setup timing after placement. The cut-through cycle meets 941 ps at synthesis but loses about
-  450 ps to wires after placement, because its registers and logic spread over the block: the
-  sixteen queues sit beside their banks over 140 um of height and every row's choice depends on
-  all sixteen closing writes. A setup repair on the placed database (`make place-repair`)
-  brings it to -166.1 ps in 600 steps, so the target of -47 ps is not met. The repair does not
-  stop at its step bound, so it is not part of the test command. The next changes, a region for the arbitration beside the bank columns and
-  stronger timing-driven placement, are not run yet (`runs/arbitration_timing.rst`).
-- Size and clock gating. The block is about three times the planned 50,000 cells. The flat
-  synthesis of this flow infers no clock gates (its exclusion of the beat counters leaves the one
-  module partly selected, which the clock gate step skips), so the logic cells are 154,190,
-  above the size check's 150,000 (`signoff/pending`). With the gates inferred (`synth-16`, not
-  yet in the flow, not placed) they are 134,410.
-- Clock trees, routing, GDS and the full sign-off run: the scripts exist (`make cts route final
-  eco`, the capture window, clock tree, SLVT share and final floorplan checks), but have run only
-  as a rehearsal on the `place-1` netlist, whose core tree missed its insertion and skew targets
-  (`runs/backend_rehearsal.rst`). No routed database of the current netlist exists.
+- Setup timing. The placed block misses the target of -47 ps: -423.4 ps after detailed
+  placement and -143.7 ps after the placement repair (`place-6`), -358.0 ps on the routed and
+  extracted database. The worst paths cross the block in one cycle, from a lane read side's
+  read pointer through `word_present`, the delineator, the queue's closing write and the
+  arbitration into the beat counters, with about 1,150 ps after `word_present`
+  (`runs/full_pass.rst`). The RTL change that this calls for is not made.
+- Clock tree: the `core_clk` insertion (596.0 ps at SS) and skew (118.3 ps at SS, 91.6 ps at
+  FF) miss their targets on the extracted database, worse than the placement parasitics gave
+  (537.1 ps and 87.8 ps at `cts-3`). The capture window misses
+  60 ps at SS in three groups (fclk1 88.6 ps), with the pin-to-D delays spread over 49.7 to 126.8 ps.
+- Hold: repair after the tree stalls on a few scan inputs and is ended by a buffer bound; on the
+  routed database the flow reads -67.2 ps at FF (scan inputs in the queues and the output, and
+  the register files' read addresses and write data). The ECO stage (`flow/eco.tcl`), which
+  repairs hold on the routed database, was not run.
+- Detailed routing leaves 6 violations, two of them shorts, in the final database.
+- Full sign-off (`signoff-1`, `signoff/pending`): LVS finds the two routing shorts; slack
+  fails on the setup and hold figures above, and on output setup to `cl_lanes` (-236.4 ps at
+  SS); electrical finds 497 pins over the slew limit at SS, since no design repair runs after
+  placement, and 7 scan ports without a buffer; and the `rtl` check finds
+  the `final-1` netlist's flops paired with the wrong RTL registers (outputs `cl_lanes[0]` to
+  `cl_lanes[4]`, 895 next states and the grant maps' `ce_in`), whose cause lies in synthesis
+  (`signoff/pending`).
+- The flow's SDC after the scan swap: the swap recreates the flops, so the SDC that the flow
+  writes after the floorplan has lost the cell lists of exceptions that name cells, and the
+  bound on the synchronizers' first stages becomes a bare `set_max_delay 941` during placement.
+  The SDC read again after the tree, and sign-off, take the source file.
 - Mutant survivors: an inverted stage of the overflow synchronizer, which cancels after the
   first cycle of power-up, and `test_mode` ignored in a reset synchronizer, which a run with
   `test_mode` high would show at about twice the simulation time.
@@ -81,27 +114,38 @@ them, and `runs/runs.csv` lists every run.
 - The elastic buffer can reorder up to three words when `core_clk` stops for two to four
   `fclk` cycles before its overflow is seen; four entries with two-bit pointers cannot prevent
   it (`doc/plan.rst`, Capture and elastic buffer).
-- RTL freeze is not declared, and the outline is not yet stated in the specification.
+- Size: the block is about three times the planned 50,000 cells. The locked cell limit of
+  100,000 is twice the plan, so the size check bars synthesis at 150,000 logic cells, where the
+  planned 50,000 would bar it at 75,000.
 
 ## Running
 
 The sign-off command `signoff` (the machine's sign-off tool, version 1.6d) judges the design;
 the project also needs OpenROAD-flow-scripts with its ASAP7 platform, Yosys with `read_slang`,
-OpenROAD, OpenSTA, Verilator, Icarus Verilog and Python 3.
+OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.
 
     make ci              # the test command (.ci/run): model self-test, four-state check and its
                          # self-test, bench, mutants and coverage, flow through placement,
                          # floorplan check and its bad-input test, signoff --early on the placed
                          # database, scan shift simulation and its broken-chain test
     make place           # synthesis, floorplan and placement in build/flow
-    make placed-timing   # setup and hold summary of the placed database
     make place-repair    # setup repair on the placed database, into 3_6_place_repair.odb
+    make cts route final # clock trees with hold repair, routing, fill, final database and GDS
+    make clock-tree-report capture-window vt-share final-floorplan-check
+                         # own checks on the final database
+    make signoff         # from a clean build folder: everything to GDS with the placement
+                         # repair inside the placement stage, the own checks, then
+                         # signoff run --record
     make bench           # the bench alone under signoff
     make coverage        # line and branch coverage under signoff
 
-The test command of this commit was not timed end to end. Its flow stages took about 47 minutes
-to the placed database at six threads (`place-4`), and the checks on that database about 20
-more, beside the bench, mutants and coverage at eight threads.
+The test command (`.ci/run`) of commit 092b1cd took 67.5 minutes in CI; its stages were last
+run one by one on this flow's netlist (`runs/full_pass.rst`). `make signoff` was run as
+`make -f flow/flow.mk final PLACE_REPAIR_ITERATIONS=600 FLOW_CORES=12` followed by the own checks
+and `signoff run signoff/ubd.toml -j 12 --record`: 262 minutes to GDS at twelve threads
+(synthesis 8.5, placement with its repair 72, clock tree 24, global route 27, detailed route 111,
+fill, reports and GDS 17), then the sign-off run, whose last checks were still running after 90 minutes at twelve
+cores.
 
 ## Repository
 
