@@ -399,12 +399,14 @@ synthesized netlist at 54% utilization. The floorplan hook sums the cell and mac
 netlist and sets the core to their sum over 0.54, with a height of 1.5 times the width on the
 site grid, inside a margin of four rows.
 
-The outline of the frozen RTL follows from its synthesis (run ``place-5``, the flow's floorplan
-log): the standard cells take 20,946.3 um2 once the netlist's own buffers are removed, before
-the scan swap, and the ten macros 2,949.4 um2, 23,895.7 um2 in all. Over 0.54 that is
-44,251 um2 of core; with a height of 1.5 times the width on the site grid the core is 171.77 um
-wide and 257.58 um tall (44,245.5 um2), and with the margin of 1.08 um on each side the die is
-173.934 um wide and 259.740 um tall, 45,177 um2.
+The outline of the frozen RTL follows from its synthesis (run ``place-7``, the flow's floorplan
+log): the standard cells take 20,832.9 um2 once the netlist's own buffers are removed, before
+the scan swap, and the ten macros 2,949.4 um2, 23,782.3 um2 in all. Over 0.54 that is
+44,041 um2 of core; with a height of 1.5 times the width on the site grid the core is 171.34 um
+wide and 257.04 um tall (44,041.2 um2), and with the margin of 1.08 um on each side the die is
+173.502 um wide and 259.200 um tall, 44,971 um2. The first full pass (``final-1``) was built from
+the synthesis before its register arrays were mapped word by word, on a core of 171.77 by
+257.58 um and a die of 173.934 by 259.740 um.
 
 .. list-table::
    :header-rows: 1

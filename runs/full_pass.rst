@@ -274,6 +274,58 @@ iterations. Its first iteration took 26.5 minutes and left 42,509 violations, th
 9,066 and 7,366. The machine was shut down during the fourth iteration, so this attempt left no
 routed database, and the whole back end was run again from synthesis (below).
 
+Register names and the ``rtl`` check (``synth-20``)
+---------------------------------------------------
+
+The ``rtl`` check pairs the netlist's flops with the RTL's registers by name. Run again on the
+synthesized netlist of ``synth-17`` (run ``rtl-synth-17``, 39 minutes at two cores), it failed as
+on the ``cts-3`` netlist: ``cl_lanes[0]`` to ``cl_lanes[4]``, 1,139 of 26,532 next states and both
+grant maps' ``ce_in`` differ, with 198 RTL and 416 netlist registers unpaired. Its
+``points.txt`` shows three causes, all in synthesis and none in the function:
+
+- The frontend turns the register arrays into memories, and the memory passes merge their words
+  into wide ones: ``u_output.beat`` and ``u_output.next_beat_previous`` (16 words of 8 bits)
+  become two words of 64 bits, and the grant table's ``groups``, ``pending``, ``headers_left``
+  and ``predecessor`` (64 words each) two wide words. A netlist flop ``pending[1][0]`` then holds
+  the RTL's ``pending[32][0]`` under the name of another RTL bit. ``cl_lanes`` depends on
+  ``beat`` directly, which is why only those outputs differ.
+- The same passes copy the grant engine's ``walk_slot`` into the read port of
+  ``record_include`` as two flops with generated names, and the unpaired registers spread from
+  there through the engine to the grant maps' ``ce_in``.
+- FSM extraction recodes each delineator's ``found_position`` as 16 one-hot flops named after
+  the binary ones, and keeps the four binary bits as 64 flops with generated names.
+
+The synthesis script now maps the arrays to flops word by word (``memory_collect``,
+``memory_map``) ahead of the coarse passes, and leaves FSM extraction out (``synth -nofsm``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``synth-17``
+     - ``synth-20``
+   * - Cells (logic cells)
+     - 154,139 (140,434)
+     - 153,210 (139,446)
+   * - Flops
+     - 26,909
+     - 26,603
+   * - Area
+     - 23,836 um2
+     - 23,722 um2
+   * - Setup WNS / TNS at synthesis, ideal clocks, no wires
+     - -48.3 ps / -2,076.5 ps
+     - +24.1 ps / 0
+   * - ``rtl`` check on the synthesized netlist
+     - FAIL (``rtl-synth-17``)
+     - PASS, 7 of 7 items (``rtl-synth-20``, 29 minutes at one core): 557 of 557 outputs,
+       1,254 of 1,254 macro inputs, 26,710 of 26,795 next states proved and the other 85 with no
+       difference in 64 random runs of 20,000 cycles
+
+On ``synth-20`` the size check passes and the bench passes on the netlist (gatesim, 24 of 24
+items, 13 minutes at two cores). The two changes were not tried one at a time. Every flop of
+``synth-20`` carries its RTL name or a port's.
+
 Lane read prefetch (``synth-p1``, ``place-p1``, ``place-p1r``; not adopted)
 --------------------------------------------------------------------------
 
@@ -475,3 +527,46 @@ input of another bank's ``finish_gid[4]``; the full paths are in the run's
 ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``. The slew misses come from nets that no design
 repair has buffered since placement: the flow skips the repair at global route, and the ECO
 stage, which would repair them on the routed database, was not run.
+
+Placement of ``synth-20`` (``place-7``)
+---------------------------------------
+
+The test command's part of the flow ran on ``synth-20`` at three threads: floorplan and
+placement in 59 minutes, then the floorplan check and its bad-input test, ``signoff run
+--early`` on the placed database (placement, exceptions, constrained and sdc pass, 15 minutes at
+two cores), and the scan shift through all 16 chains with its broken-chain test, all passing.
+The outline follows the smaller netlist: a core of 171.34 by 257.04 um at 62.0% utilization
+after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, after detailed placement
+     - ``place-5`` (``synth-17``)
+     - ``place-7`` (``synth-20``)
+   * - Setup WNS / TNS at SS
+     - -423.4 ps / -1,503 ns
+     - -509.8 ps / -1,408 ns
+   * - Hold WNS
+     -
+     - -5.1 ps
+
+The worst placed path of ``synth-20`` no longer starts at a lane read side. It runs from a queue's
+lane index through the arbitration into the output's ``done`` and ``cl_valid`` registers, 26 gate
+levels:
+
+.. code-block:: text
+
+    114.7  114.7 ^ g_bank[6].u_bank.u_queue0.lane_index1[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     88.0  413.3 v _149036_/Y (OR3x1_ASAP7_75t_R)
+     97.3  700.3 ^ _247152_/Y (AO21x1_ASAP7_75t_L)
+     99.2 1038.8 v _248981_/Y (OR5x1_ASAP7_75t_L)
+    132.4 1329.4 ^ _257491_/Y (AND5x1_ASAP7_75t_L)
+     62.6 1392.0 ^ _257492_/Y (OA21x2_ASAP7_75t_L)
+      0.0 1392.0 ^ u_output.done[2]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)
+          -509.8   slack (VIOLATED)
+
+The slack at synthesis, without wires, had improved by 72 ps, and placement lost it and 86 ps
+more on this path, so the synthesis figure does not predict the placed one here. The change
+stays, because the ``rtl`` check cannot pass without it, and the cut-through cycle needs an RTL
+change either way. Its setup repair and the back end on it have not been run.

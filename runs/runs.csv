@@ -41,3 +41,7 @@ cts-4,e6aaded,clock tree + hold repair bounded by buffer count,16,,,-235.0,-5239
 grt-2,e6aaded,global route,16,,,,,,0,,12,27,full_pass.rst
 drt-2,e6aaded,detailed route (5 iterations),16,,,,,,,6,12,111,full_pass.rst
 final-1,e6aaded,fill + final database + GDS,16,492840,43048,-358.0,-1005487,-67.2,,6,12,17,full_pass.rst
+rtl-synth-17,e6aaded,signoff --only rtl on the synthesized netlist,16,154139,,,,,,,2,39,full_pass.rst
+synth-20,work tree (e6aaded with arrays mapped word by word and no FSM extraction),synthesis (flat),16,153210,23722,24.1,0,,,,1,8,full_pass.rst
+rtl-synth-20,work tree (synth-20),signoff --only rtl on the synthesized netlist,16,153210,,,,,,,1,29,full_pass.rst
+place-7,work tree (synth-20),detailed placement (test command part of the flow),16,,,-509.8,-1408326,-5.1,,,3,59,full_pass.rst

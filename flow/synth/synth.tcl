@@ -13,8 +13,18 @@ hierarchy -check -top $::env(DESIGN_NAME)
 yosys proc
 setattr -set keep 1 w:*reset_copy* %ci1
 
+# register arrays
+# Arrays are mapped to flops word by word before synthesis, so that each flop keeps its word's
+# name. The memory passes would merge words into wide ones (u_output.beat into two of 64 bits)
+# and copy address flops into read ports, and the rtl check then pairs flops of equal name and
+# different meaning.
+memory_collect
+memory_map
+
 # coarse and fine passes
-synth -top $::env(DESIGN_NAME) -run :fine {*}$::env(SYNTH_ARGS)
+# FSM extraction is left out, so that found_position stays binary. Extracted, it gained 16 one-hot
+# flops beside its binary ones, under the binary ones' names.
+synth -top $::env(DESIGN_NAME) -nofsm -run :fine {*}$::env(SYNTH_ARGS)
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
 chformal -remove
 delete t:\$print

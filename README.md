@@ -18,6 +18,13 @@ e6aaded), and the full sign-off run on that GDS is recorded in `runs/signoff.csv
 is far from its target, and the clock trees, the capture window and hold miss theirs. The
 figures below name the run and commit that made them, and `runs/runs.csv` lists every run.
 
+The synthesis script has changed since the full pass: register arrays are mapped to flops word
+by word and FSM extraction is left out, so that every flop keeps the name of its RTL register
+and the `rtl` check pairs them (`runs/full_pass.rst`, Register names and the rtl check). The
+check passes on the new synthesized netlist (`rtl-synth-20`), and the test command's part of the
+flow passes on it (`place-7`), but its back end has not been run, so the routed figures below
+are of the synthesis before the change.
+
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
@@ -28,6 +35,8 @@ figures below name the run and commit that made them, and `runs/runs.csv` lists 
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `function-3`, 1767bf7 (passes again in `signoff-1`) |
 | Cells | about 50,000 (size bar 150,000 logic cells) | 154,139 at synthesis, 140,434 of them logic; size check passes | `synth-19`, e6aaded |
 | Setup at SS, `func`, placed | -47 ps or better | -423.4 ps after detailed placement; -143.7 ps after the placement repair | `place-6`, e6aaded |
+| Cells, new synthesis | as above | 153,210 at synthesis, 139,446 of them logic; size check passes | `synth-20`, @@B@@ |
+| Setup at SS, `func`, placed, new synthesis | -47 ps or better | -509.8 ps after detailed placement (no repair run) | `place-7`, @@B@@ |
 | Setup at SS after the clock tree | 0 ps | -235.0 ps (placement parasitics) | `cts-4`, e6aaded |
 | Setup and hold, routed, extracted | 0 ps | flow: setup -358.0 ps at SS; hold -65.3 ps at SS, -67.2 ps at FF | `final-1`, e6aaded |
 | `core_clk` insertion, skew | 350 ps, 80 ps | SS 596.0 ps, 118.3 ps; FF 373.6 ps, 91.6 ps; TT 453.7 ps, 101.3 ps | `final-1`, e6aaded |
@@ -48,8 +57,9 @@ review finding or a failing test, recorded in `runs/`. The timing reports of `ru
 give such a reason for the cut-through cycle, which misses the placed setup target; a prefetch
 register on the lane read side was tried and not adopted, because the worst path does not pass
 through it. The outline that 54% utilization gives for the frozen RTL is stated in
-`doc/plan.rst` (Floorplan): a core of 171.77 by 257.58 um and a die of 173.934 by 259.740 um
-(45,177 um2).
+`doc/plan.rst` (Floorplan): a core of 171.34 by 257.04 um and a die of 173.502 by 259.200 um
+(44,971 um2) from the synthesis of this commit, against 171.77 by 257.58 um and 173.934 by
+259.740 um for `final-1`, whose synthesis predates the register names below.
 
 ## Closed
 
