@@ -522,9 +522,29 @@ runs had listed:
      - still running 90 minutes into the run when this record was written
 
 The worst setup path in ``func`` at SS runs from a delineator's ``event_valid`` to a clock gate's
-enable (``_275772_/ENA``), and the worst hold path from a queue's ``read_pending`` to the scan
-input of another bank's ``finish_gid[4]``; the full paths are in the run's
-``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``. The slew misses come from nets that no design
+enable. The gate hangs high in the core tree and is clocked 183 ps before the launching flop,
+which costs the enable that much of its cycle:
+
+.. code-block:: text
+
+   0.5423 ^ g_subcarrier[0].u_delineator.event_valid$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+   0.6840 v g_subcarrier[0].u_delineator.event_valid$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+   1.2115 ^ _210154_/Y (AO21x2_ASAP7_75t_R)
+   1.5626 ^ _275772_/ENA (ICGx1_ASAP7_75t_R)          data arrival time
+   1.3000 ^ _275772_/CLK (ICGx1_ASAP7_75t_R)          capture clock, 0.941 ns later
+  -0.3580   slack (VIOLATED)
+
+The worst hold path (at SS in ``func``, and at TT and FF in both modes) is a scan hop from an
+ungated flop to a gated one, whose branch of the tree is about 100 ps later at FF:
+
+.. code-block:: text
+
+   0.2576 ^ g_bank[2].u_bank.u_queue1.read_pending$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+   0.2947 v g_bank[3].u_bank.u_queue0.finish_gid[4]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+   0.3553 ^ g_bank[3].u_bank.u_queue0.finish_gid[4]$_DFFE_PP_/CLK, behind _275874_/GCLK
+  -0.0672   slack (VIOLATED)
+
+The full paths are in the run's ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``. The slew misses come from nets that no design
 repair has buffered since placement: the flow skips the repair at global route, and the ECO
 stage, which would repair them on the routed database, was not run.
 

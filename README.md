@@ -35,8 +35,8 @@ are of the synthesis before the change.
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `function-3`, 1767bf7 (passes again in `signoff-1`) |
 | Cells | about 50,000 (size bar 150,000 logic cells) | 154,139 at synthesis, 140,434 of them logic; size check passes | `synth-19`, e6aaded |
 | Setup at SS, `func`, placed | -47 ps or better | -423.4 ps after detailed placement; -143.7 ps after the placement repair | `place-6`, e6aaded |
-| Cells, new synthesis | as above | 153,210 at synthesis, 139,446 of them logic; size check passes | `synth-20`, @@B@@ |
-| Setup at SS, `func`, placed, new synthesis | -47 ps or better | -509.8 ps after detailed placement (no repair run) | `place-7`, @@B@@ |
+| Cells, new synthesis | as above | 153,210 at synthesis, 139,446 of them logic; size check passes | `synth-20`, 968e60f |
+| Setup at SS, `func`, placed, new synthesis | -47 ps or better | -509.8 ps after detailed placement (no repair run) | `place-7`, 968e60f |
 | Setup at SS after the clock tree | 0 ps | -235.0 ps (placement parasitics) | `cts-4`, e6aaded |
 | Setup and hold, routed, extracted | 0 ps | flow: setup -358.0 ps at SS; hold -65.3 ps at SS, -67.2 ps at FF | `final-1`, e6aaded |
 | `core_clk` insertion, skew | 350 ps, 80 ps | SS 596.0 ps, 118.3 ps; FF 373.6 ps, 91.6 ps; TT 453.7 ps, 101.3 ps | `final-1`, e6aaded |
