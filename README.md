@@ -14,7 +14,7 @@ middle column, the lane groups enter on the west edge and the client stream leav
 The design is not signed off. The RTL is complete at full size and passes its testbench, its
 coverage and its mutant bars, and it is frozen (below). `make signoff` has built the block from
 synthesis to a routed GDS (`runs/full_pass.rst`, runs `synth-19` to `final-1`, flow of commit
-e6aaded), and the full sign-off run on that GDS is recorded in `runs/signoff.csv`. Setup timing
+e6aaded), and the full sign-off command has run on that GDS (`signoff-1`). Setup timing
 is far from its target, and the clock trees, the capture window and hold miss theirs. The
 figures below name the run and commit that made them, and `runs/runs.csv` lists every run.
 
@@ -58,8 +58,8 @@ give such a reason for the cut-through cycle, which misses the placed setup targ
 register on the lane read side was tried and not adopted, because the worst path does not pass
 through it. The outline that 54% utilization gives for the frozen RTL is stated in
 `doc/plan.rst` (Floorplan): a core of 171.34 by 257.04 um and a die of 173.502 by 259.200 um
-(44,971 um2) from the synthesis of this commit, against 171.77 by 257.58 um and 173.934 by
-259.740 um for `final-1`, whose synthesis predates the register names below.
+(44,971 um2) from the synthesis of commit 968e60f, against 171.77 by 257.58 um and 173.934 by
+259.740 um for `final-1`, whose synthesis predates the register-name change above.
 
 ## Closed
 
