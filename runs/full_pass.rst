@@ -519,7 +519,10 @@ runs had listed:
        states and the grant maps' ``ce_in`` differ, with 191 RTL and 409 netlist registers
        unpaired, as on ``cts-3``; 70 minutes
    * - sdc, constrained, exceptions, clocks, routing, goals, levels, faults, record
-     - still running 90 minutes into the run when this record was written
+     - not finished: the timing audit behind sdc, constrained and exceptions was still walking
+       the ports (about 16 a minute with the extracted parasitics) when the run was stopped,
+       after 157 minutes at twelve cores, so these checks have no verdict and the run wrote no
+       ``runs/signoff.csv``
 
 The worst setup path in ``func`` at SS runs from a delineator's ``event_valid`` to a clock gate's
 enable. The gate hangs high in the core tree and is clocked 183 ps before the launching flop,

@@ -14,7 +14,8 @@ middle column, the lane groups enter on the west edge and the client stream leav
 The design is not signed off. The RTL is complete at full size and passes its testbench, its
 coverage and its mutant bars, and it is frozen (below). `make signoff` has built the block from
 synthesis to a routed GDS (`runs/full_pass.rst`, runs `synth-19` to `final-1`, flow of commit
-e6aaded), and the full sign-off command has run on that GDS (`signoff-1`). Setup timing
+e6aaded), and the full sign-off command has run on that GDS (`signoff-1`), though its last checks
+did not finish. Setup timing
 is far from its target, and the clock trees, the capture window and hold miss theirs. The
 figures below name the run and commit that made them, and `runs/runs.csv` lists every run.
 
@@ -47,7 +48,7 @@ are of the synthesis before the change.
 | Detailed route | clean | 6 violations (2 shorts) after five iterations | `drt-2`, e6aaded |
 | IR drop | 3% | 0.85% worst on VDD at SS in the flow's analysis (`doc/img/ir_drop.png`) | `final-1`, e6aaded |
 | Scan shift | 16 chains | 16 of 16 chains shift on the routed netlist | `final-1`, e6aaded |
-| Full sign-off | SIGNOFF PASS | not signed off: lvs, slack and electrical fail and rtl is open; the timing audits and the routing check were still running when this was written | `signoff-1`, e6aaded |
+| Full sign-off | SIGNOFF PASS | not signed off: lvs, slack and electrical fail and rtl is open; sdc, constrained, exceptions, clocks, routing and the project checks had no verdict when the run was stopped after 157 minutes, so no `runs/signoff.csv` was recorded | `signoff-1`, e6aaded |
 
 ## RTL freeze
 
@@ -104,6 +105,12 @@ through it. The outline that 54% utilization gives for the frozen RTL is stated 
   the register files' read addresses and write data). The ECO stage (`flow/eco.tcl`), which
   repairs hold on the routed database, was not run.
 - Detailed routing leaves 6 violations, two of them shorts, in the final database.
+- The full sign-off run did not finish: its timing audit (sdc, constrained, exceptions) took over
+  two hours on the extracted database, so those checks, clocks, routing and the project checks
+  have no verdict, and `runs/signoff.csv` does not exist yet. `make signoff` has not been run
+  end to end on the synthesis of 968e60f.
+- The worst setup path ends at a clock gate's enable: the gates hang high in the core tree and
+  are clocked up to about 180 ps before their registers' launching flops.
 - Full sign-off (`signoff-1`, `signoff/pending`): LVS finds the two routing shorts; slack
   fails on the setup and hold figures above, and on output setup to `cl_lanes` (-236.4 ps at
   SS); electrical finds 497 pins over the slew limit at SS, since no design repair runs after
@@ -154,8 +161,8 @@ run one by one on this flow's netlist (`runs/full_pass.rst`). `make signoff` was
 `make -f flow/flow.mk final PLACE_REPAIR_ITERATIONS=600 FLOW_CORES=12` followed by the own checks
 and `signoff run signoff/ubd.toml -j 12 --record`: 262 minutes to GDS at twelve threads
 (synthesis 8.5, placement with its repair 72, clock tree 24, global route 27, detailed route 111,
-fill, reports and GDS 17), then the sign-off run, whose last checks were still running after 90 minutes at twelve
-cores.
+fill, reports and GDS 17), then the sign-off run, which was stopped after 157 minutes at twelve cores with its timing
+audit, routing check and project checks unfinished.
 
 ## Repository
 
