@@ -1,6 +1,6 @@
 include = "signoff/ubd.limits.toml"
 design = "design.json"
-patience = 4
+patience = 8
 
 [files]
 synth = "build/flow/results/asap7/ubd/base/1_2_yosys.v"
