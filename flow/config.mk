@@ -67,6 +67,11 @@ export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
 export SCAN_TAIL_EXCLUDE = sync
 export POST_DETAIL_PLACE_TCL = flow/detail_place.tcl
 export PLACE_REPAIR_ITERATIONS ?= 0
+# SLVT swap of the failing paths after detailed placement and after the clock tree: the bound
+# (share of cells) stays below the specification's 28% for the cells that come later
+export VT_SWAP_SHARE ?= 22
+export VT_SWAP_ROUNDS ?= 10
+export VT_SWAP_PATHS ?= 20000
 export PLACED_UTILIZATION_MIN = 50
 export PLACED_UTILIZATION_MAX = 70
 export SKIP_REPORT_METRICS = 1

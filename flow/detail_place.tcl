@@ -1,12 +1,20 @@
 # after detailed placement
-# The supply check runs on every placed database. A setup repair follows where
+# The supply check runs on every placed database, and the failing setup paths get SLVT cells.
+# A setup repair follows where
 # PLACE_REPAIR_ITERATIONS is above zero: the placed database is the first with wire estimates,
 # and the long cut-through nets get their buffers and sizes here, before the clock tree. The
 # test command leaves it out (0) for its run time; the full build to GDS runs it.
 source flow/check_grid.tcl
 
+# threshold-voltage swap of the failing paths (flow/vt_swap.tcl), in every run, the test
+# command's too, since the placed timing target counts it
+estimate_parasitics -placement
+puts [format "after detailed placement: setup WNS %.1f ps, TNS %.0f ps" \
+  [worst_slack -max] [total_negative_slack -max]]
+source flow/vt_swap.tcl
+vt_swap_failing_paths $::env(VT_SWAP_SHARE) $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_PATHS)
+
 if {[info exists ::env(PLACE_REPAIR_ITERATIONS)] && $::env(PLACE_REPAIR_ITERATIONS) > 0} {
-  estimate_parasitics -placement
   puts [format "before placement repair: setup WNS %.1f ps, TNS %.0f ps" \
     [worst_slack -max] [total_negative_slack -max]]
   repair_timing_helper -setup -max_iterations $::env(PLACE_REPAIR_ITERATIONS) -skip_last_gasp

@@ -101,6 +101,12 @@ proc timing_summary {label} {
 }
 timing_summary "before repair"
 
+# SLVT cells on the paths that the tree's skew made fail (flow/vt_swap.tcl), within the same
+# share bound as after placement
+source flow/vt_swap.tcl
+vt_swap_failing_paths $::env(VT_SWAP_SHARE) $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_PATHS)
+timing_summary "after the SLVT swap"
+
 # timing repair
 # Setup goes first, so that hold buffers are checked against the repaired paths. A pass limit
 # bounds setup repair on a netlist that cannot close.
