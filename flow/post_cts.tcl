@@ -132,6 +132,11 @@ if {[catch {repair_timing_helper -hold {*}$hold_args} message]} {
   utl::warn FLW 171 "hold repair stopped at its buffer bound: $message"
 }
 set_dont_use $hold_cells
+# slew and capacitance after the hold buffers
+# The delay cells drive their loads slowly: on the first routed block, hold buffers and the nets
+# that they and other weak drivers feed made most of the 497 pins over the 0.32 ns slew limit
+# at SS (runs/full_pass.rst). The design repair after them resizes and buffers those nets.
+repair_design_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
