@@ -77,12 +77,12 @@ export PLACED_UTILIZATION_MAX = 70
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-# One BUFx12 type for the whole tree, on the M5 wire estimate set in the hook. The banks and
+# One SLVT BUFx12 type for the whole tree, on the M5 wire estimate set in the hook. The banks and
 # grant maps are hung on the register tree after it is built, and timing is repaired only
 # once the SDC has been read again with the built tree.
 export PRE_CTS_TCL = flow/cts.tcl
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
-                  -balance_levels -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+                  -balance_levels -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \
                   -apply_ndr none -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl

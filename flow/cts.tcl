@@ -45,6 +45,21 @@ foreach port {core_clk fclk0 fclk1 fclk2 fclk3} {
   $mux swapMaster $master
 }
 
+# clock gates in SLVT
+# The core tree of the first routed block had an insertion of 596 ps at SS against 350 ps, most
+# of it cell delay through nine BUFx12 stages and the weak RVT clock gates that head the gated
+# branches (runs/full_pass.rst). The tree is built from SLVT buffers (CTS_ARGS), and each clock
+# gate takes its SLVT twin here, of the same footprint.
+set gates 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(ICG.*)_ASAP7_75t_(R|L)$} $name -> base]} {
+    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    incr gates
+  }
+}
+puts "clock gates in SLVT: $gates"
+
 # macro clock pins
 # The tree builder would give the banks and grant maps a macro tree of their own, clocked well
 # ahead of the registers. Their clock pins are taken off the core clock here and hung on the

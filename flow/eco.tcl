@@ -1,6 +1,17 @@
+# ECO on the routed database
+# Reads the routed block (6_final.odb) with its extracted parasitics at every corner, and repairs
+# what routing left: setup by SLVT swap and timing repair, slew and capacitance, hold, scan ports
+# that meet logic without a buffer, and the nets of the detailed router's last violations. Cells
+# that did not change are locked while the new and resized ones are legalized, and only the nets
+# on new, moved or resized cells and the violating nets are routed again; a swap between the
+# threshold-voltage twins of one cell keeps its footprint and pins, and its wires. The result is
+# written as 6_1_fill.odb and .sdc of the flow variant named by ECO_VARIANT, from which the flow's
+# own final report and GDS steps make that variant's 6_final.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
+set eco_results [file join [file dirname $::env(RESULTS_DIR)] $::env(ECO_VARIANT)]
+file mkdir $eco_results
 
 proc timing_summary {label} {
   foreach corner $::env(CORNERS) {
@@ -8,9 +19,11 @@ proc timing_summary {label} {
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
       [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
   }
+  report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_[string map {" " _} $label].txt
+  puts "$label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
 
-# extracted parasitics
+# extracted parasitics, one file for every corner
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
@@ -23,22 +36,81 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# repair
-# Unchanged cells are locked during legalization, so only new and resized cells move and the
-# routing of the rest stays valid.
+# the base name of a cell, without its threshold-voltage suffix
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL|SRAM)$} $master {} base
+  return $base
+}
+
 source flow/global_route.tcl
 global_route -start_incremental
+
+# setup: SLVT twins on the failing paths first, then the repair
+source flow/vt_swap.tcl
+vt_swap_failing_paths $::env(VT_SWAP_SHARE) $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_PATHS)
 if {$::env(SETUP_REPAIR_PASSES) eq ""} {
   repair_timing_helper -setup
 } elseif {$::env(SETUP_REPAIR_PASSES) > 0} {
   repair_timing_helper -setup -max_passes $::env(SETUP_REPAIR_PASSES)
 }
-repair_timing_helper -hold
+timing_summary "after setup repair"
 
+# slew and capacitance
+repair_design_helper
+timing_summary "after design repair"
+
+# hold, with the delay cells free for it alone, then the slews of the new cells again
+set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
+set hold_args {}
+if {[info exists ::env(HOLD_REPAIR_BUFFER_PERCENT)] && $::env(HOLD_REPAIR_BUFFER_PERCENT) ne ""} {
+  lappend hold_args -max_buffer_percent $::env(HOLD_REPAIR_BUFFER_PERCENT)
+}
+if {[catch {repair_timing_helper -hold {*}$hold_args} message]} {
+  utl::warn FLW 172 "eco hold repair stopped at its buffer bound: $message"
+}
+set_dont_use $hold_cells
+repair_design_helper
+timing_summary "after hold repair"
+
+# scan ports
+# Scan stitching after global placement joins scan_in and scan_out straight to flops, after
+# the port buffers were placed; each such port gets a buffer beside its pin.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_in* $name] && ![string match scan_out* $name]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {!$unbuffered} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax]) / double($dbu)}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
+    -buffer_name eco_port_buffer_$port_buffers
+  incr port_buffers
+}
+puts "eco: $port_buffers scan ports buffered"
+
+# legalization of the new and resized cells only
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [footprint [lindex [dict get $before $name] 0]] ne [footprint [[$inst getMaster] getName]]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -52,12 +124,13 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-# incremental routing
-# The wires of every net on a new, resized or moved cell are removed, so the global router
-# gives them new guides and the detailed router routes them again.
+# nets to route again
+# The wires of every net on a new, resized or moved cell are removed, and so are those of the
+# nets in the detailed router's violation report, so the global router gives them new guides
+# and the detailed router routes them again.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
     lappend changed $inst
   }
 }
@@ -70,19 +143,39 @@ foreach inst [lsort -unique $changed] {
     }
   }
 }
+set violating 0
+set report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
+if {![file exists $report]} {
+  utl::error FLW 173 "eco: no detailed route report $report"
+}
+set stream [open $report]
+foreach name [regexp -all -inline {net:[^ \t\n]+} [read $stream]] {
+  set net [$block findNet [string range $name 4 end]]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set nets [$net getName] $net
+    incr violating
+  }
+}
+close $stream
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength [lsort -unique $changed]] cells changed, [dict size $nets] nets to route again"
+puts "eco: [llength [lsort -unique $changed]] cells changed, $violating violating net names read, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# the flow's own detailed route settings
 set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
 if {![design_is_routed]} {
   utl::error FLW 170 "the eco left nets unrouted"
@@ -92,14 +185,14 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/7_eco.sdc
+orfs_write_db $eco_results/6_1_fill.odb
+orfs_write_sdc $eco_results/6_1_fill.sdc
 
 # timing after the eco
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/7_eco.spef
+write_spef $::env(REPORTS_DIR)/7_eco.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/7_eco.spef
+  read_spef -corner $corner $::env(REPORTS_DIR)/7_eco.spef
 }
 timing_summary "after eco"

@@ -70,11 +70,18 @@ route:
 final:
 	$(ORFS) finish
 
+# ECO on the routed database (flow/eco.tcl), into the flow variant eco, whose final report and
+# GDS come from the flow's own steps; sign-off and the own checks read that variant's 6_final
+ECO_VARIANT = eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/ubd/$(ECO_VARIANT)
+
 eco: final
 	$(MAKE) --no-print-directory -f flow/flow.mk do-eco
 
 do-eco:
-	$(ORFS) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run
+	$(ORFS) ECO_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
 # back-end checks on the final database
 # The clock tree is reported one corner to a session, as sign-off times it.
