@@ -7,6 +7,8 @@ RTL_DIR ?= rtl
 export VERILOG_FILES = $(filter-out %/ubd_clock_gate.sv,$(sort $(shell find $(RTL_DIR) -name '*.sv' -not -path '*/macro/*'))) \
                        flow/synth/ubd_clock_gate.v
 export SDC_FILE = constraints/ubd.flow.sdc
+# the SDC again after the scan swap (flow/scan_replace.tcl), under a name that the floorplan step keeps
+export SCAN_SDC = $(SDC_FILE)
 
 # macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \

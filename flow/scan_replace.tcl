@@ -7,6 +7,18 @@ set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 
+# exceptions that name flops
+# Deleting a flop takes it out of every exception that names it, and an exception left with
+# nothing at one end stays in force there unbounded: the synchronizer bound of the SDC became
+# 'set_max_delay -ignore_clock_latency 941' on every path of the first full pass. Each
+# exception that names cells (the SDC's, at this point) is taken off before the swap, and the
+# SDC is read again after it, on the twins.
+set named_cells [get_cells -quiet {g_group*u_read.u_*_sync.first_stage*}]
+if {![llength $named_cells]} {
+  utl::error FLW 103 "scan: no synchronizer first stage found for the SDC's bound"
+}
+unset_path_exceptions -to $named_cells
+
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFF([HL])QNx[0-9]+_ASAP7_75t_(\w+)$} $master_name -> edge flavour]} {
@@ -98,6 +110,9 @@ foreach inst [$block getInsts] {
     incr gates
   }
 }
+
+# the SDC again, on the twins
+read_sdc $::env(SCAN_SDC)
 
 set remaining 0
 foreach inst [$block getInsts] {
