@@ -12,7 +12,8 @@ estimate_parasitics -placement
 puts [format "after detailed placement: setup WNS %.1f ps, TNS %.0f ps" \
   [worst_slack -max] [total_negative_slack -max]]
 source flow/vt_swap.tcl
-vt_swap_failing_paths $::env(VT_SWAP_SHARE) $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_PATHS)
+vt_swap_failing_paths $::env(VT_SWAP_SHARE) $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_PATHS) \
+  {estimate_parasitics -placement}
 
 if {[info exists ::env(PLACE_REPAIR_ITERATIONS)] && $::env(PLACE_REPAIR_ITERATIONS) > 0} {
   puts [format "before placement repair: setup WNS %.1f ps, TNS %.0f ps" \

@@ -47,7 +47,12 @@ global_route -start_incremental
 
 # setup: SLVT twins on the failing paths first, then the repair
 source flow/vt_swap.tcl
-vt_swap_failing_paths $::env(VT_SWAP_SHARE) $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_PATHS)
+proc read_extracted {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+}
+vt_swap_failing_paths $::env(VT_SWAP_SHARE) $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_PATHS) read_extracted
 if {$::env(SETUP_REPAIR_PASSES) eq ""} {
   repair_timing_helper -setup
 } elseif {$::env(SETUP_REPAIR_PASSES) > 0} {
@@ -55,11 +60,7 @@ if {$::env(SETUP_REPAIR_PASSES) eq ""} {
 }
 timing_summary "after setup repair"
 
-# slew and capacitance
-repair_design_helper
-timing_summary "after design repair"
-
-# hold, with the delay cells free for it alone, then the slews of the new cells again
+# hold, with the delay cells free for it alone
 set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
 set hold_args {}
@@ -70,8 +71,15 @@ if {[catch {repair_timing_helper -hold {*}$hold_args} message]} {
   utl::warn FLW 172 "eco hold repair stopped at its buffer bound: $message"
 }
 set_dont_use $hold_cells
-repair_design_helper
 timing_summary "after hold repair"
+
+# slew and capacitance
+# The design repair judges loads from wire estimates only: with the extracted parasitics alone it
+# sees no wires (EST-0027) and found 65 of the 427 slew misses of the first routed block. The
+# estimates from placement replace the extracted values for it; timing after the ECO comes from
+# a new extraction.
+estimate_parasitics -placement
+repair_design_helper
 
 # scan ports
 # Scan stitching after global placement joins scan_in and scan_out straight to flops, after

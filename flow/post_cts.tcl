@@ -104,7 +104,8 @@ timing_summary "before repair"
 # SLVT cells on the paths that the tree's skew made fail (flow/vt_swap.tcl), within the same
 # share bound as after placement
 source flow/vt_swap.tcl
-vt_swap_failing_paths $::env(VT_SWAP_SHARE) $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_PATHS)
+vt_swap_failing_paths $::env(VT_SWAP_SHARE) $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_PATHS) \
+  {estimate_parasitics -placement}
 timing_summary "after the SLVT swap"
 
 # timing repair

@@ -28,7 +28,10 @@ proc vt_swap_logic_cells {} {
   return [list $cells $slvt]
 }
 
-proc vt_swap_failing_paths {share_limit rounds paths_per_round} {
+# refresh is the command that gives the timer the parasitics again after each round: swapping a
+# cell's master drops the parasitics of its nets in the timer, which then times them without
+# wires (the first probe of this pass read far too good a slack that way, runs/vt_swap.rst).
+proc vt_swap_failing_paths {share_limit rounds paths_per_round refresh} {
   set db [ord::get_db]
   lassign [vt_swap_logic_cells] cells slvt
   set bound [expr {int($cells * $share_limit / 100.0)}]
@@ -68,6 +71,7 @@ proc vt_swap_failing_paths {share_limit rounds paths_per_round} {
         incr swapped
       }
     }
+    uplevel #0 $refresh
     puts [format "vt swap round %d: %d failing paths read, %d cells swapped, SLVT %d (%.1f%%), WNS %.1f ps, TNS %.0f ps" \
             $round [llength $ends] $swapped $slvt [expr {100.0 * $slvt / $cells}] \
             [worst_slack -max] [total_negative_slack -max]]
