@@ -122,6 +122,9 @@ if {$::env(SETUP_REPAIR_PASSES) eq ""} {
 # them (run cts-1). The delay cells are free for hold repair alone.
 set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
+# delay cells on the scan inputs that miss hold first (flow/scan_hold.tcl)
+source flow/scan_hold.tcl
+scan_hold_delay_cells fast 3 HB4xp67_ASAP7_75t_R {estimate_parasitics -placement}
 # Hold repair stalls on a few scan inputs: it goes on adding buffers at about 30 steps a minute
 # with its total slack unchanged, and its step bound does not stop it (runs/full_pass.rst). Its
 # buffer bound does, with an error, which ends the repair and keeps the buffers placed so far.
