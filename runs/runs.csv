@@ -45,3 +45,7 @@ rtl-synth-17,e6aaded,signoff --only rtl on the synthesized netlist,16,154139,,,,
 synth-20,work tree (e6aaded with arrays mapped word by word and no FSM extraction),synthesis (flat),16,153210,23722,24.1,0,,,,1,8,full_pass.rst
 rtl-synth-20,work tree (synth-20),signoff --only rtl on the synthesized netlist,16,153210,,,,,,,1,29,full_pass.rst
 place-7,work tree (synth-20),detailed placement (test command part of the flow),16,,,-509.8,-1408326,-5.1,,,3,59,full_pass.rst
+vt-probe-1,0af45b9,SLVT swap on place-7's placed database (figures not valid: parasitics dropped by the swap),16,,,0.0,0,,,,4,1.4,vt_swap.rst
+synth-21,0af45b9,synthesis (flat; flow-b),16,153210,23722,,,,,,8,12,vt_swap.rst
+place-8a,f3b1f90,detailed placement with the SLVT swap before its parasitics fix (stopped at the clock tree),16,,,-185.1,-82078,,,,8,51,vt_swap.rst
+place-8,1fcb848,detailed placement with the SLVT swap (10 rounds) and setup repair (flow-b),16,,,-45.9,-3722,-3.7,,,8,76,vt_swap.rst
