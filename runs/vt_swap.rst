@@ -144,6 +144,6 @@ endpoints fail, all on the cut-through cycle into ``u_output``):
    u_output.beat[15][7]$_SDFFCE_PN0P_/D                         -44.0
    u_output.g_row[12].g_entry[6].sending$_SDFF_PP0_/D           -37.2
 
-The path has 27 cells, 24 of them SLVT after the pass and the repair; what is left is the
+The path has 27 cells, 22 of them SLVT after the pass and the repair; what is left is the
 cut-through cycle's depth and its wire across the block, which the RTL keeps in one cycle for
 the latency bound (``runs/arbitration_timing.rst``).
