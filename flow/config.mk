@@ -102,13 +102,18 @@ export CTS_SNAPSHOTS = 1
 
 # timing repair
 # Hold is repaired to 10 ps, which covers the flow's parasitics against the extracted ones
-# and flat timing at the top. SETUP_REPAIR_PASSES limits setup repair after the tree and in the
-# ECO to that many passes, and 0 skips it; empty runs it to the end. It is 0 while placement
+# and flat timing at the top. SETUP_REPAIR_PASSES limits setup repair in the ECO to that many
+# passes, and 0 skips it; empty runs it to the end. It is 0 while placement
 # misses its setup target by hundreds of picoseconds: after the tree, setup repair ran at about
 # one step a minute over 14,000 failing endpoints (runs/backend_rehearsal.rst), and its pass
 # bound did not stop it.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_REPAIR_PASSES ?= 0
+# After the tree, setup repair is bounded by its iterations instead (flow/post_cts.tcl): the SLVT
+# swap leaves it a few hundred failing endpoints where it had 14,000.
+export CTS_REPAIR_ITERATIONS ?= 300
+# A macro input gets a hold delay cell only where its setup slack at SS is at least this (ps).
+export MACRO_HOLD_SETUP_GUARD ?= 100
 
 # The clock tree report also times the typical corner, which the flow itself never loads.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -109,12 +109,13 @@ vt_swap_failing_paths $::env(VT_SWAP_SHARE) $::env(VT_SWAP_ROUNDS) $::env(VT_SWA
 timing_summary "after the SLVT swap"
 
 # timing repair
-# Setup goes first, so that hold buffers are checked against the repaired paths. A pass limit
-# bounds setup repair on a netlist that cannot close.
-if {$::env(SETUP_REPAIR_PASSES) eq ""} {
-  repair_timing_helper -setup
-} elseif {$::env(SETUP_REPAIR_PASSES) > 0} {
-  repair_timing_helper -setup -max_passes $::env(SETUP_REPAIR_PASSES)
+# Setup goes first, so that hold buffers are checked against the repaired paths. The repair is
+# bounded by CTS_REPAIR_ITERATIONS, as the placement repair is by its own bound: its pass bound
+# did not stop it over 14,000 failing endpoints (runs/backend_rehearsal.rst), and since the SLVT
+# swap the tree leaves far fewer. 0 skips it.
+if {$::env(CTS_REPAIR_ITERATIONS) > 0} {
+  repair_timing_helper -setup -max_iterations $::env(CTS_REPAIR_ITERATIONS) -skip_last_gasp
+  timing_summary "after setup repair"
 }
 # hold buffers
 # The platform bars every cell with xp in its name, the delay cells HB1xp67 to HB4xp67 with
@@ -125,6 +126,9 @@ unset_dont_use $hold_cells
 # delay cells on the scan inputs that miss hold first (flow/scan_hold.tcl)
 source flow/scan_hold.tcl
 scan_hold_delay_cells fast 3 HB4xp67_ASAP7_75t_R {estimate_parasitics -placement}
+# and on the macro inputs that miss it, where their setup allows (flow/scan_hold.tcl)
+macro_hold_delay_cells fast slow $::env(MACRO_HOLD_SETUP_GUARD) 4 HB1xp67_ASAP7_75t_R \
+  {estimate_parasitics -placement}
 # Hold repair stalls on a few scan inputs: it goes on adding buffers at about 30 steps a minute
 # with its total slack unchanged, and its step bound does not stop it (runs/full_pass.rst). Its
 # buffer bound does, with an error, which ends the repair and keeps the buffers placed so far.

@@ -31,3 +31,58 @@ proc scan_hold_delay_cells {corner rounds cell refresh} {
   }
   return $inserted
 }
+
+# delay cells on the macro inputs that miss hold
+# The register files and grant maps ask 50 ps of hold on their inputs at every corner, and their
+# pins stand on one edge, so a driver often feeds them over a short wire. Hold repair after the
+# tree of the back end of commit d3588e8 stalled on such inputs (a bank's read address at -17.1
+# ps at FF) and ran on toward its buffer bound. Each macro input with negative hold slack at the
+# hold corner gets a delay cell right at its pin in each round, but only where its setup slack at
+# the setup corner is at least setup_guard ps, so that the cell costs no setup path; the pins
+# passed over are listed with both slacks.
+proc macro_hold_delay_cells {corner setup_corner setup_guard rounds cell refresh} {
+  set inserted 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # The path ends of one search are freed by the next, so the macro inputs and their hold
+    # slacks are taken first and their setup slacks read after.
+    set failing {}
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                        -endpoint_path_count 1 -slack_max 0] {
+      set pin [$path_end pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      lappend failing [list $pin [sta::time_sta_ui [$path_end slack]]]
+    }
+    set pins {}
+    set passed_over 0
+    foreach entry $failing {
+      lassign $entry pin hold_slack
+      set setup_end [lindex [find_timing_paths -to $pin -path_delay max -corner $setup_corner] 0]
+      if {$setup_end eq ""} {
+        set setup_slack inf
+      } else {
+        set setup_slack [sta::time_sta_ui [$setup_end slack]]
+      }
+      if {$setup_slack < $setup_guard} {
+        incr passed_over
+        puts [format "macro hold: %s passed over, hold %.1f ps at %s, setup %.1f ps at %s" \
+                [get_full_name $pin] $hold_slack $corner $setup_slack $setup_corner]
+        continue
+      }
+      lappend pins $pin
+    }
+    foreach pin $pins {
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -buffer_name macro_hold_[incr inserted] -net_name macro_hold_net_$inserted
+    }
+    uplevel #0 $refresh
+    puts [format "macro hold round %d: %d macro inputs got a %s, %d passed over, hold WNS %.1f ps at %s" \
+            $round [llength $pins] $cell $passed_over [worst_slack -min -corner $corner] $corner]
+    if {![llength $pins]} {
+      break
+    }
+  }
+  return $inserted
+}
