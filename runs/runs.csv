@@ -49,3 +49,8 @@ vt-probe-1,0af45b9,SLVT swap on place-7's placed database (figures not valid: pa
 synth-21,0af45b9,synthesis (flat; flow-b),16,153210,23722,,,,,,8,12,vt_swap.rst
 place-8a,f3b1f90,detailed placement with the SLVT swap before its parasitics fix (stopped at the clock tree),16,,,-185.1,-82078,,,,8,51,vt_swap.rst
 place-8,1fcb848,detailed placement with the SLVT swap (10 rounds) and setup repair (flow-b),16,,,-45.9,-3722,-3.7,,,8,76,vt_swap.rst
+early-8,1fcb848,signoff run --early on place-8 (machine shut down before its verdict; placement and lock seen passing in its log),16,,,,,,,,8,,vt_swap.rst
+cts-5,e3ac436,clock tree + SLVT swap + scan hold cells + hold repair (flow-b; machine shut down during hold repair; no database),16,,,-79.4,,-17.1,,,8,,vt_swap.rst
+eco-1,e3ac436,ECO stage on final-1 (failed: STA-0341 after its script was edited during the run),16,,,,,,,,8,,vt_swap.rst
+eco-1b,e3ac436,ECO stage on final-1 (machine shut down during the SLVT swap rounds),16,,,,,,,,8,,vt_swap.rst
+signoff-2,fc00d00,full signoff run on final-1 with patience 8 (machine shut down during the timing audit; no verdict; log lost),16,,,,,,,,8,,vt_swap.rst

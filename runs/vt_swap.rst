@@ -147,3 +147,25 @@ endpoints fail, all on the cut-through cycle into ``u_output``):
 The path has 27 cells, 22 of them SLVT after the pass and the repair; what is left is the
 cut-through cycle's depth and its wire across the block, which the RTL keeps in one cycle for
 the latency bound (``runs/arbitration_timing.rst``).
+
+Runs ended by the machine's shutdown
+------------------------------------
+
+The machine was shut down while five runs were going, and their build folders were lost with it;
+what is given here was read from their logs while they ran, and nothing else of them is left.
+
+- ``early-8``: ``signoff run --early`` on the placed database of ``place-8``. The lock and
+  placement checks had passed when it was ended; its other checks have no verdict.
+- ``cts-5``: the clock tree stage of ``flow-b`` (flow of commit e3ac436). Before any repair the
+  slack at SS was -169.1 ps and hold -58.3 ps at FF; the SLVT swap took setup to -79.4 ps with
+  20.1% SLVT cells; 2,628 scan inputs took a delay cell; the hold repair that followed had
+  stalled at -17.1 ps on the read address of ``g_bank[5]``'s register file and was heading for
+  its buffer bound of 3% when the machine stopped. This stall is why the macro inputs now take
+  delay cells ahead of the hold repair, as the scan inputs do (``flow/scan_hold.tcl``).
+- ``eco-1``: the ECO stage on ``final-1`` failed with STA-0341, because its script was edited
+  while OpenROAD was reading it; stages now run from a separate work tree.
+- ``eco-1b``: the ECO stage on ``final-1`` again, ended in its SLVT swap rounds, each of which
+  reads the extracted parasitics again.
+- ``signoff-2``: the full sign-off run on ``final-1`` at patience 8 (commit fc00d00). It was in
+  its timing audit when the machine stopped, so it has no verdict and recorded nothing; no figure
+  of it is used anywhere in this repository.

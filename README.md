@@ -12,19 +12,16 @@ two-port 128x64 reassembly banks and two 256x32 grant maps.
 middle column, the lane groups enter on the west edge and the client stream leaves on the east.*
 
 The design is not signed off. The RTL is complete at full size and passes its testbench, its
-coverage and its mutant bars, and it is frozen (below). `make signoff` has built the block from
-synthesis to a routed GDS (`runs/full_pass.rst`, runs `synth-19` to `final-1`, flow of commit
-e6aaded), and the full sign-off command has run on that GDS (`signoff-1`), though its last checks
-did not finish. Setup timing
-is far from its target, and the clock trees, the capture window and hold miss theirs. The
-figures below name the run and commit that made them, and `runs/runs.csv` lists every run.
-
-The synthesis script has changed since the full pass: register arrays are mapped to flops word
-by word and FSM extraction is left out, so that every flop keeps the name of its RTL register
-and the `rtl` check pairs them (`runs/full_pass.rst`, Register names and the rtl check). The
-check passes on the new synthesized netlist (`rtl-synth-20`), and the test command's part of the
-flow passes on it (`place-7`), but its back end has not been run, so the routed figures below
-are of the synthesis before the change.
+coverage and its mutant bars, and it is frozen (below). `make signoff`'s stages have built the
+block from synthesis to a routed GDS once (`runs/full_pass.rst`, runs `synth-19` to `final-1`,
+flow of commit e6aaded). The full sign-off command has run on that GDS twice and reached no
+verdict either time: `signoff-1` was stopped after 157 minutes with its timing audit
+unfinished, and `signoff-2`, with a longer patience, was ended by a shutdown of the machine
+before its timing audit finished, so `runs/signoff.csv` has not been recorded. Since then the flow swaps the logic of failing setup paths to
+SLVT after placement and after the clock tree (`runs/vt_swap.rst`), and the placed block now
+meets its setup target (`place-8`, -45.9 ps against -47 ps). The routed and sign-off figures
+below are those of `final-1`, whose flow had neither the swap nor the later fixes. The figures
+below name the run and commit that made them, and `runs/runs.csv` lists every run.
 
 ## Targets
 
@@ -35,9 +32,9 @@ are of the synthesis before the change.
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | `function-2`, 05ae424 (passes again in `signoff-1`) |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `function-3`, 1767bf7 (passes again in `signoff-1`) |
 | Cells | about 50,000 (size bar 150,000 logic cells) | 154,139 at synthesis, 140,434 of them logic; size check passes | `synth-19`, e6aaded |
-| Setup at SS, `func`, placed | -47 ps or better | -423.4 ps after detailed placement; -143.7 ps after the placement repair | `place-6`, e6aaded |
-| Cells, new synthesis | as above | 153,210 at synthesis, 139,446 of them logic; size check passes | `synth-20`, 968e60f |
-| Setup at SS, `func`, placed, new synthesis | -47 ps or better | -509.8 ps after detailed placement (no repair run) | `place-7`, 968e60f |
+| Cells, current synthesis | as above | 153,210 at synthesis, 139,446 of them logic; size check passes | `synth-20` and `synth-21` (the same netlist), 968e60f and 0af45b9 |
+| Setup at SS, `func`, placed | -47 ps or better | -45.9 ps after the SLVT swap and the placement repair (208 endpoints on the cut-through cycle); -396.8 ps after detailed placement | `place-8`, flow of 1fcb848 |
+| SLVT share, placed | 28% | 15.9% after the swap (26,167 of 164,947 cells) | `place-8`, 1fcb848 |
 | Setup at SS after the clock tree | 0 ps | -235.0 ps (placement parasitics) | `cts-4`, e6aaded |
 | Setup and hold, routed, extracted | 0 ps | flow: setup -358.0 ps at SS; hold -65.3 ps at SS, -67.2 ps at FF | `final-1`, e6aaded |
 | `core_clk` insertion, skew | 350 ps, 80 ps | SS 596.0 ps, 118.3 ps; FF 373.6 ps, 91.6 ps; TT 453.7 ps, 101.3 ps | `final-1`, e6aaded |
@@ -86,16 +83,21 @@ through it. The outline that 54% utilization gives for the frozen RTL is stated 
   the wrong way and a cell in the keep-out, and passes on the final database.
 - A routed GDS of the full block from `make signoff`'s stages (`final-1`), with no global route
   overflow, and the full sign-off run on it (`signoff-1`).
-- SLVT share: 2.7% of the cells on the final database, limit 28%.
+- SLVT share: 2.7% of the cells on the final database of `final-1`, and 15.9% on the placed
+  database of `place-8`, limit 28%.
+- Placed setup timing: -45.9 ps at SS in `func` on `place-8`, inside the target of -47 ps, with
+  scan flops, clock gates, 5% derates and the clock uncertainty in (`runs/vt_swap.rst`).
+- The flow's SDC after the scan swap keeps the synchronizer bound on its flops (commit f3b1f90);
+  up to `final-1` the swap had left a bare `set_max_delay 941` on every path of the flow's own
+  timing (sign-off reads the source SDC and was not affected).
 
 ## Open
 
-- Setup timing. The placed block misses the target of -47 ps: -423.4 ps after detailed
-  placement and -143.7 ps after the placement repair (`place-6`), -358.0 ps on the routed and
-  extracted database. The worst paths cross the block in one cycle, from a lane read side's
-  read pointer through `word_present`, the delineator, the queue's closing write and the
-  arbitration into the beat counters, with about 1,150 ps after `word_present`
-  (`runs/full_pass.rst`). The RTL change that this calls for is not made.
+- Setup timing after the tree and on the routed block. The cut-through cycle (a queue's closing
+  write through the arbitration into `u_output`'s beat counters and `cl_valid`, 27 cells across
+  the block) is the worst path at placement (-45.9 ps, `place-8`); on `final-1`, whose flow had
+  no SLVT swap, the routed and extracted block read -358.0 ps. The flow after the tree does not
+  repair setup beyond the swap (`SETUP_REPAIR_PASSES` = 0).
 - Clock tree: the `core_clk` insertion (596.0 ps at SS) and skew (118.3 ps at SS, 91.6 ps at
   FF) miss their targets on the extracted database, worse than the placement parasitics gave
   (537.1 ps and 87.8 ps at `cts-3`). The capture window misses
@@ -107,7 +109,9 @@ through it. The outline that 54% utilization gives for the frozen RTL is stated 
 - Detailed routing leaves 6 violations, two of them shorts, in the final database.
 - The full sign-off run did not finish: its timing audit (sdc, constrained, exceptions) took over
   two hours on the extracted database, so those checks, clocks, routing and the project checks
-  have no verdict, and `runs/signoff.csv` does not exist yet. `make signoff` has not been run
+  have no verdict, and `runs/signoff.csv` does not exist yet. A second run with a longer
+  patience (`signoff-2`) was ended by a shutdown of the machine, with the `final-1` build folder,
+  before its verdict (`runs/vt_swap.rst`, Runs ended by the machine's shutdown). `make signoff` has not been run
   end to end on the synthesis of 968e60f.
 - The worst setup path ends at a clock gate's enable: the gates hang high in the core tree and
   are clocked up to about 180 ps before their registers' launching flops.
@@ -118,10 +122,6 @@ through it. The outline that 54% utilization gives for the frozen RTL is stated 
   the `final-1` netlist's flops paired with the wrong RTL registers (outputs `cl_lanes[0]` to
   `cl_lanes[4]`, 895 next states and the grant maps' `ce_in`), whose cause lies in synthesis
   (`signoff/pending`).
-- The flow's SDC after the scan swap: the swap recreates the flops, so the SDC that the flow
-  writes after the floorplan has lost the cell lists of exceptions that name cells, and the
-  bound on the synchronizers' first stages becomes a bare `set_max_delay 941` during placement.
-  The SDC read again after the tree, and sign-off, take the source file.
 - Mutant survivors: an inverted stage of the overflow synchronizer, which cancels after the
   first cycle of power-up, and `test_mode` ignored in a reset synchronizer, which a run with
   `test_mode` high would show at about twice the simulation time.
