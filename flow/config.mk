@@ -114,6 +114,9 @@ export SETUP_REPAIR_PASSES ?= 0
 export CTS_REPAIR_ITERATIONS ?= 300
 # A macro input gets a hold delay cell only where its setup slack at SS is at least this (ps).
 export MACRO_HOLD_SETUP_GUARD ?= 100
+# A capture flop whose latency less pin-to-D delay at SS lies more than this (ps) above its
+# group's least takes a delay cell at its D input (flow/capture_deskew.tcl); the window is 60 ps.
+export CAPTURE_DESKEW_TARGET ?= 35
 
 # The clock tree report also times the typical corner, which the flow itself never loads.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -63,6 +63,10 @@ timing_summary "after setup repair"
 # hold, with the delay cells free for it alone
 set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
+# the fastest lane group inputs slowed toward the slow ones, for the capture window
+# (flow/capture_deskew.tcl)
+source flow/capture_deskew.tcl
+capture_deskew slow $::env(CAPTURE_DESKEW_TARGET) 4 HB1xp67_ASAP7_75t_R read_extracted
 source flow/scan_hold.tcl
 scan_hold_delay_cells fast 3 HB4xp67_ASAP7_75t_R read_extracted
 macro_hold_delay_cells fast slow $::env(MACRO_HOLD_SETUP_GUARD) 4 HB1xp67_ASAP7_75t_R read_extracted

@@ -123,6 +123,10 @@ if {$::env(CTS_REPAIR_ITERATIONS) > 0} {
 # them (run cts-1). The delay cells are free for hold repair alone.
 set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
+# the fastest lane group inputs slowed toward the slow ones, for the capture window
+# (flow/capture_deskew.tcl)
+source flow/capture_deskew.tcl
+capture_deskew slow $::env(CAPTURE_DESKEW_TARGET) 4 HB1xp67_ASAP7_75t_R {estimate_parasitics -placement}
 # delay cells on the scan inputs that miss hold first (flow/scan_hold.tcl)
 source flow/scan_hold.tcl
 scan_hold_delay_cells fast 3 HB4xp67_ASAP7_75t_R {estimate_parasitics -placement}
