@@ -54,3 +54,4 @@ cts-5,e3ac436,clock tree + SLVT swap + scan hold cells + hold repair (flow-b; ma
 eco-1,e3ac436,ECO stage on final-1 (failed: STA-0341 after its script was edited during the run),16,,,,,,,,8,,vt_swap.rst
 eco-1b,e3ac436,ECO stage on final-1 (machine shut down during the SLVT swap rounds),16,,,,,,,,8,,vt_swap.rst
 signoff-2,fc00d00,full signoff run on final-1 with patience 8 (machine shut down during the timing audit; no verdict; log lost),16,,,,,,,,8,,vt_swap.rst
+ci-1,d3588e8,the test command (.ci/run) on a clean work tree with an empty HOME: function group passes; placement as place-8 before its repair (SLVT swap to -128.8 ps); floorplan check and its bad-input test; signoff --early passes; scan shift 16 of 16 and its broken-chain test; rc 0,16,,,-128.8,-27247,,,,6,33,vt_swap.rst

@@ -169,3 +169,16 @@ what is given here was read from their logs while they ran, and nothing else of 
 - ``signoff-2``: the full sign-off run on ``final-1`` at patience 8 (commit fc00d00). It was in
   its timing audit when the machine stopped, so it has no verdict and recorded nothing; no figure
   of it is used anywhere in this repository.
+
+The test command on the swap (``ci-1``)
+---------------------------------------
+
+``.ci/run`` of commit d3588e8, on a clean work tree with an empty HOME, at six flow threads and
+eight sign-off cores, passed in 33 minutes. Its function group (lock, design, bench, coverage,
+mutants) passed in 7 minutes beside the flow. Its placement repeated ``place-8`` up to the
+placement repair, which the test command leaves out: the same -396.8 ps after detailed placement
+and the same ten swap rounds to -128.8 ps with 15.9% SLVT cells, at six threads where ``place-8``
+ran at eight. ``signoff run --early`` on that placed database passed lock, placement, sdc,
+constrained and exceptions (189 s), with one note: the flow SDC names the ``shift`` mode's SDC,
+which the main mode does not list. The floorplan check and the scan shift through all 16 chains
+passed, and both of their bad-input tests failed as they should.

@@ -156,8 +156,8 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.
     make bench           # the bench alone under signoff
     make coverage        # line and branch coverage under signoff
 
-The test command (`.ci/run`) of commit 092b1cd took 67.5 minutes in CI; its stages were last
-run one by one on this flow's netlist (`runs/full_pass.rst`). `make signoff` was run as
+The test command (`.ci/run`) of commit d3588e8 passed in 33 minutes on a clean work tree with an
+empty HOME, at six flow threads and eight sign-off cores (run `ci-1`, `runs/vt_swap.rst`). `make signoff` was run as
 `make -f flow/flow.mk final PLACE_REPAIR_ITERATIONS=600 FLOW_CORES=12` followed by the own checks
 and `signoff run signoff/ubd.toml -j 12 --record`: 262 minutes to GDS at twelve threads
 (synthesis 8.5, placement with its repair 72, clock tree 24, global route 27, detailed route 111,
