@@ -98,6 +98,10 @@ export CLOCK_MUX_UPSIZE ?= 1
 # Hold repair stalled twice with its total slack unchanged (runs cts-1 and cts-2: after 8,000
 # and 5,200 buffers); its buffer bound, as a share of the instances, stops it.
 export HOLD_REPAIR_BUFFER_PERCENT ?= 3
+# Neither -max_passes nor -max_iterations bounds the hold repair in this OpenROAD (tests mp-1
+# and mp-2: 5,271 buffers with a pass bound of 5). What kept it going was endpoints between zero
+# and the margin, one buffer an iteration, most of them scan inputs: those now take delay cells
+# at the margin before it (flow/scan_hold.tcl).
 export CTS_SNAPSHOTS = 1
 
 # timing repair
@@ -112,8 +116,10 @@ export SETUP_REPAIR_PASSES ?= 0
 # After the tree, setup repair is bounded by its iterations instead (flow/post_cts.tcl): the SLVT
 # swap leaves it a few hundred failing endpoints where it had 14,000.
 export CTS_REPAIR_ITERATIONS ?= 300
-# A macro input gets a hold delay cell only where its setup slack at SS is at least this (ps).
-export MACRO_HOLD_SETUP_GUARD ?= 100
+# A macro input gets a hold delay cell only where its setup slack at SS is at least this (ps):
+# an HB1xp67 takes 25 to 35 ps there. At 100 ps the read addresses of a bank (hold -14.6 ps at
+# FF, setup 70 to 92 ps at SS) were passed over and the hold repair stalled on them (cts-p1).
+export MACRO_HOLD_SETUP_GUARD ?= 40
 # A capture flop whose latency less pin-to-D delay at SS lies more than this (ps) above its
 # group's least takes a delay cell at its D input (flow/capture_deskew.tcl); the window is 60 ps.
 export CAPTURE_DESKEW_TARGET ?= 35

@@ -68,8 +68,8 @@ unset_dont_use $hold_cells
 source flow/capture_deskew.tcl
 capture_deskew slow $::env(CAPTURE_DESKEW_TARGET) 4 HB1xp67_ASAP7_75t_R read_extracted
 source flow/scan_hold.tcl
-scan_hold_delay_cells fast 3 HB4xp67_ASAP7_75t_R read_extracted
-macro_hold_delay_cells fast slow $::env(MACRO_HOLD_SETUP_GUARD) 4 HB1xp67_ASAP7_75t_R read_extracted
+scan_hold_delay_cells fast $::env(HOLD_SLACK_MARGIN) 3 HB4xp67_ASAP7_75t_R read_extracted
+macro_hold_delay_cells fast $::env(HOLD_SLACK_MARGIN) slow $::env(MACRO_HOLD_SETUP_GUARD) 4 HB1xp67_ASAP7_75t_R read_extracted
 set hold_args {}
 if {[info exists ::env(HOLD_REPAIR_BUFFER_PERCENT)] && $::env(HOLD_REPAIR_BUFFER_PERCENT) ne ""} {
   lappend hold_args -max_buffer_percent $::env(HOLD_REPAIR_BUFFER_PERCENT)

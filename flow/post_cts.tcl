@@ -129,9 +129,9 @@ source flow/capture_deskew.tcl
 capture_deskew slow $::env(CAPTURE_DESKEW_TARGET) 4 HB1xp67_ASAP7_75t_R {estimate_parasitics -placement}
 # delay cells on the scan inputs that miss hold first (flow/scan_hold.tcl)
 source flow/scan_hold.tcl
-scan_hold_delay_cells fast 3 HB4xp67_ASAP7_75t_R {estimate_parasitics -placement}
+scan_hold_delay_cells fast $::env(HOLD_SLACK_MARGIN) 3 HB4xp67_ASAP7_75t_R {estimate_parasitics -placement}
 # and on the macro inputs that miss it, where their setup allows (flow/scan_hold.tcl)
-macro_hold_delay_cells fast slow $::env(MACRO_HOLD_SETUP_GUARD) 4 HB1xp67_ASAP7_75t_R \
+macro_hold_delay_cells fast $::env(HOLD_SLACK_MARGIN) slow $::env(MACRO_HOLD_SETUP_GUARD) 4 HB1xp67_ASAP7_75t_R \
   {estimate_parasitics -placement}
 # Hold repair stalls on a few scan inputs: it goes on adding buffers at about 30 steps a minute
 # with its total slack unchanged, and its step bound does not stop it (runs/full_pass.rst). Its
