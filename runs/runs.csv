@@ -55,3 +55,9 @@ eco-1,e3ac436,ECO stage on final-1 (failed: STA-0341 after its script was edited
 eco-1b,e3ac436,ECO stage on final-1 (machine shut down during the SLVT swap rounds),16,,,,,,,,8,,vt_swap.rst
 signoff-2,fc00d00,full signoff run on final-1 with patience 8 (machine shut down during the timing audit; no verdict; log lost),16,,,,,,,,8,,vt_swap.rst
 ci-1,d3588e8,the test command (.ci/run) on a clean work tree with an empty HOME: function group passes; placement as place-8 before its repair (SLVT swap to -128.8 ps); floorplan check and its bad-input test; signoff --early passes; scan shift 16 of 16 and its broken-chain test; rc 0,16,,,-128.8,-27247,,,,6,33,vt_swap.rst
+place-8b,d3588e8,synthesis to detailed placement with the SLVT swap and setup repair (flow-b2; repeats place-8),16,,,-45.9,-3722,,,,8,38,second_pass.rst
+cts-p1,ade5a72,clock tree probe on ci-1's placed database without setup repair after the tree (stopped in hold repair at -13.4 ps),16,,,-139.9,-36790,-13.4,,,6,24,second_pass.rst
+mp-1,ade5a72,hold repair with -max_passes 5 on cts-p1's tree snapshot: 5280 iterations to the 3% buffer bound,16,,,,,3.2,,,4,21,second_pass.rst
+mp-2,ade5a72,hold repair with -max_iterations 40 on cts-p1's tree snapshot: stopped by time-out after 3762 buffers,16,,,,,1.8,,,4,15,second_pass.rst
+cts-6,ade5a72 (macro guard 40 ps),clock tree + SLVT swap + setup repair + capture deskew + scan and macro delay cells + hold repair to its bound (flow-b2; stopped in detailed route),16,181172,,-60.9,-7548,4.8,,,8,91,second_pass.rst
+cts-7,eda280c,clock tree as cts-6 with scan and macro delay cells down to the hold margin (flow-c; goes on to routing),16,187304,,-60.0,-7682,8.9,,,6,72,second_pass.rst

@@ -1,0 +1,141 @@
+Second pass to GDS: the back end on the SLVT swap
+==================================================
+
+This record follows ``runs/vt_swap.rst``. The machine had been replaced and the build folder was
+empty, so every stage ran again from the sources. Timing is at SS for setup and FF for hold,
+with the flow's SDC, 5% derates and the clock uncertainty, from placement estimates up to the
+tree stage and from the extracted SPEF after routing.
+
+Synthesis to placement (``flow-b2``)
+------------------------------------
+
+``make -f flow/flow.mk final PLACE_REPAIR_ITERATIONS=600 FLOW_CORES=8`` from a work tree of
+commit d3588e8: synthesis in 3.8 minutes, floorplan in 1.6, global placement in 9.4,
+resizing in 1.1, and detailed placement with the SLVT swap and the placement repair in 22.0
+(the repair 13.8 of them), about half of ``place-8``'s times on the machine before. Every figure repeats ``place-8``:
+-396.8 ps after detailed placement, the same ten swap rounds to -128.8 ps and 15.9% SLVT
+cells, and -45.9 ps after the repair (``place-8b`` in ``runs/runs.csv``). The test command's run
+``ci-1`` at six threads had given the same figures up to its end, so the flow repeats across
+runs and thread counts up to the placement.
+
+Clock tree stage: what the probe showed (``cts-p1``)
+----------------------------------------------------
+
+The probe built the tree on ``ci-1``'s placed database (no placement repair) with the flow of
+commit ade5a72 and the setup repair after the tree left out, to reach the new steps early.
+
+- Capture deskew (``flow/capture_deskew.tcl``, new): 1,924 delay cells in four rounds took the
+  capture windows at SS from 51.6, 101.7, 46.1 and 53.7 ps to 34.2 to 35.0 ps, and to 17.4 to
+  24.1 ps at FF. In ``fclk1`` 522 of the 532 capture flops were more than 35 ps above the least
+  one, which is a single slow input.
+- Scan inputs: 2,702 took a delay cell in the first round and none was left in the second.
+- Macro inputs (new): 573, 178 and 39 inputs took an HB1xp67 in three rounds; 8 were passed over
+  with their setup slack under the guard of 100 ps, among them six read addresses of
+  ``g_bank[5]`` (hold -1.3 to -14.6 ps, setup 69.8 to 92.4 ps) and the grant maps' ``ce_in``
+  (hold -16.6 and -3.2 ps, setup 57.2 and 41.8 ps).
+- Hold repair: 11,498 endpoints below the margin of 10 ps; the worst slack rose from -46.7 to
+  -13.4 ps within 80 iterations and then stayed on ``g_bank[5]``'s ``raddr_in[3]``, while the
+  repair went on adding one buffer an iteration. The probe was stopped there.
+
+Two short tests on the probe's tree snapshot (``4_1_pre_repair_hold_setup.odb``, without the
+macro clock hook's reconnection) read how the hold repair ends:
+
+- ``mp-1``: ``repair_timing -hold -max_passes 5`` ran 5,280 iterations in 21 minutes, one buffer
+  each, to its 3% buffer bound (RSZ-0060), with the worst slack at +3.2 ps and no negative slack
+  left: the iterations served endpoints between 0 and the 10 ps margin, most of them scan inputs.
+- ``mp-2``: ``-max_iterations 40`` instead; still going after 3,762 buffers at 15 minutes, when
+  the test's time-out ended it.
+
+Neither bound stops the hold repair in this OpenROAD, so the flow now gives the scan and macro
+inputs their delay cells down to the repair's margin (commit eda280c), and lowers the macro
+guard to 40 ps, which an HB1xp67's 25 to 35 ps at SS leaves positive.
+
+Clock tree stage ``cts-6`` (``flow-b2``)
+----------------------------------------
+
+On ``place-8b``'s placed database, at eight threads, with the flow of commit ade5a72 and the
+macro guard at 40 ps (the margin change of commit eda280c came after it had started). It took
+90.5 minutes, the setup repair and the hold repair about 40 of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS / TNS at SS
+     - Hold WNS at FF
+     - Cells added
+   * - tree built, clock gates in SLVT
+     - -169.1 ps / -48.5 ns
+     - -58.5 ps
+     -
+   * - SLVT swap, ten rounds
+     - -79.4 ps / -11.0 ns
+     - -58.5 ps
+     -
+   * - setup repair (ended after about 640 iterations, not at its bound of 300)
+     - -60.1 ps / -7.4 ns
+     - -58.5 ps
+     - 136 buffers, 557 resized
+   * - capture deskew, four rounds
+     -
+     -
+     - 1,948 delay cells
+   * - scan inputs below 0 ps, three rounds
+     -
+     - -58.5 ps
+     - 2,624 delay cells
+   * - macro inputs below 0 ps, four rounds
+     -
+     - -25.9 ps
+     - 883 delay cells
+   * - hold repair, to its 3% buffer bound
+     -
+     - +5.5 ps
+     - 5,445 buffers
+   * - design repair and legalization
+     - -60.9 ps / -7.5 ns
+     - +4.8 ps (+15.0 ps at SS)
+     -
+
+The capture windows after the deskew were 34.5 to 35.5 ps at SS and 17.5 to 25.8 ps at FF. The
+hold repair had no negative slack left early and spent nearly all of its 5,445 buffers on scan
+inputs between 0 and its margin of 10 ps, one an iteration, as in ``mp-1``; commit eda280c,
+which serves those inputs with delay cells first, came too late for this run. The setup repair's
+iteration bound did not end it either: it ran one step for each of its 342 failing endpoints
+past the bound.
+
+Clock tree stage ``cts-7`` (``flow-c``)
+---------------------------------------
+
+The same placed database and the flow of commit eda280c, at six threads beside ``cts-6``, in
+72.4 minutes. Up to the setup repair it repeated ``cts-6`` to the picosecond (-60.1 ps). The
+scan inputs below the 10 ps margin took 13,698 delay cells in two rounds (13,685 and 13), the
+macro inputs 1,201 in four rounds (650, 306, 173, 72; two passed over under the 40 ps guard), and
+the capture deskew 1,948 as before. The hold repair then found 179 endpoints below its margin
+and ended by itself after 185 buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after the stage
+     - ``cts-6``
+     - ``cts-7``
+   * - Setup WNS / TNS at SS
+     - -60.9 ps / -7.5 ns
+     - -60.0 ps / -7.7 ns
+   * - Hold WNS at FF / SS
+     - +4.8 ps / +15.0 ps
+     - +8.9 ps / +20.7 ps
+   * - Setup WNS at FF
+     - +60.2 ps
+     - +41.6 ps
+   * - Delay cells and hold buffers (HB cells)
+     - 10,900
+     - 17,032
+   * - Standard cells, their area
+     - 181,172, 26,108 um2
+     - 187,304, 26,720 um2
+
+``cts-7`` goes on to routing: its hold is better by 4 ps, its setup the same, it is the
+committed flow, and it cost 2.3% more cell area, nearly all in the scan inputs' delay cells. Its
+stage ran 18 minutes less. ``cts-6`` had begun global route and was stopped.
