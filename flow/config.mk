@@ -113,6 +113,9 @@ export CTS_SNAPSHOTS = 1
 # bound did not stop it.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_REPAIR_PASSES ?= 0
+# rounds of the ECO stage's SLVT swap and of its deskew and delay-cell passes
+export ECO_VT_SWAP_ROUNDS ?= 3
+export ECO_ROUNDS ?= 2
 # After the tree, setup repair is bounded by its iterations instead (flow/post_cts.tcl): the SLVT
 # swap leaves it a few hundred failing endpoints where it had 14,000.
 export CTS_REPAIR_ITERATIONS ?= 300

@@ -52,7 +52,9 @@ proc read_extracted {} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
   }
 }
-vt_swap_failing_paths $::env(VT_SWAP_SHARE) $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_PATHS) read_extracted
+# Each round reads the extracted parasitics again, a few minutes on this block, so the ECO takes
+# fewer rounds than the tree stage (ECO_ROUNDS, ECO_VT_SWAP_ROUNDS).
+vt_swap_failing_paths $::env(VT_SWAP_SHARE) $::env(ECO_VT_SWAP_ROUNDS) $::env(VT_SWAP_PATHS) read_extracted
 if {$::env(SETUP_REPAIR_PASSES) eq ""} {
   repair_timing_helper -setup
 } elseif {$::env(SETUP_REPAIR_PASSES) > 0} {
@@ -66,10 +68,10 @@ unset_dont_use $hold_cells
 # the fastest lane group inputs slowed toward the slow ones, for the capture window
 # (flow/capture_deskew.tcl)
 source flow/capture_deskew.tcl
-capture_deskew slow $::env(CAPTURE_DESKEW_TARGET) 4 HB1xp67_ASAP7_75t_R read_extracted
+capture_deskew slow $::env(CAPTURE_DESKEW_TARGET) $::env(ECO_ROUNDS) HB1xp67_ASAP7_75t_R read_extracted
 source flow/scan_hold.tcl
-scan_hold_delay_cells fast $::env(HOLD_SLACK_MARGIN) 3 HB4xp67_ASAP7_75t_R read_extracted
-macro_hold_delay_cells fast $::env(HOLD_SLACK_MARGIN) slow $::env(MACRO_HOLD_SETUP_GUARD) 4 HB1xp67_ASAP7_75t_R read_extracted
+scan_hold_delay_cells fast $::env(HOLD_SLACK_MARGIN) $::env(ECO_ROUNDS) HB4xp67_ASAP7_75t_R read_extracted
+macro_hold_delay_cells fast $::env(HOLD_SLACK_MARGIN) slow $::env(MACRO_HOLD_SETUP_GUARD) $::env(ECO_ROUNDS) HB1xp67_ASAP7_75t_R read_extracted
 set hold_args {}
 if {[info exists ::env(HOLD_REPAIR_BUFFER_PERCENT)] && $::env(HOLD_REPAIR_BUFFER_PERCENT) ne ""} {
   lappend hold_args -max_buffer_percent $::env(HOLD_REPAIR_BUFFER_PERCENT)
