@@ -34,7 +34,13 @@ proc capture_window_of {figures} {
   return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 
-proc capture_deskew {corner target rounds cell refresh} {
+# A flop takes one cell at most, and only where its setup slack at the setup corner is at least
+# setup_guard ps: on the routed block of final-2, built without these bounds, one lane input had
+# taken three HB1xp67 cells in three rounds, as the group's least figure moved down, which the
+# extraction read at 65 to 79 ps each, and its capture missed setup by 56.2 ps at SS with a
+# pin-to-D delay of 277.7 ps (runs/second_pass.rst). The guard did not bind on the placement
+# estimates of the tree stage, where every candidate had over 120 ps.
+proc capture_deskew {corner target rounds cell refresh {setup_guard 0}} {
   set inserted 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set pins {}
@@ -45,15 +51,34 @@ proc capture_deskew {corner target rounds cell refresh} {
         utl::error FLW 180 "lane group $group reaches no falling-edge capture flop"
       }
       set least [tcl::mathfunc::min {*}[lmap entry $figures {lindex $entry 1}]]
-      set slowed 0
+      set candidates {}
       foreach entry $figures {
         lassign $entry pin value
         if {$value - $least > $target} {
-          lappend pins $pin
-          incr slowed
+          lappend candidates $pin
         }
       }
-      lappend report [format "fclk%d %.1f ps (%d slowed)" $group [capture_window_of $figures] $slowed]
+      # the path ends of one search are freed by the next, so setup is read after
+      set slowed 0
+      set guarded 0
+      foreach pin $candidates {
+        # one cell for each flop: chained cells drift apart after routing, where the estimates
+        # read them as equal
+        set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match capture_deskew_* [[$driver getInst] getName]]} {
+          incr guarded
+          continue
+        }
+        set setup_end [lindex [find_timing_paths -to [get_pins $pin] -path_delay max -corner $corner] 0]
+        if {$setup_end ne "" && [sta::time_sta_ui [$setup_end slack]] < $setup_guard} {
+          incr guarded
+          continue
+        }
+        lappend pins $pin
+        incr slowed
+      }
+      lappend report [format "fclk%d %.1f ps (%d slowed, %d kept for setup or a cell already)" $group \
+                        [capture_window_of $figures] $slowed $guarded]
     }
     puts "capture deskew round $round at $corner, before: [join $report {, }]"
     if {![llength $pins]} {

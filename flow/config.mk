@@ -126,6 +126,8 @@ export MACRO_HOLD_SETUP_GUARD ?= 40
 # A capture flop whose latency less pin-to-D delay at SS lies more than this (ps) above its
 # group's least takes a delay cell at its D input (flow/capture_deskew.tcl); the window is 60 ps.
 export CAPTURE_DESKEW_TARGET ?= 35
+# and only where its setup slack at SS is at least this (ps), which covers an HB1xp67 as extracted
+export CAPTURE_DESKEW_SETUP_GUARD ?= 120
 
 # The clock tree report also times the typical corner, which the flow itself never loads.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -68,7 +68,8 @@ unset_dont_use $hold_cells
 # the fastest lane group inputs slowed toward the slow ones, for the capture window
 # (flow/capture_deskew.tcl)
 source flow/capture_deskew.tcl
-capture_deskew slow $::env(CAPTURE_DESKEW_TARGET) $::env(ECO_ROUNDS) HB1xp67_ASAP7_75t_R read_extracted
+capture_deskew slow $::env(CAPTURE_DESKEW_TARGET) $::env(ECO_ROUNDS) HB1xp67_ASAP7_75t_R read_extracted \
+  $::env(CAPTURE_DESKEW_SETUP_GUARD)
 source flow/scan_hold.tcl
 scan_hold_delay_cells fast $::env(HOLD_SLACK_MARGIN) $::env(ECO_ROUNDS) HB4xp67_ASAP7_75t_R read_extracted
 macro_hold_delay_cells fast $::env(HOLD_SLACK_MARGIN) slow $::env(MACRO_HOLD_SETUP_GUARD) $::env(ECO_ROUNDS) HB1xp67_ASAP7_75t_R read_extracted

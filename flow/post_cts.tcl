@@ -126,7 +126,8 @@ unset_dont_use $hold_cells
 # the fastest lane group inputs slowed toward the slow ones, for the capture window
 # (flow/capture_deskew.tcl)
 source flow/capture_deskew.tcl
-capture_deskew slow $::env(CAPTURE_DESKEW_TARGET) 4 HB1xp67_ASAP7_75t_R {estimate_parasitics -placement}
+capture_deskew slow $::env(CAPTURE_DESKEW_TARGET) 4 HB1xp67_ASAP7_75t_R {estimate_parasitics -placement} \
+  $::env(CAPTURE_DESKEW_SETUP_GUARD)
 # delay cells on the scan inputs that miss hold first (flow/scan_hold.tcl)
 source flow/scan_hold.tcl
 scan_hold_delay_cells fast $::env(HOLD_SLACK_MARGIN) 3 HB4xp67_ASAP7_75t_R {estimate_parasitics -placement}

@@ -139,3 +139,75 @@ and ended by itself after 185 buffers.
 ``cts-7`` goes on to routing: its hold is better by 4 ps, its setup the same, it is the
 committed flow, and it cost 2.3% more cell area, nearly all in the scan inputs' delay cells. Its
 stage ran 18 minutes less. ``cts-6`` had begun global route and was stopped.
+
+Routing and the final database (``grt-3``, ``drt-3``, ``final-2``)
+------------------------------------------------------------------
+
+From ``cts-7``'s database with the flow of commit eda280c, ``make -f flow/flow.mk final`` at
+fourteen threads, 65 minutes in all:
+
+- global route 10.9 minutes: no overflow, 1,783,528 um of wire (``grt-2``: 1,741,657 um);
+- detailed route 41.8 minutes: 64,236 violations after the first pass, then 12,179, 9,500, 403
+  and 36 after the fourth optimization pass, where ``DETAILED_ROUTE_END_ITERATION`` ends it;
+  the 36 are spacing violations, among them wires against VSS (``5_route_drc.rpt``);
+- fill, final report with extraction and GDS 12 minutes.
+
+The whole build, synthesis to GDS, thus took about 175 minutes: 38 to placement at eight
+threads, 72 for the tree stage at six, 65 for routing and the final database at fourteen.
+
+Timing of the final database with the extracted SPEF read for each corner
+(``flow/final_timing.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS / TNS
+     - Hold WNS / TNS
+   * - SS
+     - -286.6 ps / -112.5 ns
+     - -20.5 ps / -0.1 ns
+   * - FF
+     - +29.0 ps / 0
+     - -52.3 ps / -12.0 ns
+
+Against the tree stage's placement estimates (-60.0 ps setup at SS, +8.9 ps hold at FF), the
+extracted block is 227 ps slower on its worst setup path and 61 ps worse in hold. The worst
+setup endpoints are the cut-through cycle's again (``u_output.beat[5][6]``, arrival 1,615.2 ps
+against a required 1,328.7 ps), then a delineator's ``bound_value``. The worst hold endpoints at
+FF are functional D inputs of the delineators (``in_payload``, ``tail_event``) and scan inputs in
+the grant engine and the queues, which the tree stage had left above its 10 ps margin. So the
+placement estimates under-read both the data wires of the long paths and the spread of the
+routed clock tree; the flow optimizes on figures that the routed block does not keep. Making the
+estimates agree with the extraction (or repairing on global-route parasitics) is the next step
+for timing; the ECO stage on the extracted block is the other (below).
+
+The flow's own setup report also lists the scan enable's paths into the synchronizers' first
+stages and the capture flops' ``SE`` pins (-134.2 ps): the flow SDC leaves ``scan_en`` free and
+bounds the first stages by ``set_max_delay``, which covers every pin of those flops. Sign-off
+holds ``scan_en`` at 0 in ``func`` and does not time those paths there.
+
+Own checks on ``final-2`` (``make clock-tree-report capture-window vt-share
+final-floorplan-check`` and the scan shift on the routed netlist):
+
+.. code-block:: text
+
+   FAIL clock_tree_report core_clk slow: insertion 573.9 ps (limit 350, 17.6 ps of it before the clock mux), skew 124.7 ps (limit 80) over 24383 flops
+   FAIL clock_tree_report core_clk fast: insertion 375.4 ps (limit 350, 7.8 ps of it before the clock mux), skew 115.6 ps (limit 80) over 24383 flops
+   FAIL clock_tree_report core_clk typical: insertion 443.4 ps (limit 350, 11.3 ps of it before the clock mux), skew 118.3 ps (limit 80) over 24383 flops
+   PASS capture_window fclk0 slow: 48.1 ps over 532 flops (latency 206.2 to 211.6 ps, pin to D 70.7 to 120.2 ps)
+   FAIL capture_window fclk1 slow: 171.8 ps over 532 flops (latency 199.9 to 224.1 ps, pin to D 96.3 to 277.7 ps)
+   PASS capture_window fclk2 slow: 51.2 ps over 532 flops (latency 183.7 to 190.8 ps, pin to D 59.5 to 107.8 ps)
+   PASS capture_window fclk3 slow: 42.2 ps over 532 flops (latency 191.1 to 201.4 ps, pin to D 67.7 to 109.2 ps)
+   PASS capture_window fclk0 fast: 22.9 ps over 532 flops (latency 119.9 to 125.2 ps, pin to D 33.1 to 57.2 ps)
+   FAIL capture_window fclk1 fast: 74.7 ps over 532 flops (latency 115.1 to 133.6 ps, pin to D 46.2 to 122.7 ps)
+   PASS capture_window fclk2 fast: 25.1 ps over 532 flops (latency 105.9 to 111.8 ps, pin to D 28.2 to 51.2 ps)
+   PASS capture_window fclk3 fast: 23.3 ps over 532 flops (latency 109.9 to 121.4 ps, pin to D 32.0 to 51.3 ps)
+   PASS vt_share: SLVT 18.4% of cells, limit 28%       (34,508 of 187,304; LVT 52,196, RVT 100,600)
+   utilization 67.7% of a 171.34 x 257.04 um core; check_floorplan: clean
+   SCAN PASS: 16 of 16 chains shift, 2544 cycles, 169 s
+
+The capture deskew holds three groups inside 60 ps at both corners on the routed block (fclk0,
+fclk2 and fclk3 had missed at SS on ``final-1`` in two of them), but ``fclk1`` reads 171.8 ps at
+SS, with one input's pin-to-D delay at 277.7 ps. The core tree's insertion is 22 ps shorter than
+``final-1``'s with SLVT buffers and clock gates, and still 224 ps over its limit at SS.
