@@ -61,3 +61,10 @@ mp-1,ade5a72,hold repair with -max_passes 5 on cts-p1's tree snapshot: 5280 iter
 mp-2,ade5a72,hold repair with -max_iterations 40 on cts-p1's tree snapshot: stopped by time-out after 3762 buffers,16,,,,,1.8,,,4,15,second_pass.rst
 cts-6,ade5a72 (macro guard 40 ps),clock tree + SLVT swap + setup repair + capture deskew + scan and macro delay cells + hold repair to its bound (flow-b2; stopped in detailed route),16,181172,,-60.9,-7548,4.8,,,8,91,second_pass.rst
 cts-7,eda280c,clock tree as cts-6 with scan and macro delay cells down to the hold margin (flow-c; goes on to routing),16,187304,,-60.0,-7682,8.9,,,6,72,second_pass.rst
+grt-3,eda280c,global route from cts-7,16,,,,,,0,,14,11,second_pass.rst
+drt-3,eda280c,detailed route (five passes),16,,,,,,,36,14,42,second_pass.rst
+final-2,eda280c,fill + final database with extraction + GDS,16,187304,,-286.6,-112516,-52.3,,36,14,12,second_pass.rst
+checks-2,eda280c,own checks on final-2: clock tree fails; capture window fails in fclk1; SLVT share 18.4%; floorplan clean at 67.7%; scan shift 16 of 16,16,,,,,,,,2,14,second_pass.rst
+deskew-t1,af42fae,capture deskew with one cell per flop on cts-7's tree snapshot (test),16,,,,,,,,2,10,second_pass.rst
+eco-2,1e45c30,ECO stage on final-2 (killed by the out-of-memory killer at 24.4 GB in detailed route pin access; no database),16,,,-273.7,-84005,10.0,,,6,34,second_pass.rst
+signoff-3,eda280c,signoff run --only (all but the function group and the timing audit) on final-2,16,,,-286.6,-104200,-52.3,,,8,,second_pass.rst

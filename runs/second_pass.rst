@@ -207,7 +207,75 @@ final-floorplan-check`` and the scan shift on the routed netlist):
    utilization 67.7% of a 171.34 x 257.04 um core; check_floorplan: clean
    SCAN PASS: 16 of 16 chains shift, 2544 cycles, 169 s
 
-The capture deskew holds three groups inside 60 ps at both corners on the routed block (fclk0,
-fclk2 and fclk3 had missed at SS on ``final-1`` in two of them), but ``fclk1`` reads 171.8 ps at
+The capture deskew holds three groups inside 60 ps at both corners on the routed block, where
+``final-1`` had missed at SS in ``fclk0`` and ``fclk2`` as well, but ``fclk1`` reads 171.8 ps at
 SS, with one input's pin-to-D delay at 277.7 ps. The core tree's insertion is 22 ps shorter than
 ``final-1``'s with SLVT buffers and clock gates, and still 224 ps over its limit at SS.
+
+ECO stage on ``final-2`` (``eco-2``, stopped by the kernel's out-of-memory killer)
+---------------------------------------------------------------------------------
+
+``make -f flow/flow.mk do-eco FLOW_CORES=6`` with the flow of commit 1e45c30 (three swap rounds,
+two rounds of each delay-cell pass, the deskew without its later bounds), beside the sign-off
+run below. Its steps, on the extracted parasitics read again after each round:
+
+.. code-block:: text
+
+   before eco slow: setup WNS -286.6 ps TNS -112516 ps, hold WNS -20.5 ps TNS -95 ps
+   before eco fast: setup WNS 29.0 ps TNS 0 ps, hold WNS -52.3 ps TNS -11988 ps
+   vt swap round 3: 920 failing paths read, 296 cells swapped, SLVT 37718 (20.1%), WNS -273.7 ps, TNS -82479 ps
+   capture deskew after 1166 delay cells, at slow: fclk0 34.9 ps, fclk1 63.4 ps, fclk2 34.9 ps, fclk3 34.7 ps
+   scan hold rounds: 855 and 53 scan inputs; macro hold rounds: 256 and 15 macro inputs
+   after hold repair slow: setup WNS -273.7 ps TNS -84005 ps, hold WNS 23.0 ps TNS 0 ps
+   after hold repair fast: setup WNS 43.6 ps TNS 0 ps, hold WNS 10.0 ps TNS 0 ps
+   eco: 9 scan ports buffered
+   eco: 2774 cells changed, 42 violating net names read, 4893 nets to route again
+
+With the extraction in hand, the hold repair closes hold to its margin at both corners, and the
+swap gains only 12.9 ps on the worst setup path, whose cells are SLVT already. In the detailed
+router's pin access, 34 minutes in, the kernel killed OpenROAD at 24.4 GB resident, while the
+sign-off run held about 20 GB beside it. Each of the stage's eleven reads of the two corners'
+SPEF seems to have added to the memory; the stage wrote no database. Reading the extraction
+once and refreshing the timer by other means is needed before the stage can serve.
+
+Sign-off on ``final-2`` (``signoff-3``)
+---------------------------------------
+
+``signoff run signoff/ubd.toml --only size,equiv,rtl,structure,crossings,placement,macros,grid,
+routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical -j 8`` on the base
+flow's final database, at commit eda280c's pending list. The function group (lock, design,
+bench, coverage, mutants) passes in the test command on the same sources (``ci-1``), and the
+timing audit (sdc, constrained, exceptions) passes on the placed database there; they were left
+out to fit the session.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  structure    6 of 6 items passed, 76 s
+   PASS  equiv        6 of 6 items passed, 167 s
+   PASS  crossings    7 of 7 items passed, 318 s
+   PASS  grid         7 of 7 items passed, 628 s
+   PASS  drc          3 of 3 items passed, 1136 s
+   PASS  power        8 of 8 items passed, 1186 s
+   PASS  placement    4 of 4 items passed, 1187 s
+   PASS  macros       11 of 11 items passed, 1188 s
+   OPEN  lvs          6 of 7 items passed, 1290 s
+   FAIL  rtl          7 of 8 items passed, 1344 s
+   OPEN  electrical   6 of 13 items passed, 1623 s
+   PASS  parasitics   3 of 3 items passed, 1627 s
+   OPEN  slack        26 of 36 items passed, 1634 s
+   PASS  corners      11 of 11 items passed, 1634 s
+   PASS  ir           2 of 2 items passed, 1685 s
+
+- ``rtl`` fails only on its stale pending row: every compare point of the ``final-2`` netlist
+  matches the RTL (85 of 81,940 points by 20,000 random cycles, the rest by proof), so the
+  synthesis change of commit 968e60f holds through the back end; the row is removed.
+- ``lvs``: 3 shorts, from the router's 36 remaining violations.
+- ``slack``: setup at SS in ``func`` -286.6 ps over 1,430 of 54,417 endpoints (``final-1``:
+  -358.1 ps over 11,204), output setup -105.0 ps to ``cl_data`` (451 of 573), hold -52.3 ps at FF
+  (811 endpoints), and in ``shift`` a setup miss of -42.1 ps from ``rst_lg3_n`` into its lane
+  reset synchronizer at SS.
+- ``electrical``: 382 pins over the slew limit at SS (worst 1.173 ns), and 8 scan ports with no
+  buffer.
+- The sign-off figures equal the flow's own final timing on every figure read (-286.6 ps setup
+  at SS, -52.3 ps and -20.5 ps hold), so the flow's extraction and timing agree with sign-off's.

@@ -8,20 +8,23 @@ two-port 128x64 reassembly banks and two 256x32 grant maps.
 
 ![routed layout](doc/img/routed.png)
 
-*The routed block (run `final-1`, flow of commit e6aaded): the banks and grant maps stand in the
+*The routed block (run `final-2`, flow of commit eda280c): the banks and grant maps stand in the
 middle column, the lane groups enter on the west edge and the client stream leaves on the east.*
 
 The design is not signed off. The RTL is complete at full size and passes its testbench, its
 coverage and its mutant bars, and it is frozen (below). `make signoff`'s stages have built the
-block from synthesis to a routed GDS once (`runs/full_pass.rst`, runs `synth-19` to `final-1`,
-flow of commit e6aaded). The full sign-off command has run on that GDS twice and reached no
-verdict either time: `signoff-1` was stopped after 157 minutes with its timing audit
-unfinished, and `signoff-2`, with a longer patience, was ended by a shutdown of the machine
-before its timing audit finished, so `runs/signoff.csv` has not been recorded. Since then the flow swaps the logic of failing setup paths to
-SLVT after placement and after the clock tree (`runs/vt_swap.rst`), and the placed block now
-meets its setup target (`place-8`, -45.9 ps against -47 ps). The routed and sign-off figures
-below are those of `final-1`, whose flow had neither the swap nor the later fixes. The figures
-below name the run and commit that made them, and `runs/runs.csv` lists every run.
+block from synthesis to a routed GDS twice: `final-1` (`runs/full_pass.rst`, flow of commit
+e6aaded) and `final-2` (`runs/second_pass.rst`, flow of commit eda280c), whose flow swaps the
+logic of failing setup paths to SLVT after placement and after the clock tree
+(`runs/vt_swap.rst`) and gives the capture flops, the scan inputs and the macro inputs delay
+cells after the tree. The placed block meets its setup target (`place-8`, -45.9 ps against
+-47 ps), but the routed and extracted block misses setup by 286.6 ps and hold by 52.3 ps, since
+the flow's placement estimates read the long wires and the routed clock tree far more
+favourably than the extraction does. The full sign-off command has never reached its verdict:
+`signoff-1` (on `final-1`) was stopped with its timing audit unfinished, and `signoff-2` was
+ended by a shutdown of the machine, so `runs/signoff.csv` has not been recorded; on `final-2`
+its checks other than the timing audit and the function group were run (`signoff-3`, below).
+The figures below name the run and commit that made them, and `runs/runs.csv` lists every run.
 
 ## Targets
 
@@ -35,17 +38,17 @@ below name the run and commit that made them, and `runs/runs.csv` lists every ru
 | Cells, current synthesis | as above | 153,210 at synthesis, 139,446 of them logic; size check passes | `synth-20` and `synth-21` (the same netlist), 968e60f and 0af45b9 |
 | Setup at SS, `func`, placed | -47 ps or better | -45.9 ps after the SLVT swap and the placement repair (208 endpoints on the cut-through cycle); -396.8 ps after detailed placement | `place-8`, flow of 1fcb848 |
 | SLVT share, placed | 28% | 15.9% after the swap (26,167 of 164,947 cells) | `place-8`, 1fcb848 |
-| Setup at SS after the clock tree | 0 ps | -235.0 ps (placement parasitics) | `cts-4`, e6aaded |
-| Setup and hold, routed, extracted | 0 ps | flow: setup -358.0 ps at SS; hold -65.3 ps at SS, -67.2 ps at FF | `final-1`, e6aaded |
-| `core_clk` insertion, skew | 350 ps, 80 ps | SS 596.0 ps, 118.3 ps; FF 373.6 ps, 91.6 ps; TT 453.7 ps, 101.3 ps | `final-1`, e6aaded |
-| Capture window | 60 ps | SS: fclk0 61.7 ps, fclk1 88.6 ps, fclk2 66.3 ps, fclk3 50.8 ps; FF 26.7 to 46.2 ps | `final-1`, e6aaded |
-| SLVT share | 28% | 2.7% | `final-1`, e6aaded |
-| Utilization | 50% to 70% placed | 65.5% of a 171.77 x 257.58 um core, keep-out and pin sides clean | `final-1`, e6aaded |
-| Global route overflow | 0 | 0, 1,741,657 um of wire | `grt-2`, e6aaded |
-| Detailed route | clean | 6 violations (2 shorts) after five iterations | `drt-2`, e6aaded |
-| IR drop | 3% | 0.85% worst on VDD at SS in the flow's analysis (`doc/img/ir_drop.png`) | `final-1`, e6aaded |
-| Scan shift | 16 chains | 16 of 16 chains shift on the routed netlist | `final-1`, e6aaded |
-| Full sign-off | SIGNOFF PASS | not signed off: lvs, slack and electrical fail and rtl is open; sdc, constrained, exceptions, clocks, routing and the project checks had no verdict when the run was stopped after 157 minutes, so no `runs/signoff.csv` was recorded | `signoff-1`, e6aaded |
+| Setup and hold at SS after the clock tree | 0 ps | setup -60.0 ps, hold +8.9 ps at FF (placement parasitics) | `cts-7`, eda280c |
+| Setup and hold, routed, extracted | 0 ps | flow: setup -286.6 ps at SS (cut-through cycle); hold -20.5 ps at SS, -52.3 ps at FF | `final-2`, eda280c |
+| `core_clk` insertion, skew | 350 ps, 80 ps | SS 573.9 ps, 124.7 ps; FF 375.4 ps, 115.6 ps; TT 443.4 ps, 118.3 ps | `final-2`, eda280c |
+| Capture window | 60 ps | SS: fclk0 48.1 ps, fclk1 171.8 ps, fclk2 51.2 ps, fclk3 42.2 ps; FF: 22.9, 74.7, 25.1, 23.3 ps | `final-2`, eda280c |
+| SLVT share | 28% | 18.4% (34,508 of 187,304 cells) | `final-2`, eda280c |
+| Utilization | 50% to 70% placed | 67.7% of a 171.34 x 257.04 um core, keep-out and pin sides clean | `final-2`, eda280c |
+| Global route overflow | 0 | 0, 1,783,528 um of wire | `grt-3`, eda280c |
+| Detailed route | clean | 36 spacing violations after five passes | `drt-3`, eda280c |
+| IR drop | 3% | 0.95% worst on VDD at SS in the flow's analysis (6.0 mV) | `final-2`, eda280c |
+| Scan shift | 16 chains | 16 of 16 chains shift on the routed netlist | `final-2`, eda280c |
+| Full sign-off | SIGNOFF PASS | not signed off, and no full run has reached its verdict. On `final-2` all checks but the function group and the timing audit were run: size, structure, equiv, crossings, grid, drc, power, placement, macros, parasitics, corners, ir and rtl pass (rtl failing only on its stale pending row, now removed); lvs (3 shorts), slack and electrical fail and are listed in `signoff/pending`; routing, antenna and clocks had no verdict when these figures were written | `signoff-3`, eda280c |
 
 ## RTL freeze
 
@@ -81,10 +84,13 @@ through it. The outline that 54% utilization gives for the frozen RTL is stated 
   macro placement, pin placement, power grid, scan swap and chain stitching; `signoff run
   --early` passes on the placed database. The floorplan check is seen to fail on a bank turned
   the wrong way and a cell in the keep-out, and passes on the final database.
-- A routed GDS of the full block from `make signoff`'s stages (`final-1`), with no global route
-  overflow, and the full sign-off run on it (`signoff-1`).
-- SLVT share: 2.7% of the cells on the final database of `final-1`, and 15.9% on the placed
-  database of `place-8`, limit 28%.
+- Routed GDS of the full block from `make signoff`'s stages twice (`final-1`, `final-2`), with no
+  global route overflow; `final-2` took about 175 minutes from synthesis to GDS.
+- SLVT share: 18.4% of the cells on the final database of `final-2`, limit 28%.
+- Utilization and keep-outs on the final database: 67.7%, floorplan check clean (`final-2`).
+- The `rtl` check passes on the final netlist of `final-2`: its flops pair with the RTL
+  registers since the synthesis change of commit 968e60f (`signoff-3`).
+- IR drop in the flow's analysis: 0.95% on VDD at SS (`final-2`).
 - Placed setup timing: -45.9 ps at SS in `func` on `place-8`, inside the target of -47 ps, with
   scan flops, clock gates, 5% derates and the clock uncertainty in (`runs/vt_swap.rst`).
 - The flow's SDC after the scan swap keeps the synchronizer bound on its flops (commit f3b1f90);
@@ -93,35 +99,40 @@ through it. The outline that 54% utilization gives for the frozen RTL is stated 
 
 ## Open
 
-- Setup timing after the tree and on the routed block. The cut-through cycle (a queue's closing
-  write through the arbitration into `u_output`'s beat counters and `cl_valid`, 27 cells across
-  the block) is the worst path at placement (-45.9 ps, `place-8`); on `final-1`, whose flow had
-  no SLVT swap, the routed and extracted block read -358.0 ps. The flow after the tree does not
-  repair setup beyond the swap (`SETUP_REPAIR_PASSES` = 0).
-- Clock tree: the `core_clk` insertion (596.0 ps at SS) and skew (118.3 ps at SS, 91.6 ps at
-  FF) miss their targets on the extracted database, worse than the placement parasitics gave
-  (537.1 ps and 87.8 ps at `cts-3`). The capture window misses
-  60 ps at SS in three groups (fclk1 88.6 ps), with the pin-to-D delays spread over 49.7 to 126.8 ps.
-- Hold: repair after the tree stalls on a few scan inputs and is ended by a buffer bound; on the
-  routed database the flow reads -67.2 ps at FF (scan inputs in the queues and the output, and
-  the register files' read addresses and write data). The ECO stage (`flow/eco.tcl`), which
-  repairs hold on the routed database, was not run.
-- Detailed routing leaves 6 violations, two of them shorts, in the final database.
-- The full sign-off run did not finish: its timing audit (sdc, constrained, exceptions) took over
-  two hours on the extracted database, so those checks, clocks, routing and the project checks
-  have no verdict, and `runs/signoff.csv` does not exist yet. A second run with a longer
-  patience (`signoff-2`) was ended by a shutdown of the machine, with the `final-1` build folder,
-  before its verdict (`runs/vt_swap.rst`, Runs ended by the machine's shutdown). `make signoff` has not been run
-  end to end on the synthesis of 968e60f.
+- Setup timing on the routed block: -286.6 ps at SS with the extracted parasitics (`final-2`),
+  against -60.0 ps after the tree and -45.9 ps at placement with placement estimates. The worst
+  path is still the cut-through cycle (a queue's closing write through the arbitration into
+  `u_output`'s beat counters, 27 cells across the block). The flow optimizes on wire estimates
+  that read the routed block's long wires far too fast; neither a calibration of those
+  estimates nor a repair on global-route parasitics has been made (`runs/second_pass.rst`).
+- Hold on the routed block: -52.3 ps at FF and -20.5 ps at SS (`final-2`), on the delineators'
+  inputs and on scan inputs that the tree stage had left above its 10 ps margin; the routed
+  clock tree spreads more than its estimate.
+- Clock tree: the `core_clk` insertion (573.9 ps at SS, 375.4 ps at FF) and skew (124.7 ps at
+  SS, 115.6 ps at FF) miss 350 ps and 80 ps on `final-2`, little better than `final-1` with SLVT
+  buffers and clock gates. The tree's structure (stage count, clock gates, the macro hook) has
+  not been changed.
+- Capture window: `fclk1` reads 171.8 ps at SS and 74.7 ps at FF on `final-2`; the other three
+  groups pass at both corners. The cause is the capture deskew itself: it slows the fast inputs
+  toward the single slowest one, and gave one input of `fclk1` three HB1xp67 cells that the
+  extraction reads at 65 to 79 ps each, so that input's capture misses setup by 56.2 ps at SS.
+  The deskew now keeps a setup guard (commit after eda280c), which no routed run has used yet.
+- Detailed routing leaves 36 spacing violations in `final-2` after its five passes.
+- The ECO stage (`flow/eco.tcl`) has not completed on a routed database: on `final-2` it closed
+  hold to +10.0 ps at FF and +23.0 ps at SS with the extracted parasitics, then OpenROAD was
+  killed for memory (24.4 GB) in the detailed router (`eco-2`). Until it completes, the sign-off
+  configuration reads the base flow's final database.
+- Sign-off on `final-2` (`signoff-3`, `signoff/pending`): LVS finds 3 shorts among the router's
+  36 remaining violations; slack fails on setup (-286.6 ps at SS, 1,430 endpoints), output
+  setup to `cl_data` (-105.0 ps), hold (-52.3 ps at FF) and, in `shift`, a lane reset input
+  (-42.1 ps at SS); electrical finds 382 pins over the slew limit at SS and 8 scan ports
+  without a buffer.
+- The full sign-off run has never reached its verdict (`signoff-1` stopped, `signoff-2` ended by
+  the machine's shutdown), so `runs/signoff.csv` does not exist; its timing audit (sdc,
+  constrained, exceptions) takes over two hours on this block.
 - The worst setup path ends at a clock gate's enable: the gates hang high in the core tree and
-  are clocked up to about 180 ps before their registers' launching flops.
-- Full sign-off (`signoff-1`, `signoff/pending`): LVS finds the two routing shorts; slack
-  fails on the setup and hold figures above, and on output setup to `cl_lanes` (-236.4 ps at
-  SS); electrical finds 497 pins over the slew limit at SS, since no design repair runs after
-  placement, and 7 scan ports without a buffer; and the `rtl` check finds
-  the `final-1` netlist's flops paired with the wrong RTL registers (outputs `cl_lanes[0]` to
-  `cl_lanes[4]`, 895 next states and the grant maps' `ce_in`), whose cause lies in synthesis
-  (`signoff/pending`).
+  are clocked up to about 180 ps before their registers' launching flops (`final-1`; not re-read
+  on `final-2`).
 - Mutant survivors: an inverted stage of the overflow synchronizer, which cancels after the
   first cycle of power-up, and `test_mode` ignored in a reset synchronizer, which a run with
   `test_mode` high would show at about twice the simulation time.
