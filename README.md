@@ -168,12 +168,13 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.
     make coverage        # line and branch coverage under signoff
 
 The test command (`.ci/run`) of commit d3588e8 passed in 33 minutes on a clean work tree with an
-empty HOME, at six flow threads and eight sign-off cores (run `ci-1`, `runs/vt_swap.rst`). `make signoff` was run as
-`make -f flow/flow.mk final PLACE_REPAIR_ITERATIONS=600 FLOW_CORES=12` followed by the own checks
-and `signoff run signoff/ubd.toml -j 12 --record`: 262 minutes to GDS at twelve threads
-(synthesis 8.5, placement with its repair 72, clock tree 24, global route 27, detailed route 111,
-fill, reports and GDS 17), then the sign-off run, which was stopped after 157 minutes at twelve cores with its timing
-audit, routing check and project checks unfinished.
+empty HOME, at six flow threads and eight sign-off cores (run `ci-1`, `runs/vt_swap.rst`). `make signoff`'s
+build to GDS (`make -f flow/flow.mk final PLACE_REPAIR_ITERATIONS=600`) took about 175 minutes
+for `final-2` (`runs/second_pass.rst`): synthesis 3.8, floorplan 1.6, global placement 9.4 and
+detailed placement with the swap and repair 22 at eight threads, the tree stage 72 at six,
+global route 11, detailed route 42 and the final database 12 at fourteen. The sign-off command
+has not completed on this block: its timing audit alone took over two hours on `final-1`
+(`signoff-1`, twelve cores).
 
 ## Repository
 
