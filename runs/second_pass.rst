@@ -274,7 +274,11 @@ out to fit the session.
 - ``slack``: setup at SS in ``func`` -286.6 ps over 1,430 of 54,417 endpoints (``final-1``:
   -358.1 ps over 11,204), output setup -105.0 ps to ``cl_data`` (451 of 573), hold -52.3 ps at FF
   (811 endpoints), and in ``shift`` a setup miss of -42.1 ps from ``rst_lg3_n`` into its lane
-  reset synchronizer at SS.
+  reset synchronizer at SS: in that mode the synchronizer's first stage samples on the falling
+  edge of ``scan_clk`` (2.5 ns, plus 456 ps through the lane group's tree), while the input
+  arrives 2.0 ns after the core flops' mean clock arrival (634 ps), which leaves it 313 ps
+  for its 295 ps of buffers and wire less the uncertainty and setup (worst path in
+  ``timing/shift/SS/setup.rpt`` of the run).
 - ``electrical``: 382 pins over the slew limit at SS (worst 1.173 ns), and 8 scan ports with no
   buffer.
 - The sign-off figures equal the flow's own final timing on every figure read (-286.6 ps setup
