@@ -276,9 +276,9 @@ out to fit the session.
   (811 endpoints), and in ``shift`` a setup miss of -42.1 ps from ``rst_lg3_n`` into its lane
   reset synchronizer at SS: in that mode the synchronizer's first stage samples on the falling
   edge of ``scan_clk`` (2.5 ns, plus 456 ps through the lane group's tree), while the input
-  arrives 2.0 ns after the core flops' mean clock arrival (634 ps), which leaves it 313 ps
-  for its 295 ps of buffers and wire less the uncertainty and setup (worst path in
-  ``timing/shift/SS/setup.rpt`` of the run).
+  arrives 2.0 ns after the core flops' mean clock arrival (634 ps): that leaves it 271 ps after
+  the uncertainty and setup time, and its port buffer, two placement buffers and wire take
+  313 ps (worst path in ``timing/shift/SS/setup.rpt`` of the run).
 - ``electrical``: 382 pins over the slew limit at SS (worst 1.173 ns), and 8 scan ports with no
   buffer.
 - The sign-off figures equal the flow's own final timing on every figure read (-286.6 ps setup
