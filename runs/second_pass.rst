@@ -266,6 +266,7 @@ out to fit the session.
    OPEN  slack        26 of 36 items passed, 1634 s
    PASS  corners      11 of 11 items passed, 1634 s
    PASS  ir           2 of 2 items passed, 1685 s
+   FAIL  clocks       17 of 22 items passed, 6828 s
 
 - ``rtl`` fails only on its stale pending row: every compare point of the ``final-2`` netlist
   matches the RTL (85 of 81,940 points by 20,000 random cycles, the rest by proof), so the
@@ -281,5 +282,10 @@ out to fit the session.
   313 ps (worst path in ``timing/shift/SS/setup.rpt`` of the run).
 - ``electrical``: 382 pins over the slew limit at SS (worst 1.173 ns), and 8 scan ports with no
   buffer.
+- ``clocks`` (after the timing audit of both modes, 114 minutes): 124 clock pins over the 60 ps
+  slew limit at TT (worst 154.6 ps), and at every corner a few port registers more than 47.1 ps
+  from the mean core clock arrival (17 at SS, worst 67.1 ps); listed pending as ``ubd:clocks``.
+- ``routing`` and ``antenna`` had no verdict after 116 minutes, when the run was stopped to end
+  the session; they have no result here.
 - The sign-off figures equal the flow's own final timing on every figure read (-286.6 ps setup
   at SS, -52.3 ps and -20.5 ps hold), so the flow's extraction and timing agree with sign-off's.

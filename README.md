@@ -48,7 +48,7 @@ The figures below name the run and commit that made them, and `runs/runs.csv` li
 | Detailed route | clean | 36 spacing violations after five passes | `drt-3`, eda280c |
 | IR drop | 3% | 0.95% worst on VDD at SS in the flow's analysis (6.0 mV) | `final-2`, eda280c |
 | Scan shift | 16 chains | 16 of 16 chains shift on the routed netlist | `final-2`, eda280c |
-| Full sign-off | SIGNOFF PASS | not signed off, and no full run has reached its verdict. On `final-2` all checks but the function group and the timing audit were run: size, structure, equiv, crossings, grid, drc, power, placement, macros, parasitics, corners, ir and rtl pass (rtl failing only on its stale pending row, now removed); lvs (3 shorts), slack and electrical fail and are listed in `signoff/pending`; routing, antenna and clocks had no verdict when these figures were written | `signoff-3`, eda280c |
+| Full sign-off | SIGNOFF PASS | not signed off, and no full run has reached its verdict. On `final-2` all checks but the function group and the timing audit were run: size, structure, equiv, crossings, grid, drc, power, placement, macros, parasitics, corners, ir and rtl pass (rtl failing only on its stale pending row, now removed); lvs (3 shorts), slack, electrical and clocks (clock pin slew at TT, port skew) fail and are listed in `signoff/pending`; routing and antenna had no verdict when these figures were written | `signoff-3`, eda280c |
 
 ## RTL freeze
 
@@ -126,7 +126,9 @@ through it. The outline that 54% utilization gives for the frozen RTL is stated 
   36 remaining violations; slack fails on setup (-286.6 ps at SS, 1,430 endpoints), output
   setup to `cl_data` (-105.0 ps), hold (-52.3 ps at FF) and, in `shift`, a lane reset input
   (-42.1 ps at SS); electrical finds 382 pins over the slew limit at SS and 8 scan ports
-  without a buffer.
+  without a buffer; clocks finds 124 clock pins over 60 ps of slew at TT and 17 port registers
+  more than 47.1 ps from the mean core clock arrival. The routing and antenna checks were still
+  running when the run was stopped.
 - The full sign-off run has never reached its verdict (`signoff-1` stopped, `signoff-2` ended by
   the machine's shutdown), so `runs/signoff.csv` does not exist; its timing audit (sdc,
   constrained, exceptions) takes over two hours on this block.
