@@ -4,9 +4,11 @@
 # that meet logic without a buffer, and the nets of the detailed router's last violations. Cells
 # that did not change are locked while the new and resized ones are legalized, and only the nets
 # on new, moved or resized cells and the violating nets are routed again; a swap between the
-# threshold-voltage twins of one cell keeps its footprint and pins, and its wires. The result is
-# written as 6_1_fill.odb and .sdc of the flow variant named by ECO_VARIANT, from which the flow's
-# own final report and GDS steps make that variant's 6_final.
+# threshold-voltage twins of one cell keeps its footprint and pins, and its wires. This script
+# ends after the incremental global route, with 7_1_eco_grt.odb and .sdc in the flow variant named
+# by ECO_VARIANT; flow/eco_route.tcl routes that in a session of its own, without the timer's
+# data, and writes the variant's 6_1_fill, from which the flow's own final report and GDS steps
+# make its 6_final.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
@@ -47,14 +49,13 @@ global_route -start_incremental
 
 # setup: SLVT twins on the failing paths first, then the repair
 source flow/vt_swap.tcl
-proc read_extracted {} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-  }
+# The extraction is read once. A swap keeps every net, so its parasitics stay; a net that a new
+# delay cell splits loses its parasitics and is timed without wire until the extraction after
+# the ECO. The passes' refresh step is therefore empty. (eco-2 read both corners' SPEF again
+# after each round, eleven times, and was at 24.4 GB when the kernel stopped it.)
+proc extraction_kept {} {
 }
-# Each round reads the extracted parasitics again, a few minutes on this block, so the ECO takes
-# fewer rounds than the tree stage (ECO_ROUNDS, ECO_VT_SWAP_ROUNDS).
-vt_swap_failing_paths $::env(VT_SWAP_SHARE) $::env(ECO_VT_SWAP_ROUNDS) $::env(VT_SWAP_PATHS) read_extracted
+vt_swap_failing_paths $::env(VT_SWAP_SHARE) $::env(ECO_VT_SWAP_ROUNDS) $::env(VT_SWAP_PATHS) extraction_kept
 if {$::env(SETUP_REPAIR_PASSES) eq ""} {
   repair_timing_helper -setup
 } elseif {$::env(SETUP_REPAIR_PASSES) > 0} {
@@ -68,11 +69,11 @@ unset_dont_use $hold_cells
 # the fastest lane group inputs slowed toward the slow ones, for the capture window
 # (flow/capture_deskew.tcl)
 source flow/capture_deskew.tcl
-capture_deskew slow $::env(CAPTURE_DESKEW_TARGET) $::env(ECO_ROUNDS) HB1xp67_ASAP7_75t_R read_extracted \
+capture_deskew slow $::env(CAPTURE_DESKEW_TARGET) $::env(ECO_ROUNDS) HB1xp67_ASAP7_75t_R extraction_kept \
   $::env(CAPTURE_DESKEW_SETUP_GUARD)
 source flow/scan_hold.tcl
-scan_hold_delay_cells fast $::env(HOLD_SLACK_MARGIN) $::env(ECO_ROUNDS) HB4xp67_ASAP7_75t_R read_extracted
-macro_hold_delay_cells fast $::env(HOLD_SLACK_MARGIN) slow $::env(MACRO_HOLD_SETUP_GUARD) $::env(ECO_ROUNDS) HB1xp67_ASAP7_75t_R read_extracted
+scan_hold_delay_cells fast $::env(HOLD_SLACK_MARGIN) $::env(ECO_ROUNDS) HB4xp67_ASAP7_75t_R extraction_kept
+macro_hold_delay_cells fast $::env(HOLD_SLACK_MARGIN) slow $::env(MACRO_HOLD_SETUP_GUARD) $::env(ECO_ROUNDS) HB1xp67_ASAP7_75t_R extraction_kept
 set hold_args {}
 if {[info exists ::env(HOLD_REPAIR_BUFFER_PERCENT)] && $::env(HOLD_REPAIR_BUFFER_PERCENT) ne ""} {
   lappend hold_args -max_buffer_percent $::env(HOLD_REPAIR_BUFFER_PERCENT)
@@ -184,33 +185,5 @@ foreach net [dict values $nets] {
 puts "eco: [llength [lsort -unique $changed]] cells changed, $violating violating net names read, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# the flow's own detailed route settings
-set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-  utl::error FLW 170 "the eco left nets unrouted"
-}
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-orfs_write_db $eco_results/6_1_fill.odb
-orfs_write_sdc $eco_results/6_1_fill.sdc
-
-# timing after the eco
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(REPORTS_DIR)/7_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(REPORTS_DIR)/7_eco.spef
-}
-timing_summary "after eco"
+orfs_write_db $eco_results/7_1_eco_grt.odb
+orfs_write_sdc $eco_results/7_1_eco_grt.sdc

@@ -70,8 +70,9 @@ route:
 final:
 	$(ORFS) finish
 
-# ECO on the routed database (flow/eco.tcl), into the flow variant eco, whose final report and
-# GDS come from the flow's own steps; sign-off and the own checks read that variant's 6_final
+# ECO on the routed database (flow/eco.tcl, then flow/eco_route.tcl in a session of its own), into
+# the flow variant eco, whose final report and GDS come from the flow's own steps; sign-off and
+# the own checks read that variant's 6_final
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/ubd/$(ECO_VARIANT)
 
@@ -80,6 +81,7 @@ eco: final
 
 do-eco:
 	$(ORFS) ECO_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route run
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
