@@ -69,3 +69,4 @@ deskew-t1,af42fae,capture deskew with one cell per flop on cts-7's tree snapshot
 eco-2,1e45c30,ECO stage on final-2 (killed by the out-of-memory killer at 24.4 GB in detailed route pin access; no database),16,,,-273.7,-84005,10.0,,,6,34,second_pass.rst
 signoff-3,eda280c,signoff run --only (all but the function group and the timing audit) on final-2,16,,,-286.6,-104200,-52.3,,,8,,second_pass.rst
 ci-2,82fc655,the test command (.ci/run) on a clean work tree with an empty HOME beside signoff-3: passes (rc 0),16,,,-128.8,-27247,,,,6,42,second_pass.rst
+full-1,5a9d6cd,signoff run (every check; --record) on final-2: SIGNOFF FAIL (routing fails; lvs slack clocks electrical open),16,,,-286.6,-104200,-52.3,,20,8,126,second_pass.rst

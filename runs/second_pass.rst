@@ -289,3 +289,35 @@ out to fit the session.
   the session; they have no result here.
 - The sign-off figures equal the flow's own final timing on every figure read (-286.6 ps setup
   at SS, -52.3 ps and -20.5 ps hold), so the flow's extraction and timing agree with sign-off's.
+
+Full sign-off run on ``final-2`` (``full-1``)
+---------------------------------------------
+``signoff run signoff/ubd.toml -j 8 --record`` with every check, both modes and all corners on
+the extracted ``final-2``, from a work tree of commit 5a9d6cd, in 126 minutes at 19.2 GB
+resident. It wrote ``runs/signoff.csv``. Its verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ubd (not signed off): 23 passed; failed: routing; open: lvs, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- Passed: lock, design, bench, size, structure, placement, crossings, equiv, coverage, grid,
+  gatesim, mutants, power, drc, macros, ir, rtl, parasitics, corners, exceptions, constrained,
+  sdc and goals. The function group and the timing audit pass on the routed block, as they had
+  on the placed one.
+- ``antenna`` is not applicable: the kit has no antenna rules.
+- ``routing`` fails (now listed as ``ubd:routing``): 20 rule violations in the routed layout,
+  6 of them shorts (3 to VDD), nearly all near 155 to 164 um by 171 to 185 um; the same places
+  as the router's last violations.
+- ``lvs``, ``slack``, ``electrical`` and ``clocks`` stay open with the figures of ``signoff-3``,
+  which this run repeats to the picosecond: setup -286.6 ps at SS (1,430 endpoints), output
+  setup -105.0 ps, hold -52.3 ps at FF, the shift-mode lane reset input -42.1 ps, 382 slew pins
+  at SS, 8 unbuffered scan ports, 124 clock pins over 60 ps at TT and port skew up to 67.1 ps.
+
+ECO stage in two sessions (commit 9266d41, not yet run)
+-------------------------------------------------------
+The full route of this block peaks at 28.9 GB (``5_2_route.log``), and ``eco-2`` held the
+extracted parasitics of both corners beside the router. The ECO now reads the extraction once,
+ends after the incremental global route with ``7_1_eco_grt.odb``, and routes that in a session of
+its own (``flow/eco_route.tcl``), which fails if a net without wires has no guides. The stage has
+not been run on a routed database since this change.

@@ -20,10 +20,9 @@ logic of failing setup paths to SLVT after placement and after the clock tree
 cells after the tree. The placed block meets its setup target (`place-8`, -45.9 ps against
 -47 ps), but the routed and extracted block misses setup by 286.6 ps and hold by 52.3 ps, since
 the flow's placement estimates read the long wires and the routed clock tree far more
-favourably than the extraction does. The full sign-off command has never reached its verdict:
-`signoff-1` (on `final-1`) was stopped with its timing audit unfinished, and `signoff-2` was
-ended by a shutdown of the machine, so `runs/signoff.csv` has not been recorded; on `final-2`
-its checks other than the timing audit and the function group were run (`signoff-3`, below).
+favourably than the extraction does. The full sign-off run on `final-2` (`full-1`, commit 5a9d6cd, recorded in
+`runs/signoff.csv`) ends SIGNOFF FAIL: 23 checks pass, routing fails on 20 rule violations (6
+shorts), and lvs, slack, clocks and electrical stay open (`signoff/pending`).
 The figures below name the run and commit that made them, and `runs/runs.csv` lists every run.
 
 ## Targets
@@ -48,7 +47,7 @@ The figures below name the run and commit that made them, and `runs/runs.csv` li
 | Detailed route | clean | 36 spacing violations after five passes | `drt-3`, eda280c |
 | IR drop | 3% | 0.95% worst on VDD at SS in the flow's analysis (6.0 mV) | `final-2`, eda280c |
 | Scan shift | 16 chains | 16 of 16 chains shift on the routed netlist | `final-2`, eda280c |
-| Full sign-off | SIGNOFF PASS | not signed off, and no full run has reached its verdict. On `final-2` all checks but the function group and the timing audit were run: size, structure, equiv, crossings, grid, drc, power, placement, macros, parasitics, corners, ir and rtl pass (rtl failing only on its stale pending row, now removed); lvs (3 shorts), slack, electrical and clocks (clock pin slew at TT, port skew) fail and are listed in `signoff/pending`; routing and antenna had no verdict when these figures were written | `signoff-3`, eda280c |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 23 checks pass (the function group, timing audit, size, structure, equiv, crossings, grid, drc, power, placement, macros, parasitics, corners, ir, rtl, gatesim and goals among them); routing fails (20 rule violations, 6 shorts, `ubd:routing`); lvs (3 shorts), slack, electrical and clocks are open in `signoff/pending`; antenna is not applicable (no antenna rules in the kit) | `full-1`, 5a9d6cd on `final-2` |
 
 ## RTL freeze
 
@@ -120,18 +119,16 @@ through it. The outline that 54% utilization gives for the frozen RTL is stated 
 - Detailed routing leaves 36 spacing violations in `final-2` after its five passes.
 - The ECO stage (`flow/eco.tcl`) has not completed on a routed database: on `final-2` it closed
   hold to +10.0 ps at FF and +23.0 ps at SS with the extracted parasitics, then OpenROAD was
-  killed for memory (24.4 GB) in the detailed router (`eco-2`). Until it completes, the sign-off
-  configuration reads the base flow's final database.
-- Sign-off on `final-2` (`signoff-3`, `signoff/pending`): LVS finds 3 shorts among the router's
-  36 remaining violations; slack fails on setup (-286.6 ps at SS, 1,430 endpoints), output
-  setup to `cl_data` (-105.0 ps), hold (-52.3 ps at FF) and, in `shift`, a lane reset input
-  (-42.1 ps at SS); electrical finds 382 pins over the slew limit at SS and 8 scan ports
-  without a buffer; clocks finds 124 clock pins over 60 ps of slew at TT and 17 port registers
-  more than 47.1 ps from the mean core clock arrival. The routing and antenna checks were still
-  running when the run was stopped.
-- The full sign-off run has never reached its verdict (`signoff-1` stopped, `signoff-2` ended by
-  the machine's shutdown), so `runs/signoff.csv` does not exist; its timing audit (sdc,
-  constrained, exceptions) takes over two hours on this block.
+  killed for memory (24.4 GB) in the detailed router (`eco-2`). The stage now runs its detailed
+  route in a session of its own (`flow/eco_route.tcl`, commit 9266d41), which has not been run
+  yet. Until it completes, the sign-off configuration reads the base flow's final database.
+- Sign-off on `final-2` (`full-1`, every check, `signoff/pending`): routing fails on 20 rule
+  violations, 6 of them shorts, where detailed routing left its last violations; LVS finds 3
+  shorts; slack fails on setup (-286.6 ps at SS, 1,430 endpoints), output setup to `cl_data`
+  (-105.0 ps), hold (-52.3 ps at FF) and, in `shift`, a lane reset input (-42.1 ps at SS);
+  electrical finds 382 pins over the slew limit at SS and 8 scan ports without a buffer;
+  clocks finds 124 clock pins over 60 ps of slew at TT and 17 port registers more than 47.1 ps
+  from the mean core clock arrival. The whole run takes 126 minutes at eight cores.
 - The worst setup path ends at a clock gate's enable: the gates hang high in the core tree and
   are clocked up to about 180 ps before their registers' launching flops (`final-1`; not re-read
   on `final-2`).
