@@ -7,6 +7,15 @@ source constraints/ubd.func.sdc
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$outside 0 [get_ports scan_en]
 
+# reset inputs into the lane group domains
+# In shift the first stage of each lane group's reset synchronizers samples on the falling edge
+# of scan_clk, and the tester's budget (2.0 ns from the mean clock arrival) leaves the path from
+# the pin about 270 ps at SS: final-2 took 313 ps from rst_lg3_n and missed by 42.1 ps
+# (runs/second_pass.rst). The flow times func alone, where these paths have a core period, so it
+# takes that mode's bound here, with 50 ps kept for the extraction.
+set_max_delay 220 -ignore_clock_latency -from [get_ports {rst_core_n rst_lg*_n}] \
+  -to [get_cells {g_group*u_lane_reset_fclk.u_sync.first_stage* g_group*u_core_reset_fclk.u_sync.first_stage*}]
+
 # lane group clock insertion before the tree
 # The capture flops take the falling edge at the end of their group's tree, which the lane inputs
 # rely on. Until the tree is built this estimate of its insertion keeps placement from chasing

@@ -103,6 +103,16 @@ export HOLD_REPAIR_BUFFER_PERCENT ?= 3
 # and the margin, one buffer an iteration, most of them scan inputs: those now take delay cells
 # at the margin before it (flow/scan_hold.tcl).
 export CTS_SNAPSHOTS = 1
+# The tree is built on the wire estimate of M5 (flow/cts.tcl). The platform's clock estimate reads
+# the routed tree far better (runs/third_pass.rst), but a tree built and balanced on it (probe
+# platrc) came out no better balanced: 552.5 ps and 89.2 ps at SS against 541.1 ps and 84.5 ps
+# for the tree built on M5, both read on the platform's estimate.
+export CTS_CLOCK_WIRE_LAYER ?= M5
+# A buffer beside the core clock mux (CLOCK_ROOT_BUFFER) and gates that drive their flops
+# directly (CLOCK_GATE_DIRECT_FANOUT) are left out: both made the tree worse in the probes of
+# runs/third_pass.rst.
+export CLOCK_ROOT_BUFFER ?=
+export CLOCK_GATE_DIRECT_FANOUT ?= 0
 
 # timing repair
 # Hold is repaired to 10 ps, which covers the flow's parasitics against the extracted ones

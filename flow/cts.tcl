@@ -1,6 +1,14 @@
 # clock wires
-# The tree is routed on M5 and above, whose resistance is well under the platform's clock estimate.
-set_wire_rc -clock -layer M5
+# The tree was first built on the wire estimate of M5, on the view that it is routed on M5 and
+# above. The routed and extracted tree of final-2 read 573.9 ps of insertion and 124.7 ps of skew
+# at SS where the same tree had read 471.7 ps and 44.9 ps on that estimate: the routed clock nets
+# are slower than M5 wires and the register branches, which are more wire than the gated ones,
+# lose the most. The platform's clock estimate, correlated on routed designs, reads 541.1 ps and
+# 84.5 ps on that tree. The tree is built and balanced on it unless CTS_CLOCK_WIRE_LAYER names a
+# layer.
+if {[info exists ::env(CTS_CLOCK_WIRE_LAYER)] && $::env(CTS_CLOCK_WIRE_LAYER) ne ""} {
+  set_wire_rc -clock -layer $::env(CTS_CLOCK_WIRE_LAYER)
+}
 
 set block [ord::get_db_block]
 
@@ -50,15 +58,76 @@ foreach port {core_clk fclk0 fclk1 fclk2 fclk3} {
 # of it cell delay through nine BUFx12 stages and the weak RVT clock gates that head the gated
 # branches (runs/full_pass.rst). The tree is built from SLVT buffers (CTS_ARGS), and each clock
 # gate takes its SLVT twin here, of the same footprint.
+# With CLOCK_GATE_DIRECT_FANOUT above zero, a gate that clocks at most that many flops drives
+# them itself: it takes the SLVT gate whose drive suits its fanout, and the tree builder leaves
+# its output net alone. Each gate had carried a two-level BUFx12 subtree of its own, and the
+# ungated registers were padded with about three delay stages to match it (runs/full_pass.rst).
 set gates 0
+set direct_gates 0
+set direct_limit [expr {[info exists ::env(CLOCK_GATE_DIRECT_FANOUT)] ? $::env(CLOCK_GATE_DIRECT_FANOUT) : 0}]
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[regexp {^(ICG.*)_ASAP7_75t_(R|L)$} $name -> base]} {
-    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-    incr gates
+  if {![regexp {^(ICG.*)_ASAP7_75t_(R|L|SL)$} $name -> base]} {
+    continue
   }
+  set gclk [$inst findITerm GCLK]
+  set net [$gclk getNet]
+  set fanout 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr fanout
+      }
+    }
+  }
+  if {$direct_limit > 0 && $net ne "NULL" && $fanout <= $direct_limit} {
+    if {$fanout <= 8} {
+      set base ICGx2
+    } elseif {$fanout <= 16} {
+      set base ICGx3
+    } elseif {$fanout <= 32} {
+      set base ICGx4
+    } else {
+      set base ICGx5
+    }
+    cts::set_skip_clock_nets $net
+    incr direct_gates
+  }
+  $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  incr gates
 }
-puts "clock gates in SLVT: $gates"
+puts "clock gates in SLVT: $gates, $direct_gates of them driving their flops directly"
+
+# root buffer of the core tree
+# The clock mux at the core clock pin is an AO21 cell, whose strongest size took 115 ps with a
+# 298 ps slew into the wire to the middle of the block on final-2. With CLOCK_ROOT_BUFFER set, a
+# buffer of that cell stands beside the mux and drives the tree in its place.
+if {[info exists ::env(CLOCK_ROOT_BUFFER)] && $::env(CLOCK_ROOT_BUFFER) ne ""} {
+  set mux [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
+  set mux_output [$mux getFirstOutput]
+  set mux_net [$mux_output getNet]
+  set master [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)]
+  if {$master eq "NULL"} {
+    utl::error FLW 175 "no cell $::env(CLOCK_ROOT_BUFFER) for the core clock root buffer"
+  }
+  set root_buffer [odb::dbInst_create $block $master core_clk_root_buffer]
+  set root_net [odb::dbNet_create $block core_clk_root]
+  $root_net setSigType CLOCK
+  foreach iterm [$mux_net getITerms] {
+    if {$iterm ne $mux_output && [$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+  }
+  [$root_buffer findITerm A] connect $mux_net
+  [$root_buffer findITerm Y] connect $root_net
+  lassign [$mux getLocation] x y
+  set x [expr {min($x + [[$mux getMaster] getWidth], [$core xMax] - [$master getWidth])}]
+  $root_buffer setLocation $x $y
+  $root_buffer setPlacementStatus FIRM
+  cts::set_skip_clock_nets $mux_net
+  puts "core clock root buffer [$master getName] beside [$mux getName]"
+}
 
 # macro clock pins
 # The tree builder would give the banks and grant maps a macro tree of their own, clocked well

@@ -115,3 +115,14 @@ do-final-floorplan-check:
 
 backend-checks-test:
 	FLOW_WORK=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) FLOW_CORES=$(FLOW_CORES) scripts/test_backend_checks.sh
+
+# clock tree probe on the placed database (scripts/cts_probe.tcl), then the core tree report at
+# SS and FF on its database: make -f flow/flow.mk cts-probe CTS_PROBE_NAME=x [CTS_ARGS=...]
+.PHONY: cts-probe
+CTS_PROBE_NAME ?= probe
+cts-probe:
+	$(ORFS) CTS_PROBE_NAME=$(CTS_PROBE_NAME) RUN_SCRIPT=scripts/cts_probe.tcl RUN_LOG_NAME_STEM=cts_probe_$(CTS_PROBE_NAME) run
+	status=0; \
+	$(ORFS) CHECK_ODB=$(FLOW_RESULTS)/4_probe_$(CTS_PROBE_NAME).odb CHECK_SPEF= CORNERS=slow RUN_SCRIPT=scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=cts_probe_$(CTS_PROBE_NAME)_slow run || status=1; \
+	$(ORFS) CHECK_ODB=$(FLOW_RESULTS)/4_probe_$(CTS_PROBE_NAME).odb CHECK_SPEF= CORNERS=fast RUN_SCRIPT=scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=cts_probe_$(CTS_PROBE_NAME)_fast run || status=1; \
+	exit $$status

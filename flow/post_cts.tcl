@@ -6,6 +6,10 @@ foreach port {core_clk fclk0 fclk1 fclk2 fclk3} {
     [$iterm getInst] setPlacementStatus PLACED
   }
 }
+set root_buffer [[ord::get_db_block] findInst core_clk_root_buffer]
+if {$root_buffer ne "NULL"} {
+  $root_buffer setPlacementStatus PLACED
+}
 
 # macro clock pins onto the register tree
 # Each macro clock pin joins the leaf net of the nearest tree buffer that clocks registers
@@ -100,6 +104,10 @@ proc timing_summary {label} {
   }
 }
 timing_summary "before repair"
+# The tree probe (scripts/cts_probe.tcl) stops here, with the tree built and the SDC read again.
+if {[info exists ::env(CTS_PROBE_ONLY)] && $::env(CTS_PROBE_ONLY)} {
+  return
+}
 
 # SLVT cells on the paths that the tree's skew made fail (flow/vt_swap.tcl), within the same
 # share bound as after placement

@@ -6,13 +6,13 @@ set limit 60.0
 
 # parasitics
 # A routed database is timed from its extracted SPEF, read for each corner, and a placed one
-# from placement estimates with the clock tree on M5, as the flow estimates it.
+# from placement estimates with the platform's clock wire estimate, as the tree stage builds the
+# trees (flow/cts.tcl).
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(CHECK_SPEF)
   }
 } else {
-  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 

@@ -10,7 +10,8 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef -corner $corner $::env(CHECK_SPEF)
   }
 } else {
-  set_wire_rc -clock -layer M5
+  # Without an extraction the clock wires take the platform's estimate, as the tree stage
+  # builds them (flow/cts.tcl).
   estimate_parasitics -placement
 }
 
