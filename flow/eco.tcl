@@ -90,7 +90,13 @@ timing_summary "after hold repair"
 # estimates from placement replace the extracted values for it; timing after the ECO comes from
 # a new extraction.
 estimate_parasitics -placement
+# The test mode is a constant in func, and the resizer leaves a constant net alone: the inverted
+# test mode (one INVx1 to the clock muxes and the reset logic across the block) read 1.4 ns of
+# slew at SS on the tree database of cts-8, and the worst slew miss of full-1 (1.173 ns at
+# _232993_/B) lies on it. The constant is lifted for the design repair alone.
+unset_case_analysis [get_ports test_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 
 # scan ports
 # Scan stitching after global placement joins scan_in and scan_out straight to flops, after

@@ -82,6 +82,7 @@ eco: final
 do-eco:
 	$(ORFS) ECO_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route run
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 

@@ -157,7 +157,13 @@ set_dont_use $hold_cells
 # The delay cells drive their loads slowly: on the first routed block, hold buffers and the nets
 # that they and other weak drivers feed made most of the 497 pins over the 0.32 ns slew limit
 # at SS (runs/full_pass.rst). The design repair after them resizes and buffers those nets.
+# The test mode is a constant in func, and the resizer leaves a constant net alone: the inverted
+# test mode (one INVx1 to the clock muxes and the reset logic across the block) read 1.4 ns of
+# slew at SS on the tree database of cts-8, and the worst slew miss of full-1 (1.173 ns at
+# _232993_/B) lies on it. The constant is lifted for the design repair alone.
+unset_case_analysis [get_ports test_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -70,3 +70,13 @@ eco-2,1e45c30,ECO stage on final-2 (killed by the out-of-memory killer at 24.4 G
 signoff-3,eda280c,signoff run --only (all but the function group and the timing audit) on final-2,16,,,-286.6,-104200,-52.3,,,8,,second_pass.rst
 ci-2,82fc655,the test command (.ci/run) on a clean work tree with an empty HOME beside signoff-3: passes (rc 0),16,,,-128.8,-27247,,,,6,42,second_pass.rst
 full-1,5a9d6cd,signoff run (every check; --record) on final-2: SIGNOFF FAIL (routing fails; lvs slack clocks electrical open),16,,,-286.6,-104200,-52.3,,20,8,126,second_pass.rst
+place-9,cddf789,synthesis to detailed placement with the SLVT swap and setup repair on an empty build folder (repeats place-8),16,,,-45.9,-3722,,,,8,45,third_pass.rst
+cts-probe-root,a7fad4f,tree probe on place-9: BUFx24 beside the core clock mux; core insertion 574.7 ps and skew 67.7 ps at SS (M5 estimate),16,,,-233.3,-102484,-51.8,,,3,12,third_pass.rst
+cts-probe-gates,a7fad4f,tree probe on place-9: as root with 482 clock gates driving their flops directly; 563.0 ps and 161.5 ps,16,,,-169.6,-76393,-73.5,,,3,12,third_pass.rst
+cts-probe-wide,a7fad4f,tree probe on place-9: as gates with clusters of 30 within 60 um (the same tree); 563.0 ps and 161.5 ps,16,,,-164.1,-76351,-73.5,,,3,12,third_pass.rst
+cts-probe-rootnb,a7fad4f,tree probe on place-9: as root without latency balancing; 588.3 ps and 257.1 ps,16,,,-576.2,-137734,-128.7,,,3,12,third_pass.rst
+cts-probe-gatesnb,a7fad4f,tree probe on place-9: as gates without latency balancing; 558.5 ps and 227.2 ps,16,,,-560.6,-75975,-149.0,,,3,12,third_pass.rst
+cts-probe-gatesnbw,a7fad4f,tree probe on place-9: as gatesnb with clusters of 30 within 60 um and a BUFx24 root; 551.6 ps and 229.6 ps,16,,,-508.0,-68236,-161.4,,,3,12,third_pass.rst
+cts-probe-platrc,a7fad4f,tree probe on place-9: tree built on the platform clock wire estimate; 552.5 ps and 89.2 ps (platform estimate),16,,,-670.9,-99806,-73.9,,,4,12,third_pass.rst
+cts-8,cddf789 (SDC of a7fad4f read after the tree),clock tree stage of the flow on place-9 (the tree of cts-7); tree read at 471.7 ps and 44.9 ps on the M5 estimate and 541.1 ps and 84.5 ps on the platform estimate,16,,,-60.0,-7573,8.9,,,6,85,third_pass.rst
+ci-3,a7fad4f,the test command (make ci) on a clean work tree with an empty HOME beside cts-8 at four flow and four sign-off threads: passes,16,,,,,,,,4,41,third_pass.rst

@@ -2,10 +2,15 @@ include = "signoff/ubd.limits.toml"
 design = "design.json"
 patience = 8
 
+# the flow variant whose final database is judged: base, or eco for the ECO stage's result
+# (make -f flow/flow.mk eco), with -D variant=eco
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/ubd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/ubd/base/6_final.odb"
-gds = "build/flow/results/asap7/ubd/base/6_final.gds"
+odb = "build/flow/results/asap7/ubd/$variant/6_final.odb"
+gds = "build/flow/results/asap7/ubd/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
