@@ -8,6 +8,27 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 7_1_eco_grt.odb 7_1_eco_grt.sdc
 set block [ord::get_db_block]
 
+# nets whose pins an earlier attempt found without an access point (DRT-1231, which stops the
+# router): their wires are removed as well, so that the router routes them again to the pins'
+# new access points (flow/flow.mk collects the pins from the failed attempt's log)
+set no_access [file join $::env(REPORTS_DIR) 7_eco_no_access.txt]
+if {[file exists $no_access]} {
+  set stream [open $no_access]
+  set pins [lsort -unique [split [string trim [read $stream]] "\n"]]
+  close $stream
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 176 "eco route: no connected pin $pin"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco route: wires of [llength $pins] nets without pin access removed"
+}
+
 # every signal net without wires needs the guides of the ECO's global route; the router would
 # otherwise leave it open
 set open_nets 0

@@ -81,10 +81,26 @@ eco: final
 
 do-eco:
 	$(ORFS) ECO_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route run
+	rm -f $(ECO_REPORTS)/7_eco_no_access.txt
+	$(MAKE) --no-print-directory -f flow/flow.mk do-eco-route
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+
+# The detailed route of the ECO stops with DRT-1231 where a pin that it did not reroute has lost
+# its access point beside the new cells; the nets of such pins are then rerouted too, at most
+# twice more.
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/ubd/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/ubd/$(ECO_VARIANT)
+.PHONY: do-eco-route
+do-eco-route:
+	for attempt in 1 2 3; do \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route run && exit 0; \
+	  grep -o 'Pin [^ ]* does not have access point' $(ECO_LOGS)/7_eco_route.log | cut -d' ' -f2 > $(ECO_REPORTS)/7_eco_new_pins.txt || exit 1; \
+	  cat $(ECO_REPORTS)/7_eco_new_pins.txt >> $(ECO_REPORTS)/7_eco_no_access.txt; \
+	  echo "eco route attempt $$attempt: pins without access: $$(cat $(ECO_REPORTS)/7_eco_new_pins.txt)"; \
+	done; \
+	exit 1
 
 # back-end checks on the final database
 # The clock tree is reported one corner to a session, as sign-off times it.

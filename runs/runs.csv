@@ -80,3 +80,7 @@ cts-probe-gatesnbw,a7fad4f,tree probe on place-9: as gatesnb with clusters of 30
 cts-probe-platrc,a7fad4f,tree probe on place-9: tree built on the platform clock wire estimate; 552.5 ps and 89.2 ps (platform estimate),16,,,-670.9,-99806,-73.9,,,4,12,third_pass.rst
 cts-8,cddf789 (SDC of a7fad4f read after the tree),clock tree stage of the flow on place-9 (the tree of cts-7); tree read at 471.7 ps and 44.9 ps on the M5 estimate and 541.1 ps and 84.5 ps on the platform estimate,16,,,-60.0,-7573,8.9,,,6,85,third_pass.rst
 ci-3,a7fad4f,the test command (make ci) on a clean work tree with an empty HOME beside cts-8 at four flow and four sign-off threads: passes,16,,,,,,,,4,41,third_pass.rst
+grt-4,a7fad4f,global route from cts-8,16,,,,,,0,,12,11,third_pass.rst
+drt-4,a7fad4f,detailed route (five passes),16,,,,,,,43,12,43,third_pass.rst
+final-3,a7fad4f,fill + final database with extraction + GDS,16,,,-149.2,-66251,-24.7,,43,12,10,third_pass.rst
+checks-3,e33aea9,own checks on final-3: core insertion 523.7 ps and skew 95.5 ps at SS fail; capture window fails in fclk1 at SS (73.8 ps); SLVT share 18.5%; floorplan clean at 67.7%; scan shift 16 of 16,16,,,,,,,,2,15,third_pass.rst

@@ -124,3 +124,77 @@ The insertion target of 350 ps at SS needs a tree of about ten stages from the p
 one has fourteen to sixteen: fewer H-tree levels with stronger buffers, and gates whose flops
 lie together, which for the lane buffer entries is a placement decision. That tree has not been
 built.
+
+Clock tree stage ``cts-8``
+--------------------------
+
+The flow's tree stage on ``place-9`` at six threads (``make -f flow/flow.mk cts`` from commit
+cddf789; the tree hook's later changes are off by default, and the SDC read after the tree is
+that of commit a7fad4f with the reset bound). It took 85 minutes beside the probes and the test
+command. Before repair it read -169.1 ps at SS (the reset bound among the worst) and -58.3 ps of
+hold; the SLVT swap took setup to -79.4 ps in eight rounds, the bounded setup repair ran past its
+300 iterations to 458 and ended near -60 ps. The capture deskew put 1,431 delay cells in four
+rounds: 34.6, 77.8, 35.5 and 34.5 ps at SS, where 394 of the ``fclk1`` flops were kept from a
+cell by the setup guard of 120 ps; 13,698 scan inputs and 1,201 macro input cells went in (650, 306, 173 and 72 in four rounds), and
+the hold repair 185 buffers. After repair: setup -60.0 ps (TNS -7,573 ps) at SS and hold +8.9 ps
+at FF, the figures of ``cts-7``.
+
+Routing and the final database (``grt-4``, ``drt-4``, ``final-3``)
+------------------------------------------------------------------
+
+At twelve threads: global route 11.4 minutes without overflow, 1,772,889 um of wire (M2 58.6%,
+M3 64.3%, M4 40.4%, M5 42.4%, M6 and M7 21% of their capacity); detailed route 43.1 minutes at a
+peak of 29.4 GB, with 63,513 violations after the first pass, then 11,679, 9,272, 425 and 43
+(26 of them rechecks, 8 metal spacing, 6 end-of-line keep-outs, 2 shorts); fill, the final
+report with extraction and the GDS 10 minutes.
+
+``final-3`` with the extracted SPEF of each corner (``flow/final_timing.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``final-2``
+     - ``final-3``
+   * - setup at SS, ``core_clk``
+     - -286.6 ps (TNS -112.5 ns)
+     - -149.2 ps (TNS -66.3 ns with the flow-only scan enable paths)
+   * - hold at SS
+     - -20.5 ps
+     - -0.5 ps
+   * - hold at FF
+     - -52.3 ps
+     - -24.7 ps (TNS -2.7 ns)
+   * - core insertion, skew at SS
+     - 573.9 ps, 124.7 ps
+     - 523.7 ps, 95.5 ps
+   * - core insertion, skew at FF
+     - 375.4 ps, 115.6 ps
+     - 337.1 ps, 81.4 ps
+   * - core insertion, skew at TT
+     - 443.4 ps, 118.3 ps
+     - 401.8 ps, 85.8 ps
+   * - capture window at SS (fclk0 to fclk3)
+     - 48.1, 171.8, 51.2, 42.2 ps
+     - 52.2, 73.8, 51.4, 44.7 ps
+   * - capture window at FF
+     - 22.9, 74.7, 25.1, 23.3 ps
+     - 25.3, 40.0, 25.1, 25.8 ps
+   * - SLVT share
+     - 18.4%
+     - 18.5%
+   * - IR drop on VDD at SS
+     - 6.0 mV
+     - 5.97 mV (0.95%)
+
+Utilization is 67.7% of the 171.34 x 257.04 um core and the floorplan check passes; the scan
+shift passes on all 16 chains of the routed netlist. The worst setup paths still end at
+``u_output``'s beat counters and at a bank's queue entries (``reports/.../final_setup_ends.txt``).
+The flow's own timing also lists the scan enable into the synchronizers' first stages (-101.0 ps)
+and into the ``fclk3`` capture entries (-34.8 ps): the flow leaves the scan enable free to give
+it a tree target, while both sign-off modes hold it constant, so sign-off does not time them.
+
+The two routed passes ran the same tree settings; ``final-3`` differs from ``final-2`` by the
+capture deskew with one cell a flop and its setup guard (commit af42fae), the SLVT swap and
+delay-cell passes of that flow and the reset bound, and by its own placement and routing draw.
+Which of these gave the 137 ps of setup and the 29 ps of core skew has not been taken apart.
