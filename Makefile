@@ -51,14 +51,19 @@ ci:
 # test command leaves out, so it starts from a clean build folder. Each own check writes its
 # verdict to its log; all of them run before the sign-off command, and the target fails if any
 # of them or the command fails.
+# The ECO stage on the routed database follows, and the own checks and the sign-off command read
+# its result (the flow variant eco).
 SIGNOFF_PLACE_REPAIR ?= 600
 BACKEND_CHECKS := clock-tree-report capture-window vt-share final-floorplan-check scan-shift
+ECO_FINAL := build/flow/results/asap7/ubd/eco/6_final
 signoff:
 	$(MAKE) -f flow/flow.mk final PLACE_REPAIR_ITERATIONS=$(SIGNOFF_PLACE_REPAIR)
+	$(MAKE) -f flow/flow.mk do-eco
 	status=0; for check in $(BACKEND_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
+	  $(MAKE) --no-print-directory $$check CHECK_ODB=$(ECO_FINAL).odb CHECK_SPEF=$(ECO_FINAL).spef \
+	    SCAN_DATABASE=$(ECO_FINAL).odb || status=1; \
 	done; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D variant=eco -j $(SIGNOFF_CORES) --record || status=1; \
 	exit $$status
 
 clean:

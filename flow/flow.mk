@@ -84,6 +84,9 @@ do-eco:
 	rm -f $(ECO_REPORTS)/7_eco_no_access.txt
 	$(MAKE) --no-print-directory -f flow/flow.mk do-eco-route
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	# the floorplan check and the scan shift read the placed SDC and the chain report beside it
+	cp $(FLOW_RESULTS)/3_place.sdc $(ECO_RESULTS)/3_place.sdc
+	cp $(FLOW_WORK)/reports/asap7/ubd/base/scan_chains.txt $(ECO_REPORTS)/scan_chains.txt
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 

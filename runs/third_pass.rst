@@ -198,3 +198,60 @@ The two routed passes ran the same tree settings; ``final-3`` differs from ``fin
 capture deskew with one cell a flop and its setup guard (commit af42fae), the SLVT swap and
 delay-cell passes of that flow and the reset bound, and by its own placement and routing draw.
 Which of these gave the 137 ps of setup and the 29 ps of core skew has not been taken apart.
+
+ECO stage on ``final-3`` (``eco-3``)
+------------------------------------
+
+``make -f flow/flow.mk do-eco FLOW_CORES=10`` from commit e33aea9, the first run of the stage in
+its two sessions (commit 9266d41). The first session (``flow/eco.tcl``, 16 minutes) read both
+corners' SPEF once:
+
+- before: setup -149.2 ps at SS (TNS -66.3 ns), hold -24.7 ps at FF, 419 slew misses;
+- SLVT swap, three rounds: 1,894, 414 and 216 cells, SLVT share 19.8%, setup -130.0 ps
+  (TNS -35.7 ns);
+- capture deskew, two rounds: ``fclk1`` stays at 73.8 ps at SS, since 365 of its flops are kept
+  from a cell by the setup guard; ``fclk0`` from 52.2 to 47.7 ps;
+- 645 scan inputs and 725 macro inputs (477 and 248) took delay cells, and the hold repair 325
+  buffers: hold +10.0 ps at FF and +21.6 ps at SS;
+- the design repair with the test mode's constant lifted: 7 buffers on 2 nets, one cell resized;
+- 9 scan ports buffered beside their pins;
+- 2,027 cells changed; with the 49 net names of the router's violation report, 3,551 nets lost
+  their wires, and the incremental global route gave them guides.
+
+The second session (``flow/eco_route.tcl``) routed 9,690 nets without wires. Its first attempt
+stopped 21 minutes in, in the router's third pass, with DRT-1231: the scan input of
+``g_bank[4].u_bank.u_queue0.entry_bound[42]``, on a net that the ECO had not touched, had no
+access point beside the new cells. The stage now removes the wires of such nets and tries again
+(``do-eco-route``, at most three attempts); the second attempt routed 9,691 nets in 20 minutes
+with 21,476, 1,096, 597, 33 and 4 violations after its five passes (3 metal spacing, 1 short).
+The final report and GDS of the variant took 9 minutes.
+
+``eco-3`` with its own extraction: setup -142.0 ps at SS (TNS -41.3 ns), hold +21.6 ps at SS and
++7.7 ps at FF. The new extraction takes 12 ps of the swap's gain back and 2.3 ps of the hold
+margin at FF. The sign-off configuration now reads this variant (``-D variant=eco``).
+
+Own checks on ``eco-3`` (``checks-4``)
+--------------------------------------
+
+.. code-block:: text
+
+   FAIL clock_tree_report core_clk slow: insertion 522.1 ps (limit 350, 17.5 ps of it before the clock mux), skew 94.7 ps (limit 80) over 24383 flops
+   FAIL clock_tree_report core_clk fast: insertion 336.4 ps (limit 350, 7.8 ps of it before the clock mux), skew 80.8 ps (limit 80) over 24383 flops
+   FAIL clock_tree_report core_clk typical: insertion 400.7 ps (limit 350, 11.2 ps of it before the clock mux), skew 85.1 ps (limit 80) over 24383 flops
+   PASS capture_window fclk0 slow: 47.9 ps over 532 flops (latency 206.5 to 212.8 ps, pin to D 79.7 to 124.4 ps)
+   FAIL capture_window fclk1 slow: 73.8 ps over 532 flops (latency 199.8 to 221.7 ps, pin to D 78.7 to 139.8 ps)
+   PASS capture_window fclk2 slow: 41.3 ps over 532 flops (latency 187.4 to 194.6 ps, pin to D 73.8 to 114.2 ps)
+   PASS capture_window fclk3 slow: 41.5 ps over 532 flops (latency 188.1 to 198.9 ps, pin to D 77.4 to 113.2 ps)
+   PASS capture_window fclk0 fast: 24.4 ps over 532 flops (latency 120.6 to 126.4 ps, pin to D 38.2 to 59.2 ps)
+   PASS capture_window fclk1 fast: 39.5 ps over 532 flops (latency 115.8 to 132.6 ps, pin to D 37.7 to 68.2 ps)
+   PASS capture_window fclk2 fast: 22.3 ps over 532 flops (latency 107.9 to 113.9 ps, pin to D 35.2 to 54.9 ps)
+   PASS capture_window fclk3 fast: 24.0 ps over 532 flops (latency 109.1 to 121.0 ps, pin to D 36.2 to 54.8 ps)
+   PASS vt_share: SLVT 19.6% of cells, limit 28%
+   check_floorplan: clean (utilization 68.0% of a 171.34 x 257.04 um core)
+   SCAN PASS: 16 of 16 chains shift, 2544 cycles, 140 s
+
+The floorplan check and the scan shift first failed on the variant for want of the placed SDC and
+the chain report beside its database (``STA-0340``; ``SCAN FAIL: no chain report``); the stage now
+copies both from the base flow, and the two checks passed on the copies. ``fclk1``'s window is
+set by its slowest input (pin to D 139.8 ps at SS) against 365 flops that the setup guard keeps
+from a delay cell: the deskew can only slow the fast inputs, and this group's are short of setup.

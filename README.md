@@ -8,21 +8,19 @@ two-port 128x64 reassembly banks and two 256x32 grant maps.
 
 ![routed layout](doc/img/routed.png)
 
-*The routed block (run `final-2`, flow of commit eda280c): the banks and grant maps stand in the
-middle column, the lane groups enter on the west edge and the client stream leaves on the east.*
+*The routed block after its ECO stage (run `eco-3`, flow of commit ba3f1c4): the banks and grant
+maps stand in the middle column, the lane groups enter on the west edge and the client stream
+leaves on the east.*
 
 The design is not signed off. The RTL is complete at full size and passes its testbench, its
-coverage and its mutant bars, and it is frozen (below). `make signoff`'s stages have built the
-block from synthesis to a routed GDS twice: `final-1` (`runs/full_pass.rst`, flow of commit
-e6aaded) and `final-2` (`runs/second_pass.rst`, flow of commit eda280c), whose flow swaps the
-logic of failing setup paths to SLVT after placement and after the clock tree
-(`runs/vt_swap.rst`) and gives the capture flops, the scan inputs and the macro inputs delay
-cells after the tree. The placed block meets its setup target (`place-8`, -45.9 ps against
--47 ps), but the routed and extracted block misses setup by 286.6 ps and hold by 52.3 ps, since
-the flow's placement estimates read the long wires and the routed clock tree far more
-favourably than the extraction does. The full sign-off run on `final-2` (`full-1`, commit 5a9d6cd, recorded in
-`runs/signoff.csv`) ends SIGNOFF FAIL: 23 checks pass, routing fails on 20 rule violations (6
-shorts), and lvs, slack, clocks and electrical stay open (`signoff/pending`).
+coverage and its mutant bars, and it is frozen (below). `make signoff`'s stages build the block
+from synthesis to a routed GDS and then run the ECO stage on the routed database: the latest
+build is `final-3` with its ECO `eco-3` (`runs/third_pass.rst`, flow of commits cddf789 to
+ba3f1c4). The placed block meets its setup target (`place-9`, -45.9 ps against -47 ps). After
+routing, extraction and the ECO, hold is met at both corners (+7.7 ps at FF) but setup misses by
+142.0 ps at SS on the cut-through cycle, and the core clock tree misses its insertion and skew
+targets. The full sign-off run on `final-2` (`full-1`, commit 5a9d6cd) ended SIGNOFF FAIL with
+23 checks passing; the run on `eco-3` (`full-2`) is recorded in `runs/signoff.csv` and below.
 The figures below name the run and commit that made them, and `runs/runs.csv` lists every run.
 
 ## Targets
@@ -38,15 +36,15 @@ The figures below name the run and commit that made them, and `runs/runs.csv` li
 | Setup at SS, `func`, placed | -47 ps or better | -45.9 ps after the SLVT swap and the placement repair (208 endpoints on the cut-through cycle); -396.8 ps after detailed placement | `place-8`, flow of 1fcb848 |
 | SLVT share, placed | 28% | 15.9% after the swap (26,167 of 164,947 cells) | `place-8`, 1fcb848 |
 | Setup and hold at SS after the clock tree | 0 ps | setup -60.0 ps, hold +8.9 ps at FF (placement parasitics) | `cts-7`, eda280c |
-| Setup and hold, routed, extracted | 0 ps | flow: setup -286.6 ps at SS (cut-through cycle); hold -20.5 ps at SS, -52.3 ps at FF | `final-2`, eda280c |
-| `core_clk` insertion, skew | 350 ps, 80 ps | SS 573.9 ps, 124.7 ps; FF 375.4 ps, 115.6 ps; TT 443.4 ps, 118.3 ps | `final-2`, eda280c |
-| Capture window | 60 ps | SS: fclk0 48.1 ps, fclk1 171.8 ps, fclk2 51.2 ps, fclk3 42.2 ps; FF: 22.9, 74.7, 25.1, 23.3 ps | `final-2`, eda280c |
-| SLVT share | 28% | 18.4% (34,508 of 187,304 cells) | `final-2`, eda280c |
-| Utilization | 50% to 70% placed | 67.7% of a 171.34 x 257.04 um core, keep-out and pin sides clean | `final-2`, eda280c |
-| Global route overflow | 0 | 0, 1,783,528 um of wire | `grt-3`, eda280c |
-| Detailed route | clean | 36 spacing violations after five passes | `drt-3`, eda280c |
-| IR drop | 3% | 0.95% worst on VDD at SS in the flow's analysis (6.0 mV) | `final-2`, eda280c |
-| Scan shift | 16 chains | 16 of 16 chains shift on the routed netlist | `final-2`, eda280c |
+| Setup and hold, routed, extracted | 0 ps | flow: setup -142.0 ps at SS (cut-through cycle); hold +21.6 ps at SS, +7.7 ps at FF (before the ECO: -149.2 ps, -0.5 ps, -24.7 ps) | `eco-3` on `final-3`, ba3f1c4 |
+| `core_clk` insertion, skew | 350 ps, 80 ps | SS 522.1 ps, 94.7 ps; FF 336.4 ps, 80.8 ps; TT 400.7 ps, 85.1 ps | `eco-3`, ba3f1c4 |
+| Capture window | 60 ps | SS: fclk0 47.9 ps, fclk1 73.8 ps, fclk2 41.3 ps, fclk3 41.5 ps; FF: 24.4, 39.5, 22.3, 24.0 ps | `eco-3`, ba3f1c4 |
+| SLVT share | 28% | 19.6% of the cells | `eco-3`, ba3f1c4 |
+| Utilization | 50% to 70% placed | 68.0% of a 171.34 x 257.04 um core, keep-out and pin sides clean | `eco-3`, ba3f1c4 |
+| Global route overflow | 0 | 0, 1,772,889 um of wire | `grt-4`, a7fad4f |
+| Detailed route | clean | 43 violations after five passes (`drt-4`); 4 (3 spacing, 1 short) after the ECO's reroute | `eco-3`, ba3f1c4 |
+| IR drop | 3% | 0.95% worst on VDD at SS in the flow's analysis (5.97 mV) | `final-3`, a7fad4f |
+| Scan shift | 16 chains | 16 of 16 chains shift on the routed netlist after the ECO | `eco-3`, ba3f1c4 |
 | Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 23 checks pass (the function group, timing audit, size, structure, equiv, crossings, grid, drc, power, placement, macros, parasitics, corners, ir, rtl, gatesim and goals among them); routing fails (20 rule violations, 6 shorts, `ubd:routing`); lvs (3 shorts), slack, electrical and clocks are open in `signoff/pending`; antenna is not applicable (no antenna rules in the kit) | `full-1`, 5a9d6cd on `final-2` |
 
 ## RTL freeze
@@ -83,13 +81,16 @@ through it. The outline that 54% utilization gives for the frozen RTL is stated 
   macro placement, pin placement, power grid, scan swap and chain stitching; `signoff run
   --early` passes on the placed database. The floorplan check is seen to fail on a bank turned
   the wrong way and a cell in the keep-out, and passes on the final database.
-- Routed GDS of the full block from `make signoff`'s stages twice (`final-1`, `final-2`), with no
-  global route overflow; `final-2` took about 175 minutes from synthesis to GDS.
-- SLVT share: 18.4% of the cells on the final database of `final-2`, limit 28%.
-- Utilization and keep-outs on the final database: 67.7%, floorplan check clean (`final-2`).
+- Routed GDS of the full block from `make signoff`'s stages three times (`final-1`, `final-2`,
+  `final-3`), with no global route overflow, and the ECO stage on the routed database to its own
+  GDS (`eco-3`).
+- Hold on the routed and extracted block after the ECO: +21.6 ps at SS and +7.7 ps at FF in the
+  flow's timing (`eco-3`).
+- SLVT share: 19.6% of the cells on the final database of `eco-3`, limit 28%.
+- Utilization and keep-outs on the final database: 68.0%, floorplan check clean (`eco-3`).
 - The `rtl` check passes on the final netlist of `final-2`: its flops pair with the RTL
   registers since the synthesis change of commit 968e60f (`signoff-3`).
-- IR drop in the flow's analysis: 0.95% on VDD at SS (`final-2`).
+- IR drop in the flow's analysis: 0.95% on VDD at SS (`final-3`).
 - Placed setup timing: -45.9 ps at SS in `func` on `place-8`, inside the target of -47 ps, with
   scan flops, clock gates, 5% derates and the clock uncertainty in (`runs/vt_swap.rst`).
 - The flow's SDC after the scan swap keeps the synchronizer bound on its flops (commit f3b1f90);
@@ -98,40 +99,28 @@ through it. The outline that 54% utilization gives for the frozen RTL is stated 
 
 ## Open
 
-- Setup timing on the routed block: -286.6 ps at SS with the extracted parasitics (`final-2`),
-  against -60.0 ps after the tree and -45.9 ps at placement with placement estimates. The worst
-  path is still the cut-through cycle (a queue's closing write through the arbitration into
-  `u_output`'s beat counters, 27 cells across the block). The flow optimizes on wire estimates
-  that read the routed block's long wires far too fast; neither a calibration of those
-  estimates nor a repair on global-route parasitics has been made (`runs/second_pass.rst`).
-- Hold on the routed block: -52.3 ps at FF and -20.5 ps at SS (`final-2`), on the delineators'
-  inputs and on scan inputs that the tree stage had left above its 10 ps margin; the routed
-  clock tree spreads more than its estimate.
-- Clock tree: the `core_clk` insertion (573.9 ps at SS, 375.4 ps at FF) and skew (124.7 ps at
-  SS, 115.6 ps at FF) miss 350 ps and 80 ps on `final-2`, little better than `final-1` with SLVT
-  buffers and clock gates. The tree's structure (stage count, clock gates, the macro hook) has
-  not been changed.
-- Capture window: `fclk1` reads 171.8 ps at SS and 74.7 ps at FF on `final-2`; the other three
-  groups pass at both corners. The cause is the capture deskew itself: it slows the fast inputs
-  toward the single slowest one, and gave one input of `fclk1` three HB1xp67 cells that the
-  extraction reads at 65 to 79 ps each, so that input's capture misses setup by 56.2 ps at SS.
-  The deskew now keeps a setup guard (commit after eda280c), which no routed run has used yet.
-- Detailed routing leaves 36 spacing violations in `final-2` after its five passes.
-- The ECO stage (`flow/eco.tcl`) has not completed on a routed database: on `final-2` it closed
-  hold to +10.0 ps at FF and +23.0 ps at SS with the extracted parasitics, then OpenROAD was
-  killed for memory (24.4 GB) in the detailed router (`eco-2`). The stage now runs its detailed
-  route in a session of its own (`flow/eco_route.tcl`, commit 9266d41), which has not been run
-  yet. Until it completes, the sign-off configuration reads the base flow's final database.
-- Sign-off on `final-2` (`full-1`, every check, `signoff/pending`): routing fails on 20 rule
-  violations, 6 of them shorts, where detailed routing left its last violations; LVS finds 3
-  shorts; slack fails on setup (-286.6 ps at SS, 1,430 endpoints), output setup to `cl_data`
-  (-105.0 ps), hold (-52.3 ps at FF) and, in `shift`, a lane reset input (-42.1 ps at SS);
-  electrical finds 382 pins over the slew limit at SS and 8 scan ports without a buffer;
-  clocks finds 124 clock pins over 60 ps of slew at TT and 17 port registers more than 47.1 ps
-  from the mean core clock arrival. The whole run takes 126 minutes at eight cores.
-- The worst setup path ends at a clock gate's enable: the gates hang high in the core tree and
-  are clocked up to about 180 ps before their registers' launching flops (`final-1`; not re-read
-  on `final-2`).
+- Setup timing on the routed block: -142.0 ps at SS with the extracted parasitics after the ECO
+  (`eco-3`), against -60.0 ps after the tree and -45.9 ps at placement on placement estimates.
+  The worst paths are still the cut-through cycle (a queue's closing write through the
+  arbitration into `u_output`'s beat counters) and a bank's queue entries. The ECO repairs setup
+  only by SLVT swaps (-149.2 to -130.0 ps before its new extraction); a setup repair on the
+  extracted block runs at about a step a minute and is left out.
+- Clock tree: the `core_clk` insertion (522.1 ps at SS, 400.7 ps at TT) and skew (94.7 ps at SS,
+  85.1 ps at TT, 80.8 ps at FF) miss 350 ps and 80 ps on `eco-3`. The tree is built on an M5
+  wire estimate that reads the routed tree 100 ps short; the probes of `runs/third_pass.rst`
+  (a root buffer, clock gates driving their flops, no latency balancing, the platform's
+  estimate) each made it worse. The target needs a tree of about ten stages where this one has
+  fourteen to sixteen; that tree has not been built.
+- Capture window: `fclk1` reads 73.8 ps at SS on `eco-3` (39.5 ps at FF); the deskew can only
+  slow the fast inputs, and 365 of the group's flops are kept from a delay cell by the setup
+  guard, while its slowest input takes 139.8 ps from pin to D.
+- Detailed routing leaves 4 violations after the ECO's reroute (3 spacing, 1 short); LVS reads
+  the short (VDD to net54277) in `full-2`.
+- The ECO's detailed route met DRT-1231 on a pin it had not rerouted; the stage now removes such
+  nets' wires and tries again, which the second attempt needed once.
+- The flow's own timing lists the scan enable into the synchronizers' first stages (-101.0 ps)
+  and into the `fclk3` capture entries: the flow leaves the scan enable free, and both sign-off
+  modes hold it constant, so these paths are not timed at sign-off.
 - Mutant survivors: an inverted stage of the overflow synchronizer, which cancels after the
   first cycle of power-up, and `test_mode` ignored in a reset synchronizer, which a run with
   `test_mode` high would show at about twice the simulation time.
@@ -158,22 +147,24 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.
     make place           # synthesis, floorplan and placement in build/flow
     make place-repair    # setup repair on the placed database, into 3_6_place_repair.odb
     make cts route final # clock trees with hold repair, routing, fill, final database and GDS
+    make -f flow/flow.mk do-eco
+                         # ECO stage on the routed database, into the flow variant eco
     make clock-tree-report capture-window vt-share final-floorplan-check
                          # own checks on the final database
     make signoff         # from a clean build folder: everything to GDS with the placement
-                         # repair inside the placement stage, the own checks, then
-                         # signoff run --record
+                         # repair inside the placement stage, the ECO stage, the own checks
+                         # on its result, then signoff run -D variant=eco --record
     make bench           # the bench alone under signoff
     make coverage        # line and branch coverage under signoff
 
-The test command (`.ci/run`) of commit d3588e8 passed in 33 minutes on a clean work tree with an
-empty HOME, at six flow threads and eight sign-off cores (run `ci-1`, `runs/vt_swap.rst`). `make signoff`'s
-build to GDS (`make -f flow/flow.mk final PLACE_REPAIR_ITERATIONS=600`) took about 175 minutes
-for `final-2` (`runs/second_pass.rst`): synthesis 3.8, floorplan 1.6, global placement 9.4 and
-detailed placement with the swap and repair 22 at eight threads, the tree stage 72 at six,
-global route 11, detailed route 42 and the final database 12 at fourteen. The sign-off command
-has not completed on this block: its timing audit alone took over two hours on `final-1`
-(`signoff-1`, twelve cores).
+The test command (`.ci/run`, `make ci`) of commit a7fad4f passed in 41 minutes on a clean work
+tree with an empty HOME, at four flow and four sign-off threads beside the tree stage (run
+`ci-3`, `runs/third_pass.rst`). `make signoff`'s build to GDS took about 175 minutes for
+`final-3`: synthesis 4, floorplan 1, global placement 11 and detailed placement with the swap and
+repair 28 at eight threads, the tree stage 85 at six, global route 11, detailed route 43 and the
+final database 10 at twelve; the ECO stage then took 16 minutes for its repairs, 41 for its two
+route attempts and 9 for its final report and GDS. The full sign-off run took 126 minutes at
+eight cores on `final-2` (`full-1`).
 
 ## Repository
 
