@@ -86,3 +86,4 @@ final-3,a7fad4f,fill + final database with extraction + GDS,16,,,-149.2,-66251,-
 checks-3,e33aea9,own checks on final-3: core insertion 523.7 ps and skew 95.5 ps at SS fail; capture window fails in fclk1 at SS (73.8 ps); SLVT share 18.5%; floorplan clean at 67.7%; scan shift 16 of 16,16,,,,,,,,2,15,third_pass.rst
 eco-3,e33aea9 (route retry of ba3f1c4),ECO stage on final-3: SLVT swap, deskew, delay cells, hold repair, design repair, 9 scan port buffers, reroute of 3551 nets (second attempt after DRT-1231), extraction and GDS,16,,,-142.0,-41267,7.7,,4,10,55,third_pass.rst
 checks-4,ba3f1c4,own checks on eco-3: core insertion 522.1 ps and skew 94.7 ps at SS fail; capture window fails in fclk1 at SS (73.8 ps); SLVT share 19.6%; floorplan clean at 68.0%; scan shift 16 of 16,16,,,,,,,,2,15,third_pass.rst
+full-2,f1eaeff,signoff run (every check; --record; -D variant=eco) on eco-3: SIGNOFF OPEN (23 pass; routing lvs slack clocks electrical fail on pending items),16,,,-142.0,-37960,-24.4,,4,12,134,third_pass.rst

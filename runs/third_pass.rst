@@ -255,3 +255,26 @@ the chain report beside its database (``STA-0340``; ``SCAN FAIL: no chain report
 copies both from the base flow, and the two checks passed on the copies. ``fclk1``'s window is
 set by its slowest input (pin to D 139.8 ps at SS) against 365 flops that the setup guard keeps
 from a delay cell: the deskew can only slow the fast inputs, and this group's are short of setup.
+
+Full sign-off run on ``eco-3`` (``full-2``)
+-------------------------------------------
+
+``signoff run signoff/ubd.toml -D variant=eco -j 12 --record`` with every check, both modes and
+all corners on the extracted ``eco-3``, from commit f1eaeff, in 134 minutes. It wrote
+``runs/signoff.csv`` (``setup_slack_ns`` there is the worst of all setup items, the output setup
+of -149.2 ps). Its verdict: SIGNOFF OPEN, 23 checks pass, and every failure is on the pending
+list:
+
+- ``slack``: setup at SS in ``func`` -142.0 ps over 842 of 54,417 endpoints (38.0 ns in all;
+  ``final-2``: -286.6 ps over 1,430), worst from a delineator's ``previous`` register into its
+  header state; output setup -149.2 ps at SS (459 of 573) and -40.5 ps at TT (1) to ``cl_data``;
+  hold only from ``reg_req`` into ``u_regs.request``, -4.2 ps at SS to -24.4 ps at FF in both
+  modes. The ``shift`` reset miss of ``full-1`` is gone.
+- ``electrical``: 282 pins over the slew limit at SS (worst 0.493 ns), 135 at TT and 155 at FF
+  (``full-1``: 382, worst 1.173 ns); the scan port item passes.
+- ``clocks``: 156 clock pins over 60 ps of slew at TT (worst 139.8 ps), and at SS 2 of 8,858
+  port registers more than 47.05 ps from the mean core clock arrival (worst 47.8 ps).
+- ``lvs``: 1 short (VDD to net54277), and ``routing``: 4 rule violations, those that the ECO's
+  reroute left.
+
+The ``signoff/pending`` rows carry these figures.

@@ -19,8 +19,9 @@ build is `final-3` with its ECO `eco-3` (`runs/third_pass.rst`, flow of commits 
 ba3f1c4). The placed block meets its setup target (`place-9`, -45.9 ps against -47 ps). After
 routing, extraction and the ECO, hold is met at both corners (+7.7 ps at FF) but setup misses by
 142.0 ps at SS on the cut-through cycle, and the core clock tree misses its insertion and skew
-targets. The full sign-off run on `final-2` (`full-1`, commit 5a9d6cd) ended SIGNOFF FAIL with
-23 checks passing; the run on `eco-3` (`full-2`) is recorded in `runs/signoff.csv` and below.
+targets. The full sign-off run on `eco-3` (`full-2`, commit f1eaeff, recorded in
+`runs/signoff.csv`) ends SIGNOFF OPEN: 23 checks pass, and slack, clocks, electrical, lvs and
+routing fail on items that `signoff/pending` lists (`full-1` on `final-2` had ended SIGNOFF FAIL).
 The figures below name the run and commit that made them, and `runs/runs.csv` lists every run.
 
 ## Targets
@@ -45,7 +46,7 @@ The figures below name the run and commit that made them, and `runs/runs.csv` li
 | Detailed route | clean | 43 violations after five passes (`drt-4`); 4 (3 spacing, 1 short) after the ECO's reroute | `eco-3`, ba3f1c4 |
 | IR drop | 3% | 0.95% worst on VDD at SS in the flow's analysis (5.97 mV) | `final-3`, a7fad4f |
 | Scan shift | 16 chains | 16 of 16 chains shift on the routed netlist after the ECO | `eco-3`, ba3f1c4 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 23 checks pass (the function group, timing audit, size, structure, equiv, crossings, grid, drc, power, placement, macros, parasitics, corners, ir, rtl, gatesim and goals among them); routing fails (20 rule violations, 6 shorts, `ubd:routing`); lvs (3 shorts), slack, electrical and clocks are open in `signoff/pending`; antenna is not applicable (no antenna rules in the kit) | `full-1`, 5a9d6cd on `final-2` |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 23 checks pass (the function group, size, structure, equiv, gatesim, rtl, crossings, grid, drc, power, ir, placement, macros, parasitics, corners, sdc, constrained, exceptions and goals among them); every failure is on the pending list: slack (setup -142.0 ps and output setup -149.2 ps at SS, a reg_req hold miss up to -24.4 ps), clocks (156 clock pins over 60 ps at TT, 2 port registers 0.8 ps over the port skew bound at SS), electrical (282 slew pins at SS), lvs (1 short) and routing (4 violations); antenna is not applicable (no antenna rules in the kit) | `full-2`, f1eaeff on `eco-3` |
 
 ## RTL freeze
 
@@ -118,6 +119,14 @@ through it. The outline that 54% utilization gives for the frozen RTL is stated 
   the short (VDD to net54277) in `full-2`.
 - The ECO's detailed route met DRT-1231 on a pin it had not rerouted; the stage now removes such
   nets' wires and tries again, which the second attempt needed once.
+- Sign-off on `eco-3` (`full-2`, 134 minutes at twelve cores, every check and both modes,
+  `signoff/pending`): setup -142.0 ps at SS over 842 endpoints and output setup -149.2 ps to
+  `cl_data`; hold fails only from `reg_req` into `u_regs.request` (-4.2 ps at SS to -24.4 ps at
+  FF), an input that the flow's hold repair met on its own estimate of the port; 282 pins over
+  the slew limit at SS (worst 0.493 ns); 156 clock pins over 60 ps of slew at TT (worst
+  139.8 ps) and 2 port registers 0.8 ps past the port skew bound at SS; 1 short and 4 rule
+  violations from the router. The shift-mode reset miss and the unbuffered scan ports of
+  `full-1` are gone.
 - The flow's own timing lists the scan enable into the synchronizers' first stages (-101.0 ps)
   and into the `fclk3` capture entries: the flow leaves the scan enable free, and both sign-off
   modes hold it constant, so these paths are not timed at sign-off.
