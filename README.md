@@ -86,7 +86,8 @@ through it. The outline that 54% utilization gives for the frozen RTL is stated 
   `final-3`), with no global route overflow, and the ECO stage on the routed database to its own
   GDS (`eco-3`).
 - Hold on the routed and extracted block after the ECO: +21.6 ps at SS and +7.7 ps at FF in the
-  flow's timing (`eco-3`).
+  flow's timing (`eco-3`); sign-off agrees on every register-to-register path, and fails one
+  input, `reg_req` (Open).
 - SLVT share: 19.6% of the cells on the final database of `eco-3`, limit 28%.
 - Utilization and keep-outs on the final database: 68.0%, floorplan check clean (`eco-3`).
 - The `rtl` check passes on the final netlist of `final-2`: its flops pair with the RTL
@@ -173,7 +174,7 @@ tree with an empty HOME, at four flow and four sign-off threads beside the tree 
 repair 28 at eight threads, the tree stage 85 at six, global route 11, detailed route 43 and the
 final database 10 at twelve; the ECO stage then took 16 minutes for its repairs, 41 for its two
 route attempts and 9 for its final report and GDS. The full sign-off run took 126 minutes at
-eight cores on `final-2` (`full-1`).
+eight cores on `final-2` (`full-1`) and 134 at twelve on `eco-3` (`full-2`).
 
 ## Repository
 
