@@ -148,6 +148,11 @@ export CLOCK_GATE_DIRECT_FANOUT ?= 0
 # bound did not stop it.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_REPAIR_PASSES ?= 0
+# The ECO's SLVT swap has a bound of its own: only hold and design repair cells come after it, and
+# on eco-4 its first round stopped at the placement's bound of 22% after 286 cells, at -212.9 ps
+# with 1,295 failing paths (runs/sixth_pass.rst). 26% leaves two points under the specification's
+# 28% for the cells that the ECO adds.
+export ECO_VT_SWAP_SHARE ?= 26
 # rounds of the ECO stage's SLVT swap and of its deskew and delay-cell passes
 export ECO_VT_SWAP_ROUNDS ?= 3
 export ECO_ROUNDS ?= 2
@@ -155,6 +160,9 @@ export ECO_ROUNDS ?= 2
 # (runs/fifth_pass.rst)
 export ECO_SETUP_SIZING_ITERATIONS ?= 300
 export ECO_SLEW_MARGIN ?= auto
+# 1: the ECO's detailed route routes every signal net again, not only the changed ones
+# (flow/eco.tcl)
+export ECO_REROUTE_ALL ?= 1
 # pins to connect again by hand on the routed database, as pin net pairs (empty for a new build)
 export ECO_RECONNECT ?=
 # After the tree, setup repair is bounded by its iterations instead (flow/post_cts.tcl): the SLVT
@@ -182,8 +190,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # detailed route
 # The router stops after DETAILED_ROUTE_END_ITERATION iterations, so that a run that does not
 # converge still gives a database, whose remaining violations the routing check then lists. The
-# first full pass stops after four: its first iteration took 50 minutes in the rehearsal.
-export DETAILED_ROUTE_END_ITERATION ?= 4
+# first full pass stopped after four: its first iteration took 50 minutes in the rehearsal.
+# final-4 and eco-4 then stopped with 16 and 47 violations after the fourth (453 and 360 after
+# the third); an iteration over so few regions takes a minute or two, so the router now goes on
+# to sixteen, and stops sooner once none are left.
+export DETAILED_ROUTE_END_ITERATION ?= 16
 
 # fill
 # Fillers only: decap cells placed after detailed routing can break the spacing to its wires.

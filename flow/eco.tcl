@@ -108,7 +108,7 @@ source flow/vt_swap.tcl
 # after each round, eleven times, and was at 24.4 GB when the kernel stopped it.)
 proc extraction_kept {} {
 }
-vt_swap_failing_paths $::env(VT_SWAP_SHARE) $::env(ECO_VT_SWAP_ROUNDS) $::env(VT_SWAP_PATHS) extraction_kept
+vt_swap_failing_paths $::env(ECO_VT_SWAP_SHARE) $::env(ECO_VT_SWAP_ROUNDS) $::env(VT_SWAP_PATHS) extraction_kept
 if {$::env(SETUP_REPAIR_PASSES) eq ""} {
   repair_timing_helper -setup
 } elseif {$::env(SETUP_REPAIR_PASSES) > 0} {
@@ -263,6 +263,23 @@ foreach name [regexp -all -inline {net:[^ \t\n]+} [read $stream]] {
   }
 }
 close $stream
+# ECO_REROUTE_ALL: the wires of every signal net go, and the detailed router routes the whole block
+# again, the unchanged nets from the guides that the block's own global route left in the
+# database. On eco-4, 19,128 nets routed among the fixed wires of 176,000 others took long
+# detours: net74097 joins two buffers 43 um apart with 93 fF and 12.4 kOhm, 663 ps, and setup
+# read -1489 ps at SS after the ECO against -238 ps before it (runs/sixth_pass.rst).
+set rerouted_changed [dict size $nets]
+if {$::env(ECO_REROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      dict set nets [$net getName] $net
+    }
+  }
+  puts "eco: every signal net routed again ($rerouted_changed of them changed)"
+}
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -121,3 +121,8 @@ ci-s10,93be338,test command (.ci/run) on a clean clone with an empty HOME: passe
 function-e,50019f4,signoff --only lock design bench mutants coverage after the directed runs of D7 and E1 to E7: all pass; one-word sweep 19.32 cycles and 19.320 over 1 ps steps; mutants 28 of 30 and 20 of 20; coverage 99.8% lines 99.5% branches,16,,,,,,,,3,,fifth_pass.rst
 equiv-final4,7dacb24,signoff --only equiv on final-4: FAIL; 3 registers of group 0's read pointer differ (the scan reorder had moved a buffer of scan_out[10]'s net); every output proved,16,,,,,,,,4,2,fifth_pass.rst
 ci-s10b,bd3e04e,test command (.ci/run) on a clean clone with an empty HOME: passed,16,,,,,,,,6,40,fifth_pass.rst
+eco-4,7dacb24,ECO stage on final-4 with ECO_RECONNECT (SLVT swap to 22%; setup sizing -174.5 ps on the extraction; hold; design repair at a measured slew margin of 64%: 6157 buffers; reroute of 19128 nets among fixed wires): extracted setup -1489.0 ps and hold -401.1 ps at FF from router detours (net74097 43 um apart with 92.7 fF and 12.4 kOhm); 47 DRT violations; capture windows 6.5 to 9.5 ps at SS,16,,,-1489.0,-1231786,-401.1,,47,14,106,sixth_pass.rst
+eco4-lvs,7dacb24,signoff --only lvs on eco-4: 6 shorts,16,,,,,,,,4,4,sixth_pass.rst
+clk-survey-final4,396d644 (work tree),clock buffers of final-4 by level at SS: worst load slew of the register tree's fifth level 210.7 ps on the estimate and 300.0 ps extracted (mean 77.4 and 83.2 ps); other levels under 30 ps at p90,16,,,,,,,,2,6,sixth_pass.rst
+cts-12,396d644 (work tree),clock tree stage on place-12 with CORE_CLOCK_TREE=designed and the fixed scan reorder: core tree 433.2 ps and 72.4 ps at SS and 327.2 ps and 62.2 ps at FF on the calibrated estimate (cts-11: 513.9 and 107.8; 356.6 and 94.8); 1635 scan and 134 macro delay cells; capture windows 6.2 to 7.7 ps at SS,16,,,-85.8,-17987,9.9,,,6,38,sixth_pass.rst
+full-3,396d644,signoff run on final-4 (base; stopped after 29 minutes with 22 checks judged): crossings equiv rtl gatesim fail and power ir error from the scan reorder fault; lvs clean; drc passes; slack setup -235.3 ps at SS (1218 endpoints) and output setup -89.8 ps; hold -93.3 ps at FF; 391 slew pins at SS,16,,,-235.3,-89860,-93.3,,,7,29,sixth_pass.rst
