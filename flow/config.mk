@@ -129,10 +129,12 @@ export CTS_SNAPSHOTS = 1
 # via stack from M1 at every clock pin (runs/estimate_calibration.rst); CTS_CLOCK_WIRE_LAYER
 # brings it back.
 export CTS_CLOCK_WIRE_LAYER ?=
-# The core tree is left to the tree builder (stock) unless CORE_CLOCK_TREE is designed, which
-# builds the plan's tree in flow/clock_tree.tcl: trunk, three H-tree levels, regional taps, gates
-# or matching buffers and leaves, eight stages to every flop (runs/clock_tree_design.rst).
-export CORE_CLOCK_TREE ?= stock
+# The core tree is the plan's (CORE_CLOCK_TREE = designed; stock leaves it to the tree builder),
+# built in flow/clock_tree.tcl: trunk, three H-tree levels, regional taps, gates or matching
+# buffers and leaves, eight stages to every flop (runs/clock_tree_design.rst).
+# Routed (final-5, runs/sixth_pass.rst), the designed tree read 242.6 ps and 54.0 ps at SS
+# extracted, and met hold at both corners before any ECO.
+export CORE_CLOCK_TREE ?= designed
 # A buffer beside the core clock mux (CLOCK_ROOT_BUFFER) and gates that drive their flops
 # directly (CLOCK_GATE_DIRECT_FANOUT) are left out: both made the tree worse in the probes of
 # runs/third_pass.rst.

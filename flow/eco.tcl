@@ -263,23 +263,6 @@ foreach name [regexp -all -inline {net:[^ \t\n]+} [read $stream]] {
   }
 }
 close $stream
-# ECO_REROUTE_ALL: the wires of every signal net go, and the detailed router routes the whole block
-# again, the unchanged nets from the guides that the block's own global route left in the
-# database. On eco-4, 19,128 nets routed among the fixed wires of 176,000 others took long
-# detours: net74097 joins two buffers 43 um apart with 93 fF and 12.4 kOhm, 663 ps, and setup
-# read -1489 ps at SS after the ECO against -238 ps before it (runs/sixth_pass.rst).
-set rerouted_changed [dict size $nets]
-if {$::env(ECO_REROUTE_ALL)} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      dict set nets [$net getName] $net
-    }
-  }
-  puts "eco: every signal net routed again ($rerouted_changed of them changed)"
-}
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -288,6 +271,29 @@ foreach net [dict values $nets] {
 }
 puts "eco: [llength [lsort -unique $changed]] cells changed, $violating violating net names read, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ECO_REROUTE_ALL: the wires of every other signal net go too, and the detailed router routes the
+# whole block again, the unchanged nets from the guides that the block's own global route left in
+# the database. On eco-4, 19,128 nets routed among the fixed wires of 176,000 others took long
+# detours: net74097 joins two buffers 43 um apart with 93 fF and 12.4 kOhm, 663 ps, and setup
+# read -1489 ps at SS after the ECO against -238 ps before it (runs/sixth_pass.rst). The wires
+# are removed after the incremental global route, so that it sees only the changed nets: with
+# every wire removed before it (eco-5), it was still in its maze routing after 70 minutes, where
+# eco-4's, with the changed nets alone, ended within that stage's 58 minutes.
+if {$::env(ECO_REROUTE_ALL)} {
+  set unchanged 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unchanged
+    }
+  }
+  puts "eco: the wires of $unchanged unchanged nets removed as well, for a detailed route of the whole block"
+}
 
 orfs_write_db $eco_results/7_1_eco_grt.odb
 orfs_write_sdc $eco_results/7_1_eco_grt.sdc

@@ -126,3 +126,5 @@ eco4-lvs,7dacb24,signoff --only lvs on eco-4: 6 shorts,16,,,,,,,,4,4,sixth_pass.
 clk-survey-final4,396d644 (work tree),clock buffers of final-4 by level at SS: worst load slew of the register tree's fifth level 210.7 ps on the estimate and 300.0 ps extracted (mean 77.4 and 83.2 ps); other levels under 30 ps at p90,16,,,,,,,,2,6,sixth_pass.rst
 cts-12,396d644 (work tree),clock tree stage on place-12 with CORE_CLOCK_TREE=designed and the fixed scan reorder: core tree 433.2 ps and 72.4 ps at SS and 327.2 ps and 62.2 ps at FF on the calibrated estimate (cts-11: 513.9 and 107.8; 356.6 and 94.8); 1635 scan and 134 macro delay cells; capture windows 6.2 to 7.7 ps at SS,16,,,-85.8,-17987,9.9,,,6,38,sixth_pass.rst
 full-3,396d644,signoff run on final-4 (base; stopped after 29 minutes with 22 checks judged): crossings equiv rtl gatesim fail and power ir error from the scan reorder fault; lvs clean; drc passes; slack setup -235.3 ps at SS (1218 endpoints) and output setup -89.8 ps; hold -93.3 ps at FF; 391 slew pins at SS,16,,,-235.3,-89860,-93.3,,,7,29,sixth_pass.rst
+final-5,233c7c3 (work tree),global and detailed route of cts-12 (designed tree) with the final report (extracted): no overflow; 0 DRT violations after seven iterations; hold +18.2 ps at SS and +1.8 ps at FF; worst path through undersized drivers on long nets,16,,,-296.2,-90926,1.8,0,0,10,111,sixth_pass.rst
+checks-5,233c7c3 (work tree),own checks on final-5: core_clk insertion and skew 242.6 and 54.0 ps at SS; 182.0 and 40.7 ps at TT; 150.4 and 34.2 ps at FF (all pass); output offset 52.6 ps; capture windows 7.8 to 10.3 ps at SS and 5.0 to 6.0 ps at FF (pass),16,,,,,,,,1,12,sixth_pass.rst

@@ -156,3 +156,52 @@ pointer, which the bench sees as lane data read from the wrong entry. The ECO's 
 (``ECO_RECONNECT``) mends it on this routed block, and the fixed reorder in every new tree stage
 (``cts-12`` on). Sign-off's setup figure agrees with the flow's final report within 3 ps
 (-235.3 against -238.1 ps); output setup reads -89.8 ps against -149.2 ps on ``eco-3``.
+
+The designed tree routed (``final-5``)
+--------------------------------------
+
+``final-5`` is the global route (two threads, 42 minutes, 32 of them pin access), detailed route
+(ten threads, 59 minutes, peak 29.7 GB) and final report of ``cts-12``, with the router's new
+bound of sixteen iterations. It is the first routed block of the designed tree.
+
+.. code-block:: text
+
+   [INFO GRT-0018] Total wirelength: 1893315 um        (no overflow on any layer)
+   [INFO DRT-0199]   Number of violations = 630.       (third iteration)
+   [INFO DRT-0199]   Number of violations = 6.         (fifth and sixth)
+   [INFO DRT-0199]   Number of violations = 0.         (seventh)
+   final slow: setup WNS -296.2 ps TNS -90926 ps, hold WNS 18.2 ps TNS 0 ps
+   final fast: setup WNS 100.4 ps TNS 0 ps, hold WNS 1.8 ps TNS 0 ps
+
+The own checks on its extraction (``checks-5``):
+
+.. code-block:: text
+
+   PASS clock_tree_report core_clk slow: insertion 242.6 ps (limit 350, 17.8 ps of it before the clock mux), skew 54.0 ps (limit 80) over 24515 flops
+   PASS clock_tree_report core_clk typical: insertion 182.0 ps (limit 350, 11.4 ps of it before the clock mux), skew 40.7 ps (limit 80) over 24515 flops
+   PASS clock_tree_report core_clk fast: insertion 150.4 ps (limit 350, 7.9 ps of it before the clock mux), skew 34.2 ps (limit 80) over 24515 flops
+   PASS clock_tree_report output offset slow: the 8759 output registers' clock is 52.6 ps late of the 24 synchronizer flops' at worst (limit 80)
+   PASS capture_window: every lane group within 60 ps at slow and fast (7.8 to 10.3 ps at SS, 5.0 to 6.0 ps at FF)
+
+The routed designed tree meets the core insertion and skew targets at every corner, which no
+stock tree did (``final-4``'s stock tree read 513.9 ps and 107.8 ps on its estimate and drove
+its fifth level at 300 ps of slew). Its estimate at the tree stage (433.2 ps) reads the routed
+tree 190 ps slow: the H-tree levels route on M6 and M7 at double width and spacing, and the
+estimate prices every clock wire at the calibrated average of the stock tree. A path from the
+port to a flop reads, at SS:
+
+.. code-block:: text
+
+   core_clk (in) 17.8, _293770_ (clock mux) 46.3, core_clock_driver 69.9, core_clock_h1 93.3,
+   core_clock_h2_0_0 117.5, core_clock_h3_1_0 138.9, core_clock_tap_6 169.3,
+   core_clock_match_23 192.3, core_clock_leaf_93 211.0 ps at u_output.active_previous[13]/CLK
+
+Hold is met at both corners before any ECO (``final-4``: -93.9 ps at FF), since the SRAMs and
+the registers now share the tree's taps. Setup is 58 ps worse than ``final-4``'s, and the cause
+is on the data side: the worst path (``u_output.active_previous[13]`` to ``u_output.beat[11][0]``,
+-296.2 ps) takes 1,161 ps of data between clocks 92 ps apart, through a BUFx2 that drives
+43.8 fF at 288.6 ps of slew (291 ps into the next gate), an AND5x1 at 235 ps of slew and a
+203 ps wire; the placement's repair sized these on estimates that read such nets short. This is
+what the ECO stage's sizing on the extraction repairs; it has not yet run on ``final-5``.
+
+The designed tree becomes the flow's default (``CORE_CLOCK_TREE = designed``).
