@@ -8,22 +8,25 @@ two-port 128x64 reassembly banks and two 256x32 grant maps.
 
 ![routed layout](doc/img/routed.png) ![units](doc/img/units.png)
 
-*Left: the routed block after its ECO stage (run `eco-3`, flow of commit ba3f1c4, the RTL as
-frozen): the banks and grant maps stand in the middle column, the lane groups enter on the west
+*Left: the routed current RTL with the designed clock tree, before an ECO (run `final-5`, flow
+of commit 233c7c3 with the designed tree selected; `make routed-image`): the banks and grant maps stand in the middle column, the lane groups enter on the west
 edge and the client stream leaves on the east. Right: the placed current RTL (`place-12`, commit
 4400f87) with the registers and named cells coloured by unit (capture, read sides and
 delineators green, queues and banks yellow, grant engine, table, maps and registers cyan, lane
 buffer entries magenta, the rest of the output red; `scripts/unit_image.tcl`); the gates of the
 flat synthesis carry no unit name and stay grey.*
 
-The design is not signed off. The last full sign-off run, `full-2` (commit f1eaeff, on `eco-3`,
-the RTL as frozen), ended SIGNOFF OPEN. The current RTL (three changes after the freeze, below)
-passes its testbench, coverage and mutant bars (`function-e`) and has been placed (`place-12`),
-given its tree (`cts-11`) and routed (`final-4`) in this pass (`runs/fifth_pass.rst`). Sign-off
-has judged the routed database only for equivalence (`equiv-final4`, which found a fault of the
-scan reorder, now fixed); the ECO stage on it (`eco-4`) had not finished when these figures were
-written, and no full sign-off run has been made on the current RTL. The figures below name the
-run and commit that made them, and `runs/runs.csv` lists every run.
+The design is not signed off. The last complete sign-off run, `full-2` (commit f1eaeff, on
+`eco-3`, the RTL as frozen), ended SIGNOFF OPEN. The current RTL (three changes after the freeze,
+below) passes its testbench, coverage and mutant bars (`function-e`). Its routed block `final-4`
+(stock tree, `runs/fifth_pass.rst`) was judged by sign-off in the stopped run `full-3` (setup
+-235.3 ps at SS, and a scan reorder fault, since fixed, that fails equivalence and the gate-level
+runs). Its ECO run `eco-4` routed the changed nets around fixed wires and read -1489.0 ps; the ECO
+stage now routes the whole block again (`runs/sixth_pass.rst`). The designed core tree went
+through the tree stage (`cts-12`: 433.2 ps insertion and 72.4 ps skew at SS on the estimate,
+against 513.9 ps and 107.8 ps for the stock tree) and was routed with no violation (`final-5`).
+No full sign-off run has been made on the current RTL's routed block after an ECO. The figures
+below name the run and commit that made them, and `runs/runs.csv` lists every run.
 
 ## Release
 
@@ -48,6 +51,10 @@ built from the current RTL's layout.
 | Setup at SS, `func`, placed, current RTL with the preplacement | -47 ps or better | -51.2 ps (TNS -2,411 ps), the worst core path -46.5 ps; worst client output -17.3 ps (calibrated estimates) | `place-12`, 4400f87 |
 | After the clock tree, current RTL | 0 ps | setup -82.3 ps at SS, hold +9.7 ps at FF; capture windows 6.2 to 8.0 ps at SS; `core_clk` 513.9 ps and 107.8 ps at SS (calibrated estimates) | `cts-11`, 4400f87 |
 | Routed, extracted, current RTL, before the ECO | 0 ps | setup -238.1 ps at SS (row 11 of the output; routed leaf clock nets and long data wires), hold -93.9 ps at FF (bank write data); no overflow; 16 detailed route violations | `final-4`, 4400f87 |
+| Sign-off on the routed current RTL, before the ECO | SIGNOFF PASS | stopped after 22 checks: setup -235.3 ps at SS (1,218 endpoints), output setup -89.8 ps, hold -93.3 ps at FF, 391 slew pins at SS; equiv, rtl, crossings and gatesim fail and power and ir error on the scan reorder fault (fixed since); lvs clean; drc passes | `full-3`, 396d644 on `final-4` |
+| ECO on `final-4` | 0 ps | failed: its partial reroute among fixed wires read setup -1489.0 ps and hold -401.1 ps at FF (detours of over 500 ps on single nets); the ECO now routes the whole block again | `eco-4`, 7dacb24 |
+| After the clock tree, designed tree | 350 ps, 80 ps | `core_clk` 433.2 ps and 72.4 ps at SS, 327.2 ps and 62.2 ps at FF on the estimate; setup -85.8 ps at SS, hold +9.9 ps at FF; 1,635 scan and 134 macro delay cells | `cts-12`, 396d644 (work tree) |
+| Routed, extracted, designed tree, before the ECO | 0 ps; 350 ps, 80 ps | setup -296.2 ps at SS (undersized drivers on long nets in the output's row beat logic), hold +18.2 ps at SS and +1.8 ps at FF; `core_clk` 242.6 ps and 54.0 ps at SS, 182.0 and 40.7 ps at TT, 150.4 and 34.2 ps at FF (pass); capture windows 7.8 to 10.3 ps at SS, 5.0 to 6.0 ps at FF (pass); no overflow, 0 detailed route violations | `final-5` and `checks-5`, 233c7c3 (work tree) |
 | SLVT share, placed | 28% | 15.9% after the swap (26,167 of 164,947 cells) | `place-8`, 1fcb848 |
 | Setup and hold at SS after the clock tree | 0 ps | setup -60.0 ps, hold +8.9 ps at FF (placement parasitics) | `cts-7`, eda280c |
 | Setup and hold after the clock tree, new RTL | 0 ps | setup -94.5 ps at SS, hold +9.5 ps at FF (calibrated estimates); 2,075 delay cells on scan inputs after the reorder, against 13,698 in `cts-8` | `cts-9`, 70ec418 |
@@ -123,6 +130,12 @@ Three were made, and the block must still fit the frozen outline:
 - Port budgets in the flow: the ECO stage sets them again from the routed tree's mean clock
   arrival, and reads the `reg_req` hold miss as sign-off does (-19.2 ps at FF on `eco-3`,
   `ports-1`); the ECO stage with this change has not yet run end to end.
+- Core clock tree by design (`flow/clock_tree.tcl`, the flow's default): on the routed and
+  extracted `final-5`, 242.6 ps insertion and 54.0 ps skew at SS, 182.0 ps and 40.7 ps at TT,
+  150.4 ps and 34.2 ps at FF, eight stages from the port to every flop, within 350 ps and 80 ps;
+  the capture windows and the output clock offset pass there too (`checks-5`). These are the
+  flow's own checks before an ECO; sign-off's clock check has not read this block.
+- Detailed routing without violations on `final-5` (seven iterations of the sixteen allowed).
 - Hand-off views: `make handoff` builds the GDS, LEF, netlists, SPEF, SDC, timing models,
   capture window and scan chain description from the final database; its LEF and timing model
   checks pass on `eco-3` and are seen to fail on bad inputs (`make handoff-check-test`).
@@ -132,16 +145,22 @@ Three were made, and the block must still fit the frozen outline:
 
 ## Open
 
-- Current RTL, routed (`final-4`, `runs/fifth_pass.rst`): setup -238.1 ps at SS before the ECO,
-  from routed leaf clock nets slower than their estimate and long data wires; the ECO stage on it
-  (`eco-4`, with setup sizing on the extraction and a slew margin of 64% measured on the block)
-  did not finish in this pass and has no recorded figures. The reset pins on the north edge lie
-  about 260 um from the lane groups' synchronizers at the south-west (-82.3 ps after the tree).
-  The M3 spacing violations lie at the grid's M2 to M5 via stacks; a grid with the M5 straps
-  twice as far apart is proposed and not built.
-- The scan reorder had moved logic on chain 10's port net to the chain's new last flop
-  (sign-off's equivalence check, `equiv-final4`); the reorder is fixed, and `eco-4` carries a hand
-  reconnection (`ECO_RECONNECT`) instead of a new tree stage.
+- Current RTL, routed: setup -296.2 ps at SS on `final-5` (designed tree) and -238.1 ps on
+  `final-4` (stock tree) before the ECO (`runs/sixth_pass.rst`). `final-5`'s worst paths run
+  through drivers that placement sized on estimates (a BUFx2 driving 43.8 fF at 288.6 ps of
+  slew); the ECO stage's sizing on the extraction has not yet run on it. The ECO stage on
+  `final-4` (`eco-4`) routed its nets among fixed wires and left the block at -1489.0 ps; the
+  stage now routes every net again and its first such run (`eco-5`, on `final-4`) is recorded
+  below if it finished. The M3 spacing violations that `final-4` left beside the grid's via
+  stacks were cleared on `final-5` by more router iterations (0 after seven); the grid was not
+  changed.
+- The scan reorder had moved logic on chain 10's port net to the chain's new last flop (found by
+  sign-off's equivalence check, `equiv-final4`; `full-3` also fails rtl, crossings and every
+  gate-level run on it). The reorder is fixed, and `final-5`'s tree stage ran with the fix;
+  sign-off has not yet read a database built with it.
+- Reset paths: the north reset pins lie far from the lane groups' synchronizers (-82.2 ps at
+  global route on `final-4`'s placement with the stock tree); on `final-5` these paths pass with
+  171 ps or more to spare, since the lane group clocks arrive later than the stock tree's.
 
 - Setup timing on the routed block: -142.0 ps at SS with the extracted parasitics after the ECO
   (`eco-3`, frozen RTL), against -60.0 ps after the tree and -45.9 ps at placement on the
@@ -151,16 +170,16 @@ Three were made, and the block must still fit the frozen outline:
   not been routed. The ECO repairs setup
   only by SLVT swaps (-149.2 to -130.0 ps before its new extraction); a setup repair on the
   extracted block runs at about a step a minute and is left out.
-- Clock tree: the `core_clk` insertion (522.1 ps at SS, 400.7 ps at TT) and skew (94.7 ps at SS,
-  85.1 ps at TT, 80.8 ps at FF) miss 350 ps and 80 ps on `eco-3`. The tree is built on an M5
+- Clock tree (frozen RTL, stock tree): the `core_clk` insertion (522.1 ps at SS, 400.7 ps at TT)
+  and skew (94.7 ps at SS, 85.1 ps at TT, 80.8 ps at FF) missed 350 ps and 80 ps on `eco-3`; the
+  designed tree meets both at every corner on `final-5` (above), and is now the flow's default. The tree is built on an M5
   wire estimate that reads the routed tree 100 ps short; the probes of `runs/third_pass.rst`
   (a root buffer, clock gates driving their flops, no latency balancing, the platform's
-  estimate) each made it worse. The designed tree of the plan (nine stages at most) is being
-  written as `flow/clock_tree.tcl`, selected by `CORE_CLOCK_TREE`; the flow still builds the
-  stock tree.
-- Capture window: `fclk1` reads 73.8 ps at SS on `eco-3` (39.5 ps at FF); the deskew can only
-  slow the fast inputs, and 365 of the group's flops are kept from a delay cell by the setup
-  guard, while its slowest input takes 139.8 ps from pin to D.
+  estimate) each made it worse.
+- Capture window on the frozen RTL: `fclk1` read 73.8 ps at SS on `eco-3`; on the current RTL
+  with the capture flops beside their pins every group passes (7.8 to 10.3 ps at SS on
+  `final-5`, 6.5 to 9.5 ps on `eco-4`), and sign-off's own figures for it come only with a full
+  run.
 - Detailed routing leaves 4 violations after the ECO's reroute (3 spacing, 1 short); LVS reads
   the short (VDD to net54277) in `full-2`.
 - The ECO's detailed route met DRT-1231 on a pin it had not rerouted; the stage now removes such
