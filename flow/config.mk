@@ -163,8 +163,9 @@ export ECO_ROUNDS ?= 2
 export ECO_SETUP_SIZING_ITERATIONS ?= 300
 export ECO_SLEW_MARGIN ?= auto
 # 1: the ECO's detailed route routes every signal net again, not only the changed ones
-# (flow/eco.tcl)
-export ECO_REROUTE_ALL ?= 1
+# (flow/eco.tcl). It did not mend eco-4's detours (eco-5 read the same wire length and -1450.2 ps),
+# and costs a full detailed route, so it is off (runs/sixth_pass.rst).
+export ECO_REROUTE_ALL ?= 0
 # pins to connect again by hand on the routed database, as pin net pairs (empty for a new build)
 export ECO_RECONNECT ?=
 # After the tree, setup repair is bounded by its iterations instead (flow/post_cts.tcl): the SLVT

@@ -274,9 +274,10 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # ECO_REROUTE_ALL: the wires of every other signal net go too, and the detailed router routes the
 # whole block again, the unchanged nets from the guides that the block's own global route left in
-# the database. On eco-4, 19,128 nets routed among the fixed wires of 176,000 others took long
-# detours: net74097 joins two buffers 43 um apart with 93 fF and 12.4 kOhm, 663 ps, and setup
-# read -1489 ps at SS after the ECO against -238 ps before it (runs/sixth_pass.rst). The wires
+# the database. It was written for eco-4's detours (net74097 joins two buffers 43 um apart with
+# 93 fF and 12.4 kOhm, 663 ps; setup -1489 ps at SS against -238 ps before the ECO), on the guess
+# that the fixed wires of the unchanged nets forced them; eco-5 routed the whole block this way
+# and read the same wire length and -1450.2 ps, so that guess was wrong (runs/sixth_pass.rst). The wires
 # are removed after the incremental global route, so that it sees only the changed nets: with
 # every wire removed before it (eco-5), it was still in its maze routing after 70 minutes, where
 # eco-4's, with the changed nets alone, ended within that stage's 58 minutes.

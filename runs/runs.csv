@@ -128,3 +128,4 @@ cts-12,396d644 (work tree),clock tree stage on place-12 with CORE_CLOCK_TREE=des
 full-3,396d644,signoff run on final-4 (base; stopped after 29 minutes with 22 checks judged): crossings equiv rtl gatesim fail and power ir error from the scan reorder fault; lvs clean; drc passes; slack setup -235.3 ps at SS (1218 endpoints) and output setup -89.8 ps; hold -93.3 ps at FF; 391 slew pins at SS,16,,,-235.3,-89860,-93.3,,,7,29,sixth_pass.rst
 final-5,233c7c3 (work tree),global and detailed route of cts-12 (designed tree) with the final report (extracted): no overflow; 0 DRT violations after seven iterations; hold +18.2 ps at SS and +1.8 ps at FF; worst path through undersized drivers on long nets,16,,,-296.2,-90926,1.8,0,0,10,111,sixth_pass.rst
 checks-5,233c7c3 (work tree),own checks on final-5: core_clk insertion and skew 242.6 and 54.0 ps at SS; 182.0 and 40.7 ps at TT; 150.4 and 34.2 ps at FF (all pass); output offset 52.6 ps; capture windows 7.8 to 10.3 ps at SS and 5.0 to 6.0 ps at FF (pass),16,,,,,,,,1,12,sixth_pass.rst
+eco-5,bbeba18 (work tree),ECO stage on final-4 with ECO_REROUTE_ALL=1 and ECO_VT_SWAP_SHARE=26 (setup sizing -158.6 ps on the extraction; 6157 design repair buffers as in eco-4; the whole block routed again to 0 violations): extracted setup -1450.2 ps and hold -340.0 ps at FF; wire length 1687440 um as eco-4's; the cause of the detours not found,16,,,-1450.2,-1050750,-340.0,,0,12,130,sixth_pass.rst

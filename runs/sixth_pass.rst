@@ -40,10 +40,10 @@ The worst path (``g_bank[2].u_bank.u_queue0.row_close_stored`` to ``u_output.bey
 (106.7, 163.9 um), 43 um away, through net74097: 92.7 fF and 12.4 kOhm in the SPEF, 223
 resistors, 663.4 ps. ``place58766`` to ``place58765`` takes 534.6 ps the same way. The routed
 wire length rose from 1,559,268 um (``final-4``) to 1,688,157 um, 8.3% for 6,157 buffers among
-188,000 cells. The ECO routed its nets among the fixed wires of the other 176,000, and where
-those filled the short way, the router took long detours on M2 and M3. The hold misses at FF
-(-401.1 ps at ``g_bank[3].u_bank.u_queue0.entry_k[10]``) come from the same cause on the clock
-side: the capture flop's clock arrives about 400 ps late. Sign-off's layout check on ``eco-4``
+188,000 cells. The first guess was that the ECO's nets, routed among the fixed wires of the other
+176,000, took long detours where those filled the short way; ``eco-5`` (below) disproved it. The
+hold misses at FF (-401.1 ps at ``g_bank[3].u_bank.u_queue0.entry_k[10]``) show the same kind of
+delay on the clock side: the capture flop's clock arrives about 400 ps late. Sign-off's layout check on ``eco-4``
 (run ``eco4-lvs``) found 6 shorts against one on ``eco-3``.
 
 The capture windows held (``capture-window`` on ``eco-4``: 6.5 to 9.5 ps at SS, 4.3 to 6.3 ps
@@ -52,8 +52,8 @@ at FF), since the lane group trees and capture flops were not touched.
 Fixes in the ECO stage
 ----------------------
 
-- ``ECO_REROUTE_ALL = 1`` (default): the ECO removes the wires of every signal net, and the
-  detailed router routes the whole block again, the unchanged nets from the guides that the
+- ``ECO_REROUTE_ALL = 1`` (tried in ``eco-5``, then left off): the ECO removes the wires of every
+  signal net, and the detailed router routes the whole block again, the unchanged nets from the guides that the
   block's own global route left in the database (187,496 of 187,799 signal nets hold guides in
   ``final-4``; the rest have fewer than two pins) and the changed ones from the incremental
   global route's. This costs a full detailed route (44 minutes for ``final-4`` at 14 threads)
@@ -205,3 +205,36 @@ is on the data side: the worst path (``u_output.active_previous[13]`` to ``u_out
 what the ECO stage's sizing on the extraction repairs; it has not yet run on ``final-5``.
 
 The designed tree becomes the flow's default (``CORE_CLOCK_TREE = designed``).
+
+``eco-5``: the whole block routed again
+---------------------------------------
+
+``eco-5`` is the ECO stage on ``final-4`` with ``ECO_REROUTE_ALL = 1``, ``ECO_VT_SWAP_SHARE = 26``
+and ``ECO_RECONNECT`` as in ``eco-4`` (three threads for the repairs, twelve for the route). A
+first attempt removed every wire before the incremental global route, which was still in its
+maze routing (``updateDirtyRoutes``) after 70 minutes and was stopped; the wires of the
+unchanged nets are now removed after it. The repairs read:
+
+.. code-block:: text
+
+   vt swap round 2: 837 failing paths read, 450 cells swapped, SLVT 42856 (22.8%), WNS -195.5 ps
+   after setup repair slow: setup WNS -158.6 ps TNS -29475 ps
+   after hold repair fast: setup WNS 101.2 ps TNS 0 ps, hold WNS -17.2 ps TNS -67 ps
+   eco: 11837 cells changed, 16 violating net names read, 19096 nets to route again
+   eco: the wires of 171897 unchanged nets removed as well, for a detailed route of the whole block
+
+The detailed route of the whole block ended with no violation, and the final report read:
+
+.. code-block:: text
+
+   final slow: setup WNS -1450.2 ps TNS -1050750 ps, hold WNS -340.0 ps TNS -1495 ps
+   final fast: setup WNS -1073.7 ps TNS -211344 ps, hold WNS -325.0 ps TNS -5119 ps
+   Total wire length = 1687440 um.
+
+The wire length is that of ``eco-4`` within 0.05%, so the fixed wires were not the cause of its
+detours. What is left is what both runs share: the guides that the incremental global route
+gave the changed nets, and the design repair's 6,157 buffers placed on placement estimates.
+Which of them makes a 43 um connection take 93 fF was not found in this pass; the next step is
+to compare one such net's guide with its route and with the distance between its pins, and to
+run the ECO once without the design repair. ``ECO_REROUTE_ALL`` is off by default, the router's
+clean result here notwithstanding, since it costs a full detailed route and did not help.

@@ -21,8 +21,8 @@ The design is not signed off. The last complete sign-off run, `full-2` (commit f
 below) passes its testbench, coverage and mutant bars (`function-e`). Its routed block `final-4`
 (stock tree, `runs/fifth_pass.rst`) was judged by sign-off in the stopped run `full-3` (setup
 -235.3 ps at SS, and a scan reorder fault, since fixed, that fails equivalence and the gate-level
-runs). Its ECO run `eco-4` routed the changed nets around fixed wires and read -1489.0 ps; the ECO
-stage now routes the whole block again (`runs/sixth_pass.rst`). The designed core tree went
+runs). Its ECO runs `eco-4` and `eco-5` left the block at -1489.0 ps and -1450.2 ps from routing
+detours whose cause was not found (`runs/sixth_pass.rst`). The designed core tree went
 through the tree stage (`cts-12`: 433.2 ps insertion and 72.4 ps skew at SS on the estimate,
 against 513.9 ps and 107.8 ps for the stock tree) and was routed with no violation (`final-5`).
 No full sign-off run has been made on the current RTL's routed block after an ECO. The figures
@@ -52,7 +52,7 @@ built from the current RTL's layout.
 | After the clock tree, current RTL | 0 ps | setup -82.3 ps at SS, hold +9.7 ps at FF; capture windows 6.2 to 8.0 ps at SS; `core_clk` 513.9 ps and 107.8 ps at SS (calibrated estimates) | `cts-11`, 4400f87 |
 | Routed, extracted, current RTL, before the ECO | 0 ps | setup -238.1 ps at SS (row 11 of the output; routed leaf clock nets and long data wires), hold -93.9 ps at FF (bank write data); no overflow; 16 detailed route violations | `final-4`, 4400f87 |
 | Sign-off on the routed current RTL, before the ECO | SIGNOFF PASS | stopped after 22 checks: setup -235.3 ps at SS (1,218 endpoints), output setup -89.8 ps, hold -93.3 ps at FF, 391 slew pins at SS; equiv, rtl, crossings and gatesim fail and power and ir error on the scan reorder fault (fixed since); lvs clean; drc passes | `full-3`, 396d644 on `final-4` |
-| ECO on `final-4` | 0 ps | failed: its partial reroute among fixed wires read setup -1489.0 ps and hold -401.1 ps at FF (detours of over 500 ps on single nets); the ECO now routes the whole block again | `eco-4`, 7dacb24 |
+| ECO on `final-4` | 0 ps | failed: setup -1489.0 ps and hold -401.1 ps at FF (detours of over 500 ps on single nets); routing the whole block again did not help (-1450.2 ps, -340.0 ps, `eco-5`, bbeba18 work tree); cause not found | `eco-4`, 7dacb24 |
 | After the clock tree, designed tree | 350 ps, 80 ps | `core_clk` 433.2 ps and 72.4 ps at SS, 327.2 ps and 62.2 ps at FF on the estimate; setup -85.8 ps at SS, hold +9.9 ps at FF; 1,635 scan and 134 macro delay cells | `cts-12`, 396d644 (work tree) |
 | Routed, extracted, designed tree, before the ECO | 0 ps; 350 ps, 80 ps | setup -296.2 ps at SS (undersized drivers on long nets in the output's row beat logic), hold +18.2 ps at SS and +1.8 ps at FF; `core_clk` 242.6 ps and 54.0 ps at SS, 182.0 and 40.7 ps at TT, 150.4 and 34.2 ps at FF (pass); capture windows 7.8 to 10.3 ps at SS, 5.0 to 6.0 ps at FF (pass); no overflow, 0 detailed route violations | `final-5` and `checks-5`, 233c7c3 (work tree) |
 | SLVT share, placed | 28% | 15.9% after the swap (26,167 of 164,947 cells) | `place-8`, 1fcb848 |
@@ -150,8 +150,11 @@ Three were made, and the block must still fit the frozen outline:
   through drivers that placement sized on estimates (a BUFx2 driving 43.8 fF at 288.6 ps of
   slew); the ECO stage's sizing on the extraction has not yet run on it. The ECO stage on
   `final-4` (`eco-4`) routed its nets among fixed wires and left the block at -1489.0 ps; the
-  stage now routes every net again and its first such run (`eco-5`, on `final-4`) is recorded
-  below if it finished. The M3 spacing violations that `final-4` left beside the grid's via
+  first guess, that the fixed wires of the unchanged nets forced the detours, was disproved by
+  `eco-5`, which routed the whole block again (no violation) and read -1450.2 ps and -340.0 ps of
+  hold at FF with the same wire length. The cause lies in what both runs share (the incremental
+  global route's guides for the changed nets, or the design repair's 6,157 buffers) and was not
+  found; no ECO result is usable yet, and the best routed block is `final-4` or `final-5`. The M3 spacing violations that `final-4` left beside the grid's via
   stacks were cleared on `final-5` by more router iterations (0 after seven); the grid was not
   changed.
 - The scan reorder had moved logic on chain 10's port net to the chain's new last flop (found by
