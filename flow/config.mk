@@ -185,10 +185,20 @@ export CAPTURE_DESKEW_SETUP_GUARD ?= 120
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # global route
-# The stock repair at global route has no bound on its setup repair, so it is left out for the
-# same reason; hold is repaired after the tree and again in the ECO on the routed database.
+# The stock repair at global route has no bound on its setup repair, so it is left out; the
+# repair of flow/grt_repair.tcl takes its place, bounded step by step, on the global route's
+# wires, ahead of the one detailed route (the ECO on the routed database had routed its changed
+# nets with detours, runs/seventh_pass.rst). Its slew margin covers the global route's wires
+# against the extraction, its setup margin the 28 ps by which the global route read final-5
+# optimistic (-268.0 against -296.2 ps), and its SLVT bound is the ECO's.
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = flow/grt_repair.tcl
+export GRT_REPAIR ?= 1
+export GRT_SLEW_MARGIN ?= 20
+export GRT_SETUP_MARGIN ?= 20
+export GRT_VT_SWAP_SHARE ?= 26
+export GRT_REPAIR_ITERATIONS ?= 300
 
 # detailed route
 # The router stops after DETAILED_ROUTE_END_ITERATION iterations, so that a run that does not

@@ -129,3 +129,7 @@ full-3,396d644,signoff run on final-4 (base; stopped after 29 minutes with 22 ch
 final-5,233c7c3 (work tree),global and detailed route of cts-12 (designed tree) with the final report (extracted): no overflow; 0 DRT violations after seven iterations; hold +18.2 ps at SS and +1.8 ps at FF; worst path through undersized drivers on long nets,16,,,-296.2,-90926,1.8,0,0,10,111,sixth_pass.rst
 checks-5,233c7c3 (work tree),own checks on final-5: core_clk insertion and skew 242.6 and 54.0 ps at SS; 182.0 and 40.7 ps at TT; 150.4 and 34.2 ps at FF (all pass); output offset 52.6 ps; capture windows 7.8 to 10.3 ps at SS and 5.0 to 6.0 ps at FF (pass),16,,,,,,,,1,12,sixth_pass.rst
 eco-5,bbeba18 (work tree),ECO stage on final-4 with ECO_REROUTE_ALL=1 and ECO_VT_SWAP_SHARE=26 (setup sizing -158.6 ps on the extraction; 6157 design repair buffers as in eco-4; the whole block routed again to 0 violations): extracted setup -1450.2 ps and hold -340.0 ps at FF; wire length 1687440 um as eco-4's; the cause of the detours not found,16,,,-1450.2,-1050750,-340.0,,0,12,130,sixth_pass.rst
+place-13,d95ae39,synthesis to detailed placement on a new machine with the placement repair (PLACE_REPAIR_ITERATIONS=600): same figures as place-12,16,,,-51.2,-2411,,,,12,54,seventh_pass.rst
+cts-13,d95ae39,designed tree stage on place-13: core tree 441.5 ps and 73.3 ps at SS on the estimate before legalization; 1622 scan and 134 macro delay cells; capture windows 6.2 to 7.7 ps at SS,16,,,-88.5,-18683,9.6,,,12,49,seventh_pass.rst
+grt-13a,d95ae39 (work tree),global route with the first repair hook: design repair (287 buffers; 222 to 21 slew violations) and SLVT swap to 22.5% on the global route's wires took setup from -222.5 to -108.1 ps; the setup repair then stopped with EST-0104 (the swaps' marks in the parasitics estimator),16,,,-108.1,-20527,1.5,,,12,33,seventh_pass.rst
+grt-13,d95ae39 (work tree),global route of cts-13 with the repair on its wires (flow/grt_repair.tcl): design repair 287 buffers and SLVT swap to 22.5% (setup -222.5 to -108.1 ps); setup repair 161 buffers 415 resizes (-96.6 ps); 297 hold buffers; 0 slew violations; no overflow,16,,,-96.6,-24322,10.0,0,,12,62,seventh_pass.rst

@@ -1,0 +1,116 @@
+# Repair on the global route's parasitics (POST_GLOBAL_ROUTE_TCL)
+#
+# The routed block of the designed tree (final-5) read setup -296.2 ps at SS extracted, its worst
+# path through drivers that placement and the tree stage had sized on Steiner estimates (a BUFx2
+# into 43.8 fF with 288.6 ps of slew, 203 ps of wire), and 391 pins over the slew limit on
+# final-4. The ECO on the routed database that was to mend them routed its changed nets with
+# detours of several hundred micrometres (eco-4, eco-5: -1489 and -1450 ps), so the repair moves
+# here, ahead of detailed routing: the global route's wires are timed as the extraction reads
+# them within about 30 ps (final-4: -228.8 against -238.1 ps; final-5: -268.0 against -296.2 ps,
+# runs/sixth_pass.rst), and every net that the repair changes is routed afresh by the one
+# detailed route that follows. The stock repair at this stage is left off (SKIP_INCREMENTAL_REPAIR)
+# for its unbounded setup repair; this one is bounded step by step:
+#   1. slew and capacitance on the global route's wires (GRT_SLEW_MARGIN),
+#   2. SLVT twins on the failing paths up to GRT_VT_SWAP_SHARE (flow/vt_swap.tcl),
+#   3. setup repair, GRT_REPAIR_ITERATIONS endpoints, to GRT_SETUP_MARGIN above zero,
+#   4. hold repair with the delay cells, under its buffer bound,
+#   5. slew and capacitance again after the hold cells,
+# each followed by legalization and the incremental global route of the nets that it moved, as
+# the stock stage does. GRT_REPAIR = 0 skips it all.
+if {!$::env(GRT_REPAIR)} {
+  puts "grt repair: skipped (GRT_REPAIR = 0)"
+  return
+}
+
+proc grt_timing_summary {label} {
+  foreach corner {slow fast} {
+    puts [format "grt repair %s %s: setup WNS %.1f ps TNS %.0f ps, hold WNS %.1f ps TNS %.0f ps" \
+      $label $corner [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  puts "grt repair $label: [sta::max_slew_violation_count] slew and\
+    [sta::max_capacitance_violation_count] capacitance violations"
+}
+
+proc grt_refresh {} {
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
+
+proc grt_legalize {label} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_$label.rpt
+  grt_refresh
+}
+
+# The port budgets stay as the tree stage set them (4_cts.sdc, from the register nearest the mean
+# core clock arrival on placement estimates): the SDC is not read again here, since OpenSTA cannot
+# replace an input delay that has a reference pin, and the ECO on the routed database sets them
+# from the routed tree (flow/eco.tcl).
+grt_timing_summary "before"
+
+# 1. slew and capacitance
+# The test mode is a constant in func, and the resizer leaves a constant net alone; it is lifted
+# for the design repair, as in the tree stage (flow/post_cts.tcl).
+set saved_slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : ""}]
+set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+unset_case_analysis [get_ports test_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
+grt_legalize design
+grt_timing_summary "after design repair"
+
+# 2. SLVT twins on the failing paths; a swap keeps the footprint, the pins and the routes, and the
+# timer gets the parasitics again after each round
+# A swap made outside the resizer leaves its nets marked in the parasitics estimator, which the
+# global route's estimate does not clear: the setup repair after it stopped at once with EST-0104
+# (inconsistent parasitics state) in the first run of this stage. The placement estimate clears
+# the marks, and the global route's is made again after it (grt_refresh).
+source flow/vt_swap.tcl
+vt_swap_failing_paths $::env(GRT_VT_SWAP_SHARE) $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_PATHS) grt_refresh
+grt_timing_summary "after the SLVT swap"
+
+# 3. setup; the threshold-voltage moves are left to the swap above, which keeps the share under
+# its bound
+if {$::env(GRT_REPAIR_ITERATIONS) > 0} {
+  set saved_setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : ""}]
+  set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN)
+  repair_timing_helper -setup -max_iterations $::env(GRT_REPAIR_ITERATIONS) -skip_last_gasp \
+    -skip_vt_swap -skip_crit_vt_swap
+  if {$saved_setup_margin eq ""} {
+    unset ::env(SETUP_SLACK_MARGIN)
+  } else {
+    set ::env(SETUP_SLACK_MARGIN) $saved_setup_margin
+  }
+  grt_legalize setup
+  grt_timing_summary "after setup repair"
+}
+
+# 4. hold, with the delay cells free for it alone
+set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
+set hold_args {}
+if {[info exists ::env(HOLD_REPAIR_BUFFER_PERCENT)] && $::env(HOLD_REPAIR_BUFFER_PERCENT) ne ""} {
+  lappend hold_args -max_buffer_percent $::env(HOLD_REPAIR_BUFFER_PERCENT)
+}
+if {[catch {repair_timing_helper -hold {*}$hold_args} message]} {
+  utl::warn FLW 177 "grt hold repair stopped at its buffer bound: $message"
+}
+set_dont_use $hold_cells
+
+# 5. slew and capacitance after the hold cells
+unset_case_analysis [get_ports test_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
+if {$saved_slew_margin eq ""} {
+  unset ::env(SLEW_MARGIN)
+} else {
+  set ::env(SLEW_MARGIN) $saved_slew_margin
+}
+grt_legalize hold
+check_placement -verbose
+grt_timing_summary "after repair"
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/grt_repair_electrical.txt
+# the guide file again, with the repaired nets (the stage wrote it before this hook)
+write_guides $::env(RESULTS_DIR)/route.guide
