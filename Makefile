@@ -49,23 +49,26 @@ ci:
 
 # everything from the sources to GDS, the own back-end checks and the full sign-off run
 # The build to GDS repairs setup after placement as well (PLACE_REPAIR_ITERATIONS), which the
-# test command leaves out, so it starts from a clean build folder. Each own check writes its
-# verdict to its log; all of them run before the sign-off command, and the target fails if any
-# of them or the command fails.
-# The ECO stage on the routed database follows, and the own checks and the sign-off command read
-# its result (the flow variant eco), and the hand-off views are built from that result last.
+# test command leaves out, so it starts from a clean build folder. Its repair after routing is the
+# bounded repair on the global route's wires (flow/grt_repair.tcl) ahead of the one detailed
+# route: the ECO stage on the routed database (make -f flow/flow.mk eco) routed its changed nets
+# with detours (runs/sixth_pass.rst) and is left out. Each own check writes its verdict to its
+# log; all of them run before the sign-off command, which reads the final database (the flow
+# variant base), and the target fails if any of them or the command fails. The hand-off views are
+# built from the same database last. The flow runs at a fixed thread count (SIGNOFF_FLOW_CORES),
+# since its results repeat only at one.
 SIGNOFF_PLACE_REPAIR ?= 600
+SIGNOFF_FLOW_CORES ?= 12
 BACKEND_CHECKS := clock-tree-report capture-window vt-share final-floorplan-check scan-shift
-ECO_FINAL := build/flow/results/asap7/ubd/eco/6_final
+SIGNOFF_FINAL := build/flow/results/asap7/ubd/base/6_final
 signoff:
-	$(MAKE) -f flow/flow.mk final PLACE_REPAIR_ITERATIONS=$(SIGNOFF_PLACE_REPAIR)
-	$(MAKE) -f flow/flow.mk do-eco
+	$(MAKE) -f flow/flow.mk final PLACE_REPAIR_ITERATIONS=$(SIGNOFF_PLACE_REPAIR) FLOW_CORES=$(SIGNOFF_FLOW_CORES)
 	status=0; for check in $(BACKEND_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_ODB=$(ECO_FINAL).odb CHECK_SPEF=$(ECO_FINAL).spef \
-	    SCAN_DATABASE=$(ECO_FINAL).odb || status=1; \
+	  $(MAKE) --no-print-directory $$check CHECK_ODB=$(SIGNOFF_FINAL).odb CHECK_SPEF=$(SIGNOFF_FINAL).spef \
+	    SCAN_DATABASE=$(SIGNOFF_FINAL).odb || status=1; \
 	done; \
-	$(SIGNOFF) run $(CONFIG) -D variant=eco -j $(SIGNOFF_CORES) --record || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D variant=base -j $(SIGNOFF_CORES) --record || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=base || status=1; \
 	exit $$status
 
 clean:

@@ -33,8 +33,11 @@ proc clock_tree_spot {master x y} {
   return [list $x $y]
 }
 
+# Each net is named after the cell that drives it, with the suffix _net: Verilog keeps one name
+# space for the nets and the instances of a module, and a net named as its driver made the written
+# netlist unreadable to Yosys and Verilator (final-6, runs/seventh_pass.rst).
 proc clock_tree_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   lappend ::clock_tree_nets $net
   return $net

@@ -158,3 +158,11 @@ cts-probe:
 	$(ORFS) CHECK_ODB=$(FLOW_RESULTS)/4_probe_$(CTS_PROBE_NAME).odb CHECK_SPEF= CORNERS=slow RUN_SCRIPT=scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=cts_probe_$(CTS_PROBE_NAME)_slow run || status=1; \
 	$(ORFS) CHECK_ODB=$(FLOW_RESULTS)/4_probe_$(CTS_PROBE_NAME).odb CHECK_SPEF= CORNERS=fast RUN_SCRIPT=scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=cts_probe_$(CTS_PROBE_NAME)_fast run || status=1; \
 	exit $$status
+
+# nets named as an instance renamed on 6_1_fill (flow/net_names_final.tcl), then the final report
+# and GDS again; for a routed database built before the tree named its gate copies' nets apart
+.PHONY: do-net-names
+do-net-names:
+	$(ORFS) RUN_SCRIPT=flow/net_names_final.tcl RUN_LOG_NAME_STEM=6_0_net_names run
+	$(ORFS) do-6_report
+	$(ORFS) do-gds

@@ -112,5 +112,9 @@ grt_legalize hold
 check_placement -verbose
 grt_timing_summary "after repair"
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/grt_repair_electrical.txt
+# no net named as an instance (flow/net_names.tcl)
+source flow/net_names.tcl
+rename_nets_named_as_instances
+
 # the guide file again, with the repaired nets (the stage wrote it before this hook)
 write_guides $::env(RESULTS_DIR)/route.guide
