@@ -91,3 +91,77 @@ each failing endpoint, though the bound was 300; the bound does not count as its
 a total slack 3.8 ns worse than it found. The remaining failing paths are read on the routed
 block below.
 
+``final-6``: detailed route and extraction
+------------------------------------------
+
+The detailed route of ``grt-13`` (12 threads) ended with no violation after its eighth iteration
+(72,724, 14,179, 11,546, 506, 56, 9, 8, 8, 0); ``final-5`` had read 630 after its third. The
+final report on the extraction read:
+
+.. code-block:: text
+
+   final slow: setup WNS -86.9 ps TNS -22597 ps, hold WNS 20.4 ps TNS 0 ps
+   final fast: setup WNS 99.1 ps TNS 0 ps, hold WNS 0.1 ps TNS 0 ps
+   Worstcase IR drop: 6.48e-03 V          Percentage drop  : 1.03 %     (VDD and VSS)
+
+against ``final-5``'s -296.2 ps and TNS -90,926 ps with the same placement and tree: the repair on
+the global route's wires took 209 ps off the worst path, and the extraction read 9.7 ps better
+than the global route's estimate after the repair (-96.6 ps), where it had read 28 ps worse
+before. Hold at FF is met with 0.1 ps to spare (the flow repairs to 10 ps on the global route's
+wires, which read it 9.9 ps optimistic here).
+
+The worst path (-86.9 ps) runs from ``g_group[0].u_read.read_select[1]`` to
+``u_output.g_row[9].g_entry[14].sending``: the cut-through cycle, from a read side's select
+through the beat arbitration into row 9's sending flags, 32 cells from the launch to the capture
+flop, fifteen of them buffers that placement and the repairs added across the die. Its single
+largest delay is a wire of 112 ps (``place54361`` driving 35.7 fF to ``rebuffer71197``); its
+capture clock arrives 19.4 ps earlier than its launch clock (184.9 against 204.3 ps). The
+970 ps from the launch clock pin to the capture flop's D pin are spread over many stages: no
+one stage or wire would close the path alone.
+
+The netlist written from ``final-6`` was unreadable to Yosys and Verilator: sign-off's
+equivalence check and the scan shift simulation stopped on ``Cannot add cell `\_293789__copy_0'
+because a signal with the same name was already created``. Every net of the designed tree was
+named as the cell that drives it (3,446 nets: 2,575 leaf nets, 346 and 297 clock gate copies,
+106 taps, 100 matching buffers, the H-tree and the driver), and Verilog keeps one name space for
+a module's nets and instances; ``final-5``'s netlist had the same fault, and no check had read it.
+The tree now names each net with the suffix ``_net`` (``flow/clock_tree.tcl``), the global
+route's hook renames any net that still carries an instance's name (``flow/net_names.tcl``), and
+``final-6`` had the same renaming made on its filled database (``make -f flow/flow.mk
+do-net-names``), with its final report, extraction and GDS made again from it. Names carry no
+geometry, so the layout is the same, but the timing is not: the first final report had read its
+SPEF with over 1,000 warnings of the kind
+
+.. code-block:: text
+
+   [WARNING STA-1652] build/flow/results/asap7/ubd/base/6_final.spef line 653190, pin core_clock_leaf_248:72 not found.
+
+and none after the renaming, which then read:
+
+.. code-block:: text
+
+   final slow: setup WNS -103.3 ps TNS -28597 ps, hold WNS 22.7 ps TNS 0 ps
+   final fast: setup WNS 99.1 ps TNS 0 ps, hold WNS 1.4 ps TNS 0 ps
+
+The clock nets' parasitics had been read in part, and the capture clock of the worst endpoints
+arrives far later with all of them (the required time of ``u_output.g_row[0].g_entry[11].sending``
+is 1242.5 ps, against 1087.8 ps for the worst endpoint before). ``final-5``'s figures, its tree's
+242.6 ps and 54.0 ps at SS among them (``checks-5``), were read the same way and are void.
+The worst paths are the same kind: the cut-through cycle into the output's row sending flags
+(row 0 now, -103.3 ps), and hold at FF is met by 1.4 ps at a bank's write address.
+
+A sign-off run on this database (``full-4``) then failed its structure check on one net:
+
+.. code-block:: text
+
+   FAIL  structure    5 of 6 items passed, 93 s
+           fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[10]
+
+and the scan shift simulation shifted 15 of 16 chains (chain 10's pattern took 1,659 cycles for
+2,043 flops). The port ``scan_out[10]`` has one driver in the database (``wire70707``), but the
+scan reorder had given it a new net (``scan_out[10]70692``) and left its old net, which still
+feeds the read pointer's logic through ``load_slew68480``, under the port's name: a netlist reader
+joins a net named ``scan_out[10]`` to the port's bit, which then has two drivers. The renaming
+now also covers a net that carries the name of a port that it is not connected to (one net
+here), and ``do-net-names`` ran again; ``full-4`` was stopped and started again on the result.
+
