@@ -7,15 +7,18 @@ take the same views. The ``ID`` register reads 0x5542_4401 in both, so software 
 apart by where their register ports are connected. The ports, formats and registers are given in
 the interface document, and the structure, floorplan and budgets in the specification.
 
-The block is not signed off. The last full sign-off run, ``full-2`` (commit f1eaeff), judged the
-routed database after its ECO stage, ``eco-3``, and ended SIGNOFF OPEN. 23 checks passed, and
-slack, clocks, electrical, lvs and routing failed on the items listed in the last section. The
-physical figures in these notes are those of ``eco-3``, the best routed database, and the
-hand-off views are built from it. ``eco-3`` carries the RTL as it was frozen. Three later RTL
-changes (the restructured cut-through cycle and two changes to the header path of
-single-subcarrier grants) pass the testbench in ``function-s9`` and have been placed and given a
-clock tree on calibrated wire estimates (``place-10``, ``cts-9``), but not routed. The ports, the
-pin map and the port budgets are the same for both.
+The block is not signed off. The last complete sign-off run, ``full-2`` (commit f1eaeff),
+judged the routed database after its ECO stage, ``eco-3``, and ended SIGNOFF OPEN. 23 checks
+passed, and slack, clocks, electrical, lvs and routing failed on the items listed in the last
+section. ``eco-3`` carries the RTL as it was frozen. The current RTL (the restructured
+cut-through cycle and two changes to the header path of single-subcarrier grants) passes the
+testbench (``function-e``) and has been routed as ``final-6``: the designed core tree, and the
+flow's repair on the global route's wires ahead of the one detailed route. ``final-6`` reads setup
+-103.3 ps at SS and hold +1.4 ps at FF on its extraction, with no routing violation
+(``runs/seventh_pass.rst``); a sign-off run on it, ``full-4``, was started and had not finished
+when these notes were last revised. Unless a figure names ``final-6``, the physical figures in
+these notes are those of ``eco-3``. The ports, the pin map and the port budgets are the same for
+both.
 
 Outline and pins
 ----------------
@@ -639,10 +642,12 @@ chain order, which follows from the SI connections of the netlist.
 Views
 -----
 
-``make handoff`` builds the views from the ECO stage's final database into ``build/handoff/``,
+``make handoff`` builds the views from a final database into ``build/handoff/``,
 with a list of the files and their checksums (``ubd.sha256``), and ``make signoff`` ends with it.
-``HANDOFF_VARIANT`` names another flow variant. The current views come from ``eco-3``. Each file
-is generated and says so in its first line.
+``HANDOFF_VARIANT`` names another flow variant; ``make signoff`` builds them from the flow
+variant ``base``, the final database of the flow without the ECO stage. The views were built from
+``eco-3`` and then from ``final-6`` (``handoff-6``). Each file is generated and says so in its
+first line.
 
 .. list-table::
    :header-rows: 1

@@ -133,3 +133,6 @@ place-13,d95ae39,synthesis to detailed placement on a new machine with the place
 cts-13,d95ae39,designed tree stage on place-13: core tree 441.5 ps and 73.3 ps at SS on the estimate before legalization; 1622 scan and 134 macro delay cells; capture windows 6.2 to 7.7 ps at SS,16,,,-88.5,-18683,9.6,,,12,49,seventh_pass.rst
 grt-13a,d95ae39 (work tree),global route with the first repair hook: design repair (287 buffers; 222 to 21 slew violations) and SLVT swap to 22.5% on the global route's wires took setup from -222.5 to -108.1 ps; the setup repair then stopped with EST-0104 (the swaps' marks in the parasitics estimator),16,,,-108.1,-20527,1.5,,,12,33,seventh_pass.rst
 grt-13,d95ae39 (work tree),global route of cts-13 with the repair on its wires (flow/grt_repair.tcl): design repair 287 buffers and SLVT swap to 22.5% (setup -222.5 to -108.1 ps); setup repair 161 buffers 415 resizes (-96.6 ps); 297 hold buffers; 0 slew violations; no overflow,16,,,-96.6,-24322,10.0,0,,12,62,seventh_pass.rst
+final-6,a4efc66 (work tree),detailed route of grt-13 with the final report (12 threads): 0 DRT violations after eight iterations; first report void (clock nets named as their drivers; SPEF partly unread: -86.9 ps),16,,,-86.9,-22597,0.1,0,0,12,76,seventh_pass.rst
+final-6n,65199b1,final-6 with the nets named apart (make -f flow/flow.mk do-net-names: 3446 clock nets and chain 10's old port net) and its final report and GDS again: extracted setup -103.3 ps at SS (cut-through cycle into row 0's sending flags) and hold +1.4 ps at FF; IR drop 1.03%,16,,,-103.3,-28597,1.4,0,0,12,27,seventh_pass.rst
+checks-6,65199b1,own checks on final-6n: core_clk insertion and skew 441.7 and 86.0 ps at SS (fail); 361.9 and 72.6 ps at TT (insertion fails); 321.6 and 66.9 ps at FF (pass); output offset 73.0 ps at SS (pass); capture windows 7.8 to 11.7 ps at SS and 4.9 to 7.1 ps at FF (pass); SLVT 22.4%; utilization 67.9%; scan shift 16 of 16 chains,16,,,,,,,,1,17,seventh_pass.rst

@@ -165,3 +165,28 @@ joins a net named ``scan_out[10]`` to the port's bit, which then has two drivers
 now also covers a net that carries the name of a port that it is not connected to (one net
 here), and ``do-net-names`` ran again; ``full-4`` was stopped and started again on the result.
 
+``checks-6``: the own checks on ``final-6``
+-------------------------------------------
+
+On the renamed database with its new extraction (one corner to a session for the tree):
+
+.. code-block:: text
+
+   FAIL clock_tree_report core_clk slow: insertion 441.7 ps (limit 350, 17.8 ps of it before the clock mux), skew 86.0 ps (limit 80) over 24515 flops
+   FAIL clock_tree_report core_clk typical: insertion 361.9 ps (limit 350, 11.4 ps of it before the clock mux), skew 72.6 ps (limit 80) over 24515 flops
+   PASS clock_tree_report core_clk fast: insertion 321.6 ps (limit 350, 7.9 ps of it before the clock mux), skew 66.9 ps (limit 80) over 24515 flops
+   PASS clock_tree_report output offset slow: the 8759 output registers' clock is 73.0 ps late of the 24 synchronizer flops' at worst (limit 80), 28.6 ps on their means
+   PASS capture_window: every lane group within 60 ps at slow and fast      (7.8 to 11.7 ps at SS, 4.9 to 7.1 ps at FF)
+   PASS vt_share: SLVT 22.4% of cells, limit 28%
+   utilization 67.9% of a 171.34 x 257.04 um core                          (floorplan check passes)
+   SCAN PASS: 16 of 16 chains shift, 2555 cycles, 210 s
+
+The designed tree reads 441.7 ps and 86.0 ps at SS routed, within 0.2 ps of the tree stage's own
+estimate before legalization (441.5 ps and 73.3 ps, ``cts-13``): the 242.6 ps that ``checks-5``
+read on ``final-5`` came from clock nets whose parasitics were read in part. The tree meets
+neither 350 ps nor 80 ps at SS, nor 350 ps at TT; it meets both at FF. Its eight stages from the
+port (the clock mux, the driver, three H-tree levels, the tap, the gate or matching buffer and
+the leaf buffer) take 423.9 ps after the 17.8 ps before the mux, about 53 ps a stage at SS,
+where the plan's budget of 330 ps allows about 41. This is the first measure of the designed tree routed and
+read in full; the tree itself was not changed in this pass.
+

@@ -8,33 +8,38 @@ two-port 128x64 reassembly banks and two 256x32 grant maps.
 
 ![routed layout](doc/img/routed.png) ![units](doc/img/units.png)
 
-*Left: the routed current RTL with the designed clock tree, before an ECO (run `final-5`, flow
-of commit 233c7c3 with the designed tree selected; `make routed-image`): the banks and grant maps stand in the middle column, the lane groups enter on the west
-edge and the client stream leaves on the east. Right: the placed current RTL (`place-12`, commit
-4400f87) with the registers and named cells coloured by unit (capture, read sides and
-delineators green, queues and banks yellow, grant engine, table, maps and registers cyan, lane
-buffer entries magenta, the rest of the output red; `scripts/unit_image.tcl`); the gates of the
-flat synthesis carry no unit name and stay grey.*
+*Left: the routed current RTL with the designed clock tree and the repair on the global route's
+wires (run `final-6`, flow of commit a4efc66 with the net names of 11f370d; `make routed-image`):
+the banks and grant maps stand in the middle column, the lane groups enter on the west edge and
+the client stream leaves on the east. Right: the placed current RTL (`place-12`, commit 4400f87)
+with the registers and named cells coloured by unit (capture, read sides and delineators green,
+queues and banks yellow, grant engine, table, maps and registers cyan, lane buffer entries
+magenta, the rest of the output red; `scripts/unit_image.tcl`); the gates of the flat synthesis
+carry no unit name and stay grey.*
 
 The design is not signed off. The last complete sign-off run, `full-2` (commit f1eaeff, on
 `eco-3`, the RTL as frozen), ended SIGNOFF OPEN. The current RTL (three changes after the freeze,
-below) passes its testbench, coverage and mutant bars (`function-e`). Its routed block `final-4`
-(stock tree, `runs/fifth_pass.rst`) was judged by sign-off in the stopped run `full-3` (setup
--235.3 ps at SS, and a scan reorder fault, since fixed, that fails equivalence and the gate-level
-runs). Its ECO runs `eco-4` and `eco-5` left the block at -1489.0 ps and -1450.2 ps from routing
-detours whose cause was not found (`runs/sixth_pass.rst`). The designed core tree went
-through the tree stage (`cts-12`: 433.2 ps insertion and 72.4 ps skew at SS on the estimate,
-against 513.9 ps and 107.8 ps for the stock tree) and was routed with no violation (`final-5`).
-No full sign-off run has been made on the current RTL's routed block after an ECO. The figures
-below name the run and commit that made them, and `runs/runs.csv` lists every run.
+below) passes its testbench, coverage and mutant bars (`function-e`). Its best routed block is
+`final-6` (`runs/seventh_pass.rst`): the designed core tree, and a bounded repair on the global
+route's wires ahead of the one detailed route in place of the ECO on the routed database, whose
+changed nets had been routed with detours (`eco-4`, `eco-5`). It reads setup -103.3 ps at SS on
+its extraction (-296.2 ps on `final-5`, the same placement and tree without that repair), hold
++1.4 ps at FF, no detailed route violation and 1.03% of IR drop. The netlists of `final-5` and
+`final-6` first carried 3,446 clock nets named as their driving cells, which Verilog does not
+allow: Yosys and Verilator refused them, and the final report's SPEF read left parts of those
+nets' parasitics unread (over 1,000 STA-1652 warnings, none after the renaming), so `final-5`'s figures and the first figures of `final-6` (-86.9 ps) are void; the
+tree now names its nets apart. A sign-off run on `final-6` (`full-4`) was started and stopped
+when the session ended (below). The figures below name the run and commit that made them, and
+`runs/runs.csv` lists every run.
 
 ## Release
 
 Release 1.0 has not been made. It needs one `make signoff` run from a clean checkout that the
-release commit's figures come from, and the block does not yet meet its timing, clock and
-routing targets (Open, and `signoff/pending` with the best figure and cause of each miss). The
-hand-off views (`make handoff`) were built and checked once, from `eco-3`; they have not been
-built from the current RTL's layout.
+release commit's figures come from, and the block does not yet meet its timing target (Open, and
+`signoff/pending` with the best figure and cause of each miss). `make signoff` now builds to GDS
+with the repair on the global route's wires, signs off that final database (flow variant `base`)
+and builds the hand-off views from it; it has not yet run end to end. The hand-off views were
+built and checked from `eco-3`, and once from `final-6` (`handoff-6`, below).
 
 ## Targets
 
@@ -54,7 +59,10 @@ built from the current RTL's layout.
 | Sign-off on the routed current RTL, before the ECO | SIGNOFF PASS | stopped after 22 checks: setup -235.3 ps at SS (1,218 endpoints), output setup -89.8 ps, hold -93.3 ps at FF, 391 slew pins at SS; equiv, rtl, crossings and gatesim fail and power and ir error on the scan reorder fault (fixed since); lvs clean; drc passes | `full-3`, 396d644 on `final-4` |
 | ECO on `final-4` | 0 ps | failed: setup -1489.0 ps and hold -401.1 ps at FF (detours of over 500 ps on single nets); routing the whole block again did not help (-1450.2 ps, -340.0 ps, `eco-5`, bbeba18 work tree); cause not found | `eco-4`, 7dacb24 |
 | After the clock tree, designed tree | 350 ps, 80 ps | `core_clk` 433.2 ps and 72.4 ps at SS, 327.2 ps and 62.2 ps at FF on the estimate; setup -85.8 ps at SS, hold +9.9 ps at FF; 1,635 scan and 134 macro delay cells | `cts-12`, 396d644 (work tree) |
-| Routed, extracted, designed tree, before the ECO | 0 ps; 350 ps, 80 ps | setup -296.2 ps at SS (undersized drivers on long nets in the output's row beat logic), hold +18.2 ps at SS and +1.8 ps at FF; `core_clk` 242.6 ps and 54.0 ps at SS, 182.0 and 40.7 ps at TT, 150.4 and 34.2 ps at FF (pass); capture windows 7.8 to 10.3 ps at SS, 5.0 to 6.0 ps at FF (pass); no overflow, 0 detailed route violations | `final-5` and `checks-5`, 233c7c3 (work tree) |
+| Routed, extracted, designed tree, before the ECO (void: clock nets named as their drivers, parasitics partly unread) | 0 ps; 350 ps, 80 ps | setup -296.2 ps at SS (undersized drivers on long nets in the output's row beat logic), hold +18.2 ps at SS and +1.8 ps at FF; `core_clk` 242.6 ps and 54.0 ps at SS, 182.0 and 40.7 ps at TT, 150.4 and 34.2 ps at FF (pass); capture windows 7.8 to 10.3 ps at SS, 5.0 to 6.0 ps at FF (pass); no overflow, 0 detailed route violations | `final-5` and `checks-5`, 233c7c3 (work tree) |
+| Global route with the repair on its wires, designed tree | 0 ps | setup -222.5 ps at SS before the repair and -96.6 ps after it (design repair 287 buffers, SLVT swap to 22.5%, setup repair 161 buffers and 415 resizes), hold +10.0 ps at FF, 0 slew violations, no overflow (global route estimate) | `grt-13`, a4efc66 (work tree) |
+| Routed, extracted, designed tree with the repair at global route | 0 ps | setup -103.3 ps at SS (TNS -28,597 ps; the cut-through cycle into row 0's sending flags), hold +22.7 ps at SS and +1.4 ps at FF; 0 detailed route violations after eight iterations; IR drop 1.03% on VDD and VSS | `final-6` with `do-net-names`, 11f370d |
+| Own checks on the routed designed tree | 350 ps, 80 ps; 60 ps; 28%; 50% to 70%; 16 chains | `core_clk` 441.7 ps and 86.0 ps at SS, 361.9 ps and 72.6 ps at TT (insertion and skew fail at SS, insertion at TT), 321.6 ps and 66.9 ps at FF (pass); output offset 73.0 ps at SS (pass); capture windows 7.8 to 11.7 ps at SS and 4.9 to 7.1 ps at FF (pass); SLVT 22.4%; utilization 67.9%; scan shift 16 of 16 chains | `checks-6`, 65199b1 on `final-6` |
 | SLVT share, placed | 28% | 15.9% after the swap (26,167 of 164,947 cells) | `place-8`, 1fcb848 |
 | Setup and hold at SS after the clock tree | 0 ps | setup -60.0 ps, hold +8.9 ps at FF (placement parasitics) | `cts-7`, eda280c |
 | Setup and hold after the clock tree, new RTL | 0 ps | setup -94.5 ps at SS, hold +9.5 ps at FF (calibrated estimates); 2,075 delay cells on scan inputs after the reorder, against 13,698 in `cts-8` | `cts-9`, 70ec418 |
@@ -130,12 +138,16 @@ Three were made, and the block must still fit the frozen outline:
 - Port budgets in the flow: the ECO stage sets them again from the routed tree's mean clock
   arrival, and reads the `reg_req` hold miss as sign-off does (-19.2 ps at FF on `eco-3`,
   `ports-1`); the ECO stage with this change has not yet run end to end.
-- Core clock tree by design (`flow/clock_tree.tcl`, the flow's default): on the routed and
-  extracted `final-5`, 242.6 ps insertion and 54.0 ps skew at SS, 182.0 ps and 40.7 ps at TT,
-  150.4 ps and 34.2 ps at FF, eight stages from the port to every flop, within 350 ps and 80 ps;
-  the capture windows and the output clock offset pass there too (`checks-5`). These are the
-  flow's own checks before an ECO; sign-off's clock check has not read this block.
-- Detailed routing without violations on `final-5` (seven iterations of the sixteen allowed).
+- Capture windows of every lane group on the routed current RTL: 7.8 to 11.7 ps at SS and 4.9
+  to 7.1 ps at FF (`checks-6` on `final-6`), within 60 ps; the output clock offset passes at every
+  corner (73.0 ps at SS, limit 80).
+- Scan shift through all 16 chains on the routed netlist of `final-6` (`checks-6`).
+- Repair ahead of the detailed route on the global route's wires (`flow/grt_repair.tcl`): it took
+  the designed tree's block from -296.2 ps (`final-5`, void figure) and -222.5 ps on the global
+  route's estimate to -103.3 ps extracted (`final-6`), with no slew violation on its estimate and
+  no detailed route violation.
+- Detailed routing without violations on `final-5` (seven iterations of the sixteen allowed) and
+  `final-6` (eight).
 - Hand-off views: `make handoff` builds the GDS, LEF, netlists, SPEF, SDC, timing models,
   capture window and scan chain description from the final database; its LEF and timing model
   checks pass on `eco-3` and are seen to fail on bad inputs (`make handoff-check-test`).
@@ -145,44 +157,30 @@ Three were made, and the block must still fit the frozen outline:
 
 ## Open
 
-- Current RTL, routed: setup -296.2 ps at SS on `final-5` (designed tree) and -238.1 ps on
-  `final-4` (stock tree) before the ECO (`runs/sixth_pass.rst`). `final-5`'s worst paths run
-  through drivers that placement sized on estimates (a BUFx2 driving 43.8 fF at 288.6 ps of
-  slew); the ECO stage's sizing on the extraction has not yet run on it. The ECO stage on
-  `final-4` (`eco-4`) routed its nets among fixed wires and left the block at -1489.0 ps; the
-  first guess, that the fixed wires of the unchanged nets forced the detours, was disproved by
-  `eco-5`, which routed the whole block again (no violation) and read -1450.2 ps and -340.0 ps of
-  hold at FF with the same wire length. The cause lies in what both runs share (the incremental
-  global route's guides for the changed nets, or the design repair's 6,157 buffers) and was not
-  found; no ECO result is usable yet, and the best routed block is `final-4` or `final-5`. The M3 spacing violations that `final-4` left beside the grid's via
-  stacks were cleared on `final-5` by more router iterations (0 after seven); the grid was not
-  changed.
-- The scan reorder had moved logic on chain 10's port net to the chain's new last flop (found by
-  sign-off's equivalence check, `equiv-final4`; `full-3` also fails rtl, crossings and every
-  gate-level run on it). The reorder is fixed, and `final-5`'s tree stage ran with the fix;
-  sign-off has not yet read a database built with it.
+- Setup on the routed current RTL: -103.3 ps at SS extracted on `final-6` (TNS -28.6 ns), on the
+  cut-through cycle from a read side's select through the beat arbitration into the output's
+  row sending flags: 32 cells from launch to capture, fifteen of them buffers across the die,
+  the largest single delay a wire of 112 ps (`runs/seventh_pass.rst`). The repair on the global
+  route's wires gained 126 ps on its estimate; its setup repair gave only 12 ps of it and left
+  the total slack worse (its iteration bound does not count as its name says). Not yet tried:
+  a second repair round, placement that keeps the queues' closing-write logic and the beat
+  arbiter together (the plan's means), and useful skew.
+- Designed core tree, routed and read in full: 441.7 ps and 86.0 ps at SS, 361.9 ps and 72.6 ps
+  at TT, 321.6 ps and 66.9 ps at FF (`checks-6`); it misses 350 ps at SS and TT and 80 ps at SS.
+  Its eight stages take about 53 ps each at SS where the budget allows 41. The tree stage's
+  estimate (441.5 ps) was right; the 242.6 ps read on `final-5` came from clock nets named as
+  their drivers, whose parasitics the SPEF read left in part unread (fixed: the tree names its
+  nets apart, `flow/net_names.tcl`). The stock tree missed too (522.1 ps at SS on `eco-3`).
+- The ECO on the routed database (`make -f flow/flow.mk eco`) routed its changed nets with
+  detours of several hundred micrometres on `final-4` (`eco-4`: -1489.0 ps; `eco-5`, the whole
+  block routed again: -1450.2 ps), and the cause was not found; `make signoff` leaves it out and
+  repairs on the global route's wires instead. Hold at FF after that repair is met by 1.4 ps on
+  the extraction, where the global route's estimate read 10.0 ps.
 - Reset paths: the north reset pins lie far from the lane groups' synchronizers (-82.2 ps at
-  global route on `final-4`'s placement with the stock tree); on `final-5` these paths pass with
-  171 ps or more to spare, since the lane group clocks arrive later than the stock tree's.
-
-- Setup timing on the routed block: -142.0 ps at SS with the extracted parasitics after the ECO
-  (`eco-3`, frozen RTL), against -60.0 ps after the tree and -45.9 ps at placement on the
-  platform's estimates. The worst paths were the cut-through cycle (a queue's closing write
-  through the arbitration into `u_output`'s beat counters) and a bank's queue entries; the
-  restructured RTL reads -67.2 ps at placement on the calibrated estimates (`place-10`) and has
-  not been routed. The ECO repairs setup
-  only by SLVT swaps (-149.2 to -130.0 ps before its new extraction); a setup repair on the
-  extracted block runs at about a step a minute and is left out.
-- Clock tree (frozen RTL, stock tree): the `core_clk` insertion (522.1 ps at SS, 400.7 ps at TT)
-  and skew (94.7 ps at SS, 85.1 ps at TT, 80.8 ps at FF) missed 350 ps and 80 ps on `eco-3`; the
-  designed tree meets both at every corner on `final-5` (above), and is now the flow's default. The tree is built on an M5
-  wire estimate that reads the routed tree 100 ps short; the probes of `runs/third_pass.rst`
-  (a root buffer, clock gates driving their flops, no latency balancing, the platform's
-  estimate) each made it worse.
-- Capture window on the frozen RTL: `fclk1` read 73.8 ps at SS on `eco-3`; on the current RTL
-  with the capture flops beside their pins every group passes (7.8 to 10.3 ps at SS on
-  `final-5`, 6.5 to 9.5 ps on `eco-4`), and sign-off's own figures for it come only with a full
-  run.
+  global route on `final-4`'s placement with the stock tree); on `final-6` these paths pass with
+  160 ps or more to spare, since the lane group clocks arrive later than the stock tree's.
+- Frozen RTL, routed (`eco-3`, `full-2`): setup -142.0 ps at SS; core tree 522.1 ps and 94.7 ps at
+  SS; `fclk1`'s capture window 73.8 ps at SS.
 - Detailed routing leaves 4 violations after the ECO's reroute (3 spacing, 1 short); LVS reads
   the short (VDD to net54277) in `full-2`.
 - The ECO's detailed route met DRT-1231 on a pin it had not rerouted; the stage now removes such
@@ -230,16 +228,21 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.
                          # database, scan shift simulation and its broken-chain test
     make place           # synthesis, floorplan and placement in build/flow
     make place-repair    # setup repair on the placed database, into 3_6_place_repair.odb
-    make cts route final # clock trees with hold repair, routing, fill, final database and GDS
+    make cts route final # clock trees with hold repair, global route with the repair on its
+                         # wires (flow/grt_repair.tcl), detailed route, fill, final database
+                         # and GDS
     make -f flow/flow.mk do-eco
-                         # ECO stage on the routed database, into the flow variant eco
+                         # ECO stage on the routed database, into the flow variant eco (left
+                         # out of make signoff: its changed nets were routed with detours)
     make clock-tree-report capture-window vt-share final-floorplan-check
                          # own checks on the final database
-    make signoff         # from a clean build folder: everything to GDS with the placement
-                         # repair inside the placement stage, the ECO stage, the own checks
-                         # on its result, then signoff run -D variant=eco --record
+    make signoff         # from a clean build folder: everything to GDS at twelve flow threads
+                         # with the placement repair inside the placement stage, the own
+                         # checks on the final database, signoff run -D variant=base --record,
+                         # then the hand-off views of the same database
     make handoff         # hand-off views of the ECO stage's result into build/handoff, with
-                         # the LEF and timing model checks (HANDOFF_VARIANT names another)
+                         # the LEF and timing model checks (HANDOFF_VARIANT=base names the
+                         # final database of the flow without the ECO)
     make handoff-check-test
                          # both view checks on bad inputs, which must fail
     make bench           # the bench alone under signoff
