@@ -646,8 +646,10 @@ Views
 with a list of the files and their checksums (``ubd.sha256``), and ``make signoff`` ends with it.
 ``HANDOFF_VARIANT`` names another flow variant; ``make signoff`` builds them from the flow
 variant ``base``, the final database of the flow without the ECO stage. The views were built from
-``eco-3`` and then from ``final-6`` (``handoff-6``). Each file is generated and says so in its
-first line.
+``eco-3`` and then from ``final-6`` (``handoff-6``); on ``final-6`` the LEF check passes and the
+timing model check fails at one input, ``scan_in[8]``, whose setup the ``func`` models read 260
+to 345 ps later than the flat block (cause not found), so those models are not to be used for
+that input. Each file is generated and says so in its first line.
 
 .. list-table::
    :header-rows: 1

@@ -423,12 +423,14 @@ foreach quadrant {{0 0} {1 0} {0 1} {1 1}} {
 puts "core clock H-tree: [expr {[llength $h_nets] - 1}] buffers in three levels, $taps taps"
 
 # trunk and H-tree wires
-# Double width and spacing on M6 and M7 for the trunk and the H-tree nets down to the taps.
+# Triple width and double spacing on M6 and M7 for the trunk and the H-tree nets down to the taps.
+# The plan's double width breaks the kit's rule that a wire's width may not be an even multiple of
+# the minimum (M6.W.3: four markers on final-6's H-tree in sign-off's drc, runs/seventh_pass.rst).
 set widths {}
 set spacings {}
 foreach layer {M6 M7} {
   set tech_layer [$tech findLayer $layer]
-  lappend widths $layer [expr {2.0 * [$tech_layer getWidth] / $dbu}]
+  lappend widths $layer [expr {3.0 * [$tech_layer getWidth] / $dbu}]
   lappend spacings $layer [expr {2.0 * [$tech_layer getSpacing] / $dbu}]
 }
 create_ndr -name core_clock_trunk -width $widths -spacing $spacings

@@ -136,3 +136,5 @@ grt-13,d95ae39 (work tree),global route of cts-13 with the repair on its wires (
 final-6,a4efc66 (work tree),detailed route of grt-13 with the final report (12 threads): 0 DRT violations after eight iterations; first report void (clock nets named as their drivers; SPEF partly unread: -86.9 ps),16,,,-86.9,-22597,0.1,0,0,12,76,seventh_pass.rst
 final-6n,65199b1,final-6 with the nets named apart (make -f flow/flow.mk do-net-names: 3446 clock nets and chain 10's old port net) and its final report and GDS again: extracted setup -103.3 ps at SS (cut-through cycle into row 0's sending flags) and hold +1.4 ps at FF; IR drop 1.03%,16,,,-103.3,-28597,1.4,0,0,12,27,seventh_pass.rst
 checks-6,65199b1,own checks on final-6n: core_clk insertion and skew 441.7 and 86.0 ps at SS (fail); 361.9 and 72.6 ps at TT (insertion fails); 321.6 and 66.9 ps at FF (pass); output offset 73.0 ps at SS (pass); capture windows 7.8 to 11.7 ps at SS and 4.9 to 7.1 ps at FF (pass); SLVT 22.4%; utilization 67.9%; scan shift 16 of 16 chains,16,,,,,,,,1,17,seventh_pass.rst
+full-4,65199b1,signoff run on final-6n (base; stopped when the session ended after 31 minutes with 23 checks judged): equiv crossings rtl gatesim structure pass; lvs clean (pending row to go); drc 4 markers of M6.W.3 on the H-tree's double-width wires; setup -101.8 ps at SS (491 endpoints) and output setup -70.2 ps; hold only in shift -21.7 ps at FF (rst_lg1_n); 75 slew pins at SS; 2 scan ports unbuffered,16,,,-101.8,-27520,-21.7,,,11,31,seventh_pass.rst
+handoff-6,65199b1,make handoff HANDOFF_VARIANT=base on final-6n: every view built; LEF check passes; timing model check passes in shift and fails in func at scan_in[8] (setup 260 to 345 ps apart at SS and FF),16,,,,,,,,2,35,seventh_pass.rst

@@ -190,3 +190,68 @@ the leaf buffer) take 423.9 ps after the 17.8 ps before the mux, about 53 ps a s
 where the plan's budget of 330 ps allows about 41. This is the first measure of the designed tree routed and
 read in full; the tree itself was not changed in this pass.
 
+``full-4``: sign-off on ``final-6``
+-----------------------------------
+
+``signoff run signoff/ubd.toml -D variant=base -j 11`` on the renamed ``final-6`` (commit 65199b1
+with the pending rows of 4cee259), started beside the own checks and the hand-off build; the
+session ended before it finished, so it has no record of its own, and the lines below are those
+that it had printed by then (31 minutes in; the checks still running, among them clocks,
+routing, sdc, constrained, exceptions and goals, have no verdict here):
+
+.. code-block:: text
+
+   PASS  size, bench, structure, placement, coverage, equiv, crossings, mutants, gatesim,
+         power, grid, rtl, macros, parasitics, ir, corners       (design and lock as well)
+   FAIL  drc          3 of 4 items passed, 1235 s
+           fail rule/M6.W.3: 4 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (162.57, 198.48) in ubd, (162.36, 198.48) in ubd, (112.75, 161.49) in ubd and 1 more; stock blocks have none
+           note: the deck ran on 94 of the die's 468 windows; --seed draws others
+   FAIL  lvs          7 of 8 items passed, 1379 s
+           fail pending/*: nothing fails under the pending row ubd:lvs: remove the row
+   OPEN  electrical   6 of 13 items passed, 1870 s
+           fail slew/func/SS: 75 pins over; worst u_output.g_row[9].g_entry[12].word[3]$_DFF_P_/SE 0.3667 ns (at most 0.32)
+           fail slew/func/TT: 63 pins over; ...   fail slew/func/FF: 96 pins over; ... 0.38 ns
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[12], scan_out[12]
+   OPEN  slack        31 of 36 items passed, 1881 s
+           fail setup/func/SS: -0.10184 ns (at least 0), g_group[0].u_read.read_select[1]$_SDFFE_PP0P_/QN to u_output.g_row[0].g_entry[11].sending$_SDFF_PP0_/D; 491 of 55388 endpoints miss, by 27.52 ns in all
+           fail output_setup/func/SS: -0.070211 ns (at least 0), g_bank[4].u_bank.u_queue0.row_length[3]$_DFFE_PP_/QN to cl_lanes[1]; 32 of 573 endpoints miss, by 0.4055 ns in all
+           fail hold/shift/SS: -0.007568 ns (at least 0), rst_lg1_n to g_group[1].u_lane_reset_core.u_sync.first_stage$_DFF_P_/D; 2 of 55348 endpoints miss
+           fail hold/shift/TT: -0.01588 ns ...   fail hold/shift/FF: -0.021699 ns ...
+
+What it shows, against ``full-3`` on ``final-4``:
+
+- The netlist is sound again: equivalence, crossings, rtl and all 24 gate-level runs pass, which
+  ``full-3`` failed on the scan reorder fault; structure passes once the nets are named apart.
+- LVS finds no short: the row for it goes from ``signoff/pending``.
+- Sign-off reads setup as the flow does (-101.8 ps against -103.3 ps), on 491 endpoints where
+  ``full-3`` had 1,218; hold in ``func`` passes at every corner, where ``full-3`` read -93.3 ps at
+  FF. Hold fails only in ``shift``, at one reset input into group 1's synchronizer (-21.7 ps at
+  FF): the flow times one SDC with the scan enable free and did not repair this input.
+- Slew: 75 pins at SS where ``full-3`` had 391, the worst on the output's scan enable fan-out,
+  which the repair's estimate read under its margin. Two scan ports are unbuffered, which only
+  the ECO stage had mended.
+- drc: four markers of M6.W.3 on the designed tree's H-tree, whose non-default rule took double
+  width on M6 and M7; the rule bars a width that is an even multiple of the minimum. The tree now
+  takes triple width (``flow/clock_tree.tcl``); no block has been routed with it yet.
+
+``handoff-6``: the hand-off views of ``final-6``
+------------------------------------------------
+
+``make handoff HANDOFF_VARIANT=base`` built every view of ``final-6`` into ``build/handoff``
+(GDS, LEF, both netlists, SPEF at SS and FF, both SDC files, the four timing models, the capture
+window and scan chain reports). Its own checks:
+
+.. code-block:: text
+
+   PASS check_lef: ubd.lef agrees with 6_final.odb (1183 pins, size 173.502 by 259.2 um, M1 M2 M3 M4 M5 M6 M7 obstructed)
+   PASS check_timing_model: ubd_ss.lib agrees with ubd_ss_shift.figures within 3 ps at 128 figures
+   PASS check_timing_model: ubd_ff.lib agrees with ubd_ff_shift.figures within 3 ps at 128 figures
+   FAIL check_timing_model: input scan_in[8] rise - - setup: model 1048.7 ps, flat 703.5 ps
+   FAIL check_timing_model: input scan_in[8] rise - - setup: model 1075.1 ps, flat 814.7 ps
+   FAIL check_timing_model: ubd_ss.lib against ubd_ss_func.figures, tolerance 3 ps
+   FAIL check_timing_model: ubd_ff.lib against ubd_ff_func.figures, tolerance 3 ps
+
+The ``func`` models disagree with the flat block at one input, ``scan_in[8]`` (setup 260 to 345
+ps apart, rise and fall, at both corners), and agree elsewhere; the cause was not read. The
+target fails on it, and the views stay uncommitted, as every build's do.
+

@@ -28,8 +28,10 @@ its extraction (-296.2 ps on `final-5`, the same placement and tree without that
 `final-6` first carried 3,446 clock nets named as their driving cells, which Verilog does not
 allow: Yosys and Verilator refused them, and the final report's SPEF read left parts of those
 nets' parasitics unread (over 1,000 STA-1652 warnings, none after the renaming), so `final-5`'s figures and the first figures of `final-6` (-86.9 ps) are void; the
-tree now names its nets apart. A sign-off run on `final-6` (`full-4`) was started and stopped
-when the session ended (below). The figures below name the run and commit that made them, and
+tree now names its nets apart. A sign-off run on `final-6` (`full-4`, stopped unfinished when
+the session ended) passed equivalence, crossings, rtl, every gate-level run, structure, LVS,
+power, IR drop and the grid, and failed slack (-101.8 ps at SS), electrical (75 slew pins at
+SS), drc (4 markers on the clock H-tree's wire width) and, for a stale pending row, lvs. The figures below name the run and commit that made them, and
 `runs/runs.csv` lists every run.
 
 ## Release
@@ -39,7 +41,9 @@ release commit's figures come from, and the block does not yet meet its timing t
 `signoff/pending` with the best figure and cause of each miss). `make signoff` now builds to GDS
 with the repair on the global route's wires, signs off that final database (flow variant `base`)
 and builds the hand-off views from it; it has not yet run end to end. The hand-off views were
-built and checked from `eco-3`, and once from `final-6` (`handoff-6`, below).
+built and checked from `eco-3`, and built from `final-6` (`handoff-6`), where the LEF check
+passes and the timing model check fails at one input, `scan_in[8]`, in `func` (the models read
+its setup 260 to 345 ps later than the flat block; cause not found).
 
 ## Targets
 
@@ -63,6 +67,7 @@ built and checked from `eco-3`, and once from `final-6` (`handoff-6`, below).
 | Global route with the repair on its wires, designed tree | 0 ps | setup -222.5 ps at SS before the repair and -96.6 ps after it (design repair 287 buffers, SLVT swap to 22.5%, setup repair 161 buffers and 415 resizes), hold +10.0 ps at FF, 0 slew violations, no overflow (global route estimate) | `grt-13`, a4efc66 (work tree) |
 | Routed, extracted, designed tree with the repair at global route | 0 ps | setup -103.3 ps at SS (TNS -28,597 ps; the cut-through cycle into row 0's sending flags), hold +22.7 ps at SS and +1.4 ps at FF; 0 detailed route violations after eight iterations; IR drop 1.03% on VDD and VSS | `final-6` with `do-net-names`, 11f370d |
 | Own checks on the routed designed tree | 350 ps, 80 ps; 60 ps; 28%; 50% to 70%; 16 chains | `core_clk` 441.7 ps and 86.0 ps at SS, 361.9 ps and 72.6 ps at TT (insertion and skew fail at SS, insertion at TT), 321.6 ps and 66.9 ps at FF (pass); output offset 73.0 ps at SS (pass); capture windows 7.8 to 11.7 ps at SS and 4.9 to 7.1 ps at FF (pass); SLVT 22.4%; utilization 67.9%; scan shift 16 of 16 chains | `checks-6`, 65199b1 on `final-6` |
+| Sign-off on the routed current RTL, designed tree | SIGNOFF PASS | stopped unfinished after 23 checks: equiv, crossings, rtl, gatesim (24 runs), structure, placement, power, grid, ir, macros, parasitics, corners, size, bench, coverage and mutants pass; lvs finds no short; setup -101.8 ps at SS (491 endpoints), output setup -70.2 ps (32 of 573), hold only in `shift` (-21.7 ps at FF, `rst_lg1_n`); 75 slew pins at SS and 2 unbuffered scan ports; drc: 4 markers of M6.W.3 on the H-tree's double-width wires; clocks, routing, sdc, constrained, exceptions and goals not judged | `full-4`, 65199b1 on `final-6` |
 | SLVT share, placed | 28% | 15.9% after the swap (26,167 of 164,947 cells) | `place-8`, 1fcb848 |
 | Setup and hold at SS after the clock tree | 0 ps | setup -60.0 ps, hold +8.9 ps at FF (placement parasitics) | `cts-7`, eda280c |
 | Setup and hold after the clock tree, new RTL | 0 ps | setup -94.5 ps at SS, hold +9.5 ps at FF (calibrated estimates); 2,075 delay cells on scan inputs after the reorder, against 13,698 in `cts-8` | `cts-9`, 70ec418 |
