@@ -255,12 +255,18 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.
 
 The test command (`.ci/run`, `make ci`) of commit a7fad4f passed in 41 minutes on a clean work
 tree with an empty HOME, at four flow and four sign-off threads beside the tree stage (run
-`ci-3`, `runs/third_pass.rst`). `make signoff`'s build to GDS took about 175 minutes for
-`final-3`: synthesis 4, floorplan 1, global placement 11 and detailed placement with the swap and
-repair 28 at eight threads, the tree stage 85 at six, global route 11, detailed route 43 and the
-final database 10 at twelve; the ECO stage then took 16 minutes for its repairs, 41 for its two
-route attempts and 9 for its final report and GDS. The full sign-off run took 126 minutes at
-eight cores on `final-2` (`full-1`) and 134 at twelve on `eco-3` (`full-2`).
+`ci-3`, `runs/third_pass.rst`); the last landing's CI passed in 54 minutes. The commits of
+`runs/seventh_pass.rst` change stages after placement only (the tree, the global route's hook,
+the renaming, the `signoff` target), and the test command was not run on them.
+
+The build of `final-6` at twelve threads (`runs/seventh_pass.rst`) took: synthesis to detailed
+placement with the placement repair 54 minutes, the tree stage 49, the global route stage 62
+(pin access 10, global route 8, the repair on its wires 42), detailed route with the final
+report and GDS 76, and the renaming with the final report and GDS again 13 (twice). A full
+sign-off run took 126 minutes at eight cores on `final-2` (`full-1`) and 134 at twelve on
+`eco-3` (`full-2`); `full-4` had judged 23 checks after 31 minutes at eleven. `make signoff`
+from a clean checkout is therefore about 4.0 hours to GDS and 2.2 hours of sign-off, over the
+five hours asked.
 
 ## Repository
 
