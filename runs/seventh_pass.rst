@@ -195,9 +195,11 @@ read in full; the tree itself was not changed in this pass.
 
 ``signoff run signoff/ubd.toml -D variant=base -j 11`` on the renamed ``final-6`` (commit 65199b1
 with the pending rows of 4cee259), started beside the own checks and the hand-off build; the
-session ended before it finished, so it has no record of its own, and the lines below are those
-that it had printed by then (31 minutes in; the checks still running, among them clocks,
-routing, sdc, constrained, exceptions and goals, have no verdict here):
+session ended before it finished, so it has no record of its own. The lines below are all the
+verdicts that it printed: the last came 31 minutes in, and none followed in the 22 minutes after
+it, while the timing audits of ``func`` and ``shift`` at SS ran on one thread each; the checks
+still running (among them clocks, routing, sdc, constrained, exceptions and goals) have no
+verdict here:
 
 .. code-block:: text
 
