@@ -92,7 +92,11 @@ foreach group {0 1 2 3} {
   set_false_path -hold -from [get_clocks fclk$group] -to [get_clocks core_clk]
 }
 # the synchronizer first stages of the read sides
-set_max_delay 941 -ignore_clock_latency -to [get_cells {g_group*u_read.u_*_sync.first_stage*}]
+# The bound is taken from the lane group clocks alone. A scan chain may begin on a first stage
+# (chain 8 on group 1's overflow synchronizer), and a bound on the cells alone also caught that
+# chain's scan input at the scan data pin, with no clock latency, in place of its core clock check.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks fclk*] \
+  -to [get_cells {g_group*u_read.u_*_sync.first_stage*}]
 
 # core to lane group crossings
 # The Gray read pointer enters each lane group's two-flop synchronizer. The path is bounded to
