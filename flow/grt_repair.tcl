@@ -10,10 +10,11 @@
 # runs/sixth_pass.rst), and every net that the repair changes is routed afresh by the one
 # detailed route that follows. The stock repair at this stage is left off (SKIP_INCREMENTAL_REPAIR)
 # for its unbounded setup repair; this one is bounded step by step:
-#   1. slew and capacitance on the global route's wires (GRT_SLEW_MARGIN),
+#   0. a buffer on each scan port that meets a flop,
+#   1. slew, capacitance and a fanout bound on the global route's wires (GRT_SLEW_MARGIN),
 #   2. SLVT twins on the failing paths up to GRT_VT_SWAP_SHARE (flow/vt_swap.tcl),
 #   3. setup repair, GRT_REPAIR_ITERATIONS endpoints, to GRT_SETUP_MARGIN above zero,
-#   4. hold repair with the delay cells, under its buffer bound,
+#   4. hold repair with the delay cells, under its buffer bound, the reset inputs included,
 #   5. slew and capacitance again after the hold cells,
 # each followed by legalization and the incremental global route of the nets that it moved, as
 # the stock stage does. GRT_REPAIR = 0 skips it all.
@@ -49,6 +50,52 @@ proc grt_legalize {label} {
 # replace an input delay that has a reference pin, and the ECO on the routed database sets them
 # from the routed tree (flow/eco.tcl).
 grt_timing_summary "before"
+
+# 0. scan ports
+# Scan stitching after global placement and the reorder after the tree join scan_in and
+# scan_out straight to flops, after the port buffers were placed: sign-off's port buffer check
+# read scan_in[12] and scan_out[12] so on final-6, which only the ECO stage had buffered. Each
+# such port gets a buffer beside its pin here, ahead of the design repair, which sizes it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_in* $name] && ![string match scan_out* $name]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {!$unbuffered} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax]) / double($dbu)}]
+  puts "grt repair: buffer on scan port $name at ($x, $y)"
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
+    -buffer_name grt_port_buffer_$port_buffers
+  incr port_buffers
+}
+puts "grt repair: $port_buffers scan ports buffered"
+
+# fanout bound
+# The 75 pins over the slew limit at SS in full-4 lay on three nets alone, of fanout 57, 73 and
+# 107 (two scan enable branches into the output's lane buffer entries and one select net), whose
+# far pins took up to 0.367 ns on the extracted wires while the estimates read them under the
+# limit. No net of lower fanout went over. The design repair splits nets above 56 loads, ahead of
+# the setup repair (a bound of 48 set at the tree stage, after its setup repair, took cts-14 from
+# -88.5 to -168.3 ps). Sign-off has no fanout bound.
+set_max_fanout 56 [current_design]
 
 # 1. slew and capacitance
 # The test mode is a constant in func, and the resizer leaves a constant net alone; it is lifted
@@ -86,6 +133,16 @@ if {$::env(GRT_REPAIR_ITERATIONS) > 0} {
   grt_legalize setup
   grt_timing_summary "after setup repair"
 }
+
+# reset inputs into the core domain, hold as the shift mode times it
+# In shift the tester holds each reset with no hold budget beyond the mean scan clock arrival,
+# and the first stage of each core-domain reset synchronizer samples on the rising edge. full-4
+# read hold -21.7 ps at FF from rst_lg1_n to group 1's core-side first stage in that mode alone,
+# since func has no hold check on the resets. The hold repair takes that check here. The lane
+# group first stages sample on the falling edge in shift and keep func's exception.
+unset_path_exceptions -hold -from [get_ports {rst_core_n rst_lg*_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_lg*_n}] \
+  -to [get_cells {g_group*u_lane_reset_fclk.u_sync.first_stage* g_group*u_core_reset_fclk.u_sync.first_stage*}]
 
 # 4. hold, with the delay cells free for it alone
 set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
