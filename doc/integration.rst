@@ -7,18 +7,24 @@ take the same views. The ``ID`` register reads 0x5542_4401 in both, so software 
 apart by where their register ports are connected. The ports, formats and registers are given in
 the interface document, and the structure, floorplan and budgets in the specification.
 
-The block is not signed off. The last complete sign-off run, ``full-2`` (commit f1eaeff),
-judged the routed database after its ECO stage, ``eco-3``, and ended SIGNOFF OPEN. 23 checks
-passed, and slack, clocks, electrical, lvs and routing failed on the items listed in the last
-section. ``eco-3`` carries the RTL as it was frozen. The current RTL (the restructured
-cut-through cycle and two changes to the header path of single-subcarrier grants) passes the
-testbench (``function-e``) and has been routed as ``final-6``: the designed core tree, and the
-flow's repair on the global route's wires ahead of the one detailed route. ``final-6`` reads setup
--103.3 ps at SS and hold +1.4 ps at FF on its extraction, with no routing violation
-(``runs/seventh_pass.rst``); a sign-off run on it, ``full-4``, was started and had not finished
-when these notes were last revised. Unless a figure names ``final-6``, the physical figures in
-these notes are those of ``eco-3``. The ports, the pin map and the port budgets are the same for
-both.
+The block is not signed off. Its best routed database is ``final-6``, which carries the current
+RTL (the restructured cut-through cycle and two changes to the header path of single-subcarrier
+grants), the designed core clock tree, and the flow's repair on the global route's wires ahead of
+the one detailed route. The current RTL passes the testbench (``function-e``). The hand-off views
+are built from ``final-6`` (``handoff-6``). ``final-6`` reads setup -103.3 ps at SS and hold
++1.4 ps at FF on its extraction, with no detailed route violation, once its clock nets were named
+apart from their cells (``final-6n``, the run record Seventh pass). The sign-off run on it,
+``full-4``, was stopped before it finished. Equivalence, the crossings, the RTL check, every
+gate-level run of the testbench, the structure check, power, IR drop and the grid passed. LVS found
+no fault in the layout and failed only because the list of open items still held the short of
+``eco-3``. Slack, electrical and drc failed on the items listed in the last section. Among the
+checks that gave no verdict are clocks, routing, sdc, constrained, exceptions and goals.
+
+The last complete sign-off run, ``full-2``, judged ``eco-3``, the routed frozen RTL with the flow's
+stock clock tree, and ended SIGNOFF OPEN. Figures of ``eco-3`` are given where ``final-6`` has
+none, mostly because ``full-4`` stopped before the check that measures them, and in a few places
+for comparison. Each of them names ``eco-3``, and every other physical figure is of ``final-6``.
+The ports, the pin map and the port budgets are the same for both.
 
 Outline and pins
 ----------------
@@ -36,7 +42,7 @@ outline was frozen with the RTL.
    * - Core
      - 171.342 by 257.04 um, inside a margin of 1.08 um (four rows)
    * - Utilization
-     - 68.0% of the core on ``eco-3`` (``checks-4``)
+     - 67.9% of the core on ``final-6`` (``checks-6``)
    * - Orientation
      - the LEF allows mirroring in x and y (``SYMMETRY X Y``); edges and coordinates below are
        those of the unmirrored block, with the origin at its south-west corner
@@ -182,7 +188,8 @@ Clocks
      - north, centre
      - 1.0625 GHz (941 ps)
      - hub PLL
-     - scan multiplexer at the pin, then the core tree to 24,383 flops and 18 macro clock pins
+     - scan multiplexer at the pin, then the core tree to 24,515 flops (``final-6``) and 18 macro
+       clock pins
    * - ``fclk0`` to ``fclk3``
      - west, middle of group ``g``
      - 781.25 MHz (1280 ps)
@@ -211,38 +218,46 @@ specification, Capture and elastic buffer).
 Core clock
 ~~~~~~~~~~
 
-The core tree is built by the flow's clock tree builder and misses the block's targets of
-350 ps insertion and 80 ps skew. Insertion is the latest arrival of the rising edge at a core
-flop and skew the spread between the latest and the earliest, as the project's clock tree report
-reads them. Both include the SDC's driving cell at the port and the wire to the clock multiplexer
-(17.5 ps at SS on ``eco-3``).
+The core tree is designed for the block, not left to the flow's stock builder (the design
+review, C4). From the port it has eight stages: the clock multiplexer, a driver, three levels of
+an H-tree on M6 and M7, a tap for each region, a clock gate or a buffer of the same delay, and a
+leaf buffer. Insertion is the latest arrival of the rising edge at a core flop and skew the
+spread between the latest and the earliest, as the project's clock tree report reads them. Both
+include the SDC's driving cell at the port and the wire to the clock multiplexer (17.8 ps at SS,
+11.4 ps at TT and 7.9 ps at FF on ``final-6``, ``checks-6``).
 
-.. list-table:: Insertion and skew of ``core_clk``
+.. list-table:: Arrival of ``core_clk`` at the core flops of ``final-6``
    :header-rows: 1
 
-   * - Database
-     - SS
-     - TT
-     - FF
-   * - ``eco-3``, extracted (``checks-4``)
-     - 522.1 ps, 94.7 ps
-     - 400.7 ps, 85.1 ps
-     - 336.4 ps, 80.8 ps
-   * - ``cts-9``, current RTL, calibrated placement estimate (estimate)
-     - 534.6 ps, 108.9 ps
-     - 419.6 ps, 91.9 ps
-     - 358.5 ps, 83.9 ps
-   * - probe ``designed4``, the specification's tree before repair, placement estimate
-       (estimate)
-     - 427.6 ps, 67.9 ps
-     - 348.7 ps, 55.1 ps
-     - 309.1 ps, 48.7 ps
+   * - Corner
+     - Insertion (``checks-6``)
+     - Skew (``checks-6``)
+     - Earliest arrival (``checks-6``)
+     - Mean arrival at the registers (``full-4``)
+   * - SS
+     - 441.7 ps (fails)
+     - 86.0 ps (fails)
+     - 355.7 ps
+     - 372.5 ps
+   * - TT
+     - 361.9 ps (fails)
+     - 72.6 ps
+     - 289.3 ps
+     - 305.0 ps
+   * - FF
+     - 321.6 ps
+     - 66.9 ps
+     - 254.7 ps
+     - 270.1 ps
 
-The chip does not balance against these figures. The port budgets count from the mean arrival of
+The tree misses the block's targets of 350 ps insertion at SS and TT and of 80 ps skew at SS,
+and meets both at FF. Its stages take about 53 ps each at SS, where the budget of 330 ps (the
+design review, C4) allows about 41. The flow's stock tree, which ``eco-3`` carries, read
+522.1 ps and 94.7 ps at SS (``checks-4``).
+
+The chip does not balance against the insertion. The port budgets count from the mean arrival of
 ``core_clk`` at the block's registers (midway between early and late, averaged over the core
-registers, as sign-off finds it), which is 430.9 ps at SS and 263.2 ps at FF on ``eco-3``
-(``ports-1``). No mean arrival at TT has been recorded. The flow still builds the stock tree, and
-the tree of the specification is a flow option that has not been routed.
+registers, as sign-off finds it), which is given in the last column.
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
@@ -253,7 +268,8 @@ the chip's budget. The chip holds the relation at the pins that the next section
 
 Inside, the capture window of a group is the spread over its 133 pins of the ``fclk`` latency at
 the capture flop less the delay from the pin to its D input. It must be 60 ps or less at SS and
-at FF. On ``eco-3`` with its extraction (``checks-4``):
+at FF. On ``final-6`` with its extraction, every group meets it at both corners (``checks-6``,
+and the window report of ``handoff-6``):
 
 .. list-table:: Capture window and ``fclk`` latency at the capture flops
    :header-rows: 1
@@ -264,36 +280,38 @@ at FF. On ``eco-3`` with its extraction (``checks-4``):
      - Window, FF
      - Latency, FF
    * - ``fclk0``
-     - 47.9 ps
-     - 206.5 to 212.8 ps
-     - 24.4 ps
-     - 120.6 to 126.4 ps
+     - 11.7 ps
+     - 166.6 to 171.2 ps
+     - 7.1 ps
+     - 101.3 to 104.7 ps
    * - ``fclk1``
-     - 73.8 ps (fails)
-     - 199.8 to 221.7 ps
-     - 39.5 ps
-     - 115.8 to 132.6 ps
+     - 7.8 ps
+     - 169.6 to 173.0 ps
+     - 4.9 ps
+     - 102.6 to 105.5 ps
    * - ``fclk2``
-     - 41.3 ps
-     - 187.4 to 194.6 ps
-     - 22.3 ps
-     - 107.9 to 113.9 ps
+     - 8.5 ps
+     - 173.7 to 178.1 ps
+     - 5.6 ps
+     - 103.8 to 107.6 ps
    * - ``fclk3``
-     - 41.5 ps
-     - 188.1 to 198.9 ps
-     - 24.0 ps
-     - 109.1 to 121.0 ps
+     - 8.0 ps
+     - 170.3 to 175.1 ps
+     - 5.3 ps
+     - 102.9 to 106.8 ps
 
-``fclk1`` misses at SS because of its slowest input, which takes 139.8 ps from pin to D. The tree
-stage ``cts-9`` of the current RTL reads 39.5 ps for ``fclk1`` at SS after its deskew, on the
-calibrated estimate.
+The delay from a lane pin to its capture flop's D input is 50.1 to 58.6 ps at SS and 24.1 to
+28.6 ps at FF over all four groups. On ``eco-3`` the window of ``fclk1`` had failed at SS
+(73.8 ps, ``checks-4``).
 
 Scan clock
 ~~~~~~~~~~
 
-``scan_clk`` reaches all trees of the block through the five multiplexers. No insertion figure
-of it has been recorded. The ``shift`` budgets count from its mean arrival at the registers,
-which the hand-off SDC of ``shift`` states for the handed-off database.
+``scan_clk`` reaches all trees of the block through the five multiplexers. The ``shift``
+budgets count from its mean arrival at the registers, which ``full-4`` finds at 423.6 ps at SS,
+338.9 ps at TT and 293.6 ps at FF. The hand-off SDC of ``shift`` states the mean at SS and FF as
+the hand-off build found it (423.5 ps and 293.7 ps, ``handoff-6``). The insertion and skew of
+``scan_clk`` have not been measured.
 
 Port budgets
 ------------
@@ -362,26 +380,32 @@ example, it has 491 ps from the mean arrival to the pins (941 ps less the 420 ps
 host and the source of ``gc_sync`` must run on the hub's ``core_clk``.
 
 For the chip's clock tree this means that ``core_clk`` must reach the block's pin earlier than
-the registers of the framer and the register host by the block's mean arrival, 430.9 ps at SS and
-263.2 ps at FF on ``eco-3`` (``ports-1``), so that both sides see the same edge. Whatever offset
-remains at a corner comes out of the budgets above, and since the chip's tree and the block's
-scale differently between corners, the offset must be checked at SS and at FF. The hand-off SDC
-names the block's register nearest the mean at both corners as the reference pin of the budgets
-and states both means. The timing models carry the block's insertion in their arcs, so a chip
-timing run with the models sees the actual relation.
+the registers of the framer and the register host by the block's mean arrival, 372.5 ps at SS,
+305.0 ps at TT and 270.1 ps at FF on ``final-6`` (``full-4``), so that both sides see the same
+edge. Whatever offset remains at a corner comes out of the budgets above, and since the chip's
+tree and the block's scale differently between corners, the offset must be checked at SS and at
+FF. The hand-off SDC names the block's register nearest the mean at both corners as the reference
+pin of the budgets and states both means (372.5 ps at SS and 270.2 ps at FF, ``handoff-6``). The
+timing models carry the block's insertion in their arcs, so a chip timing run with the models
+sees the actual relation.
 
-The block's port registers must lie within 47.05 ps of the mean arrival, which sign-off checks. In
-``full-2`` two of the 8,858 port registers lay beyond it at SS (worst 47.8 ps,
+The block's port registers must lie within 47.05 ps of the mean arrival, which sign-off's clocks
+check measures. That check gave no verdict in ``full-4``, so the only figure is of ``eco-3``: in
+``full-2`` two of its 8,858 port registers lay beyond the bound at SS (worst 47.8 ps,
 ``u_output.done[1]``).
 
-Two budgets are not yet met on ``eco-3`` (``full-2``):
+On ``final-6`` every port budget of ``func`` is met at every corner except output setup at SS
+(``full-4``). It fails on 32 of the 573 client outputs, by up to 70.2 ps at ``cl_lanes[1]`` and by
+up to 63.9 ps on the 31 ``cl_data`` outputs among them. At TT it passes with 48.6 ps to spare.
+Until this closes, the framer side has 349.8 ps at SS in place of 420 ps.
 
-- Output setup to ``cl_data`` fails by up to 149.2 ps at SS (459 of the 573 outputs) and by
-  40.5 ps at TT (one output). Until this closes, the framer side has 270.8 ps at SS in place of
-  420 ps.
-- Hold from ``reg_req`` into its port register fails by 4.2 ps at SS to 24.4 ps at FF, in both
-  modes. Until it is repaired, the chip's path into ``reg_req`` needs that much delay beyond the
-  minimum of 0.
+Hold at the register port, which failed from ``reg_req`` by up to 24.4 ps at FF on ``eco-3``
+(``full-2``), passes on ``final-6`` at every corner, with 20.0 ps or more to spare at FF.
+
+In ``shift``, hold from ``rst_lg0_n`` and ``rst_lg1_n`` into the core-side reset synchronizer of
+their lane group fails by 16.2 ps and 21.7 ps at FF (``full-4``). For ``rst_lg1_n`` it fails by
+7.6 ps at SS and 15.9 ps at TT. Until it is repaired, the tester's paths into these two resets
+need that much delay beyond the minimum of 0 in ``shift``.
 
 Resets
 ------
@@ -519,14 +543,14 @@ the crossbar and 0.09 cycle (80 ps) for the output registers' clock late of the 
 
 The worst of these, 19.32 cycles, is 19.81 at the pins. The specification's sum for the worst
 phase gives 19.49 cycles at the ports (19.98 at the pins) for a one-word grant whose word is read
-in the cycle after its header, 0.02 cycle inside the limit. The tree stage ``cts-9`` puts the
-output registers' clock at most 68.1 ps late of the synchronizers' at SS, on the calibrated
-estimate.
+in the cycle after its header, 0.02 cycle inside the limit. On ``final-6`` the output registers'
+clock is at most 73.0 ps late of the synchronizers' at SS, 60.8 ps at TT and 56.1 ps at FF
+(``checks-6``), inside the 80 ps that the sum allows.
 
-The frozen RTL, which ``eco-3`` and the hand-off views carry, does not meet the limit for slots
-of short grants. In the same eight-step sweep it read 22.27 cycles for one-word grants and 22.21
-for grants on two and four subcarriers, with long grants at 17.96 (the run record Latency over
-the phase sweep, RTL of commit 51fec40). Its workload reads 12.68 cycles in ``full-2``.
+The frozen RTL, which ``eco-3`` carries, does not meet the limit for slots of short grants. In
+the same eight-step sweep it read 22.27 cycles for one-word grants and 22.21 for grants on two
+and four subcarriers, with long grants at 17.96 (the run record Latency over the phase sweep, RTL
+of commit 51fec40). Its workload reads 12.68 cycles in ``full-2``.
 
 Client stream
 -------------
@@ -575,24 +599,58 @@ holds a grant's beats until the final beat. A grant whose header failed sends no
 Power
 -----
 
-``full-2`` gives 136.0 mW for one copy of the block on ``eco-3``. Sign-off takes the power in
-``func`` at its typical corner (TT), with the activity of the testbench's sustained workload run
-(``+test=workload``) simulated on the final netlist at the SDC's core period, since the sign-off
-configuration names no other run, mode or corner (the sign-off command's help, section power).
-That run drives all 16 subcarriers valid in every ``fclk`` cycle, 400 Gb/s, in slots of all
-widths from 1 to 16 subcarriers. The SRAM macros are counted at the requirements' figures,
-2.5 mW for each of the eight banks and 1.5 mW for each of the two grant maps (23 mW in all),
-which the sign-off configuration adds for each instance. The record of ``full-2`` gives
-the total alone, without internal, switching, leakage or clock power.
+Sign-off takes the power in ``func`` at its typical corner (TT), with the activity of the
+testbench's sustained workload run (``+test=workload``) simulated on the final netlist at the
+SDC's core period, since the sign-off configuration names no other run, mode or corner (the
+sign-off command's help, section power). That run drives all 16 subcarriers valid in every
+``fclk`` cycle, 400 Gb/s, in slots of all widths from 1 to 16 subcarriers. In ``full-4`` every pin
+of ``final-6`` took its activity from that simulation, and the power check passed. The run was
+stopped before it wrote its report, so the figures below are summed from its table of the power of
+each instance, and the total is the one that its drop analysis read (``Total power: 1.37e-01 W``).
+
+.. list-table:: Power of one copy of ``final-6`` on the sustained workload at TT (``full-4``)
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - Standard cells outside the clock trees
+     - 43.7 mW
+   * - Clock tree cells of ``core_clk`` and the four ``fclk`` clocks (4,669 cells)
+     - 17.0 mW
+   * - SRAM macros, by their typical-only Liberty views (estimate)
+     - 52.8 mW
+   * - SRAM macros, the requirements' figures of 2.5 mW for each bank and 1.5 mW for each grant
+       map (estimate)
+     - 23.0 mW
+   * - Total
+     - 136.6 mW
+
+The cells and the macros' views together give 88.3 mW of internal power, 23.3 mW of switching
+power and 2.0 mW of leakage. The macros' views are those of the kit's stand-in SRAMs and give
+5.86 mW for each bank and 2.99 mW for each grant map. The sign-off configuration adds the
+requirements' figures to each instance on top of them, so the macros are counted with both, and
+every figure that includes them is an estimate. For ``eco-3``, ``full-2`` gave 136.0 mW in all.
 
 The static drop of the block is limited to 3% on each rail at that power, measured from its M8
 supply pins. This is the block's share of the hub's drop budget. The drop of the chip's grid up
 to the M8 pins adds to it and must fit in the chip's own share. Sign-off feeds each supply over
 its M8 pins, so its figure assumes that the chip holds each M8 strap at the supply.
 
-In ``full-2`` the drop check passed on both rails, and its figure was not recorded. The flow's
-own analysis of ``final-3``, the routed database before the ECO stage, gave 5.97 mV (0.95%) worst
-on ``VDD`` at SS. ``VSS`` was not reported.
+.. list-table:: Static drop of ``final-6``
+   :header-rows: 1
+
+   * - Analysis
+     - ``VDD``
+     - ``VSS``
+   * - sign-off, 136.6 mW at the TT supply of 0.7 V (``full-4``)
+     - 11.7 mV (1.68%)
+     - 13.0 mV (1.86%)
+   * - the flow's own analysis at SS, 0.63 V (``final-6n``)
+     - 6.51 mV (1.03%)
+     - 6.50 mV (1.03%)
+
+Both rails pass in both analyses. The drop check of ``full-2`` on ``eco-3`` passed as well, and
+its figure was not recorded.
 
 Test
 ----
@@ -610,22 +668,24 @@ inputs. In ``func`` both are held low. The SRAM macros are not in the chains.
      - Ports
      - Shift clock and edge
    * - 0 to 11
-     - the ``core_clk`` flops (24,383 on ``eco-3``), cut by location into twelve bands of equal
-       count, about 2,032 a chain
+     - the ``core_clk`` flops, 24,515 on ``final-6``, stitched by location into twelve chains
+       and ordered again by leaf driver after the tree: 2,042 in chain 0 and 2,043 in each of
+       the others
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``scan_clk``, rising edge
    * - 12 to 15, chain ``12 + g`` for lane group ``g``
-     - the group's 532 capture flops and the flops of its write side (555 a chain in ``place-1``,
-       an earlier netlist)
+     - the group's 532 capture flops and the flops of its write side, 555 a chain on
+       ``final-6``
      - ``scan_in[12+g]`` to ``scan_out[12+g]``
      - ``scan_clk``, falling edge
 
 Each chain stays within one clock domain, so it needs no lockup latch, and no chain ends on a
 synchronizer's first stage. The lane group chains shift on the falling edge because the write
 sides work on the falling edge of their forwarded clock. ASAP7's scan flops have only an inverted
-output, so a chain with an odd number of flops delivers its data inverted. The scan shift
-simulation of ``checks-4`` shifted all 16 chains of ``eco-3`` in 2,544 cycles, the longest chain
-plus a margin of 512, so the longest chain has 2,032 flops.
+output, so a chain with an odd number of flops delivers its data inverted: chain 0 delivers it
+unchanged and the other fifteen inverted. The chain lengths are those of the hand-off
+description of ``handoff-6``. The scan shift simulation of ``checks-6`` shifted all 16 chains of
+``final-6`` in 2,555 cycles, the longest chain of 2,043 flops plus a margin of 512.
 
 In ``func`` the scan ports take a budget of 100 ps from the mean ``core_clk`` arrival, which keeps
 the paths to the first flop and from the last flop of each chain timed. ``scan_out[i]`` follows
@@ -642,14 +702,12 @@ chain order, which follows from the SI connections of the netlist.
 Views
 -----
 
-``make handoff`` builds the views from a final database into ``build/handoff/``,
-with a list of the files and their checksums (``ubd.sha256``), and ``make signoff`` ends with it.
-``HANDOFF_VARIANT`` names another flow variant; ``make signoff`` builds them from the flow
-variant ``base``, the final database of the flow without the ECO stage. The views were built from
-``eco-3`` and then from ``final-6`` (``handoff-6``); on ``final-6`` the LEF check passes and the
-timing model check fails at one input, ``scan_in[8]``, whose setup the ``func`` models read 260
-to 345 ps later than the flat block (cause not found), so those models are not to be used for
-that input. Each file is generated and says so in its first line.
+``make handoff`` builds the views from a final database into ``build/handoff/``, and
+``make signoff`` ends with it. Once both checks below pass, it also writes a list of the files and
+their checksums (``ubd.sha256``). ``HANDOFF_VARIANT`` names the flow variant, and ``make signoff``
+builds the views from ``base``, the final database of the flow without the ECO stage. The views
+described here are those of ``final-6`` (``handoff-6``). Each file is generated and says so in its
+first line.
 
 .. list-table::
    :header-rows: 1
@@ -680,56 +738,83 @@ that input. Each file is generated and says so in its first line.
 
 Two checks run with the build. The LEF is compared with the database (size, each pin with its
 layer and shapes, the supply pins and the obstructions), and each timing model with the flat
-block and its SPEF within 3 ps, at all ports in ``func`` and at the scan ports in ``shift``.
-Both passed on ``eco-3``, and ``make handoff-check-test`` shows that both fail on bad inputs (a
-moved pin, a removed obstruction, the other corner's model).
+block and its SPEF within 3 ps, at all ports in ``func`` and at the scan ports in ``shift``. On
+``final-6`` (``handoff-6``) the LEF check passed on all 1,183 pins, and the models of ``shift``
+agreed at all 128 figures at each corner. The models of ``func`` agreed at every port but
+``scan_in[8]``, where they read setup 260 to 345 ps later than the flat block, so the check
+failed and no checksum list was written.
 
-The models have no arcs from the reset pins. ``write_timing_model`` read the clock-to-output
-tables up to 11 ps early on the scan outputs at SS, because it leaves out the wire to the pin, so
-each such table is set to the flat block's arrival at the 4 fF load. The model check therefore
-compares the outputs with the figures that they were set from, and is independent only at the
-inputs. The two SRAM macros of the kit have only a typical timing view and no layout, so any
-figure that passes through them is an estimate, and the block's GDS has empty cells in their
-place, which the chip's DRC and LVS see as such.
+The fault was in the constraint, not in the models. Chain 8 begins on the first stage of lane
+group 1's overflow synchronizer in its read side, and the ``func`` SDC bounded every path into the
+read sides' synchronizer first stages to 941 ps without clock latency. That bound also caught
+``scan_in[8]`` at the stage's scan data pin, in place of its ordinary ``core_clk`` check, which
+keeps the latency. The bound is now taken from the lane group clocks alone. Timed again with the
+corrected SDC on the hand-off files of ``handoff-6``, the flat setup figures of ``scan_in[8]``
+equal the models' (1048.7 ps rising and 1028.9 ps falling at SS, 1064.4 ps falling at FF), and all
+2,380 input figures of ``func`` at SS agree within 0.1 ps. The views and their checks have not
+been built again since, so the ``func`` SDC of ``handoff-6`` still carries the earlier form of the
+bound. The bad-input test (``make handoff-check-test``: a
+moved pin, a removed obstruction, the other corner's model) was seen to fail both checks on the
+views of ``eco-3`` and has not been run on those of ``final-6``.
+
+The models have no arcs from the reset pins. ``write_timing_model`` leaves out the wire to the
+output pin, so each clock-to-output table is set to the flat block's arrival at the 4 fF load. On
+the views of ``eco-3`` it had read the scan outputs up to 11 ps early at SS, and the figure was
+not recorded for ``final-6``. The model check therefore compares the outputs with the figures
+that they were set from, and is independent only at the inputs. The two SRAM macros of the kit
+have only a typical timing view and no layout, so any figure that passes through them is an
+estimate, and the block's GDS has empty cells in their place, which the chip's DRC and LVS see as
+such.
 
 Open items and what was not checked
 -----------------------------------
 
-The block is not signed off. These items of ``full-2`` on ``eco-3`` are open:
+The block is not signed off. These items are open on ``final-6``, from the sign-off run
+``full-4``, which was stopped before it finished, and from the project's own checks
+(``checks-6``):
 
-- Setup in ``func`` at SS fails by 142.0 ps over 842 of 54,417 endpoints (38.0 ns in all), on the
-  cut-through cycle and a delineator's header state, so the routed block does not reach
-  1.0625 GHz at SS.
-- Output setup to ``cl_data`` fails by 149.2 ps at SS and 40.5 ps at TT, and hold from
-  ``reg_req`` by up to 24.4 ps at FF (Port budgets).
-- The core tree misses 350 ps and 80 ps at SS, TT and FF, and ``fclk1``'s capture window is
-  73.8 ps at SS against 60 ps (Clocks).
-- 282 pins exceed the 0.32 ns slew limit at SS (worst 0.493 ns), 135 at TT and 155 at FF. 156
-  clock pins exceed 60 ps of slew at TT (worst 139.8 ps), and two port registers lie beyond
-  47.05 ps of the mean arrival at SS.
-- The router left 4 violations (3 spacing and 1 short on M3), and LVS reads the short, ``VDD`` to
-  ``net54277``.
+- Setup in ``func`` at SS fails by 101.8 ps over 491 of 55,388 endpoints (27.52 ns in all), on
+  the cut-through cycle from a read side's select through the beat arbitration into the output's
+  row sending flags, so the routed block does not reach 1.0625 GHz at SS. Setup passes at TT
+  (48.6 ps) and FF (99.1 ps).
+- Output setup fails by up to 70.2 ps at SS on 32 of the 573 client outputs, and hold in
+  ``shift`` by up to 21.7 ps at FF from ``rst_lg0_n`` and ``rst_lg1_n`` (Port budgets). Hold in
+  ``func`` passes at every corner.
+- 75 pins exceed the 0.32 ns slew limit at SS (worst 0.367 ns), 63 at TT and 96 at FF (worst
+  0.380 ns), the worst on the scan enable pins of the output's lane buffer entries. The scan ports
+  ``scan_in[12]`` and ``scan_out[12]`` meet logic with no buffer between.
+- The DRC deck found four markers of rule M6.W.3, which bars a wire width that is an even
+  multiple of the minimum, on the double-width wires of the core tree's H-tree. It ran on 94 of
+  the die's 468 windows. The flow now draws these wires at triple width, and no block has been
+  routed with it yet.
+- The core tree misses 350 ps at SS and TT and 80 ps at SS (``checks-6``, Clocks).
+
+``full-4`` stopped before its clocks, routing, sdc, constrained, exceptions and goals checks gave a
+verdict, so clock pin slew, port register skew and the routing rules have not been judged on
+``final-6``. The only figures are of ``eco-3`` in ``full-2``: 156 clock pins over 60 ps of slew at
+TT (worst 139.8 ps), two port registers beyond 47.05 ps of the mean arrival at SS, and four router
+violations (three spacing and one short on M3) left by the partial reroute of its ECO stage. The
+detailed route of ``final-6`` ended with no violation in the router's own check. The kit has no
+antenna rules, so no antenna check applies.
 
 Besides these:
 
-- The views hold the frozen RTL, which misses the latency limit for slots of short grants
-  (Traffic rules). The current RTL has been placed (``place-10``, setup -67.2 ps at SS) and given
-  a tree (``cts-9``, setup -94.5 ps at SS, hold +9.5 ps at FF), both on calibrated estimates. It
-  has not been routed, extracted or simulated at gate level, and its clock figures in these notes
-  are estimates.
 - The latency margin of the current RTL is 0.19 cycle in the bench's sweep and 0.02 cycle in the
-  worst-phase sum. The change that gave it has had no independent review, and one case of the
-  review (a third event into a delineator's two-entry event queue, D7) has no run yet.
+  worst-phase sum. The findings on the change that gave it (E1 to E7 in the design review) and
+  the case of a third event into a delineator's two-entry event queue (D7) have directed runs,
+  which pass (``function-e``).
 - The latency limit holds only while the scheduler keeps the traffic rules. Slots that break R17
   or R18 are carried in order without it.
 - Timing through the SRAM macros rests on their typical-only views with a derate of 10%, and the
-  power and drop figures count the requirements' figures for them. These parts are estimates.
+  power and drop figures count both the power of those views and the requirements' figures for
+  the macros. These parts are estimates.
 - The SS and FF SPEF are one extraction, since the kit's rules hold one process corner.
-- The timing models are checked independently at the inputs only, and carry no reset arcs.
+- The timing models are checked independently at the inputs only, and carry no reset arcs. The
+  views and their checks have not been built again with the corrected ``func`` SDC, and the
+  bad-input test has not been run on the views of ``final-6`` (Views).
 - The LEF does not open the monitor's keep-out (Monitor keep-out).
-- No mean ``core_clk`` arrival at TT and no ``scan_clk`` insertion have been recorded. The drop
-  figure of ``full-2`` was not recorded, and the flow's figure is of ``final-3`` and of ``VDD``
-  alone.
+- The insertion and skew of ``scan_clk`` have not been measured. The power figures are summed
+  from the table of each instance in ``full-4``, because the run stopped before its report.
 - Only ``func`` and ``shift`` are constrained. A capture cycle in test (``test_mode`` high,
   ``scan_en`` low, all clocks on ``scan_clk``) is not timed.
 - The clock multiplexers are not glitch-free, and ``core_clk`` must not stop during lane traffic
