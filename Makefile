@@ -52,23 +52,32 @@ ci:
 # test command leaves out, so it starts from a clean build folder. Its repair after routing is the
 # bounded repair on the global route's wires (flow/grt_repair.tcl) ahead of the one detailed
 # route: the ECO stage on the routed database (make -f flow/flow.mk eco) routed its changed nets
-# with detours (runs/sixth_pass.rst) and is left out. Each own check writes its verdict to its
-# log; all of them run before the sign-off command, which reads the final database (the flow
-# variant base), and the target fails if any of them or the command fails. The hand-off views are
-# built from the same database last. The flow runs at a fixed thread count (SIGNOFF_FLOW_CORES),
-# since its results repeat only at one.
+# with detours (runs/sixth_pass.rst) and is left out. Once the final database (the flow variant
+# base) is built, the own checks and then the hand-off views run beside the sign-off command, each
+# into its log under build/, and the target fails if any of them or the command fails. The flow runs at
+# a fixed thread count (SIGNOFF_FLOW_CORES), since its results repeat only at one.
+# SIGNOFF_BUILD=0 signs off the final database in the build folder as it stands: the flow's
+# finish step merges the GDS again on every call (its KLayout check is a phony prerequisite),
+# which would rewrite the GDS under a sign-off run.
+SIGNOFF_BUILD ?= 1
 SIGNOFF_PLACE_REPAIR ?= 600
 SIGNOFF_FLOW_CORES ?= 12
 BACKEND_CHECKS := clock-tree-report capture-window vt-share final-floorplan-check scan-shift
 SIGNOFF_FINAL := build/flow/results/asap7/ubd/base/6_final
 signoff:
-	$(MAKE) -f flow/flow.mk final PLACE_REPAIR_ITERATIONS=$(SIGNOFF_PLACE_REPAIR) FLOW_CORES=$(SIGNOFF_FLOW_CORES)
-	status=0; for check in $(BACKEND_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_ODB=$(SIGNOFF_FINAL).odb CHECK_SPEF=$(SIGNOFF_FINAL).spef \
-	    SCAN_DATABASE=$(SIGNOFF_FINAL).odb || status=1; \
-	done; \
+	if [ "$(SIGNOFF_BUILD)" != 0 ]; then \
+	  $(MAKE) -f flow/flow.mk final PLACE_REPAIR_ITERATIONS=$(SIGNOFF_PLACE_REPAIR) FLOW_CORES=$(SIGNOFF_FLOW_CORES); \
+	fi
+	status=0; \
+	{ ( checks_status=0; for check in $(BACKEND_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check CHECK_ODB=$(SIGNOFF_FINAL).odb CHECK_SPEF=$(SIGNOFF_FINAL).spef \
+	      SCAN_DATABASE=$(SIGNOFF_FINAL).odb || checks_status=1; \
+	  done; exit $$checks_status ) > build/signoff-checks.log 2>&1 && checks_status=0 || checks_status=1; \
+	  $(MAKE) --no-print-directory handoff HANDOFF_VARIANT=base > build/signoff-handoff.log 2>&1 && \
+	  exit $$checks_status; } & beside_job=$$!; \
 	$(SIGNOFF) run $(CONFIG) -D variant=base -j $(SIGNOFF_CORES) --record || status=1; \
-	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=base || status=1; \
+	wait $$beside_job || status=1; \
+	grep -h '^\(PASS\|FAIL\)' build/signoff-checks.log build/signoff-handoff.log; \
 	exit $$status
 
 clean:

@@ -29,8 +29,18 @@ The bound is now taken from the lane group clocks alone (``-from [get_clocks fcl
 the crossing it was written for. On the hand-off files of ``final-6`` the flat figures of
 ``scan_in[8]`` then equal the model's (1048.7 and 1028.9 ps at SS, 1064.4 ps at FF, falling), all
 2,380 input figures of the SS ``func`` model agree within 0.1 ps, and the overflow toggle's path
-into the first stage keeps its bound (slack 812.5 ps). The views themselves have to be built
-again to show the check passing.
+into the first stage keeps its bound (slack 812.5 ps). ``handoff-6b`` built the views of
+``final-6`` again with the changed SDC, and both view checks pass::
+
+   PASS check_lef: ubd.lef agrees with 6_final.odb (1183 pins, size 173.502 by 259.2 um, M1 M2 M3 M4 M5 M6 M7 obstructed)
+   PASS check_timing_model: ubd_ss.lib agrees with ubd_ss_func.figures within 3 ps at 4672 figures
+   PASS check_timing_model: ubd_ss.lib agrees with ubd_ss_shift.figures within 3 ps at 128 figures
+   PASS check_timing_model: ubd_ff.lib agrees with ubd_ff_func.figures within 3 ps at 4672 figures
+   PASS check_timing_model: ubd_ff.lib agrees with ubd_ff_shift.figures within 3 ps at 128 figures
+
+``signoff run --early`` on the placed database of ``place-13`` with the changed SDC
+(``early-s14``) passes sdc, constrained and exceptions (11 exceptions, 33,958 excepted
+endpoints).
 
 ``cts-14``: a fanout bound at the tree stage
 --------------------------------------------
@@ -55,3 +65,46 @@ and hold -4.9 ps at FF, against -88.5 ps (TNS -18,683 ps) and +9.6 ps for ``cts-
 The buffers came after the setup repair, which never saw them. The bound moves to the repair at
 global route, at 56 loads (the three nets and no more than needed), ahead of its setup repair,
 and ``cts-14`` is not used.
+
+``grt-14``: the global route stage with the fixes
+--------------------------------------------------
+
+``grt-14`` starts from the tree database of ``cts-13`` (the same placement and tree as
+``final-6``), with the trunk rule widened to three times the minimum width on M6 and M7 ahead of
+the global route, and the repair at global route extended by three steps: a buffer on each scan
+port that meets a flop (five ports: ``scan_in[9]`` to ``scan_in[12]``, whose first cell was a
+hold delay cell, and ``scan_out[12]``), a fanout bound of 56 for the design repair, and hold on
+the reset inputs into the core-domain synchronizers as the shift mode times it. 12 threads, 78
+minutes (``grt-13``: 62).
+
+.. list-table:: The repair at global route, setup at SS and hold at FF on the global route's wires
+   :header-rows: 1
+
+   * - Step
+     - ``grt-13``
+     - ``grt-14``
+   * - before the repair
+     - -222.5 ps, 222 slew violations
+     - -222.5 ps, 222 slew violations
+   * - design repair
+     - -148.8 ps, 287 buffers
+     - -263.8 ps, 486 buffers in 324 nets (179 over the fanout bound), 6,015 pins over the slew
+       limit on the fresh global route
+   * - SLVT swap
+     - -108.1 ps, 22.5% SLVT
+     - -137.0 ps, 24.2% SLVT
+   * - setup repair
+     - -96.6 ps
+     - -113.6 ps
+   * - hold repair and design repair again
+     - -96.6 ps, hold +10.0 ps, no slew violation
+     - -135.2 ps (TNS -39,010 ps), hold +7.1 ps, no slew violation, 281 more buffers in 143 nets
+
+The design repair chose the buffers of the split nets on its own estimate, ahead of their global
+route. Routed afresh, 158 of these nets went over the slew limit (5,678 pins), and the setup
+repair ran with them. The second design repair fixed them after it, at a cost of 21.6 ps of
+setup that nothing repaired again. The hold repair first met the new reset checks (-9.6 ps at
+``g_group[0].u_lane_reset_core.u_sync.first_stage``) and padded them. The fanout bound belongs
+ahead of the first global route, where the placement repair builds these trees; that needs the
+placement stage again and was not run in this pass. ``grt-14`` went on to the detailed route as
+it was.

@@ -138,3 +138,7 @@ final-6n,65199b1,final-6 with the nets named apart (make -f flow/flow.mk do-net-
 checks-6,65199b1,own checks on final-6n: core_clk insertion and skew 441.7 and 86.0 ps at SS (fail); 361.9 and 72.6 ps at TT (insertion fails); 321.6 and 66.9 ps at FF (pass); output offset 73.0 ps at SS (pass); capture windows 7.8 to 11.7 ps at SS and 4.9 to 7.1 ps at FF (pass); SLVT 22.4%; utilization 67.9%; scan shift 16 of 16 chains,16,,,,,,,,1,17,seventh_pass.rst
 full-4,65199b1,signoff run on final-6n (base; stopped when the session ended after 31 minutes with 23 checks judged): equiv crossings rtl gatesim structure pass; lvs clean (pending row to go); drc 4 markers of M6.W.3 on the H-tree's double-width wires; setup -101.8 ps at SS (491 endpoints) and output setup -70.2 ps; hold only in shift -21.7 ps at FF (rst_lg1_n); 75 slew pins at SS; 2 scan ports unbuffered,16,,,-101.8,-27520,-21.7,,,11,31,seventh_pass.rst
 handoff-6,65199b1,make handoff HANDOFF_VARIANT=base on final-6n: every view built; LEF check passes; timing model check passes in shift and fails in func at scan_in[8] (setup 260 to 345 ps apart at SS and FF),16,,,,,,,,2,35,seventh_pass.rst
+cts-14,cc2cda1 work tree,tree stage as cts-13 with a fanout bound of 48 in the flow SDC and the shift-mode reset hold: its last design repair split 349 nets (548 buffers) after the setup repair and the stage ended at setup -168.3 ps (TNS -119722 ps) at SS and hold -4.9 ps at FF against cts-13's -88.5 ps and +9.6 ps; not used,16,,,-168.3,-119722,-4.9,,,12,43,eighth_pass.rst
+grt-14,17f82bc,global route stage on cts-13's tree database with the trunk rule at triple width and the repair at global route extended (five scan port buffers; fanout bound 56 ahead of its setup repair; reset hold as shift times it): -222.5 ps before and -135.2 ps (TNS -39010 ps) after on the global route's wires against grt-13's -96.6 ps; hold +7.1 ps at FF; no slew violation; the split nets' fresh routes put 5678 pins over the slew limit until the second design repair,16,,,-135.2,-39010,7.1,0,,12,78,eighth_pass.rst
+handoff-6b,08b84d5,make handoff HANDOFF_VARIANT=f6 (final-6's files) with the read sides' synchronizer bound from the lane group clocks: LEF check passes; timing model check passes at SS and FF in func (4672 figures) and shift (128 figures),16,,,,,,,,2,,eighth_pass.rst
+early-s14,08b84d5,signoff run --early on place-13's database with the changed func SDC: lock placement exceptions constrained sdc pass (SIGNOFF PARTIAL),16,,,,,,,,2,9,eighth_pass.rst
