@@ -62,7 +62,10 @@ ci:
 SIGNOFF_BUILD ?= 1
 SIGNOFF_PLACE_REPAIR ?= 600
 SIGNOFF_FLOW_CORES ?= 12
-BACKEND_CHECKS := clock-tree-report capture-window vt-share final-floorplan-check scan-shift
+# The checks are called by their do- targets, since the plain ones depend on the flow's finish
+# step, which merges the GDS again on every call: in full-5 that rewrote the GDS four times under
+# the running sign-off checks.
+BACKEND_CHECKS := do-clock-tree-report do-capture-window do-vt-share do-final-floorplan-check scan-shift
 SIGNOFF_FINAL := build/flow/results/asap7/ubd/base/6_final
 signoff:
 	if [ "$(SIGNOFF_BUILD)" != 0 ]; then \

@@ -7,24 +7,30 @@ take the same views. The ``ID`` register reads 0x5542_4401 in both, so software 
 apart by where their register ports are connected. The ports, formats and registers are given in
 the interface document, and the structure, floorplan and budgets in the specification.
 
-The block is not signed off. Its best routed database is ``final-6``, which carries the current
+The block is not signed off. Its best routed database is ``final-7``, which carries the current
 RTL (the restructured cut-through cycle and two changes to the header path of single-subcarrier
 grants), the designed core clock tree, and the flow's repair on the global route's wires ahead of
-the one detailed route. The current RTL passes the testbench (``function-e``). The hand-off views
-are built from ``final-6`` (``handoff-6``). ``final-6`` reads setup -103.3 ps at SS and hold
-+1.4 ps at FF on its extraction, with no detailed route violation, once its clock nets were named
-apart from their cells (``final-6n``, the run record Seventh pass). The sign-off run on it,
-``full-4``, was stopped before it finished. Equivalence, the crossings, the RTL check, every
-gate-level run of the testbench, the structure check, power, IR drop and the grid passed. LVS found
-no fault in the layout and failed only because the list of open items still held the short of
-``eco-3``. Slack, electrical and drc failed on the items listed in the last section. Among the
-checks that gave no verdict are clocks, routing, sdc, constrained, exceptions and goals.
+the one detailed route. It has the placement and tree of ``final-6``. Its repair also buffers
+every scan port that meets a flop, bounds fanout at 56 loads and pads hold on the reset inputs as
+the ``shift`` mode times them, and its H-tree is drawn at triple width. The current RTL passes the
+testbench (``function-e``). The hand-off views are built from ``final-7`` (``handoff-7``).
+``final-7`` reads setup -112.9 ps at SS and hold +2.2 ps at FF on its extraction, with no
+detailed route violation (``final-7``, the run record Eighth pass).
+
+The sign-off run on ``final-7``, ``full-5``, had not finished when these notes were written.
+Equivalence, the RTL check, every gate-level run of the testbench, coverage, mutants, the
+crossings, the structure check, placement, the macros, the grid, parasitics, corners and LVS
+passed. Slack and electrical are open on the items listed in the last section. The drc check
+found no marker that it judges in the windows that it ran on, and failed only because the list of
+open items still held a row of ``final-6``. Clocks, routing, sdc, constrained, exceptions, power,
+IR drop and goals had not yet given a verdict, so these have not been judged on ``final-7``.
 
 The last complete sign-off run, ``full-2``, judged ``eco-3``, the routed frozen RTL with the flow's
-stock clock tree, and ended SIGNOFF OPEN. Figures of ``eco-3`` are given where ``final-6`` has
-none, mostly because ``full-4`` stopped before the check that measures them, and in a few places
-for comparison. Each of them names ``eco-3``, and every other physical figure is of ``final-6``.
-The ports, the pin map and the port budgets are the same for both.
+stock clock tree, and ended SIGNOFF OPEN. Where ``final-7`` has no figure yet, the notes give the
+figure of ``final-6`` from the stopped sign-off run ``full-4``, or of ``eco-3`` from ``full-2``,
+and a few figures of both are given for comparison. Each of these names its run, and every other
+physical figure is of ``final-7``. The ports, the pin map and the port budgets are the same for
+all three.
 
 Outline and pins
 ----------------
@@ -42,7 +48,7 @@ outline was frozen with the RTL.
    * - Core
      - 171.342 by 257.04 um, inside a margin of 1.08 um (four rows)
    * - Utilization
-     - 67.9% of the core on ``final-6`` (``checks-6``)
+     - 68.1% of the core on ``final-7`` (``checks-7``)
    * - Orientation
      - the LEF allows mirroring in x and y (``SYMMETRY X Y``); edges and coordinates below are
        those of the unmirrored block, with the origin at its south-west corner
@@ -188,7 +194,7 @@ Clocks
      - north, centre
      - 1.0625 GHz (941 ps)
      - hub PLL
-     - scan multiplexer at the pin, then the core tree to 24,515 flops (``final-6``) and 18 macro
+     - scan multiplexer at the pin, then the core tree to 24,515 flops (``final-7``) and 18 macro
        clock pins
    * - ``fclk0`` to ``fclk3``
      - west, middle of group ``g``
@@ -224,36 +230,37 @@ an H-tree on M6 and M7, a tap for each region, a clock gate or a buffer of the s
 leaf buffer. Insertion is the latest arrival of the rising edge at a core flop and skew the
 spread between the latest and the earliest, as the project's clock tree report reads them. Both
 include the SDC's driving cell at the port and the wire to the clock multiplexer (17.8 ps at SS,
-11.4 ps at TT and 7.9 ps at FF on ``final-6``, ``checks-6``).
+11.4 ps at TT and 7.9 ps at FF on ``final-7``, ``checks-7``).
 
-.. list-table:: Arrival of ``core_clk`` at the core flops of ``final-6``
+.. list-table:: Arrival of ``core_clk`` at the core flops of ``final-7``
    :header-rows: 1
 
    * - Corner
-     - Insertion (``checks-6``)
-     - Skew (``checks-6``)
-     - Earliest arrival (``checks-6``)
-     - Mean arrival at the registers (``full-4``)
+     - Insertion (``checks-7``)
+     - Skew (``checks-7``)
+     - Earliest arrival (``checks-7``)
+     - Mean arrival at the registers (``full-5``)
    * - SS
-     - 441.7 ps (fails)
-     - 86.0 ps (fails)
-     - 355.7 ps
-     - 372.5 ps
+     - 442.2 ps (fails)
+     - 92.4 ps (fails)
+     - 349.8 ps
+     - 371.2 ps
    * - TT
-     - 361.9 ps (fails)
-     - 72.6 ps
-     - 289.3 ps
-     - 305.0 ps
+     - 362.0 ps (fails)
+     - 77.3 ps
+     - 284.7 ps
+     - 303.9 ps
    * - FF
-     - 321.6 ps
-     - 66.9 ps
-     - 254.7 ps
-     - 270.1 ps
+     - 321.1 ps
+     - 70.3 ps
+     - 250.8 ps
+     - 269.1 ps
 
 The tree misses the block's targets of 350 ps insertion at SS and TT and of 80 ps skew at SS,
 and meets both at FF. Its stages take about 53 ps each at SS, where the budget of 330 ps (the
-design review, C4) allows about 41. The flow's stock tree, which ``eco-3`` carries, read
-522.1 ps and 94.7 ps at SS (``checks-4``).
+design review, C4) allows about 41. The same tree with its H-tree at double width read 441.7 ps
+and 86.0 ps at SS on ``final-6`` (``checks-6``). The flow's stock tree, which ``eco-3`` carries,
+read 522.1 ps and 94.7 ps at SS (``checks-4``).
 
 The chip does not balance against the insertion. The port budgets count from the mean arrival of
 ``core_clk`` at the block's registers (midway between early and late, averaged over the core
@@ -268,8 +275,8 @@ the chip's budget. The chip holds the relation at the pins that the next section
 
 Inside, the capture window of a group is the spread over its 133 pins of the ``fclk`` latency at
 the capture flop less the delay from the pin to its D input. It must be 60 ps or less at SS and
-at FF. On ``final-6`` with its extraction, every group meets it at both corners (``checks-6``,
-and the window report of ``handoff-6``):
+at FF. On ``final-7`` with its extraction, every group meets it at both corners (``checks-7``,
+and the window report of ``handoff-7``):
 
 .. list-table:: Capture window and ``fclk`` latency at the capture flops
    :header-rows: 1
@@ -280,37 +287,37 @@ and the window report of ``handoff-6``):
      - Window, FF
      - Latency, FF
    * - ``fclk0``
-     - 11.7 ps
-     - 166.6 to 171.2 ps
-     - 7.1 ps
-     - 101.3 to 104.7 ps
+     - 12.3 ps
+     - 167.2 to 171.9 ps
+     - 7.4 ps
+     - 101.4 to 104.9 ps
    * - ``fclk1``
-     - 7.8 ps
-     - 169.6 to 173.0 ps
-     - 4.9 ps
-     - 102.6 to 105.5 ps
+     - 9.5 ps
+     - 169.5 to 173.7 ps
+     - 5.8 ps
+     - 102.5 to 105.8 ps
    * - ``fclk2``
-     - 8.5 ps
-     - 173.7 to 178.1 ps
-     - 5.6 ps
-     - 103.8 to 107.6 ps
-   * - ``fclk3``
      - 8.0 ps
-     - 170.3 to 175.1 ps
-     - 5.3 ps
-     - 102.9 to 106.8 ps
+     - 174.4 to 178.6 ps
+     - 5.6 ps
+     - 104.3 to 107.8 ps
+   * - ``fclk3``
+     - 8.6 ps
+     - 172.2 to 177.1 ps
+     - 5.6 ps
+     - 103.8 to 107.5 ps
 
-The delay from a lane pin to its capture flop's D input is 50.1 to 58.6 ps at SS and 24.1 to
-28.6 ps at FF over all four groups. On ``eco-3`` the window of ``fclk1`` had failed at SS
+The delay from a lane pin to its capture flop's D input is 50.3 to 59.9 ps at SS and 24.2 to
+29.2 ps at FF over all four groups. On ``eco-3`` the window of ``fclk1`` had failed at SS
 (73.8 ps, ``checks-4``).
 
 Scan clock
 ~~~~~~~~~~
 
 ``scan_clk`` reaches all trees of the block through the five multiplexers. The ``shift``
-budgets count from its mean arrival at the registers, which ``full-4`` finds at 423.6 ps at SS,
-338.9 ps at TT and 293.6 ps at FF. The hand-off SDC of ``shift`` states the mean at SS and FF as
-the hand-off build found it (423.5 ps and 293.7 ps, ``handoff-6``). The insertion and skew of
+budgets count from its mean arrival at the registers, which ``full-5`` finds at 422.2 ps at SS,
+337.6 ps at TT and 292.4 ps at FF. The hand-off SDC of ``shift`` states the mean at SS and FF as
+the hand-off build found it (422.1 ps and 292.5 ps, ``handoff-7``). The insertion and skew of
 ``scan_clk`` have not been measured.
 
 Port budgets
@@ -380,32 +387,34 @@ example, it has 491 ps from the mean arrival to the pins (941 ps less the 420 ps
 host and the source of ``gc_sync`` must run on the hub's ``core_clk``.
 
 For the chip's clock tree this means that ``core_clk`` must reach the block's pin earlier than
-the registers of the framer and the register host by the block's mean arrival, 372.5 ps at SS,
-305.0 ps at TT and 270.1 ps at FF on ``final-6`` (``full-4``), so that both sides see the same
+the registers of the framer and the register host by the block's mean arrival, 371.2 ps at SS,
+303.9 ps at TT and 269.1 ps at FF on ``final-7`` (``full-5``), so that both sides see the same
 edge. Whatever offset remains at a corner comes out of the budgets above, and since the chip's
 tree and the block's scale differently between corners, the offset must be checked at SS and at
 FF. The hand-off SDC names the block's register nearest the mean at both corners as the reference
-pin of the budgets and states both means (372.5 ps at SS and 270.2 ps at FF, ``handoff-6``). The
+pin of the budgets and states both means (371.2 ps at SS and 269.2 ps at FF, ``handoff-7``). The
 timing models carry the block's insertion in their arcs, so a chip timing run with the models
 sees the actual relation.
 
 The block's port registers must lie within 47.05 ps of the mean arrival, which sign-off's clocks
-check measures. That check gave no verdict in ``full-4``, so the only figure is of ``eco-3``: in
+check measures. That check has not yet given a verdict on ``final-7`` in ``full-5``, nor did it in
+``full-4`` on ``final-6``, so the only figure is of ``eco-3``: in
 ``full-2`` two of its 8,858 port registers lay beyond the bound at SS (worst 47.8 ps,
 ``u_output.done[1]``).
 
-On ``final-6`` every port budget of ``func`` is met at every corner except output setup at SS
-(``full-4``). It fails on 32 of the 573 client outputs, by up to 70.2 ps at ``cl_lanes[1]`` and by
-up to 63.9 ps on the 31 ``cl_data`` outputs among them. At TT it passes with 48.6 ps to spare.
-Until this closes, the framer side has 349.8 ps at SS in place of 420 ps.
+On ``final-7`` every port budget of ``func`` is met at every corner except output setup at SS
+(``full-5``). It fails on 49 of the 573 client outputs, by up to 74.6 ps at ``cl_lanes[1]`` and by
+up to 63.6 ps on the 48 ``cl_data`` outputs among them. At TT it passes with 47.2 ps to spare.
+Until this closes, the framer side has 345.4 ps at SS in place of 420 ps.
 
 Hold at the register port, which failed from ``reg_req`` by up to 24.4 ps at FF on ``eco-3``
-(``full-2``), passes on ``final-6`` at every corner, with 20.0 ps or more to spare at FF.
+(``full-2``), passes on ``final-7`` at every corner, with 21.5 ps or more to spare at FF
+(``full-5``).
 
-In ``shift``, hold from ``rst_lg0_n`` and ``rst_lg1_n`` into the core-side reset synchronizer of
-their lane group fails by 16.2 ps and 21.7 ps at FF (``full-4``). For ``rst_lg1_n`` it fails by
-7.6 ps at SS and 15.9 ps at TT. Until it is repaired, the tester's paths into these two resets
-need that much delay beyond the minimum of 0 in ``shift``.
+In ``shift``, hold from the reset pins into their synchronizers passes at every corner on
+``final-7``, with 8.7 ps or more to spare at FF (``full-5``). On ``final-6`` it had failed from
+``rst_lg0_n`` and ``rst_lg1_n`` by up to 21.7 ps at FF (``full-4``), and the flow's repair now
+pads these paths as ``shift`` times them.
 
 Resets
 ------
@@ -543,9 +552,9 @@ the crossbar and 0.09 cycle (80 ps) for the output registers' clock late of the 
 
 The worst of these, 19.32 cycles, is 19.81 at the pins. The specification's sum for the worst
 phase gives 19.49 cycles at the ports (19.98 at the pins) for a one-word grant whose word is read
-in the cycle after its header, 0.02 cycle inside the limit. On ``final-6`` the output registers'
-clock is at most 73.0 ps late of the synchronizers' at SS, 60.8 ps at TT and 56.1 ps at FF
-(``checks-6``), inside the 80 ps that the sum allows.
+in the cycle after its header, 0.02 cycle inside the limit. On ``final-7`` the output registers'
+clock is at most 75.4 ps late of the synchronizers' at SS, 62.7 ps at TT and 57.3 ps at FF
+(``checks-7``), inside the 80 ps that the sum allows.
 
 The frozen RTL, which ``eco-3`` carries, does not meet the limit for slots of short grants. In
 the same eight-step sweep it read 22.27 cycles for one-word grants and 22.21 for grants on two
@@ -603,10 +612,14 @@ Sign-off takes the power in ``func`` at its typical corner (TT), with the activi
 testbench's sustained workload run (``+test=workload``) simulated on the final netlist at the
 SDC's core period, since the sign-off configuration names no other run, mode or corner (the
 sign-off command's help, section power). That run drives all 16 subcarriers valid in every
-``fclk`` cycle, 400 Gb/s, in slots of all widths from 1 to 16 subcarriers. In ``full-4`` every pin
-of ``final-6`` took its activity from that simulation, and the power check passed. The run was
-stopped before it wrote its report, so the figures below are summed from its table of the power of
-each instance, and the total is the one that its drop analysis read (``Total power: 1.37e-01 W``).
+``fclk`` cycle, 400 Gb/s, in slots of all widths from 1 to 16 subcarriers.
+
+The power and drop checks of ``full-5`` had not given a verdict on ``final-7`` when these notes
+were written, so the figures below are those of ``final-6``, which has the same placement and
+clock tree. In ``full-4`` every pin of ``final-6`` took its activity from that simulation, and the
+power check passed. The run was stopped before it wrote its report, so the figures are summed from
+its table of the power of each instance, and the total is the one that its drop analysis read
+(``Total power: 1.37e-01 W``).
 
 .. list-table:: Power of one copy of ``final-6`` on the sustained workload at TT (``full-4``)
    :header-rows: 1
@@ -636,21 +649,25 @@ supply pins. This is the block's share of the hub's drop budget. The drop of the
 to the M8 pins adds to it and must fit in the chip's own share. Sign-off feeds each supply over
 its M8 pins, so its figure assumes that the chip holds each M8 strap at the supply.
 
-.. list-table:: Static drop of ``final-6``
+.. list-table:: Static drop
    :header-rows: 1
 
    * - Analysis
      - ``VDD``
      - ``VSS``
-   * - sign-off, 136.6 mW at the TT supply of 0.7 V (``full-4``)
+   * - sign-off on ``final-6``, 136.6 mW at the TT supply of 0.7 V (``full-4``)
      - 11.7 mV (1.68%)
      - 13.0 mV (1.86%)
-   * - the flow's own analysis at SS, 0.63 V (``final-6n``)
+   * - the flow's own analysis of ``final-6`` at SS, 0.63 V (``final-6n``)
      - 6.51 mV (1.03%)
      - 6.50 mV (1.03%)
+   * - the flow's own analysis of ``final-7`` at SS, 0.63 V (``final-7``)
+     - 6.65 mV (1.06%)
+     - 6.57 mV (1.04%)
 
-Both rails pass in both analyses. The drop check of ``full-2`` on ``eco-3`` passed as well, and
-its figure was not recorded.
+Both rails pass in every analysis. The drop check of ``full-5`` has not yet judged ``final-7``, so
+its sign-off figure is still to come. The drop check of ``full-2`` on ``eco-3`` passed as well,
+and its figure was not recorded.
 
 Test
 ----
@@ -668,14 +685,14 @@ inputs. In ``func`` both are held low. The SRAM macros are not in the chains.
      - Ports
      - Shift clock and edge
    * - 0 to 11
-     - the ``core_clk`` flops, 24,515 on ``final-6``, stitched by location into twelve chains
+     - the ``core_clk`` flops, 24,515 on ``final-7``, stitched by location into twelve chains
        and ordered again by leaf driver after the tree: 2,042 in chain 0 and 2,043 in each of
        the others
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``scan_clk``, rising edge
    * - 12 to 15, chain ``12 + g`` for lane group ``g``
      - the group's 532 capture flops and the flops of its write side, 555 a chain on
-       ``final-6``
+       ``final-7``
      - ``scan_in[12+g]`` to ``scan_out[12+g]``
      - ``scan_clk``, falling edge
 
@@ -684,8 +701,8 @@ synchronizer's first stage. The lane group chains shift on the falling edge beca
 sides work on the falling edge of their forwarded clock. ASAP7's scan flops have only an inverted
 output, so a chain with an odd number of flops delivers its data inverted: chain 0 delivers it
 unchanged and the other fifteen inverted. The chain lengths are those of the hand-off
-description of ``handoff-6``. The scan shift simulation of ``checks-6`` shifted all 16 chains of
-``final-6`` in 2,555 cycles, the longest chain of 2,043 flops plus a margin of 512.
+description of ``handoff-7``. The scan shift simulation of ``checks-7`` shifted all 16 chains of
+``final-7`` in 2,555 cycles, the longest chain of 2,043 flops plus a margin of 512.
 
 In ``func`` the scan ports take a budget of 100 ps from the mean ``core_clk`` arrival, which keeps
 the paths to the first flop and from the last flop of each chain timed. ``scan_out[i]`` follows
@@ -706,7 +723,7 @@ Views
 ``make signoff`` ends with it. Once both checks below pass, it also writes a list of the files and
 their checksums (``ubd.sha256``). ``HANDOFF_VARIANT`` names the flow variant, and ``make signoff``
 builds the views from ``base``, the final database of the flow without the ECO stage. The views
-described here are those of ``final-6`` (``handoff-6``). Each file is generated and says so in its
+described here are those of ``final-7`` (``handoff-7``). Each file is generated and says so in its
 first line.
 
 .. list-table::
@@ -739,63 +756,65 @@ first line.
 Two checks run with the build. The LEF is compared with the database (size, each pin with its
 layer and shapes, the supply pins and the obstructions), and each timing model with the flat
 block and its SPEF within 3 ps, at all ports in ``func`` and at the scan ports in ``shift``. On
-``final-6`` (``handoff-6``) the LEF check passed on all 1,183 pins, and the models of ``shift``
-agreed at all 128 figures at each corner. The models of ``func`` agreed at every port but
-``scan_in[8]``, where they read setup 260 to 345 ps later than the flat block, so the check
-failed and no checksum list was written.
+``final-7`` (``handoff-7``) both checks passed. The LEF agreed with the database at all 1,183
+pins, and each model agreed with the flat block at all 4,672 figures of ``func`` and all 128 of
+``shift`` at SS and at FF, so the checksum list was written.
 
-The fault was in the constraint, not in the models. Chain 8 begins on the first stage of lane
-group 1's overflow synchronizer in its read side, and the ``func`` SDC bounded every path into the
-read sides' synchronizer first stages to 941 ps without clock latency. That bound also caught
-``scan_in[8]`` at the stage's scan data pin, in place of its ordinary ``core_clk`` check, which
-keeps the latency. The bound is now taken from the lane group clocks alone. Timed again with the
-corrected SDC on the hand-off files of ``handoff-6``, the flat setup figures of ``scan_in[8]``
-equal the models' (1048.7 ps rising and 1028.9 ps falling at SS, 1064.4 ps falling at FF), and all
-2,380 input figures of ``func`` at SS agree within 0.1 ps. The views and their checks have not
-been built again since, so the ``func`` SDC of ``handoff-6`` still carries the earlier form of the
-bound. The bad-input test (``make handoff-check-test``: a
-moved pin, a removed obstruction, the other corner's model) was seen to fail both checks on the
-views of ``eco-3`` and has not been run on those of ``final-6``.
+The ``func`` SDC bounds the paths from the lane group clocks into the read sides' synchronizer
+first stages to 941 ps without clock latency. Chain 8 begins on one of these stages, the first
+stage of lane group 1's overflow synchronizer. On the views of ``final-6`` (``handoff-6``) the
+bound was written on the cells alone, so it also caught ``scan_in[8]`` at the stage's scan data
+pin in place of its ordinary ``core_clk`` check, and the flat block read its setup 260 to 345 ps
+earlier than the models. The models were right, and the bound is now taken from the lane group
+clocks alone (the run record Eighth pass). The ``func`` SDC of ``handoff-7`` carries this form, so
+a chip timing run times ``scan_in[8]`` like the other scan inputs.
+
+The bad-input test (``make handoff-check-test``: a moved pin, a removed obstruction, the other
+corner's model) was seen to fail both checks on the views of ``eco-3``. It has not been run on
+those of ``final-6`` or ``final-7``.
 
 The models have no arcs from the reset pins. ``write_timing_model`` leaves out the wire to the
 output pin, so each clock-to-output table is set to the flat block's arrival at the 4 fF load. On
 the views of ``eco-3`` it had read the scan outputs up to 11 ps early at SS, and the figure was
-not recorded for ``final-6``. The model check therefore compares the outputs with the figures
-that they were set from, and is independent only at the inputs. The two SRAM macros of the kit
-have only a typical timing view and no layout, so any figure that passes through them is an
-estimate, and the block's GDS has empty cells in their place, which the chip's DRC and LVS see as
-such.
+not recorded for ``final-6`` or ``final-7``. The model check therefore compares the outputs with
+the figures that they were set from, and is independent only at the inputs. The two SRAM macros
+of the kit have only a typical timing view and no layout, so any figure that passes through them
+is an estimate, and the block's GDS has empty cells in their place, which the chip's DRC and LVS
+see as such.
 
 Open items and what was not checked
 -----------------------------------
 
-The block is not signed off. These items are open on ``final-6``, from the sign-off run
-``full-4``, which was stopped before it finished, and from the project's own checks
-(``checks-6``):
+The block is not signed off. These items are open on ``final-7``, from the sign-off run
+``full-5``, which had not finished when these notes were written, and from the project's own
+checks (``checks-7``):
 
-- Setup in ``func`` at SS fails by 101.8 ps over 491 of 55,388 endpoints (27.52 ns in all), on
-  the cut-through cycle from a read side's select through the beat arbitration into the output's
-  row sending flags, so the routed block does not reach 1.0625 GHz at SS. Setup passes at TT
-  (48.6 ps) and FF (99.1 ps).
-- Output setup fails by up to 70.2 ps at SS on 32 of the 573 client outputs, and hold in
-  ``shift`` by up to 21.7 ps at FF from ``rst_lg0_n`` and ``rst_lg1_n`` (Port budgets). Hold in
-  ``func`` passes at every corner.
-- 75 pins exceed the 0.32 ns slew limit at SS (worst 0.367 ns), 63 at TT and 96 at FF (worst
-  0.380 ns), the worst on the scan enable pins of the output's lane buffer entries. The scan ports
-  ``scan_in[12]`` and ``scan_out[12]`` meet logic with no buffer between.
-- The DRC deck found four markers of rule M6.W.3, which bars a wire width that is an even
-  multiple of the minimum, on the double-width wires of the core tree's H-tree. It ran on 94 of
-  the die's 468 windows. The flow now draws these wires at triple width, and no block has been
-  routed with it yet.
-- The core tree misses 350 ps at SS and TT and 80 ps at SS (``checks-6``, Clocks).
+- Setup in ``func`` at SS fails by 111.3 ps over 479 of 55,388 endpoints (29.34 ns in all), on
+  the cut-through cycle from a read side's pointer synchronizer through the beat arbitration into
+  the output's row sending flags, so the routed block does not reach 1.0625 GHz at SS. Setup
+  passes at TT (47.2 ps) and FF (99.0 ps).
+- Output setup fails by up to 74.6 ps at SS on 49 of the 573 client outputs (Port budgets). Hold
+  passes in both modes at every corner.
+- 31 pins exceed the 0.32 ns slew limit at SS and at TT, and 32 at FF, in both modes (worst
+  0.338 ns at SS, 0.349 ns at TT and 0.369 ns at FF). All of them lie on one net of fanout 47,
+  driven by a BUFx10 that the placement repair inserted. Every port now meets a buffer.
+- The core tree misses 350 ps at SS and TT and 80 ps at SS (``checks-7``, Clocks).
 
-``full-4`` stopped before its clocks, routing, sdc, constrained, exceptions and goals checks gave a
-verdict, so clock pin slew, port register skew and the routing rules have not been judged on
-``final-6``. The only figures are of ``eco-3`` in ``full-2``: 156 clock pins over 60 ps of slew at
-TT (worst 139.8 ps), two port registers beyond 47.05 ps of the mean arrival at SS, and four router
-violations (three spacing and one short on M3) left by the partial reroute of its ECO stage. The
-detailed route of ``final-6`` ended with no violation in the router's own check. The kit has no
-antenna rules, so no antenna check applies.
+The drc check of ``full-5`` ran the kit's deck on 94 of the die's 468 windows and found no
+marker in the rules that it judges, with the H-tree now at triple width. It failed only because
+the list of open items still held the four M6.W.3 markers of ``final-6``, whose H-tree was at
+double width. The other windows have not been checked.
+
+``full-5`` had not yet given a verdict on clocks, routing, sdc, constrained, exceptions, power, IR
+drop and goals, so clock pin slew, port register skew, the routing rules, the constraint checks
+and the sign-off power and drop have not been judged on ``final-7``. For clock pin slew, port
+register skew and routing the only figures are of ``eco-3`` in ``full-2``: 156 clock pins over
+60 ps of slew at TT (worst 139.8 ps), two port registers beyond 47.05 ps of the mean arrival at
+SS, and four router violations (three spacing and one short on M3) left by the partial reroute of
+its ECO stage. The detailed route of ``final-7`` ended with no violation in the router's own
+check. The sdc, constrained and exceptions checks passed on the placed database of ``place-13``
+with the current constraints (``early-s14``). Power and drop are given for ``final-6`` (Power).
+The kit has no antenna rules, so no antenna check applies.
 
 Besides these:
 
@@ -810,11 +829,11 @@ Besides these:
   the macros. These parts are estimates.
 - The SS and FF SPEF are one extraction, since the kit's rules hold one process corner.
 - The timing models are checked independently at the inputs only, and carry no reset arcs. The
-  views and their checks have not been built again with the corrected ``func`` SDC, and the
-  bad-input test has not been run on the views of ``final-6`` (Views).
+  bad-input test has not been run on the views of ``final-7`` (Views).
 - The LEF does not open the monitor's keep-out (Monitor keep-out).
-- The insertion and skew of ``scan_clk`` have not been measured. The power figures are summed
-  from the table of each instance in ``full-4``, because the run stopped before its report.
+- The insertion and skew of ``scan_clk`` have not been measured. The power figures are of
+  ``final-6`` and are summed from the table of each instance in ``full-4``, because that run
+  stopped before its report.
 - Only ``func`` and ``shift`` are constrained. A capture cycle in test (``test_mode`` high,
   ``scan_en`` low, all clocks on ``scan_clk``) is not timed.
 - The clock multiplexers are not glitch-free, and ``core_clk`` must not stop during lane traffic

@@ -142,3 +142,6 @@ cts-14,cc2cda1 work tree,tree stage as cts-13 with a fanout bound of 48 in the f
 grt-14,17f82bc,global route stage on cts-13's tree database with the trunk rule at triple width and the repair at global route extended (five scan port buffers; fanout bound 56 ahead of its setup repair; reset hold as shift times it): -222.5 ps before and -135.2 ps (TNS -39010 ps) after on the global route's wires against grt-13's -96.6 ps; hold +7.1 ps at FF; no slew violation; the split nets' fresh routes put 5678 pins over the slew limit until the second design repair,16,,,-135.2,-39010,7.1,0,,12,78,eighth_pass.rst
 handoff-6b,08b84d5,make handoff HANDOFF_VARIANT=f6 (final-6's files) with the read sides' synchronizer bound from the lane group clocks: LEF check passes; timing model check passes at SS and FF in func (4672 figures) and shift (128 figures),16,,,,,,,,2,,eighth_pass.rst
 early-s14,08b84d5,signoff run --early on place-13's database with the changed func SDC: lock placement exceptions constrained sdc pass (SIGNOFF PARTIAL),16,,,,,,,,2,9,eighth_pass.rst
+final-7,17f82bc,detailed route (0 violations after eight iterations; 69 minutes; 29.7 GB) final report and GDS of grt-14: extracted setup -112.9 ps at SS (TNS -30363 ps; cut-through cycle into row 4's sending flags) and hold +2.2 ps at FF; IR drop 1.04%; the flow's reset bound into the lane group synchronizers -20.3 ps,16,,,-112.9,-30363,2.2,0,0,12,83,eighth_pass.rst
+checks-7,9daef62,own checks on final-7 beside full-5: core_clk 442.2 and 92.4 ps at SS (fail); 362.0 and 77.3 ps at TT (insertion fails); 321.1 and 70.3 ps at FF (pass); output offset 75.4 ps at SS; capture windows 8.0 to 12.3 ps at SS and 5.6 to 7.4 ps at FF; SLVT 24.1%; utilization 68.1%; scan shift 16 of 16 chains,16,,,,,,,,4,,eighth_pass.rst
+handoff-7,9daef62,hand-off views of final-7 beside full-5: LEF check passes; timing model check passes at SS and FF in func (4672 figures) and shift (128 figures),16,,,,,,,,2,,eighth_pass.rst
