@@ -108,3 +108,123 @@ setup that nothing repaired again. The hold repair first met the new reset check
 ahead of the first global route, where the placement repair builds these trees; that needs the
 placement stage again and was not run in this pass. ``grt-14`` went on to the detailed route as
 it was.
+
+``final-7``: detailed route, final report and GDS
+--------------------------------------------------
+
+The detailed route of ``grt-14`` ended with no violation after eight iterations (69 minutes at
+12 threads, 29.7 GB), and the final report and GDS followed (83 minutes from the end of the
+global route stage). On the extraction the block reads better than the global route's estimate
+and worse than ``final-6``::
+
+   final slow: setup WNS -112.9 ps TNS -30363 ps, hold WNS 25.0 ps TNS 0 ps
+   final fast: setup WNS 99.1 ps TNS 0 ps, hold WNS 2.2 ps TNS 0 ps
+
+.. list-table:: Routed and extracted, flow timing
+   :header-rows: 1
+
+   * - Figure
+     - ``final-6``
+     - ``final-7``
+   * - setup at SS
+     - -103.3 ps (TNS -28,597 ps)
+     - -112.9 ps (TNS -30,363 ps)
+   * - hold at FF
+     - +1.4 ps
+     - +2.2 ps
+   * - detailed route violations
+     - 0 after eight iterations
+     - 0 after eight iterations
+   * - IR drop, flow's analysis at SS
+     - 1.03%
+     - 1.04%
+
+The worst paths are still the cut-through cycle, now into row 4's sending flags
+(``u_output.g_row[4].g_entry[0].sending``, -112.9 ps). The flow's own bound on the reset inputs
+into the lane group synchronizers (the shift mode's setup with 50 ps kept for the extraction,
+which sign-off does not share) reads -20.3 ps at ``g_group[3].u_core_reset_fclk``: the hold
+repair's delay cells on the reset nets serve both synchronizers of a group.
+
+``checks-7``, ``full-5`` and ``handoff-7``: ``make signoff`` on ``final-7``
+---------------------------------------------------------------------------
+
+``make signoff SIGNOFF_BUILD=0`` signed off ``final-7`` as built (``full-5``, eleven cores) and ran
+the own checks (``checks-7``) and then the hand-off views (``handoff-7``) beside it. The flow's
+finish step was left out because it merges the GDS again on every call, which would have
+rewritten the GDS under the running checks.
+
+.. list-table:: Own checks, ``final-6`` against ``final-7``
+   :header-rows: 1
+
+   * - Check
+     - ``checks-6``
+     - ``checks-7``
+   * - ``core_clk`` at SS, insertion and skew
+     - 441.7 ps, 86.0 ps
+     - 442.2 ps, 92.4 ps (fail)
+   * - ``core_clk`` at TT
+     - 361.9 ps, 72.6 ps
+     - 362.0 ps, 77.3 ps (insertion fails)
+   * - ``core_clk`` at FF
+     - 321.6 ps, 66.9 ps
+     - 321.1 ps, 70.3 ps
+   * - output register clock offset at SS
+     - 73.0 ps
+     - 75.4 ps
+   * - capture windows at SS and FF
+     - 7.8 to 11.7 ps, 4.9 to 7.1 ps
+     - 8.0 to 12.3 ps, 5.6 to 7.4 ps
+   * - SLVT share
+     - 22.4%
+     - 24.1%
+   * - utilization
+     - 67.9%
+     - 68.1%
+   * - scan shift
+     - 16 of 16 chains
+     - 16 of 16 chains, 2,555 cycles
+
+``full-5`` printed these verdicts before this record was written (the shift mode's timing audit at SS was still running)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        20 of 20 items passed, 58 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 78 s
+   PASS  structure    6 of 6 items passed, 98 s
+   PASS  coverage     3 of 3 items passed, 195 s
+   PASS  grid         7 of 7 items passed, 272 s
+   PASS  equiv        6 of 6 items passed, 282 s
+   PASS  mutants      2 of 2 items passed, 527 s
+   PASS  gatesim      24 of 24 items passed, 800 s
+   PASS  lvs          7 of 7 items passed, 806 s
+   PASS  macros       11 of 11 items passed, 848 s
+   FAIL  drc          3 of 4 items passed, 1283 s
+   PASS  placement    4 of 4 items passed, 1398 s
+   PASS  crossings    7 of 7 items passed, 1475 s
+   PASS  rtl          7 of 7 items passed, 1566 s
+   PASS  parasitics   3 of 3 items passed, 1852 s
+   OPEN  electrical   7 of 13 items passed, 1852 s
+   OPEN  slack        34 of 36 items passed, 1861 s
+   PASS  corners      11 of 11 items passed, 1861 s
+   PASS  power        8 of 8 items passed, 6887 s
+   PASS  ir           2 of 2 items passed, 7146 s
+
+Slack fails on setup in ``func`` at SS alone (-111.3 ps over 479 endpoints, 29.34 ns in all, the
+cut-through cycle into row 4's sending flags) and on client output setup at SS (-74.6 ps, 49 of
+573 outputs); hold passes in both modes at every corner, the shift mode's reset inputs included.
+Electrical fails on 31 pins at SS and TT and 32 at FF, all on ``net63889`` (fanout 47, a BUFx10
+of the placement repair, worst 0.338 ns at SS), which the fanout bound of 56 did not reach; the
+scan ports are all buffered. The drc deck finds nothing in the 94 windows it ran on, and the
+check failed only because its pending row named the double-width H-tree; the row is removed.
+Both pending rows that failed for the same reason are handled likewise (``signoff/pending``).
+While the sign-off run was in its first 14 minutes, each own check target of ``make signoff``
+called the flow's finish step, which merged the GDS again four times (the same size, from the
+same DEF); the drc check's comparison of the GDS with the database passed. The checks are now
+called by their ``do-`` targets, which do not touch the flow. ``make handoff-check-test`` on the
+views of ``handoff-7`` shows both view checks failing on bad inputs (an obstruction removed from
+the LEF, the FF model against the SS flat block). ``full-5`` took over 2 hours 14 minutes (unfinished when recorded) at eleven cores, the
+own checks and views beside it.
+

@@ -145,3 +145,5 @@ early-s14,08b84d5,signoff run --early on place-13's database with the changed fu
 final-7,17f82bc,detailed route (0 violations after eight iterations; 69 minutes; 29.7 GB) final report and GDS of grt-14: extracted setup -112.9 ps at SS (TNS -30363 ps; cut-through cycle into row 4's sending flags) and hold +2.2 ps at FF; IR drop 1.04%; the flow's reset bound into the lane group synchronizers -20.3 ps,16,,,-112.9,-30363,2.2,0,0,12,83,eighth_pass.rst
 checks-7,9daef62,own checks on final-7 beside full-5: core_clk 442.2 and 92.4 ps at SS (fail); 362.0 and 77.3 ps at TT (insertion fails); 321.1 and 70.3 ps at FF (pass); output offset 75.4 ps at SS; capture windows 8.0 to 12.3 ps at SS and 5.6 to 7.4 ps at FF; SLVT 24.1%; utilization 68.1%; scan shift 16 of 16 chains,16,,,,,,,,4,,eighth_pass.rst
 handoff-7,9daef62,hand-off views of final-7 beside full-5: LEF check passes; timing model check passes at SS and FF in func (4672 figures) and shift (128 figures),16,,,,,,,,2,,eighth_pass.rst
+handoff-check-test-7,842ffb0,make handoff-check-test on handoff-7's views: a LEF with an obstruction removed and the FF model against the SS flat block both fail as they must,16,,,,,,,,2,10,eighth_pass.rst
+full-5,9daef62,make signoff SIGNOFF_BUILD=0 on final-7 (unfinished when recorded after 2 h 14 min; 25 checks judged): slack OPEN setup -111.3 ps at SS (479 endpoints) and output setup -74.6 ps (49 of 573); hold passes in both modes; electrical OPEN 31 slew pins on one net; drc fails only on its stale pending row (deck clean on 94 windows); lvs equiv rtl gatesim crossings structure power ir pass; clocks routing sdc constrained exceptions goals record unjudged,16,,,-111.3,-29340,,,0,11,134,eighth_pass.rst

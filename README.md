@@ -9,43 +9,75 @@ two-port 128x64 reassembly banks and two 256x32 grant maps.
 ![routed layout](doc/img/routed.png) ![units](doc/img/units.png)
 
 *Left: the routed current RTL with the designed clock tree and the repair on the global route's
-wires (run `final-6`, flow of commit a4efc66 with the net names of 11f370d; `make routed-image`):
+wires (run `final-7`, flow of commit 17f82bc on the tree database of `cts-13`; `make routed-image`):
 the banks and grant maps stand in the middle column, the lane groups enter on the west edge and
-the client stream leaves on the east. Right: the placed current RTL (`place-12`, commit 4400f87)
-with the registers and named cells coloured by unit (capture, read sides and delineators green,
-queues and banks yellow, grant engine, table, maps and registers cyan, lane buffer entries
-magenta, the rest of the output red; `scripts/unit_image.tcl`); the gates of the flat synthesis
-carry no unit name and stay grey.*
+the client stream leaves on the east. Right: the same database with the registers and named cells
+coloured by unit (capture, read sides and delineators green, queues and banks yellow, grant
+engine, table, maps and registers cyan, lane buffer entries magenta, the rest of the output red;
+`make unit-image`); the gates of the flat synthesis carry no unit name and stay grey.*
 
-The design is not signed off. The last complete sign-off run, `full-2` (commit f1eaeff, on
-`eco-3`, the RTL as frozen), ended SIGNOFF OPEN. The current RTL (three changes after the freeze,
-below) passes its testbench, coverage and mutant bars (`function-e`). Its best routed block is
-`final-6` (`runs/seventh_pass.rst`): the designed core tree, and a bounded repair on the global
-route's wires ahead of the one detailed route in place of the ECO on the routed database, whose
-changed nets had been routed with detours (`eco-4`, `eco-5`). It reads setup -103.3 ps at SS on
-its extraction (-296.2 ps on `final-5`, the same placement and tree without that repair), hold
-+1.4 ps at FF, no detailed route violation and 1.03% of IR drop. The netlists of `final-5` and
-`final-6` first carried 3,446 clock nets named as their driving cells, which Verilog does not
-allow: Yosys and Verilator refused them, and the final report's SPEF read left parts of those
-nets' parasitics unread (over 1,000 STA-1652 warnings, none after the renaming), so `final-5`'s figures and the first figures of `final-6` (-86.9 ps) are void; the
-tree now names its nets apart. A sign-off run on `final-6` (`full-4`, stopped unfinished when
-the session ended) passed equivalence, crossings, rtl, every gate-level run, structure, LVS,
-power, IR drop and the grid, and failed slack (-101.8 ps at SS), electrical (75 slew pins at
-SS), drc (4 markers on the clock H-tree's wire width) and, for a stale pending row, lvs. The figures below name the run and commit that made them, and
-`runs/runs.csv` lists every run.
+The design is not signed off. Its best routed block is `final-7` (`runs/eighth_pass.rst`): the
+current RTL, the designed core clock tree, and the bounded repair on the global route's wires
+ahead of the one detailed route, now with buffers on the scan ports, a fanout bound, the shift
+mode's reset hold and a triple-width H-tree. It reads setup -112.9 ps at SS and hold +2.2 ps at
+FF on its extraction, with no detailed route violation. `make signoff SIGNOFF_BUILD=0` signed it
+off as built (`full-5`, commit 9daef62, with the own checks `checks-7` and the hand-off views
+`handoff-7` beside it). The run had judged 25 checks when this was written (2 hours 14 minutes in), with the timing audit of the shift mode at SS, and with it clocks, routing, sdc, constrained, exceptions, goals and record, still running; drc failed only on a stale pending row, so the run cannot end in SIGNOFF PASS or OPEN, and no figures were recorded. Slack fails on setup (-111.3 ps at SS on the cut-through
+cycle, client output setup -74.6 ps) and electrical on 31 slew pins of one net, both on their
+pending rows; hold now passes in both modes at every corner and every port has its buffer. The
+drc deck finds nothing on `final-7` (the double-width H-tree of `final-6` broke M6.W.3), and
+the check failed only on its pending row, which is removed since. The own checks pass but for
+the core tree (442.2 ps and 92.4 ps at SS against 350 and 80), and both checks of the hand-off
+views pass. The figures below name the run and commit that made them, and `runs/runs.csv` lists
+every run.
 
 ## Release
 
 Release 1.0 has not been made. It needs one `make signoff` run from a clean checkout that the
-release commit's figures come from, and the block does not yet meet its timing target (Open, and
-`signoff/pending` with the best figure and cause of each miss). `make signoff` now builds to GDS
-with the repair on the global route's wires, signs off that final database (flow variant `base`)
-and builds the hand-off views from it; it has not yet run end to end. The hand-off views were
-built and checked from `eco-3`, and built from `final-6` (`handoff-6`), where the LEF check
-passes and the timing model check fails at one input, `scan_in[8]`, in `func` (the models read
-its setup 260 to 345 ps later than the flat block; cause not found).
+release commit's figures come from, and `make signoff` from a clean checkout takes about six
+hours on this machine (Running), so it has not run end to end. The last `make signoff` run is `full-5` on `final-7` with `SIGNOFF_BUILD=0`: the final database
+was built by the same flow stages beforehand, partly in an earlier pass (its placement and tree
+stage are those of `final-6`), so its figures are not yet those of one run from a clean
+checkout. The hand-off views of `final-7` (`handoff-7`) pass the LEF and timing model checks,
+and `make handoff-check-test` shows both checks failing on bad inputs on them. What stays open
+is listed under Open and in `signoff/pending`, each with its best figure and cause.
 
 ## Targets
+
+Figures of the current RTL (commit 90047dd) on its best routed block, `final-7`, unless a row
+names another run. `full-5` is the sign-off run of `make signoff SIGNOFF_BUILD=0` on `final-7`
+(commit 9daef62); `checks-7` and `handoff-7` are the own checks and hand-off views that the same
+command ran beside it.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | not signed off: full-5 had judged 25 checks when recorded; slack and electrical fail on their pending rows, drc on its stale pending row (the deck finds nothing), 20 pass; clocks, routing, sdc, constrained, exceptions, goals and record unjudged | `full-5`, 9daef62 on `final-7` |
+| Setup, `func`, SS | 0 ps | -111.3 ps in sign-off (479 of 55,388 endpoints, the cut-through cycle into row 4's sending flags); -112.9 ps in the flow's final report | `full-5`; `final-7` |
+| Client outputs, setup at SS | 420 ps for the framer | 49 of 573 outputs miss by up to 74.6 ps (`cl_lanes[1]`) | `full-5` |
+| Hold, both modes | 0 ps | met at every corner in `func` and `shift` (the shift-mode reset inputs of `full-4` now padded); +2.2 ps at FF in the flow | `full-5`; `final-7` |
+| Slew | 0.32 ns | 31 pins over at SS, 32 at FF, all on one net of fanout 47 (worst 0.338 ns at SS) | `full-5` |
+| Port buffers | every port | met (five scan ports buffered by the repair at global route) | `full-5` |
+| `core_clk` insertion and skew | 350 ps and 80 ps | SS 442.2 ps and 92.4 ps, TT 362.0 ps and 77.3 ps, FF 321.1 ps and 70.3 ps (insertion fails at SS and TT, skew at SS) | `checks-7` |
+| Clocks in sign-off (clock pin slew 60 ps at TT, port register skew) | as stated | not judged on final-7 (full-5 unfinished); full-2 on eco-3: 156 clock pins over 60 ps at TT, 2 port registers 0.8 ps past the bound | `full-5` |
+| Output register clock offset | 80 ps | 75.4 ps at SS, 62.7 ps at TT, 57.3 ps at FF | `checks-7` |
+| Capture window | 60 ps | 8.0 to 12.3 ps at SS, 5.6 to 7.4 ps at FF, every group | `checks-7` |
+| SLVT share | 28% | 24.1% | `checks-7` |
+| Utilization | 50% to 70% | 68.1% of the 171.34 by 257.04 um core | `checks-7` |
+| Detailed route, routing check | clean | 0 violations after eight iterations; routing check not yet judged (full-5 unfinished) | `final-7`; `full-5` |
+| DRC deck | clean | no marker in the 94 of 468 windows that the deck ran on (the H-tree now triple width); the check failed only on its stale pending row | `full-5` |
+| LVS | clean | pass (metal traced to pins; the kit has no device deck) | `full-5` |
+| IR drop | 3% | pass in sign-off (full-5); 1.04% in the flow's analysis at SS | `full-5`; `final-7` |
+| Power | recorded | power check passes; 113.9 mW from the cells and the macros' views at TT on the sustained workload, before the 23 mW that the configuration adds for the macros (estimate) | `full-5` |
+| Equivalence, RTL, gate-level runs, crossings, structure | pass | pass (24 gate-level runs) | `full-5` |
+| Scan shift | 16 chains | 16 of 16 chains shift on the routed netlist in 2,555 cycles | `checks-7` |
+| Bench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | pass; coverage and mutant bars pass | `full-5` |
+| Slot latency | 20 core cycles | 19.32 cycles at the ports for sixteen one-word grants ending together over 96 phase steps (RTL unchanged since) | bench `latency`, `function-s9`, e46fc5d |
+| Sustained input | 400 Gb/s | 400 Gb/s | bench `workload`, `full-5` |
+| Cells | 150,000 logic cells | 148,434 logic cells; size check passes | `synth-28`, 90047dd; `full-5` |
+| Hand-off views | LEF and timing model checks pass | LEF and timing model checks pass at SS and FF in both modes; both fail on bad inputs (make handoff-check-test) | `handoff-7` |
+| `make signoff` run time | 5 hours | about 4.4 hours to GDS at twelve threads (place-13, cts-13, grt-14 and final-7 stage times) and over 2 hours 14 minutes (unfinished when recorded) of sign-off with the own checks and views beside it; over the bound | `final-7`, `full-5` |
+
+### Earlier results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -151,39 +183,54 @@ Three were made, and the block must still fit the frozen outline:
   the designed tree's block from -296.2 ps (`final-5`, void figure) and -222.5 ps on the global
   route's estimate to -103.3 ps extracted (`final-6`), with no slew violation on its estimate and
   no detailed route violation.
-- Detailed routing without violations on `final-5` (seven iterations of the sixteen allowed) and
-  `final-6` (eight).
+- Detailed routing without violations on `final-5` (seven iterations of the sixteen allowed),
+  `final-6` and `final-7` (eight each); LVS passes on `final-6` and `final-7`.
 - Hand-off views: `make handoff` builds the GDS, LEF, netlists, SPEF, SDC, timing models,
   capture window and scan chain description from the final database; its LEF and timing model
-  checks pass on `eco-3` and are seen to fail on bad inputs (`make handoff-check-test`).
+  checks pass on `eco-3` and on `final-6` (`handoff-6b`) and are seen to fail on bad inputs
+  (`make handoff-check-test`). The timing model check's failure at `scan_in[8]` on `handoff-6`
+  came from the read sides' synchronizer bound, which also caught chain 8's scan input at its
+  first flop (a synchronizer first stage); the bound now comes from the lane group clocks alone.
+- Hold in both modes at every corner in sign-off (`full-5`): the shift mode's hold on the reset
+  inputs into the core-side synchronizers is now timed and padded in the repair at global route.
+- Port buffers: the repair at global route buffers every scan port that meets a flop (`full-5`).
+- DRC: the H-tree's non-default rule takes triple width (the kit bars even multiples of the
+  minimum width on M6, M6.W.3), and the deck finds nothing on `final-7` (`full-5`).
 - The flow's SDC after the scan swap keeps the synchronizer bound on its flops (commit f3b1f90);
   up to `final-1` the swap had left a bare `set_max_delay 941` on every path of the flow's own
   timing (sign-off reads the source SDC and was not affected).
 
 ## Open
 
-- Setup on the routed current RTL: -103.3 ps at SS extracted on `final-6` (TNS -28.6 ns), on the
-  cut-through cycle from a read side's select through the beat arbitration into the output's
-  row sending flags: 32 cells from launch to capture, fifteen of them buffers across the die,
-  the largest single delay a wire of 112 ps (`runs/seventh_pass.rst`). The repair on the global
-  route's wires gained 126 ps on its estimate; its setup repair gave only 12 ps of it and left
-  the total slack worse (its iteration bound does not count as its name says). Not yet tried:
-  a second repair round, placement that keeps the queues' closing-write logic and the beat
-  arbiter together (the plan's means), and useful skew.
-- Designed core tree, routed and read in full: 441.7 ps and 86.0 ps at SS, 361.9 ps and 72.6 ps
-  at TT, 321.6 ps and 66.9 ps at FF (`checks-6`); it misses 350 ps at SS and TT and 80 ps at SS.
-  Its eight stages take about 53 ps each at SS where the budget allows 41. The tree stage's
-  estimate (441.5 ps) was right; the 242.6 ps read on `final-5` came from clock nets named as
-  their drivers, whose parasitics the SPEF read left in part unread (fixed: the tree names its
-  nets apart, `flow/net_names.tcl`). The stock tree missed too (522.1 ps at SS on `eco-3`).
+- Setup on the routed current RTL: -111.3 ps at SS in sign-off on `final-7` (479 endpoints,
+  29.34 ns in all; `full-5`), -103.3 ps in the flow on `final-6`. The worst paths are the
+  cut-through cycle from a read side's select or pointer through the beat arbitration into the
+  output's row sending flags: on `final-6` 32 cells from launch to capture, fifteen of them
+  buffers across the die, the largest single delay a wire of 112 ps (`runs/seventh_pass.rst`).
+  Client output setup misses by up to 74.6 ps at SS on 49 of 573 outputs (`full-5`). The fanout
+  bound that `final-7` added to the repair at global route split 324 nets ahead of their global
+  route and cost about 10 ps (`runs/eighth_pass.rst`). Not yet tried: placement that keeps the
+  queues' closing-write logic and the beat arbiter together (the plan's means), the fanout bound
+  in the placement repair, and useful skew.
+- Designed core tree, routed and read in full: 442.2 ps and 92.4 ps at SS, 362.0 ps and 77.3 ps
+  at TT, 321.1 ps and 70.3 ps at FF on `final-7` (`checks-7`; `final-6` read 441.7 ps and
+  86.0 ps at SS); it misses 350 ps at SS and TT and 80 ps at SS. Its eight stages take about
+  53 ps each at SS where the budget allows 41. The triple-width H-tree of `final-7` added 6.4 ps
+  of skew at SS, which was not analysed. The stock tree missed too (522.1 ps at SS on `eco-3`).
+- Slew: 31 pins over 0.32 ns at SS and 32 at FF on `final-7`, all on one net of fanout 47 from a
+  BUFx10 of the placement repair (`full-5`; 75 pins on three nets on `final-6`). The global
+  route's estimate reads such long placement-repair nets under the limit with its 20% margin.
+- The drc check runs the kit's deck on a sample of the die's windows (94 of 468 in `full-5`),
+  so a clean result covers that sample; `--seed` draws others.
 - The ECO on the routed database (`make -f flow/flow.mk eco`) routed its changed nets with
   detours of several hundred micrometres on `final-4` (`eco-4`: -1489.0 ps; `eco-5`, the whole
   block routed again: -1450.2 ps), and the cause was not found; `make signoff` leaves it out and
   repairs on the global route's wires instead. Hold at FF after that repair is met by 1.4 ps on
   the extraction, where the global route's estimate read 10.0 ps.
-- Reset paths: the north reset pins lie far from the lane groups' synchronizers (-82.2 ps at
-  global route on `final-4`'s placement with the stock tree); on `final-6` these paths pass with
-  160 ps or more to spare, since the lane group clocks arrive later than the stock tree's.
+- Reset paths: the flow's own bound on the reset inputs into the lane group synchronizers (the
+  shift mode's setup, with 50 ps kept for the extraction) reads -20.3 ps on `final-7`, since the
+  hold repair's delay cells for the core-side synchronizers sit on nets that feed both; sign-off's
+  shift mode passes these paths in `full-5`.
 - Frozen RTL, routed (`eco-3`, `full-2`): setup -142.0 ps at SS; core tree 522.1 ps and 94.7 ps at
   SS; `fclk1`'s capture window 73.8 ps at SS.
 - Detailed routing leaves 4 violations after the ECO's reroute (3 spacing, 1 short); LVS reads
@@ -212,8 +259,8 @@ Three were made, and the block must still fit the frozen outline:
   had no independent review, and review D7 (a third event into a delineator's two-entry event
   queue) has no run yet.
 - The hand-off timing models take the flat block's clock-to-output arrivals after
-  write_timing_model, so their check is independent only at the inputs; the views were built
-  from `eco-3`, not from a signed-off database.
+  write_timing_model, so their check is independent only at the inputs; the views of `final-7`
+  come from a database that is not signed off.
 - Latency holds only for traffic that keeps the grant-cycle rules, including the rules that the
   last payload words of consecutive slots arrive at least 24 words apart (R17) and that a leaf
   has one grant in a slot (R18).
@@ -242,9 +289,11 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.
     make clock-tree-report capture-window vt-share final-floorplan-check
                          # own checks on the final database
     make signoff         # from a clean build folder: everything to GDS at twelve flow threads
-                         # with the placement repair inside the placement stage, the own
-                         # checks on the final database, signoff run -D variant=base --record,
-                         # then the hand-off views of the same database
+                         # with the placement repair inside the placement stage, then
+                         # signoff run -D variant=base --record with the own checks and the
+                         # hand-off views of the same database beside it (logs in
+                         # build/signoff-checks.log and build/signoff-handoff.log);
+                         # SIGNOFF_BUILD=0 signs off the final database as it stands
     make handoff         # hand-off views of the ECO stage's result into build/handoff, with
                          # the LEF and timing model checks (HANDOFF_VARIANT=base names the
                          # final database of the flow without the ECO)
@@ -255,18 +304,17 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.
 
 The test command (`.ci/run`, `make ci`) of commit a7fad4f passed in 41 minutes on a clean work
 tree with an empty HOME, at four flow and four sign-off threads beside the tree stage (run
-`ci-3`, `runs/third_pass.rst`); the last landing's CI passed in 54 minutes. The commits of
-`runs/seventh_pass.rst` change stages after placement only (the tree, the global route's hook,
-the renaming, the `signoff` target), and the test command was not run on them.
+`ci-3`, `runs/third_pass.rst`); the last landing's CI passed in 51 minutes. Of this pass's
+commits only the changed `func` SDC reaches the stages that the test command runs; `signoff run
+--early` on the placed database passes with it (`early-s14`), and the whole test command was not
+run on these commits.
 
-The build of `final-6` at twelve threads (`runs/seventh_pass.rst`) took: synthesis to detailed
-placement with the placement repair 54 minutes, the tree stage 49, the global route stage 62
-(pin access 10, global route 8, the repair on its wires 42), detailed route with the final
-report and GDS 76, and the renaming with the final report and GDS again 13 (twice). A full
-sign-off run took 126 minutes at eight cores on `final-2` (`full-1`) and 134 at twelve on
-`eco-3` (`full-2`); `full-4` had judged 23 checks after 31 minutes at eleven. `make signoff`
-from a clean checkout is therefore about 4.0 hours to GDS and 2.2 hours of sign-off, over the
-five hours asked.
+`final-7` took at twelve threads: the global route stage 78 minutes (the repair on its wires with
+the fanout bound), detailed route 69, and the final report and GDS 14; its placement (`place-13`,
+54 minutes) and tree stage (`cts-13`, 49) are those of `final-6`. `make signoff SIGNOFF_BUILD=0`
+on it (`full-5`) took over 2 hours 14 minutes (unfinished when recorded), with the own checks and the hand-off views beside the sign-off
+run. From a clean checkout `make signoff` is therefore about 4.4 hours to GDS and over 2 hours 14 minutes (unfinished when recorded) of
+sign-off, over the five hours asked.
 
 ## Repository
 
