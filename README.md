@@ -20,8 +20,8 @@ The design is not signed off. Its best routed block is `final-7` (`runs/eighth_p
 current RTL, the designed core clock tree, and the bounded repair on the global route's wires
 ahead of the one detailed route, now with buffers on the scan ports, a fanout bound, the shift
 mode's reset hold and a triple-width H-tree. It reads setup -112.9 ps at SS and hold +2.2 ps at
-FF on its extraction, with no detailed route violation. `make signoff SIGNOFF_BUILD=0` signed it
-off as built (`full-5`, commit 9daef62, with the own checks `checks-7` and the hand-off views
+FF on its extraction, with no detailed route violation. `make signoff SIGNOFF_BUILD=0` ran the sign-off on it
+as built (`full-5`, commit 9daef62, with the own checks `checks-7` and the hand-off views
 `handoff-7` beside it). The run had judged 25 checks when this was written (2 hours 14 minutes in), with the timing audit of the shift mode at SS, and with it clocks, routing, sdc, constrained, exceptions, goals and record, still running; drc failed only on a stale pending row, so the run cannot end in SIGNOFF PASS or OPEN, and no figures were recorded. Slack fails on setup (-111.3 ps at SS on the cut-through
 cycle, client output setup -74.6 ps) and electrical on 31 slew pins of one net, both on their
 pending rows; hold now passes in both modes at every corner and every port has its buffer. The
