@@ -217,7 +217,10 @@ chip connects ``scan_clk`` once and drives ``test_mode`` from its test controlle
 multiplexers are plain logic and not glitch-free switches, so ``test_mode`` must change only
 while the clocks on both inputs are held low.
 
-``core_clk`` must run whenever the lanes carry traffic. A stop of two to four ``fclk`` cycles can
+``core_clk`` must run whenever the lanes carry traffic. It may stop only while the lanes carry
+no valid word and no strobe, and it must run for at least 16 ``fclk`` cycles before the next
+strobe reaches the pins. A strobe within that time can be lost, and its group then stays one
+slot behind the map until it is reset. A stop of two to four ``fclk`` cycles can
 reorder up to three words in a lane group's elastic buffer before its overflow is seen (the
 specification, Capture and elastic buffer).
 
@@ -481,7 +484,8 @@ While the logic behind a port is in reset, that port accepts nothing: ``reg_ack`
        with an abort beat if all their headers had passed and without a beat otherwise. The
        group's inputs are ignored until the first slot strobe after both sides are out of reset,
        and the group rejoins the walk at slot 0 after the next ``gc_sync``, carrying traffic again
-       from slot 3 of that cycle at the latest. The other groups, the register port and the
+       from the fourth slot that opens after that ``gc_sync`` on at the latest, counted across
+       grant cycles. The other groups, the register port and the
        counters keep running.
 
 Traffic rules
@@ -519,7 +523,8 @@ Latency
 ~~~~~~~
 
 The latency of a slot runs from the rising ``fclk`` edge that launches the lane word holding the
-end of the slot's last payload word, on its slowest subcarrier, to the rising ``core_clk`` edge
+end of the slot's last payload word or header, whichever reaches the pins later, on its slowest
+subcarrier, to the rising ``core_clk`` edge
 after which the slot's last final beat is on the east pins. The limit is 20 core cycles at the
 pins. The testbench measures at the block's ports in RTL simulation, which has no delay from the
 lane buffers to the pins, so its figures are held to 19.51 cycles. That is 20 less 0.4 cycle for

@@ -233,9 +233,13 @@ and the first that fails decides the counter:
      - grant discarded, ``LENGTH_ERRORS`` counts
 
 Each failing subcarrier counts once, also on a grant that an earlier failure has discarded. The
-first header to pass is the first that the grant table takes; headers that pass in one cycle are
-taken in an order that is free. A discarded grant sends no beat, and the payload words of all its
-subcarriers are dropped.
+first header to pass is the first that the grant table takes. Header results wait in sixteen
+two-entry queues, one for each subcarrier, which the grant table serves in turn, one result a
+cycle: a result at the head of its queue is taken within 16 cycles, one behind it within 32, and
+capture, synchronizer, check and the table's own stages add about 8 cycles. A header is therefore
+taken up to 40 core cycles after it reached the pins, and headers that reach the pins within 40
+core cycles of each other are taken in an order that is free. A discarded grant sends no beat,
+and the payload words of all its subcarriers are dropped.
 
 Grant map
 ---------
@@ -271,8 +275,9 @@ the last entry of the grant cycle and must be set together with ``end_of_slot``.
 wraps to entry 0, which is slot 0 of the next cycle. A map holds at most 256 entries, and a slot
 at most 16 grants.
 
-Masks within one slot must be disjoint. A grant whose mask overlaps an earlier grant of the same
-slot is dropped whole and counted in ``MAP_ERRORS``. A leaf may hold several grants in a slot;
+Masks within one slot must be disjoint. A grant whose mask overlaps a grant taken earlier in the
+same slot, or one skipped there for an unaligned group, is dropped whole and counted in
+``MAP_ERRORS``. A grant dropped for an overlap does not count as earlier for the grants after it. A leaf may hold several grants in a slot;
 its beats then leave in map order, as for grants in different slots. The later grant's words
 wait in its queues until the earlier grant has ended, so its share must fit in a queue (128
 words a subcarrier). An ``end_of_map`` entry without ``end_of_slot`` also ends the slot. A map
@@ -292,10 +297,12 @@ Slots are counted at the lane pins: each ``lg<g>_slot`` strobe opens the next sl
   core cycles before slot 0 reaches the pins of any group, and at least 8 core cycles after the
   strobe of the last slot of the previous cycle has reached the pins of every group. An aligned
   group whose strobe after ``gc_sync`` does not open slot 0 of the map counts in ``MAP_ERRORS``.
+  It keeps its slot count; a reset of the group aligns it again.
 * A group that was reset alone is unaligned. The next ``gc_sync`` arms it, and it takes the
   same slot as the aligned groups at its next strobe, which is slot 0. Records that the walk
   wrote before the group was armed leave its subcarriers ungranted. The walk runs up to three
-  slots ahead, so the group carries traffic again from slot 3 of that cycle on at the latest.
+  slots ahead, so the group carries traffic again from the fourth slot that opens after that
+  ``gc_sync`` on at the latest, counted across grant cycles.
 * A grant is taken into the walk only if every group that it uses is aligned or armed and out
   of reset. Otherwise it is skipped: it sends nothing and counts nowhere. The walk stops when no
   group is aligned or armed, and the next ``gc_sync`` restarts it at entry 0.
@@ -318,7 +325,8 @@ Slots are counted at the lane pins: each ``lg<g>_slot`` strobe opens the next sl
 * The walk runs up to three slots ahead of the slowest aligned group. If it has not finished a
   slot's record by the time a group opens the slot, the grants of that slot that it has not read
   yet are ungranted for the group, and ``MAP_ERRORS`` counts once for the group.
-* A subcarrier takes one burst in a slot. After its burst it ignores the rest of the slot.
+* A subcarrier takes one burst in a slot. After its burst, whether its header passed or failed,
+  it ignores the rest of the slot.
 
 At most 64 grants can be in flight, from the walk's read of a grant to its last beat. The walk
 waits for a free grant when all 64 are in use.
@@ -381,7 +389,8 @@ reset, and a descriptor FIFO that is full when a header passes. A grant that had
 headers then ends with an abort beat: ``cl_valid`` high, ``cl_tag`` of ``{1, leaf}``,
 ``cl_lanes`` of 0 and ``cl_data`` zero. Complete beats of the grant that had not left by then are
 dropped, so the framer drops the whole payload. A grant that had not passed all its headers is
-discarded without a beat. Each grant whose first cause of ending early was a loss counts once in
+discarded without a beat. A header counts as passed when the grant table takes it, up to 40 core
+cycles after it reached the pins (Header checks). Each grant whose first cause of ending early was a loss counts once in
 ``LOSS_ERRORS``, when it ends. Dropped grants also end in the order of their leaf.
 
 Register port
@@ -531,8 +540,8 @@ Where requests meet
    * - Two subcarriers of one bank
      - the bank's write port alternates between them every cycle and its read port serves them
        in turn, so neither loses words at full rate
-   * - Header checks of several subcarriers in one cycle
-     - processed over the following cycles, in an order that is free
+   * - Header checks of several subcarriers within 40 core cycles at the pins
+     - taken by the grant table in an order that is free (Header checks)
    * - Complete beats of several grants in one cycle
      - the oldest grant sends first
 
@@ -572,7 +581,8 @@ Latency
 -------
 
 The latency of a slot runs from the rising ``fclk`` edge that launches the lane word holding
-the end of the slot's last payload word at the west pins, on its slowest subcarrier, to the rising ``core_clk`` edge after which
+the end of the slot's last payload word or header, whichever reaches the west pins later, on its
+slowest subcarrier, to the rising ``core_clk`` edge after which
 the slot's last final beat is on the east pins, in ``core_clk`` periods. It is at most 20
 cycles for traffic that keeps the rules of the grant cycle above. The testbench measures it at
 the pins and prints the worst slot as ``FIGURE latency_cycles``. Simulation of the RTL has no delay from the lane buffers to the pins,
