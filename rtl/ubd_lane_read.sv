@@ -63,11 +63,14 @@ module ubd_lane_read (
   assign slot_start = selected[132] & word_present;
 
   // overflow report
+  // A reset of this side always comes with a reset of the write side, which clears the toggle,
+  // and the cleared toggle arrives here while this side is still in reset. A change is therefore
+  // reported only outside reset, while the previous value follows the toggle throughout.
   always_ff @(posedge clk) begin
     overflow_previous <= overflow_sync;
   end
 
-  assign loss = overflow_sync ^ overflow_previous;
+  assign loss = (overflow_sync ^ overflow_previous) & ~reset;
 
   // words count from the first strobe after reset or loss
   always_ff @(posedge clk) begin

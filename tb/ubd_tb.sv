@@ -2824,6 +2824,14 @@ module ubd_tb;
         $display("shared case: %0d words of expected beats agree with the model", position);
     endfunction
 
+    // Two cycles of traffic on a random map of four slots, after the overflows and resets that
+    // prepare_overflow_resets drives while the lanes are idle.
+    function void build_overflow_resets();
+      random_map(0, 4);
+      preroll();
+      build_cycles(2, -1, -1, -1, -1, -1, -1);
+    endfunction
+
     function bit build_test();
       case (test_name)
         "workload": build_workload();
@@ -2838,6 +2846,7 @@ module ubd_tb;
         "ordering": build_ordering();
         "short_slots": build_short_slots();
         "shared": build_shared();
+        "overflow_resets": build_overflow_resets();
         default: return 1'b0;
       endcase
       return 1'b1;
@@ -3506,7 +3515,66 @@ module ubd_tb;
     bench.place_fine_steps();
   endtask
 
+  // every group overflows once while the core clock stands, with the lanes idle
+  task automatic overflow_all_groups(int periods, int expected);
+    @(posedge core_clk);
+    #(CORE_LAUNCH_PS);
+    core_clock_stopped = 1'b1;
+    #(longint'(periods) * FCLK_PS);
+    core_clock_stopped = 1'b0;
+    repeat (40)
+      @(posedge core_clk);
+    reg_check(REG_COUNTER + 12'(C_OVERFLOW), 32'(expected), 32'hFFFF_FFFF,
+              $sformatf("OVERFLOWS after the core clock stood for %0d fclk periods", periods));
+  endtask
+
+  // The core reset and the lane group resets in the mask fall together at a phase that the bench
+  // picks, and each rises after its own number of fclk periods. OVERFLOWS must then read exactly
+  // the expected value.
+  task automatic overflow_reset(int core_periods, bit [3:0] groups, int lane_periods, int expected);
+    #(bench.pick(0, int'(FCLK_PS) - 1));
+    fork
+      if (core_periods > 0) begin
+        rst_core_n = 1'b0;
+        #(longint'(core_periods) * FCLK_PS);
+        rst_core_n = 1'b1;
+      end
+      if (groups != 4'h0) begin
+        for (int g = 0; g < 4; g++)
+          if (groups[g])
+            rst_lane_n[g] = 1'b0;
+        #(longint'(lane_periods) * FCLK_PS);
+        for (int g = 0; g < 4; g++)
+          if (groups[g])
+            rst_lane_n[g] = 1'b1;
+      end
+    join
+    repeat (40)
+      @(posedge core_clk);
+    reg_check(REG_COUNTER + 12'(C_OVERFLOW), 32'(expected), 32'hFFFF_FFFF,
+              $sformatf("OVERFLOWS after a core reset of %0d and a reset of groups %04b of %0d fclk periods",
+                        core_periods, groups, lane_periods));
+  endtask
+
+  // Each reset meets an odd number of overflows in every group it clears, and a stop of the core
+  // clock after it must count one overflow in each group again.
+  task automatic prepare_overflow_resets();
+    overflow_all_groups(20, 4);
+    for (int g = 0; g < 4; g++)
+      overflow_reset(0, 4'(1 << g), 8 + 2 * g, 4);
+    overflow_all_groups(30, 8);
+    overflow_reset(0, 4'hF, 11, 8);
+    overflow_all_groups(25, 12);
+    overflow_reset(11, 4'h0, 0, 0);
+    overflow_all_groups(40, 4);
+    overflow_reset(8, 4'hF, 14, 0);
+    overflow_all_groups(20, 4);
+    expect_counter[C_OVERFLOW] = 4;
+  endtask
+
   task automatic prepare_test();
+    if (test_name == "overflow_resets")
+      prepare_overflow_resets();
     if (test_name == "registers")
       prepare_registers();
     else
