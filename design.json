@@ -56,8 +56,7 @@
       "+test=registers",
       "+test=ordering",
       "+test=short_slots",
-      "+test=shared",
-      "+test=overflow_resets"
+      "+test=shared"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2824,14 +2824,6 @@ module ubd_tb;
         $display("shared case: %0d words of expected beats agree with the model", position);
     endfunction
 
-    // Two cycles of traffic on a random map of four slots, after the overflows and resets that
-    // prepare_overflow_resets drives while the lanes are idle.
-    function void build_overflow_resets();
-      random_map(0, 4);
-      preroll();
-      build_cycles(2, -1, -1, -1, -1, -1, -1);
-    endfunction
-
     function bit build_test();
       case (test_name)
         "workload": build_workload();
@@ -2846,7 +2838,6 @@ module ubd_tb;
         "ordering": build_ordering();
         "short_slots": build_short_slots();
         "shared": build_shared();
-        "overflow_resets": build_overflow_resets();
         default: return 1'b0;
       endcase
       return 1'b1;
@@ -3307,6 +3298,7 @@ module ubd_tb;
     check_counters_zero("counters at reset");
     foreach (unmapped[i])
       reg_check(12'(unmapped[i]), 32'h0, 32'hFFFF_FFFF, "unmapped address");
+    overflow_resets();
 
     // read-only registers ignore writes
     reg_write(REG_ID, 32'hFFFF_FFFF);
@@ -3556,25 +3548,22 @@ module ubd_tb;
                         core_periods, groups, lane_periods));
   endtask
 
-  // Each reset meets an odd number of overflows in every group it clears, and a stop of the core
-  // clock after it must count one overflow in each group again.
-  task automatic prepare_overflow_resets();
+  // Each reset meets an odd number of overflows in every group it clears. The core reset alone
+  // comes last, so the registers run goes on from reset values, and its stop of the core clock
+  // after the traffic must count one overflow in each group again.
+  task automatic overflow_resets();
     overflow_all_groups(20, 4);
     for (int g = 0; g < 4; g++)
       overflow_reset(0, 4'(1 << g), 8 + 2 * g, 4);
     overflow_all_groups(30, 8);
     overflow_reset(0, 4'hF, 11, 8);
     overflow_all_groups(25, 12);
-    overflow_reset(11, 4'h0, 0, 0);
-    overflow_all_groups(40, 4);
     overflow_reset(8, 4'hF, 14, 0);
-    overflow_all_groups(20, 4);
-    expect_counter[C_OVERFLOW] = 4;
+    overflow_all_groups(40, 4);
+    overflow_reset(11, 4'h0, 0, 0);
   endtask
 
   task automatic prepare_test();
-    if (test_name == "overflow_resets")
-      prepare_overflow_resets();
     if (test_name == "registers")
       prepare_registers();
     else
