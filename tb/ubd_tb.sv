@@ -3298,6 +3298,7 @@ module ubd_tb;
     check_counters_zero("counters at reset");
     foreach (unmapped[i])
       reg_check(12'(unmapped[i]), 32'h0, 32'hFFFF_FFFF, "unmapped address");
+    overflow_resets();
 
     // read-only registers ignore writes
     reg_write(REG_ID, 32'hFFFF_FFFF);
@@ -3504,6 +3505,62 @@ module ubd_tb;
       if ($time >= bench.index_ps(g, slots[filler_slot + 1].start))
         bench.fail("fine steps placed after the filler slots began");
     bench.place_fine_steps();
+  endtask
+
+  // every group overflows once while the core clock stands, with the lanes idle
+  task automatic overflow_all_groups(int periods, int expected);
+    @(posedge core_clk);
+    #(CORE_LAUNCH_PS);
+    core_clock_stopped = 1'b1;
+    #(longint'(periods) * FCLK_PS);
+    core_clock_stopped = 1'b0;
+    repeat (40)
+      @(posedge core_clk);
+    reg_check(REG_COUNTER + 12'(C_OVERFLOW), 32'(expected), 32'hFFFF_FFFF,
+              $sformatf("OVERFLOWS after the core clock stood for %0d fclk periods", periods));
+  endtask
+
+  // The core reset and the lane group resets in the mask fall together at a phase that the bench
+  // picks, and each rises after its own number of fclk periods. OVERFLOWS must then read exactly
+  // the expected value.
+  task automatic overflow_reset(int core_periods, bit [3:0] groups, int lane_periods, int expected);
+    #(bench.pick(0, int'(FCLK_PS) - 1));
+    fork
+      if (core_periods > 0) begin
+        rst_core_n = 1'b0;
+        #(longint'(core_periods) * FCLK_PS);
+        rst_core_n = 1'b1;
+      end
+      if (groups != 4'h0) begin
+        for (int g = 0; g < 4; g++)
+          if (groups[g])
+            rst_lane_n[g] = 1'b0;
+        #(longint'(lane_periods) * FCLK_PS);
+        for (int g = 0; g < 4; g++)
+          if (groups[g])
+            rst_lane_n[g] = 1'b1;
+      end
+    join
+    repeat (40)
+      @(posedge core_clk);
+    reg_check(REG_COUNTER + 12'(C_OVERFLOW), 32'(expected), 32'hFFFF_FFFF,
+              $sformatf("OVERFLOWS after a core reset of %0d and a reset of groups %04b of %0d fclk periods",
+                        core_periods, groups, lane_periods));
+  endtask
+
+  // Each reset meets an odd number of overflows in every group it clears. The core reset alone
+  // comes last, so the registers run goes on from reset values, and its stop of the core clock
+  // after the traffic must count one overflow in each group again.
+  task automatic overflow_resets();
+    overflow_all_groups(20, 4);
+    for (int g = 0; g < 4; g++)
+      overflow_reset(0, 4'(1 << g), 8 + 2 * g, 4);
+    overflow_all_groups(30, 8);
+    overflow_reset(0, 4'hF, 11, 8);
+    overflow_all_groups(25, 12);
+    overflow_reset(8, 4'hF, 14, 0);
+    overflow_all_groups(40, 4);
+    overflow_reset(11, 4'h0, 0, 0);
   endtask
 
   task automatic prepare_test();
