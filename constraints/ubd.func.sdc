@@ -99,9 +99,12 @@ set_max_delay 941 -ignore_clock_latency -from [get_clocks fclk*] \
   -to [get_cells {g_group*u_read.u_*_sync.first_stage*}]
 
 # core to lane group crossings
-# The Gray read pointer enters each lane group's two-flop synchronizer. The path is bounded to
-# one lane group period and has no hold check.
+# The Gray read pointer enters each lane group's two-flop synchronizer. Its two bits can step in
+# consecutive core cycles, and the write side counts steps from the synchronized value, so the
+# two bits' delays must differ by less than one core period: each is bounded to the core period
+# less the lane group clock's setup uncertainty, which a bound does not take off by itself
+# (941 - 40 ps). The path has no hold check.
 foreach group {0 1 2 3} {
-  set_max_delay 1280 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fclk$group]
+  set_max_delay 901 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fclk$group]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fclk$group]
 }

@@ -488,7 +488,7 @@ acknowledged and ignored.
      - ``OVERFLOWS``
      - RW
      - 0
-     - counter of elastic buffer overflows, all groups
+     - counter of elastic buffer overflows, all groups; a reset is not counted
    * - 0x017
      - ``GRANTS``
      - RW

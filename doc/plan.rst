@@ -92,8 +92,10 @@ late, so comparing pointers would report a full buffer in normal operation. The 
 therefore counts unread entries (one up for each write, one down for each read step it sees) and
 takes the buffer as full when the count reaches eight. It then toggles the overflow flag, stops
 writing until the reader has caught up (pointers equal and no read step for three cycles), and
-resumes. The read side turns the synchronized toggle into a one-cycle loss pulse for the group's
-subcarriers and a count. This only happens when ``core_clk`` stops or runs slow: a stop of two to
+resumes. Outside its own reset, the read side turns a change of the synchronized toggle into a
+one-cycle loss pulse for the group's subcarriers and a count. Every reset clears the toggle
+together with the write side, and the cleared toggle reaches the read side while that side is
+still in reset, so a reset is never counted as an overflow. This only happens when ``core_clk`` stops or runs slow: a stop of two to
 four ``fclk`` cycles can reorder up to three words before the loss is seen, which the four-entry
 buffer with two-bit pointers cannot prevent.
 
@@ -423,8 +425,10 @@ Every exception has a written reason:
      - 941 ps, no hold check
      - Gray pointer and overflow toggle into two-flop synchronizers
    * - ``core_clk`` to ``fclk<g>``
-     - 1280 ps, no hold check
-     - Gray read pointer into the write side's two-flop synchronizer
+     - 901 ps, no hold check
+     - Gray read pointer into the write side's two-flop synchronizer: its bits can step in
+       consecutive core cycles, so each bit's delay is held below one core period less the
+       ``fclk`` setup uncertainty, and the two bits never differ by a core period
    * - from the reset pins
      - 941 ps, no hold check
      - asynchronous pins into two-flop reset synchronizers
