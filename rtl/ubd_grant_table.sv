@@ -188,6 +188,9 @@ module ubd_grant_table (
 
   logic [63:0] ready_discard;
   logic [63:0] ready_lost;
+  logic [63:0] discard_flight;
+  logic [63:0] lost_flight;
+  logic [5:0]  abort_sent_gid;
   logic [6:0]  discard_search;
   logic [6:0]  lost_search;
   logic        discard_found;
@@ -473,12 +476,20 @@ module ubd_grant_table (
     // so for such a grant the queue's own head stands for the pass and the vector leaves it out.
     assign eligible_vector[e] = busy[e] & ((headers_left[e] == 5'd0) | single[e]) & ~discarded[e] & ~lost[e] &
                                 ~waiting[e];
-    assign ready_discard[e] = busy[e] & discarded[e] & ~lost[e] & ~waiting[e] & (pending[e] == 16'd0);
-    assign ready_lost[e] = busy[e] & lost[e] & ~waiting[e] & (pending[e] == 16'd0);
+    assign ready_discard[e] = busy[e] & discarded[e] & ~lost[e] & ~waiting[e] & (pending[e] == 16'd0) &
+                              ~discard_flight[e];
+    assign ready_lost[e] = busy[e] & lost[e] & ~waiting[e] & (pending[e] == 16'd0) & ~lost_flight[e];
   end
 
   // retirement of dropped grants
   // an event still queued for a dropped grant must reach it before the entry can be reused
+  // A grant stays busy until the cycle after its retirement, so the searches leave out the grants
+  // that they picked in the cycles before: the discard candidate, and the lost candidate, the abort
+  // beat on offer and the abort beat taken. Each search then finds a new grant in every cycle, and
+  // a grant passed over comes back once it is out of the pipeline.
+  assign discard_flight = {63'b0, discard_found} << discard_candidate;
+  assign lost_flight = ({63'b0, lost_found} << lost_candidate) | ({63'b0, abort_valid} << abort_gid) |
+                       ({63'b0, abort_taken} << abort_sent_gid);
   assign discard_search = find_first(ready_discard);
   assign lost_search = find_first(ready_lost);
 
@@ -509,7 +520,7 @@ module ubd_grant_table (
       abort_valid <= 1'b0;
       broadcast_valid <= 1'b0;
     end else begin
-      abort_valid <= lost_found & busy[lost_candidate] & ~abort_taken &
+      abort_valid <= lost_found & busy[lost_candidate] &
                      ~event_pending(lost_candidate, event_valid, event_gid, check_valid, check_gid,
                                     apply_valid, apply_gid);
       broadcast_valid <= retire_any;
@@ -518,6 +529,7 @@ module ubd_grant_table (
 
   always_ff @(posedge clk) begin
     abort_gid <= lost_candidate;
+    abort_sent_gid <= abort_gid;
     abort_leaf <= leaf[lost_candidate];
     broadcast_gid <= retire_now;
   end

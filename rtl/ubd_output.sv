@@ -244,10 +244,10 @@ module ubd_output (
     logic [15:0] ahead [16];
     logic [5:0]  abort_age;
     logic [15:0] abort_first;
-    logic        abort_ready;
 
+    // the grant table never offers again an abort beat taken in the cycle before, so an offer may
+    // win in every cycle
     assign abort_age = abort_gid - oldest_gid;
-    assign abort_ready = abort_valid & ~abort_taken;
 
     always_comb begin
         for (int a = 0; a < 16; a++) begin
@@ -292,10 +292,10 @@ module ubd_output (
             possible[a] = (grouped[a] & ~covered_due) == 16'd0;
         end
         for (int a = 0; a < 16; a++) begin
-            early_hit[a] = sender_row[a] & possible[a] & ((ahead[a] & settled) == 16'd0) & ~(abort_ready & abort_first[a]);
+            early_hit[a] = sender_row[a] & possible[a] & ((ahead[a] & settled) == 16'd0) & ~(abort_valid & abort_first[a]);
             pending[a] = ahead[a] & possible & ~settled;
         end
-        abort_early = abort_ready & ((sender & settled & ~abort_first) == 16'd0);
+        abort_early = abort_valid & ((sender & settled & ~abort_first) == 16'd0);
         abort_pending = sender & possible & ~settled & ~abort_first;
 
         // late part
