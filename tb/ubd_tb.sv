@@ -2824,6 +2824,143 @@ module ubd_tb;
         $display("shared case: %0d words of expected beats agree with the model", position);
     endfunction
 
+    // Slot 0 of each cycle holds sixteen single grants (leaves 0 to 15) whose bursts start at the strobe
+    // and name a length of 40, so 21 payload words arrive before the next strobe cuts all sixteen, and
+    // each must end with an abort beat. Slots 1 to 3 hold sixteen one-word single grants (leaves 16 to
+    // 31, 0 to 15 and 16 to 31) whose bursts end with the slot, so that slot 1 waits for the abort
+    // beats on its subcarriers and slot 2 for those of its leaves. Slot 4 is empty and long enough for
+    // gc_sync. A cycle of 154 words moves the slots against core_clk, so that 24 cycles come within
+    // 0.07 cycle of every phase.
+    localparam int ABORT_CYCLES = 24;
+    localparam int ABORT_SLOT_WORDS = 24;
+    localparam int ABORT_EMPTY_WORDS = 58;
+    localparam int ABORT_LENGTH = 40;
+    localparam real ABORT_SPREAD_LIMIT = 15.0;
+
+    function void build_aborts();
+      int n;
+      int gi;
+      int sub;
+      map_clear(0);
+      map_singles(0, 0);
+      map_singles(0, 16);
+      map_singles(0, 0);
+      map_singles(0, 16);
+      map_add(0, 0, 0);
+      map_close_slot(0);
+      map_close(0);
+      sync_limit_now = 63;
+      groups_aligned = 1'b1;
+      preroll();
+      for (int c = 0; c < ABORT_CYCLES; c++)
+        for (int ms = 0; ms < 5; ms++) begin
+          n = add_slot((ms == 4) ? ABORT_EMPTY_WORDS : ABORT_SLOT_WORDS, 0, ms, 1'b1);
+          if (ms == 0)
+            note_cycle(n);
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            sub = $clog2(grants[gi].mask);
+            if (ms == 0) begin
+              grants[gi].W = ABORT_LENGTH;
+              grants[gi].fates = F_LOSE;
+              expect_counter[C_LOSS]++;
+              burst_offset[sub] = 0;
+            end else begin
+              grants[gi].W = 1;
+              grants[gi].check_empty = 1'b1;
+              burst_offset[sub] = 32 * (ABORT_SLOT_WORDS - 4) - pick(0, 31);
+            end
+            emit_grant(gi);
+          end
+        end
+      measure_latency = 1'b1;
+    endfunction
+
+    // Once the traffic has drained, the sixteen abort beats of each cut slot must leave in sixteen
+    // consecutive cycles, so 15 cycles from the first to the last, and the last final beat of each
+    // one-word slot within the latency limit at the ports.
+    task control_aborts();
+      longint drain_start;
+      longint first_abort [];
+      longint last_abort [];
+      int aborted [];
+      int n;
+      int cut_slots;
+      int measured [4];
+      int worst_at [4];
+      real spread;
+      real latency;
+      real worst [4];
+      while ($time < slot_end_ps(last_processed_slot()))
+        @(posedge core_clk);
+      drain_start = core_cycle;
+      while (open_grants() != 0 && core_cycle - drain_start < DRAIN_LIMIT_CYCLES)
+        repeat (50)
+          @(posedge core_clk);
+      first_abort = new[slots.size()];
+      last_abort = new[slots.size()];
+      aborted = new[slots.size()];
+      foreach (grants[gi]) begin
+        n = grants[gi].slot;
+        if (grants[gi].outcome != F_LOSE)
+          continue;
+        if (aborted[n] == 0 || grants[gi].end_ps < first_abort[n])
+          first_abort[n] = grants[gi].end_ps;
+        if (grants[gi].end_ps > last_abort[n])
+          last_abort[n] = grants[gi].end_ps;
+        aborted[n]++;
+      end
+      cut_slots = 0;
+      for (int kind = 0; kind < 4; kind++) begin
+        measured[kind] = 0;
+        worst[kind] = 0.0;
+        worst_at[kind] = -1;
+      end
+      foreach (slots[i]) begin
+        if (!slots[i].process || slots[i].map_slot > 3)
+          continue;
+        if (slots[i].map_slot == 0) begin
+          cut_slots++;
+          if (aborted[i] != 16) begin
+            fail($sformatf("cut slot %0d ended %0d of its 16 grants with an abort beat", i, aborted[i]));
+            continue;
+          end
+          spread = real'(last_abort[i] - first_abort[i]) / real'(core_period_ps);
+          if ($test$plusargs("trace"))
+            $display("trace: slot %0d abort beats from %0t to %0t ps, %0.2f cycles", i, first_abort[i], last_abort[i],
+                     spread);
+          if (spread > ABORT_SPREAD_LIMIT)
+            fail($sformatf("cut slot %0d: its 16 abort beats spread over %0.2f cycles, above %0.1f", i, spread,
+                           ABORT_SPREAD_LIMIT));
+        end else begin
+          if (slots[i].done != slots[i].expect_done) begin
+            fail($sformatf("one-word slot %0d completed %0d of %0d grants", i, slots[i].done, slots[i].expect_done));
+            continue;
+          end
+          latency = real'(slots[i].last_beat_ps - slot_launch_ps(i)) / real'(core_period_ps);
+          if (latency > PORT_LATENCY_LIMIT)
+            fail($sformatf("one-word slot %0d (slot %0d of its cycle): %0.2f cycles at the ports, above %0.2f", i,
+                           slots[i].map_slot, latency, PORT_LATENCY_LIMIT));
+        end
+        measured[slots[i].map_slot]++;
+        if (slots[i].map_slot == 0 ? spread > worst[0] : latency > worst[slots[i].map_slot]) begin
+          worst[slots[i].map_slot] = slots[i].map_slot == 0 ? spread : latency;
+          worst_at[slots[i].map_slot] = i;
+        end
+      end
+      if (cut_slots != ABORT_CYCLES)
+        fail($sformatf("%0d cut slots, expected %0d", cut_slots, ABORT_CYCLES));
+      $display("cut slots: %0d, sixteen abort beats over at most %0.2f cycles from first to last (slot %0d)",
+               measured[0], worst[0], worst_at[0]);
+      for (int kind = 1; kind < 4; kind++) begin
+        if (measured[kind] != ABORT_CYCLES)
+          fail($sformatf("%0d of %0d one-word slots %0d of a cycle measured", measured[kind], ABORT_CYCLES, kind));
+        $display("one-word slots %0d of a cycle: %0d, worst %0.2f cycles at the ports (slot %0d)", kind,
+                 measured[kind], worst[kind], worst_at[kind]);
+      end
+    endtask
+
     function bit build_test();
       case (test_name)
         "workload": build_workload();
@@ -2838,6 +2975,7 @@ module ubd_tb;
         "ordering": build_ordering();
         "short_slots": build_short_slots();
         "shared": build_shared();
+        "aborts": build_aborts();
         default: return 1'b0;
       endcase
       return 1'b1;
@@ -3521,6 +3659,7 @@ module ubd_tb;
         "reset_core": control_reset_core();
         "reset_lanes": control_reset_lanes();
         "registers": control_registers();
+        "aborts": bench.control_aborts();
         default: ;
       endcase
       control_second_map();
