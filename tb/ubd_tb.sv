@@ -2625,6 +2625,8 @@ module ubd_tb;
             emit_grant(gi);
           end
         end
+      second_map_request_slot = slots.size() - 9;
+      build_cut_slots();
       measure_latency = 1'b1;
     endfunction
 
@@ -2824,63 +2826,63 @@ module ubd_tb;
         $display("shared case: %0d words of expected beats agree with the model", position);
     endfunction
 
-    // Slot 0 of each cycle holds sixteen single grants (leaves 0 to 15) whose bursts start at the strobe
-    // and name a length of 40, so 21 payload words arrive before the next strobe cuts all sixteen, and
-    // each must end with an abort beat. Slots 1 to 3 hold sixteen one-word single grants (leaves 16 to
-    // 31, 0 to 15 and 16 to 31) whose bursts end with the slot, so that slot 1 waits for the abort
-    // beats on its subcarriers and slot 2 for those of its leaves. Slot 4 is empty and long enough for
-    // gc_sync. A cycle of 154 words moves the slots against core_clk, so that 24 cycles come within
-    // 0.07 cycle of every phase.
-    localparam int ABORT_CYCLES = 24;
-    localparam int ABORT_SLOT_WORDS = 24;
-    localparam int ABORT_EMPTY_WORDS = 58;
-    localparam int ABORT_LENGTH = 40;
-    localparam real ABORT_SPREAD_LIMIT = 15.0;
+    // Later cycles of the short_slots run, on a second map. Slot 0 of each cycle holds sixteen single
+    // grants (leaves 0 to 15) whose bursts start at the strobe and name a length of 40, so 21 payload
+    // words arrive before the next strobe cuts all sixteen, and each must end with an abort beat.
+    // Slots 1 to 3 hold sixteen one-word single grants (leaves 16 to 31, 0 to 15 and 16 to 31) whose
+    // bursts end with the slot, so that slot 1 waits for the abort beats on its subcarriers and slot 2
+    // for those of its leaves. Slot 4 is empty and long enough for gc_sync. The run starts group 3 one
+    // fclk cycle ahead of the others, and an idle word on group 3 before the first of these cycles
+    // brings the strobes and words of the four groups into one fclk cycle, in group order, as in the
+    // latency run. A cycle of 154 words moves the slots against core_clk, so that 24 cycles come
+    // within 0.07 cycle of every phase.
+    localparam int CUT_MAP = 1;
+    localparam int CUT_CYCLES = 24;
+    localparam int CUT_SLOT_WORDS = 24;
+    localparam int CUT_EMPTY_WORDS = 58;
+    localparam int CUT_LENGTH = 40;
+    localparam real CUT_SPREAD_LIMIT = 15.0;
 
-    function void build_aborts();
+    function void build_cut_slots();
       int n;
       int gi;
       int sub;
-      map_clear(0);
-      map_singles(0, 0);
-      map_singles(0, 16);
-      map_singles(0, 0);
-      map_singles(0, 16);
-      map_add(0, 0, 0);
-      map_close_slot(0);
-      map_close(0);
-      sync_limit_now = 63;
-      groups_aligned = 1'b1;
-      preroll();
-      for (int c = 0; c < ABORT_CYCLES; c++)
+      map_clear(CUT_MAP);
+      map_singles(CUT_MAP, 0);
+      map_singles(CUT_MAP, 16);
+      map_singles(CUT_MAP, 0);
+      map_singles(CUT_MAP, 16);
+      map_add(CUT_MAP, 0, 0);
+      map_close_slot(CUT_MAP);
+      map_close(CUT_MAP);
+      gap_index[3].push_back(slots[$].start + slots[$].length);
+      for (int c = 0; c < CUT_CYCLES; c++)
         for (int ms = 0; ms < 5; ms++) begin
-          n = add_slot((ms == 4) ? ABORT_EMPTY_WORDS : ABORT_SLOT_WORDS, 0, ms, 1'b1);
-          if (ms == 0)
-            note_cycle(n);
+          n = add_slot((ms == 4) ? CUT_EMPTY_WORDS : CUT_SLOT_WORDS, CUT_MAP, ms, 1'b1);
           make_grants(n);
           foreach (slot_grants[i]) begin
             gi = slot_grants[i];
             sub = $clog2(grants[gi].mask);
             if (ms == 0) begin
-              grants[gi].W = ABORT_LENGTH;
+              grants[gi].W = CUT_LENGTH;
               grants[gi].fates = F_LOSE;
               expect_counter[C_LOSS]++;
               burst_offset[sub] = 0;
             end else begin
               grants[gi].W = 1;
               grants[gi].check_empty = 1'b1;
-              burst_offset[sub] = 32 * (ABORT_SLOT_WORDS - 4) - pick(0, 31);
+              burst_offset[sub] = 32 * (CUT_SLOT_WORDS - 4) - pick(0, 31);
             end
             emit_grant(gi);
           end
         end
-      measure_latency = 1'b1;
     endfunction
 
-    // Once the traffic has drained, the sixteen abort beats of each cut slot must leave in sixteen
-    // consecutive cycles, so 15 cycles from the first to the last, and the last final beat of each
-    // one-word slot within the latency limit at the ports.
-    task control_aborts();
+    // The four groups must bring the first cut slot's strobe in one fclk cycle. Once the traffic has
+    // drained, the sixteen abort beats of each cut slot must leave in sixteen consecutive cycles, so
+    // 15 cycles from the first to the last, and the last final beat of each one-word slot within the
+    // latency limit at the ports.
+    task control_cut_slots();
       longint drain_start;
       longint first_abort [];
       longint last_abort [];
@@ -2892,6 +2894,14 @@ module ubd_tb;
       real spread;
       real latency;
       real worst [4];
+      foreach (slots[i])
+        if (slots[i].map == CUT_MAP && slots[i].map_slot == 0) begin
+          for (int g = 1; g < 4; g++)
+            if (strobe_ps(i, g) - strobe_ps(i, 0) != group_phase_ps[g] - group_phase_ps[0])
+              fail($sformatf("group %0d brings the strobe of cut slot %0d %0d ps after group 0, expected %0d", g, i,
+                             strobe_ps(i, g) - strobe_ps(i, 0), group_phase_ps[g] - group_phase_ps[0]));
+          break;
+        end
       while ($time < slot_end_ps(last_processed_slot()))
         @(posedge core_clk);
       drain_start = core_cycle;
@@ -2918,7 +2928,7 @@ module ubd_tb;
         worst_at[kind] = -1;
       end
       foreach (slots[i]) begin
-        if (!slots[i].process || slots[i].map_slot > 3)
+        if (!slots[i].process || slots[i].map != CUT_MAP || slots[i].map_slot > 3)
           continue;
         if (slots[i].map_slot == 0) begin
           cut_slots++;
@@ -2930,9 +2940,9 @@ module ubd_tb;
           if ($test$plusargs("trace"))
             $display("trace: slot %0d abort beats from %0t to %0t ps, %0.2f cycles", i, first_abort[i], last_abort[i],
                      spread);
-          if (spread > ABORT_SPREAD_LIMIT)
+          if (spread > CUT_SPREAD_LIMIT)
             fail($sformatf("cut slot %0d: its 16 abort beats spread over %0.2f cycles, above %0.1f", i, spread,
-                           ABORT_SPREAD_LIMIT));
+                           CUT_SPREAD_LIMIT));
         end else begin
           if (slots[i].done != slots[i].expect_done) begin
             fail($sformatf("one-word slot %0d completed %0d of %0d grants", i, slots[i].done, slots[i].expect_done));
@@ -2949,13 +2959,13 @@ module ubd_tb;
           worst_at[slots[i].map_slot] = i;
         end
       end
-      if (cut_slots != ABORT_CYCLES)
-        fail($sformatf("%0d cut slots, expected %0d", cut_slots, ABORT_CYCLES));
+      if (cut_slots != CUT_CYCLES)
+        fail($sformatf("%0d cut slots, expected %0d", cut_slots, CUT_CYCLES));
       $display("cut slots: %0d, sixteen abort beats over at most %0.2f cycles from first to last (slot %0d)",
                measured[0], worst[0], worst_at[0]);
       for (int kind = 1; kind < 4; kind++) begin
-        if (measured[kind] != ABORT_CYCLES)
-          fail($sformatf("%0d of %0d one-word slots %0d of a cycle measured", measured[kind], ABORT_CYCLES, kind));
+        if (measured[kind] != CUT_CYCLES)
+          fail($sformatf("%0d of %0d one-word slots %0d of a cycle measured", measured[kind], CUT_CYCLES, kind));
         $display("one-word slots %0d of a cycle: %0d, worst %0.2f cycles at the ports (slot %0d)", kind,
                  measured[kind], worst[kind], worst_at[kind]);
       end
@@ -2975,7 +2985,6 @@ module ubd_tb;
         "ordering": build_ordering();
         "short_slots": build_short_slots();
         "shared": build_shared();
-        "aborts": build_aborts();
         default: return 1'b0;
       endcase
       return 1'b1;
@@ -3659,7 +3668,7 @@ module ubd_tb;
         "reset_core": control_reset_core();
         "reset_lanes": control_reset_lanes();
         "registers": control_registers();
-        "aborts": bench.control_aborts();
+        "short_slots": bench.control_cut_slots();
         default: ;
       endcase
       control_second_map();
