@@ -246,7 +246,9 @@ the grant; a loss after all headers passed marks it lost, and before that discar
 drops the grant's words in every queue. A dropped grant retires once all its headers are resolved
 and all its queues have finished; a lost one sends an abort beat first. A normal grant retires with
 its final beat. One grant retires in each cycle at most, and the retirement is broadcast to the
-queues.
+queues. The searches for the next lost and the next discarded grant leave out the grants already
+in their pipeline, so that while such grants wait, an abort beat is offered and a discarded grant
+retires in every cycle.
 
 A lane group reset clears the group's subcarriers from every entry's pending sets and marks every
 grant that uses them as lost (or discarded, if a header was still pending).
