@@ -50,6 +50,7 @@
       "+test=widths",
       "+test=errors",
       "+test=sync",
+      "+test=sync_rotation",
       "+test=swap",
       "+test=reset_core",
       "+test=reset_lanes",

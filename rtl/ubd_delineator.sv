@@ -63,15 +63,15 @@ module ubd_delineator #(
 
   localparam logic [191:0] CRC_MASKS = crc_masks();
 
-  // lowest set bit by a tree of pairs, five levels deep
-  function automatic logic [4:0] lowest_position(input logic [31:0] bits);
+  // highest set bit by a tree of pairs, five levels deep
+  function automatic logic [4:0] highest_position(input logic [31:0] bits);
     logic [31:0]  any;
     logic [159:0] index;
     any = bits;
     index = '0;
     for (int level = 0; level < 5; level++) begin
       for (int k = 0; k < (16 >> level); k++) begin
-        index[5*k +: 5] = any[2*k] ? index[10*k +: 5] : (index[10*k+5 +: 5] | 5'(1 << level));
+        index[5*k +: 5] = any[2*k+1] ? (index[10*k+5 +: 5] | 5'(1 << level)) : index[10*k +: 5];
         any[k] = any[2*k] | any[2*k+1];
       end
     end
@@ -103,14 +103,14 @@ module ubd_delineator #(
   logic           within_limit;
   logic           timeout;
   logic [N+30:0]  search_window;
+  logic [N-1:0]   lower_equal;
+  logic [N-1:0]   upper_equal;
   logic [N-1:0]   match;
   logic [31:0]    match_bits;
-  logic [4:0]     match_position;
   logic           match_found;
   logic [4:0]     match_offset;
   logic           sync_found;
-  logic [4:0]     found_position;
-  logic [N-1:0]   confirm_select;
+  logic [31:0]    confirm_select;
 
   logic           confirm_match;
   logic [7:0]     header_syndrome;
@@ -191,45 +191,79 @@ module ubd_delineator #(
     end
   end
 
-  assign match_bits = 32'(match);
-  assign match_position = lowest_position(match_bits);
-  assign match_found = |match;
+  // the highest matching shift ends earliest in the stream, so it is the first copy also for a
+  // sync word that equals a rotation of itself and matches again inside its two copies
+  assign match_offset = highest_position(match_bits);
+  assign match_found = |match_bits;
   assign sync_found = search_active & word_valid & match_found & within_limit;
 
   if (N == 32) begin : g_full_search
     assign search_window = window;
-    assign match_offset = match_position;
+    assign match_bits = match;
   end else begin : g_half_search
-    logic upper_half;
+    logic        upper_half;
+    logic        rotation;
+    logic [15:0] lower_above;
 
     // Successive valid words compare alternate halves of the shifts, except that the word after
     // a match compares the same half again, which makes it the confirmation of that match.
+    // A sync word equal to itself rotated by 16 bits also matches inside its two copies, where a
+    // half search could take such a match for the first copy. With such a word every word
+    // compares the lower half. A shift from N to 31 then matches when its earlier 16 bits matched
+    // as a lower half in the previous word and its later 16 bits match as an upper half in this
+    // word, since both halves of the sync word are equal.
+    assign rotation = sync_word[31:16] == sync_word[15:0];
+
     always_ff @(posedge clk) begin
       if (reset) begin
         upper_half <= 1'b0;
-      end else if (word_valid && !sync_found) begin
-        upper_half <= ~upper_half;
+      end else if (word_valid) begin
+        upper_half <= ~rotation & (upper_half ^ ~sync_found);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        lower_above <= '0;
+      end else if (word_valid) begin
+        lower_above <= lower_equal[15:0] & {16{rotation & ~upper_half}};
       end
     end
 
     assign search_window = upper_half ? window[62:32-N] : window[N+30:0];
-    assign match_offset = upper_half ? match_position + 5'(32 - N) : match_position;
+
+    for (genvar d = 0; d < 32; d++) begin : g_shift
+      logic lower_bit;
+      logic upper_bit;
+      if (d < N) begin : g_lower_compared
+        assign lower_bit = match[d];
+      end else begin : g_lower_completed
+        assign lower_bit = upper_equal[d-16] & lower_above[d-16];
+      end
+      if (d >= 32 - N) begin : g_upper_compared
+        assign upper_bit = match[d-32+N];
+      end else begin : g_upper_none
+        assign upper_bit = 1'b0;
+      end
+      assign match_bits[d] = upper_half ? upper_bit : lower_bit;
+    end
   end
 
   for (genvar i = 0; i < N; i++) begin : g_compare
-    assign match[i] = search_window[i+31:i] == sync_word;
+    assign lower_equal[i] = search_window[i+15:i] == sync_word[15:0];
+    assign upper_equal[i] = search_window[i+31:i+16] == sync_word[31:16];
+    assign match[i] = lower_equal[i] & upper_equal[i];
   end
 
   always_ff @(posedge clk) begin
     if (sync_found) begin
       offset <= match_offset;
-      found_position <= match_position;
     end
   end
 
   // confirmation and header check
-  assign confirm_select = {{(N-1){1'b0}}, 1'b1} << found_position;
-  assign confirm_match = |(match & confirm_select);
+  assign confirm_select = 32'd1 << offset;
+  assign confirm_match = |(match_bits & confirm_select);
   assign header_arrives = word_valid & ~slot_start & (awaiting_header | (confirming & ~confirm_match));
 
   for (genvar b = 0; b < 8; b++) begin : g_syndrome

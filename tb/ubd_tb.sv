@@ -1,4 +1,6 @@
-module ubd_tb;
+module ubd_tb #(
+  parameter int SYNC_OFFSETS = 16
+);
 
   timeunit 1ps;
   timeprecision 1ps;
@@ -101,7 +103,7 @@ module ubd_tb;
   wire [4:0] cl_lanes;
   wire [15:0] scan_out;
 
-  ubd dut (
+  ubd #(.SYNC_OFFSETS(SYNC_OFFSETS)) dut (
            .core_clk(core_clk),
            .fclk0(fclk[0]),
            .fclk1(fclk[1]),
@@ -2047,6 +2049,89 @@ module ubd_tb;
       end
     endfunction
 
+    // sync words equal to a rotation of themselves, each for 18 grant cycles: both copies at every
+    // bit offset and word parity, then gaps in the valid, and one header whose upper half continues
+    // the pattern of the sync word
+    localparam int ROTATION_WORDS = 4;
+    localparam int ROTATION_CYCLES = 18;
+
+    function bit [31:0] rotation_word(int index);
+      case (index)
+        0: return 32'h1234_1234;
+        1: return 32'h5A5A_5A5A;
+        2: return 32'hC3C3_C3C3;
+        default: return 32'h0F0F_0F0F;
+      endcase
+    endfunction
+
+    function void build_sync_rotation();
+      int n;
+      int k;
+      int test_slot;
+      int offset;
+      int need;
+      int gi;
+      int match_slot;
+      int match_sub;
+      bit [15:0] upper;
+      map_clear(0);
+      map_singles(0, 0);
+      for (int g = 0; g < 4; g++)
+        map_add(0, 16 + g, 16'hF << (4 * g));
+      map_close_slot(0);
+      map_add(0, 20, 16'h5555);
+      map_add(0, 21, 16'hAAAA);
+      map_close_slot(0);
+      map_singles(0, 22);
+      map_close(0);
+      sync_now = rotation_word(0);
+      preroll();
+      for (int r = 0; r < ROTATION_WORDS; r++) begin
+        sync_now = rotation_word(r);
+
+        // leaf and length of the header that continues the pattern, on a single grant of the
+        // leaf in map slot 0 (leaves 0 to 15) or map slot 3 (leaves 22 to 31 and 0 to 5)
+        upper = sync_now[31:16];
+        match_slot = (upper[15:11] < 16) ? 0 : 3;
+        match_sub = (match_slot == 0) ? int'(upper[15:11]) : (int'(upper[15:11]) + 10) % 32;
+        test_slot = 0;
+        for (int c = 0; c < ROTATION_CYCLES; c++)
+          for (int ms = 0; ms < 4; ms++) begin
+            n = add_slot(0, 0, ms, 1'b1);
+            if (c >= 16)
+              slots[n].gap = 3 + ms % 2;
+            make_grants(n);
+            need = 0;
+            foreach (slot_grants[i]) begin
+              gi = slot_grants[i];
+              k = grants[gi].k;
+              grants[gi].W = pick(1, 12 * k);
+              if (c == 1 && ms == match_slot && grants[gi].mask == (1 << match_sub))
+                grants[gi].W = int'(upper[10:0]);
+              for (int s = 0; s < 16; s++) begin
+                if (!grants[gi].mask[s])
+                  continue;
+                if (c < 16) begin
+                  offset = (test_slot + 7 * s) % 32;
+                  offset += 32 * (((test_slot / 32) + s) % 2 + 2 * ((test_slot + s) % 3));
+                end else
+                  offset = pick(0, 192);
+                burst_offset[s] = offset;
+              end
+              if (words_needed(gi) > need)
+                need = words_needed(gi);
+            end
+            fit_length(n, need + pick(1, 3), (ms == 3) ? 120 : 24);
+            if (slots[n].gap == 0)
+              slots[n].length += slots[n].length % 2;
+            foreach (slot_grants[i])
+              emit_grant(slot_grants[i]);
+            test_slot++;
+          end
+      end
+      sync_now = rotation_word(0);
+    endfunction
+
     // a swap during traffic into a map with sixteen grants in slot 0, and back
     function void build_swap();
       int n;
@@ -2831,6 +2916,7 @@ module ubd_tb;
         "widths": build_widths();
         "errors": build_errors();
         "sync": build_sync();
+        "sync_rotation": build_sync_rotation();
         "swap": build_swap();
         "reset_core": build_reset_core();
         "reset_lanes": build_reset_lanes();
@@ -3109,6 +3195,22 @@ module ubd_tb;
     wait_index(0, slots[n].start + 50);
     reg_write(REG_SYNC_WORD, SYNC_OTHER);
     reg_check(REG_SYNC_WORD, SYNC_OTHER, 32'hFFFF_FFFF, "sync word after the change");
+  endtask
+
+  // each later sync word is written in the last slot of the cycles before it, after its bursts,
+  // and no header may have failed its CRC up to then
+  task automatic control_sync_rotation();
+    int n;
+    for (int r = 1; r < bench_logic::ROTATION_WORDS; r++) begin
+      n = 2 + 4 * (bench_logic::ROTATION_CYCLES * r - 1) + 3;
+      wait_index(0, slots[n].start + 50);
+      reg_check(REG_COUNTER + 12'(C_CRC), 32'h0, 32'hFFFF_FFFF,
+                $sformatf("CRC_ERRORS after the cycles of sync word %08h", bench.rotation_word(r - 1)));
+      reg_check(REG_COUNTER + 12'(C_SYNC), 32'h0, 32'hFFFF_FFFF,
+                $sformatf("SYNC_ERRORS after the cycles of sync word %08h", bench.rotation_word(r - 1)));
+      reg_write(REG_SYNC_WORD, bench.rotation_word(r));
+      reg_check(REG_SYNC_WORD, bench.rotation_word(r), 32'hFFFF_FFFF, "sync word after the change");
+    end
   endtask
 
   task automatic control_swap();
@@ -3517,6 +3619,7 @@ module ubd_tb;
     fork
       case (test_name)
         "sync": control_sync();
+        "sync_rotation": control_sync_rotation();
         "swap": control_swap();
         "reset_core": control_reset_core();
         "reset_lanes": control_reset_lanes();
