@@ -1,6 +1,4 @@
-module ubd_tb #(
-  parameter int SYNC_OFFSETS = 16
-);
+module ubd_tb;
 
   timeunit 1ps;
   timeprecision 1ps;
@@ -103,7 +101,7 @@ module ubd_tb #(
   wire [4:0] cl_lanes;
   wire [15:0] scan_out;
 
-  ubd #(.SYNC_OFFSETS(SYNC_OFFSETS)) dut (
+  ubd dut (
            .core_clk(core_clk),
            .fclk0(fclk[0]),
            .fclk1(fclk[1]),
