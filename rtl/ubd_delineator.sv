@@ -201,9 +201,9 @@ module ubd_delineator #(
     assign search_window = window;
     assign match_bits = match;
   end else begin : g_half_search
-    logic        upper_half;
-    logic        rotation;
-    logic [15:0] lower_above;
+    logic           upper_half;
+    logic           rotation;
+    logic [15:N-16] lower_above;
 
     // Successive valid words compare alternate halves of the shifts, except that the word after
     // a match compares the same half again, which makes it the confirmation of that match.
@@ -226,7 +226,7 @@ module ubd_delineator #(
       if (reset) begin
         lower_above <= '0;
       end else if (word_valid) begin
-        lower_above <= lower_equal[15:0] & {16{rotation & ~upper_half}};
+        lower_above <= lower_equal[15:N-16] & {(32-N){rotation & ~upper_half}};
       end
     end
 
