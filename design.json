@@ -50,7 +50,6 @@
       "+test=widths",
       "+test=errors",
       "+test=sync",
-      "+test=sync_rotation",
       "+test=swap",
       "+test=reset_core",
       "+test=reset_lanes",

@@ -1993,7 +1993,8 @@ module ubd_tb;
         end
     endfunction
 
-    // both sync copies at every bit offset and word parity, a sync word change, gaps in the valid
+    // both sync copies at every bit offset and word parity, a sync word change, gaps in the valid,
+    // then the same for sync words equal to a rotation of themselves
     function void build_sync();
       int n;
       int k;
@@ -2045,13 +2046,17 @@ module ubd_tb;
           test_slot++;
         end
       end
+      sync_rotation_cycles();
     endfunction
 
-    // sync words equal to a rotation of themselves, each for 18 grant cycles: both copies at every
-    // bit offset and word parity, then gaps in the valid, and one header whose upper half continues
-    // the pattern of the sync word
+    // later cycles of the sync run on its map: sync words equal to a rotation of themselves, each
+    // for 18 grant cycles, with both copies at every bit offset and word parity, then gaps in the
+    // valid, and one header whose upper half continues the pattern of the sync word
     localparam int ROTATION_WORDS = 4;
     localparam int ROTATION_CYCLES = 18;
+
+    // first slot of the cycles of the first of these sync words
+    int rotation_slot;
 
     function bit [31:0] rotation_word(int index);
       case (index)
@@ -2062,7 +2067,7 @@ module ubd_tb;
       endcase
     endfunction
 
-    function void build_sync_rotation();
+    function void sync_rotation_cycles();
       int n;
       int k;
       int test_slot;
@@ -2072,18 +2077,7 @@ module ubd_tb;
       int match_slot;
       int match_sub;
       bit [15:0] upper;
-      map_clear(0);
-      map_singles(0, 0);
-      for (int g = 0; g < 4; g++)
-        map_add(0, 16 + g, 16'hF << (4 * g));
-      map_close_slot(0);
-      map_add(0, 20, 16'h5555);
-      map_add(0, 21, 16'hAAAA);
-      map_close_slot(0);
-      map_singles(0, 22);
-      map_close(0);
-      sync_now = rotation_word(0);
-      preroll();
+      rotation_slot = slots.size();
       for (int r = 0; r < ROTATION_WORDS; r++) begin
         sync_now = rotation_word(r);
 
@@ -2127,7 +2121,6 @@ module ubd_tb;
             test_slot++;
           end
       end
-      sync_now = rotation_word(0);
     endfunction
 
     // a swap during traffic into a map with sixteen grants in slot 0, and back
@@ -2914,7 +2907,6 @@ module ubd_tb;
         "widths": build_widths();
         "errors": build_errors();
         "sync": build_sync();
-        "sync_rotation": build_sync_rotation();
         "swap": build_swap();
         "reset_core": build_reset_core();
         "reset_lanes": build_reset_lanes();
@@ -3191,21 +3183,30 @@ module ubd_tb;
         break;
       end
     wait_index(0, slots[n].start + 50);
+    expect_no_header_errors(SYNC_RESET);
     reg_write(REG_SYNC_WORD, SYNC_OTHER);
     reg_check(REG_SYNC_WORD, SYNC_OTHER, 32'hFFFF_FFFF, "sync word after the change");
+    control_sync_rotation();
   endtask
 
-  // each later sync word is written in the last slot of the cycles before it, after its bursts,
-  // and no header may have failed its CRC up to then
+  // no header may have failed its CRC or missed its sync copies in the cycles of a sync word
+  task automatic expect_no_header_errors(bit [31:0] word);
+    reg_check(REG_COUNTER + 12'(C_CRC), 32'h0, 32'hFFFF_FFFF,
+              $sformatf("CRC_ERRORS after the cycles of sync word %08h", word));
+    reg_check(REG_COUNTER + 12'(C_SYNC), 32'h0, 32'hFFFF_FFFF,
+              $sformatf("SYNC_ERRORS after the cycles of sync word %08h", word));
+  endtask
+
+  // each sync word equal to a rotation of itself is written in the last slot of the cycles before
+  // it, after that slot's bursts
   task automatic control_sync_rotation();
     int n;
-    for (int r = 1; r < bench_logic::ROTATION_WORDS; r++) begin
-      n = 2 + 4 * (bench_logic::ROTATION_CYCLES * r - 1) + 3;
+    bit [31:0] previous;
+    for (int r = 0; r < bench_logic::ROTATION_WORDS; r++) begin
+      n = bench.rotation_slot + 4 * bench_logic::ROTATION_CYCLES * r - 1;
+      previous = (r == 0) ? SYNC_OTHER : bench.rotation_word(r - 1);
       wait_index(0, slots[n].start + 50);
-      reg_check(REG_COUNTER + 12'(C_CRC), 32'h0, 32'hFFFF_FFFF,
-                $sformatf("CRC_ERRORS after the cycles of sync word %08h", bench.rotation_word(r - 1)));
-      reg_check(REG_COUNTER + 12'(C_SYNC), 32'h0, 32'hFFFF_FFFF,
-                $sformatf("SYNC_ERRORS after the cycles of sync word %08h", bench.rotation_word(r - 1)));
+      expect_no_header_errors(previous);
       reg_write(REG_SYNC_WORD, bench.rotation_word(r));
       reg_check(REG_SYNC_WORD, bench.rotation_word(r), 32'hFFFF_FFFF, "sync word after the change");
     end
@@ -3617,7 +3618,6 @@ module ubd_tb;
     fork
       case (test_name)
         "sync": control_sync();
-        "sync_rotation": control_sync_rotation();
         "swap": control_swap();
         "reset_core": control_reset_core();
         "reset_lanes": control_reset_lanes();
