@@ -96,6 +96,22 @@ class Search(unittest.TestCase):
                     reference = reference or beats
                     self.assertEqual(beats, reference, f"offset {offset} at {offsets} offsets")
 
+    def test_sync_word_equal_to_its_rotation(self):
+        # 0x12341234 matches again 16 bits after the start of each copy; the first copy is taken
+        word = 0x12341234
+        payload = payload_of(20)
+        members = [2, 13]
+        copies = {s: lambda fields: [word, word] + fields[2:] for s in members}
+        map_slots = [[MapGrant(4, mask(members))]]
+        expected = model.grant_beats(4, payload)
+        for offsets in (32, 16):
+            for per_slot in (False, True):
+                for offset in range(0, 97):
+                    slot = slot_streams(24, [(4, members, payload)], {2: offset, 13: 96 - offset}, copies)
+                    result = run_slots([slot], map_slots, sync_word=word, sync_offsets=offsets, parity_per_slot=per_slot)
+                    self.assertEqual(sent_beats(result), expected, f"offset {offset} at {offsets} offsets")
+                    self.assertEqual(result.counters, {"GRANTS": 1}, f"offset {offset} at {offsets} offsets")
+
     def test_single_copy_missed_with_sixteen_offsets(self):
         # a copy ending in word 2 at shift 24 is compared only by odd words
         drop_copy = {5: lambda fields: fields[1:]}

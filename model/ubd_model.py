@@ -177,10 +177,17 @@ def split_slots(cycles, first_cycle):
     return slots
 
 
-def searched_shifts(offsets, parity):
+def searched_shifts(settings, parity):
+    """shifts compared in a word, the highest first: that match ends earliest in the stream"""
+    offsets = settings.sync_offsets
+    word = settings.sync_word
+    # a sync word equal to itself rotated by 16 bits also matches inside its two copies, so with
+    # fewer than 32 offsets every word compares every shift, from the 16-bit halves of two words
+    if offsets >= 32 or word >> 16 == word & 0xFFFF:
+        return range(31, -1, -1)
     if parity % 2 == 0:
-        return range(0, offsets)
-    return range(32 - offsets, 32)
+        return range(offsets - 1, -1, -1)
+    return range(31, 31 - offsets, -1)
 
 
 def delineate(record, subcarrier, settings, leaf, k, j):
@@ -201,7 +208,7 @@ def delineate(record, subcarrier, settings, leaf, k, j):
     found = None
     parity_base = 0 if settings.parity_per_slot else record.parity
     for t in range(min(count, settings.sync_limit)):
-        for d in searched_shifts(settings.sync_offsets, parity_base + t):
+        for d in searched_shifts(settings, parity_base + t):
             if d <= 32 * t and window(t, d) == settings.sync_word:
                 found = (t, d)
                 break
