@@ -1993,7 +1993,8 @@ module ubd_tb;
         end
     endfunction
 
-    // both sync copies at every bit offset and word parity, a sync word change, gaps in the valid
+    // both sync copies at every bit offset and word parity, a sync word change, gaps in the valid,
+    // then the same for sync words equal to a rotation of themselves
     function void build_sync();
       int n;
       int k;
@@ -2044,6 +2045,81 @@ module ubd_tb;
             emit_grant(slot_grants[i]);
           test_slot++;
         end
+      end
+      sync_rotation_cycles();
+    endfunction
+
+    // later cycles of the sync run on its map: sync words equal to a rotation of themselves, each
+    // for 18 grant cycles, with both copies at every bit offset and word parity, then gaps in the
+    // valid, and one header whose upper half continues the pattern of the sync word
+    localparam int ROTATION_WORDS = 4;
+    localparam int ROTATION_CYCLES = 18;
+
+    // first slot of the cycles of the first of these sync words
+    int rotation_slot;
+
+    function bit [31:0] rotation_word(int index);
+      case (index)
+        0: return 32'h1234_1234;
+        1: return 32'h5A5A_5A5A;
+        2: return 32'hC3C3_C3C3;
+        default: return 32'h0F0F_0F0F;
+      endcase
+    endfunction
+
+    function void sync_rotation_cycles();
+      int n;
+      int k;
+      int test_slot;
+      int offset;
+      int need;
+      int gi;
+      int match_slot;
+      int match_sub;
+      bit [15:0] upper;
+      rotation_slot = slots.size();
+      for (int r = 0; r < ROTATION_WORDS; r++) begin
+        sync_now = rotation_word(r);
+
+        // leaf and length of the header that continues the pattern, on a single grant of the
+        // leaf in map slot 0 (leaves 0 to 15) or map slot 3 (leaves 22 to 31 and 0 to 5)
+        upper = sync_now[31:16];
+        match_slot = (upper[15:11] < 16) ? 0 : 3;
+        match_sub = (match_slot == 0) ? int'(upper[15:11]) : (int'(upper[15:11]) + 10) % 32;
+        test_slot = 0;
+        for (int c = 0; c < ROTATION_CYCLES; c++)
+          for (int ms = 0; ms < 4; ms++) begin
+            n = add_slot(0, 0, ms, 1'b1);
+            if (c >= 16)
+              slots[n].gap = 3 + ms % 2;
+            make_grants(n);
+            need = 0;
+            foreach (slot_grants[i]) begin
+              gi = slot_grants[i];
+              k = grants[gi].k;
+              grants[gi].W = pick(1, 12 * k);
+              if (c == 1 && ms == match_slot && grants[gi].mask == (1 << match_sub))
+                grants[gi].W = int'(upper[10:0]);
+              for (int s = 0; s < 16; s++) begin
+                if (!grants[gi].mask[s])
+                  continue;
+                if (c < 16) begin
+                  offset = (test_slot + 7 * s) % 32;
+                  offset += 32 * (((test_slot / 32) + s) % 2 + 2 * ((test_slot + s) % 3));
+                end else
+                  offset = pick(0, 192);
+                burst_offset[s] = offset;
+              end
+              if (words_needed(gi) > need)
+                need = words_needed(gi);
+            end
+            fit_length(n, need + pick(1, 3), (ms == 3) ? 120 : 24);
+            if (slots[n].gap == 0)
+              slots[n].length += slots[n].length % 2;
+            foreach (slot_grants[i])
+              emit_grant(slot_grants[i]);
+            test_slot++;
+          end
       end
     endfunction
 
@@ -3254,8 +3330,33 @@ module ubd_tb;
         break;
       end
     wait_index(0, slots[n].start + 50);
+    expect_no_header_errors(SYNC_RESET);
     reg_write(REG_SYNC_WORD, SYNC_OTHER);
     reg_check(REG_SYNC_WORD, SYNC_OTHER, 32'hFFFF_FFFF, "sync word after the change");
+    control_sync_rotation();
+  endtask
+
+  // no header may have failed its CRC or missed its sync copies in the cycles of a sync word
+  task automatic expect_no_header_errors(bit [31:0] word);
+    reg_check(REG_COUNTER + 12'(C_CRC), 32'h0, 32'hFFFF_FFFF,
+              $sformatf("CRC_ERRORS after the cycles of sync word %08h", word));
+    reg_check(REG_COUNTER + 12'(C_SYNC), 32'h0, 32'hFFFF_FFFF,
+              $sformatf("SYNC_ERRORS after the cycles of sync word %08h", word));
+  endtask
+
+  // each sync word equal to a rotation of itself is written in the last slot of the cycles before
+  // it, after that slot's bursts
+  task automatic control_sync_rotation();
+    int n;
+    bit [31:0] previous;
+    for (int r = 0; r < bench_logic::ROTATION_WORDS; r++) begin
+      n = bench.rotation_slot + 4 * bench_logic::ROTATION_CYCLES * r - 1;
+      previous = (r == 0) ? SYNC_OTHER : bench.rotation_word(r - 1);
+      wait_index(0, slots[n].start + 50);
+      expect_no_header_errors(previous);
+      reg_write(REG_SYNC_WORD, bench.rotation_word(r));
+      reg_check(REG_SYNC_WORD, bench.rotation_word(r), 32'hFFFF_FFFF, "sync word after the change");
+    end
   endtask
 
   task automatic control_swap();
