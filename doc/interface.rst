@@ -198,7 +198,10 @@ Fields follow each other without gaps in the bit stream. ``length`` is the numbe
 payload words ``W`` of the whole grant, from 1 to 2047. The CRC-8 covers header bits 31 to 8, MSB
 first, with the polynomial x^8 + x^2 + x + 1 (0x07), an initial value of zero, no reflection and
 no final inversion. Bits 15 to 8 of the sync word must not be zero, so that a header can never
-be taken for a sync copy.
+be taken for a sync copy. Where the first ``L`` bits of the sync word equal its last ``L`` bits
+(0x12341234, for one, with ``L`` of 16), the 32 - ``L`` bits before the first copy must not
+equal its first 32 - ``L`` bits: they would make an earlier copy, which the delineator takes, and
+the burst's header would then fail.
 
 Every subcarrier of a grant carries its own sync field and header, with the same leaf and
 length. The reserved bits must be zero; they are covered by the CRC and not checked otherwise. A leaf granted ``k`` subcarriers ``s0 < s1 < ... < s(k-1)`` stripes its ``W`` payload
@@ -214,8 +217,11 @@ copy must be found within the first ``SYNC_LIMIT`` valid words of the slot, coun
 the strobe as the first if it is valid. A copy counts in the word in which it ends. A slot
 strobe that comes before the header of the grant has been checked also ends the search with a
 sync error. A loss in the group (an overflow pulse) ends an open burst; outside a burst it has
-no effect. With ``SYNC_OFFSETS`` below 32, the first copy can be missed and the
-second copy found one word later. After the header, the following checks apply in this order,
+no effect. Of the copies that end in one word, the one that ends earliest in the stream is
+taken. A copy that ends in the first valid word of a slot may begin in the last valid word before
+the strobe. With ``SYNC_OFFSETS`` below 32, the first copy of a sync word that differs from itself
+rotated by 16 bits can be missed and the second copy found one word later, so a first copy that
+ends in word ``SYNC_LIMIT`` can fail the sync check. After the header, the following checks apply in this order,
 and the first that fails decides the counter:
 
 .. list-table::

@@ -108,12 +108,24 @@ bits ``window[d+31:d]``, which is the field that ends ``d`` bits before the end 
 
 The window always holds the previous valid word, across a slot strobe too.
 
-Search. With ``SYNC_OFFSETS = N``, even words compare the shifts 0 to N-1 and odd words the
-shifts 32-N to 31, so two successive words cover all 32 shifts. The parity runs free over the
-subcarrier's valid words since reset; restarting it at the strobe would put the strobe on the
-select of the search window. At N = 32 every word compares every shift. The lowest matching shift is taken. A sync copy in a shift that its word did not compare is followed by the
-second copy at the same shift in the next word, which compares it, so acquisition is one word
-slower at worst.
+Search. With ``SYNC_OFFSETS = N``, words compare in turn the shifts 0 to N-1 and the shifts 32-N
+to 31, so two successive words cover all 32 shifts. The half changes on each valid word except
+one in which a sync copy was found, so that the next word compares the same half as the
+confirmation of that copy. It runs on over the subcarrier's valid words since reset; restarting it
+at the strobe would put the strobe on the select of the search window. At N = 32 every word
+compares every shift. The highest matching shift is taken, which is the match that ends earliest
+in the stream. A sync copy in a shift that its word did not compare is followed by the second copy
+at the same shift in the next word, which compares it, so acquisition is one word slower at worst.
+The window of a word holds the last 31 bits of the valid word before it, also in the first word of
+a slot.
+
+A sync word that equals a rotation of itself equals itself rotated by 16 bits, and it also matches
+inside its two copies at every multiple of its period, so a word that compares half of the shifts
+could take such a match for the first copy. With such a word every word compares the shifts 0 to
+N-1, and a shift ``d`` from N to 31 matches when window bits ``d+15`` to ``d`` equal the upper half
+of the sync word and window bits ``d+31`` to ``d+16`` equalled its lower half in the previous
+word's compare, which the delineator keeps in a register of 32-N bits. Every shift is then
+compared in every word, and the first copy is always found.
 
 Confirmation. A match at shift ``d`` in word ``t`` is followed by one comparison at ``d`` in word
 ``t+1``. If it matches too, the match in word ``t`` was the first copy and word ``t+2`` holds the
