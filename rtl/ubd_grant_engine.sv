@@ -28,6 +28,7 @@ module ubd_grant_engine (
   output logic [2:0]  map_errors
 );
 
+  logic [3:0]  sync_stage;
   logic        sync_seen;
 
   logic        port_issue;
@@ -110,13 +111,21 @@ module ubd_grant_engine (
   logic [4:0]  record_width [4][16];
   logic [3:0]  record_position [4][16];
 
+  // gc_sync port register and delay
+  // A strobe that reached the pins before gc_sync was registered reaches slot_start up to three
+  // cycles later (falling-edge capture, then the write pointer synchronizer, one cycle more when
+  // it resolves late). gc_sync waits three more cycles, so that such a strobe never opens slot 0
+  // of an armed group or meets the slot 0 check of an aligned one. The lead of 48 cycles over
+  // slot 0 covers the delay.
   always_ff @(posedge clk) begin
     if (reset) begin
-      sync_seen <= 1'b0;
+      sync_stage <= '0;
     end else begin
-      sync_seen <= gc_sync;
+      sync_stage <= {sync_stage[2:0], gc_sync};
     end
   end
+
+  assign sync_seen = sync_stage[3];
 
   // map macros, the walk on the active one and the register port on the shadow
   // the issue waits out a core reset so that a write the port never acknowledged leaves the map as it was

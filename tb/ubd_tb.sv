@@ -2838,6 +2838,7 @@ module ubd_tb;
         "ordering": build_ordering();
         "short_slots": build_short_slots();
         "shared": build_shared();
+        "gc_sync": build_gc_sync();
         default: return 1'b0;
       endcase
       return 1'b1;
@@ -3506,6 +3507,391 @@ module ubd_tb;
     bench.place_fine_steps();
   endtask
 
+  // gc_sync placed from 0.625 core cycles before to 3 core cycles after a strobe reaches the pins
+  // Each episode starts with the walk stopped, by a core reset or by a reset of all four groups,
+  // and places its first gc_sync an eighth of a core cycle later against the strobe than the
+  // episode before. The first five arrive before the strobe in the core cycle that ends with the
+  // edge at which gc_sync is registered. The groups share one phase, which a phase step sets at the
+  // strobe before gc_sync.
+  localparam int GC_EPISODES = 30;
+  localparam int GC_OFFSET_STEPS = 8;
+  localparam int GC_EARLY_STEPS = 5;
+  localparam int GC_MIN_LEAD_CYCLES = 48;
+  localparam int GC_MIN_AFTER_CYCLES = 8;
+  localparam int GC_IDLE_WORDS = 70;
+  localparam int GC_RESET_WORDS = 140;
+  localparam int GC_CHECK_WORD = 30;
+  localparam int GC_REARM_CYCLES = 9;
+  localparam int GC_REARM_RESET_WORD = 32;
+
+  int gc_sync_slot [GC_EPISODES];
+  int gc_first_slot [GC_EPISODES];
+  int gc_baseline [7] = '{default: 0};
+  int gc_episode_misses = 0;
+  int gc_rearm_first = 0;
+
+  // a core reset stops the walk before episodes 0, 1, 4, 5 and so on, a reset of all four groups
+  // before the others
+  function automatic bit gc_core_stop(int e);
+    return (e / 2) % 2 == 0;
+  endfunction
+
+  function automatic longint gc_offset_ps(int e);
+    return longint'(e - GC_EARLY_STEPS) * core_period_ps / GC_OFFSET_STEPS;
+  endfunction
+
+  // Every episode has an idle slot after the stop, the idle slot whose strobe comes before gc_sync,
+  // and two grant cycles of a map of two slots of sixteen single grants. In odd episodes the idle
+  // slot before slot 0 is as short as the lead of 48 cycles allows.
+  function automatic void build_gc_sync();
+    real period;
+    longint period_ps;
+    longint offset;
+    int n;
+    int length;
+    period_ps = 941;
+    if ($value$plusargs("period_ns=%f", period))
+      period_ps = longint'(period * 1000.0);
+    bench.map_clear(0);
+    bench.map_singles(0, 0);
+    bench.map_singles(0, 16);
+    bench.map_close(0);
+    group_phase_ps = '{785, 785, 785, 785};
+    bench.preroll();
+    phase_step_slot[0] = 0;
+    for (int e = 0; e < GC_EPISODES; e++) begin
+      if (e > 0)
+        void'(bench.add_slot(GC_RESET_WORDS, -1, 0, 1'b0));
+      offset = longint'(e - GC_EARLY_STEPS) * period_ps / GC_OFFSET_STEPS;
+      length = GC_IDLE_WORDS;
+      if (e % 2 == 1)
+        length = int'((GC_MIN_LEAD_CYCLES * period_ps + offset + FCLK_PS - 1) / FCLK_PS);
+      n = bench.add_slot(length, -1, 0, 1'b0);
+      gc_sync_slot[e] = n;
+      phase_step_slot[e + 1] = n;
+      for (int c = 0; c < 2; c++)
+        for (int ms = 0; ms < 2; ms++) begin
+          n = bench.add_slot((ms == 0) ? 40 : (c == 0) ? 50 : 80, 0, ms, 1'b1);
+          slots[n].cycle_start = 1'b0;
+          if (c == 0 && ms == 0)
+            gc_first_slot[e] = n;
+          bench.make_grants(n);
+          foreach (slot_grants[i]) begin
+            for (int s = 0; s < 16; s++)
+              burst_offset[s] = bench.pick(0, 64);
+            grants[slot_grants[i]].W = bench.pick(1, 8);
+            bench.emit_grant(slot_grants[i]);
+          end
+        end
+    end
+    build_gc_rearm();
+    phase_steps_used = GC_EPISODES + 1;
+  endfunction
+
+  // With the walk running, group r is reset near the end of slot 0 in cycle 2r and rejoins at slot 0
+  // of cycle 2r + 1. Its grants send nothing in slot 1 of cycle 2r, may send nothing in the three
+  // slots after it rejoins, and must complete from the fourth on.
+  function automatic void build_gc_rearm();
+    int n;
+    int gi;
+    int g;
+    gc_rearm_first = slots.size();
+    for (int c = 0; c < GC_REARM_CYCLES; c++)
+      for (int ms = 0; ms < 2; ms++) begin
+        n = bench.add_slot((ms == 1) ? 50 : (c % 2 == 0 && c < 8) ? 52 : 40, 0, ms, 1'b1);
+        slots[n].cycle_start = 1'b0;
+        bench.make_grants(n);
+        foreach (slot_grants[i]) begin
+          gi = slot_grants[i];
+          g = $clog2(grants[gi].mask) / 4;
+          for (int s = 0; s < 16; s++)
+            burst_offset[s] = bench.pick(0, 64);
+          grants[gi].W = bench.pick(1, 8);
+          if (c == 2 * g && ms == 1)
+            grants[gi].fates = F_DISCARD;
+          if ((c == 2 * g + 1) || (c == 2 * g + 2 && ms == 0))
+            grants[gi].fates = F_PASS | F_DISCARD;
+          bench.emit_grant(gi);
+        end
+      end
+  endfunction
+
+  function automatic longint gc_latest_strobe(int n);
+    longint latest;
+    latest = 0;
+    for (int g = 0; g < 4; g++)
+      if (bench.strobe_ps(n, g) > latest)
+        latest = bench.strobe_ps(n, g);
+    return latest;
+  endfunction
+
+  function automatic longint gc_earliest_strobe(int n);
+    longint earliest;
+    earliest = bench.strobe_ps(n, 0);
+    for (int g = 1; g < 4; g++)
+      if (bench.strobe_ps(n, g) < earliest)
+        earliest = bench.strobe_ps(n, g);
+    return earliest;
+  endfunction
+
+  // gc_sync at the first launch time at or after earliest
+  task automatic gc_pulse_from(input longint earliest, output longint placed);
+    forever begin
+      @(posedge core_clk);
+      if ($time + CORE_LAUNCH_PS >= earliest)
+        break;
+    end
+    #(CORE_LAUNCH_PS);
+    gc_sync = 1'b1;
+    placed = $time;
+    if ($test$plusargs("trace"))
+      $display("trace %0t ps: gc_sync", $time);
+    @(posedge core_clk);
+    #(CORE_LAUNCH_PS);
+    gc_sync = 1'b0;
+  endtask
+
+  // the counters that the traffic must leave unchanged, and GRANTS
+  task automatic gc_check_counters(int e);
+    bit [31:0] value;
+    for (int c = 0; c <= C_MAP; c++) begin
+      reg_read(REG_COUNTER + 12'(c), value);
+      if (int'(value) != gc_baseline[c])
+        bench.fail($sformatf("episode %0d: counter %03h reads %0d, expected %0d", e, REG_COUNTER + 12'(c), value,
+                             gc_baseline[c]));
+    end
+    reg_read(REG_COUNTER + 12'(C_GRANTS), value);
+    if (int'(value) != final_beats - final_beats_counted)
+      bench.fail($sformatf("episode %0d: GRANTS reads %0d, expected %0d", e, value, final_beats - final_beats_counted));
+  endtask
+
+  // the walk stopped before episode e
+  task automatic gc_stop(int e);
+    bit [31:0] value;
+    if (gc_core_stop(e)) begin
+      @(posedge core_clk);
+      #(CORE_LAUNCH_PS);
+      rst_core_n = 1'b0;
+      bench.cut_open_grants(gc_first_slot[e - 1] + 3);
+      repeat (12)
+        @(posedge core_clk);
+      #(CORE_LAUNCH_PS);
+      rst_core_n = 1'b1;
+      final_beats_counted = final_beats;
+      bench.purge_cut_grants();
+      for (int c = 0; c <= C_MAP; c++)
+        gc_baseline[c] = 0;
+      expect_status(32'h0, 32'hFFFF_FFFF, $sformatf("status after the core reset before episode %0d", e));
+      reg_write(REG_SWAP, 32'h1);
+    end else begin
+      for (int g = 0; g < 4; g++)
+        rst_lane_n[g] = 1'b0;
+      bench.cut_open_grants(gc_first_slot[e - 1] + 3);
+      #(14 * FCLK_PS);
+      for (int g = 0; g < 4; g++)
+        rst_lane_n[g] = 1'b1;
+      bench.purge_cut_grants();
+
+      // grants that the walk had taken for later slots end as losses over the following cycles
+      reg_read(REG_COUNTER + 12'(C_LOSS), value);
+      do begin
+        gc_baseline[C_LOSS] = int'(value);
+        repeat (16)
+          @(posedge core_clk);
+        reg_read(REG_COUNTER + 12'(C_LOSS), value);
+      end while (int'(value) != gc_baseline[C_LOSS]);
+      for (int c = 0; c <= C_MAP; c++) begin
+        reg_read(REG_COUNTER + 12'(c), value);
+        gc_baseline[c] = int'(value);
+      end
+      expect_status(32'h0, 32'hF5, $sformatf("status after the group resets before episode %0d", e));
+    end
+    if ($time + 4 * FCLK_PS + ((gc_offset_ps(e) < 0) ? -gc_offset_ps(e) : 0) >
+        gc_earliest_strobe(gc_sync_slot[e]))
+      bench.scenario_error($sformatf("the stop before episode %0d ends too late", e));
+  endtask
+
+  task automatic gc_episode(int e);
+    int n;
+    int delivered;
+    int expected;
+    longint strobe;
+    longint placed;
+    longint again;
+    longint spacing;
+    longint lead;
+    bit earliest;
+    int missing;
+    string stop_cause;
+
+    // first gc_sync, its offset after the strobe and its lead over slot 0
+    n = gc_first_slot[e];
+    strobe = gc_latest_strobe(gc_sync_slot[e]);
+    if (strobe != gc_earliest_strobe(gc_sync_slot[e]))
+      bench.scenario_error($sformatf("episode %0d: the groups do not share a phase", e));
+    gc_pulse_from(strobe + gc_offset_ps(e), placed);
+    if (placed != strobe + gc_offset_ps(e))
+      bench.fail($sformatf("episode %0d: gc_sync %0d ps after the strobe, planned %0d ps", e, placed - strobe,
+                           gc_offset_ps(e)));
+    if (gc_earliest_strobe(n) - placed < GC_MIN_LEAD_CYCLES * core_period_ps)
+      bench.scenario_error($sformatf("episode %0d: gc_sync less than %0d cycles before slot 0", e,
+                                     GC_MIN_LEAD_CYCLES));
+    wait_index(0, slots[n].start + 10);
+    expect_status(32'hF4, 32'hF5, $sformatf("status in slot 0 of episode %0d", e));
+
+    // gc_sync of the second cycle, at the earliest or the latest time that the rules allow
+    earliest = e % 2 == 1;
+    if (earliest)
+      gc_pulse_from(gc_latest_strobe(n + 1) + GC_MIN_AFTER_CYCLES * core_period_ps, again);
+    else begin
+      pulse_gc_sync(gc_earliest_strobe(n + 2) - GC_MIN_LEAD_CYCLES * core_period_ps, n + 2);
+      again = last_posedge_ps + CORE_LAUNCH_PS - core_period_ps;
+    end
+    spacing = again - gc_latest_strobe(n + 1);
+    lead = gc_earliest_strobe(n + 2) - again;
+    if (spacing < GC_MIN_AFTER_CYCLES * core_period_ps || lead < GC_MIN_LEAD_CYCLES * core_period_ps)
+      bench.scenario_error($sformatf("episode %0d: second gc_sync %0d ps after slot 1 and %0d ps before slot 0", e,
+                                     spacing, lead));
+
+    // every grant of both cycles delivered before the stop
+    wait_index(0, slots[n + 3].start + GC_CHECK_WORD);
+    delivered = 0;
+    expected = 0;
+    missing = -1;
+    foreach (grants[gi]) begin
+      if (grants[gi].slot < n || grants[gi].slot > n + 3)
+        continue;
+      expected++;
+      if (grants[gi].outcome == F_PASS)
+        delivered++;
+      else if (missing < 0)
+        missing = gi;
+    end
+    if (delivered != expected) begin
+      gc_episode_misses++;
+      bench.fail($sformatf("episode %0d: %0d of %0d grants not delivered, the first %s", e, expected - delivered,
+                           expected, bench.grant_name(missing)));
+    end
+    stop_cause = "four group resets";
+    if (gc_core_stop(e))
+      stop_cause = "a core reset";
+    $display("episode %0d, walk stopped by %s: gc_sync %0.3f cycles from the strobe and %0.1f before slot 0, %s",
+             e, stop_cause, real'(placed - strobe) / real'(core_period_ps),
+             real'(gc_earliest_strobe(n) - placed) / real'(core_period_ps),
+             $sformatf("the next %0.1f after slot 1 and %0.1f before slot 0; %0d of %0d grants delivered",
+                       real'(spacing) / real'(core_period_ps), real'(lead) / real'(core_period_ps), delivered,
+                       expected));
+    gc_check_counters(e);
+  endtask
+
+  // the gc_sync of every cycle of the last episode and of the cycles with one group reset, at the
+  // earliest and the latest time in turn
+  task automatic gc_rearm_syncs();
+    int previous;
+    int next;
+    longint placed;
+    for (int c = 0; c < GC_REARM_CYCLES; c++) begin
+      previous = (c == 0) ? gc_first_slot[GC_EPISODES - 1] + 3 : gc_rearm_first + 2 * c - 1;
+      next = gc_rearm_first + 2 * c;
+      if (c % 2 == 0)
+        gc_pulse_from(gc_latest_strobe(previous) + GC_MIN_AFTER_CYCLES * core_period_ps, placed);
+      else begin
+        pulse_gc_sync(gc_earliest_strobe(next) - GC_MIN_LEAD_CYCLES * core_period_ps, next);
+        placed = last_posedge_ps + CORE_LAUNCH_PS - core_period_ps;
+      end
+      if (placed - gc_latest_strobe(previous) < GC_MIN_AFTER_CYCLES * core_period_ps ||
+          gc_earliest_strobe(next) - placed < GC_MIN_LEAD_CYCLES * core_period_ps)
+        bench.scenario_error($sformatf("gc_sync before slot %0d outside the rules", next));
+    end
+  endtask
+
+  task automatic gc_rearm_resets();
+    int n;
+    int last;
+    int delivered;
+    int expected;
+    int optional;
+    int optional_sent;
+    int missing;
+    bit [31:0] value;
+    for (int r = 0; r < 4; r++) begin
+      n = gc_rearm_first + 4 * r;
+      wait_index(0, slots[n].start + GC_REARM_RESET_WORD);
+      rst_lane_n[r] = 1'b0;
+      #(14 * FCLK_PS);
+      rst_lane_n[r] = 1'b1;
+      repeat (6)
+        @(posedge core_clk);
+      expect_status(32'hF4 & ~(32'h10 << r), 32'hF5, $sformatf("status after the reset of group %0d", r));
+      reg_read(REG_COUNTER + 12'(C_LOSS), value);
+      do begin
+        gc_baseline[C_LOSS] = int'(value);
+        repeat (16)
+          @(posedge core_clk);
+        reg_read(REG_COUNTER + 12'(C_LOSS), value);
+      end while (int'(value) != gc_baseline[C_LOSS]);
+      wait_index(0, slots[n + 2].start + 10);
+      expect_status(32'hF4, 32'hF5, $sformatf("status after group %0d rejoined", r));
+    end
+    last = gc_rearm_first + 2 * GC_REARM_CYCLES - 1;
+    wait_index(0, slots[last].start + GC_CHECK_WORD);
+    delivered = 0;
+    expected = 0;
+    optional = 0;
+    optional_sent = 0;
+    missing = -1;
+    foreach (grants[gi]) begin
+      if (grants[gi].slot < gc_rearm_first || grants[gi].slot > last)
+        continue;
+      if (grants[gi].fates == (F_PASS | F_DISCARD)) begin
+        optional++;
+        optional_sent += grants[gi].outcome == F_PASS;
+      end
+      if (grants[gi].fates != F_PASS)
+        continue;
+      expected++;
+      if (grants[gi].outcome == F_PASS)
+        delivered++;
+      else if (missing < 0)
+        missing = gi;
+    end
+    if (delivered != expected)
+      bench.fail($sformatf("group resets with the walk running: %0d of %0d grants not delivered, the first %s",
+                           expected - delivered, expected, bench.grant_name(missing)));
+    $display("group resets with the walk running: %0d of %0d grants delivered, %0d of %0d %s", delivered, expected,
+             optional_sent, optional, "in the three slots after a group rejoined");
+    gc_check_counters(GC_EPISODES);
+  endtask
+
+  task automatic control_gc_sync();
+    longint first_strobe;
+    longint reference;
+    if ($time + 4 * FCLK_PS > bench.index_ps(3, slots[phase_step_slot[1]].start))
+      bench.fail("phase steps of the gc_sync episodes planned too late");
+    first_strobe = bench.strobe_ps(phase_step_slot[0], 3);
+    reference = last_posedge_ps;
+    for (int e = 0; e < GC_EPISODES; e++)
+      phase_target_ps[e + 1] = ((reference + CORE_LAUNCH_PS - gc_offset_ps(e) - first_strobe) % core_period_ps +
+                                core_period_ps) % core_period_ps;
+    bench.plan_phase_steps();
+    for (int e = 0; e < GC_EPISODES - 1; e++) begin
+      if (e > 0)
+        gc_stop(e);
+      gc_episode(e);
+    end
+    gc_stop(GC_EPISODES - 1);
+    fork
+      begin
+        gc_episode(GC_EPISODES - 1);
+        gc_rearm_resets();
+      end
+      gc_rearm_syncs();
+    join
+    for (int c = 0; c <= C_MAP; c++)
+      expect_counter[c] = gc_baseline[c];
+    $display("gc_sync episodes: %0d of %0d delivered every grant", GC_EPISODES - gc_episode_misses, GC_EPISODES);
+  endtask
+
   task automatic prepare_test();
     if (test_name == "registers")
       prepare_registers();
@@ -3521,6 +3907,7 @@ module ubd_tb;
         "reset_core": control_reset_core();
         "reset_lanes": control_reset_lanes();
         "registers": control_registers();
+        "gc_sync": control_gc_sync();
         default: ;
       endcase
       control_second_map();
