@@ -56,8 +56,7 @@
       "+test=registers",
       "+test=ordering",
       "+test=short_slots",
-      "+test=shared",
-      "+test=gc_sync"
+      "+test=shared"
     ]
   },
   "spec": "doc/plan.rst",

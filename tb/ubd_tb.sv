@@ -2133,12 +2133,14 @@ module ubd_tb;
       map_close(m);
     endfunction
 
-    // core reset in mid-traffic, twice, then core resets timed to a one-word grant
+    // core reset in mid-traffic, twice, then core resets timed to a one-word grant, then episodes that
+    // place the first gc_sync after a stop against a strobe
     function void build_reset_core();
       random_map(0, 5);
       preroll();
       build_cycles(10, 2, 2, 4, 6, 1, 8);
       build_core_reset_sweep();
+      build_gc_episodes();
     endfunction
 
     // Later cycles on a second map of two slots: a one-word single grant on subcarrier 6 and an empty
@@ -2838,7 +2840,6 @@ module ubd_tb;
         "ordering": build_ordering();
         "short_slots": build_short_slots();
         "shared": build_shared();
-        "gc_sync": build_gc_sync();
         default: return 1'b0;
       endcase
       return 1'b1;
@@ -3207,6 +3208,7 @@ module ubd_tb;
     wait_index(0, slots[cycle_slot[8]].start + 20);
     expect_status(32'hF6, 32'hF7, "status after traffic resumed again");
     control_core_reset_sweep();
+    control_gc_episodes();
   endtask
 
   // core resets timed to the header of a one-word grant, each with a read raised in the first cycle
@@ -3507,12 +3509,14 @@ module ubd_tb;
     bench.place_fine_steps();
   endtask
 
-  // gc_sync placed from 0.625 core cycles before to 3 core cycles after a strobe reaches the pins
+  // gc_sync placed from 0.625 core cycles before to 3 core cycles after a strobe reaches the pins,
+  // in the later cycles of the reset_core run on a third map
   // Each episode starts with the walk stopped, by a core reset or by a reset of all four groups,
   // and places its first gc_sync an eighth of a core cycle later against the strobe than the
   // episode before. The first five arrive before the strobe in the core cycle that ends with the
-  // edge at which gc_sync is registered. The groups share one phase, which a phase step sets at the
-  // strobe before gc_sync.
+  // edge at which gc_sync is registered. A phase step at the strobe before gc_sync puts the four
+  // groups on the phase of group 3 and sets its offset against core_clk.
+  localparam int GC_MAP = 2;
   localparam int GC_EPISODES = 30;
   localparam int GC_OFFSET_STEPS = 8;
   localparam int GC_EARLY_STEPS = 5;
@@ -3523,7 +3527,9 @@ module ubd_tb;
   localparam int GC_CHECK_WORD = 30;
   localparam int GC_REARM_CYCLES = 9;
   localparam int GC_REARM_RESET_WORD = 32;
+  localparam int GC_FIRST_STOP_WORD = 5;
 
+  int gc_stop_slot [GC_EPISODES];
   int gc_sync_slot [GC_EPISODES];
   int gc_first_slot [GC_EPISODES];
   int gc_baseline [7] = '{default: 0};
@@ -3540,10 +3546,12 @@ module ubd_tb;
     return longint'(e - GC_EARLY_STEPS) * core_period_ps / GC_OFFSET_STEPS;
   endfunction
 
-  // Every episode has an idle slot after the stop, the idle slot whose strobe comes before gc_sync,
+  // Every episode has an idle slot for the stop, the idle slot whose strobe comes before gc_sync,
   // and two grant cycles of a map of two slots of sixteen single grants. In odd episodes the idle
-  // slot before slot 0 is as short as the lead of 48 cycles allows.
-  function automatic void build_gc_sync();
+  // slot before slot 0 is as short as the lead of 48 cycles allows. Group 3 carries one idle word
+  // before the episodes, so that it is the latest group and the steps that put the others on its
+  // phase delay them.
+  function automatic void build_gc_episodes();
     real period;
     longint period_ps;
     longint offset;
@@ -3552,16 +3560,14 @@ module ubd_tb;
     period_ps = 941;
     if ($value$plusargs("period_ns=%f", period))
       period_ps = longint'(period * 1000.0);
-    bench.map_clear(0);
-    bench.map_singles(0, 0);
-    bench.map_singles(0, 16);
-    bench.map_close(0);
-    group_phase_ps = '{785, 785, 785, 785};
-    bench.preroll();
+    bench.map_clear(GC_MAP);
+    bench.map_singles(GC_MAP, 0);
+    bench.map_singles(GC_MAP, 16);
+    bench.map_close(GC_MAP);
+    gap_index[3].push_back(slots[$].start + slots[$].length);
     phase_step_slot[0] = 0;
     for (int e = 0; e < GC_EPISODES; e++) begin
-      if (e > 0)
-        void'(bench.add_slot(GC_RESET_WORDS, -1, 0, 1'b0));
+      gc_stop_slot[e] = bench.add_slot(GC_RESET_WORDS, -1, 0, 1'b0);
       offset = longint'(e - GC_EARLY_STEPS) * period_ps / GC_OFFSET_STEPS;
       length = GC_IDLE_WORDS;
       if (e % 2 == 1)
@@ -3569,9 +3575,10 @@ module ubd_tb;
       n = bench.add_slot(length, -1, 0, 1'b0);
       gc_sync_slot[e] = n;
       phase_step_slot[e + 1] = n;
+      phase_together[e + 1] = 1'b1;
       for (int c = 0; c < 2; c++)
         for (int ms = 0; ms < 2; ms++) begin
-          n = bench.add_slot((ms == 0) ? 40 : (c == 0) ? 50 : 80, 0, ms, 1'b1);
+          n = bench.add_slot((ms == 0) ? 40 : (c == 0) ? 50 : 80, GC_MAP, ms, 1'b1);
           slots[n].cycle_start = 1'b0;
           if (c == 0 && ms == 0)
             gc_first_slot[e] = n;
@@ -3598,7 +3605,7 @@ module ubd_tb;
     gc_rearm_first = slots.size();
     for (int c = 0; c < GC_REARM_CYCLES; c++)
       for (int ms = 0; ms < 2; ms++) begin
-        n = bench.add_slot((ms == 1) ? 50 : (c % 2 == 0 && c < 8) ? 52 : 40, 0, ms, 1'b1);
+        n = bench.add_slot((ms == 1) ? 50 : (c % 2 == 0 && c < 8) ? 52 : 40, GC_MAP, ms, 1'b1);
         slots[n].cycle_start = 1'b0;
         bench.make_grants(n);
         foreach (slot_grants[i]) begin
@@ -3652,41 +3659,44 @@ module ubd_tb;
   endtask
 
   // the counters that the traffic must leave unchanged, and GRANTS
-  task automatic gc_check_counters(int e);
+  task automatic gc_check_counters(string what);
     bit [31:0] value;
-    for (int c = 0; c <= C_MAP; c++) begin
+    for (int c = 0; c <= C_OVERFLOW; c++) begin
       reg_read(REG_COUNTER + 12'(c), value);
       if (int'(value) != gc_baseline[c])
-        bench.fail($sformatf("episode %0d: counter %03h reads %0d, expected %0d", e, REG_COUNTER + 12'(c), value,
+        bench.fail($sformatf("%s: counter %03h reads %0d, expected %0d", what, REG_COUNTER + 12'(c), value,
                              gc_baseline[c]));
     end
     reg_read(REG_COUNTER + 12'(C_GRANTS), value);
     if (int'(value) != final_beats - final_beats_counted)
-      bench.fail($sformatf("episode %0d: GRANTS reads %0d, expected %0d", e, value, final_beats - final_beats_counted));
+      bench.fail($sformatf("%s: GRANTS reads %0d, expected %0d", what, value, final_beats - final_beats_counted));
   endtask
 
-  // the walk stopped before episode e
+  // the walk stopped before episode e, and before the first the map of the episodes written into the
+  // shadow, which the core reset keeps
   task automatic gc_stop(int e);
     bit [31:0] value;
     if (gc_core_stop(e)) begin
       @(posedge core_clk);
       #(CORE_LAUNCH_PS);
       rst_core_n = 1'b0;
-      bench.cut_open_grants(gc_first_slot[e - 1] + 3);
+      bench.cut_open_grants(gc_stop_slot[e] - 1);
       repeat (12)
         @(posedge core_clk);
       #(CORE_LAUNCH_PS);
       rst_core_n = 1'b1;
       final_beats_counted = final_beats;
       bench.purge_cut_grants();
-      for (int c = 0; c <= C_MAP; c++)
+      for (int c = 0; c <= C_OVERFLOW; c++)
         gc_baseline[c] = 0;
       expect_status(32'h0, 32'hFFFF_FFFF, $sformatf("status after the core reset before episode %0d", e));
+      if (e == 0)
+        program_map(GC_MAP);
       reg_write(REG_SWAP, 32'h1);
     end else begin
       for (int g = 0; g < 4; g++)
         rst_lane_n[g] = 1'b0;
-      bench.cut_open_grants(gc_first_slot[e - 1] + 3);
+      bench.cut_open_grants(gc_stop_slot[e] - 1);
       #(14 * FCLK_PS);
       for (int g = 0; g < 4; g++)
         rst_lane_n[g] = 1'b1;
@@ -3700,7 +3710,7 @@ module ubd_tb;
           @(posedge core_clk);
         reg_read(REG_COUNTER + 12'(C_LOSS), value);
       end while (int'(value) != gc_baseline[C_LOSS]);
-      for (int c = 0; c <= C_MAP; c++) begin
+      for (int c = 0; c <= C_OVERFLOW; c++) begin
         reg_read(REG_COUNTER + 12'(c), value);
         gc_baseline[c] = int'(value);
       end
@@ -3781,7 +3791,7 @@ module ubd_tb;
              $sformatf("the next %0.1f after slot 1 and %0.1f before slot 0; %0d of %0d grants delivered",
                        real'(spacing) / real'(core_period_ps), real'(lead) / real'(core_period_ps), delivered,
                        expected));
-    gc_check_counters(e);
+    gc_check_counters($sformatf("episode %0d", e));
   endtask
 
   // the gc_sync of every cycle of the last episode and of the cycles with one group reset, at the
@@ -3860,12 +3870,16 @@ module ubd_tb;
                            expected - delivered, expected, bench.grant_name(missing)));
     $display("group resets with the walk running: %0d of %0d grants delivered, %0d of %0d %s", delivered, expected,
              optional_sent, optional, "in the three slots after a group rejoined");
-    gc_check_counters(GC_EPISODES);
+    gc_check_counters("group resets with the walk running");
   endtask
 
-  task automatic control_gc_sync();
+  // The episodes follow the last cycle of the timed core resets. Once its grant has completed, the
+  // counters are read against the values that the timed resets must leave, and the core reset of
+  // the first episode stops the walk.
+  task automatic control_gc_episodes();
     longint first_strobe;
     longint reference;
+    int last;
     if ($time + 4 * FCLK_PS > bench.index_ps(3, slots[phase_step_slot[1]].start))
       bench.fail("phase steps of the gc_sync episodes planned too late");
     first_strobe = bench.strobe_ps(phase_step_slot[0], 3);
@@ -3874,9 +3888,15 @@ module ubd_tb;
       phase_target_ps[e + 1] = ((reference + CORE_LAUNCH_PS - gc_offset_ps(e) - first_strobe) % core_period_ps +
                                 core_period_ps) % core_period_ps;
     bench.plan_phase_steps();
+    last = gc_stop_slot[0] - 1;
+    wait_index(0, slots[last].start + GC_FIRST_STOP_WORD);
+    foreach (grants[gi])
+      if (grants[gi].slot <= last && grants[gi].fates != 0 && grants[gi].outcome == 0 &&
+          (grants[gi].fates & (F_DISCARD | F_CUT)) == 0)
+        bench.fail($sformatf("%s still open before the first episode", bench.grant_name(gi)));
+    gc_check_counters("counters after the timed core resets");
     for (int e = 0; e < GC_EPISODES - 1; e++) begin
-      if (e > 0)
-        gc_stop(e);
+      gc_stop(e);
       gc_episode(e);
     end
     gc_stop(GC_EPISODES - 1);
@@ -3887,7 +3907,7 @@ module ubd_tb;
       end
       gc_rearm_syncs();
     join
-    for (int c = 0; c <= C_MAP; c++)
+    for (int c = 0; c <= C_OVERFLOW; c++)
       expect_counter[c] = gc_baseline[c];
     $display("gc_sync episodes: %0d of %0d delivered every grant", GC_EPISODES - gc_episode_misses, GC_EPISODES);
   endtask
@@ -3907,7 +3927,6 @@ module ubd_tb;
         "reset_core": control_reset_core();
         "reset_lanes": control_reset_lanes();
         "registers": control_registers();
-        "gc_sync": control_gc_sync();
         default: ;
       endcase
       control_second_map();
