@@ -3524,6 +3524,7 @@ module ubd_tb;
   localparam int GC_MIN_AFTER_CYCLES = 8;
   localparam int GC_IDLE_WORDS = 70;
   localparam int GC_RESET_WORDS = 140;
+  localparam int GC_FIRST_RESET_WORDS = 280;
   localparam int GC_CHECK_WORD = 30;
   localparam int GC_REARM_CYCLES = 9;
   localparam int GC_REARM_RESET_WORD = 32;
@@ -3546,11 +3547,11 @@ module ubd_tb;
     return longint'(e - GC_EARLY_STEPS) * core_period_ps / GC_OFFSET_STEPS;
   endfunction
 
-  // Every episode has an idle slot for the stop, the idle slot whose strobe comes before gc_sync,
-  // and two grant cycles of a map of two slots of sixteen single grants. In odd episodes the idle
-  // slot before slot 0 is as short as the lead of 48 cycles allows. Group 3 carries one idle word
-  // before the episodes, so that it is the latest group and the steps that put the others on its
-  // phase delay them.
+  // Every episode has an idle slot for the stop, longer before the first, whose stop also writes the
+  // map, then the idle slot whose strobe comes before gc_sync, and two grant cycles of a map of two
+  // slots of sixteen single grants. In odd episodes the idle slot before slot 0 is as short as the
+  // lead of 48 cycles allows. Group 3 carries one idle word before the episodes, so that it is the
+  // latest group and the steps that put the others on its phase delay them.
   function automatic void build_gc_episodes();
     real period;
     longint period_ps;
@@ -3567,7 +3568,7 @@ module ubd_tb;
     gap_index[3].push_back(slots[$].start + slots[$].length);
     phase_step_slot[0] = 0;
     for (int e = 0; e < GC_EPISODES; e++) begin
-      gc_stop_slot[e] = bench.add_slot(GC_RESET_WORDS, -1, 0, 1'b0);
+      gc_stop_slot[e] = bench.add_slot((e == 0) ? GC_FIRST_RESET_WORDS : GC_RESET_WORDS, -1, 0, 1'b0);
       offset = longint'(e - GC_EARLY_STEPS) * period_ps / GC_OFFSET_STEPS;
       length = GC_IDLE_WORDS;
       if (e % 2 == 1)
