@@ -312,8 +312,8 @@ Slots are counted at the lane pins: each ``lg<g>_slot`` strobe opens the next sl
 * A grant is taken into the walk only if every group that it uses is aligned or armed and out
   of reset. Otherwise it is skipped: it sends nothing and counts nowhere. The walk stops when no
   group is aligned or armed, and the next ``gc_sync`` restarts it at entry 0.
-* ``gc_sync`` is registered at the port, so one that arrives in the cycle of a strobe applies to
-  the next strobe.
+* ``gc_sync`` is registered at the port, so one that arrives in the cycle of a strobe, before or
+  after it, applies to the next strobe.
 * The slots of all groups run in step, within one slot of each other.
 * A slot must be at least 24 subcarrier words long (from one strobe to the next, at one word in
   every ``fclk`` cycle). This covers the reads of a slot of 16 grants and limits the beats that

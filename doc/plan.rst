@@ -211,7 +211,10 @@ At ``end_of_map`` it wraps to entry 0 and applies a pending swap.
 Each group keeps the sequence number of its next slot. At a strobe of an aligned group, its
 subcarriers take the record of that number if the walk has written it and the group is included,
 and the number advances. After a core reset the groups are unaligned and the walk stopped.
-``gc_sync`` starts the walk when it is stopped, and arms every unaligned group that is out of
+``gc_sync`` takes effect three cycles after its port register, so that every strobe that reached
+the pins before it was registered has reached the engine first (two to three cycles through the
+capture entry and the write pointer synchronizer, and one more if the synchronizer resolves late).
+It starts the walk when it is stopped, and arms every unaligned group that is out of
 reset: the armed group takes the next slot of the first aligned group (or the walk's first slot)
 at its next strobe, which is checked for slot 0 as for an aligned group. A group reset makes its
 group unaligned and clears its include bit in every record, so the group never takes a record
@@ -224,7 +227,7 @@ or armed.
 
 The least slot length of 24 words gives 32.6 core cycles, which covers the 17 reads and the record
 write of a slot of 16 grants with two cycles of macro latency. The least lead of ``gc_sync`` of 48
-cycles covers the first walk after a core reset, which must read slot 0 before the groups open it.
+cycles covers its delay of three cycles and the first walk after a core reset, which must read slot 0 before the groups open it.
 
 Grant table
 ~~~~~~~~~~~
