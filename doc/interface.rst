@@ -304,7 +304,9 @@ Slots are counted at the lane pins: each ``lg<g>_slot`` strobe opens the next sl
   strobe of the last slot of the previous cycle has reached the pins of every group. An aligned
   group whose strobe after ``gc_sync`` does not open slot 0 of the map counts in ``MAP_ERRORS``.
   It keeps its slot count; a reset of the group aligns it again.
-* A group that was reset alone is unaligned. The next ``gc_sync`` arms it, and it takes the
+* A group that was reset alone is unaligned. The next ``gc_sync`` arms it if its reset pin rose
+  at least 4 core cycles before that ``gc_sync``; a release nearer to it may leave the group to
+  the following one. The armed group takes the
   same slot as the aligned groups at its next strobe, which is slot 0. Records that the walk
   wrote before the group was armed leave its subcarriers ungranted. The walk runs up to three
   slots ahead, so the group carries traffic again from the fourth slot that opens after that
