@@ -380,7 +380,7 @@ Order
 * A leaf's grants leave whole and in order: no beat of a grant leaves before the final beat of
   every earlier grant of the same leaf (earlier in the walk, so in slot order and then in map
   order).
-* No beat of a grant leaves before every subcarrier of the grant has passed its header, and
+* No data beat of a grant leaves before every subcarrier of the grant has passed its header, and
   before the previous grant on each of its subcarriers has sent its final beat.
 * Among grants that have a complete beat and may send it, the oldest grant (in walk order)
   sends first. The order between grants of different leaves is otherwise free.
@@ -399,7 +399,8 @@ headers then ends with an abort beat: ``cl_valid`` high, ``cl_tag`` of ``{1, lea
 dropped, so the framer drops the whole payload. A grant that had not passed all its headers is
 discarded without a beat. A header counts as passed when the grant table takes it, up to 40 core
 cycles after it reached the pins (Header checks). Each grant whose first cause of ending early was a loss counts once in
-``LOSS_ERRORS``, when it ends. Dropped grants also end in the order of their leaf.
+``LOSS_ERRORS``, when it ends. Dropped grants also end in the order of their leaf. An abort beat
+waits only for the earlier grants of its leaf.
 
 Register port
 -------------
