@@ -56,7 +56,8 @@
       "+test=registers",
       "+test=ordering",
       "+test=short_slots",
-      "+test=shared"
+      "+test=shared",
+      "+test=discard_backlog"
     ]
   },
   "spec": "doc/plan.rst",

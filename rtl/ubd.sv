@@ -351,6 +351,7 @@ module ubd #(
     logic [15:0][31:0] word_out;
     logic [15:0]       bound_write;
     logic [15:0][10:0] bound_value;
+    logic [15:0]       burst_end;
     logic [15:0]       queue_full;
     logic [15:0]       descriptor_full;
 
@@ -389,6 +390,7 @@ module ubd #(
             .word_out          (word_out[s]),
             .bound_write       (bound_write[s]),
             .bound_value       (bound_value[s]),
+            .burst_end         (burst_end[s]),
             .single_pass       (single_pass[s]),
             .event_valid       (event_valid[s]),
             .event_kind        (event_kind[s]),
@@ -447,6 +449,7 @@ module ubd #(
             .word_in0           (word_out[S0]),
             .bound_write0       (bound_write[S0]),
             .bound_value0       (bound_value[S0]),
+            .burst_end0         (burst_end[S0]),
             .row_loaded0        (row_loaded[S0]),
             .row_sending0       (row_sending[S0]),
             .finish_ack0        (finish_ack[S0]),
@@ -485,6 +488,7 @@ module ubd #(
             .word_in1           (word_out[S1]),
             .bound_write1       (bound_write[S1]),
             .bound_value1       (bound_value[S1]),
+            .burst_end1         (burst_end[S1]),
             .row_loaded1        (row_loaded[S1]),
             .row_sending1       (row_sending[S1]),
             .finish_ack1        (finish_ack[S1]),

@@ -28,6 +28,7 @@ module ubd_delineator #(
   output logic [31:0] word_out,
   output logic        bound_write,
   output logic [10:0] bound_value,
+  output logic        burst_end,
   output logic        single_pass,
   output logic        event_valid,
   output logic [2:0]  event_kind,
@@ -289,6 +290,15 @@ module ubd_delineator #(
   end
 
   assign bound_value = word_index;
+
+  // end of the burst, or of a burst without payload at its push
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      burst_end <= 1'b0;
+    end else begin
+      burst_end <= burst_done | loss_now | (descriptor_push & ~payload_open);
+    end
+  end
 
   // state
   always_ff @(posedge clk) begin

@@ -12,6 +12,7 @@ module ubd_queue (
     input  logic [31:0] word_in,
     input  logic        bound_write,
     input  logic [10:0] bound_value,
+    input  logic        burst_end,
     input  logic        write_turn,
     input  logic        write_turn_next,
     input  logic        read_grant,
@@ -63,6 +64,7 @@ module ubd_queue (
     logic [3:0][3:0]  entry_index;
     logic [3:0][4:0]  entry_leaf;
     logic [3:0][10:0] entry_bound;
+    logic [3:1][7:0]  entry_start;
 
     // word store
     logic [1:0]       prefetch_count;
@@ -75,6 +77,27 @@ module ubd_queue (
     logic [1:0]       staging_count;
     logic [1:0]       staging_head;
     logic [2:0][31:0] staging;
+
+    // drop of a discarded head's stored words
+    logic [7:0]       arrival;
+    logic             newest_closed;
+    logic             purge_counted;
+    logic             purge_done;
+    logic [7:0]       remaining;
+    logic [7:0]       stored_total;
+    logic [7:0]       head_stored;
+    logic [8:0]       spare;
+    logic [6:0]       half;
+    logic [7:0]       left;
+    logic [6:0]       jump;
+    logic [6:0]       bank_base;
+    logic             head_open;
+    logic             head_kept;
+    logic             purging;
+    logic             purge_jump;
+    logic             drop_first;
+    logic             drop_second;
+    logic             drop_finished;
 
     // lane writer
     logic [11:0]        position;
@@ -180,7 +203,7 @@ module ubd_queue (
 
     // two words written in one cycle must lie in lanes of opposite parity, because the lane
     // buffers take them from an even and an odd bus
-    assign go0 = head_present & exists0 & (dropped | free0);
+    assign go0 = head_present & exists0 & (dropped ? drop_first : free0);
     assign go1 = exists1 & (dropped | (free1 & head_k[0]));
 
     // staging and arriving words are candidates only behind an empty bank half, and a full
@@ -190,9 +213,9 @@ module ubd_queue (
     assign through = (prefetch_count == 2'd0) & ~read_pending & (staging_count == 2'd0);
 
     assign take0_stored = go0 & stored_any;
-    assign take1_stored = take0_stored & go1 & stored_pair;
+    assign take1_stored = take0_stored & go1 & drop_second & stored_pair;
     assign take0_waiting = go0 & arriving_first;
-    assign take1_waiting = go0 & go1 & arriving_second;
+    assign take1_waiting = go0 & go1 & drop_second & arriving_second;
     // a row that can take the arriving word has an empty staging buffer, so the offer stands for
     // the push here, without the full flag's round trip through the delineator
     assign take0_arriving = take0_waiting & word_offer;
@@ -274,7 +297,7 @@ module ubd_queue (
         end
     end
 
-    assign finish_valid = head_valid & ~exists0 & ~finish_sent;
+    assign finish_valid = head_valid & (dropped ? drop_finished : ~exists0) & ~finish_sent;
     assign finish_gid = head_gid;
 
     always_ff @(posedge clk) begin
@@ -318,7 +341,7 @@ module ubd_queue (
     // bank reads
     // a second read may follow at once when the data in flight lands in an empty prefetch register
     assign read_next = read_pending & (prefetch_count == 2'd0);
-    assign read_request = live & ~prefetch_count[1] & (~read_pending | read_next) & (bank_count > 7'(read_next));
+    assign read_request = live & ~purging & ~prefetch_count[1] & (~read_pending | read_next) & (bank_count > 7'(read_next));
     assign read_address = bank_head + 6'(read_next);
 
     always_ff @(posedge clk) begin
@@ -366,7 +389,7 @@ module ubd_queue (
     assign staging_shift = pair_written ? 2'd2 : (staging_used | refilled);
     assign staging_tail = 2'((3'(staging_head) + 3'(staging_count)) % 3'd3);
     assign staging_count_next = staging_count - staging_shift + 2'(word_kept);
-    assign bank_count_next = bank_count + 7'(pair_written) - 7'(accept);
+    assign bank_count_next = bank_base + 7'(pair_written) - 7'(accept);
 
     assign queue_full = (staging_count == 2'd3) & ~(write_turn & ~bank_count[6]);
 
@@ -395,7 +418,7 @@ module ubd_queue (
             bank_tail <= 6'd0;
             bank_count <= 7'd0;
         end else begin
-            bank_head <= bank_head + 6'(accept);
+            bank_head <= bank_head + (purge_jump ? jump[5:0] : 6'(accept));
             bank_tail <= bank_tail + 6'(pair_written);
             bank_count <= bank_count_next;
         end
@@ -442,6 +465,78 @@ module ubd_queue (
             if (bound_write && descriptor_count != 3'd0 && newest == 3'(i)) begin
                 entry_bound[i] <= bound_value;
             end
+        end
+    end
+
+    // start of each queued grant's words in the subcarrier's stream of words
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            arrival <= 8'd0;
+        end else begin
+            arrival <= arrival + 8'(word_push);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 1; i < 4; i++) begin
+            if (push && push_slot == 3'(i)) begin
+                entry_start[i] <= arrival;
+            end else if (pop && i < 3) begin
+                entry_start[i] <= entry_start[i + 1];
+            end
+        end
+    end
+
+    // the newest burst has ended, so no later word belongs to it
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            newest_closed <= 1'b1;
+        end else if (push) begin
+            newest_closed <= 1'b0;
+        end else if (burst_end) begin
+            newest_closed <= 1'b1;
+        end
+    end
+
+    // drop of a discarded head
+    // The first cycle of the drop counts the head's stored words, the second removes the bank
+    // entries that hold only its words, and the lane writer then discards the rest at up to two a
+    // cycle. Both cycles take no word and issue no bank read, so the count and the jump see a
+    // settled store. The writer's gap is not used for a dropped head after the jump.
+    assign head_open = (descriptor_count == 3'd1) & ~newest_closed;
+    assign head_kept = word_kept & head_open;
+    assign purging = dropped & ~purge_done;
+    assign purge_jump = dropped & purge_counted & ~purge_done;
+    assign stored_total = {bank_count, 1'b0} + 8'(prefetch_count) + 8'(staging_count);
+    assign head_stored = descriptor_count[2:1] != 2'd0 ? entry_start[1] - arrival + stored_total : stored_total;
+
+    // the borrow of one subtraction limits the jump to the bank entries present
+    assign spare = {1'b0, remaining} - 9'(prefetch_count);
+    assign half = spare[8] ? 7'd0 : spare[7:1];
+    assign left = {1'b0, bank_count} - {1'b0, half};
+    assign jump = left[7] ? bank_count : half;
+    assign bank_base = !purge_jump ? bank_count : left[7] ? 7'd0 : left[6:0];
+    assign drop_first = purge_done & ((remaining != 8'd0) | head_open);
+    assign drop_second = ~dropped | (purge_done & ((remaining[7:1] != 7'd0) | head_open));
+    assign drop_finished = purge_done & (remaining == 8'd0) & ~head_open;
+
+    always_ff @(posedge clk) begin
+        if (reset || reload) begin
+            purge_counted <= 1'b0;
+            purge_done <= 1'b0;
+        end else if (dropped) begin
+            purge_counted <= 1'b1;
+            purge_done <= purge_counted;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (dropped && !purge_counted) begin
+            remaining <= head_stored + 8'(head_kept);
+        end else if (purge_jump) begin
+            remaining <= remaining - {jump, 1'b0} + 8'(head_kept);
+        end else if (dropped) begin
+            remaining <= remaining - 8'(consumed) + 8'(head_kept);
         end
     end
 

@@ -68,7 +68,6 @@ module ubd_tb;
   localparam int M_BAD_CRC_LEAF = 5;
   localparam int M_LATE = 6;
   localparam int M_CUT = 7;
-  localparam int M_FULL_FIFO = 8;
 
   // slots of the latency run
   localparam int L_LONG = 0;
@@ -962,7 +961,6 @@ module ubd_tb;
         M_BAD_CRC_LEAF: return "fails its CRC and names another leaf";
         M_LATE: return "has its sync field past SYNC_LIMIT";
         M_CUT: return "comes after the next strobe";
-        M_FULL_FIFO: return "meets a full descriptor FIFO";
         default: return "passes";
       endcase
     endfunction
@@ -2461,9 +2459,8 @@ module ubd_tb;
       map_close_slot(0);
 
       // The four random slots hold 18 grants, so that a cycle has 41. In the second cycle the last grant
-      // of slot 4 then takes entry 62 of the grant table, and the grant of slot 10, whose header meets a
-      // full descriptor FIFO, takes entry 17. The last two grants of slot 4 share a leaf, and the later
-      // one's burst is short, so it waits for the earlier one.
+      // of slot 4 then takes entry 62 of the grant table. The last two grants of slot 4 share a leaf, and
+      // the later one's burst is short, so it waits for the earlier one.
       for (int ms = 2; ms < 6; ms++) begin
         random_parts((ms == 3) ? 14 : 16, (ms == 2 || ms == 5) ? 5 : 4);
         map_partition(0, 1'b1, 0);
@@ -2543,10 +2540,10 @@ module ubd_tb;
             end
 
             // Subcarrier 8 carries a valid word in every eighth cycle, so the grant overruns its slot on
-            // the late group with about 110 words held on each of its other subcarriers. Both subcarriers
-            // of bank 0 then discard at one word a cycle, and the header of slot 10 meets four descriptors.
-            // Subcarriers 1 and 13 hold four descriptors when the held grant retires, and the short grants
-            // on subcarrier 14 leave their words packed in pairs with the next grant's first word.
+            // the late group with about 110 words held on each of its other subcarriers, which its queues
+            // drop at once when it is lost. Single grants wait behind it on subcarriers 0, 1 and 13, and
+            // the short grants on subcarrier 14 leave their words packed in pairs with the next grant's
+            // first word.
             // From the third cycle on about 30 words are held, and the grant of slot 7 on subcarrier 0
             // overruns its slot instead. Its loss is marked within a cycle of the held grant's retirement,
             // on either side.
@@ -2563,15 +2560,6 @@ module ubd_tb;
                 grants[gi].W = 1;
               if (ms == 6 || (ms == 7 && c >= 2 && grants[gi].mask == 16'h0001)) begin
                 grants[gi].fates = F_LOSE;
-                expect_counter[C_LOSS]++;
-              end
-
-              // The interface leaves open whether this loss aborts the grant or discards it, but its
-              // word cannot be queued, so it never sends a data beat.
-              if (ms == 10 && c < 2) begin
-                grants[gi].fates = F_LOSE | F_DISCARD;
-                grants[gi].header_fault = M_FULL_FIFO;
-                grants[gi].header_fault_sub = 0;
                 expect_counter[C_LOSS]++;
               end
             end
@@ -2824,6 +2812,116 @@ module ubd_tb;
         $display("shared case: %0d words of expected beats agree with the model", position);
     endfunction
 
+    // Grants discarded with their words queued. A grant on five subcarriers has its bursts on four of
+    // them and nothing on the fifth, so it is discarded at the next strobe with 47 words held on each
+    // of the four, and the next slot's grants use the same subcarriers. A four-subcarrier grant of 57
+    // words a subcarrier with no sync field on one of them is discarded near the end of its slot in the
+    // same way. The next slots must meet the latency limit at the ports.
+    int backlog_slots [$];
+    int backlog_silent [$];
+
+    function void build_discard_backlog();
+      int n;
+      int gi;
+      int lengths [5];
+      lengths = '{60, 40, 62, 40, 80};
+      map_clear(0);
+      map_add(0, 31, 16'h0C1C);
+      map_close_slot(0);
+      map_add(0, 4, 16'h000C);
+      map_add(0, 8, 16'h0C10);
+      map_close_slot(0);
+      map_add(0, 20, 16'h0F00);
+      map_close_slot(0);
+      for (int s = 8; s < 12; s++)
+        map_add(0, 13 + s, 1 << s);
+      map_close_slot(0);
+      map_add(0, 0, 0);
+      map_close_slot(0);
+      map_close(0);
+      sync_limit_now = 60;
+      preroll();
+      for (int c = 0; c < 4; c++)
+        for (int ms = 0; ms < 5; ms++) begin
+          n = add_slot(lengths[ms], 0, ms, 1'b1);
+          if (ms == 0)
+            backlog_silent.push_back(n);
+          if (ms == 1 || ms == 3)
+            backlog_slots.push_back(n);
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            for (int s = 0; s < 16; s++)
+              burst_offset[s] = pick(0, 40);
+            case (ms)
+              0: begin
+                grants[gi].W = 235;
+                fault[11] = M_NO_SYNC;
+                grants[gi].fates = F_DISCARD;
+                expect_counter[C_SYNC]++;
+              end
+              1: grants[gi].W = (grants[gi].leaf == 4) ? 42 : 30;
+              2: begin
+                for (int s = 8; s < 12; s++)
+                  burst_offset[s] = pick(0, 31);
+                grants[gi].W = 228;
+                fault[11] = M_NO_SYNC;
+                grants[gi].fates = F_DISCARD;
+                expect_counter[C_SYNC]++;
+              end
+              default: grants[gi].W = pick(20, 30);
+            endcase
+            emit_grant(gi);
+          end
+        end
+    endfunction
+
+    // subcarrier 11 carries no valid word in the first slot of each cycle
+    function void silence_backlog_lanes();
+      int index;
+      foreach (backlog_silent[i])
+        for (int rel = 0; rel < slots[backlog_silent[i]].length; rel++) begin
+          index = slots[backlog_silent[i]].start + group_delay[2] + rel;
+          lane_valid[index * 16 + 11] = 1'b0;
+          lane_word[index * 16 + 11] = random32();
+        end
+    endfunction
+
+    // latency of each slot after a discarded grant, against the limit at the ports
+    function void check_backlog_latency();
+      real latency;
+      real worst;
+      worst = 0.0;
+      foreach (backlog_slots[i]) begin
+        if (slots[backlog_slots[i]].done != slots[backlog_slots[i]].expect_done) begin
+          fail($sformatf("slot %0d after a discarded grant ended %0d of its %0d grants", backlog_slots[i],
+                         slots[backlog_slots[i]].done, slots[backlog_slots[i]].expect_done));
+          continue;
+        end
+        latency = real'(slots[backlog_slots[i]].last_beat_ps - slot_launch_ps(backlog_slots[i])) /
+                  real'(core_period_ps);
+        $display("slot %0d after a discarded grant: last final beat %0.2f cycles after its last word", backlog_slots[i],
+                 latency);
+        if (latency > worst)
+          worst = latency;
+        if (latency > PORT_LATENCY_LIMIT)
+          fail($sformatf("slot %0d after a discarded grant: %0.2f cycles at the ports, above %0.2f", backlog_slots[i],
+                         latency, PORT_LATENCY_LIMIT));
+      end
+      $display("FIGURE discard_backlog_latency_cycles %0.2f", worst);
+    endfunction
+
+    task automatic control_discard_backlog();
+      longint drain_start;
+      silence_backlog_lanes();
+      wait_until(slot_end_ps(slots.size() - 1));
+      drain_start = core_cycle;
+      while (open_grants() != 0 && core_cycle - drain_start < DRAIN_LIMIT_CYCLES)
+        repeat (50)
+          @(posedge core_clk);
+      check_backlog_latency();
+    endtask
+
     function bit build_test();
       case (test_name)
         "workload": build_workload();
@@ -2838,6 +2936,7 @@ module ubd_tb;
         "ordering": build_ordering();
         "short_slots": build_short_slots();
         "shared": build_shared();
+        "discard_backlog": build_discard_backlog();
         default: return 1'b0;
       endcase
       return 1'b1;
@@ -3521,6 +3620,7 @@ module ubd_tb;
         "reset_core": control_reset_core();
         "reset_lanes": control_reset_lanes();
         "registers": control_registers();
+        "discard_backlog": bench.control_discard_backlog();
         default: ;
       endcase
       control_second_map();
