@@ -57,7 +57,8 @@
       "+test=ordering",
       "+test=short_slots",
       "+test=shared",
-      "+test=discard_backlog"
+      "+test=discard_backlog",
+      "+test=leaf_wait"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2922,6 +2922,106 @@ module ubd_tb;
       check_backlog_latency();
     endtask
 
+    // Later grants of a leaf that wait in their queues (Interface, Grant map). A slot holds several
+    // grants of leaf 4, and its later grants wait for the earlier ones while the next slots bring
+    // grants of other leaves on the same subcarrier. Input A has a 128-word share on subcarrier 2
+    // behind a share on subcarrier 1 of 64 words (first cycle) or one word (second cycle), and input
+    // B a one-word share on subcarrier 2 behind two 128-word shares, with six 24-word slots after it.
+    // Every grant must complete, no loss may count, and the slots after the shared slots must meet
+    // the latency limit at the ports.
+    int wait_slots [$];
+
+    function void build_leaf_wait();
+      int n;
+      int gi;
+      int lengths [11];
+      lengths = '{150, 40, 40, 150, 24, 24, 24, 24, 24, 24, 80};
+      map_clear(0);
+      map_add(0, 4, 16'h0001);
+      map_add(0, 4, 16'h0002);
+      map_add(0, 4, 16'h0004);
+      map_close_slot(0);
+      map_add(0, 9, 16'h0004);
+      map_close_slot(0);
+      map_add(0, 10, 16'h0004);
+      map_close_slot(0);
+      map_add(0, 4, 16'h0001);
+      map_add(0, 4, 16'h0002);
+      map_add(0, 4, 16'h0008);
+      map_add(0, 4, 16'h0004);
+      map_close_slot(0);
+      for (int ms = 4; ms < 10; ms++) begin
+        map_add(0, ms + 6, 16'h0004);
+        map_close_slot(0);
+      end
+      map_add(0, 0, 0);
+      map_close_slot(0);
+      map_close(0);
+      preroll();
+      for (int c = 0; c < 2; c++)
+        for (int ms = 0; ms < 11; ms++) begin
+          n = add_slot(lengths[ms], 0, ms, 1'b1);
+          if (ms != 0 && ms != 3 && ms != 10)
+            wait_slots.push_back(n);
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            for (int s = 0; s < 16; s++)
+              burst_offset[s] = pick(0, 31);
+            case (ms)
+              0, 3: begin
+                case (grants[gi].mask)
+                  16'h0001: begin
+                    grants[gi].W = 140;
+                    burst_offset[0] = (lengths[ms] - 145) * 32 + pick(0, 31);
+                  end
+                  16'h0002: grants[gi].W = (ms == 0 && c == 0) ? 64 : (ms == 0) ? 1 : 128;
+                  16'h0004: grants[gi].W = (ms == 0) ? 128 : 1;
+                  default: grants[gi].W = 128;
+                endcase
+              end
+              1: grants[gi].W = 30;
+              2: grants[gi].W = 20;
+              default: grants[gi].W = pick(1, 4);
+            endcase
+            emit_grant(gi);
+          end
+        end
+    endfunction
+
+    // latency of each slot after the shared slots, against the limit at the ports
+    function void check_leaf_wait_latency();
+      real latency;
+      real worst;
+      worst = 0.0;
+      foreach (wait_slots[i]) begin
+        if (slots[wait_slots[i]].done != slots[wait_slots[i]].expect_done) begin
+          fail($sformatf("slot %0d after a shared slot ended %0d of its %0d grants", wait_slots[i],
+                         slots[wait_slots[i]].done, slots[wait_slots[i]].expect_done));
+          continue;
+        end
+        latency = real'(slots[wait_slots[i]].last_beat_ps - slot_launch_ps(wait_slots[i])) / real'(core_period_ps);
+        $display("slot %0d after a shared slot: last final beat %0.2f cycles after its last word", wait_slots[i],
+                 latency);
+        if (latency > worst)
+          worst = latency;
+        if (latency > PORT_LATENCY_LIMIT)
+          fail($sformatf("slot %0d after a shared slot: %0.2f cycles at the ports, above %0.2f", wait_slots[i], latency,
+                         PORT_LATENCY_LIMIT));
+      end
+      $display("FIGURE leaf_wait_latency_cycles %0.2f", worst);
+    endfunction
+
+    task automatic control_leaf_wait();
+      longint drain_start;
+      wait_until(slot_end_ps(slots.size() - 1));
+      drain_start = core_cycle;
+      while (open_grants() != 0 && core_cycle - drain_start < DRAIN_LIMIT_CYCLES)
+        repeat (50)
+          @(posedge core_clk);
+      check_leaf_wait_latency();
+    endtask
+
     function bit build_test();
       case (test_name)
         "workload": build_workload();
@@ -2937,6 +3037,7 @@ module ubd_tb;
         "short_slots": build_short_slots();
         "shared": build_shared();
         "discard_backlog": build_discard_backlog();
+        "leaf_wait": build_leaf_wait();
         default: return 1'b0;
       endcase
       return 1'b1;
@@ -3621,6 +3722,7 @@ module ubd_tb;
         "reset_lanes": control_reset_lanes();
         "registers": control_registers();
         "discard_backlog": bench.control_discard_backlog();
+        "leaf_wait": bench.control_leaf_wait();
         default: ;
       endcase
       control_second_map();
