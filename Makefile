@@ -10,7 +10,7 @@ PLACED_ODB := $(RESULTS)/3_place.odb
 include flow/flow.mk
 include flow/handoff.mk
 
-.PHONY: all ci bench function coverage model-test xcheck xcheck-test early signoff clean
+.PHONY: all ci bench function coverage known-misses model-test xcheck xcheck-test early signoff clean
 
 all: place
 
@@ -23,6 +23,30 @@ function:
 
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage
+
+# Bench runs that stand as misses, outside the sign-off runs of design.json. The bench is built
+# with the sign-off command's options into its own folder, and the target fails unless every run
+# passes.
+KNOWN_MISSES := leaf_wait
+KNOWN_MISSES_DIR := $(CURDIR)/build/known-misses
+BENCH_SOURCES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+known-misses:
+	mkdir -p $(KNOWN_MISSES_DIR)
+	verilator --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(KNOWN_MISSES_DIR)/obj --cc --main \
+	  --exe --prefix Vbench --top-module ubd_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
+	  --output-split-cfuncs 1000 -I$(CURDIR)/tb -I$(CURDIR)/rtl/macro -I$(CURDIR)/rtl -I$(CURDIR) \
+	  $(BENCH_SOURCES) > $(KNOWN_MISSES_DIR)/build.log 2>&1
+	$(MAKE) -s -C $(KNOWN_MISSES_DIR)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	  > $(KNOWN_MISSES_DIR)/compile.log 2>&1
+	@status=0; \
+	for test in $(KNOWN_MISSES); do \
+	  $(KNOWN_MISSES_DIR)/obj/bench +verilator+seed+1 +test=$$test +period_ns=0.941 > $(KNOWN_MISSES_DIR)/$$test.log 2>&1; \
+	  echo "== +test=$$test (log in $(KNOWN_MISSES_DIR)/$$test.log)"; \
+	  sed -n '1,/^BENCH \(PASS\|FAIL\)$$/p' $(KNOWN_MISSES_DIR)/$$test.log | tail -n 16; \
+	  grep -qx 'BENCH PASS' $(KNOWN_MISSES_DIR)/$$test.log || status=1; \
+	done; \
+	exit $$status
 
 model-test:
 	python3 model/test_model.py

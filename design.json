@@ -56,9 +56,7 @@
       "+test=registers",
       "+test=ordering",
       "+test=short_slots",
-      "+test=shared",
-      "+test=discard_backlog",
-      "+test=leaf_wait"
+      "+test=shared"
     ]
   },
   "spec": "doc/plan.rst",

@@ -68,6 +68,7 @@ module ubd_tb;
   localparam int M_BAD_CRC_LEAF = 5;
   localparam int M_LATE = 6;
   localparam int M_CUT = 7;
+  localparam int M_FULL_FIFO = 8;
 
   // slots of the latency run
   localparam int L_LONG = 0;
@@ -225,10 +226,10 @@ module ubd_tb;
   bit [31:0] file_words [$];
 
   // grant maps written by the bench
-  bit [31:0] map_entry [4][256];
-  int map_size [4];
-  int map_slots [4];
-  int map_first [4][257];
+  bit [31:0] map_entry [5][256];
+  int map_size [5];
+  int map_slots [5];
+  int map_first [5][257];
   int first_map = 0;
 
   // rendered lane streams
@@ -288,7 +289,7 @@ module ubd_tb;
   // later cycles of a run on a second map, swapped in during the cycle that opens at request_slot
   int second_map_request_slot = -1;
   int second_map_request_word = 5;
-  int later_map_request_slot [4] = '{default: -1};
+  int later_map_request_slot [5] = '{default: -1};
   int counter_slack [8] = '{default: 0};
 
   // group reset sweep: slot, group, offset from the header launch in core cycles
@@ -961,6 +962,7 @@ module ubd_tb;
         M_BAD_CRC_LEAF: return "fails its CRC and names another leaf";
         M_LATE: return "has its sync field past SYNC_LIMIT";
         M_CUT: return "comes after the next strobe";
+        M_FULL_FIFO: return "meets a full descriptor FIFO";
         default: return "passes";
       endcase
     endfunction
@@ -1782,10 +1784,12 @@ module ubd_tb;
       later_map_request_slot[2] = slots.size() - 7;
       build_full_bank(2);
       later_map_request_slot[3] = slots.size() - 12;
-      build_cut_headers(3);
+      build_held_queues(3);
+      later_map_request_slot[4] = slots.size() - map_slots[3];
+      build_cut_headers(4);
     endfunction
 
-    // Last cycles of the errors run, on a fourth map: a 24-word slot of sixteen one-word single grants
+    // Last cycles of the errors run, on a fifth map: a 24-word slot of sixteen one-word single grants
     // between two slots of sixteen normal single grants. In the first cycle every subcarrier is valid
     // only in every eighth word of the short slot, so the two sync copies of each burst are found and
     // the strobe comes before the header. The FIFO of every subcarrier is empty by then.
@@ -2616,7 +2620,7 @@ module ubd_tb;
       measure_latency = 1'b1;
     endfunction
 
-    // Last cycles of the errors run, on a third map, with a bank full at a strobe. In the first slot
+    // Later cycles of the errors run, on a third map, with a bank full at a strobe. In the first slot
     // of each set a grant on subcarriers full and sparse overruns on both, and sparse is valid in
     // every eighth word, so the grant's beats wait and its words fill the bank of full within a few
     // words of the strobe. Thirteen single grants overrun beside it, so that the losses of the strobe wait
@@ -2812,40 +2816,53 @@ module ubd_tb;
         $display("shared case: %0d words of expected beats agree with the model", position);
     endfunction
 
-    // Grants discarded with their words queued. A grant on five subcarriers has its bursts on four of
-    // them and nothing on the fifth, so it is discarded at the next strobe with 47 words held on each
-    // of the four, and the next slot's grants use the same subcarriers. A four-subcarrier grant of 57
-    // words a subcarrier with no sync field on one of them is discarded near the end of its slot in the
-    // same way. The next slots must meet the latency limit at the ports.
+    // Later cycles of the errors run, on a fourth map, with grants that hold their subcarriers' queues.
+    // A grant on five subcarriers has its bursts on four of them and nothing on the fifth, so it is
+    // discarded at the next strobe with 47 words held on each of the four, and the next slot's grants
+    // use the same subcarriers. A four-subcarrier grant of 57 words a subcarrier with no sync field on
+    // one of them is discarded near the end of its slot in the same way. The slots after both discards
+    // must meet the latency limit at the ports. Then a later grant of leaf 5 waits on subcarrier 1 for
+    // the leaf's grant on subcarrier 0, whose burst ends with the slot, and four slots of 6 words, below
+    // the least slot length, bring one-word single grants on subcarrier 1. The waiting grant and the
+    // first three single grants hold the four descriptors of the queue when the fourth header passes.
+    localparam int HELD_SYNC_LIMIT = 60;
+    int held_first = -1;
+    int held_silent [$];
     int backlog_slots [$];
-    int backlog_silent [$];
+    int waiting_grants [$];
+    int full_fifo_grants [$];
 
-    function void build_discard_backlog();
+    function void build_held_queues(int m);
       int n;
       int gi;
-      int lengths [5];
-      lengths = '{60, 40, 62, 40, 80};
-      map_clear(0);
-      map_add(0, 31, 16'h0C1C);
-      map_close_slot(0);
-      map_add(0, 4, 16'h000C);
-      map_add(0, 8, 16'h0C10);
-      map_close_slot(0);
-      map_add(0, 20, 16'h0F00);
-      map_close_slot(0);
+      int lengths [10];
+      lengths = '{60, 40, 62, 40, 150, 6, 6, 6, 6, 80};
+      map_clear(m);
+      map_add(m, 31, 16'h0C1C);
+      map_close_slot(m);
+      map_add(m, 4, 16'h000C);
+      map_add(m, 8, 16'h0C10);
+      map_close_slot(m);
+      map_add(m, 20, 16'h0F00);
+      map_close_slot(m);
       for (int s = 8; s < 12; s++)
-        map_add(0, 13 + s, 1 << s);
-      map_close_slot(0);
-      map_add(0, 0, 0);
-      map_close_slot(0);
-      map_close(0);
-      sync_limit_now = 60;
-      preroll();
+        map_add(m, 13 + s, 1 << s);
+      map_close_slot(m);
+      map_add(m, 5, 16'h0001);
+      map_add(m, 5, 16'h0002);
+      map_close_slot(m);
+      for (int ms = 5; ms < 10; ms++) begin
+        map_add(m, 20 + ms, 16'h0002);
+        map_close_slot(m);
+      end
+      map_close(m);
       for (int c = 0; c < 4; c++)
-        for (int ms = 0; ms < 5; ms++) begin
-          n = add_slot(lengths[ms], 0, ms, 1'b1);
+        for (int ms = 0; ms < 10; ms++) begin
+          n = add_slot(lengths[ms], m, ms, 1'b1);
+          if (c == 0 && ms == 0)
+            held_first = n;
           if (ms == 0)
-            backlog_silent.push_back(n);
+            held_silent.push_back(n);
           if (ms == 1 || ms == 3)
             backlog_slots.push_back(n);
           make_grants(n);
@@ -2869,7 +2886,36 @@ module ubd_tb;
                 grants[gi].fates = F_DISCARD;
                 expect_counter[C_SYNC]++;
               end
-              default: grants[gi].W = pick(20, 30);
+              3: grants[gi].W = pick(20, 30);
+              4: begin
+                if (grants[gi].mask == 16'h0001) begin
+                  grants[gi].W = 140;
+                  burst_offset[0] = (lengths[ms] - 145) * 32 + pick(0, 31);
+                end else begin
+                  grants[gi].W = 96;
+                  waiting_grants.push_back(gi);
+                end
+              end
+              5, 6, 7: begin
+                burst_offset[1] = 0;
+                grants[gi].W = 1;
+              end
+
+              // The interface leaves open whether this loss aborts the grant or discards it, but its
+              // word cannot be queued, so it never sends a data beat.
+              8: begin
+                burst_offset[1] = 0;
+                grants[gi].W = 1;
+                grants[gi].fates = F_LOSE | F_DISCARD;
+                grants[gi].header_fault = M_FULL_FIFO;
+                grants[gi].header_fault_sub = 1;
+                expect_counter[C_LOSS]++;
+                full_fifo_grants.push_back(gi);
+              end
+              default: begin
+                burst_offset[1] = 36 * 32;
+                grants[gi].W = pick(10, 20);
+              end
             endcase
             emit_grant(gi);
           end
@@ -2877,11 +2923,11 @@ module ubd_tb;
     endfunction
 
     // subcarrier 11 carries no valid word in the first slot of each cycle
-    function void silence_backlog_lanes();
+    function void silence_held_lanes();
       int index;
-      foreach (backlog_silent[i])
-        for (int rel = 0; rel < slots[backlog_silent[i]].length; rel++) begin
-          index = slots[backlog_silent[i]].start + group_delay[2] + rel;
+      foreach (held_silent[i])
+        for (int rel = 0; rel < slots[held_silent[i]].length; rel++) begin
+          index = slots[held_silent[i]].start + group_delay[2] + rel;
           lane_valid[index * 16 + 11] = 1'b0;
           lane_word[index * 16 + 11] = random32();
         end
@@ -2911,15 +2957,39 @@ module ubd_tb;
       $display("FIGURE discard_backlog_latency_cycles %0.2f", worst);
     endfunction
 
-    task automatic control_discard_backlog();
+    // the waiting grant must still hold its descriptor when the header behind it is launched
+    function void check_full_fifo();
+      int gi;
+      int held;
+      longint launch;
+      foreach (full_fifo_grants[i]) begin
+        gi = full_fifo_grants[i];
+        held = waiting_grants[i];
+        launch = index_ps(0, int'(grants[gi].header_index[0]) - 1);
+        $display("full descriptor FIFO: %s launched its header %0.2f cycles before the final beat of %s",
+                 grant_name(gi), real'(grants[held].end_ps - launch) / real'(core_period_ps), grant_name(held));
+        if (grants[held].end_ps <= launch)
+          fail($sformatf("%s ended before the header of %s was launched", grant_name(held), grant_name(gi)));
+      end
+    endfunction
+
+    task automatic control_held_queues();
       longint drain_start;
-      silence_backlog_lanes();
+      silence_held_lanes();
+
+      // The bursts of the first slot have passed their headers by word 30, and subcarrier 11 carries
+      // none, so no burst is being acquired when the limit changes.
+      wait_index(0, slots[held_first].start + 30);
+      reg_write(REG_SYNC_LIMIT, 32'(HELD_SYNC_LIMIT));
+      if ($time > index_ps(0, slots[held_first].start + 55))
+        fail($sformatf("SYNC_LIMIT written after word 55 of slot %0d", held_first));
       wait_until(slot_end_ps(slots.size() - 1));
       drain_start = core_cycle;
       while (open_grants() != 0 && core_cycle - drain_start < DRAIN_LIMIT_CYCLES)
         repeat (50)
           @(posedge core_clk);
       check_backlog_latency();
+      check_full_fifo();
     endtask
 
     // Later grants of a leaf that wait in their queues (Interface, Grant map). A slot holds several
@@ -3036,7 +3106,6 @@ module ubd_tb;
         "ordering": build_ordering();
         "short_slots": build_short_slots();
         "shared": build_shared();
-        "discard_backlog": build_discard_backlog();
         "leaf_wait": build_leaf_wait();
         default: return 1'b0;
       endcase
@@ -3608,7 +3677,7 @@ module ubd_tb;
   endtask
 
   // second map, written into the shadow once the walk runs and swapped in for a run's later cycles,
-  // and a third and fourth map after it in the same way
+  // and a third to fifth map after it in the same way
   task automatic control_second_map();
     bit [31:0] data;
     if (second_map_request_slot < 0)
@@ -3617,7 +3686,7 @@ module ubd_tb;
     program_map(1);
     wait_index(0, slots[second_map_request_slot].start + second_map_request_word);
     reg_write(REG_SWAP, 32'h1);
-    for (int m = 2; m < 4; m++) begin
+    for (int m = 2; m < 5; m++) begin
       if (later_map_request_slot[m] < 0)
         return;
       do
@@ -3721,7 +3790,7 @@ module ubd_tb;
         "reset_core": control_reset_core();
         "reset_lanes": control_reset_lanes();
         "registers": control_registers();
-        "discard_backlog": bench.control_discard_backlog();
+        "errors": bench.control_held_queues();
         "leaf_wait": bench.control_leaf_wait();
         default: ;
       endcase
