@@ -226,10 +226,10 @@ module ubd_tb;
   bit [31:0] file_words [$];
 
   // grant maps written by the bench
-  bit [31:0] map_entry [4][256];
-  int map_size [4];
-  int map_slots [4];
-  int map_first [4][257];
+  bit [31:0] map_entry [5][256];
+  int map_size [5];
+  int map_slots [5];
+  int map_first [5][257];
   int first_map = 0;
 
   // rendered lane streams
@@ -289,7 +289,7 @@ module ubd_tb;
   // later cycles of a run on a second map, swapped in during the cycle that opens at request_slot
   int second_map_request_slot = -1;
   int second_map_request_word = 5;
-  int later_map_request_slot [4] = '{default: -1};
+  int later_map_request_slot [5] = '{default: -1};
   int counter_slack [8] = '{default: 0};
 
   // group reset sweep: slot, group, offset from the header launch in core cycles
@@ -1784,10 +1784,12 @@ module ubd_tb;
       later_map_request_slot[2] = slots.size() - 7;
       build_full_bank(2);
       later_map_request_slot[3] = slots.size() - 12;
-      build_cut_headers(3);
+      build_held_queues(3);
+      later_map_request_slot[4] = slots.size() - map_slots[3];
+      build_cut_headers(4);
     endfunction
 
-    // Last cycles of the errors run, on a fourth map: a 24-word slot of sixteen one-word single grants
+    // Last cycles of the errors run, on a fifth map: a 24-word slot of sixteen one-word single grants
     // between two slots of sixteen normal single grants. In the first cycle every subcarrier is valid
     // only in every eighth word of the short slot, so the two sync copies of each burst are found and
     // the strobe comes before the header. The FIFO of every subcarrier is empty by then.
@@ -2539,9 +2541,8 @@ module ubd_tb;
       map_close_slot(0);
 
       // The four random slots hold 18 grants, so that a cycle has 41. In the second cycle the last grant
-      // of slot 4 then takes entry 62 of the grant table, and the grant of slot 10, whose header meets a
-      // full descriptor FIFO, takes entry 17. The last two grants of slot 4 share a leaf, and the later
-      // one's burst is short, so it waits for the earlier one.
+      // of slot 4 then takes entry 62 of the grant table. The last two grants of slot 4 share a leaf, and
+      // the later one's burst is short, so it waits for the earlier one.
       for (int ms = 2; ms < 6; ms++) begin
         random_parts((ms == 3) ? 14 : 16, (ms == 2 || ms == 5) ? 5 : 4);
         map_partition(0, 1'b1, 0);
@@ -2621,10 +2622,10 @@ module ubd_tb;
             end
 
             // Subcarrier 8 carries a valid word in every eighth cycle, so the grant overruns its slot on
-            // the late group with about 110 words held on each of its other subcarriers. Both subcarriers
-            // of bank 0 then discard at one word a cycle, and the header of slot 10 meets four descriptors.
-            // Subcarriers 1 and 13 hold four descriptors when the held grant retires, and the short grants
-            // on subcarrier 14 leave their words packed in pairs with the next grant's first word.
+            // the late group with about 110 words held on each of its other subcarriers, which its queues
+            // drop at once when it is lost. Single grants wait behind it on subcarriers 0, 1 and 13, and
+            // the short grants on subcarrier 14 leave their words packed in pairs with the next grant's
+            // first word.
             // From the third cycle on about 30 words are held, and the grant of slot 7 on subcarrier 0
             // overruns its slot instead. Its loss is marked within a cycle of the held grant's retirement,
             // on either side.
@@ -2641,15 +2642,6 @@ module ubd_tb;
                 grants[gi].W = 1;
               if (ms == 6 || (ms == 7 && c >= 2 && grants[gi].mask == 16'h0001)) begin
                 grants[gi].fates = F_LOSE;
-                expect_counter[C_LOSS]++;
-              end
-
-              // The interface leaves open whether this loss aborts the grant or discards it, but its
-              // word cannot be queued, so it never sends a data beat.
-              if (ms == 10 && c < 2) begin
-                grants[gi].fates = F_LOSE | F_DISCARD;
-                grants[gi].header_fault = M_FULL_FIFO;
-                grants[gi].header_fault_sub = 0;
                 expect_counter[C_LOSS]++;
               end
             end
@@ -2708,7 +2700,7 @@ module ubd_tb;
       measure_latency = 1'b1;
     endfunction
 
-    // Last cycles of the errors run, on a third map, with a bank full at a strobe. In the first slot
+    // Later cycles of the errors run, on a third map, with a bank full at a strobe. In the first slot
     // of each set a grant on subcarriers full and sparse overruns on both, and sparse is valid in
     // every eighth word, so the grant's beats wait and its words fill the bank of full within a few
     // words of the strobe. Thirteen single grants overrun beside it, so that the losses of the strobe wait
@@ -3049,6 +3041,282 @@ module ubd_tb;
       end
     endtask
 
+    // Later cycles of the errors run, on a fourth map, with grants that hold their subcarriers' queues.
+    // A grant on five subcarriers has its bursts on four of them and nothing on the fifth, so it is
+    // discarded at the next strobe with 47 words held on each of the four, and the next slot's grants
+    // use the same subcarriers. A four-subcarrier grant of 57 words a subcarrier with no sync field on
+    // one of them is discarded near the end of its slot in the same way. The slots after both discards
+    // must meet the latency limit at the ports. Then a later grant of leaf 5 waits on subcarrier 1 for
+    // the leaf's grant on subcarrier 0, whose burst ends with the slot, and four slots of 6 words, below
+    // the least slot length, bring one-word single grants on subcarrier 1. The waiting grant and the
+    // first three single grants hold the four descriptors of the queue when the fourth header passes.
+    localparam int HELD_SYNC_LIMIT = 60;
+    int held_first = -1;
+    int held_silent [$];
+    int backlog_slots [$];
+    int waiting_grants [$];
+    int full_fifo_grants [$];
+
+    function void build_held_queues(int m);
+      int n;
+      int gi;
+      int lengths [10];
+      lengths = '{60, 40, 62, 40, 150, 6, 6, 6, 6, 80};
+      map_clear(m);
+      map_add(m, 31, 16'h0C1C);
+      map_close_slot(m);
+      map_add(m, 4, 16'h000C);
+      map_add(m, 8, 16'h0C10);
+      map_close_slot(m);
+      map_add(m, 20, 16'h0F00);
+      map_close_slot(m);
+      for (int s = 8; s < 12; s++)
+        map_add(m, 13 + s, 1 << s);
+      map_close_slot(m);
+      map_add(m, 5, 16'h0001);
+      map_add(m, 5, 16'h0002);
+      map_close_slot(m);
+      for (int ms = 5; ms < 10; ms++) begin
+        map_add(m, 20 + ms, 16'h0002);
+        map_close_slot(m);
+      end
+      map_close(m);
+      for (int c = 0; c < 4; c++)
+        for (int ms = 0; ms < 10; ms++) begin
+          n = add_slot(lengths[ms], m, ms, 1'b1);
+          if (c == 0 && ms == 0)
+            held_first = n;
+          if (ms == 0)
+            held_silent.push_back(n);
+          if (ms == 1 || ms == 3)
+            backlog_slots.push_back(n);
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            for (int s = 0; s < 16; s++)
+              burst_offset[s] = pick(0, 40);
+            case (ms)
+              0: begin
+                grants[gi].W = 235;
+                fault[11] = M_NO_SYNC;
+                grants[gi].fates = F_DISCARD;
+                expect_counter[C_SYNC]++;
+              end
+              1: grants[gi].W = (grants[gi].leaf == 4) ? 42 : 30;
+              2: begin
+                for (int s = 8; s < 12; s++)
+                  burst_offset[s] = pick(0, 31);
+                grants[gi].W = 228;
+                fault[11] = M_NO_SYNC;
+                grants[gi].fates = F_DISCARD;
+                expect_counter[C_SYNC]++;
+              end
+              3: grants[gi].W = pick(20, 30);
+              4: begin
+                if (grants[gi].mask == 16'h0001) begin
+                  grants[gi].W = 140;
+                  burst_offset[0] = (lengths[ms] - 145) * 32 + pick(0, 31);
+                end else begin
+                  grants[gi].W = 96;
+                  waiting_grants.push_back(gi);
+                end
+              end
+              5, 6, 7: begin
+                burst_offset[1] = 0;
+                grants[gi].W = 1;
+              end
+
+              // The interface leaves open whether this loss aborts the grant or discards it, but its
+              // word cannot be queued, so it never sends a data beat.
+              8: begin
+                burst_offset[1] = 0;
+                grants[gi].W = 1;
+                grants[gi].fates = F_LOSE | F_DISCARD;
+                grants[gi].header_fault = M_FULL_FIFO;
+                grants[gi].header_fault_sub = 1;
+                expect_counter[C_LOSS]++;
+                full_fifo_grants.push_back(gi);
+              end
+              default: begin
+                burst_offset[1] = 36 * 32;
+                grants[gi].W = pick(10, 20);
+              end
+            endcase
+            emit_grant(gi);
+          end
+        end
+    endfunction
+
+    // subcarrier 11 carries no valid word in the first slot of each cycle
+    function void silence_held_lanes();
+      int index;
+      foreach (held_silent[i])
+        for (int rel = 0; rel < slots[held_silent[i]].length; rel++) begin
+          index = slots[held_silent[i]].start + group_delay[2] + rel;
+          lane_valid[index * 16 + 11] = 1'b0;
+          lane_word[index * 16 + 11] = random32();
+        end
+    endfunction
+
+    // latency of each slot after a discarded grant, against the limit at the ports
+    function void check_backlog_latency();
+      real latency;
+      real worst;
+      worst = 0.0;
+      foreach (backlog_slots[i]) begin
+        if (slots[backlog_slots[i]].done != slots[backlog_slots[i]].expect_done) begin
+          fail($sformatf("slot %0d after a discarded grant ended %0d of its %0d grants", backlog_slots[i],
+                         slots[backlog_slots[i]].done, slots[backlog_slots[i]].expect_done));
+          continue;
+        end
+        latency = real'(slots[backlog_slots[i]].last_beat_ps - slot_launch_ps(backlog_slots[i])) /
+                  real'(core_period_ps);
+        $display("slot %0d after a discarded grant: last final beat %0.2f cycles after its last word", backlog_slots[i],
+                 latency);
+        if (latency > worst)
+          worst = latency;
+        if (latency > PORT_LATENCY_LIMIT)
+          fail($sformatf("slot %0d after a discarded grant: %0.2f cycles at the ports, above %0.2f", backlog_slots[i],
+                         latency, PORT_LATENCY_LIMIT));
+      end
+      $display("FIGURE discard_backlog_latency_cycles %0.2f", worst);
+    endfunction
+
+    // the waiting grant must still hold its descriptor when the header behind it is launched
+    function void check_full_fifo();
+      int gi;
+      int held;
+      longint launch;
+      foreach (full_fifo_grants[i]) begin
+        gi = full_fifo_grants[i];
+        held = waiting_grants[i];
+        launch = index_ps(0, int'(grants[gi].header_index[0]) - 1);
+        $display("full descriptor FIFO: %s launched its header %0.2f cycles before the final beat of %s",
+                 grant_name(gi), real'(grants[held].end_ps - launch) / real'(core_period_ps), grant_name(held));
+        if (grants[held].end_ps <= launch)
+          fail($sformatf("%s ended before the header of %s was launched", grant_name(held), grant_name(gi)));
+      end
+    endfunction
+
+    task automatic control_held_queues();
+      longint drain_start;
+      silence_held_lanes();
+
+      // The bursts of the first slot have passed their headers by word 30, and subcarrier 11 carries
+      // none, so no burst is being acquired when the limit changes.
+      wait_index(0, slots[held_first].start + 30);
+      reg_write(REG_SYNC_LIMIT, 32'(HELD_SYNC_LIMIT));
+      if ($time > index_ps(0, slots[held_first].start + 55))
+        fail($sformatf("SYNC_LIMIT written after word 55 of slot %0d", held_first));
+      wait_until(slot_end_ps(slots.size() - 1));
+      drain_start = core_cycle;
+      while (open_grants() != 0 && core_cycle - drain_start < DRAIN_LIMIT_CYCLES)
+        repeat (50)
+          @(posedge core_clk);
+      check_backlog_latency();
+      check_full_fifo();
+    endtask
+
+    // Later grants of a leaf that wait in their queues (Interface, Grant map). A slot holds several
+    // grants of leaf 4, and its later grants wait for the earlier ones while the next slots bring
+    // grants of other leaves on the same subcarrier. Input A has a 128-word share on subcarrier 2
+    // behind a share on subcarrier 1 of 64 words (first cycle) or one word (second cycle), and input
+    // B a one-word share on subcarrier 2 behind two 128-word shares, with six 24-word slots after it.
+    // Every grant must complete, no loss may count, and the slots after the shared slots must meet
+    // the latency limit at the ports.
+    int wait_slots [$];
+
+    function void build_leaf_wait();
+      int n;
+      int gi;
+      int lengths [11];
+      lengths = '{150, 40, 40, 150, 24, 24, 24, 24, 24, 24, 80};
+      map_clear(0);
+      map_add(0, 4, 16'h0001);
+      map_add(0, 4, 16'h0002);
+      map_add(0, 4, 16'h0004);
+      map_close_slot(0);
+      map_add(0, 9, 16'h0004);
+      map_close_slot(0);
+      map_add(0, 10, 16'h0004);
+      map_close_slot(0);
+      map_add(0, 4, 16'h0001);
+      map_add(0, 4, 16'h0002);
+      map_add(0, 4, 16'h0008);
+      map_add(0, 4, 16'h0004);
+      map_close_slot(0);
+      for (int ms = 4; ms < 10; ms++) begin
+        map_add(0, ms + 6, 16'h0004);
+        map_close_slot(0);
+      end
+      map_add(0, 0, 0);
+      map_close_slot(0);
+      map_close(0);
+      preroll();
+      for (int c = 0; c < 2; c++)
+        for (int ms = 0; ms < 11; ms++) begin
+          n = add_slot(lengths[ms], 0, ms, 1'b1);
+          if (ms != 0 && ms != 3 && ms != 10)
+            wait_slots.push_back(n);
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            for (int s = 0; s < 16; s++)
+              burst_offset[s] = pick(0, 31);
+            case (ms)
+              0, 3: begin
+                case (grants[gi].mask)
+                  16'h0001: begin
+                    grants[gi].W = 140;
+                    burst_offset[0] = (lengths[ms] - 145) * 32 + pick(0, 31);
+                  end
+                  16'h0002: grants[gi].W = (ms == 0 && c == 0) ? 64 : (ms == 0) ? 1 : 128;
+                  16'h0004: grants[gi].W = (ms == 0) ? 128 : 1;
+                  default: grants[gi].W = 128;
+                endcase
+              end
+              1: grants[gi].W = 30;
+              2: grants[gi].W = 20;
+              default: grants[gi].W = pick(1, 4);
+            endcase
+            emit_grant(gi);
+          end
+        end
+    endfunction
+
+    // latency of each slot after the shared slots, against the limit at the ports
+    function void check_leaf_wait_latency();
+      real latency;
+      real worst;
+      worst = 0.0;
+      foreach (wait_slots[i]) begin
+        if (slots[wait_slots[i]].done != slots[wait_slots[i]].expect_done) begin
+          fail($sformatf("slot %0d after a shared slot ended %0d of its %0d grants", wait_slots[i],
+                         slots[wait_slots[i]].done, slots[wait_slots[i]].expect_done));
+          continue;
+        end
+        latency = real'(slots[wait_slots[i]].last_beat_ps - slot_launch_ps(wait_slots[i])) / real'(core_period_ps);
+        $display("slot %0d after a shared slot: last final beat %0.2f cycles after its last word", wait_slots[i],
+                 latency);
+        if (latency > worst)
+          worst = latency;
+        if (latency > PORT_LATENCY_LIMIT)
+          fail($sformatf("slot %0d after a shared slot: %0.2f cycles at the ports, above %0.2f", wait_slots[i], latency,
+                         PORT_LATENCY_LIMIT));
+      end
+      $display("FIGURE leaf_wait_latency_cycles %0.2f", worst);
+    endfunction
+
+    task automatic control_leaf_wait();
+      longint drain_start;
+      wait_until(slot_end_ps(slots.size() - 1));
+      drain_start = core_cycle;
+      while (open_grants() != 0 && core_cycle - drain_start < DRAIN_LIMIT_CYCLES)
+        repeat (50)
+          @(posedge core_clk);
+      check_leaf_wait_latency();
+    endtask
+
     function bit build_test();
       case (test_name)
         "workload": build_workload();
@@ -3063,6 +3331,7 @@ module ubd_tb;
         "ordering": build_ordering();
         "short_slots": build_short_slots();
         "shared": build_shared();
+        "leaf_wait": build_leaf_wait();
         default: return 1'b0;
       endcase
       return 1'b1;
@@ -3660,7 +3929,7 @@ module ubd_tb;
   endtask
 
   // second map, written into the shadow once the walk runs and swapped in for a run's later cycles,
-  // and a third and fourth map after it in the same way
+  // and a third to fifth map after it in the same way
   task automatic control_second_map();
     bit [31:0] data;
     if (second_map_request_slot < 0)
@@ -3669,7 +3938,7 @@ module ubd_tb;
     program_map(1);
     wait_index(0, slots[second_map_request_slot].start + second_map_request_word);
     reg_write(REG_SWAP, 32'h1);
-    for (int m = 2; m < 4; m++) begin
+    for (int m = 2; m < 5; m++) begin
       if (later_map_request_slot[m] < 0)
         return;
       do
@@ -4234,6 +4503,8 @@ module ubd_tb;
         "reset_lanes": control_reset_lanes();
         "registers": control_registers();
         "short_slots": bench.control_cut_slots();
+        "errors": bench.control_held_queues();
+        "leaf_wait": bench.control_leaf_wait();
         default: ;
       endcase
       control_second_map();
