@@ -290,7 +290,7 @@ for none), and the bench run or flow run that covers it. Bench runs are named as
        the least slot length the queue has no guard and would lose a result.
      - ``errors`` run, cycles on a third map: a bank full at the strobe on 4 subcarriers, 16
        losses at that strobe and the next grant's passes 0 to 2 words behind, the strobe moved
-       across the fill in 8 steps (20 of 32 grants behind the bank abort); the bench fails on a
+       across the fill in 8 steps (19 of 32 grants behind the bank abort); the bench fails on a
        copy of the delineator that drops such a loss and on one that writes it over the pass
    * - D8
      - ``LENGTH_ERRORS`` can add up to 15 in one cycle, and a read, a clear or saturation in
@@ -315,8 +315,9 @@ for none), and the bench run or flow run that covers it. Bench runs are named as
        room, and the table's one-header flag agreed with the delineator's at every push of every
        run (read with a monitor outside the bench).
      - ``errors`` run, one-word single grants with length 0, a wrong leaf, a CRC error, a missing
-       sync field and a strobe before the header, each meeting an empty FIFO; ``ordering`` run, a
-       full descriptor FIFO; a data beat of a grant whose header fails fails as it leaves. A
+       sync field and a strobe before the header, each meeting an empty FIFO; ``errors`` run, a
+       one-word single grant whose header meets a full descriptor FIFO behind a later grant of a
+       leaf that waits, in slots of 6 words; a data beat of a grant whose header fails fails as it leaves. A
        delineator that opens the payload without the leaf, or drops the strobe's sync error,
        fails ``errors``
    * - E2
