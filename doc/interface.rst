@@ -330,6 +330,10 @@ Slots are counted at the lane pins: each ``lg<g>_slot`` strobe opens the next sl
   sends its beats only after the earlier grant's final beat, which leaves at the end of the slot,
   so two grants of one leaf in a slot put the later grant's last beat about 22 cycles after its
   last word whatever the hardware. Such slots are carried in order, without the latency limit.
+  The later grant's words wait in its queues, and it keeps its place on its subcarriers until it
+  has ended: grants of the following slots on those subcarriers wait behind it, and can miss the
+  latency limit or be lost when its queue or descriptor FIFO is full. This is a known fault of the
+  current design (the block's README, Open).
 * The walk runs up to three slots ahead of the slowest aligned group. If it has not finished a
   slot's record by the time a group opens the slot, the grants of that slot that it has not read
   yet are ungranted for the group, and ``MAP_ERRORS`` counts once for the group.
@@ -593,7 +597,9 @@ The latency of a slot runs from the rising ``fclk`` edge that launches the lane 
 the end of the slot's last payload word or header, whichever reaches the west pins later, on its
 slowest subcarrier, to the rising ``core_clk`` edge after which
 the slot's last final beat is on the east pins, in ``core_clk`` periods. It is at most 20
-cycles for traffic that keeps the rules of the grant cycle above. The testbench measures it at
+cycles for every slot that keeps the rules of the grant cycle above, also after a slot whose
+grants were discarded or lost (but not yet behind a later grant of a leaf that waits in the
+queues of its subcarriers, Slots and the grant cycle). The testbench measures it at
 the pins and prints the worst slot as ``FIGURE latency_cycles``. Simulation of the RTL has no delay from the lane buffers to the pins,
 so its figure is about 0.4 cycles lower than the layout's.
 
