@@ -56,7 +56,8 @@
       "+test=registers",
       "+test=ordering",
       "+test=short_slots",
-      "+test=shared"
+      "+test=shared",
+      "+test=even_widths"
     ]
   },
   "spec": "doc/plan.rst",

@@ -54,8 +54,10 @@ module ubd_output (
         logic [1:0]       write;
         logic [3:0]       index0;
         logic [3:0]       index1;
-        logic [1:0][31:0] bus_word;
-        logic [1:0][3:0]  bus_tag;
+        logic [1:0]       word_match;
+        logic [3:0][31:0] bus_word;
+        logic [3:0][3:0]  bus_tag;
+        logic [3:0]       bus_match;
 
         assign gid[s] = row_gid[6*s +: 6];
         assign leaf[s] = row_leaf[5*s +: 5];
@@ -65,16 +67,19 @@ module ubd_output (
         assign index0 = lane_index0[4*s +: 4];
         assign index1 = lane_index1[4*s +: 4];
 
-        logic [1:0] bus_match;
+        // two words written in one cycle lie in lanes that differ modulo 4, so each row has one bus
+        // for each lane number modulo 4, and the first word's lane picks its bus
+        assign word_match[0] = lane_tag0[4*s +: 4] == beat[s][3:0];
+        assign word_match[1] = lane_tag1[4*s +: 4] == beat[s][3:0];
 
-        // two words written in one cycle lie in lanes of opposite parity, so each row needs only
-        // an even and an odd bus
-        assign bus_word[0] = index0[0] ? lane_data1[32*s +: 32] : lane_data0[32*s +: 32];
-        assign bus_word[1] = index0[0] ? lane_data0[32*s +: 32] : lane_data1[32*s +: 32];
-        assign bus_tag[0] = index0[0] ? lane_tag1[4*s +: 4] : lane_tag0[4*s +: 4];
-        assign bus_tag[1] = index0[0] ? lane_tag0[4*s +: 4] : lane_tag1[4*s +: 4];
-        assign bus_match[0] = bus_tag[0] == beat[s][3:0];
-        assign bus_match[1] = bus_tag[1] == beat[s][3:0];
+        for (genvar c = 0; c < 4; c++) begin : g_bus
+            logic first;
+
+            assign first = index0[1:0] == 2'(c);
+            assign bus_word[c] = first ? lane_data0[32*s +: 32] : lane_data1[32*s +: 32];
+            assign bus_tag[c] = first ? lane_tag0[4*s +: 4] : lane_tag1[4*s +: 4];
+            assign bus_match[c] = first ? word_match[0] : word_match[1];
+        end
 
         for (genvar m = 0; m < 16; m++) begin : g_entry
             logic        load;
@@ -95,13 +100,8 @@ module ubd_output (
             );
 
             always_ff @(posedge gated_clk) begin
-                word <= bus_word[m % 2];
-            end
-
-            always_ff @(posedge clk) begin
-                if (load) begin
-                    tag <= bus_tag[m % 2];
-                end
+                word <= bus_word[m % 4];
+                tag <= bus_tag[m % 4];
             end
 
             // an entry that leaves may be written again in the same cycle
@@ -117,7 +117,7 @@ module ubd_output (
 
             // the crossbar select is registered for each entry: the entry is present next cycle
             // and carries the tag of its row's current beat, and the row's grant wins
-            assign staying = ~row_clear[s] & (load ? bus_match[m % 2] : present & ~sending & (tag == beat[s][3:0]));
+            assign staying = ~row_clear[s] & (load ? bus_match[m % 4] : present & ~sending & (tag == beat[s][3:0]));
 
             always_ff @(posedge clk) begin
                 if (reset) begin

@@ -178,10 +178,11 @@ module ubd_queue (
     assign free0 = ~row_loaded[lane0] | row_sending[lane0];
     assign free1 = ~row_loaded[lane1] | row_sending[lane1];
 
-    // two words written in one cycle must lie in lanes of opposite parity, because the lane
-    // buffers take them from an even and an odd bus
+    // two words written in one cycle must lie in lanes that differ modulo 4, because the lane
+    // buffers take them from one bus for each lane number modulo 4, so a row whose k is a multiple
+    // of 4 writes one word a cycle
     assign go0 = head_present & exists0 & (dropped | free0);
-    assign go1 = exists1 & (dropped | (free1 & head_k[0]));
+    assign go1 = exists1 & (dropped | (free1 & (head_k[1:0] != 2'd0)));
 
     // staging and arriving words are candidates only behind an empty bank half, and a full
     // staging register waits for its bank turn instead so that the arriving word finds room
@@ -535,10 +536,10 @@ module ubd_queue (
         storage_due[3] = empty & (prefetched == 2'd0) & ~pending & (staged == 2'd1);
     endfunction
 
-    function automatic logic [1:0] closing(input logic present, input logic [3:0] steps, input logic odd,
+    function automatic logic [1:0] closing(input logic present, input logic [3:0] steps, input logic paired,
                                            input logic [3:0] storage);
         logic second;
-        second = steps[3] & steps[1] & odd;
+        second = steps[3] & steps[1] & paired;
         closing[0] = present & steps[0] & (steps[2] ? storage[0] : second & storage[1]);
         closing[1] = present & steps[0] & (steps[2] ? storage[2] : second & storage[3]);
     endfunction
@@ -602,7 +603,7 @@ module ubd_queue (
     // later beat. The lanes are taken as free, which they are for every word of the beat that the
     // arbitration waits for, and a drop clears the row in the arbitration.
     always_ff @(posedge clk) begin
-        {row_close_waiting, row_close_stored} <= closing(present_following, position_following, k_next[0],
+        {row_close_waiting, row_close_stored} <= closing(present_following, position_following, k_next[1:0] != 2'd0,
                                                          storage_following);
     end
 

@@ -2721,6 +2721,240 @@ module ubd_tb;
         end
     endfunction
 
+    // Grants on two subcarriers, whose rows take two words a cycle as the rows of odd widths do.
+    // Slot A holds twelve grants, four of them on two subcarriers, with every burst ending in one word
+    // and the grant on subcarriers 2 and 13 last in the map. Slot B holds fourteen single grants of 41
+    // words and, last in the map, a grant of 82 words on subcarriers 0 and 13, all ending in one word.
+    // A grant cycle is A, A, B, A and a B long enough for gc_sync. All four groups are on one phase,
+    // and each cycle moves it by a thirty-second of a core period against core_clk.
+    localparam int EVEN_STEPS = 32;
+    localparam int EVEN_WAIT_LIMIT = 24;
+    localparam int EVEN_CYCLE_SLOTS = 5;
+    localparam bit EVEN_SLOT_B [EVEN_CYCLE_SLOTS] = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
+    int even_beat_first [$];
+    longint even_beat_ps [$];
+    longint even_sent_ps [$];
+    int even_beats_seen [$];
+    int even_late_sends = 0;
+    real even_longest_wait = 0.0;
+
+    function void build_even_widths();
+      int leaves [12];
+      int masks [12];
+      int lengths [12];
+      int single_leaves [14];
+      int n;
+      int gi;
+      int j;
+      int end_word;
+      int bit_offset;
+      leaves = '{12, 15, 2, 4, 30, 13, 23, 14, 18, 29, 8, 19};
+      masks = '{16'h0002, 16'h8000, 16'h0018, 16'h0080, 16'h0400, 16'h0020, 16'h0001, 16'h0200, 16'h0040,
+                16'h4100, 16'h1800, 16'h2004};
+      lengths = '{25, 24, 66, 32, 26, 25, 29, 27, 26, 57, 50, 64};
+      single_leaves = '{1, 3, 5, 6, 7, 9, 10, 11, 16, 17, 20, 21, 22, 24};
+      map_clear(0);
+      for (int ms = 0; ms < EVEN_CYCLE_SLOTS; ms++) begin
+        if (EVEN_SLOT_B[ms]) begin
+          j = 0;
+          for (int s = 1; s < 16; s++)
+            if (s != 13) begin
+              map_add(0, single_leaves[j], 1 << s);
+              j++;
+            end
+          map_add(0, 0, 16'h2001);
+        end else
+          for (int i = 0; i < 12; i++)
+            map_add(0, leaves[i], masks[i]);
+        map_close_slot(0);
+      end
+      map_close(0);
+      sync_limit_now = 40;
+      groups_aligned = 1'b1;
+      preroll();
+      for (int step = 1; step <= EVEN_STEPS; step++)
+        for (int ms = 0; ms < EVEN_CYCLE_SLOTS; ms++) begin
+          n = add_slot(0, 0, ms, 1'b1);
+          if (ms == 0) begin
+            note_cycle(n);
+            phase_step_slot[step] = n;
+            phase_target_ps[step] = longint'(step - 1) * core_period_ps / EVEN_STEPS;
+            phase_together[step] = 1'b1;
+          end
+          slots[n].phase_step = step;
+          end_word = EVEN_SLOT_B[ms] ? pick(44, 45) : pick(36, 37);
+          bit_offset = pick(1, 31);
+          fit_length(n, end_word + pick(1, 3), (ms == EVEN_CYCLE_SLOTS - 1) ? 56 : 38);
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            if (!EVEN_SLOT_B[ms])
+              grants[gi].W = lengths[i];
+            else
+              grants[gi].W = 41 * grants[gi].k;
+            j = 0;
+            for (int s = 0; s < 16; s++)
+              if (grants[gi].mask[s]) begin
+                burst_offset[s] = 32 * (end_word - 3 - share_of(j, grants[gi].k, grants[gi].W)) + bit_offset;
+                j++;
+              end
+            emit_grant(gi);
+          end
+        end
+      phase_steps_used = EVEN_STEPS + 1;
+    endfunction
+
+    // launch of the lane word that completes each beat at the pins, for slots with every word valid
+    function void even_plan_beats();
+      int gi;
+      int n;
+      int g;
+      int spare;
+      int fields;
+      int w;
+      int beat;
+      int v;
+      longint launch;
+      foreach (grants[i]) begin
+        even_beat_first.push_back(even_beat_ps.size());
+        even_beats_seen.push_back(0);
+        for (int b = 0; b < beat_count(grants[i].W); b++) begin
+          even_beat_ps.push_back(0);
+          even_sent_ps.push_back(0);
+        end
+      end
+      foreach (bursts[bi]) begin
+        gi = bursts[bi].grant;
+        if (gi < 0)
+          continue;
+        n = bursts[bi].slot;
+        g = bursts[bi].sub / 4;
+        spare = 16 - first_lanes(grants[gi].W);
+        fields = 3 + share_of(bursts[bi].first, bursts[bi].step, bursts[bi].length);
+        for (int f = 3; f < fields; f++) begin
+          w = bursts[bi].first + bursts[bi].step * (f - 3);
+          beat = (w + spare) / 16;
+          v = (bursts[bi].offset + 32 * (f + 1) - 1) / 32;
+          launch = index_ps(g, slots[n].start + group_delay[g] + v);
+          if (launch > even_beat_ps[even_beat_first[gi] + beat])
+            even_beat_ps[even_beat_first[gi] + beat] = launch;
+        end
+      end
+    endfunction
+
+    // a beat of grant gi has left: no older grant may hold a beat whose words have all been at the
+    // pins for EVEN_WAIT_LIMIT cycles or more
+    function void even_beat_left(int gi, int oldest);
+      real waited;
+      even_sent_ps[even_beat_first[gi] + even_beats_seen[gi]] = last_posedge_ps;
+      for (int older = oldest; older < gi; older++) begin
+        if (grants[older].fates == 0 || grants[older].outcome != 0)
+          continue;
+        for (int b = grants[older].beats; b < beat_count(grants[older].W); b++) begin
+          if (even_beat_ps[even_beat_first[older] + b] == 0)
+            continue;
+          waited = real'(last_posedge_ps - even_beat_ps[even_beat_first[older] + b]) / real'(core_period_ps);
+          if (waited > even_longest_wait)
+            even_longest_wait = waited;
+          if (waited >= real'(EVEN_WAIT_LIMIT)) begin
+            even_late_sends++;
+            fail($sformatf("%s sent beat %0d while beat %0d of the older %s had had its words at the pins for %0.2f cycles",
+                           grant_name(gi), even_beats_seen[gi], b, grant_name(older), waited));
+          end
+        end
+      end
+    endfunction
+
+    // latency of every slot at the ports, and the beats of the 82-word grants
+    function void even_results();
+      int n;
+      int kind;
+      int gi;
+      real latency;
+      real gap;
+      real worst [2];
+      int worst_step [2];
+      real step_latency [EVEN_STEPS + 1][2];
+      real widest_gap;
+      real slowest_beat;
+      worst = '{0.0, 0.0};
+      worst_step = '{-1, -1};
+      widest_gap = 0.0;
+      slowest_beat = 0.0;
+      foreach (slots[i]) begin
+        if (!slots[i].process)
+          continue;
+        kind = EVEN_SLOT_B[slots[i].map_slot];
+        if (slots[i].done != slots[i].expect_done) begin
+          fail($sformatf("slot %0d: %0d of %0d grants completed", i, slots[i].done, slots[i].expect_done));
+          continue;
+        end
+        latency = real'(slots[i].last_beat_ps - slot_launch_ps(i)) / real'(core_period_ps);
+        if (latency > step_latency[slots[i].phase_step][kind])
+          step_latency[slots[i].phase_step][kind] = latency;
+        if (latency > worst[kind]) begin
+          worst[kind] = latency;
+          worst_step[kind] = slots[i].phase_step;
+        end
+        if (latency > PORT_LATENCY_LIMIT)
+          fail($sformatf("slot %0d (%s) %0.2f cycles at the ports, above %0.2f", i,
+                         kind == 0 ? "twelve grants" : "82-word grant", latency, PORT_LATENCY_LIMIT));
+      end
+      foreach (grants[i]) begin
+        if ($test$plusargs("trace") && grants[i].k == 2)
+          for (int b = 0; b < beat_count(grants[i].W); b++)
+            $display("trace: %s beat %0d complete at %0.2f, sent at %0.2f cycles from the slot's last word", grant_name(i), b,
+                     real'(even_beat_ps[even_beat_first[i] + b] - slot_launch_ps(grants[i].slot)) / real'(core_period_ps),
+                     real'(even_sent_ps[even_beat_first[i] + b] - slot_launch_ps(grants[i].slot)) / real'(core_period_ps));
+        if (grants[i].W != 82)
+          continue;
+        for (int b = 0; b < beat_count(grants[i].W); b++) begin
+          gap = real'(even_sent_ps[even_beat_first[i] + b] - even_beat_ps[even_beat_first[i] + b]) / real'(core_period_ps);
+          if (gap > slowest_beat)
+            slowest_beat = gap;
+          if (b == 0)
+            continue;
+          gap = real'(even_sent_ps[even_beat_first[i] + b] - even_sent_ps[even_beat_first[i] + b - 1]) / real'(core_period_ps);
+          if (gap > widest_gap)
+            widest_gap = gap;
+        end
+      end
+      for (int p = 1; p <= EVEN_STEPS; p++)
+        $display("even widths step %0d (groups together, fclk %0d ps later): twelve grants %0.2f, 82-word grant %0.2f cycles",
+                 p - 1, phase_target_ps[p], step_latency[p][0], step_latency[p][1]);
+      $display("slots of twelve grants: worst %0.2f cycles at the ports at step %0d (%0.2f at the pins)", worst[0],
+               worst_step[0] - 1, worst[0] + 0.49);
+      $display("slots of the 82-word grant: worst %0.2f cycles at the ports at step %0d (%0.2f at the pins)", worst[1],
+               worst_step[1] - 1, worst[1] + 0.49);
+      $display("82-word grants: beats at most %0.2f cycles apart, each at most %0.2f cycles after its words reached the pins",
+               widest_gap, slowest_beat);
+      $display("longest wait of an older grant's complete beat while a younger grant sent: %0.2f cycles (limit %0d), %0d sends at the limit or above",
+               even_longest_wait, EVEN_WAIT_LIMIT, even_late_sends);
+    endfunction
+
+    task automatic control_even_widths();
+      int oldest;
+      longint limit_ps;
+      check_slot_spacing();
+      even_plan_beats();
+      oldest = 0;
+      limit_ps = slot_end_ps(last_processed_slot()) + DRAIN_LIMIT_CYCLES * core_period_ps;
+      while ($time < limit_ps) begin
+        @(negedge core_clk);
+        #1;
+        for (int gi = oldest; gi < grants.size(); gi++)
+          if (grants[gi].beats != even_beats_seen[gi]) begin
+            even_beat_left(gi, oldest);
+            even_beats_seen[gi] = grants[gi].beats;
+          end
+        while (oldest < grants.size() && (grants[oldest].fates == 0 || grants[oldest].outcome != 0))
+          oldest++;
+        if (oldest == grants.size())
+          break;
+      end
+      even_results();
+    endtask
+
     // the case shared with the reference model
     function void build_shared();
       int position;
@@ -2838,6 +3072,7 @@ module ubd_tb;
         "ordering": build_ordering();
         "short_slots": build_short_slots();
         "shared": build_shared();
+        "even_widths": build_even_widths();
         default: return 1'b0;
       endcase
       return 1'b1;
@@ -3521,6 +3756,7 @@ module ubd_tb;
         "reset_core": control_reset_core();
         "reset_lanes": control_reset_lanes();
         "registers": control_registers();
+        "even_widths": bench.control_even_widths();
         default: ;
       endcase
       control_second_map();
