@@ -95,8 +95,15 @@ module ubd_bank (
     logic [1:0]       read_grant;
     logic [1:0][5:0]  read_address;
     logic [63:0]      read_data;
+    logic [1:0][7:0]  stored_words;
     logic             turn;
     logic             read_priority;
+    logic             same_width;
+    logic             wider1;
+    logic             paired;
+    logic             same_backlog;
+    logic             longer1;
+    logic             first1;
 
     // write port: queue 0 in even cycles after reset
     assign turn_next = ~reset & ~turn;
@@ -108,9 +115,20 @@ module ubd_bank (
     assign write_turn = {turn, ~turn};
     assign write_turn_next = {turn_next, ~turn_next};
 
-    // read port: the queue served last yields when both ask
-    assign read_grant[0] = read_request[0] & (~read_request[1] | ~read_priority);
-    assign read_grant[1] = read_request[1] & (~read_request[0] | read_priority);
+    // read port
+    // When both queues ask, the grant on more subcarriers reads first, because its row takes fewer
+    // words for each beat and so falls behind faster while a beat waits. Rows of one width that take
+    // two words a cycle each need a read in every cycle, so the queue with more words stored reads
+    // first. Rows that take one word a cycle need a read in every other cycle, and the queue served
+    // last yields.
+    assign same_width = row_k0 == row_k1;
+    assign wider1 = row_k1 > row_k0;
+    assign paired = row_k0[1:0] != 2'd0;
+    assign same_backlog = stored_words[0] == stored_words[1];
+    assign longer1 = stored_words[1] > stored_words[0];
+    assign first1 = ~same_width ? wider1 : (paired & ~same_backlog) ? longer1 : read_priority;
+    assign read_grant[0] = read_request[0] & (~read_request[1] | ~first1);
+    assign read_grant[1] = read_request[1] & (~read_request[0] | first1);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -163,6 +181,7 @@ module ubd_bank (
         .write_data        (write_data[0]),
         .read_request      (read_request[0]),
         .read_address      (read_address[0]),
+        .stored_words      (stored_words[0]),
         .lane_write        (lane_write0),
         .lane_index0       (lane_index00),
         .lane_index1       (lane_index10),
@@ -220,6 +239,7 @@ module ubd_bank (
         .write_data        (write_data[1]),
         .read_request      (read_request[1]),
         .read_address      (read_address[1]),
+        .stored_words      (stored_words[1]),
         .lane_write        (lane_write1),
         .lane_index0       (lane_index01),
         .lane_index1       (lane_index11),

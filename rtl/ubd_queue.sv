@@ -30,6 +30,7 @@ module ubd_queue (
     output logic [63:0] write_data,
     output logic        read_request,
     output logic [5:0]  read_address,
+    output logic [7:0]  stored_words,
     output logic [1:0]  lane_write,
     output logic [3:0]  lane_index0,
     output logic [3:0]  lane_index1,
@@ -321,6 +322,9 @@ module ubd_queue (
     assign read_next = read_pending & (prefetch_count == 2'd0);
     assign read_request = live & ~prefetch_count[1] & (~read_pending | read_next) & (bank_count > 7'(read_next));
     assign read_address = bank_head + 6'(read_next);
+
+    // words held behind the row, for the bank's read port
+    assign stored_words = 8'(prefetch_count) + {bank_count, 1'b0} + 8'(staging_count);
 
     always_ff @(posedge clk) begin
         if (reset) begin
