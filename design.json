@@ -56,8 +56,7 @@
       "+test=registers",
       "+test=ordering",
       "+test=short_slots",
-      "+test=shared",
-      "+test=even_widths"
+      "+test=shared"
     ]
   },
   "spec": "doc/plan.rst",

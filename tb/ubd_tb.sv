@@ -1563,36 +1563,38 @@ module ubd_tb;
             emit_grant(slot_grants[i]);
         end
       second_map_request_slot = slots.size() - map_slots[0];
-      build_widths_second_map();
+      build_even_width_cycles(1);
+      later_map_request_slot[2] = slots.size() - EVEN_CYCLE_SLOTS;
+      build_widths_second_map(2);
     endfunction
 
-    // Each slot of the second map holds an older grant and a younger one of other leaves, both at
+    // Each slot of the third map holds an older grant and a younger one of other leaves, both at
     // full rate over 150 words. The younger grant's header on one subcarrier comes four words after
     // the others, so its other rows hold words ready for the next beat while its beats wait for the
     // older grant's, and the older grant's beats complete in the cycles in which the younger one's do.
-    function void build_widths_second_map();
+    function void build_widths_second_map(int m);
       int n;
       int gi;
       int k;
       int late [4];
       int share;
       late = '{15, 11, 15, 15};
-      map_clear(1);
-      map_add(1, 20, 16'h00FF);
-      map_add(1, 24, 16'hFF00);
-      map_close_slot(1);
-      map_add(1, 21, 16'hF000);
-      map_add(1, 25, 16'h0FFF);
-      map_close_slot(1);
-      map_add(1, 22, 16'h0001);
-      map_add(1, 26, 16'hFFFE);
-      map_close_slot(1);
-      map_add(1, 23, 16'h5555);
-      map_add(1, 27, 16'hAAAA);
-      map_close_slot(1);
-      map_close(1);
+      map_clear(m);
+      map_add(m, 20, 16'h00FF);
+      map_add(m, 24, 16'hFF00);
+      map_close_slot(m);
+      map_add(m, 21, 16'hF000);
+      map_add(m, 25, 16'h0FFF);
+      map_close_slot(m);
+      map_add(m, 22, 16'h0001);
+      map_add(m, 26, 16'hFFFE);
+      map_close_slot(m);
+      map_add(m, 23, 16'h5555);
+      map_add(m, 27, 16'hAAAA);
+      map_close_slot(m);
+      map_close(m);
       for (int ms = 0; ms < 4; ms++) begin
-        n = add_slot(150, 1, ms, 1'b1);
+        n = add_slot(150, m, ms, 1'b1);
         make_grants(n);
         foreach (slot_grants[i]) begin
           gi = slot_grants[i];
@@ -2721,13 +2723,15 @@ module ubd_tb;
         end
     endfunction
 
-    // Grants on two subcarriers, whose rows take two words a cycle as the rows of odd widths do.
-    // Slot A holds twelve grants, four of them on two subcarriers, with every burst ending in one word
-    // and the grant on subcarriers 2 and 13 last in the map. Slot B holds fourteen single grants of 41
-    // words and, last in the map, a grant of 82 words on subcarriers 0 and 13, all ending in one word.
-    // A grant cycle is A, A, B, A and a B long enough for gc_sync. All four groups are on one phase,
-    // and each cycle moves it by a thirty-second of a core period against core_clk.
+    // Cycles of the widths run on a second map: grants on two subcarriers, whose rows take two
+    // words a cycle as the rows of odd widths do. Slot A holds twelve grants, four of them on two
+    // subcarriers, with every burst ending in one word and the grant on subcarriers 2 and 13 last in
+    // the map. Slot B holds fourteen single grants of 41 words and, last in the map, a grant of 82
+    // words on subcarriers 0 and 13, all ending in one word. A grant cycle is A, A, B, A and a B long
+    // enough for gc_sync. All four groups are moved onto one phase, and each cycle moves it by a
+    // thirty-second of a core period against core_clk.
     localparam int EVEN_STEPS = 32;
+    localparam int EVEN_MAP = 1;
     localparam int EVEN_WAIT_LIMIT = 24;
     localparam int EVEN_CYCLE_SLOTS = 5;
     localparam bit EVEN_SLOT_B [EVEN_CYCLE_SLOTS] = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
@@ -2738,7 +2742,7 @@ module ubd_tb;
     int even_late_sends = 0;
     real even_longest_wait = 0.0;
 
-    function void build_even_widths();
+    function void build_even_width_cycles(int m);
       int leaves [12];
       int masks [12];
       int lengths [12];
@@ -2753,28 +2757,26 @@ module ubd_tb;
                 16'h4100, 16'h1800, 16'h2004};
       lengths = '{25, 24, 66, 32, 26, 25, 29, 27, 26, 57, 50, 64};
       single_leaves = '{1, 3, 5, 6, 7, 9, 10, 11, 16, 17, 20, 21, 22, 24};
-      map_clear(0);
+      map_clear(m);
       for (int ms = 0; ms < EVEN_CYCLE_SLOTS; ms++) begin
         if (EVEN_SLOT_B[ms]) begin
           j = 0;
           for (int s = 1; s < 16; s++)
             if (s != 13) begin
-              map_add(0, single_leaves[j], 1 << s);
+              map_add(m, single_leaves[j], 1 << s);
               j++;
             end
-          map_add(0, 0, 16'h2001);
+          map_add(m, 0, 16'h2001);
         end else
           for (int i = 0; i < 12; i++)
-            map_add(0, leaves[i], masks[i]);
-        map_close_slot(0);
+            map_add(m, leaves[i], masks[i]);
+        map_close_slot(m);
       end
-      map_close(0);
+      map_close(m);
       sync_limit_now = 40;
-      groups_aligned = 1'b1;
-      preroll();
       for (int step = 1; step <= EVEN_STEPS; step++)
         for (int ms = 0; ms < EVEN_CYCLE_SLOTS; ms++) begin
-          n = add_slot(0, 0, ms, 1'b1);
+          n = add_slot(0, m, ms, 1'b1);
           if (ms == 0) begin
             note_cycle(n);
             phase_step_slot[step] = n;
@@ -2828,6 +2830,8 @@ module ubd_tb;
         if (gi < 0)
           continue;
         n = bursts[bi].slot;
+        if (slots[n].map != EVEN_MAP)
+          continue;
         g = bursts[bi].sub / 4;
         spare = 16 - first_lanes(grants[gi].W);
         fields = 3 + share_of(bursts[bi].first, bursts[bi].step, bursts[bi].length);
@@ -2848,7 +2852,7 @@ module ubd_tb;
       real waited;
       even_sent_ps[even_beat_first[gi] + even_beats_seen[gi]] = last_posedge_ps;
       for (int older = oldest; older < gi; older++) begin
-        if (grants[older].fates == 0 || grants[older].outcome != 0)
+        if (grants[older].fates == 0 || grants[older].outcome != 0 || slots[grants[older].slot].map != EVEN_MAP)
           continue;
         for (int b = grants[older].beats; b < beat_count(grants[older].W); b++) begin
           if (even_beat_ps[even_beat_first[older] + b] == 0)
@@ -2882,7 +2886,7 @@ module ubd_tb;
       widest_gap = 0.0;
       slowest_beat = 0.0;
       foreach (slots[i]) begin
-        if (!slots[i].process)
+        if (!slots[i].process || slots[i].map != EVEN_MAP)
           continue;
         kind = EVEN_SLOT_B[slots[i].map_slot];
         if (slots[i].done != slots[i].expect_done) begin
@@ -2901,6 +2905,8 @@ module ubd_tb;
                          kind == 0 ? "twelve grants" : "82-word grant", latency, PORT_LATENCY_LIMIT));
       end
       foreach (grants[i]) begin
+        if (slots[grants[i].slot].map != EVEN_MAP)
+          continue;
         if ($test$plusargs("trace") && grants[i].k == 2)
           for (int b = 0; b < beat_count(grants[i].W); b++)
             $display("trace: %s beat %0d complete at %0.2f, sent at %0.2f cycles from the slot's last word", grant_name(i), b,
@@ -2932,10 +2938,31 @@ module ubd_tb;
                even_longest_wait, EVEN_WAIT_LIMIT, even_late_sends);
     endfunction
 
-    task automatic control_even_widths();
+    // last payload words of consecutive slots at least 24 words apart, from the slot before the
+    // second map's on
+    function void even_slot_spacing();
+      int previous;
+      int last;
+      previous = -1;
+      foreach (slots[n]) begin
+        if (!slots[n].process)
+          continue;
+        last = 0;
+        for (int g = 0; g < 4; g++)
+          if (int'(slots[n].last_index[g]) > last)
+            last = int'(slots[n].last_index[g]);
+        if (last == 0)
+          continue;
+        if (slots[n].map == EVEN_MAP && previous >= 0 && last - previous < 24)
+          scenario_error($sformatf("slot %0d ends %0d words after the slot before", n, last - previous));
+        previous = last;
+      end
+    endfunction
+
+    task automatic control_even_width_cycles();
       int oldest;
       longint limit_ps;
-      check_slot_spacing();
+      even_slot_spacing();
       even_plan_beats();
       oldest = 0;
       limit_ps = slot_end_ps(last_processed_slot()) + DRAIN_LIMIT_CYCLES * core_period_ps;
@@ -2944,7 +2971,8 @@ module ubd_tb;
         #1;
         for (int gi = oldest; gi < grants.size(); gi++)
           if (grants[gi].beats != even_beats_seen[gi]) begin
-            even_beat_left(gi, oldest);
+            if (slots[grants[gi].slot].map == EVEN_MAP)
+              even_beat_left(gi, oldest);
             even_beats_seen[gi] = grants[gi].beats;
           end
         while (oldest < grants.size() && (grants[oldest].fates == 0 || grants[oldest].outcome != 0))
@@ -3072,7 +3100,6 @@ module ubd_tb;
         "ordering": build_ordering();
         "short_slots": build_short_slots();
         "shared": build_shared();
-        "even_widths": build_even_widths();
         default: return 1'b0;
       endcase
       return 1'b1;
@@ -3756,7 +3783,7 @@ module ubd_tb;
         "reset_core": control_reset_core();
         "reset_lanes": control_reset_lanes();
         "registers": control_registers();
-        "even_widths": bench.control_even_widths();
+        "widths": bench.control_even_width_cycles();
         default: ;
       endcase
       control_second_map();
