@@ -31,6 +31,7 @@ module ubd_queue (
     output logic [63:0] write_data,
     output logic        read_request,
     output logic [5:0]  read_address,
+    output logic [7:0]  stored_words,
     output logic [1:0]  lane_write,
     output logic [3:0]  lane_index0,
     output logic [3:0]  lane_index1,
@@ -201,10 +202,11 @@ module ubd_queue (
     assign free0 = ~row_loaded[lane0] | row_sending[lane0];
     assign free1 = ~row_loaded[lane1] | row_sending[lane1];
 
-    // two words written in one cycle must lie in lanes of opposite parity, because the lane
-    // buffers take them from an even and an odd bus
+    // two words written in one cycle must lie in lanes that differ modulo 4, because the lane
+    // buffers take them from one bus for each lane number modulo 4, so a row whose k is a multiple
+    // of 4 writes one word a cycle
     assign go0 = head_present & exists0 & (dropped ? drop_first : free0);
-    assign go1 = exists1 & (dropped | (free1 & head_k[0]));
+    assign go1 = exists1 & (dropped | (free1 & (head_k[1:0] != 2'd0)));
 
     // staging and arriving words are candidates only behind an empty bank half, and a full
     // staging register waits for its bank turn instead so that the arriving word finds room
@@ -343,6 +345,9 @@ module ubd_queue (
     assign read_next = read_pending & (prefetch_count == 2'd0);
     assign read_request = live & ~purging & ~prefetch_count[1] & (~read_pending | read_next) & (bank_count > 7'(read_next));
     assign read_address = bank_head + 6'(read_next);
+
+    // words held behind the row, for the bank's read port
+    assign stored_words = 8'(prefetch_count) + {bank_count, 1'b0} + 8'(staging_count);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -630,10 +635,10 @@ module ubd_queue (
         storage_due[3] = empty & (prefetched == 2'd0) & ~pending & (staged == 2'd1);
     endfunction
 
-    function automatic logic [1:0] closing(input logic present, input logic [3:0] steps, input logic odd,
+    function automatic logic [1:0] closing(input logic present, input logic [3:0] steps, input logic paired,
                                            input logic [3:0] storage);
         logic second;
-        second = steps[3] & steps[1] & odd;
+        second = steps[3] & steps[1] & paired;
         closing[0] = present & steps[0] & (steps[2] ? storage[0] : second & storage[1]);
         closing[1] = present & steps[0] & (steps[2] ? storage[2] : second & storage[3]);
     endfunction
@@ -697,7 +702,7 @@ module ubd_queue (
     // later beat. The lanes are taken as free, which they are for every word of the beat that the
     // arbitration waits for, and a drop clears the row in the arbitration.
     always_ff @(posedge clk) begin
-        {row_close_waiting, row_close_stored} <= closing(present_following, position_following, k_next[0],
+        {row_close_waiting, row_close_stored} <= closing(present_following, position_following, k_next[1:0] != 2'd0,
                                                          storage_following);
     end
 
