@@ -551,8 +551,8 @@ Where requests meet
    * - ``SYNC_WORD`` or ``SYNC_LIMIT`` write during traffic
      - used from the next cycle; a burst that is being acquired meanwhile may be missed
    * - Two subcarriers of one bank
-     - the bank's write port alternates between them every cycle and its read port serves them
-       in turn, so neither loses words at full rate
+     - the bank's write port alternates between them every cycle and its read port serves both,
+       so neither loses words at full rate
    * - Header checks of several subcarriers within 40 core cycles at the pins
      - taken by the grant table in an order that is free (Header checks)
    * - Complete beats of several grants in one cycle

@@ -162,9 +162,10 @@ joins the staging buffer or is a loss.
 
 The lane writer takes the oldest words first. In each cycle it writes up to two words into the
 subcarrier's row of lane buffers, each into its lane if that lane is free, and never a word before
-an older one. The two words of one cycle go to lanes of opposite parity, so each row takes its
-words from an even and an odd bus and an entry needs no write port mux; grants with an odd ``k``
-write two words a cycle, the others one. The candidates are the prefetch words, the read data
+an older one. The two words of one cycle lie in lanes ``k`` apart, which differ modulo 4 unless ``k`` is a
+multiple of 4, so each row takes its words from four buses, one for each lane number modulo 4,
+entry ``m`` takes bus ``m mod 4``, and an entry needs no write port mux. Grants whose ``k`` is not
+a multiple of 4 write two words a cycle, the others (4, 8, 12 and 16) one. The candidates are the prefetch words, the read data
 arriving from the bank, and, while the bank half is empty, the staging words and the arriving
 word. A word that arrives and is not written joins the staging buffer. A pair leaves the staging
 buffer for the bank on the queue's write turn, unless a staging word is written to the lanes in
@@ -176,7 +177,9 @@ arriving word and returns to cut-through.
 Bank ports. The write port serves subcarrier ``2b`` in even cycles and ``2b+1`` in odd ones; each
 offers at most 0.37 pairs a cycle. A read is requested from registers only: when the prefetch
 register holds at most one word and no read is in flight, or when a read lands in an empty
-prefetch register. The read port alternates between the two subcarriers when both ask. Read data
+prefetch register. When both subcarriers ask, the read port serves first the one whose grant has more subcarriers;
+between grants of one width whose rows write two words a cycle, it serves first the one with more
+words stored in its prefetch register, bank half and staging buffer; otherwise it alternates. Read data
 arrives in the next cycle and is a lane write candidate at once; what is not written fills the
 prefetch register. Read data that meets a stalled row with a prefetch word still waiting is
 dropped and read again, and the bank head advances only when the data is kept. A full bank half
