@@ -388,6 +388,18 @@ Order
   before the previous grant on each of its subcarriers has sent its final beat.
 * Among grants that have a complete beat and may send it, the oldest grant (in walk order)
   sends first. The order between grants of different leaves is otherwise free.
+* A beat is complete once all its words are in the lane buffers. A word whose queue is empty
+  gets there 2.7 to 3.7 core cycles after the rising ``fclk`` edge that launches the lane word
+  holding its end, and 4.1 at most when it is its subcarrier's first payload word and is read in
+  the core cycle after its header. A beat whose words have all been at the pins for 5 core
+  cycles, and whose grant may send, is therefore complete, and no younger grant sends ahead of it
+  from then on, unless some of its words waited in their queue.
+* A queue holds its words while its subcarrier's previous grant has not ended, or while the lane
+  buffers still hold an unsent word of an earlier beat of the grant. It then passes them on in
+  order at up to two a cycle, one where ``k`` is a multiple of 4, and fewer in cycles in which the
+  other subcarrier of its bank reads too (the wider grant reads first). Each word waiting ahead
+  of the beat's last word adds to the 5 cycles, counted from when the queue can pass words on
+  again: a 16-word beat of a single-subcarrier grant can take 16 cycles.
 
 A beat leaves once all its words have arrived. The words of a beat travel on up to 16
 subcarriers, so beats of different grants interleave freely.
