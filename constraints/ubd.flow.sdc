@@ -6,6 +6,10 @@ source constraints/ubd.func.sdc
 # target, while the modes hold it at a constant.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$outside 0 [get_ports scan_en]
+# The bound of the Gray read pointer crossing (core clock to lane group clocks, 901 ps in the func
+# SDC) would also catch the scan enable's paths to the lane groups' scan flops, which no mode
+# times, since the modes hold the enable. They keep the lane group period as their target.
+set_max_delay 1280 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks fclk*]
 
 # reset inputs into the lane group domains
 # In shift the first stage of each lane group's reset synchronizers samples on the falling edge

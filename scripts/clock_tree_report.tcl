@@ -15,10 +15,12 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# core clock latency at the registers
-# The late arrival of the rising edge at every flop clock pin on core_clk. Insertion is the
-# largest, and skew the spread between the largest and the smallest. The share of the port's
-# driver and the wire to the clock mux is printed beside it.
+# core clock latency at the sinks
+# The late arrival of the rising edge at every sink of the core_clk tree: the clock pin of every
+# flop and the 18 clock pins of the SRAM macros (a read and a write clock on each of the eight
+# banks, one clock on each of the two grant maps). Insertion is the largest, and skew the spread
+# between the largest and the smallest. The share of the port's driver and the wire to the clock
+# mux is printed beside it.
 set flop_pins {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
   if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -29,6 +31,20 @@ if {[llength $flop_pins] < 1000} {
   puts "FAIL clock_tree_report: only [llength $flop_pins] flops on core_clk"
   exit 1
 }
+set macro_pins {}
+foreach cell [get_cells -hierarchical *] {
+  set master [get_property $cell ref_name]
+  if {$master eq "fakeregfile_128x64"} {
+    lappend macro_pins [get_pins [get_full_name $cell]/rclk] [get_pins [get_full_name $cell]/wclk]
+  } elseif {$master eq "fakeram7_256x32"} {
+    lappend macro_pins [get_pins [get_full_name $cell]/clk]
+  }
+}
+if {[llength $macro_pins] != 18} {
+  puts "FAIL clock_tree_report: [llength $macro_pins] macro clock pins found, not 18"
+  exit 1
+}
+set sink_pins [concat $flop_pins $macro_pins]
 
 # One corner is loaded in each session, so the worst arrival is that corner's.
 if {[llength $::env(CORNERS)] != 1} {
@@ -42,7 +58,7 @@ foreach corner $::env(CORNERS) {
   set source [sta::vertex_worst_arrival_path_rf [lindex [$mux_input vertices] 0] rise max]
   set latencies {}
   set latency_of [dict create]
-  foreach pin $flop_pins {
+  foreach pin $sink_pins {
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     if {$path eq "NULL" || ![string match "* core_clk *" [$path tag]]} {
       puts "FAIL clock_tree_report: [get_full_name $pin] has no core_clk arrival"
@@ -95,8 +111,10 @@ foreach corner $::env(CORNERS) {
     set verdict FAIL
     set failed 1
   }
-  puts [format "%s clock_tree_report core_clk %s: insertion %.1f ps (limit %.0f, %.1f ps of it before the clock mux), skew %.1f ps (limit %.0f) over %d flops" \
-    $verdict $corner $insertion $insertion_limit [expr {[$source arrival] * 1e12}] $skew $skew_limit [llength $latencies]]
+  puts [format "%s clock_tree_report core_clk %s: insertion %.1f ps (limit %.0f, %.1f ps of it before the clock mux), skew %.1f ps (limit %.0f) over %d flops and %d macro clock pins" \
+    $verdict $corner $insertion $insertion_limit [expr {[$source arrival] * 1e12}] $skew $skew_limit [llength $flop_pins] [llength $macro_pins]]
+  set macro_latencies [lsort -real [lmap pin $macro_pins {dict get $latency_of [get_full_name $pin]}]]
+  puts [format "  macro clock pins: %.1f to %.1f ps" [lindex $macro_latencies 0] [lindex $macro_latencies end]]
 }
 report_clock_skew -setup
 
