@@ -925,6 +925,31 @@ module ubd_tb;
       return latest;
     endfunction
 
+    // The walk runs up to three slots ahead of the lanes and applies a swap when it wraps from the
+    // end_of_map entry to entry 0 (Interface of the upstream burst demapper, Map swap), so it may
+    // wrap into the first slot n of the next map as soon as slot n - 4 has opened. A swap that the
+    // bench expects from slot n on must be acknowledged before slot n - 4 reaches the pins of any
+    // group. n is the first slot after request_slot that runs on another map.
+    function void check_swap_request(int request_slot, longint ack_ps);
+      int n;
+      longint deadline;
+      n = request_slot + 1;
+      while (n < slots.size() && (slots[n].map < 0 || slots[n].map == slots[request_slot].map))
+        n++;
+      if (n == slots.size() || n < 4) begin
+        scenario_error($sformatf("swap requested in slot %0d without a slot of another map at least four slots later",
+                                 request_slot));
+        return;
+      end
+      deadline = strobe_ps(n - 4, 0);
+      for (int g = 1; g < 4; g++)
+        if (strobe_ps(n - 4, g) < deadline)
+          deadline = strobe_ps(n - 4, g);
+      if (ack_ps >= deadline)
+        scenario_error($sformatf("swap for slot %0d acknowledged at %0d ps, after slot %0d reached the pins at %0d ps%s", n,
+                                 ack_ps, n - 4, deadline, ": the walk may wrap into that slot on the old map"));
+    endfunction
+
     // expected beats
     function bit [31:0] expected_word(int gi, int w);
       return payload_word(gi, grants[gi].file_base, w);
@@ -3898,6 +3923,7 @@ module ubd_tb;
     program_map(1);
     wait_index(0, slots[cycle_slot[1]].start + 5);
     reg_write(REG_SWAP, 32'h1);
+    bench.check_swap_request(cycle_slot[1], reg_ack_ps);
     reg_check(REG_SWAP, 32'h1, 32'hFFFF_FFFF, "swap pending after the request");
     expect_status(32'hF7, 32'hF7, "status with a swap pending");
     reg_access(1'b1, REG_MAP + 12'd200, 32'h0012_3456, data, 20000);
@@ -3910,6 +3936,7 @@ module ubd_tb;
     check_map(0, "replaced map kept in the shadow");
     wait_index(0, slots[cycle_slot[3]].start + 5);
     reg_write(REG_SWAP, 32'h1);
+    bench.check_swap_request(cycle_slot[3], reg_ack_ps);
     reg_write(REG_SWAP, 32'h1);
     reg_access(1'b0, REG_MAP, 32'h0, data, 20000);
     if (reg_last_wait <= REG_WAIT_LIMIT)
@@ -4003,6 +4030,7 @@ module ubd_tb;
     program_map(1);
     wait_index(0, slots[core_swap_slot].start + 5);
     reg_write(REG_SWAP, 32'h1);
+    bench.check_swap_request(core_swap_slot, reg_ack_ps);
     foreach (core_sweep_slot[i]) begin
       n = core_sweep_slot[i];
       gi = core_sweep_grant[i];
@@ -4161,6 +4189,7 @@ module ubd_tb;
     // swap during traffic with a map read held over it
     wait_index(0, slots[cycle_slot[2]].start + 5);
     reg_write(REG_SWAP, 32'h1);
+    bench.check_swap_request(cycle_slot[2], reg_ack_ps);
     reg_access(1'b0, REG_MAP + 12'd250, 32'h0, data, 20000);
     if (reg_last_wait <= REG_WAIT_LIMIT)
       bench.fail("map read was not held while the swap was pending");
@@ -4200,6 +4229,7 @@ module ubd_tb;
     program_map(1);
     wait_index(0, slots[second_map_request_slot].start + second_map_request_word);
     reg_write(REG_SWAP, 32'h1);
+    bench.check_swap_request(second_map_request_slot, reg_ack_ps);
     for (int m = 2; m < 5; m++) begin
       if (later_map_request_slot[m] < 0)
         return;
@@ -4209,6 +4239,7 @@ module ubd_tb;
       program_map(m);
       wait_index(0, slots[later_map_request_slot[m]].start + second_map_request_word);
       reg_write(REG_SWAP, 32'h1);
+      bench.check_swap_request(later_map_request_slot[m], reg_ack_ps);
     end
   endtask
 
