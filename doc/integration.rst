@@ -449,8 +449,9 @@ Start-up
    group. The walk starts at entry 0 with the swap applied, and each group opens slot 0 at its
    next strobe and is aligned.
 5. Repeat ``gc_sync`` once a grant cycle, as the traffic rules below require. A later map is
-   written into the shadow and followed by a swap request, and ``SWAP`` must read 0 before the
-   shadow is written again.
+   written into the shadow and followed by a swap request, in time for the next cycle as the
+   interface document states (Map swap), and ``SWAP`` must read 0 before the shadow is written
+   again.
 
 A register request raised during a core reset, or before the synchronized reset releases, is
 served once the port is out of reset, since ``reg_req`` stays high until it is acknowledged. A

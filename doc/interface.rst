@@ -538,8 +538,12 @@ applied when ``gc_sync`` starts the walk. The maps' contents are kept: the old a
 becomes the shadow. ``STATUS`` bit 1 changes in the cycle in which the swap is applied.
 
 The walk runs up to three slots ahead of the lanes, so the wrap can come before the last slots
-of the current cycle have opened at the pins. A swap requested during the first slots of a cycle
-of at least six slots applies to the next cycle. Software polls ``SWAP`` and writes the new
+of the current cycle have opened at the pins: the walk may wrap out of a cycle of N slots as soon
+as its slot N - 4 has opened. A swap applies to the next cycle when it is requested after slot 0
+of the cycle has reached the pins of every group and before slot N - 4 reaches the pins of any
+group: in slot 0 of a cycle of five slots, in slots 0 and 1 of one of six, and so on. A cycle of
+four slots or fewer leaves no such time, and a swap requested in it applies to the cycle after
+the next. Software polls ``SWAP`` and writes the new
 shadow only once bit 0 reads 0.
 
 Where requests meet
