@@ -64,7 +64,7 @@ module ubd_queue (
     logic [3:0][3:0]  entry_index;
     logic [3:0][4:0]  entry_leaf;
     logic [3:0][10:0] entry_bound;
-    logic [3:1][7:0]  entry_start;
+    logic [2:1][7:0]  entry_words;
 
     // word store
     logic [1:0]       prefetch_count;
@@ -79,20 +79,18 @@ module ubd_queue (
     logic [2:0][31:0] staging;
 
     // drop of a discarded head's stored words
-    logic [7:0]       arrival;
+    logic [7:0]       newest_words;
     logic             newest_closed;
-    logic             purge_counted;
     logic             purge_done;
-    logic [7:0]       remaining;
-    logic [7:0]       stored_total;
-    logic [7:0]       head_stored;
-    logic [8:0]       spare;
-    logic [6:0]       half;
+    logic [7:0]       head_words;
+    logic [7:0]       reload_words;
+    logic             kept_head;
+    logic [7:0]       rest;
     logic [7:0]       left;
-    logic [6:0]       jump;
+    logic             beyond;
     logic [6:0]       bank_base;
+    logic [5:0]       head_step;
     logic             head_open;
-    logic             head_kept;
     logic             purging;
     logic             purge_jump;
     logic             drop_first;
@@ -418,7 +416,7 @@ module ubd_queue (
             bank_tail <= 6'd0;
             bank_count <= 7'd0;
         end else begin
-            bank_head <= bank_head + (purge_jump ? jump[5:0] : 6'(accept));
+            bank_head <= purge_jump && beyond ? bank_tail : bank_head + head_step;
             bank_tail <= bank_tail + 6'(pair_written);
             bank_count <= bank_count_next;
         end
@@ -468,22 +466,26 @@ module ubd_queue (
         end
     end
 
-    // start of each queued grant's words in the subcarrier's stream of words
+    // stored words of the grants behind the head
+    // The newest grant counts its words from its push; a grant behind the head takes no word, so
+    // each word that arrives is stored. When a later grant is pushed, the count moves into the
+    // newest grant's entry, where it shifts with the fifo.
     always_ff @(posedge clk) begin
-        if (reset) begin
-            arrival <= 8'd0;
+        if (push) begin
+            newest_words <= 8'(word_push);
         end else begin
-            arrival <= arrival + 8'(word_push);
+            newest_words <= newest_words + 8'(word_push);
         end
     end
 
     always_ff @(posedge clk) begin
-        for (int i = 1; i < 4; i++) begin
-            if (push && push_slot == 3'(i)) begin
-                entry_start[i] <= arrival;
-            end else if (pop && i < 3) begin
-                entry_start[i] <= entry_start[i + 1];
-            end
+        if (push && push_slot == 3'd2) begin
+            entry_words[1] <= newest_words;
+        end else if (pop) begin
+            entry_words[1] <= entry_words[2];
+        end
+        if (push && push_slot == 3'd3) begin
+            entry_words[2] <= newest_words;
         end
     end
 
@@ -499,45 +501,45 @@ module ubd_queue (
     end
 
     // drop of a discarded head
-    // The first cycle of the drop counts the head's stored words, the second removes the bank
-    // entries that hold only its words, and the lane writer then discards the rest at up to two a
-    // cycle. Both cycles take no word and issue no bank read, so the count and the jump see a
-    // settled store. The writer's gap is not used for a dropped head after the jump.
+    // The drop issues no bank read until its jump. It discards the prefetch words and the read in
+    // flight, and then, with both empty, it moves the bank head in one cycle past every bank entry
+    // that holds only its words, taking no word in that cycle. The lane writer discards the rest
+    // (a bank entry shared with the next grant, staging words, words still arriving) at up to
+    // two a cycle. The writer's gap is not used for a dropped head after the jump.
     assign head_open = (descriptor_count == 3'd1) & ~newest_closed;
-    assign head_kept = word_kept & head_open;
     assign purging = dropped & ~purge_done;
-    assign purge_jump = dropped & purge_counted & ~purge_done;
-    assign stored_total = {bank_count, 1'b0} + 8'(prefetch_count) + 8'(staging_count);
-    assign head_stored = descriptor_count[2:1] != 2'd0 ? entry_start[1] - arrival + stored_total : stored_total;
+    assign purge_jump = purging & (prefetch_count == 2'd0) & ~read_pending;
 
-    // the borrow of one subtraction limits the jump to the bank entries present
-    assign spare = {1'b0, remaining} - 9'(prefetch_count);
-    assign half = spare[8] ? 7'd0 : spare[7:1];
-    assign left = {1'b0, bank_count} - {1'b0, half};
-    assign jump = left[7] ? bank_count : half;
-    assign bank_base = !purge_jump ? bank_count : left[7] ? 7'd0 : left[6:0];
-    assign drop_first = purge_done & ((remaining != 8'd0) | head_open);
-    assign drop_second = ~dropped | (purge_done & ((remaining[7:1] != 7'd0) | head_open));
-    assign drop_finished = purge_done & (remaining == 8'd0) & ~head_open;
+    // the head's words fill the bank half when the subtraction borrows, and then at most the
+    // staging words remain, so two bits of the difference give their count
+    assign left = {1'b0, bank_count} - {1'b0, head_words[7:1]};
+    assign beyond = left[7];
+    assign bank_base = !purge_jump ? bank_count : beyond ? 7'd0 : left[6:0];
+    assign head_step = purge_jump ? head_words[6:1] : 6'(accept);
+    assign rest = beyond ? {6'd0, head_words[1] ^ bank_count[0], head_words[0]} : {7'd0, head_words[0]};
+    assign drop_first = ~purge_jump & ((head_words != 8'd0) | head_open);
+    assign drop_second = ~dropped | (~purge_jump & ((head_words[7:1] != 7'd0) | head_open));
+    assign drop_finished = (head_words == 8'd0) & ~head_open;
 
     always_ff @(posedge clk) begin
         if (reset || reload) begin
-            purge_counted <= 1'b0;
             purge_done <= 1'b0;
-        end else if (dropped) begin
-            purge_counted <= 1'b1;
-            purge_done <= purge_counted;
+        end else if (purge_jump) begin
+            purge_done <= 1'b1;
         end
     end
 
+    // stored words of the head grant
+    // A kept word belongs to the head when the head is the newest grant after the edge. A head
+    // that moves up from entry 1 takes that grant's count (the newest count, or its entry's), and
+    // a head pushed at the reload starts from none.
+    assign reload_words = descriptor_count == 3'd2 ? newest_words
+                        : descriptor_count[2] | (descriptor_count[1] & descriptor_count[0]) ? entry_words[1] : 8'd0;
+    assign kept_head = word_kept & (reload ? (descriptor_count == 3'd2 ? ~push : (descriptor_count[2:1] == 2'd0) & push)
+                                           : (descriptor_count == 3'd1) & ~push);
+
     always_ff @(posedge clk) begin
-        if (dropped && !purge_counted) begin
-            remaining <= head_stored + 8'(head_kept);
-        end else if (purge_jump) begin
-            remaining <= remaining - {jump, 1'b0} + 8'(head_kept);
-        end else if (dropped) begin
-            remaining <= remaining - 8'(consumed) + 8'(head_kept);
-        end
+        head_words <= (reload ? reload_words : purge_jump ? rest : head_words - 8'(consumed)) + 8'(kept_head);
     end
 
     // drop and eligibility flags of the next head grant
