@@ -147,7 +147,8 @@ for the slot. A burst still open at the strobe ends as a loss, and the search st
 Losses. A loss (slot strobe in the payload, full queue, overflow pulse of the group) ends the
 burst. The delineator reports it to the grant table and writes the index of the first word that
 did not reach the queue into the queue's newest descriptor as its bound, so the queue knows where
-the grant's words end.
+the grant's words end. The delineator also reports the end of every burst to its queue, including
+one without payload at its push.
 
 Reassembly
 ~~~~~~~~~~
@@ -191,8 +192,13 @@ grant number, length ``W``, ``p``, ``k``, ``j``, leaf, a leader flag (the subcar
 its grant) and a bound (``W``, or less after a loss). A header that passes while the FIFO is full
 is a loss. The head descriptor is the queue's current grant. The lane writer puts word ``w`` into
 lane ``(w + p) mod 16`` with the beat tag ``((w + p) div 16) mod 16``. When the grant table marks
-the current grant as dropped, the lane writer discards the grant's words at up to two a cycle and
-clears its row. When it has taken all the grant's words (``w`` reaches the bound), it reports this
+the current grant as dropped, the queue clears its row and issues no bank read until it has
+discarded the grant's prefetch words and any read in flight; in the next cycle with both empty it
+moves the bank head past every bank entry that holds only the grant's words, and the lane writer
+discards the rest (a bank entry shared with the next grant, staging words, words still arriving)
+at up to two a cycle. For this each queue counts the stored words of its head grant and of each
+grant behind it, and a dropped grant has taken all its words when its count is zero and its burst
+has ended. When it has taken all the grant's words (``w`` reaches the bound), it reports this
 to the grant table, and it moves to the next descriptor only when the grant table retires the
 current grant. A row therefore holds the words of one grant at a time, so a new grant never sends
 a word that an earlier grant left in a shared lane buffer.
