@@ -474,8 +474,9 @@ which about 140,000 are logic and 26,700 are flops. The requirements' figure of 
 an estimate made before any unit was written, and the queues, delineators, output and grant
 table each came out larger (ASAP7's flops have only an inverted output, which adds
 inverters). ``SYNC_OFFSETS`` stays at 16, the setting nearest that estimate, and
-nothing is added or cut to move the count. A later change must keep the logic at 150,000 cells or
-fewer, the bar that the size check applies.
+nothing is added or cut to move the count. The size check bars the logic at 150,000 cells. The
+mends of faults found at the ports take the current RTL to about 154,500 logic cells, over that
+bar, which stays a listed miss.
 
 The outline is frozen with the RTL: a die of 173.502 by 259.200 um (44,971 um2) and a core of
 171.342 by 257.04 um inside a margin of four rows (1.08 um). The floorplan hook takes these
