@@ -147,3 +147,6 @@ checks-7,9daef62,own checks on final-7 beside full-5: core_clk 442.2 and 92.4 ps
 handoff-7,9daef62,hand-off views of final-7 beside full-5: LEF check passes; timing model check passes at SS and FF in func (4672 figures) and shift (128 figures),16,,,,,,,,2,,eighth_pass.rst
 handoff-check-test-7,842ffb0,make handoff-check-test on handoff-7's views: a LEF with an obstruction removed and the FF model against the SS flat block both fail as they must,16,,,,,,,,2,10,eighth_pass.rst
 full-5,9daef62,make signoff SIGNOFF_BUILD=0 on final-7 (unfinished when recorded after 2 h 14 min; 25 checks judged): slack OPEN setup -111.3 ps at SS (479 endpoints) and output setup -74.6 ps (49 of 573); hold passes in both modes; electrical OPEN 31 slew pins on one net; drc fails only on its stale pending row (deck clean on 94 windows); lvs equiv rtl gatesim crossings structure power ir pass; clocks routing sdc constrained exceptions goals record unjudged,16,,,-111.3,-29340,,,0,11,134,eighth_pass.rst
+trial-15,24cddf8,flow to the tree stage on the RTL of d004bf8 with the Gray pointer bound of 901 ps (placement repair off) for the changed own checks: core tree 422.2 ps and 64.0 ps at SS on the placement's estimate over 24515 flops and the 18 macro clock pins (366.7 to 408.0 ps); scan enable into the lane groups -15 to -33 ps on the new bound,16,,,-115.8,-27437,25.5,,,6,,ninth_pass.rst
+synth-29,14227eb,synthesis of the RTL with the six mends of the faults found at the ports; size check fails at 154500 logic cells (bar 150000; 158560 at b0cec0c with the first form of the drop mend; 150550 at a7e6b11),16,154500,,,,,,,12,,ninth_pass.rst
+backend-checks-test-15,cdcb9de,make -f flow/flow.mk backend-checks-test on trial-15's tree database: capture window (capture flop found by its current name again) clock tree report vt share and the copy without a grant map all fail as they must,16,,,,,,,,2,3,ninth_pass.rst
