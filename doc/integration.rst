@@ -492,8 +492,9 @@ While the logic behind a port is in reset, that port accepts nothing: ``reg_ack`
 Traffic rules
 -------------
 
-The block keeps its latency limit of 20 core cycles only for traffic that keeps the rules of the
-grant cycle (the interface document, Slots and the grant cycle). The hub's scheduler must keep
+The block keeps its latency limit of 20 core cycles for every slot that keeps the rules of the
+grant cycle (the interface document, Slots and the grant cycle), also after a slot whose grants
+were discarded or lost. The hub's scheduler must keep
 them:
 
 1. A slot is at least 24 subcarrier words long, from one strobe to the next at one word in
@@ -509,7 +510,9 @@ them:
    its beats only after the earlier grant's final beat, which leaves at the end of the slot, so
    its last beat leaves about 22 cycles after its last word with any hardware. Such slots are
    carried in order without the latency limit, and the later grant's share must fit in a queue
-   (128 words a subcarrier).
+   (128 words a subcarrier). In the current design the later grant also keeps its place on its
+   subcarriers until it has ended, so the following slots' grants there wait behind it or are
+   lost (a known fault, listed in the block's README).
 5. The grants of a slot have disjoint masks, a slot holds at most 16 grants and a map at most 256
    entries, and the last entry has ``end_of_map`` set together with ``end_of_slot``.
 6. ``gc_sync`` arrives at least 48 core cycles before slot 0 reaches the pins of any group, and
@@ -829,7 +832,8 @@ Besides these:
   the case of a third event into a delineator's two-entry event queue (D7) have directed runs,
   which pass (``function-e``).
 - The latency limit holds only while the scheduler keeps the traffic rules. Slots that break R17
-  or R18 are carried in order without it.
+  or R18 are carried in order without it, and after a slot that breaks R18 the next slots on the
+  later grant's subcarriers can miss it too, or lose their grants (a known fault).
 - Timing through the SRAM macros rests on their typical-only views with a derate of 10%, and the
   power and drop figures count both the power of those views and the requirements' figures for
   the macros. These parts are estimates.
