@@ -2710,6 +2710,20 @@ module ubd_tb;
             for (int s = 0; s < 16; s++)
               burst_offset[s] = 0;
 
+            // In the second and third cycles the grants on subcarriers 0 and 1, the first two of a
+            // slot in walk order, carry one word and end early, and the grant on subcarrier 2
+            // overruns each 24-word slot. At those strobes the grant table holds two free entries,
+            // the places of the first two grants of the previous slot, and then the lost grant's,
+            // which stays in use until its abort beat has left. The walk takes the two free entries
+            // for the slot three ahead in consecutive cycles and must then wait for the third.
+            if ((c == 1 || c == 2) && grants[gi].mask < 16'h0004)
+              grants[gi].W = 1;
+            if ((c == 1 || c == 2) && ms < 8 && grants[gi].mask == 16'h0004) begin
+              grants[gi].W = 40;
+              grants[gi].fates = F_LOSE;
+              expect_counter[C_LOSS]++;
+            end
+
             // four slots with half their bursts missing keep those grants until the next strobe,
             // so the walk waits for free grants in the middle of a slot four slots on
             // The upper half misses in one cycle and the lower half in the next, so that discarded
@@ -3337,6 +3351,10 @@ module ubd_tb;
     // the leaf's grant on subcarrier 0, whose burst ends with the slot, and four slots of 6 words, below
     // the least slot length, bring one-word single grants on subcarrier 1. The waiting grant and the
     // first three single grants hold the four descriptors of the queue when the fourth header passes.
+    // Leaf 6 does the same on subcarriers 12 and 13, with single grants of other leaves on subcarrier
+    // 13, so that the descriptors move up through every place of that FIFO and each single grant's
+    // leaf must show in cl_tag. A cycle allocates 24 grants, so that the third cycle's full FIFO on
+    // subcarrier 1 meets the grant in entry 17 of the grant table.
     localparam int HELD_SYNC_LIMIT = 60;
     int held_first = -1;
     int held_silent [$];
@@ -3362,9 +3380,16 @@ module ubd_tb;
       map_close_slot(m);
       map_add(m, 5, 16'h0001);
       map_add(m, 5, 16'h0002);
+      map_add(m, 6, 16'h1000);
+      map_add(m, 6, 16'h2000);
       map_close_slot(m);
       for (int ms = 5; ms < 10; ms++) begin
         map_add(m, 20 + ms, 16'h0002);
+        map_add(m, 10 + ms, 16'h2000);
+        if (ms == 9) begin
+          map_add(m, 2, 16'h0004);
+          map_add(m, 3, 16'h4000);
+        end
         map_close_slot(m);
       end
       map_close(m);
@@ -3400,32 +3425,32 @@ module ubd_tb;
               end
               3: grants[gi].W = pick(20, 30);
               4: begin
-                if (grants[gi].mask == 16'h0001) begin
+                if (grants[gi].mask == 16'h0001 || grants[gi].mask == 16'h1000) begin
                   grants[gi].W = 140;
-                  burst_offset[0] = (lengths[ms] - 145) * 32 + pick(0, 31);
+                  burst_offset[$clog2(grants[gi].mask)] = (lengths[ms] - 145) * 32 + pick(0, 31);
                 end else begin
                   grants[gi].W = 96;
                   waiting_grants.push_back(gi);
                 end
               end
               5, 6, 7: begin
-                burst_offset[1] = 0;
+                burst_offset[$clog2(grants[gi].mask)] = 0;
                 grants[gi].W = 1;
               end
 
               // The interface leaves open whether this loss aborts the grant or discards it, but its
               // word cannot be queued, so it never sends a data beat.
               8: begin
-                burst_offset[1] = 0;
+                burst_offset[$clog2(grants[gi].mask)] = 0;
                 grants[gi].W = 1;
                 grants[gi].fates = F_LOSE | F_DISCARD;
                 grants[gi].header_fault = M_FULL_FIFO;
-                grants[gi].header_fault_sub = 1;
+                grants[gi].header_fault_sub = $clog2(grants[gi].mask);
                 expect_counter[C_LOSS]++;
                 full_fifo_grants.push_back(gi);
               end
               default: begin
-                burst_offset[1] = 36 * 32;
+                burst_offset[$clog2(grants[gi].mask)] = 36 * 32;
                 grants[gi].W = pick(10, 20);
               end
             endcase
@@ -3473,11 +3498,13 @@ module ubd_tb;
     function void check_full_fifo();
       int gi;
       int held;
+      int g;
       longint launch;
       foreach (full_fifo_grants[i]) begin
         gi = full_fifo_grants[i];
         held = waiting_grants[i];
-        launch = index_ps(0, int'(grants[gi].header_index[0]) - 1);
+        g = grants[gi].header_fault_sub / 4;
+        launch = index_ps(g, int'(grants[gi].header_index[g]) - 1);
         $display("full descriptor FIFO: %s launched its header %0.2f cycles before the final beat of %s",
                  grant_name(gi), real'(grants[held].end_ps - launch) / real'(core_period_ps), grant_name(held));
         if (grants[held].end_ps <= launch)
@@ -3602,6 +3629,48 @@ module ubd_tb;
         repeat (50)
           @(posedge core_clk);
       check_leaf_wait_latency();
+    endtask
+
+    // Every slot of the first map of the widths run keeps the rules of the grant cycle, so each must
+    // meet the latency limit at the ports (Interface, Latency). Its 16-subcarrier grants of up to
+    // 2047 words at full rate keep both queues of every bank reading for the whole slot, so a bank
+    // whose read port does not serve its two queues in turn falls behind.
+    function void check_widths_latency();
+      real latency;
+      real worst;
+      int measured;
+      int worst_at;
+      worst = 0.0;
+      measured = 0;
+      worst_at = -1;
+      foreach (slots[n]) begin
+        if (!slots[n].process || slots[n].map != 0)
+          continue;
+        if (slots[n].done != slots[n].expect_done) begin
+          fail($sformatf("slot %0d of the first map completed %0d of %0d grants", n, slots[n].done,
+                         slots[n].expect_done));
+          continue;
+        end
+        if (slots[n].expect_done == 0 || slot_launch_ps(n) == 0)
+          continue;
+        latency = real'(slots[n].last_beat_ps - slot_launch_ps(n)) / real'(core_period_ps);
+        measured++;
+        if (latency > worst) begin
+          worst = latency;
+          worst_at = n;
+        end
+        if (latency > PORT_LATENCY_LIMIT)
+          fail($sformatf("slot %0d of the first map: %0.2f cycles at the ports, above %0.2f", n, latency,
+                         PORT_LATENCY_LIMIT));
+      end
+      if (measured == 0)
+        fail("no slot of the first map gave a latency figure");
+      $display("slots of the first map: %0d, worst %0.2f cycles at the ports (slot %0d)", measured, worst, worst_at);
+    endfunction
+
+    task automatic control_widths();
+      control_even_width_cycles();
+      check_widths_latency();
     endtask
 
     function bit build_test();
@@ -4798,7 +4867,7 @@ module ubd_tb;
         "short_slots": bench.control_cut_slots();
         "errors": bench.control_held_queues();
         "leaf_wait": bench.control_leaf_wait();
-        "widths": bench.control_even_width_cycles();
+        "widths": bench.control_widths();
         default: ;
       endcase
       control_second_map();
