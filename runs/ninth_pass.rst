@@ -170,3 +170,62 @@ so smaller differences do not show. The sync search costs about 2,100 and the la
 read port order about 600, with the lane entries' tag flops moved onto their clock gates. The
 mended RTL is 4,500 cells over the bar, which is listed in ``signoff/pending``; nothing is cut to
 meet it.
+
+Bench, coverage and mutants
+---------------------------
+
+``function-15`` (``make function`` at commit 45b6ebf, four threads) passes: design, twelve bench
+runs, coverage and both mutant bars. The mutants check first left six survivors on the mended
+RTL; four of them (bank 7's read port priority stuck at 1, grant table entry 17 not discarded on a
+full descriptor FIFO, subcarrier 13's descriptor FIFO not shifting its leaf field, and the next
+ring entry taken as free while in use) changed the ports under legal traffic and got tests in the
+``widths``, ``errors`` and ``short_slots`` runs. Two remain: an inverted second stage of group 1's
+overflow synchronizer, which cancels after the first cycle of power-up, and ``test_mode`` ignored
+in a reset synchronizer, which no run with ``test_mode`` high drives.
+
+Layout of the mended RTL
+------------------------
+
+``place-15`` and ``cts-15`` ran ``make -f flow/flow.mk cts`` at twelve threads with the placement
+repair of ``make signoff`` (600 iterations) on commit 14227eb. The run was not carried on to the
+global route, which with its repair takes about 78 minutes, so nothing of the current RTL is
+routed. On the placement's wire estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+   * - placement, before its repair (after the Vt swap)
+     - -86.5 ps, TNS -16.1 ns
+     -
+   * - placement, after its repair
+     - -36.5 ps, TNS -0.11 ns
+     -
+   * - tree stage, after its repair
+     - -52.4 ps, TNS -2.0 ns
+     - +10.0 ps
+
+The tree stage took 41 minutes. The own checks on its database, on the placement's estimate:
+
+.. code-block:: text
+
+   FAIL clock_tree_report core_clk slow: insertion 436.0 ps (limit 350, 17.7 ps of it before the clock mux), skew 76.5 ps (limit 80) over 25324 flops and 18 macro clock pins
+     macro clock pins: 366.5 to 411.8 ps
+   FAIL clock_tree_report core_clk typical: insertion 358.0 ps (limit 350, 11.4 ps of it before the clock mux), skew 62.0 ps (limit 80) over 25324 flops and 18 macro clock pins
+   PASS clock_tree_report core_clk fast: insertion 319.4 ps (limit 350, 7.9 ps of it before the clock mux), skew 55.7 ps (limit 80) over 25324 flops and 18 macro clock pins
+   PASS clock_tree_report output offset slow: the 8759 output registers' clock is 62.6 ps late of the 24 synchronizer flops' at worst (limit 80), 18.3 ps on their means
+   PASS capture_window fclk0 slow: 6.0 ps over 532 flops
+   PASS capture_window fclk1 slow: 6.6 ps over 532 flops
+   PASS capture_window fclk2 slow: 5.7 ps over 532 flops
+   PASS capture_window fclk3 slow: 6.5 ps over 532 flops
+
+The SRAM clock pins lie inside the flops' spread at every corner, so counting them changes
+neither figure; the tree misses 350 ps of insertion at SS and TT as before. Utilization after
+placement is 67.6% of the core, and the floorplan check is clean on the placed database and fails
+on its broken copy.
+
+On the placed database ``signoff run --early`` passes with the new bound (``early-15``: lock,
+placement, exceptions, constrained and sdc), and the scan shift runs all 16 chains in 2,623
+cycles; its broken copy fails chains 3 and 13 as it must.

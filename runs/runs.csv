@@ -150,3 +150,7 @@ full-5,9daef62,make signoff SIGNOFF_BUILD=0 on final-7 (unfinished when recorded
 trial-15,24cddf8,flow to the tree stage on the RTL of d004bf8 with the Gray pointer bound of 901 ps (placement repair off) for the changed own checks: core tree 422.2 ps and 64.0 ps at SS on the placement's estimate over 24515 flops and the 18 macro clock pins (366.7 to 408.0 ps); scan enable into the lane groups -15 to -33 ps on the new bound,16,,,-115.8,-27437,25.5,,,6,,ninth_pass.rst
 synth-29,14227eb,synthesis of the RTL with the six mends of the faults found at the ports; size check fails at 154500 logic cells (bar 150000; 158560 at b0cec0c with the first form of the drop mend; 150550 at a7e6b11),16,154500,,,,,,,12,,ninth_pass.rst
 backend-checks-test-15,cdcb9de,make -f flow/flow.mk backend-checks-test on trial-15's tree database: capture window (capture flop found by its current name again) clock tree report vt share and the copy without a grant map all fail as they must,16,,,,,,,,2,3,ninth_pass.rst
+function-15,45b6ebf,make function: design and twelve bench runs pass; coverage passes; mutants pass both bars with two survivors (overflow synchronizer second stage inverted; test_mode ignored in a reset synchronizer),16,,,,,,,,4,,ninth_pass.rst
+place-15,14227eb,placement with the placement repair (600 iterations) of the mended RTL: setup -86.5 ps at SS before the repair and -36.5 ps (TNS -112 ps) after it on the placement's estimate; utilization 67.6%; floorplan check clean and its broken copy fails,16,154500,,-36.5,-112,,,,12,,ninth_pass.rst
+cts-15,14227eb,tree stage of place-15: setup -52.4 ps (TNS -2012 ps) at SS and hold +10.0 ps at FF on the placement's estimate; core tree with the 18 SRAM clock pins 436.0/76.5 ps at SS 358.0/62.0 at TT 319.4/55.7 at FF; capture windows 5.7 to 6.6 ps at SS; not routed,16,,,-52.4,-2012,10.0,,,12,41,ninth_pass.rst
+early-15,14227eb,signoff run --early on place-15's database: lock placement exceptions constrained sdc pass (the Gray pointer bound of 901 ps in); scan shift 16 of 16 chains in 2623 cycles and its broken-chain test fails chains 3 and 13 as it must,16,,,,,,,,3,12,ninth_pass.rst

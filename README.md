@@ -8,7 +8,7 @@ two-port 128x64 reassembly banks and two 256x32 grant maps.
 
 ![routed layout](doc/img/routed.png) ![units](doc/img/units.png)
 
-*Left: the routed current RTL with the designed clock tree and the repair on the global route's
+*Left: the routed RTL before the mends of the ninth pass (commit d004bf8), with the designed clock tree and the repair on the global route's
 wires (run `final-7`, flow of commit 17f82bc on the tree database of `cts-13`; `make routed-image`):
 the banks and grant maps stand in the middle column, the lane groups enter on the west edge and
 the client stream leaves on the east. Right: the same database with the registers and named cells
@@ -16,20 +16,18 @@ coloured by unit (capture, read sides and delineators green, queues and banks ye
 engine, table, maps and registers cyan, lane buffer entries magenta, the rest of the output red;
 `make unit-image`); the gates of the flat synthesis carry no unit name and stay grey.*
 
-The design is not signed off. Its best routed block is `final-7` (`runs/eighth_pass.rst`): the
-current RTL, the designed core clock tree, and the bounded repair on the global route's wires
-ahead of the one detailed route, now with buffers on the scan ports, a fanout bound, the shift
-mode's reset hold and a triple-width H-tree. It reads setup -112.9 ps at SS and hold +2.2 ps at
-FF on its extraction, with no detailed route violation. `make signoff SIGNOFF_BUILD=0` ran the sign-off on it
-as built (`full-5`, commit 9daef62, with the own checks `checks-7` and the hand-off views
-`handoff-7` beside it). The run had judged 25 checks when this was written (2 hours 14 minutes in), with the timing audit of the shift mode at SS, and with it clocks, routing, sdc, constrained, exceptions, goals and record, still running; drc failed only on a stale pending row, so the run cannot end in SIGNOFF PASS or OPEN, and no figures were recorded. Slack fails on setup (-111.3 ps at SS on the cut-through
-cycle, client output setup -74.6 ps) and electrical on 31 slew pins of one net, both on their
-pending rows; hold now passes in both modes at every corner and every port has its buffer. The
-drc deck finds nothing on `final-7` (the double-width H-tree of `final-6` broke M6.W.3), and
-the check failed only on its pending row, which is removed since. The own checks pass but for
-the core tree (442.2 ps and 92.4 ps at SS against 350 and 80), and both checks of the hand-off
-views pass. The figures below name the run and commit that made them, and `runs/runs.csv` lists
-every run.
+The design is not signed off, and its current RTL is not routed. Simulation at the ports,
+driven from the interface document and the integration notes, showed seven faults of the RTL that
+`final-7` was built from; six are mended at their causes, each with a test in the bench that
+fails on the earlier RTL, and one is open (a later grant of a leaf that waits for its earlier
+grant holds its subcarriers' queues, so the next slots' grants wait behind it or are lost; its
+test is kept as a known miss, `make known-misses`). The Gray read pointer crossing is bounded to
+901 ps and the core tree report counts the SRAM clock pins (`runs/ninth_pass.rst`). The mends
+take synthesis to 154,500 logic cells, over the size bar of 150,000. The layout of the
+current RTL has run to the clock tree stage (`place-15` and `cts-15` at twelve threads, commit 14227eb) (setup -36.5 ps at SS after the placement repair and -52.4 ps after the tree stage, on the placement's wire estimate, hold +10.0 ps at FF; core tree with the SRAM clock pins counted 436.0 ps and 76.5 ps at SS, 358.0 ps and 62.0 ps at TT, 319.4 ps and 55.7 ps at FF on that estimate; capture windows 5.7 to 6.6 ps at SS; utilization 67.6% after placement); it is not routed or signed off. The
+figures under Targets that name `final-7`, `full-5`, `checks-7` or `handoff-7` are those of the
+RTL before the mends (commit d004bf8) and stand as the last routed block and the last sign-off run;
+the picture above is of that block.
 
 ## Release
 
@@ -44,7 +42,21 @@ is listed under Open and in `signoff/pending`, each with its best figure and cau
 
 ## Targets
 
-Figures of the current RTL (commit 90047dd) on its best routed block, `final-7`, unless a row
+### Current RTL
+
+Figures of the current RTL (commit 14227eb), which has not been routed:
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Bench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | twelve runs pass; coverage and mutant bars pass (two survivors, both listed under Open) | `function-15`, 45b6ebf |
+| Faults found at the ports | none | six mended with their tests; one open (`make known-misses`: 25 errors, next slots up to 190.79 cycles late behind a waiting grant) | `runs/ninth_pass.rst` |
+| Slot latency | 20 core cycles | 19.32 cycles at the ports for sixteen one-word grants over 96 phase steps; slots behind a discarded grant 5.87 cycles; slots of grants on two subcarriers 14.68 and 17.68 cycles; one-word slots after sixteen cut grants 18.24 cycles | `function-15` |
+| Cells | 150,000 logic cells | 154,500 logic cells; the size check fails (148,434 at d004bf8; 150,550 with the mends of `gc_sync`, aborts, sync search and overflow count; the drop of a discarded grant's words adds about 3,400, and the lane buses and the read port order about 600, with the lane entries' tag flops moved onto their clock gates) | `synth-29`, 14227eb |
+| Layout | routed and signed off | to the tree stage only: setup -36.5 ps at SS after the placement repair and -52.4 ps after the tree stage, on the placement's wire estimate, hold +10.0 ps at FF; core tree with the SRAM clock pins counted 436.0 ps and 76.5 ps at SS, 358.0 ps and 62.0 ps at TT, 319.4 ps and 55.7 ps at FF on that estimate; capture windows 5.7 to 6.6 ps at SS; utilization 67.6% after placement; not routed | `place-15`, `cts-15`, 14227eb |
+
+### Last routed block
+
+Figures of the RTL before the mends (commit 90047dd) on its best routed block, `final-7`, unless a row
 names another run. `full-5` is the sign-off run of `make signoff SIGNOFF_BUILD=0` on `final-7`
 (commit 9daef62); `checks-7` and `handoff-7` are the own checks and hand-off views that the same
 command ran beside it.
@@ -119,13 +131,19 @@ command ran beside it.
 
 The RTL was frozen at commit 739320b, and the outline with it (`doc/plan.rst`, Floorplan). A later
 change needs a reason from a report, a review finding or a failing test, recorded in `runs/`.
-Three were made, and the block must still fit the frozen outline:
+Nine were made, and the block must still fit the frozen outline:
 
 | Change | Reason | Record |
 |---|---|---|
 | Queues register their due words and closing writes a cycle ahead; the output registers both outcomes of the arbitration | routed setup -142.0 ps at SS on the cut-through cycle (`full-2`) | `runs/arbitration_timing.rst` |
 | A single-subcarrier grant's header pass reaches the grant table directly, sixteen in a cycle | the latency run's short-grant slots at 22.27 cycles (review C3) | `runs/latency_sweep.rst` |
 | A single-subcarrier grant is eligible from its queue's descriptor and its row starts without an idle cycle | a 96-step phase sweep at 20.32 cycles (review D4) | `runs/latency_sweep.rst` |
+| `gc_sync` takes effect three cycles after its port register | a `gc_sync` just after a strobe aligned every group one slot early | `runs/ninth_pass.rst` |
+| The searches for lost and discarded grants leave out those in their pipeline | sixteen abort beats took 61 cycles, the next slot 41.3 | `runs/ninth_pass.rst` |
+| The delineator takes the copy that ends earliest, and compares every shift for a sync word equal to its 16-bit rotation | such sync words lost every burst | `runs/ninth_pass.rst` |
+| The read side reports an overflow toggle change only outside its own reset | a lane group reset counted as an overflow | `runs/ninth_pass.rst` |
+| A queue drops a discarded grant's stored words at once | the next slot 29 to 47 cycles late | `runs/ninth_pass.rst` |
+| Four lane buses a row, and the bank's read port serves the wider grant first | grants on even numbers of subcarriers at 21.77 cycles | `runs/ninth_pass.rst` |
 
 ## Closed
 
@@ -135,18 +153,13 @@ Three were made, and the block must still fit the frozen outline:
   against it.
 - RTL of every unit at full size; `SYNC_OFFSETS` set to 16 after the first synthesis
   (`runs/first_synthesis.rst`).
-- Testbench: twelve runs, all passing under `signoff run signoff/ubd.toml --only
+- Testbench: twelve runs, all passing on the current RTL under `signoff run signoff/ubd.toml --only
   lock,design,bench,mutants,coverage`, which also passes its coverage and mutant bars; CI runs
   the coverage. The latency run sweeps the phase of the forwarded clocks against `core_clk`
   (eight steps for every slot, 96 steps of 9.8 ps for sixteen one-word grants ending together),
   and the directed cases of the review's D findings ride on four runs (`tb/README.rst`).
 - Four-state reset check in Icarus (`make xcheck`), seen to fail on a copy whose client valid
   loses its reset.
-- Size: the planned size is that of the first synthesis at 16 sync offsets, about 153,000 cells
-  of which about 140,000 are logic (`doc/plan.rst`, Floorplan); the 50,000 cells of the
-  requirements were an estimate. The locked cell limit bars synthesis at 150,000 logic cells,
-  and every change must stay inside it. The current RTL synthesizes to 148,434 logic cells
-  (`synth-28`) and the size check passes, with 1.0% left.
 - Outline: frozen at a die of 173.502 by 259.200 um (44,971 um2, inside the locked 44,972 um2)
   and a core of 171.342 by 257.04 um; the floorplan hook takes these figures, and the floorplan
   check fails any other outline (seen to fail on a die 0.54 um wider).
@@ -202,6 +215,27 @@ Three were made, and the block must still fit the frozen outline:
 
 ## Open
 
+- A later grant of a leaf that waits for the leaf's earlier grant keeps its place on its
+  subcarriers: the next slots' grants of other leaves there wait behind it (133 to 190 cycles
+  late) or are lost at a full queue or descriptor FIFO (`make known-misses`, run `leaf_wait`,
+  25 errors). Meeting the limit needs later grants to pass a waiting one on its subcarriers; a
+  design that parks such a grant is described in `runs/ninth_pass.rst` and not built or
+  model-checked.
+- Size: the current RTL synthesizes to 154,500 logic cells, over the locked bar of 150,000
+  (148,434 before the mends; `signoff/pending`). Nothing is cut to meet it; the drop of a
+  discarded grant's words was reworked from 6,756 to 3,378 cells.
+- The current RTL is not routed: its layout has run to the tree stage (`cts-15`: setup -52.4 ps at SS on the placement's estimate, core tree 436.0 ps at SS against 350), and the global and detailed route, final database, own checks, hand-off views and sign-off are still to run. Every figure of `final-7` below is of the RTL
+  before the mends.
+- Weaknesses of the mends, from reasoning and probes: the third cycle of `gc_sync`'s delay
+  covers a synchronizer that resolves late, which simulation cannot show; the overflow mend
+  relies on the least reset pulse of eight `fclk` periods (with two or three, a reset still
+  counts); the read port's priority for the wider grant can hold a narrower queue off while the
+  wider one drains (at most its 64 pairs, no run showed a loss); an abort beat that loses to an
+  older beat is offered again three cycles later, so a younger beat can leave ahead of it (the
+  search was by grant number before as well); the mend of the discarded grants' silent
+  retirement shows only in a probe, not at the ports; drops with three or more descriptors queued
+  and words stored ran twice in the bench. The full descriptor FIFO case now runs in 6-word
+  slots, below the least slot length, so that it does not rest on the open fault above.
 - Setup on the routed current RTL: -111.3 ps at SS in sign-off on `final-7` (479 endpoints,
   29.34 ns in all; `full-5`), -103.3 ps in the flow on `final-6`. The worst paths are the
   cut-through cycle from a read side's select or pointer through the beat arbitration into the
@@ -248,11 +282,13 @@ Three were made, and the block must still fit the frozen outline:
 - The flow's own timing lists the scan enable into the synchronizers' first stages (-101.0 ps)
   and into the `fclk3` capture entries: the flow leaves the scan enable free, and both sign-off
   modes hold it constant, so these paths are not timed at sign-off.
-- Mutant survivors: an inverted stage of the overflow synchronizer, which cancels after the
-  first cycle of power-up, `test_mode` ignored in a reset synchronizer, which a run with
-  `test_mode` high would show at about twice the simulation time, and bit 56 of the grant
-  table's direct-pass decode stuck at 0, which matters only when a single-subcarrier grant in
-  entry 56 is lost or reset after its pass, which no run drives.
+- Mutant survivors on the current RTL (`function-15`): an inverted stage of the overflow
+  synchronizer, which cancels after the first cycle of power-up, and `test_mode` ignored in a
+  reset synchronizer, which a run with `test_mode` high would show at about twice the simulation
+  time. Four later survivors (the bank read port's priority, a drop on grant table entry 17, a
+  full descriptor FIFO popped on subcarrier 13, and consecutive allocations that reach an entry
+  in use) got tests. The test for entry 17 depends on the grant count ahead of it, and drops on a
+  full FIFO reach 8 of the 64 entries.
 - Latency margin: sixteen one-word grants ending together read 19.32 cycles at the ports over
   the bench's sweep, and a word read in the cycle after its header can reach 19.49 by reasoning,
   0.02 cycle inside the limit. The one-word fix (review D4) is a change beyond the plan that has
@@ -301,13 +337,17 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.
                          # both view checks on bad inputs, which must fail
     make bench           # the bench alone under signoff
     make coverage        # line and branch coverage under signoff
+    make known-misses    # the bench's test of the open fault (run leaf_wait), which fails
+                         # while the fault stands; not part of make ci
 
 The test command (`.ci/run`, `make ci`) of commit a7fad4f passed in 41 minutes on a clean work
 tree with an empty HOME, at four flow and four sign-off threads beside the tree stage (run
-`ci-3`, `runs/third_pass.rst`); the last landing's CI passed in 51 minutes. Of this pass's
-commits only the changed `func` SDC reaches the stages that the test command runs; `signoff run
---early` on the placed database passes with it (`early-s14`), and the whole test command was not
-run on these commits.
+`ci-3`, `runs/third_pass.rst`); the last landing's CI passed in 47 minutes. On this pass's RTL
+its parts ran one by one, not as one command: the model self-test, the four-state check and its
+self-test pass; `make function` passes (`function-15`); on `place-15`, which has the placement
+repair that the test command leaves out, the floorplan check and its broken copy, `signoff run
+--early` (`early-15`) and the scan shift (16 of 16 chains in 2,623 cycles) with its
+broken-chain test pass.
 
 `final-7` took at twelve threads: the global route stage 78 minutes (the repair on its wires with
 the fanout bound), detailed route 69, and the final report and GDS 14; its placement (`place-13`,
