@@ -74,7 +74,7 @@ Faults and mends
        errors); 2.7 to 8.3 cycles. The ``ordering`` run's full descriptor FIFO relied on the slow
        drop, and the case moved to the fourth map, behind a later grant of a leaf that waits
    * - Grants on an even number of subcarriers fell a beat behind at the end of a slot: 21.77
-       cycles for the twelve-grant slot of the fault report, and younger grants sent while an
+       cycles for a slot of twelve grants in which leaf 19 on subcarriers 2 and 13 comes last, and younger grants sent while an
        older beat had had its words for 24 cycles or more
      - rows wrote two words a cycle only for odd ``k``, since the lane buffers took them from an
        even and an odd bus; and a bank's read port alternated between its two subcarriers when
