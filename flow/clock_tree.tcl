@@ -77,6 +77,15 @@ proc clock_tree_split {items size} {
     [clock_tree_split [lrange $items $cut end] $size]]
 }
 
+# load of a cluster of flops, counted in flop clock pins: the pins and the half perimeter of its
+# bounding box, a pin taking about as much as 3.2 um of clock wire on the placement estimate
+proc clock_tree_load {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set box [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {[llength $items] + $box / (3.2 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 proc clock_tree_centre {items} {
   set count [llength $items]
   set x 0
@@ -139,20 +148,22 @@ proc clock_tree_sides {items} {
 
 # cells of the tree
 # SLVT throughout. The H-tree buffers take about 2.3 fF at their input, so a level can fan out
-# widely. A leaf buffer drives at most leaf_size flops within leaf_span um, a gate or matching
-# buffer at most match_size leaf buffers and a tap at most tap_size gates and matching buffers
-# within tap_span um. Each driver below the second H-tree level is sized by the number of
-# inputs it drives, so that light and heavy branches take about the same time.
+# widely. A gate or matching buffer drives at most leaf_size flops within leaf_span um, a tap at
+# most tap_size gates and matching buffers within tap_span um, and a buffer of the third H-tree
+# level at most h3_size taps. Taps and third-level buffers are sized by the number of inputs they
+# drive, gates and matching buffers by their load (clock_tree_load), so that light and heavy
+# branches take about the same time. A matching buffer is at most a BUFx6f, which keeps a full
+# cluster without a gate within about 8 ps of a gate with a full cluster (ICGx5).
 set driver_master [clock_tree_master BUFx24_ASAP7_75t_SL]
 set h_master [clock_tree_master BUFx24_ASAP7_75t_SL]
 set h3_sizes {3 BUFx12f_ASAP7_75t_SL 8 BUFx16f_ASAP7_75t_SL 99 BUFx24_ASAP7_75t_SL}
 set tap_sizes {3 BUFx6f_ASAP7_75t_SL 6 BUFx12f_ASAP7_75t_SL 10 BUFx16f_ASAP7_75t_SL 99 BUFx24_ASAP7_75t_SL}
-set gate_sizes {1 ICGx1_ASAP7_75t_SL 2 ICGx3_ASAP7_75t_SL 4 ICGx4_ASAP7_75t_SL 99 ICGx5_ASAP7_75t_SL}
-set match_sizes {1 BUFx4f_ASAP7_75t_SL 3 BUFx6f_ASAP7_75t_SL 99 BUFx12f_ASAP7_75t_SL}
-set leaf_sizes {6 BUFx4f_ASAP7_75t_SL 10 BUFx6f_ASAP7_75t_SL 99 BUFx12f_ASAP7_75t_SL}
+set gate_sizes {3 ICGx1_ASAP7_75t_SL 8 ICGx3_ASAP7_75t_SL 14 ICGx4_ASAP7_75t_SL 99 ICGx5_ASAP7_75t_SL}
+set match_sizes {8 BUFx4f_ASAP7_75t_SL 99 BUFx6f_ASAP7_75t_SL}
 set leaf_size 16
-set match_size 6
+set group_size 96
 set tap_size 16
+set h3_size 4
 set leaf_span [expr {24 * $dbu}]
 set tap_span [expr {32 * $dbu}]
 
@@ -215,7 +226,7 @@ proc clock_tree_split_span {items span} {
 }
 
 # groups of flops
-# The flops without a gate are cut into groups of at most match_size leaves, each of which goes
+# The flops without a gate are cut into groups of at most group_size flops, each of which goes
 # to the region of its centre. The flops of a clock gate are split until no group spans more
 # than clone_span um, and a gate whose flops are split so gets a copy for each group, on the same
 # enable: a lane buffer entry's word runs 80 um along the crossbar.
@@ -226,9 +237,9 @@ set free [lmap iterm $flops {list {*}[clock_tree_pin_location $iterm] $iterm}]
 # macro clock pins
 # A bank's two clock pins take 25 fF each, as much as 50 flops: hung on a register leaf after
 # the tree, they made its flops the latest by 25 ps, at 118 ps of slew (probe designed1). Each
-# macro gets a leaf of its own beside its pins, which also clocks the macro_flops flops without
-# a gate nearest to them. flow/post_cts.tcl then hangs the macro back on this leaf, the nearest
-# one that clocks registers.
+# macro gets a matching buffer of its own beside its pins, which also clocks the macro_flops
+# flops without a gate nearest to them. flow/post_cts.tcl then hangs the macro back on this
+# buffer's net, the nearest one that clocks registers.
 set macro_flops 4
 set macro_pins [dict create]
 foreach entry $::macro_clock_pins {
@@ -254,7 +265,7 @@ dict for {macro pins} $macro_pins {
 }
 
 foreach side [clock_tree_sides $free] {
-  foreach group [clock_tree_split $side [expr {$leaf_size * $match_size}]] {
+  foreach group [clock_tree_split $side $group_size] {
     dict set groups [list [clock_tree_region {*}[clock_tree_centre $group]] "" $part] $group
     incr part
   }
@@ -280,11 +291,14 @@ foreach gate $gates {
   }
 }
 
-# leaf level and clock gates
-# Each group's flops are split into clusters of at most leaf_size, each with a leaf buffer at its
-# centre. A gated group's leaf buffers hang on its gate, the gate itself for its largest group
-# and a copy for each other; those of a group without a gate hang on a matching buffer, which
-# stands for a gate, so that every flop has the same number of stages.
+# clock gates and matching buffers
+# Each group's flops are split into clusters of at most leaf_size within leaf_span, each clocked
+# directly by a gate or a matching buffer at its centre: a gated group's clusters by its gate,
+# the gate itself for the first cluster of its largest group and a copy on the same enable for
+# each other cluster; a cluster without a gate by a matching buffer, which stands for a gate, so
+# that every flop has the same number of stages. Each macro group is one cluster, whose matching
+# buffer stands beside the macro's pins. A leaf buffer under each gate and matching buffer, one
+# stage more, made the latest flops later (Designed core clock tree, Probes toward 350 ps).
 set largest [dict create]
 dict for {key members} $groups {
   lassign $key region gate part
@@ -293,13 +307,40 @@ dict for {key members} $groups {
     dict set largest $gate [list $part [llength $members]]
   }
 }
+# the gate or matching buffer of a cluster: a matching buffer without a gate, else the gate
+# itself (first) or a copy of it on the same enable; returns the cell, its clock input and the
+# net that it drives
+proc clock_tree_gate {gate first master} {
+  set block [ord::get_db_block]
+  if {$gate eq ""} {
+    set driver [odb::dbInst_create $block $master core_clock_match_$::clock_tree_matches]
+    set driven_net [clock_tree_net core_clock_match_$::clock_tree_matches]
+    [$driver findITerm Y] connect $driven_net
+    incr ::clock_tree_matches
+    return [list $driver A $driven_net]
+  }
+  if {$first} {
+    set driven_net [[$gate findITerm GCLK] getNet]
+    [$gate findITerm CLK] disconnect
+    $gate swapMaster $master
+    lappend ::clock_tree_nets $driven_net
+    return [list $gate CLK $driven_net]
+  }
+  set driver [odb::dbInst_create $block $master [$gate getName]_copy_$::clock_tree_clones]
+  foreach pin {ENA SE} {
+    [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set driven_net [clock_tree_net [$driver getName]]
+  [$driver findITerm GCLK] connect $driven_net
+  incr ::clock_tree_clones
+  return [list $driver CLK $driven_net]
+}
+set ::clock_tree_matches 0
+set ::clock_tree_clones 0
 set tap_loads [dict create]
-set clones 0
-set leaves 0
-set matches 0
 dict for {key members} $groups {
   lassign $key region gate part
-  set leaf_inputs {}
+  set first [expr {$gate ne "" && [lindex [dict get $largest $gate] 0] == $part}]
   set clusters [list $members]
   if {![dict exists $macro_groups $key]} {
     set clusters {}
@@ -308,62 +349,31 @@ dict for {key members} $groups {
     }
   }
   foreach cluster $clusters {
-    set master [clock_tree_size $leaf_sizes [llength $cluster]]
     lassign [clock_tree_centre $cluster] x y
     if {[dict exists $macro_groups $key]} {
       lassign [dict get $macro_groups $key] x y macro_iterms
       set master [clock_tree_master [expr {[llength $macro_iterms] > 1 ?
                                            "BUFx24_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_SL"}]]
+    } else {
+      set master [clock_tree_size [expr {$gate eq "" ? $match_sizes : $gate_sizes}] [clock_tree_load $cluster]]
     }
-    set leaf [odb::dbInst_create $block $master core_clock_leaf_$leaves]
-    clock_tree_place $leaf $x $y
-    set leaf_net [clock_tree_net core_clock_leaf_$leaves]
-    [$leaf findITerm Y] connect $leaf_net
+    lassign [clock_tree_gate $gate $first $master] driver input driven_net
+    set first 0
     foreach member $cluster {
       set iterm [lindex $member 2]
       $iterm disconnect
-      $iterm connect $leaf_net
+      $iterm connect $driven_net
     }
     if {[dict exists $macro_groups $key]} {
       foreach iterm $macro_iterms {
-        $iterm connect $leaf_net
+        $iterm connect $driven_net
       }
     }
-    lappend leaf_inputs [list $x $y [$leaf findITerm A]]
-    incr leaves
+    clock_tree_place $driver $x $y
+    dict lappend tap_loads $region [list $x $y [$driver findITerm $input]]
   }
-  set master [clock_tree_size [expr {$gate eq "" ? $match_sizes : $gate_sizes}] [llength $leaf_inputs]]
-  if {$gate eq ""} {
-    set driver [odb::dbInst_create $block $master core_clock_match_$matches]
-    set input A
-    set driven_net [clock_tree_net core_clock_match_$matches]
-    [$driver findITerm Y] connect $driven_net
-    incr matches
-  } elseif {[lindex [dict get $largest $gate] 0] == $part} {
-    set driver $gate
-    set input CLK
-    set driven_net [[$gate findITerm GCLK] getNet]
-    [$gate findITerm CLK] disconnect
-    $gate swapMaster $master
-    lappend ::clock_tree_nets $driven_net
-  } else {
-    set driver [odb::dbInst_create $block $master [$gate getName]_copy_$part]
-    set input CLK
-    foreach pin {ENA SE} {
-      [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set driven_net [clock_tree_net [$driver getName]]
-    [$driver findITerm GCLK] connect $driven_net
-    incr clones
-  }
-  lassign [clock_tree_centre $leaf_inputs] x y
-  clock_tree_place $driver $x $y
-  foreach leaf_input $leaf_inputs {
-    [lindex $leaf_input 2] connect $driven_net
-  }
-  dict lappend tap_loads $region [list $x $y [$driver findITerm $input]]
 }
-puts "core clock leaves: $leaves leaf buffers, $matches matching buffers, [llength $gates] clock gates and $clones copies"
+puts "core clock clusters: $::clock_tree_matches matching buffers, [llength $gates] clock gates and $::clock_tree_clones copies"
 
 # driver and trunk
 # A buffer beside the clock mux drives the trunk, one unbuffered wire from the north pin to the
@@ -382,9 +392,15 @@ set trunk [clock_tree_buffer core_clock_driver $driver_master \
 lappend ::clock_tree_nets $root
 
 # H-tree
-# Buffers at the centres of the core, its quadrants and the sixteen regions. The fourth level is
-# the taps: the gates and matching buffers of a region are split into sets of at most tap_size,
-# each driven by a tap at its centre.
+# Buffers at the centres of the core and its quadrants, and in each of the sixteen regions one
+# third-level buffer for each set of at most h3_size taps. The taps are the fourth level: the
+# gates and matching buffers of a region are split into sets of at most tap_size, each driven by
+# a tap at its centre. A third-level buffer stands halfway between the region's centre and the
+# centre of its taps. One buffer at the region's centre for all its taps (up to 22) read 8 ps
+# later at SS than four to a buffer there; buffers at the centres of their taps read the same
+# insertion with 18 ps more skew, on longer nets of the quadrant buffers; halfway read 4 ps less
+# insertion and 5 ps more skew than at the centre (Designed core clock tree, Probes toward
+# 350 ps).
 set level1 [clock_tree_buffer core_clock_h1 $h_master $centre_x $centre_y $trunk]
 set h_nets [list $trunk $level1]
 set taps 0
@@ -408,15 +424,25 @@ foreach quadrant {{0 0} {1 0} {0 1} {1 1}} {
     lassign $region column row
     set x3 [expr {[$core xMin] + (2 * $column + 1) * ([$core xMax] - [$core xMin]) / 8}]
     set y3 [expr {[$core yMin] + (2 * $row + 1) * ([$core yMax] - [$core yMin]) / 8}]
-    set level3 [clock_tree_buffer core_clock_h3_${column}_$row [clock_tree_size $h3_sizes [llength $sets]] $x3 $y3 $level2]
-    lappend h_nets $level3
-    foreach set $sets {
-      lassign [clock_tree_centre $set] x y
-      set tap [clock_tree_buffer core_clock_tap_$taps [clock_tree_size $tap_sizes [llength $set]] $x $y $level3]
-      foreach load $set {
-        [lindex $load 2] connect $tap
+    set items [lmap set $sets {list {*}[clock_tree_centre $set] $set}]
+    set part 0
+    foreach h3_group [clock_tree_split $items $h3_size] {
+      lassign [clock_tree_centre $h3_group] x y
+      set x [expr {($x3 + $x) / 2}]
+      set y [expr {($y3 + $y) / 2}]
+      set name core_clock_h3_${column}_${row}_$part
+      incr part
+      set level3 [clock_tree_buffer $name [clock_tree_size $h3_sizes [llength $h3_group]] $x $y $level2]
+      lappend h_nets $level3
+      foreach item $h3_group {
+        set set [lindex $item 2]
+        lassign [clock_tree_centre $set] x y
+        set tap [clock_tree_buffer core_clock_tap_$taps [clock_tree_size $tap_sizes [llength $set]] $x $y $level3]
+        foreach load $set {
+          [lindex $load 2] connect $tap
+        }
+        incr taps
       }
-      incr taps
     }
   }
 }
@@ -439,7 +465,7 @@ foreach net $h_nets {
 }
 
 # stages from the port to every flop
-# mux, driver, three H-tree levels, tap, gate or matching buffer, leaf buffer
+# mux, driver, three H-tree levels, tap, gate or matching buffer
 set stage_counts [dict create]
 foreach net $::clock_tree_nets {
   foreach iterm [$net getITerms] {

@@ -130,14 +130,14 @@ export CTS_SNAPSHOTS = 1
 # brings it back.
 export CTS_CLOCK_WIRE_LAYER ?=
 # The core tree is the plan's (CORE_CLOCK_TREE = designed; stock leaves it to the tree builder),
-# built in flow/clock_tree.tcl: trunk, three H-tree levels, regional taps, gates or matching
-# buffers and leaves, eight stages to every flop (runs/clock_tree_design.rst).
-# Routed (final-5, runs/sixth_pass.rst), the designed tree read 242.6 ps and 54.0 ps at SS
-# extracted, and met hold at both corners before any ECO.
+# built in flow/clock_tree.tcl: trunk, three H-tree levels, regional taps, and gates or matching
+# buffers that clock the flops, seven stages to every flop (Designed core clock tree, Probes
+# toward 350 ps). Its eight-stage form, with a leaf buffer under each gate, read 442.2 ps and
+# 92.4 ps at SS routed and extracted (final-7).
 export CORE_CLOCK_TREE ?= designed
-# A buffer beside the core clock mux (CLOCK_ROOT_BUFFER) and gates that drive their flops
-# directly (CLOCK_GATE_DIRECT_FANOUT) are left out: both made the tree worse in the probes of
-# runs/third_pass.rst.
+# A buffer beside the core clock mux (CLOCK_ROOT_BUFFER) and, in the stock tree, gates that drive
+# their flops directly (CLOCK_GATE_DIRECT_FANOUT) are left out: both made the stock tree worse in
+# the probes of runs/third_pass.rst. The designed tree takes neither.
 export CLOCK_ROOT_BUFFER ?=
 export CLOCK_GATE_DIRECT_FANOUT ?= 0
 

@@ -217,3 +217,150 @@ What failed and what is unchecked
   every flop has the same depth.
 - The flow stage with this tree, its repairs, routing and extraction have not been run. Gate
   copies lengthen their enable nets, and their clock gating checks were not examined.
+
+Probes toward 350 ps
+--------------------
+
+These probes ran on the placed database of ``place-15`` (the mended RTL) with ``make -f
+flow/flow.mk cts-probe FLOW_CORES=2 CORE_CLOCK_TREE=designed CTS_PROBE_NAME=treeN``; the typical
+corner is ``scripts/clock_tree_report.tcl`` on the probe database. Figures are on the placement
+estimate after the probe's legalization and count the 18 SRAM clock pins with the 25,324 flops,
+unless a line names another estimate.
+
+``tree0`` is the eight-stage tree as it stood. By level at SS (means over the level's cells: the
+cell from input to output, the wire to the next level's inputs, the rising slew at the input):
+
+=====================================  =====  ======  =======  =======  ==========
+Level (``tree0``, SS)                  Cells  Fanout  Cell     Wire     Input slew
+=====================================  =====  ======  =======  =======  ==========
+port driver and wire to the mux (SDC)                          17.7 ps
+clock mux (``AO21x2``)                 1      1       28.4 ps  0.1 ps   40.4 ps
+driver and trunk (``BUFx24``, 128 um)  1      1       33.2 ps  43.2 ps  59.7 ps
+H-tree, centre                         1      4       42.6 ps  47.5 ps  131.5 ps
+H-tree, quadrants                      4      4       43.9 ps  16.5 ps  148.9 ps
+H-tree, regions                        16     6.5     30.5 ps  11.0 ps  60.0 ps
+taps                                   104    12.9    34.4 ps  3.9 ps   47.3 ps
+gates (1,245) and matching buffers     1,339  2.0     23.3 ps  1.3 ps   34.7 ps
+leaves                                 2,691  9.4     21.9 ps  0.9 ps   26.4 ps
+=====================================  =====  ======  =======  =======  ==========
+
+The mean flop arrival is 405.7 ps. The trunk and the two upper H-tree levels take 227 ps, 107 ps of
+it in wire. Below them the levels are within about 10 ps of the plan's budget, but spread with
+fanout: a region buffer took 29 ps to its taps' inputs as a ``BUFx12f`` with three taps and 48 ps
+as a ``BUFx24`` with eleven, a gate 19 ps with one leaf and 35 ps with three or four. The latest
+flops are lane buffer entries in the east column of regions, whose region buffers drive 10 to 13
+taps. Every cell of the tree is SLVT already (the buffers by ``flow/clock_tree.tcl``, the gates by
+the tree hook), and ``BUFx24`` is the kit's strongest buffer; at 35 ohm/um a repeater in the trunk
+costs about what it saves (a lightly loaded ``BUFx24`` about 28 ps, half the trunk about 16 ps of
+wire).
+
+``tree1`` (``flow/clock_tree.tcl`` as committed with this record) has seven stages:
+
+- No leaf level. Each group's flops are split into clusters of at most 16 within 24 um as
+  before, and each cluster is clocked directly by its gate (the gate itself or a copy on the same
+  enable: 1,623 copies in place of 695) or by a matching buffer (518 in place of 94). Unlike the
+  stock tree's direct gates of the third pass, which drove a lane buffer entry's 32 flops along
+  the crossbar from one cell, no gate drives more than one cluster.
+- Gates and matching buffers are sized by the load of their cluster (pins and half perimeter);
+  sized by count, an ``ICGx1`` on two flops up to 24 um apart gave up to 67.6 ps of slew at SS.
+- Each region's taps (189) are split into sets of at most four, each with a region buffer (54)
+  halfway between the region's centre and the centre of its taps.
+
+The forms tried on the way, by the tree script's own report before legalization (SS, flops only):
+
+================================================================  =========  ======
+Form                                                              Insertion  Skew
+================================================================  =========  ======
+``tree0``, eight stages                                           442.5 ps   76.1 ps
+seven stages, one region buffer for all of a region's taps        434.4 ps   81.3 ps
+region buffers of four taps, at the centres of their taps         426.4 ps   90.1 ps
+region buffers of four taps, at the region's centre               426.3 ps   72.3 ps
+region buffers of eight taps, at the region's centre              429.4 ps   74.0 ps
+four taps, at the centre, gates and matching buffers by load      425.8 ps   71.8 ps
+four taps, halfway, by load (``tree1``)                           421.5 ps   76.7 ps
+================================================================  =========  ======
+
+=========  ===============  ===============  ===============  =====================  ========  =====
+Probe      SS               TT               FF               Tree cells (buffers,   Area      SLVT
+                                                              gates)
+=========  ===============  ===============  ===============  =====================  ========  =====
+``tree0``  443.0, 76.2 ps   361.6, 62.0 ps   321.8, 55.7 ps   4,156 (2,911, 1,245)   920 um2   20.1%
+``tree1``  422.5, 76.9 ps   352.6, 68.7 ps   319.5, 66.2 ps   2,940 (767, 2,173)     838 um2   19.6%
+=========  ===============  ===============  ===============  =====================  ========  =====
+
+Each corner gives insertion and skew; SLVT is ``scripts/vt_share.tcl`` on the probe database,
+before the tree stage's swap. ``tree1`` by level at SS: clock mux 28.4 ps, driver and trunk
+76.4 ps, centre 90.1 ps, quadrants 76.2 ps (13.5 loads each), regions 34.7 ps, taps 34.7 ps,
+gates and matching buffers 28.5 ps, each cell and wire; mean flop arrival 391.5 ps, flops from
+345.5 ps to 422.5 ps (359.3 and 417.2 ps at the 1st and 99th percentiles), SRAM clock pins
+372.2 to 404.6 ps. The latest flops are still lane buffer entries in the east, now behind the
+quadrant buffers' longest nets (90 ps to their region buffers' inputs, 78 ps on the mean). No
+clock pin is over 60 ps of slew at SS (the worst 47.8 ps), so none is at TT. The output
+registers' clock is at most 56.8 ps late of the synchronizers' at SS (``tree0`` 62.6 ps).
+Before any repair, setup at SS reads -134.0 ps (TNS -27.4 ns) on ``tree1`` and -111.2 ps
+(TNS -27.0 ns) on ``tree0``: the worst path, the cut-through cycle from
+``g_bank[0].u_bank.u_queue0.position[1]`` into row 0, is launched 23 ps later and captured 9 ps
+earlier in ``tree1``.
+
+Routing layer of the trunk and H-tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk rule (triple width, double spacing on M6 and M7) does not bring its 22 nets onto M6
+and M7. In a global route of the ``cts-15`` database (its ``route.guide``) they have 859 um of
+guides on M4, 1,370 um on M5, 179 um on M6 and 3 um on M7: 93% on M4 and M5 at the default
+width. The clock range of ``flow/global_route.tcl`` (M4 to M7) allows it, and the rule widens
+the wires on M6 and M7 alone. The placement estimate's clock value (35 ohm/um, 0.150 fF/um) was
+fitted on the stock tree of ``final-3``, whose trunk nets lay on M4 and M5 as well, and the routed
+designed tree of ``final-6`` read within 0.2 ps of its estimate.
+
+With the estimate's SPEF for those 22 nets taken from a second estimate on other clock wire
+values (spliced into the ordinary one and read back), at SS:
+
+=========  =======================================================  =========  =======
+Probe      Wire values of the 22 nets                               Insertion  Skew
+=========  =======================================================  =========  =======
+``tree0``  the placement estimate's (35 ohm/um, 0.150 fF/um)        443.0 ps   76.2 ps
+``tree0``  M6 and M7 at triple width (4.3 ohm/um, 0.24 fF/um)       358.9 ps   73.0 ps
+``tree1``  the placement estimate's                                 422.5 ps   76.9 ps
+``tree1``  M6 and M7 at single width (12.5 ohm/um, 0.20 fF/um)      347.3 ps   59.5 ps
+``tree1``  M6 and M7 at triple width                                323.8 ps   57.5 ps
+=========  =======================================================  =========  =======
+
+The triple-width resistance is M7's fitted value over three widths, and its capacitance an
+estimate for triple width at double spacing; no wide wire has been extracted. On those values
+the trunk and upper H-tree levels of ``tree1`` take 159 ps in place of 243 ps; its latest SRAM
+clock pin then reads 0.5 ps after its latest flop.
+
+A global route of each probe database (the settings of ``flow/global_route.tcl``, no pin access
+step) timed on the global-route estimate, which takes each layer's calibrated value at single
+width, at SS:
+
+=========================  ================================  =========  =======
+Probe, clock layer range   Trunk rule nets by layer          Insertion  Skew
+=========================  ================================  =========  =======
+``tree0``, M4 to M7        M4 38%, M5 56%, M6 5%             442.4 ps   96.5 ps
+``tree1``, M4 to M7        M4 43%, M5 53%, M6 3%             398.2 ps   70.1 ps
+``tree1``, M5 to M7        M5 54%, M6 45%, M7 1%             387.4 ps   64.5 ps
+``tree1``, M6 to M7        not finished
+=========================  ================================  =========  =======
+
+The three finished routes ended without overflow after 8 to 12 extra iterations (about 200 s
+each at two threads). With M6 and M7 alone for the clock nets that drive no register (the taps'
+and the lane trees' nets too: the global router has no range for single nets), it ran 30 extra
+iterations without removing the overflow, took the rule off ``core_clock_h3_2_0_1_net`` and
+``core_clock_h2_1_0_net``, started over, and was stopped after 38 minutes. On M5 to M7 the
+vertical runs stay on M5.
+
+What is open
+~~~~~~~~~~~~
+
+- ``tree1`` misses 350 ps at SS by 72.5 ps and at TT by 2.6 ps on the placement estimate. The
+  difference lies in the wires of the trunk and the two upper H-tree levels, which on M6 and M7
+  would bring it to 347.3 to 323.8 ps, but no clock range of the global route holds those nets
+  alone there, and M6 and M7 for all did not route.
+- No estimate models the rule's width, and no wide wire has been extracted.
+- Skew at FF rose from 55.7 to 66.2 ps and at TT from 62.0 to 68.7 ps.
+- The tree stage with its repairs, routing and extraction have not been run on ``tree1``. The
+  clock gating checks of the 1,623 copies, whose enables now drive about four gates each in
+  place of two, were examined only at the worst (``u_output.g_row[0].g_entry[15]``'s gate, -122.2
+  ps before repair against -111.2 ps in ``tree0``).
