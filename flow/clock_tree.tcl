@@ -163,7 +163,7 @@ set match_sizes {8 BUFx4f_ASAP7_75t_SL 99 BUFx6f_ASAP7_75t_SL}
 set leaf_size 16
 set group_size 96
 set tap_size 16
-set h3_size 4
+set h3_size 5
 set leaf_span [expr {24 * $dbu}]
 set tap_span [expr {32 * $dbu}]
 
@@ -395,12 +395,11 @@ lappend ::clock_tree_nets $root
 # Buffers at the centres of the core and its quadrants, and in each of the sixteen regions one
 # third-level buffer for each set of at most h3_size taps. The taps are the fourth level: the
 # gates and matching buffers of a region are split into sets of at most tap_size, each driven by
-# a tap at its centre. A third-level buffer stands halfway between the region's centre and the
-# centre of its taps. One buffer at the region's centre for all its taps (up to 22) read 8 ps
-# later at SS than four to a buffer there; buffers at the centres of their taps read the same
-# insertion with 18 ps more skew, on longer nets of the quadrant buffers; halfway read 4 ps less
-# insertion and 5 ps more skew than at the centre (Designed core clock tree, Probes toward
-# 350 ps).
+# a tap at its centre. A third-level buffer stands a third of the way from the region's centre
+# to the centre of its taps. One buffer at the region's centre for all its taps (up to 22) read
+# 8 ps later at SS than four to a buffer there; buffers at the centres of their taps read the
+# same insertion with 18 ps more skew, on longer nets of the quadrant buffers (Designed core
+# clock tree, Probes toward 350 ps).
 set level1 [clock_tree_buffer core_clock_h1 $h_master $centre_x $centre_y $trunk]
 set h_nets [list $trunk $level1]
 set taps 0
@@ -428,8 +427,8 @@ foreach quadrant {{0 0} {1 0} {0 1} {1 1}} {
     set part 0
     foreach h3_group [clock_tree_split $items $h3_size] {
       lassign [clock_tree_centre $h3_group] x y
-      set x [expr {($x3 + $x) / 2}]
-      set y [expr {($y3 + $y) / 2}]
+      set x [expr {$x3 + ($x - $x3) / 3}]
+      set y [expr {$y3 + ($y - $y3) / 3}]
       set name core_clock_h3_${column}_${row}_$part
       incr part
       set level3 [clock_tree_buffer $name [clock_tree_size $h3_sizes [llength $h3_group]] $x $y $level2]

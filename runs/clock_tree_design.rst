@@ -254,7 +254,7 @@ the tree hook), and ``BUFx24`` is the kit's strongest buffer; at 35 ohm/um a rep
 costs about what it saves (a lightly loaded ``BUFx24`` about 28 ps, half the trunk about 16 ps of
 wire).
 
-``tree1`` (``flow/clock_tree.tcl`` as committed with this record) has seven stages:
+``tree1`` has seven stages:
 
 - No leaf level. Each group's flops are split into clusters of at most 16 within 24 um as
   before, and each cluster is clocked directly by its gate (the gate itself or a copy on the same
@@ -265,6 +265,10 @@ wire).
   sized by count, an ``ICGx1`` on two flops up to 24 um apart gave up to 67.6 ps of slew at SS.
 - Each region's taps (189) are split into sets of at most four, each with a region buffer (54)
   halfway between the region's centre and the centre of its taps.
+
+``tree2``, the tree of ``flow/clock_tree.tcl`` now, is ``tree1`` with sets of at most five taps
+and their region buffers (44) a third of the way from the region's centre to the centre of
+their taps.
 
 The forms tried on the way, by the tree script's own report before legalization (SS, flops only):
 
@@ -278,6 +282,13 @@ region buffers of four taps, at the region's centre               426.3 ps   72.
 region buffers of eight taps, at the region's centre              429.4 ps   74.0 ps
 four taps, at the centre, gates and matching buffers by load      425.8 ps   71.8 ps
 four taps, halfway, by load (``tree1``)                           421.5 ps   76.7 ps
+three taps, halfway                                               429.1 ps   77.4 ps
+five taps, halfway                                                419.9 ps   75.6 ps
+four taps, two thirds of the way                                  422.7 ps   79.9 ps
+four taps, a third of the way                                     420.2 ps   72.1 ps
+five taps, a quarter of the way                                   419.1 ps   69.9 ps
+six taps, a third of the way                                      418.0 ps   70.8 ps
+five taps, a third of the way (``tree2``)                         417.3 ps   69.7 ps
 ================================================================  =========  ======
 
 =========  ===============  ===============  ===============  =====================  ========  =====
@@ -286,21 +297,24 @@ Probe      SS               TT               FF               Tree cells (buffer
 =========  ===============  ===============  ===============  =====================  ========  =====
 ``tree0``  443.0, 76.2 ps   361.6, 62.0 ps   321.8, 55.7 ps   4,156 (2,911, 1,245)   920 um2   20.1%
 ``tree1``  422.5, 76.9 ps   352.6, 68.7 ps   319.5, 66.2 ps   2,940 (767, 2,173)     838 um2   19.6%
+``tree2``  416.0, 67.8 ps   345.1, 58.6 ps   311.6, 55.4 ps   2,930 (757, 2,173)     836 um2   19.6%
 =========  ===============  ===============  ===============  =====================  ========  =====
 
 Each corner gives insertion and skew; SLVT is ``scripts/vt_share.tcl`` on the probe database,
-before the tree stage's swap. ``tree1`` by level at SS: clock mux 28.4 ps, driver and trunk
-76.4 ps, centre 90.1 ps, quadrants 76.2 ps (13.5 loads each), regions 34.7 ps, taps 34.7 ps,
-gates and matching buffers 28.5 ps, each cell and wire; mean flop arrival 391.5 ps, flops from
-345.5 ps to 422.5 ps (359.3 and 417.2 ps at the 1st and 99th percentiles), SRAM clock pins
-372.2 to 404.6 ps. The latest flops are still lane buffer entries in the east, now behind the
-quadrant buffers' longest nets (90 ps to their region buffers' inputs, 78 ps on the mean). No
-clock pin is over 60 ps of slew at SS (the worst 47.8 ps), so none is at TT. The output
-registers' clock is at most 56.8 ps late of the synchronizers' at SS (``tree0`` 62.6 ps).
-Before any repair, setup at SS reads -134.0 ps (TNS -27.4 ns) on ``tree1`` and -111.2 ps
-(TNS -27.0 ns) on ``tree0``: the worst path, the cut-through cycle from
-``g_bank[0].u_bank.u_queue0.position[1]`` into row 0, is launched 23 ps later and captured 9 ps
-earlier in ``tree1``.
+before the tree stage's swap. ``tree2`` by level at SS, each cell and wire: clock mux 28.4 ps,
+driver and trunk 76.4 ps, centre 90.1 ps, quadrants 71.7 ps (11 loads each), regions 38.0 ps,
+taps 35.9 ps, gates and matching buffers 28.5 ps; mean flop arrival 390.6 ps, flops from
+348.1 ps to 416.0 ps (364.5 and 412.0 ps at the 1st and 99th percentiles), SRAM clock pins
+371.2 to 411.6 ps. The latest flops are still lane buffer entries in the east column. No clock
+pin is over 60 ps of slew at SS (the worst 47.8 ps), so none is at TT. The output registers'
+clock is at most 46.8 ps late of the synchronizers' at SS (``tree0`` 62.6 ps, ``tree1``
+56.8 ps).
+
+Before any repair, setup at SS reads -111.2 ps (TNS -27.0 ns) on ``tree0``, -134.0 ps
+(-27.4 ns) on ``tree1`` and -136.2 ps (-25.8 ns) on ``tree2``. The worst path of all three runs
+from ``g_bank[0].u_bank.u_queue0.position[1]`` into row 0's entries of the output; in
+``tree2`` its launch flop is clocked at 385.0 ps, 22 ps later than in ``tree0``, behind a tap
+with 16 loads.
 
 Routing layer of the trunk and H-tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,12 +338,15 @@ Probe      Wire values of the 22 nets                               Insertion  S
 ``tree1``  the placement estimate's                                 422.5 ps   76.9 ps
 ``tree1``  M6 and M7 at single width (12.5 ohm/um, 0.20 fF/um)      347.3 ps   59.5 ps
 ``tree1``  M6 and M7 at triple width                                323.8 ps   57.5 ps
+``tree2``  the placement estimate's                                 416.0 ps   67.8 ps
+``tree2``  M6 and M7 at single width                                346.4 ps   58.4 ps
+``tree2``  M6 and M7 at triple width                                321.6 ps   56.4 ps
 =========  =======================================================  =========  =======
 
 The triple-width resistance is M7's fitted value over three widths, and its capacitance an
 estimate for triple width at double spacing; no wide wire has been extracted. On those values
-the trunk and upper H-tree levels of ``tree1`` take 159 ps in place of 243 ps; its latest SRAM
-clock pin then reads 0.5 ps after its latest flop.
+the trunk and upper H-tree levels of ``tree2`` take 156 ps in place of 238 ps; its latest SRAM
+clock pin then reads 1.5 ps after its latest flop (``tree1`` 0.5 ps).
 
 A global route of each probe database (the settings of ``flow/global_route.tcl``, no pin access
 step) timed on the global-route estimate, which takes each layer's calibrated value at single
@@ -342,9 +359,10 @@ Probe, clock layer range   Trunk rule nets by layer          Insertion  Skew
 ``tree1``, M4 to M7        M4 43%, M5 53%, M6 3%             398.2 ps   70.1 ps
 ``tree1``, M5 to M7        M5 54%, M6 45%, M7 1%             387.4 ps   64.5 ps
 ``tree1``, M6 to M7        not finished
+``tree2``, M4 to M7        M4 40%, M5 54%, M6 6%             394.7 ps   62.3 ps
 =========================  ================================  =========  =======
 
-The three finished routes ended without overflow after 8 to 12 extra iterations (about 200 s
+The four finished routes ended without overflow after 8 to 12 extra iterations (about 200 s
 each at two threads). With M6 and M7 alone for the clock nets that drive no register (the taps'
 and the lane trees' nets too: the global router has no range for single nets), it ran 30 extra
 iterations without removing the overflow, took the rule off ``core_clock_h3_2_0_1_net`` and
@@ -354,13 +372,14 @@ vertical runs stay on M5.
 What is open
 ~~~~~~~~~~~~
 
-- ``tree1`` misses 350 ps at SS by 72.5 ps and at TT by 2.6 ps on the placement estimate. The
-  difference lies in the wires of the trunk and the two upper H-tree levels, which on M6 and M7
-  would bring it to 347.3 to 323.8 ps, but no clock range of the global route holds those nets
-  alone there, and M6 and M7 for all did not route.
+- ``tree2`` misses 350 ps at SS by 66.0 ps on the placement estimate (394.7 ps on the global-route
+  estimate) and meets it at TT and FF, with skew under 80 ps at every corner. The difference at
+  SS lies in the wires of the trunk and the two upper H-tree levels, which on M6 and M7 would
+  bring it to 346.4 to 321.6 ps; but no clock range of the global route holds those nets alone
+  there, and M6 and M7 for every clock net that drives no register did not route.
 - No estimate models the rule's width, and no wide wire has been extracted.
-- Skew at FF rose from 55.7 to 66.2 ps and at TT from 62.0 to 68.7 ps.
-- The tree stage with its repairs, routing and extraction have not been run on ``tree1``. The
+- The tree stage with its repairs, routing and extraction have not been run on ``tree2``. Setup
+  before repair is 25 ps worse at its worst path than on ``tree0`` (TNS 1.2 ns better). The
   clock gating checks of the 1,623 copies, whose enables now drive about four gates each in
-  place of two, were examined only at the worst (``u_output.g_row[0].g_entry[15]``'s gate, -122.2
-  ps before repair against -111.2 ps in ``tree0``).
+  place of two, were examined only at the worst (``u_output.g_row[0].g_entry[15]``'s gate,
+  -127.4 ps before repair on ``tree2`` against -111.2 ps on ``tree0``).
