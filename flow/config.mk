@@ -132,8 +132,8 @@ export CTS_CLOCK_WIRE_LAYER ?=
 # The core tree is the plan's (CORE_CLOCK_TREE = designed; stock leaves it to the tree builder),
 # built in flow/clock_tree.tcl: trunk, three H-tree levels, regional taps, and gates or matching
 # buffers that clock the flops, seven stages to every flop (Designed core clock tree, Probes
-# toward 350 ps). Its eight-stage form, with a leaf buffer under each gate, read 442.2 ps and
-# 92.4 ps at SS routed and extracted (final-7).
+# toward 350 ps). Its eight-stage form, with a leaf buffer under each gate, read 465.9 ps and
+# 108.4 ps at SS routed and extracted (final-8); the seven-stage form has not been routed.
 export CORE_CLOCK_TREE ?= designed
 # A buffer beside the core clock mux (CLOCK_ROOT_BUFFER) and, in the stock tree, gates that drive
 # their flops directly (CLOCK_GATE_DIRECT_FANOUT) are left out: both made the stock tree worse in
