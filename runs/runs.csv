@@ -27,7 +27,7 @@ place-5,5b6b4ff,detailed placement,16,166771,,-423.4,-1503126,,,,6,40,full_pass.
 place-5b,work tree (5b6b4ff with two placer options),detailed placement,16,166771,,-423.4,-1503126,,,,6,40,full_pass.rst
 place-5r,5b6b4ff,setup repair after detailed placement (make place-repair),16,166688,,-145.1,-177908,,,,4,49,full_pass.rst
 cts-1,5b6b4ff (on place-5),clock tree + hold repair (stalled; stopped),16,,,-453.1,-2218390,-54.6,,,12,38,full_pass.rst
-cts-2,1767bf7 (bound of 5,000 steps),clock tree + hold repair with delay cells (stalled; stopped),16,,,-265.8,-647582,-17.6,,,12,34,full_pass.rst
+cts-2,"1767bf7 (bound of 5,000 steps)",clock tree + hold repair with delay cells (stalled; stopped),16,,,-265.8,-647582,-17.6,,,12,34,full_pass.rst
 cts-3,1767bf7,clock tree + hold repair bounded by buffer count,16,,,-265.8,-648081,-17.7,,,12,25,full_pass.rst
 grt-1,1767bf7,global route,16,,,,,,0,,12,28,full_pass.rst
 synth-18,work tree (1767bf7 with a second naming pass),synthesis (flat; not kept),16,154330,23868,,,,,,3,10,full_pass.rst
@@ -84,7 +84,7 @@ grt-4,a7fad4f,global route from cts-8,16,,,,,,0,,12,11,third_pass.rst
 drt-4,a7fad4f,detailed route (five passes),16,,,,,,,43,12,43,third_pass.rst
 final-3,a7fad4f,fill + final database with extraction + GDS,16,,,-149.2,-66251,-24.7,,43,12,10,third_pass.rst
 checks-3,e33aea9,own checks on final-3: core insertion 523.7 ps and skew 95.5 ps at SS fail; capture window fails in fclk1 at SS (73.8 ps); SLVT share 18.5%; floorplan clean at 67.7%; scan shift 16 of 16,16,,,,,,,,2,15,third_pass.rst
-eco-3,e33aea9 (route retry of ba3f1c4),ECO stage on final-3: SLVT swap, deskew, delay cells, hold repair, design repair, 9 scan port buffers, reroute of 3551 nets (second attempt after DRT-1231), extraction and GDS,16,,,-142.0,-41267,7.7,,4,10,55,third_pass.rst
+eco-3,e33aea9 (route retry of ba3f1c4),"ECO stage on final-3: SLVT swap, deskew, delay cells, hold repair, design repair, 9 scan port buffers, reroute of 3551 nets (second attempt after DRT-1231), extraction and GDS",16,,,-142.0,-41267,7.7,,4,10,55,third_pass.rst
 checks-4,ba3f1c4,own checks on eco-3: core insertion 522.1 ps and skew 94.7 ps at SS fail; capture window fails in fclk1 at SS (73.8 ps); SLVT share 19.6%; floorplan clean at 68.0%; scan shift 16 of 16,16,,,,,,,,2,15,third_pass.rst
 full-2,f1eaeff,signoff run (every check; --record; -D variant=eco) on eco-3: SIGNOFF OPEN (23 pass; routing lvs slack clocks electrical fail on pending items),16,,,-142.0,-37960,-24.4,,4,12,134,third_pass.rst
 calib-1,f7eaa35 (work tree),estimate calibration on final-3 with its SPEF at SS: extraction and the platform / M5-clock / global-route estimates,16,,,-149.2,-66251,,,,2,9,estimate_calibration.rst
@@ -154,3 +154,8 @@ function-15,45b6ebf,make function: design and twelve bench runs pass; coverage p
 place-15,14227eb,placement with the placement repair (600 iterations) of the mended RTL: setup -86.5 ps at SS before the repair and -36.5 ps (TNS -112 ps) after it on the placement's estimate; utilization 67.6%; floorplan check clean and its broken copy fails,16,154500,,-36.5,-112,,,,12,,ninth_pass.rst
 cts-15,14227eb,tree stage of place-15: setup -52.4 ps (TNS -2012 ps) at SS and hold +10.0 ps at FF on the placement's estimate; core tree with the 18 SRAM clock pins 436.0/76.5 ps at SS 358.0/62.0 at TT 319.4/55.7 at FF; capture windows 5.7 to 6.6 ps at SS; not routed,16,,,-52.4,-2012,10.0,,,12,41,ninth_pass.rst
 early-15,14227eb,signoff run --early on place-15's database: lock placement exceptions constrained sdc pass (the Gray pointer bound of 901 ps in); scan shift 16 of 16 chains in 2623 cycles and its broken-chain test fails chains 3 and 13 as it must,16,,,,,,,,3,12,ninth_pass.rst
+grt-15,4af9490,global route stage on cts-15's tree database (RTL of 14227eb): -157.0 ps before the repair; -262.1 ps after the design repair (fanout bound 56: fresh routes of the split nets); -110.4 ps after the SLVT swap (25.3%); -75.8 ps (TNS -7131 ps) after the setup repair at its 300 iterations on the global route's wires; hold +4.0 ps at FF after 230 hold buffers; no slew violation; no overflow,16,,,-75.8,-7131,4.0,0,,12,56,tenth_pass.rst
+final-8,4af9490,detailed route (1 violation after sixteen iterations: M3 spacing between net _027461_ and bank 6's SRAM; 60 minutes; 29.8 GB) final report and GDS of grt-15: extracted setup -86.0 ps at SS (TNS -7367 ps; cl_data[510] and row 0's beat registers) and hold -0.3 ps at FF (one scan input); IR drop 0.95% on VDD and 1.09% on VSS; the flow's reset bound into the lane group synchronizers -10.2 ps,16,,,-86.0,-7367,-0.3,0,1,12,75,tenth_pass.rst
+checks-8,b428d9b,own checks on final-8 beside full-6: core_clk 465.9 and 108.4 ps at SS 382.6 and 91.3 at TT 339.5 and 82.7 at FF (fail at every corner); output offset 90.9 ps at SS (fail) 76.3 at TT 69.4 at FF; capture windows 6.1 to 9.7 ps at SS and 3.8 to 5.4 ps at FF; SLVT 25.2%; utilization 70.6% (fail); scan shift 16 of 16 chains in 2623 cycles,16,,,,,,,,4,,tenth_pass.rst
+handoff-8,b428d9b,hand-off views of final-8 beside full-6: LEF check passes (1183 pins; M1 to M7 obstructed); timing model check passes at SS and FF in func (4672 figures) and shift (128 figures) within 3 ps,16,,,,,,,,2,,tenth_pass.rst
+tree2,f8f9fd1,core tree probe on place-15's placed database with the seven-stage tree of flow/clock_tree.tcl (gates and matching buffers clock their flops; region buffers of five taps): 416.0 and 67.8 ps at SS 345.1 and 58.6 at TT 311.6 and 55.4 at FF on the placement estimate (tree0 443.0 and 76.2 at SS); 394.7 and 62.3 ps at SS on the global route estimate; no clock pin over 60 ps; 757 buffers and 2173 gates and copies,16,,,,,,,,2,,clock_tree_design.rst
