@@ -8,56 +8,82 @@ two-port 128x64 reassembly banks and two 256x32 grant maps.
 
 ![routed layout](doc/img/routed.png) ![units](doc/img/units.png)
 
-*Left: the routed RTL before the mends of the ninth pass (commit d004bf8), with the designed clock tree and the repair on the global route's
-wires (run `final-7`, flow of commit 17f82bc on the tree database of `cts-13`; `make routed-image`):
-the banks and grant maps stand in the middle column, the lane groups enter on the west edge and
-the client stream leaves on the east. Right: the same database with the registers and named cells
-coloured by unit (capture, read sides and delineators green, queues and banks yellow, grant
-engine, table, maps and registers cyan, lane buffer entries magenta, the rest of the output red;
-`make unit-image`); the gates of the flat synthesis carry no unit name and stay grey.*
+*Left: the routed block of the current RTL (run `final-8`, commit 14227eb, flow of that commit
+with the eight-stage designed clock tree and the repair on the global route's wires; `make
+routed-image`): the banks and grant maps stand in the middle column, the lane groups enter on the
+west edge and the client stream leaves on the east. Right: the same database with the registers
+and named cells coloured by unit (capture, read sides and delineators green, queues and banks
+yellow, grant engine, table, maps and registers cyan, lane buffer entries magenta, the rest of the
+output red; `make unit-image`); the gates of the flat synthesis carry no unit name and stay grey.*
 
-The design is not signed off, and its current RTL is not routed. Simulation at the ports,
-driven from the interface document and the integration notes, showed seven faults of the RTL that
-`final-7` was built from; six are mended at their causes, each with a test in the bench that
-fails on the earlier RTL, and one is open (a later grant of a leaf that waits for its earlier
-grant holds its subcarriers' queues, so the next slots' grants wait behind it or are lost; its
-test is kept as a known miss, `make known-misses`). The Gray read pointer crossing is bounded to
-901 ps and the core tree report counts the SRAM clock pins (`runs/ninth_pass.rst`). The mends
-take synthesis to 154,500 logic cells, over the size bar of 150,000. The layout of the
-current RTL has run to the clock tree stage (`place-15` and `cts-15` at twelve threads, commit 14227eb) (setup -36.5 ps at SS after the placement repair and -52.4 ps after the tree stage, on the placement's wire estimate, hold +10.0 ps at FF; core tree with the SRAM clock pins counted 436.0 ps and 76.5 ps at SS, 358.0 ps and 62.0 ps at TT, 319.4 ps and 55.7 ps at FF on that estimate; capture windows 5.7 to 6.6 ps at SS; utilization 67.6% after placement); it is not routed or signed off. The
-figures under Targets that name `final-7`, `full-5`, `checks-7` or `handoff-7` are those of the
-RTL before the mends (commit d004bf8) and stand as the last routed block and the last sign-off run;
-the picture above is of that block.
+The design is not signed off. The current RTL, with six of the seven faults that simulation at
+the ports found mended (`runs/ninth_pass.rst`), is routed (`final-8`) and has had one full
+sign-off run, `full-6` (`make signoff SIGNOFF_BUILD=0` on `final-8`, commit b428d9b's
+configuration): it ends SIGNOFF OPEN, every failure on the pending list (23 checks pass; size, routing, slack, clocks and electrical are open). Setup misses by 81.6 ps at SS on 273 endpoints and client output setup by
+84.9 ps on 102 of 573 outputs; hold passes in both modes at every corner; 8 pins are over the slew
+limit, all on one net into a lane buffer entry's clock gates; the size check fails at 154,500
+logic cells against 150,000; port register skew misses at SS (211 of 8,856 registers over 47.05 ps) and TT (7); the routing check finds the one spacing violation that the detailed router left beside bank 6's SRAM; drc, lvs, ir, power, equivalence, gate-level runs, crossings and the constraint checks pass. The own checks fail on the
+core tree (465.9 ps and 108.4 ps at SS extracted), the output register clock offset at SS
+(90.9 ps) and the placed utilization (70.6% of the frozen core, limit 70%); the capture windows,
+SLVT share, scan shift and both hand-off view checks pass. The seventh fault (a later grant of a
+leaf that waits holds its subcarriers' queues) has a mend that was built and tested but is not in
+the design: its first form added about 20,700 cells, and the block then filled 72.9% of its
+frozen core at global placement; a cheaper form, kept as a patch, is estimated at about 15,100
+(`runs/tenth_pass.rst`). The own checks' misses stand in `signoff/pending` as well, under keys
+without a colon. The core clock tree script now builds seven stages
+(416.0 ps and 67.8 ps at SS on `cts-15`'s placement estimate, probe `tree2`), which no layout has
+routed yet; `final-8` was built with the eight-stage form.
 
 ## Release
 
 Release 1.0 has not been made. It needs one `make signoff` run from a clean checkout that the
-release commit's figures come from, and `make signoff` from a clean checkout takes about six
-hours on this machine (Running), so it has not run end to end. The last `make signoff` run is `full-5` on `final-7` with `SIGNOFF_BUILD=0`: the final database
-was built by the same flow stages beforehand, partly in an earlier pass (its placement and tree
-stage are those of `final-6`), so its figures are not yet those of one run from a clean
-checkout. The hand-off views of `final-7` (`handoff-7`) pass the LEF and timing model checks,
-and `make handoff-check-test` shows both checks failing on bad inputs on them. What stays open
-is listed under Open and in `signoff/pending`, each with its best figure and cause.
+release commit's figures come from, and `make signoff` from a clean checkout takes over six hours
+on this machine (Running), so it has not run end to end. The last `make signoff` run is `full-6`
+on `final-8` with `SIGNOFF_BUILD=0`: the final database was built by the same flow stages
+beforehand (`place-15`, `cts-15`, `grt-15`, `final-8`), so its figures are not those of one run
+from a clean checkout. The hand-off views of `final-8` (`handoff-8`) pass the LEF and timing model
+checks. What stays open is listed under Open and in `signoff/pending`, each with its best figure
+and cause.
 
 ## Targets
 
 ### Current RTL
 
-Figures of the current RTL (commit 14227eb), which has not been routed:
+Figures of the current RTL (commit 14227eb, unchanged since) on its routed block `final-8`.
+`full-6` is the sign-off run of `make signoff SIGNOFF_BUILD=0` on `final-8` (commit b428d9b);
+`checks-8` and `handoff-8` are the own checks and hand-off views that the same command ran beside
+it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | twelve runs pass; coverage and mutant bars pass (two survivors, both listed under Open) | `function-15`, 45b6ebf |
-| Faults found at the ports | none | six mended with their tests; one open (`make known-misses`: 25 errors, next slots up to 190.79 cycles late behind a waiting grant) | `runs/ninth_pass.rst` |
+| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, every failure on the pending list (23 checks pass; size, routing, slack, clocks and electrical are open) | `full-6`, b428d9b on `final-8` |
+| Setup, `func`, SS | 0 ps | -81.6 ps in sign-off (273 of 57,058 endpoints, 5.80 ns in all; `g_bank[1].u_bank.u_queue1.row_close_stored` to `u_output.beat[0][4]`); -86.0 ps in the flow's final report | `full-6`; `final-8` |
+| Client outputs, setup at SS | 420 ps for the framer | 102 of 573 outputs miss by up to 84.9 ps (`cl_data[510]` from row 4's sending flag) | `full-6` |
+| Hold, both modes | 0 ps | met at every corner in `func` and `shift` in sign-off, by 0.07 ps at the worst endpoint; -0.3 ps at FF on one scan input in the flow's final report | `full-6`; `final-8` |
+| Slew | 0.32 ns | 8 pins over at SS in both modes, on one net into the clock gates of `u_output.g_row[3].g_entry[11]` (worst 0.338 ns) | `full-6` |
+| `core_clk` insertion and skew | 350 ps and 80 ps | SS 465.9 ps and 108.4 ps, TT 382.6 ps and 91.3 ps, FF 339.5 ps and 82.7 ps (insertion fails at SS and TT, skew at every corner) | `checks-8` |
+| Clocks in sign-off (clock pin slew 60 ps at TT, port register skew) | as stated | clock pin slew passes at TT; port skew fails at SS (211 of 8,856 port registers more than 47.05 ps from the mean, worst 58.4 ps at u_output.g_row[11].g_entry[9].word[1]) and at TT (7, 48.8 ps) | `full-6` |
+| Output register clock offset | 80 ps | 90.9 ps at SS (fails), 76.3 ps at TT, 69.4 ps at FF | `checks-8` |
+| Capture window | 60 ps | 6.1 to 9.7 ps at SS, 3.8 to 5.4 ps at FF, every group | `checks-8` |
+| SLVT share | 28% | 25.2% | `checks-8` |
+| Utilization | 50% to 70% | 70.6% of the 171.34 by 257.04 um core (fails) | `checks-8` |
+| Detailed route, routing check | clean | 1 violation after sixteen iterations (M3 spacing to bank 6's SRAM); the routing check finds it (Metal_Spacing on M3, net _027461_), 4 of 5 items pass | `final-8`; `full-6` |
+| DRC deck | clean | pass; no marker in the 94 of 468 windows that the deck ran on | `full-6` |
+| LVS | clean | pass (metal traced to pins; the kit has no device deck) | `full-6` |
+| IR drop | 3% | pass in sign-off; 0.95% on VDD and 1.09% on VSS in the flow's analysis at SS | `full-6`; `final-8` |
+| Power, equivalence, RTL, gate-level runs, crossings, structure, grid, placement, parasitics, corners | pass | pass (24 gate-level runs) | `full-6` |
+| Scan shift | 16 chains | 16 of 16 chains shift on the routed netlist in 2,623 cycles | `checks-8` |
+| Bench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | twelve runs pass; coverage and mutant bars pass (two survivors, both listed under Open) | `full-6`; `function-15`, 45b6ebf |
+| Faults found at the ports | none | six mended with their tests; one open (`make known-misses`: 25 errors, next slots up to 190.79 cycles late behind a waiting grant); its mend is built but not in the design | `runs/ninth_pass.rst`, `runs/tenth_pass.rst` |
 | Slot latency | 20 core cycles | 19.32 cycles at the ports for sixteen one-word grants over 96 phase steps; slots behind a discarded grant 5.87 cycles; slots of grants on two subcarriers 14.68 and 17.68 cycles; one-word slots after sixteen cut grants 18.24 cycles | `function-15` |
-| Cells | 150,000 logic cells | 154,500 logic cells; the size check fails (148,434 at d004bf8; 150,550 with the mends of `gc_sync`, aborts, sync search and overflow count; the drop of a discarded grant's words adds about 3,400, and the lane buses and the read port order about 600, with the lane entries' tag flops moved onto their clock gates) | `synth-29`, 14227eb |
-| Layout | routed and signed off | to the tree stage only: setup -36.5 ps at SS after the placement repair and -52.4 ps after the tree stage, on the placement's wire estimate, hold +10.0 ps at FF; core tree with the SRAM clock pins counted 436.0 ps and 76.5 ps at SS, 358.0 ps and 62.0 ps at TT, 319.4 ps and 55.7 ps at FF on that estimate; capture windows 5.7 to 6.6 ps at SS; utilization 67.6% after placement; not routed | `place-15`, `cts-15`, 14227eb |
+| Cells | 150,000 logic cells | 154,500 logic cells; the size check fails (148,434 at d004bf8; the mends of the faults found at the ports add about 6,000) | `synth-29`, 14227eb; `full-6` |
+| Hand-off views | LEF and timing model checks pass | pass at SS and FF in both modes (4,672 and 128 figures within 3 ps) | `handoff-8` |
+| `make signoff` run time | 5 hours | about 4 hours to GDS at twelve threads (synthesis and `place-15` about 68 minutes, `cts-15` 41, `grt-15` 56, `final-8` 73) and 2 hours 10 minutes of sign-off with the own checks and views beside it; over the bound | `final-8`, `full-6` |
 
-### Last routed block
+### RTL before the mends
 
-Figures of the RTL before the mends (commit 90047dd) on its best routed block, `final-7`, unless a row
-names another run. `full-5` is the sign-off run of `make signoff SIGNOFF_BUILD=0` on `final-7`
+Figures of the RTL before the mends (commit 90047dd) on its best routed block, `final-7`, unless a
+row names another run. `full-5` is the sign-off run of `make signoff SIGNOFF_BUILD=0` on `final-7`
 (commit 9daef62); `checks-7` and `handoff-7` are the own checks and hand-off views that the same
 command ran beside it.
 
@@ -212,20 +238,34 @@ Nine were made, and the block must still fit the frozen outline:
 - The flow's SDC after the scan swap keeps the synchronizer bound on its flops (commit f3b1f90);
   up to `final-1` the swap had left a bare `set_max_delay 941` on every path of the flow's own
   timing (sign-off reads the source SDC and was not affected).
+- The current RTL routed and judged by one complete sign-off run (`full-6` on `final-8`): SIGNOFF OPEN
+  with 23 checks passing and every failure on the pending list; hold met in both modes at every
+  corner, clock pin slew met at TT, LVS, drc, IR drop, power, equivalence, the 24 gate-level runs,
+  crossings and the constraint checks pass; the hand-off views of `final-8` pass both view checks
+  (`handoff-8`), and the scan shift passes on its routed netlist (`checks-8`).
 
 ## Open
 
 - A later grant of a leaf that waits for the leaf's earlier grant keeps its place on its
   subcarriers: the next slots' grants of other leaves there wait behind it (133 to 190 cycles
   late) or are lost at a full queue or descriptor FIFO (`make known-misses`, run `leaf_wait`,
-  25 errors). Meeting the limit needs later grants to pass a waiting one on its subcarriers; a
-  design that parks such a grant is described in `runs/ninth_pass.rst` and not built or
-  model-checked.
+  25 errors). A mend that sets such a grant aside, so that later single-subcarrier grants pass it,
+  was built and tested against the RTL of 4af9490 (`runs/tenth_pass.rst`; its change is kept in
+  `runs/patches/set_aside_grant.patch`): every grant then completes, the slots after the shared
+  slots read 3.88 cycles, and one slot behind a released 128-word share reads 46.53 cycles, which
+  no order of a row's grants can bring under the limit without knowing the next bursts. It is not
+  in the design: its first form added about 20,700 cells, and global placement then filled 72.9%
+  of the frozen core before any repair; the kept, cheaper form is estimated at about 15,100. Later
+  grants on several subcarriers are not set aside by it.
+- A probe with the bench's random numbers reseeded (a scratch copy) found the `errors` run
+  failing at seeds 12 and 14, on the current RTL as with the mend above: grant 478 (leaf 13,
+  subcarrier 13) gets a wrong word in its first beat. The bench's runs use seed 1; the cause has
+  not been analysed.
 - Size: the current RTL synthesizes to 154,500 logic cells, over the locked bar of 150,000
   (148,434 before the mends; `signoff/pending`). Nothing is cut to meet it; the drop of a
   discarded grant's words was reworked from 6,756 to 3,378 cells.
-- The current RTL is not routed: its layout has run to the tree stage (`cts-15`: setup -52.4 ps at SS on the placement's estimate, core tree 436.0 ps at SS against 350), and the global and detailed route, final database, own checks, hand-off views and sign-off are still to run. Every figure of `final-7` below is of the RTL
-  before the mends.
+- Utilization: 70.6% of the frozen core on `final-8`, over the 70% bound of the floorplan check
+  (67.6% after placement; the repairs and the tree add the rest; 35,283 timing repair buffers).
 - Weaknesses of the mends, from reasoning and probes: the third cycle of `gc_sync`'s delay
   covers a synchronizer that resolves late, which simulation cannot show; the overflow mend
   relies on the least reset pulse of eight `fclk` periods (with two or three, a reset still
@@ -236,24 +276,30 @@ Nine were made, and the block must still fit the frozen outline:
   retirement shows only in a probe, not at the ports; drops with three or more descriptors queued
   and words stored ran twice in the bench. The full descriptor FIFO case now runs in 6-word
   slots, below the least slot length, so that it does not rest on the open fault above.
-- Setup on the routed current RTL: -111.3 ps at SS in sign-off on `final-7` (479 endpoints,
-  29.34 ns in all; `full-5`), -103.3 ps in the flow on `final-6`. The worst paths are the
-  cut-through cycle from a read side's select or pointer through the beat arbitration into the
-  output's row sending flags: on `final-6` 32 cells from launch to capture, fifteen of them
-  buffers across the die, the largest single delay a wire of 112 ps (`runs/seventh_pass.rst`).
-  Client output setup misses by up to 74.6 ps at SS on 49 of 573 outputs (`full-5`). The fanout
-  bound that `final-7` added to the repair at global route split 324 nets ahead of their global
-  route and cost about 10 ps (`runs/eighth_pass.rst`). Not yet tried: placement that keeps the
-  queues' closing-write logic and the beat arbiter together (the plan's means), the fanout bound
-  in the placement repair, and useful skew.
-- Designed core tree, routed and read in full: 442.2 ps and 92.4 ps at SS, 362.0 ps and 77.3 ps
-  at TT, 321.1 ps and 70.3 ps at FF on `final-7` (`checks-7`; `final-6` read 441.7 ps and
-  86.0 ps at SS); it misses 350 ps at SS and TT and 80 ps at SS. Its eight stages take about
-  53 ps each at SS where the budget allows 41. The triple-width H-tree of `final-7` added 6.4 ps
-  of skew at SS, which was not analysed. The stock tree missed too (522.1 ps at SS on `eco-3`).
-- Slew: 31 pins over 0.32 ns at SS and 32 at FF on `final-7`, all on one net of fanout 47 from a
-  BUFx10 of the placement repair (`full-5`; 75 pins on three nets on `final-6`). The global
-  route's estimate reads such long placement-repair nets under the limit with its 20% margin.
+- Setup on the routed current RTL: -81.6 ps at SS in sign-off on `final-8` (273 endpoints,
+  5.80 ns in all; `full-6`), -86.0 ps in the flow. The worst paths run from the queues' closing
+  flags and the read sides into the output's beat registers of row 0 and the rows' sending flags,
+  the cut-through cycle. The repair at global route stopped at its 300 iterations at -75.8 ps.
+  Client output setup misses by up to 84.9 ps at SS on 102 of 573 outputs, from the rows' sending
+  flags to `cl_data`. Not yet tried: placement that keeps the queues' closing-write logic and the
+  beat arbiter together (the plan's means), the fanout bound in the placement repair, useful
+  skew, and an ECO on the routed database. Hold passes in sign-off by 0.07 ps at the worst
+  endpoint (`full-6`'s hold slack figure), so any ECO must keep it.
+- Designed core tree, routed and read in full (eight stages): 465.9 ps and 108.4 ps at SS,
+  382.6 ps and 91.3 ps at TT, 339.5 ps and 82.7 ps at FF on `final-8` (`checks-8`), against
+  436.0 ps and 76.5 ps at SS on `cts-15`'s placement estimate; the skew grew by 32 ps from the
+  tree stage to the extraction, which was not analysed. The output register clock offset reads
+  90.9 ps at SS (limit 80). The seven-stage form now in `flow/clock_tree.tcl` reads 416.0 ps and
+  67.8 ps at SS on the placement estimate (probe `tree2`) and has not been routed, nor run through
+  the tree stage's repairs, the scan reorder by leaf driver, or the clock gating checks of its
+  1,623 gate copies (the worst read -127.4 ps against -111.2 ps before repair). Its trunk and
+  upper H-tree nets lie over 90% on M4 and M5 in the global route, so their wide rule does not
+  act; a global route range of M6 and M7 for clock nets overflowed, and M5 to M7 is untried on it.
+- Slew: 8 pins over 0.32 ns at SS in both modes on `final-8`, on one net into the clock gates
+  of `u_output.g_row[3].g_entry[11]` (worst 0.338 ns; `full-6`). The global route's estimate reads
+  such nets under the limit with its 20% margin.
+- Detailed routing leaves 1 violation on `final-8`, a Metal Spacing on M3 between net
+  `_027461_` and the obstruction of bank 6's SRAM; no ECO has rerouted it.
 - The drc check runs the kit's deck on a sample of the die's windows (94 of 468 in `full-5`),
   so a clean result covers that sample; `--seed` draws others.
 - The ECO on the routed database (`make -f flow/flow.mk eco`) routed its changed nets with
@@ -262,9 +308,9 @@ Nine were made, and the block must still fit the frozen outline:
   repairs on the global route's wires instead. Hold at FF after that repair is met by 1.4 ps on
   the extraction, where the global route's estimate read 10.0 ps.
 - Reset paths: the flow's own bound on the reset inputs into the lane group synchronizers (the
-  shift mode's setup, with 50 ps kept for the extraction) reads -20.3 ps on `final-7`, since the
-  hold repair's delay cells for the core-side synchronizers sit on nets that feed both; sign-off's
-  shift mode passes these paths in `full-5`.
+  shift mode's setup, with 50 ps kept for the extraction) reads -10.2 ps on `final-8` (-20.3 ps on
+  `final-7`), since the hold repair's delay cells for the core-side synchronizers sit on nets that
+  feed both; sign-off's shift mode passes these paths in `full-6`.
 - Frozen RTL, routed (`eco-3`, `full-2`): setup -142.0 ps at SS; core tree 522.1 ps and 94.7 ps at
   SS; `fclk1`'s capture window 73.8 ps at SS.
 - Detailed routing leaves 4 violations after the ECO's reroute (3 spacing, 1 short); LVS reads
@@ -340,21 +386,17 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.
     make known-misses    # the bench's test of the open fault (run leaf_wait), which fails
                          # while the fault stands; not part of make ci
 
-The test command (`.ci/run`, `make ci`) of commit a7fad4f passed in 41 minutes on a clean work
-tree with an empty HOME, at four flow and four sign-off threads beside the tree stage (run
-`ci-3`, `runs/third_pass.rst`); the last landing's CI passed in 47 minutes. On this pass's RTL
-its parts ran one by one, not as one command: the model self-test, the four-state check and its
-self-test pass; `make function` passes (`function-15`); on `place-15`, which has the placement
-repair that the test command leaves out, the floorplan check and its broken copy, `signoff run
---early` (`early-15`) and the scan shift (16 of 16 chains in 2,623 cycles) with its
-broken-chain test pass.
+The test command (`.ci/run`, `make ci`) passed on a clean work tree of commit b428d9b with an
+empty HOME in 41 minutes, beside the sign-off run `full-6` (run `ci-17`, `runs/tenth_pass.rst`);
+the last landing's CI passed in 44 minutes.
 
-`final-7` took at twelve threads: the global route stage 78 minutes (the repair on its wires with
-the fanout bound), detailed route 69, and the final report and GDS 14; its placement (`place-13`,
-54 minutes) and tree stage (`cts-13`, 49) are those of `final-6`. `make signoff SIGNOFF_BUILD=0`
-on it (`full-5`) took over 2 hours 14 minutes (unfinished when recorded), with the own checks and the hand-off views beside the sign-off
-run. From a clean checkout `make signoff` is therefore about 4.4 hours to GDS and over 2 hours 14 minutes (unfinished when recorded) of
-sign-off, over the five hours asked.
+`final-8` took at twelve threads: synthesis and placement with its repair (`place-15`) about 68
+minutes, the tree stage (`cts-15`) 41, the global route stage with the repair on its wires
+(`grt-15`) 56, the detailed route 60 and the final report and GDS 13. `make signoff
+SIGNOFF_BUILD=0` on it (`full-6`, ten sign-off threads) took 2 hours 10 minutes, with the own
+checks and the hand-off views beside the sign-off run; the routing check's tiles took the last 22
+minutes. From a clean checkout `make signoff` is therefore about 4 hours to GDS and 2.2 hours
+of sign-off, over the five hours asked.
 
 ## Repository
 
