@@ -7,30 +7,24 @@ take the same views. The ``ID`` register reads 0x5542_4401 in both, so software 
 apart by where their register ports are connected. The ports, formats and registers are given in
 the interface document, and the structure, floorplan and budgets in the specification.
 
-The block is not signed off. Its best routed database is ``final-7``, which carries the current
-RTL (the restructured cut-through cycle and two changes to the header path of single-subcarrier
-grants), the designed core clock tree, and the flow's repair on the global route's wires ahead of
-the one detailed route. It has the placement and tree of ``final-6``. Its repair also buffers
-every scan port that meets a flop, bounds fanout at 56 loads and pads hold on the reset inputs as
-the ``shift`` mode times them, and its H-tree is drawn at triple width. The current RTL passes the
-testbench (``function-e``). The hand-off views are built from ``final-7`` (``handoff-7``).
-``final-7`` reads setup -112.9 ps at SS and hold +2.2 ps at FF on its extraction, with no
-detailed route violation (``final-7``, the run record Eighth pass).
+The block is not signed off. Its routed database is ``final-8``, which carries the current RTL
+(six of the seven faults that simulation at the ports found mended, the run record Ninth pass),
+the eight-stage designed core clock tree, and the flow's repair on the global route's wires ahead
+of the one detailed route (which also buffers every scan port that meets a flop, bounds fanout at
+56 loads and pads hold on the reset inputs as the ``shift`` mode times them). The current RTL
+passes the testbench (``function-15``). The hand-off views are built from ``final-8``
+(``handoff-8``). ``final-8`` reads setup -86.0 ps at SS and hold -0.3 ps at FF on one scan input in
+the flow's own timing of its extraction, with one detailed route violation (the run record Tenth
+pass).
 
-The sign-off run on ``final-7``, ``full-5``, had not finished when these notes were written.
-Equivalence, the RTL check, every gate-level run of the testbench, coverage, mutants, the
-crossings, the structure check, placement, the macros, the grid, parasitics, corners and LVS
-passed. Slack and electrical are open on the items listed in the last section. The drc check
-found no marker that it judges in the windows that it ran on, and failed only because the list of
-open items still held a row of ``final-6``. Clocks, routing, sdc, constrained, exceptions, power,
-IR drop and goals had not yet given a verdict, so these have not been judged on ``final-7``.
-
-The last complete sign-off run, ``full-2``, judged ``eco-3``, the routed frozen RTL with the flow's
-stock clock tree, and ended SIGNOFF OPEN. Where ``final-7`` has no figure yet, the notes give the
-figure of ``final-6`` from the stopped sign-off run ``full-4``, or of ``eco-3`` from ``full-2``,
-and a few figures of both are given for comparison. Each of these names its run, and every other
-physical figure is of ``final-7``. The ports, the pin map and the port budgets are the same for
-all three.
+The sign-off run on ``final-8``, ``full-6``, ended SIGNOFF OPEN: 23 checks passed, and slack,
+electrical, clocks, routing and size are open on the items listed in the last section. Among the
+passing checks are equivalence, the RTL check, every gate-level run of the testbench, coverage,
+mutants, the crossings, the structure check, placement, the macros, the grid, parasitics, corners,
+LVS, drc, power, IR drop, sdc, constrained, exceptions and goals. Every physical figure below is of
+``final-8`` unless it names another run; a few figures of ``final-7`` (the RTL before the mends)
+and of ``eco-3`` (the frozen RTL with the stock tree) are given for comparison. The ports, the pin
+map and the port budgets are the same for all three.
 
 Outline and pins
 ----------------
@@ -48,7 +42,7 @@ outline was frozen with the RTL.
    * - Core
      - 171.342 by 257.04 um, inside a margin of 1.08 um (four rows)
    * - Utilization
-     - 68.1% of the core on ``final-7`` (``checks-7``)
+     - 70.6% of the core on ``final-8`` (``checks-8``), over the bound of 70% (68.1% on ``final-7``)
    * - Orientation
      - the LEF allows mirroring in x and y (``SYMMETRY X Y``); edges and coordinates below are
        those of the unmirrored block, with the origin at its south-west corner
@@ -194,7 +188,7 @@ Clocks
      - north, centre
      - 1.0625 GHz (941 ps)
      - hub PLL
-     - scan multiplexer at the pin, then the core tree to 24,515 flops (``final-7``) and 18 macro
+     - scan multiplexer at the pin, then the core tree to 25,324 flops (``final-8``) and 18 macro
        clock pins
    * - ``fclk0`` to ``fclk3``
      - west, middle of group ``g``
@@ -228,41 +222,43 @@ Core clock
 ~~~~~~~~~~
 
 The core tree is designed for the block, not left to the flow's stock builder (the design
-review, C4). From the port it has eight stages: the clock multiplexer, a driver, three levels of
-an H-tree on M6 and M7, a tap for each region, a clock gate or a buffer of the same delay, and a
-leaf buffer. Insertion is the latest arrival of the rising edge at a core flop and skew the
+review, C4). On ``final-8`` it has eight stages from the port: the clock multiplexer, a driver,
+three levels of an H-tree, a tap for each region, a clock gate or a buffer of the same delay, and
+a leaf buffer. The H-tree's nets carry a triple-width rule for M6 and M7, but the global route puts
+over 90% of their length on M4 and M5. The flow's tree script now builds seven stages (no leaf
+buffer: each gate or matching buffer clocks at most 16 flops), which no routed database has yet. Insertion is the latest arrival of the rising edge at a core flop and skew the
 spread between the latest and the earliest, as the project's clock tree report reads them. Both
 include the SDC's driving cell at the port and the wire to the clock multiplexer (17.8 ps at SS,
-11.4 ps at TT and 7.9 ps at FF on ``final-7``, ``checks-7``).
+11.3 ps at TT and 7.9 ps at FF on ``final-8``, ``checks-8``).
 
-.. list-table:: Arrival of ``core_clk`` at the core flops of ``final-7``
+.. list-table:: Arrival of ``core_clk`` at the core flops of ``final-8``
    :header-rows: 1
 
    * - Corner
-     - Insertion (``checks-7``)
-     - Skew (``checks-7``)
-     - Earliest arrival (``checks-7``)
-     - Mean arrival at the registers (``full-5``)
+     - Insertion (``checks-8``)
+     - Skew (``checks-8``)
+     - Earliest arrival (``checks-8``)
+     - Mean arrival at the registers (``full-6``)
    * - SS
-     - 442.2 ps (fails)
-     - 92.4 ps (fails)
-     - 349.8 ps
-     - 371.2 ps
+     - 465.9 ps (fails)
+     - 108.4 ps (fails)
+     - 357.5 ps
+     - 374.9 ps
    * - TT
-     - 362.0 ps (fails)
-     - 77.3 ps
-     - 284.7 ps
-     - 303.9 ps
+     - 382.6 ps (fails)
+     - 91.3 ps (fails)
+     - 291.3 ps
+     - 307.4 ps
    * - FF
-     - 321.1 ps
-     - 70.3 ps
-     - 250.8 ps
-     - 269.1 ps
+     - 339.5 ps
+     - 82.7 ps (fails)
+     - 256.8 ps
+     - 272.5 ps
 
-The tree misses the block's targets of 350 ps insertion at SS and TT and of 80 ps skew at SS,
-and meets both at FF. Its stages take about 53 ps each at SS, where the budget of 330 ps (the
-design review, C4) allows about 41. The same tree with its H-tree at double width read 441.7 ps
-and 86.0 ps at SS on ``final-6`` (``checks-6``). The flow's stock tree, which ``eco-3`` carries,
+The tree misses the block's target of 350 ps insertion at SS and TT and of 80 ps skew at every
+corner. Its stages take about 58 ps each at SS, where the budget of 330 ps (the design review, C4)
+allows about 41. The same tree read 442.2 ps and 92.4 ps at SS on ``final-7`` (``checks-7``) and
+441.7 ps and 86.0 ps on ``final-6`` (``checks-6``). The flow's stock tree, which ``eco-3`` carries,
 read 522.1 ps and 94.7 ps at SS (``checks-4``).
 
 The chip does not balance against the insertion. The port budgets count from the mean arrival of
@@ -278,8 +274,8 @@ the chip's budget. The chip holds the relation at the pins that the next section
 
 Inside, the capture window of a group is the spread over its 133 pins of the ``fclk`` latency at
 the capture flop less the delay from the pin to its D input. It must be 60 ps or less at SS and
-at FF. On ``final-7`` with its extraction, every group meets it at both corners (``checks-7``,
-and the window report of ``handoff-7``):
+at FF. On ``final-8`` with its extraction, every group meets it at both corners (``checks-8``,
+and the window report of ``handoff-8``):
 
 .. list-table:: Capture window and ``fclk`` latency at the capture flops
    :header-rows: 1
@@ -290,37 +286,37 @@ and the window report of ``handoff-7``):
      - Window, FF
      - Latency, FF
    * - ``fclk0``
-     - 12.3 ps
-     - 167.2 to 171.9 ps
-     - 7.4 ps
-     - 101.4 to 104.9 ps
+     - 9.7 ps
+     - 167.3 to 170.2 ps
+     - 5.4 ps
+     - 101.4 to 103.9 ps
    * - ``fclk1``
-     - 9.5 ps
-     - 169.5 to 173.7 ps
-     - 5.8 ps
-     - 102.5 to 105.8 ps
+     - 7.2 ps
+     - 171.3 to 174.8 ps
+     - 4.8 ps
+     - 103.2 to 106.3 ps
    * - ``fclk2``
-     - 8.0 ps
-     - 174.4 to 178.6 ps
-     - 5.6 ps
-     - 104.3 to 107.8 ps
+     - 6.1 ps
+     - 175.9 to 180.8 ps
+     - 3.8 ps
+     - 105.0 to 108.6 ps
    * - ``fclk3``
-     - 8.6 ps
-     - 172.2 to 177.1 ps
-     - 5.6 ps
-     - 103.8 to 107.5 ps
+     - 8.1 ps
+     - 175.1 to 179.2 ps
+     - 5.0 ps
+     - 104.8 to 108.2 ps
 
-The delay from a lane pin to its capture flop's D input is 50.3 to 59.9 ps at SS and 24.2 to
-29.2 ps at FF over all four groups. On ``eco-3`` the window of ``fclk1`` had failed at SS
+The delay from a lane pin to its capture flop's D input is 50.1 to 58.1 ps at SS and 24.0 to
+28.2 ps at FF over all four groups. On ``eco-3`` the window of ``fclk1`` had failed at SS
 (73.8 ps, ``checks-4``).
 
 Scan clock
 ~~~~~~~~~~
 
 ``scan_clk`` reaches all trees of the block through the five multiplexers. The ``shift``
-budgets count from its mean arrival at the registers, which ``full-5`` finds at 422.2 ps at SS,
-337.6 ps at TT and 292.4 ps at FF. The hand-off SDC of ``shift`` states the mean at SS and FF as
-the hand-off build found it (422.1 ps and 292.5 ps, ``handoff-7``). The insertion and skew of
+budgets count from its mean arrival at the registers, which ``full-6`` finds at 423.5 ps at SS,
+339.6 ps at TT and 294.6 ps at FF. The hand-off SDC of ``shift`` states the mean at SS and FF as
+the hand-off build found it (423.3 ps and 294.7 ps, ``handoff-8``). The insertion and skew of
 ``scan_clk`` have not been measured.
 
 Port budgets
@@ -390,32 +386,31 @@ example, it has 491 ps from the mean arrival to the pins (941 ps less the 420 ps
 host and the source of ``gc_sync`` must run on the hub's ``core_clk``.
 
 For the chip's clock tree this means that ``core_clk`` must reach the block's pin earlier than
-the registers of the framer and the register host by the block's mean arrival, 371.2 ps at SS,
-303.9 ps at TT and 269.1 ps at FF on ``final-7`` (``full-5``), so that both sides see the same
+the registers of the framer and the register host by the block's mean arrival, 374.9 ps at SS,
+307.4 ps at TT and 272.5 ps at FF on ``final-8`` (``full-6``), so that both sides see the same
 edge. Whatever offset remains at a corner comes out of the budgets above, and since the chip's
 tree and the block's scale differently between corners, the offset must be checked at SS and at
 FF. The hand-off SDC names the block's register nearest the mean at both corners as the reference
-pin of the budgets and states both means (371.2 ps at SS and 269.2 ps at FF, ``handoff-7``). The
+pin of the budgets and states both means (374.8 ps at SS and 272.6 ps at FF, ``handoff-8``). The
 timing models carry the block's insertion in their arcs, so a chip timing run with the models
 sees the actual relation.
 
 The block's port registers must lie within 47.05 ps of the mean arrival, which sign-off's clocks
-check measures. That check has not yet given a verdict on ``final-7`` in ``full-5``, nor did it in
-``full-4`` on ``final-6``, so the only figure is of ``eco-3``: in
-``full-2`` two of its 8,858 port registers lay beyond the bound at SS (worst 47.8 ps,
-``u_output.done[1]``).
+check measures. On ``final-8`` 211 of its 8,856 ``core_clk`` port registers lie beyond the bound
+at SS (worst 58.4 ps, ``u_output.g_row[11].g_entry[9].word[1]``) and 7 at TT (48.8 ps); all pass
+at FF (43.9 ps at worst), and every lane group's port registers pass at every corner
+(``full-6``). On ``eco-3`` two of 8,858 had lain beyond it at SS (``full-2``).
 
-On ``final-7`` every port budget of ``func`` is met at every corner except output setup at SS
-(``full-5``). It fails on 49 of the 573 client outputs, by up to 74.6 ps at ``cl_lanes[1]`` and by
-up to 63.6 ps on the 48 ``cl_data`` outputs among them. At TT it passes with 47.2 ps to spare.
-Until this closes, the framer side has 345.4 ps at SS in place of 420 ps.
+On ``final-8`` every port budget of ``func`` is met at every corner except output setup at SS
+(``full-6``). It fails on 102 of the 573 client outputs, by up to 84.9 ps at ``cl_data[510]``. At
+TT it passes with 27.7 ps to spare. Until this closes, the framer side has 335.1 ps at SS in place
+of 420 ps.
 
 Hold at the register port, which failed from ``reg_req`` by up to 24.4 ps at FF on ``eco-3``
-(``full-2``), passes on ``final-7`` at every corner, with 21.5 ps or more to spare at FF
-(``full-5``).
+(``full-2``), passes on ``final-8`` at every corner (``full-6``).
 
 In ``shift``, hold from the reset pins into their synchronizers passes at every corner on
-``final-7``, with 8.7 ps or more to spare at FF (``full-5``). On ``final-6`` it had failed from
+``final-8`` (``full-6``); on ``final-7`` it had 8.7 ps or more to spare at FF (``full-5``). On ``final-6`` it had failed from
 ``rst_lg0_n`` and ``rst_lg1_n`` by up to 21.7 ps at FF (``full-4``), and the flow's repair now
 pads these paths as ``shift`` times them.
 
@@ -561,9 +556,10 @@ the crossbar and 0.09 cycle (80 ps) for the output registers' clock late of the 
 
 The worst of these, 19.32 cycles, is 19.81 at the pins. The specification's sum for the worst
 phase gives 19.49 cycles at the ports (19.98 at the pins) for a one-word grant whose word is read
-in the cycle after its header, 0.02 cycle inside the limit. On ``final-7`` the output registers'
-clock is at most 75.4 ps late of the synchronizers' at SS, 62.7 ps at TT and 57.3 ps at FF
-(``checks-7``), inside the 80 ps that the sum allows.
+in the cycle after its header, 0.02 cycle inside the limit. On ``final-8`` the output registers'
+clock is at most 90.9 ps late of the synchronizers' at SS, 76.3 ps at TT and 69.4 ps at FF
+(``checks-8``): at SS it exceeds the 80 ps that the sum allows by 10.9 ps, 0.012 cycle of the
+sum's margin (``final-7`` read 75.4 ps at SS, ``checks-7``).
 
 The frozen RTL, which ``eco-3`` carries, does not meet the limit for slots of short grants. In
 the same eight-step sweep it read 22.27 cycles for one-word grants and 22.21 for grants on two
@@ -623,35 +619,32 @@ SDC's core period, since the sign-off configuration names no other run, mode or 
 sign-off command's help, section power). That run drives all 16 subcarriers valid in every
 ``fclk`` cycle, 400 Gb/s, in slots of all widths from 1 to 16 subcarriers.
 
-The power and drop checks of ``full-5`` had not given a verdict on ``final-7`` when these notes
-were written, so the figures below are those of ``final-6``, which has the same placement and
-clock tree. In ``full-4`` every pin of ``final-6`` took its activity from that simulation, and the
-power check passed. The run was stopped before it wrote its report, so the figures are summed from
-its table of the power of each instance, and the total is the one that its drop analysis read
-(``Total power: 1.37e-01 W``).
+In ``full-6`` every pin of ``final-8`` took its activity from that simulation (100% annotated),
+and the power check passed.
 
-.. list-table:: Power of one copy of ``final-6`` on the sustained workload at TT (``full-4``)
+.. list-table:: Power of one copy of ``final-8`` on the sustained workload at TT (``full-6``)
    :header-rows: 1
 
    * - Part
      - Power
-   * - Standard cells outside the clock trees
-     - 43.7 mW
-   * - Clock tree cells of ``core_clk`` and the four ``fclk`` clocks (4,669 cells)
-     - 17.0 mW
-   * - SRAM macros, by their typical-only Liberty views (estimate)
-     - 52.8 mW
-   * - SRAM macros, the requirements' figures of 2.5 mW for each bank and 1.5 mW for each grant
-       map (estimate)
-     - 23.0 mW
+   * - Clock network
+     - 16.7 mW
+   * - Registers
+     - 15.8 mW
+   * - Combinational cells
+     - 29.4 mW
+   * - SRAM macros, by their typical-only Liberty views and the requirements' figures of 2.5 mW
+       for each bank and 1.5 mW for each grant map (estimate)
+     - 75.8 mW
    * - Total
-     - 136.6 mW
+     - 137.8 mW
 
-The cells and the macros' views together give 88.3 mW of internal power, 23.3 mW of switching
-power and 2.0 mW of leakage. The macros' views are those of the kit's stand-in SRAMs and give
-5.86 mW for each bank and 2.99 mW for each grant map. The sign-off configuration adds the
-requirements' figures to each instance on top of them, so the macros are counted with both, and
-every figure that includes them is an estimate. For ``eco-3``, ``full-2`` gave 136.0 mW in all.
+The total splits into 88.8 mW of internal power, 23.9 mW of switching power and 2.1 mW of leakage
+in the cells and the macros' views, and the requirements' 23 mW for the macros. The macros' views
+are those of the kit's stand-in SRAMs. The sign-off configuration adds the requirements' figures
+to each instance on top of them, so the macros are counted with both, and every figure that
+includes them is an estimate. ``final-6`` gave 136.6 mW (``full-4``) and ``eco-3`` 136.0 mW
+(``full-2``).
 
 The static drop of the block is limited to 3% on each rail at that power, measured from its M8
 supply pins. This is the block's share of the hub's drop budget. The drop of the chip's grid up
@@ -664,19 +657,18 @@ its M8 pins, so its figure assumes that the chip holds each M8 strap at the supp
    * - Analysis
      - ``VDD``
      - ``VSS``
-   * - sign-off on ``final-6``, 136.6 mW at the TT supply of 0.7 V (``full-4``)
+   * - sign-off on ``final-8``, 137.8 mW at the TT supply of 0.7 V (``full-6``)
+     - 11.8 mV (1.68%)
+     - 13.1 mV (1.87%)
+   * - the flow's own analysis of ``final-8`` at SS, 0.63 V (``final-8``)
+     - 5.97 mV (0.95%)
+     - 6.86 mV (1.09%)
+   * - sign-off on ``final-6``, 136.6 mW (``full-4``)
      - 11.7 mV (1.68%)
      - 13.0 mV (1.86%)
-   * - the flow's own analysis of ``final-6`` at SS, 0.63 V (``final-6n``)
-     - 6.51 mV (1.03%)
-     - 6.50 mV (1.03%)
-   * - the flow's own analysis of ``final-7`` at SS, 0.63 V (``final-7``)
-     - 6.65 mV (1.06%)
-     - 6.57 mV (1.04%)
 
-Both rails pass in every analysis. The drop check of ``full-5`` has not yet judged ``final-7``, so
-its sign-off figure is still to come. The drop check of ``full-2`` on ``eco-3`` passed as well,
-and its figure was not recorded.
+Both rails pass in every analysis. The worst points lie at the banks of the middle column (bank 5
+on ``VDD``, bank 4 on ``VSS``).
 
 Test
 ----
@@ -694,24 +686,24 @@ inputs. In ``func`` both are held low. The SRAM macros are not in the chains.
      - Ports
      - Shift clock and edge
    * - 0 to 11
-     - the ``core_clk`` flops, 24,515 on ``final-7``, stitched by location into twelve chains
-       and ordered again by leaf driver after the tree: 2,042 in chain 0 and 2,043 in each of
-       the others
+     - the ``core_clk`` flops, 25,324 on ``final-8``, stitched by location into twelve chains
+       and ordered again by leaf driver after the tree: 2,111 in chains 2, 5, 8 and 11 and 2,110
+       in each of the others
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``scan_clk``, rising edge
    * - 12 to 15, chain ``12 + g`` for lane group ``g``
      - the group's 532 capture flops and the flops of its write side, 555 a chain on
-       ``final-7``
+       ``final-8``
      - ``scan_in[12+g]`` to ``scan_out[12+g]``
      - ``scan_clk``, falling edge
 
 Each chain stays within one clock domain, so it needs no lockup latch, and no chain ends on a
 synchronizer's first stage. The lane group chains shift on the falling edge because the write
 sides work on the falling edge of their forwarded clock. ASAP7's scan flops have only an inverted
-output, so a chain with an odd number of flops delivers its data inverted: chain 0 delivers it
-unchanged and the other fifteen inverted. The chain lengths are those of the hand-off
-description of ``handoff-7``. The scan shift simulation of ``checks-7`` shifted all 16 chains of
-``final-7`` in 2,555 cycles, the longest chain of 2,043 flops plus a margin of 512.
+output, so a chain with an odd number of flops delivers its data inverted: chains 2, 5, 8, 11
+and 12 to 15 deliver it inverted and the other eight unchanged. The chain lengths are those of the
+hand-off description of ``handoff-8``. The scan shift simulation of ``checks-8`` shifted all 16
+chains of ``final-8`` in 2,623 cycles, the longest chain of 2,111 flops plus a margin of 512.
 
 In ``func`` the scan ports take a budget of 100 ps from the mean ``core_clk`` arrival, which keeps
 the paths to the first flop and from the last flop of each chain timed. ``scan_out[i]`` follows
@@ -732,7 +724,7 @@ Views
 ``make signoff`` ends with it. Once both checks below pass, it also writes a list of the files and
 their checksums (``ubd.sha256``). ``HANDOFF_VARIANT`` names the flow variant, and ``make signoff``
 builds the views from ``base``, the final database of the flow without the ECO stage. The views
-described here are those of ``final-7`` (``handoff-7``). Each file is generated and says so in its
+described here are those of ``final-8`` (``handoff-8``). Each file is generated and says so in its
 first line.
 
 .. list-table::
@@ -765,7 +757,7 @@ first line.
 Two checks run with the build. The LEF is compared with the database (size, each pin with its
 layer and shapes, the supply pins and the obstructions), and each timing model with the flat
 block and its SPEF within 3 ps, at all ports in ``func`` and at the scan ports in ``shift``. On
-``final-7`` (``handoff-7``) both checks passed. The LEF agreed with the database at all 1,183
+``final-8`` (``handoff-8``) both checks passed. The LEF agreed with the database at all 1,183
 pins, and each model agreed with the flat block at all 4,672 figures of ``func`` and all 128 of
 ``shift`` at SS and at FF, so the checksum list was written.
 
@@ -775,17 +767,17 @@ stage of lane group 1's overflow synchronizer. On the views of ``final-6`` (``ha
 bound was written on the cells alone, so it also caught ``scan_in[8]`` at the stage's scan data
 pin in place of its ordinary ``core_clk`` check, and the flat block read its setup 260 to 345 ps
 earlier than the models. The models were right, and the bound is now taken from the lane group
-clocks alone (the run record Eighth pass). The ``func`` SDC of ``handoff-7`` carries this form, so
+clocks alone (the run record Eighth pass). The ``func`` SDC of ``handoff-8`` carries this form, so
 a chip timing run times ``scan_in[8]`` like the other scan inputs.
 
 The bad-input test (``make handoff-check-test``: a moved pin, a removed obstruction, the other
-corner's model) was seen to fail both checks on the views of ``eco-3``. It has not been run on
-those of ``final-6`` or ``final-7``.
+corner's model) was seen to fail both checks on the views of ``eco-3``, ``final-7`` and ``final-8``
+(``handoff-check-test-8``).
 
 The models have no arcs from the reset pins. ``write_timing_model`` leaves out the wire to the
 output pin, so each clock-to-output table is set to the flat block's arrival at the 4 fF load. On
 the views of ``eco-3`` it had read the scan outputs up to 11 ps early at SS, and the figure was
-not recorded for ``final-6`` or ``final-7``. The model check therefore compares the outputs with
+not recorded for ``final-6``, ``final-7`` or ``final-8``. The model check therefore compares the outputs with
 the figures that they were set from, and is independent only at the inputs. The two SRAM macros
 of the kit have only a typical timing view and no layout, so any figure that passes through them
 is an estimate, and the block's GDS has empty cells in their place, which the chip's DRC and LVS
@@ -794,36 +786,30 @@ see as such.
 Open items and what was not checked
 -----------------------------------
 
-The block is not signed off. These items are open on ``final-7``, from the sign-off run
-``full-5``, which had not finished when these notes were written, and from the project's own
-checks (``checks-7``):
+The block is not signed off. These items are open on ``final-8``, from the sign-off run
+``full-6`` and from the project's own checks (``checks-8``):
 
-- Setup in ``func`` at SS fails by 111.3 ps over 479 of 55,388 endpoints (29.34 ns in all), on
-  the cut-through cycle from a read side's pointer synchronizer through the beat arbitration into
-  the output's row sending flags, so the routed block does not reach 1.0625 GHz at SS. Setup
-  passes at TT (47.2 ps) and FF (99.0 ps).
-- Output setup fails by up to 74.6 ps at SS on 49 of the 573 client outputs (Port budgets). Hold
-  passes in both modes at every corner.
-- 31 pins exceed the 0.32 ns slew limit at SS and at TT, and 32 at FF, in both modes (worst
-  0.338 ns at SS, 0.349 ns at TT and 0.369 ns at FF). All of them lie on one net of fanout 47,
-  driven by a BUFx10 that the placement repair inserted. Every port now meets a buffer.
-- The core tree misses 350 ps at SS and TT and 80 ps at SS (``checks-7``, Clocks).
+- Setup in ``func`` at SS fails by 81.6 ps over 273 of 57,058 endpoints (5.80 ns in all), on the
+  cut-through cycle from the queues' closing flags and the read sides through the beat
+  arbitration into the output's beat registers and row sending flags, so the routed block does
+  not reach 1.0625 GHz at SS. Setup passes at TT (108.6 ps) and FF (100.1 ps).
+- Output setup fails by up to 84.9 ps at SS on 102 of the 573 client outputs (Port budgets). Hold
+  passes in both modes at every corner, by 0.07 ps at the worst endpoint (a scan input at FF).
+- 8 pins exceed the 0.32 ns slew limit at SS in both modes (worst 0.338 ns), all on one net into
+  the clock gate enables of a lane buffer entry of row 3; TT and FF pass. Every port meets a
+  buffer.
+- 211 port registers lie beyond 47.05 ps of the mean ``core_clk`` arrival at SS and 7 at TT (Port
+  budgets). Clock pin slew passes at TT.
+- The router left one spacing violation on M3 between a signal net and bank 6's SRAM, which the
+  routing check finds; no open, short or wire outside the die.
+- The synthesis has 154,500 logic cells against the bound of 150,000, and the core is filled to
+  70.6% against 70%.
+- The core tree misses 350 ps at SS and TT and 80 ps at every corner, and the output registers'
+  clock offset misses 80 ps at SS (``checks-8``, Clocks).
 
-The drc check of ``full-5`` ran the kit's deck on 94 of the die's 468 windows and found no
-marker in the rules that it judges, with the H-tree now at triple width. It failed only because
-the list of open items still held the four M6.W.3 markers of ``final-6``, whose H-tree was at
-double width. The other windows have not been checked.
-
-``full-5`` had not yet given a verdict on clocks, routing, sdc, constrained, exceptions, power, IR
-drop and goals, so clock pin slew, port register skew, the routing rules, the constraint checks
-and the sign-off power and drop have not been judged on ``final-7``. For clock pin slew, port
-register skew and routing the only figures are of ``eco-3`` in ``full-2``: 156 clock pins over
-60 ps of slew at TT (worst 139.8 ps), two port registers beyond 47.05 ps of the mean arrival at
-SS, and four router violations (three spacing and one short on M3) left by the partial reroute of
-its ECO stage. The detailed route of ``final-7`` ended with no violation in the router's own
-check. The sdc, constrained and exceptions checks passed on the placed database of ``place-13``
-with the current constraints (``early-s14``). Power and drop are given for ``final-6`` (Power).
-The kit has no antenna rules, so no antenna check applies.
+The drc check of ``full-6`` ran the kit's deck on 94 of the die's 468 windows and found no marker
+in the rules that it judges. The other windows have not been checked. The kit has no antenna
+rules, so no antenna check applies.
 
 Besides these:
 
@@ -839,11 +825,9 @@ Besides these:
   the macros. These parts are estimates.
 - The SS and FF SPEF are one extraction, since the kit's rules hold one process corner.
 - The timing models are checked independently at the inputs only, and carry no reset arcs. The
-  bad-input test has not been run on the views of ``final-7`` (Views).
+  bad-input test fails both checks on the views of ``final-8`` as it must (Views).
 - The LEF does not open the monitor's keep-out (Monitor keep-out).
-- The insertion and skew of ``scan_clk`` have not been measured. The power figures are of
-  ``final-6`` and are summed from the table of each instance in ``full-4``, because that run
-  stopped before its report.
+- The insertion and skew of ``scan_clk`` have not been measured.
 - Only ``func`` and ``shift`` are constrained. A capture cycle in test (``test_mode`` high,
   ``scan_en`` low, all clocks on ``scan_clk``) is not timed.
 - The clock multiplexers are not glitch-free, and ``core_clk`` must not stop during lane traffic

@@ -159,3 +159,4 @@ final-8,4af9490,detailed route (1 violation after sixteen iterations: M3 spacing
 checks-8,b428d9b,own checks on final-8 beside full-6: core_clk 465.9 and 108.4 ps at SS 382.6 and 91.3 at TT 339.5 and 82.7 at FF (fail at every corner); output offset 90.9 ps at SS (fail) 76.3 at TT 69.4 at FF; capture windows 6.1 to 9.7 ps at SS and 3.8 to 5.4 ps at FF; SLVT 25.2%; utilization 70.6% (fail); scan shift 16 of 16 chains in 2623 cycles,16,,,,,,,,4,,tenth_pass.rst
 handoff-8,b428d9b,hand-off views of final-8 beside full-6: LEF check passes (1183 pins; M1 to M7 obstructed); timing model check passes at SS and FF in func (4672 figures) and shift (128 figures) within 3 ps,16,,,,,,,,2,,tenth_pass.rst
 tree2,f8f9fd1,core tree probe on place-15's placed database with the seven-stage tree of flow/clock_tree.tcl (gates and matching buffers clock their flops; region buffers of five taps): 416.0 and 67.8 ps at SS 345.1 and 58.6 at TT 311.6 and 55.4 at FF on the placement estimate (tree0 443.0 and 76.2 at SS); 394.7 and 62.3 ps at SS on the global route estimate; no clock pin over 60 ps; 757 buffers and 2173 gates and copies,16,,,,,,,,2,,clock_tree_design.rst
+handoff-check-test-8,c4ba7f4,make handoff-check-test on handoff-8's views: a LEF with a moved pin and one with an obstruction removed and the FF model against the SS flat block all fail as they must,16,,,,,,,,2,3,tenth_pass.rst

@@ -237,6 +237,16 @@ from 76.5 ps on the tree stage's placement estimate to 108.4 ps extracted, and i
    PASS check_timing_model: ubd_ff.lib agrees with ubd_ff_func.figures within 3 ps at 4672 figures
    PASS check_timing_model: ubd_ff.lib agrees with ubd_ff_shift.figures within 3 ps at 128 figures
 
+``make handoff-check-test`` on these views (``handoff-check-test-8``) fails both checks on their
+bad inputs as it must:
+
+.. code-block:: text
+
+   FAIL check_lef: pin cl_data[0] has M4 173302 258336 173502 258360, the database has M4 173302 258192 173502 258216
+   FAIL check_lef: no obstruction on M3
+   FAIL check_timing_model: output scan_out[9] fall core_clk ^ max: model 385.3 ps, flat 562.2 ps
+   handoff-check-test: every broken input failed as expected
+
 Core clock tree in seven stages
 -------------------------------
 
