@@ -411,4 +411,4 @@ of sign-off, over the five hours asked.
 | `flow/` | flow settings and hooks |
 | `scripts/` | own checks and report scripts |
 | `signoff/` | sign-off configuration, locked limits and the open items |
-| `runs/` | run table and records |
+| `runs/` | run table and records; `runs/patches/` holds the change of a mend kept out of the design |
