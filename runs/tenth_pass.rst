@@ -135,8 +135,15 @@ cut-through cycle, which no layout has timed.
 
 A probe with the bench's random numbers reseeded (a scratch copy, not committed) found the
 ``errors`` run failing at seeds 12 and 14, alike on the RTL of 4af9490 and with the mend: grant 478
-(leaf 13, subcarrier 13) gets a wrong word in its first beat. The sign-off runs use seed 1; the
-cause has not been analysed.
+(leaf 13, subcarrier 13) gets a wrong word in its first beat; seeds 16 and 17 fail alike. The
+cause is the bench: that grant is meant to overrun its slot, its burst offset comes out negative
+(-4 bits at seed 12), and the bench writes only words inside the burst's own slot, so the first
+sync copy is cut off before the strobe. This breaks *Interface of the upstream burst demapper*,
+Burst format (two whole sync copies, then the header), and the block's sync error on it is
+allowed (Header checks); the next grant of leaf 13 then passes its header and the bench matches
+its beats to the lost grant. A scratch copy of the bench that writes the bits before the strobe
+passes at every seed tried. The stimulus is not yet mended; at the runs' seed the offset lands
+where the second copy is found.
 
 Sign-off of final-8
 -------------------

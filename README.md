@@ -258,9 +258,13 @@ Nine were made, and the block must still fit the frozen outline:
   of the frozen core before any repair; the kept, cheaper form is estimated at about 15,100. Later
   grants on several subcarriers are not set aside by it.
 - A probe with the bench's random numbers reseeded (a scratch copy) found the `errors` run
-  failing at seeds 12 and 14, on the current RTL as with the mend above: grant 478 (leaf 13,
-  subcarrier 13) gets a wrong word in its first beat. The bench's runs use seed 1; the cause has
-  not been analysed.
+  failing at some seeds (12, 14, 16, 17), on the current RTL as with the mend above: one grant
+  of leaf 13 on subcarrier 13 gets no header and the next one's beats are matched to it. The
+  cause is the bench, not the block: a grant meant to overrun its slot can get a negative burst
+  offset, and the bench writes no bits before the slot's strobe, so the burst's first sync copy is
+  cut off, which breaks the interface's Burst format (two whole sync copies); the block's sync
+  error for that input is allowed. The stimulus is not yet fixed; with seed 1, as the runs use,
+  the offset lands where the second copy is found.
 - Size: the current RTL synthesizes to 154,500 logic cells, over the locked bar of 150,000
   (148,434 before the mends; `signoff/pending`). Nothing is cut to meet it; the drop of a
   discarded grant's words was reworked from 6,756 to 3,378 cells.
