@@ -489,8 +489,8 @@ Traffic rules
 
 The block keeps its latency limit of 20 core cycles for every slot that keeps the rules of the
 grant cycle (the interface document, Slots and the grant cycle), also after a slot whose grants
-were discarded or lost. The hub's scheduler must keep
-them:
+were discarded; a slot right after one whose bursts the next strobe cut can miss it. The hub's
+scheduler must keep them:
 
 1. A slot is at least 24 subcarrier words long, from one strobe to the next at one word in
    every ``fclk`` cycle. This covers the map reads of a slot of 16 grants and bounds the beats that

@@ -614,8 +614,9 @@ the end of the slot's last payload word or header, whichever reaches the west pi
 slowest subcarrier, to the rising ``core_clk`` edge after which
 the slot's last final beat is on the east pins, in ``core_clk`` periods. It is at most 20
 cycles for every slot that keeps the rules of the grant cycle above, also after a slot whose
-grants were discarded or lost (but not yet behind a later grant of a leaf that waits in the
-queues of its subcarriers, Slots and the grant cycle). The testbench measures it at
+grants were discarded (but not yet behind a later grant of a leaf that waits in the queues of its
+subcarriers, Slots and the grant cycle); a slot right after one whose bursts the next strobe cut
+can miss it. The testbench measures it at
 the pins and prints the worst slot as ``FIGURE latency_cycles``. Simulation of the RTL has no delay from the lane buffers to the pins,
 so its figure is about 0.4 cycles lower than the layout's.
 
