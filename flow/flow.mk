@@ -16,8 +16,9 @@ floorplan:
 place:
 	$(ORFS) place
 
+# after placement a utilization outside its bounds is a miss if signoff/pending lists it
 floorplan-check: place
-	$(ORFS) RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run
+	FLOORPLAN_PENDING=signoff/pending $(ORFS) RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run
 
 floorplan-check-test: place
 	FLOW_WORK=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) scripts/test_check_floorplan.sh

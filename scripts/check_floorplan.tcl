@@ -43,9 +43,29 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 puts [format "utilization %.1f%% of a %.2f x %.2f um core" $utilization \
   [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
+# A utilization outside the bounds lands only as a miss listed under placed_utilization in the
+# pending list that the caller names (the test command's check after placement); the check on
+# the final database names none, so there it always fails.
+set listed 0
+set misses 0
+if {[info exists ::env(FLOORPLAN_PENDING)] && $::env(FLOORPLAN_PENDING) ne ""} {
+  set pending_file [open $::env(FLOORPLAN_PENDING)]
+  foreach line [split [read $pending_file] "\n"] {
+    if {[lindex [split $line] 0] eq "placed_utilization"} {
+      set listed 1
+    }
+  }
+  close $pending_file
+}
 if {$utilization < $::env(PLACED_UTILIZATION_MIN) || $utilization > $::env(PLACED_UTILIZATION_MAX)} {
-  fault [format "placed utilization %.1f%% is outside %s%% to %s%%" $utilization \
+  set text [format "placed utilization %.1f%% is outside %s%% to %s%%" $utilization \
     $::env(PLACED_UTILIZATION_MIN) $::env(PLACED_UTILIZATION_MAX)]
+  if {$listed} {
+    puts "MISS $text, listed as placed_utilization in $::env(FLOORPLAN_PENDING)"
+    incr misses
+  } else {
+    fault $text
+  }
 }
 
 # keep-out
@@ -342,4 +362,8 @@ if {[llength $faults]} {
   puts "check_floorplan: [llength $faults] faults"
   exit 1
 }
-puts "check_floorplan: clean"
+if {$misses} {
+  puts "check_floorplan: no fault, $misses listed miss"
+} else {
+  puts "check_floorplan: clean"
+}

@@ -1,6 +1,7 @@
 #!/bin/sh
 # A copy of the placed database with a bank turned to face the wrong way, a cell moved into
-# the keep-out and a die widened by 0.54 um must fail the floorplan check.
+# the keep-out and a die widened by 0.54 um must fail the floorplan check. The placed database
+# held to a utilization bound of 10% must fail it too, and pass with the miss listed.
 set -u
 work=${FLOW_WORK:-build/flow}
 results=$work/results/asap7/ubd/base
@@ -50,4 +51,23 @@ for fault in "g_bank.*2.* is MY, not R0" "lies in the keep-out" "die width is 17
     exit 1
   fi
 done
-echo "test_check_floorplan: the broken floorplan failed as expected"
+
+run_bound() {
+  make --no-print-directory -f "$flow_home/Makefile" DESIGN_CONFIG=flow/config.mk WORK_HOME="$work" \
+    PLACED_UTILIZATION_MAX=10 RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_$1 run \
+    > "$broken/$1.log" 2>&1
+}
+FLOORPLAN_PENDING= run_bound unlisted
+status=$?
+if [ $status -eq 0 ] || ! grep -q "FAIL placed utilization .* is outside 50% to 10%" "$broken/unlisted.log"; then
+  echo "test_check_floorplan: the check passed a utilization over its bound"
+  exit 1
+fi
+echo "placed_utilization  a listed miss" > "$broken/pending"
+FLOORPLAN_PENDING=$broken/pending run_bound listed
+status=$?
+if [ $status -ne 0 ] || ! grep -q "MISS placed utilization .* is outside 50% to 10%, listed" "$broken/listed.log"; then
+  echo "test_check_floorplan: the check failed a utilization miss that the pending list names"
+  exit 1
+fi
+echo "test_check_floorplan: the broken floorplan and the unlisted utilization failed as expected"
