@@ -284,6 +284,7 @@ module ubd #(
     logic [15:0]       finish_ack;
     logic [63:0]       drop_vector;
     logic [63:0]       eligible_vector;
+    logic [63:0]       ready_vector;
     logic [5:0]        oldest_gid;
     logic              abort_valid;
     logic [5:0]        abort_gid;
@@ -326,6 +327,7 @@ module ubd #(
         .finish_ack      (finish_ack),
         .drop_vector     (drop_vector),
         .eligible_vector (eligible_vector),
+        .ready_vector    (ready_vector),
         .oldest_gid      (oldest_gid),
         .abort_valid     (abort_valid),
         .abort_gid       (abort_gid),
@@ -518,6 +520,7 @@ module ubd #(
             .finish_gid1        (finish_gid[S1]),
             .drop_vector        (drop_vector),
             .eligible_vector    (eligible_vector),
+            .ready_vector       (ready_vector),
             .row_eligible0      (row_eligible[S0]),
             .row_eligible1      (row_eligible[S1]),
             .retire_valid       (broadcast_valid),

@@ -83,6 +83,7 @@ module ubd_bank (
     output logic [5:0]  finish_gid1,
     input  logic [63:0] drop_vector,
     input  logic [63:0] eligible_vector,
+    input  logic [63:0] ready_vector,
     input  logic        retire_valid,
     input  logic [5:0]  retire_gid
 );
@@ -173,6 +174,7 @@ module ubd_bank (
         .row_sending       (row_sending0),
         .drop_vector       (drop_vector),
         .eligible_vector   (eligible_vector),
+        .ready_vector      (ready_vector),
         .row_eligible      (row_eligible0),
         .retire_valid      (retire_valid),
         .retire_gid        (retire_gid),
@@ -232,6 +234,7 @@ module ubd_bank (
         .row_sending       (row_sending1),
         .drop_vector       (drop_vector),
         .eligible_vector   (eligible_vector),
+        .ready_vector      (ready_vector),
         .row_eligible      (row_eligible1),
         .retire_valid      (retire_valid),
         .retire_gid        (retire_gid),

@@ -22,6 +22,7 @@ module ubd_grant_table (
   output logic [15:0]  finish_ack,
   output logic [63:0]  drop_vector,
   output logic [63:0]  eligible_vector,
+  output logic [63:0]  ready_vector,
   output logic [5:0]   oldest_gid,
   output logic         abort_valid,
   output logic [5:0]   abort_gid,
@@ -476,6 +477,8 @@ module ubd_grant_table (
     // so for such a grant the queue's own head stands for the pass and the vector leaves it out.
     assign eligible_vector[e] = busy[e] & ((headers_left[e] == 5'd0) | single[e]) & ~discarded[e] & ~lost[e] &
                                 ~waiting[e];
+    // a grant that may send or that is dropped, for the grant that a queue sets aside
+    assign ready_vector[e] = eligible_vector[e] | drop_vector[e];
     assign ready_discard[e] = busy[e] & discarded[e] & ~lost[e] & ~waiting[e] & (pending[e] == 16'd0) &
                               ~discard_flight[e];
     assign ready_lost[e] = busy[e] & lost[e] & ~waiting[e] & (pending[e] == 16'd0) & ~lost_flight[e];

@@ -21,6 +21,7 @@ module ubd_queue (
     input  logic [15:0] row_sending,
     input  logic [63:0] drop_vector,
     input  logic [63:0] eligible_vector,
+    input  logic [63:0] ready_vector,
     input  logic        retire_valid,
     input  logic [5:0]  retire_gid,
     input  logic        finish_ack,
@@ -84,6 +85,7 @@ module ubd_queue (
     logic             newest_closed;
     logic             purge_done;
     logic [7:0]       head_words;
+    logic [7:0]       head_words_next;
     logic [7:0]       reload_words;
     logic             kept_head;
     logic [7:0]       rest;
@@ -97,6 +99,49 @@ module ubd_queue (
     logic             drop_first;
     logic             drop_second;
     logic             drop_finished;
+
+    // parked grant
+    logic             park_valid;
+    logic             park_swapped;
+    logic             park_ready;
+    logic [5:0]       park_gid;
+    logic [10:0]      park_length;
+    logic [4:0]       park_k;
+    logic [3:0]       park_index;
+    logic [4:0]       park_leaf;
+    logic [10:0]      park_bound;
+    logic [7:0]       park_words;
+    logic [5:0]       park_base;
+    logic [6:0]       park_entries;
+    logic             protect;
+    logic             serving;
+    logic [1:0]       aside_count;
+    logic             aside_head;
+    logic [1:0][31:0] aside;
+    logic             bank_full;
+
+    logic             waiting_head;
+    logic             blocked;
+    logic             hold;
+    logic             park;
+    logic             pad_write;
+    logic             park_free;
+    logic             release_free;
+    logic             exchange;
+    logic             take_now;
+    logic             take_at_pop;
+    logic             take_pop;
+    logic             take;
+    logic             from_park;
+    logic             stream_in;
+    logic             stream_out;
+    logic             quiet;
+    logic             alone;
+    logic             read_wanted;
+    logic             write_here;
+    logic [6:0]       bank_count_following;
+    logic             dropped_following;
+    logic             blocked_following;
 
     // lane writer
     logic [11:0]        position;
@@ -203,7 +248,7 @@ module ubd_queue (
     // two words written in one cycle must lie in lanes that differ modulo 4, because the lane
     // buffers take them from one bus for each lane number modulo 4, so a row whose k is a multiple
     // of 4 writes one word a cycle
-    assign go0 = head_present & exists0 & (dropped ? drop_first : free0);
+    assign go0 = head_present & exists0 & (dropped ? drop_first : free0 & ~hold);
     assign go1 = exists1 & (dropped | (free1 & (head_k[1:0] != 2'd0)));
 
     // staging and arriving words are candidates only behind an empty bank half, and a full
@@ -263,8 +308,10 @@ module ubd_queue (
     end
 
     // row state
-    assign row_active = head_valid & ~pop;
-    assign row_held = head_valid;
+    // a head that leaves the row without retiring drops out of its grant's membership at once, since
+    // a wide head exchanged out stays with its grant on the other rows
+    assign row_active = head_valid & ~pop & ~park & ~exchange;
+    assign row_held = head_valid & ~park & ~exchange;
     assign row_gid = head_gid;
     assign row_leader = entry_index[0] == 4'd0;
     assign row_leaf = entry_leaf[0];
@@ -274,13 +321,15 @@ module ubd_queue (
 
     // a single-subcarrier grant pushed into an empty fifo needs no idle cycle, since no other row
     // shares its grant
-    assign row_starting = live & descriptor_push & (descriptor_count == 3'd0) & (descriptor_k == 5'd1);
+    assign row_starting = live & descriptor_push & (descriptor_count == 3'd0) & (descriptor_k == 5'd1) & ~release_free;
 
     // a grant cut short by a loss never reports its row finished
+    // A wide head held back by a parked grant reports its first beat, so that its grant sends no
+    // beat before the row takes part: the row's beat count restarts when the head is exchanged out.
     always_comb begin
         row_next_beat = 8'd0;
         row_finished = 1'b0;
-        if (row_active) begin
+        if (row_active && !blocked) begin
             if (take1) begin
                 row_next_beat = position2[11:4];
                 row_finished = ~exists2;
@@ -301,7 +350,7 @@ module ubd_queue (
     assign finish_gid = head_gid;
 
     always_ff @(posedge clk) begin
-        if (reset || pop) begin
+        if (reset || pop || park || exchange) begin
             finish_sent <= 1'b0;
         end else if (finish_valid && finish_ack) begin
             finish_sent <= 1'b1;
@@ -325,11 +374,12 @@ module ubd_queue (
             // staging words move up into an emptied prefetch register once the bank half is
             // empty, so that they skip the round trip through the bank
             option_refilled[taken] = 2'd0;
-            if (open && !read_pending && option_prefetch[taken] == 2'd0 && option_staging_used[taken] == 2'd0) begin
+            if (open && !read_pending && option_prefetch[taken] == 2'd0 && option_staging_used[taken] == 2'd0 &&
+                !hold && !serving && !park_free) begin
                 option_refilled[taken] = staging_count[1] ? 2'd2 : staging_count;
             end
-            option_write[taken] = staging_count[1] & (option_staging_used[taken] == 2'd0)
-                                & (option_refilled[taken] == 2'd0) & ~bank_count[6];
+            option_write[taken] = (staging_count[1] | pad_write) & (option_staging_used[taken] == 2'd0)
+                                & (option_refilled[taken] == 2'd0) & ~bank_full;
         end
     end
 
@@ -341,15 +391,18 @@ module ubd_queue (
     // bank reads
     // a second read may follow at once when the data in flight lands in an empty prefetch register
     assign read_next = read_pending & (prefetch_count == 2'd0);
-    assign read_request = live & ~purging & ~prefetch_count[1] & (~read_pending | read_next) & (bank_count > 7'(read_next));
+    assign read_wanted = live & ~purging & ~prefetch_count[1] & (~read_pending | read_next) & (bank_count > 7'(read_next));
+    assign read_request = read_wanted & ~quiet;
     assign read_address = bank_head + 6'(read_next);
 
     // words held behind the row, for the bank's read port
     assign stored_words = 8'(prefetch_count) + {bank_count, 1'b0} + 8'(staging_count);
 
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (reset || park) begin
             prefetch_count <= 2'd0;
+        end else if (stream_in || stream_out) begin
+            prefetch_count <= aside_count;
         end else begin
             prefetch_count <= prefetch_after | refilled;
         end
@@ -357,14 +410,18 @@ module ubd_queue (
 
     // prefetch slots
     always_ff @(posedge clk) begin
-        if (accept || refilled != 2'd0) begin
+        if (stream_in || stream_out) begin
+            prefetch <= aside;
+        end else if (accept || refilled != 2'd0) begin
             prefetch[0] <= read_pending ? read_data[31:0] : staging_first_word;
             prefetch[1] <= read_pending ? read_data[63:32] : staging_second_word;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (accept) begin
+        if (stream_in || stream_out) begin
+            prefetch_head <= aside_head;
+        end else if (accept) begin
             prefetch_head <= consumed > prefetch_count;
         end else if (refilled != 2'd0) begin
             prefetch_head <= 1'b0;
@@ -389,12 +446,13 @@ module ubd_queue (
     assign write_data = {staging_second_word, staging_first_word};
     assign pair_written = write_turn & write_request;
     assign word_kept = word_push & ~take0_arriving & ~take1_arriving;
-    assign staging_shift = pair_written ? 2'd2 : (staging_used | refilled);
+    assign staging_shift = pair_written ? (pad_write ? 2'd1 : 2'd2) : (staging_used | refilled);
     assign staging_tail = 2'((3'(staging_head) + 3'(staging_count)) % 3'd3);
     assign staging_count_next = staging_count - staging_shift + 2'(word_kept);
-    assign bank_count_next = bank_base + 7'(pair_written) - 7'(accept);
+    assign write_here = pair_written & ~serving;
+    assign bank_count_next = bank_base + 7'(write_here) - 7'(accept);
 
-    assign queue_full = (staging_count == 2'd3) & ~(write_turn & ~bank_count[6]);
+    assign queue_full = (staging_count == 2'd3) & ~(write_turn & ~bank_full);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -421,23 +479,44 @@ module ubd_queue (
             bank_tail <= 6'd0;
             bank_count <= 7'd0;
         end else begin
-            bank_head <= purge_jump && beyond ? bank_tail : bank_head + head_step;
+            if (park) begin
+                bank_head <= bank_tail + 6'(pair_written);
+            end else if (stream_in || stream_out) begin
+                bank_head <= park_base;
+            end else begin
+                bank_head <= purge_jump && beyond ? bank_tail : bank_head + head_step;
+            end
             bank_tail <= bank_tail + 6'(pair_written);
-            bank_count <= bank_count_next;
+            bank_count <= bank_count_following;
         end
     end
 
+    assign bank_count_following = park ? 7'd0
+                                : stream_in || stream_out ? park_entries + 7'(serving & pair_written) : bank_count_next;
+
+    // The writes stop when every entry from the oldest one in use to the tail holds words. The parked
+    // region and the entries consumed past it stay in use until the parked grant has been served.
+    // While it is parked, the oldest entry is the region's base. While it is served, every entry
+    // from the bank head to the tail is in use, and head and tail meet in an empty bank half only
+    // when the region has been read, no entry was consumed past it and the later stream, held in
+    // the region's registers, has no entry.
+    assign bank_full = serving ? (bank_tail == bank_head)
+                               & ((bank_count != 7'd0) | (park_entries != 7'd0) | (park_base != bank_head))
+                     : protect ? bank_tail == park_base
+                     : bank_count[6];
+
     // descriptor fifo and loss bound
     assign descriptor_full = descriptor_count[2];
-    assign push = live & descriptor_push & (~descriptor_count[2] | pop);
-    assign push_slot = descriptor_count - 3'(pop);
-    assign newest = descriptor_count - 3'd1 - 3'(pop);
+    assign take_pop = pop & take_at_pop;
+    assign push = live & descriptor_push;
+    assign push_slot = descriptor_count - 3'(pop & ~take_at_pop) - 3'(park) + 3'(release_free);
+    assign newest = descriptor_count - 3'd1 - 3'(pop & ~take_at_pop) - 3'(park);
 
     always_ff @(posedge clk) begin
         if (reset) begin
             descriptor_count <= 3'd0;
         end else begin
-            descriptor_count <= descriptor_count - 3'(pop) + 3'(push);
+            descriptor_count <= push_slot + 3'(push);
         end
     end
 
@@ -450,14 +529,21 @@ module ubd_queue (
     // that the age order and the grant's k are registered for a head that starts in the next cycle.
     always_ff @(posedge clk) begin
         for (int i = 0; i < 4; i++) begin
-            if ((push || i == 0) && push_slot == 3'(i)) begin
+            if (take && i == 0) begin
+                entry_gid[i] <= park_gid;
+                entry_length[i] <= park_length;
+                entry_k[i] <= park_k;
+                entry_index[i] <= park_index;
+                entry_leaf[i] <= park_leaf;
+                entry_bound[i] <= park_bound;
+            end else if ((push || i == 0) && push_slot == 3'(i)) begin
                 entry_gid[i] <= descriptor_gid;
                 entry_length[i] <= descriptor_length;
                 entry_k[i] <= descriptor_k;
                 entry_index[i] <= descriptor_index;
                 entry_leaf[i] <= descriptor_leaf;
                 entry_bound[i] <= descriptor_length;
-            end else if (pop && i < 3) begin
+            end else if (((pop && !take_at_pop) || park) && i < 3) begin
                 entry_gid[i] <= entry_gid[i + 1];
                 entry_length[i] <= entry_length[i + 1];
                 entry_k[i] <= entry_k[i + 1];
@@ -486,7 +572,7 @@ module ubd_queue (
     always_ff @(posedge clk) begin
         if (push && push_slot == 3'd2) begin
             entry_words[1] <= newest_words;
-        end else if (pop) begin
+        end else if ((pop && !take_at_pop) || park) begin
             entry_words[1] <= entry_words[2];
         end
         if (push && push_slot == 3'd3) begin
@@ -502,6 +588,102 @@ module ubd_queue (
             newest_closed <= 1'b0;
         end else if (burst_end) begin
             newest_closed <= 1'b1;
+        end
+    end
+
+    // parked grant
+    // A single-subcarrier head that waits for an earlier grant of its leaf writes no lane word, so
+    // that its row stays free. Once all the stored words are its own and its burst has ended, it
+    // leaves the fifo: its prefetch words move aside, an odd last word goes to the bank with a pad,
+    // and its bank entries stay in place as its region. Later single-subcarrier grants then pass it.
+    // A wide head waits, so that wide grants start in walk order on every row.
+    assign waiting_head = head_present & (head_k == 5'd1) & ~row_eligible & ~dropped;
+    assign blocked = park_valid & head_present & (head_k != 5'd1) & ~dropped;
+    assign hold = waiting_head | blocked;
+
+    assign park = live & ~park_valid & ~serving & waiting_head & alone & ~read_pending & ~read_wanted & ~bound_write
+                & ~descriptor_push & ((descriptor_count != 3'd1) | newest_closed)
+                & ((staging_count == 2'd0) | ((staging_count == 2'd1) & write_turn & ~bank_full));
+    assign pad_write = park & (staging_count == 2'd1);
+
+    // Release of a ready parked grant: into an empty fifo, in place of a head that retires, or in
+    // exchange for a head that cannot start, which then waits aside and returns when the parked
+    // grant retires. Its region and words become the queue's stream, and the later stream is kept
+    // aside meanwhile. While it is ready, a head that has taken its last word reads no more, so
+    // that no read is in flight when that head retires.
+    assign park_free = park_valid & ~park_swapped & park_ready & ~serving & ~read_pending;
+    assign release_free = park_free & (descriptor_count == 3'd0);
+    assign exchange = park_free & head_present & hold & ~read_wanted & ((descriptor_count != 3'd1) | newest_closed);
+    assign take_now = release_free | exchange;
+    assign take_at_pop = park_valid & (park_swapped ? serving : park_free);
+    assign take = take_now | take_pop;
+    assign from_park = take_now | take_at_pop;
+    assign stream_in = take_now | (take_pop & ~park_swapped);
+    assign stream_out = serving & pop;
+    assign quiet = park_valid & ~park_swapped & park_ready & ~serving & head_present & ~exists0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            park_valid <= 1'b0;
+            park_swapped <= 1'b0;
+            serving <= 1'b0;
+            protect <= 1'b0;
+        end else begin
+            if (park || exchange) begin
+                park_valid <= 1'b1;
+                park_swapped <= exchange;
+            end else if (take) begin
+                park_valid <= 1'b0;
+                park_swapped <= 1'b0;
+            end
+            if (stream_in) begin
+                serving <= 1'b1;
+            end else if (stream_out) begin
+                serving <= 1'b0;
+            end
+            if (park) begin
+                protect <= bank_count + 7'(pair_written) != 7'd0;
+            end else if (stream_in) begin
+                protect <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        // the parked grant's flag reads its own gid, so it is clear in the cycle after the park
+        park_ready <= ~park & ~exchange & ready_vector[park_gid];
+        if (park || exchange) begin
+            park_gid <= head_gid;
+            park_length <= head_length;
+            park_k <= head_k;
+            park_index <= entry_index[0];
+            park_leaf <= entry_leaf[0];
+            park_bound <= entry_bound[0];
+            park_words <= head_words;
+        end
+        // At the release the region's base and entries take the stream's bank head and count, so
+        // that they hold the later stream while the parked grant is served, and give them back when
+        // the released grant retires.
+        if (park || stream_in) begin
+            park_base <= bank_head;
+            park_entries <= bank_count_next;
+        end else if (serving) begin
+            park_entries <= park_entries + 7'(pair_written);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset || stream_out) begin
+            aside_count <= 2'd0;
+        end else if (park || stream_in) begin
+            aside_count <= prefetch_count;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (park || stream_in) begin
+            aside <= prefetch;
+            aside_head <= prefetch_head;
         end
     end
 
@@ -538,31 +720,41 @@ module ubd_queue (
     // A kept word belongs to the head when the head is the newest grant after the edge. A head
     // that moves up from entry 1 takes that grant's count (the newest count, or its entry's), and
     // a head pushed at the reload starts from none.
-    assign reload_words = descriptor_count == 3'd2 ? newest_words
+    assign reload_words = from_park ? park_words
+                        : descriptor_count == 3'd2 ? newest_words
                         : descriptor_count[2] | (descriptor_count[1] & descriptor_count[0]) ? entry_words[1] : 8'd0;
-    assign kept_head = word_kept & (reload ? (descriptor_count == 3'd2 ? ~push : (descriptor_count[2:1] == 2'd0) & push)
+    assign kept_head = word_kept & (reload ? ~from_park & (descriptor_count == 3'd2 ? ~push
+                                                                : (descriptor_count[2:1] == 2'd0) & push)
                                            : (descriptor_count == 3'd1) & ~push);
 
+    assign head_words_next = (reload ? reload_words : purge_jump ? rest : head_words - 8'(consumed)) + 8'(kept_head);
+
     always_ff @(posedge clk) begin
-        head_words <= (reload ? reload_words : purge_jump ? rest : head_words - 8'(consumed)) + 8'(kept_head);
+        head_words <= head_words_next;
     end
 
     // drop and eligibility flags of the next head grant
-    assign head_gid_next = !reload ? head_gid : descriptor_count[2:1] != 2'd0 ? entry_gid[1] : descriptor_gid;
+    assign head_gid_next = !reload ? head_gid : from_park ? park_gid
+                         : descriptor_count[2:1] != 2'd0 ? entry_gid[1] : descriptor_gid;
+
+    assign dropped_following = present_following & drop_vector[head_gid_next];
 
     always_ff @(posedge clk) begin
-        dropped <= present_following & drop_vector[head_gid_next];
+        dropped <= dropped_following;
         row_eligible <= eligible_vector[head_gid_next];
     end
 
     // writer position and gap to the bound
     assign bound_head = bound_write & (descriptor_count == 3'd1);
-    assign next_index = descriptor_count[2:1] != 2'd0 ? entry_index[1] : descriptor_index;
-    assign next_pad = 4'd0 - (descriptor_count[2:1] != 2'd0 ? entry_length[1][3:0] : descriptor_length[3:0]);
+    assign next_index = from_park ? park_index : descriptor_count[2:1] != 2'd0 ? entry_index[1] : descriptor_index;
+    assign next_pad = 4'd0 - (from_park ? park_length[3:0]
+                              : descriptor_count[2:1] != 2'd0 ? entry_length[1][3:0] : descriptor_length[3:0]);
     assign bound_change = bound_head ? 13'(bound_value) - 13'(entry_bound[0]) : 13'd0;
 
     always_comb begin
-        if (bound_write && newest == 3'd0 && descriptor_count == 3'd2) begin
+        if (from_park) begin
+            next_bound = park_bound;
+        end else if (bound_write && newest == 3'd0 && descriptor_count == 3'd2) begin
             next_bound = bound_value;
         end else if (descriptor_count[2:1] != 2'd0) begin
             next_bound = entry_bound[1];
@@ -599,11 +791,12 @@ module ubd_queue (
     logic [10:0]        reload_bound;
 
     // the next descriptor's fields, without the pop, which arrives late through the retirement match
-    assign reload_k = descriptor_count[2:1] != 2'd0 ? entry_k[1] : descriptor_k;
-    assign reload_bound = bound_write && descriptor_count == 3'd2 ? bound_value
+    assign reload_k = from_park ? park_k : descriptor_count[2:1] != 2'd0 ? entry_k[1] : descriptor_k;
+    assign reload_bound = from_park ? park_bound
+                        : bound_write && descriptor_count == 3'd2 ? bound_value
                         : descriptor_count[2:1] != 2'd0 ? entry_bound[1] : descriptor_length;
 
-    assign reload = pop | (descriptor_count == 3'd0);
+    assign reload = pop | (descriptor_count == 3'd0) | park | exchange;
     assign position_next = reload ? 12'(5'(next_index) + 5'(next_pad))
                          : word_offer ? position_pushed : position_stored;
     assign gap_next = reload ? $signed(13'(next_bound) - 13'(next_index))
@@ -681,10 +874,10 @@ module ubd_queue (
     logic [3:0] position_following;
     logic [3:0] storage_following;
 
-    assign prefetch_following = reset ? 2'd0 : prefetch_after | refilled;
+    assign prefetch_following = reset | park ? 2'd0 : stream_in | stream_out ? aside_count : prefetch_after | refilled;
     assign pending_following = ~reset & read_grant;
     assign staged_following = reset ? 2'd0 : staging_count - staging_shift;
-    assign empty_following = reset | (bank_count_next == 7'(read_grant));
+    assign empty_following = reset | (bank_count_following == 7'(read_grant));
     assign storage_without = storage_due(prefetch_following, pending_following, staged_following,
                                          empty_following, write_turn_next);
     assign storage_with = storage_due(prefetch_following, pending_following,
@@ -693,6 +886,12 @@ module ubd_queue (
 
     assign position_following = reload ? reload_due : word_offer ? step_due[advance_pushed] : step_due[advance_stored];
     assign storage_following = word_kept ? storage_with : storage_without;
+
+    // every stored word belongs to the head, registered for the park
+    always_ff @(posedge clk) begin
+        alone <= head_words_next == 8'(prefetch_following) + {bank_count_following, 1'b0} + 8'(staged_following)
+                                  + 8'(word_kept);
+    end
 
     always_ff @(posedge clk) begin
         {exists1, exists0} <= position_following[1:0];
@@ -703,9 +902,13 @@ module ubd_queue (
     // A write closes the row's share of the current beat when the row's next word falls in a
     // later beat. The lanes are taken as free, which they are for every word of the beat that the
     // arbitration waits for, and a drop clears the row in the arbitration.
+    // a wide head held back by a parked grant writes nothing, so its share never closes a beat
+    assign blocked_following = ~reset & (park | exchange | (park_valid & ~take)) & (k_next != 5'd1)
+                             & ~dropped_following;
+
     always_ff @(posedge clk) begin
-        {row_close_waiting, row_close_stored} <= closing(present_following, position_following, k_next[1:0] != 2'd0,
-                                                         storage_following);
+        {row_close_waiting, row_close_stored} <= closing(present_following & ~blocked_following, position_following,
+                                                         k_next[1:0] != 2'd0, storage_following);
     end
 
 endmodule

@@ -1001,13 +1001,26 @@ module ubd_tb;
       return latest;
     endfunction
 
+    // The earlier grant of the leaf of grant gi had not ended when gi's last header reached the pins,
+    // so gi waited for it (Interface, Order).
+    function bit leaf_waited(int gi);
+      for (int earlier = gi - 1; earlier >= 0; earlier--)
+        if (grants[earlier].leaf == grants[gi].leaf && grants[earlier].fates != 0)
+          return grants[earlier].end_ps == 0 || grants[earlier].end_ps > header_done_ps(gi);
+      return 1'b0;
+    endfunction
+
     // order checks on the first beat of a grant
+    // A single-subcarrier grant may pass a previous single-subcarrier grant on its subcarrier that
+    // waits for an earlier grant of its leaf.
     function void first_beat_checks(int gi);
       int previous;
       for (int s = 0; s < 16; s++) begin
         if (!grants[gi].mask[s])
           continue;
         previous = int'(grants[gi].previous[s]) - 1;
+        if (previous >= 0 && grants[gi].k == 1 && grants[previous].k == 1 && leaf_waited(previous))
+          continue;
         if (previous >= 0 && grants[previous].outcome == 0 && (grants[previous].fates & (F_DISCARD | F_CUT)) == 0)
           fail($sformatf("%s sent a beat before %s on subcarrier %0d had ended", grant_name(gi),
                          grant_name(previous), s));
@@ -1590,10 +1603,12 @@ module ubd_tb;
       second_map_request_slot = slots.size() - map_slots[0];
       build_even_width_cycles(1);
       later_map_request_slot[2] = slots.size() - EVEN_CYCLE_SLOTS;
-      build_widths_second_map(2);
+      build_leaf_wait(2);
+      later_map_request_slot[3] = slots.size() - map_slots[2];
+      build_widths_second_map(3);
     endfunction
 
-    // Each slot of the third map holds an older grant and a younger one of other leaves, both at
+    // Each slot of the fourth map holds an older grant and a younger one of other leaves, both at
     // full rate over 150 words. The younger grant's header on one subcarrier comes four words after
     // the others, so its other rows hold words ready for the next beat while its beats wait for the
     // older grant's, and the older grant's beats complete in the cycles in which the younger one's do.
@@ -3531,46 +3546,73 @@ module ubd_tb;
       check_full_fifo();
     endtask
 
-    // Later grants of a leaf that wait in their queues (Interface, Grant map). A slot holds several
-    // grants of leaf 4, and its later grants wait for the earlier ones while the next slots bring
-    // grants of other leaves on the same subcarrier. Input A has a 128-word share on subcarrier 2
-    // behind a share on subcarrier 1 of 64 words (first cycle) or one word (second cycle), and input
-    // B a one-word share on subcarrier 2 behind two 128-word shares, with six 24-word slots after it.
-    // Every grant must complete, no loss may count, and the slots after the shared slots must meet
-    // the latency limit at the ports.
+    // Later cycles of the widths run, on the third map, with later grants of a leaf that wait for
+    // the leaf's earlier grants (Interface, Grant map). A slot holds several grants of leaf 4, and the
+    // next slots bring grants of other leaves on the subcarrier of a waiting grant. Input A has a
+    // 128-word share on subcarrier 2 behind a share on subcarrier 1 of 64 words (first cycle) or one
+    // word (second cycle), and input B a one-word share on subcarrier 2 behind two 128-word shares,
+    // with six 24-word slots after it. Every grant must complete and no loss may count. The slots
+    // after the shared slots must meet the latency limit at the ports, except the second slot after
+    // input A: the 128-word share holds its row for about 68 cycles once its leaf lets it send, and that
+    // slot's grant on subcarrier 2 comes within them, so it is held to the limit plus the share's
+    // time on the row and the row's changes of grant (Interface, Latency). A last shared slot gives
+    // leaf 5 a grant on every subcarrier, the first ending with the slot and fifteen 20-word shares
+    // behind it, which leave one after another. The next slot brings single grants of other leaves
+    // on subcarriers 1 to 15, whose bursts end two words apart, and must meet the limit. The slot
+    // after it brings later grants of leaf 5 and two-subcarrier grants on subcarriers whose shares
+    // still wait, so that each queue sets a grant aside, lets grants pass and takes a grant back in
+    // exchange for a head that cannot start. One of them has its first beat on its other subcarrier
+    // alone, and another two words on each subcarrier.
+    localparam real RELEASE_LATENCY_LIMIT = PORT_LATENCY_LIMIT + 68.0;
     int wait_slots [$];
+    int release_slots [$];
 
-    function void build_leaf_wait();
+    function void build_leaf_wait(int m);
       int n;
       int gi;
-      int lengths [11];
-      lengths = '{150, 40, 40, 150, 24, 24, 24, 24, 24, 24, 80};
-      map_clear(0);
-      map_add(0, 4, 16'h0001);
-      map_add(0, 4, 16'h0002);
-      map_add(0, 4, 16'h0004);
-      map_close_slot(0);
-      map_add(0, 9, 16'h0004);
-      map_close_slot(0);
-      map_add(0, 10, 16'h0004);
-      map_close_slot(0);
-      map_add(0, 4, 16'h0001);
-      map_add(0, 4, 16'h0002);
-      map_add(0, 4, 16'h0008);
-      map_add(0, 4, 16'h0004);
-      map_close_slot(0);
+      int lengths [14];
+      lengths = '{150, 40, 40, 150, 24, 24, 24, 24, 24, 24, 150, 40, 40, 200};
+      map_clear(m);
+      map_add(m, 4, 16'h0001);
+      map_add(m, 4, 16'h0002);
+      map_add(m, 4, 16'h0004);
+      map_close_slot(m);
+      map_add(m, 9, 16'h0004);
+      map_close_slot(m);
+      map_add(m, 10, 16'h0004);
+      map_close_slot(m);
+      map_add(m, 4, 16'h0001);
+      map_add(m, 4, 16'h0002);
+      map_add(m, 4, 16'h0008);
+      map_add(m, 4, 16'h0004);
+      map_close_slot(m);
       for (int ms = 4; ms < 10; ms++) begin
-        map_add(0, ms + 6, 16'h0004);
-        map_close_slot(0);
+        map_add(m, ms + 6, 16'h0004);
+        map_close_slot(m);
       end
-      map_add(0, 0, 0);
-      map_close_slot(0);
-      map_close(0);
-      preroll();
+      for (int s = 0; s < 16; s++)
+        map_add(m, 5, 1 << s);
+      map_close_slot(m);
+      for (int s = 1; s < 16; s++)
+        map_add(m, 15 + s, 1 << s);
+      map_close_slot(m);
+      map_add(m, 5, 16'h0008);
+      map_add(m, 5, 16'h0040);
+      map_add(m, 5, 16'h0200);
+      map_add(m, 5, 16'h1000);
+      map_add(m, 5, 16'h2000);
+      map_add(m, 13, 16'h0802);
+      map_add(m, 14, 16'hC000);
+      map_close_slot(m);
+      map_add(m, 0, 0);
+      map_close_slot(m);
+      map_close(m);
       for (int c = 0; c < 2; c++)
-        for (int ms = 0; ms < 11; ms++) begin
-          n = add_slot(lengths[ms], 0, ms, 1'b1);
-          if (ms != 0 && ms != 3 && ms != 10)
+        for (int ms = 0; ms < 14; ms++) begin
+          n = add_slot(lengths[ms], m, ms, 1'b1);
+          if (ms == 2)
+            release_slots.push_back(n);
+          else if ((ms > 0 && ms < 10 && ms != 3) || ms == 11)
             wait_slots.push_back(n);
           make_grants(n);
           foreach (slot_grants[i]) begin
@@ -3591,6 +3633,15 @@ module ubd_tb;
               end
               1: grants[gi].W = 30;
               2: grants[gi].W = 20;
+              10: begin
+                grants[gi].W = (grants[gi].mask == 16'h0001) ? 140 : 20;
+                burst_offset[0] = (lengths[ms] - 145) * 32 + pick(0, 31);
+              end
+              11: begin
+                grants[gi].W = pick(1, 4);
+                burst_offset[$clog2(grants[gi].mask)] = 64 * $clog2(grants[gi].mask) + pick(0, 31);
+              end
+              12: grants[gi].W = (grants[gi].leaf == 5) ? pick(1, 4) : (grants[gi].leaf == 13) ? 17 : 4;
               default: grants[gi].W = pick(1, 4);
             endcase
             emit_grant(gi);
@@ -3598,38 +3649,41 @@ module ubd_tb;
         end
     endfunction
 
+    function real leaf_wait_slot_latency(int n, real limit);
+      real latency;
+      if (slots[n].done != slots[n].expect_done) begin
+        fail($sformatf("slot %0d after a shared slot ended %0d of its %0d grants", n, slots[n].done,
+                       slots[n].expect_done));
+        return 0.0;
+      end
+      latency = real'(slots[n].last_beat_ps - slot_launch_ps(n)) / real'(core_period_ps);
+      $display("slot %0d after a shared slot: last final beat %0.2f cycles after its last word", n, latency);
+      if (latency > limit)
+        fail($sformatf("slot %0d after a shared slot: %0.2f cycles at the ports, above %0.2f", n, latency, limit));
+      return latency;
+    endfunction
+
     // latency of each slot after the shared slots, against the limit at the ports
     function void check_leaf_wait_latency();
       real latency;
       real worst;
+      real worst_release;
       worst = 0.0;
+      worst_release = 0.0;
       foreach (wait_slots[i]) begin
-        if (slots[wait_slots[i]].done != slots[wait_slots[i]].expect_done) begin
-          fail($sformatf("slot %0d after a shared slot ended %0d of its %0d grants", wait_slots[i],
-                         slots[wait_slots[i]].done, slots[wait_slots[i]].expect_done));
-          continue;
-        end
-        latency = real'(slots[wait_slots[i]].last_beat_ps - slot_launch_ps(wait_slots[i])) / real'(core_period_ps);
-        $display("slot %0d after a shared slot: last final beat %0.2f cycles after its last word", wait_slots[i],
-                 latency);
+        latency = leaf_wait_slot_latency(wait_slots[i], PORT_LATENCY_LIMIT);
         if (latency > worst)
           worst = latency;
-        if (latency > PORT_LATENCY_LIMIT)
-          fail($sformatf("slot %0d after a shared slot: %0.2f cycles at the ports, above %0.2f", wait_slots[i], latency,
-                         PORT_LATENCY_LIMIT));
+      end
+      foreach (release_slots[i]) begin
+        latency = leaf_wait_slot_latency(release_slots[i],
+                                         (test_name == "leaf_wait") ? PORT_LATENCY_LIMIT : RELEASE_LATENCY_LIMIT);
+        if (latency > worst_release)
+          worst_release = latency;
       end
       $display("FIGURE leaf_wait_latency_cycles %0.2f", worst);
+      $display("FIGURE leaf_wait_release_latency_cycles %0.2f", worst_release);
     endfunction
-
-    task automatic control_leaf_wait();
-      longint drain_start;
-      wait_until(slot_end_ps(slots.size() - 1));
-      drain_start = core_cycle;
-      while (open_grants() != 0 && core_cycle - drain_start < DRAIN_LIMIT_CYCLES)
-        repeat (50)
-          @(posedge core_clk);
-      check_leaf_wait_latency();
-    endtask
 
     // Every slot of the first map of the widths run keeps the rules of the grant cycle, so each must
     // meet the latency limit at the ports (Interface, Latency). Its 16-subcarrier grants of up to
@@ -3671,6 +3725,7 @@ module ubd_tb;
     task automatic control_widths();
       control_even_width_cycles();
       check_widths_latency();
+      check_leaf_wait_latency();
     endtask
 
     function bit build_test();
@@ -3678,6 +3733,7 @@ module ubd_tb;
         "workload": build_workload();
         "latency": build_latency();
         "widths": build_widths();
+        "leaf_wait": build_widths();
         "errors": build_errors();
         "sync": build_sync();
         "swap": build_swap();
@@ -3687,7 +3743,6 @@ module ubd_tb;
         "ordering": build_ordering();
         "short_slots": build_short_slots();
         "shared": build_shared();
-        "leaf_wait": build_leaf_wait();
         default: return 1'b0;
       endcase
       return 1'b1;
@@ -4866,8 +4921,8 @@ module ubd_tb;
         "registers": control_registers();
         "short_slots": bench.control_cut_slots();
         "errors": bench.control_held_queues();
-        "leaf_wait": bench.control_leaf_wait();
         "widths": bench.control_widths();
+        "leaf_wait": bench.control_widths();
         default: ;
       endcase
       control_second_map();
