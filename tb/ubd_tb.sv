@@ -3563,7 +3563,11 @@ module ubd_tb;
     // after it brings later grants of leaf 5 and two-subcarrier grants on subcarriers whose shares
     // still wait, so that each queue sets a grant aside, lets grants pass and takes a grant back in
     // exchange for a head that cannot start. One of them has its first beat on its other subcarrier
-    // alone, and another two words on each subcarrier.
+    // alone, and another two words on each subcarrier. After an empty slot, leaf 6 has a grant on
+    // subcarrier 0 ending with its slot and shares on 2, 3 and 1 in that order, so the share on
+    // subcarrier 1 waits longest. The next slot's grant on subcarriers 0 and 1 waits behind it on
+    // subcarrier 1 and is exchanged for it there, so the queue that takes it back must restore the
+    // second subcarrier's place in the grant.
     localparam real RELEASE_LATENCY_LIMIT = PORT_LATENCY_LIMIT + 68.0;
     int wait_slots [$];
     int release_slots [$];
@@ -3571,8 +3575,8 @@ module ubd_tb;
     function void build_leaf_wait(int m);
       int n;
       int gi;
-      int lengths [14];
-      lengths = '{150, 40, 40, 150, 24, 24, 24, 24, 24, 24, 150, 40, 40, 200};
+      int lengths [17];
+      lengths = '{150, 40, 40, 150, 24, 24, 24, 24, 24, 24, 150, 40, 40, 200, 150, 40, 80};
       map_clear(m);
       map_add(m, 4, 16'h0001);
       map_add(m, 4, 16'h0002);
@@ -3607,9 +3611,18 @@ module ubd_tb;
       map_close_slot(m);
       map_add(m, 0, 0);
       map_close_slot(m);
+      map_add(m, 6, 16'h0001);
+      map_add(m, 6, 16'h0004);
+      map_add(m, 6, 16'h0008);
+      map_add(m, 6, 16'h0002);
+      map_close_slot(m);
+      map_add(m, 7, 16'h0003);
+      map_close_slot(m);
+      map_add(m, 0, 0);
+      map_close_slot(m);
       map_close(m);
       for (int c = 0; c < 2; c++)
-        for (int ms = 0; ms < 14; ms++) begin
+        for (int ms = 0; ms < 17; ms++) begin
           n = add_slot(lengths[ms], m, ms, 1'b1);
           if (ms == 2)
             release_slots.push_back(n);
@@ -3634,7 +3647,7 @@ module ubd_tb;
               end
               1: grants[gi].W = 30;
               2: grants[gi].W = 20;
-              10: begin
+              10, 14: begin
                 grants[gi].W = (grants[gi].mask == 16'h0001) ? 140 : 20;
                 burst_offset[0] = (lengths[ms] - 145) * 32 + pick(0, 31);
               end
@@ -3643,6 +3656,7 @@ module ubd_tb;
                 burst_offset[$clog2(grants[gi].mask)] = 64 * $clog2(grants[gi].mask) + pick(0, 31);
               end
               12: grants[gi].W = (grants[gi].leaf == 5) ? pick(1, 4) : (grants[gi].leaf == 13) ? 17 : 4;
+              15: grants[gi].W = 4;
               default: grants[gi].W = pick(1, 4);
             endcase
             emit_grant(gi);
