@@ -71,6 +71,7 @@ module ubd_queue (
     logic [1:0]       prefetch_count;
     logic [1:0][31:0] prefetch;
     logic             prefetch_head;
+    logic [31:0]      prefetch_front;
     logic             read_pending;
     logic [5:0]       bank_head;
     logic [5:0]       bank_tail;
@@ -167,6 +168,8 @@ module ubd_queue (
     logic [31:0]      staging_first_word;
     logic [31:0]      staging_second_word;
     logic [31:0]      prefetch_first_word;
+    logic [31:0]      prefetch_second_word;
+    logic             front_load;
 
     logic        push;
     logic [2:0]  push_slot;
@@ -236,7 +239,8 @@ module ubd_queue (
     assign staging_second = staging_head == 2'd2 ? 2'd0 : staging_head + 2'd1;
     assign staging_first_word = staging[staging_head];
     assign staging_second_word = staging[staging_second];
-    assign prefetch_first_word = prefetch[prefetch_head];
+    assign prefetch_first_word = prefetch_count == 2'd3 ? prefetch_front : prefetch[prefetch_head];
+    assign prefetch_second_word = prefetch_count == 2'd3 ? prefetch[0] : prefetch[1];
 
     always_comb begin
         if (through) begin
@@ -252,7 +256,7 @@ module ubd_queue (
 
     always_comb begin
         if (prefetch_count != 2'd0) begin
-            lane_data1 = prefetch[1];
+            lane_data1 = prefetch_second_word;
         end else if (read_pending) begin
             lane_data1 = read_data[63:32];
         end else if (staging_count[1]) begin
@@ -309,10 +313,14 @@ module ubd_queue (
     end
 
     // outcome of taking 0, 1 or 2 stored words
-    // read data that meets a stalled row with a prefetch word left is dropped and read again
+    // Read data is kept when the prefetch register empties, or when the only word left is the one at
+    // the head slot, which moves to the front: a single word that the row does not take, or the last
+    // of three. A row that waits for its lanes thus holds two or three words of its next beat. Other
+    // read data is dropped and read again.
     always_comb begin
         for (int taken = 0; taken < 3; taken++) begin
-            option_accept[taken] = read_pending & (2'(taken) >= prefetch_count);
+            option_accept[taken] = read_pending & ((2'(taken) >= prefetch_count)
+                                                 | ((prefetch_count == 2'(taken) + 2'd1) & (prefetch_count != 2'd2)));
             if (prefetch_count != 2'd0) begin
                 option_prefetch[taken] = prefetch_count - 2'(taken) + (option_accept[taken] ? 2'd2 : 2'd0);
             end else if (read_pending) begin
@@ -339,9 +347,11 @@ module ubd_queue (
     assign refilled = option_refilled[consumed];
 
     // bank reads
-    // a second read may follow at once when the data in flight lands in an empty prefetch register
+    // A second read may follow at once when the data in flight lands in an empty prefetch register.
+    // A queue reads with two or three prefetch words too, since its row may free its lanes in the
+    // cycle in which the data lands.
     assign read_next = read_pending & (prefetch_count == 2'd0);
-    assign read_request = live & ~purging & ~prefetch_count[1] & (~read_pending | read_next) & (bank_count > 7'(read_next));
+    assign read_request = live & ~purging & (~read_pending | read_next) & (bank_count > 7'(read_next));
     assign read_address = bank_head + 6'(read_next);
 
     // words held behind the row, for the bank's read port
@@ -363,13 +373,23 @@ module ubd_queue (
         end
     end
 
+    // Three words lie in the front register and slots 0 and 1, in that order, with the head at
+    // slot 1, which is the word left once the row takes two.
+    assign front_load = accept & (prefetch_count > 2'(consumed));
+
+    always_ff @(posedge clk) begin
+        if (front_load) begin
+            prefetch_front <= prefetch[prefetch_head];
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (accept) begin
-            prefetch_head <= consumed > prefetch_count;
+            prefetch_head <= front_load | (consumed > prefetch_count);
         end else if (refilled != 2'd0) begin
             prefetch_head <= 1'b0;
         end else if (take0_stored) begin
-            prefetch_head <= 1'b1;
+            prefetch_head <= (prefetch_count != 2'd3) | take1_stored;
         end
     end
 

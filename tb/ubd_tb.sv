@@ -1591,6 +1591,7 @@ module ubd_tb;
       build_even_width_cycles(1);
       later_map_request_slot[2] = slots.size() - EVEN_CYCLE_SLOTS;
       build_widths_second_map(2);
+      build_refill_cycles(3);
     endfunction
 
     // Each slot of the third map holds an older grant and a younger one of other leaves, both at
@@ -3633,8 +3634,7 @@ module ubd_tb;
 
     // Every slot of the first map of the widths run keeps the rules of the grant cycle, so each must
     // meet the latency limit at the ports (Interface, Latency). Its 16-subcarrier grants of up to
-    // 2047 words at full rate keep both queues of every bank reading for the whole slot, so a bank
-    // whose read port does not serve its two queues in turn falls behind.
+    // 2047 words at full rate keep both queues of every bank reading for the whole slot.
     function void check_widths_latency();
       real latency;
       real worst;
@@ -3671,7 +3671,171 @@ module ubd_tb;
     task automatic control_widths();
       control_even_width_cycles();
       check_widths_latency();
+      check_refill_cycles();
     endtask
+
+    // Cycles of the widths run on a fourth map, in which a grant's beats wait behind older grants'
+    // beats while its next words go to the bank, and its rows are filled from the bank once a beat
+    // has left (Interface, Latency). Slot A of bank b holds fourteen single grants of 48 words
+    // (leaves 0 to 13 on the other subcarriers in order) and, last in the map, leaf 20 with 80 words
+    // on the two subcarriers of bank b. Slot C is slot A of bank 6 with singles of 592 words and leaf
+    // 20 with 1152. Slot B holds twelve single grants of 48 words, then leaf 0 on subcarriers 2 and 6
+    // and leaf 8 on subcarriers 7 and 12, with 96 words each: leaf 0 shares the read port of bank 1
+    // with leaf 13 on subcarrier 3 and that of bank 3 with leaf 8, and leaf 8 shares bank 6 with a
+    // single grant. Every burst of a slot ends in the same word. A grant cycle holds slot A of each
+    // bank, C and B twice; all four groups are on one phase, and each cycle moves it by an eighth of
+    // a core period against core_clk.
+    localparam int REFILL_STEPS = 8;
+    localparam int REFILL_CYCLE_SLOTS = 11;
+    localparam int REFILL_SHORT = 0;
+    localparam int REFILL_SHARED = 1;
+    localparam int REFILL_LONG = 2;
+    int refill_map = -1;
+    int refill_first_slot = -1;
+
+    function int refill_kind(int map_slot);
+      if (map_slot < 8)
+        return REFILL_SHORT;
+      return (map_slot == 8) ? REFILL_LONG : REFILL_SHARED;
+    endfunction
+
+    function void refill_map_slot(int m, int map_slot);
+      int single_subs [12];
+      int bank;
+      int leaf;
+      if (refill_kind(map_slot) == REFILL_SHARED) begin
+        single_subs = '{0, 1, 4, 5, 8, 9, 10, 11, 13, 14, 15, 3};
+        for (int i = 0; i < 12; i++)
+          map_add(m, (i < 7) ? i + 1 : i + 2, 1 << single_subs[i]);
+        map_add(m, 0, 16'h0044);
+        map_add(m, 8, 16'h1080);
+      end else begin
+        bank = (map_slot < 8) ? map_slot : 6;
+        leaf = 0;
+        for (int s = 0; s < 16; s++)
+          if (s / 2 != bank) begin
+            map_add(m, leaf, 1 << s);
+            leaf++;
+          end
+        map_add(m, 20, 3 << (2 * bank));
+      end
+      map_close_slot(m);
+    endfunction
+
+    // The map before m has a cycle of four slots, out of which the walk may wrap as soon as its
+    // first slot has opened. Two more cycles of it with short grants follow its first, map m is
+    // written into the shadow meanwhile, and the swap is requested in the first of them.
+    function void build_refill_cycles(int m);
+      int n;
+      int gi;
+      int j;
+      int kind;
+      int end_word;
+      int bit_offset;
+      int length;
+      int share;
+      refill_map = m;
+      later_map_request_slot[m] = slots.size() + map_slots[m - 1] - 1;
+      for (int c = 0; c < 2; c++)
+        for (int ms = 0; ms < map_slots[m - 1]; ms++) begin
+          n = add_slot(80, m - 1, ms, 1'b1);
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            grants[gi].W = grants[gi].k * pick(1, 8);
+            for (int s = 0; s < 16; s++)
+              burst_offset[s] = pick(0, 320);
+            emit_grant(gi);
+          end
+        end
+      map_clear(m);
+      for (int ms = 0; ms < REFILL_CYCLE_SLOTS; ms++)
+        refill_map_slot(m, ms);
+      map_close(m);
+      for (int step = 0; step < REFILL_STEPS; step++)
+        for (int ms = 0; ms < REFILL_CYCLE_SLOTS; ms++) begin
+          kind = refill_kind(ms);
+          end_word = (kind == REFILL_LONG) ? 596 : 52;
+          length = (kind == REFILL_LONG) ? 600 : (ms == REFILL_CYCLE_SLOTS - 1) ? pick(56, 60) : pick(53, 60);
+          n = add_slot(length, m, ms, 1'b1);
+          if (ms == 0) begin
+            if (step == 0)
+              refill_first_slot = n;
+            phase_step_slot[phase_steps_used + step] = n;
+            phase_target_ps[phase_steps_used + step] = longint'(step) * core_period_ps / REFILL_STEPS;
+            phase_together[phase_steps_used + step] = 1'b1;
+          end
+          slots[n].phase_step = phase_steps_used + step;
+          bit_offset = pick(1, 31);
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            case (kind)
+              REFILL_SHARED: grants[gi].W = grants[gi].k * 48;
+              REFILL_LONG: grants[gi].W = (grants[gi].k == 1) ? 592 : 1152;
+              default: grants[gi].W = (grants[gi].k == 1) ? 48 : 80;
+            endcase
+            j = 0;
+            for (int s = 0; s < 16; s++)
+              if (grants[gi].mask[s]) begin
+                share = share_of(j, grants[gi].k, grants[gi].W);
+                burst_offset[s] = 32 * (end_word - 3 - share) + bit_offset;
+                j++;
+              end
+            emit_grant(gi);
+          end
+        end
+      phase_steps_used += REFILL_STEPS;
+    endfunction
+
+    // Every slot of the fourth map keeps the rules of the grant cycle, so each must complete every
+    // grant and meet the latency limit at the ports. The widths run has no loss, so no abort beat
+    // may leave, and LOSS_ERRORS is compared with zero at the end of the run.
+    function void check_refill_cycles();
+      real latency;
+      real worst [3];
+      int worst_slot [3];
+      real step_latency [REFILL_STEPS][3];
+      int kind;
+      int step;
+      string names [3];
+      if (refill_map < 0)
+        return;
+      names = '{"A, fourteen singles and a grant on one bank", "B, twelve singles and two grants on two subcarriers",
+                "C, long singles and a long grant on bank 6"};
+      worst = '{0.0, 0.0, 0.0};
+      worst_slot = '{-1, -1, -1};
+      step_latency = '{default: '{default: 0.0}};
+      foreach (slots[n]) begin
+        if (!slots[n].process || slots[n].map != refill_map || n < refill_first_slot)
+          continue;
+        kind = refill_kind(slots[n].map_slot);
+        step = slots[n].phase_step - slots[refill_first_slot].phase_step;
+        if (slots[n].done != slots[n].expect_done) begin
+          fail($sformatf("slot %0d (%s): %0d of %0d grants completed", n, names[kind], slots[n].done,
+                         slots[n].expect_done));
+          continue;
+        end
+        latency = real'(slots[n].last_beat_ps - slot_launch_ps(n)) / real'(core_period_ps);
+        if (latency > step_latency[step][kind])
+          step_latency[step][kind] = latency;
+        if (latency > worst[kind]) begin
+          worst[kind] = latency;
+          worst_slot[kind] = n;
+        end
+        if (latency > PORT_LATENCY_LIMIT)
+          fail($sformatf("slot %0d (%s) %0.2f cycles at the ports, above %0.2f", n, names[kind], latency,
+                         PORT_LATENCY_LIMIT));
+      end
+      for (int p = 0; p < REFILL_STEPS; p++)
+        $display("refill step %0d (groups together, fclk %0d ps later): slots A %0.2f, B %0.2f, C %0.2f cycles", p,
+                 longint'(p) * core_period_ps / REFILL_STEPS, step_latency[p][REFILL_SHORT],
+                 step_latency[p][REFILL_SHARED], step_latency[p][REFILL_LONG]);
+      for (int k = 0; k < 3; k++)
+        $display("slots of %s: worst %0.2f cycles at the ports (slot %0d)", names[k], worst[k], worst_slot[k]);
+      if (abort_beats != 0)
+        fail($sformatf("%0d abort beats in the widths run", abort_beats));
+    endfunction
 
     function bit build_test();
       case (test_name)
