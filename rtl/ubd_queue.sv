@@ -364,14 +364,13 @@ module ubd_queue (
     end
 
     // outcome of taking 0, 1 or 2 stored words
-    // Read data is kept when the prefetch register empties. It is also kept when the only word left
-    // is a word of the head at the head slot, which moves to the front: a single word that the row
-    // does not take, or the last of three. A row that waits for its lanes thus holds two or three
-    // words of its next beat, and the front word always belongs to the head, so a new head starts
-    // with two words at most. Other read data is dropped and read again. A head that writes no lane
-    // word (one that waits or is held back, or a dropped one, whose gap is not kept after the jump)
-    // keeps two words at most, so the aside register takes every prefetch word at a park, an
-    // exchange or a release in place of a retiring head.
+    // Read data is kept when the prefetch register empties, or when the only word left is a word of
+    // the head at the head slot, which moves to the front: a single word that the row does not take,
+    // or the last of three. A row that waits for its lanes thus holds two or three words of its next
+    // beat. Other read data is dropped and read again. Only a head that writes lane words keeps a
+    // front word, which is then its own. A head that waits or is held back, or a dropped one, whose
+    // gap is not kept after the jump, keeps two words at most, so the aside register takes every
+    // prefetch word at a park, an exchange or a release in place of a retiring head.
     assign head_writing = head_present & exists0 & ~hold & ~dropped;
 
     always_comb begin
@@ -407,8 +406,8 @@ module ubd_queue (
 
     // bank reads
     // A second read may follow at once when the data in flight lands in an empty prefetch register.
-    // A head with a word still to write reads with two or three prefetch words too, since its row
-    // may free its lanes in the cycle in which the data lands.
+    // A head that writes lane words reads with two or three prefetch words too, since its row may
+    // free its lanes in the cycle in which the data lands.
     assign read_next = read_pending & (prefetch_count == 2'd0);
     assign read_ahead = prefetch_count[1] & head_writing;
     assign read_wanted = live & ~purging & (~prefetch_count[1] | read_ahead) & (~read_pending | read_next)

@@ -3702,8 +3702,7 @@ module ubd_tb;
 
     // Every slot of the first map of the widths run keeps the rules of the grant cycle, so each must
     // meet the latency limit at the ports (Interface, Latency). Its 16-subcarrier grants of up to
-    // 2047 words at full rate keep both queues of every bank reading for the whole slot, so a bank
-    // whose read port does not serve its two queues in turn falls behind.
+    // 2047 words at full rate keep both queues of every bank reading for the whole slot.
     function void check_widths_latency();
       real latency;
       real worst;
@@ -3746,73 +3745,87 @@ module ubd_tb;
 
     // Cycles of the widths run on a fifth map, in which a grant's beats wait behind older grants'
     // beats while its next words go to the bank, and its rows are filled from the bank once a beat
-    // has left (Interface, Latency). Slot A holds fourteen single grants of 48 words (leaves 0 to 13
-    // on subcarriers 0 to 11, 14 and 15) and, last in the map, leaf 20 with 80 words on subcarriers
-    // 12 and 13, the two subcarriers of bank 6. Slot B holds twelve single grants of 48 words, then
-    // leaf 0 on subcarriers 2 and 6 and leaf 8 on subcarriers 7 and 12, with 96 words each: leaf 0
-    // shares the read port of bank 1 with leaf 13 on subcarrier 3 and that of bank 3 with leaf 8, and
-    // leaf 8 shares bank 6 with a single grant. Slot C is slot A with singles of 592 words and leaf 20
-    // with 1152. Every burst of a slot ends in the same word. A grant cycle is A, C, B, B and A, all
-    // four groups are on one phase, and each cycle moves it by an eighth of a core period against
-    // core_clk.
+    // has left (Interface, Latency). Slot A of bank b holds fourteen single grants of 48 words
+    // (leaves 0 to 13 on the other subcarriers in order) and, last in the map, leaf 20 with 80 words
+    // on the two subcarriers of bank b. Slot C is slot A of bank 6 with singles of 592 words and leaf
+    // 20 with 1152. Slot B holds twelve single grants of 48 words, then leaf 0 on subcarriers 2 and 6
+    // and leaf 8 on subcarriers 7 and 12, with 96 words each: leaf 0 shares the read port of bank 1
+    // with leaf 13 on subcarrier 3 and that of bank 3 with leaf 8, and leaf 8 shares bank 6 with a
+    // single grant. Every burst of a slot ends in the same word. A grant cycle holds slot A of each
+    // bank, C and B twice; all four groups are on one phase, and each cycle moves it by an eighth of
+    // a core period against core_clk.
     localparam int REFILL_STEPS = 8;
-    localparam int REFILL_CYCLE_SLOTS = 5;
+    localparam int REFILL_CYCLE_SLOTS = 11;
     localparam int REFILL_SHORT = 0;
     localparam int REFILL_SHARED = 1;
     localparam int REFILL_LONG = 2;
-    int refill_kind [REFILL_CYCLE_SLOTS] = '{REFILL_SHORT, REFILL_LONG, REFILL_SHARED, REFILL_SHARED, REFILL_SHORT};
     int refill_map = -1;
     int refill_first_slot = -1;
 
-    function void refill_map_slot(int m, int kind);
+    function int refill_kind(int map_slot);
+      if (map_slot < 8)
+        return REFILL_SHORT;
+      return (map_slot == 8) ? REFILL_LONG : REFILL_SHARED;
+    endfunction
+
+    function void refill_map_slot(int m, int map_slot);
       int single_subs [12];
-      if (kind == REFILL_SHARED) begin
+      int bank;
+      int leaf;
+      if (refill_kind(map_slot) == REFILL_SHARED) begin
         single_subs = '{0, 1, 4, 5, 8, 9, 10, 11, 13, 14, 15, 3};
         for (int i = 0; i < 12; i++)
           map_add(m, (i < 7) ? i + 1 : i + 2, 1 << single_subs[i]);
         map_add(m, 0, 16'h0044);
         map_add(m, 8, 16'h1080);
       end else begin
-        for (int i = 0; i < 14; i++)
-          map_add(m, i, 1 << ((i < 12) ? i : i + 2));
-        map_add(m, 20, 16'h3000);
+        bank = (map_slot < 8) ? map_slot : 6;
+        leaf = 0;
+        for (int s = 0; s < 16; s++)
+          if (s / 2 != bank) begin
+            map_add(m, leaf, 1 << s);
+            leaf++;
+          end
+        map_add(m, 20, 3 << (2 * bank));
       end
       map_close_slot(m);
     endfunction
 
     // The map before m has a cycle of four slots, out of which the walk may wrap as soon as its
-    // first slot has opened, so map m is written into the shadow during that cycle and a second
-    // cycle of the map before, with short grants, follows it.
+    // first slot has opened. Two more cycles of it with short grants follow its first, map m is
+    // written into the shadow meanwhile, and the swap is requested in the first of them.
     function void build_refill_cycles(int m);
       int n;
       int gi;
       int j;
+      int kind;
       int end_word;
       int bit_offset;
       int length;
       int share;
       refill_map = m;
-      later_map_request_slot[m] = slots.size() - map_slots[m - 1] + 2;
-      for (int ms = 0; ms < map_slots[m - 1]; ms++) begin
-        n = add_slot(60, m - 1, ms, 1'b1);
-        make_grants(n);
-        foreach (slot_grants[i]) begin
-          gi = slot_grants[i];
-          grants[gi].W = grants[gi].k * pick(1, 8);
-          for (int s = 0; s < 16; s++)
-            burst_offset[s] = pick(0, 320);
-          emit_grant(gi);
+      later_map_request_slot[m] = slots.size() + map_slots[m - 1] - 1;
+      for (int c = 0; c < 2; c++)
+        for (int ms = 0; ms < map_slots[m - 1]; ms++) begin
+          n = add_slot(80, m - 1, ms, 1'b1);
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            grants[gi].W = grants[gi].k * pick(1, 8);
+            for (int s = 0; s < 16; s++)
+              burst_offset[s] = pick(0, 320);
+            emit_grant(gi);
+          end
         end
-      end
       map_clear(m);
       for (int ms = 0; ms < REFILL_CYCLE_SLOTS; ms++)
-        refill_map_slot(m, refill_kind[ms]);
+        refill_map_slot(m, ms);
       map_close(m);
       for (int step = 0; step < REFILL_STEPS; step++)
         for (int ms = 0; ms < REFILL_CYCLE_SLOTS; ms++) begin
-          end_word = (refill_kind[ms] == REFILL_LONG) ? 596 : 52;
-          length = (refill_kind[ms] == REFILL_LONG) ? 600
-                 : (ms == REFILL_CYCLE_SLOTS - 1) ? pick(56, 60) : pick(53, 60);
+          kind = refill_kind(ms);
+          end_word = (kind == REFILL_LONG) ? 596 : 52;
+          length = (kind == REFILL_LONG) ? 600 : (ms == REFILL_CYCLE_SLOTS - 1) ? pick(56, 60) : pick(53, 60);
           n = add_slot(length, m, ms, 1'b1);
           if (ms == 0) begin
             if (step == 0)
@@ -3826,7 +3839,7 @@ module ubd_tb;
           make_grants(n);
           foreach (slot_grants[i]) begin
             gi = slot_grants[i];
-            case (refill_kind[ms])
+            case (kind)
               REFILL_SHARED: grants[gi].W = grants[gi].k * 48;
               REFILL_LONG: grants[gi].W = (grants[gi].k == 1) ? 592 : 1152;
               default: grants[gi].W = (grants[gi].k == 1) ? 48 : 80;
@@ -3857,15 +3870,15 @@ module ubd_tb;
       string names [3];
       if (refill_map < 0)
         return;
-      names = '{"fourteen singles and a grant on bank 6", "twelve singles and two grants on two subcarriers",
-                "long singles and a long grant on bank 6"};
+      names = '{"A, fourteen singles and a grant on one bank", "B, twelve singles and two grants on two subcarriers",
+                "C, long singles and a long grant on bank 6"};
       worst = '{0.0, 0.0, 0.0};
       worst_slot = '{-1, -1, -1};
       step_latency = '{default: '{default: 0.0}};
       foreach (slots[n]) begin
         if (!slots[n].process || slots[n].map != refill_map || n < refill_first_slot)
           continue;
-        kind = refill_kind[slots[n].map_slot];
+        kind = refill_kind(slots[n].map_slot);
         step = slots[n].phase_step - slots[refill_first_slot].phase_step;
         if (slots[n].done != slots[n].expect_done) begin
           fail($sformatf("slot %0d (%s): %0d of %0d grants completed", n, names[kind], slots[n].done,
