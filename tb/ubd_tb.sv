@@ -1001,13 +1001,26 @@ module ubd_tb;
       return latest;
     endfunction
 
+    // The earlier grant of the leaf of grant gi had not ended when gi's last header reached the pins,
+    // so gi waited for it (Interface, Order).
+    function bit leaf_waited(int gi);
+      for (int earlier = gi - 1; earlier >= 0; earlier--)
+        if (grants[earlier].leaf == grants[gi].leaf && grants[earlier].fates != 0)
+          return grants[earlier].end_ps == 0 || grants[earlier].end_ps > header_done_ps(gi);
+      return 1'b0;
+    endfunction
+
     // order checks on the first beat of a grant
+    // A single-subcarrier grant may pass a previous single-subcarrier grant on its subcarrier that
+    // waits for an earlier grant of its leaf.
     function void first_beat_checks(int gi);
       int previous;
       for (int s = 0; s < 16; s++) begin
         if (!grants[gi].mask[s])
           continue;
         previous = int'(grants[gi].previous[s]) - 1;
+        if (previous >= 0 && grants[gi].k == 1 && grants[previous].k == 1 && leaf_waited(previous))
+          continue;
         if (previous >= 0 && grants[previous].outcome == 0 && (grants[previous].fates & (F_DISCARD | F_CUT)) == 0)
           fail($sformatf("%s sent a beat before %s on subcarrier %0d had ended", grant_name(gi),
                          grant_name(previous), s));
@@ -1590,10 +1603,13 @@ module ubd_tb;
       second_map_request_slot = slots.size() - map_slots[0];
       build_even_width_cycles(1);
       later_map_request_slot[2] = slots.size() - EVEN_CYCLE_SLOTS;
-      build_widths_second_map(2);
+      build_leaf_wait(2);
+      later_map_request_slot[3] = slots.size() - map_slots[2];
+      build_widths_second_map(3);
+      build_refill_cycles(4);
     endfunction
 
-    // Each slot of the third map holds an older grant and a younger one of other leaves, both at
+    // Each slot of the fourth map holds an older grant and a younger one of other leaves, both at
     // full rate over 150 words. The younger grant's header on one subcarrier comes four words after
     // the others, so its other rows hold words ready for the next beat while its beats wait for the
     // older grant's, and the older grant's beats complete in the cycles in which the younger one's do.
@@ -3531,46 +3547,86 @@ module ubd_tb;
       check_full_fifo();
     endtask
 
-    // Later grants of a leaf that wait in their queues (Interface, Grant map). A slot holds several
-    // grants of leaf 4, and its later grants wait for the earlier ones while the next slots bring
-    // grants of other leaves on the same subcarrier. Input A has a 128-word share on subcarrier 2
-    // behind a share on subcarrier 1 of 64 words (first cycle) or one word (second cycle), and input
-    // B a one-word share on subcarrier 2 behind two 128-word shares, with six 24-word slots after it.
-    // Every grant must complete, no loss may count, and the slots after the shared slots must meet
-    // the latency limit at the ports.
+    // Later cycles of the widths run, on the third map, with later grants of a leaf that wait for
+    // the leaf's earlier grants (Interface, Grant map). A slot holds several grants of leaf 4, and the
+    // next slots bring grants of other leaves on the subcarrier of a waiting grant. Input A has a
+    // 128-word share on subcarrier 2 behind a share on subcarrier 1 of 64 words (first cycle) or one
+    // word (second cycle), and input B a one-word share on subcarrier 2 behind two 128-word shares,
+    // with six 24-word slots after it. Every grant must complete and no loss may count. The slots
+    // after the shared slots must meet the latency limit at the ports, except the second slot after
+    // input A: the 128-word share holds its row for about 68 cycles once its leaf lets it send, and that
+    // slot's grant on subcarrier 2 comes within them, so it is held to the limit plus the share's
+    // time on the row and the row's changes of grant (Interface, Latency). A last shared slot gives
+    // leaf 5 a grant on every subcarrier, the first ending with the slot and fifteen 20-word shares
+    // behind it, which leave one after another. The next slot brings single grants of other leaves
+    // on subcarriers 1 to 15, whose bursts end two words apart, and must meet the limit. The slot
+    // after it brings later grants of leaf 5 and two-subcarrier grants on subcarriers whose shares
+    // still wait, so that each queue sets a grant aside, lets grants pass and takes a grant back in
+    // exchange for a head that cannot start. One of them has its first beat on its other subcarrier
+    // alone, and another two words on each subcarrier. After an empty slot, leaf 6 has a grant on
+    // subcarrier 0 ending with its slot and shares on 2, 3 and 1 in that order, so the share on
+    // subcarrier 1 waits longest. The next slot's grant on subcarriers 0 and 1 waits behind it on
+    // subcarrier 1 and is exchanged for it there, so the queue that takes it back must restore the
+    // second subcarrier's place in the grant.
+    localparam real RELEASE_LATENCY_LIMIT = PORT_LATENCY_LIMIT + 68.0;
     int wait_slots [$];
+    int release_slots [$];
 
-    function void build_leaf_wait();
+    function void build_leaf_wait(int m);
       int n;
       int gi;
-      int lengths [11];
-      lengths = '{150, 40, 40, 150, 24, 24, 24, 24, 24, 24, 80};
-      map_clear(0);
-      map_add(0, 4, 16'h0001);
-      map_add(0, 4, 16'h0002);
-      map_add(0, 4, 16'h0004);
-      map_close_slot(0);
-      map_add(0, 9, 16'h0004);
-      map_close_slot(0);
-      map_add(0, 10, 16'h0004);
-      map_close_slot(0);
-      map_add(0, 4, 16'h0001);
-      map_add(0, 4, 16'h0002);
-      map_add(0, 4, 16'h0008);
-      map_add(0, 4, 16'h0004);
-      map_close_slot(0);
+      int lengths [17];
+      lengths = '{150, 40, 40, 150, 24, 24, 24, 24, 24, 24, 150, 40, 40, 200, 150, 40, 80};
+      map_clear(m);
+      map_add(m, 4, 16'h0001);
+      map_add(m, 4, 16'h0002);
+      map_add(m, 4, 16'h0004);
+      map_close_slot(m);
+      map_add(m, 9, 16'h0004);
+      map_close_slot(m);
+      map_add(m, 10, 16'h0004);
+      map_close_slot(m);
+      map_add(m, 4, 16'h0001);
+      map_add(m, 4, 16'h0002);
+      map_add(m, 4, 16'h0008);
+      map_add(m, 4, 16'h0004);
+      map_close_slot(m);
       for (int ms = 4; ms < 10; ms++) begin
-        map_add(0, ms + 6, 16'h0004);
-        map_close_slot(0);
+        map_add(m, ms + 6, 16'h0004);
+        map_close_slot(m);
       end
-      map_add(0, 0, 0);
-      map_close_slot(0);
-      map_close(0);
-      preroll();
+      for (int s = 0; s < 16; s++)
+        map_add(m, 5, 1 << s);
+      map_close_slot(m);
+      for (int s = 1; s < 16; s++)
+        map_add(m, 15 + s, 1 << s);
+      map_close_slot(m);
+      map_add(m, 5, 16'h0008);
+      map_add(m, 5, 16'h0040);
+      map_add(m, 5, 16'h0200);
+      map_add(m, 5, 16'h1000);
+      map_add(m, 5, 16'h2000);
+      map_add(m, 13, 16'h0802);
+      map_add(m, 14, 16'hC000);
+      map_close_slot(m);
+      map_add(m, 0, 0);
+      map_close_slot(m);
+      map_add(m, 6, 16'h0001);
+      map_add(m, 6, 16'h0004);
+      map_add(m, 6, 16'h0008);
+      map_add(m, 6, 16'h0002);
+      map_close_slot(m);
+      map_add(m, 7, 16'h0003);
+      map_close_slot(m);
+      map_add(m, 0, 0);
+      map_close_slot(m);
+      map_close(m);
       for (int c = 0; c < 2; c++)
-        for (int ms = 0; ms < 11; ms++) begin
-          n = add_slot(lengths[ms], 0, ms, 1'b1);
-          if (ms != 0 && ms != 3 && ms != 10)
+        for (int ms = 0; ms < 17; ms++) begin
+          n = add_slot(lengths[ms], m, ms, 1'b1);
+          if (ms == 2)
+            release_slots.push_back(n);
+          else if ((ms > 0 && ms < 10 && ms != 3) || ms == 11)
             wait_slots.push_back(n);
           make_grants(n);
           foreach (slot_grants[i]) begin
@@ -3591,6 +3647,16 @@ module ubd_tb;
               end
               1: grants[gi].W = 30;
               2: grants[gi].W = 20;
+              10, 14: begin
+                grants[gi].W = (grants[gi].mask == 16'h0001) ? 140 : 20;
+                burst_offset[0] = (lengths[ms] - 145) * 32 + pick(0, 31);
+              end
+              11: begin
+                grants[gi].W = pick(1, 4);
+                burst_offset[$clog2(grants[gi].mask)] = 64 * $clog2(grants[gi].mask) + pick(0, 31);
+              end
+              12: grants[gi].W = (grants[gi].leaf == 5) ? pick(1, 4) : (grants[gi].leaf == 13) ? 17 : 4;
+              15: grants[gi].W = 4;
               default: grants[gi].W = pick(1, 4);
             endcase
             emit_grant(gi);
@@ -3598,43 +3664,45 @@ module ubd_tb;
         end
     endfunction
 
+    function real leaf_wait_slot_latency(int n, real limit);
+      real latency;
+      if (slots[n].done != slots[n].expect_done) begin
+        fail($sformatf("slot %0d after a shared slot ended %0d of its %0d grants", n, slots[n].done,
+                       slots[n].expect_done));
+        return 0.0;
+      end
+      latency = real'(slots[n].last_beat_ps - slot_launch_ps(n)) / real'(core_period_ps);
+      $display("slot %0d after a shared slot: last final beat %0.2f cycles after its last word", n, latency);
+      if (latency > limit)
+        fail($sformatf("slot %0d after a shared slot: %0.2f cycles at the ports, above %0.2f", n, latency, limit));
+      return latency;
+    endfunction
+
     // latency of each slot after the shared slots, against the limit at the ports
     function void check_leaf_wait_latency();
       real latency;
       real worst;
+      real worst_release;
       worst = 0.0;
+      worst_release = 0.0;
       foreach (wait_slots[i]) begin
-        if (slots[wait_slots[i]].done != slots[wait_slots[i]].expect_done) begin
-          fail($sformatf("slot %0d after a shared slot ended %0d of its %0d grants", wait_slots[i],
-                         slots[wait_slots[i]].done, slots[wait_slots[i]].expect_done));
-          continue;
-        end
-        latency = real'(slots[wait_slots[i]].last_beat_ps - slot_launch_ps(wait_slots[i])) / real'(core_period_ps);
-        $display("slot %0d after a shared slot: last final beat %0.2f cycles after its last word", wait_slots[i],
-                 latency);
+        latency = leaf_wait_slot_latency(wait_slots[i], PORT_LATENCY_LIMIT);
         if (latency > worst)
           worst = latency;
-        if (latency > PORT_LATENCY_LIMIT)
-          fail($sformatf("slot %0d after a shared slot: %0.2f cycles at the ports, above %0.2f", wait_slots[i], latency,
-                         PORT_LATENCY_LIMIT));
+      end
+      foreach (release_slots[i]) begin
+        latency = leaf_wait_slot_latency(release_slots[i],
+                                         (test_name == "leaf_wait") ? PORT_LATENCY_LIMIT : RELEASE_LATENCY_LIMIT);
+        if (latency > worst_release)
+          worst_release = latency;
       end
       $display("FIGURE leaf_wait_latency_cycles %0.2f", worst);
+      $display("FIGURE leaf_wait_release_latency_cycles %0.2f", worst_release);
     endfunction
-
-    task automatic control_leaf_wait();
-      longint drain_start;
-      wait_until(slot_end_ps(slots.size() - 1));
-      drain_start = core_cycle;
-      while (open_grants() != 0 && core_cycle - drain_start < DRAIN_LIMIT_CYCLES)
-        repeat (50)
-          @(posedge core_clk);
-      check_leaf_wait_latency();
-    endtask
 
     // Every slot of the first map of the widths run keeps the rules of the grant cycle, so each must
     // meet the latency limit at the ports (Interface, Latency). Its 16-subcarrier grants of up to
-    // 2047 words at full rate keep both queues of every bank reading for the whole slot, so a bank
-    // whose read port does not serve its two queues in turn falls behind.
+    // 2047 words at full rate keep both queues of every bank reading for the whole slot.
     function void check_widths_latency();
       real latency;
       real worst;
@@ -3671,13 +3739,179 @@ module ubd_tb;
     task automatic control_widths();
       control_even_width_cycles();
       check_widths_latency();
+      check_leaf_wait_latency();
+      check_refill_cycles();
     endtask
+
+    // Cycles of the widths run on a fifth map, in which a grant's beats wait behind older grants'
+    // beats while its next words go to the bank, and its rows are filled from the bank once a beat
+    // has left (Interface, Latency). Slot A of bank b holds fourteen single grants of 48 words
+    // (leaves 0 to 13 on the other subcarriers in order) and, last in the map, leaf 20 with 80 words
+    // on the two subcarriers of bank b. Slot C is slot A of bank 6 with singles of 592 words and leaf
+    // 20 with 1152. Slot B holds twelve single grants of 48 words, then leaf 0 on subcarriers 2 and 6
+    // and leaf 8 on subcarriers 7 and 12, with 96 words each: leaf 0 shares the read port of bank 1
+    // with leaf 13 on subcarrier 3 and that of bank 3 with leaf 8, and leaf 8 shares bank 6 with a
+    // single grant. Every burst of a slot ends in the same word. A grant cycle holds slot A of each
+    // bank, C and B twice; all four groups are on one phase, and each cycle moves it by an eighth of
+    // a core period against core_clk.
+    localparam int REFILL_STEPS = 8;
+    localparam int REFILL_CYCLE_SLOTS = 11;
+    localparam int REFILL_SHORT = 0;
+    localparam int REFILL_SHARED = 1;
+    localparam int REFILL_LONG = 2;
+    int refill_map = -1;
+    int refill_first_slot = -1;
+
+    function int refill_kind(int map_slot);
+      if (map_slot < 8)
+        return REFILL_SHORT;
+      return (map_slot == 8) ? REFILL_LONG : REFILL_SHARED;
+    endfunction
+
+    function void refill_map_slot(int m, int map_slot);
+      int single_subs [12];
+      int bank;
+      int leaf;
+      if (refill_kind(map_slot) == REFILL_SHARED) begin
+        single_subs = '{0, 1, 4, 5, 8, 9, 10, 11, 13, 14, 15, 3};
+        for (int i = 0; i < 12; i++)
+          map_add(m, (i < 7) ? i + 1 : i + 2, 1 << single_subs[i]);
+        map_add(m, 0, 16'h0044);
+        map_add(m, 8, 16'h1080);
+      end else begin
+        bank = (map_slot < 8) ? map_slot : 6;
+        leaf = 0;
+        for (int s = 0; s < 16; s++)
+          if (s / 2 != bank) begin
+            map_add(m, leaf, 1 << s);
+            leaf++;
+          end
+        map_add(m, 20, 3 << (2 * bank));
+      end
+      map_close_slot(m);
+    endfunction
+
+    // The map before m has a cycle of four slots, out of which the walk may wrap as soon as its
+    // first slot has opened. Two more cycles of it with short grants follow its first, map m is
+    // written into the shadow meanwhile, and the swap is requested in the first of them.
+    function void build_refill_cycles(int m);
+      int n;
+      int gi;
+      int j;
+      int kind;
+      int end_word;
+      int bit_offset;
+      int length;
+      int share;
+      refill_map = m;
+      later_map_request_slot[m] = slots.size() + map_slots[m - 1] - 1;
+      for (int c = 0; c < 2; c++)
+        for (int ms = 0; ms < map_slots[m - 1]; ms++) begin
+          n = add_slot(80, m - 1, ms, 1'b1);
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            grants[gi].W = grants[gi].k * pick(1, 8);
+            for (int s = 0; s < 16; s++)
+              burst_offset[s] = pick(0, 320);
+            emit_grant(gi);
+          end
+        end
+      map_clear(m);
+      for (int ms = 0; ms < REFILL_CYCLE_SLOTS; ms++)
+        refill_map_slot(m, ms);
+      map_close(m);
+      for (int step = 0; step < REFILL_STEPS; step++)
+        for (int ms = 0; ms < REFILL_CYCLE_SLOTS; ms++) begin
+          kind = refill_kind(ms);
+          end_word = (kind == REFILL_LONG) ? 596 : 52;
+          length = (kind == REFILL_LONG) ? 600 : (ms == REFILL_CYCLE_SLOTS - 1) ? pick(56, 60) : pick(53, 60);
+          n = add_slot(length, m, ms, 1'b1);
+          if (ms == 0) begin
+            if (step == 0)
+              refill_first_slot = n;
+            phase_step_slot[phase_steps_used + step] = n;
+            phase_target_ps[phase_steps_used + step] = longint'(step) * core_period_ps / REFILL_STEPS;
+            phase_together[phase_steps_used + step] = 1'b1;
+          end
+          slots[n].phase_step = phase_steps_used + step;
+          bit_offset = pick(1, 31);
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            case (kind)
+              REFILL_SHARED: grants[gi].W = grants[gi].k * 48;
+              REFILL_LONG: grants[gi].W = (grants[gi].k == 1) ? 592 : 1152;
+              default: grants[gi].W = (grants[gi].k == 1) ? 48 : 80;
+            endcase
+            j = 0;
+            for (int s = 0; s < 16; s++)
+              if (grants[gi].mask[s]) begin
+                share = share_of(j, grants[gi].k, grants[gi].W);
+                burst_offset[s] = 32 * (end_word - 3 - share) + bit_offset;
+                j++;
+              end
+            emit_grant(gi);
+          end
+        end
+      phase_steps_used += REFILL_STEPS;
+    endfunction
+
+    // Every slot of the fifth map keeps the rules of the grant cycle, so each must complete every
+    // grant and meet the latency limit at the ports. The widths run has no loss, so no abort beat
+    // may leave, and LOSS_ERRORS is compared with zero at the end of the run.
+    function void check_refill_cycles();
+      real latency;
+      real worst [3];
+      int worst_slot [3];
+      real step_latency [REFILL_STEPS][3];
+      int kind;
+      int step;
+      string names [3];
+      if (refill_map < 0)
+        return;
+      names = '{"A, fourteen singles and a grant on one bank", "B, twelve singles and two grants on two subcarriers",
+                "C, long singles and a long grant on bank 6"};
+      worst = '{0.0, 0.0, 0.0};
+      worst_slot = '{-1, -1, -1};
+      step_latency = '{default: '{default: 0.0}};
+      foreach (slots[n]) begin
+        if (!slots[n].process || slots[n].map != refill_map || n < refill_first_slot)
+          continue;
+        kind = refill_kind(slots[n].map_slot);
+        step = slots[n].phase_step - slots[refill_first_slot].phase_step;
+        if (slots[n].done != slots[n].expect_done) begin
+          fail($sformatf("slot %0d (%s): %0d of %0d grants completed", n, names[kind], slots[n].done,
+                         slots[n].expect_done));
+          continue;
+        end
+        latency = real'(slots[n].last_beat_ps - slot_launch_ps(n)) / real'(core_period_ps);
+        if (latency > step_latency[step][kind])
+          step_latency[step][kind] = latency;
+        if (latency > worst[kind]) begin
+          worst[kind] = latency;
+          worst_slot[kind] = n;
+        end
+        if (latency > PORT_LATENCY_LIMIT)
+          fail($sformatf("slot %0d (%s) %0.2f cycles at the ports, above %0.2f", n, names[kind], latency,
+                         PORT_LATENCY_LIMIT));
+      end
+      for (int p = 0; p < REFILL_STEPS; p++)
+        $display("refill step %0d (groups together, fclk %0d ps later): slots A %0.2f, B %0.2f, C %0.2f cycles", p,
+                 longint'(p) * core_period_ps / REFILL_STEPS, step_latency[p][REFILL_SHORT],
+                 step_latency[p][REFILL_SHARED], step_latency[p][REFILL_LONG]);
+      for (int k = 0; k < 3; k++)
+        $display("slots of %s: worst %0.2f cycles at the ports (slot %0d)", names[k], worst[k], worst_slot[k]);
+      if (abort_beats != 0)
+        fail($sformatf("%0d abort beats in the widths run", abort_beats));
+    endfunction
 
     function bit build_test();
       case (test_name)
         "workload": build_workload();
         "latency": build_latency();
         "widths": build_widths();
+        "leaf_wait": build_widths();
         "errors": build_errors();
         "sync": build_sync();
         "swap": build_swap();
@@ -3687,7 +3921,6 @@ module ubd_tb;
         "ordering": build_ordering();
         "short_slots": build_short_slots();
         "shared": build_shared();
-        "leaf_wait": build_leaf_wait();
         default: return 1'b0;
       endcase
       return 1'b1;
@@ -4866,8 +5099,8 @@ module ubd_tb;
         "registers": control_registers();
         "short_slots": bench.control_cut_slots();
         "errors": bench.control_held_queues();
-        "leaf_wait": bench.control_leaf_wait();
         "widths": bench.control_widths();
+        "leaf_wait": bench.control_widths();
         default: ;
       endcase
       control_second_map();
