@@ -63,7 +63,7 @@ for none), and the bench run or flow run that covers it. Bench runs are named as
        words overflow.
      - high
      - Cut-through carries full-rate traffic past the banks. Bank read data is a lane write
-       candidate in the cycle it arrives, a 64-bit prefetch register for each subcarrier holds
+       candidate in the cycle it arrives, a three-word prefetch register for each subcarrier holds
        the rest, and an entry may be rewritten in the cycle in which its beat leaves, so a
        16-subcarrier grant sends a beat every cycle.
      - ``widths`` run, a 16-subcarrier leaf of 2,047 words

@@ -330,10 +330,15 @@ Slots are counted at the lane pins: each ``lg<g>_slot`` strobe opens the next sl
   sends its beats only after the earlier grant's final beat, which leaves at the end of the slot,
   so two grants of one leaf in a slot put the later grant's last beat about 22 cycles after its
   last word whatever the hardware. Such slots are carried in order, without the latency limit.
-  The later grant's words wait in its queues, and it keeps its place on its subcarriers until it
-  has ended: grants of the following slots on those subcarriers wait behind it, and can miss the
-  latency limit or be lost when its queue or descriptor FIFO is full. This is a known fault of the
-  current design (the block's README, Open).
+  The later grant's words wait in its queues. A later grant on one subcarrier is set aside once
+  its burst has ended, and the single-subcarrier grants of the following slots on that subcarrier
+  pass it. When the earlier grants of its leaf have ended, it takes the subcarrier's lane buffers
+  back and sends its share at up to two words a cycle, so the next slot's grant on that subcarrier
+  can miss the latency limit by up to half the share in cycles (about 46 cycles at the ports
+  behind a share of 128 words). A queue sets aside one grant at a time. A later grant on several
+  subcarriers keeps its place on them until it has ended, and the grants of the following slots
+  on those subcarriers wait behind it: they can miss the latency limit, or be lost when a queue
+  or descriptor FIFO is full.
 * The walk runs up to three slots ahead of the slowest aligned group. If it has not finished a
   slot's record by the time a group opens the slot, the grants of that slot that it has not read
   yet are ungranted for the group, and ``MAP_ERRORS`` counts once for the group.
@@ -385,7 +390,9 @@ Order
   every earlier grant of the same leaf (earlier in the walk, so in slot order and then in map
   order).
 * No data beat of a grant leaves before every subcarrier of the grant has passed its header, and
-  before the previous grant on each of its subcarriers has sent its final beat.
+  before the previous grant on each of its subcarriers has sent its final beat. A single-subcarrier
+  grant passes a previous single-subcarrier grant on its subcarrier that its queue has set aside
+  (Slots and the grant cycle).
 * Among grants that have a complete beat and may send it, the oldest grant (in walk order)
   sends first. The order between grants of different leaves is otherwise free.
 * A beat is complete once all its words are in the lane buffers. A word whose queue is empty
@@ -397,7 +404,9 @@ Order
 * A queue holds its words while its subcarrier's previous grant has not ended, or while the lane
   buffers still hold an unsent word of an earlier beat of the grant. It then passes them on in
   order at up to two a cycle, one where ``k`` is a multiple of 4, and fewer in cycles in which the
-  other subcarrier of its bank reads too (the wider grant reads first). Each word waiting ahead
+  other subcarrier of its bank reads too (the wider grant reads first). Two or three of them are
+  held ready and pass in the cycle in which the earlier beat leaves, so a grant on both
+  subcarriers of one bank can send its next beat 6 cycles after the earlier one. Each word waiting ahead
   of the beat's last word adds to the 5 cycles, counted from when the queue can pass words on
   again: a 16-word beat of a single-subcarrier grant can take 16 cycles.
 
@@ -614,9 +623,11 @@ the end of the slot's last payload word or header, whichever reaches the west pi
 slowest subcarrier, to the rising ``core_clk`` edge after which
 the slot's last final beat is on the east pins, in ``core_clk`` periods. It is at most 20
 cycles for every slot that keeps the rules of the grant cycle above, also after a slot whose
-grants were discarded (but not yet behind a later grant of a leaf that waits in the queues of its
-subcarriers, Slots and the grant cycle); a slot right after one whose bursts the next strobe cut
-can miss it. The testbench measures it at
+grants were discarded. A slot right after one whose bursts the next strobe cut can miss it, and
+so can the slots behind a later grant of a leaf that waits in its queues (Slots and the grant
+cycle) and a slot in which a grant on 4 or 8 subcarriers sends its beats behind older
+single-subcarrier grants whose beats complete with its own, since each row of such a grant
+writes one word a cycle. The testbench measures it at
 the pins and prints the worst slot as ``FIGURE latency_cycles``. Simulation of the RTL has no delay from the lane buffers to the pins,
 so its figure is about 0.4 cycles lower than the layout's.
 

@@ -154,7 +154,8 @@ Reassembly
 ~~~~~~~~~~
 
 Each subcarrier's payload words form one ordered stream. A word can be in one of these places,
-from oldest to newest: the prefetch register (two words), the bank (64 entries of 64 bits, the
+from oldest to newest: the prefetch register (three words, a front word ahead of two slots that
+take a bank entry), the bank (64 entries of 64 bits, the
 subcarrier's half of the macro), the staging buffer (three words, which pack pairs for the bank),
 and the word arriving from the delineator in this cycle. The delineator offers the arriving word
 before it knows whether the staging buffer has room, because a row that can write the arriving
@@ -177,13 +178,19 @@ arriving word and returns to cut-through.
 
 Bank ports. The write port serves subcarrier ``2b`` in even cycles and ``2b+1`` in odd ones; each
 offers at most 0.37 pairs a cycle. A read is requested from registers only: when the prefetch
-register holds at most one word and no read is in flight, or when a read lands in an empty
-prefetch register. When both subcarriers ask, the read port serves first the one whose grant has more subcarriers;
+register holds at most one word and no read is in flight, when a read lands in an empty prefetch
+register, and for a head that writes lane words whenever no read is in flight, so that the data of
+a row that waits for its lanes lands in the cycle in which they free. When both subcarriers ask, the read port serves first the one whose grant has more subcarriers;
 between grants of one width whose rows write two words a cycle, it serves first the one with more
 words stored in its prefetch register, bank half and staging buffer; otherwise it alternates. Read data
 arrives in the next cycle and is a lane write candidate at once; what is not written fills the
-prefetch register. Read data that meets a stalled row with a prefetch word still waiting is
-dropped and read again, and the bank head advances only when the data is kept. A full bank half
+prefetch register. Read data is kept when the prefetch register empties in its cycle, and for a head
+that writes lane words also when the only word left is the one at the head slot (a single word that
+the row does not take, or the last of three), which moves to the front word. Other read data is
+dropped and read again, and the bank head advances only when the data is kept. A waiting row so
+holds two or three words of its next beat, and a grant on both subcarriers of one bank sends its
+next beat six cycles after a waiting one. A head that waits, is held back or is dropped keeps two
+prefetch words at most. A full bank half
 when a pair must be written is a loss; the queue reports it to the delineator from registers, so
 the report does not depend on the arriving word.
 
@@ -202,6 +209,20 @@ has ended. When it has taken all the grant's words (``w`` reaches the bound), it
 to the grant table, and it moves to the next descriptor only when the grant table retires the
 current grant. A row therefore holds the words of one grant at a time, so a new grant never sends
 a word that an earlier grant left in a shared lane buffer.
+
+Set-aside grant. A single-subcarrier head that waits for an earlier grant of its leaf writes no
+lane word, so that its row stays free. Once its burst has ended, every stored word of the queue is
+its own and no read is in flight, it leaves the FIFO and is set aside: its prefetch words move to a
+two-word aside register, an odd last staging word goes to the bank with a pad, and its bank
+entries stay in place as its region, which later words do not overwrite. Later single-subcarrier
+grants on the subcarrier then pass it. A head on several subcarriers waits behind it and writes
+nothing, so that grants on several subcarriers start in walk order on every row. When the grant
+table marks the set-aside grant eligible or dropped, it returns: at once into an empty FIFO, in
+place of the head that retires, or in exchange for a head that cannot start (a waiting
+single-subcarrier head or a held-back head on several subcarriers), which waits aside and returns
+as head when the set-aside grant retires. While it is served, its region and aside words are the
+queue's stream and the later stream's bank head, count and prefetch words are held in the same
+registers. A queue sets aside one grant at a time, and a second waiting head stays head.
 
 Grant engine and maps
 ~~~~~~~~~~~~~~~~~~~~~
