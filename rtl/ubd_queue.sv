@@ -127,6 +127,7 @@ module ubd_queue (
     logic             park;
     logic             pad_write;
     logic             park_free;
+    logic             drop_release;
     logic             release_free;
     logic             exchange;
     logic             take_now;
@@ -237,7 +238,9 @@ module ubd_queue (
     assign head_gid = entry_gid[0];
     assign head_length = entry_length[0];
     assign head_k = entry_k[0];
-    assign pop = head_present & retire_valid & (retire_gid == head_gid);
+    // The head leaves the fifo at its retirement, or as a dropped head that a ready parked grant
+    // replaces (see the parked grant).
+    assign pop = head_present & retire_valid & (retire_gid == head_gid) | drop_release;
 
     // next two words of the head
     assign position1 = position + 12'(head_k);
@@ -370,7 +373,7 @@ module ubd_queue (
     // beat. Other read data is dropped and read again. Only a head that writes lane words keeps a
     // front word, which is then its own. A head that waits or is held back, or a dropped one, whose
     // gap is not kept after the jump, keeps two words at most, so the aside register takes every
-    // prefetch word at a park, an exchange or a release in place of a retiring head.
+    // prefetch word at a park, an exchange or a release in place of a retiring or dropped head.
     assign head_writing = head_present & exists0 & ~hold & ~dropped;
 
     always_comb begin
@@ -641,8 +644,14 @@ module ubd_queue (
     // grant retires. Its region and words become the queue's stream, and the later stream is kept
     // aside meanwhile. While it is ready, a head that has taken its last word reads no more, so
     // that no read is in flight when that head retires.
+    // A dropped head is never exchanged, and it may retire only after the parked grant: when it is a
+    // later grant of the parked grant's leaf, or when its leaf's earlier grant or its own share on
+    // another row waits behind such a grant. Once it has discarded its words and reported its
+    // finish, it holds nothing, so it leaves the fifo as at its retirement and the parked grant takes
+    // its place. Its retirement then finds no head of its gid.
     assign park_free = park_valid & ~park_swapped & park_ready & ~serving & ~read_pending;
     assign release_free = park_free & (descriptor_count == 3'd0);
+    assign drop_release = park_free & dropped & finish_sent;
     assign exchange = park_free & head_present & hold & ~read_wanted & ((descriptor_count != 3'd1) | newest_closed);
     assign take_now = release_free | exchange;
     assign take_at_pop = park_valid & (park_swapped ? serving : park_free);

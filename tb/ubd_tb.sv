@@ -3562,8 +3562,12 @@ module ubd_tb;
     // on subcarriers 1 to 15, whose bursts end two words apart, and must meet the limit. The slot
     // after it brings later grants of leaf 5 and two-subcarrier grants on subcarriers whose shares
     // still wait, so that each queue sets a grant aside, lets grants pass and takes a grant back in
-    // exchange for a head that cannot start. One of them has its first beat on its other subcarrier
-    // alone, and another two words on each subcarrier. After an empty slot, leaf 6 has a grant on
+    // exchange for a head that cannot start. Leaf 13's grant on subcarriers 1 and 11 has its first
+    // beat on subcarrier 11 alone, and leaf 5's grant on subcarriers 14 and 15 has two words on each.
+    // In the second cycle the header of that grant fails its CRC on subcarrier 15, so the grant is
+    // discarded while it heads the queue of subcarrier 14, where leaf 5's share waits aside for it:
+    // the discarded grant retires only after that share, which must take its place once it has
+    // discarded its words (Interface, Header checks). After an empty slot, leaf 6 has a grant on
     // subcarrier 0 ending with its slot and shares on 2, 3 and 1 in that order, so the share on
     // subcarrier 1 waits longest. The next slot's grant on subcarriers 0 and 1 waits behind it on
     // subcarrier 1 and is exchanged for it there, so the queue that takes it back must restore the
@@ -3607,7 +3611,7 @@ module ubd_tb;
       map_add(m, 5, 16'h1000);
       map_add(m, 5, 16'h2000);
       map_add(m, 13, 16'h0802);
-      map_add(m, 14, 16'hC000);
+      map_add(m, 5, 16'hC000);
       map_close_slot(m);
       map_add(m, 0, 0);
       map_close_slot(m);
@@ -3655,7 +3659,16 @@ module ubd_tb;
                 grants[gi].W = pick(1, 4);
                 burst_offset[$clog2(grants[gi].mask)] = 64 * $clog2(grants[gi].mask) + pick(0, 31);
               end
-              12: grants[gi].W = (grants[gi].leaf == 5) ? pick(1, 4) : (grants[gi].leaf == 13) ? 17 : 4;
+              12: begin
+                grants[gi].W = (grants[gi].leaf == 5 && grants[gi].k == 1) ? pick(1, 4) : (grants[gi].leaf == 13) ? 17 : 4;
+                if (c == 1 && grants[gi].mask == 16'hC000) begin
+                  grants[gi].W = 24;
+                  burst_offset[15] = 32 * 8;
+                  fault[15] = M_BAD_CRC;
+                  grants[gi].fates = F_DISCARD;
+                  expect_counter[C_CRC]++;
+                end
+              end
               15: grants[gi].W = 4;
               default: grants[gi].W = pick(1, 4);
             endcase
