@@ -218,7 +218,8 @@ entries stay in place as its region, which later words do not overwrite. Later s
 grants on the subcarrier then pass it. A head on several subcarriers waits behind it and writes
 nothing, so that grants on several subcarriers start in walk order on every row. When the grant
 table marks the set-aside grant eligible or dropped, it returns: at once into an empty FIFO, in
-place of the head that retires, or in exchange for a head that cannot start (a waiting
+place of the head that retires or of a dropped head that has finished (whose retirement may wait
+for the set-aside grant), or in exchange for a head that cannot start (a waiting
 single-subcarrier head or a held-back head on several subcarriers), which waits aside and returns
 as head when the set-aside grant retires. While it is served, its region and aside words are the
 queue's stream and the later stream's bank head, count and prefetch words are held in the same
