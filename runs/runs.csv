@@ -160,3 +160,12 @@ checks-8,b428d9b,own checks on final-8 beside full-6: core_clk 465.9 and 108.4 p
 handoff-8,b428d9b,hand-off views of final-8 beside full-6: LEF check passes (1183 pins; M1 to M7 obstructed); timing model check passes at SS and FF in func (4672 figures) and shift (128 figures) within 3 ps,16,,,,,,,,2,,tenth_pass.rst
 tree2,f8f9fd1,core tree probe on place-15's placed database with the seven-stage tree of flow/clock_tree.tcl (gates and matching buffers clock their flops; region buffers of five taps): 416.0 and 67.8 ps at SS 345.1 and 58.6 at TT 311.6 and 55.4 at FF on the placement estimate (tree0 443.0 and 76.2 at SS); 394.7 and 62.3 ps at SS on the global route estimate; no clock pin over 60 ps; 757 buffers and 2173 gates and copies,16,,,,,,,,2,,clock_tree_design.rst
 handoff-check-test-8,c4ba7f4,make handoff-check-test on handoff-8's views: a LEF with a moved pin and one with an obstruction removed and the FF model against the SS flat block all fail as they must,16,,,,,,,,2,3,tenth_pass.rst
+area-1,60c7a4f,synthesis of the RTL of 14227eb with its hierarchy kept (Yosys; typical RVT libraries; the flow's delay script; not the flow): 22989 um2 of which queues 7430 (464 each); output 5501; delineators 4725; grant table 3021; grant engine 820; capture units 768,16,162697,22989,,,,,,1,6,eleventh_pass.rst
+synth-area-1,60c7a4f,flow synthesis of the RTL of 14227eb with the kit's area script in place of the project's delay script: more cells and more area than the delay script (169403 and 25541),16,184920,26110,,,,,,2,6,eleventh_pass.rst
+synth-area-2,60c7a4f,flow synthesis of the RTL of 14227eb with clock gates from four flops instead of sixteen: 878 gates; 27 um2 less,16,168715,25514,,,,,,2,6,eleventh_pass.rst
+ci-probe-a,4f6bb0a,test command's flow through placement on the set-aside grant alone (main 60c7a4f and the patch): synthesis 185504 cells and 27489 um2; placed utilization 73.0% (the floorplan check failed it at 70%); not routed,16,185504,27489,,,,,,6,,eleventh_pass.rst
+place-probe-a,4f6bb0a,placement with the placement repair of the set-aside grant alone: setup -474.4 ps after detailed placement; -178.7 ps after the SLVT swap; -87.7 ps (TNS -14112 ps) after the repair (place-15: -36.5 ps); worst path from a read side's pointer through the cut-through cycle into row 1's beat register; its tree stage was stopped,16,185504,27489,-87.7,-14112,-0.4,,,8,,eleventh_pass.rst
+function-16,b55e606,make function's items on the merged set-aside grant and read pace: twelve runs pass (23.5 s of simulation); coverage 99.64% of lines and 99.40% of branches; mutants 27 of 30 and 17 of 20 (survivors: entry_words; sync; reset synchronizer test mode; two in the set-aside grant; the dropped term of the read ahead),16,,,,,,,,4,,eleventh_pass.rst
+synth-30,b55e606,flow synthesis of the RTL with the set-aside grant and the read pace mend,16,191464,28125,,,,,,12,,eleventh_pass.rst
+place-16,b55e606,placement with the placement repair (600 iterations): setup -633.8 ps after detailed placement; -297.6 ps after the SLVT swap (21.3%); -164.5 ps (TNS -16853 ps) after the repair and -163.0 ps on the placed estimate (head_present to row_close_waiting in bank 1's first queue; cl_lanes[3] -117.1 ps); hold -8.1 ps; utilization 74.4% (the floorplan check of b55e606 failed it); its tree stage was stopped,16,191464,28125,-163.0,-5518,-8.1,,,12,58,eleventh_pass.rst
+function-17,51ed8f6,"make function's items on the current RTL (the set-aside grant released in place of a finished dropped head): twelve runs pass; coverage 99.645% of lines and 99.395% of branches; mutants 27 of 30 and 17 of 20; make known-misses: leaf_wait fails as its one slot reads 45.53 and 44.22 cycles (2 errors)",16,,,,,,,,4,,eleventh_pass.rst

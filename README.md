@@ -16,23 +16,30 @@ and named cells coloured by unit (capture, read sides and delineators green, que
 yellow, grant engine, table, maps and registers cyan, lane buffer entries magenta, the rest of the
 output red; `make unit-image`); the gates of the flat synthesis carry no unit name and stay grey.*
 
-The design is not signed off. The current RTL, with six of the seven faults that simulation at
-the ports found mended (`runs/ninth_pass.rst`), is routed (`final-8`) and has had one full
-sign-off run, `full-6` (`make signoff SIGNOFF_BUILD=0` on `final-8`, commit b428d9b's
-configuration): it ends SIGNOFF OPEN, every failure on the pending list (23 checks pass; size, routing, slack, clocks and electrical are open). Setup misses by 81.6 ps at SS on 273 endpoints and client output setup by
-84.9 ps on 102 of 573 outputs; hold passes in both modes at every corner; 8 pins are over the slew
-limit, all on one net into a lane buffer entry's clock gates; the size check fails at 154,500
-logic cells against 150,000; port register skew misses at SS (211 of 8,856 registers over 47.05 ps) and TT (7); the routing check finds the one spacing violation that the detailed router left beside bank 6's SRAM; drc, lvs, ir, power, equivalence, gate-level runs, crossings and the constraint checks pass. The own checks fail on the
-core tree (465.9 ps and 108.4 ps at SS extracted), the output register clock offset at SS
-(90.9 ps) and the placed utilization (70.6% of the frozen core, limit 70%); the capture windows,
-SLVT share, scan shift and both hand-off view checks pass. The seventh fault (a later grant of a
-leaf that waits holds its subcarriers' queues) has a mend that was built and tested but is not in
-the design: its first form added about 20,700 cells, and the block then filled 72.9% of its
-frozen core at global placement; a cheaper form, kept as a patch, is estimated at about 15,100
-(`runs/tenth_pass.rst`). The own checks' misses stand in `signoff/pending` as well, under keys
-without a colon. The core clock tree script now builds seven stages
-(416.0 ps and 67.8 ps at SS on `cts-15`'s placement estimate, probe `tree2`), which no layout has
-routed yet; `final-8` was built with the eight-stage form.
+The design is not signed off, and the current RTL is not laid out. Every fault that simulation at
+the ports found is now mended in the RTL: the six of `runs/ninth_pass.rst`, the later grant of a
+leaf that waits (set aside and passed by later single-subcarrier grants) and the grant whose beats
+wait and then refill at the bank's read pace (three prefetch words and a read ahead), with their
+tests in the widths run (`runs/eleventh_pass.rst`). These two mends take synthesis from 169,403 to
+191,464 cells (`synth-30`) and placement to 74.4% of the frozen core, and the placed setup
+estimate from -36.5 ps to -164.5 ps at SS, at the queues' closing flags (`place-16`, commit
+b55e606); that layout was stopped at the tree stage, and no layout of the current RTL has been
+routed. The routed figures below are those of the RTL of commit 14227eb, before these two mends:
+its block `final-8` had one full sign-off run, `full-6` (`make signoff SIGNOFF_BUILD=0` on
+`final-8`, commit b428d9b's configuration), which ends SIGNOFF OPEN with every failure on the
+pending list (23 checks pass; size, routing, slack, clocks and electrical are open). There setup
+misses by 81.6 ps at SS on 273 endpoints and client output setup by 84.9 ps on 102 of 573
+outputs; hold passes in both modes at every corner; 8 pins are over the slew limit, all on one net
+into a lane buffer entry's clock gates; the size check fails at 154,500 logic cells against
+150,000; port register skew misses at SS (211 of 8,856 registers over 47.05 ps) and TT (7); the
+routing check finds the one spacing violation that the detailed router left beside bank 6's SRAM;
+drc, lvs, ir, power, equivalence, gate-level runs, crossings and the constraint checks pass. The
+own checks fail there on the core tree (465.9 ps and 108.4 ps at SS extracted), the output
+register clock offset at SS (90.9 ps) and the placed utilization (70.6% of the frozen core, limit
+70%); the capture windows, SLVT share, scan shift and both hand-off view checks pass. The own
+checks' misses stand in `signoff/pending` as well, under keys without a colon. The core clock
+tree script now builds seven stages (416.0 ps and 67.8 ps at SS on `cts-15`'s placement estimate,
+probe `tree2`), which no layout has routed yet; `final-8` was built with the eight-stage form.
 
 ## Release
 
@@ -49,7 +56,23 @@ and cause.
 
 ### Current RTL
 
-Figures of the current RTL (commit 14227eb, unchanged since) on its routed block `final-8`.
+Figures of the current RTL (commit 51ed8f6) and of its nearest layout, `place-16` (commit b55e606,
+whose RTL lacks only the release of a set-aside grant in place of a finished dropped head, about
+160 cells). It has not been routed or signed off.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Faults found at the ports | none | all mended with their tests in the widths run; the slot after a set-aside share of 128 words reads 45.53 cycles, which no order of a row's grants can avoid (`make known-misses`, run `leaf_wait`, 2 errors) | `function-17`, 51ed8f6 |
+| Bench, coverage, mutants | every run; 90%; 85% and 70% | twelve runs pass; 99.6% of lines and 99.4% of branches; mutants 27 of 30 and 17 of 20 | `function-17`, 51ed8f6 |
+| Slot latency | 20 core cycles | 19.32 cycles for sixteen one-word grants over 96 phase steps; slots of fourteen singles and a grant on one bank's two subcarriers 17.67 cycles; slots after the shared slots of a leaf 3.89 cycles | `function-17`, 51ed8f6 |
+| Cells | 150,000 logic cells | 191,464 cells in synthesis (169,403 on 14227eb, which the size check read as 154,500 logic cells); the size check has not run on it | `synth-30`, b55e606 |
+| Utilization | 50% to 70% | 74.4% after placement and its repair; the test command's check after placement reads a listed miss | `place-16`, b55e606; `ci-18` |
+| Setup, `func`, SS, placed estimate | 0 ps | -164.5 ps after the placement repair (TNS -16.9 ns), from a queue's `head_present` through its due-word logic into its closing flags; `cl_lanes[3]` -117.1 ps | `place-16`, b55e606 |
+
+### RTL of 14227eb, routed
+
+Figures of the RTL of commit 14227eb, before the set-aside grant and the read pace mend, on its
+routed block `final-8`.
 `full-6` is the sign-off run of `make signoff SIGNOFF_BUILD=0` on `final-8` (commit b428d9b);
 `checks-8` and `handoff-8` are the own checks and hand-off views that the same command ran beside
 it.
@@ -74,7 +97,7 @@ it.
 | Power, equivalence, RTL, gate-level runs, crossings, structure, grid, placement, parasitics, corners | pass | pass (24 gate-level runs) | `full-6` |
 | Scan shift | 16 chains | 16 of 16 chains shift on the routed netlist in 2,623 cycles | `checks-8` |
 | Bench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | twelve runs pass; coverage and mutant bars pass (two survivors, both listed under Open) | `full-6`; `function-15`, 45b6ebf |
-| Faults found at the ports | none | six mended with their tests; one open (`make known-misses`: 25 errors, next slots up to 190.79 cycles late behind a waiting grant); its mend is built but not in the design | `runs/ninth_pass.rst`, `runs/tenth_pass.rst` |
+| Faults found at the ports | none | six mended with their tests; one open at that commit (`make known-misses`: 25 errors, next slots up to 190.79 cycles late behind a waiting grant), since mended | `runs/ninth_pass.rst`, `runs/tenth_pass.rst` |
 | Slot latency | 20 core cycles | 19.32 cycles at the ports for sixteen one-word grants over 96 phase steps; slots behind a discarded grant 5.87 cycles; slots of grants on two subcarriers 14.68 and 17.68 cycles; one-word slots after sixteen cut grants 18.24 cycles | `function-15` |
 | Cells | 150,000 logic cells | 154,500 logic cells; the size check fails (148,434 at d004bf8; the mends of the faults found at the ports add about 6,000) | `synth-29`, 14227eb; `full-6` |
 | Hand-off views | LEF and timing model checks pass | pass at SS and FF in both modes (4,672 and 128 figures within 3 ps) | `handoff-8` |
@@ -157,7 +180,7 @@ command ran beside it.
 
 The RTL was frozen at commit 739320b, and the outline with it (`doc/plan.rst`, Floorplan). A later
 change needs a reason from a report, a review finding or a failing test, recorded in `runs/`.
-Nine were made, and the block must still fit the frozen outline:
+Eleven were made, and the block must still fit the frozen outline:
 
 | Change | Reason | Record |
 |---|---|---|
@@ -170,6 +193,8 @@ Nine were made, and the block must still fit the frozen outline:
 | The read side reports an overflow toggle change only outside its own reset | a lane group reset counted as an overflow | `runs/ninth_pass.rst` |
 | A queue drops a discarded grant's stored words at once | the next slot 29 to 47 cycles late | `runs/ninth_pass.rst` |
 | Four lane buses a row, and the bank's read port serves the wider grant first | grants on even numbers of subcarriers at 21.77 cycles | `runs/ninth_pass.rst` |
+| A single-subcarrier grant that waits for an earlier grant of its leaf is set aside, and later single-subcarrier grants pass it | the next slots' grants 130 to 191 cycles late or lost behind a waiting share | `runs/tenth_pass.rst`, `runs/eleventh_pass.rst` |
+| Three prefetch words a queue, and a read ahead for a row that waits for its lanes | a grant on one bank's two subcarriers sent one beat where it received two: 33.6 cycles, and a grant of 1,152 words lost | `runs/eleventh_pass.rst` |
 
 ## Closed
 
@@ -246,17 +271,30 @@ Nine were made, and the block must still fit the frozen outline:
 
 ## Open
 
-- A later grant of a leaf that waits for the leaf's earlier grant keeps its place on its
-  subcarriers: the next slots' grants of other leaves there wait behind it (133 to 190 cycles
-  late) or are lost at a full queue or descriptor FIFO (`make known-misses`, run `leaf_wait`,
-  25 errors). A mend that sets such a grant aside, so that later single-subcarrier grants pass it,
-  was built and tested against the RTL of 4af9490 (`runs/tenth_pass.rst`; its change is kept in
-  `runs/patches/set_aside_grant.patch`): every grant then completes, the slots after the shared
-  slots read 3.88 cycles, and one slot behind a released 128-word share reads 46.53 cycles, which
-  no order of a row's grants can bring under the limit without knowing the next bursts. It is not
-  in the design: its first form added about 20,700 cells, and global placement then filled 72.9%
-  of the frozen core before any repair; the kept, cheaper form is estimated at about 15,100. Later
-  grants on several subcarriers are not set aside by it.
+- Behind a later grant of a leaf that waits for the leaf's earlier grant: the set-aside grant lets
+  the next slots' single-subcarrier grants pass, but once the earlier grants have ended the
+  set-aside share holds its row for up to half its words in cycles, and the next slot on that
+  subcarrier misses the limit by as much (45.53 cycles behind a 128-word share in the widths run;
+  strict in `make known-misses`, run `leaf_wait`, 2 errors). No order of a row's grants avoids it
+  without knowing where the next bursts lie (`runs/tenth_pass.rst`). A later grant on several
+  subcarriers is not set aside, so the next slots' grants on its subcarriers still wait behind it
+  or are lost at a full queue or descriptor FIFO; a queue sets aside one grant at a time. The
+  patch in `runs/patches/set_aside_grant.patch` (against 4af9490) is the set-aside grant's first
+  change and is now in the design.
+- Grants on 4 or 8 subcarriers beside many older single grants whose beats complete with theirs
+  fall behind, since each row of such a grant writes one word a cycle: scratch probes read 27.6
+  cycles for twelve 48-word singles and one grant of 192 words on four subcarriers, 139.5 cycles
+  (no loss) with 512-word shares, and 26.8 cycles for eight singles and one grant on eight
+  subcarriers (`runs/eleventh_pass.rst`); none of these is in the bench.
+- A waiting queue reads its bank every other cycle and drops the data until its lanes free, which
+  takes read port cycles that the other subcarrier of its bank could use. A waiting head that
+  holds one prefetch word never parks while its words are in the bank and it keeps reading.
+- Mutant survivors in the new queue logic: two in the set-aside grant (the park index capture on
+  subcarrier 1's queue is now caught; its release without the empty-FIFO term and the exchange
+  without the burst-closed term are not), and the `~dropped` term of the read ahead, which only a
+  dropped head with three prefetch words would show; the release in place of a finished dropped
+  head relies on that term. The release's case of a dropped head of another leaf that waits for
+  the set-aside grant through another row rests on reasoning, not on a run.
 - A probe with the bench's random numbers reseeded (a scratch copy) found the `errors` run
   failing at some seeds (12, 14, 16, 17), on the current RTL as with the mend above: one grant
   of leaf 13 on subcarrier 13 gets no header and the next one's beats are matched to it. The
@@ -265,11 +303,20 @@ Nine were made, and the block must still fit the frozen outline:
   cut off, which breaks the interface's Burst format (two whole sync copies); the block's sync
   error for that input is allowed. The stimulus is not yet fixed; with seed 1, as the runs use,
   the offset lands where the second copy is found.
-- Size: the current RTL synthesizes to 154,500 logic cells, over the locked bar of 150,000
-  (148,434 before the mends; `signoff/pending`). Nothing is cut to meet it; the drop of a
-  discarded grant's words was reworked from 6,756 to 3,378 cells.
-- Utilization: 70.6% of the frozen core on `final-8`, over the 70% bound of the floorplan check
-  (67.6% after placement; the repairs and the tree add the rest; 35,283 timing repair buffers).
+- Size: the current RTL synthesizes to 191,464 cells (`synth-30`); the RTL of 14227eb gave
+  154,500 logic cells in the size check, over the locked bar of 150,000 (148,434 before the mends;
+  `signoff/pending`). The set-aside grant takes each queue from 3,833 to about 4,680 cells and the
+  read pace mend to about 5,020 with both (synthesis of the queue alone). Nothing is cut to meet
+  the bar, and no synthesis setting recovers the cells (`runs/eleventh_pass.rst`).
+- Utilization: 74.4% of the frozen core after placement and its repair on the current RTL
+  (`place-16`), and 70.6% on `final-8`, over the 70% bound of the floorplan check. The test
+  command's check after placement reports it as a miss listed in `signoff/pending`; the check on a
+  final database fails on it. No layout at this density has been routed.
+- Setup of the current RTL at placement: -164.5 ps after the placement repair on `place-16`
+  (-36.5 ps on `place-15`), from a queue's `head_present` through about thirty cells of its
+  due-word logic, which the three-word prefetch and the set-aside grant's hold terms deepened,
+  into its closing flags; `cl_lanes[3]` reads -117.1 ps. The queue's closing logic needs
+  restructuring before the next layout.
 - Weaknesses of the mends, from reasoning and probes: the third cycle of `gc_sync`'s delay
   covers a synchronizer that resolves late, which simulation cannot show; the overflow mend
   relies on the least reset pulse of eight `fclk` periods (with two or three, a reset still
