@@ -201,6 +201,28 @@ to a bound of 10%, which must fail unlisted and pass listed (commit 525938f; bot
 ``place-15``'s database). The test command's run on the merged RTL (``ci-18``) read 74.4% and
 reported it as the listed miss.
 
+A restructure of the queue's late terms, not in the design
+-----------------------------------------------------------
+
+On ``place-16``'s worst paths the late terms were: from ``head_present`` and the hold terms
+through the writer's take flags, the count of taken words (a high-fanout net), the accept and the
+pair write into the bank count's adder and the empty compare, then the storage state at the edge
+and the closing function; and from the retirement match through the pop, the reload and the next
+head's number into a 64-to-1 lookup of the drop vector. A restructure forms the empty flag for
+each of the four cases of bank write and accept from the count's base, looks the drop and
+eligibility flags up for the head and for the grant that a reload brings, and evaluates the
+reload's due words for the queued and for the set-aside grant, so that the late signals choose
+last. A Yosys equivalence check (``equiv_make``, ``equiv_simple``, ``equiv_induct``) proves every
+register's next state and every output of the queue equal to the current RTL's, and reports a copy
+with one term left out as unproven; the twelve runs' logs are identical but for their run times,
+and the function group passes. On ``ubd_queue`` alone it takes 17 to 15 or 16 levels from
+``head_present`` into the closing flags and 14 to 7 into the drop flag, and adds 5.8% to 9.4% of
+the queue's cells (5,018 to 5,310 or 5,491), about 4,700 to 7,500 on the block; ``alone`` is not
+shortened (17 levels), and the gap arithmetic into the due words is then as deep. For one to two
+levels at that cost, on a block that already fills 74.4% of its core, it is kept out of the
+design as ``runs/patches/queue_timing.patch`` (written by ``git diff``, see its header; it applies
+at 2e5c03f), and no placement has measured it.
+
 What was not run
 ----------------
 

@@ -316,7 +316,9 @@ Eleven were made, and the block must still fit the frozen outline:
   (-36.5 ps on `place-15`), from a queue's `head_present` through about thirty cells of its
   due-word logic, which the three-word prefetch and the set-aside grant's hold terms deepened,
   into its closing flags; `cl_lanes[3]` reads -117.1 ps. The queue's closing logic needs
-  restructuring before the next layout.
+  restructuring before the next layout: a form that chooses the late terms last, proved equal by
+  Yosys's equivalence check, gains one to two levels on the queue alone for 6% to 9% more of its
+  cells and is kept out of the design (`runs/patches/queue_timing.patch`, against 2e5c03f).
 - Weaknesses of the mends, from reasoning and probes: the third cycle of `gc_sync`'s delay
   covers a synchronizer that resolves late, which simulation cannot show; the overflow mend
   relies on the least reset pulse of eight `fclk` periods (with two or three, a reset still
@@ -434,8 +436,9 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.
                          # both view checks on bad inputs, which must fail
     make bench           # the bench alone under signoff
     make coverage        # line and branch coverage under signoff
-    make known-misses    # the bench's test of the open fault (run leaf_wait), which fails
-                         # while the fault stands; not part of make ci
+    make known-misses    # the leaf-wait traffic held strictly to the limit (run leaf_wait),
+                         # which fails on the one slot behind a released 128-word share;
+                         # not part of make ci
 
 The test command (`.ci/run`, `make ci`) passed on a clean work tree of commit b428d9b with an
 empty HOME in 41 minutes, beside the sign-off run `full-6` (run `ci-17`, `runs/tenth_pass.rst`);
@@ -462,4 +465,4 @@ of sign-off, over the five hours asked.
 | `flow/` | flow settings and hooks |
 | `scripts/` | own checks and report scripts |
 | `signoff/` | sign-off configuration, locked limits and the open items |
-| `runs/` | run table and records; `runs/patches/` holds the change of a mend kept out of the design |
+| `runs/` | run table and records; `runs/patches/` holds changes of the RTL made against an earlier commit and kept as patches (the set-aside grant, now in the design; a restructure of the queue, not in it) |
