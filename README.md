@@ -17,10 +17,11 @@ yellow, grant engine, table, maps and registers cyan, lane buffer entries magent
 output red; `make unit-image`); the gates of the flat synthesis carry no unit name and stay grey.*
 
 The design is not signed off, and the current RTL is not laid out. Every fault that simulation at
-the ports found is now mended in the RTL: the six of `runs/ninth_pass.rst`, the later grant of a
-leaf that waits (set aside and passed by later single-subcarrier grants) and the grant whose beats
-wait and then refill at the bank's read pace (three prefetch words and a read ahead), with their
-tests in the widths run (`runs/eleventh_pass.rst`). These two mends take synthesis from 169,403 to
+the ports reported has a mend in the RTL, with the limits listed under Open: the six of
+`runs/ninth_pass.rst`, the later grant of a leaf that waits (set aside and passed by later
+single-subcarrier grants) and the grant whose beats wait and then refill at the bank's read pace
+(three prefetch words and a read ahead), with their tests in the widths run
+(`runs/eleventh_pass.rst`). These two mends take synthesis from 169,403 to
 191,464 cells (`synth-30`) and placement to 74.4% of the frozen core, and the placed setup
 estimate from -36.5 ps to -164.5 ps at SS, at the queues' closing flags (`place-16`, commit
 b55e606); that layout was stopped at the tree stage, and no layout of the current RTL has been
