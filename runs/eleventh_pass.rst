@@ -185,8 +185,13 @@ prefetch and the hold terms of the set-aside grant widened) into ``row_close_wai
 (-163.0 ps on the placed estimate), then its ``row_close_stored``, ``dropped`` and ``alone``;
 ``cl_lanes[3]`` reads -117.1 ps. The set-aside grant alone (``place-probe-a``, commit 4f6bb0a)
 read -87.7 ps after the repair, with its worst path in the cut-through cycle into the output's beat
-registers. The tree stage of ``place-16`` was stopped, since the deadlock's release changes the
-RTL and the queue's closing logic needs restructuring before a layout is worth routing.
+registers. The tree stage of ``place-16`` was stopped once and then run at six threads as a probe
+of the seven-stage tree on this placement (``cts-16``): 419.7 ps and 59.7 ps before legalization,
+413.6 ps and 61.0 ps at SS with the 18 SRAM clock pins on the placement estimate (the insertion
+fails its 350 ps, the skew passes), the output register offset 54.8 ps, and after the stage's
+repairs setup -159.0 ps at SS and hold +9.5 ps at FF. Its RTL lacks the deadlock's release, and the
+queue's closing logic needs restructuring before a layout is worth routing, so it is not the
+block's new layout.
 
 Utilization and the floorplan check
 -----------------------------------
@@ -198,8 +203,9 @@ is listed there. After placement the check now reports a utilization outside its
 ``MISS`` when the pending list names ``placed_utilization``, and as a fault otherwise; the check on
 a final database names no pending list and still fails on it. Its test holds the placed database
 to a bound of 10%, which must fail unlisted and pass listed (commit 525938f; both seen on
-``place-15``'s database). The test command's run on the merged RTL (``ci-18``) read 74.4% and
-reported it as the listed miss.
+``place-15``'s database). The test command's runs on the merged RTL read 74.4% (``ci-18``, commit
+c8c5b0e) and 74.3% (``ci-19``, commit 2e5c03f, with the deadlock's release) and reported it as the
+listed miss; both passed, in 53 and 56 minutes beside other runs.
 
 A restructure of the queue's late terms, not in the design
 -----------------------------------------------------------

@@ -169,3 +169,6 @@ function-16,b55e606,make function's items on the merged set-aside grant and read
 synth-30,b55e606,flow synthesis of the RTL with the set-aside grant and the read pace mend,16,191464,28125,,,,,,12,,eleventh_pass.rst
 place-16,b55e606,placement with the placement repair (600 iterations): setup -633.8 ps after detailed placement; -297.6 ps after the SLVT swap (21.3%); -164.5 ps (TNS -16853 ps) after the repair and -163.0 ps on the placed estimate (head_present to row_close_waiting in bank 1's first queue; cl_lanes[3] -117.1 ps); hold -8.1 ps; utilization 74.4% (the floorplan check of b55e606 failed it); its tree stage was stopped,16,191464,28125,-163.0,-5518,-8.1,,,12,58,eleventh_pass.rst
 function-17,51ed8f6,"make function's items on the current RTL (the set-aside grant released in place of a finished dropped head): twelve runs pass; coverage 99.645% of lines and 99.395% of branches; mutants 27 of 30 and 17 of 20; make known-misses: leaf_wait fails as its one slot reads 45.53 and 44.22 cycles (2 errors)",16,,,,,,,,4,,eleventh_pass.rst
+ci-18,c8c5b0e,"test command (.ci/run with 4 flow and 4 sign-off threads, empty HOME, beside place-16): pass in 53 minutes; placed utilization 74.4% reported as the listed miss; early sign-off 4 items pass; scan shift 16 of 16 chains on the placed netlist in 2847 cycles and its broken-chain test fails as it must; function items pass (mutants 27 of 30 and 17 of 20)",16,,,,,,,,4,53,eleventh_pass.rst
+cts-16,b55e606,"tree stage of place-16 (run at six threads after the stage was stopped once): seven-stage core tree 419.7 and 59.7 ps before legalization; 413.6 and 61.0 ps at SS with the 18 SRAM clock pins on the placement estimate (insertion fails; skew passes); output offset 54.8 ps; setup -159.0 ps (TNS -19462 ps) at SS and hold +9.5 ps at FF after its repairs (246 hold buffers); not routed",16,,,-159.0,-19462,9.5,,,6,55,eleventh_pass.rst
+ci-19,2e5c03f,"test command (.ci/run as committed, 6 flow and 8 sign-off threads, empty HOME, beside the tree and global route stages of place-16): pass in 56 minutes; placed utilization 74.3% reported as the listed miss; early sign-off 4 items pass; scan shift 16 of 16 chains; function items pass",16,,,,,,,,6,56,eleventh_pass.rst
