@@ -191,7 +191,11 @@ of the seven-stage tree on this placement (``cts-16``): 419.7 ps and 59.7 ps bef
 fails its 350 ps, the skew passes), the output register offset 54.8 ps, and after the stage's
 repairs setup -159.0 ps at SS and hold +9.5 ps at FF. Its RTL lacks the deadlock's release, and the
 queue's closing logic needs restructuring before a layout is worth routing, so it is not the
-block's new layout.
+block's new layout. Its global route (``grt-16``) answers whether the block routes at this
+density: no overflow after the router's extra iterations, with M2 at 64.4%, M3 70.3%, M4 48.5%,
+M5 49.5%, M6 30.3% and M7 29.2% of their resources (``grt-15`` at 67.6%: 60, 67, 42, 45, 23 and
+25%) and 2,095,148 um of wire. Its repair on the global route's wires had not finished when this
+was recorded, and nothing of it was routed in detail.
 
 Utilization and the floorplan check
 -----------------------------------
