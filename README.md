@@ -312,7 +312,8 @@ Eleven were made, and the block must still fit the frozen outline:
 - Utilization: 74.4% of the frozen core after placement and its repair on the current RTL
   (`place-16`), and 70.6% on `final-8`, over the 70% bound of the floorplan check. The test
   command's check after placement reports it as a miss listed in `signoff/pending`; the check on a
-  final database fails on it. No layout at this density has been routed.
+  final database fails on it. The global route of `place-16` at this density leaves no overflow
+  (`grt-16`, M3 the fullest at 70.3%); nothing at this density has been routed in detail.
 - Setup of the current RTL at placement: -164.5 ps after the placement repair on `place-16`
   (-36.5 ps on `place-15`), from a queue's `head_present` through about thirty cells of its
   due-word logic, which the three-word prefetch and the set-aside grant's hold terms deepened,
