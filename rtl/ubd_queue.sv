@@ -642,8 +642,8 @@ module ubd_queue (
     // Release of a ready parked grant: into an empty fifo, in place of a head that retires, or in
     // exchange for a head that cannot start, which then waits aside and returns when the parked
     // grant retires. Its region and words become the queue's stream, and the later stream is kept
-    // aside meanwhile. While it is ready, a head that has taken its last word reads no more, so
-    // that no read is in flight when that head retires.
+    // aside meanwhile. While it is ready, a head that has taken its last word, or a dropped head
+    // that has finished, reads no more, so that no read is in flight when that head leaves.
     // A dropped head is never exchanged, and it may retire only after the parked grant: when it is a
     // later grant of the parked grant's leaf, or when its leaf's earlier grant or its own share on
     // another row waits behind such a grant. Once it has discarded its words and reported its
@@ -659,7 +659,7 @@ module ubd_queue (
     assign from_park = take_now | take_at_pop;
     assign stream_in = take_now | (take_pop & ~park_swapped);
     assign stream_out = serving & pop;
-    assign quiet = park_valid & ~park_swapped & park_ready & ~serving & head_present & ~exists0;
+    assign quiet = park_valid & ~park_swapped & park_ready & ~serving & head_present & (~exists0 | dropped & drop_finished);
 
     always_ff @(posedge clk) begin
         if (reset) begin

@@ -3613,7 +3613,7 @@ module ubd_tb;
       map_add(m, 13, 16'h0802);
       map_add(m, 5, 16'hC000);
       map_close_slot(m);
-      map_add(m, 0, 0);
+      map_add(m, 8, 16'h4000);
       map_close_slot(m);
       map_add(m, 6, 16'h0001);
       map_add(m, 6, 16'h0004);
@@ -3670,6 +3670,12 @@ module ubd_tb;
                 end
               end
               15: grants[gi].W = 4;
+              // words stored behind the discarded grant on subcarrier 14, so that its queue reads
+              // while that grant's finish releases the share set aside there
+              13: begin
+                grants[gi].W = 100;
+                burst_offset[14] = 32 * 20 + pick(0, 31);
+              end
               default: grants[gi].W = pick(1, 4);
             endcase
             emit_grant(gi);
