@@ -9,7 +9,9 @@ requirements and the plan, added C1 to C4, and a review of two changes made beyo
 (the direct header pass of single-subcarrier grants and the restructured cut-through cycle), by
 one reader of the requirements, the plan and the specification, added D1 to D9. The fix of D4,
 itself a change beyond the plan, was reviewed in the same way by one reader of the requirements
-and the plan, which added E1 to E7.
+and the plan, which added E1 to E7. A review of the set-aside grant and the three-word prefetch
+register with its read ahead, two changes beyond the plan, by one reader of the requirements, the
+plan and the RTL, added G1 to G3.
 Each row gives the failing case, its severity, the fix now in the specification (or the reason
 for none), and the bench run or flow run that covers it. Bench runs are named as in
 ``tb/README.rst``.
@@ -375,3 +377,30 @@ for none), and the bench run or flow run that covers it. Bench runs are named as
      - ``latency`` run: every one-word header of the steps and sweeps met an empty FIFO (1,792 of
        1,792 in the sweeps), long slots 157 to 159 of 192 a step; not covered: 16 one-word
        grants exactly 24 words after 16 long grants
+   * - G1
+     - A dropped head that has reported its finish still has a word to write by its position, so
+       its queue kept reading. When a ready set-aside grant took its place, a read issued in that
+       cycle landed in the set-aside grant's prefetch register: a grant of leaf 5 sent a later
+       grant's words as its own.
+     - high
+     - Fixed: while a set-aside grant is ready, a finished dropped head issues no read, as a head
+       that has taken its last word did already.
+     - ``widths`` run, third map: slot 13 stores 100 words on subcarrier 14 behind the grant
+       dropped there in slot 12 (633 errors without the fix)
+   * - G2
+     - A grant set aside with no bank entry keeps the bank head of its park as its region's base.
+       If later grants read entries meanwhile, its release restores that stale head, and while it
+       is served the full flag compares the tail with the wrong entry: a false loss, or with a full
+       bank half a later grant's entry written over.
+     - medium
+     - Not yet fixed (traced, not simulated): at the release the bank head should come from the
+       region's base only when the region holds entries. It needs a grant of one or two words set
+       aside, later grants reading meanwhile, and writes within the few cycles of its service.
+     - none; listed in the block's README
+   * - G3
+     - A head that cannot write and holds one prefetch word reads in every other cycle and drops
+       the data, and as the wider grant it wins the read port from its partner, which can halve a
+       single-subcarrier row's drain.
+     - low
+     - Not yet fixed: a head would read at one prefetch word only when it writes lane words.
+     - none; listed in the block's README

@@ -139,7 +139,7 @@ complete none); with the release it passes.
      - Current RTL (51ed8f6)
    * - slots after the shared slots of a leaf
      - 130 to 191 cycles late, leaves 13 and 14 lost (``leaf_wait``, 25 errors)
-     - 3.89 cycles
+     - 3.89 cycles (4.53 with the third map's slot 13 of the review's finding G1)
    * - slot after a released 128-word share
      - no share is released early: the next slots wait behind it
      - 45.53 and 44.22 cycles (``leaf_wait`` strict: 2 errors, a known miss)
@@ -232,6 +232,30 @@ shortened (17 levels), and the gap arithmetic into the due words is then as deep
 levels at that cost, on a block that already fills 74.4% of its core, it is kept out of the
 design as ``runs/patches/queue_timing.patch`` (written by ``git diff``, see its header; it applies
 at 2e5c03f), and no placement has measured it.
+
+Review of the two changes
+-------------------------
+
+The set-aside grant and the three-word prefetch register with its read ahead are changes beyond
+the plan, so one reader of the requirements, the plan and the RTL, who had no part in them, worked
+cases through them (the design review, G1 to G3). G1, high: a dropped head that has reported its
+finish still has a word to write by its position, since its drop's jump does not shorten the gap,
+so its queue kept reading, and when a ready set-aside grant took its place a read issued in that
+cycle landed in the set-aside grant's prefetch register. A scratch edit of the leaf-wait map
+showed it at the ports (a grant of leaf 5 sent leaf 8's words). While a set-aside grant is ready,
+a finished dropped head now issues no read, as a head that has taken its last word did already.
+The widths run's third map stores 100 words of leaf 8 on subcarrier 14 behind the grant dropped
+there: without the fix the run ends with 633 errors, with it the run passes and the function group
+passes again (``function-18``). G2, medium, traced through the RTL but not simulated: a grant set
+aside with no bank entry keeps its park's bank head as its region's base, which a release restores
+stale if later grants read entries meanwhile, so the full flag compares the tail with the wrong
+entry while it is served. G3, low: a head that cannot write and holds one prefetch word reads
+every other cycle and, as the wider grant, wins the read port from its partner. Neither G2 nor G3
+is fixed yet; the README lists both. The cases that held: every save into the aside register holds
+two words at most, the read ahead keeps word order, the exchange of a held-back wide head restores
+its stream, a set-aside grant whose leaf's earlier grant is lost returns, and a drop of a set-aside
+grant discards its words. A lane group reset while a grant is set aside holds by reasoning only,
+since no run sets a grant aside in the reset runs.
 
 What was not run
 ----------------

@@ -57,15 +57,15 @@ and cause.
 
 ### Current RTL
 
-Figures of the current RTL (commit 51ed8f6) and of its nearest layout, `place-16` (commit b55e606,
-whose RTL lacks only the release of a set-aside grant in place of a finished dropped head, about
-160 cells). It has not been routed or signed off.
+Figures of the current RTL and of its nearest layout, `place-16` (commit b55e606, whose RTL lacks
+only the release of a set-aside grant in place of a finished dropped head and the read hold of the
+review's finding G1, about 200 cells). It has not been routed or signed off.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Faults found at the ports | none | all mended with their tests in the widths run; the slot after a set-aside share of 128 words reads 45.53 cycles, which no order of a row's grants can avoid (`make known-misses`, run `leaf_wait`, 2 errors) | `function-17`, 51ed8f6 |
-| Bench, coverage, mutants | every run; 90%; 85% and 70% | twelve runs pass; 99.6% of lines and 99.4% of branches; mutants 27 of 30 and 17 of 20 | `function-17`, 51ed8f6 |
-| Slot latency | 20 core cycles | 19.32 cycles for sixteen one-word grants over 96 phase steps; slots of fourteen singles and a grant on one bank's two subcarriers 17.67 cycles; slots after the shared slots of a leaf 3.89 cycles | `function-17`, 51ed8f6 |
+| Faults found at the ports | none | all mended with their tests in the widths run; the slot after a set-aside share of 128 words reads 45.53 cycles, which no order of a row's grants can avoid (`make known-misses`, run `leaf_wait`, 2 errors); review findings G2 and G3 not yet fixed | `function-18` |
+| Bench, coverage, mutants | every run; 90%; 85% and 70% | twelve runs pass; 99.6% of lines and 99.4% of branches; mutants 27 of 30 and 17 of 20 | `function-18` |
+| Slot latency | 20 core cycles | 19.32 cycles for sixteen one-word grants over 96 phase steps; slots of fourteen singles and a grant on one bank's two subcarriers 17.65 cycles; slots after the shared slots of a leaf 4.53 cycles | `function-18` |
 | Cells | 150,000 logic cells | 191,464 cells in synthesis (169,403 on 14227eb, which the size check read as 154,500 logic cells); the size check has not run on it | `synth-30`, b55e606 |
 | Utilization | 50% to 70% | 74.4% after placement and its repair; the test command's check after placement reads a listed miss | `place-16`, b55e606; `ci-18` |
 | Setup, `func`, SS, placed estimate | 0 ps | -164.5 ps after the placement repair (TNS -16.9 ns), from a queue's `head_present` through its due-word logic into its closing flags; `cl_lanes[3]` -117.1 ps | `place-16`, b55e606 |
@@ -289,7 +289,14 @@ Eleven were made, and the block must still fit the frozen outline:
   subcarriers (`runs/eleventh_pass.rst`); none of these is in the bench.
 - A waiting queue reads its bank every other cycle and drops the data until its lanes free, which
   takes read port cycles that the other subcarrier of its bank could use. A waiting head that
-  holds one prefetch word never parks while its words are in the bank and it keeps reading.
+  holds one prefetch word never parks while its words are in the bank and it keeps reading; as the
+  wider grant it can halve its partner's drain (review finding G3, not yet fixed).
+- A grant set aside with no bank entry keeps its park's bank head as its region's base; if later
+  grants read entries meanwhile, its release restores that stale head, and while it is served the
+  full flag compares the tail with the wrong entry, which can give a false loss or, with a full bank
+  half, overwrite a later grant's entry (review finding G2, traced through the RTL, not simulated,
+  not yet fixed, no run covers it). The review's finding G1, a read landing in a set-aside grant
+  released in place of a finished dropped head, is fixed and covered by the widths run.
 - Mutant survivors in the new queue logic: two in the set-aside grant (the park index capture on
   subcarrier 1's queue is now caught; its release without the empty-FIFO term and the exchange
   without the burst-closed term are not), and the `~dropped` term of the read ahead, which only a
