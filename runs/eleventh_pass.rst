@@ -194,8 +194,10 @@ queue's closing logic needs restructuring before a layout is worth routing, so i
 block's new layout. Its global route (``grt-16``) answers whether the block routes at this
 density: no overflow after the router's extra iterations, with M2 at 64.4%, M3 70.3%, M4 48.5%,
 M5 49.5%, M6 30.3% and M7 29.2% of their resources (``grt-15`` at 67.6%: 60, 67, 42, 45, 23 and
-25%) and 2,095,148 um of wire. Its repair on the global route's wires had not finished when this
-was recorded, and nothing of it was routed in detail.
+25%) and 2,095,148 um of wire. Its repair on the global route's wires read -366.5 ps at SS after the
+design repair and the SLVT swap, against -110.4 ps at that step on ``grt-15``, with 7,781 slew
+violations on the global route's estimate; it was stopped in its setup repair, and nothing of it
+was routed in detail. The queues' timing is the first work before the next layout.
 
 Utilization and the floorplan check
 -----------------------------------
