@@ -211,7 +211,8 @@ a final database names no pending list and still fails on it. Its test holds the
 to a bound of 10%, which must fail unlisted and pass listed (commit 525938f; both seen on
 ``place-15``'s database). The test command's runs on the merged RTL read 74.4% (``ci-18``, commit
 c8c5b0e) and 74.3% (``ci-19``, commit 2e5c03f, with the deadlock's release) and reported it as the
-listed miss; both passed, in 53 and 56 minutes beside other runs.
+listed miss; both passed, in 53 and 56 minutes beside other runs. On the final RTL, with the
+review's finding G1 fixed, it passed in 50 minutes alone (``ci-20``, commit a1fdaff, 74.6%).
 
 A restructure of the queue's late terms, not in the design
 -----------------------------------------------------------

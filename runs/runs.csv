@@ -174,3 +174,4 @@ cts-16,b55e606,"tree stage of place-16 (run at six threads after the stage was s
 ci-19,2e5c03f,"test command (.ci/run as committed, 6 flow and 8 sign-off threads, empty HOME, beside the tree and global route stages of place-16): pass in 56 minutes; placed utilization 74.3% reported as the listed miss; early sign-off 4 items pass; scan shift 16 of 16 chains; function items pass",16,,,,,,,,6,56,eleventh_pass.rst
 grt-16,b55e606,"global route of cts-16 at six threads (a probe; its RTL lacks the deadlock's release): no overflow after the extra iterations; M2 64.4% M3 70.3% M4 48.5% M5 49.5% M6 30.3% M7 29.2% of their resources (grt-15: 60 67 42 45 23 25); 2095148 um of wire; the route took 498 seconds; its repair on the global route's wires read -366.5 ps at SS and hold -0.1 ps at FF after the design repair and the SLVT swap (grt-15: -110.4 ps) with 7781 slew violations on the global route's estimate and was stopped in its setup repair",16,,,,,,0,,6,,eleventh_pass.rst
 function-18,ae6e0ce,"make function's items with the review's finding G1 fixed (a finished dropped head issues no read while a set-aside grant is ready) and the widths run's third map storing 100 words behind the dropped grant (633 errors without the fix): lock design and twelve runs pass; coverage 99.64% of lines and 99.40% of branches; mutants 27 of 30 and 17 of 20; leaf_wait_latency_cycles 4.53",16,,,,,,,,10,,eleventh_pass.rst
+ci-20,a1fdaff,"test command (.ci/run as committed, 6 flow and 8 sign-off threads, empty HOME, alone on the machine): pass in 50 minutes; placed utilization 74.6% reported as the listed miss; early sign-off 4 items pass; scan shift 16 of 16 chains and its broken-chain test fails as it must; function items pass",16,,,,,,,,6,50,eleventh_pass.rst

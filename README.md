@@ -449,10 +449,10 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.
                          # which fails on the one slot behind a released 128-word share;
                          # not part of make ci
 
-The test command (`.ci/run`, `make ci`) passed on a clean work tree of commit 2e5c03f, whose
-design, bench and flow files are those of the current commit, with an empty HOME in 56 minutes,
-beside a layout stage at six threads (run `ci-19`, `runs/eleventh_pass.rst`); its placement reads
-74.3% and reports it as the miss listed in `signoff/pending`. On commit b428d9b it took 41
+The test command (`.ci/run`, `make ci`) passed on a clean work tree of commit a1fdaff, whose
+design, bench and flow files are those of the current commit, with an empty HOME in 50 minutes
+(run `ci-20`, `runs/eleventh_pass.rst`); its placement reads 74.6% and reports it as the miss
+listed in `signoff/pending`. On commit b428d9b it took 41
 minutes (`ci-17`), and the last landing's CI passed in 37 minutes.
 
 `final-8` took at twelve threads: synthesis and placement with its repair (`place-15`) about 68
