@@ -160,7 +160,6 @@ module ubd_queue (
     logic        dropped;
     logic        present_following;
     logic        reload;
-    logic [5:0]  head_gid_next;
 
     logic [11:0] position1;
     logic [11:0] position2;
@@ -410,11 +409,12 @@ module ubd_queue (
     // bank reads
     // A second read may follow at once when the data in flight lands in an empty prefetch register.
     // A head that writes lane words reads with two or three prefetch words too, since its row may
-    // free its lanes in the cycle in which the data lands.
+    // free its lanes in the cycle in which the data lands. A head that writes no lane word reads
+    // nothing while it holds one prefetch word, since that data would not be kept.
     assign read_next = read_pending & (prefetch_count == 2'd0);
     assign read_ahead = prefetch_count[1] & head_writing;
     assign read_wanted = live & ~purging & (~prefetch_count[1] | read_ahead) & (~read_pending | read_next)
-                       & (bank_count > 7'(read_next));
+                       & ((prefetch_count != 2'd1) | head_writing) & (bank_count > 7'(read_next));
     assign read_request = read_wanted & ~quiet;
     assign read_address = bank_head + 6'(read_next);
 
@@ -506,6 +506,8 @@ module ubd_queue (
     end
 
     // bank half pointers
+    // A parked grant without bank entries is released at the current bank head, since its park's
+    // base is stale once later grants have read entries.
     always_ff @(posedge clk) begin
         if (reset) begin
             bank_head <= 6'd0;
@@ -514,7 +516,7 @@ module ubd_queue (
         end else begin
             if (park) begin
                 bank_head <= bank_tail + 6'(pair_written);
-            end else if (stream_in || stream_out) begin
+            end else if (stream_out || (stream_in && protect)) begin
                 bank_head <= park_base;
             end else begin
                 bank_head <= purge_jump && beyond ? bank_tail : bank_head + head_step;
@@ -773,14 +775,25 @@ module ubd_queue (
     end
 
     // drop and eligibility flags of the next head grant
-    assign head_gid_next = !reload ? head_gid : from_park ? park_gid
-                         : descriptor_count[2:1] != 2'd0 ? entry_gid[1] : descriptor_gid;
+    // Each flag is looked up for the head and for the grant that a reload brings, and the reload,
+    // which arrives late through the retirement match, the park and the exchange, chooses last.
+    logic [5:0] reload_gid;
+    logic       dropped_stay;
+    logic       dropped_reload;
+    logic       eligible_stay;
+    logic       eligible_reload;
 
-    assign dropped_following = present_following & drop_vector[head_gid_next];
+    assign reload_gid = from_park ? park_gid : descriptor_count[2:1] != 2'd0 ? entry_gid[1] : descriptor_gid;
+    assign dropped_stay = drop_vector[head_gid];
+    assign dropped_reload = drop_vector[reload_gid];
+    assign eligible_stay = eligible_vector[head_gid];
+    assign eligible_reload = eligible_vector[reload_gid];
+
+    assign dropped_following = present_following & (reload ? dropped_reload : dropped_stay);
 
     always_ff @(posedge clk) begin
         dropped <= dropped_following;
-        row_eligible <= eligible_vector[head_gid_next];
+        row_eligible <= reload ? eligible_reload : eligible_stay;
     end
 
     // writer position and gap to the bound
@@ -827,13 +840,9 @@ module ubd_queue (
     logic signed [12:0] gap_next;
     logic [4:0]         k_next;
     logic [4:0]         reload_k;
-    logic [10:0]        reload_bound;
 
     // the next descriptor's fields, without the pop, which arrives late through the retirement match
     assign reload_k = from_park ? park_k : descriptor_count[2:1] != 2'd0 ? entry_k[1] : descriptor_k;
-    assign reload_bound = from_park ? park_bound
-                        : bound_write && descriptor_count == 3'd2 ? bound_value
-                        : descriptor_count[2:1] != 2'd0 ? entry_bound[1] : descriptor_length;
 
     assign reload = pop | (descriptor_count == 3'd0) | park | exchange;
     assign position_next = reload ? 12'(5'(next_index) + 5'(next_pad))
@@ -869,6 +878,17 @@ module ubd_queue (
         storage_due[3] = empty & (prefetched == 2'd0) & ~pending & (staged == 2'd1);
     endfunction
 
+    // due words of a grant that the reload brings, from its first index, length, k and bound
+    function automatic logic [3:0] reload_steps(input logic [3:0] index, input logic [3:0] length,
+                                                input logic [4:0] k, input logic [10:0] bound);
+        logic [3:0]         lane;
+        logic signed [12:0] start_gap;
+        lane = index + (4'd0 - length);
+        start_gap = $signed(13'(bound) - 13'(index));
+        reload_steps = {closes_beat(lane + k[3:0], k), closes_beat(lane, k),
+                        start_gap - $signed(13'(k)) > 13'sd0, start_gap > 13'sd0};
+    endfunction
+
     function automatic logic [1:0] closing(input logic present, input logic [3:0] steps, input logic paired,
                                            input logic [3:0] storage);
         logic second;
@@ -882,17 +902,17 @@ module ubd_queue (
     logic [1:0]         advance_pushed;
     logic signed [12:0] gap_after3;
     logic [3:0]         lane3;
-    logic signed [12:0] reload_gap;
-    logic [3:0]         reload_lane;
     logic [2:0][3:0]    step_due;
+    logic               queued_later;
+    logic [10:0]        queued_bound;
+    logic [3:0]         queued_due;
+    logic [3:0]         park_due;
     logic [3:0]         reload_due;
 
     assign advance_stored = take1_stored ? 2'd2 : 2'(take0_stored);
     assign advance_pushed = take1_stored || take1_waiting ? 2'd2 : 2'(take0_stored || take0_waiting);
     assign gap_after3 = gap - $signed(13'(head_k) + 13'(double_k)) + $signed(bound_change);
     assign lane3 = position2[3:0] + head_k[3:0];
-    assign reload_gap = $signed(13'(reload_bound) - 13'(next_index));
-    assign reload_lane = next_index + next_pad;
 
     assign step_due[0] = {closes_beat(position1[3:0], head_k), closes_beat(position[3:0], head_k),
                           gap_after1 > 13'sd0, gap_after0 > 13'sd0};
@@ -900,14 +920,27 @@ module ubd_queue (
                           gap_after2 > 13'sd0, gap_after1 > 13'sd0};
     assign step_due[2] = {closes_beat(lane3, head_k), closes_beat(position2[3:0], head_k),
                           gap_after3 > 13'sd0, gap_after2 > 13'sd0};
-    assign reload_due = {closes_beat(reload_lane + reload_k[3:0], reload_k), closes_beat(reload_lane, reload_k),
-                         reload_gap - $signed(13'(reload_k)) > 13'sd0, reload_gap > 13'sd0};
+    // The reload's due words are formed for the queued grant and for the parked one, and the
+    // choice of the parked grant, which arrives late through the exchange, picks last.
+    assign queued_later = descriptor_count[2:1] != 2'd0;
+    assign queued_bound = bound_write && descriptor_count == 3'd2 ? bound_value
+                        : queued_later ? entry_bound[1] : descriptor_length;
+    assign queued_due = reload_steps(queued_later ? entry_index[1] : descriptor_index,
+                                     queued_later ? entry_length[1][3:0] : descriptor_length[3:0],
+                                     queued_later ? entry_k[1] : descriptor_k, queued_bound);
+    assign park_due = reload_steps(park_index, park_length[3:0], park_k, park_bound);
+    assign reload_due = from_park ? park_due : queued_due;
 
     // storage state at the edge, with and without the arriving word kept
     logic [1:0] prefetch_following;
     logic       pending_following;
     logic [1:0] staged_following;
     logic       empty_following;
+    logic [3:0] base_is;
+    logic [2:0] region_is;
+    logic [3:0] zero_option;
+    logic [3:0] one_option;
+    logic [3:0] empty_option;
     logic [3:0] storage_without;
     logic [3:0] storage_with;
     logic [3:0] position_following;
@@ -915,8 +948,40 @@ module ubd_queue (
 
     assign prefetch_following = reset | park ? 2'd0 : stream_in | stream_out ? aside_count : prefetch_after | refilled;
     assign pending_following = ~reset & read_grant;
+
+    // The bank half is empty after the edge when its count there is zero, or one with a read
+    // granted now. The count's base and the parked region's entries are compared with each value
+    // that a bank write and an accept can bring to zero or one, the outcome is formed for each
+    // of the four cases of the two, and the bank write and the accept, which arrive late through
+    // the lane writer, choose last. Option i stands for a bank write when bit 1 is set and an
+    // accept when bit 0 is set.
+    assign base_is = {bank_base == 7'd127, bank_base == 7'd2, bank_base == 7'd1, bank_base == 7'd0};
+    assign region_is = {park_entries == 7'd127, park_entries == 7'd1, park_entries == 7'd0};
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            if (park) begin
+                zero_option[i] = 1'b1;
+                one_option[i] = 1'b0;
+            end else if (stream_in || stream_out) begin
+                zero_option[i] = (i >= 2 && serving) ? region_is[2] : region_is[0];
+                one_option[i] = (i >= 2 && serving) ? region_is[0] : region_is[1];
+            end else if ((i >= 2 && !serving) == (i % 2 == 1)) begin
+                zero_option[i] = base_is[0];
+                one_option[i] = base_is[1];
+            end else if (i % 2 == 1) begin
+                zero_option[i] = base_is[1];
+                one_option[i] = base_is[2];
+            end else begin
+                zero_option[i] = base_is[3];
+                one_option[i] = base_is[0];
+            end
+            empty_option[i] = reset | (read_grant ? one_option[i] : zero_option[i]);
+        end
+    end
+
     assign staged_following = reset ? 2'd0 : staging_count - staging_shift;
-    assign empty_following = reset | (bank_count_following == 7'(read_grant));
+    assign empty_following = empty_option[{pair_written, accept}];
     assign storage_without = storage_due(prefetch_following, pending_following, staged_following,
                                          empty_following, write_turn_next);
     assign storage_with = storage_due(prefetch_following, pending_following,
