@@ -410,11 +410,12 @@ module ubd_queue (
     // bank reads
     // A second read may follow at once when the data in flight lands in an empty prefetch register.
     // A head that writes lane words reads with two or three prefetch words too, since its row may
-    // free its lanes in the cycle in which the data lands.
+    // free its lanes in the cycle in which the data lands. A head that writes no lane word reads
+    // nothing while it holds one prefetch word, since that data would not be kept.
     assign read_next = read_pending & (prefetch_count == 2'd0);
     assign read_ahead = prefetch_count[1] & head_writing;
     assign read_wanted = live & ~purging & (~prefetch_count[1] | read_ahead) & (~read_pending | read_next)
-                       & (bank_count > 7'(read_next));
+                       & ((prefetch_count != 2'd1) | head_writing) & (bank_count > 7'(read_next));
     assign read_request = read_wanted & ~quiet;
     assign read_address = bank_head + 6'(read_next);
 
@@ -506,6 +507,8 @@ module ubd_queue (
     end
 
     // bank half pointers
+    // A parked grant without bank entries is released at the current bank head, since its park's
+    // base is stale once later grants have read entries.
     always_ff @(posedge clk) begin
         if (reset) begin
             bank_head <= 6'd0;
@@ -514,7 +517,7 @@ module ubd_queue (
         end else begin
             if (park) begin
                 bank_head <= bank_tail + 6'(pair_written);
-            end else if (stream_in || stream_out) begin
+            end else if (stream_out || (stream_in && protect)) begin
                 bank_head <= park_base;
             end else begin
                 bank_head <= purge_jump && beyond ? bank_tail : bank_head + head_step;
