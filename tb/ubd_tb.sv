@@ -226,10 +226,10 @@ module ubd_tb;
   bit [31:0] file_words [$];
 
   // grant maps written by the bench
-  bit [31:0] map_entry [5][256];
-  int map_size [5];
-  int map_slots [5];
-  int map_first [5][257];
+  bit [31:0] map_entry [7][256];
+  int map_size [7];
+  int map_slots [7];
+  int map_first [7][257];
   int first_map = 0;
 
   // rendered lane streams
@@ -289,7 +289,7 @@ module ubd_tb;
   // later cycles of a run on a second map, swapped in during the cycle that opens at request_slot
   int second_map_request_slot = -1;
   int second_map_request_word = 5;
-  int later_map_request_slot [5] = '{default: -1};
+  int later_map_request_slot [7] = '{default: -1};
   int counter_slack [8] = '{default: 0};
 
   // group reset sweep: slot, group, offset from the header launch in core cycles
@@ -1607,6 +1607,7 @@ module ubd_tb;
       later_map_request_slot[3] = slots.size() - map_slots[2];
       build_widths_second_map(3);
       build_refill_cycles(4);
+      build_prefetch_wait_cycles(6);
     endfunction
 
     // Each slot of the fourth map holds an older grant and a younger one of other leaves, both at
@@ -3760,6 +3761,7 @@ module ubd_tb;
       check_widths_latency();
       check_leaf_wait_latency();
       check_refill_cycles();
+      check_prefetch_wait_cycles();
     endtask
 
     // Cycles of the widths run on a fifth map, in which a grant's beats wait behind older grants'
@@ -3923,6 +3925,80 @@ module ubd_tb;
         $display("slots of %s: worst %0.2f cycles at the ports (slot %0d)", names[k], worst[k], worst_slot[k]);
       if (abort_beats != 0)
         fail($sformatf("%0d abort beats in the widths run", abort_beats));
+    endfunction
+
+    // Cycles of the widths run on a seventh map, in which a single grant that waits for its leaf
+    // heads its queue with one prefetch word and bank entries behind it (Interface, Grant map). In
+    // slot 0, leaf 4 has a grant on subcarrier 0 that ends with the slot and a later one on
+    // subcarriers 2 and 6, whose words on subcarrier 2 wait in the bank, so that its last word there
+    // can share a bank entry with the first word of the next grant. In slot 1, leaf 5 has a grant on
+    // subcarrier 4 that ends with the slot, a 64-word one on subcarrier 5 that waits for it, and a
+    // 100-word one on subcarrier 2 from the strobe, which takes that shared entry's second word into
+    // its prefetch register when the grant ahead of it takes its last word. Its burst ends early, so
+    // it must be set aside and passed by slot 2's grant of leaf 7 on subcarrier 2, whose header comes
+    // before leaf 5 may send, and that slot must meet the latency limit at the ports (Interface,
+    // Latency). A waiting grant that keeps reading is never set aside, and slot 2 then waits for its
+    // 100 words. Subcarrier 2's share of leaf 4 is 41 words in the first cycle and 42 in the second,
+    // so that one of the two cycles puts leaf 5's first word in the shared entry.
+    localparam int PREFETCH_WAIT_CYCLES = 2;
+    localparam int PREFETCH_WAIT_SLOTS = 4;
+    int prefetch_wait_slots [$];
+
+    function void build_prefetch_wait_cycles(int m);
+      int n;
+      int gi;
+      int lengths [PREFETCH_WAIT_SLOTS];
+      lengths = '{150, 150, 30, 130};
+      later_map_request_slot[m] = slots.size() - map_slots[slots[slots.size() - 1].map];
+      map_clear(m);
+      map_add(m, 4, 16'h0001);
+      map_add(m, 4, 16'h0044);
+      map_close_slot(m);
+      map_add(m, 5, 16'h0010);
+      map_add(m, 5, 16'h0020);
+      map_add(m, 5, 16'h0004);
+      map_close_slot(m);
+      map_add(m, 7, 16'h0004);
+      map_close_slot(m);
+      map_add(m, 0, 0);
+      map_close_slot(m);
+      map_close(m);
+      for (int c = 0; c < PREFETCH_WAIT_CYCLES; c++)
+        for (int ms = 0; ms < PREFETCH_WAIT_SLOTS; ms++) begin
+          n = add_slot(lengths[ms], m, ms, 1'b1);
+          if (ms == 2)
+            prefetch_wait_slots.push_back(n);
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            for (int s = 0; s < 16; s++)
+              burst_offset[s] = pick(0, 31);
+            case (grants[gi].mask)
+              16'h0001, 16'h0010: begin
+                grants[gi].W = 140;
+                burst_offset[$clog2(grants[gi].mask)] = (lengths[ms] - 145) * 32 + pick(0, 31);
+              end
+              16'h0044: grants[gi].W = 81 + 2 * c;
+              16'h0020: grants[gi].W = 64;
+              default: grants[gi].W = (ms == 1) ? 100 : 24;
+            endcase
+            emit_grant(gi);
+          end
+        end
+    endfunction
+
+    // slot 2 of each cycle of the seventh map, against the limit at the ports
+    function void check_prefetch_wait_cycles();
+      real latency;
+      real worst;
+      worst = 0.0;
+      foreach (prefetch_wait_slots[i]) begin
+        latency = leaf_wait_slot_latency(prefetch_wait_slots[i], PORT_LATENCY_LIMIT);
+        if (latency > worst)
+          worst = latency;
+      end
+      if (prefetch_wait_slots.size() != 0)
+        $display("FIGURE prefetch_wait_latency_cycles %0.2f", worst);
     endfunction
 
     function bit build_test();
@@ -4541,7 +4617,7 @@ module ubd_tb;
   endtask
 
   // second map, written into the shadow once the walk runs and swapped in for a run's later cycles,
-  // and a third to fifth map after it in the same way
+  // and a third to seventh map after it in the same way
   task automatic control_second_map();
     bit [31:0] data;
     if (second_map_request_slot < 0)
@@ -4551,9 +4627,9 @@ module ubd_tb;
     wait_index(0, slots[second_map_request_slot].start + second_map_request_word);
     reg_write(REG_SWAP, 32'h1);
     bench.check_swap_request(second_map_request_slot, reg_ack_ps);
-    for (int m = 2; m < 5; m++) begin
+    for (int m = 2; m < 7; m++) begin
       if (later_map_request_slot[m] < 0)
-        return;
+        continue;
       do
         reg_read(REG_SWAP, data);
       while (data[0]);
