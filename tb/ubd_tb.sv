@@ -3932,23 +3932,29 @@ module ubd_tb;
     // slot 0, leaf 4 has a grant on subcarrier 0 that ends with the slot and a later one on
     // subcarriers 2 and 6, whose words on subcarrier 2 wait in the bank, so that its last word there
     // can share a bank entry with the first word of the next grant. In slot 1, leaf 5 has a grant on
-    // subcarrier 4 that ends with the slot, a 64-word one on subcarrier 5 that waits for it, and a
-    // 100-word one on subcarrier 2 from the strobe, which takes that shared entry's second word into
-    // its prefetch register when the grant ahead of it takes its last word. Its burst ends early, so
-    // it must be set aside and passed by slot 2's grant of leaf 7 on subcarrier 2, whose header comes
-    // before leaf 5 may send, and that slot must meet the latency limit at the ports (Interface,
-    // Latency). A waiting grant that keeps reading is never set aside, and slot 2 then waits for its
-    // 100 words. Subcarrier 2's share of leaf 4 is 41 words in the first cycle and 42 in the second,
-    // so that one of the two cycles puts leaf 5's first word in the shared entry.
+    // subcarrier 4 that ends with the slot and later ones of 100 words on subcarriers 5, 3 and 2 in
+    // that order, from the strobe. The one on subcarrier 2 takes that shared entry's second word into
+    // its prefetch register when the grant ahead of it takes its last word, and waits until the one
+    // on subcarrier 3, which shares its bank, has sent. Both must be set aside once their bursts have
+    // ended, so that slot 2's grants of leaves 7 and 8 on subcarriers 2 and 3 pass them, and slot 2
+    // must meet the latency limit at the ports (Interface, Latency). Slot 3's grant of leaf 9 on
+    // subcarrier 3 comes while leaf 5's share there is sent, so it is held to the limit plus half
+    // that share in cycles and the row's changes of grant. A waiting grant that keeps reading is never
+    // set aside, so slot 2 waits for its 100 words, and as the grant with more words stored it takes
+    // the read port in every other cycle while leaf 5's share on subcarrier 3 drains, which slot 3
+    // then waits for. Subcarrier 2's share of leaf 4 is 41 words in the first cycle and 42 in the
+    // second, so that one of the two cycles puts leaf 5's first word in the shared entry.
     localparam int PREFETCH_WAIT_CYCLES = 2;
-    localparam int PREFETCH_WAIT_SLOTS = 4;
+    localparam int PREFETCH_WAIT_SLOTS = 5;
+    localparam real PREFETCH_RELEASE_LIMIT = PORT_LATENCY_LIMIT + 54.0;
     int prefetch_wait_slots [$];
+    int prefetch_release_slots [$];
 
     function void build_prefetch_wait_cycles(int m);
       int n;
       int gi;
       int lengths [PREFETCH_WAIT_SLOTS];
-      lengths = '{150, 150, 30, 130};
+      lengths = '{150, 150, 48, 30, 130};
       later_map_request_slot[m] = slots.size() - map_slots[slots[slots.size() - 1].map];
       map_clear(m);
       map_add(m, 4, 16'h0001);
@@ -3956,9 +3962,13 @@ module ubd_tb;
       map_close_slot(m);
       map_add(m, 5, 16'h0010);
       map_add(m, 5, 16'h0020);
+      map_add(m, 5, 16'h0008);
       map_add(m, 5, 16'h0004);
       map_close_slot(m);
       map_add(m, 7, 16'h0004);
+      map_add(m, 8, 16'h0008);
+      map_close_slot(m);
+      map_add(m, 9, 16'h0008);
       map_close_slot(m);
       map_add(m, 0, 0);
       map_close_slot(m);
@@ -3968,37 +3978,53 @@ module ubd_tb;
           n = add_slot(lengths[ms], m, ms, 1'b1);
           if (ms == 2)
             prefetch_wait_slots.push_back(n);
+          else if (ms == 3)
+            prefetch_release_slots.push_back(n);
           make_grants(n);
           foreach (slot_grants[i]) begin
             gi = slot_grants[i];
             for (int s = 0; s < 16; s++)
               burst_offset[s] = pick(0, 31);
-            case (grants[gi].mask)
-              16'h0001, 16'h0010: begin
-                grants[gi].W = 140;
-                burst_offset[$clog2(grants[gi].mask)] = (lengths[ms] - 145) * 32 + pick(0, 31);
+            case (ms)
+              0, 1: begin
+                case (grants[gi].mask)
+                  16'h0001, 16'h0010: begin
+                    grants[gi].W = 140;
+                    burst_offset[$clog2(grants[gi].mask)] = (lengths[ms] - 145) * 32 + pick(0, 31);
+                  end
+                  16'h0044: grants[gi].W = 81 + 2 * c;
+                  default: grants[gi].W = 100;
+                endcase
               end
-              16'h0044: grants[gi].W = 81 + 2 * c;
-              16'h0020: grants[gi].W = 64;
-              default: grants[gi].W = (ms == 1) ? 100 : 24;
+              2: grants[gi].W = 24;
+              default: grants[gi].W = 2;
             endcase
             emit_grant(gi);
           end
         end
     endfunction
 
-    // slot 2 of each cycle of the seventh map, against the limit at the ports
+    // slots 2 and 3 of each cycle of the seventh map, against their limits at the ports
     function void check_prefetch_wait_cycles();
       real latency;
       real worst;
+      real worst_release;
+      if (prefetch_wait_slots.size() == 0)
+        return;
       worst = 0.0;
+      worst_release = 0.0;
       foreach (prefetch_wait_slots[i]) begin
         latency = leaf_wait_slot_latency(prefetch_wait_slots[i], PORT_LATENCY_LIMIT);
         if (latency > worst)
           worst = latency;
       end
-      if (prefetch_wait_slots.size() != 0)
-        $display("FIGURE prefetch_wait_latency_cycles %0.2f", worst);
+      foreach (prefetch_release_slots[i]) begin
+        latency = leaf_wait_slot_latency(prefetch_release_slots[i], PREFETCH_RELEASE_LIMIT);
+        if (latency > worst_release)
+          worst_release = latency;
+      end
+      $display("FIGURE prefetch_wait_latency_cycles %0.2f", worst);
+      $display("FIGURE prefetch_wait_release_latency_cycles %0.2f", worst_release);
     endfunction
 
     function bit build_test();
