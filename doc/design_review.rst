@@ -399,8 +399,11 @@ for none), and the bench run or flow run that covers it. Bench runs are named as
      - none; listed in the block's README
    * - G3
      - A head that cannot write and holds one prefetch word reads in every other cycle and drops
-       the data, and as the wider grant it wins the read port from its partner, which can halve a
-       single-subcarrier row's drain.
-     - low
-     - Not yet fixed: a head would read at one prefetch word only when it writes lane words.
-     - none; listed in the block's README
+       the data. As the wider grant, or as the one with more words stored, it wins the read port
+       from its partner, which can halve a single-subcarrier row's drain, and a waiting head that
+       keeps reading is never set aside.
+     - medium
+     - Fixed: a head reads at one prefetch word only when it writes lane words.
+     - ``widths`` run, seventh map: a later grant of leaf 5 waits on subcarrier 2 with one prefetch
+       word and 100 words in the bank, beside its leaf's 100-word share on subcarrier 3 (without the
+       fix 196.47 and 91.10 cycles against 19.51 and 73.51)

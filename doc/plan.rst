@@ -178,9 +178,10 @@ arriving word and returns to cut-through.
 
 Bank ports. The write port serves subcarrier ``2b`` in even cycles and ``2b+1`` in odd ones; each
 offers at most 0.37 pairs a cycle. A read is requested from registers only: when the prefetch
-register holds at most one word and no read is in flight, when a read lands in an empty prefetch
-register, and for a head that writes lane words whenever no read is in flight, so that the data of
-a row that waits for its lanes lands in the cycle in which they free. When both subcarriers ask, the read port serves first the one whose grant has more subcarriers;
+register is empty and no read is in flight, when a read lands in an empty prefetch register, and for
+a head that writes lane words whenever no read is in flight, so that the data of a row that waits
+for its lanes lands in the cycle in which they free. A head that writes no lane word reads nothing
+while it holds one prefetch word, since that data would not be kept. When both subcarriers ask, the read port serves first the one whose grant has more subcarriers;
 between grants of one width whose rows write two words a cycle, it serves first the one with more
 words stored in its prefetch register, bank half and staging buffer; otherwise it alternates. Read data
 arrives in the next cycle and is a lane write candidate at once; what is not written fills the
