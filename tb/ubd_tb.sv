@@ -226,10 +226,10 @@ module ubd_tb;
   bit [31:0] file_words [$];
 
   // grant maps written by the bench
-  bit [31:0] map_entry [5][256];
-  int map_size [5];
-  int map_slots [5];
-  int map_first [5][257];
+  bit [31:0] map_entry [6][256];
+  int map_size [6];
+  int map_slots [6];
+  int map_first [6][257];
   int first_map = 0;
 
   // rendered lane streams
@@ -289,7 +289,7 @@ module ubd_tb;
   // later cycles of a run on a second map, swapped in during the cycle that opens at request_slot
   int second_map_request_slot = -1;
   int second_map_request_word = 5;
-  int later_map_request_slot [5] = '{default: -1};
+  int later_map_request_slot [6] = '{default: -1};
   int counter_slack [8] = '{default: 0};
 
   // group reset sweep: slot, group, offset from the header launch in core cycles
@@ -1607,6 +1607,7 @@ module ubd_tb;
       later_map_request_slot[3] = slots.size() - map_slots[2];
       build_widths_second_map(3);
       build_refill_cycles(4);
+      build_short_share_cycles(5);
     endfunction
 
     // Each slot of the fourth map holds an older grant and a younger one of other leaves, both at
@@ -3760,6 +3761,7 @@ module ubd_tb;
       check_widths_latency();
       check_leaf_wait_latency();
       check_refill_cycles();
+      check_short_share_cycles();
     endtask
 
     // Cycles of the widths run on a fifth map, in which a grant's beats wait behind older grants'
@@ -3923,6 +3925,110 @@ module ubd_tb;
         $display("slots of %s: worst %0.2f cycles at the ports (slot %0d)", names[k], worst[k], worst_slot[k]);
       if (abort_beats != 0)
         fail($sformatf("%0d abort beats in the widths run", abort_beats));
+    endfunction
+
+    // Cycles of the widths run on a sixth map, in which a two-word share is set aside with both its
+    // words in the prefetch register and no bank entry (Interface, Slots and the grant cycle). Slot A
+    // gives leaf 1 a grant on subcarrier 0 ending with the slot, shares of 128, 128 and 40 words on
+    // subcarriers 1 to 3 from the strobe, and the two-word share on subcarrier 4, which waits until
+    // the other shares have been sent. Slot B gives leaf 2 a grant on subcarrier 6 ending with the
+    // slot and a later grant of 96 or 98 words on subcarrier 4 from the strobe, which passes the share
+    // and keeps its words in the bank until its earlier grant has ended. Slot C brings leaf 3 on
+    // subcarrier 4 (W of 56, from 0 to 3 words after the strobe), whose words are written to the bank
+    // behind leaf 2's grant. The two-word share takes that grant's place when it retires, once about
+    // 128 words have passed through the bank half of subcarrier 4 since the share was set aside, and
+    // is sent within a few cycles while leaf 3's words are still written. A bank head restored from
+    // the share's park makes the half read full in those cycles, and leaf 3's grant then loses words.
+    localparam int SHORT_SHARE_CYCLES = 16;
+    int short_share_map = -1;
+    int short_share_first_slot = -1;
+    int short_share_words [$];
+
+    function void build_short_share_cycles(int m);
+      int n;
+      int gi;
+      int lengths [4];
+      int wait_words;
+      short_share_map = m;
+      later_map_request_slot[m] = slots.size() - map_slots[m - 1];
+      map_clear(m);
+      map_add(m, 1, 16'h0001);
+      map_add(m, 1, 16'h0002);
+      map_add(m, 1, 16'h0004);
+      map_add(m, 1, 16'h0008);
+      map_add(m, 1, 16'h0010);
+      map_close_slot(m);
+      map_add(m, 2, 16'h0040);
+      map_add(m, 2, 16'h0010);
+      map_close_slot(m);
+      map_add(m, 3, 16'h0010);
+      map_close_slot(m);
+      map_add(m, 0, 0);
+      map_close_slot(m);
+      map_close(m);
+      for (int c = 0; c < SHORT_SHARE_CYCLES; c++) begin
+        wait_words = (c % 8 < 4) ? 96 : 98;
+        lengths = '{150, wait_words + 6, 66, 80};
+        for (int ms = 0; ms < 4; ms++) begin
+          n = add_slot(lengths[ms], m, ms, 1'b1);
+          if (c == 0 && ms == 0)
+            short_share_first_slot = n;
+          if (ms == 2)
+            short_share_words.push_back(wait_words + 2);
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            for (int s = 0; s < 16; s++)
+              burst_offset[s] = pick(0, 31);
+            case (grants[gi].mask)
+              16'h0001: begin
+                grants[gi].W = 140;
+                burst_offset[0] = (lengths[ms] - 145) * 32 + pick(0, 31);
+              end
+              16'h0002, 16'h0004: grants[gi].W = 128;
+              16'h0008: grants[gi].W = 40;
+              16'h0040: grants[gi].W = wait_words + 1;
+              default: grants[gi].W = (ms == 0) ? 2 : (ms == 1) ? wait_words : 56;
+            endcase
+            if (ms == 2)
+              burst_offset[4] = 32 * (c % 4) + pick(0, 31);
+            emit_grant(gi);
+          end
+        end
+      end
+    endfunction
+
+    // Every grant of the sixth map must complete. Leaf 3's slot follows a later grant of leaf 2 and
+    // the two-word share on its subcarrier, so it is held to the limit at the ports plus half of
+    // their words in cycles (Interface, Slots and the grant cycle).
+    function void check_short_share_cycles();
+      real latency;
+      real limit;
+      real worst;
+      int cycle;
+      if (short_share_map < 0)
+        return;
+      worst = 0.0;
+      foreach (slots[n]) begin
+        if (!slots[n].process || slots[n].map != short_share_map || n < short_share_first_slot)
+          continue;
+        if (slots[n].done != slots[n].expect_done) begin
+          fail($sformatf("slot %0d of the sixth map: %0d of %0d grants completed", n, slots[n].done,
+                         slots[n].expect_done));
+          continue;
+        end
+        if (slots[n].map_slot != 2)
+          continue;
+        cycle = (n - short_share_first_slot) / 4;
+        limit = PORT_LATENCY_LIMIT + real'(short_share_words[cycle]) / 2.0;
+        latency = real'(slots[n].last_beat_ps - slot_launch_ps(n)) / real'(core_period_ps);
+        if (latency > worst)
+          worst = latency;
+        if (latency > limit)
+          fail($sformatf("slot %0d after a two-word share: %0.2f cycles at the ports, above %0.2f", n, latency,
+                         limit));
+      end
+      $display("slots after a two-word share: worst %0.2f cycles at the ports", worst);
     endfunction
 
     function bit build_test();
@@ -4541,7 +4647,7 @@ module ubd_tb;
   endtask
 
   // second map, written into the shadow once the walk runs and swapped in for a run's later cycles,
-  // and a third to fifth map after it in the same way
+  // and a third to sixth map after it in the same way
   task automatic control_second_map();
     bit [31:0] data;
     if (second_map_request_slot < 0)
@@ -4551,7 +4657,7 @@ module ubd_tb;
     wait_index(0, slots[second_map_request_slot].start + second_map_request_word);
     reg_write(REG_SWAP, 32'h1);
     bench.check_swap_request(second_map_request_slot, reg_ack_ps);
-    for (int m = 2; m < 5; m++) begin
+    for (int m = 2; m < 6; m++) begin
       if (later_map_request_slot[m] < 0)
         return;
       do
