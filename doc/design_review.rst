@@ -393,10 +393,11 @@ for none), and the bench run or flow run that covers it. Bench runs are named as
        is served the full flag compares the tail with the wrong entry: a false loss, or with a full
        bank half a later grant's entry written over.
      - medium
-     - Not yet fixed (traced, not simulated): at the release the bank head should come from the
-       region's base only when the region holds entries. It needs a grant of one or two words set
-       aside, later grants reading meanwhile, and writes within the few cycles of its service.
-     - none; listed in the block's README
+     - Fixed: at the release the bank head comes from the region's base only when the region
+       holds entries, and otherwise stays where the grants that passed the set-aside grant left it.
+     - ``widths`` run, seventh map: a two-word share set aside without bank entries is released after
+       about 128 words have passed through its bank half, while a later grant's words are written
+       (without the fix, 8 of 16 cycles lose words and abort, 18 errors)
    * - G3
      - A head that cannot write and holds one prefetch word reads in every other cycle and drops
        the data. As the wider grant, or as the one with more words stored, it wins the read port
@@ -404,6 +405,6 @@ for none), and the bench run or flow run that covers it. Bench runs are named as
        keeps reading is never set aside.
      - medium
      - Fixed: a head reads at one prefetch word only when it writes lane words.
-     - ``widths`` run, seventh map: a later grant of leaf 5 waits on subcarrier 2 with one prefetch
+     - ``widths`` run, sixth map: a later grant of leaf 5 waits on subcarrier 2 with one prefetch
        word and 100 words in the bank, beside its leaf's 100-word share on subcarrier 3 (without the
        fix 196.47 and 91.10 cycles against 19.51 and 73.51)

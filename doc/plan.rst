@@ -224,7 +224,8 @@ for the set-aside grant), or in exchange for a head that cannot start (a waiting
 single-subcarrier head or a held-back head on several subcarriers), which waits aside and returns
 as head when the set-aside grant retires. While it is served, its region and aside words are the
 queue's stream and the later stream's bank head, count and prefetch words are held in the same
-registers. A queue sets aside one grant at a time, and a second waiting head stays head.
+registers. A region without entries starts at the current bank head, since the grants that passed
+the set-aside grant have read the entries behind its park. A queue sets aside one grant at a time, and a second waiting head stays head.
 
 Grant engine and maps
 ~~~~~~~~~~~~~~~~~~~~~
