@@ -1832,6 +1832,8 @@ module ubd_tb;
       build_held_queues(3);
       later_map_request_slot[4] = slots.size() - map_slots[3];
       build_cut_headers(4);
+      build_held_drop_cycles(5);
+      build_served_share_cycles(6);
     endfunction
 
     // Last cycles of the errors run, on a fifth map: a 24-word slot of sixteen one-word single grants
@@ -3547,6 +3549,7 @@ module ubd_tb;
           @(posedge core_clk);
       check_backlog_latency();
       check_full_fifo();
+      check_held_drop_cycles();
     endtask
 
     // Later cycles of the widths run, on the third map, with later grants of a leaf that wait for
@@ -4131,6 +4134,155 @@ module ubd_tb;
                          limit));
       end
       $display("slots after a two-word share: worst %0.2f cycles at the ports", worst);
+    endfunction
+
+    // Cycles of the errors run on a sixth map, in which a grant is discarded while three later
+    // grants hold the descriptor FIFO of subcarrier 12 with it, so that the queue drops the stored
+    // words of a head that came up from the third place of its FIFO (Interface, Header checks).
+    // Slot A gives leaf 7 a grant on subcarrier 11 ending with the slot and a grant on subcarriers
+    // 12 and 14 (W of 128, from the strobe), which waits for it and so holds the FIFO of subcarrier
+    // 12. Slots B to D, each shorter than the wait, bring one grant each on subcarrier 12 from their
+    // strobe: a one-word single grant, a grant on subcarriers 12 and 13 whose header fails its CRC on
+    // subcarrier 13, and a two-word single grant, whose descriptor is the fourth. The discarded grant
+    // has 1, 4, 5 and 1 words stored on subcarrier 12 in the four cycles. Slot E brings a single
+    // grant on subcarrier 12 once the FIFO has emptied. A drop that skips other than the discarded
+    // grant's own words gives the two-word grant or the next one wrong or missing words.
+    localparam int HELD_DROP_CYCLES = 4;
+    int held_drop_map = -1;
+    int held_drop_first_slot = -1;
+
+    function void build_held_drop_cycles(int m);
+      int n;
+      int gi;
+      int lengths [5];
+      int discarded_W [HELD_DROP_CYCLES];
+      held_drop_map = m;
+      lengths = '{150, 8, 10, 8, 80};
+      discarded_W = '{2, 8, 9, 1};
+      later_map_request_slot[m] = slots.size() - 5;
+      map_clear(m);
+      map_add(m, 7, 16'h0800);
+      map_add(m, 7, 16'h5000);
+      map_close_slot(m);
+      map_add(m, 8, 16'h1000);
+      map_close_slot(m);
+      map_add(m, 9, 16'h3000);
+      map_close_slot(m);
+      map_add(m, 10, 16'h1000);
+      map_close_slot(m);
+      map_add(m, 11, 16'h1000);
+      map_close_slot(m);
+      map_close(m);
+      for (int c = 0; c < HELD_DROP_CYCLES; c++)
+        for (int ms = 0; ms < 5; ms++) begin
+          n = add_slot(lengths[ms], m, ms, 1'b1);
+          if (c == 0 && ms == 0)
+            held_drop_first_slot = n;
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            for (int s = 0; s < 16; s++)
+              burst_offset[s] = (ms == 0) ? pick(0, 31) : 0;
+            case (ms)
+              0: begin
+                if (grants[gi].mask == 16'h0800) begin
+                  grants[gi].W = 140;
+                  burst_offset[11] = (lengths[ms] - 145) * 32 + pick(0, 31);
+                end else
+                  grants[gi].W = 128;
+              end
+              1: grants[gi].W = 1;
+              2: begin
+                grants[gi].W = discarded_W[c];
+                burst_offset[13] = 32;
+                fault[13] = M_BAD_CRC;
+                grants[gi].fates = F_DISCARD;
+                expect_counter[C_CRC]++;
+              end
+              3: grants[gi].W = 2;
+              default: begin
+                burst_offset[12] = 40 * 32;
+                grants[gi].W = pick(10, 20);
+              end
+            endcase
+            emit_grant(gi);
+          end
+        end
+    endfunction
+
+    // Cycles of the errors run on a seventh map, in which a share set aside on subcarrier 4 is sent
+    // from its bank entries while a later grant's words are written to the bank behind it, and
+    // subcarrier 5, the other subcarrier of bank 2, drains a backlog for a wider grant and so takes
+    // the read port whenever both ask (Interface, Order). Slot A gives leaf 1 a grant on subcarrier
+    // 0 and leaf 3 one on subcarrier 1, both ending with the slot, and later grants of leaf 1 on
+    // subcarrier 4 (W of 100) and of leaf 3 on subcarriers 5 and 9 (W of 180) from the strobe, which
+    // wait for them: the share on subcarrier 4 is set aside once its burst has ended. Slot B brings
+    // leaf 2 on subcarrier 4 (W of 100) from word 16 to 23, once the share has been released, and
+    // slot C is empty. While the share is sent, subcarrier 4 is often left without a prefetch word
+    // or a read while its bank entries wait and a pair of leaf 2's words is written: a staging or
+    // arriving word of leaf 2 written to the share's row then would pass the share's entries.
+    localparam int SERVED_SHARE_CYCLES = 4;
+    int served_share_map = -1;
+
+    function void build_served_share_cycles(int m);
+      int n;
+      int gi;
+      int lengths [3];
+      served_share_map = m;
+      lengths = '{150, 150, 80};
+      later_map_request_slot[m] = slots.size() - map_slots[m - 1];
+      map_clear(m);
+      map_add(m, 1, 16'h0001);
+      map_add(m, 3, 16'h0002);
+      map_add(m, 1, 16'h0010);
+      map_add(m, 3, 16'h0220);
+      map_close_slot(m);
+      map_add(m, 2, 16'h0010);
+      map_close_slot(m);
+      map_add(m, 0, 0);
+      map_close_slot(m);
+      map_close(m);
+      for (int c = 0; c < SERVED_SHARE_CYCLES; c++)
+        for (int ms = 0; ms < 3; ms++) begin
+          n = add_slot(lengths[ms], m, ms, 1'b1);
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            for (int s = 0; s < 16; s++)
+              burst_offset[s] = pick(0, 31);
+            case (grants[gi].mask)
+              16'h0001, 16'h0002: begin
+                grants[gi].W = 140;
+                burst_offset[$clog2(grants[gi].mask)] = (lengths[ms] - 145) * 32 + pick(0, 31);
+              end
+              16'h0010: begin
+                grants[gi].W = 100;
+                if (ms == 1)
+                  burst_offset[4] = 32 * (16 + c * 2) + pick(0, 31);
+              end
+              default: grants[gi].W = 180;
+            endcase
+            emit_grant(gi);
+          end
+        end
+    endfunction
+
+    // every grant of the sixth and seventh maps of the errors run must end as planned
+    function void check_held_drop_cycles();
+      string which;
+      foreach (slots[n]) begin
+        if (!slots[n].process || n < held_drop_first_slot)
+          continue;
+        if (slots[n].map == held_drop_map)
+          which = "sixth";
+        else if (slots[n].map == served_share_map)
+          which = "seventh";
+        else
+          continue;
+        if (slots[n].done != slots[n].expect_done)
+          fail($sformatf("slot %0d of the %s map: %0d of %0d grants completed", n, which, slots[n].done,
+                         slots[n].expect_done));
+      end
     endfunction
 
     function bit build_test();
