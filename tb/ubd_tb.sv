@@ -4136,17 +4136,17 @@ module ubd_tb;
       $display("slots after a two-word share: worst %0.2f cycles at the ports", worst);
     endfunction
 
-    // Cycles of the errors run on a sixth map, in which a grant is discarded while three later
-    // grants hold the descriptor FIFO of subcarrier 12 with it, so that the queue drops the stored
-    // words of a head that came up from the third place of its FIFO (Interface, Header checks).
+    // Cycles of the errors run on a sixth map, in which a grant that held the third place of the full
+    // descriptor FIFO of subcarrier 12 is discarded, so that the queue drops the stored words of a
+    // head whose count moved with its descriptor from that place (Interface, Header checks).
     // Slot A gives leaf 7 a grant on subcarrier 11 ending with the slot and a grant on subcarriers
     // 12 and 14 (W of 128, from the strobe), which waits for it and so holds the FIFO of subcarrier
     // 12. Slots B to D, each shorter than the wait, bring one grant each on subcarrier 12 from their
     // strobe: a one-word single grant, a grant on subcarriers 12 and 13 whose header fails its CRC on
     // subcarrier 13, and a two-word single grant, whose descriptor is the fourth. The discarded grant
     // has 1, 4, 5 and 1 words stored on subcarrier 12 in the four cycles. Slot E brings a single
-    // grant on subcarrier 12 once the FIFO has emptied. A drop that skips other than the discarded
-    // grant's own words gives the two-word grant or the next one wrong or missing words.
+    // grant on subcarrier 12 from word 40. A drop that skips other than the discarded grant's own
+    // words gives the two-word grant or the next one wrong or missing words.
     localparam int HELD_DROP_CYCLES = 4;
     int held_drop_map = -1;
     int held_drop_first_slot = -1;
