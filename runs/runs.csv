@@ -175,3 +175,8 @@ ci-19,2e5c03f,"test command (.ci/run as committed, 6 flow and 8 sign-off threads
 grt-16,b55e606,"global route of cts-16 at six threads (a probe; its RTL lacks the deadlock's release): no overflow after the extra iterations; M2 64.4% M3 70.3% M4 48.5% M5 49.5% M6 30.3% M7 29.2% of their resources (grt-15: 60 67 42 45 23 25); 2095148 um of wire; the route took 498 seconds; its repair on the global route's wires read -366.5 ps at SS and hold -0.1 ps at FF after the design repair and the SLVT swap (grt-15: -110.4 ps) with 7781 slew violations on the global route's estimate and was stopped in its setup repair",16,,,,,,0,,6,,eleventh_pass.rst
 function-18,ae6e0ce,"make function's items with the review's finding G1 fixed (a finished dropped head issues no read while a set-aside grant is ready) and the widths run's third map storing 100 words behind the dropped grant (633 errors without the fix): lock design and twelve runs pass; coverage 99.64% of lines and 99.40% of branches; mutants 27 of 30 and 17 of 20; leaf_wait_latency_cycles 4.53",16,,,,,,,,10,,eleventh_pass.rst
 ci-20,a1fdaff,"test command (.ci/run as committed, 6 flow and 8 sign-off threads, empty HOME, alone on the machine): pass in 50 minutes; placed utilization 74.6% reported as the listed miss; early sign-off 4 items pass; scan shift 16 of 16 chains and its broken-chain test fails as it must; function items pass",16,,,,,,,,6,50,eleventh_pass.rst
+function-19,a61e915,"make function's items with the review's findings G2 and G3 fixed and their phases in the widths run (sixth and seventh maps) and the queue restructure in the design: lock design and twelve runs pass; coverage 99.65% of lines and 99.41% of branches; mutants 26 of 30 and 17 of 20 (new survivors 0: the bank-empty prediction of a released share while a pair is written, and 19: the stored count of the fourth descriptor entry)",16,,,,,,,,6,,twelfth_pass.rst
+function-20,a83509c,"make function's items with two phases of the errors run that catch survivors 0 and 19 (88 and 31 errors on hand-mutated copies): lock design and twelve runs pass; coverage 99.65% and 99.41%; mutants 28 of 30 and 17 of 20 (survivors 11 14 93 95 105 remain)",16,,,,,,,,4,,twelfth_pass.rst
+synth-31,953342c,flow synthesis of the RTL with the review's findings G2 and G3 fixed and the queue restructure,16,197237,28710,,,,,,12,6,twelfth_pass.rst
+place-17,953342c,"placement with the placement repair (600 iterations): setup -253.9 ps after the SLVT swap (21.1%) and -73.4 ps (TNS -9806 ps) after the repair on the placed estimate (read sides to the output's beat registers, the cut-through cycle; the queues' closing flags no longer lead); hold -3.6 ps; utilization 75.9% (a listed miss)",16,197237,28710,-73.4,-9806,-3.6,,,12,50,twelfth_pass.rst
+grt-probe-1,b55e606,"probe on cts-16's tree database (3 threads): global route -409.2 ps (TNS -168676 ps) and 523 slew violations; repair_design with the fanout bound of 56 -325.1 ps (TNS -413879 ps) and 8432 slew violations before legalization (6660 of them on scan enable pins of split nets); after the incremental route -368.3 ps (TNS -472694 ps); no flow change made",16,,,-368.3,-472694,,,,3,67,twelfth_pass.rst

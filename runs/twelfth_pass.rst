@@ -1,0 +1,109 @@
+Twelfth pass: the review's findings G2 and G3, the queue's late terms, and the new layout
+========================================================================================
+
+This record follows ``runs/eleventh_pass.rst``. It covers the mends of the review's findings G2
+and G3 with their tests, the restructure of the queue's late terms that now stands in the design,
+and the one layout of the current RTL with its sign-off. Every run used the thread count named in
+its row of ``runs/runs.csv``.
+
+A grant set aside without bank entries (G2)
+-------------------------------------------
+
+Cause. A single-subcarrier grant of one or two words can be set aside with all its words in the
+prefetch register, so its region holds no bank entry (``protect`` is 0). Its park saved the bank
+head as the region's base, and its release (``stream_in``) restored that head unconditionally.
+The grants that passed it had meanwhile written and read entries of the same bank half, so while
+the released grant was served, ``bank_full`` compared the tail with a stale entry. A trace of
+subcarrier 4's queue showed the half reading full whenever the tail had come round to the stale
+entry, which needs no full half (13 to 18 entries were in use): the blocked pair filled the
+staging buffer and the next word was lost.
+
+Mend. At the release, the bank head is taken from the region's base only when the region holds
+entries (``stream_out || (stream_in && protect)``); otherwise it stays where the passing grants
+left it (commit 1cd8667). No register is added.
+
+Test. The widths run's seventh map (sixteen cycles of four slots) sets a two-word share of leaf 1
+aside on subcarrier 4 behind shares of 128, 128 and 40 words on subcarriers 1 to 3, lets a later
+grant of leaf 2 of 96 or 98 words pass it, and releases the share while leaf 3's 56 words are
+written behind it, after 124 to 132 words have passed through the bank half. With the park's bank
+head restored, 8 of the 16 cycles lose words: 18 errors, 8 abort beats and ``LOSS_ERRORS`` 8. With
+the mend the run passes, and leaf 3's slot reads 6.58 cycles at worst against its limit of 19.51
+cycles plus half the two shares ahead of it. The fault shows only when exactly 64 entries (or 63
+with a full staging buffer) have passed at the release, which the sweep of leaf 2's length and
+leaf 3's start meets in half the cycles; a later change of the read pace or the release timing
+must be checked against the old line again. The overwrite form, a really full half while the
+share is served, is not driven: within the traffic rules it needs a second set-aside grant's
+words as well.
+
+A head that writes no lane word and holds one prefetch word (G3)
+----------------------------------------------------------------
+
+Cause. A read is kept when the prefetch register empties or when the head writes lane words. A
+head that could not write (it waited for its leaf, was held back, or had taken its last word) and
+held one prefetch word still asked for a read whenever none was in flight, and dropped the data.
+Its queue thus always had a read in flight or wanted, so the head was never set aside while its
+words lay in the bank, and as the grant with more words stored (or the wider one) it took the
+bank's read port from the other subcarrier.
+
+Mend. ``read_wanted`` asks, with one prefetch word, only for a head that writes lane words
+(commit 1cd8667). A form in which the set-aside and the exchange test the read of a head that
+writes nothing, proved equal, was not taken, since it gained no logic level on the queue alone.
+
+Test. The widths run's sixth map (two cycles of five slots) leaves a later grant of leaf 5 on
+subcarrier 2 waiting with one prefetch word and 100 words in the bank, beside its leaf's 100-word
+share on subcarrier 3, the other subcarrier of bank 1. Without the term the waiting head is never
+set aside, the slot that must pass it reads 196.47 cycles (limit 19.51), and it takes the read port
+in 49 cycles in which subcarrier 3 asked, so the next slot on subcarrier 3 reads 91.10 cycles
+(limit 73.51): 2 errors. With the term they read 4.48 and 42.11 cycles. Only the second of the two
+cycles forms the shared bank entry that leaves one prefetch word; the win of the port as the wider
+grant, and a held-back wide head with one prefetch word, are not driven.
+
+The two maps were first written as a sixth map each. With the share map ahead, the waiting-grant
+map's swap had to be requested in the last cycle of a four-slot map, which the bench's swap rule
+(at least four slots ahead) cannot meet, so the waiting-grant map became the sixth and the share
+map the seventh. Both fail without their mends and pass with them in the merged bench (scratch
+copies of the queue, commit a61e915).
+
+The queue's late terms in the design
+------------------------------------
+
+``runs/patches/queue_timing.patch`` (against 2e5c03f; ``runs/eleventh_pass.rst``) is now in the
+design with the two mends (commit 953342c). Yosys's equivalence check (``equiv_make``,
+``equiv_simple``, ``equiv_induct``) proves the queue with it equal to the queue with the mends
+alone, and reports a copy with one storage term changed as unproven. On the queue alone
+(synthesis with the flow's cell set and the speed script, levels without buffers and inverters):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Cells
+     - Closing flags
+     - Drop flag
+     - Eligibility flag
+     - ``alone``
+   * - commit 4af5661
+     - 5,084
+     - 17
+     - 16
+     - 17
+     - 17
+   * - with the mends and the restructure
+     - 5,390
+     - 18
+     - 14
+     - 13
+     - 18
+   * - with the restructure and the G2 mend alone
+     - 5,273
+     - 17
+     - 13
+     - 14
+     - 17
+
+The G3 term costs a level on the closing flags and ``alone``, through the park and the exchange.
+Forming the storage state for each count of taken words and selecting last by the take flags (a
+further rewrite, also proved equal) left the closing flags at 18 levels, since the option terms
+themselves hang on ``head_present`` through the park, the accept and the refill; it was not
+taken. The queue of 14227eb reads 16 levels into the closing flags with 3,926 cells. Synthesis of
+the block reads 197,237 cells and 28,710 um2 (191,464 and 28,125 on b55e606).

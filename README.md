@@ -63,9 +63,9 @@ review's finding G1, about 200 cells). It has not been routed or signed off.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Faults found at the ports | none | all mended with their tests in the widths run; the slot after a set-aside share of 128 words reads 45.53 cycles, which no order of a row's grants can avoid (`make known-misses`, run `leaf_wait`, 2 errors); review findings G2 and G3 not yet fixed | `function-18` |
-| Bench, coverage, mutants | every run; 90%; 85% and 70% | twelve runs pass; 99.6% of lines and 99.4% of branches; mutants 27 of 30 and 17 of 20 | `function-18` |
-| Slot latency | 20 core cycles | 19.32 cycles for sixteen one-word grants over 96 phase steps; slots of fourteen singles and a grant on one bank's two subcarriers 17.65 cycles; slots after the shared slots of a leaf 4.53 cycles | `function-18` |
+| Faults found at the ports | none | all mended with their tests in the widths run; the slot after a set-aside share of 128 words reads 45.53 cycles, which no order of a row's grants can avoid (`make known-misses`, run `leaf_wait`, 2 errors); review findings G1 to G3 fixed, each with a phase of the widths run | `function-20` |
+| Bench, coverage, mutants | every run; 90%; 85% and 70% | twelve runs pass; 99.7% of lines and 99.4% of branches; mutants 28 of 30 and 17 of 20 | `function-20` |
+| Slot latency | 20 core cycles | 19.32 cycles for sixteen one-word grants over 96 phase steps; slots of fourteen singles and a grant on one bank's two subcarriers 17.65 cycles; slots after the shared slots of a leaf 4.53 cycles; slots that pass a waiting grant with one prefetch word 4.48 cycles | `function-20` |
 | Cells | 150,000 logic cells | 191,464 cells in synthesis (169,403 on 14227eb, which the size check read as 154,500 logic cells); the size check has not run on it | `synth-30`, b55e606 |
 | Utilization | 50% to 70% | 74.4% after placement and its repair; the test command's check after placement reads a listed miss | `place-16`, b55e606; `ci-18` |
 | Setup, `func`, SS, placed estimate | 0 ps | -164.5 ps after the placement repair (TNS -16.9 ns), from a queue's `head_present` through its due-word logic into its closing flags; `cl_lanes[3]` -117.1 ps | `place-16`, b55e606 |
@@ -181,7 +181,7 @@ command ran beside it.
 
 The RTL was frozen at commit 739320b, and the outline with it (`doc/plan.rst`, Floorplan). A later
 change needs a reason from a report, a review finding or a failing test, recorded in `runs/`.
-Eleven were made, and the block must still fit the frozen outline:
+Thirteen were made, and the block must still fit the frozen outline:
 
 | Change | Reason | Record |
 |---|---|---|
@@ -196,6 +196,8 @@ Eleven were made, and the block must still fit the frozen outline:
 | Four lane buses a row, and the bank's read port serves the wider grant first | grants on even numbers of subcarriers at 21.77 cycles | `runs/ninth_pass.rst` |
 | A single-subcarrier grant that waits for an earlier grant of its leaf is set aside, and later single-subcarrier grants pass it | the next slots' grants 130 to 191 cycles late or lost behind a waiting share | `runs/tenth_pass.rst`, `runs/eleventh_pass.rst` |
 | Three prefetch words a queue, and a read ahead for a row that waits for its lanes | a grant on one bank's two subcarriers sent one beat where it received two: 33.6 cycles, and a grant of 1,152 words lost | `runs/eleventh_pass.rst` |
+| A set-aside grant without bank entries is released at the current bank head, and a head that writes no lane word reads nothing while it holds one prefetch word | review findings G2 (a false full bank half and lost words) and G3 (a waiting head never set aside, its partner's drain halved) | `runs/twelfth_pass.rst` |
+| The queue's late terms into its drop, eligibility and bank-empty flags choose last (proved equal) | placed setup -164.5 ps at SS on the queues (`place-16`) | `runs/eleventh_pass.rst`, `runs/twelfth_pass.rst` |
 
 ## Closed
 
@@ -210,6 +212,10 @@ Eleven were made, and the block must still fit the frozen outline:
   the coverage. The latency run sweeps the phase of the forwarded clocks against `core_clk`
   (eight steps for every slot, 96 steps of 9.8 ps for sixteen one-word grants ending together),
   and the directed cases of the review's D findings ride on four runs (`tb/README.rst`).
+- The review of the set-aside grant and the three-word prefetch (G1 to G3 in the review table):
+  all three fixed, each with a phase of the widths run that fails without its mend (633 errors,
+  18 errors with 8 grants lost, and 2 errors at 196.47 and 91.10 cycles; `runs/eleventh_pass.rst`,
+  `runs/twelfth_pass.rst`).
 - Four-state reset check in Icarus (`make xcheck`), seen to fail on a copy whose client valid
   loses its reset.
 - Outline: frozen at a die of 173.502 by 259.200 um (44,971 um2, inside the locked 44,972 um2)
@@ -287,16 +293,6 @@ Eleven were made, and the block must still fit the frozen outline:
   cycles for twelve 48-word singles and one grant of 192 words on four subcarriers, 139.5 cycles
   (no loss) with 512-word shares, and 26.8 cycles for eight singles and one grant on eight
   subcarriers (`runs/eleventh_pass.rst`); none of these is in the bench.
-- A waiting queue reads its bank every other cycle and drops the data until its lanes free, which
-  takes read port cycles that the other subcarrier of its bank could use. A waiting head that
-  holds one prefetch word never parks while its words are in the bank and it keeps reading; as the
-  wider grant it can halve its partner's drain (review finding G3, not yet fixed).
-- A grant set aside with no bank entry keeps its park's bank head as its region's base; if later
-  grants read entries meanwhile, its release restores that stale head, and while it is served the
-  full flag compares the tail with the wrong entry, which can give a false loss or, with a full bank
-  half, overwrite a later grant's entry (review finding G2, traced through the RTL, not simulated,
-  not yet fixed, no run covers it). The review's finding G1, a read landing in a set-aside grant
-  released in place of a finished dropped head, is fixed and covered by the widths run.
 - Mutant survivors in the new queue logic: two in the set-aside grant (the park index capture on
   subcarrier 1's queue is now caught; its release without the empty-FIFO term and the exchange
   without the burst-closed term are not), and the `~dropped` term of the read ahead, which only a
