@@ -57,18 +57,17 @@ and cause.
 
 ### Current RTL
 
-Figures of the current RTL and of its nearest layout, `place-16` (commit b55e606, whose RTL lacks
-only the release of a set-aside grant in place of a finished dropped head and the read hold of the
-review's finding G1, about 200 cells). It has not been routed or signed off.
+Figures of the current RTL (its RTL last changed at commit 953342c) and of its layout, whose
+placement is `place-17`. Its later stages are recorded as they end.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Faults found at the ports | none | all mended with their tests in the widths run; the slot after a set-aside share of 128 words reads 45.53 cycles, which no order of a row's grants can avoid (`make known-misses`, run `leaf_wait`, 2 errors); review findings G1 to G3 fixed, each with a phase of the widths run | `function-20` |
 | Bench, coverage, mutants | every run; 90%; 85% and 70% | twelve runs pass; 99.7% of lines and 99.4% of branches; mutants 28 of 30 and 17 of 20 | `function-20` |
 | Slot latency | 20 core cycles | 19.32 cycles for sixteen one-word grants over 96 phase steps; slots of fourteen singles and a grant on one bank's two subcarriers 17.65 cycles; slots after the shared slots of a leaf 4.53 cycles; slots that pass a waiting grant with one prefetch word 4.48 cycles | `function-20` |
-| Cells | 150,000 logic cells | 191,464 cells in synthesis (169,403 on 14227eb, which the size check read as 154,500 logic cells); the size check has not run on it | `synth-30`, b55e606 |
-| Utilization | 50% to 70% | 74.4% after placement and its repair; the test command's check after placement reads a listed miss | `place-16`, b55e606; `ci-18` |
-| Setup, `func`, SS, placed estimate | 0 ps | -164.5 ps after the placement repair (TNS -16.9 ns), from a queue's `head_present` through its due-word logic into its closing flags; `cl_lanes[3]` -117.1 ps | `place-16`, b55e606 |
+| Cells | 150,000 logic cells | 197,237 cells in synthesis (169,403 on 14227eb, which the size check read as 154,500 logic cells) | `synth-31`, 953342c |
+| Utilization | 50% to 70% | 75.9% after placement and its repair; the test command's check after placement reads a listed miss | `place-17`, 953342c |
+| Setup, `func`, SS, placed estimate | 0 ps | -73.4 ps after the placement repair (TNS -9.8 ns), from the read sides into the output's beat registers (the cut-through cycle) | `place-17`, 953342c |
 
 ### RTL of 14227eb, routed
 
@@ -317,13 +316,12 @@ Thirteen were made, and the block must still fit the frozen outline:
   command's check after placement reports it as a miss listed in `signoff/pending`; the check on a
   final database fails on it. The global route of `place-16` at this density leaves no overflow
   (`grt-16`, M3 the fullest at 70.3%); nothing at this density has been routed in detail.
-- Setup of the current RTL at placement: -164.5 ps after the placement repair on `place-16`
-  (-36.5 ps on `place-15`), from a queue's `head_present` through about thirty cells of its
-  due-word logic, which the three-word prefetch and the set-aside grant's hold terms deepened,
-  into its closing flags; `cl_lanes[3]` reads -117.1 ps. The queue's closing logic needs
-  restructuring before the next layout: a form that chooses the late terms last, proved equal by
-  Yosys's equivalence check, gains one to two levels on the queue alone for 6% to 9% more of its
-  cells and is kept out of the design (`runs/patches/queue_timing.patch`, against 2e5c03f).
+- Setup of the current RTL at placement: -73.4 ps after the placement repair on `place-17` (TNS
+  -9.8 ns), at the cut-through cycle from the read sides into the output's beat registers; the
+  restructure of the queue's late terms (proved equal by Yosys's equivalence check, written at
+  2e5c03f as `runs/patches/queue_timing.patch`) is now in the design, and the queues' closing
+  flags no longer lead (-164.5 ps on `place-16` without it and without the G2 and G3 mends). It
+  adds about 300 cells a queue.
 - Weaknesses of the mends, from reasoning and probes: the third cycle of `gc_sync`'s delay
   covers a synchronizer that resolves late, which simulation cannot show; the overflow mend
   relies on the least reset pulse of eight `fclk` periods (with two or three, a reset still
