@@ -4,7 +4,14 @@
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.2
+set_global_routing_layer_adjustment M4-M5 0.2
+# Over the column of banks and maps, whose macros block M1 to M4, M6 is the only horizontal
+# layer, so any cut of its capacity there sends the nets that cross the column round it: on
+# cts-17's tree database, M6 and M7 at 0.2 gave detours of several hundred micrometres on nets
+# of 36 to 83 um (setup -719.5 ps before repair), and M6 at 0 with M7 at 0.05 gave -92.1 ps and
+# 6% less wire, without overflow.
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M7 0.05
 
 # trunk rule width
 # Tree stage databases written before the trunk rule took triple width (cts-13 among them) carry

@@ -180,3 +180,5 @@ function-20,a83509c,"make function's items with two phases of the errors run tha
 synth-31,953342c,flow synthesis of the RTL with the review's findings G2 and G3 fixed and the queue restructure,16,197237,28710,,,,,,12,6,twelfth_pass.rst
 place-17,953342c,"placement with the placement repair (600 iterations): setup -253.9 ps after the SLVT swap (21.1%) and -73.4 ps (TNS -9806 ps) after the repair on the placed estimate (read sides to the output's beat registers, the cut-through cycle; the queues' closing flags no longer lead); hold -3.6 ps; utilization 75.9% (a listed miss)",16,197237,28710,-73.4,-9806,-3.6,,,12,50,twelfth_pass.rst
 grt-probe-1,b55e606,"probe on cts-16's tree database (3 threads): global route -409.2 ps (TNS -168676 ps) and 523 slew violations; repair_design with the fanout bound of 56 -325.1 ps (TNS -413879 ps) and 8432 slew violations before legalization (6660 of them on scan enable pins of split nets); after the incremental route -368.3 ps (TNS -472694 ps); no flow change made",16,,,-368.3,-472694,,,,3,67,twelfth_pass.rst
+cts-17,953342c,"tree stage of place-17: setup -145.5 ps at SS before its repairs and -223.7 ps (TNS -98658 ps) after the scan chains' reorder by leaf driver (no SLVT swap: 23.0% against the stage's 22% bound); -95.6 ps after the setup repair and -99.4 ps (TNS -25562 ps) after the hold repair at SS, hold +24.8 ps at SS and +7.1 ps at FF on the placement estimate; seven-stage core tree 416.5 ps and 71.6 ps at SS with the 18 SRAM clock pins (insertion fails; skew passes); output offset 55.9 ps; capture windows 10.9 to 19.4 ps at SS",16,,,-99.4,-25562,7.1,,,12,50,twelfth_pass.rst
+ci-21,a61e915,"test command (.ci/run as committed, 6 flow and 8 sign-off threads, empty HOME, beside the tree and global route stages of place-17): pass in 49 minutes; placed utilization 75.9% reported as the listed miss; early sign-off 4 items pass; scan shift 16 of 16 chains and its broken-chain test fails as it must; function items pass",16,,,,,,,,6,49,twelfth_pass.rst
