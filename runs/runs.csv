@@ -182,3 +182,5 @@ place-17,953342c,"placement with the placement repair (600 iterations): setup -2
 grt-probe-1,b55e606,"probe on cts-16's tree database (3 threads): global route -409.2 ps (TNS -168676 ps) and 523 slew violations; repair_design with the fanout bound of 56 -325.1 ps (TNS -413879 ps) and 8432 slew violations before legalization (6660 of them on scan enable pins of split nets); after the incremental route -368.3 ps (TNS -472694 ps); no flow change made",16,,,-368.3,-472694,,,,3,67,twelfth_pass.rst
 cts-17,953342c,"tree stage of place-17: setup -145.5 ps at SS before its repairs and -223.7 ps (TNS -98658 ps) after the scan chains' reorder by leaf driver (no SLVT swap: 23.0% against the stage's 22% bound); -95.6 ps after the setup repair and -99.4 ps (TNS -25562 ps) after the hold repair at SS, hold +24.8 ps at SS and +7.1 ps at FF on the placement estimate; seven-stage core tree 416.5 ps and 71.6 ps at SS with the 18 SRAM clock pins (insertion fails; skew passes); output offset 55.9 ps; capture windows 10.9 to 19.4 ps at SS",16,,,-99.4,-25562,7.1,,,12,50,twelfth_pass.rst
 ci-21,a61e915,"test command (.ci/run as committed, 6 flow and 8 sign-off threads, empty HOME, beside the tree and global route stages of place-17): pass in 49 minutes; placed utilization 75.9% reported as the listed miss; early sign-off 4 items pass; scan shift 16 of 16 chains and its broken-chain test fails as it must; function items pass",16,,,,,,,,6,49,twelfth_pass.rst
+grt-17,953342c,"global route of cts-17 with M4 to M7 at an adjustment of 0.2 (stopped before detailed routing): no overflow after the extra iterations; M2 66.2% M3 72.7% M4 51.5% M5 54.2% M6 34.4% M7 32.7%; 2224382 um of wire; -719.5 ps (TNS -507406 ps) at SS and -411.7 ps at FF before its repair, from nets across the macro column routed several hundred micrometres round it (net83169: 36 um of pins, 66.3 fF, 241.7 ps of wire); -795.7 ps after the design repair, -573.6 ps after the SLVT swap, -354.4 ps (TNS -71257 ps) after the repair; hold +8.2 ps at FF; 59 slew violations",16,,,-354.4,-71257,8.2,0,,12,66,twelfth_pass.rst
+grt-probe-2,953342c,"global route probes of cts-17's tree database with the first probe's pin access (6 threads each): M6 at 0.0 and M7 at 0.05 read -92.1 ps (TNS -17540 ps) at SS and +100.2 ps at FF before any repair, 131 slew violations, 2082717 um of wire, no overflow (M6 26.9%); with M2 at 0.35 and M4 at 0.1 as well -88.6 ps, 244 slew violations; the first setting went into the flow",16,,,-92.1,-17540,,0,,6,14,twelfth_pass.rst

@@ -107,3 +107,55 @@ further rewrite, also proved equal) left the closing flags at 18 levels, since t
 themselves hang on ``head_present`` through the park, the accept and the refill; it was not
 taken. The queue of 14227eb reads 16 levels into the closing flags with 3,926 cells. Synthesis of
 the block reads 197,237 cells and 28,710 um2 (191,464 and 28,125 on b55e606).
+
+The layout of the current RTL
+-----------------------------
+
+The layout runs the flow of the repository at twelve threads from synthesis (commit 953342c for
+synthesis to the tree stage, commit 80547fc from the global route on).
+
+Synthesis and placement. ``synth-31`` reads 197,237 cells and 28,710 um2 (``synth-30``, on
+b55e606: 191,464 and 28,125). ``place-17`` reads -253.9 ps after detailed placement and the SLVT
+swap and -73.4 ps (TNS -9.8 ns) after the placement repair, against ``place-16``'s -164.5 ps
+(TNS -16.9 ns). Its worst paths are the cut-through cycle, from the read sides' select registers
+through the delineators and the queues into the output's beat registers, and the queues' closing
+flags no longer lead. Utilization reads 75.9% of the frozen core (74.4% on ``place-16``), outside
+the floorplan check's bound, which reports it as the listed miss.
+
+Tree stage. ``cts-17`` reads -145.5 ps at SS before its repairs. The reorder of the scan chains by
+leaf driver (``flow/scan_reorder.tcl``) then took it to -223.7 ps (TNS -52.8 to -98.7 ns), as on
+``cts-16`` (TNS -33.4 to -187.0 ns), and the SLVT swap found the share (23.0%) over its bound for
+the stage (22%). After the setup and hold repairs it reads -99.4 ps (TNS -25.6 ns) at SS, and hold
++24.8 ps at SS and +7.1 ps at FF. The cost of the reorder was not analysed further. The core tree
+reads 416.5 ps and 71.6 ps at SS with the 18 SRAM clock pins on the placement estimate (insertion
+over its 350 ps, skew within 80 ps), the output offset 55.9 ps, and the capture windows 10.9 to
+19.4 ps at SS.
+
+Global route. With the layer adjustments of the earlier layouts (M2 0.45, M3 0.3, M4 to M7 0.2),
+``grt-17`` needed the extra iterations to clear its overflow and read -719.5 ps at SS and
+-411.7 ps at FF before its repair. The worst path's nets ran across the column of banks and maps
+with pins 36 to 83 um apart and 63 to 70 fF of wire, at 197 to 242 ps of wire delay each:
+
+.. code-block:: text
+
+     2   66.3   29.0   35.2  461.5 v place83170/Y (BUFx6f_ASAP7_75t_SL)
+               722.3  241.7  703.2 v place83169/A (BUFx2_ASAP7_75t_L)
+     4   70.2  395.1  102.8 1568.3 ^ _327795_/Y (AND5x2_ASAP7_75t_SL)
+               753.3  233.1 1801.4 ^ _328038_/B (AND3x1_ASAP7_75t_SL)
+
+The congestion reports of the iterations put the overflow on horizontal edges between x = 80 and
+100 um, the macro column. The macros block M1 to M4, so M6 is the only horizontal layer over them,
+and its 20% cut left too few tracks there. The repair at global route then read -795.7 ps after
+its design repair and -354.4 ps (TNS -71.3 ns) at its end, and the stage was stopped before
+detailed routing. Two probes on the same tree database, with the first probe's pin access, read
+-92.1 ps (TNS -17.5 ns) before any repair with M6 at 0 and M7 at 0.05, and -88.6 ps with M2 at
+0.35 and M4 at 0.1 as well, both without overflow; the first, which leaves the crowded lower
+layers as they were, went into ``flow/global_route.tcl`` (commit 80547fc), and the global route
+stage ran again from the tree database.
+
+A probe of ``grt-16`` (b55e606) with the old setting showed where the repair at global route loses
+time (``grt-probe-1``): its design repair with the fanout bound of 56 took setup from -409.2 to
+-325.1 ps before legalization but the slew violations from 523 to 8,432, 6,660 of them on scan
+enable pins of the split nets, and the incremental route after it took setup to -368.3 ps. The
+last design repair of the stage clears those slews (59 left on ``grt-17``). No change was made
+for it.
