@@ -443,11 +443,11 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.
                          # which fails on the one slot behind a released 128-word share;
                          # not part of make ci
 
-The test command (`.ci/run`, `make ci`) passed on a clean work tree of commit a1fdaff, whose
-design, bench and flow files are those of the current commit, with an empty HOME in 50 minutes
-(run `ci-20`, `runs/eleventh_pass.rst`); its placement reads 74.6% and reports it as the miss
-listed in `signoff/pending`. On commit b428d9b it took 41
-minutes (`ci-17`), and the last landing's CI passed in 37 minutes.
+The test command (`.ci/run`, `make ci`) passed on a clean work tree of commit a61e915, whose
+design and flow files up to placement are those of the current commit, with an empty HOME in 49
+minutes beside a layout stage (run `ci-21`, `runs/twelfth_pass.rst`); its placement reads 75.9%
+and reports it as the miss listed in `signoff/pending`. The bench of the current commit, with the
+two phases of the errors run added after a61e915, passed its function items in `function-20`.
 
 `final-8` took at twelve threads: synthesis and placement with its repair (`place-15`) about 68
 minutes, the tree stage (`cts-15`) 41, the global route stage with the repair on its wires
