@@ -11,7 +11,7 @@
 # detailed route that follows. The stock repair at this stage is left off (SKIP_INCREMENTAL_REPAIR)
 # for its unbounded setup repair; this one is bounded step by step:
 #   0. a buffer on each scan port that meets a flop,
-#   1. slew, capacitance and a fanout bound on the global route's wires (GRT_SLEW_MARGIN),
+#   1. slew and capacitance on the global route's wires (GRT_SLEW_MARGIN),
 #   2. SLVT twins on the failing paths up to GRT_VT_SWAP_SHARE (flow/vt_swap.tcl),
 #   3. setup repair, GRT_REPAIR_ITERATIONS endpoints, to GRT_SETUP_MARGIN above zero,
 #   4. hold repair with the delay cells, under its buffer bound, the reset inputs included,
@@ -88,14 +88,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "grt repair: $port_buffers scan ports buffered"
 
-# fanout bound
-# The 75 pins over the slew limit at SS in full-4 lay on three nets alone, of fanout 57, 73 and
-# 107 (two scan enable branches into the output's lane buffer entries and one select net), whose
-# far pins took up to 0.367 ns on the extracted wires while the estimates read them under the
-# limit. No net of lower fanout went over. The design repair splits nets above 56 loads, ahead of
-# the setup repair (a bound of 48 set at the tree stage, after its setup repair, took cts-14 from
-# -88.5 to -168.3 ps). Sign-off has no fanout bound.
-set_max_fanout 56 [current_design]
+# no fanout bound
+# A bound of 56 loads here, set for three nets of fanout 57 to 107 whose far pins went over the
+# slew limit in full-4, split the nets above it on grt-18's wires and took setup from -92.1 to
+# -430.9 ps at SS (TNS -17.5 to -406.5 ns) and the slew violations from 131 to 8,553, most of
+# them on scan enable pins (grt-probe-1). The design repair now works on slew
+# and capacitance alone, with the margin below. Sign-off has no fanout bound.
 
 # 1. slew and capacitance
 # The test mode is a constant in func, and the resizer leaves a constant net alone; it is lifted
