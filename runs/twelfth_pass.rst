@@ -159,3 +159,14 @@ time (``grt-probe-1``): its design repair with the fanout bound of 56 took setup
 enable pins of the split nets, and the incremental route after it took setup to -368.3 ps. The
 last design repair of the stage clears those slews (59 left on ``grt-17``). No change was made
 for it.
+
+With M6 at full capacity, ``grt-18`` routed without overflow in 242 seconds (twelve threads) and
+read -92.1 ps before its repair, as the probe did. Its design repair, with the fanout bound of 56
+loads that the stage had set since ``full-4``, then took setup to -430.9 ps (TNS -17.5 to
+-406.5 ns) and the slew violations from 131 to 8,553, and the SLVT swap brought it back to only
+-189.4 ps. The same step had cost ``grt-15`` -157.0 to -262.1 ps, which its later steps had
+recovered. The stage was stopped, the bound was removed from ``flow/grt_repair.tcl`` (commit
+dd123c9), so that its design repair works on slew and capacitance alone with the 20% margin, and
+the stage ran again from the tree database. The three nets of fanout 57 to 107 whose far pins
+went over the slew limit in ``full-4`` are thus left to that margin; sign-off's electrical check
+will show whether it holds. ``doc/img/placed.png`` is the placed block of ``place-17``.
