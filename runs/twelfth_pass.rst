@@ -170,3 +170,11 @@ dd123c9), so that its design repair works on slew and capacitance alone with the
 the stage ran again from the tree database. The three nets of fanout 57 to 107 whose far pins
 went over the slew limit in ``full-4`` are thus left to that margin; sign-off's electrical check
 will show whether it holds. ``doc/img/placed.png`` is the placed block of ``place-17``.
+
+A change of branch in the work tree rewrote the RTL files with unchanged content, and the next
+call of the flow started again from synthesis. Synthesis gave the same netlist statistics (197,237
+cells, 28,710.2895 um2), and that call was stopped in its global placement; the placed and tree
+databases of ``place-17`` and ``cts-17`` were dated after the new floorplan databases, so that the
+global route stage ran again on ``cts-17``'s tree database. The flow repeats exactly at a fixed
+thread count, so the floorplan and the placement would have been the same; this was not checked
+against the stopped placement.
