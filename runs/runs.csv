@@ -185,3 +185,4 @@ ci-21,a61e915,"test command (.ci/run as committed, 6 flow and 8 sign-off threads
 grt-17,953342c,"global route of cts-17 with M4 to M7 at an adjustment of 0.2 (stopped before detailed routing): no overflow after the extra iterations; M2 66.2% M3 72.7% M4 51.5% M5 54.2% M6 34.4% M7 32.7%; 2224382 um of wire; -719.5 ps (TNS -507406 ps) at SS and -411.7 ps at FF before its repair, from nets across the macro column routed several hundred micrometres round it (net83169: 36 um of pins, 66.3 fF, 241.7 ps of wire); -795.7 ps after the design repair, -573.6 ps after the SLVT swap, -354.4 ps (TNS -71257 ps) after the repair; hold +8.2 ps at FF; 59 slew violations",16,,,-354.4,-71257,8.2,0,,12,66,twelfth_pass.rst
 grt-probe-2,953342c,"global route probes of cts-17's tree database with the first probe's pin access (6 threads each): M6 at 0.0 and M7 at 0.05 read -92.1 ps (TNS -17540 ps) at SS and +100.2 ps at FF before any repair, 131 slew violations, 2082717 um of wire, no overflow (M6 26.9%); with M2 at 0.35 and M4 at 0.1 as well -88.6 ps, 244 slew violations; the first setting went into the flow",16,,,-92.1,-17540,,0,,6,14,twelfth_pass.rst
 grt-18,80547fc,"global route stage of cts-17 with M6 at 0.0 and M7 at 0.05 (stopped in its repair): no overflow; M2 64.5% M3 69.9% M4 45.4% M5 47.0% M6 26.9% M7 26.6%; 2082717 um of wire; the route took 242 seconds; -92.1 ps (TNS -17540 ps) at SS and +100.2 ps at FF before its repair, 131 slew violations; the design repair with the fanout bound of 56 took it to -430.9 ps (TNS -406525 ps) and 8553 slew violations, -189.4 ps after the SLVT swap; stopped, the fanout bound removed",16,,,-189.4,-51451,1.0,0,,12,22,twelfth_pass.rst
+grt-19,dd123c9,"global route stage of cts-17 with M6 at 0.0 and M7 at 0.05 and the repair at global route without a fanout bound: no overflow; 2082717 um of wire; -92.1 ps before the repair, -91.9 ps and no slew violation after its design repair (144 buffers), -50.1 ps (TNS -5212 ps) after the SLVT swap to 25.3%, -42.1 ps after the setup repair (240 buffers), -42.1 ps (TNS -5441 ps) at SS and hold +30.0 ps at SS and +10.0 ps at FF after the hold repair (156 buffers) and the last design repair; no slew or capacitance violation on its estimate",16,,,-42.1,-5441,10.0,0,,12,63,twelfth_pass.rst

@@ -178,3 +178,36 @@ databases of ``place-17`` and ``cts-17`` were dated after the new floorplan data
 global route stage ran again on ``cts-17``'s tree database. The flow repeats exactly at a fixed
 thread count, so the floorplan and the placement would have been the same; this was not checked
 against the stopped placement.
+
+Without the bound, the stage (``grt-19``) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the repair at global route
+     - Setup at SS
+     - TNS
+     - Slew violations
+   * - before the repair
+     - -92.1 ps
+     - -17.5 ns
+     - 131
+   * - after the design repair (144 buffers)
+     - -91.9 ps
+     - -17.2 ns
+     - 0
+   * - after the SLVT swap (25.3% of the cells)
+     - -50.1 ps
+     - -5.2 ns
+     - 0
+   * - after the setup repair (240 buffers)
+     - -42.1 ps
+     - -5.2 ns
+     - 0
+   * - after the hold repair (156 buffers) and the last design repair
+     - -42.1 ps
+     - -5.4 ns
+     - 0
+
+Hold reads +30.0 ps at SS and +10.0 ps at FF on the global route's wires. ``grt-15``, the stage of
+``final-8``, ended at -75.8 ps with the old settings, on the RTL before the set-aside grant.
