@@ -8,7 +8,7 @@ two-port 128x64 reassembly banks and two 256x32 grant maps.
 
 ![routed layout](doc/img/routed.png) ![units](doc/img/units.png)
 
-*Left: the routed block of the current RTL (run `final-8`, commit 14227eb, flow of that commit
+*Left: the routed block of the RTL of commit 14227eb (run `final-8`, flow of that commit
 with the eight-stage designed clock tree and the repair on the global route's wires; `make
 routed-image`): the banks and grant maps stand in the middle column, the lane groups enter on the
 west edge and the client stream leaves on the east. Right: the same database with the registers
@@ -16,31 +16,34 @@ and named cells coloured by unit (capture, read sides and delineators green, que
 yellow, grant engine, table, maps and registers cyan, lane buffer entries magenta, the rest of the
 output red; `make unit-image`); the gates of the flat synthesis carry no unit name and stay grey.*
 
-The design is not signed off, and the current RTL is not laid out. Every fault that simulation at
-the ports reported has a mend in the RTL, with the limits listed under Open: the six of
-`runs/ninth_pass.rst`, the later grant of a leaf that waits (set aside and passed by later
-single-subcarrier grants) and the grant whose beats wait and then refill at the bank's read pace
-(three prefetch words and a read ahead), with their tests in the widths run
-(`runs/eleventh_pass.rst`). These two mends take synthesis from 169,403 to
-191,464 cells (`synth-30`) and placement to 74.4% of the frozen core, and the placed setup
-estimate from -36.5 ps to -164.5 ps at SS, at the queues' closing flags (`place-16`, commit
-b55e606); that layout was stopped at the tree stage, and no layout of the current RTL has been
-routed. The routed figures below are those of the RTL of commit 14227eb, before these two mends:
-its block `final-8` had one full sign-off run, `full-6` (`make signoff SIGNOFF_BUILD=0` on
-`final-8`, commit b428d9b's configuration), which ends SIGNOFF OPEN with every failure on the
-pending list (23 checks pass; size, routing, slack, clocks and electrical are open). There setup
-misses by 81.6 ps at SS on 273 endpoints and client output setup by 84.9 ps on 102 of 573
-outputs; hold passes in both modes at every corner; 8 pins are over the slew limit, all on one net
-into a lane buffer entry's clock gates; the size check fails at 154,500 logic cells against
-150,000; port register skew misses at SS (211 of 8,856 registers over 47.05 ps) and TT (7); the
-routing check finds the one spacing violation that the detailed router left beside bank 6's SRAM;
-drc, lvs, ir, power, equivalence, gate-level runs, crossings and the constraint checks pass. The
-own checks fail there on the core tree (465.9 ps and 108.4 ps at SS extracted), the output
-register clock offset at SS (90.9 ps) and the placed utilization (70.6% of the frozen core, limit
-70%); the capture windows, SLVT share, scan shift and both hand-off view checks pass. The own
-checks' misses stand in `signoff/pending` as well, under keys without a colon. The core clock
-tree script now builds seven stages (416.0 ps and 67.8 ps at SS on `cts-15`'s placement estimate,
-probe `tree2`), which no layout has routed yet; `final-8` was built with the eight-stage form.
+The design is not signed off. The current RTL holds every mend of the faults that simulation at
+the ports reported, with the limits listed under Open: the six of `runs/ninth_pass.rst`, the later
+grant of a leaf that waits (set aside and passed by later single-subcarrier grants), the grant
+whose beats wait and then refill at the bank's read pace (three prefetch words and a read ahead),
+and the review's findings G1 to G3 on those two changes, each with its test in the widths run
+(`runs/eleventh_pass.rst`, `runs/twelfth_pass.rst`). Its layout runs the flow of the current
+commit: synthesis 197,237 cells (`synth-31`), placement 75.9% of the frozen core and -73.4 ps
+after its repair (`place-17`), the tree stage -99.4 ps (`cts-17`), and the global route stage
+-42.1 ps at SS (TNS -5.4 ns) with hold +10.0 ps at FF and no slew violation on the global
+route's wires (`grt-19`). Two flow changes made that global route: M6 keeps its full capacity over the
+macro column, where it is the only horizontal layer (-719.5 ps before repair with the old 20% cut,
+-92.1 ps without it), and the repair at global route no longer sets a fanout bound, which had
+taken it to -430.9 ps. The detailed route of `grt-19` has not yet ended, and sign-off has not
+run on this layout.
+
+The routed and signed-off figures further below are those of the RTL of commit 14227eb, before the
+set-aside grant and the read pace mend: its block `final-8` had one full sign-off run, `full-6`
+(`make signoff SIGNOFF_BUILD=0` on `final-8`, commit b428d9b's configuration), which ends SIGNOFF
+OPEN with every failure on the pending list (23 checks pass; size, routing, slack, clocks and
+electrical are open). There setup misses by 81.6 ps at SS on 273 endpoints and client output
+setup by 84.9 ps on 102 of 573 outputs; hold passes in both modes at every corner; 8 pins are over
+the slew limit; the size check fails at 154,500 logic cells against 150,000; port register skew
+misses at SS and TT; the routing check finds one spacing violation beside bank 6's SRAM; drc, lvs,
+ir, power, equivalence, gate-level runs, crossings and the constraint checks pass. The own checks
+fail there on the core tree (465.9 ps and 108.4 ps at SS extracted), the output register clock
+offset at SS (90.9 ps) and the placed utilization (70.6%); the capture windows, SLVT share, scan
+shift and both hand-off view checks pass. The own checks' misses stand in `signoff/pending` as
+well, under keys without a colon.
 
 ## Release
 
@@ -68,6 +71,9 @@ placement is `place-17`. Its later stages are recorded as they end.
 | Cells | 150,000 logic cells | 197,237 cells in synthesis (169,403 on 14227eb, which the size check read as 154,500 logic cells) | `synth-31`, 953342c |
 | Utilization | 50% to 70% | 75.9% after placement and its repair; the test command's check after placement reads a listed miss | `place-17`, 953342c |
 | Setup, `func`, SS, placed estimate | 0 ps | -73.4 ps after the placement repair (TNS -9.8 ns), from the read sides into the output's beat registers (the cut-through cycle) | `place-17`, 953342c |
+| Setup, `func`, SS, tree stage | 0 ps | -99.4 ps (TNS -25.6 ns) after its repairs on the placement estimate; hold +7.1 ps at FF | `cts-17`, 953342c |
+| Setup, `func`, SS, global route's wires | 0 ps | -42.1 ps (TNS -5.4 ns) after the repair at global route; hold +10.0 ps at FF; no slew or capacitance violation; no overflow | `grt-19`, dd123c9 |
+| `core_clk` tree, placement estimate | 350 ps and 80 ps | 416.5 ps and 71.6 ps at SS with the 18 SRAM clock pins (insertion fails); output offset 55.9 ps | `cts-17` |
 
 ### RTL of 14227eb, routed
 
@@ -245,7 +251,7 @@ Thirteen were made, and the block must still fit the frozen outline:
 - Port budgets in the flow: the ECO stage sets them again from the routed tree's mean clock
   arrival, and reads the `reg_req` hold miss as sign-off does (-19.2 ps at FF on `eco-3`,
   `ports-1`); the ECO stage with this change has not yet run end to end.
-- Capture windows of every lane group on the routed current RTL: 7.8 to 11.7 ps at SS and 4.9
+- Capture windows of every lane group on the routed RTL of that time: 7.8 to 11.7 ps at SS and 4.9
   to 7.1 ps at FF (`checks-6` on `final-6`), within 60 ps; the output clock offset passes at every
   corner (73.0 ps at SS, limit 80).
 - Scan shift through all 16 chains on the routed netlist of `final-6` (`checks-6`).
@@ -269,7 +275,7 @@ Thirteen were made, and the block must still fit the frozen outline:
 - The flow's SDC after the scan swap keeps the synchronizer bound on its flops (commit f3b1f90);
   up to `final-1` the swap had left a bare `set_max_delay 941` on every path of the flow's own
   timing (sign-off reads the source SDC and was not affected).
-- The current RTL routed and judged by one complete sign-off run (`full-6` on `final-8`): SIGNOFF OPEN
+- The RTL of 14227eb routed and judged by one complete sign-off run (`full-6` on `final-8`): SIGNOFF OPEN
   with 23 checks passing and every failure on the pending list; hold met in both modes at every
   corner, clock pin slew met at TT, LVS, drc, IR drop, power, equivalence, the 24 gate-level runs,
   crossings and the constraint checks pass; the hand-off views of `final-8` pass both view checks
@@ -292,11 +298,13 @@ Thirteen were made, and the block must still fit the frozen outline:
   cycles for twelve 48-word singles and one grant of 192 words on four subcarriers, 139.5 cycles
   (no loss) with 512-word shares, and 26.8 cycles for eight singles and one grant on eight
   subcarriers (`runs/eleventh_pass.rst`); none of these is in the bench.
-- Mutant survivors in the new queue logic: two in the set-aside grant (the park index capture on
-  subcarrier 1's queue is now caught; its release without the empty-FIFO term and the exchange
-  without the burst-closed term are not), and the `~dropped` term of the read ahead, which only a
-  dropped head with three prefetch words would show; the release in place of a finished dropped
-  head relies on that term. The release's case of a dropped head of another leaf that waits for
+- Mutant survivors in the new queue logic (`function-20`): two in the set-aside grant (its
+  release without the empty-FIFO term and the exchange without the burst-closed term), and the
+  `~dropped` term of the read ahead, which only a dropped head with three prefetch words would
+  show; the release in place of a finished dropped head relies on that term. The two survivors
+  that the restructure and the mends brought (the bank-empty prediction of a released share, and
+  the stored count of the fourth descriptor entry) are caught by two phases of the errors run; the
+  first kill rests on the cycle timing of a shared read port, in the first of its four cycles. The release's case of a dropped head of another leaf that waits for
   the set-aside grant through another row rests on reasoning, not on a run.
 - A probe with the bench's random numbers reseeded (a scratch copy) found the `errors` run
   failing at some seeds (12, 14, 16, 17), on the current RTL as with the mend above: one grant
@@ -306,22 +314,25 @@ Thirteen were made, and the block must still fit the frozen outline:
   cut off, which breaks the interface's Burst format (two whole sync copies); the block's sync
   error for that input is allowed. The stimulus is not yet fixed; with seed 1, as the runs use,
   the offset lands where the second copy is found.
-- Size: the current RTL synthesizes to 191,464 cells (`synth-30`); the RTL of 14227eb gave
+- Size: the current RTL synthesizes to 197,237 cells (`synth-31`); the RTL of 14227eb gave
   154,500 logic cells in the size check, over the locked bar of 150,000 (148,434 before the mends;
-  `signoff/pending`). The set-aside grant takes each queue from 3,833 to about 4,680 cells and the
-  read pace mend to about 5,020 with both (synthesis of the queue alone). Nothing is cut to meet
+  `signoff/pending`). The set-aside grant takes each queue from 3,833 to about 4,680 cells, the
+  read pace mend to about 5,020 with both, and the restructure and the G3 mend to about 5,390
+  (synthesis of the queue alone). Nothing is cut to meet
   the bar, and no synthesis setting recovers the cells (`runs/eleventh_pass.rst`).
-- Utilization: 74.4% of the frozen core after placement and its repair on the current RTL
-  (`place-16`), and 70.6% on `final-8`, over the 70% bound of the floorplan check. The test
+- Utilization: 75.9% of the frozen core after placement and its repair on the current RTL
+  (`place-17`), and 70.6% on `final-8`, over the 70% bound of the floorplan check. The test
   command's check after placement reports it as a miss listed in `signoff/pending`; the check on a
-  final database fails on it. The global route of `place-16` at this density leaves no overflow
-  (`grt-16`, M3 the fullest at 70.3%); nothing at this density has been routed in detail.
-- Setup of the current RTL at placement: -73.4 ps after the placement repair on `place-17` (TNS
-  -9.8 ns), at the cut-through cycle from the read sides into the output's beat registers; the
-  restructure of the queue's late terms (proved equal by Yosys's equivalence check, written at
-  2e5c03f as `runs/patches/queue_timing.patch`) is now in the design, and the queues' closing
-  flags no longer lead (-164.5 ps on `place-16` without it and without the G2 and G3 mends). It
-  adds about 300 cells a queue.
+  final database fails on it. At this density the global route leaves no overflow once M6 keeps
+  its full capacity over the macro column (`grt-19`, M3 the fullest at 69.9%).
+- Setup of the current RTL: -73.4 ps after the placement repair on `place-17` (TNS -9.8 ns),
+  -99.4 ps after the tree stage (`cts-17`) and -42.1 ps (TNS -5.4 ns) after the repair at global
+  route (`grt-19`), at the cut-through cycle from the read sides and the queues into the output's
+  beat registers. The restructure of the queue's late terms (proved equal by Yosys's equivalence
+  check, written at 2e5c03f as `runs/patches/queue_timing.patch`) is in the design, and the
+  queues' closing flags no longer lead (-164.5 ps on `place-16` without it). The reorder of the
+  scan chains at the tree stage costs about 80 ps before that stage's repair (`cts-17`: -145.5 to
+  -223.7 ps), which was not analysed further.
 - Weaknesses of the mends, from reasoning and probes: the third cycle of `gc_sync`'s delay
   covers a synchronizer that resolves late, which simulation cannot show; the overflow mend
   relies on the least reset pulse of eight `fclk` periods (with two or three, a reset still
@@ -332,7 +343,7 @@ Thirteen were made, and the block must still fit the frozen outline:
   retirement shows only in a probe, not at the ports; drops with three or more descriptors queued
   and words stored ran twice in the bench. The full descriptor FIFO case now runs in 6-word
   slots, below the least slot length, so that it does not rest on the open fault above.
-- Setup on the routed current RTL: -81.6 ps at SS in sign-off on `final-8` (273 endpoints,
+- Setup on the routed RTL of 14227eb: -81.6 ps at SS in sign-off on `final-8` (273 endpoints,
   5.80 ns in all; `full-6`), -86.0 ps in the flow. The worst paths run from the queues' closing
   flags and the read sides into the output's beat registers of row 0 and the rows' sending flags,
   the cut-through cycle. The repair at global route stopped at its 300 iterations at -75.8 ps.
@@ -384,7 +395,7 @@ Thirteen were made, and the block must still fit the frozen outline:
 - The flow's own timing lists the scan enable into the synchronizers' first stages (-101.0 ps)
   and into the `fclk3` capture entries: the flow leaves the scan enable free, and both sign-off
   modes hold it constant, so these paths are not timed at sign-off.
-- Mutant survivors on the current RTL (`function-15`): an inverted stage of the overflow
+- Mutant survivors of the whole design (`function-15`, still in `function-20`): an inverted stage of the overflow
   synchronizer, which cancels after the first cycle of power-up, and `test_mode` ignored in a
   reset synchronizer, which a run with `test_mode` high would show at about twice the simulation
   time. Four later survivors (the bank read port's priority, a drop on grant table entry 17, a
