@@ -211,3 +211,12 @@ Without the bound, the stage (``grt-19``) read:
 
 Hold reads +30.0 ps at SS and +10.0 ps at FF on the global route's wires. ``grt-15``, the stage of
 ``final-8``, ended at -75.8 ps with the old settings, on the RTL before the set-aside grant.
+
+What was not run
+----------------
+
+Sign-off has not run on this layout, so no figure above is a sign-off figure; the sign-off
+figures of the README are still those of ``full-6`` on ``final-8``. The probes of grants on 4 or 8
+subcarriers and of later grants on several subcarriers behind a waiting grant are not in the
+bench. The overwrite form of finding G2 and the port win of finding G3 as the wider grant are not
+driven. The cost of the scan reorder at the tree stage was measured, not analysed.
