@@ -186,3 +186,4 @@ grt-17,953342c,"global route of cts-17 with M4 to M7 at an adjustment of 0.2 (st
 grt-probe-2,953342c,"global route probes of cts-17's tree database with the first probe's pin access (6 threads each): M6 at 0.0 and M7 at 0.05 read -92.1 ps (TNS -17540 ps) at SS and +100.2 ps at FF before any repair, 131 slew violations, 2082717 um of wire, no overflow (M6 26.9%); with M2 at 0.35 and M4 at 0.1 as well -88.6 ps, 244 slew violations; the first setting went into the flow",16,,,-92.1,-17540,,0,,6,14,twelfth_pass.rst
 grt-18,80547fc,"global route stage of cts-17 with M6 at 0.0 and M7 at 0.05 (stopped in its repair): no overflow; M2 64.5% M3 69.9% M4 45.4% M5 47.0% M6 26.9% M7 26.6%; 2082717 um of wire; the route took 242 seconds; -92.1 ps (TNS -17540 ps) at SS and +100.2 ps at FF before its repair, 131 slew violations; the design repair with the fanout bound of 56 took it to -430.9 ps (TNS -406525 ps) and 8553 slew violations, -189.4 ps after the SLVT swap; stopped, the fanout bound removed",16,,,-189.4,-51451,1.0,0,,12,22,twelfth_pass.rst
 grt-19,dd123c9,"global route stage of cts-17 with M6 at 0.0 and M7 at 0.05 and the repair at global route without a fanout bound: no overflow; 2082717 um of wire; -92.1 ps before the repair, -91.9 ps and no slew violation after its design repair (144 buffers), -50.1 ps (TNS -5212 ps) after the SLVT swap to 25.3%, -42.1 ps after the setup repair (240 buffers), -42.1 ps (TNS -5441 ps) at SS and hold +30.0 ps at SS and +10.0 ps at FF after the hold repair (156 buffers) and the last design repair; no slew or capacitance violation on its estimate",16,,,-42.1,-5441,10.0,0,,12,63,twelfth_pass.rst
+final-9,dd123c9,"detailed route of grt-19 (0 violations after eight iterations: 92215 20755 18352 1080 192 13 9 9 0; 61 minutes; 33.4 GB), fill, final database, extraction and GDS: extracted setup -74.0 ps at SS (TNS -14265 ps; cl_data outputs lead, the worst 20 of the group all client data outputs) and hold +1.8 ps at FF, +26.6 ps at SS; IR drop 7.01 mV on VDD and 7.48 mV on VSS in the flow's analysis at SS (final-8: 5.97 and 6.86 mV); sign-off not run",16,,,-74.0,-14265,1.8,0,0,12,75,twelfth_pass.rst

@@ -212,6 +212,36 @@ Without the bound, the stage (``grt-19``) read:
 Hold reads +30.0 ps at SS and +10.0 ps at FF on the global route's wires. ``grt-15``, the stage of
 ``final-8``, ended at -75.8 ps with the old settings, on the RTL before the set-aside grant.
 
+Detailed route and final database
+---------------------------------
+
+``final-9`` routed ``grt-19`` in detail without violation after eight iterations (92,215,
+20,755, 18,352, 1,080, 192, 13, 9, 9, 0; 61 minutes, 33.4 GB at twelve threads; ``final-8``
+needed sixteen and left one). Its final report, on the extraction, reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``final-9`` (current RTL)
+     - ``final-8`` (RTL of 14227eb)
+   * - setup at SS
+     - -74.0 ps (TNS -14.3 ns)
+     - -86.0 ps (TNS -7.4 ns)
+   * - hold at FF
+     - +1.8 ps
+     - -0.3 ps
+   * - IR drop at SS, VDD and VSS
+     - 7.01 and 7.48 mV
+     - 5.97 and 6.86 mV
+   * - detailed route violations
+     - 0
+     - 1
+
+The worst endpoints of the core clock's group are client data outputs (``cl_data[10]`` -74.0 ps).
+Sign-off has not run on ``final-9``; it is the next step, with the own checks and the hand-off
+views beside it (``make signoff SIGNOFF_BUILD=0``).
+
 What was not run
 ----------------
 

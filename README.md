@@ -8,13 +8,13 @@ two-port 128x64 reassembly banks and two 256x32 grant maps.
 
 ![routed layout](doc/img/routed.png) ![units](doc/img/units.png)
 
-*Left: the routed block of the RTL of commit 14227eb (run `final-8`, flow of that commit
-with the eight-stage designed clock tree and the repair on the global route's wires; `make
-routed-image`): the banks and grant maps stand in the middle column, the lane groups enter on the
+*Left: the routed block of the current RTL (run `final-9`, flow of commit dd123c9 with the
+seven-stage designed clock tree and the repair on the global route's wires; `make routed-image
+ROUTED_IMAGE_ODB=build/flow/results/asap7/ubd/base/6_final.odb`): the banks and grant maps stand in the middle column, the lane groups enter on the
 west edge and the client stream leaves on the east. Right: the same database with the registers
 and named cells coloured by unit (capture, read sides and delineators green, queues and banks
 yellow, grant engine, table, maps and registers cyan, lane buffer entries magenta, the rest of the
-output red; `make unit-image`); the gates of the flat synthesis carry no unit name and stay grey.*
+output red; `make unit-image` on the same database); the gates of the flat synthesis carry no unit name and stay grey.*
 
 The design is not signed off. The current RTL holds every mend of the faults that simulation at
 the ports reported, with the limits listed under Open: the six of `runs/ninth_pass.rst`, the later
@@ -28,8 +28,9 @@ after its repair (`place-17`), the tree stage -99.4 ps (`cts-17`), and the globa
 route's wires (`grt-19`). Two flow changes made that global route: M6 keeps its full capacity over the
 macro column, where it is the only horizontal layer (-719.5 ps before repair with the old 20% cut,
 -92.1 ps without it), and the repair at global route no longer sets a fanout bound, which had
-taken it to -430.9 ps. The detailed route of `grt-19` has not yet ended, and sign-off has not
-run on this layout.
+taken it to -430.9 ps. The detailed route left no violation, and the flow's final report of
+`final-9` reads setup -74.0 ps at SS (TNS -14.3 ns, client data outputs first) and hold +1.8 ps
+at FF on the extraction. Sign-off has not run on this layout yet.
 
 The routed and signed-off figures further below are those of the RTL of commit 14227eb, before the
 set-aside grant and the read pace mend: its block `final-8` had one full sign-off run, `full-6`
@@ -60,8 +61,8 @@ and cause.
 
 ### Current RTL
 
-Figures of the current RTL (its RTL last changed at commit 953342c) and of its layout, whose
-placement is `place-17`. Its later stages are recorded as they end.
+Figures of the current RTL (its RTL last changed at commit 953342c) and of its layout
+(`place-17`, `cts-17`, `grt-19`, `final-9`; the flow of commit dd123c9 from the global route on).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -74,6 +75,10 @@ placement is `place-17`. Its later stages are recorded as they end.
 | Setup, `func`, SS, tree stage | 0 ps | -99.4 ps (TNS -25.6 ns) after its repairs on the placement estimate; hold +7.1 ps at FF | `cts-17`, 953342c |
 | Setup, `func`, SS, global route's wires | 0 ps | -42.1 ps (TNS -5.4 ns) after the repair at global route; hold +10.0 ps at FF; no slew or capacitance violation; no overflow | `grt-19`, dd123c9 |
 | `core_clk` tree, placement estimate | 350 ps and 80 ps | 416.5 ps and 71.6 ps at SS with the 18 SRAM clock pins (insertion fails); output offset 55.9 ps | `cts-17` |
+| Setup and hold, routed and extracted, flow's final report | 0 ps | setup -74.0 ps at SS (TNS -14.3 ns; `cl_data[10]` and other client data outputs first); hold +1.8 ps at FF | `final-9`, dd123c9 |
+| Detailed route | clean | 0 violations after eight iterations | `final-9` |
+| IR drop, flow's analysis at SS | 3% | 7.01 mV on VDD and 7.48 mV on VSS, about 1.1% and 1.2% | `final-9` |
+| Sign-off | SIGNOFF PASS | not run on `final-9` | |
 
 ### RTL of 14227eb, routed
 
