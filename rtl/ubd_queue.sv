@@ -986,7 +986,8 @@ module ubd_queue (
                                          empty_following, write_turn_next);
     assign storage_with = storage_due(prefetch_following, pending_following,
                                       reset ? 2'd0 : staged_following + 2'd1, empty_following, write_turn_next);
-    assign present_following = ~reset & (descriptor_count - 3'(pop) + 3'(push) != 3'd0);
+    // the next descriptor count, with a set-aside head and a release into an empty fifo
+    assign present_following = ~reset & (push_slot + 3'(push) != 3'd0);
 
     assign position_following = reload ? reload_due : word_offer ? step_due[advance_pushed] : step_due[advance_stored];
     assign storage_following = word_kept ? storage_with : storage_without;
