@@ -424,6 +424,7 @@ module ubd #(
     logic [15:0][10:0] row_length;
     logic [15:0][4:0]  row_k;
     logic [15:0][7:0]  row_next_beat;
+    logic [15:0]       row_urgent;
     logic [15:0]       row_finished;
     logic [15:0]       row_clear_all;
 
@@ -476,6 +477,7 @@ module ubd #(
             .row_length0        (row_length[S0]),
             .row_k0             (row_k[S0]),
             .row_next_beat0     (row_next_beat[S0]),
+            .row_urgent0        (row_urgent[S0]),
             .row_finished0      (row_finished[S0]),
             .finish_valid0      (finish_valid[S0]),
             .finish_gid0        (finish_gid[S0]),
@@ -515,6 +517,7 @@ module ubd #(
             .row_length1        (row_length[S1]),
             .row_k1             (row_k[S1]),
             .row_next_beat1     (row_next_beat[S1]),
+            .row_urgent1        (row_urgent[S1]),
             .row_finished1      (row_finished[S1]),
             .finish_valid1      (finish_valid[S1]),
             .finish_gid1        (finish_gid[S1]),
@@ -554,6 +557,7 @@ module ubd #(
         .row_length        (row_length),
         .row_k             (row_k),
         .row_next_beat     (row_next_beat),
+        .row_urgent        (row_urgent),
         .row_finished      (row_finished),
         .lane_write        (lane_write),
         .lane_index0       (lane_index0),

@@ -38,6 +38,7 @@ module ubd_bank (
     output logic [10:0] row_length0,
     output logic [4:0]  row_k0,
     output logic [7:0]  row_next_beat0,
+    output logic        row_urgent0,
     output logic        row_finished0,
     output logic        finish_valid0,
     output logic [5:0]  finish_gid0,
@@ -78,6 +79,7 @@ module ubd_bank (
     output logic [10:0] row_length1,
     output logic [4:0]  row_k1,
     output logic [7:0]  row_next_beat1,
+    output logic        row_urgent1,
     output logic        row_finished1,
     output logic        finish_valid1,
     output logic [5:0]  finish_gid1,
@@ -206,6 +208,7 @@ module ubd_bank (
         .row_length        (row_length0),
         .row_k             (row_k0),
         .row_next_beat     (row_next_beat0),
+        .row_urgent        (row_urgent0),
         .row_finished      (row_finished0),
         .finish_valid      (finish_valid0),
         .finish_gid        (finish_gid0)
@@ -266,6 +269,7 @@ module ubd_bank (
         .row_length        (row_length1),
         .row_k             (row_k1),
         .row_next_beat     (row_next_beat1),
+        .row_urgent        (row_urgent1),
         .row_finished      (row_finished1),
         .finish_valid      (finish_valid1),
         .finish_gid        (finish_gid1)

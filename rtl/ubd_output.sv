@@ -14,6 +14,7 @@ module ubd_output (
     input  logic [175:0] row_length,
     input  logic [79:0]  row_k,
     input  logic [127:0] row_next_beat,
+    input  logic [15:0]  row_urgent,
     input  logic [15:0]  row_finished,
     input  logic [31:0]  lane_write,
     input  logic [63:0]  lane_index0,
@@ -172,7 +173,10 @@ module ubd_output (
         end
     end
 
-    // grant membership and age order, registered a cycle ahead, one bit for each pair of rows
+    // grant membership and order, registered a cycle ahead, one bit for each pair of rows
+    // A grant is urgent when one of its rows holds its share of a beat stored behind the row. Urgent
+    // grants come before the others, and each class goes in age order. Rows with one grant number
+    // share one place in the order.
     logic [15:0]  same [16];
     logic [15:0]  grouped [16];
     logic [15:0]  older [16];
@@ -181,6 +185,8 @@ module ubd_output (
     logic [15:0]  counted;
     logic [5:0]   age [16];
     logic [15:0]  held;
+    logic [15:0]  urgent;
+    logic [15:0]  urgent_order;
 
     assign held = row_held | row_starting;
 
@@ -190,6 +196,7 @@ module ubd_output (
             for (int b = 0; b < 16; b++) begin
                 same[a][b] = held[a] & held[b] & (gid[a] == gid[b]);
             end
+            urgent[a] = (same[a] & row_urgent) != 16'd0;
         end
     end
 
@@ -197,8 +204,17 @@ module ubd_output (
         for (int a = 0; a < 16; a++) begin
             for (int b = 0; b < a; b++) begin
                 pair_same[a * (a - 1) / 2 + b] <= same[a][b];
-                pair_earlier[a * (a - 1) / 2 + b] <= age[b] < age[a];
+                pair_earlier[a * (a - 1) / 2 + b] <= (gid[a] != gid[b]) & (urgent[b] & ~urgent[a] | (urgent[b] == urgent[a]) & (age[b] < age[a]));
             end
+        end
+    end
+
+    // the class of each row in the registered order, for the abort beat
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            urgent_order <= '0;
+        end else begin
+            urgent_order <= urgent;
         end
     end
 
@@ -246,14 +262,14 @@ module ubd_output (
     logic [15:0] abort_first;
 
     // the grant table never offers again an abort beat taken in the cycle before, so an offer may
-    // win in every cycle
+    // win in every cycle; it goes in age order with the grants that are not urgent
     assign abort_age = abort_gid - oldest_gid;
 
     always_comb begin
         for (int a = 0; a < 16; a++) begin
             eligible[a] = row_eligible[a];
             sender[a] = row_leader[a] & holding[a] & ~done[a] & eligible[a] & counted[a];
-            abort_first[a] = abort_age <= age[a];
+            abort_first[a] = ~urgent_order[a] & (abort_age <= age[a]);
         end
         for (int a = 0; a < 16; a++) begin
             sender_row[a] = (grouped[a] & sender) != 16'd0;

@@ -53,6 +53,7 @@ module ubd_queue (
     output logic [10:0] row_length,
     output logic [4:0]  row_k,
     output logic [7:0]  row_next_beat,
+    output logic        row_urgent,
     output logic        row_finished,
     output logic        finish_valid,
     output logic [5:0]  finish_gid
@@ -86,6 +87,7 @@ module ubd_queue (
     logic             newest_closed;
     logic             purge_done;
     logic [7:0]       head_words;
+    logic [7:0]       urgent_level;
     logic [7:0]       head_words_next;
     logic [7:0]       reload_words;
     logic             kept_head;
@@ -326,6 +328,26 @@ module ubd_queue (
     assign row_length = head_length;
     assign row_k = head_k;
     assign row_clear = reset | dropped;
+
+    // The head has at least the row's share of a beat stored behind the row. A row writes at most
+    // one word a cycle where k is a multiple of 4, and the two rows of a bank share its read port,
+    // so such a row that waits behind an unsent beat falls behind its arriving words; its grant's
+    // beats then go first. The share is 16 words over k, rounded up to a power of two.
+    always_comb begin
+        if (head_k[4]) begin
+            urgent_level = 8'd1;
+        end else if (head_k[3]) begin
+            urgent_level = 8'd2;
+        end else if (head_k[2]) begin
+            urgent_level = 8'd4;
+        end else if (head_k[1]) begin
+            urgent_level = 8'd8;
+        end else begin
+            urgent_level = 8'd16;
+        end
+    end
+
+    assign row_urgent = head_present & (head_words >= urgent_level);
 
     // a single-subcarrier grant pushed into an empty fifo needs no idle cycle, since no other row
     // shares its grant
