@@ -170,8 +170,9 @@ for none), and the bench run or flow run that covers it. Bench runs are named as
        words also back up in the bank behind the earlier grant, and the worst latency was 35.6
        cycles in 36-word slots and 23.3 in a 24-word slot.
      - medium
-     - No design can carry it within 20 cycles, so the specification states that the limit holds
-       for slots in which each leaf has one grant, and that other slots are carried in order.
+     - No design can carry it within 20 cycles, so a leaf has at most one grant in a slot, a
+       traffic rule that the scheduler keeps; a slot that breaks it is carried in order, without
+       the latency limit for it and the slots after it on the later grant's subcarriers.
      - listed as a weakness; the ``ordering`` run carries two grants of one leaf in one slot and
        checks their order, without a latency bound
    * - C1

@@ -501,15 +501,13 @@ scheduler must keep them:
    pins at least 24 words apart (the design review, R17). Slots that end closer can owe the
    output more beats than one beat a cycle can carry. For example, 16 grants of 48 words ending a
    slot and 16 grants of 17 words ending 21 words later owe 48 beats in about 45 cycles.
-4. A leaf has one grant in a slot (the design review, R18). A later grant of the same leaf sends
-   its beats only after the earlier grant's final beat, which leaves at the end of the slot, so
-   its last beat leaves about 22 cycles after its last word with any hardware. Such slots are
-   carried in order without the latency limit, and the later grant's share must fit in a queue
-   (128 words a subcarrier). A later grant on one subcarrier is set aside and passed by the
-   following slots' single-subcarrier grants; the slot on that subcarrier after it has sent can
-   miss the limit by up to half its share in cycles. A later grant on several subcarriers keeps
-   its place on them until it has ended, so the following slots' grants there wait behind it or
-   are lost (the interface document, Slots and the grant cycle).
+4. A leaf has at most one grant in a slot (the design review, R18). A later grant of the same
+   leaf sends its beats only after the earlier grant's final beat, which leaves at the end of the
+   slot, so its last beat leaves about 22 cycles after its last word with any hardware. A slot
+   that breaks the rule is carried in order, without the latency limit for it or for the slots
+   after it on the later grant's subcarriers, whose grants can wait behind the later grant or be
+   lost, and the walk can stop for it and leave later slots ungranted (the interface document,
+   Slots and the grant cycle).
 5. The grants of a slot have disjoint masks, a slot holds at most 16 grants and a map at most 256
    entries, and the last entry has ``end_of_map`` set together with ``end_of_slot``.
 6. ``gc_sync`` arrives at least 48 core cycles before slot 0 reaches the pins of any group, and
@@ -821,9 +819,8 @@ Besides these:
   which pass (``function-e``).
 - The latency limit holds only while the scheduler keeps the traffic rules. Slots that break R17
   or R18 are carried in order without it, and after a slot that breaks R18 the next slots on the
-  later grant's subcarriers can miss it too, or, behind a later grant on several subcarriers,
-  lose their grants. A slot in which a grant on 4 or 8 subcarriers sends behind older single
-  grants whose beats complete with its own can miss it as well.
+  later grant's subcarriers can miss it too or lose their grants, and later slots can go
+  ungranted while the walk waits for a grant number.
 - Timing through the SRAM macros rests on their typical-only views with a derate of 10%, and the
   power and drop figures count both the power of those views and the requirements' figures for
   the macros. These parts are estimates.

@@ -283,10 +283,9 @@ at most 16 grants.
 
 Masks within one slot must be disjoint. A grant whose mask overlaps a grant taken earlier in the
 same slot, or one skipped there for an unaligned group, is dropped whole and counted in
-``MAP_ERRORS``. A grant dropped for an overlap does not count as earlier for the grants after it. A leaf may hold several grants in a slot;
-its beats then leave in map order, as for grants in different slots. The later grant's words
-wait in its queues until the earlier grant has ended, so its share must fit in a queue (128
-words a subcarrier). An ``end_of_map`` entry without ``end_of_slot`` also ends the slot. A map
+``MAP_ERRORS``. A grant dropped for an overlap does not count as earlier for the grants after it. A leaf
+has at most one grant in a slot, a rule that the scheduler keeps (Slots and the grant cycle
+gives what the block does with a slot that breaks it). An ``end_of_map`` entry without ``end_of_slot`` also ends the slot. A map
 without ``end_of_map`` is walked through all 256 entries and back to entry 0 with no wrap: no
 swap is applied and no slot is marked as slot 0.
 
@@ -326,19 +325,21 @@ Slots are counted at the lane pins: each ``lg<g>_slot`` strobe opens the next sl
   pins at least 24 words apart. Slots that end closer can owe the output more beats than it
   carries in the time (16 grants of 48 words ending a slot, then 16 grants of 17 words ending
   21 words later, owe 48 beats in about 45 cycles), and the latency limit then cannot hold.
-* The latency limit holds for slots in which each leaf has one grant. A later grant of a leaf
-  sends its beats only after the earlier grant's final beat, which leaves at the end of the slot,
-  so two grants of one leaf in a slot put the later grant's last beat about 22 cycles after its
-  last word whatever the hardware. Such slots are carried in order, without the latency limit.
-  The later grant's words wait in its queues. A later grant on one subcarrier is set aside once
-  its burst has ended, and the single-subcarrier grants of the following slots on that subcarrier
-  pass it. When the earlier grants of its leaf have ended, it takes the subcarrier's lane buffers
-  back and sends its share at up to two words a cycle, so the next slot's grant on that subcarrier
-  can miss the latency limit by up to half the share in cycles (about 46 cycles at the ports
-  behind a share of 128 words). A queue sets aside one grant at a time. A later grant on several
-  subcarriers keeps its place on them until it has ended, and the grants of the following slots
-  on those subcarriers wait behind it: they can miss the latency limit, or be lost when a queue
-  or descriptor FIFO is full.
+* A leaf has at most one grant in a slot. Two grants of one leaf in a slot cannot meet the
+  latency limit with any hardware: the later grant sends its beats only after the earlier
+  grant's final beat, which leaves at the end of the slot, so its last beat leaves about 22
+  cycles after its last word. A slot that breaks the rule is carried in order, and neither it
+  nor the slots after it on the later grant's subcarriers are bound by the latency limit or
+  sure to be carried whole. The later grant's words wait in its queues until the earlier grant
+  has ended. A later grant on one subcarrier is set aside once its burst has ended, as a grant
+  that waits for its leaf's grant of the previous slot is (Order), and the single-subcarrier
+  grants of the following slots there pass it; a queue sets aside one grant at a time. A later
+  grant on several subcarriers, a second waiting grant on a subcarrier, and a grant on several
+  subcarriers behind a set-aside grant keep their place until they can send, so the grants of
+  the following slots on those subcarriers wait behind them and are lost, with ``LOSS_ERRORS``
+  counting them, when a queue or descriptor FIFO fills. The walk takes grant numbers in walk
+  order (below), so such a grant can also stop the walk while most numbers are free, and the
+  grants of the slots that it reaches late are ungranted and counted in ``MAP_ERRORS``.
 * The walk runs up to three slots ahead of the slowest aligned group. If it has not finished a
   slot's record by the time a group opens the slot, the grants of that slot that it has not read
   yet are ungranted for the group, and ``MAP_ERRORS`` counts once for the group.
@@ -346,7 +347,7 @@ Slots are counted at the lane pins: each ``lg<g>_slot`` strobe opens the next sl
   it ignores the rest of the slot.
 
 At most 64 grants can be in flight, from the walk's read of a grant to its last beat. The walk
-waits for a free grant when all 64 are in use.
+hands out their numbers in walk order and waits while the next number is still in use.
 
 Client stream
 -------------
@@ -390,17 +391,21 @@ Order
   every earlier grant of the same leaf (earlier in the walk, so in slot order and then in map
   order).
 * No data beat of a grant leaves before every subcarrier of the grant has passed its header, and
-  before the previous grant on each of its subcarriers has sent its final beat. A single-subcarrier
-  grant passes a previous single-subcarrier grant on its subcarrier that its queue has set aside
-  (Slots and the grant cycle).
-* Among grants that have a complete beat and may send it, the oldest grant (in walk order)
-  sends first. The order between grants of different leaves is otherwise free.
+  before the previous grant on each of its subcarriers has sent its final beat or, if it was
+  lost, has dropped its words (its abort beat can follow). A single-subcarrier grant whose leaf's
+  earlier grant has not ended, and whose burst has ended, is set aside by its queue once the
+  queue holds no other words, and a later single-subcarrier grant on its subcarrier passes it.
+* Among grants that have a complete beat and may send it, an urgent grant sends first: one
+  with a subcarrier whose queue holds at least its share of a beat behind the lane buffers
+  (``16/k`` words rounded up to a power of two). Among urgent grants, and among the others, the
+  oldest (in walk order) sends first, and an abort beat goes in age order with the grants that are
+  not urgent. The order between grants of different leaves is otherwise free.
 * A beat is complete once all its words are in the lane buffers. A word whose queue is empty
   gets there 2.7 to 3.7 core cycles after the rising ``fclk`` edge that launches the lane word
   holding its end, and 4.1 at most when it is its subcarrier's first payload word and is read in
   the core cycle after its header. A beat whose words have all been at the pins for 5 core
-  cycles, and whose grant may send, is therefore complete, and no younger grant sends ahead of it
-  from then on, unless some of its words waited in their queue.
+  cycles, and whose grant may send, is therefore complete, and no younger grant that is not
+  urgent sends ahead of it from then on, unless some of its words waited in their queue.
 * A queue holds its words while its subcarrier's previous grant has not ended, or while the lane
   buffers still hold an unsent word of an earlier beat of the grant. It then passes them on in
   order at up to two a cycle, one where ``k`` is a multiple of 4, and fewer in cycles in which the
@@ -581,7 +586,7 @@ Where requests meet
    * - Header checks of several subcarriers within 40 core cycles at the pins
      - taken by the grant table in an order that is free (Header checks)
    * - Complete beats of several grants in one cycle
-     - the oldest grant sends first
+     - the oldest urgent grant sends first, then the oldest of the others (Order)
 
 Resets
 ------
@@ -623,11 +628,9 @@ the end of the slot's last payload word or header, whichever reaches the west pi
 slowest subcarrier, to the rising ``core_clk`` edge after which
 the slot's last final beat is on the east pins, in ``core_clk`` periods. It is at most 20
 cycles for every slot that keeps the rules of the grant cycle above, also after a slot whose
-grants were discarded. A slot right after one whose bursts the next strobe cut can miss it, and
-so can the slots behind a later grant of a leaf that waits in its queues (Slots and the grant
-cycle) and a slot in which a grant on 4 or 8 subcarriers sends its beats behind older
-single-subcarrier grants whose beats complete with its own, since each row of such a grant
-writes one word a cycle. The testbench measures it at
+grants were discarded. A slot right after one whose bursts the next strobe cut can miss it. A
+slot in which a leaf has several grants, and the slots after it on their subcarriers, have no
+limit (Slots and the grant cycle). The testbench measures it at
 the pins and prints the worst slot as ``FIGURE latency_cycles``. Simulation of the RTL has no delay from the lane buffers to the pins,
 so its figure is about 0.4 cycles lower than the layout's.
 

@@ -324,8 +324,15 @@ number and ``k`` are registered for the age order and the count at the same edge
 already held its grant.
 
 Arbitration. Among the leaders with a complete beat whose grant may send, and a pending abort beat,
-the oldest grant wins. Everything but the rows' lane writes of the cut-through cycle comes from
-registers: grant membership, the age order between the current leaders, the count of rows that
+the first in the order wins. A grant is urgent when one of its rows has at least its share of a
+beat stored in its queue (``16/k`` words rounded up to a power of two, from the head's stored word
+count). Such a row writes at most one word a cycle where ``k`` is a multiple of 4, and shares its
+bank's read port with the other subcarrier, so while it waits behind an unsent beat it gains words
+faster than it can place them once the beat has left; sending its grant first keeps it from falling
+further behind in each run of older beats. The order puts urgent grants first and the others after
+them, each class oldest first, and the abort beat in age order among the grants that are not urgent.
+Everything but the rows' lane writes of the cut-through cycle comes from
+registers: grant membership, the order between the current leaders, the count of rows that
 hold each grant and the grant's eligibility are registered a cycle ahead, and whether a row's
 write closes its share of beat ``b`` follows from its lane index and ``k``. The membership and the
 count are formed from the rows' heads without the retirement match, which arrives late. Rows that
