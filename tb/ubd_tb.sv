@@ -226,10 +226,10 @@ module ubd_tb;
   bit [31:0] file_words [$];
 
   // grant maps written by the bench
-  bit [31:0] map_entry [7][256];
-  int map_size [7];
-  int map_slots [7];
-  int map_first [7][257];
+  bit [31:0] map_entry [8][256];
+  int map_size [8];
+  int map_slots [8];
+  int map_first [8][257];
   int first_map = 0;
 
   // rendered lane streams
@@ -289,7 +289,7 @@ module ubd_tb;
   // later cycles of a run on a second map, swapped in during the cycle that opens at request_slot
   int second_map_request_slot = -1;
   int second_map_request_word = 5;
-  int later_map_request_slot [7] = '{default: -1};
+  int later_map_request_slot [8] = '{default: -1};
   int counter_slack [8] = '{default: 0};
 
   // group reset sweep: slot, group, offset from the header launch in core cycles
@@ -1609,6 +1609,7 @@ module ubd_tb;
       build_refill_cycles(4);
       build_prefetch_wait_cycles(5);
       build_short_share_cycles(6);
+      build_set_aside_cycles(7);
     endfunction
 
     // Each slot of the fourth map holds an older grant and a younger one of other leaves, both at
@@ -3767,6 +3768,7 @@ module ubd_tb;
       check_refill_cycles();
       check_prefetch_wait_cycles();
       check_short_share_cycles();
+      check_set_aside_cycles();
     endtask
 
     // Cycles of the widths run on a fifth map, in which a grant's beats wait behind older grants'
@@ -4134,6 +4136,147 @@ module ubd_tb;
                          limit));
       end
       $display("slots after a two-word share: worst %0.2f cycles at the ports", worst);
+    endfunction
+
+    // Cycles of the widths run on an eighth map, in which a single grant that waits for its leaf is set
+    // aside as soon as it heads its queue, which empties the descriptor FIFO, while the header of the
+    // next slot's single grant on that subcarrier passes (the specification, Set-aside grant). Slot A
+    // gives leaf 1 a grant on subcarrier 0 ending in word 78 and a later grant on subcarriers 4 and 8
+    // (W of 128, from the strobe), which waits for it and then sends its words from the banks. Slot B
+    // brings leaf 2 on subcarrier 8 (W of 12) and, later in the map, on subcarrier 4 (W of 12, 1, 2 or
+    // 20), both behind leaf 1's grant. When that grant retires, leaf 2's grant on subcarrier 4 heads
+    // the queue, waits for the one on subcarrier 8 and is set aside at once. Slot C brings leaf 3 on
+    // subcarrier 4 (W of 17, 7, 1, 2, 16, 30, 41 or 9), with its header ending in word 4 of the slot,
+    // and slot D is empty. The four groups are on one phase, which each cycle moves by a sixteenth of
+    // a core period against core_clk, and every sixteen cycles the header moves one word later, so
+    // that in some cycles leaf 3's header passes and its first word arrives in the cycle after the
+    // set-aside. A queue that takes its head as still present in that cycle writes the word at the
+    // lane of the set-aside's reload, and leaf 3's grant sends wrong words.
+    localparam int SET_ASIDE_STEPS = 16;
+    localparam int SET_ASIDE_HEADER_WORDS = 4;
+    localparam int SET_ASIDE_FIRST_WORD = 4;
+    localparam int SET_ASIDE_CYCLES = SET_ASIDE_STEPS * SET_ASIDE_HEADER_WORDS;
+    int set_aside_map = -1;
+    int set_aside_first_slot = -1;
+
+    function void build_set_aside_cycles(int m);
+      int n;
+      int gi;
+      int header_word;
+      int third_W;
+      int waiting_W [4];
+      int passing_W [8];
+      waiting_W = '{12, 1, 2, 20};
+      passing_W = '{17, 7, 1, 2, 16, 30, 41, 9};
+      set_aside_map = m;
+      later_map_request_slot[m] = slots.size() - 5;
+      map_clear(m);
+      map_add(m, 1, 16'h0001);
+      map_add(m, 1, 16'h0110);
+      map_close_slot(m);
+      map_add(m, 2, 16'h0100);
+      map_add(m, 2, 16'h0010);
+      map_close_slot(m);
+      map_add(m, 3, 16'h0010);
+      map_close_slot(m);
+      map_add(m, 0, 0);
+      map_close_slot(m);
+      map_close(m);
+      for (int c = 0; c < SET_ASIDE_CYCLES; c++) begin
+        header_word = SET_ASIDE_FIRST_WORD + c / SET_ASIDE_STEPS;
+        third_W = passing_W[c % 8];
+        for (int ms = 0; ms < 4; ms++) begin
+          case (ms)
+            0: n = add_slot(80, m, ms, 1'b1);
+            1: n = add_slot(24, m, ms, 1'b1);
+            2: n = add_slot(header_word + third_W + 4, m, ms, 1'b1);
+            default: n = add_slot(60, m, ms, 1'b1);
+          endcase
+          if (ms == 0) begin
+            if (c == 0)
+              set_aside_first_slot = n;
+            phase_step_slot[phase_steps_used + c] = n;
+            phase_target_ps[phase_steps_used + c] = longint'(c % SET_ASIDE_STEPS) * core_period_ps / SET_ASIDE_STEPS;
+            phase_together[phase_steps_used + c] = 1'b1;
+          end
+          slots[n].phase_step = phase_steps_used + c;
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            for (int s = 0; s < 16; s++)
+              burst_offset[s] = pick(0, 31);
+            case (grants[gi].mask)
+              16'h0001: begin
+                grants[gi].W = 70;
+                burst_offset[0] = 32 * (78 - 73) + 1 + pick(0, 31);
+              end
+              16'h0110: grants[gi].W = 128;
+              16'h0100: grants[gi].W = 12;
+              default: begin
+                if (ms == 1)
+                  grants[gi].W = waiting_W[c % 4];
+                else begin
+                  grants[gi].W = third_W;
+                  burst_offset[4] = 32 * (header_word - 3) + 1 + pick(0, 31);
+                end
+              end
+            endcase
+            emit_grant(gi);
+          end
+        end
+      end
+      phase_steps_used += SET_ASIDE_CYCLES;
+    endfunction
+
+    // Every grant of the eighth map must complete. The log gives when leaf 3's header was launched at
+    // the pins against the final beat of leaf 1's grant on subcarrier 4, over all cycles, and the range
+    // of slot C's latency at the ports: leaf 3's grant passes the set-aside grant, or waits behind it
+    // when its header came while leaf 1's grant still held the queue.
+    function void check_set_aside_cycles();
+      real offset;
+      real latency;
+      real earliest;
+      real latest;
+      real fastest;
+      real slowest;
+      int ahead;
+      int n;
+      if (set_aside_map < 0)
+        return;
+      earliest = 1.0e9;
+      latest = -1.0e9;
+      fastest = 1.0e9;
+      slowest = 0.0;
+      ahead = -1;
+      foreach (slots[i]) begin
+        if (!slots[i].process || slots[i].map != set_aside_map || i < set_aside_first_slot)
+          continue;
+        if (slots[i].done != slots[i].expect_done)
+          fail($sformatf("slot %0d of the eighth map: %0d of %0d grants completed", i, slots[i].done,
+                         slots[i].expect_done));
+      end
+      foreach (grants[gi]) begin
+        n = grants[gi].slot;
+        if (!slots[n].process || slots[n].map != set_aside_map || n < set_aside_first_slot)
+          continue;
+        if (grants[gi].mask == 16'h0110)
+          ahead = gi;
+        if (slots[n].map_slot != 2 || ahead < 0 || grants[ahead].end_ps == 0 || slots[n].done != slots[n].expect_done)
+          continue;
+        offset = real'(header_done_ps(gi) - grants[ahead].end_ps) / real'(core_period_ps);
+        latency = real'(slots[n].last_beat_ps - slot_launch_ps(n)) / real'(core_period_ps);
+        if (offset < earliest)
+          earliest = offset;
+        if (offset > latest)
+          latest = offset;
+        if (latency < fastest)
+          fastest = latency;
+        if (latency > slowest)
+          slowest = latency;
+      end
+      $display("set-aside cycles: leaf 3's header launched %0.2f to %0.2f cycles after leaf 1's final beat on subcarrier 4",
+               earliest, latest);
+      $display("set-aside cycles: slot C %0.2f to %0.2f cycles at the ports", fastest, slowest);
     endfunction
 
     // Cycles of the errors run on a sixth map, in which a grant that held the third place of the full
@@ -4901,7 +5044,7 @@ module ubd_tb;
   endtask
 
   // second map, written into the shadow once the walk runs and swapped in for a run's later cycles,
-  // and a third to seventh map after it in the same way
+  // and a third to eighth map after it in the same way
   task automatic control_second_map();
     bit [31:0] data;
     if (second_map_request_slot < 0)
@@ -4911,7 +5054,7 @@ module ubd_tb;
     wait_index(0, slots[second_map_request_slot].start + second_map_request_word);
     reg_write(REG_SWAP, 32'h1);
     bench.check_swap_request(second_map_request_slot, reg_ack_ps);
-    for (int m = 2; m < 7; m++) begin
+    for (int m = 2; m < 8; m++) begin
       if (later_map_request_slot[m] < 0)
         continue;
       do
