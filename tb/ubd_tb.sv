@@ -4274,8 +4274,8 @@ module ubd_tb;
         if (latency > slowest)
           slowest = latency;
       end
-      $display("set-aside cycles: leaf 3's header launched %0.2f to %0.2f cycles after leaf 1's final beat on subcarrier 4",
-               earliest, latest);
+      $display("set-aside cycles: leaf 3's header launched %0.2f to %0.2f cycles after %s", earliest, latest,
+               "leaf 1's final beat on subcarrier 4");
       $display("set-aside cycles: slot C %0.2f to %0.2f cycles at the ports", fastest, slowest);
     endfunction
 
