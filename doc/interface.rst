@@ -331,9 +331,11 @@ Slots are counted at the lane pins: each ``lg<g>_slot`` strobe opens the next sl
   cycles after its last word. A slot that breaks the rule is carried in order, and neither it
   nor the slots after it on the later grant's subcarriers are bound by the latency limit or
   sure to be carried whole. The later grant's words wait in its queues until the earlier grant
-  has ended. A later grant on one subcarrier is set aside once its burst has ended, as a grant
-  that waits for its leaf's grant of the previous slot is (Order), and the single-subcarrier
-  grants of the following slots there pass it; a queue sets aside one grant at a time. A later
+  has ended. A later grant on one subcarrier is set aside once its burst has ended and it heads
+  its queue with no other grant's words stored, as a grant that waits for its leaf's grant of the
+  previous slot is (Order), and the single-subcarrier grants of the following slots there then
+  pass it; one whose header comes before that waits behind it. A queue sets aside one grant at a
+  time. A later
   grant on several subcarriers, a second waiting grant on a subcarrier, and a grant on several
   subcarriers behind a set-aside grant keep their place until they can send, so the grants of
   the following slots on those subcarriers wait behind them and are lost, with ``LOSS_ERRORS``
@@ -393,8 +395,9 @@ Order
 * No data beat of a grant leaves before every subcarrier of the grant has passed its header, and
   before the previous grant on each of its subcarriers has sent its final beat or, if it was
   lost, has dropped its words (its abort beat can follow). A single-subcarrier grant whose leaf's
-  earlier grant has not ended, and whose burst has ended, is set aside by its queue once the
-  queue holds no other words, and a later single-subcarrier grant on its subcarrier passes it.
+  earlier grant has not ended, and whose burst has ended, is set aside once it heads its queue
+  with no other grant's words stored, and a later single-subcarrier grant on its subcarrier then
+  passes it.
 * Among grants that have a complete beat and may send it, an urgent grant sends first: one
   with a subcarrier whose queue holds at least its share of a beat behind the lane buffers
   (``16/k`` words rounded up to a power of two). Among urgent grants, and among the others, the
