@@ -226,10 +226,10 @@ module ubd_tb;
   bit [31:0] file_words [$];
 
   // grant maps written by the bench
-  bit [31:0] map_entry [7][256];
-  int map_size [7];
-  int map_slots [7];
-  int map_first [7][257];
+  bit [31:0] map_entry [8][256];
+  int map_size [8];
+  int map_slots [8];
+  int map_first [8][257];
   int first_map = 0;
 
   // rendered lane streams
@@ -289,7 +289,7 @@ module ubd_tb;
   // later cycles of a run on a second map, swapped in during the cycle that opens at request_slot
   int second_map_request_slot = -1;
   int second_map_request_word = 5;
-  int later_map_request_slot [7] = '{default: -1};
+  int later_map_request_slot [8] = '{default: -1};
   int counter_slack [8] = '{default: 0};
 
   // group reset sweep: slot, group, offset from the header launch in core cycles
@@ -1609,6 +1609,7 @@ module ubd_tb;
       build_refill_cycles(4);
       build_prefetch_wait_cycles(5);
       build_short_share_cycles(6);
+      build_pace_cycles(7);
     endfunction
 
     // Each slot of the fourth map holds an older grant and a younger one of other leaves, both at
@@ -3767,6 +3768,7 @@ module ubd_tb;
       check_refill_cycles();
       check_prefetch_wait_cycles();
       check_short_share_cycles();
+      check_pace_cycles();
     endtask
 
     // Cycles of the widths run on a fifth map, in which a grant's beats wait behind older grants'
@@ -4134,6 +4136,168 @@ module ubd_tb;
                          limit));
       end
       $display("slots after a two-word share: worst %0.2f cycles at the ports", worst);
+    endfunction
+
+    // Cycles of the widths run on an eighth map, in which a younger grant's rows refill behind its
+    // own unsent beat while the beats of older single-subcarrier grants complete together in every
+    // 16 words (Interface, Order). Slot A holds fourteen single grants of 592 words (leaves 0 to 13
+    // on subcarriers 0 to 11, 14 and 15) and then leaf 20 with 1152 words on subcarriers 12 and 13,
+    // which share the read port of bank 6. In odd cycles leaf 20's burst on subcarrier 12 (cycles
+    // 1, 5 and so on) or 13 (cycles 3, 7 and so on) ends one lane word before the others. Slot B
+    // holds twelve single grants of 48 words (leaves 0 to 11 on subcarriers 0 to 11) and then leaf
+    // 20 with 192 words on subcarriers 12 to 15, whose rows take one word a cycle, and slot C eight
+    // single grants of 96 words (leaves 0 to 7 on subcarriers 0 to 7) and then leaf 20 with 768
+    // words on subcarriers 8 to 15. The other bursts of a slot end in the same lane word, and each
+    // slot runs on empty for 60 words or more, so that a late slot leaves the next one a clean
+    // start. All four groups are on one phase, which each cycle moves by a thirty-second of a core
+    // period against core_clk.
+    localparam int PACE_STEPS = 32;
+    localparam int PACE_CYCLE_SLOTS = 3;
+    localparam int PACE_KINDS = 4;
+    localparam int PACE_TAIL_WORDS = 60;
+    int pace_map = -1;
+    int pace_first_slot = -1;
+
+    function void pace_map_slot(int m, int map_slot);
+      int singles;
+      int wide_mask;
+      int leaf;
+      case (map_slot)
+        1: begin
+          singles = 12;
+          wide_mask = 16'hF000;
+        end
+        2: begin
+          singles = 8;
+          wide_mask = 16'hFF00;
+        end
+        default: begin
+          singles = 14;
+          wide_mask = 16'h3000;
+        end
+      endcase
+      leaf = 0;
+      for (int s = 0; s < 16 && leaf < singles; s++)
+        if (!wide_mask[s]) begin
+          map_add(m, leaf, 1 << s);
+          leaf++;
+        end
+      map_add(m, 20, wide_mask);
+      map_close_slot(m);
+    endfunction
+
+    // kind of a slot of the eighth map: slot A plain or with its skew, slot B, slot C
+    function int pace_kind(int n);
+      if (slots[n].map_slot != 0)
+        return slots[n].map_slot + 1;
+      return (slots[n].phase_step - slots[pace_first_slot].phase_step) % 2;
+    endfunction
+
+    // The seventh map has a cycle of four slots, so the swap is requested in the last slot of its
+    // cycle before the last.
+    function void build_pace_cycles(int m);
+      int single_words [PACE_CYCLE_SLOTS];
+      int wide_words [PACE_CYCLE_SLOTS];
+      int end_words [PACE_CYCLE_SLOTS];
+      int n;
+      int gi;
+      int j;
+      int bit_offset;
+      int share;
+      int early_sub;
+      single_words = '{592, 48, 96};
+      wide_words = '{1152, 192, 768};
+      end_words = '{596, 52, 100};
+      pace_map = m;
+      later_map_request_slot[m] = slots.size() - 5;
+      map_clear(m);
+      for (int ms = 0; ms < PACE_CYCLE_SLOTS; ms++)
+        pace_map_slot(m, ms);
+      map_close(m);
+      for (int step = 0; step < PACE_STEPS; step++)
+        for (int ms = 0; ms < PACE_CYCLE_SLOTS; ms++) begin
+          n = add_slot(end_words[ms] + PACE_TAIL_WORDS + pick(0, 3), m, ms, 1'b1);
+          if (ms == 0) begin
+            if (step == 0)
+              pace_first_slot = n;
+            phase_step_slot[phase_steps_used + step] = n;
+            phase_target_ps[phase_steps_used + step] = longint'(step) * core_period_ps / PACE_STEPS;
+            phase_together[phase_steps_used + step] = 1'b1;
+          end
+          slots[n].phase_step = phase_steps_used + step;
+          bit_offset = pick(1, 31);
+          early_sub = (ms == 0 && step % 2 == 1) ? 12 + step / 2 % 2 : -1;
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            grants[gi].W = (grants[gi].k == 1) ? single_words[ms] : wide_words[ms];
+            j = 0;
+            for (int s = 0; s < 16; s++)
+              if (grants[gi].mask[s]) begin
+                share = share_of(j, grants[gi].k, grants[gi].W);
+                burst_offset[s] = 32 * (end_words[ms] - 3 - share) + bit_offset;
+                if (s == early_sub)
+                  burst_offset[s] -= 32;
+                j++;
+              end
+            emit_grant(gi);
+          end
+        end
+      phase_steps_used += PACE_STEPS;
+    endfunction
+
+    // Every slot of the eighth map keeps the rules of the grant cycle, so each must complete every
+    // grant and meet the latency limit at the ports.
+    function void check_pace_cycles();
+      real latency;
+      real worst [PACE_KINDS];
+      int worst_slot [PACE_KINDS];
+      int late [PACE_KINDS];
+      int measured [PACE_KINDS];
+      real step_latency [PACE_STEPS][PACE_CYCLE_SLOTS];
+      int kind;
+      int step;
+      string names [PACE_KINDS];
+      if (pace_map < 0)
+        return;
+      names = '{"A, long singles and a grant on bank 6", "A with a skew of one word on bank 6",
+                "B, twelve singles and a grant on four subcarriers",
+                "C, eight singles and a grant on eight subcarriers"};
+      worst = '{default: 0.0};
+      worst_slot = '{default: -1};
+      late = '{default: 0};
+      measured = '{default: 0};
+      step_latency = '{default: '{default: 0.0}};
+      foreach (slots[n]) begin
+        if (!slots[n].process || slots[n].map != pace_map || n < pace_first_slot)
+          continue;
+        kind = pace_kind(n);
+        step = slots[n].phase_step - slots[pace_first_slot].phase_step;
+        if (slots[n].done != slots[n].expect_done) begin
+          fail($sformatf("slot %0d (%s): %0d of %0d grants completed", n, names[kind], slots[n].done,
+                         slots[n].expect_done));
+          continue;
+        end
+        latency = real'(slots[n].last_beat_ps - slot_launch_ps(n)) / real'(core_period_ps);
+        step_latency[step][slots[n].map_slot] = latency;
+        measured[kind]++;
+        if (latency > worst[kind]) begin
+          worst[kind] = latency;
+          worst_slot[kind] = n;
+        end
+        if (latency > PORT_LATENCY_LIMIT) begin
+          late[kind]++;
+          fail($sformatf("slot %0d (%s) %0.2f cycles at the ports, above %0.2f", n, names[kind], latency,
+                         PORT_LATENCY_LIMIT));
+        end
+      end
+      for (int p = 0; p < PACE_STEPS; p++)
+        $display("read pace step %0d (groups together, fclk %0d ps later): %0s %0.2f, B %0.2f, C %0.2f cycles",
+                 p, longint'(p) * core_period_ps / PACE_STEPS, (p % 2 == 0) ? "slots A" : "slots A skewed",
+                 step_latency[p][0], step_latency[p][1], step_latency[p][2]);
+      for (int k = 0; k < PACE_KINDS; k++)
+        $display("read pace slots %s: worst %0.2f cycles at the ports (slot %0d), %0d of %0d above %0.2f",
+                 names[k], worst[k], worst_slot[k], late[k], measured[k], PORT_LATENCY_LIMIT);
     endfunction
 
     // Cycles of the errors run on a sixth map, in which a grant that held the third place of the full
@@ -4901,7 +5065,7 @@ module ubd_tb;
   endtask
 
   // second map, written into the shadow once the walk runs and swapped in for a run's later cycles,
-  // and a third to seventh map after it in the same way
+  // and a third to eighth map after it in the same way
   task automatic control_second_map();
     bit [31:0] data;
     if (second_map_request_slot < 0)
@@ -4911,7 +5075,7 @@ module ubd_tb;
     wait_index(0, slots[second_map_request_slot].start + second_map_request_word);
     reg_write(REG_SWAP, 32'h1);
     bench.check_swap_request(second_map_request_slot, reg_ack_ps);
-    for (int m = 2; m < 7; m++) begin
+    for (int m = 2; m < 8; m++) begin
       if (later_map_request_slot[m] < 0)
         continue;
       do
