@@ -1,0 +1,90 @@
+Thirteenth pass: the set-aside that empties the FIFO, the urgent order, and one grant a leaf in a slot
+====================================================================================================
+
+This record follows ``runs/twelfth_pass.rst``. It covers two mends of the RTL with their tests,
+the traffic rule that a leaf has at most one grant in a slot, and the layout of the mended RTL.
+Every run used the thread count named in its row of ``runs/runs.csv``.
+
+A set-aside that empties the descriptor FIFO
+--------------------------------------------
+
+Cause. ``present_following``, the next value of a queue's ``head_present``, was formed as
+``descriptor_count - pop + push != 0``. It left out the set-aside (``park``), the release into an
+empty FIFO and a parked grant that takes the place of a retiring head, which the descriptor count
+itself takes through ``push_slot``. After the set-aside of the only descriptor the head therefore
+stayed present for one cycle. In that cycle entry 0 holds the incoming descriptor, and the
+writer's position holds what the set-aside's reload took from the delineator's descriptor inputs in
+the cycle before, when the next header was still under its check. A single grant whose header
+passed in that cycle, with its first payload word arriving at once, had that word written at the
+stale position, and its later words one lane early.
+
+Mend. ``present_following = ~reset & (push_slot + push != 0)``, the next descriptor count (commit
+c83704c). No register is added. Every other use of the descriptor count was read: the registers
+whose next value depends on it take ``push_slot``, ``park``, ``take_at_pop``, ``exchange`` or
+``from_park``, and the rest test the current count, so the cause stands nowhere else. A scratch
+monitor bound to all 16 queues, not kept, compared ``head_present`` with a non-zero count, and the
+drop and eligibility flags with the grant table's vectors, in every cycle of the twelve runs: no
+mismatch with the mend, mismatches in the widths, errors and ordering runs without it.
+
+Test. The widths run's eighth map (64 cycles of four slots) gives leaf 1 a grant on subcarrier 0
+and a later grant on subcarriers 4 and 8 that waits for it, then leaf 2 on subcarrier 8 and later
+on subcarrier 4, which is set aside as soon as it heads its queue, and then a single grant of leaf
+3 on subcarrier 4 with eight lengths (``p`` of 15, 9, 15, 14, 0, 2, 7 and 7), its header swept
+over four words and sixteen phases. In 7 of the 64 cycles the push and the first word come in the
+cycle right after the set-aside. On the RTL before the mend (6b6a4f8, and 5e9d753 with only that
+line taken back) the run fails with 922 errors (6,906 in the merged widths run): leaf 3's 17-word
+grant sends its first word in lane 4 of a beat that must hold lane 15 alone. With the mend it
+passes. The map breaks the rule of one grant a leaf in a slot (below); the fault itself needs only
+a set-aside, which traffic within the rules also meets (a leaf's grant that waits for its grant of
+the previous slot).
+
+Grants whose rows refill behind their own beat
+----------------------------------------------
+
+Cause. A row of lane buffers holds one beat of its grant; the words that arrive while that beat
+waits reach the row only after it has left. A row of a grant whose ``k`` is a multiple of 4 writes
+one word a cycle, and the two subcarriers of a bank share one read port. The output sent the
+oldest complete beat first, so when the beats of many older single grants completed together (12
+to 14 in a run, every 16 words), such a younger grant sent only in the gaps between the runs and
+fell further behind in each.
+
+Mend. Each queue reports ``row_urgent`` when its head has at least the row's share of a beat
+stored (16 words over ``k``, rounded up to a power of two) in its prefetch register, bank half and
+staging buffer, a compare of the head's stored count. The output makes a grant urgent when any of
+its rows is, and its registered pair order puts urgent grants first, each class in age order, with
+the abort beat in age order among the grants that are not urgent (commit 5e9d753): sixteen more
+registers and the order terms, all a cycle ahead of the arbitration.
+
+Test. The widths run's ninth map (32 cycles of three slots, the groups on one phase moved by a
+thirty-second of a core period each cycle): fourteen 592-word singles and leaf 20 with 1,152 words
+on subcarriers 12 and 13 (bank 6), in odd cycles with one of its two bursts ending a word early;
+twelve 48-word singles and leaf 20 with 192 words on subcarriers 12 to 15; eight 96-word singles and
+leaf 20 with 768 words on subcarriers 8 to 15. Before the mend (RTL of c83704c): 17.65, 85.94,
+23.68 and 21.65 cycles at worst at the ports, the last three above 19.51 in every cycle, 80 errors.
+After it: 17.65, 17.62, 15.68 and 11.65 cycles, a pass. The first slot kind without the skew reads
+the same before and after: no phase of it failed from a clean start in a scratch sweep of 256
+steps, and it failed only with the one-word skew, where the subcarrier that is a word ahead holds
+one bank entry more, takes the shared read port first and fills its partner's row a cycle later.
+A scratch probe of 512 slots of twelve singles and two grants on two subcarriers at random places,
+all ending within one lane word, read at most 16.68 cycles before and after the mend.
+
+One grant a leaf in a slot
+--------------------------
+
+Two grants of one leaf in a slot cannot meet the latency limit with any hardware (the design
+review, R18): the later grant's beats follow the earlier grant's final beat. The documents now make
+one grant a leaf in a slot a traffic rule that the scheduler keeps, and state what the block does
+with a slot that breaks it: the slot is carried in order, without the latency limit for it and for
+the slots after it on the later grant's subcarriers. A later single-subcarrier grant is set aside
+as before. A later grant on several subcarriers, a second waiting head on a subcarrier, and a grant
+on several subcarriers behind a set-aside grant keep their place, so the following slots' grants
+there wait or are lost at a full queue or descriptor FIFO. Since the walk hands out grant numbers
+in walk order, a later grant that waits long can also stop the walk while most numbers are free,
+and the slots that the walk reaches late go ungranted (``MAP_ERRORS``). The bench's runs that carry
+several grants of a leaf in a slot stay as they are, with the bounds that the bench notes give
+them. No run of the bench drives the walk's wait for a grant number; the statement rests on the
+grant table's allocation in walk order (the specification, Grant table).
+
+The interface's order rule for a lost previous grant on a subcarrier now reads as the block
+behaves: the next grant's data beats wait until the lost grant has dropped its words, and its abort
+beat, which follows its leaf's earlier grants, can come after them.
