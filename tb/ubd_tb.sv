@@ -3110,6 +3110,7 @@ module ubd_tb;
           if (grants[gi].beats != even_beats_seen[gi]) begin
             if (slots[grants[gi].slot].map == EVEN_MAP)
               even_beat_left(gi, oldest);
+            refill_beat_left(gi);
             even_beats_seen[gi] = grants[gi].beats;
           end
         while (oldest < grants.size() && (grants[oldest].fates == 0 || grants[oldest].outcome != 0))
@@ -3767,10 +3768,12 @@ module ubd_tb;
     endfunction
 
     task automatic control_widths();
+      refill_spacing_plan();
       control_even_width_cycles();
       check_widths_latency();
       check_leaf_wait_latency();
       check_refill_cycles();
+      check_refill_spacing();
       check_prefetch_wait_cycles();
       check_short_share_cycles();
       check_set_aside_cycles();
@@ -3938,6 +3941,114 @@ module ubd_tb;
         $display("slots of %s: worst %0.2f cycles at the ports (slot %0d)", names[k], worst[k], worst_slot[k]);
       if (abort_beats != 0)
         fail($sformatf("%0d abort beats in the widths run", abort_beats));
+    endfunction
+
+    // Leaf 20's grant in slot A of a bank waits behind the single grants' runs of beats. Its queues
+    // hold two or three words of the next beat ready and pass them in the cycle in which the earlier
+    // beat leaves, so a grant on both subcarriers of one bank can send its next beat 6 cycles after
+    // the earlier one (Interface, Order). A word reaches its lane buffer, or its queue when it cannot
+    // be written, at most 4.1 cycles after the fclk edge that launches it, so a beat whose words were
+    // all launched that long before the previous beat left had them stored behind the rows, and must
+    // leave at most 6 cycles after that beat.
+    localparam real REFILL_STORED_CYCLES = 4.1;
+    localparam int REFILL_SPACING_LIMIT = 6;
+    int refill_spacing_first [int];
+    longint refill_words_ps [$];
+    longint refill_left_ps [$];
+
+    // launch of the last lane word that ends a word of each beat
+    function void refill_spacing_plan();
+      int gi;
+      int n;
+      int g;
+      int spare;
+      int fields;
+      int w;
+      int beat;
+      int v;
+      longint launch;
+      if (refill_map < 0)
+        return;
+      foreach (grants[i])
+        if (grants[i].leaf == 20 && slots[grants[i].slot].map == refill_map && grants[i].slot >= refill_first_slot &&
+            refill_kind(slots[grants[i].slot].map_slot) == REFILL_SHORT) begin
+          refill_spacing_first[i] = refill_words_ps.size();
+          for (int b = 0; b < beat_count(grants[i].W); b++) begin
+            refill_words_ps.push_back(0);
+            refill_left_ps.push_back(0);
+          end
+        end
+      foreach (bursts[bi]) begin
+        gi = bursts[bi].grant;
+        if (gi < 0 || !refill_spacing_first.exists(gi))
+          continue;
+        n = bursts[bi].slot;
+        g = bursts[bi].sub / 4;
+        spare = 16 - first_lanes(grants[gi].W);
+        fields = 3 + share_of(bursts[bi].first, bursts[bi].step, bursts[bi].length);
+        for (int f = 3; f < fields; f++) begin
+          w = bursts[bi].first + bursts[bi].step * (f - 3);
+          beat = (w + spare) / 16;
+          v = (bursts[bi].offset + 32 * (f + 1) - 1) / 32;
+          launch = index_ps(g, slots[n].start + group_delay[g] + v);
+          if (launch > refill_words_ps[refill_spacing_first[gi] + beat])
+            refill_words_ps[refill_spacing_first[gi] + beat] = launch;
+        end
+      end
+    endfunction
+
+    function void refill_beat_left(int gi);
+      if (refill_spacing_first.exists(gi) && grants[gi].beats > 0)
+        refill_left_ps[refill_spacing_first[gi] + grants[gi].beats - 1] = last_posedge_ps;
+    endfunction
+
+    function void check_refill_spacing();
+      int first;
+      int bank;
+      int step;
+      int spacing;
+      real stored;
+      int worst [8];
+      int checked [8];
+      int late [8];
+      if (refill_map < 0)
+        return;
+      worst = '{default: 0};
+      checked = '{default: 0};
+      late = '{default: 0};
+      foreach (refill_spacing_first[gi]) begin
+        first = refill_spacing_first[gi];
+        bank = slots[grants[gi].slot].map_slot;
+        step = slots[grants[gi].slot].phase_step - slots[refill_first_slot].phase_step;
+        for (int b = 1; b < beat_count(grants[gi].W); b++) begin
+          if (refill_left_ps[first + b - 1] == 0 || refill_left_ps[first + b] == 0)
+            continue;
+          stored = real'(refill_left_ps[first + b - 1] - refill_words_ps[first + b]) / real'(core_period_ps);
+          if (stored < REFILL_STORED_CYCLES)
+            continue;
+          spacing = int'((refill_left_ps[first + b] - refill_left_ps[first + b - 1] + core_period_ps / 2) /
+                         core_period_ps);
+          checked[bank]++;
+          if (spacing > worst[bank])
+            worst[bank] = spacing;
+          if ($test$plusargs("trace"))
+            $display("trace: %s beat %0d left %0d cycles after beat %0d, which left %0.2f cycles after %s",
+                     grant_name(gi), b, spacing, b - 1, stored, "the launch of the later beat's words");
+          if (spacing > REFILL_SPACING_LIMIT) begin
+            late[bank]++;
+            fail($sformatf("%s (slot A of bank %0d, step %0d) sent beat %0d %0d cycles after beat %0d, %s %0.2f %s",
+                           grant_name(gi), bank, step, b, spacing, b - 1, "which left", stored,
+                           "cycles after the launch of the later beat's words"));
+          end
+        end
+      end
+      for (int b = 0; b < 8; b++) begin
+        $display("slots A of bank %0d: leaf 20 sent %0d beats %s, at most %0d cycles after it, %0d above %0d", b,
+                 checked[b], "after a beat that left with their words stored", worst[b], late[b], REFILL_SPACING_LIMIT);
+        if (checked[b] == 0)
+          fail($sformatf("slots A of bank %0d: no beat of leaf 20 came after a beat that left with its words stored",
+                         b));
+      end
     endfunction
 
     // Cycles of the widths run on a sixth map, in which a single grant that waits for its leaf
