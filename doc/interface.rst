@@ -414,7 +414,8 @@ Order
   order at up to two a cycle, one where ``k`` is a multiple of 4, and fewer in cycles in which the
   other subcarrier of its bank reads too (the wider grant reads first). Two or three of them are
   held ready and pass in the cycle in which the earlier beat leaves, so a grant on both
-  subcarriers of one bank can send its next beat 6 cycles after the earlier one. Each word waiting ahead
+  subcarriers of one bank whose beat is not held back by other grants' beats sends it, if its
+  words were all stored when the earlier beat left, at most 6 cycles after that beat. Each word waiting ahead
   of the beat's last word adds to the 5 cycles, counted from when the queue can pass words on
   again: a 16-word beat of a single-subcarrier grant can take 16 cycles.
 
