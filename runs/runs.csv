@@ -187,3 +187,9 @@ grt-probe-2,953342c,"global route probes of cts-17's tree database with the firs
 grt-18,80547fc,"global route stage of cts-17 with M6 at 0.0 and M7 at 0.05 (stopped in its repair): no overflow; M2 64.5% M3 69.9% M4 45.4% M5 47.0% M6 26.9% M7 26.6%; 2082717 um of wire; the route took 242 seconds; -92.1 ps (TNS -17540 ps) at SS and +100.2 ps at FF before its repair, 131 slew violations; the design repair with the fanout bound of 56 took it to -430.9 ps (TNS -406525 ps) and 8553 slew violations, -189.4 ps after the SLVT swap; stopped, the fanout bound removed",16,,,-189.4,-51451,1.0,0,,12,22,twelfth_pass.rst
 grt-19,dd123c9,"global route stage of cts-17 with M6 at 0.0 and M7 at 0.05 and the repair at global route without a fanout bound: no overflow; 2082717 um of wire; -92.1 ps before the repair, -91.9 ps and no slew violation after its design repair (144 buffers), -50.1 ps (TNS -5212 ps) after the SLVT swap to 25.3%, -42.1 ps after the setup repair (240 buffers), -42.1 ps (TNS -5441 ps) at SS and hold +30.0 ps at SS and +10.0 ps at FF after the hold repair (156 buffers) and the last design repair; no slew or capacitance violation on its estimate",16,,,-42.1,-5441,10.0,0,,12,63,twelfth_pass.rst
 final-9,dd123c9,"detailed route of grt-19 (0 violations after eight iterations: 92215 20755 18352 1080 192 13 9 9 0; 61 minutes; 33.4 GB), fill, final database, extraction and GDS: extracted setup -74.0 ps at SS (TNS -14265 ps; cl_data outputs lead, the worst 20 of the group all client data outputs) and hold +1.8 ps at FF, +26.6 ps at SS; IR drop 7.01 mV on VDD and 7.48 mV on VSS in the flow's analysis at SS (final-8: 5.97 and 6.86 mV); sign-off not run",16,,,-74.0,-14265,1.8,0,0,12,75,twelfth_pass.rst
+function-21,39aa7a2,"make function's items on the RTL with the head-present mend and the urgent order and the bench with the widths run's eighth and ninth maps: lock design and twelve runs pass; coverage 99.66% and 99.41%; mutants 27 of 30 and 17 of 20 (survivor 10 new: bank 7's read_priority stuck at 1, which the widths run caught before the urgent order through a latency bound; survivors 11 14 93 95 105 remain); leaf_wait 4.25 and 44.53 cycles, prefetch_wait 4.48 and 40.11",16,,,,,,,,4,,thirteenth_pass.rst
+function-22,abb0464,"make function's items with the widths run's check of the beat spacing of a grant on one bank's two subcarriers (6 cycles after a beat whose words were stored; 12 to 15 of 16 beats at 7 cycles with the read port's alternation stuck in any one bank, scratch copies): lock design and twelve runs pass; coverage 99.66% and 99.41%; mutants 28 of 30 and 17 of 20 (survivor 10 caught; survivors 11 14 93 95 105 remain)",16,,,,,,,,4,,thirteenth_pass.rst
+synth-32,5e9d753,flow synthesis of the RTL with the head-present mend and the urgent order,16,197851,28738,,,,,,12,6,thirteenth_pass.rst
+place-18,5e9d753,"placement with the placement repair (600 iterations): setup -174.4 ps after the SLVT swap (21.3%) and -83.7 ps (TNS -13439 ps) after the repair on the placed estimate (the output's beat registers lead, the cut-through cycle); utilization 76.0% (33,488 um2 in report_design_area; a listed miss)",16,197851,28738,-83.7,-13439,,,,12,,thirteenth_pass.rst
+cts-18,5e9d753,"tree stage of place-18 with the seven-stage designed tree, its repairs on the placement estimate, the scan reorder and the capture deskew: setup -212.4 ps after the tree, -84.2 ps (TNS -23176 ps) at SS after its repairs; hold +24.4 ps at SS and +7.4 ps at FF; 1,383 scan inputs got a hold cell; 46 minutes in its post-tree hook",16,,,-84.2,-23176,7.4,,,12,,thirteenth_pass.rst
+grt-20,5e9d753,"global route stage of cts-18 (M6 at 0.0, M7 at 0.05; repair without a fanout bound): no overflow; M2 64.3% M3 69.7% M4 44.9% M5 46.4% M6 27.1% M7 26.5%; 2073050 um of wire; -97.7 ps (TNS -18406 ps) before and after its design repair (201 buffers, 114 slew violations mended), -64.3 ps (TNS -6776 ps) after the SLVT swap to 25.4%; the setup repair stalled at its own -64.2 ps (171 buffers, 379 resizes, 1146 iterations, 29 minutes) and its legalization and incremental global route left -95.5 ps; after the hold repair and the last design repair -95.6 ps (TNS -17271 ps) at SS, hold +27.9 ps at SS and +10.0 ps at FF, no slew or capacitance violation on its estimate",16,,,-95.6,-17271,10.0,0,,12,73,thirteenth_pass.rst

@@ -88,3 +88,40 @@ grant table's allocation in walk order (the specification, Grant table).
 The interface's order rule for a lost previous grant on a subcarrier now reads as the block
 behaves: the next grant's data beats wait until the lost grant has dropped its words, and its abort
 beat, which follows its leaf's earlier grants, can come after them.
+
+Mutant check
+------------
+
+With the urgent order, a new survivor appeared in ``function-21``: bank 7's ``read_priority``
+stuck at 1, so that the read port's tie-break always serves subcarrier 15. Before the order the
+widths run caught it, since slot A of the fifth map then missed 19.51 cycles. A scratch search of
+about 2,500 slots that keep the traffic rules found no latency bound, loss or wrong word that it
+breaks: the stuck tie-break delays some beats of a grant on both subcarriers of the bank by one
+cycle, and such a grant is urgent once it falls behind. It does break the documented spacing of
+that grant's beats (the interface, Order: a beat whose words were stored when the earlier beat left
+follows it within 6 cycles, unless other grants' beats hold it back). The widths run's fifth map now
+checks that spacing for the grant of slot A in every bank: 16 beats a bank at 6 cycles on the RTL,
+and 12 to 15 of 16 at 7 cycles with the tie-break stuck in any one bank (scratch copies: stuck on
+the second queue in each of banks 0 to 7, and on the first queue in banks 0 and 7), which fails the
+run. ``function-22`` passes with 28 of 30 and 17 of
+20 mutants caught; the survivors are 11, 14, 93, 95 and 105, as in ``function-20``.
+
+Layout of the mended RTL
+------------------------
+
+The flow of commit dd123c9 ran on the RTL of 5e9d753 from a clean build folder at twelve threads
+(``make -f flow/flow.mk final FLOW_CORES=12 PLACE_REPAIR_ITERATIONS=600``), the settings of
+``final-9``.
+
+- ``synth-32``: 197,851 cells and 28,738 um2 (``synth-31``: 197,237 and 28,710), so the two mends
+  add about 600 cells.
+- ``place-18``: -174.4 ps after the SLVT swap and -83.7 ps (TNS -13.4 ns) after the placement
+  repair (``place-17``: -73.4 ps), into the output's beat registers; 76.0% of the frozen core.
+- ``cts-18``: -84.2 ps (TNS -23.2 ns) after the tree stage's repairs (``cts-17``: -99.4 ps), hold
+  +7.4 ps at FF.
+- ``grt-20``: no overflow, 2,073,050 um of wire, -97.7 ps before the repair and -64.3 ps after the
+  SLVT swap (25.4%). The setup repair then stalled at its own -64.2 ps for 1,146 iterations (171
+  buffers, 379 resizes), and the legalization and the incremental global route of the nets it
+  changed left -95.5 ps; -95.6 ps (TNS -17.3 ns) at SS and hold +10.0 ps at FF at the end of the
+  stage, no slew or capacitance violation. On ``grt-19`` the same repair had gained 8 ps. The
+  paths that the legalization and the reroute slowed were not read.
