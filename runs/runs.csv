@@ -193,3 +193,5 @@ synth-32,5e9d753,flow synthesis of the RTL with the head-present mend and the ur
 place-18,5e9d753,"placement with the placement repair (600 iterations): setup -174.4 ps after the SLVT swap (21.3%) and -83.7 ps (TNS -13439 ps) after the repair on the placed estimate (the output's beat registers lead, the cut-through cycle); utilization 76.0% (33,488 um2 in report_design_area; a listed miss)",16,197851,28738,-83.7,-13439,,,,12,,thirteenth_pass.rst
 cts-18,5e9d753,"tree stage of place-18 with the seven-stage designed tree, its repairs on the placement estimate, the scan reorder and the capture deskew: setup -212.4 ps after the tree, -84.2 ps (TNS -23176 ps) at SS after its repairs; hold +24.4 ps at SS and +7.4 ps at FF; 1,383 scan inputs got a hold cell; 46 minutes in its post-tree hook",16,,,-84.2,-23176,7.4,,,12,,thirteenth_pass.rst
 grt-20,5e9d753,"global route stage of cts-18 (M6 at 0.0, M7 at 0.05; repair without a fanout bound): no overflow; M2 64.3% M3 69.7% M4 44.9% M5 46.4% M6 27.1% M7 26.5%; 2073050 um of wire; -97.7 ps (TNS -18406 ps) before and after its design repair (201 buffers, 114 slew violations mended), -64.3 ps (TNS -6776 ps) after the SLVT swap to 25.4%; the setup repair stalled at its own -64.2 ps (171 buffers, 379 resizes, 1146 iterations, 29 minutes) and its legalization and incremental global route left -95.5 ps; after the hold repair and the last design repair -95.6 ps (TNS -17271 ps) at SS, hold +27.9 ps at SS and +10.0 ps at FF, no slew or capacitance violation on its estimate",16,,,-95.6,-17271,10.0,0,,12,73,thirteenth_pass.rst
+final-10,5e9d753,"detailed route of grt-20 (0 violations after eight iterations: 93540 20797 17701 1056 160 17 1 0; 64 minutes; 32.2 GB peak), fill, final database, extraction and GDS: extracted setup -114.9 ps at SS (TNS -26391 ps; u_output.beat[0][7] and the sending flags of row 5 lead, the cut-through cycle) and hold +2.0 ps at FF, +27.9 ps at SS; IR drop 6.24 mV on VDD and 5.94 mV on VSS in the flow's analysis at SS; 79% in report_design_area after routing; the whole flow took 248 minutes; sign-off not run",16,,,-114.9,-26391,2.0,0,0,12,248,thirteenth_pass.rst
+ci-22,2da2ac8,"the test command (.ci/run, make ci FLOW_CORES=6 SIGNOFF_CORES=8) on a clean work tree with an empty HOME: model test, four-state check and its self-test, the function items (twelve runs, coverage, mutants 28 of 30 and 17 of 20), synthesis and placement, the floorplan check (76.0%, the listed miss) and its test, the early sign-off run, the scan shift through 16 chains and its self-test all pass",16,,,,,,,,6,50,thirteenth_pass.rst

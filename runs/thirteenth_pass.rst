@@ -125,3 +125,31 @@ The flow of commit dd123c9 ran on the RTL of 5e9d753 from a clean build folder a
   changed left -95.5 ps; -95.6 ps (TNS -17.3 ns) at SS and hold +10.0 ps at FF at the end of the
   stage, no slew or capacitance violation. On ``grt-19`` the same repair had gained 8 ps. The
   paths that the legalization and the reroute slowed were not read.
+- ``final-10``: the detailed route left no violation after eight iterations (93,540 after the
+  first; 64 minutes, 32.2 GB at its peak). The flow's final report on the extraction reads setup
+  -114.9 ps at SS (TNS -26.4 ns), led by ``u_output.beat[0][7]`` and the sending flags of row 5
+  (the cut-through cycle), and hold +2.0 ps at FF and +27.9 ps at SS; ``final-9`` read -74.0 ps,
+  led by the client data outputs. The flow's drop analysis at SS reads 6.24 mV on VDD and 5.94 mV
+  on VSS. The whole flow took 248 minutes at twelve threads.
+
+The layout is the first of the RTL with both mends, and sign-off has not run on it: ``make
+signoff SIGNOFF_BUILD=0`` takes about 2 hours 10 minutes at ten threads, which did not fit after the
+flow. Its setup is 41 ps worse than ``final-9``'s in the flow's own report, and the global route
+stage's repair is where the two runs part; the paths were not read, and no ECO has run on it.
+
+The worst path of ``final-10`` at SS (a timing session of its own on the final database and its
+SPEF, report kept outside the repository) runs from lane group 2's read select
+(``g_group[2].u_read.read_select[3]``) through the read side's word select and the arriving-word
+offer into the arbitration and ``u_output.beat[0][7]``: 964 ps from the launching clock pin against
+849 ps allowed. 113 ps of it are six buffers in series (``rebuffer`` and ``place`` cells of the
+repairs) between an OR3 and the NOR2 that follows it, with fanouts of one to three; a chain that
+long on one net is the first thing for an ECO on this database to take out.
+
+Test command
+------------
+
+``.ci/run`` passed on a clean work tree of commit 2da2ac8 with an empty HOME in 50 minutes, after
+``final-10`` had ended (``ci-22``): the model test, the four-state check and its self-test, the
+function items as in ``function-22``, synthesis and placement, the floorplan check (76.0%, reported
+as the miss listed in ``signoff/pending``) and its test, the early sign-off run, and the scan shift
+through all 16 chains with its self-test. The later commits change documents and records only.

@@ -8,7 +8,7 @@ two-port 128x64 reassembly banks and two 256x32 grant maps.
 
 ![routed layout](doc/img/routed.png) ![units](doc/img/units.png)
 
-*Left: the routed block of the current RTL (run `final-9`, flow of commit dd123c9 with the
+*Left: the routed block of the current RTL (run `final-10`, flow of commit dd123c9 with the
 seven-stage designed clock tree and the repair on the global route's wires; `make routed-image
 ROUTED_IMAGE_ODB=build/flow/results/asap7/ubd/base/6_final.odb`): the banks and grant maps stand in the middle column, the lane groups enter on the
 west edge and the client stream leaves on the east. Right: the same database with the registers
@@ -20,17 +20,22 @@ The design is not signed off. The current RTL holds every mend of the faults tha
 the ports reported, with the limits listed under Open: the six of `runs/ninth_pass.rst`, the later
 grant of a leaf that waits (set aside and passed by later single-subcarrier grants), the grant
 whose beats wait and then refill at the bank's read pace (three prefetch words and a read ahead),
-and the review's findings G1 to G3 on those two changes, each with its test in the widths run
-(`runs/eleventh_pass.rst`, `runs/twelfth_pass.rst`). Its layout runs the flow of the current
-commit: synthesis 197,237 cells (`synth-31`), placement 75.9% of the frozen core and -73.4 ps
-after its repair (`place-17`), the tree stage -99.4 ps (`cts-17`), and the global route stage
--42.1 ps at SS (TNS -5.4 ns) with hold +10.0 ps at FF and no slew violation on the global
-route's wires (`grt-19`). Two flow changes made that global route: M6 keeps its full capacity over the
-macro column, where it is the only horizontal layer (-719.5 ps before repair with the old 20% cut,
--92.1 ps without it), and the repair at global route no longer sets a fanout bound, which had
-taken it to -430.9 ps. The detailed route left no violation, and the flow's final report of
-`final-9` reads setup -74.0 ps at SS (TNS -14.3 ns, client data outputs first) and hold +1.8 ps
-at FF on the extraction. Sign-off has not run on this layout yet.
+the review's findings G1 to G3 on those two changes, the head of a queue after a set-aside that
+empties its descriptor FIFO, and the urgent order of the output, which sends first the grants
+whose rows hold a beat's share of stored words, each with its test in the widths run
+(`runs/eleventh_pass.rst`, `runs/twelfth_pass.rst`, `runs/thirteenth_pass.rst`). A leaf has at
+most one grant in a slot: the documents make this a traffic rule for the scheduler and say how a
+slot that breaks it is carried. The RTL last changed at commit 5e9d753, and its layout ran the
+flow of commit dd123c9 from a clean build folder: synthesis 197,851 cells (`synth-32`), placement
+76.0% of the frozen core and -83.7 ps after its repair (`place-18`), the tree stage -84.2 ps
+(`cts-18`), and the global route stage -95.6 ps at SS (TNS -17.3 ns) with hold +10.0 ps at FF and
+no slew violation on the global route's wires (`grt-20`); there the setup repair stalled at -64.2
+ps on its own estimate, and its legalization and the incremental global route of the nets it
+changed cost 31 ps. The detailed route left no violation after eight iterations, and the flow's
+final report of `final-10` reads setup -114.9 ps at SS (TNS -26.4 ns; the output's beat registers
+and row 5's sending flags first, the cut-through cycle) and hold +2.0 ps at FF on the extraction,
+against -74.0 ps and +1.8 ps on `final-9`. Sign-off has not run on this layout yet; the layout of
+the RTL before this pass (`final-9`) was not signed off either.
 
 The routed and signed-off figures further below are those of the RTL of commit 14227eb, before the
 set-aside grant and the read pace mend: its block `final-8` had one full sign-off run, `full-6`
@@ -61,24 +66,24 @@ and cause.
 
 ### Current RTL
 
-Figures of the current RTL (its RTL last changed at commit 953342c) and of its layout
-(`place-17`, `cts-17`, `grt-19`, `final-9`; the flow of commit dd123c9 from the global route on).
+Figures of the current RTL (its RTL last changed at commit 5e9d753) and of its layout
+(`synth-32`, `place-18`, `cts-18`, `grt-20`, `final-10`; the flow of commit dd123c9).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Faults found at the ports | none | all mended with their tests in the widths run; the slot after a set-aside share of 128 words reads 44.53 cycles, which no order of a row's grants can avoid, in traffic that breaks the rule of one grant a leaf in a slot (`make known-misses`, run `leaf_wait`, 2 errors); review findings G1 to G3 fixed, each with a phase of the widths run | `function-20` |
-| Bench, coverage, mutants | every run; 90%; 85% and 70% | twelve runs pass; 99.7% of lines and 99.4% of branches; mutants 28 of 30 and 17 of 20 | `function-20` |
-| Slot latency | 20 core cycles | 19.32 cycles for sixteen one-word grants over 96 phase steps; slots of fourteen singles and a grant on one bank's two subcarriers 17.65 cycles; slots after the shared slots of a leaf 4.53 cycles; slots that pass a waiting grant with one prefetch word 4.48 cycles | `function-20` |
-| Cells | 150,000 logic cells | 197,237 cells in synthesis (169,403 on 14227eb, which the size check read as 154,500 logic cells) | `synth-31`, 953342c |
-| Utilization | 50% to 70% | 75.9% after placement and its repair; the test command's check after placement reads a listed miss | `place-17`, 953342c |
-| Setup, `func`, SS, placed estimate | 0 ps | -73.4 ps after the placement repair (TNS -9.8 ns), from the read sides into the output's beat registers (the cut-through cycle) | `place-17`, 953342c |
-| Setup, `func`, SS, tree stage | 0 ps | -99.4 ps (TNS -25.6 ns) after its repairs on the placement estimate; hold +7.1 ps at FF | `cts-17`, 953342c |
-| Setup, `func`, SS, global route's wires | 0 ps | -42.1 ps (TNS -5.4 ns) after the repair at global route; hold +10.0 ps at FF; no slew or capacitance violation; no overflow | `grt-19`, dd123c9 |
-| `core_clk` tree, placement estimate | 350 ps and 80 ps | 416.5 ps and 71.6 ps at SS with the 18 SRAM clock pins (insertion fails); output offset 55.9 ps | `cts-17` |
-| Setup and hold, routed and extracted, flow's final report | 0 ps | setup -74.0 ps at SS (TNS -14.3 ns; `cl_data[10]` and other client data outputs first); hold +1.8 ps at FF | `final-9`, dd123c9 |
-| Detailed route | clean | 0 violations after eight iterations | `final-9` |
-| IR drop, flow's analysis at SS | 3% | 7.01 mV on VDD and 7.48 mV on VSS, about 1.1% and 1.2% | `final-9` |
-| Sign-off | SIGNOFF PASS | not run on `final-9` | |
+| Faults found at the ports | none | all mended with their tests in the widths run; the slot after a set-aside share of 128 words reads 44.53 cycles, which no order of a row's grants can avoid, in traffic that breaks the rule of one grant a leaf in a slot (`make known-misses`, run `leaf_wait`, 2 errors); review findings G1 to G3, the head after a set-aside that empties the FIFO and the read pace of grants behind older singles' beats mended, each with a phase of the widths run | `function-22` |
+| Bench, coverage, mutants | every run; 90%; 85% and 70% | twelve runs pass; 99.7% of lines and 99.4% of branches; mutants 28 of 30 and 17 of 20 | `function-22` |
+| Slot latency | 20 core cycles | 19.32 cycles for sixteen one-word grants over 96 phase steps; slots of fourteen singles and a grant on one bank's two subcarriers 17.65 cycles (17.62 with a one-word skew between its bursts); twelve singles and a grant on four subcarriers 15.68 cycles; eight singles and a grant on eight subcarriers 11.65 cycles; slots after the shared slots of a leaf 4.25 cycles; slots that pass a waiting grant with one prefetch word 4.48 cycles | `function-22` |
+| Cells | 150,000 logic cells | 197,851 cells in synthesis (169,403 on 14227eb, which the size check read as 154,500 logic cells) | `synth-32`, 5e9d753 |
+| Utilization | 50% to 70% | 76.0% after placement and its repair; the test command's check after placement reads a listed miss | `place-18`, 5e9d753 |
+| Setup, `func`, SS, placed estimate | 0 ps | -83.7 ps after the placement repair (TNS -13.4 ns), into the output's beat registers (the cut-through cycle) | `place-18`, 5e9d753 |
+| Setup, `func`, SS, tree stage | 0 ps | -84.2 ps (TNS -23.2 ns) after its repairs on the placement estimate; hold +7.4 ps at FF | `cts-18`, 5e9d753 |
+| Setup, `func`, SS, global route's wires | 0 ps | -95.6 ps (TNS -17.3 ns) after the repair at global route (-64.3 ps after its SLVT swap; the setup repair stalled, and its legalization and incremental route cost 31 ps); hold +10.0 ps at FF; no slew or capacitance violation; no overflow | `grt-20`, 5e9d753 |
+| `core_clk` tree, placement estimate | 350 ps and 80 ps | 416.5 ps and 71.6 ps at SS with the 18 SRAM clock pins (insertion fails); output offset 55.9 ps; not read on `cts-18` | `cts-17`, the RTL before 5e9d753 |
+| Setup and hold, routed and extracted, flow's final report | 0 ps | setup -114.9 ps at SS (TNS -26.4 ns; `u_output.beat[0][7]`, then the sending flags of row 5, the cut-through cycle); hold +2.0 ps at FF | `final-10`, 5e9d753 |
+| Detailed route | clean | 0 violations after eight iterations (93,540 after the first) | `final-10` |
+| IR drop, flow's analysis at SS | 3% | 6.24 mV on VDD and 5.94 mV on VSS, about 0.9% and 0.8% | `final-10` |
+| Sign-off | SIGNOFF PASS | not run on `final-10` | |
 
 ### RTL of 14227eb, routed
 
@@ -229,6 +234,12 @@ Thirteen were made, and the block must still fit the frozen outline:
   all three fixed, each with a phase of the widths run that fails without its mend (633 errors,
   18 errors with 8 grants lost, and 2 errors at 196.47 and 91.10 cycles; `runs/eleventh_pass.rst`,
   `runs/twelfth_pass.rst`).
+- The head of a queue after a set-aside that empties its descriptor FIFO, and the read pace of a
+  grant whose rows refill behind its own beat while older singles' beats complete together
+  (grants on four and eight subcarriers, and on both subcarriers of a bank): mended, each with a
+  map of the widths run that fails without its mend (922 errors; 23.68, 21.65 and 85.94 cycles;
+  `runs/thirteenth_pass.rst`), and the beat spacing of a grant on one bank's two subcarriers
+  checked, which catches the read port's tie-break stuck in any bank.
 - Four-state reset check in Icarus (`make xcheck`), seen to fail on a copy whose client valid
   loses its reset.
 - Outline: frozen at a die of 173.502 by 259.200 um (44,971 um2, inside the locked 44,972 um2)
@@ -308,7 +319,7 @@ Thirteen were made, and the block must still fit the frozen outline:
   shown a slot that keeps the rules miss the latency limit by it (`function-21`: the latency
   run's slots 18.27 cycles, sixteen one-word grants 19.32 cycles over 96 phase steps, the same
   as before the order), but no bound on that delay has been derived.
-- Mutant survivors in the new queue logic (`function-20`): two in the set-aside grant (its
+- Mutant survivors in the new queue logic (`function-22`): two in the set-aside grant (its
   release without the empty-FIFO term and the exchange without the burst-closed term), and the
   `~dropped` term of the read ahead, which only a dropped head with three prefetch words would
   show; the release in place of a finished dropped head relies on that term. The two survivors
@@ -324,25 +335,30 @@ Thirteen were made, and the block must still fit the frozen outline:
   cut off, which breaks the interface's Burst format (two whole sync copies); the block's sync
   error for that input is allowed. The stimulus is not yet fixed; with seed 1, as the runs use,
   the offset lands where the second copy is found.
-- Size: the current RTL synthesizes to 197,237 cells (`synth-31`); the RTL of 14227eb gave
+- Size: the current RTL synthesizes to 197,851 cells (`synth-32`); the RTL of 14227eb gave
   154,500 logic cells in the size check, over the locked bar of 150,000 (148,434 before the mends;
   `signoff/pending`). The set-aside grant takes each queue from 3,833 to about 4,680 cells, the
   read pace mend to about 5,020 with both, and the restructure and the G3 mend to about 5,390
   (synthesis of the queue alone). Nothing is cut to meet
   the bar, and no synthesis setting recovers the cells (`runs/eleventh_pass.rst`).
-- Utilization: 75.9% of the frozen core after placement and its repair on the current RTL
-  (`place-17`), and 70.6% on `final-8`, over the 70% bound of the floorplan check. The test
+- Utilization: 76.0% of the frozen core after placement and its repair on the current RTL
+  (`place-18`), and 70.6% on `final-8`, over the 70% bound of the floorplan check. The test
   command's check after placement reports it as a miss listed in `signoff/pending`; the check on a
   final database fails on it. At this density the global route leaves no overflow once M6 keeps
-  its full capacity over the macro column (`grt-19`, M3 the fullest at 69.9%).
-- Setup of the current RTL: -73.4 ps after the placement repair on `place-17` (TNS -9.8 ns),
-  -99.4 ps after the tree stage (`cts-17`) and -42.1 ps (TNS -5.4 ns) after the repair at global
-  route (`grt-19`), at the cut-through cycle from the read sides and the queues into the output's
-  beat registers. The restructure of the queue's late terms (proved equal by Yosys's equivalence
-  check, written at 2e5c03f as `runs/patches/queue_timing.patch`) is in the design, and the
-  queues' closing flags no longer lead (-164.5 ps on `place-16` without it). The reorder of the
-  scan chains at the tree stage costs about 80 ps before that stage's repair (`cts-17`: -145.5 to
-  -223.7 ps), which was not analysed further.
+  its full capacity over the macro column (`grt-20`, M3 the fullest at 69.7%).
+- Setup of the current RTL: -83.7 ps after the placement repair on `place-18` (TNS -13.4 ns), -84.2
+  ps after the tree stage (`cts-18`) and -95.6 ps (TNS -17.3 ns) after the repair at global route
+  (`grt-20`), at the cut-through cycle into the output's beat registers; the flow's final report
+  of `final-10` reads -114.9 ps (TNS -26.4 ns) on the extraction, led by `u_output.beat[0][7]` and
+  row 5's sending flags. At global route the SLVT swap reached -64.3 ps, the setup repair then
+  stalled at its own -64.2 ps, and the legalization and incremental global route of the 171
+  buffers and 379 resized cells that it left cost 31 ps, which was not analysed (on the RTL before
+  this pass, `grt-19`, the same stage ended at -42.1 ps). The restructure of the queue's late
+  terms (proved equal by Yosys's equivalence check, written at 2e5c03f as
+  `runs/patches/queue_timing.patch`) is in the design, and the queues' closing flags no longer
+  lead (-164.5 ps on `place-16` without it). The reorder of the scan chains at the tree stage
+  costs about 80 ps before that stage's repair (`cts-17`: -145.5 to -223.7 ps), which was not
+  analysed further.
 - Weaknesses of the mends, from reasoning and probes: the third cycle of `gc_sync`'s delay
   covers a synchronizer that resolves late, which simulation cannot show; the overflow mend
   relies on the least reset pulse of eight `fclk` periods (with two or three, a reset still
@@ -405,7 +421,7 @@ Thirteen were made, and the block must still fit the frozen outline:
 - The flow's own timing lists the scan enable into the synchronizers' first stages (-101.0 ps)
   and into the `fclk3` capture entries: the flow leaves the scan enable free, and both sign-off
   modes hold it constant, so these paths are not timed at sign-off.
-- Mutant survivors of the whole design (`function-15`, still in `function-20`): an inverted stage of the overflow
+- Mutant survivors of the whole design (`function-15`, still in `function-22`): an inverted stage of the overflow
   synchronizer, which cancels after the first cycle of power-up, and `test_mode` ignored in a
   reset synchronizer, which a run with `test_mode` high would show at about twice the simulation
   time. Four later survivors (the bank read port's priority, a drop on grant table entry 17, a
@@ -464,11 +480,11 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.
                          # which fails on the one slot behind a released 128-word share;
                          # not part of make ci
 
-The test command (`.ci/run`, `make ci`) passed on a clean work tree of commit a61e915, whose
-design and flow files up to placement are those of the current commit, with an empty HOME in 49
-minutes beside a layout stage (run `ci-21`, `runs/twelfth_pass.rst`); its placement reads 75.9%
-and reports it as the miss listed in `signoff/pending`. The bench of the current commit, with the
-two phases of the errors run added after a61e915, passed its function items in `function-20`.
+The test command (`.ci/run`, `make ci`) passed on a clean work tree of commit 2da2ac8, whose
+design, bench, constraints and flow files are those of the current commit, with an empty HOME in 50
+minutes beside no other run (run `ci-22`, `runs/thirteenth_pass.rst`); its placement reads 76.0%
+and reports it as the miss listed in `signoff/pending`, and its function items pass as in
+`function-22`.
 
 `final-8` took at twelve threads: synthesis and placement with its repair (`place-15`) about 68
 minutes, the tree stage (`cts-15`) 41, the global route stage with the repair on its wires
