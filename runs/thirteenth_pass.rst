@@ -137,7 +137,7 @@ signoff SIGNOFF_BUILD=0`` takes about 2 hours 10 minutes at ten threads, which d
 flow. Its setup is 41 ps worse than ``final-9``'s in the flow's own report, and the global route
 stage's repair is where the two runs part; the paths were not read, and no ECO has run on it.
 
-The worst path of ``final-10`` at SS (a timing session of its own on the final database and its
+The worst path of ``final-10`` at SS (an OpenROAD timing run of its own on the final database and its
 SPEF, report kept outside the repository) runs from lane group 2's read select
 (``g_group[2].u_read.read_select[3]``) through the read side's word select and the arriving-word
 offer into the arbitration and ``u_output.beat[0][7]``: 964 ps from the launching clock pin against
