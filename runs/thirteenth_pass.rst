@@ -138,12 +138,68 @@ flow. Its setup is 41 ps worse than ``final-9``'s in the flow's own report, and 
 stage's repair is where the two runs part; the paths were not read, and no ECO has run on it.
 
 The worst path of ``final-10`` at SS (an OpenROAD timing run of its own on the final database and its
-SPEF, report kept outside the repository) runs from lane group 2's read select
+SPEF, whose path report is quoted below) runs from lane group 2's read select
 (``g_group[2].u_read.read_select[3]``) through the read side's word select and the arriving-word
 offer into the arbitration and ``u_output.beat[0][7]``: 964 ps from the launching clock pin against
 849 ps allowed. 113 ps of it are six buffers in series (``rebuffer`` and ``place`` cells of the
 repairs) between an OR3 and the NOR2 that follows it, with fanouts of one to three; a chain that
 long on one net is the first thing for an ECO on this database to take out.
+
+The path as that run printed it, clock network expansions left out::
+
+   Startpoint: g_group[2].u_read.read_select[3]$_SDFFE_PP0P_
+               (rising edge-triggered flip-flop clocked by core_clk)
+   Endpoint: u_output.beat[0][7]$_SDFFCE_PN0P_
+             (rising edge-triggered flip-flop clocked by core_clk)
+   Path Group: core_clk
+   Path Type: max
+   Corner: slow
+   Fanout    Cap   Slew  Delay   Time   Description
+   -------------------------------------------------------------------------
+                           0.0    0.0   clock core_clk (rise edge)
+                   25.7    1.6  362.2 ^ g_group[2].u_read.read_select[3]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_SL)
+        2    2.3   34.3   57.1  419.3 v g_group[2].u_read.read_select[3]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_SL)
+        2    3.6   12.1   23.5  442.8 v place83053/Y (BUFx6f_ASAP7_75t_SL)
+       69   52.6   22.8   21.0  463.9 v place83051/Y (BUFx12f_ASAP7_75t_SL)
+        2    2.3   27.3  108.0  571.9 v _190019_/Y (OA211x2_ASAP7_75t_SL)
+        1    7.5   37.4   38.5  610.4 v _190031_/Y (OR2x2_ASAP7_75t_SL)
+        4    9.0   20.4   30.8  641.2 v place70321/Y (BUFx6f_ASAP7_75t_SL)
+        7    8.7   27.3   40.2  681.5 v _190035_/Y (AND2x4_ASAP7_75t_L)
+        1    1.3   14.4   22.8  704.3 v _256094_/Y (AND3x1_ASAP7_75t_SL)
+        4    6.3   15.0   19.8  724.1 v place64554/Y (BUFx6f_ASAP7_75t_SL)
+        2    1.0   22.7   50.4  774.5 v _323152_/Y (OR3x1_ASAP7_75t_R)
+        1    0.6   18.2   38.8  813.3 v _323156_/Y (OA211x2_ASAP7_75t_SL)
+        1    0.6   17.8   35.6  848.9 v _323157_/Y (OA211x2_ASAP7_75t_SL)
+        2    1.6   16.4   21.8  870.7 v _323158_/Y (AND4x1_ASAP7_75t_SL)
+        1    0.7   12.6    9.6  880.3 ^ _323159_/Y (INVx1_ASAP7_75t_SL)
+        2    5.3   32.4   25.7  905.9 ^ _323201_/Y (OR3x2_ASAP7_75t_SL)
+        2    4.3   13.8   23.2  929.1 ^ rebuffer86373/Y (BUFx6f_ASAP7_75t_SL)
+        3    5.9   11.6   17.3  946.5 ^ rebuffer86389/Y (BUFx12f_ASAP7_75t_SL)
+        1    1.3    8.2   20.6  967.1 ^ rebuffer88896/Y (BUFx6f_ASAP7_75t_L)
+        3    2.4    9.0   14.8  981.8 ^ place51787/Y (BUFx6f_ASAP7_75t_SL)
+        1    1.3   13.1   21.1 1002.9 ^ rebuffer88915/Y (BUFx2_ASAP7_75t_L)
+        1    2.2    9.0   15.7 1018.6 ^ rebuffer86342/Y (BUFx6f_ASAP7_75t_SL)
+        2    1.2   28.0    9.6 1028.2 v _324987_/Y (NOR2x2_ASAP7_75t_SL)
+        1    0.6   12.6   23.0 1051.2 v _330736_/Y (AO21x1_ASAP7_75t_SL)
+        1    1.7   27.7   48.8 1100.0 v _330737_/Y (OR5x1_ASAP7_75t_SL)
+        2   19.4   73.6   79.7 1179.7 v _330738_/Y (OR3x4_ASAP7_75t_L)
+        5   19.7   28.6   44.3 1224.0 v place49291/Y (BUFx10_ASAP7_75t_SL)
+        1    1.0   18.5   55.8 1279.8 v _335754_/Y (OR3x1_ASAP7_75t_SL)
+        1    0.5   11.5   28.0 1307.9 ^ _335755_/Y (XNOR2x2_ASAP7_75t_SL)
+        1    0.7   11.9   18.2 1326.0 ^ _335756_/Y (AND2x2_ASAP7_75t_SL)
+                   11.9    0.1 1326.1 ^ u_output.beat[0][7]$_SDFFCE_PN0P_/D (SDFHx1_ASAP7_75t_L)
+                               1326.1   data arrival time
+                         941.0  941.0   clock core_clk (rise edge)
+                   21.3    0.7 1244.3 ^ u_output.beat[0][7]$_SDFFCE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
+                         -30.0 1214.3   clock uncertainty
+                          19.6 1233.9   clock reconvergence pessimism
+                         -22.7 1211.2   library setup time
+                               1211.2   data required time
+   -------------------------------------------------------------------------
+                               1211.2   data required time
+                               -1326.1   data arrival time
+   -------------------------------------------------------------------------
+                               -114.9   slack (VIOLATED)
 
 Test command
 ------------
