@@ -90,19 +90,28 @@ SIGNOFF_FLOW_CORES ?= 12
 # step, which merges the GDS again on every call: in full-5 that rewrote the GDS four times under
 # the running sign-off checks.
 BACKEND_CHECKS := do-clock-tree-report do-capture-window do-vt-share do-final-floorplan-check scan-shift
-SIGNOFF_FINAL := build/flow/results/asap7/ubd/base/6_final
+# SIGNOFF_VARIANT names the final database that is judged: base, the routed database of the flow,
+# or eco, the ECO stage on it (flow/eco.tcl and flow/eco_route.tcl, make -f flow/flow.mk do-eco),
+# which then runs at SIGNOFF_ECO_CORES threads after the flow. The ECO stage has not been signed
+# off, so base is the default.
+SIGNOFF_VARIANT ?= base
+SIGNOFF_ECO_CORES ?= 4
+SIGNOFF_FINAL := build/flow/results/asap7/ubd/$(SIGNOFF_VARIANT)/6_final
 signoff:
 	if [ "$(SIGNOFF_BUILD)" != 0 ]; then \
-	  $(MAKE) -f flow/flow.mk final PLACE_REPAIR_ITERATIONS=$(SIGNOFF_PLACE_REPAIR) FLOW_CORES=$(SIGNOFF_FLOW_CORES); \
+	  $(MAKE) -f flow/flow.mk final PLACE_REPAIR_ITERATIONS=$(SIGNOFF_PLACE_REPAIR) FLOW_CORES=$(SIGNOFF_FLOW_CORES) && \
+	  if [ "$(SIGNOFF_VARIANT)" = eco ]; then \
+	    $(MAKE) -f flow/flow.mk do-eco FLOW_CORES=$(SIGNOFF_ECO_CORES); \
+	  fi; \
 	fi
 	status=0; \
 	{ ( checks_status=0; for check in $(BACKEND_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check CHECK_ODB=$(SIGNOFF_FINAL).odb CHECK_SPEF=$(SIGNOFF_FINAL).spef \
 	      SCAN_DATABASE=$(SIGNOFF_FINAL).odb || checks_status=1; \
 	  done; exit $$checks_status ) > build/signoff-checks.log 2>&1 && checks_status=0 || checks_status=1; \
-	  $(MAKE) --no-print-directory handoff HANDOFF_VARIANT=base > build/signoff-handoff.log 2>&1 && \
+	  $(MAKE) --no-print-directory handoff HANDOFF_VARIANT=$(SIGNOFF_VARIANT) > build/signoff-handoff.log 2>&1 && \
 	  exit $$checks_status; } & beside_job=$$!; \
-	$(SIGNOFF) run $(CONFIG) -D variant=base -j $(SIGNOFF_CORES) --record || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_CORES) --record || status=1; \
 	wait $$beside_job || status=1; \
 	grep -h '^\(PASS\|FAIL\)' build/signoff-checks.log build/signoff-handoff.log; \
 	exit $$status

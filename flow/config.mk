@@ -154,18 +154,31 @@ export SETUP_REPAIR_PASSES ?= 0
 # on eco-4 its first round stopped at the placement's bound of 22% after 286 cells, at -212.9 ps
 # with 1,295 failing paths (runs/sixth_pass.rst). 26% leaves two points under the specification's
 # 28% for the cells that the ECO adds.
-export ECO_VT_SWAP_SHARE ?= 26
+# On final-10 the logic was at 25.4% SLVT; 27.5% leaves half a point under the specification's 28%
+# for the hold cells, which come after the swap in RVT.
+export ECO_VT_SWAP_SHARE ?= 27.5
 # rounds of the ECO stage's SLVT swap and of its deskew and delay-cell passes
 export ECO_VT_SWAP_ROUNDS ?= 3
 export ECO_ROUNDS ?= 2
 # setup sizing on the extracted block, and the slew margin of its design repair
-# (runs/fifth_pass.rst)
-export ECO_SETUP_SIZING_ITERATIONS ?= 300
+# (runs/fifth_pass.rst). On final-10 the sizing took 500 steps in 12 minutes after the SLVT swap
+# and left the worst slack where it was (-88.0 ps in its own count; total -10.05 to -9.20 ns), so
+# it is left out.
+export ECO_SETUP_SIZING_ITERATIONS ?= 0
 export ECO_SLEW_MARGIN ?= auto
 # 1: the ECO's detailed route routes every signal net again, not only the changed ones
 # (flow/eco.tcl). It did not mend eco-4's detours (eco-5 read the same wire length and -1450.2 ps),
 # and costs a full detailed route, so it is off (runs/sixth_pass.rst).
 export ECO_REROUTE_ALL ?= 0
+# design repair of the ECO: drivers, resizer or none (flow/eco.tcl)
+export ECO_DESIGN_REPAIR ?= drivers
+# buffer chains on failing paths (flow/eco_moves.tcl): the failing paths read (0: none), the
+# largest distance in um from a chain's buffer to the load moved onto its output, the least delay
+# in ps that the move must skip, and the most loads that one net takes
+export ECO_CHAIN_BYPASS_PATHS ?= 1000
+export ECO_CHAIN_BYPASS_DISTANCE ?= 30
+export ECO_CHAIN_BYPASS_SKIPPED ?= 25
+export ECO_CHAIN_BYPASS_LOADS ?= 2
 # pins to connect again by hand on the routed database, as pin net pairs (empty for a new build)
 export ECO_RECONNECT ?=
 # After the tree, setup repair is bounded by its iterations instead (flow/post_cts.tcl): the SLVT

@@ -102,6 +102,7 @@ foreach {pin net_name} $::env(ECO_RECONNECT) {
 
 # setup: SLVT twins on the failing paths first, then the repair
 source flow/vt_swap.tcl
+source flow/eco_moves.tcl
 # The extraction is read once. A swap keeps every net, so its parasitics stay; a net that a new
 # delay cell splits loses its parasitics and is timed without wire until the extraction after
 # the ECO. The passes' refresh step is therefore empty. (eco-2 read both corners' SPEF again
@@ -125,6 +126,17 @@ if {$::env(ECO_SETUP_SIZING_ITERATIONS) > 0} {
 }
 timing_summary "after setup repair"
 
+# buffer chains on the failing paths (flow/eco_moves.tcl)
+# The moved loads and the nets that they leave and join are routed again. Their extracted
+# parasitics no longer fit them, so the timer reads those nets without part of their wire until
+# the extraction after the ECO, which gives the stage's figures.
+set bypass_nets {}
+if {$::env(ECO_CHAIN_BYPASS_PATHS) > 0} {
+  set bypass_nets [eco_chain_bypass $::env(ECO_CHAIN_BYPASS_PATHS) $::env(ECO_CHAIN_BYPASS_DISTANCE) \
+                     $::env(ECO_CHAIN_BYPASS_SKIPPED) $::env(ECO_CHAIN_BYPASS_LOADS)]
+  timing_summary "after chain bypass"
+}
+
 # hold, with the delay cells free for it alone
 set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
@@ -147,34 +159,47 @@ set_dont_use $hold_cells
 timing_summary "after hold repair"
 
 # slew and capacitance
-# The design repair judges loads from wire estimates only: with the extracted parasitics alone it
-# sees no wires (EST-0027) and found 65 of the 427 slew misses of the first routed block. The
-# estimates from placement replace the extracted values for it; timing after the ECO comes from
-# a new extraction. The estimate reads routed slews short, so the repair aims under the limit by
-# a margin measured here on this block: the ratio of extracted to estimated slew at the pins near
-# the limit (scripts/slew_margin.py), unless ECO_SLEW_MARGIN gives a figure.
-set slew_reports $::env(REPORTS_DIR)/eco_slew
-if {$::env(ECO_SLEW_MARGIN) eq "auto"} {
-  set_max_transition 100 [current_design]
-  report_check_types -max_slew -violators > $slew_reports.extracted
+# ECO_DESIGN_REPAIR picks the repair. drivers: the buffers that drive the nets that miss on the
+# extraction take one of about twice their drive, which keeps every net and its parasitics
+# (flow/eco_moves.tcl); final-10 missed the slew limit on one net of 32 loads (8.4 ps over at
+# SS). resizer: the resizer's design repair on placement estimates, below, which inserted 6,157
+# buffers on eco-4 and is no longer the default (runs/sixth_pass.rst). none: no repair.
+set slew_swapped {}
+if {$::env(ECO_DESIGN_REPAIR) eq "drivers"} {
+  set slew_swapped [eco_upsize_slew_drivers 3 $::env(REPORTS_DIR)/eco_slew_violators.txt]
+} elseif {$::env(ECO_DESIGN_REPAIR) eq "resizer"} {
+  # The design repair judges loads from wire estimates only: with the extracted parasitics alone it
+  # sees no wires (EST-0027) and found 65 of the 427 slew misses of the first routed block. The
+  # estimates from placement replace the extracted values for it; timing after the ECO comes from
+  # a new extraction. The estimate reads routed slews short, so the repair aims under the limit by
+  # a margin measured here on this block: the ratio of extracted to estimated slew at the pins near
+  # the limit (scripts/slew_margin.py), unless ECO_SLEW_MARGIN gives a figure.
+  set slew_reports $::env(REPORTS_DIR)/eco_slew
+  if {$::env(ECO_SLEW_MARGIN) eq "auto"} {
+    set_max_transition 100 [current_design]
+    report_check_types -max_slew -violators > $slew_reports.extracted
+  }
+  estimate_parasitics -placement
+  if {$::env(ECO_SLEW_MARGIN) eq "auto"} {
+    report_check_types -max_slew -violators > $slew_reports.estimated
+    set_max_transition 320 [current_design]
+    set measured [exec python3 scripts/slew_margin.py $slew_reports]
+    puts $measured
+    regexp {MARGIN (\d+)} $measured -> ::env(SLEW_MARGIN)
+  } elseif {$::env(ECO_SLEW_MARGIN) ne ""} {
+    set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
+  }
+  # The test mode is a constant in func, and the resizer leaves a constant net alone: the inverted
+  # test mode (one INVx1 to the clock muxes and the reset logic across the block) read 1.4 ns of
+  # slew at SS on the tree database of cts-8, and the worst slew miss of full-1 (1.173 ns at
+  # _232993_/B) lies on it. The constant is lifted for the design repair alone.
+  unset_case_analysis [get_ports test_mode]
+  repair_design_helper
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$::env(ECO_DESIGN_REPAIR) ne "none"} {
+  utl::error FLW 177 "eco: ECO_DESIGN_REPAIR is drivers, resizer or none, not $::env(ECO_DESIGN_REPAIR)"
 }
-estimate_parasitics -placement
-if {$::env(ECO_SLEW_MARGIN) eq "auto"} {
-  report_check_types -max_slew -violators > $slew_reports.estimated
-  set_max_transition 320 [current_design]
-  set measured [exec python3 scripts/slew_margin.py $slew_reports]
-  puts $measured
-  regexp {MARGIN (\d+)} $measured -> ::env(SLEW_MARGIN)
-} elseif {$::env(ECO_SLEW_MARGIN) ne ""} {
-  set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
-}
-# The test mode is a constant in func, and the resizer leaves a constant net alone: the inverted
-# test mode (one INVx1 to the clock muxes and the reset logic across the block) read 1.4 ns of
-# slew at SS on the tree database of cts-8, and the worst slew miss of full-1 (1.173 ns at
-# _232993_/B) lies on it. The constant is lifted for the design repair alone.
-unset_case_analysis [get_ports test_mode]
-repair_design_helper
-set_case_analysis 0 [get_ports test_mode]
+timing_summary "after design repair"
 
 # scan ports
 # Scan stitching after global placement joins scan_in and scan_out straight to flops, after
@@ -238,7 +263,7 @@ foreach inst [$block getInsts] {
   }
 }
 set nets [dict create]
-foreach net $reconnected_nets {
+foreach net [concat $reconnected_nets $bypass_nets] {
   dict set nets [$net getName] $net
 }
 foreach inst [lsort -unique $changed] {

@@ -17,7 +17,11 @@ if {[file exists $no_access]} {
   set pins [lsort -unique [split [string trim [read $stream]] "\n"]]
   close $stream
   foreach pin $pins {
+    # the router's message escapes the brackets of bus bits, as the database may name them
     set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ ""} $pin]]
+    }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       utl::error FLW 176 "eco route: no connected pin $pin"
     }

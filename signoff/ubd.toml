@@ -3,7 +3,7 @@ design = "design.json"
 patience = 8
 
 # the flow variant whose final database is judged: base, or eco for the ECO stage's result
-# (make -f flow/flow.mk eco), with -D variant=eco
+# (make -f flow/flow.mk do-eco), with -D variant=eco
 [vars]
 variant = "base"
 
