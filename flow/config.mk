@@ -133,7 +133,8 @@ export CTS_CLOCK_WIRE_LAYER ?=
 # built in flow/clock_tree.tcl: trunk, three H-tree levels, regional taps, and gates or matching
 # buffers that clock the flops, seven stages to every flop (Designed core clock tree, Probes
 # toward 350 ps). Its eight-stage form, with a leaf buffer under each gate, read 465.9 ps and
-# 108.4 ps at SS routed and extracted (final-8); the seven-stage form has not been routed.
+# 108.4 ps at SS routed and extracted (final-8); the seven-stage form reads 409.1 ps and 73.7 ps at SS
+# (final-10, checks-9).
 export CORE_CLOCK_TREE ?= designed
 # A buffer beside the core clock mux (CLOCK_ROOT_BUFFER) and, in the stock tree, gates that drive
 # their flops directly (CLOCK_GATE_DIRECT_FANOUT) are left out: both made the stock tree worse in

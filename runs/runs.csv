@@ -195,3 +195,6 @@ cts-18,5e9d753,"tree stage of place-18 with the seven-stage designed tree, its r
 grt-20,5e9d753,"global route stage of cts-18 (M6 at 0.0, M7 at 0.05; repair without a fanout bound): no overflow; M2 64.3% M3 69.7% M4 44.9% M5 46.4% M6 27.1% M7 26.5%; 2073050 um of wire; -97.7 ps (TNS -18406 ps) before and after its design repair (201 buffers, 114 slew violations mended), -64.3 ps (TNS -6776 ps) after the SLVT swap to 25.4%; the setup repair stalled at its own -64.2 ps (171 buffers, 379 resizes, 1146 iterations, 29 minutes) and its legalization and incremental global route left -95.5 ps; after the hold repair and the last design repair -95.6 ps (TNS -17271 ps) at SS, hold +27.9 ps at SS and +10.0 ps at FF, no slew or capacitance violation on its estimate",16,,,-95.6,-17271,10.0,0,,12,73,thirteenth_pass.rst
 final-10,5e9d753,"detailed route of grt-20 (0 violations after eight iterations: 93540 20797 17701 1056 160 17 1 0; 64 minutes; 32.2 GB peak), fill, final database, extraction and GDS: extracted setup -114.9 ps at SS (TNS -26391 ps; u_output.beat[0][7] and the sending flags of row 5 lead, the cut-through cycle) and hold +2.0 ps at FF, +27.9 ps at SS; IR drop 6.24 mV on VDD and 5.94 mV on VSS in the flow's analysis at SS; 79% in report_design_area after routing; the whole flow took 248 minutes; sign-off not run",16,,,-114.9,-26391,2.0,0,0,12,248,thirteenth_pass.rst
 ci-22,2da2ac8,"the test command (.ci/run, make ci FLOW_CORES=6 SIGNOFF_CORES=8) on a clean work tree with an empty HOME: model test, four-state check and its self-test, the function items (twelve runs, coverage, mutants 28 of 30 and 17 of 20), synthesis and placement, the floorplan check (76.0%, the listed miss) and its test, the early sign-off run, the scan shift through 16 chains and its self-test all pass",16,,,,,,,,6,50,thirteenth_pass.rst
+full-7,75e1fe4,"make signoff SIGNOFF_BUILD=0 SIGNOFF_CORES=9 on final-10: SIGNOFF FAIL with 23 checks passing; routing and clocks fail only on their pending rows, which are removed (no routing violation; port register skew and clock pin slew pass); open: slack (setup -113.5 ps at SS, 484 of 63607 endpoints, 20.41 ns; output setup -73.7 ps, 262 of 573 outputs), electrical (12 slew pins on one net, worst 0.3252 ns) and size (179980 cells); hold passes in both modes at every corner; drc lvs ir power equiv gatesim (24) crossings rtl mutants coverage bench pass; the ECO stage ran beside it for part of its time",16,,31564,-113.5,-20410,2.1,,0,9,228,fourteenth_pass.rst
+checks-9,75e1fe4,own checks on final-10 beside full-7: core_clk insertion 409.1 ps at SS (fail) 337.2 at TT 301.2 at FF; skew 73.7 ps at SS 61.5 at TT 56.3 at FF (pass); output offset 69.0 ps at SS 58.7 at TT 54.5 at FF (pass); capture windows 11.2 to 32.5 ps at SS and 7.0 to 16.0 ps at FF; SLVT 25.4%; utilization 78.7% (fail); scan shift 16 of 16 chains in 2848 cycles,16,,,,,,,,4,,fourteenth_pass.rst
+handoff-9,75e1fe4,hand-off views of final-10 beside full-7: LEF check passes (1183 pins; M1 to M7 obstructed); timing model check passes at SS and FF in func (4672 figures) and shift (128 figures) within 3 ps,16,,,,,,,,2,,fourteenth_pass.rst

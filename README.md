@@ -34,11 +34,25 @@ ps on its own estimate, and its legalization and the incremental global route of
 changed cost 31 ps. The detailed route left no violation after eight iterations, and the flow's
 final report of `final-10` reads setup -114.9 ps at SS (TNS -26.4 ns; the output's beat registers
 and row 5's sending flags first, the cut-through cycle) and hold +2.0 ps at FF on the extraction,
-against -74.0 ps and +1.8 ps on `final-9`. Sign-off has not run on this layout yet; the layout of
-the RTL before this pass (`final-9`) was not signed off either.
+against -74.0 ps and +1.8 ps on `final-9`.
 
-The routed and signed-off figures further below are those of the RTL of commit 14227eb, before the
-set-aside grant and the read pace mend: its block `final-8` had one full sign-off run, `full-6`
+`final-10` had one full sign-off run, `full-7` (`make signoff SIGNOFF_BUILD=0` on it, commit
+75e1fe4's configuration), which ends SIGNOFF FAIL with 23 checks passing: routing and clocks fail
+only on pending rows that nothing failed under any more (no routing violation; port register skew
+and clock pin slew pass), and those rows are now removed, so the layout reads SIGNOFF OPEN on
+slack, electrical and size. Setup misses by 113.5 ps at SS on 484 endpoints and client output
+setup by 73.7 ps on 262 of 573 outputs; hold passes in both modes at every corner; 12 pins on one
+net are over the slew limit (0.3252 ns); the size check reads 179,980 cells against 150,000; drc,
+lvs, ir, power, equivalence, the 24 gate-level runs, crossings and the constraint checks pass. The
+own checks beside it (`checks-9`) fail on the core tree's insertion at SS (409.1 ps) and on the
+utilization of the final database (78.7%); the tree's skew, the output register clock offset, the
+capture windows, SLVT share and scan shift pass, and so do both hand-off view checks (`handoff-9`).
+Every miss stands in `signoff/pending`, the own checks' under keys without a colon. An ECO stage
+on `final-10` that bypasses the repairs' buffer chains on the failing paths (`eco-6`,
+`runs/fourteenth_pass.rst`) is not signed off.
+
+The figures of the RTL of commit 14227eb, before the set-aside grant and the read pace mend, stand
+further below: its block `final-8` had one full sign-off run, `full-6`
 (`make signoff SIGNOFF_BUILD=0` on `final-8`, commit b428d9b's configuration), which ends SIGNOFF
 OPEN with every failure on the pending list (23 checks pass; size, routing, slack, clocks and
 electrical are open). There setup misses by 81.6 ps at SS on 273 endpoints and client output
@@ -49,17 +63,17 @@ ir, power, equivalence, gate-level runs, crossings and the constraint checks pas
 fail there on the core tree (465.9 ps and 108.4 ps at SS extracted), the output register clock
 offset at SS (90.9 ps) and the placed utilization (70.6%); the capture windows, SLVT share, scan
 shift and both hand-off view checks pass. The own checks' misses stand in `signoff/pending` as
-well, under keys without a colon.
+well, under keys without a colon (since replaced by those of `full-7`).
 
 ## Release
 
 Release 1.0 has not been made. It needs one `make signoff` run from a clean checkout that the
 release commit's figures come from, and `make signoff` from a clean checkout takes over six hours
-on this machine (Running), so it has not run end to end. The last `make signoff` run is `full-6`
-on `final-8` with `SIGNOFF_BUILD=0`: the final database was built by the same flow stages
-beforehand (`place-15`, `cts-15`, `grt-15`, `final-8`), so its figures are not those of one run
-from a clean checkout. The hand-off views of `final-8` (`handoff-8`) pass the LEF and timing model
-checks. What stays open is listed under Open and in `signoff/pending`, each with its best figure
+on this machine (Running), so it has not run end to end. The last `make signoff` run is `full-7`
+on `final-10` with `SIGNOFF_BUILD=0`: the final database was built by the same flow stages
+beforehand (`make -f flow/flow.mk final` from a clean build folder: `synth-32`, `place-18`,
+`cts-18`, `grt-20`, `final-10`), so its figures are not those of one run of `make signoff`. The
+hand-off views of `final-10` (`handoff-9`) pass the LEF and timing model checks. What stays open is listed under Open and in `signoff/pending`, each with its best figure
 and cause.
 
 ## Targets
@@ -67,14 +81,16 @@ and cause.
 ### Current RTL
 
 Figures of the current RTL (its RTL last changed at commit 5e9d753) and of its layout
-(`synth-32`, `place-18`, `cts-18`, `grt-20`, `final-10`; the flow of commit dd123c9).
+(`synth-32`, `place-18`, `cts-18`, `grt-20`, `final-10`; the flow of commit dd123c9). `full-7` is
+the sign-off run of `make signoff SIGNOFF_BUILD=0` on `final-10` (commit 75e1fe4); `checks-9` and
+`handoff-9` are the own checks and hand-off views that the same command ran beside it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Faults found at the ports | none | all mended with their tests in the widths run; the slot after a set-aside share of 128 words reads 44.53 cycles, which no order of a row's grants can avoid, in traffic that breaks the rule of one grant a leaf in a slot (`make known-misses`, run `leaf_wait`, 2 errors); review findings G1 to G3, the head after a set-aside that empties the FIFO and the read pace of grants behind older singles' beats mended, each with a phase of the widths run | `function-22` |
 | Bench, coverage, mutants | every run; 90%; 85% and 70% | twelve runs pass; 99.7% of lines and 99.4% of branches; mutants 28 of 30 and 17 of 20 | `function-22` |
 | Slot latency | 20 core cycles | 19.32 cycles for sixteen one-word grants over 96 phase steps; slots of fourteen singles and a grant on one bank's two subcarriers 17.65 cycles (17.62 with a one-word skew between its bursts); twelve singles and a grant on four subcarriers 15.68 cycles; eight singles and a grant on eight subcarriers 11.65 cycles; slots after the shared slots of a leaf 4.25 cycles; slots that pass a waiting grant with one prefetch word 4.48 cycles | `function-22` |
-| Cells | 150,000 logic cells | 197,851 cells in synthesis (169,403 on 14227eb, which the size check read as 154,500 logic cells) | `synth-32`, 5e9d753 |
+| Cells | 150,000 logic cells | 179,980 logic cells in the size check, with buffers and ties aside (fails); 197,851 cells in synthesis (169,403 on 14227eb, which the size check read as 154,500 logic cells) | `synth-32`, 5e9d753; `full-7` |
 | Utilization | 50% to 70% | 76.0% after placement and its repair; the test command's check after placement reads a listed miss | `place-18`, 5e9d753 |
 | Setup, `func`, SS, placed estimate | 0 ps | -83.7 ps after the placement repair (TNS -13.4 ns), into the output's beat registers (the cut-through cycle) | `place-18`, 5e9d753 |
 | Setup, `func`, SS, tree stage | 0 ps | -84.2 ps (TNS -23.2 ns) after its repairs on the placement estimate; hold +7.4 ps at FF | `cts-18`, 5e9d753 |
@@ -83,7 +99,22 @@ Figures of the current RTL (its RTL last changed at commit 5e9d753) and of its l
 | Setup and hold, routed and extracted, flow's final report | 0 ps | setup -114.9 ps at SS (TNS -26.4 ns; `u_output.beat[0][7]`, then the sending flags of row 5, the cut-through cycle); hold +2.0 ps at FF | `final-10`, 5e9d753 |
 | Detailed route | clean | 0 violations after eight iterations (93,540 after the first) | `final-10` |
 | IR drop, flow's analysis at SS | 3% | 6.24 mV on VDD and 5.94 mV on VSS, about 0.9% and 0.8% | `final-10` |
-| Sign-off | SIGNOFF PASS | not run on `final-10` | |
+| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL with 23 checks passing; routing and clocks failed only on pending rows with nothing left under them (removed since), so the layout stands OPEN on slack, electrical and size | `full-7`, 75e1fe4 on `final-10` |
+| Setup, `func`, SS, sign-off | 0 ps | -113.5 ps (484 of 63,607 endpoints, 20.41 ns in all; `g_group[2].u_read.read_select[3]` to `u_output.beat[0][7]`) | `full-7` |
+| Client outputs, setup at SS | 420 ps for the framer | 262 of 573 outputs miss by up to 73.7 ps (`cl_data[22]` from row 13's sending flag) | `full-7` |
+| Hold, both modes | 0 ps | met at every corner in `func` and `shift` (worst +2.1 ps) | `full-7` |
+| Slew | 0.32 ns | 12 pins over at SS in both modes, all on `net81276` (a BUFx5 into 32 loads; worst 0.3252 ns) | `full-7` |
+| `core_clk` insertion and skew, extracted | 350 ps and 80 ps | SS 409.1 ps and 73.7 ps, TT 337.2 ps and 61.5 ps, FF 301.2 ps and 56.3 ps (insertion fails at SS) | `checks-9` |
+| Clocks in sign-off (clock pin slew 60 ps at TT, port register skew) | as stated | pass at every corner | `full-7` |
+| Output register clock offset | 80 ps | 69.0 ps at SS, 58.7 ps at TT, 54.5 ps at FF | `checks-9` |
+| Capture window | 60 ps | 11.2 to 32.5 ps at SS, 7.0 to 16.0 ps at FF, every group | `checks-9` |
+| SLVT share | 28% | 25.4% | `checks-9` |
+| Utilization, final database | 50% to 70% | 78.7% of the frozen core (fails) | `checks-9` |
+| Routing check, DRC deck, LVS | clean | no routing violation; no judged marker in the 94 of 468 windows that the deck ran on; LVS passes (metal traced to pins) | `full-7` |
+| IR drop, power, equivalence, RTL, gate-level runs, crossings, structure, grid, placement, parasitics, corners, constraint checks | pass | pass (24 gate-level runs) | `full-7` |
+| Scan shift | 16 chains | 16 of 16 chains shift on the routed netlist in 2,848 cycles | `checks-9` |
+| Hand-off views | LEF and timing model checks pass | pass at SS and FF in both modes (4,672 and 128 figures within 3 ps) | `handoff-9` |
+| `make signoff` run time | 5 hours | 248 minutes to GDS at twelve threads from a clean build folder (`final-10`) and 228 minutes of sign-off with the own checks and views beside it and the ECO stage beside it for part of the time (the two timing audits at SS 86 and 75 minutes, one after the other); over the bound | `final-10`, `full-7` |
 
 ### RTL of 14227eb, routed
 
@@ -299,6 +330,13 @@ Thirteen were made, and the block must still fit the frozen outline:
   corner, clock pin slew met at TT, LVS, drc, IR drop, power, equivalence, the 24 gate-level runs,
   crossings and the constraint checks pass; the hand-off views of `final-8` pass both view checks
   (`handoff-8`), and the scan shift passes on its routed netlist (`checks-8`).
+- The current RTL routed and judged by one complete sign-off run (`full-7` on `final-10`): 23
+  checks pass, among them hold in both modes at every corner, clocks (port register skew and clock
+  pin slew at every corner), the routing check with no violation, drc, LVS, IR drop, power,
+  equivalence, the 24 gate-level runs, crossings and the constraint checks; the own checks pass
+  the core tree's skew (73.7 ps at SS), the output register clock offset (69.0 ps at SS), the
+  capture windows, the SLVT share (25.4%) and the scan shift, and both hand-off view checks pass
+  (`checks-9`, `handoff-9`).
 
 ## Open
 
@@ -335,14 +373,15 @@ Thirteen were made, and the block must still fit the frozen outline:
   cut off, which breaks the interface's Burst format (two whole sync copies); the block's sync
   error for that input is allowed. The stimulus is not yet fixed; with seed 1, as the runs use,
   the offset lands where the second copy is found.
-- Size: the current RTL synthesizes to 197,851 cells (`synth-32`); the RTL of 14227eb gave
-  154,500 logic cells in the size check, over the locked bar of 150,000 (148,434 before the mends;
-  `signoff/pending`). The set-aside grant takes each queue from 3,833 to about 4,680 cells, the
+- Size: the size check reads 179,980 logic cells on the current RTL (`full-7`; 197,851 cells in
+  synthesis, `synth-32`), over the locked bar of 150,000; the RTL of 14227eb gave 154,500 (148,434
+  before the mends; `signoff/pending`). The set-aside grant takes each queue from 3,833 to about 4,680 cells, the
   read pace mend to about 5,020 with both, and the restructure and the G3 mend to about 5,390
   (synthesis of the queue alone). Nothing is cut to meet
   the bar, and no synthesis setting recovers the cells (`runs/eleventh_pass.rst`).
 - Utilization: 76.0% of the frozen core after placement and its repair on the current RTL
-  (`place-18`), and 70.6% on `final-8`, over the 70% bound of the floorplan check. The test
+  (`place-18`), and 78.7% on the final database of `final-10` (`checks-9`), over the 70% bound of
+  the floorplan check. The test
   command's check after placement reports it as a miss listed in `signoff/pending`; the check on a
   final database fails on it. At this density the global route leaves no overflow once M6 keeps
   its full capacity over the macro column (`grt-20`, M3 the fullest at 69.7%).
@@ -350,7 +389,8 @@ Thirteen were made, and the block must still fit the frozen outline:
   ps after the tree stage (`cts-18`) and -95.6 ps (TNS -17.3 ns) after the repair at global route
   (`grt-20`), at the cut-through cycle into the output's beat registers; the flow's final report
   of `final-10` reads -114.9 ps (TNS -26.4 ns) on the extraction, led by `u_output.beat[0][7]` and
-  row 5's sending flags. At global route the SLVT swap reached -64.3 ps, the setup repair then
+  row 5's sending flags, and sign-off -113.5 ps (484 endpoints, 20.41 ns in all) with client output
+  setup -73.7 ps on 262 of 573 outputs (`full-7`). At global route the SLVT swap reached -64.3 ps, the setup repair then
   stalled at its own -64.2 ps, and the legalization and incremental global route of the 171
   buffers and 379 resized cells that it left cost 31 ps, which was not analysed (on the RTL before
   this pass, `grt-19`, the same stage ended at -42.1 ps). The restructure of the queue's late
@@ -378,27 +418,24 @@ Thirteen were made, and the block must still fit the frozen outline:
   beat arbiter together (the plan's means), the fanout bound in the placement repair, useful
   skew, and an ECO on the routed database. Hold passes in sign-off by 0.07 ps at the worst
   endpoint (`full-6`'s hold slack figure), so any ECO must keep it.
-- Designed core tree, routed and read in full (eight stages): 465.9 ps and 108.4 ps at SS,
-  382.6 ps and 91.3 ps at TT, 339.5 ps and 82.7 ps at FF on `final-8` (`checks-8`), against
-  436.0 ps and 76.5 ps at SS on `cts-15`'s placement estimate; the skew grew by 32 ps from the
-  tree stage to the extraction, which was not analysed. The output register clock offset reads
-  90.9 ps at SS (limit 80). The seven-stage form now in `flow/clock_tree.tcl` reads 416.0 ps and
-  67.8 ps at SS on the placement estimate (probe `tree2`) and has not been routed, nor run through
-  the tree stage's repairs, the scan reorder by leaf driver, or the clock gating checks of its
-  1,623 gate copies (the worst read -127.4 ps against -111.2 ps before repair). Its trunk and
-  upper H-tree nets lie over 90% on M4 and M5 in the global route, so their wide rule does not
-  act; a global route range of M6 and M7 for clock nets overflowed, and M5 to M7 is untried on it.
-- Slew: 8 pins over 0.32 ns at SS in both modes on `final-8`, on one net into the clock gates
-  of `u_output.g_row[3].g_entry[11]` (worst 0.338 ns; `full-6`). The global route's estimate reads
-  such nets under the limit with its 20% margin.
-- Detailed routing leaves 1 violation on `final-8`, a Metal Spacing on M3 between net
-  `_027461_` and the obstruction of bank 6's SRAM; no ECO has rerouted it.
+- Designed core tree, routed and read in full (seven stages, `final-10`, `checks-9`): insertion
+  409.1 ps at SS against 350 ps (337.2 ps at TT and 301.2 ps at FF pass); skew 73.7, 61.5 and
+  56.3 ps and the output register clock offset 69.0 ps at SS pass. The eight-stage form read
+  465.9 ps and 108.4 ps at SS on `final-8`. Its trunk and upper H-tree nets lie over 90% on M4 and
+  M5 in the global route, so their wide rule does not act; a global route range of M6 and M7 for
+  clock nets overflowed, and M5 to M7 is untried on it.
+- Slew: 12 pins over 0.32 ns at SS in both modes on `final-10` (`full-7`), all on `net81276`, a
+  BUFx5 into 32 loads (worst 0.3252 ns); the flow's final report reads 17 (up to 0.3284 ns). The
+  global route's estimate reads such nets under the limit with its 20% margin.
 - The drc check runs the kit's deck on a sample of the die's windows (94 of 468 in `full-5`),
   so a clean result covers that sample; `--seed` draws others.
-- The ECO on the routed database (`make -f flow/flow.mk eco`) routed its changed nets with
-  detours of several hundred micrometres on `final-4` (`eco-4`: -1489.0 ps; `eco-5`, the whole
-  block routed again: -1450.2 ps), and the cause was not found; `make signoff` leaves it out and
-  repairs on the global route's wires instead. Hold at FF after that repair is met by 1.4 ps on
+- The ECO stage on the routed database (`make -f flow/flow.mk do-eco`) now changes few nets: the
+  SLVT swap, a bypass of the repairs' buffer chains on the failing paths, and slew repair by
+  upsizing the violating nets' drivers (`runs/fourteenth_pass.rst`). Its run on `final-10`
+  (`eco-6`) has not been signed off, and `make signoff` judges the flow's routed database unless
+  `SIGNOFF_VARIANT=eco`. Its earlier form, with the resizer's design repair, routed its changed nets
+  with detours of several hundred micrometres on `final-4` (`eco-4`: -1489.0 ps; `eco-5`, the
+  whole block routed again: -1450.2 ps), and that cause was not found. Hold at FF after that repair is met by 1.4 ps on
   the extraction, where the global route's estimate read 10.0 ps.
 - Reset paths: the flow's own bound on the reset inputs into the lane group synchronizers (the
   shift mode's setup, with 50 ps kept for the extraction) reads -10.2 ps on `final-8` (-20.3 ps on
@@ -459,13 +496,15 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.
                          # wires (flow/grt_repair.tcl), detailed route, fill, final database
                          # and GDS
     make -f flow/flow.mk do-eco
-                         # ECO stage on the routed database, into the flow variant eco (left
-                         # out of make signoff: its changed nets were routed with detours)
+                         # ECO stage on the routed database (SLVT swap, buffer-chain bypass,
+                         # hold and slew repair) into the flow variant eco; make signoff runs
+                         # it and judges its result only with SIGNOFF_VARIANT=eco
     make clock-tree-report capture-window vt-share final-floorplan-check
                          # own checks on the final database
     make signoff         # from a clean build folder: everything to GDS at twelve flow threads
                          # with the placement repair inside the placement stage, then
-                         # signoff run -D variant=base --record with the own checks and the
+                         # signoff run -D variant=base --record (SIGNOFF_VARIANT) with the own
+                         # checks and the
                          # hand-off views of the same database beside it (logs in
                          # build/signoff-checks.log and build/signoff-handoff.log);
                          # SIGNOFF_BUILD=0 signs off the final database as it stands
@@ -486,13 +525,14 @@ minutes beside no other run (run `ci-22`, `runs/thirteenth_pass.rst`); its place
 and reports it as the miss listed in `signoff/pending`, and its function items pass as in
 `function-22`.
 
-`final-8` took at twelve threads: synthesis and placement with its repair (`place-15`) about 68
-minutes, the tree stage (`cts-15`) 41, the global route stage with the repair on its wires
-(`grt-15`) 56, the detailed route 60 and the final report and GDS 13. `make signoff
-SIGNOFF_BUILD=0` on it (`full-6`, ten sign-off threads) took 2 hours 10 minutes, with the own
-checks and the hand-off views beside the sign-off run; the routing check's tiles took the last 22
-minutes. From a clean checkout `make signoff` is therefore about 4 hours to GDS and 2.2 hours
-of sign-off, over the five hours asked.
+`final-10` took 248 minutes at twelve threads from a clean build folder (synthesis 6, placement
+about 45, the tree stage about 50, the global route stage about 73, the detailed route 64 at 32.2 GB,
+the final report and GDS about 15). `make signoff SIGNOFF_BUILD=0` on it (`full-7`, nine sign-off
+threads) took 228 minutes with the own checks and the hand-off views beside the sign-off run and
+the ECO stage beside it for part of the time; its two timing audits at SS took 86 and 75 minutes,
+one after the other, and the routing check's tiles the last 18. `full-6` on `final-8` (ten
+threads) had taken 2 hours 10 minutes. From a clean checkout `make signoff` is therefore about 4
+hours to GDS and 2.2 to 3.8 hours of sign-off, over the five hours asked.
 
 ## Repository
 
