@@ -19,8 +19,9 @@ It ends ``SIGNOFF FAIL ubd (not signed off): 23 passed; failed: routing, clocks;
 electrical``. Both failures are pending rows with nothing left under them: the routing check finds
 no violation (the detailed route of ``final-10`` ended clean; 5 of 6 items pass, the sixth being
 the row), and the clocks check passes port register skew and clock pin slew at every corner (22 of
-23 items). Both rows are removed, so the same layout reads SIGNOFF OPEN on slack, electrical and
-size, each on its row in ``signoff/pending``.
+23 items). Both rows are removed, so every other failure of the run (slack, electrical and size)
+is on its row in ``signoff/pending``; no sign-off run has read the list since, and the verdict of
+record is ``full-7``'s SIGNOFF FAIL.
 
 The checks that fail or stay open:
 

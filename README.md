@@ -39,8 +39,9 @@ against -74.0 ps and +1.8 ps on `final-9`.
 `final-10` had one full sign-off run, `full-7` (`make signoff SIGNOFF_BUILD=0` on it, commit
 75e1fe4's configuration), which ends SIGNOFF FAIL with 23 checks passing: routing and clocks fail
 only on pending rows that nothing failed under any more (no routing violation; port register skew
-and clock pin slew pass), and those rows are now removed, so the layout reads SIGNOFF OPEN on
-slack, electrical and size. Setup misses by 113.5 ps at SS on 484 endpoints and client output
+and clock pin slew pass). Those rows are now removed, so every failure that `full-7` found outside
+them (slack, electrical and size) is on the pending list; no sign-off run has read the list since,
+so the verdict of record stays SIGNOFF FAIL. Setup misses by 113.5 ps at SS on 484 endpoints and client output
 setup by 73.7 ps on 262 of 573 outputs; hold passes in both modes at every corner; 12 pins on one
 net are over the slew limit (0.3252 ns); the size check reads 179,980 cells against 150,000; drc,
 lvs, ir, power, equivalence, the 24 gate-level runs, crossings and the constraint checks pass. The
@@ -99,7 +100,7 @@ the sign-off run of `make signoff SIGNOFF_BUILD=0` on `final-10` (commit 75e1fe4
 | Setup and hold, routed and extracted, flow's final report | 0 ps | setup -114.9 ps at SS (TNS -26.4 ns; `u_output.beat[0][7]`, then the sending flags of row 5, the cut-through cycle); hold +2.0 ps at FF | `final-10`, 5e9d753 |
 | Detailed route | clean | 0 violations after eight iterations (93,540 after the first) | `final-10` |
 | IR drop, flow's analysis at SS | 3% | 6.24 mV on VDD and 5.94 mV on VSS, about 0.9% and 0.8% | `final-10` |
-| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL with 23 checks passing; routing and clocks failed only on pending rows with nothing left under them (removed since), so the layout stands OPEN on slack, electrical and size | `full-7`, 75e1fe4 on `final-10` |
+| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL with 23 checks passing; routing and clocks failed only on pending rows with nothing left under them (removed since; no run has read the list since); slack, electrical and size open on their rows | `full-7`, 75e1fe4 on `final-10` |
 | Setup, `func`, SS, sign-off | 0 ps | -113.5 ps (484 of 63,607 endpoints, 20.41 ns in all; `g_group[2].u_read.read_select[3]` to `u_output.beat[0][7]`) | `full-7` |
 | Client outputs, setup at SS | 420 ps for the framer | 262 of 573 outputs miss by up to 73.7 ps (`cl_data[22]` from row 13's sending flag) | `full-7` |
 | Hold, both modes | 0 ps | met at every corner in `func` and `shift` (worst +2.1 ps) | `full-7` |
