@@ -430,14 +430,16 @@ Thirteen were made, and the block must still fit the frozen outline:
   global route's estimate reads such nets under the limit with its 20% margin.
 - The drc check runs the kit's deck on a sample of the die's windows (94 of 468 in `full-5`),
   so a clean result covers that sample; `--seed` draws others.
-- The ECO stage on the routed database (`make -f flow/flow.mk do-eco`) now changes few nets: the
-  SLVT swap, a bypass of the repairs' buffer chains on the failing paths, and slew repair by
+- The ECO stage on the routed database (`make -f flow/flow.mk do-eco`, in its form of commit
+  fa6cf23; outside the test command, and left out of `make signoff` by default) changes few nets:
+  the SLVT swap, a bypass of the repairs' buffer chains on the failing paths, and slew repair by
   upsizing the violating nets' drivers (`runs/fourteenth_pass.rst`). Its run on `final-10`
   (`eco-6`) has not been signed off, and `make signoff` judges the flow's routed database unless
-  `SIGNOFF_VARIANT=eco`. Its earlier form, with the resizer's design repair, routed its changed nets
-  with detours of several hundred micrometres on `final-4` (`eco-4`: -1489.0 ps; `eco-5`, the
-  whole block routed again: -1450.2 ps), and that cause was not found. Hold at FF after that repair is met by 1.4 ps on
-  the extraction, where the global route's estimate read 10.0 ps.
+  `SIGNOFF_VARIANT=eco`. Its earlier form, with the resizer's design repair, routed its changed
+  nets with detours of several hundred micrometres on `final-4` (`eco-4`: -1489.0 ps; `eco-5`, the
+  whole block routed again: -1450.2 ps), and that cause was not found. Without an ECO, hold at FF
+  is met by 2.0 ps in the flow's final report of `final-10` and by 2.1 ps in sign-off, where the
+  global route's estimate read 10.0 ps.
 - Reset paths: the flow's own bound on the reset inputs into the lane group synchronizers (the
   shift mode's setup, with 50 ps kept for the extraction) reads -10.2 ps on `final-8` (-20.3 ps on
   `final-7`), since the hold repair's delay cells for the core-side synchronizers sit on nets that
