@@ -118,11 +118,35 @@ after the route has to confirm. The detailed route had 2,732 nets to route, not 
 incremental global route also reroutes the nets of every swapped cell, whose wires the detailed
 router then routes again.
 
-The detailed route of ``eco-6`` stopped twice on a pin without an access point (DRT-1231, the scan
+The detailed route of ``eco-6`` stopped twice on a pin without an access point (DRT-1231: the scan
 enable pins of ``u_table.apply_count[1]`` and ``u_output.pair_earlier[4]``, beside new delay
-cells), and once the kernel stopped it at 30.5 GB for want of memory, since the sign-off run beside
-it held 18 GB; its third attempt was paused until the sign-off run had ended. The figures of the
-routed ECO are not in this record yet.
+cells), so the retry of ``flow/flow.mk`` removed those nets' wires too. The first retry failed at
+once: the ECO route stripped the escaped brackets from the pin's name, which the database keeps,
+so it now looks the name up as the router gives it first (commit fa6cf23). One attempt was
+stopped by the kernel at 30.5 GB for want of memory, since the sign-off run beside it held about
+18 GB; the last attempt was paused for an hour, from its first routing iteration until the
+sign-off run had ended. That attempt took about 50 minutes of running time at six threads: pin
+access 17.5 minutes, then nine iterations with 15,018, 1,760, 1,016, 148, 11, 7, 4, 4 and 0
+violations, at 30.9 GB at its peak. The flow's own final report and GDS steps then ran on the
+variant ``eco``.
+
+The flow's final report on the new extraction:
+
+.. code-block:: text
+
+   final slow: setup WNS -93.3 ps TNS -14910 ps, hold WNS 27.9 ps TNS 0 ps
+   final fast: setup WNS 90.4 ps TNS 0 ps, hold WNS 9.8 ps TNS 0 ps
+
+against -114.9 ps and -26.4 ns at SS and +2.0 ps at FF on ``final-10``: the worst slack is 21.6 ps
+better, the total 11.5 ns better, and hold at FF 7.8 ps better. The worst endpoints are now the
+sending flags of row 5 (``u_output.g_row[5].g_entry[12].sending``, -93.3 ps): the bypass moved no load off their runs of
+buffers on ``final-10`` (``place49123`` and ``place49121``, ``place51778`` and ``rebuffer88794``),
+and which of its bounds held them back was not read. The flow's own bound on the reset input of
+lane group 2's ``fclk`` synchronizer reads -7.7 ps (+5.3 ps on ``final-10``); sign-off times that
+input in its own way (listed under Open in the README). The flow's drop analysis reads 6.25 mV
+on VDD and 5.95 mV on VSS.
+
+@ECO6_SIGNOFF@
 
 Test command
 ------------

@@ -198,3 +198,4 @@ ci-22,2da2ac8,"the test command (.ci/run, make ci FLOW_CORES=6 SIGNOFF_CORES=8) 
 full-7,75e1fe4,"make signoff SIGNOFF_BUILD=0 SIGNOFF_CORES=9 on final-10: SIGNOFF FAIL with 23 checks passing; routing and clocks fail only on their pending rows, which are removed (no routing violation; port register skew and clock pin slew pass); open: slack (setup -113.5 ps at SS, 484 of 63607 endpoints, 20.41 ns; output setup -73.7 ps, 262 of 573 outputs), electrical (12 slew pins on one net, worst 0.3252 ns) and size (179980 cells); hold passes in both modes at every corner; drc lvs ir power equiv gatesim (24) crossings rtl mutants coverage bench pass; the ECO stage ran beside it for part of its time",16,,31564,-113.5,-20410,2.1,,0,9,228,fourteenth_pass.rst
 checks-9,75e1fe4,own checks on final-10 beside full-7: core_clk insertion 409.1 ps at SS (fail) 337.2 at TT 301.2 at FF; skew 73.7 ps at SS 61.5 at TT 56.3 at FF (pass); output offset 69.0 ps at SS 58.7 at TT 54.5 at FF (pass); capture windows 11.2 to 32.5 ps at SS and 7.0 to 16.0 ps at FF; SLVT 25.4%; utilization 78.7% (fail); scan shift 16 of 16 chains in 2848 cycles,16,,,,,,,,4,,fourteenth_pass.rst
 handoff-9,75e1fe4,hand-off views of final-10 beside full-7: LEF check passes (1183 pins; M1 to M7 obstructed); timing model check passes at SS and FF in func (4672 figures) and shift (128 figures) within 3 ps,16,,,,,,,,2,,fourteenth_pass.rst
+eco-6,fa6cf23,"ECO stage on final-10 (make -f flow/flow.mk do-eco; ECO script at 4 threads, route at 6): SLVT swap 913 cells (25.4% to 25.8%), chain bypass 55 loads moved and 10 buffers removed on 536 failing paths, 120 scan-input and 7 macro-input delay cells and 15 hold buffers, no slew repair needed on the timer's figures; 143 cells changed and 2732 nets routed again (the swapped cells' nets too); the detailed route stopped twice on DRT-1231 and once for memory beside full-7, then ended clean after nine iterations (15018 to 0; 30.9 GB); the flow's final report on the new extraction reads setup -93.3 ps at SS (TNS -14.9 ns; row 5's sending flags) and hold +9.8 ps at FF; not signed off",16,,,-93.3,-14910,9.8,,0,6,,fourteenth_pass.rst
