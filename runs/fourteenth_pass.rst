@@ -146,7 +146,27 @@ lane group 2's ``fclk`` synchronizer reads -7.7 ps (+5.3 ps on ``final-10``); si
 input in its own way (listed under Open in the README). The flow's drop analysis reads 6.25 mV
 on VDD and 5.95 mV on VSS.
 
-@ECO6_SIGNOFF@
+A sign-off run of the slack, electrical and routing groups alone on the ECO's result (``signoff run
+signoff/ubd.toml --only slack,electrical,routing -D variant=eco -j 10``, run ``eco6-partial``, into
+a folder of its own; its verdict can only be PARTIAL; unfinished when recorded) read:
+
+- ``slack``: setup -91.0 ps at SS in ``func`` (401 of 63,607 endpoints, 12.79 ns in all; from
+  ``g_group[2].u_read.read_select[3]`` to ``u_output.g_row[5].g_entry[12].sending``), client
+  output setup -59.8 ps (112 of 573 outputs, 1.56 ns in all; row 10's sending flag to
+  ``cl_data[90]``); every other item passes, hold in both modes at every corner among them
+  (``full-7`` on ``final-10``: -113.5 ps over 484 endpoints, 20.41 ns; -73.7 ps over 262 outputs,
+  5.41 ns).
+- ``electrical``: no pin over a limit; the worst slew at SS in ``func`` is 0.2975 ns, at a lane
+  group clock gate's scan enable. The only failure is the pending row ``ubd:electrical``, which
+  nothing fails under on this layout.
+- ``routing``: not judged; its tiles were still running after an hour when this was recorded
+  (the detailed router itself ended with no violation).
+
+``eco-6`` is therefore better than ``final-10`` on every figure that these groups read. It has not
+had a full sign-off run, so ``final-10`` and ``full-7`` stay the layout and the sign-off of record,
+the pending rows stay those of ``full-7``, and ``make signoff`` still judges the flow's database by
+default.
+
 
 Test command
 ------------

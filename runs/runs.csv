@@ -199,3 +199,4 @@ full-7,75e1fe4,"make signoff SIGNOFF_BUILD=0 SIGNOFF_CORES=9 on final-10: SIGNOF
 checks-9,75e1fe4,own checks on final-10 beside full-7: core_clk insertion 409.1 ps at SS (fail) 337.2 at TT 301.2 at FF; skew 73.7 ps at SS 61.5 at TT 56.3 at FF (pass); output offset 69.0 ps at SS 58.7 at TT 54.5 at FF (pass); capture windows 11.2 to 32.5 ps at SS and 7.0 to 16.0 ps at FF; SLVT 25.4%; utilization 78.7% (fail); scan shift 16 of 16 chains in 2848 cycles,16,,,,,,,,4,,fourteenth_pass.rst
 handoff-9,75e1fe4,hand-off views of final-10 beside full-7: LEF check passes (1183 pins; M1 to M7 obstructed); timing model check passes at SS and FF in func (4672 figures) and shift (128 figures) within 3 ps,16,,,,,,,,2,,fourteenth_pass.rst
 eco-6,fa6cf23,"ECO stage on final-10 (make -f flow/flow.mk do-eco; ECO script at 4 threads, route at 6): SLVT swap 913 cells (25.4% to 25.8%), chain bypass 55 loads moved and 10 buffers removed on 536 failing paths, 120 scan-input and 7 macro-input delay cells and 15 hold buffers, no slew repair needed on the timer's figures; 143 cells changed and 2732 nets routed again (the swapped cells' nets too); the detailed route stopped twice on DRT-1231 and once for memory beside full-7, then ended clean after nine iterations (15018 to 0; 30.9 GB); the flow's final report on the new extraction reads setup -93.3 ps at SS (TNS -14.9 ns; row 5's sending flags) and hold +9.8 ps at FF; not signed off",16,,,-93.3,-14910,9.8,,0,6,,fourteenth_pass.rst
+eco6-partial,898cf46,"signoff run --only slack,electrical,routing -D variant=eco on eco-6 (unfinished when recorded after 64 minutes; routing not judged): slack OPEN setup -91.0 ps at SS (401 of 63607 endpoints, 12.79 ns) and output setup -59.8 ps (112 of 573, 1.56 ns), hold passes in both modes at every corner; electrical no pin over a limit (worst slew 0.2975 ns at SS), failing only on the pending row ubd:electrical",16,,,-91.0,-12790,,,,10,64,fourteenth_pass.rst

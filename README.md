@@ -50,8 +50,9 @@ utilization of the final database (78.7%); the tree's skew, the output register 
 capture windows, SLVT share and scan shift pass, and so do both hand-off view checks (`handoff-9`).
 Every miss stands in `signoff/pending`, the own checks' under keys without a colon. An ECO stage
 on `final-10` that bypasses the repairs' buffer chains on the failing paths (`eco-6`,
-`runs/fourteenth_pass.rst`) takes the flow's final report to setup -93.3 ps at SS and hold +9.8 ps
-at FF; it is not signed off.
+`runs/fourteenth_pass.rst`) takes setup at SS to -93.3 ps in the flow's final report and to -91.0
+ps in sign-off's slack group run alone, with hold met and no slew violation; it has had no full
+sign-off run.
 
 The figures of the RTL of commit 14227eb, before the set-aside grant and the read pace mend, stand
 further below: its block `final-8` had one full sign-off run, `full-6`
@@ -99,7 +100,7 @@ the sign-off run of `make signoff SIGNOFF_BUILD=0` on `final-10` (commit 75e1fe4
 | Setup, `func`, SS, global route's wires | 0 ps | -95.6 ps (TNS -17.3 ns) after the repair at global route (-64.3 ps after its SLVT swap; the setup repair stalled, and its legalization and incremental route cost 31 ps); hold +10.0 ps at FF; no slew or capacitance violation; no overflow | `grt-20`, 5e9d753 |
 | `core_clk` tree, placement estimate | 350 ps and 80 ps | 416.5 ps and 71.6 ps at SS with the 18 SRAM clock pins (insertion fails); output offset 55.9 ps; not read on `cts-18` | `cts-17`, the RTL before 5e9d753 |
 | Setup and hold, routed and extracted, flow's final report | 0 ps | setup -114.9 ps at SS (TNS -26.4 ns; `u_output.beat[0][7]`, then the sending flags of row 5, the cut-through cycle); hold +2.0 ps at FF | `final-10`, 5e9d753 |
-| Setup and hold after the ECO stage on `final-10`, flow's final report | 0 ps | setup -93.3 ps at SS (TNS -14.9 ns; row 5's sending flags), hold +9.8 ps at FF; detailed route of the changed nets clean; not signed off | `eco-6`, fa6cf23 |
+| Setup and hold after the ECO stage on `final-10` | 0 ps | flow's final report: setup -93.3 ps at SS (TNS -14.9 ns; row 5's sending flags), hold +9.8 ps at FF; sign-off's slack and electrical groups alone: setup -91.0 ps at SS (401 endpoints, 12.79 ns), client output setup -59.8 ps (112 of 573 outputs), hold met in both modes at every corner, no slew violation; detailed route of the changed nets clean; no full sign-off run | `eco-6`, `eco6-partial`, fa6cf23 |
 | Detailed route | clean | 0 violations after eight iterations (93,540 after the first) | `final-10` |
 | IR drop, flow's analysis at SS | 3% | 6.24 mV on VDD and 5.94 mV on VSS, about 0.9% and 0.8% | `final-10` |
 | Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL with 23 checks passing; routing and clocks failed only on pending rows with nothing left under them (removed since; no run has read the list since); slack, electrical and size open on their rows | `full-7`, 75e1fe4 on `final-10` |
@@ -419,7 +420,7 @@ Thirteen were made, and the block must still fit the frozen outline:
   Client output setup misses by up to 84.9 ps at SS on 102 of 573 outputs, from the rows' sending
   flags to `cl_data`. Not yet tried: placement that keeps the queues' closing-write logic and the
   beat arbiter together (the plan's means), the fanout bound in the placement repair, useful
-  skew, and an ECO on the routed database. Hold passes in sign-off by 0.07 ps at the worst
+  skew (an ECO on the routed database has since run on `final-10`, `eco-6`). Hold passes in sign-off by 0.07 ps at the worst
   endpoint (`full-6`'s hold slack figure), so any ECO must keep it.
 - Designed core tree, routed and read in full (seven stages, `final-10`, `checks-9`): insertion
   409.1 ps at SS against 350 ps (337.2 ps at TT and 301.2 ps at FF pass); skew 73.7, 61.5 and
@@ -437,8 +438,11 @@ Thirteen were made, and the block must still fit the frozen outline:
   the SLVT swap, a bypass of the repairs' buffer chains on the failing paths, and slew repair by
   upsizing the violating nets' drivers (`runs/fourteenth_pass.rst`). Its run on `final-10`
   (`eco-6`) took setup at SS from -114.9 ps to -93.3 ps (TNS -26.4 to -14.9 ns) and hold at FF from
-  +2.0 to +9.8 ps in the flow's final report, with its 2,732 rerouted nets clean. It has not been
-  signed off, and `make signoff` judges the flow's routed database unless `SIGNOFF_VARIANT=eco`. Its earlier form, with the resizer's design repair, routed its changed
+  +2.0 to +9.8 ps in the flow's final report, with its 2,732 rerouted nets clean; sign-off's slack
+  and electrical groups alone (`eco6-partial`) read setup -91.0 ps at SS on 401 endpoints, client
+  output setup -59.8 ps on 112 outputs, hold met and no slew violation. It has had no full
+  sign-off run, so `final-10` stays the layout of record, and `make signoff` judges the flow's
+  routed database unless `SIGNOFF_VARIANT=eco`. Its earlier form, with the resizer's design repair, routed its changed
   nets with detours of several hundred micrometres on `final-4` (`eco-4`: -1489.0 ps; `eco-5`, the
   whole block routed again: -1450.2 ps), and that cause was not found. Without an ECO, hold at FF
   is met by 2.0 ps in the flow's final report of `final-10` and by 2.1 ps in sign-off, where the
