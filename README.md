@@ -530,8 +530,9 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.
                          # not part of make ci
 
 The test command (`.ci/run`, `make ci`) passed on a clean work tree of commit 2da2ac8, whose
-design, bench, constraints and flow files are those of the current commit, with an empty HOME in 50
-minutes beside no other run (run `ci-22`, `runs/thirteenth_pass.rst`); its placement reads 76.0%
+design, bench and constraints are those of the current commit (the later flow changes are to the
+ECO stage, the sign-off target and comments, which the test command does not run; it was not run
+again on them), with an empty HOME in 50 minutes beside no other run (run `ci-22`, `runs/thirteenth_pass.rst`); its placement reads 76.0%
 and reports it as the miss listed in `signoff/pending`, and its function items pass as in
 `function-22`.
 
