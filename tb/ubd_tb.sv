@@ -1840,6 +1840,7 @@ module ubd_tb;
       build_cut_headers(4);
       build_held_drop_cycles(5);
       build_served_share_cycles(6);
+      build_front_drop_cycles(7);
     endfunction
 
     // Last cycles of the errors run, on a fifth map: a 24-word slot of sixteen one-word single grants
@@ -4632,6 +4633,81 @@ module ubd_tb;
         end
     endfunction
 
+    // Cycles of the errors run on an eighth map, in which a grant that held the second place of the
+    // full descriptor FIFO of subcarrier 12 is discarded, so that the queue drops the stored words of a
+    // head whose count was kept in the FIFO's entry while two later descriptors stood behind it
+    // (Interface, Header checks). Slot A is that of the sixth map: leaf 7 has a grant on subcarrier
+    // 11 ending with the slot and a grant on subcarriers 12 and 14 (W of 128, from the strobe), which
+    // waits for it and so holds the FIFO of subcarrier 12. Slots B to D, each shorter than the wait,
+    // bring one grant each on subcarrier 12 from their strobe: a grant on subcarriers 12 and 13 whose
+    // header fails its CRC on subcarrier 13, a single grant of 3, 1, 2 and 4 words in the four
+    // cycles, and a two-word single grant, whose descriptor is the fourth. The discarded grant has 1,
+    // 4, 5 and 1 words stored on subcarrier 12, in each cycle a count other than that of the single
+    // grant behind it. Slot E brings a single grant on subcarrier 12 from word 40. A drop that skips
+    // other than the discarded grant's own words gives the single grants behind it wrong or missing
+    // words.
+    localparam int FRONT_DROP_CYCLES = 4;
+    int front_drop_map = -1;
+
+    function void build_front_drop_cycles(int m);
+      int n;
+      int gi;
+      int lengths [5];
+      int discarded_W [FRONT_DROP_CYCLES];
+      int behind_W [FRONT_DROP_CYCLES];
+      front_drop_map = m;
+      lengths = '{150, 10, 8, 8, 80};
+      discarded_W = '{2, 8, 9, 1};
+      behind_W = '{3, 1, 2, 4};
+      later_map_request_slot[m] = slots.size() - 5;
+      map_clear(m);
+      map_add(m, 7, 16'h0800);
+      map_add(m, 7, 16'h5000);
+      map_close_slot(m);
+      map_add(m, 9, 16'h3000);
+      map_close_slot(m);
+      map_add(m, 8, 16'h1000);
+      map_close_slot(m);
+      map_add(m, 10, 16'h1000);
+      map_close_slot(m);
+      map_add(m, 11, 16'h1000);
+      map_close_slot(m);
+      map_close(m);
+      for (int c = 0; c < FRONT_DROP_CYCLES; c++)
+        for (int ms = 0; ms < 5; ms++) begin
+          n = add_slot(lengths[ms], m, ms, 1'b1);
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            for (int s = 0; s < 16; s++)
+              burst_offset[s] = (ms == 0) ? pick(0, 31) : 0;
+            case (ms)
+              0: begin
+                if (grants[gi].mask == 16'h0800) begin
+                  grants[gi].W = 140;
+                  burst_offset[11] = (lengths[ms] - 145) * 32 + pick(0, 31);
+                end else
+                  grants[gi].W = 128;
+              end
+              1: begin
+                grants[gi].W = discarded_W[c];
+                burst_offset[13] = 32;
+                fault[13] = M_BAD_CRC;
+                grants[gi].fates = F_DISCARD;
+                expect_counter[C_CRC]++;
+              end
+              2: grants[gi].W = behind_W[c];
+              3: grants[gi].W = 2;
+              default: begin
+                burst_offset[12] = 40 * 32;
+                grants[gi].W = pick(10, 20);
+              end
+            endcase
+            emit_grant(gi);
+          end
+        end
+    endfunction
+
     // Cycles of the errors run on a seventh map, in which a share set aside on subcarrier 4 is sent
     // from its bank entries while a later grant's words are written to the bank behind it, and
     // subcarrier 5, the other subcarrier of bank 2, drains a backlog for a wider grant and so takes
@@ -4689,7 +4765,7 @@ module ubd_tb;
         end
     endfunction
 
-    // every grant of the sixth and seventh maps of the errors run must end as planned
+    // every grant of the sixth to eighth maps of the errors run must end as planned
     function void check_held_drop_cycles();
       string which;
       foreach (slots[n]) begin
@@ -4699,6 +4775,8 @@ module ubd_tb;
           which = "sixth";
         else if (slots[n].map == served_share_map)
           which = "seventh";
+        else if (slots[n].map == front_drop_map)
+          which = "eighth";
         else
           continue;
         if (slots[n].done != slots[n].expect_done)
