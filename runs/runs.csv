@@ -200,3 +200,4 @@ checks-9,75e1fe4,own checks on final-10 beside full-7: core_clk insertion 409.1 
 handoff-9,75e1fe4,hand-off views of final-10 beside full-7: LEF check passes (1183 pins; M1 to M7 obstructed); timing model check passes at SS and FF in func (4672 figures) and shift (128 figures) within 3 ps,16,,,,,,,,2,,fourteenth_pass.rst
 eco-6,fa6cf23,"ECO stage on final-10 (make -f flow/flow.mk do-eco; ECO script at 4 threads, route at 6): SLVT swap 913 cells (25.4% to 25.8%), chain bypass 55 loads moved and 10 buffers removed on 536 failing paths, 120 scan-input and 7 macro-input delay cells and 15 hold buffers, no slew repair needed on the timer's figures; 143 cells changed and 2732 nets routed again (the swapped cells' nets too); the detailed route stopped twice on DRT-1231 and once for memory beside full-7, then ended clean after nine iterations (15018 to 0; 30.9 GB); the flow's final report on the new extraction reads setup -93.3 ps at SS (TNS -14.9 ns; row 5's sending flags) and hold +9.8 ps at FF; not signed off",16,,,-93.3,-14910,9.8,,0,6,,fourteenth_pass.rst
 eco6-partial,898cf46,"signoff run --only slack,electrical,routing -D variant=eco on eco-6 (unfinished when recorded after 64 minutes; routing not judged): slack OPEN setup -91.0 ps at SS (401 of 63607 endpoints, 12.79 ns) and output setup -59.8 ps (112 of 573, 1.56 ns), hold passes in both modes at every corner; electrical no pin over a limit (worst slew 0.2975 ns at SS), failing only on the pending row ubd:electrical",16,,,-91.0,-12790,,,,10,64,fourteenth_pass.rst
+ci-23,7a05bf3,"the test command (.ci/run, make ci FLOW_CORES=6 SIGNOFF_CORES=8) on a clean clone with an empty HOME: model test, four-state check and its self-test, the function items (twelve runs including the errors run's eighth map, coverage 99.66% and 99.41%, mutants 28 of 30 and 17 of 20; survivors 11 14 93 95 105), synthesis and placement, the floorplan check (76.0%, the listed miss) and its test, the early sign-off run, the scan shift through 16 chains and its self-test all pass; synthesis 20.8 minutes at one core",16,,,,,,,,6,146,fifteenth_pass.rst

@@ -91,7 +91,7 @@ the sign-off run of `make signoff SIGNOFF_BUILD=0` on `final-10` (commit 75e1fe4
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Faults found at the ports | none | all mended with their tests in the widths run; the slot after a set-aside share of 128 words reads 44.53 cycles, which no order of a row's grants can avoid, in traffic that breaks the rule of one grant a leaf in a slot (`make known-misses`, run `leaf_wait`, 2 errors); review findings G1 to G3, the head after a set-aside that empties the FIFO and the read pace of grants behind older singles' beats mended, each with a phase of the widths run | `function-22` |
-| Bench, coverage, mutants | every run; 90%; 85% and 70% | twelve runs pass; 99.7% of lines and 99.4% of branches; mutants 28 of 30 and 17 of 20 | `function-22` |
+| Bench, coverage, mutants | every run; 90%; 85% and 70% | twelve runs pass; 99.7% of lines and 99.4% of branches; mutants 28 of 30 and 17 of 20 | `ci-23`, 7a05bf3 |
 | Slot latency | 20 core cycles | 19.32 cycles for sixteen one-word grants over 96 phase steps; slots of fourteen singles and a grant on one bank's two subcarriers 17.65 cycles (17.62 with a one-word skew between its bursts); twelve singles and a grant on four subcarriers 15.68 cycles; eight singles and a grant on eight subcarriers 11.65 cycles; slots after the shared slots of a leaf 4.25 cycles; slots that pass a waiting grant with one prefetch word 4.48 cycles | `function-22` |
 | Cells | 150,000 logic cells | 179,980 logic cells in the size check, with buffers and ties aside (fails); 197,851 cells in synthesis (169,403 on 14227eb, which the size check read as 154,500 logic cells) | `synth-32`, 5e9d753; `full-7` |
 | Utilization | 50% to 70% | 76.0% after placement and its repair; the test command's check after placement reads a listed miss | `place-18`, 5e9d753 |
@@ -262,7 +262,10 @@ Thirteen were made, and the block must still fit the frozen outline:
   (`runs/first_synthesis.rst`).
 - Testbench: twelve runs, all passing on the current RTL under `signoff run signoff/ubd.toml --only
   lock,design,bench,mutants,coverage`, which also passes its coverage and mutant bars; CI runs
-  the coverage. The latency run sweeps the phase of the forwarded clocks against `core_clk`
+  the coverage. The errors run's last cycles discard a grant in the second place of a full
+  descriptor FIFO with two descriptors behind it, which a queue whose second-place stored-word
+  count takes the third place's while the FIFO stands fails with 69 errors (a scratch copy; the
+  runs before that phase passed with it). The latency run sweeps the phase of the forwarded clocks against `core_clk`
   (eight steps for every slot, 96 steps of 9.8 ps for sixteen one-word grants ending together),
   and the directed cases of the review's D findings ride on four runs (`tb/README.rst`).
 - The review of the set-aside grant and the three-word prefetch (G1 to G3 in the review table):
@@ -361,7 +364,7 @@ Thirteen were made, and the block must still fit the frozen outline:
   shown a slot that keeps the rules miss the latency limit by it (`function-21`: the latency
   run's slots 18.27 cycles, sixteen one-word grants 19.32 cycles over 96 phase steps, the same
   as before the order), but no bound on that delay has been derived.
-- Mutant survivors in the new queue logic (`function-22`): two in the set-aside grant (its
+- Mutant survivors in the new queue logic (`function-22`, still in `ci-23`): two in the set-aside grant (its
   release without the empty-FIFO term and the exchange without the burst-closed term), and the
   `~dropped` term of the read ahead, which only a dropped head with three prefetch words would
   show; the release in place of a finished dropped head relies on that term. The two survivors
@@ -468,13 +471,16 @@ Thirteen were made, and the block must still fit the frozen outline:
 - The flow's own timing lists the scan enable into the synchronizers' first stages (-101.0 ps)
   and into the `fclk3` capture entries: the flow leaves the scan enable free, and both sign-off
   modes hold it constant, so these paths are not timed at sign-off.
-- Mutant survivors of the whole design (`function-15`, still in `function-22`): an inverted stage of the overflow
+- Mutant survivors of the whole design (`function-15`, still in `ci-23`): an inverted stage of the overflow
   synchronizer, which cancels after the first cycle of power-up, and `test_mode` ignored in a
   reset synchronizer, which a run with `test_mode` high would show at about twice the simulation
   time. Four later survivors (the bank read port's priority, a drop on grant table entry 17, a
   full descriptor FIFO popped on subcarrier 13, and consecutive allocations that reach an entry
   in use) got tests. The test for entry 17 depends on the grant count ahead of it, and drops on a
   full FIFO reach 8 of the 64 entries.
+- The twelve bench runs take 80 s together under the sign-off command (`ci-23`: widths 37.9 s,
+  errors 8.2 s, sync 7.7 s, reset_core 6.2 s, latency 5.7 s), twice the 40 s that it asks of
+  them; it passes the bench and notes that this slows the gate-level and mutant runs.
 - Latency margin: sixteen one-word grants ending together read 19.32 cycles at the ports over
   the bench's sweep, and a word read in the cycle after its header can reach 19.49 by reasoning,
   0.02 cycle inside the limit. The one-word fix (review D4) is a change beyond the plan that has
@@ -529,12 +535,14 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.
                          # which fails on the one slot behind a released 128-word share;
                          # not part of make ci
 
-The test command (`.ci/run`, `make ci`) passed on a clean work tree of commit 2da2ac8, whose
-design, bench and constraints are those of the current commit (the later flow changes are to the
-ECO stage, the sign-off target and comments, which the test command does not run; it was not run
-again on them), with an empty HOME in 50 minutes beside no other run (run `ci-22`, `runs/thirteenth_pass.rst`); its placement reads 76.0%
-and reports it as the miss listed in `signoff/pending`, and its function items pass as in
-`function-22`.
+The test command (`.ci/run`, `make ci`) passed on a clean clone of commit 7a05bf3, whose design,
+bench, constraints and flow are those of the current commit, with an empty HOME in 145.5 minutes
+beside no other run (run `ci-23`, `runs/fifteenth_pass.rst`); its placement reads 76.0% and
+reports it as the miss listed in `signoff/pending`, and its function items pass with the same
+coverage and mutant figures as `function-22`. On 2da2ac8 it had taken 50 minutes (`ci-22`); the
+synthesis alone took 20.8 minutes at one core in `ci-23` against about 6 before, so the machine
+ran the same work about three times slower, and the run stayed within the 180-minute limit by
+about 35 minutes.
 
 `final-10` took 248 minutes at twelve threads from a clean build folder (synthesis 6, placement
 about 45, the tree stage about 50, the global route stage about 73, the detailed route 64 at 32.2 GB,
