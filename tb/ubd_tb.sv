@@ -163,6 +163,8 @@ module ubd_tb;
     bit sweep;
     bit fine;
     bit filler;
+    bit final_beats;
+    int gc_lead_cycles;
   } slot_t;
 
   typedef struct {
@@ -1131,7 +1133,7 @@ module ubd_tb;
       if ($test$plusargs("trace"))
         $display("trace %0t ps: slot %0d latency %0.2f (launch %0t, last beat %0t, %s)", $time, n, latency, launch,
                  slots[n].last_beat_ps, grant_name(gi));
-      if (slots[n].filler)
+      if (slots[n].filler || slots[n].final_beats)
         return;
       if (slots[n].fine) begin
         fine_slots_measured++;
@@ -1435,6 +1437,7 @@ module ubd_tb;
       end
       phase_steps_used = PHASE_STEPS;
       build_latency_sweep();
+      build_final_beats_cycles();
       measure_latency = 1'b1;
     endfunction
 
@@ -1512,6 +1515,180 @@ module ubd_tb;
         phase_target_ps[FINE_FIRST + q] = ((center - FINE_BELOW_PS + q) % core_period_ps + core_period_ps) %
                                           core_period_ps;
       plan_phase_steps();
+    endfunction
+
+    // Cycles on a third map of four slots, A, B, A and B, with the four groups on one phase. Slot A
+    // holds sixteen one-word single grants, leaf s on subcarrier s, whose bursts end in the slot's last
+    // word. Slot B holds leaf 20 on subcarriers 0 to 7 with 40 words on each, then single grants of 40
+    // words of leaves 21 to 28 on subcarriers 8 to 15, all from the strobe, so leaf 20's words arrive
+    // while slot A's final beats wait for the output. Each slot A starts a phase step, placed so that
+    // the launch of its last word moves by a sixteenth of a core period from one slot A to the next.
+    // Slot B is too short for the lead and the spacing that the bench gives gc_sync elsewhere, so
+    // gc_sync comes 50 cycles ahead of slot 0, above the least lead of 48 (Interface, Slots and the
+    // grant cycle).
+    localparam int FINAL_BEATS_STEPS = 16;
+    localparam int FINAL_BEATS_LEAD_CYCLES = 50;
+    localparam int FINAL_BEATS_SPREAD_LIMIT = 15;
+    int final_beats_map = -1;
+    int final_beats_first_slot = -1;
+
+    function void build_final_beats_cycles();
+      int m;
+      int n;
+      int gi;
+      int step;
+      int length;
+      int bit_offset;
+      m = 2;
+      final_beats_map = m;
+      map_clear(m);
+      for (int half = 0; half < 2; half++) begin
+        map_singles(m, 0);
+        map_add(m, 20, 16'h00FF);
+        for (int s = 8; s < 16; s++)
+          map_add(m, 13 + s, 1 << s);
+        map_close_slot(m);
+      end
+      map_close(m);
+
+      // The sweep map has two slots, so the request comes in the second slot of the cycle before its
+      // last two. The walk, three slots ahead, has then wrapped into the last cycle, and slot n - 4
+      // has not opened.
+      later_map_request_slot[m] = slots.size() - 5;
+      for (int q = 0; q < FINAL_BEATS_STEPS; q++) begin
+        step = phase_steps_used + q;
+
+        // slot A
+        length = pick(24, 30);
+        n = add_slot(length, m, 2 * (q % 2), 1'b1);
+        if (q == 0)
+          final_beats_first_slot = n;
+        if (q % 2 == 0)
+          slots[n].gc_lead_cycles = FINAL_BEATS_LEAD_CYCLES;
+        slots[n].final_beats = 1'b1;
+        slots[n].phase_step = step;
+        phase_step_slot[step] = n;
+        phase_together[step] = 1'b1;
+        phase_target_ps[step] = longint'(q) * core_period_ps / FINAL_BEATS_STEPS - longint'(length - 1) * FCLK_PS;
+        phase_target_ps[step] = (phase_target_ps[step] % core_period_ps + core_period_ps) % core_period_ps;
+        bit_offset = pick(1, 31);
+        make_grants(n);
+        foreach (slot_grants[i]) begin
+          gi = slot_grants[i];
+          grants[gi].W = 1;
+          for (int s = 0; s < 16; s++)
+            burst_offset[s] = 32 * (length - 5) + bit_offset;
+          emit_grant(gi);
+        end
+
+        // slot B
+        n = add_slot(pick(45, 49), m, 2 * (q % 2) + 1, 1'b1);
+        slots[n].final_beats = 1'b1;
+        slots[n].phase_step = step;
+        make_grants(n);
+        foreach (slot_grants[i]) begin
+          gi = slot_grants[i];
+          grants[gi].W = 40 * grants[gi].k;
+          for (int s = 0; s < 16; s++)
+            burst_offset[s] = pick(0, 31);
+          emit_grant(gi);
+        end
+      end
+      phase_steps_used += FINAL_BEATS_STEPS;
+    endfunction
+
+    // Every slot of the third map must meet the latency limit at the ports, and the sixteen final
+    // beats of each slot A must leave in sixteen consecutive cycles (Integration notes, Client stream).
+    function void check_final_beats_cycles();
+      longint first_final;
+      longint last_final;
+      int finals;
+      int kind;
+      int step;
+      int spread;
+      int worst_spread;
+      int spread_slot;
+      int measured [2];
+      int above [2];
+      int worst_slot [2];
+      int step_spread [FINAL_BEATS_STEPS];
+      real latency;
+      real worst [2];
+      real step_latency [FINAL_BEATS_STEPS][2];
+      string names [2];
+      if (final_beats_map < 0)
+        return;
+      names = '{"A, sixteen one-word singles", "B, a grant on eight subcarriers and eight singles"};
+      measured = '{0, 0};
+      above = '{0, 0};
+      worst = '{0.0, 0.0};
+      worst_slot = '{-1, -1};
+      worst_spread = 0;
+      spread_slot = -1;
+      step_spread = '{default: 0};
+      step_latency = '{default: '{default: 0.0}};
+      foreach (slots[n]) begin
+        if (!slots[n].process || slots[n].map != final_beats_map || n < final_beats_first_slot)
+          continue;
+        kind = slots[n].map_slot % 2;
+        step = slots[n].phase_step - slots[final_beats_first_slot].phase_step;
+        if (slots[n].done != slots[n].expect_done) begin
+          fail($sformatf("slot %0d (%s): %0d of %0d grants completed", n, names[kind], slots[n].done,
+                         slots[n].expect_done));
+          continue;
+        end
+        measured[kind]++;
+        latency = real'(slots[n].last_beat_ps - slot_launch_ps(n)) / real'(core_period_ps);
+        step_latency[step][kind] = latency;
+        if (latency > worst[kind]) begin
+          worst[kind] = latency;
+          worst_slot[kind] = n;
+        end
+        if (latency > PORT_LATENCY_LIMIT) begin
+          above[kind]++;
+          fail($sformatf("slot %0d (%s) %0.2f cycles at the ports, above %0.2f", n, names[kind], latency,
+                         PORT_LATENCY_LIMIT));
+        end
+        if (kind != 0)
+          continue;
+
+        // final beats of slot A from first to last
+        first_final = 0;
+        last_final = 0;
+        finals = 0;
+        foreach (grants[gi]) begin
+          if (grants[gi].slot != n)
+            continue;
+          if (finals == 0 || grants[gi].end_ps < first_final)
+            first_final = grants[gi].end_ps;
+          if (grants[gi].end_ps > last_final)
+            last_final = grants[gi].end_ps;
+          finals++;
+        end
+        spread = int'((last_final - first_final + core_period_ps / 2) / core_period_ps);
+        step_spread[step] = spread;
+        if (spread > worst_spread) begin
+          worst_spread = spread;
+          spread_slot = n;
+        end
+        if (spread > FINAL_BEATS_SPREAD_LIMIT)
+          fail($sformatf("slot %0d: its %0d final beats leave over %0d cycles from first to last, above %0d", n,
+                         finals, spread, FINAL_BEATS_SPREAD_LIMIT));
+      end
+      for (int q = 0; q < FINAL_BEATS_STEPS; q++)
+        $display("final beats step %0d (groups together, last word of slot A %0d ps later): %s %0.2f cycles, %s",
+                 q, longint'(q) * core_period_ps / FINAL_BEATS_STEPS, "slot A", step_latency[q][0],
+                 $sformatf("final beats over %0d cycles, slot B %0.2f cycles", step_spread[q], step_latency[q][1]));
+      for (int k = 0; k < 2; k++) begin
+        if (measured[k] != FINAL_BEATS_STEPS)
+          fail($sformatf("%0d of %0d slots %s measured", measured[k], FINAL_BEATS_STEPS, names[k]));
+        $display("slots of %s: worst %0.2f cycles at the ports (slot %0d), %0d of %0d above %0.2f", names[k], worst[k],
+                 worst_slot[k], above[k], measured[k], PORT_LATENCY_LIMIT);
+      end
+      $display("slots A: sixteen final beats over at most %0d cycles from first to last (slot %0d)", worst_spread,
+               spread_slot);
+      $display("FIGURE final_beats_latency_cycles %0.2f", worst[0]);
+      $display("FIGURE final_beats_spread_cycles %0d", worst_spread);
     endfunction
 
     // grants of one to three words on each subcarrier whose last words share a lane word
@@ -5033,7 +5210,7 @@ module ubd_tb;
       for (int g = 1; g < 4; g++)
         if (bench.strobe_ps(n, g) < target)
           target = bench.strobe_ps(n, g);
-      target -= GC_LEAD_CYCLES * core_period_ps;
+      target -= (slots[n].gc_lead_cycles != 0 ? slots[n].gc_lead_cycles : GC_LEAD_CYCLES) * core_period_ps;
       earliest = 0;
       if (n > 0)
         for (int g = 0; g < 4; g++)
@@ -6190,7 +6367,7 @@ module ubd_tb;
       if (worst_latency > LATENCY_LIMIT)
         bench.fail($sformatf("latency %0.2f cycles above %0.1f", worst_latency, LATENCY_LIMIT));
       if (phase_steps_used > PHASE_STEPS) begin
-        for (int p = PHASE_STEPS; p < phase_steps_used; p++)
+        for (int p = PHASE_STEPS; p < ALL_STEPS; p++)
           $display("sweep step %0d (groups together, fclk %0d ps later): one word %0.2f cycles", p - PHASE_STEPS,
                      phase_target_ps[p], step_worst[p][L_ONE_WORD]);
         if (sweep_slots_measured != SWEEP_STEPS)
@@ -6201,7 +6378,7 @@ module ubd_tb;
         if (worst_sweep_latency > PORT_LATENCY_LIMIT)
           bench.fail($sformatf("one-word slots %0.2f cycles at the ports, above %0.2f", worst_sweep_latency,
                                PORT_LATENCY_LIMIT));
-        for (int p = FINE_FIRST; p < phase_steps_used; p++)
+        for (int p = FINE_FIRST; p < ALL_STEPS; p++)
           $display("fine step %0d (groups together, fclk %0d ps later): one word %0.3f cycles", p - FINE_FIRST,
                    phase_target_ps[p], step_worst[p][L_ONE_WORD]);
         if (fine_slots_measured != FINE_STEPS)
@@ -6209,19 +6386,20 @@ module ubd_tb;
         $display("fine sweep of one-word slots: worst %0.3f cycles at the ports at fclk %0d ps (%0.3f %s %0d to %0d ps",
                  worst_fine_latency, worst_fine_step >= 0 ? phase_target_ps[worst_fine_step] : -1,
                  worst_fine_latency + 0.49, "at the pins), 1 ps steps from", phase_target_ps[FINE_FIRST],
-                 phase_target_ps[phase_steps_used - 1]);
+                 phase_target_ps[ALL_STEPS - 1]);
         if (worst_fine_latency > PORT_LATENCY_LIMIT)
           bench.fail($sformatf("one-word slots of the fine sweep %0.3f cycles at the ports, above %0.2f",
                                worst_fine_latency, PORT_LATENCY_LIMIT));
         single = 0;
         empty = 0;
-        for (int p = PHASE_STEPS; p < phase_steps_used; p++) begin
+        for (int p = PHASE_STEPS; p < ALL_STEPS; p++) begin
           single += single_headers[p][L_ONE_WORD];
           empty += empty_headers[p][L_ONE_WORD];
         end
         $display("sweeps: single-subcarrier headers after the previous grant's final beat: %0d of %0d", empty, single);
       end
     end
+    bench.check_final_beats_cycles();
     if (test_name == "workload")
       $display("FIGURE sustained_gbps %0.2f", intact
                ? real'(measured_bits) / real'(longint'(measure_to - measure_from) * FCLK_PS) * 1000.0 : 0.0);
