@@ -2888,7 +2888,146 @@ module ubd_tb;
                 add_decoy(n, s, pick(0, 160));
             end
         end
+      second_map_request_slot = slots.size() - 11;
+      build_discard_wait_cycles(1);
     endfunction
+
+    // Later cycles of the ordering run, on a second map, with groups 0 to 2 in step and group 3 20
+    // words behind them. Slot A gives leaf 10 a grant on all sixteen subcarriers (W of 273, bursts
+    // ending with the slot) with no sync field on subcarrier 13, so the grant is discarded at group 3's
+    // next strobe. Slot B brings ten grants that cover every subcarrier, whose words wait in the banks
+    // until that discard has landed. Leaf 26 alone on subcarrier 7 and leaf 22 on subcarriers 2 and 6 then
+    // drain bank 3 through its one read port. Leaf 6's burst on subcarrier 12 ends at least 24 words
+    // into the slot on group 3, so the last payload words of slots A and B stay 24 words apart. Slot C
+    // is empty and places gc_sync. Every slot B must meet the latency limit at the ports.
+    localparam int DISCARD_WAIT_CYCLES = 8;
+    localparam int DISCARD_WAIT_LATE_WORDS = 20;
+    localparam int DISCARD_WAIT_SYNC_LIMIT = 46;
+    int discard_wait_first = -1;
+    int discard_wait_slots [$];
+
+    function void build_discard_wait_cycles(int m);
+      int n;
+      int gi;
+      int j;
+      int fields;
+      int aligned;
+      int lengths [3];
+      lengths = '{25, 31, 88};
+      map_clear(m);
+      map_add(m, 10, 16'hFFFF);
+      map_close_slot(m);
+      map_add(m, 26, 16'h0080);
+      map_add(m, 22, 16'h0044);
+      map_add(m, 6, 16'h1000);
+      map_add(m, 20, 16'h0110);
+      map_add(m, 9, 16'h6020);
+      map_add(m, 21, 16'h0208);
+      map_add(m, 28, 16'h8000);
+      map_add(m, 25, 16'h0002);
+      map_add(m, 13, 16'h0001);
+      map_add(m, 16, 16'h0C00);
+      map_close_slot(m);
+      map_add(m, 0, 0);
+      map_close_slot(m);
+      map_close(m);
+
+      // idle words before slot A bring groups 0 to 2 into one fclk cycle and group 3 behind them
+      aligned = group_delay[3] - DISCARD_WAIT_LATE_WORDS;
+      for (int g = 0; g < 3; g++)
+        if (group_delay[g] > aligned)
+          aligned = group_delay[g];
+      for (int g = 0; g < 4; g++)
+        repeat (aligned + ((g == 3) ? DISCARD_WAIT_LATE_WORDS : 0) - group_delay[g])
+          gap_index[g].push_back(slots[$].start + slots[$].length + group_delay[g]);
+
+      for (int c = 0; c < DISCARD_WAIT_CYCLES; c++)
+        for (int ms = 0; ms < 3; ms++) begin
+          n = add_slot(lengths[ms], m, ms, 1'b1);
+          if (c == 0 && ms == 0)
+            discard_wait_first = n;
+          if (ms == 1)
+            discard_wait_slots.push_back(n);
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            case (grants[gi].leaf)
+              10: grants[gi].W = 273;
+              26: grants[gi].W = 25;
+              22: grants[gi].W = 51;
+              6: grants[gi].W = 22;
+              20, 21: grants[gi].W = 49;
+              9: grants[gi].W = 16;
+              28: grants[gi].W = 1;
+              25: grants[gi].W = 11;
+              13: grants[gi].W = 8;
+              default: grants[gi].W = 23;
+            endcase
+            j = 0;
+            for (int s = 0; s < 16; s++) begin
+              if (!grants[gi].mask[s])
+                continue;
+              fields = 3 + share_of(j, grants[gi].k, grants[gi].W);
+              burst_offset[s] = (ms == 0) ? 32 * (lengths[ms] - fields) - pick(0, 31)
+                                          : pick(0, 32 * (lengths[ms] - fields));
+              j++;
+            end
+            if (ms == 0) begin
+              fault[13] = M_NO_SYNC;
+              grants[gi].fates = F_DISCARD;
+              expect_counter[C_SYNC]++;
+            end
+            emit_grant(gi);
+          end
+        end
+    endfunction
+
+    // each slot B against the latency limit at the ports
+    function void check_discard_wait_cycles();
+      real latency;
+      real worst;
+      int worst_at;
+      worst = 0.0;
+      worst_at = -1;
+      foreach (discard_wait_slots[i]) begin
+        if (slots[discard_wait_slots[i]].done != slots[discard_wait_slots[i]].expect_done) begin
+          fail($sformatf("slot %0d after a discarded grant on every subcarrier ended %0d of its %0d grants",
+                         discard_wait_slots[i], slots[discard_wait_slots[i]].done,
+                         slots[discard_wait_slots[i]].expect_done));
+          continue;
+        end
+        latency = real'(slots[discard_wait_slots[i]].last_beat_ps - slot_launch_ps(discard_wait_slots[i])) /
+                  real'(core_period_ps);
+        $display("slot %0d after a discarded grant on every subcarrier: last final beat %0.2f cycles %s",
+                 discard_wait_slots[i], latency, "after its last word");
+        if (latency > worst) begin
+          worst = latency;
+          worst_at = discard_wait_slots[i];
+        end
+        if (latency > PORT_LATENCY_LIMIT)
+          fail($sformatf("slot %0d after a discarded grant on every subcarrier: %0.2f cycles at the ports, above %0.2f",
+                         discard_wait_slots[i], latency, PORT_LATENCY_LIMIT));
+      end
+      $display("slots after a discarded grant on every subcarrier: worst %0.2f cycles at the ports (slot %0d)", worst,
+               worst_at);
+      $display("FIGURE discard_wait_latency_cycles %0.2f", worst);
+    endfunction
+
+    // The last slot of the first map has its only burst on subcarrier 0 in its first words, so no
+    // burst is being acquired when SYNC_LIMIT changes.
+    task automatic control_discard_wait();
+      longint drain_start;
+      wait_index(0, slots[discard_wait_first - 1].start + 40);
+      reg_write(REG_SYNC_LIMIT, 32'(DISCARD_WAIT_SYNC_LIMIT));
+      if ($time > index_ps(0, slots[discard_wait_first - 1].start + 60))
+        fail($sformatf("SYNC_LIMIT written after word 60 of slot %0d", discard_wait_first - 1));
+      wait_until(slot_end_ps(slots.size() - 1));
+      drain_start = core_cycle;
+      while (open_grants() != 0 && core_cycle - drain_start < DRAIN_LIMIT_CYCLES)
+        repeat (50)
+          @(posedge core_clk);
+      check_discard_wait_cycles();
+    endtask
 
     // back-to-back short slots at the least slot length
     function void build_short_slots();
@@ -6153,6 +6292,7 @@ module ubd_tb;
         "reset_core": control_reset_core();
         "reset_lanes": control_reset_lanes();
         "registers": control_registers();
+        "ordering": bench.control_discard_wait();
         "short_slots": bench.control_cut_slots();
         "errors": bench.control_held_queues();
         "widths": bench.control_widths();
