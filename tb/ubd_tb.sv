@@ -2018,6 +2018,7 @@ module ubd_tb;
       build_held_drop_cycles(5);
       build_served_share_cycles(6);
       build_front_drop_cycles(7);
+      build_set_aside_discard_cycles(8);
     endfunction
 
     // Last cycles of the errors run, on a fifth map: a 24-word slot of sixteen one-word single grants
@@ -3866,6 +3867,13 @@ module ubd_tb;
       reg_write(REG_SYNC_LIMIT, 32'(HELD_SYNC_LIMIT));
       if ($time > index_ps(0, slots[held_first].start + 55))
         fail($sformatf("SYNC_LIMIT written after word 55 of slot %0d", held_first));
+
+      // The eighth map's last bursts have ended by word 64 of its last slot, and every search of that
+      // slot has timed out, so no burst is being acquired when the limit changes.
+      wait_index(0, slots[set_aside_discard_first - 1].start + 66);
+      reg_write(REG_SYNC_LIMIT, 32'(SET_ASIDE_DISCARD_SYNC_LIMIT));
+      if ($time > index_ps(0, slots[set_aside_discard_first - 1].start + 78))
+        fail($sformatf("SYNC_LIMIT written after word 78 of slot %0d", set_aside_discard_first - 1));
       wait_until(slot_end_ps(slots.size() - 1));
       drain_start = core_cycle;
       while (open_grants() != 0 && core_cycle - drain_start < DRAIN_LIMIT_CYCLES)
@@ -3874,6 +3882,7 @@ module ubd_tb;
       check_backlog_latency();
       check_full_fifo();
       check_held_drop_cycles();
+      check_set_aside_discard_cycles();
     endtask
 
     // Later cycles of the widths run, on the third map, with later grants of a leaf that wait for
@@ -5081,7 +5090,160 @@ module ubd_tb;
         end
     endfunction
 
-    // every grant of the sixth to eighth maps of the errors run must end as planned
+    // Cycles of the errors run on a ninth map, with group 1 twenty words behind the other groups, in
+    // which a single grant set aside for its leaf must send once the leaf's earlier grant has been
+    // discarded (Interface, Latency). Slot A gives leaf 7 a grant on subcarriers 5 and 6 (W of 11)
+    // ending with the slot. Subcarrier 6 carries no sync field, so its search ends with a sync error
+    // at group 1's next strobe, 20 words into slot B on the other groups, and the grant is
+    // discarded. In slot B leaf 7's grant on subcarrier 1 (W of 16, from the strobe) waits for it and
+    // is set aside once its burst has ended. Leaf 6 has a grant on subcarriers 6 and 10 (W of 34)
+    // ending with the slot, and single grants of leaves 11 to 23 (W of 2 to 6) take the other
+    // subcarriers. Those outside group 1 bring their headers to the pins with group 1's strobe or up
+    // to three words after it and end in words 23 to 26, and those on subcarriers 4 and 7 end in
+    // word 6 of group 1's slot, so that their final beats leave back to back while the discard is
+    // under way. Slot C brings leaf 30 on subcarrier 1 (W of 31, from the strobe), which passes the
+    // set-aside grant, and leaf 5 on subcarrier 4 (W of 20, ending with the slot). Slot D is empty and
+    // one word longer in each cycle, which moves the next cycle's traffic by a third of a core period.
+    localparam int SET_ASIDE_DISCARD_CYCLES = 4;
+    localparam int SET_ASIDE_DISCARD_LAG = 20;
+    localparam int SET_ASIDE_DISCARD_SYNC_LIMIT = 45;
+    int set_aside_discard_map = -1;
+    int set_aside_discard_first = -1;
+    int set_aside_slots [$];
+    int set_aside_grants [$];
+    int passing_grants [$];
+
+    function void build_set_aside_discard_cycles(int m);
+      int n;
+      int gi;
+      int sub;
+      int leaf;
+      int place;
+      int header_word;
+      int last_word;
+      int lengths [4];
+      set_aside_discard_map = m;
+      lengths = '{31, 30, 34, 80};
+      later_map_request_slot[m] = slots.size() - 5;
+      map_clear(m);
+      map_add(m, 7, 16'h0060);
+      map_close_slot(m);
+      map_add(m, 7, 16'h0002);
+      map_add(m, 6, 16'h0440);
+
+      // single grants beside subcarriers 1, 6 and 10
+      leaf = 11;
+      for (int s = 0; s < 16; s++)
+        if (((16'h0442 >> s) & 1) == 0) begin
+          map_add(m, leaf, 1 << s);
+          leaf++;
+        end
+      map_close_slot(m);
+      map_add(m, 30, 16'h0002);
+      map_add(m, 5, 16'h0010);
+      map_close_slot(m);
+      map_add(m, 0, 0);
+      map_close_slot(m);
+      map_close(m);
+
+      // group 1 idle for 20 words before the first cycle
+      for (int i = 0; i < SET_ASIDE_DISCARD_LAG; i++)
+        gap_index[1].push_back(slots[$].start + slots[$].length);
+
+      for (int c = 0; c < SET_ASIDE_DISCARD_CYCLES; c++)
+        for (int ms = 0; ms < 4; ms++) begin
+          n = add_slot((ms == 3) ? lengths[ms] + c : lengths[ms], m, ms, 1'b1);
+          if (c == 0 && ms == 0)
+            set_aside_discard_first = n;
+          if (ms == 1)
+            set_aside_slots.push_back(n);
+          place = 0;
+          make_grants(n);
+          foreach (slot_grants[i]) begin
+            gi = slot_grants[i];
+            sub = $clog2(grants[gi].mask);
+            for (int s = 0; s < 16; s++)
+              burst_offset[s] = pick(0, 31);
+            case (grants[gi].leaf)
+              7: begin
+                if (ms == 0) begin
+                  grants[gi].W = 11;
+                  burst_offset[5] = (lengths[ms] - 10) * 32 + pick(0, 31);
+                  fault[6] = M_NO_SYNC;
+                  grants[gi].fates = F_DISCARD;
+                  expect_counter[C_SYNC]++;
+                end else begin
+                  grants[gi].W = 16;
+                  set_aside_grants.push_back(gi);
+                end
+              end
+              6: begin
+                grants[gi].W = 34;
+                burst_offset[6] = (lengths[ms] - 21) * 32 + pick(0, 31);
+                burst_offset[10] = (lengths[ms] - 21) * 32 + pick(0, 31);
+              end
+              30: begin
+                grants[gi].W = 31;
+                burst_offset[1] = 0;
+                passing_grants.push_back(gi);
+              end
+              5: begin
+                grants[gi].W = 20;
+                burst_offset[4] = (lengths[ms] - 24) * 32 + pick(0, 31);
+              end
+              default: begin
+                if (sub == 5) begin
+                  grants[gi].W = pick(2, 6);
+                  burst_offset[5] = pick(0, 32 * (lengths[ms] - 4 - grants[gi].W));
+                end else if (sub / 4 == 1) begin
+                  grants[gi].W = pick(2, 3);
+                  burst_offset[sub] = 32 * (3 - grants[gi].W) + 1 + pick(0, 31);
+                end else begin
+                  last_word = SET_ASIDE_DISCARD_LAG + 3 + 4 * place / 10;
+                  header_word = (last_word - 2 < SET_ASIDE_DISCARD_LAG + 3) ? last_word - 2 : SET_ASIDE_DISCARD_LAG + 3;
+                  header_word = pick(SET_ASIDE_DISCARD_LAG, header_word);
+                  grants[gi].W = last_word - header_word;
+                  burst_offset[sub] = 32 * (header_word - 3) + 1 + pick(0, 31);
+                  place++;
+                end
+              end
+            endcase
+            emit_grant(gi);
+          end
+        end
+    endfunction
+
+    // Slots B and C of the ninth map keep the rules after a discard, so each must meet the latency
+    // limit at the ports. The log gives, for each cycle, how long after the final beat of leaf 30's
+    // grant of slot C the set-aside grant of slot B sent its beat.
+    function void check_set_aside_discard_cycles();
+      int n;
+      real latency [2];
+      real worst;
+      real after_passing;
+      worst = 0.0;
+      foreach (set_aside_slots[i]) begin
+        for (int j = 0; j < 2; j++) begin
+          n = set_aside_slots[i] + j;
+          latency[j] = real'(slots[n].last_beat_ps - slot_launch_ps(n)) / real'(core_period_ps);
+          if (slots[n].done != slots[n].expect_done)
+            continue;
+          if (latency[j] > PORT_LATENCY_LIMIT)
+            fail($sformatf("slot %0d of the ninth map, after a discarded grant: %0.2f cycles at the ports, above %0.2f",
+                           n, latency[j], PORT_LATENCY_LIMIT));
+        end
+        after_passing = real'(grants[set_aside_grants[i]].end_ps - grants[passing_grants[i]].end_ps) /
+                        real'(core_period_ps);
+        $display("ninth map, cycle %0d: slot B %0.2f and slot C %0.2f cycles at the ports, %s %0.2f cycles %s", i,
+                 latency[0], latency[1], "leaf 7's beat of slot B", after_passing,
+                 "after the final beat of leaf 30's grant of slot C");
+        if (latency[0] > worst)
+          worst = latency[0];
+      end
+      $display("FIGURE set_aside_discard_latency_cycles %0.2f", worst);
+    endfunction
+
+    // every grant of the sixth to ninth maps of the errors run must end as planned
     function void check_held_drop_cycles();
       string which;
       foreach (slots[n]) begin
@@ -5093,6 +5255,8 @@ module ubd_tb;
           which = "seventh";
         else if (slots[n].map == front_drop_map)
           which = "eighth";
+        else if (slots[n].map == set_aside_discard_map)
+          which = "ninth";
         else
           continue;
         if (slots[n].done != slots[n].expect_done)
@@ -5717,7 +5881,7 @@ module ubd_tb;
   endtask
 
   // second map, written into the shadow once the walk runs and swapped in for a run's later cycles,
-  // and a third to eighth map after it in the same way
+  // and a third to ninth map after it in the same way
   task automatic control_second_map();
     bit [31:0] data;
     if (second_map_request_slot < 0)
