@@ -397,22 +397,26 @@ Order
   lost, has dropped its words (its abort beat can follow). A single-subcarrier grant whose leaf's
   earlier grant has not ended, and whose burst has ended, is set aside once it heads its queue
   with no other grant's words stored, and a later single-subcarrier grant on its subcarrier then
-  passes it.
-* Among grants that have a complete beat and may send it, an urgent grant sends first: one
-  with a subcarrier whose queue holds at least its share of a beat behind the lane buffers
-  (``16/k`` words rounded up to a power of two). Among urgent grants, and among the others, the
-  oldest (in walk order) sends first, and an abort beat goes in age order with the grants that are
-  not urgent. The order between grants of different leaves is otherwise free.
+  passes it. Once the set-aside grant may send, the grant that passed it stops at its next beat
+  boundary, and sends its remaining beats after the set-aside grant's final beat.
+* Among grants that have a complete beat and may send it, the grants of the oldest slot send
+  first. Within a slot an urgent grant sends first: one with a subcarrier whose queue holds at
+  least its share of a beat behind the lane buffers (``16/k`` words rounded up to a power of
+  two). Among urgent grants, and among the others, the oldest (in walk order) sends first, and an
+  abort beat goes in age order with the grants of its slot that are not urgent. The order between
+  grants of different leaves is otherwise free.
 * A beat is complete once all its words are in the lane buffers. A word whose queue is empty
   gets there 2.7 to 3.7 core cycles after the rising ``fclk`` edge that launches the lane word
   holding its end, and 4.1 at most when it is its subcarrier's first payload word and is read in
   the core cycle after its header. A beat whose words have all been at the pins for 5 core
-  cycles, and whose grant may send, is therefore complete, and no younger grant that is not
-  urgent sends ahead of it from then on, unless some of its words waited in their queue.
+  cycles, and whose grant may send, is therefore complete, and from then on no younger grant
+  sends ahead of it except an urgent grant of its slot, unless some of its words waited in their
+  queue.
 * A queue holds its words while its subcarrier's previous grant has not ended, or while the lane
   buffers still hold an unsent word of an earlier beat of the grant. It then passes them on in
   order at up to two a cycle, one where ``k`` is a multiple of 4, and fewer in cycles in which the
-  other subcarrier of its bank reads too (the wider grant reads first). Two or three of them are
+  other subcarrier of its bank reads too (the grant that comes first in the order above reads
+  first). Two or three of them are
   held ready and pass in the cycle in which the earlier beat leaves, so a grant on both
   subcarriers of one bank whose beat is not held back by other grants' beats sends it, if its
   words were all stored when the earlier beat left, at most 6 cycles after that beat. Each word waiting ahead
@@ -590,7 +594,8 @@ Where requests meet
    * - Header checks of several subcarriers within 40 core cycles at the pins
      - taken by the grant table in an order that is free (Header checks)
    * - Complete beats of several grants in one cycle
-     - the oldest urgent grant sends first, then the oldest of the others (Order)
+     - the oldest slot's grants send first, within it the oldest urgent grant, then the oldest of
+       the others (Order)
 
 Resets
 ------

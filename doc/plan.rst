@@ -181,9 +181,12 @@ offers at most 0.37 pairs a cycle. A read is requested from registers only: when
 register is empty and no read is in flight, when a read lands in an empty prefetch register, and for
 a head that writes lane words whenever no read is in flight, so that the data of a row that waits
 for its lanes lands in the cycle in which they free. A head that writes no lane word reads nothing
-while it holds one prefetch word, since that data would not be kept. When both subcarriers ask, the read port serves first the one whose grant has more subcarriers;
-between grants of one width whose rows write two words a cycle, it serves first the one with more
-words stored in its prefetch register, bank half and staging buffer; otherwise it alternates. Read data
+while it holds one prefetch word, since that data would not be kept. When both subcarriers ask
+for rows of different grants, the read port serves first the row that comes first in the output's
+order (Arbitration), which the output registers for the two rows of each bank, so that the beat
+that leaves next fills first. Between the two rows of one grant that write two words a cycle, it
+serves first the one with more words stored in its prefetch register, bank half and staging
+buffer; otherwise it alternates. Read data
 arrives in the next cycle and is a lane write candidate at once; what is not written fills the
 prefetch register. Read data is kept when the prefetch register empties in its cycle, and for a head
 that writes lane words also when the only word left is the one at the head slot (a single word that
@@ -213,18 +216,23 @@ a word that an earlier grant left in a shared lane buffer.
 
 Set-aside grant. A single-subcarrier head that waits for an earlier grant of its leaf writes no
 lane word, so that its row stays free. Once its burst has ended, every stored word of the queue is
-its own and no read is in flight, it leaves the FIFO and is set aside: its prefetch words move to a
-two-word aside register, an odd last staging word goes to the bank with a pad, and its bank
+its own and no read is in flight, it leaves the FIFO and is set aside: its prefetch words move to an
+aside register of three words, an odd last staging word goes to the bank with a pad, and its bank
 entries stay in place as its region, which later words do not overwrite. Later single-subcarrier
 grants on the subcarrier then pass it. A head on several subcarriers waits behind it and writes
 nothing, so that grants on several subcarriers start in walk order on every row. When the grant
 table marks the set-aside grant eligible or dropped, it returns: at once into an empty FIFO, in
 place of the head that retires or of a dropped head that has finished (whose retirement may wait
 for the set-aside grant), or in exchange for a head that cannot start (a waiting
-single-subcarrier head or a held-back head on several subcarriers), which waits aside and returns
-as head when the set-aside grant retires. While it is served, its region and aside words are the
-queue's stream and the later stream's bank head, count and prefetch words are held in the same
-registers. A region without entries starts at the current bank head, since the grants that passed
+single-subcarrier head or a held-back head on several subcarriers) or that has stopped for it,
+which waits aside and returns as head when the set-aside grant retires. A single-subcarrier head
+that passed the set-aside grant stops at its next beat boundary once the set-aside grant is ready,
+and is exchanged once its row has sent every word: its writer position and gap go aside with its
+descriptor, and the output starts the row's beat count from them when it returns. A head exchanged
+while its burst is open counts its arriving words and takes its bound aside, and the set-aside
+grant at the head is then never taken as open. While the set-aside grant is served, its region and
+aside words are the queue's stream and the later stream's bank head, count and prefetch words are
+held in the same registers. A region without entries starts at the current bank head, since the grants that passed
 the set-aside grant have read the entries behind its park. A queue sets aside one grant at a time, and a second waiting head stays head.
 
 Grant engine and maps
@@ -268,7 +276,10 @@ Grant table
 The table holds up to 64 grants, allocated in walk order from a ring and freed in any order; the
 oldest busy entry gives the age of every grant. Each entry holds the leaf, the mask, the headers
 still to be checked, whether the grant has a single header, the queues still to finish, the length
-of the first header to pass, and the drop flags. The finish reports of the 16 queues are taken one a cycle, by round robin.
+of the first header to pass, the slot number modulo 4 and the drop flags. The finish reports of
+the 16 queues are picked one a cycle by round robin, and the reports of the same grant from the
+other queues are taken with the picked one, so a dropped grant whose queues finish together
+retires a few cycles later.
 
 Header results reach the table in two ways. The passes of single-subcarrier grants, up to 16 in a
 cycle, each set the headers still to be checked of its grant to zero. Such a grant has one header
@@ -329,8 +340,12 @@ beat stored in its queue (``16/k`` words rounded up to a power of two, from the 
 count). Such a row writes at most one word a cycle where ``k`` is a multiple of 4, and shares its
 bank's read port with the other subcarrier, so while it waits behind an unsent beat it gains words
 faster than it can place them once the beat has left; sending its grant first keeps it from falling
-further behind in each run of older beats. The order puts urgent grants first and the others after
-them, each class oldest first, and the abort beat in age order among the grants that are not urgent.
+further behind in each run of older beats. The order goes by slot, oldest first, so that the
+complete beats of an older slot never wait for a younger slot's urgent grant. Within a slot it puts
+urgent grants first and the others after them, each class oldest first, and the abort beat in age
+order among the grants of its slot that are not urgent. Each grant's slot is its slot number
+modulo 4 from the grant table, counted from the slot of the oldest grant, so the order stays a
+total order.
 Everything but the rows' lane writes of the cut-through cycle comes from
 registers: grant membership, the order between the current leaders, the count of rows that
 hold each grant and the grant's eligibility are registered a cycle ahead, and whether a row's

@@ -231,6 +231,7 @@ module ubd #(
     logic             alloc_valid;
     logic [4:0]       alloc_leaf;
     logic [15:0]      alloc_mask;
+    logic [1:0]       alloc_slot;
     logic             alloc_ready;
     logic [5:0]       alloc_gid;
 
@@ -263,6 +264,7 @@ module ubd #(
         .alloc_valid    (alloc_valid),
         .alloc_leaf     (alloc_leaf),
         .alloc_mask     (alloc_mask),
+        .alloc_slot     (alloc_slot),
         .map_ack        (map_ack),
         .map_read_data  (map_read_data),
         .swap_pending   (swap_pending),
@@ -285,6 +287,7 @@ module ubd #(
     logic [63:0]       drop_vector;
     logic [63:0]       eligible_vector;
     logic [63:0]       ready_vector;
+    logic [127:0]      slot_vector;
     logic [5:0]        oldest_gid;
     logic              abort_valid;
     logic [5:0]        abort_gid;
@@ -309,6 +312,7 @@ module ubd #(
         .alloc_valid     (alloc_valid),
         .alloc_leaf      (alloc_leaf),
         .alloc_mask      (alloc_mask),
+        .alloc_slot      (alloc_slot),
         .event_valid     (event_valid),
         .event_kind      (event_kind),
         .event_gid       (event_gid),
@@ -328,6 +332,7 @@ module ubd #(
         .drop_vector     (drop_vector),
         .eligible_vector (eligible_vector),
         .ready_vector    (ready_vector),
+        .slot_vector     (slot_vector),
         .oldest_gid      (oldest_gid),
         .abort_valid     (abort_valid),
         .abort_gid       (abort_gid),
@@ -426,7 +431,10 @@ module ubd #(
     logic [15:0][7:0]  row_next_beat;
     logic [15:0]       row_urgent;
     logic [15:0]       row_finished;
+    logic [15:0][7:0]  row_start_beat;
     logic [15:0]       row_clear_all;
+    logic [7:0]        bank_shared;
+    logic [7:0]        bank_upper_first;
 
     for (genvar b = 0; b < 8; b++) begin : g_bank
         localparam int S0 = 2 * b;
@@ -479,6 +487,7 @@ module ubd #(
             .row_next_beat0     (row_next_beat[S0]),
             .row_urgent0        (row_urgent[S0]),
             .row_finished0      (row_finished[S0]),
+            .row_start_beat0    (row_start_beat[S0]),
             .finish_valid0      (finish_valid[S0]),
             .finish_gid0        (finish_gid[S0]),
             .descriptor_push1   (descriptor_push[S1]),
@@ -519,6 +528,7 @@ module ubd #(
             .row_next_beat1     (row_next_beat[S1]),
             .row_urgent1        (row_urgent[S1]),
             .row_finished1      (row_finished[S1]),
+            .row_start_beat1    (row_start_beat[S1]),
             .finish_valid1      (finish_valid[S1]),
             .finish_gid1        (finish_gid[S1]),
             .drop_vector        (drop_vector),
@@ -527,7 +537,9 @@ module ubd #(
             .row_eligible0      (row_eligible[S0]),
             .row_eligible1      (row_eligible[S1]),
             .retire_valid       (broadcast_valid),
-            .retire_gid         (broadcast_gid)
+            .retire_gid         (broadcast_gid),
+            .shared             (bank_shared[b]),
+            .upper_first        (bank_upper_first[b])
         );
 
         assign row_clear_all[S0] = row_clear[S0] | bank_reset_copy;
@@ -559,6 +571,7 @@ module ubd #(
         .row_next_beat     (row_next_beat),
         .row_urgent        (row_urgent),
         .row_finished      (row_finished),
+        .row_start_beat    (row_start_beat),
         .lane_write        (lane_write),
         .lane_index0       (lane_index0),
         .lane_index1       (lane_index1),
@@ -569,11 +582,14 @@ module ubd #(
         .row_clear         (row_clear_all),
         .row_eligible      (row_eligible),
         .oldest_gid        (oldest_gid),
+        .slot_vector       (slot_vector),
         .abort_valid       (abort_valid),
         .abort_gid         (abort_gid),
         .abort_leaf        (abort_leaf),
         .row_loaded        (row_loaded),
         .row_sending       (row_sending),
+        .bank_shared       (bank_shared),
+        .bank_upper_first  (bank_upper_first),
         .retire_valid      (retire_valid),
         .retire_gid        (retire_gid),
         .abort_taken       (abort_taken),

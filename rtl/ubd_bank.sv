@@ -40,6 +40,7 @@ module ubd_bank (
     output logic [7:0]  row_next_beat0,
     output logic        row_urgent0,
     output logic        row_finished0,
+    output logic [7:0]  row_start_beat0,
     output logic        finish_valid0,
     output logic [5:0]  finish_gid0,
     input  logic        descriptor_push1,
@@ -81,13 +82,16 @@ module ubd_bank (
     output logic [7:0]  row_next_beat1,
     output logic        row_urgent1,
     output logic        row_finished1,
+    output logic [7:0]  row_start_beat1,
     output logic        finish_valid1,
     output logic [5:0]  finish_gid1,
     input  logic [63:0] drop_vector,
     input  logic [63:0] eligible_vector,
     input  logic [63:0] ready_vector,
     input  logic        retire_valid,
-    input  logic [5:0]  retire_gid
+    input  logic [5:0]  retire_gid,
+    input  logic        shared,
+    input  logic        upper_first
 );
 
     logic [1:0]       write_turn;
@@ -103,8 +107,6 @@ module ubd_bank (
     logic [1:0][7:0]  stored_words;
     logic             turn;
     logic             read_priority;
-    logic             same_width;
-    logic             wider1;
     logic             paired;
     logic             same_backlog;
     logic             longer1;
@@ -121,17 +123,15 @@ module ubd_bank (
     assign write_turn_next = {turn_next, ~turn_next};
 
     // read port
-    // When both queues ask, the grant on more subcarriers reads first, because its row takes fewer
-    // words for each beat and so falls behind faster while a beat waits. Rows of one width that take
-    // two words a cycle each need a read in every cycle, so the queue with more words stored reads
-    // first. Rows that take one word a cycle need a read in every other cycle, and the queue served
-    // last yields.
-    assign same_width = row_k0 == row_k1;
-    assign wider1 = row_k1 > row_k0;
+    // When both queues ask for rows of different grants, the row that comes first in the output's
+    // order reads first, so that the beat that leaves next fills first. Two rows of one grant that
+    // take two words a cycle each need a read in every cycle, so the queue with more words stored
+    // reads first. Rows that take one word a cycle need a read in every other cycle, and the queue
+    // served last yields.
     assign paired = row_k0[1:0] != 2'd0;
     assign same_backlog = stored_words[0] == stored_words[1];
     assign longer1 = stored_words[1] > stored_words[0];
-    assign first1 = ~same_width ? wider1 : (paired & ~same_backlog) ? longer1 : read_priority;
+    assign first1 = ~shared ? upper_first : (paired & ~same_backlog) ? longer1 : read_priority;
     assign read_grant[0] = read_request[0] & (~read_request[1] | ~first1);
     assign read_grant[1] = read_request[1] & (~read_request[0] | first1);
 
@@ -210,6 +210,7 @@ module ubd_bank (
         .row_next_beat     (row_next_beat0),
         .row_urgent        (row_urgent0),
         .row_finished      (row_finished0),
+        .row_start_beat    (row_start_beat0),
         .finish_valid      (finish_valid0),
         .finish_gid        (finish_gid0)
     );
@@ -271,6 +272,7 @@ module ubd_bank (
         .row_next_beat     (row_next_beat1),
         .row_urgent        (row_urgent1),
         .row_finished      (row_finished1),
+        .row_start_beat    (row_start_beat1),
         .finish_valid      (finish_valid1),
         .finish_gid        (finish_gid1)
     );

@@ -19,6 +19,7 @@ module ubd_grant_engine (
   output logic        alloc_valid,
   output logic [4:0]  alloc_leaf,
   output logic [15:0] alloc_mask,
+  output logic [1:0]  alloc_slot,
   output logic        map_ack,
   output logic [31:0] map_read_data,
   output logic        swap_pending,
@@ -182,6 +183,7 @@ module ubd_grant_engine (
   assign entry_map_end = entry[22];
   assign alloc_leaf = entry[4:0];
   assign alloc_mask = entry_mask;
+  assign alloc_slot = walk_slot[1:0];
 
   always_comb begin
     for (int g = 0; g < 4; g++) begin

@@ -4,6 +4,7 @@ module ubd_grant_table (
   input  logic         alloc_valid,
   input  logic [4:0]   alloc_leaf,
   input  logic [15:0]  alloc_mask,
+  input  logic [1:0]   alloc_slot,
   input  logic [15:0]  event_valid,
   input  logic [47:0]  event_kind,
   input  logic [95:0]  event_gid,
@@ -23,6 +24,7 @@ module ubd_grant_table (
   output logic [63:0]  drop_vector,
   output logic [63:0]  eligible_vector,
   output logic [63:0]  ready_vector,
+  output logic [127:0] slot_vector,
   output logic [5:0]   oldest_gid,
   output logic         abort_valid,
   output logic [5:0]   abort_gid,
@@ -121,6 +123,7 @@ module ubd_grant_table (
   logic [63:0] loss_ended;
   logic [63:0] waiting;
   logic [5:0]  predecessor [64];
+  logic [1:0]  slot [64];
   logic [15:0] reset_lanes;
 
   logic [6:0]  head;
@@ -133,6 +136,7 @@ module ubd_grant_table (
   logic [5:0]  write_gid;
   logic [4:0]  write_leaf;
   logic [15:0] write_mask;
+  logic [1:0]  write_slot;
   logic [3:0]  write_groups;
   logic [4:0]  alloc_headers;
   logic [4:0]  write_headers;
@@ -181,6 +185,7 @@ module ubd_grant_table (
 
   logic [3:0]  finish_pointer;
   logic [15:0] finish_pick;
+  logic [15:0] finish_join;
   logic [5:0]  picked_finish_gid;
   logic        stage_finish;
   logic [5:0]  stage_finish_gid;
@@ -297,13 +302,17 @@ module ubd_grant_table (
   end
 
   // finish reports
+  // the round robin picks one report, and the reports of the same grant from other queues go with it
   assign finish_pick = round_robin(finish_valid, finish_pointer);
-  assign finish_ack = finish_pick;
+  assign finish_ack = finish_join;
 
   always_comb begin
     picked_finish_gid = '0;
     for (int i = 0; i < 16; i++) begin
       picked_finish_gid = picked_finish_gid | ({6{finish_pick[i]}} & finish_gid[6*i +: 6]);
+    end
+    for (int i = 0; i < 16; i++) begin
+      finish_join[i] = finish_valid[i] & (finish_gid[6*i +: 6] == picked_finish_gid);
     end
   end
 
@@ -321,7 +330,7 @@ module ubd_grant_table (
 
   always_ff @(posedge clk) begin
     stage_finish_gid <= picked_finish_gid;
-    stage_finish_lane <= finish_pick;
+    stage_finish_lane <= finish_join;
   end
 
   assign finish_select = {63'b0, stage_finish} << stage_finish_gid;
@@ -372,6 +381,7 @@ module ubd_grant_table (
     write_single <= alloc_headers == 5'd1;
     write_leaf <= alloc_leaf;
     write_mask <= alloc_mask;
+    write_slot <= alloc_slot;
     write_predecessor <= leaf_newest[alloc_leaf];
     write_waits <= alloc_waits;
     write_reset <= group_reset;
@@ -437,6 +447,7 @@ module ubd_grant_table (
         leaf[e] <= write_leaf;
         groups[e] <= write_groups;
         predecessor[e] <= write_predecessor;
+        slot[e] <= write_slot;
         pending[e] <= write_mask & ~write_reset_lanes;
         headers_left[e] <= write_headers;
         single[e] <= write_single;
@@ -479,6 +490,7 @@ module ubd_grant_table (
                                 ~waiting[e];
     // a grant that may send or that is dropped, for the grant that a queue sets aside
     assign ready_vector[e] = eligible_vector[e] | drop_vector[e];
+    assign slot_vector[2*e +: 2] = slot[e];
     assign ready_discard[e] = busy[e] & discarded[e] & ~lost[e] & ~waiting[e] & (pending[e] == 16'd0) &
                               ~discard_flight[e];
     assign ready_lost[e] = busy[e] & lost[e] & ~waiting[e] & (pending[e] == 16'd0) & ~lost_flight[e];

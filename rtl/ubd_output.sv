@@ -16,6 +16,7 @@ module ubd_output (
     input  logic [127:0] row_next_beat,
     input  logic [15:0]  row_urgent,
     input  logic [15:0]  row_finished,
+    input  logic [127:0] row_start_beat,
     input  logic [31:0]  lane_write,
     input  logic [63:0]  lane_index0,
     input  logic [63:0]  lane_index1,
@@ -26,11 +27,14 @@ module ubd_output (
     input  logic [15:0]  row_clear,
     input  logic [15:0]  row_eligible,
     input  logic [5:0]   oldest_gid,
+    input  logic [127:0] slot_vector,
     input  logic         abort_valid,
     input  logic [5:0]   abort_gid,
     input  logic [4:0]   abort_leaf,
     output logic [255:0] row_loaded,
     output logic [255:0] row_sending,
+    output logic [7:0]   bank_shared,
+    output logic [7:0]   bank_upper_first,
     output logic         retire_valid,
     output logic [5:0]   retire_gid,
     output logic         abort_taken,
@@ -174,9 +178,11 @@ module ubd_output (
     end
 
     // grant membership and order, registered a cycle ahead, one bit for each pair of rows
-    // A grant is urgent when one of its rows holds its share of a beat stored behind the row. Urgent
-    // grants come before the others, and each class goes in age order. Rows with one grant number
-    // share one place in the order.
+    // Grants go in slot order. A grant is urgent when one of its rows holds its share of a beat
+    // stored behind the row, and within a slot urgent grants come before the others, each class in
+    // age order. Rows with one grant number share one place in the order. The slot number is kept
+    // modulo 4 and counted from the oldest grant's slot, so that the order stays a total order; a
+    // grant four slots after the oldest one shares the oldest slot's place.
     logic [15:0]  same [16];
     logic [15:0]  grouped [16];
     logic [15:0]  older [16];
@@ -184,15 +190,19 @@ module ubd_output (
     logic [119:0] pair_earlier;
     logic [15:0]  counted;
     logic [5:0]   age [16];
+    logic [1:0]   oldest_slot;
+    logic [1:0]   slot_age [16];
     logic [15:0]  held;
     logic [15:0]  urgent;
     logic [15:0]  urgent_order;
 
     assign held = row_held | row_starting;
+    assign oldest_slot = slot_vector[2*oldest_gid +: 2];
 
     always_comb begin
         for (int a = 0; a < 16; a++) begin
             age[a] = gid[a] - oldest_gid;
+            slot_age[a] = slot_vector[2*gid[a] +: 2] - oldest_slot;
             for (int b = 0; b < 16; b++) begin
                 same[a][b] = held[a] & held[b] & (gid[a] == gid[b]);
             end
@@ -204,9 +214,19 @@ module ubd_output (
         for (int a = 0; a < 16; a++) begin
             for (int b = 0; b < a; b++) begin
                 pair_same[a * (a - 1) / 2 + b] <= same[a][b];
-                pair_earlier[a * (a - 1) / 2 + b] <= (gid[a] != gid[b]) & (urgent[b] & ~urgent[a] | (urgent[b] == urgent[a]) & (age[b] < age[a]));
+                pair_earlier[a * (a - 1) / 2 + b] <= (gid[a] != gid[b])
+                    & ((slot_age[b] < slot_age[a])
+                       | (slot_age[b] == slot_age[a]) & (urgent[b] & ~urgent[a] | (urgent[b] == urgent[a]) & (age[b] < age[a])));
             end
         end
+    end
+
+    // order of the two rows of each bank, for its read port
+    for (genvar b = 0; b < 8; b++) begin : g_bank_order
+        localparam int PAIR = (2 * b + 1) * b + 2 * b;
+
+        assign bank_shared[b] = pair_same[PAIR];
+        assign bank_upper_first[b] = ~pair_earlier[PAIR] & ~pair_same[PAIR];
     end
 
     // the class of each row in the registered order, for the abort beat
@@ -259,17 +279,21 @@ module ubd_output (
     logic [15:0] sender_row;
     logic [15:0] ahead [16];
     logic [5:0]  abort_age;
+    logic [1:0]  abort_slot_age;
     logic [15:0] abort_first;
 
     // the grant table never offers again an abort beat taken in the cycle before, so an offer may
-    // win in every cycle; it goes in age order with the grants that are not urgent
+    // win in every cycle; it takes its slot's place and goes in age order with the grants that are
+    // not urgent
     assign abort_age = abort_gid - oldest_gid;
+    assign abort_slot_age = slot_vector[2*abort_gid +: 2] - oldest_slot;
 
     always_comb begin
         for (int a = 0; a < 16; a++) begin
             eligible[a] = row_eligible[a];
             sender[a] = row_leader[a] & holding[a] & ~done[a] & eligible[a] & counted[a];
-            abort_first[a] = ~urgent_order[a] & (abort_age <= age[a]);
+            abort_first[a] = (abort_slot_age < slot_age[a])
+                           | (abort_slot_age == slot_age[a]) & ~urgent_order[a] & (abort_age <= age[a]);
         end
         for (int a = 0; a < 16; a++) begin
             sender_row[a] = (grouped[a] & sender) != 16'd0;
@@ -377,11 +401,15 @@ module ubd_output (
         end
     end
 
-    // beat count of each row's grant, reset while the row has no grant
+    // beat count of each row's grant, loaded while the row has no grant with the beats that its
+    // next grant has sent before it went aside
     always_ff @(posedge clk) begin
         for (int s = 0; s < 16; s++) begin
-            if (reset || !row_active[s]) begin
+            if (reset) begin
                 beat[s] <= '0;
+                done[s] <= 1'b0;
+            end else if (!row_active[s]) begin
+                beat[s] <= row_start_beat[8*s +: 8];
                 done[s] <= 1'b0;
             end else begin
                 if (hit[s]) begin

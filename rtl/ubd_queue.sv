@@ -55,6 +55,7 @@ module ubd_queue (
     output logic [7:0]  row_next_beat,
     output logic        row_urgent,
     output logic        row_finished,
+    output logic [7:0]  row_start_beat,
     output logic        finish_valid,
     output logic [5:0]  finish_gid
 );
@@ -114,16 +115,25 @@ module ubd_queue (
     logic [4:0]       park_leaf;
     logic [10:0]      park_bound;
     logic [7:0]       park_words;
+    logic [11:0]      park_position;
+    logic signed [12:0] park_gap;
+    logic             park_newest;
+    logic             park_bound_write;
+    logic [10:0]      park_bound_now;
+    logic signed [12:0] park_gap_now;
     logic [5:0]       park_base;
     logic [6:0]       park_entries;
     logic             protect;
     logic             serving;
     logic [1:0]       aside_count;
     logic             aside_head;
+    logic [31:0]      aside_front;
     logic [1:0][31:0] aside;
     logic             bank_full;
 
     logic             waiting_head;
+    logic             boundary;
+    logic             yielding;
     logic             blocked;
     logic             hold;
     logic             park;
@@ -392,9 +402,8 @@ module ubd_queue (
     // the head at the head slot, which moves to the front: a single word that the row does not take,
     // or the last of three. A row that waits for its lanes thus holds two or three words of its next
     // beat. Other read data is dropped and read again. Only a head that writes lane words keeps a
-    // front word, which is then its own. A head that waits or is held back, or a dropped one, whose
-    // gap is not kept after the jump, keeps two words at most, so the aside register takes every
-    // prefetch word at a park, an exchange or a release in place of a retiring or dropped head.
+    // front word, which is then its own. The aside register takes all three words at a park, an
+    // exchange or a release.
     assign head_writing = head_present & exists0 & ~hold & ~dropped;
 
     always_comb begin
@@ -468,7 +477,9 @@ module ubd_queue (
     assign front_load = accept & (prefetch_count > 2'(consumed));
 
     always_ff @(posedge clk) begin
-        if (front_load) begin
+        if (stream_in || stream_out) begin
+            prefetch_front <= aside_front;
+        end else if (front_load) begin
             prefetch_front <= prefetch[prefetch_head];
         end
     end
@@ -608,7 +619,7 @@ module ubd_queue (
                 entry_leaf[i] <= entry_leaf[i + 1];
                 entry_bound[i] <= entry_bound[i + 1];
             end
-            if (bound_write && descriptor_count != 3'd0 && newest == 3'(i)) begin
+            if (bound_write && descriptor_count != 3'd0 && newest == 3'(i) && !park_newest) begin
                 entry_bound[i] <= bound_value;
             end
         end
@@ -654,9 +665,15 @@ module ubd_queue (
     // leaves the fifo: its prefetch words move aside, an odd last word goes to the bank with a pad,
     // and its bank entries stay in place as its region. Later single-subcarrier grants then pass it.
     // A wide head waits, so that wide grants start in walk order on every row.
+    // A single head that passed the parked grant stops at its next beat boundary once the parked
+    // grant is ready, and is exchanged for it when its row has sent every word. It keeps its writer
+    // position aside and goes on from there when it returns.
     assign waiting_head = head_present & (head_k == 5'd1) & ~row_eligible & ~dropped;
     assign blocked = park_valid & head_present & (head_k != 5'd1) & ~dropped;
-    assign hold = waiting_head | blocked;
+    assign boundary = (position[3:0] == 4'd0) | (position == 12'(4'd0 - head_length[3:0]));
+    assign yielding = park_valid & ~park_swapped & park_ready & ~serving & head_present & (head_k == 5'd1)
+                    & ~dropped & exists0 & boundary;
+    assign hold = waiting_head | blocked | yielding;
 
     assign park = live & ~park_valid & ~serving & waiting_head & alone & ~read_pending & ~read_wanted & ~bound_write
                 & ~descriptor_push & ((descriptor_count != 3'd1) | newest_closed)
@@ -664,10 +681,12 @@ module ubd_queue (
     assign pad_write = park & (staging_count == 2'd1);
 
     // Release of a ready parked grant: into an empty fifo, in place of a head that retires, or in
-    // exchange for a head that cannot start, which then waits aside and returns when the parked
-    // grant retires. Its region and words become the queue's stream, and the later stream is kept
-    // aside meanwhile. While it is ready, a head that has taken its last word, or a dropped head
-    // that has finished, reads no more, so that no read is in flight when that head leaves.
+    // exchange for a head that cannot start or has stopped for it, which then waits aside and
+    // returns when the parked grant retires. A head exchanged while its burst is open counts its
+    // later words and takes its bound aside. The parked grant's region and words become the queue's
+    // stream, and the later stream is kept aside meanwhile. While it is ready, a head that has taken
+    // its last word, or a dropped head that has finished, reads no more, so that no read is in
+    // flight when that head leaves.
     // A dropped head is never exchanged, and it may retire only after the parked grant: when it is a
     // later grant of the parked grant's leaf, or when its leaf's earlier grant or its own share on
     // another row waits behind such a grant. Once it has discarded its words and reported its
@@ -676,7 +695,7 @@ module ubd_queue (
     assign park_free = park_valid & ~park_swapped & park_ready & ~serving & ~read_pending;
     assign release_free = park_free & (descriptor_count == 3'd0);
     assign drop_release = park_free & dropped & finish_sent;
-    assign exchange = park_free & head_present & hold & ~read_wanted & ((descriptor_count != 3'd1) | newest_closed);
+    assign exchange = park_free & head_present & hold & ~read_wanted & (~yielding | (row_loaded == 16'd0));
     assign take_now = release_free | exchange;
     assign take_at_pop = park_valid & (park_swapped ? serving : park_free);
     assign take = take_now | take_pop;
@@ -684,6 +703,21 @@ module ubd_queue (
     assign stream_in = take_now | (take_pop & ~park_swapped);
     assign stream_out = serving & pop;
     assign quiet = park_valid & ~park_swapped & park_ready & ~serving & head_present & (~exists0 | dropped & drop_finished);
+
+    assign park_bound_write = bound_write & park_newest;
+    assign park_bound_now = park_bound_write ? bound_value : park_bound;
+    assign park_gap_now = park_gap + (park_bound_write ? $signed(13'(bound_value) - 13'(park_bound)) : 13'sd0);
+    assign row_start_beat = from_park && park_k == 5'd1 ? park_position[11:4] : 8'd0;
+
+    always_ff @(posedge clk) begin
+        if (reset || push) begin
+            park_newest <= 1'b0;
+        end else if (exchange) begin
+            park_newest <= descriptor_count == 3'd1;
+        end else if (take) begin
+            park_newest <= 1'b0;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -721,8 +755,18 @@ module ubd_queue (
             park_k <= head_k;
             park_index <= entry_index[0];
             park_leaf <= entry_leaf[0];
-            park_bound <= entry_bound[0];
-            park_words <= head_words;
+            park_bound <= bound_head ? bound_value : entry_bound[0];
+            park_words <= head_words + 8'(word_kept & (descriptor_count == 3'd1) & ~push);
+            park_position <= position;
+            park_gap <= gap_after0;
+        end else begin
+            if (park_bound_write) begin
+                park_bound <= bound_value;
+                park_gap <= park_gap_now;
+            end
+            if (park_newest && !push) begin
+                park_words <= park_words + 8'(word_kept);
+            end
         end
         // At the release the region's base and entries take the stream's bank head and count, so
         // that they hold the later stream while the parked grant is served, and give them back when
@@ -747,6 +791,7 @@ module ubd_queue (
         if (park || stream_in) begin
             aside <= prefetch;
             aside_head <= prefetch_head;
+            aside_front <= prefetch_front;
         end
     end
 
@@ -756,7 +801,7 @@ module ubd_queue (
     // that holds only its words, taking no word in that cycle. The lane writer discards the rest
     // (a bank entry shared with the next grant, staging words, words still arriving) at up to
     // two a cycle. The writer's gap is not used for a dropped head after the jump.
-    assign head_open = (descriptor_count == 3'd1) & ~newest_closed;
+    assign head_open = (descriptor_count == 3'd1) & ~newest_closed & ~park_newest;
     assign purging = dropped & ~purge_done;
     assign purge_jump = purging & (prefetch_count == 2'd0) & ~read_pending;
 
@@ -781,14 +826,15 @@ module ubd_queue (
 
     // stored words of the head grant
     // A kept word belongs to the head when the head is the newest grant after the edge. A head
-    // that moves up from entry 1 takes that grant's count (the newest count, or its entry's), and
-    // a head pushed at the reload starts from none.
+    // that moves up from entry 1 takes that grant's count (the newest count, or its entry's), a
+    // head pushed at the reload starts from none, and a head that returns from aside brings its own.
     assign reload_words = from_park ? park_words
                         : descriptor_count == 3'd2 ? newest_words
                         : descriptor_count[2] | (descriptor_count[1] & descriptor_count[0]) ? entry_words[1] : 8'd0;
-    assign kept_head = word_kept & (reload ? ~from_park & (descriptor_count == 3'd2 ? ~push
-                                                                : (descriptor_count[2:1] == 2'd0) & push)
-                                           : (descriptor_count == 3'd1) & ~push);
+    assign kept_head = word_kept & (reload ? (from_park ? park_newest & ~push
+                                                        : descriptor_count == 3'd2 ? ~push
+                                                        : (descriptor_count[2:1] == 2'd0) & push)
+                                           : (descriptor_count == 3'd1) & ~push & ~park_newest);
 
     assign head_words_next = (reload ? reload_words : purge_jump ? rest : head_words - 8'(consumed)) + 8'(kept_head);
 
@@ -819,15 +865,14 @@ module ubd_queue (
     end
 
     // writer position and gap to the bound
-    assign bound_head = bound_write & (descriptor_count == 3'd1);
-    assign next_index = from_park ? park_index : descriptor_count[2:1] != 2'd0 ? entry_index[1] : descriptor_index;
-    assign next_pad = 4'd0 - (from_park ? park_length[3:0]
-                              : descriptor_count[2:1] != 2'd0 ? entry_length[1][3:0] : descriptor_length[3:0]);
+    assign bound_head = bound_write & (descriptor_count == 3'd1) & ~park_newest;
+    assign next_index = descriptor_count[2:1] != 2'd0 ? entry_index[1] : descriptor_index;
+    assign next_pad = 4'd0 - (descriptor_count[2:1] != 2'd0 ? entry_length[1][3:0] : descriptor_length[3:0]);
     assign bound_change = bound_head ? 13'(bound_value) - 13'(entry_bound[0]) : 13'd0;
 
     always_comb begin
         if (from_park) begin
-            next_bound = park_bound;
+            next_bound = park_bound_now;
         end else if (bound_write && newest == 3'd0 && descriptor_count == 3'd2) begin
             next_bound = bound_value;
         end else if (descriptor_count[2:1] != 2'd0) begin
@@ -867,9 +912,9 @@ module ubd_queue (
     assign reload_k = from_park ? park_k : descriptor_count[2:1] != 2'd0 ? entry_k[1] : descriptor_k;
 
     assign reload = pop | (descriptor_count == 3'd0) | park | exchange;
-    assign position_next = reload ? 12'(5'(next_index) + 5'(next_pad))
+    assign position_next = reload ? (from_park ? park_position : 12'(5'(next_index) + 5'(next_pad)))
                          : word_offer ? position_pushed : position_stored;
-    assign gap_next = reload ? $signed(13'(next_bound) - 13'(next_index))
+    assign gap_next = reload ? (from_park ? park_gap_now : $signed(13'(next_bound) - 13'(next_index)))
                     : word_offer ? gap_pushed : gap_stored;
     assign k_next = !reload ? head_k : reload_k;
 
@@ -900,13 +945,9 @@ module ubd_queue (
         storage_due[3] = empty & (prefetched == 2'd0) & ~pending & (staged == 2'd1);
     endfunction
 
-    // due words of a grant that the reload brings, from its first index, length, k and bound
-    function automatic logic [3:0] reload_steps(input logic [3:0] index, input logic [3:0] length,
-                                                input logic [4:0] k, input logic [10:0] bound);
-        logic [3:0]         lane;
-        logic signed [12:0] start_gap;
-        lane = index + (4'd0 - length);
-        start_gap = $signed(13'(bound) - 13'(index));
+    // due words of a grant that the reload brings, from its writer's lane and gap
+    function automatic logic [3:0] reload_steps(input logic [3:0] lane, input logic signed [12:0] start_gap,
+                                                input logic [4:0] k);
         reload_steps = {closes_beat(lane + k[3:0], k), closes_beat(lane, k),
                         start_gap - $signed(13'(k)) > 13'sd0, start_gap > 13'sd0};
     endfunction
@@ -927,6 +968,7 @@ module ubd_queue (
     logic [2:0][3:0]    step_due;
     logic               queued_later;
     logic [10:0]        queued_bound;
+    logic [3:0]         queued_index;
     logic [3:0]         queued_due;
     logic [3:0]         park_due;
     logic [3:0]         reload_due;
@@ -947,10 +989,11 @@ module ubd_queue (
     assign queued_later = descriptor_count[2:1] != 2'd0;
     assign queued_bound = bound_write && descriptor_count == 3'd2 ? bound_value
                         : queued_later ? entry_bound[1] : descriptor_length;
-    assign queued_due = reload_steps(queued_later ? entry_index[1] : descriptor_index,
-                                     queued_later ? entry_length[1][3:0] : descriptor_length[3:0],
-                                     queued_later ? entry_k[1] : descriptor_k, queued_bound);
-    assign park_due = reload_steps(park_index, park_length[3:0], park_k, park_bound);
+    assign queued_index = queued_later ? entry_index[1] : descriptor_index;
+    assign queued_due = reload_steps(queued_index + (4'd0 - (queued_later ? entry_length[1][3:0] : descriptor_length[3:0])),
+                                     $signed(13'(queued_bound) - 13'(queued_index)),
+                                     queued_later ? entry_k[1] : descriptor_k);
+    assign park_due = reload_steps(park_position[3:0], park_gap_now, park_k);
     assign reload_due = from_park ? park_due : queued_due;
 
     // storage state at the edge, with and without the arriving word kept

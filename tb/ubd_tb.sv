@@ -3891,10 +3891,11 @@ module ubd_tb;
     // 128-word share on subcarrier 2 behind a share on subcarrier 1 of 64 words (first cycle) or one
     // word (second cycle), and input B a one-word share on subcarrier 2 behind two 128-word shares,
     // with six 24-word slots after it. Every grant must complete and no loss may count. The slots
-    // after the shared slots must meet the latency limit at the ports, except the second slot after
-    // input A: the 128-word share holds its row for about 68 cycles once its leaf lets it send, and that
-    // slot's grant on subcarrier 2 comes within them, so it is held to the limit plus the share's
-    // time on the row and the row's changes of grant (Interface, Latency). A last shared slot gives
+    // after the shared slots must meet the latency limit at the ports, except the first and second
+    // slots after input A: the 128-word share holds its row for about 68 cycles once its leaf lets it
+    // send, taking the row back from a grant that passed it at that grant's next beat boundary, and
+    // the grants of both slots on subcarrier 2 come within them, so they are held to the limit plus
+    // the share's time on the row and the row's changes of grant (Interface, Latency). A last shared slot gives
     // leaf 5 a grant on every subcarrier, the first ending with the slot and fifteen 20-word shares
     // behind it, which leave one after another. The next slot brings single grants of other leaves
     // on subcarriers 1 to 15, whose bursts end two words apart, and must meet the limit. The slot
@@ -3966,9 +3967,9 @@ module ubd_tb;
       for (int c = 0; c < 2; c++)
         for (int ms = 0; ms < 17; ms++) begin
           n = add_slot(lengths[ms], m, ms, 1'b1);
-          if (ms == 2)
+          if (ms == 1 || ms == 2)
             release_slots.push_back(n);
-          else if ((ms > 0 && ms < 10 && ms != 3) || ms == 11)
+          else if ((ms > 2 && ms < 10 && ms != 3) || ms == 11)
             wait_slots.push_back(n);
           make_grants(n);
           foreach (slot_grants[i]) begin
