@@ -121,6 +121,7 @@ module ubd_queue (
     logic             park_bound_write;
     logic [10:0]      park_bound_now;
     logic signed [12:0] park_gap_now;
+    logic signed [12:0] gap_after0;
     logic [5:0]       park_base;
     logic [6:0]       park_entries;
     logic             protect;
@@ -888,7 +889,6 @@ module ubd_queue (
     logic [11:0]        position_pushed;
     logic signed [12:0] gap_stored;
     logic signed [12:0] gap_pushed;
-    logic signed [12:0] gap_after0;
     logic signed [12:0] gap_after1;
     logic signed [12:0] gap_after2;
 
