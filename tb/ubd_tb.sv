@@ -29,6 +29,8 @@ module ubd_tb;
   localparam int FULL_BANK_CYCLES = 8;
   localparam int FULL_BANK_SLOT_WORDS = 160;
   localparam int TIMED_RESETS = 17;
+  localparam int BEAT_READY_CYCLES = 5;
+  localparam int HEADER_TAKEN_CYCLES = 40;
 
   // register map
   localparam bit [11:0] REG_ID = 12'h000;
@@ -179,6 +181,7 @@ module ubd_tb;
     int outcome;
     bit [15:0][19:0] previous;
     bit [3:0][31:0] header_index;
+    bit [3:0][31:0] payload_index;
     bit reset_loss;
     bit reset_timed;
     int header_fault;
@@ -772,6 +775,8 @@ module ubd_tb;
         if (bursts[bi].grant >= 0) begin
           if (v == header_word && grants[bursts[bi].grant].header_index[g] < 32'(index + 1))
             grants[bursts[bi].grant].header_index[g] = 32'(index + 1);
+          if (v == payload_word_end && grants[bursts[bi].grant].payload_index[g] < 32'(index + 1))
+            grants[bursts[bi].grant].payload_index[g] = 32'(index + 1);
           if ((v == payload_word_end || (payload_word_end >= 0 && rel == slots[n].length - 1 && v < payload_word_end))
               && slots[n].last_index[g] < 32'(index + 1))
             slots[n].last_index[g] = 32'(index + 1);
@@ -1035,6 +1040,73 @@ module ubd_tb;
         fail($sformatf("%s sent a beat before all its headers reached the pins", grant_name(gi)));
     endfunction
 
+    // Time from which the beat of grant gi surely waits complete and may send, 0 when the bench cannot
+    // be sure. Only a single-subcarrier grant of fewer than 16 words counts, since it is never urgent
+    // while the next grant on its subcarrier has no header at the pins: its queue then holds fewer than
+    // the 16 words of its share. The previous grant on its subcarrier and the earlier grant of its leaf
+    // must have ended before its header reached the pins, so that no word waits in the queue. The beat
+    // is then complete 5 cycles after its last word reached the pins, and the grant may send 40 cycles
+    // after its header did (Interface, Order and Header checks).
+    function longint single_ready_ps(int gi);
+      int s;
+      int g;
+      int previous;
+      longint header_ps;
+      longint last_ps;
+      if (grants[gi].k != 1 || grants[gi].W >= 16 || grants[gi].fates != F_PASS || grants[gi].header_fault != M_NONE ||
+          grants[gi].beats != 0 || grants[gi].outcome != 0)
+        return 0;
+      s = $clog2(grants[gi].mask);
+      g = s / 4;
+      if (grants[gi].header_index[g] == 0 || grants[gi].payload_index[g] == 0)
+        return 0;
+      header_ps = index_ps(g, int'(grants[gi].header_index[g]) - 1);
+      last_ps = index_ps(g, int'(grants[gi].payload_index[g]) - 1);
+      previous = int'(grants[gi].previous[s]) - 1;
+      if (previous >= 0 && (grants[previous].end_ps == 0 || grants[previous].end_ps >= header_ps))
+        return 0;
+      if (leaf_waited(gi))
+        return 0;
+      for (int later = gi + 1; later < grants.size(); later++) begin
+        if (grants[later].fates == 0 || !grants[later].mask[s])
+          continue;
+        if (strobe_ps(grants[later].slot, g) > last_posedge_ps)
+          break;
+        if (grants[later].header_index[g] != 0 &&
+            index_ps(g, int'(grants[later].header_index[g]) - 1) <= last_posedge_ps)
+          return 0;
+      end
+      if (header_ps + HEADER_TAKEN_CYCLES * core_period_ps > last_ps + BEAT_READY_CYCLES * core_period_ps)
+        return header_ps + HEADER_TAKEN_CYCLES * core_period_ps;
+      return last_ps + BEAT_READY_CYCLES * core_period_ps;
+    endfunction
+
+    // An abort beat goes in age order with the grants of its slot that are not urgent (Interface,
+    // Order), so it must not leave while an older grant of its slot surely waits with a complete beat.
+    function void abort_order_checks(int gi);
+      int waiting;
+      int first;
+      longint ready_ps;
+      longint earliest;
+      waiting = 0;
+      first = -1;
+      earliest = 0;
+      for (int older = gi - 1; older >= 0 && grants[older].slot == grants[gi].slot; older--) begin
+        ready_ps = single_ready_ps(older);
+        if (ready_ps == 0 || last_posedge_ps < ready_ps)
+          continue;
+        waiting++;
+        if (first < 0 || ready_ps <= earliest) begin
+          first = older;
+          earliest = ready_ps;
+        end
+      end
+      if (waiting != 0)
+        fail($sformatf("abort beat of %s left %0.2f cycles after the beat of the older %s was ready (%0d older %s)",
+                       grant_name(gi), real'(last_posedge_ps - earliest) / real'(core_period_ps), grant_name(first),
+                       waiting, waiting == 1 ? "grant waits" : "grants wait"));
+    endfunction
+
     // The header of grant gi on subcarrier s meets an empty descriptor FIFO when the previous grant on s
     // has sent its final beat before the header's word was launched at the pins, since a grant leaves
     // its FIFO at the end of the cycle after its final beat and a header is checked no earlier than
@@ -1226,6 +1298,7 @@ module ubd_tb;
           if ((grants[gi].fates & F_LOSE) != 0) begin
             if (grants[gi].beats == 0)
               first_beat_checks(gi);
+            abort_order_checks(gi);
             resolve(gi, F_LOSE);
             return;
           end
@@ -3082,6 +3155,8 @@ module ubd_tb;
         end
       second_map_request_slot = slots.size() - 9;
       build_cut_slots();
+      later_map_request_slot[ABORT_ORDER_MAP] = slots.size() - 5;
+      build_abort_order_cycles(ABORT_ORDER_MAP);
       measure_latency = 1'b1;
     endfunction
 
@@ -3685,7 +3760,116 @@ module ubd_tb;
         $display("one-word slots %0d of a cycle: %0d, worst %0.2f cycles at the ports (slot %0d)", kind,
                  measured[kind], worst[kind], worst_at[kind]);
       end
+      check_abort_order_cycles();
     endtask
+
+    // Later cycles of the short_slots run, on a third map, with group 3 twenty words behind the others.
+    // Slot A gives leaves 20 to 23 single grants on subcarriers 12 to 15, first in the map, and leaves 0
+    // to 11 single grants on subcarriers 0 to 11 after them. Group 3 is valid in every eighth word of
+    // the slot, and its grants of 4 to 7 words end in the same valid word, so that each header reaches
+    // the pins more than 40 cycles before the last word. The grants on groups 0 to 2 overrun the slot,
+    // and their twelve abort beats come while the last words on group 3 arrive, 3 to 10 words after the
+    // strobe that cuts them, one word later in each cycle. Slot B is empty and places gc_sync.
+    localparam int ABORT_ORDER_MAP = 2;
+    localparam int ABORT_ORDER_CYCLES = 8;
+    localparam int ABORT_ORDER_LATE_WORDS = 20;
+    localparam int ABORT_ORDER_FIRST_WORDS = 3;
+    localparam int ABORT_ORDER_LAST_VALID = 10;
+    localparam int ABORT_ORDER_EMPTY_WORDS = 80;
+    int abort_order_slots [$];
+
+    function void build_abort_order_cycles(int m);
+      int n;
+      int gi;
+      int sub;
+      int length;
+      map_clear(m);
+      for (int s = 12; s < 16; s++)
+        map_add(m, s + 8, 1 << s);
+      for (int s = 0; s < 12; s++)
+        map_add(m, s, 1 << s);
+      map_close_slot(m);
+      map_add(m, 0, 0);
+      map_close_slot(m);
+      map_close(m);
+      repeat (ABORT_ORDER_LATE_WORDS)
+        gap_index[3].push_back(slots[$].start + slots[$].length + group_delay[3]);
+      for (int c = 0; c < ABORT_ORDER_CYCLES; c++) begin
+        length = SPARSE_PERIOD * ABORT_ORDER_LAST_VALID + ABORT_ORDER_LATE_WORDS - ABORT_ORDER_FIRST_WORDS - c;
+        n = add_slot(length, m, 0, 1'b1);
+        abort_order_slots.push_back(n);
+        slots[n].sparse = 16'hF000;
+        make_grants(n);
+        foreach (slot_grants[i]) begin
+          gi = slot_grants[i];
+          sub = $clog2(grants[gi].mask);
+          if (sub >= 12) begin
+            grants[gi].W = sub - 8;
+            burst_offset[sub] = 32 * (ABORT_ORDER_LAST_VALID - 2 - grants[gi].W) - pick(0, 31);
+          end else begin
+            grants[gi].W = 2 * length;
+            grants[gi].fates = F_LOSE;
+            expect_counter[C_LOSS]++;
+            burst_offset[sub] = pick(0, 32 * 8);
+          end
+          emit_grant(gi);
+        end
+        n = add_slot(ABORT_ORDER_EMPTY_WORDS, m, 1, 1'b1);
+        make_grants(n);
+      end
+    endfunction
+
+    // abort beats of each slot A against the beats of its older grants, counted from the fclk edge
+    // that launches the strobe on group 0, which cuts the twelve grants
+    function void check_abort_order_cycles();
+      int n;
+      int aborts;
+      int among;
+      int older;
+      longint cut_ps;
+      longint first_abort;
+      longint last_abort;
+      longint first_beat;
+      longint last_beat;
+      longint last_word;
+      foreach (abort_order_slots[i]) begin
+        n = abort_order_slots[i];
+        cut_ps = index_ps(0, slots[n + 1].start + group_delay[0]);
+        aborts = 0;
+        older = 0;
+        among = 0;
+        foreach (grants[gi]) begin
+          if (grants[gi].slot != n || grants[gi].outcome != F_LOSE)
+            continue;
+          if (aborts == 0 || grants[gi].end_ps < first_abort)
+            first_abort = grants[gi].end_ps;
+          if (aborts == 0 || grants[gi].end_ps > last_abort)
+            last_abort = grants[gi].end_ps;
+          aborts++;
+        end
+        foreach (grants[gi]) begin
+          if (grants[gi].slot != n || grants[gi].mask < 16'h1000 || grants[gi].outcome != F_PASS)
+            continue;
+          if (older == 0 || grants[gi].end_ps < first_beat)
+            first_beat = grants[gi].end_ps;
+          if (older == 0 || grants[gi].end_ps > last_beat)
+            last_beat = grants[gi].end_ps;
+          last_word = index_ps(3, int'(grants[gi].payload_index[3]) - 1);
+          older++;
+          among += aborts != 0 && grants[gi].end_ps > first_abort && grants[gi].end_ps < last_abort;
+        end
+        if (aborts != 12 || older != 4) begin
+          fail($sformatf("slot %0d ended %0d grants with an abort beat and completed %0d older ones, expected 12 and 4", n,
+                         aborts, older));
+          continue;
+        end
+        $display("slot %0d: last words on group 3 %0.2f, their beats %0.2f to %0.2f, %s %0.2f to %0.2f cycles %s, %0d %s", n,
+                 real'(last_word - cut_ps) / real'(core_period_ps), real'(first_beat - cut_ps) / real'(core_period_ps),
+                 real'(last_beat - cut_ps) / real'(core_period_ps), "abort beats", real'(first_abort - cut_ps) /
+                 real'(core_period_ps), real'(last_abort - cut_ps) / real'(core_period_ps), "after the strobe", among,
+                 "older beats among the abort beats");
+      end
+    endfunction
 
     // Later cycles of the errors run, on a fourth map, with grants that hold their subcarriers' queues.
     // A grant on five subcarriers has its bursts on four of them and nothing on the fifth, so it is
