@@ -5289,7 +5289,11 @@ module ubd_tb;
     // under way. Slot C brings leaf 30 on subcarrier 1 (W of 31, from the strobe), which passes the
     // set-aside grant, and leaf 5 on subcarrier 4 (W of 20, ending with the slot). Slot D is empty and
     // one word longer in each cycle, which moves the next cycle's traffic by a third of a core period.
+    // Five cycles follow in which slot C is 24 to 28 words long and leaf 30's burst of 48 words
+    // overruns it, so that the loss comes while leaf 30's grant waits aside for the set-aside grant
+    // or soon after it has returned, and one cycle as the first four ends the map.
     localparam int SET_ASIDE_DISCARD_CYCLES = 4;
+    localparam int SET_ASIDE_LOSS_CYCLES = 5;
     localparam int SET_ASIDE_DISCARD_LAG = 20;
     localparam int SET_ASIDE_DISCARD_SYNC_LIMIT = 45;
     int set_aside_discard_map = -1;
@@ -5307,6 +5311,7 @@ module ubd_tb;
       int header_word;
       int last_word;
       int lengths [4];
+      bit loss;
       set_aside_discard_map = m;
       lengths = '{31, 30, 34, 80};
       later_map_request_slot[m] = slots.size() - 5;
@@ -5335,9 +5340,12 @@ module ubd_tb;
       for (int i = 0; i < SET_ASIDE_DISCARD_LAG; i++)
         gap_index[1].push_back(slots[$].start + slots[$].length);
 
-      for (int c = 0; c < SET_ASIDE_DISCARD_CYCLES; c++)
+      for (int c = 0; c < SET_ASIDE_DISCARD_CYCLES + SET_ASIDE_LOSS_CYCLES + 1; c++) begin
+        loss = c >= SET_ASIDE_DISCARD_CYCLES && c < SET_ASIDE_DISCARD_CYCLES + SET_ASIDE_LOSS_CYCLES;
+        lengths[2] = loss ? 24 + c - SET_ASIDE_DISCARD_CYCLES : 34;
+        lengths[3] = 80 + c;
         for (int ms = 0; ms < 4; ms++) begin
-          n = add_slot((ms == 3) ? lengths[ms] + c : lengths[ms], m, ms, 1'b1);
+          n = add_slot(lengths[ms], m, ms, 1'b1);
           if (c == 0 && ms == 0)
             set_aside_discard_first = n;
           if (ms == 1)
@@ -5368,9 +5376,13 @@ module ubd_tb;
                 burst_offset[10] = (lengths[ms] - 21) * 32 + pick(0, 31);
               end
               30: begin
-                grants[gi].W = 31;
+                grants[gi].W = loss ? 48 : 31;
                 burst_offset[1] = 0;
                 passing_grants.push_back(gi);
+                if (loss) begin
+                  grants[gi].fates = F_LOSE;
+                  expect_counter[C_LOSS]++;
+                end
               end
               5: begin
                 grants[gi].W = 20;
@@ -5396,11 +5408,13 @@ module ubd_tb;
             emit_grant(gi);
           end
         end
+      end
     endfunction
 
     // Slots B and C of the ninth map keep the rules after a discard, so each must meet the latency
     // limit at the ports. The log gives, for each cycle, how long after the final beat of leaf 30's
-    // grant of slot C the set-aside grant of slot B sent its beat.
+    // grant of slot C, its abort beat where the grant is lost, the set-aside grant of slot B sent its
+    // beat.
     function void check_set_aside_discard_cycles();
       int n;
       real latency [2];
@@ -5419,9 +5433,10 @@ module ubd_tb;
         end
         after_passing = real'(grants[set_aside_grants[i]].end_ps - grants[passing_grants[i]].end_ps) /
                         real'(core_period_ps);
-        $display("ninth map, cycle %0d: slot B %0.2f and slot C %0.2f cycles at the ports, %s %0.2f cycles %s", i,
-                 latency[0], latency[1], "leaf 7's beat of slot B", after_passing,
-                 "after the final beat of leaf 30's grant of slot C");
+        $display("ninth map, cycle %0d: slot B %0.2f and slot C %0.2f cycles at the ports, %s %0.2f cycles after the %s %s",
+                 i, latency[0], latency[1], "leaf 7's beat of slot B", after_passing,
+                 grants[passing_grants[i]].fates == F_LOSE ? "abort beat" : "final beat",
+                 "of leaf 30's grant of slot C");
         if (latency[0] > worst)
           worst = latency[0];
       end
