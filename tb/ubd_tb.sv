@@ -3763,48 +3763,75 @@ module ubd_tb;
       check_abort_order_cycles();
     endtask
 
-    // Later cycles of the short_slots run, on a third map, with group 3 twenty words behind the others.
-    // Slot A gives leaves 20 to 23 single grants on subcarriers 12 to 15, first in the map, and leaves 0
-    // to 11 single grants on subcarriers 0 to 11 after them. Group 3 is valid in every eighth word of
-    // the slot, and its grants of 4 to 7 words end in the same valid word, so that each header reaches
-    // the pins more than 40 cycles before the last word. The grants on groups 0 to 2 overrun the slot,
-    // and their twelve abort beats come while the last words on group 3 arrive, 3 to 10 words after the
-    // strobe that cuts them, one word later in each cycle. Slot B is empty and places gc_sync.
+    // Later cycles of the short_slots run, on a third map of four pairs of slots, each pair with one
+    // group twenty words behind the others: group 3 in the first pair, then groups 2, 1 and 0. Slot A of
+    // a pair gives leaf 16 + s a single grant on each subcarrier s of the late group, first in the map,
+    // and leaf s one on each of the other twelve subcarriers after them. The late group is valid in
+    // every eighth word of the slot, and its grants of 4 to 7 words end in the same valid word, so that
+    // each header reaches the pins more than 40 cycles before the last word. The grants on the other
+    // groups overrun the slot, and their twelve abort beats come while the last words on the late group
+    // arrive, 3 to 10 words after the strobe that cuts them, one word later in each pair. Slot B is
+    // empty, and idle words at its end put the next pair's late group behind the others.
     localparam int ABORT_ORDER_MAP = 2;
-    localparam int ABORT_ORDER_CYCLES = 8;
+    localparam int ABORT_ORDER_PAIRS = 8;
     localparam int ABORT_ORDER_LATE_WORDS = 20;
     localparam int ABORT_ORDER_FIRST_WORDS = 3;
     localparam int ABORT_ORDER_LAST_VALID = 10;
     localparam int ABORT_ORDER_EMPTY_WORDS = 80;
     int abort_order_slots [$];
+    int abort_order_late [$];
+
+    function int abort_order_late_group(int pair);
+      return 3 - pair % 4;
+    endfunction
 
     function void build_abort_order_cycles(int m);
       int n;
       int gi;
       int sub;
+      int late;
       int length;
+      int behind;
+      int lag [4];
       map_clear(m);
-      for (int s = 12; s < 16; s++)
-        map_add(m, s + 8, 1 << s);
-      for (int s = 0; s < 12; s++)
-        map_add(m, s, 1 << s);
-      map_close_slot(m);
-      map_add(m, 0, 0);
-      map_close_slot(m);
+      for (int pair = 0; pair < 4; pair++) begin
+        late = abort_order_late_group(pair);
+        for (int s = 4 * late; s < 4 * late + 4; s++)
+          map_add(m, s + 16, 1 << s);
+        for (int s = 0; s < 16; s++)
+          if (s / 4 != late)
+            map_add(m, s, 1 << s);
+        map_close_slot(m);
+        map_add(m, 0, 0);
+        map_close_slot(m);
+      end
       map_close(m);
-      repeat (ABORT_ORDER_LATE_WORDS)
-        gap_index[3].push_back(slots[$].start + slots[$].length + group_delay[3]);
-      for (int c = 0; c < ABORT_ORDER_CYCLES; c++) begin
-        length = SPARSE_PERIOD * ABORT_ORDER_LAST_VALID + ABORT_ORDER_LATE_WORDS - ABORT_ORDER_FIRST_WORDS - c;
-        n = add_slot(length, m, 0, 1'b1);
+      lag = '{default: 0};
+      for (int pair = 0; pair < ABORT_ORDER_PAIRS; pair++) begin
+        late = abort_order_late_group(pair);
+
+        // the others catch up with the group late so far, and the next late group falls behind them
+        behind = 0;
+        for (int g = 0; g < 4; g++)
+          if (lag[g] > behind)
+            behind = lag[g];
+        for (int g = 0; g < 4; g++)
+          repeat (behind + ((g == late) ? ABORT_ORDER_LATE_WORDS : 0) - lag[g]) begin
+            gap_index[g].push_back(slots[$].start + slots[$].length + group_delay[g]);
+            lag[g]++;
+          end
+
+        length = SPARSE_PERIOD * ABORT_ORDER_LAST_VALID + ABORT_ORDER_LATE_WORDS - ABORT_ORDER_FIRST_WORDS - pair;
+        n = add_slot(length, m, 2 * (pair % 4), 1'b1);
         abort_order_slots.push_back(n);
-        slots[n].sparse = 16'hF000;
+        abort_order_late.push_back(late);
+        slots[n].sparse = 16'hF << (4 * late);
         make_grants(n);
         foreach (slot_grants[i]) begin
           gi = slot_grants[i];
           sub = $clog2(grants[gi].mask);
-          if (sub >= 12) begin
-            grants[gi].W = sub - 8;
+          if (sub / 4 == late) begin
+            grants[gi].W = 4 + sub % 4;
             burst_offset[sub] = 32 * (ABORT_ORDER_LAST_VALID - 2 - grants[gi].W) - pick(0, 31);
           end else begin
             grants[gi].W = 2 * length;
@@ -3814,15 +3841,17 @@ module ubd_tb;
           end
           emit_grant(gi);
         end
-        n = add_slot(ABORT_ORDER_EMPTY_WORDS, m, 1, 1'b1);
+        n = add_slot(ABORT_ORDER_EMPTY_WORDS, m, 2 * (pair % 4) + 1, 1'b1);
         make_grants(n);
       end
     endfunction
 
     // abort beats of each slot A against the beats of its older grants, counted from the fclk edge
-    // that launches the strobe on group 0, which cuts the twelve grants
+    // that launches the strobe on the first group that is not late, which cuts the twelve grants
     function void check_abort_order_cycles();
       int n;
+      int late;
+      int early;
       int aborts;
       int among;
       int older;
@@ -3834,7 +3863,9 @@ module ubd_tb;
       longint last_word;
       foreach (abort_order_slots[i]) begin
         n = abort_order_slots[i];
-        cut_ps = index_ps(0, slots[n + 1].start + group_delay[0]);
+        late = abort_order_late[i];
+        early = (late == 0) ? 1 : 0;
+        cut_ps = index_ps(early, slots[n + 1].start + group_delay[early]);
         aborts = 0;
         older = 0;
         among = 0;
@@ -3848,13 +3879,13 @@ module ubd_tb;
           aborts++;
         end
         foreach (grants[gi]) begin
-          if (grants[gi].slot != n || grants[gi].mask < 16'h1000 || grants[gi].outcome != F_PASS)
+          if (grants[gi].slot != n || $clog2(grants[gi].mask) / 4 != late || grants[gi].outcome != F_PASS)
             continue;
           if (older == 0 || grants[gi].end_ps < first_beat)
             first_beat = grants[gi].end_ps;
           if (older == 0 || grants[gi].end_ps > last_beat)
             last_beat = grants[gi].end_ps;
-          last_word = index_ps(3, int'(grants[gi].payload_index[3]) - 1);
+          last_word = index_ps(late, int'(grants[gi].payload_index[late]) - 1);
           older++;
           among += aborts != 0 && grants[gi].end_ps > first_abort && grants[gi].end_ps < last_abort;
         end
@@ -3863,8 +3894,8 @@ module ubd_tb;
                          aborts, older));
           continue;
         end
-        $display("slot %0d: last words on group 3 %0.2f, their beats %0.2f to %0.2f, %s %0.2f to %0.2f cycles %s, %0d %s", n,
-                 real'(last_word - cut_ps) / real'(core_period_ps), real'(first_beat - cut_ps) / real'(core_period_ps),
+        $display("slot %0d: last words on group %0d %0.2f, their beats %0.2f to %0.2f, %s %0.2f to %0.2f cycles %s, %0d %s", n,
+                 late, real'(last_word - cut_ps) / real'(core_period_ps), real'(first_beat - cut_ps) / real'(core_period_ps),
                  real'(last_beat - cut_ps) / real'(core_period_ps), "abort beats", real'(first_abort - cut_ps) /
                  real'(core_period_ps), real'(last_abort - cut_ps) / real'(core_period_ps), "after the strobe", among,
                  "older beats among the abort beats");
