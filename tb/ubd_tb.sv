@@ -5320,13 +5320,20 @@ module ubd_tb;
     // under way. Slot C brings leaf 30 on subcarrier 1 (W of 31, from the strobe), which passes the
     // set-aside grant, and leaf 5 on subcarrier 4 (W of 20, ending with the slot). Slot D is empty and
     // one word longer in each cycle, which moves the next cycle's traffic by a third of a core period.
-    // Five cycles follow in which slot C is 24 to 28 words long and leaf 30's burst of 48 words
-    // overruns it, so that the loss comes while leaf 30's grant waits aside for the set-aside grant
-    // or soon after it has returned, and one cycle as the first four ends the map.
+    // The map holds twelve such cycles, which move leaf 7's grant of slot B and leaf 30's grant of
+    // slot C over the twelve subcarriers outside group 1, with leaf 6 on subcarrier 11 in place of 10
+    // where they take 10. After four cycles come fifteen in which leaf 30's burst of 48 words overruns
+    // slot C. In the first twelve slot C is 24 or 25 words long, so that the loss comes while leaf
+    // 30's grant waits aside for the set-aside grant, once on every subcarrier outside group 1. In the
+    // next three it is 26 to 28 words long, so that the loss comes as leaf 30's grant returns or soon
+    // after. One cycle as the first four ends the run, which thus walks the map one and two thirds
+    // times.
     localparam int SET_ASIDE_DISCARD_CYCLES = 4;
-    localparam int SET_ASIDE_LOSS_CYCLES = 5;
+    localparam int SET_ASIDE_MAP_CYCLES = 12;
+    localparam int SET_ASIDE_LOSS_CYCLES = SET_ASIDE_MAP_CYCLES + 3;
     localparam int SET_ASIDE_DISCARD_LAG = 20;
     localparam int SET_ASIDE_DISCARD_SYNC_LIMIT = 45;
+    localparam int SET_ASIDE_SUBCARRIERS [SET_ASIDE_MAP_CYCLES] = '{1, 8, 12, 2, 0, 9, 13, 3, 10, 14, 11, 15};
     int set_aside_discard_map = -1;
     int set_aside_discard_first = -1;
     int set_aside_slots [$];
@@ -5342,29 +5349,37 @@ module ubd_tb;
       int header_word;
       int last_word;
       int lengths [4];
+      int set_aside_sub;
+      int wide_mask;
+      int map_cycle;
+      int loss_cycle;
       bit loss;
       set_aside_discard_map = m;
       lengths = '{31, 30, 34, 80};
       later_map_request_slot[m] = slots.size() - 5;
       map_clear(m);
-      map_add(m, 7, 16'h0060);
-      map_close_slot(m);
-      map_add(m, 7, 16'h0002);
-      map_add(m, 6, 16'h0440);
+      for (int r = 0; r < SET_ASIDE_MAP_CYCLES; r++) begin
+        set_aside_sub = SET_ASIDE_SUBCARRIERS[r];
+        wide_mask = (1 << 6) | (1 << ((set_aside_sub == 10) ? 11 : 10));
+        map_add(m, 7, 16'h0060);
+        map_close_slot(m);
+        map_add(m, 7, 1 << set_aside_sub);
+        map_add(m, 6, wide_mask);
 
-      // single grants beside subcarriers 1, 6 and 10
-      leaf = 11;
-      for (int s = 0; s < 16; s++)
-        if (((16'h0442 >> s) & 1) == 0) begin
-          map_add(m, leaf, 1 << s);
-          leaf++;
-        end
-      map_close_slot(m);
-      map_add(m, 30, 16'h0002);
-      map_add(m, 5, 16'h0010);
-      map_close_slot(m);
-      map_add(m, 0, 0);
-      map_close_slot(m);
+        // single grants beside the set-aside grant and leaf 6
+        leaf = 11;
+        for (int s = 0; s < 16; s++)
+          if ((((wide_mask | (1 << set_aside_sub)) >> s) & 1) == 0) begin
+            map_add(m, leaf, 1 << s);
+            leaf++;
+          end
+        map_close_slot(m);
+        map_add(m, 30, 1 << set_aside_sub);
+        map_add(m, 5, 16'h0010);
+        map_close_slot(m);
+        map_add(m, 0, 0);
+        map_close_slot(m);
+      end
       map_close(m);
 
       // group 1 idle for 20 words before the first cycle
@@ -5373,10 +5388,18 @@ module ubd_tb;
 
       for (int c = 0; c < SET_ASIDE_DISCARD_CYCLES + SET_ASIDE_LOSS_CYCLES + 1; c++) begin
         loss = c >= SET_ASIDE_DISCARD_CYCLES && c < SET_ASIDE_DISCARD_CYCLES + SET_ASIDE_LOSS_CYCLES;
-        lengths[2] = loss ? 24 + c - SET_ASIDE_DISCARD_CYCLES : 34;
+        map_cycle = c % SET_ASIDE_MAP_CYCLES;
+        set_aside_sub = SET_ASIDE_SUBCARRIERS[map_cycle];
+        loss_cycle = c - SET_ASIDE_DISCARD_CYCLES;
+        if (!loss)
+          lengths[2] = 34;
+        else if (loss_cycle < SET_ASIDE_MAP_CYCLES)
+          lengths[2] = 24 + loss_cycle % 2;
+        else
+          lengths[2] = 26 + loss_cycle - SET_ASIDE_MAP_CYCLES;
         lengths[3] = 80 + c;
         for (int ms = 0; ms < 4; ms++) begin
-          n = add_slot(lengths[ms], m, ms, 1'b1);
+          n = add_slot(lengths[ms], m, 4 * map_cycle + ms, 1'b1);
           if (c == 0 && ms == 0)
             set_aside_discard_first = n;
           if (ms == 1)
@@ -5403,12 +5426,13 @@ module ubd_tb;
               end
               6: begin
                 grants[gi].W = 34;
-                burst_offset[6] = (lengths[ms] - 21) * 32 + pick(0, 31);
-                burst_offset[10] = (lengths[ms] - 21) * 32 + pick(0, 31);
+                for (int s = 0; s < 16; s++)
+                  if (grants[gi].mask[s])
+                    burst_offset[s] = (lengths[ms] - 21) * 32 + pick(0, 31);
               end
               30: begin
                 grants[gi].W = loss ? 48 : 31;
-                burst_offset[1] = 0;
+                burst_offset[set_aside_sub] = 0;
                 passing_grants.push_back(gi);
                 if (loss) begin
                   grants[gi].fates = F_LOSE;
@@ -5443,9 +5467,9 @@ module ubd_tb;
     endfunction
 
     // Slots B and C of the ninth map keep the rules after a discard, so each must meet the latency
-    // limit at the ports. The log gives, for each cycle, how long after the final beat of leaf 30's
-    // grant of slot C, its abort beat where the grant is lost, the set-aside grant of slot B sent its
-    // beat.
+    // limit at the ports. The log gives, for each cycle, its subcarrier and how long after the final
+    // beat of leaf 30's grant of slot C, its abort beat where the grant is lost, the set-aside grant of
+    // slot B sent its beat.
     function void check_set_aside_discard_cycles();
       int n;
       real latency [2];
@@ -5464,10 +5488,10 @@ module ubd_tb;
         end
         after_passing = real'(grants[set_aside_grants[i]].end_ps - grants[passing_grants[i]].end_ps) /
                         real'(core_period_ps);
-        $display("ninth map, cycle %0d: slot B %0.2f and slot C %0.2f cycles at the ports, %s %0.2f cycles after the %s %s",
-                 i, latency[0], latency[1], "leaf 7's beat of slot B", after_passing,
-                 grants[passing_grants[i]].fates == F_LOSE ? "abort beat" : "final beat",
-                 "of leaf 30's grant of slot C");
+        $display("ninth map, cycle %0d on subcarrier %0d: slot B %0.2f and slot C %0.2f cycles at the ports, %s",
+                 i, $clog2(grants[set_aside_grants[i]].mask), latency[0], latency[1],
+                 $sformatf("leaf 7's beat of slot B %0.2f cycles after the %s of leaf 30's grant of slot C", after_passing,
+                           grants[passing_grants[i]].fates == F_LOSE ? "abort beat" : "final beat"));
         if (latency[0] > worst)
           worst = latency[0];
       end
