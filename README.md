@@ -8,7 +8,7 @@ two-port 128x64 reassembly banks and two 256x32 grant maps.
 
 ![routed layout](doc/img/routed.png) ![units](doc/img/units.png)
 
-*Left: the routed block of the current RTL (run `final-10`, flow of commit dd123c9 with the
+*Left: the routed block of the RTL of commit 5e9d753 (run `final-10`, flow of commit dd123c9 with the
 seven-stage designed clock tree and the repair on the global route's wires; `make routed-image
 ROUTED_IMAGE_ODB=build/flow/results/asap7/ubd/base/6_final.odb`): the banks and grant maps stand in the middle column, the lane groups enter on the
 west edge and the client stream leaves on the east. Right: the same database with the registers
@@ -17,7 +17,23 @@ yellow, grant engine, table, maps and registers cyan, lane buffer entries magent
 output red; `make unit-image` on the same database); the gates of the flat synthesis carry no unit name and stay grey.*
 
 The design is not signed off. The current RTL holds every mend of the faults that simulation at
-the ports reported, with the limits listed under Open: the six of `runs/ninth_pass.rst`, the later
+the ports reported, each with its test in the bench, with the limits listed under Open. It last
+changed at commit 1f0b072 (a declaration moved at 7f65d2c) with three mends of slots that kept
+every rule yet missed the latency limit (`runs/sixteenth_pass.rst`): grants now go in slot order
+before the urgent order, so that a younger slot's urgent grant no longer passes an older slot's
+complete final beats; a set-aside grant that becomes ready takes its row back at the next beat
+boundary of the grant that passed it; and the grant table takes a discarded grant's finish reports
+from all its queues at once, while each bank's read port follows the output's order. All twelve
+bench runs pass on it (`ci-27`). Its layout was started from a clean build folder with the flow of
+commit d342025: synthesis gives 208,851 cells (`synth-33`, about 11,000 more than the RTL of
+5e9d753), and placement 79.4% of the frozen core with setup -59.1 ps at SS after its repair (TNS
+-4.3 ns, the output's beat registers first; `place-19`, against -83.7 ps on `place-18`). The tree
+stage had not ended when these figures were recorded, so the current RTL has no routed database and
+no sign-off run.
+
+The layout and sign-off of record are still those of the RTL of commit 5e9d753, before these
+mends, and the rest of this section is about them. The RTL of 5e9d753 holds the earlier mends: the
+six of `runs/ninth_pass.rst`, the later
 grant of a leaf that waits (set aside and passed by later single-subcarrier grants), the grant
 whose beats wait and then refill at the bank's read pace (three prefetch words and a read ahead),
 the review's findings G1 to G3 on those two changes, the head of a queue after a set-aside that
@@ -25,7 +41,7 @@ empties its descriptor FIFO, and the urgent order of the output, which sends fir
 whose rows hold a beat's share of stored words, each with its test in the widths run
 (`runs/eleventh_pass.rst`, `runs/twelfth_pass.rst`, `runs/thirteenth_pass.rst`). A leaf has at
 most one grant in a slot: the documents make this a traffic rule for the scheduler and say how a
-slot that breaks it is carried. The RTL last changed at commit 5e9d753, and its layout ran the
+slot that breaks it is carried. Its layout ran the
 flow of commit dd123c9 from a clean build folder: synthesis 197,851 cells (`synth-32`), placement
 76.0% of the frozen core and -83.7 ps after its repair (`place-18`), the tree stage -84.2 ps
 (`cts-18`), and the global route stage -95.6 ps at SS (TNS -17.3 ns) with hold +10.0 ps at FF and
@@ -83,7 +99,21 @@ and cause.
 
 ### Current RTL
 
-Figures of the current RTL (its RTL last changed at commit 5e9d753) and of its layout
+Figures of the current RTL (commit 7f65d2c). Its layout has not been signed off.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Faults found at the ports | none | the three cases of `runs/sixteenth_pass.rst` mended, each with a map that fails without its mend: final beats of one-word grants beside a younger slot's wider grant 23.76 to 19.26 cycles (spread 20 to 15 cycles), a set-aside grant after a discard of its leaf's earlier grant 32.95 to 12.57 (twenty cycles, over the twelve subcarriers outside the late group), slots behind a sixteen-subcarrier grant discarded at the late group's strobe 23.18 to 9.18; in traffic that breaks the rule of one grant a leaf in a slot, the two slots after a released 128-word share read 58.03 and 29.22 cycles (`make known-misses`, run `leaf_wait`, 3 errors) | `ci-27`, d342025 |
+| Bench, coverage, mutants | every run; 90%; 85% and 70% | twelve runs pass (47 s in all under the sign-off command); 99.66% of lines and 99.25% of branches; mutants 28 of 30 and 19 of 20 (survivors 11, 14 and 94) | `ci-27`, d342025 |
+| Slot latency | 20 core cycles | 19.32 cycles for sixteen one-word grants over 96 phase steps; 19.26 for sixteen one-word grants beside a younger slot's grant on eight subcarriers over 16 steps; slots of fourteen singles and a grant on one bank's two subcarriers 17.65 cycles (17.62 with a one-word skew between its bursts), twelve singles and a grant on four subcarriers 15.68, eight singles and a grant on eight subcarriers 11.65, as before (the widths run's ninth map); slots after discarded grants 3.63, 9.18 and 12.57 cycles | `ci-27`, d342025 |
+| Cells | 150,000 logic cells | 208,851 cells in synthesis (30,035 um2), 11,000 more than the RTL of 5e9d753; not yet read by the size check | `synth-33`, 7f65d2c |
+| Utilization | 50% to 70% | 79.4% after placement and its repair (79.3% in the test command's placement without the repair); a listed miss | `place-19`, `ci-27` |
+| Setup, `func`, SS, placed estimate | 0 ps | -124.6 ps after the SLVT swap (22.0%), -59.1 ps after the placement repair (TNS -4.3 ns), into the output's beat registers (the cut-through cycle) | `place-19`, d342025 |
+| Routed block, sign-off | SIGNOFF PASS | not yet built: the tree stage had not ended when recorded | none yet |
+
+### RTL of 5e9d753, routed
+
+Figures of the RTL of commit 5e9d753 and of its layout
 (`synth-32`, `place-18`, `cts-18`, `grt-20`, `final-10`; the flow of commit dd123c9). `full-7` is
 the sign-off run of `make signoff SIGNOFF_BUILD=0` on `final-10` (commit 75e1fe4); `checks-9` and
 `handoff-9` are the own checks and hand-off views that the same command ran beside it.
@@ -231,7 +261,7 @@ command ran beside it.
 
 The RTL was frozen at commit 739320b, and the outline with it (`doc/plan.rst`, Floorplan). A later
 change needs a reason from a report, a review finding or a failing test, recorded in `runs/`.
-Thirteen were made, and the block must still fit the frozen outline:
+Eighteen were made, and the block must still fit the frozen outline:
 
 | Change | Reason | Record |
 |---|---|---|
@@ -251,6 +281,9 @@ Thirteen were made, and the block must still fit the frozen outline:
 | A queue's head is present in the next cycle when its next descriptor count is not zero, counting a set-aside and a release into an empty FIFO | after a set-aside that emptied the FIFO, the next grant's first word went to a stale lane and its words one lane off | `runs/thirteenth_pass.rst` |
 | Grants with a row that holds its share of a beat stored behind it send first (urgent), each class in age order | grants on 4 or 8 subcarriers and on both subcarriers of a bank fell behind older singles' beats: 23.68, 21.65 and 85.94 cycles | `runs/thirteenth_pass.rst` |
 | A leaf has at most one grant in a slot, a traffic rule for the scheduler; the documents say how a slot that breaks it is carried | two grants of a leaf in a slot cannot meet the latency limit (R18), and behind a later grant on several subcarriers the next slots' grants were lost or the walk stopped | `runs/thirteenth_pass.rst` |
+| Grants go in slot order before the urgent order (the grant table keeps each grant's slot modulo 4) | a younger slot's urgent grant passed the complete final beats of sixteen one-word grants: 23.76 cycles, final beats over 20 cycles | `runs/sixteenth_pass.rst` |
+| A set-aside grant that becomes ready takes its row back at the next beat boundary of the single grant that passed it, which goes on from its saved position when it returns | a set-aside grant waited for the grant that passed it to retire after its leaf's earlier grant was discarded: 32.00 cycles | `runs/sixteenth_pass.rst` |
+| The grant table takes a grant's finish reports from all its queues at once, and a bank's read port follows the output's order | the slot behind a sixteen-subcarrier grant discarded at the late group's strobe: 23.18 cycles | `runs/sixteenth_pass.rst` |
 
 ## Closed
 
@@ -278,6 +311,12 @@ Thirteen were made, and the block must still fit the frozen outline:
   map of the widths run that fails without its mend (922 errors; 23.68, 21.65 and 85.94 cycles;
   `runs/thirteenth_pass.rst`), and the beat spacing of a grant on one bank's two subcarriers
   checked, which catches the read port's tie-break stuck in any bank.
+- The three cases of slots that kept every rule yet missed the latency limit
+  (`runs/sixteenth_pass.rst`): final beats of one-word grants passed by a younger slot's urgent
+  grant, a set-aside grant held by the grant that passed it after a discard, and the slot behind a
+  discarded grant that a late group's strobe decides. Each is mended, with a map of the latency,
+  errors or ordering run that fails without its mend, and the two mutant survivors of the new
+  logic have tests that the sign-off command's mutation check sees fail (`ci-27`).
 - Four-state reset check in Icarus (`make xcheck`), seen to fail on a copy whose client valid
   loses its reset.
 - Outline: frozen at a die of 173.502 by 259.200 um (44,971 um2, inside the locked 44,972 um2)
@@ -350,24 +389,33 @@ Thirteen were made, and the block must still fit the frozen outline:
 - A slot that gives a leaf several grants breaks the traffic rule of one grant a leaf in a slot
   (R18), and the block carries it in order without the latency limit for it and for the slots
   after it on the later grant's subcarriers (the interface document, Slots and the grant cycle).
-  A later single-subcarrier grant is set aside and passed, but once the earlier grants have ended
-  the set-aside share holds its row for up to half its words in cycles (44.53 cycles behind a
-  128-word share in the widths run; strict in `make known-misses`, run `leaf_wait`, 2 errors). A
+  A later single-subcarrier grant is set aside and passed, and once the earlier grants have ended
+  it takes its row back at the next beat boundary of the grant that passed it and holds the row
+  for up to half its words in cycles (58.03 and 29.22 cycles for the two slots after a 128-word
+  share in the widths run; strict in `make known-misses`, run `leaf_wait`, 3 errors). A
   later grant on several subcarriers, a second waiting head and a grant on several subcarriers
   behind a set-aside grant keep their place, so the following slots' grants there wait or are
   lost, and the walk, which hands out grant numbers in walk order, can wait for the number of
   such a grant while most are free and leave later slots ungranted; no run of the bench drives
   that wait. The patch in `runs/patches/set_aside_grant.patch` (against 4af9490) is the
   set-aside grant's first change and is now in the design.
-- The urgent order lets a younger grant's beats pass an older grant's complete beats and the
-  abort beat while one of its rows holds a beat's share of stored words. No run of the bench has
-  shown a slot that keeps the rules miss the latency limit by it (`function-21`: the latency
-  run's slots 18.27 cycles, sixteen one-word grants 19.32 cycles over 96 phase steps, the same
-  as before the order), but no bound on that delay has been derived.
-- Mutant survivors in the new queue logic (`function-22`, still in `ci-23`): two in the set-aside grant (its
-  release without the empty-FIFO term and the exchange without the burst-closed term), and the
-  `~dropped` term of the read ahead, which only a dropped head with three prefetch words would
-  show; the release in place of a finished dropped head relies on that term. The two survivors
+- The urgent order lets a younger grant of the same slot pass an older grant's complete beats and
+  the abort beat while one of its rows holds a beat's share of stored words; grants of an older
+  slot now go first. No bound on that delay within a slot has been derived. The slot number is
+  kept modulo 4, so grants four slots apart share a place in the order; no run holds grants that
+  far apart at one time.
+- The errors run's ninth map shows the set-aside grant's return only while a discarded grant's
+  retirement comes no earlier than one cycle before the passing grant's push: with the single
+  grants of its slot B placed otherwise, a scratch copy of the bench showed the fault in 0 to 14
+  of 16 cycles (`runs/sixteenth_pass.rst`). A head exchanged with its burst open meets no bound
+  write in any run while it waits aside.
+- Mutant survivors in the queue logic (`ci-27`): the `~dropped` term of the read ahead (94),
+  which only a dropped head with three prefetch words would show; the release in place of a
+  finished dropped head relies on that term. The release of a set-aside grant without its
+  empty-FIFO term, and the two survivors that the new logic brought in `ci-25` (the abort beat's
+  age order in row 4 and the open-burst mark of subcarrier 0's queue), are caught since
+  (`runs/sixteenth_pass.rst`); the open-burst mark is reached in the twelve queues outside group 1
+  only. The two survivors
   that the restructure and the mends brought (the bank-empty prediction of a released share, and
   the stored count of the fourth descriptor entry) are caught by two phases of the errors run; the
   first kill rests on the cycle timing of a shared read port, in the first of its four cycles. The release's case of a dropped head of another leaf that waits for
@@ -380,9 +428,12 @@ Thirteen were made, and the block must still fit the frozen outline:
   cut off, which breaks the interface's Burst format (two whole sync copies); the block's sync
   error for that input is allowed. The stimulus is not yet fixed; with seed 1, as the runs use,
   the offset lands where the second copy is found.
-- Size: the size check reads 179,980 logic cells on the current RTL (`full-7`; 197,851 cells in
-  synthesis, `synth-32`), over the locked bar of 150,000; the RTL of 14227eb gave 154,500 (148,434
-  before the mends; `signoff/pending`). The set-aside grant takes each queue from 3,833 to about 4,680 cells, the
+- Size: the size check reads 179,980 logic cells on the RTL of 5e9d753 (`full-7`; 197,851 cells
+  in synthesis, `synth-32`), over the locked bar of 150,000; the current RTL has 208,851 cells in
+  synthesis (`synth-33`), about 11,000 more for the slot order's look-up of each row's slot, the
+  saved writer position, gap and third prefetch word of the set-aside return and the finish
+  reports taken together, and has not been read by the size check; the RTL of 14227eb gave 154,500
+  (148,434 before the mends; `signoff/pending`). The set-aside grant takes each queue from 3,833 to about 4,680 cells, the
   read pace mend to about 5,020 with both, and the restructure and the G3 mend to about 5,390
   (synthesis of the queue alone). Nothing is cut to meet
   the bar, and no synthesis setting recovers the cells (`runs/eleventh_pass.rst`).
@@ -409,8 +460,9 @@ Thirteen were made, and the block must still fit the frozen outline:
 - Weaknesses of the mends, from reasoning and probes: the third cycle of `gc_sync`'s delay
   covers a synchronizer that resolves late, which simulation cannot show; the overflow mend
   relies on the least reset pulse of eight `fclk` periods (with two or three, a reset still
-  counts); the read port's priority for the wider grant can hold a narrower queue off while the
-  wider one drains (at most its 64 pairs, no run showed a loss); an abort beat that loses to an
+  counts); the read port's order can hold a younger grant's queue off while an older or urgent
+  grant of the other subcarrier drains (at most its 64 pairs, no run showed a loss), and it
+  follows the output's order of the previous cycle; an abort beat that loses to an
   older beat is offered again three cycles later, so a younger beat can leave ahead of it (the
   search was by grant number before as well); the mend of the discarded grants' silent
   retirement shows only in a probe, not at the ports; drops with three or more descriptors queued
@@ -437,7 +489,8 @@ Thirteen were made, and the block must still fit the frozen outline:
 - The drc check runs the kit's deck on a sample of the die's windows (94 of 468 in `full-5`),
   so a clean result covers that sample; `--seed` draws others.
 - The ECO stage on the routed database (`make -f flow/flow.mk do-eco`, in its form of commit
-  fa6cf23; outside the test command, and left out of `make signoff` by default) changes few nets:
+  fa6cf23, where it ran on `final-10` of the RTL of 5e9d753; outside the test command, left out of
+  `make signoff` by default, and not used for the layout of the current RTL) changes few nets:
   the SLVT swap, a bypass of the repairs' buffer chains on the failing paths, and slew repair by
   upsizing the violating nets' drivers (`runs/fourteenth_pass.rst`). Its run on `final-10`
   (`eco-6`) took setup at SS from -114.9 ps to -93.3 ps (TNS -26.4 to -14.9 ns) and hold at FF from
@@ -471,16 +524,17 @@ Thirteen were made, and the block must still fit the frozen outline:
 - The flow's own timing lists the scan enable into the synchronizers' first stages (-101.0 ps)
   and into the `fclk3` capture entries: the flow leaves the scan enable free, and both sign-off
   modes hold it constant, so these paths are not timed at sign-off.
-- Mutant survivors of the whole design (`function-15`, still in `ci-23`): an inverted stage of the overflow
+- Mutant survivors of the whole design (`function-15`, still in `ci-27`): an inverted stage of the overflow
   synchronizer, which cancels after the first cycle of power-up, and `test_mode` ignored in a
   reset synchronizer, which a run with `test_mode` high would show at about twice the simulation
   time. Four later survivors (the bank read port's priority, a drop on grant table entry 17, a
   full descriptor FIFO popped on subcarrier 13, and consecutive allocations that reach an entry
   in use) got tests. The test for entry 17 depends on the grant count ahead of it, and drops on a
   full FIFO reach 8 of the 64 entries.
-- The twelve bench runs take 80 s together under the sign-off command (`ci-23`: widths 37.9 s,
-  errors 8.2 s, sync 7.7 s, reset_core 6.2 s, latency 5.7 s), twice the 40 s that it asks of
-  them; it passes the bench and notes that this slows the gate-level and mutant runs.
+- The twelve bench runs take 47 s together under the sign-off command (`ci-27`: widths 18.8 s,
+  errors 5.4 s, sync 4.4 s, reset_core 4.1 s, latency 3.9 s), over the 40 s that it asks of them
+  (80 s in `ci-23` on a machine about twice as slow); it passes the bench and notes that this slows
+  the gate-level and mutant runs. The maps added here cost about 2 s of it.
 - Latency margin: sixteen one-word grants ending together read 19.32 cycles at the ports over
   the bench's sweep, and a word read in the cycle after its header can reach 19.49 by reasoning,
   0.02 cycle inside the limit. The one-word fix (review D4) is a change beyond the plan that has
@@ -535,14 +589,12 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.
                          # which fails on the one slot behind a released 128-word share;
                          # not part of make ci
 
-The test command (`.ci/run`, `make ci`) passed on a clean clone of commit 7a05bf3, whose design,
-bench, constraints and flow are those of the current commit, with an empty HOME in 145.5 minutes
-beside no other run (run `ci-23`, `runs/fifteenth_pass.rst`); its placement reads 76.0% and
-reports it as the miss listed in `signoff/pending`, and its function items pass with the same
-coverage and mutant figures as `function-22`. On 2da2ac8 it had taken 50 minutes (`ci-22`); the
-synthesis alone took 20.8 minutes at one core in `ci-23` against about 6 before, so the machine
-ran the same work about three times slower, and the run stayed within the 180-minute limit by
-about 35 minutes.
+The test command (`.ci/run`, `make ci`) passed on a clean clone of commit d342025, whose design,
+bench, constraints and flow are those of the current commit (later commits change documents,
+records and the reasons of the pending rows), with an empty HOME in 81.7 minutes beside the layout
+flow at twelve threads (run `ci-27`, `runs/sixteenth_pass.rst`); its placement reads 79.3% and
+reports it as the miss listed in `signoff/pending`. On 7a05bf3 it had taken 145.5 minutes alone on
+a machine about three times slower (`ci-23`).
 
 `final-10` took 248 minutes at twelve threads from a clean build folder (synthesis 6, placement
 about 45, the tree stage about 50, the global route stage about 73, the detailed route 64 at 32.2 GB,
