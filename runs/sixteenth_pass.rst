@@ -228,11 +228,15 @@ flow/flow.mk final PLACE_REPAIR_ITERATIONS=600 FLOW_CORES=12``):
      - -83.7 ps, TNS -13.4 ns
      - -59.1 ps, TNS -4.3 ns (the output's beat registers first)
 
+The tree stage (``cts-19``) built the seven-stage tree and reordered all 16 scan chains; before
+its repairs it read setup -223.2 ps at SS (TNS -52.8 ns) and hold -41.4 ps at SS and -44.1 ps at
+FF (``cts-18``: -212.4 ps after the tree), and its repairs had not ended when this record was
+written.
+
 The about 11,000 cells come from the output's look-up of each row's slot number (a 64-way choice
 for each of sixteen rows), the set-aside return's saved writer position and gap and third aside
-word in each queue, and the finish reports taken together. The tree stage had not ended when this
-record was written, so the current RTL has no routed database, no flow final report and no
-sign-off run; ``final-10`` and ``full-7`` stay the layout and sign-off of record for the RTL of
+word in each queue, and the finish reports taken together. The current RTL has no routed
+database, no flow final report and no sign-off run; ``final-10`` and ``full-7`` stay the layout and sign-off of record for the RTL of
 5e9d753.
 
 A first attempt (``flow-void-1``) ran in a build folder that a flow of the RTL before 1f0b072 also
