@@ -230,7 +230,8 @@ flow/flow.mk final PLACE_REPAIR_ITERATIONS=600 FLOW_CORES=12``):
 
 The tree stage (``cts-19``) built the seven-stage tree and reordered all 16 scan chains; before
 its repairs it read setup -223.2 ps at SS (TNS -52.8 ns) and hold -41.4 ps at SS and -44.1 ps at
-FF (``cts-18``: -212.4 ps after the tree), and its repairs had not ended when this record was
+FF (``cts-18``: -212.4 ps after the tree), and -90.0 ps (TNS -19.1 ns) after its setup repair
+(``cts-18``: -84.2 ps after both repairs). Its hold repair had not ended when this record was
 written.
 
 The about 11,000 cells come from the output's look-up of each row's slot number (a 64-way choice

@@ -29,8 +29,9 @@ commit d342025: synthesis gives 208,851 cells (`synth-33`, about 11,000 more tha
 5e9d753), and placement 79.4% of the frozen core with setup -59.1 ps at SS after its repair (TNS
 -4.3 ns, the output's beat registers first; `place-19`, against -83.7 ps on `place-18`). Its tree
 stage built the seven-stage tree, reordered all 16 scan chains and read setup -223.2 ps at SS and
-hold -41.4 ps at SS and -44.1 ps at FF before its repairs (`cts-19`), and those repairs had not
-ended when these figures were recorded, so the current RTL has no routed database and no sign-off
+hold -41.4 ps at SS and -44.1 ps at FF before its repairs, and -90.0 ps (TNS -19.1 ns) after its
+setup repair (`cts-19`; `cts-18`: -84.2 ps after both); its hold repair had not ended when these
+figures were recorded, so the current RTL has no routed database and no sign-off
 run.
 
 The layout and sign-off of record are still those of the RTL of commit 5e9d753, before these
@@ -111,7 +112,7 @@ Figures of the current RTL (commit 7f65d2c). Its layout has not been signed off.
 | Cells | 150,000 logic cells | 208,851 cells in synthesis (30,035 um2), 11,000 more than the RTL of 5e9d753; not yet read by the size check | `synth-33`, 7f65d2c |
 | Utilization | 50% to 70% | 79.4% after placement and its repair (79.3% in the test command's placement without the repair); a listed miss | `place-19`, `ci-27` |
 | Setup, `func`, SS, placed estimate | 0 ps | -124.6 ps after the SLVT swap (22.0%), -59.1 ps after the placement repair (TNS -4.3 ns), into the output's beat registers (the cut-through cycle) | `place-19`, d342025 |
-| Setup and hold, tree stage, before its repairs | 0 ps | setup -223.2 ps at SS (TNS -52.8 ns), hold -41.4 ps at SS and -44.1 ps at FF; the repairs had not ended when recorded | `cts-19`, d342025 |
+| Setup and hold, tree stage | 0 ps | setup -223.2 ps at SS (TNS -52.8 ns) before its repairs and -90.0 ps (TNS -19.1 ns) after its setup repair; hold -41.4 ps at SS and -44.1 ps at FF before its hold repair, which had not ended when recorded | `cts-19`, d342025 |
 | Routed block, sign-off | SIGNOFF PASS | not yet built | none yet |
 
 ### RTL of 5e9d753, routed
